@@ -1,0 +1,377 @@
+Interface of the trunking port group
+====================================
+
+The trunking port group (TPG) joins four 2GFC inter-switch links into one
+trunk. On the way out it takes whole frames from the switch core's 64-bit
+stream and sends each one down the next link that can take it. On the way in
+it receives frames on the four links, checks them, and puts them back on the
+switch core's outbound stream in the order in which the far end sent them.
+Both ends of a trunk are this design, so the links carry two ordered sets of
+our own besides the Fibre Channel ones: a time set before every SOF and a
+marker that measures each link's latency.
+
+This document gives everything that can be seen at the ports and registers.
+The internal structure is in the plan.
+
+Clocks and resets
+-----------------
+
+=============== ===== ========================================================
+Port            Dir   Description
+=============== ===== ========================================================
+``core_clk``    in    Core clock, 117.6 MHz (8.503 ns). Every port except the
+                      APB bus is sampled and driven on its rising edge.
+``core_rst_n``  in    Core-domain reset, active low. Asserts asynchronously,
+                      released through a two-flop synchronizer.
+``apb_clk``     in    APB clock, 50 MHz, asynchronous to ``core_clk``.
+``apb_rst_n``   in    APB-domain reset, active low, asynchronous assert,
+                      synchronous release.
+``scan_en``     in    Scan shift enable. Must be low in functional operation.
+``scan_mode``   in    Scan mode. Must be low in functional operation.
+``scan_in``     in    20 scan chain inputs. Ignored while ``scan_en`` is low.
+``scan_out``    out   20 scan chain outputs. Not meaningful in functional
+                      operation.
+=============== ===== ========================================================
+
+Scan chains 0 to 15 run through the link partitions (chains 4L to 4L+3 in
+link L), chains 16 to 18 through the top's core domain and chain 19 through
+the APB domain. In shift mode both clocks run at 25 MHz and ``scan_mode``
+bypasses the reset synchronizers and opens every clock gate.
+
+Switch-core streams
+-------------------
+
+Both streams carry frame content only: the 24-byte header and the payload,
+24 to 2,136 bytes in whole 4-byte words. The first content byte is in bits
+63:56 of the first beat. A frame of N bytes takes ceil(N/8) beats, and when N
+is not a multiple of 8 the last beat holds 4 bytes in bits 63:32 and has
+``half`` set. CRC is not carried on the streams. SOF and EOF travel as 3-bit
+codes on the first and last beat.
+
+================= ===== ====================================================
+Port              Dir   Description
+================= ===== ====================================================
+``sw_in_data``    in    64-bit beat
+``sw_in_valid``   in    Beat valid
+``sw_in_ready``   out   The TPG takes the beat when valid and ready are high
+``sw_in_first``   in    First beat of a frame
+``sw_in_last``    in    Last beat of a frame (a one-beat frame cannot occur)
+``sw_in_half``    in    Last beat holds 4 bytes (bits 63:32)
+``sw_in_sof``     in    SOF code, read on the first beat
+``sw_in_eof``     in    EOF code, read on the last beat
+``sw_out_data``   out   64-bit beat; bits 31:0 are zero on a half beat
+``sw_out_valid``  out   Beat valid
+``sw_out_ready``  in    The switch core takes the beat when valid and ready
+``sw_out_first``  out   First beat of a frame
+``sw_out_last``   out   Last beat of a frame
+``sw_out_half``   out   Last beat holds 4 bytes
+``sw_out_sof``    out   SOF code on the first beat, zero on other beats
+``sw_out_eof``    out   EOF code on the last beat, zero on other beats
+``sw_out_error``  out   Set on the last beat of a frame that arrived with a
+                        CRC error, was truncated, or ended in EOFa
+================= ===== ====================================================
+
+The switch core must offer only frames of 24 to 2,136 bytes, and once the
+first beat of a frame has been taken it keeps ``sw_in_valid`` high until the
+last beat has been taken. The TPG may hold ``sw_in_ready`` low before any
+beat, including in the middle of a frame. On ``sw_out`` the TPG keeps valid
+and every other output stable until the beat is taken, and the switch core
+may hold ``sw_out_ready`` low for any time.
+
+=========== ======= ================ =========== ======= =================
+SOF code    Name    Ordered set      EOF code    Name    Ordered set
+=========== ======= ================ =========== ======= =================
+0           SOFf    BC B5 58 58      0           EOFn    BC 95 D5 D5
+1           SOFi1   BC B5 57 57      1           EOFt    BC 95 75 75
+2           SOFn1   BC B5 37 37      2           EOFni   BC 8A D5 D5
+3           SOFi2   BC B5 55 55      3           EOFa    BC 95 F5 F5
+4           SOFn2   BC B5 35 35      4           EOFdt   BC 95 95 95
+5           SOFi3   BC B5 56 56      5           EOFdti  BC 8A 95 95
+6           SOFn3   BC B5 36 36      6           EOFrt   BC 95 99 99
+7           SOFc1   BC B5 17 17      7           EOFrti  BC 8A 99 99
+=========== ======= ================ =========== ======= =================
+
+Link ports
+----------
+
+Each link L (0 to 3) has a receive and a transmit word port toward its PCS.
+A word is 32 bits, bits 31:24 first on the wire, and ``ctrl`` marks each byte
+that is a K character (bit 3 for bits 31:24).
+
+===================== ===== ===============================================
+Port                  Dir   Description
+===================== ===== ===============================================
+``linkL_rx_data``     in    Received word
+``linkL_rx_ctrl``     in    K-character flag per byte
+``linkL_rx_valid``    in    A word is present in this cycle
+``linkL_tx_data``     out   Word to transmit
+``linkL_tx_ctrl``     out   K-character flag per byte
+``linkL_tx_valid``    out   A word is offered
+``linkL_tx_ready``    in    The PCS takes the word when valid and ready
+===================== ===== ===============================================
+
+We assume the following of the PCS. It does 8b/10b coding, word alignment
+and clock compensation. It delivers one received word in a cycle at most,
+with ``rx_valid`` low in the other cycles, and it may insert or delete IDLE
+words between frames, which moves a link's latency by a word time (2.214
+cycles) at each end. It adjusts the running disparity of the second character
+of an EOF, so the TPG transmits the forms in the tables (D21.4, D10.4) and
+accepts both forms on receive (0x95 or 0xB5 in place of 0x95, 0xAA in place of
+0x8A). At line rate a word is taken every 2.214 cycles on average, but the
+link logic keeps up with ``rx_valid`` and ``tx_ready`` high in every cycle.
+
+A data word has ``ctrl`` = 0000. An ordered set has ``ctrl`` = 1000 and
+0xBC (K28.5) in bits 31:24. Any other ``ctrl`` value, or a K byte other
+than 0xBC in bits 31:24, is a code violation.
+
+Ordered sets
+~~~~~~~~~~~~
+
+=========== ============================ ======================================
+Name        Word                         Use
+=========== ============================ ======================================
+IDLE        BC 95 B5 B5                  Fill between frames
+R_RDY       BC 95 4A 4A                  One receive buffer freed
+BB_SCs      BC 95 96 96                  Credit recovery, frames sent
+BB_SCr      BC 95 D6 D6                  Credit recovery, R_RDYs sent
+NOS         BC 55 BF 45                  Not operational (loss of signal)
+OLS         BC 35 8A 55                  Offline
+LR          BC 49 BF 49                  Link reset
+LRR         BC 35 BF 49                  Link reset response
+TIME        BC Ec T1 T0                  Transmit time of the next SOF
+MARKER      BC Dm M2 M1, BC D8 M0 MC     Latency marker, two words
+=========== ============================ ======================================
+
+A TIME word carries the low 16 bits of the next frame's transmit time, T1
+in bits 15:8 and T0 in bits 7:0. Its second byte is 0xE0 plus a check
+nibble c, the exclusive OR of the four nibbles of T1 and T0. The
+transmitter sends TIME as the word right before every SOF.
+
+A MARKER is two consecutive words. M2, M1 and M0 are bits 23:16, 15:8 and
+7:0 of the transmit time of the first word. The second byte of the first
+word is 0xD0 plus m, where m = 1 means that the sender's receiver has this
+link in its merge (the link is a member at the sender). MC is the
+exclusive OR of M2, M1, M0 and 0x5A. A marker with a wrong check, or a
+first word not followed at once by its second, is ignored.
+
+Frames on a link
+~~~~~~~~~~~~~~~~
+
+A frame on a link is TIME, SOF, the content words, the CRC word and EOF, in
+consecutive words, with at least six words between an EOF and the next TIME (IDLE, R_RDY,
+BB_SCs, BB_SCr or the first word of a MARKER). The CRC is the Fibre Channel
+CRC-32 (polynomial 0x04C11DB7, preset to all ones, complemented) over the
+content, transmitted as a 32-bit word most significant byte first. On
+receive the residue over content and CRC must equal 0xC704DD7B in the
+unreflected form, which is the same as recomputing the CRC over the content
+and comparing it.
+
+The transmitter regenerates the CRC. Between frames it sends IDLE, and it
+inserts an R_RDY, BB_SCs, BB_SCr or MARKER in place of an IDLE when one is
+due. It never puts one of them inside a frame.
+
+A receive frame is closed as truncated, and leaves the merge in order with
+``sw_out_error`` set and EOF code EOFa, when any of these happens before its
+EOF: an ordered set other than EOF or a code violation; 16 consecutive
+cycles without ``rx_valid``; more than 2,136 content bytes (the 535th word
+after SOF is not an EOF); 1,200 cycles after its SOF. A frame whose CRC
+check fails, or that ends in EOFa, keeps its EOF code and leaves with
+``sw_out_error`` set. A SOF that is not preceded at once by a TIME word
+with a good check is received with ``sw_out_error`` set and is ordered by
+its arrival stamp less the link's latency. Its content is kept as received
+(up to the truncation point), and the outbound frame ends with the last
+whole 4-byte word before the CRC.
+
+Link states
+~~~~~~~~~~~
+
+The receiver recognizes a primitive sequence (NOS, OLS, LR, LRR) after three
+consecutive identical words of it. A link is up after 8 consecutive valid
+words of IDLE, R_RDY, BB_SCs, BB_SCr, TIME, MARKER or frame traffic with the
+transmitter sending IDLE, and goes down when a primitive sequence is
+recognized, when the link is disabled, or after 256 cycles without
+``rx_valid``.
+
+================================ =============================================
+Condition                        Transmitter sends
+================================ =============================================
+Link disabled                    OLS
+256 cycles without ``rx_valid``  NOS
+NOS recognized                   OLS
+OLS recognized                   LR
+LR recognized                    LRR, once the receive buffer is empty
+LRR recognized                   IDLE
+otherwise                        IDLE and frames
+================================ =============================================
+
+A link that is down has its open receive frame truncated. When it comes up
+again its frame credit is BB_Credit and its byte credit is full, because
+the far end answers LR only with an empty buffer. In loopback (a link's
+transmit port wired to its own receive port) an enabled link comes up from
+any state.
+
+Credit
+------
+
+Every link advertises a BB_Credit of ``DESC_DEPTH`` frames (32) and returns
+one R_RDY for each received frame as the merge frees it (after its last
+beat is taken or it is discarded). The transmitter starts a frame only with
+a frame credit left, and only while the bytes that it has sent and that the
+far end has not yet freed, plus 2,136, are at most 4,096. R_RDYs come back
+in frame order, so each one frees the length of the oldest frame still
+outstanding. In these sums a frame counts its content bytes rounded up to
+a multiple of 8 (its beats in the 512-beat receive buffer).
+
+BB_Credit recovery works as in Fibre Channel with BB_SC_N from the
+register of that name (0 turns it off). The transmitter sends BB_SCs after
+every 2^BB_SC_N frames and BB_SCr after every 2^BB_SC_N R_RDYs. A receiver
+that counts fewer frames than the far end sent between two BB_SCs has lost
+frames, and returns an R_RDY for each one lost. A transmitter that counts
+fewer R_RDYs than the far end sent between two BB_SCr has lost R_RDYs, and
+takes back one frame credit (and frees the oldest outstanding length) for
+each one lost.
+
+Dispatch
+--------
+
+The distributor gives each whole frame from ``sw_in`` to one link. A link
+is eligible when it is enabled, up, a member at both ends (its own merge
+has it, and the far end's last marker had m = 1), has a frame credit and
+byte credit for a maximum frame, and its transmit buffer holds at most 48 of
+its 256 beats. Among eligible links the frame goes to the first one after
+the link that took the previous frame, in the order 0, 1, 2, 3. With no
+eligible link, ``sw_in_ready`` stays low before a first beat. Within a frame
+it is low only while the chosen link's transmit buffer is full.
+
+The frame's transmit time is the time base value in the cycle its first
+beat is taken. Transmit times are therefore distinct and increase in
+dispatch order. The time base is a 24-bit count of ``core_clk`` cycles
+(wraps every 142.7 ms).
+
+A frame whose transmit buffer runs empty before its last beat ends on the
+link with EOFa and is counted as an underrun. This cannot happen while the
+switch core keeps its no-gap rule.
+
+Merge
+-----
+
+Each received frame is stamped with the local time of its SOF. Its
+transmit time is extended to 24 bits as the value with the received low 16
+bits nearest to the stamp less the link's latency. Frames are released in
+increasing transmit time, compared as signed 24-bit differences.
+
+A link's latency is the local time at which the second word of a marker
+is taken at its receive port, less the marker's transmit time, modulo
+2^24. Markers go out on every enabled link in the same round, when the
+trunk is formed (``CTRL.trunk_enable`` rises) and then every
+``MARKER_PERIOD`` cycles. A link becomes a member of the merge after two
+consecutive rounds whose latencies agree within ``SKEW_TOLERANCE`` cycles,
+and when its latency is at most ``SKEW_MAX`` cycles above the smallest
+latency among the enabled links. A link's offset is the largest latency
+among the members less its own, so the slowest member has offset 0.
+Latencies are compared only as signed differences between links of one
+round. While the trunk is forming, the merge releases nothing until every
+enabled link has its offset. A member that misses two consecutive rounds
+(no good marker) leaves the merge.
+
+The oldest frame held among the member links is released when the local
+time has passed its stamp plus its link's offset plus ``GUARD`` cycles. A
+released frame is output as soon as it is complete. When the output is free,
+the first beat of a complete frame on the earliest link appears on
+``sw_out`` within 9 cycles of the cycle its EOF word was taken at the link
+port, plus its link's offset. Frames follow each other on ``sw_out`` with at
+most one idle cycle when the next one has been released and is complete,
+also when they come from different links.
+
+Frames received on a link that is not a member are discarded at once and
+counted in ``DISCARDED``. The far end dispatches only on links that are
+members at both ends, so this happens only while a link joins or leaves.
+
+Every held frame becomes due when its release time has passed. A frame held
+for longer than ``HOLD_TIME`` cycles after its stamp is discarded without
+output and counted in ``DISCARDED``, so no two stamps in the buffers are
+ever half the time range apart.
+
+Registers
+---------
+
+The registers are reached over APB4 at ``apb_clk``. They live in the core
+domain, so an access is passed into it with a handshake and ``apb_pready``
+is low for a few cycles of both clocks (about 4 APB cycles). ``apb_pprot``
+is ignored. Writes take ``apb_pstrb`` per byte. Reads return zero in unused
+bits. An access to an address not in the table completes with
+``apb_pslverr`` set and has no effect (a read returns zero).
+
+========= ================ ==== ========== ====================================
+Offset    Name             Type Reset      Fields
+========= ================ ==== ========== ====================================
+0x000     ID               RO   0x54504701 Design identifier
+0x004     CTRL             RW   0          bit 0 ``trunk_enable``, bits 7:4
+                                           ``link_enable[3:0]``
+0x008     STATUS           RO   0          bits 3:0 link up, 7:4 member here,
+                                           11:8 member at the far end, bit 16
+                                           trunk formed
+0x00C     BB_SC_N          RW   4          bits 3:0
+0x010     GUARD            RW   16         bits 7:0, cycles
+0x014     HOLD_TIME        RW   5880000    bits 22:0, cycles (50 ms)
+0x018     MARKER_PERIOD    RW   11760      bits 23:0, cycles (100 us)
+0x01C     SKEW_TOLERANCE   RW   16         bits 7:0, cycles
+0x020     SKEW_MAX         RW   470        bits 11:0, cycles (4 us)
+0x040+4L  LATENCY[L]       RO   0          bits 23:0, last latency of link L
+0x050+4L  OFFSET[L]        RO   0          bits 11:0 offset, bit 31 valid
+0x100+4L  FRAMES_RX[L]     RC   0          bits 15:0
+0x110+4L  CRC_ERRORS[L]    RC   0          bits 15:0
+0x120+4L  TRUNCATED[L]     RC   0          bits 15:0
+0x130+4L  UNDERRUNS[L]     RC   0          bits 15:0
+0x140+4L  RECOVERED[L]     RC   0          bits 15:0, credits recovered
+0x150     FRAMES_IN        RC   0          bits 15:0, frames taken on sw_in
+0x154     FRAMES_OUT       RC   0          bits 15:0, frames given on sw_out
+0x158     DISCARDED        RC   0          bits 15:0, held past HOLD_TIME
+========= ================ ==== ========== ====================================
+
+RC counters count events of the core domain, saturate at 0xFFFF, and are
+cleared by a write of any value. When a clear and an event meet in one core
+cycle, the clear wins and the event is not counted. A write to a RO register
+completes with ``apb_pslverr`` set and has no effect.
+
+Resets
+------
+
+Each reset can be asserted alone.
+
+``core_rst_n`` alone resets the whole core domain, which holds the
+registers, the distributor, the merge, the links and the buffers. Frames in
+flight are lost. While it is asserted ``sw_in_ready``, ``sw_out_valid`` and
+every ``linkL_tx_valid`` are low, and received words are ignored. An APB
+access that meets a core-domain reset completes with ``apb_pslverr`` set
+and has no effect. The core domain leaves reset on the second rising edge
+of ``core_clk`` after ``core_rst_n`` rises. From the next cycle the
+registers hold their reset values, the transmitters send OLS (every link is
+disabled), and ``sw_in_ready`` stays low until a link is eligible. The APB
+domain learns that the core domain has left reset through a two-flop
+synchronizer, so an access that starts within three ``apb_clk`` cycles of
+that either completes with ``apb_pslverr`` and no effect or completes
+normally (the outcome is free); a later access completes normally.
+
+``apb_rst_n`` alone resets the APB slave only. An access in flight is
+aborted, and a write that had already been passed into the core domain may
+or may not take effect (free). Configuration, counters and traffic are not
+touched. While it is asserted ``apb_pready`` is low. The first access after
+it is released, from the first ``apb_clk`` cycle, completes normally
+(``apb_pready`` may stay low a few cycles longer while the handshake
+settles).
+
+Rates and limits
+----------------
+
+The outbound stream carries one beat a cycle, 940.8 MB/s. A maximum frame
+(267 beats) followed by the one allowed idle cycle carries 937 MB/s, above
+the 935 MB/s that four 2GFC links (850 MB/s) with 10% headroom need.
+
+Back-to-back maximum frames in both directions are limited by the far end's
+4 KB buffer: only one can be in flight on a link, and its R_RDY waits for a
+gap in the reverse frames. A link then carries one frame each 1,191 cycles
+of transmission, plus the read-out at the far end (267 cycles), twice the
+link latency, and a wait of 0 to 1,191 cycles for the reverse gap. With a
+latency of 50 cycles that is 43% to 68% of line rate, about 55% on average.
+This is a limit of the 4 KB buffer, not a target that the design meets.

@@ -1,0 +1,84 @@
+Partition interface
+===================
+
+Every signal between the top and a link partition is registered on both
+sides, with only buffers between, so a die crossing gets a whole cycle and
+a signal arrives two cycles after the cycle in which its source decided it.
+Pulses are one cycle long and count one event each. Levels may change in any
+cycle.
+
+Top to partition
+----------------
+
+==================== ===== ===================================================
+Signal               Kind  Meaning
+==================== ===== ===================================================
+``top_time``         level Time base (24 bits). The partition's local time is
+                           this input after its register, two cycles behind
+                           the top's count. Stamps are in local time.
+``top_enable``       level ``CTRL.link_enable`` of this link
+``top_member``       level The top's merge has this link as a member; sent
+                           as m in this link's markers
+``top_bb_sc_n``      level ``BB_SC_N``
+``top_marker_req``   pulse Send a marker at the next gap between frames
+``dist_valid``       pulse One beat for the transmit buffer. The partition
+                           takes every beat; the distributor keeps count of
+                           the buffer's 256 entries.
+``dist_data``        data  64-bit beat, first byte in bits 63:56
+``dist_first``       data  First beat of a frame
+``dist_last``        data  Last beat of a frame
+``dist_half``        data  Last beat holds 4 bytes
+``dist_sof``         data  SOF code, with the first beat
+``dist_eof``         data  EOF code, with the last beat
+``dist_time``        data  Transmit time (24 bits), with the first beat
+``merge_grant``      pulse Grants the oldest descriptor not yet granted. At
+                           most two grants are outstanding.
+``merge_discard``    pulse Drops the oldest descriptor not yet granted,
+                           without reading it
+``merge_credit``     pulse One beat may be sent on ``rd_*``
+==================== ===== ===================================================
+
+Partition to top
+----------------
+
+======================== ===== ===============================================
+Signal                   Kind  Meaning
+======================== ===== ===============================================
+``link_up``              level The link is up
+``link_peer_member``     level m of the last good marker received
+``link_tx_entry_free``   pulse The framer has emptied one transmit buffer
+                               entry
+``link_tx_frame_sent``   pulse The framer has sent a frame's EOF
+``link_credit_return``   pulse One frame credit is back (an R_RDY received,
+                               or one recovered by BB_SCr). It frees the
+                               oldest outstanding frame length.
+``link_marker_valid``    pulse A good marker was received
+``link_marker_latency``  data  Its latency, local time less transmit time,
+                               modulo 2^24
+``head0_valid``          level The oldest descriptor still held exists
+``head0_done``           level Its frame is complete (EOF or truncation)
+``head0_error``          level CRC error, EOFa, truncation or missing TIME
+``head0_tx_time``        data  Transmit time extended to 24 bits
+``head0_stamp``          data  Local time of its SOF
+``head0_beats``          data  64-bit beats written so far (final when done)
+``head1_*``              ...   The same for the second oldest
+``rd_valid``             pulse One beat of the granted frame, sent only with
+                               a credit in hand
+``rd_data``, ``rd_first``,     The beat and its sideband, as on ``sw_out``
+``rd_last``, ``rd_half``,
+``rd_sof``, ``rd_eof``,
+``rd_error``
+``event_*``              pulse Counter events of this link
+======================== ===== ===============================================
+
+A descriptor leaves the partition, and the heads move up, when its last beat
+has been sent on ``rd_*`` or when it is discarded. The top gives credits only
+for beats that ``head0_beats`` or ``head1_beats`` show as written and that it
+has not credited before, so credits are never left over at the end of a
+frame, and the output FIFO's free slots are its depth less its contents less
+the credits outstanding. A granted frame is read from its first beat as soon
+as it is done and a credit is in hand, and the second granted frame follows
+the first with no gap when credits allow.
+
+The distributor resets its frame credit (``DESC_DEPTH``) and byte count of a
+link when ``link_up`` rises.
