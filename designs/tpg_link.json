@@ -1,0 +1,74 @@
+{
+  "top": "tpg_link",
+  "files": [
+    "rtl/tpg_clock_gate.sv",
+    "rtl/tpg_sync.sv",
+    "rtl/tpg_reset_sync.sv",
+    "rtl/link_rx_decode.sv",
+    "rtl/link_rx_crc.sv",
+    "rtl/link_rx_write.sv",
+    "rtl/link_desc.sv",
+    "rtl/link_rx_read.sv",
+    "rtl/link_rx_buffer.sv",
+    "rtl/link_tx_write.sv",
+    "rtl/link_tx_buffer.sv",
+    "rtl/link_tx_frame.sv",
+    "rtl/link_credit.sv",
+    "rtl/tpg_link.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 8.503,
+      "target_ns": 8.503
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "tpg_tb",
+    "files": [
+      "rtl/tpg_apb.sv",
+      "rtl/tpg_regs.sv",
+      "rtl/tpg_timebase.sv",
+      "rtl/tpg_skew.sv",
+      "rtl/tpg_dist.sv",
+      "rtl/tpg_merge.sv",
+      "rtl/tpg.sv",
+      "model/tpg_model_pkg.sv",
+      "tb/tpg_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=smoke"
+    ],
+    "instance": "dut.u_link0"
+  },
+  "spec": "doc/partition_interface.rst",
+  "model": "model/tpg_model_pkg.sv",
+  "macros": [
+    "RM_IHPSG13_2P_512x32_c2_bm_bist",
+    "RM_IHPSG13_2P_256x32_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/tpg_link/setup.tcl",
+    "sdc": [
+      "constraints/tpg_link/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_merge_mbytes_per_s",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
