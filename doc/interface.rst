@@ -297,7 +297,8 @@ Registers
 
 The registers are reached over APB4 at ``apb_clk``. They live in the core
 domain, so an access is passed into it with a handshake and ``apb_pready``
-is low for a few cycles of both clocks (about 4 APB cycles). ``apb_pprot``
+is low for a few cycles of both clocks (5 APB cycles for an access with
+no wait on the bus). ``apb_pprot``
 is ignored. Writes take ``apb_pstrb`` per byte. Reads return zero in unused
 bits. An access to an address not in the table completes with
 ``apb_pslverr`` set and has no effect (a read returns zero).
@@ -343,8 +344,12 @@ Each reset can be asserted alone.
 registers, the distributor, the merge, the links and the buffers. Frames in
 flight are lost. While it is asserted ``sw_in_ready``, ``sw_out_valid`` and
 every ``linkL_tx_valid`` are low, and received words are ignored. An APB
-access that meets a core-domain reset completes with ``apb_pslverr`` set
-and has no effect. The core domain leaves reset on the second rising edge
+access that starts while the core domain is in reset completes with
+``apb_pslverr`` set and has no effect. For an access that overlaps the edge
+of a core-domain reset the outcome is free: it completes either with
+``apb_pslverr`` and no effect, or normally, in which case a write done
+before the reset is then cleared by it and a write done after the reset
+stays. In every case ``apb_pslverr`` means that the access had no effect. The core domain leaves reset on the second rising edge
 of ``core_clk`` after ``core_rst_n`` rises. From the next cycle the
 registers hold their reset values, the transmitters send OLS (every link is
 disabled), and ``sw_in_ready`` stays low until a link is eligible. The APB
