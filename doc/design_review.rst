@@ -1,0 +1,181 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in
+writing it. They had only the requirements and the plan, worked concrete
+cases through it step by step, and reported the faults that they could show,
+each with its failing case.
+
+The plan was fixed as the table shows. A row stays open until its test or run
+exists and passes. Bench runs are named by their plusargs, and the Murphi
+models are run by ``make model``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 30 7 30 22 6
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+     - Status
+   * - 1
+     - Frames were ordered by arrival time corrected by the offset. Frame k
+       leaves on link 0 in cycle 0 and frame k+1 on link 1 in cycle 8. Link 0
+       then gains an idle word at both ends (+4.4 cycles) and link 1 loses
+       one (-4.4), and the corrected times put k+1 first. A SOF also reaches
+       its head register about 6 cycles after its stamp, and k+1 could be
+       granted while k is still in that pipeline.
+     - high
+     - A TIME word before every SOF carries the low 16 bits of its transmit
+       time. The merge orders by transmit time and releases a head once its
+       stamp plus offset plus ``GUARD`` has passed. The guard covers the
+       pipeline and the movement of two links. SOFs leave in dispatch order,
+       one a cycle at most, with no dispatch gap.
+     - ``model/trunk_messages.m`` with latency movement. Bench run
+       ``+test=drift`` (opposite drift on two links).
+     - open
+   * - 2
+     - With a BB_Credit of 1 and maximum frames in both directions, the
+       R_RDY waits up to 10.2 us for a gap in the reverse frames and a link
+       runs near 62% of line rate. Minimum frames run at a quarter of line
+       rate with one in flight. Link status also reaches the top 4 to 5
+       cycles late, and a maximum frame sent right after a minimum one on
+       the same link could go out without credit or overflow the 256-entry
+       transmit buffer.
+     - high
+     - BB_Credit is ``DESC_DEPTH``, one R_RDY is returned per freed frame,
+       and the transmitter counts the far end's 4 KB (unreleased bytes plus
+       one maximum frame). Back-to-back maximum frames both ways keep one in
+       flight, because two need 4,272 of the 4,096 bytes. That rate is given
+       as a limit of the 4 KB buffer in *Interface of the trunking port
+       group*, section Rates and limits, and is not claimed as met. The
+       distributor keeps its own assigned flag and credit counts per link,
+       changed in the dispatch cycle.
+     - ``model/trunk_messages.m`` (no overflow). Bench runs
+       ``+test=min_line_rate``, ``+test=max_both_ways`` (reports the link
+       rate) and ``+test=min_then_max``.
+     - open
+   * - 3
+     - A link took its next frame only after its six idles and about 7
+       cycles of pipeline, 40 cycles a minimum frame against 33.2 at line
+       rate. A dispatch gap of 8 cycles with SOFs on word slots averaged 9.1
+       cycles a frame against 8.3.
+     - high
+     - A link takes its next frame while it still sends the tail of the
+       current one, and the framer counts the idles. With fix 1 there is no
+       dispatch gap.
+     - Bench run ``+test=min_line_rate`` (four links of minimum frames,
+       checks the rate of each link).
+     - open
+   * - 4
+     - Several short frames are queued on one link with ``sw_out_ready``
+       held low. Grant, pop, the next head back to the top and a second
+       grant take about 7 cycles against 3 beats a frame, and two idle
+       cycles appear between frames.
+     - medium
+     - Each partition shows its two oldest descriptors, and the merge grants
+       the second right behind the first.
+     - Bench run ``+test=one_link_burst`` with the assertion of at most one
+       idle cycle between frames. Murphi model of the merge pipeline.
+     - open
+   * - 5
+     - Four links at one word every 2.214 cycles give at most about 835
+       MB/s, below 935. The beat-credit loop is also 9 cycles, and an
+       8-entry output FIFO carries 8/9 of the rate, about 833 MB/s.
+     - medium
+     - ``linkL_rx_valid`` and ``linkL_tx_ready`` may be high in every cycle
+       and the link logic keeps up. The workload feeds the receive ports a
+       word a cycle, and the merge sets the rate. The output FIFO has 12
+       entries from the counted loop and is bypassed when empty, and the
+       release path's eight stages are fixed in the plan.
+     - Bench run ``+test=workload``, ``FIGURE merge_mbytes_per_s`` at least
+       935 and ``FIGURE merge_latency_cycles`` at most 9.
+     - open
+   * - 6
+     - The far laser of link 1 fails 100 cycles after a SOF. No EOF or
+       ordered set comes, the oldest descriptor stays open, frames on the
+       other links wait, the buffers fill, R_RDYs stop, and the trunk is dead
+       until reset.
+     - high
+     - An open frame is closed as truncated on an ordered set other than
+       EOF, 16 cycles without a valid word, more than 2,136 bytes or 1,200
+       cycles after its SOF. It is released in order with ``sw_out_error``
+       set.
+     - Bench run ``+test=link_drop`` (a link drops mid-frame while the others
+       carry traffic).
+     - open
+   * - 7
+     - The marker of link 2 takes a bit error or arrives 1 ms late. The trunk
+       waits for ever, or link 2 runs with offset 0 and its frames overtake
+       earlier ones for the whole session. A latency also carries the phase
+       between the two ends' time bases and drifts with their clocks (23,520
+       cycles a second at 200 ppm), and an unsigned compare across the wrap
+       gave an offset of -212 for +212.
+     - high
+     - Markers repeat every 100 us with their own code and check. An offset
+       is taken after two rounds agree, and a link joins the merge only with
+       a valid offset and tells the far end. Markers go out on every link in
+       the same round, latencies are compared as signed differences within
+       a round, and a joining link is measured in a round with the others.
+       At formation the merge grants nothing until every enabled link has
+       its offset.
+     - Bench runs ``+test=marker_fault`` (a corrupted and a late marker) and
+       ``+test=link_join`` (a link joins a running trunk).
+     - open
+   * - 8
+     - At a bit error rate of 1e-12 a trunk loses an R_RDY about every 17
+       hours. Without recovery the link is skipped for ever, and four losses
+       deadlock the trunk.
+     - high
+     - BB_Credit recovery with BB_SC_N, BB_SCs and BB_SCr at both ends.
+     - Bench run ``+test=credit_loss`` (drops an R_RDY and a frame, checks
+       that the credit comes back).
+     - open
+   * - 9
+     - ``sw_out_ready`` is held low for 80 ms. Every head then looks 62 ms
+       in the future of the 24-bit time, and a frame received later on an
+       empty link looks older.
+     - medium
+     - Heads latch a sticky due bit. Frames held longer than ``HOLD_TIME``
+       (50 ms by default, below half the 142.7 ms range) are discarded and
+       counted.
+     - Bench run ``+test=hold_off``, with ``HOLD_TIME`` shortened through
+       its register.
+     - open
+   * - 10
+     - The macros block Metal1 to Metal4, their supply pins run upright on
+       Metal4, and the Metal5 straps cross them. A clock trunk down the
+       centre line of the partition shorts or cannot be routed.
+     - high
+     - The partition's clock pin is at the north end of a side lane beside
+       the macros. The trunk runs down the lane on Metal4 and branches on
+       Metal5 in the logic channels.
+     - Trunk clock segment report (layer and width of every segment). Routing
+       and DRC of the partition, ``signoff run signoff/tpg_link.toml --only
+       routing,drc``.
+     - open
+   * - 11
+     - The 52% utilization had no defined measure. The sign-off command
+       reads about 64% in a partition and about 80% at the top, where the
+       partitions count as macros.
+     - medium
+     - The 52% is the flat figure, all cells and macros over the core area,
+       from our own script.
+     - Utilization script on the placed and the final layouts of both
+       levels (``make flow-check-tpg_link``, ``make flow-check-tpg``).
+     - open
+
+The reviewers also recomputed the following and found them sound: the area
+and outline (51.6% flat at 3,350 by 2,010 um), the partition fit and pin
+counts, the deskew read path (about 0.3 to 0.5 ns left at the slow aged
+corner when captured at the macro's pins), a die crossing in one cycle, the
+link and stream port budgets, the IR split of 1.5% in each level, the release
+path of 8 cycles, the hold padding into the macro inputs (about 0.3 ns at the
+fast corner and 0.6 ns at the slow aged one), the peak of the transmit
+buffer, and the cancellation of the two ends' time bases by the marker. The
+idle power ratio needs a power run to judge.
+
+Later work that changes the architecture gets the same review, and its
+findings are added to this table.

@@ -1,0 +1,537 @@
+Plan of the trunking port group
+===============================
+
+The trunking port group (TPG) joins four 2GFC inter-switch links of the
+avionics Fibre Channel switch into one trunk. Both ends of a trunk are this
+design. On the way out it takes whole frames from the switch core and sends
+each one down the next link that can take it. On the way in it checks the
+frames from the four links and puts them back on the switch core's stream in
+the order in which the far end sent them, although the links differ in
+latency by up to 4 us.
+
+The design is closed on IHP SG13G2 at 117.6 MHz, at the slow corner (1.08 V,
+125 C) with the long-life derates, as two levels. The link partition
+``tpg_link`` is hardened once and placed four times as ``u_link0`` to
+``u_link3``, with link 0 at the west. The top ``tpg`` holds the distributor,
+the merge, the skew measurement and the registers.
+
+What is seen at the ports and registers is specified in *Interface of the
+trunking port group*, and the signals between the top and a partition in
+*Partition interface*. The protocol of order, credit and skew, with its
+models, is in *Protocol of order, credit and skew*. The tightened limits of
+the long-life grade are tabled in *Grade limits*. This plan explains how the
+design works and derives its sizes and margins. Nothing in it has been
+measured yet. Memory figures are read from the kit's Liberty and LEF files,
+and every other figure is an estimate that the first synthesis and placement
+will correct.
+
+Design and data flow
+--------------------
+
+Outbound, the switch core offers frames on ``sw_in_*`` as 64-bit beats of
+header and payload, without CRC. The distributor ``tpg_dist`` chooses a link
+for each whole frame when its first beat is taken, stamps it with the time
+base as its transmit time, and passes its beats through that link's beat
+register into the partition. There the beats go into a 2 KB cut-through
+buffer, and the framer sends a TIME word, the SOF, the content with a fresh
+CRC and the EOF on ``linkL_tx_*``. Between frames it sends idles, R_RDY,
+BB_SCs, BB_SCr and markers.
+
+Inbound, each partition decodes the words on ``linkL_rx_*``, checks the CRC,
+stamps every SOF with its local time and writes the content into its 4 KB
+deskew buffer. A descriptor for each frame keeps its place in the buffer,
+its length, both times, its codes and its status. The partition shows its
+two oldest descriptors to the merge ``tpg_merge``, which takes the frame with
+the earliest transmit time over all links, grants it once its release time
+has passed, and hands out one credit for each beat. The partition reads the
+granted frame out of the buffer a beat per credit, and the top passes the
+beats through a 4:1 select and the output FIFO onto ``sw_out_*``.
+
+The skew unit ``tpg_skew`` has a marker sent on every link in the same round.
+Each partition reports the latency of its marker, and the skew unit turns
+the latencies into an offset per link and decides which links are members of
+the merge.
+
+As an example, the switch core sends frame A and then frame B, and the
+distributor gives A to link 0 and B to link 1. At the far end link 1 is 200
+cycles faster than link 0, and B arrives long before A. B carries the larger
+transmit time, and link 1's offset is 200 cycles. The merge holds B until the
+local time has passed B's stamp plus 200 plus the guard, and by then A has
+arrived on link 0 and is ordered first.
+
+A signal that crosses a partition edge is registered on both sides, with
+nothing but buffers between. Each die crossing therefore gets a whole cycle.
+
+Rates and throughput
+--------------------
+
+A 2GFC link runs at 2.125 Gbaud with 8b/10b coding, which gives 212.5 MB/s
+or 53.125 M words/s. At 117.6 MHz a link word comes every 2.214 cycles
+(18.82 ns).
+
+================================= ======================================== ===========
+Quantity                          Derivation                               Value
+================================= ======================================== ===========
+Four links                        4 x 212.5 MB/s                           850 MB/s
+Required, with 10% headroom       1.1 x 850 MB/s                           935 MB/s
+Stream at one beat a cycle        8 bytes x 117.6 MHz                      940.8 MB/s
+Maximum frame, one idle cycle     2,136 bytes / 268 cycles x 117.6 MHz     937.3 MB/s
+Maximum frame, two idle cycles    2,136 bytes / 269 cycles x 117.6 MHz     933.8 MB/s
+================================= ======================================== ===========
+
+A maximum frame of 2,136 bytes takes 267 beats. With the one idle cycle that
+the stream allows between frames it carries 937 MB/s, only 2 MB/s above the
+935 MB/s needed, and a second idle cycle would fall below it. The merge may
+therefore add nothing to the one idle cycle, also when consecutive frames
+come from different partitions.
+
+Four links at line rate cannot show this margin. A maximum frame takes 544
+word times on a link (TIME, SOF, 534 content words, CRC, EOF and six idles),
+so the links deliver at most 850 x 2,136 / 2,176 = 834 MB/s of content. The
+link logic therefore keeps up with ``linkL_rx_valid`` and ``linkL_tx_ready``
+high in each cycle, and the throughput run feeds the receive ports a word a
+cycle. The merge and not the links then sets the rate.
+
+Units
+-----
+
+Top ``tpg``, about 12,000 cells (estimate):
+
+================= ===========================================================
+Unit              Function
+================= ===========================================================
+``tpg_apb``       APB4 slave on ``apb_clk``, passing each access into the core
+                  domain with a request and acknowledge handshake
+``tpg_regs``      Register file on ``core_clk``: enables, BB_SC_N, guard, hold
+                  time, marker period, skew limits, latencies, offsets and
+                  counters
+``tpg_timebase``  24-bit free-running time, sent to every partition
+``tpg_dist``      Input skid buffer, link choice per frame, transmit time,
+                  own frame and byte credit per link, one beat register per
+                  link
+``tpg_merge``     Head order by transmit time, release by stamp plus offset
+                  plus guard, grants, beat credits, 4:1 select, output FIFO
+``tpg_skew``      Marker rounds at formation and every 100 us, offsets and
+                  membership
+================= ===========================================================
+
+Partition ``tpg_link``, about 14,000 cells (estimate):
+
+=================== =========================================================
+Unit                Function
+=================== =========================================================
+``link_rx_decode``  Ordered sets (SOF, EOF, IDLE, R_RDY, BB_SCs, BB_SCr, NOS,
+                    OLS, LR, LRR, TIME, MARKER), link state, truncation
+``link_rx_crc``     CRC-32 over each 32-bit word, residue check at EOF
+``link_rx_write``   Assembly of 64-bit beats, SOF stamp, deskew buffer writes,
+                    space and R_RDY accounting
+``link_desc``       Descriptor FIFO of ``DESC_DEPTH`` entries, two oldest
+                    shown to the top
+``link_rx_read``    Reads granted frames from the deskew buffer, a beat per
+                    credit
+``link_tx_write``   Writes the distributor's beats into the cut-through buffer
+``link_tx_frame``   TIME, SOF, word serialization, CRC-32, EOF, idles and the
+                    ordered sets between frames, primitive sequences
+``link_credit``     BB_Credit and byte count against the far end, R_RDYs
+                    received and owed, BB_Credit recovery
+=================== =========================================================
+
+The wrappers are ``tpg_clock_gate`` (``sg13g2_slgcp_1``, test enable on
+``scan_en``), ``tpg_sync`` (two flops), ``tpg_reset_sync``, and one SRAM
+wrapper per buffer (``link_rx_buffer``, ``link_tx_buffer``). Each SRAM
+wrapper holds its two macros side by side as one 64-bit memory, with
+``A_DLY`` and ``B_DLY`` tied to 1.
+
+Memories
+--------
+
+Each partition contains four two-port macros, 16 in the design.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Buffer
+     - Macros per link
+     - Organization
+     - Size (um)
+     - Clock to data
+   * - Receive deskew, 4 KB
+     - 2 x ``RM_IHPSG13_2P_512x32_c2_bm_bist``
+     - 512 x 64
+     - 685.49 x 219.77
+     - 6.56 ns
+   * - Transmit cut-through, 2 KB
+     - 2 x ``RM_IHPSG13_2P_256x32_c2_bm_bist``
+     - 256 x 64
+     - 702.83 x 136.97
+     - 5.25 ns
+
+The clock to data times are the slow-corner Liberty values at the sharpest
+clock and lightest load. The macros cover 8 x 150,650 + 8 x 96,267 um2 =
+1.975 mm2.
+
+The deskew read is the longest path of the design. Its budget at the slow
+corner is as follows.
+
+======================================================= ==========
+Item                                                    ns
+======================================================= ==========
+Period of ``core_clk``                                  8.503
+Less setup uncertainty (0.25 ns)                        8.253
+Clock to data, slow corner                              6.56
+The same with the 11% late derate (5% OCV, 6% aging)    7.28
+Left for wire, capture setup and clock arrival          0.97
+======================================================= ==========
+
+After the capture register's setup we expect 0.3 to 0.5 ns of slack, which
+leaves no room for logic in front of the capture. The read data is captured by
+a register placed at the macro's pins, and the read clock must reach the macro
+no later than it reaches that register. Note that the clock to data time grows
+with a slower clock edge (about 6.6 ns at 0.2 ns), and the tree must keep the
+edges at the deskew macros sharp. The transmit read (5.25 ns, 5.83 ns
+derated) has about 2.4 ns to spare.
+
+The signal pins of a macro lie along one long edge, and each macro is turned
+to face a logic channel. The macros' hold times at their address and data
+pins need padding on those nets (estimated at 0.3 ns at the fast corner and
+0.6 ns at the slow aged corner), which the hold repair adds.
+
+Ordering, credit and skew
+-------------------------
+
+Because both ends of the trunk are this design, the links carry two ordered
+sets of our own. A TIME word goes out just before every SOF and carries the
+low 16 bits of the frame's transmit time. A MARKER carries its own transmit
+time and is sent on every link in the same round at trunk formation and then
+about every 100 us.
+
+SOFs leave the distributor in dispatch order and not two in one cycle.
+Transmit times are therefore distinct and increase in dispatch order. The
+merge orders the heads by transmit time, extended to 24 bits with the local
+stamp, and the order stays exact however the latencies move. A head is
+released once the local time has passed its stamp plus its link's offset plus
+``GUARD``. The guard covers the 6 cycles from stamp to head and a word of
+latency movement at both ends of two links (2 x 4.4 cycles), 14.8 cycles in
+all, and its reset value is 16. It fits inside the 17.7 cycles from SOF to EOF
+of a minimum frame (eight word times), and it does not delay a finished frame.
+
+A link's offset is the largest latency of the trunk less the link's latency,
+which gives the slowest link offset 0. Latencies are compared only as signed
+differences within one round, because each carries the arbitrary phase between
+the two ends' time bases. A link joins the merge after two rounds agree, and
+the far end dispatches on it only from then.
+
+Each link advertises a BB_Credit of ``DESC_DEPTH`` and returns one R_RDY for
+each frame that the merge frees. The transmitter also counts the far end's
+4 KB and starts a frame only while the unreleased bytes plus one maximum
+frame fit. Lost R_RDYs and frames are recovered with BB_SC_N, BB_SCs and
+BB_SCr. An open frame that loses its link is closed as truncated and leaves
+in order with ``sw_out_error`` set. A failed link cannot stall the trunk.
+Frames held longer than ``HOLD_TIME`` (50 ms by default, below half the
+142.7 ms range of the time base) are discarded and counted.
+
+The rules at the ports are stated in *Interface of the trunking port group*,
+sections Dispatch, Merge and Credit. The models, what they check and what
+they leave out are in *Protocol of order, credit and skew*.
+
+Release latency and the output FIFO
+-----------------------------------
+
+When the output is free, a finished frame on the earliest link must start on
+``sw_out`` within 9 cycles of its EOF word at the link port, plus its link's
+offset. With the grant already held in the partition the path has eight
+stages.
+
+===== ==================================== ==========
+Cycle Stage                                Level
+===== ==================================== ==========
+1     Link input register                  partition
+2     Decode and CRC check                 partition
+3     Descriptor done                      partition
+4     Read issued to the deskew buffer     partition
+5     Macro read and capture at its pins   partition
+6     Partition output register            partition
+7     Top input register                   top
+8     Select and output register           top
+===== ==================================== ==========
+
+This leaves one cycle of the bound. Nothing more can be added to the path,
+and the output FIFO is bypassed when it is empty.
+
+The merge gives a beat credit only for a free slot of the output FIFO. A
+credit comes back as a free slot after a loop of 9 cycles: credit register,
+partition input register, read issued, macro read and capture, partition
+output register, top input register, FIFO write, output, slot freed. A FIFO
+of 8 entries would carry 8/9 of the rate (about 833 MB/s). We plan 12
+entries, three more than the loop needs, to avoid losing rate if the RTL
+adds a stage to the loop.
+
+Descriptors per link
+--------------------
+
+``DESC_DEPTH`` is planned at 32, and any value from 16 to 48 is accepted
+after the first synthesis. The descriptors must hold the frames that a fast
+link receives while the matching frames of the slowest link are still on
+their way, and they set the skew that the trunk can absorb.
+
+A minimum frame takes 15 word times on a link at line rate (SOF, six header
+words, CRC, EOF and six idles), 15 x 18.82 ns = 282 ns. Then 32 descriptors
+hold 32 x 282 ns = 9.0 us of skew, and 16 hold 4.5 us. The trunk needs 4 us
+(``SKEW_MAX`` is 470 cycles, 4.0 us). Our TIME word makes a minimum frame 16
+word times, which only lengthens the cover to 9.6 and 4.8 us. The deskew
+buffer never limits this, because 32 minimum frames take 768 of its 4,096
+bytes, and 4 us of maximum frames take 850.
+
+An entry holds about 75 bits (start 9, length 9, stamp 24, transmit time 24,
+codes 6, status 3), and 32 entries are about 2,400 flops per link (estimate).
+The first synthesis decides whether that fits the partition's cell budget.
+
+======================== ========== ========================================
+Item                     Planned    First synthesis
+======================== ========== ========================================
+``tpg_link`` cells       14,000     not run yet
+``link_desc`` cells      (none)     not run yet
+``tpg`` cells            12,000     not run yet
+``DESC_DEPTH`` chosen    32         not run yet
+======================== ========== ========================================
+
+Clocks
+------
+
+``core_clk`` (117.6 MHz, 8.503 ns) runs the whole design except the APB
+slave, which runs on ``apb_clk`` (50 MHz, asynchronous). The two
+domains meet only in the request and acknowledge handshake of ``tpg_apb``
+and in the reset synchronizers.
+
+``core_clk`` enters at the north centre of the die. In the top band it goes
+through root-level gates (one per partition, one per top unit) and an H tree
+on Metal4 and Metal5 at double width and double spacing to the clock pins of
+the four partitions. A partition's clock pin sits at the north end of its side
+lane, east of the macro column. Because the four partitions are placed in the
+same orientation 840 um apart, the pins are evenly spaced, and the H tree is
+centred on them about 350 um east of the die's clock pin (estimate).
+
+Inside a partition no layer is free over the macros. They block Metal1 to
+Metal4, their supply pins run upright on Metal4, and the Metal5 straps of the
+grid cross them. The trunk therefore runs down the side lane on Metal4 at
+double width and spacing, and branches on Metal5 into the logic bands between
+the macros, where Metal5 carries no straps.
+
+=============================================== =================== ===========
+Part of the tree                                Layers              Insertion
+=============================================== =================== ===========
+Die pin, root-level gates, H tree to partition  Metal4, Metal5      1.5 ns
+Partition pin, lane trunk, branches, leaves     Metal4, Metal5      2.5 ns
+Margin                                                              1.1 ns
+Budget through both levels                                          5.1 ns
+=============================================== =================== ===========
+
+The insertion figures per level are estimates. The skew limit is 0.7 ns over
+the registers and macro clock pins of both levels, which include the
+``A_CLK`` and ``B_CLK`` pins of the 16 macros (32 pins). The registers of the
+top are balanced against the partition's leaves, at about 4 ns, and not
+against the partition pins, to keep a crossing within the skew limit. The
+sign-off command counts only a level's registers in its insertion and skew
+figures, and the figures through both levels come from our flat timing
+script.
+
+``apb_clk`` gets a small tree at the west end of the top band, with the
+default wiring rules.
+
+Resets
+------
+
+Each domain has an active-low reset (``core_rst_n``, ``apb_rst_n``) that
+asserts asynchronously and is released through a two-flop synchronizer. The
+registers live in the core domain, and a reset of the APB domain alone aborts
+the access in flight and leaves the configuration and the traffic alone. A
+reset of the core domain alone loses every frame in flight, holds
+``sw_in_ready``, ``sw_out_valid`` and every ``linkL_tx_valid`` low, and
+completes APB accesses with ``apb_pslverr`` and no effect. Both cases, and
+the first cycle after each reset ends, are stated in *Interface of the
+trunking port group*, section Resets.
+
+Power
+-----
+
+Idle power may be at most 15% of full-load standard-cell power, measured with
+the links carrying only idles and the switch core quiet. Every unit that moves
+frames sits behind a clock gate that only frame activity opens.
+
+========================================================== ===================================
+Logic                                                      Clock
+========================================================== ===================================
+Descriptor entries                                         gated, open on their write
+Receive write path                                         gated, open while a frame is open
+Transmit write path and framer data path                   gated, open while a frame is queued
+Merge and distributor                                      gated, open while frames are held
+Link input registers, decoders, idle generators, time base free-running
+Credit logic                                               free-running
+========================================================== ===================================
+
+On an idle link only the last two rows run, and the SRAMs are not enabled. The
+ratio will be measured from the workload run's full-load and idle windows.
+
+The static IR drop limit is 3% of the supply, shared out as 1.5% in each
+level. The partition's cells draw their current through the partition grid
+(Metal1 rails, Metal5 straps over the macros, TopMetal1 straps) from its
+TopMetal1 supply pins, and the same current reaches those pins through the
+top's grid (TopMetal1 and TopMetal2) from the die's supply. The two drops are
+in series, so they add, and each level is signed off alone against its half.
+
+Floorplan
+---------
+
+The die is sized from the macro area and the estimated cell area at the 52%
+utilization target.
+
+=========================================== ===================================
+Item                                        Figure
+=========================================== ===================================
+Macros                                      1.975 mm2
+Standard cells (68,000 at about 22 um2)     1.5 mm2 (estimate)
+Area at 52%                                 3.475 / 0.52 = 6.68 mm2
+Width and height at 5:3                     3,337 x 2,002 um
+Die, rounded up                             3,350 x 2,010 um = 6.73 mm2
+Flat utilization                            3.475 / 6.73 = 51.6%
+=========================================== ===================================
+
+The 52% is the flat figure, all cells and macros over the core area, and is
+measured by our utilization script. The sign-off command counts a
+partition as a macro at the top and will read about 80% there and about 64%
+in a partition, which is expected. The cell area, and with it the figures of
+this section, will be corrected after the first synthesis.
+
+The four partitions stand in a row along the south edge, link 0 at the west.
+A partition is the transmit macro's width plus a 100 um side lane and its
+core margins, 702.8 + 100 + 7.6 = 810 um, and 1,558 um high. The row takes
+4 x 810 + 3 x 30 = 3,332 um of the 3,350, with 30 um channels between the
+partitions and 9 um to each die edge. Below the row a 30 um strip holds the
+top's buffers for the link ports. Above the row the core has
+2,010 - 2 x 3.8 - 30 - 1,558 = 414 um left. The planned 380 um top band takes
+that less a channel of about 30 um along the partitions' north edges, where
+the 64-bit buses to and from each partition enter. ``tpg_dist`` and
+``tpg_merge`` sit in the middle of the band under the stream pins, and
+``tpg_apb`` and ``tpg_regs`` at its west end by the APB pins.
+
+Inside a partition the macros form a column on the west with the side lane
+on the east. The lane holds the clock trunk and the vertical buses between
+the bands. From north to south the bands are as follows (heights from the
+current floorplan, to be corrected by the first synthesis).
+
+============== ============================ ================================================
+Height (um)    Macro and orientation        Band
+============== ============================ ================================================
+136                                         Top-interface registers
+220            receive low half, R0         Pins face south into the receive channel
+315                                         Receive channel (descriptors, write assembly,
+                                            read port and read capture)
+220            receive high half, MX        Pins face north into the receive channel
+20                                          Halos
+137            transmit low half, R0        Pins face south into the transmit channel
+217                                         Transmit channel (cut-through ports, framer,
+                                            CRC generation)
+137            transmit high half, MX       Pins face north into the transmit channel
+150                                         Link band (link registers, decode, CRC check,
+                                            credit)
+============== ============================ ================================================
+
+The pins are placed by edge.
+
+========== ===================== ================================================
+Level      Edge                  Pins
+========== ===================== ================================================
+die        south                 ``linkL_*``, under partition L
+die        north, centre         ``sw_in_*``, ``sw_out_*``, ``core_clk``
+die        west                  ``apb_p*``, ``scan_*``, ``apb_clk``, the resets
+partition  south                 Link port, over the die's link ports
+partition  north                 Signals to and from the top
+partition  north end of the lane ``core_clk``
+========== ===================== ================================================
+
+A partition has 75 link pins on its 810 um south edge and about 375 pins on
+its north edge, well within the 0.96 um pin pitch. The die has 300 link pins
+on the south edge, 152 stream and clock pins at the north centre and about
+135 pins on the west edge.
+
+The partition grid is Metal1 rails, Metal5 straps across the macros' Metal4
+supply pins, and TopMetal1 straps, which are the partition's supply pins. The
+top grid is TopMetal1 and TopMetal2 and reaches the partitions from
+TopMetal2. Signals are routed on Metal1 to Metal5.
+
+Die crossings and port budgets
+------------------------------
+
+Each crossing between the top and a partition runs from a register on one
+side to a register on the other and gets a whole cycle, 8.25 ns after
+uncertainty or about 7.4 ns before the 11% derate. The longest crossings, from
+``u_link0`` and ``u_link3`` to the merge in the middle of the top band, are up
+to about 2 mm of buffered wire. The distributor's beats fan out to all four
+partitions in the same way, through one beat register per link.
+
+At the slow corner with the aged derate, a crossing takes about 0.6 ns from
+clock to output, 1.9 ns for 2 mm of wire buffered every 300 um, 0.2 ns of
+setup and up to 0.7 ns of skew between the levels, 3.4 ns in all (estimates).
+The wire lies in the top, because the partition's interface registers sit
+beside its north pins. The partition's port budgets, which are ours and not
+the specification's, give the outside 5.0 ns and keep 1.6 ns of that for
+detours. The partition's link port gets the specification's 3.0 ns plus the
+strip buffer and the skew, 4.0 ns, and every partition port gets 20 ns in
+``shift``.
+
+The port budgets count from the mean clock arrival at the port registers, so
+the insertion delay does not use them up.
+
+========================= ===== ========= ======== ============= ===========
+Ports                     Edge  Mode      Period   Outside delay Left inside
+========================= ===== ========= ======== ============= ===========
+``linkL_*``               south ``func``  8.503 ns 3.0 ns        5.25 ns
+``sw_in_*``, ``sw_out_*`` north ``func``  8.503 ns 4.3 ns        3.95 ns
+``apb_p*``                west  ``func``  20 ns    8.0 ns        11.75 ns
+every port                all   ``shift`` 40 ns    16.0 ns       23.75 ns
+========================= ===== ========= ======== ============= ===========
+
+The stream ports have the smallest budget, and each of them is registered
+next to its pin: the distributor's skid buffer drives ``sw_in_ready``, and
+the merge's output register drives ``sw_out_*``. Every port is driven by
+``sg13g2_buf_4`` and loaded with 10 fF in every mode.
+
+Scan
+----
+
+Scan flops replace every flop after the floorplan, and the chains are
+stitched by location after a first placement. There are 20 chains, with
+``scan_in[19:0]`` and ``scan_out[19:0]`` on the west edge.
+
+=========== ========================= ===========
+Chains      Location                  Clock
+=========== ========================= ===========
+4L to 4L+3  partition L               ``core_clk``
+16 to 18    top, core domain          ``core_clk``
+19          top, APB domain           ``apb_clk``
+=========== ========================= ===========
+
+No chain mixes clocks or ends on the first stage of a synchronizer. In
+``shift`` mode both clocks run at 25 MHz with ``scan_en`` high, ``scan_mode``
+bypasses the reset synchronizers, and every clock gate is open through its
+test enable.
+
+Verification
+------------
+
+The specification and a reference model come before the RTL. The protocol of
+order, credit and skew is model-checked in Murphi before the merge and
+distributor RTL is written, with one model of the messages and one of the
+merge pipeline cycle by cycle. Each counterexample becomes a testbench run.
+
+The top-level testbench is self-checking and is written from the
+specification by someone other than the RTL's author. Its workload run feeds
+the receive ports a word a cycle, prints ``FIGURE merge_mbytes_per_s`` (at
+least 935) and ``FIGURE merge_latency_cycles`` (at most 9), and marks a
+full-load window and an idle window for the power run. The cases that the
+design review raised each have a run of their own, listed in *Design review*.
+
+Beyond the sign-off command, our own scripts cover a scan shift simulation
+through every chain, a four-state simulation in which no control output is
+unknown after reset, flat timing across the hierarchy, the flat utilization
+and the idle power ratio.
