@@ -1,9 +1,11 @@
 {
   "top": "tpg",
   "files": [
+    "rtl/tpg_pkg.sv",
     "rtl/tpg_clock_gate.sv",
     "rtl/tpg_sync.sv",
     "rtl/tpg_reset_sync.sv",
+    "rtl/link_crc32.sv",
     "rtl/link_rx_decode.sv",
     "rtl/link_rx_crc.sv",
     "rtl/link_rx_write.sv",

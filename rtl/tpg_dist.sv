@@ -1,0 +1,355 @@
+// Distributor: whole frames from the switch core to the links
+//
+// Beats from sw_in enter a two-entry skid buffer, so sw_in_ready comes straight from a
+// register. The first beat of a frame picks the next eligible link after the previous
+// one, and every beat of the frame then goes to that link's beat register. Frame credit,
+// byte credit and transmit buffer occupancy are counted here per link as the beats leave,
+// because the partition's own status reaches the top several cycles late.
+module tpg_dist #(
+  parameter int DESC_DEPTH = 32
+) (
+  input  logic        core_clk,
+  input  logic        core_rst_n,
+  input  logic        scan_en,
+  input  logic [23:0] time_now,
+
+  // stream from the switch core
+  input  logic [63:0] sw_in_data,
+  input  logic        sw_in_valid,
+  output logic        sw_in_ready,
+  input  logic        sw_in_first,
+  input  logic        sw_in_last,
+  input  logic        sw_in_half,
+  input  logic [2:0]  sw_in_sof,
+  input  logic [2:0]  sw_in_eof,
+
+  // eligibility
+  input  logic [3:0]  cfg_link_enable,
+  input  logic [3:0]  member,
+  input  logic [3:0]  link_up,
+  input  logic [3:0]  peer_member,
+
+  // transmit status from the partitions
+  input  logic [3:0]  link_tx_entry_free,
+  input  logic [3:0]  link_credit_return,
+
+  // beats to the partitions
+  output logic [3:0]  dist_valid,
+  output logic [63:0] dist_data [4],
+  output logic [3:0]  dist_first,
+  output logic [3:0]  dist_last,
+  output logic [3:0]  dist_half,
+  output logic [2:0]  dist_sof [4],
+  output logic [2:0]  dist_eof [4],
+  output logic [23:0] dist_time [4],
+
+  output logic        event_frame_in
+);
+
+  localparam int CREDIT_BITS = $clog2(DESC_DEPTH + 1);
+  localparam int POINTER_BITS = $clog2(DESC_DEPTH);
+  localparam logic [CREDIT_BITS-1:0] FULL_CREDIT = CREDIT_BITS'(DESC_DEPTH);
+  localparam logic [POINTER_BITS-1:0] LAST_ENTRY = POINTER_BITS'(DESC_DEPTH - 1);
+
+  // A maximum frame is 267 beats, so a link may start one while at most 245 of the far end's
+  // 512 beats are unreleased. The counts below lag the dispatch by up to two beats, which
+  // the limits allow for.
+  localparam logic [9:0] OUTSTANDING_LIMIT = 10'd243;
+  localparam logic [8:0] OCCUPANCY_LIMIT = 9'd46;
+  localparam logic [8:0] ROOM_LIMIT = 9'd253;
+
+  typedef struct packed {
+    logic [63:0] data;
+    logic        first;
+    logic        last;
+    logic        half;
+    logic [2:0]  sof;
+    logic [2:0]  eof;
+  } beat_t;
+
+  logic              gated_clk;
+  logic              unit_enable;
+
+  logic [3:0]        credit_return_in;
+  logic [3:0]        entry_free_in;
+
+  beat_t             in_beat;
+  beat_t             head;
+  beat_t             spare;
+  logic              head_valid;
+  logic              spare_valid;
+  logic              spare_valid_next;
+  logic              accept;
+  logic              pop;
+  logic              in_frame;
+  logic              in_frame_next;
+  logic [23:0]       first_time;
+
+  logic [3:0]        eligible;
+  logic [3:0]        room;
+  logic [1:0]        last_link;
+  logic [1:0]        choice;
+  logic              choice_valid;
+  logic [1:0]        current_link;
+  logic [1:0]        target;
+  logic              target_ready;
+  logic [8:0]        frame_beats;
+
+  logic [3:0]        up_seen;
+  logic [3:0]        up_rise;
+  logic [3:0]        beat_sent;
+  logic [3:0]        frame_started;
+  logic [3:0]        frame_ended;
+  logic [3:0]        length_pop;
+  logic [DESC_DEPTH-1:0]   length_write [4];
+
+  logic [CREDIT_BITS-1:0]  frame_credit [4];
+  logic [9:0]              outstanding [4];
+  logic [8:0]              occupancy [4];
+  logic [8:0]              length_store [4][DESC_DEPTH];
+  logic [POINTER_BITS-1:0] write_pointer [4];
+  logic [POINTER_BITS-1:0] read_pointer [4];
+  logic [CREDIT_BITS-1:0]  length_count [4];
+  logic [8:0]              oldest_length [4];
+
+  // Clock gate, open while beats or credit events are present. The skid buffer runs on the
+  // free clock, so that no port drives the enable.
+  assign up_rise = link_up & ~up_seen;
+  assign unit_enable = head_valid || spare_valid || (|dist_valid) || (|credit_return_in) || (|entry_free_in) || (link_up != up_seen);
+
+  tpg_clock_gate u_gate (
+    .clk         (core_clk),
+    .enable      (unit_enable),
+    .test_enable (scan_en),
+    .gated_clk   (gated_clk)
+  );
+
+  // Partition inputs
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      credit_return_in <= '0;
+      entry_free_in <= '0;
+    end else begin
+      credit_return_in <= link_credit_return;
+      entry_free_in <= link_tx_entry_free;
+    end
+  end
+
+  // Skid buffer
+  assign in_beat = '{
+    data:  sw_in_data,
+    first: sw_in_first,
+    last:  sw_in_last,
+    half:  sw_in_half,
+    sof:   sw_in_sof,
+    eof:   sw_in_eof
+  };
+
+  assign accept = sw_in_valid && sw_in_ready;
+  assign spare_valid_next = spare_valid ? !pop : (accept && head_valid && !pop);
+  assign in_frame_next = accept ? (sw_in_first || in_frame) && !sw_in_last : in_frame;
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      head_valid <= 1'b0;
+      spare_valid <= 1'b0;
+      in_frame <= 1'b0;
+    end else begin
+      head_valid <= spare_valid || accept || (head_valid && !pop);
+      spare_valid <= spare_valid_next;
+      in_frame <= in_frame_next;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!head_valid || pop) begin
+      head <= spare_valid ? spare : in_beat;
+    end
+    if (!spare_valid) begin
+      spare <= in_beat;
+    end
+    if (accept && sw_in_first) begin
+      first_time <= time_now;
+    end
+  end
+
+  // Ready for a first beat only while some link is eligible
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      sw_in_ready <= 1'b0;
+      event_frame_in <= 1'b0;
+    end else begin
+      sw_in_ready <= !spare_valid_next && (in_frame_next || (|eligible));
+      event_frame_in <= accept && sw_in_first;
+    end
+  end
+
+  // Link choice, round robin after the link that took the previous frame
+  always_comb begin
+    choice = last_link;
+    choice_valid = 1'b0;
+    for (int step = 4; step >= 1; step--) begin
+      if (eligible[2'(last_link + 2'(step))]) begin
+        choice = 2'(last_link + 2'(step));
+        choice_valid = 1'b1;
+      end
+    end
+  end
+
+  assign target = head.first ? choice : current_link;
+  assign target_ready = head.first ? (choice_valid && room[choice]) : room[current_link];
+  assign pop = head_valid && target_ready;
+
+  always_ff @(posedge gated_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      last_link <= 2'd3;
+      current_link <= '0;
+      frame_beats <= '0;
+    end else if (pop) begin
+      current_link <= target;
+      frame_beats <= head.first ? 9'd1 : frame_beats + 9'd1;
+      if (head.first) begin
+        last_link <= target;
+      end
+    end
+  end
+
+  // Counts follow the beat registers, a cycle after the dispatch, to keep the choice off their adders
+  for (genvar link = 0; link < 4; link++) begin : g_event
+    assign beat_sent[link] = pop && (target == 2'(link));
+    assign frame_started[link] = dist_valid[link] && dist_first[link];
+    assign frame_ended[link] = dist_valid[link] && dist_last[link];
+    assign length_pop[link] = credit_return_in[link] && (length_count[link] != '0);
+  end
+
+  // Beat registers, one per link
+  always_ff @(posedge gated_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      dist_valid <= '0;
+    end else begin
+      dist_valid <= beat_sent;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    for (int link = 0; link < 4; link++) begin
+      dist_data[link] <= head.data;
+      dist_first[link] <= head.first;
+      dist_last[link] <= head.last;
+      dist_half[link] <= head.half;
+      dist_sof[link] <= head.sof;
+      dist_eof[link] <= head.eof;
+      dist_time[link] <= first_time;
+    end
+  end
+
+  // Frame credit, byte credit and transmit buffer occupancy per link
+  always_ff @(posedge gated_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      up_seen <= '0;
+      for (int link = 0; link < 4; link++) begin
+        frame_credit[link] <= FULL_CREDIT;
+        outstanding[link] <= '0;
+        occupancy[link] <= '0;
+      end
+    end else begin
+      up_seen <= link_up;
+      for (int link = 0; link < 4; link++) begin
+        if (up_rise[link]) begin
+          frame_credit[link] <= FULL_CREDIT;
+          outstanding[link] <= '0;
+        end else begin
+          if (frame_started[link] && !(credit_return_in[link] && (frame_credit[link] != FULL_CREDIT))) begin
+            frame_credit[link] <= frame_credit[link] - 1'b1;
+          end else if (!frame_started[link] && credit_return_in[link] && (frame_credit[link] != FULL_CREDIT)) begin
+            frame_credit[link] <= frame_credit[link] + 1'b1;
+          end
+          outstanding[link] <= outstanding[link] + {9'd0, dist_valid[link]} - (length_pop[link] ? {1'b0, oldest_length[link]} : 10'd0);
+        end
+        if (dist_valid[link] && !(entry_free_in[link] && (occupancy[link] != '0))) begin
+          occupancy[link] <= occupancy[link] + 1'b1;
+        end else if (!dist_valid[link] && entry_free_in[link] && (occupancy[link] != '0)) begin
+          occupancy[link] <= occupancy[link] - 1'b1;
+        end
+      end
+    end
+  end
+
+  // Lengths of the frames not yet released at the far end, in beats
+  always_ff @(posedge gated_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      for (int link = 0; link < 4; link++) begin
+        write_pointer[link] <= '0;
+        read_pointer[link] <= '0;
+        length_count[link] <= '0;
+      end
+    end else begin
+      for (int link = 0; link < 4; link++) begin
+        if (up_rise[link]) begin
+          write_pointer[link] <= '0;
+          read_pointer[link] <= '0;
+          length_count[link] <= '0;
+        end else begin
+          if (frame_ended[link]) begin
+            write_pointer[link] <= (write_pointer[link] == LAST_ENTRY) ? '0 : write_pointer[link] + 1'b1;
+          end
+          if (length_pop[link]) begin
+            read_pointer[link] <= (read_pointer[link] == LAST_ENTRY) ? '0 : read_pointer[link] + 1'b1;
+          end
+          if (frame_ended[link] && !length_pop[link]) begin
+            length_count[link] <= length_count[link] + 1'b1;
+          end else if (!frame_ended[link] && length_pop[link]) begin
+            length_count[link] <= length_count[link] - 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  // Each entry is clocked only by its own write
+  for (genvar link = 0; link < 4; link++) begin : g_length
+    for (genvar entry = 0; entry < DESC_DEPTH; entry++) begin : g_entry
+      logic entry_clk;
+
+      assign length_write[link][entry] = frame_ended[link] && (write_pointer[link] == POINTER_BITS'(entry));
+
+      tpg_clock_gate u_gate (
+        .clk         (core_clk),
+        .enable      (length_write[link][entry]),
+        .test_enable (scan_en),
+        .gated_clk   (entry_clk)
+      );
+
+      logic [8:0] value;
+
+      always_ff @(posedge entry_clk) begin
+        value <= frame_beats;
+      end
+
+      assign length_store[link][entry] = value;
+    end
+
+    always_comb begin
+      oldest_length[link] = '0;
+      for (int entry = 0; entry < DESC_DEPTH; entry++) begin
+        if (read_pointer[link] == POINTER_BITS'(entry)) begin
+          oldest_length[link] = length_store[link][entry];
+        end
+      end
+    end
+  end
+
+  // Eligibility for the next frame and room for the next beat
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      eligible <= '0;
+      room <= '0;
+    end else begin
+      for (int link = 0; link < 4; link++) begin
+        eligible[link] <= cfg_link_enable[link] && link_up[link] && up_seen[link] && member[link] && peer_member[link] && (frame_credit[link] != '0) && (outstanding[link] <= OUTSTANDING_LIMIT) && (occupancy[link] <= OCCUPANCY_LIMIT);
+        room[link] <= (occupancy[link] <= ROOM_LIMIT);
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,609 @@
+// Merge: received frames back onto sw_out in transmit order
+//
+// Each link offers its oldest descriptor not yet granted or discarded, found by comparing
+// the two heads with the transmit times of the frames already granted or discarded there.
+// The four candidates are ordered in a pipeline (pairwise signed comparisons and release
+// checks in one stage, selection in the next), and the earliest is granted once due.
+// Credits then go out one beat at a time in grant order, for beats already written and
+// only while the output FIFO has room, so the beats of all partitions arrive one a cycle
+// in output order and need only a 4:1 select.
+module tpg_merge (
+  input  logic        core_clk,
+  input  logic        core_rst_n,
+  input  logic        scan_en,
+  input  logic [23:0] time_now,
+
+  // configuration and membership
+  input  logic [7:0]  cfg_guard,
+  input  logic [22:0] cfg_hold_time,
+  input  logic [3:0]  member,
+  input  logic [11:0] offset [4],
+  input  logic        trunk_formed,
+
+  // heads from the partitions
+  input  logic [3:0]  head0_valid,
+  input  logic [3:0]  head0_done,
+  input  logic [23:0] head0_tx_time [4],
+  input  logic [23:0] head0_stamp [4],
+  input  logic [8:0]  head0_beats [4],
+  input  logic [3:0]  head1_valid,
+  input  logic [3:0]  head1_done,
+  input  logic [23:0] head1_tx_time [4],
+  input  logic [23:0] head1_stamp [4],
+  input  logic [8:0]  head1_beats [4],
+
+  // read beats from the partitions
+  input  logic [3:0]  rd_valid,
+  input  logic [63:0] rd_data [4],
+  input  logic [3:0]  rd_first,
+  input  logic [3:0]  rd_last,
+  input  logic [3:0]  rd_half,
+  input  logic [2:0]  rd_sof [4],
+  input  logic [2:0]  rd_eof [4],
+  input  logic [3:0]  rd_error,
+
+  // read control to the partitions
+  output logic [3:0]  merge_grant,
+  output logic [3:0]  merge_discard,
+  output logic [3:0]  merge_credit,
+
+  // stream to the switch core
+  output logic [63:0] sw_out_data,
+  output logic        sw_out_valid,
+  input  logic        sw_out_ready,
+  output logic        sw_out_first,
+  output logic        sw_out_last,
+  output logic        sw_out_half,
+  output logic [2:0]  sw_out_sof,
+  output logic [2:0]  sw_out_eof,
+  output logic        sw_out_error,
+
+  output logic        event_frame_out,
+  output logic        event_discarded
+);
+
+  // Cycles from a credit decision to its beat in the input register, as the partition's read
+  // port has them: credit register, partition input register, credit count and read issue,
+  // macro read, capture at the macro's pins, partition output register, top input register.
+  localparam logic [3:0] CREDIT_LOOP = 4'd7;
+
+  // Room for beats: the FIFO and the output register. A credit comes back as a free slot
+  // nine cycles after its decision, so twelve slots leave three to spare.
+  localparam int FIFO_DEPTH = 11;
+  localparam logic [4:0] SLOTS = 5'd12;
+  localparam logic [3:0] LAST_SLOT = 4'(FIFO_DEPTH - 1);
+
+  typedef struct packed {
+    logic [63:0] data;
+    logic        first;
+    logic        last;
+    logic        half;
+    logic [2:0]  sof;
+    logic [2:0]  eof;
+    logic        error;
+  } beat_t;
+
+  logic        gated_clk;
+  logic        unit_enable;
+  logic        awake;
+
+  // input registers
+  logic [3:0]  valid0_in;
+  logic [3:0]  valid1_in;
+  logic [3:0]  done0_in;
+  logic [3:0]  done1_in;
+  logic [23:0] time0_in [4];
+  logic [23:0] time1_in [4];
+  logic [23:0] stamp0_in [4];
+  logic [23:0] stamp1_in [4];
+  logic [8:0]  beats0_in [4];
+  logic [8:0]  beats1_in [4];
+  logic [3:0]  rd_valid_in;
+  beat_t       rd_beat_in [4];
+
+  // frames granted or discarded and still shown by the partition
+  logic [1:0]  entry_valid [4];
+  logic [23:0] entry_time [4][2];
+  logic [8:0]  entry_beats [4][2];
+  logic        entry_done [4][2];
+  logic [1:0]  entry_in_head0 [4];
+  logic [1:0]  entry_in_head1 [4];
+  logic [3:0]  entry_free;
+  logic        entry_slot [4];
+
+  // candidate, one per link
+  logic [3:0]  seen0;
+  logic [3:0]  seen1;
+  logic [3:0]  taken0;
+  logic [3:0]  taken1;
+  logic [3:0]  candidate_next;
+  logic [3:0]  hidden_next;
+  logic [3:0]  candidate_valid;
+  logic [3:0]  candidate_hidden;
+  logic [23:0] candidate_time [4];
+  logic [23:0] candidate_stamp [4];
+  logic [8:0]  candidate_beats [4];
+  logic [3:0]  candidate_done;
+  logic [3:0]  candidate_empty;
+
+  // order and release stage
+  logic [12:0] offset_guard [4];
+  logic [23:0] age [4];
+  logic [23:0] order_difference [6];
+  logic [5:0]  goes_first;
+  logic [3:0]  ranked;
+  logic [3:0]  hidden;
+  logic [3:0]  due;
+  logic [3:0]  expired;
+  logic [3:0]  due_held;
+  logic [3:0]  expired_held;
+  logic [1:0]  stale [4];
+  logic        any_stale;
+
+  // decision
+  logic [3:0]  in_order;
+  logic [3:0]  first_of [4];
+  logic [3:0]  winner;
+  logic [1:0]  winner_link;
+  logic [3:0]  discard_need;
+  logic [3:0]  discard_pick;
+  logic        discard_fire;
+  logic        grant_fire;
+  logic [3:0]  grant_pick;
+  logic [3:0]  acted;
+
+  // grant queue and credits
+  logic        queue0_valid;
+  logic [1:0]  queue0_link;
+  logic        queue0_slot;
+  logic        queue1_valid;
+  logic [1:0]  queue1_link;
+  logic        queue1_slot;
+  logic [8:0]  credited;
+  logic [8:0]  queue0_beats;
+  logic        queue0_done;
+  logic        queue0_active;
+  logic        queue_space;
+  logic        target_valid;
+  logic [1:0]  target_link;
+  logic        target_available;
+  logic [1:0]  last_credit_link;
+  logic [3:0]  in_flight;
+  logic        room;
+  logic        credit_fire;
+
+  // output
+  beat_t       arriving;
+  logic        arriving_valid;
+  beat_t       fifo [FIFO_DEPTH];
+  beat_t       fifo_head;
+  logic [3:0]  write_pointer;
+  logic [3:0]  read_pointer;
+  logic [3:0]  fifo_count;
+  logic        fifo_empty;
+  logic        output_free;
+  logic        push;
+  logic [FIFO_DEPTH-1:0] slot_write;
+  logic        pop;
+  beat_t       out_beat;
+
+  // Clock gate, open while frames are held or beats are on their way
+  assign unit_enable = (|valid0_in) || (|valid1_in) || queue0_valid || (|entry_valid[0]) || (|entry_valid[1]) || (|entry_valid[2]) || (|entry_valid[3])
+                     || (in_flight != 4'd0) || (|rd_valid_in) || !fifo_empty || sw_out_valid
+                     || (|merge_grant) || (|merge_discard) || (|merge_credit) || event_frame_out || event_discarded;
+
+  tpg_clock_gate u_gate (
+    .clk         (core_clk),
+    .enable      (unit_enable),
+    .test_enable (scan_en),
+    .gated_clk   (gated_clk)
+  );
+
+  // The gated input registers are current only after a cycle with the clock open
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      awake <= 1'b0;
+      valid0_in <= '0;
+      valid1_in <= '0;
+    end else begin
+      awake <= unit_enable;
+      valid0_in <= head0_valid;
+      valid1_in <= head1_valid;
+    end
+  end
+
+  // Partition inputs
+  always_ff @(posedge gated_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      rd_valid_in <= '0;
+    end else begin
+      rd_valid_in <= rd_valid;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    done0_in <= head0_done;
+    done1_in <= head1_done;
+    for (int link = 0; link < 4; link++) begin
+      time0_in[link] <= head0_tx_time[link];
+      time1_in[link] <= head1_tx_time[link];
+      stamp0_in[link] <= head0_stamp[link];
+      stamp1_in[link] <= head1_stamp[link];
+      beats0_in[link] <= head0_beats[link];
+      beats1_in[link] <= head1_beats[link];
+      rd_beat_in[link] <= '{
+        data:  rd_data[link],
+        first: rd_first[link],
+        last:  rd_last[link],
+        half:  rd_half[link],
+        sof:   rd_sof[link],
+        eof:   rd_eof[link],
+        error: rd_error[link]
+      };
+    end
+  end
+
+  // Candidate per link: the oldest head that is neither granted nor discarded
+  assign seen0 = valid0_in & {4{awake}};
+  assign seen1 = valid1_in & {4{awake}};
+
+  for (genvar link = 0; link < 4; link++) begin : g_candidate
+    for (genvar slot = 0; slot < 2; slot++) begin : g_slot
+      assign entry_in_head0[link][slot] = entry_valid[link][slot] && seen0[link] && (entry_time[link][slot] == time0_in[link]);
+      assign entry_in_head1[link][slot] = entry_valid[link][slot] && seen1[link] && (entry_time[link][slot] == time1_in[link]);
+    end
+
+    assign taken0[link] = |entry_in_head0[link];
+    assign taken1[link] = |entry_in_head1[link];
+    assign candidate_next[link] = (seen0[link] && !taken0[link]) || (seen0[link] && seen1[link] && !taken1[link]);
+    assign hidden_next[link] = seen0[link] && seen1[link] && taken0[link] && taken1[link];
+    assign entry_free[link] = !(&entry_valid[link]);
+    assign entry_slot[link] = entry_valid[link][0];
+  end
+
+  always_ff @(posedge gated_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      candidate_valid <= '0;
+      candidate_hidden <= '0;
+    end else begin
+      candidate_valid <= candidate_next & ~acted;
+      candidate_hidden <= hidden_next;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    for (int link = 0; link < 4; link++) begin
+      if (!taken0[link]) begin
+        candidate_time[link] <= time0_in[link];
+        candidate_stamp[link] <= stamp0_in[link];
+        candidate_beats[link] <= beats0_in[link];
+        candidate_done[link] <= done0_in[link];
+      end else begin
+        candidate_time[link] <= time1_in[link];
+        candidate_stamp[link] <= stamp1_in[link];
+        candidate_beats[link] <= beats1_in[link];
+        candidate_done[link] <= done1_in[link];
+      end
+    end
+  end
+
+  for (genvar link = 0; link < 4; link++) begin : g_empty
+    assign candidate_empty[link] = candidate_beats[link] == 9'd0;
+  end
+
+  // Age of each candidate in the partitions' local time, which runs two cycles behind
+  // time_now. It is taken a cycle ahead of its use, so it is time_now - 1 - stamp.
+  for (genvar link = 0; link < 4; link++) begin : g_release
+    assign offset_guard[link] = {1'b0, offset[link]} + {5'd0, cfg_guard};
+    assign age[link] = time_now + ~candidate_stamp[link];
+  end
+
+  // Pairs in the order (0,1) (0,2) (0,3) (1,2) (1,3) (2,3). A bit is set when the lower link
+  // of its pair goes first, and ties go to the lower link, so that exactly one candidate wins.
+  assign order_difference[0] = candidate_time[0] + ~candidate_time[1];
+  assign order_difference[1] = candidate_time[0] + ~candidate_time[2];
+  assign order_difference[2] = candidate_time[0] + ~candidate_time[3];
+  assign order_difference[3] = candidate_time[1] + ~candidate_time[2];
+  assign order_difference[4] = candidate_time[1] + ~candidate_time[3];
+  assign order_difference[5] = candidate_time[2] + ~candidate_time[3];
+
+  always_ff @(posedge gated_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      goes_first <= '0;
+      ranked <= '0;
+      hidden <= '0;
+      due <= '0;
+      expired <= '0;
+    end else begin
+      for (int pair = 0; pair < 6; pair++) begin
+        goes_first[pair] <= order_difference[pair][23];
+      end
+      for (int link = 0; link < 4; link++) begin
+        due[link] <= age[link] >= {11'd0, offset_guard[link]};
+        expired[link] <= age[link] > {1'b0, cfg_hold_time};
+      end
+      ranked <= candidate_valid & ~acted;
+      hidden <= candidate_hidden;
+    end
+  end
+
+  // Data of a link is stale for two cycles after it is granted or discarded
+  always_ff @(posedge gated_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      for (int link = 0; link < 4; link++) begin
+        stale[link] <= '0;
+      end
+    end else begin
+      for (int link = 0; link < 4; link++) begin
+        if (acted[link]) begin
+          stale[link] <= 2'd2;
+        end else if (stale[link] != 2'd0) begin
+          stale[link] <= stale[link] - 2'd1;
+        end
+      end
+    end
+  end
+
+  assign any_stale = (stale[0] != 2'd0) || (stale[1] != 2'd0) || (stale[2] != 2'd0) || (stale[3] != 2'd0);
+
+  // Sticky due and expiry bits, so that a held frame never looks new again when the time wraps
+  always_ff @(posedge gated_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      due_held <= '0;
+      expired_held <= '0;
+    end else begin
+      for (int link = 0; link < 4; link++) begin
+        if (acted[link] || (stale[link] != 2'd0) || !ranked[link]) begin
+          due_held[link] <= 1'b0;
+          expired_held[link] <= 1'b0;
+        end else begin
+          due_held[link] <= due_held[link] || due[link];
+          expired_held[link] <= expired_held[link] || expired[link];
+        end
+      end
+    end
+  end
+
+  // Selection of the earliest member candidate
+  assign in_order = ranked & member;
+
+  assign first_of[0] = {!goes_first[2], !goes_first[1], !goes_first[0], 1'b0};
+  assign first_of[1] = {!goes_first[4], !goes_first[3], 1'b0, goes_first[0]};
+  assign first_of[2] = {!goes_first[5], 1'b0, goes_first[3], goes_first[1]};
+  assign first_of[3] = {1'b0, goes_first[5], goes_first[4], goes_first[2]};
+
+  for (genvar link = 0; link < 4; link++) begin : g_winner
+    assign winner[link] = in_order[link] && !(|(in_order & first_of[link]));
+  end
+
+  always_comb begin
+    winner_link = 2'd0;
+    for (int link = 3; link >= 0; link--) begin
+      if (winner[link]) begin
+        winner_link = 2'(link);
+      end
+    end
+  end
+
+  // Discards: frames of non-members, frames held past the hold time, and empty frames
+  for (genvar link = 0; link < 4; link++) begin : g_discard
+    assign discard_need[link] = ranked[link] && (stale[link] == 2'd0) && candidate_done[link] && entry_free[link]
+                              && (!member[link] || expired_held[link] || expired[link] || candidate_empty[link]);
+  end
+
+  assign discard_pick = discard_need & ~(discard_need - 4'd1);
+  assign discard_fire = |discard_need;
+
+  // A link whose two heads are both granted may hold an earlier frame that the top cannot see
+  assign queue_space = !queue1_valid || !queue0_active;
+  assign grant_fire = trunk_formed && !any_stale && !(|(hidden & member)) && (|winner) && (due_held[winner_link] || due[winner_link])
+                    && !candidate_empty[winner_link] && !discard_need[winner_link] && entry_free[winner_link] && queue_space;
+  assign grant_pick = grant_fire ? winner : 4'b0000;
+  assign acted = grant_pick | discard_pick;
+
+  // Frames granted or discarded stay listed until the partition no longer shows them
+  always_ff @(posedge gated_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      for (int link = 0; link < 4; link++) begin
+        entry_valid[link] <= '0;
+      end
+    end else begin
+      for (int link = 0; link < 4; link++) begin
+        for (int slot = 0; slot < 2; slot++) begin
+          if (acted[link] && (entry_slot[link] == 1'(slot))) begin
+            entry_valid[link][slot] <= 1'b1;
+          end else if (!entry_in_head0[link][slot] && !entry_in_head1[link][slot]) begin
+            entry_valid[link][slot] <= 1'b0;
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    for (int link = 0; link < 4; link++) begin
+      for (int slot = 0; slot < 2; slot++) begin
+        if (acted[link] && (entry_slot[link] == 1'(slot))) begin
+          entry_time[link][slot] <= candidate_time[link];
+          entry_beats[link][slot] <= candidate_beats[link];
+          entry_done[link][slot] <= candidate_done[link];
+        end else if (entry_in_head0[link][slot]) begin
+          entry_beats[link][slot] <= beats0_in[link];
+          entry_done[link][slot] <= done0_in[link];
+        end else if (entry_in_head1[link][slot]) begin
+          entry_beats[link][slot] <= beats1_in[link];
+          entry_done[link][slot] <= done1_in[link];
+        end
+      end
+    end
+  end
+
+  // Credits in grant order. The first credit to a different link waits until every beat still
+  // on its way will arrive before the new one, because the select takes one beat a cycle.
+  assign queue0_beats = entry_beats[queue0_link][queue0_slot];
+  assign queue0_done = entry_done[queue0_link][queue0_slot];
+  assign queue0_active = queue0_valid && !(queue0_done && (credited == queue0_beats));
+
+  always_comb begin
+    target_valid = 1'b0;
+    target_link = queue0_link;
+    target_available = 1'b0;
+    if (queue0_active) begin
+      target_valid = 1'b1;
+      target_available = credited < queue0_beats;
+    end else if (queue1_valid) begin
+      target_valid = 1'b1;
+      target_link = queue1_link;
+      target_available = entry_beats[queue1_link][queue1_slot] != 9'd0;
+    end else if (grant_fire) begin
+      target_valid = 1'b1;
+      target_link = winner_link;
+      target_available = !candidate_empty[winner_link];
+    end
+  end
+
+  assign room = ({1'b0, fifo_count} + {4'd0, sw_out_valid} + {1'b0, in_flight}) < SLOTS;
+  assign credit_fire = target_valid && target_available && room && ((target_link == last_credit_link) || (in_flight <= CREDIT_LOOP));
+
+  always_ff @(posedge gated_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      queue0_valid <= 1'b0;
+      queue0_link <= '0;
+      queue0_slot <= 1'b0;
+      queue1_valid <= 1'b0;
+      queue1_link <= '0;
+      queue1_slot <= 1'b0;
+      credited <= '0;
+      last_credit_link <= '0;
+      in_flight <= '0;
+    end else begin
+      if (!queue0_active) begin
+        queue0_valid <= queue1_valid || grant_fire;
+        queue0_link <= queue1_valid ? queue1_link : winner_link;
+        queue0_slot <= queue1_valid ? queue1_slot : entry_slot[winner_link];
+        queue1_valid <= queue1_valid && grant_fire;
+        credited <= {8'd0, credit_fire};
+      end else begin
+        queue1_valid <= queue1_valid || grant_fire;
+        credited <= credited + {8'd0, credit_fire};
+      end
+      if (grant_fire && (queue1_valid || queue0_active)) begin
+        queue1_link <= winner_link;
+        queue1_slot <= entry_slot[winner_link];
+      end
+      if (credit_fire) begin
+        last_credit_link <= target_link;
+      end
+      in_flight <= in_flight + {3'd0, credit_fire} - {3'd0, arriving_valid};
+    end
+  end
+
+  // Read control to the partitions
+  always_ff @(posedge gated_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      merge_grant <= '0;
+      merge_discard <= '0;
+      merge_credit <= '0;
+      event_discarded <= 1'b0;
+    end else begin
+      merge_grant <= grant_pick;
+      merge_discard <= discard_pick;
+      for (int link = 0; link < 4; link++) begin
+        merge_credit[link] <= credit_fire && (target_link == 2'(link));
+      end
+      event_discarded <= discard_fire;
+    end
+  end
+
+  // 4:1 select of the arriving beat
+  always_comb begin
+    arriving = '0;
+    for (int link = 0; link < 4; link++) begin
+      arriving = arriving | (rd_beat_in[link] & {$bits(beat_t){rd_valid_in[link]}});
+    end
+  end
+
+  assign arriving_valid = |rd_valid_in;
+
+  // Output FIFO, bypassed when empty
+  assign fifo_empty = fifo_count == 4'd0;
+  assign output_free = !sw_out_valid || sw_out_ready;
+  assign pop = output_free && !fifo_empty;
+  assign push = arriving_valid && !(output_free && fifo_empty);
+
+  always_ff @(posedge gated_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      write_pointer <= '0;
+      read_pointer <= '0;
+      fifo_count <= '0;
+    end else begin
+      if (push) begin
+        write_pointer <= (write_pointer == LAST_SLOT) ? 4'd0 : write_pointer + 4'd1;
+      end
+      if (pop) begin
+        read_pointer <= (read_pointer == LAST_SLOT) ? 4'd0 : read_pointer + 4'd1;
+      end
+      fifo_count <= fifo_count + {3'd0, push} - {3'd0, pop};
+    end
+  end
+
+  // Each entry is clocked only by its own write. The write leaves out sw_out_ready, so that
+  // no port drives a clock gate, and may fill the free slot with a beat that bypasses it.
+  for (genvar slot = 0; slot < FIFO_DEPTH; slot++) begin : g_fifo
+    assign slot_write[slot] = arriving_valid && (sw_out_valid || !fifo_empty) && (write_pointer == 4'(slot));
+
+    logic slot_clk;
+
+    tpg_clock_gate u_gate (
+      .clk         (core_clk),
+      .enable      (slot_write[slot]),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clk)
+    );
+
+    beat_t value;
+
+    always_ff @(posedge slot_clk) begin
+      value <= arriving;
+    end
+
+    assign fifo[slot] = value;
+  end
+
+  // Output register
+  always_ff @(posedge gated_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      sw_out_valid <= 1'b0;
+      event_frame_out <= 1'b0;
+    end else begin
+      if (output_free) begin
+        sw_out_valid <= !fifo_empty || arriving_valid;
+      end
+      event_frame_out <= sw_out_valid && sw_out_ready && sw_out_last;
+    end
+  end
+
+  always_comb begin
+    fifo_head = '0;
+    for (int slot = 0; slot < FIFO_DEPTH; slot++) begin
+      if (read_pointer == 4'(slot)) begin
+        fifo_head = fifo[slot];
+      end
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (output_free) begin
+      out_beat <= fifo_empty ? arriving : fifo_head;
+    end
+  end
+
+  assign sw_out_data = out_beat.data;
+  assign sw_out_first = out_beat.first;
+  assign sw_out_last = out_beat.last;
+  assign sw_out_half = out_beat.half;
+  assign sw_out_sof = out_beat.sof;
+  assign sw_out_eof = out_beat.eof;
+  assign sw_out_error = out_beat.error;
+
+endmodule

@@ -1,0 +1,351 @@
+// Skew measurement and trunk membership
+//
+// Markers are requested on every enabled link when the trunk is enabled and then every
+// MARKER_PERIOD cycles. Received markers are grouped into rounds by arrival: the first
+// one opens a window of half a period, and at its close the latencies of the round are
+// evaluated one link at a time against the smallest of the round, giving membership and
+// offsets as signed differences. A round with no marker at all is taken as missed by
+// every link one period after the last one closed.
+module tpg_skew (
+  input  logic        core_clk,
+  input  logic        core_rst_n,
+  input  logic        scan_en,
+
+  // configuration
+  input  logic        cfg_trunk_enable,
+  input  logic [3:0]  cfg_link_enable,
+  input  logic [23:0] cfg_marker_period,
+  input  logic [7:0]  cfg_skew_tolerance,
+  input  logic [11:0] cfg_skew_max,
+
+  // partitions
+  input  logic [3:0]  link_marker_valid,
+  input  logic [23:0] link_marker_latency [4],
+  output logic [3:0]  top_marker_req,
+  output logic [3:0]  member,
+
+  // merge and status
+  output logic        trunk_formed,
+  output logic [11:0] offset [4],
+  output logic [23:0] latency [4]
+);
+
+  typedef enum logic [1:0] {
+    ROUND_IDLE,
+    ROUND_OPEN,
+    ROUND_EVALUATE
+  } round_state_t;
+
+  logic              gated_clk;
+  logic              unit_enable;
+
+  logic              trunk_enable_q;
+  logic [23:0]       send_count;
+  logic              send_marker;
+
+  logic [3:0]        marker_in;
+  logic [23:0]       latency_in [4];
+  logic [3:0]        marker_taken;
+
+  round_state_t      round_state;
+  logic [23:0]       round_count;
+  logic              round_close;
+  logic              round_timeout;
+  logic [5:0]        step;
+  logic              step_select;
+  logic              step_consume;
+  logic [1:0]        step_link;
+  logic              pass_minimum;
+  logic              pass_members;
+  logic              step_last;
+
+  logic [3:0]        got;
+  logic [3:0]        missed;
+  logic [3:0]        previous_valid;
+  logic [3:0]        participating;
+  logic [23:0]       previous [4];
+  logic [11:0]       above [4];
+  logic [3:0]        candidate;
+
+  logic [23:0]       minimum;
+  logic              minimum_valid;
+  logic [11:0]       maximum_above;
+  logic [23:0]       selected_latency;
+  logic [23:0]       selected_previous;
+  logic              selected_valid;
+  logic [1:0]        selected_link;
+  logic [23:0]       difference;
+  logic [23:0]       drift;
+  logic              drift_small;
+  logic              difference_valid;
+  logic [1:0]        difference_link;
+  logic              within_range;
+  logic              agree;
+  logic              joins;
+  logic [3:0]        member_allowed;
+  logic [3:0]        all_enabled_members;
+
+  // Clock gate for the stored latencies and the evaluation datapath
+  assign unit_enable = (|marker_in) || (round_state == ROUND_EVALUATE);
+
+  tpg_clock_gate u_gate (
+    .clk         (core_clk),
+    .enable      (unit_enable),
+    .test_enable (scan_en),
+    .gated_clk   (gated_clk)
+  );
+
+  // Marker send rounds
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      trunk_enable_q <= 1'b0;
+    end else begin
+      trunk_enable_q <= cfg_trunk_enable;
+    end
+  end
+
+  assign send_marker = cfg_trunk_enable && (send_count == 24'd0);
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      send_count <= '0;
+    end else if (!cfg_trunk_enable) begin
+      send_count <= '0;
+    end else if (send_marker) begin
+      send_count <= cfg_marker_period - 24'd1;
+    end else begin
+      send_count <= send_count - 24'd1;
+    end
+  end
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      top_marker_req <= '0;
+    end else begin
+      top_marker_req <= send_marker ? cfg_link_enable : 4'b0000;
+    end
+  end
+
+  // Partition inputs
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      marker_in <= '0;
+    end else begin
+      marker_in <= link_marker_valid;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    for (int link = 0; link < 4; link++) begin
+      latency_in[link] <= link_marker_latency[link];
+    end
+  end
+
+  // Markers that join the round, without those that arrive during an evaluation
+  assign marker_taken = (round_state == ROUND_EVALUATE) ? 4'b0000 : marker_in & cfg_link_enable & {4{trunk_enable_q}};
+
+  always_ff @(posedge gated_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      for (int link = 0; link < 4; link++) begin
+        latency[link] <= '0;
+      end
+    end else begin
+      for (int link = 0; link < 4; link++) begin
+        if (marker_in[link] && (round_state != ROUND_EVALUATE)) begin
+          latency[link] <= latency_in[link];
+        end
+      end
+    end
+  end
+
+  // Receive rounds
+  assign round_close = (round_state == ROUND_OPEN) && (round_count == 24'd0);
+  assign round_timeout = (round_state == ROUND_IDLE) && (round_count == 24'd1) && !(|marker_taken);
+  assign step_last = step[5];
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      round_state <= ROUND_IDLE;
+      round_count <= '0;
+      step <= '0;
+    end else if (!trunk_enable_q) begin
+      round_state <= ROUND_IDLE;
+      round_count <= '0;
+      step <= '0;
+    end else begin
+      case (round_state)
+        ROUND_IDLE: begin
+          if (|marker_taken) begin
+            round_state <= ROUND_OPEN;
+            round_count <= {1'b0, cfg_marker_period[23:1]};
+          end else if (round_timeout) begin
+            round_state <= ROUND_EVALUATE;
+            round_count <= '0;
+          end else if (round_count != 24'd0) begin
+            round_count <= round_count - 24'd1;
+          end
+        end
+        ROUND_OPEN: begin
+          if (round_close) begin
+            round_state <= ROUND_EVALUATE;
+          end else begin
+            round_count <= round_count - 24'd1;
+          end
+        end
+        default: begin
+          step <= step + 6'd1;
+          if (step_last) begin
+            round_state <= ROUND_IDLE;
+            round_count <= cfg_marker_period;
+            step <= '0;
+          end
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      got <= '0;
+    end else if ((round_state == ROUND_IDLE) && (|marker_taken)) begin
+      got <= marker_taken;
+    end else if (round_state == ROUND_EVALUATE) begin
+      if (step_last) begin
+        got <= '0;
+      end
+    end else begin
+      got <= got | marker_taken;
+    end
+  end
+
+  // Evaluation takes four steps a link: select, subtract, use, and a spare one that keeps the
+  // count simple. Pass 0 finds the smallest latency, pass 1 decides membership, and the
+  // last step sets the offsets.
+  assign step_select = (round_state == ROUND_EVALUATE) && (step[1:0] == 2'd0) && !step_last;
+  assign step_consume = (round_state == ROUND_EVALUATE) && (step[1:0] == 2'd2) && !step_last;
+  assign step_link = step[3:2];
+  assign pass_minimum = !step[4];
+  assign pass_members = step[4];
+  assign member_allowed = cfg_link_enable & {4{trunk_enable_q}};
+  assign participating = member_allowed & (got | member);
+
+  always_ff @(posedge gated_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      selected_latency <= '0;
+      selected_previous <= '0;
+      selected_valid <= 1'b0;
+      selected_link <= '0;
+      difference <= '0;
+      drift <= '0;
+      difference_valid <= 1'b0;
+      difference_link <= '0;
+    end else begin
+      selected_latency <= latency[step_link];
+      selected_previous <= previous[step_link];
+      selected_valid <= step_select && participating[step_link];
+      selected_link <= step_link;
+      difference <= selected_latency - minimum;
+      drift <= selected_latency - selected_previous;
+      difference_valid <= selected_valid;
+      difference_link <= selected_link;
+    end
+  end
+
+  // A drift of -k has k - 1 in its inverted low byte, so no negation is needed
+  assign drift_small = drift[23] ? ((&drift[23:8]) && (~drift[7:0] < cfg_skew_tolerance)) : ((drift[23:8] == 16'd0) && (drift[7:0] <= cfg_skew_tolerance));
+  assign within_range = (difference[23:12] == 12'd0) && (difference[11:0] <= cfg_skew_max);
+  assign agree = previous_valid[difference_link] && got[difference_link] && drift_small;
+  assign joins = difference_valid && within_range && (got[difference_link] ? (member[difference_link] || agree) : !missed[difference_link]);
+
+  // Smallest latency of the round, compared as a signed difference
+  always_ff @(posedge gated_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      minimum <= '0;
+      minimum_valid <= 1'b0;
+    end else if (round_state == ROUND_EVALUATE) begin
+      if (step == 6'd0) begin
+        minimum_valid <= 1'b0;
+      end else if (pass_minimum && step_consume && difference_valid) begin
+        if (!minimum_valid || difference[23]) begin
+          minimum <= latency[difference_link];
+          minimum_valid <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // Membership and distance above the smallest
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      candidate <= '0;
+      missed <= '0;
+      previous_valid <= '0;
+    end else if (!trunk_enable_q) begin
+      candidate <= '0;
+      missed <= '0;
+      previous_valid <= '0;
+    end else if (pass_members && step_consume) begin
+      candidate[difference_link] <= joins;
+      missed[difference_link] <= !got[difference_link];
+      previous_valid[difference_link] <= got[difference_link];
+    end
+  end
+
+  always_ff @(posedge gated_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      for (int link = 0; link < 4; link++) begin
+        previous[link] <= '0;
+        above[link] <= '0;
+      end
+      maximum_above <= '0;
+    end else if ((round_state == ROUND_EVALUATE) && pass_members) begin
+      if (step == 6'd16) begin
+        maximum_above <= '0;
+      end else if (step_consume) begin
+        previous[difference_link] <= latency[difference_link];
+        above[difference_link] <= difference[11:0];
+        if (joins && (difference[11:0] > maximum_above)) begin
+          maximum_above <= difference[11:0];
+        end
+      end
+    end
+  end
+
+  // Offsets and membership take effect together at the end of a round
+  always_ff @(posedge gated_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      for (int link = 0; link < 4; link++) begin
+        offset[link] <= '0;
+      end
+    end else if ((round_state == ROUND_EVALUATE) && step_last) begin
+      for (int link = 0; link < 4; link++) begin
+        offset[link] <= candidate[link] ? (maximum_above - above[link]) : 12'd0;
+      end
+    end
+  end
+
+  // A disabled link leaves at once, the others only at the end of a round
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      member <= '0;
+    end else if ((round_state == ROUND_EVALUATE) && step_last) begin
+      member <= candidate & member_allowed;
+    end else begin
+      member <= member & member_allowed;
+    end
+  end
+
+  // Formed once every enabled link is a member, until the trunk is disabled
+  assign all_enabled_members = member | ~cfg_link_enable;
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      trunk_formed <= 1'b0;
+    end else if (!trunk_enable_q) begin
+      trunk_formed <= 1'b0;
+    end else if ((&all_enabled_members) && (|member)) begin
+      trunk_formed <= 1'b1;
+    end
+  end
+
+endmodule
