@@ -1,0 +1,38 @@
+# Granite-TPG
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+
+LEVELS  := tpg_link tpg
+SIGNOFF ?= signoff
+
+include flow/flow.mk
+-include model/model.mk
+
+.PHONY: help ci ci-lock ci-bench ci-flow ci-early signoff signoff-% bench-% early-%
+
+help:
+	@echo "ci               what CI runs: lock, design and bench of both levels, the partition"
+	@echo "                 through global placement with its checks and equivalence, early sign-off"
+	@echo "bench-LEVEL      design and bench checks of one level"
+	@echo "early-LEVEL      sign-off of constraints on the placed or synthesized level"
+	@echo "signoff          every level from a clean build through placement, then the sign-off command"
+	@echo "model            the protocol models (outside CI)"
+	@$(MAKE) --no-print-directory flow-help
+
+# Sign-off groups while working
+bench-%:
+	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench --out $(FLOW_BUILD)/signoff/$*.bench
+
+early-tpg_link: $(FLOW_BUILD)/tpg_link/5_global.def
+	$(SIGNOFF) run signoff/tpg_link.toml --early $< --out $(FLOW_BUILD)/signoff/tpg_link.early
+
+early-tpg: $(FLOW_BUILD)/tpg/1_synth.v
+	$(SIGNOFF) run signoff/tpg.toml --early $< --out $(FLOW_BUILD)/signoff/tpg.early
+
+signoff:
+	for level in $(LEVELS); do $(SIGNOFF) run signoff/$$level.toml --out $(FLOW_BUILD)/signoff/$$level || exit 1; done
+
+# Continuous integration
+ci:
+	bash scripts/ci.sh

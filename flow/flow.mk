@@ -1,0 +1,163 @@
+# Layout flow of the partition and the top, included by the top Makefile
+#
+# A stage reruns when the content of one of its inputs changes: each stage has an
+# .inputs file of sha256 sums that is rewritten only when a sum changes.
+
+include tools/tools.mk
+
+FLOW_BUILD     ?= build
+FLOW_RUNS      ?= runs
+FLOW_PICTURE   ?= QT_QPA_PLATFORM=offscreen openroad -no_splash -exit
+FLOW_LEVELS    := tpg_link tpg
+FLOW_SRAMS     := RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+
+# Sources and constraints of each level
+flow_json = $(shell python3 -c 'import json, sys;   value = json.load(open(sys.argv[1]));   [value := value[key] for key in sys.argv[2:]];   print(" ".join(value))' designs/$(1).json $(2))
+FLOW_FILES_tpg_link ?= $(call flow_json,tpg_link,files)
+FLOW_FILES_tpg      ?= $(call flow_json,tpg,files)
+FLOW_SDC_tpg_link   ?= $(call flow_json,tpg_link,flow sdc)
+FLOW_SDC_tpg        ?= $(call flow_json,tpg,flow sdc)
+
+# Every constraint file that a level's SDC may source
+flow_constraints = $(sort $(FLOW_SDC_$(1)) $(wildcard constraints/*.sdc constraints/$(1)/*.sdc))
+
+FLOW_MACROS_tpg_link := $(FLOW_SRAMS)
+FLOW_MACROS_tpg      :=
+FLOW_BLOCKS_tpg_link :=
+FLOW_BLOCKS_tpg      := tpg_link
+FLOW_KEEP_tpg_link   := link_rx_decode link_rx_crc link_credit link_desc link_rx_write link_rx_read link_tx_write link_tx_frame
+FLOW_KEEP_tpg        := tpg_dist tpg_merge tpg_apb tpg_regs
+FLOW_CLOCKS_tpg_link := core_clk
+FLOW_CLOCKS_tpg      := core_clk apb_clk
+FLOW_RESETS_tpg_link := core_rst_n=0
+FLOW_RESETS_tpg      := core_rst_n=0 apb_rst_n=0
+
+FLOW_LIB_SCRIPTS := flow/lib/flow.tcl
+FLOW_SCAN_SCRIPTS := flow/lib/flow.tcl flow/lib/scan.tcl
+FLOW_ABSTRACT_DIR := $(FLOW_BUILD)/tpg_link/abstract
+
+.PHONY: flow-help FORCE
+FORCE:
+
+flow-help:
+	@echo "flow-synth-LEVEL    synthesis of tpg_link or tpg"
+	@echo "flow-global-LEVEL   through global placement and scan stitching"
+	@echo "flow-place-LEVEL    through detailed placement, timing report and picture"
+	@echo "flow-check-LEVEL    floorplan and scan targets on the placed level"
+	@echo "flow-abstract       the placed partition's LEF and timing views (estimates)"
+	@echo "flow-ci             partition through global placement, checks and equivalence"
+	@echo "flow-clean-LEVEL    remove one level's build"
+
+# Stamp of a stage's inputs: $(1) stamp file, $(2) input files, $(3) settings
+define flow_stamp
+$(1): $(2) FORCE
+	@mkdir -p $$(@D)
+	@{ echo "$(3)"; sha256sum $(2); } > $$@.new
+	@cmp -s $$@.new $$@ && rm -f $$@.new || mv -f $$@.new $$@
+endef
+
+# One layout script in the layout tool: $(1) level, $(2) script, $(3) log, $(4) corner (default slow)
+define flow_layout
+	@echo "layout: $(1) $(notdir $(2)) $(4)"
+	@FLOW_LEVEL=$(1) FLOW_CORNER=$(4) FLOW_DIR=$(FLOW_BUILD)/$(1) FLOW_SDC="$(FLOW_SDC_$(1))" \
+	FLOW_MACROS="$(FLOW_MACROS_$(1))" FLOW_BLOCKS="$(FLOW_BLOCKS_$(1))" FLOW_BLOCK_DIR=$(FLOW_ABSTRACT_DIR) \
+	FLOW_BLOCK_SUMMARY=$(FLOW_BUILD)/tpg_link/reports/8_summary.rpt FLOW_NETLIST=$(FLOW_BUILD)/$(1)/1_synth.v \
+	$(LAYOUT) -log $(FLOW_BUILD)/$(1)/logs/$(3).log $(2) > /dev/null || (grep -E "ERROR|Error" $(FLOW_BUILD)/$(1)/logs/$(3).log | tail -5; exit 1)
+endef
+
+define flow_level
+
+# Synthesis
+$(eval $(call flow_stamp,$(FLOW_BUILD)/$(1)/1_synth.inputs,$(FLOW_FILES_$(1)) $(call flow_constraints,$(1)) tools/synth.tcl,$(1) $(FLOW_BLOCKS_$(1)) $(FLOW_KEEP_$(1))))
+$(FLOW_BUILD)/$(1)/1_synth.v: $(FLOW_BUILD)/$(1)/1_synth.inputs
+	@echo "synthesis: $(1)"
+	@mkdir -p $(FLOW_BUILD)/$(1)/1_synth $(FLOW_BUILD)/$(1)/logs
+	@rm -rf $(FLOW_BUILD)/$(1)/1_synth/stages $(FLOW_BUILD)/$(1)/1_synth/run.json
+	@SYNTH_TOP=$(1) SYNTH_FILES="$(FLOW_FILES_$(1))" SYNTH_BLACKBOXES="$(FLOW_BLOCKS_$(1))" \
+	SYNTH_MACROS="$(FLOW_MACROS_$(1))" SYNTH_KEEP="$(FLOW_KEEP_$(1))" SYNTH_SDC="$(FLOW_SDC_$(1))" \
+	SYNTH_OUT_DIR=$(FLOW_BUILD)/$(1)/1_synth SYNTH_NETLIST=$$@ FLOW_THREADS=$(FLOW_THREADS) \
+	$$(call synthesize,$(FLOW_BUILD)/$(1)/1_synth) > $(FLOW_BUILD)/$(1)/logs/1_synth.log 2>&1 || (tail -20 $(FLOW_BUILD)/$(1)/logs/1_synth.log; exit 1)
+	@grep -E '^(cells|registers|area) ' $(FLOW_BUILD)/$(1)/1_synth/results.rpt
+
+# Floorplan, scan replacement, grid, global placement, stitching, detailed placement
+$(eval $(call flow_stamp,$(FLOW_BUILD)/$(1)/2_floorplan.inputs,$(FLOW_BUILD)/$(1)/1_synth.v $(call flow_constraints,$(1)) $(FLOW_LIB_SCRIPTS) flow/stages/floorplan.tcl flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl $(if $(FLOW_BLOCKS_$(1)),$(FLOW_ABSTRACT_DIR)/tpg_link.lef $(FLOW_ABSTRACT_DIR)/tpg_link_slow.lib)))
+$(eval $(call flow_stamp,$(FLOW_BUILD)/$(1)/3_scan.inputs,$(FLOW_BUILD)/$(1)/2_floorplan.def $(FLOW_SCAN_SCRIPTS) flow/stages/scan.tcl flow/$(1)/setup.tcl))
+$(eval $(call flow_stamp,$(FLOW_BUILD)/$(1)/4_grid.inputs,$(FLOW_BUILD)/$(1)/3_scan.def $(FLOW_LIB_SCRIPTS) flow/stages/grid.tcl flow/$(1)/setup.tcl flow/$(1)/grid.tcl))
+$(eval $(call flow_stamp,$(FLOW_BUILD)/$(1)/5_global.inputs,$(FLOW_BUILD)/$(1)/4_grid.def $(FLOW_LIB_SCRIPTS) flow/stages/global.tcl flow/$(1)/setup.tcl))
+$(eval $(call flow_stamp,$(FLOW_BUILD)/$(1)/6_stitch.inputs,$(FLOW_BUILD)/$(1)/5_global.def $(FLOW_SCAN_SCRIPTS) flow/stages/stitch.tcl flow/$(1)/setup.tcl))
+$(eval $(call flow_stamp,$(FLOW_BUILD)/$(1)/7_place.inputs,$(FLOW_BUILD)/$(1)/6_stitch.def $(FLOW_LIB_SCRIPTS) flow/stages/detail.tcl flow/$(1)/setup.tcl flow/$(1)/clock.tcl flow/$(1)/eco.tcl))
+
+$(FLOW_BUILD)/$(1)/2_floorplan.def: $(FLOW_BUILD)/$(1)/2_floorplan.inputs
+	$(call flow_layout,$(1),flow/stages/floorplan.tcl,2_floorplan)
+$(FLOW_BUILD)/$(1)/3_scan.def: $(FLOW_BUILD)/$(1)/3_scan.inputs
+	$(call flow_layout,$(1),flow/stages/scan.tcl,3_scan)
+$(FLOW_BUILD)/$(1)/4_grid.def: $(FLOW_BUILD)/$(1)/4_grid.inputs
+	$(call flow_layout,$(1),flow/stages/grid.tcl,4_grid)
+$(FLOW_BUILD)/$(1)/5_global.def: $(FLOW_BUILD)/$(1)/5_global.inputs
+	$(call flow_layout,$(1),flow/stages/global.tcl,5_global)
+$(FLOW_BUILD)/$(1)/6_stitch.def: $(FLOW_BUILD)/$(1)/6_stitch.inputs
+	$(call flow_layout,$(1),flow/stages/stitch.tcl,6_stitch)
+$(FLOW_BUILD)/$(1)/7_place.def: $(FLOW_BUILD)/$(1)/7_place.inputs
+	$(call flow_layout,$(1),flow/stages/detail.tcl,7_place)
+
+# Placed timing at the slow corner, and a picture
+$(eval $(call flow_stamp,$(FLOW_BUILD)/$(1)/8_report.inputs,$(FLOW_BUILD)/$(1)/7_place.def $(FLOW_LIB_SCRIPTS) flow/stages/report.tcl flow/$(1)/setup.tcl))
+$(FLOW_BUILD)/$(1)/reports/8_timing.rpt: $(FLOW_BUILD)/$(1)/8_report.inputs
+	$(call flow_layout,$(1),flow/stages/report.tcl,8_report)
+	@cat $(FLOW_BUILD)/$(1)/reports/8_summary.rpt
+
+$(FLOW_RUNS)/$(1)_placed.png: $(FLOW_BUILD)/$(1)/7_place.def flow/stages/picture.tcl
+	@echo "picture: $(1)"
+	@FLOW_LEVEL=$(1) FLOW_DIR=$(FLOW_BUILD)/$(1) FLOW_MACROS="$(FLOW_MACROS_$(1))" FLOW_BLOCKS="$(FLOW_BLOCKS_$(1))" \
+	FLOW_BLOCK_DIR=$(FLOW_ABSTRACT_DIR) FLOW_PICTURE_OUT=$$@ \
+	$(FLOW_PICTURE) flow/stages/picture.tcl > $(FLOW_BUILD)/$(1)/logs/picture.log 2>&1
+
+# Floorplan and scan targets
+flow-check-$(1): $(FLOW_BUILD)/$(1)/7_place.def $(if $(FLOW_BLOCKS_$(1)),$(FLOW_BUILD)/tpg_link/reports/8_timing.rpt)
+	@rm -f $(FLOW_BUILD)/$(1)/reports/9_check.rpt
+	$(call flow_layout,$(1),scripts/check_floorplan.tcl,9_check); status=$$$$?; cat $(FLOW_BUILD)/$(1)/reports/9_check.rpt 2>/dev/null; exit $$$$status
+
+.PHONY: flow-synth-$(1) flow-global-$(1) flow-place-$(1) flow-check-$(1) flow-clean-$(1)
+flow-synth-$(1): $(FLOW_BUILD)/$(1)/1_synth.v
+flow-global-$(1): $(FLOW_BUILD)/$(1)/6_stitch.def
+flow-place-$(1): $(FLOW_BUILD)/$(1)/reports/8_timing.rpt $(FLOW_RUNS)/$(1)_placed.png
+flow-clean-$(1):
+	rm -rf $(FLOW_BUILD)/$(1)
+endef
+
+$(foreach level,$(FLOW_LEVELS),$(eval $(call flow_level,$(level))))
+
+# The placed partition's abstract for the top: LEF and a timing view of each corner, each
+# written in a session of its own so that no view takes another corner's delays. They are estimates.
+FLOW_ABSTRACT_VIEWS := $(FLOW_ABSTRACT_DIR)/tpg_link.lef $(foreach corner,slow typical fast,$(FLOW_ABSTRACT_DIR)/tpg_link_$(corner).lib)
+$(eval $(call flow_stamp,$(FLOW_BUILD)/tpg_link/abstract.inputs,$(FLOW_BUILD)/tpg_link/7_place.def $(FLOW_LIB_SCRIPTS) flow/stages/abstract.tcl $(call flow_constraints,tpg_link)))
+$(FLOW_ABSTRACT_VIEWS) &: $(FLOW_BUILD)/tpg_link/abstract.inputs
+	@mkdir -p $(FLOW_ABSTRACT_DIR)
+	$(call flow_layout,tpg_link,flow/stages/abstract.tcl,abstract_slow,slow)
+	$(call flow_layout,tpg_link,flow/stages/abstract.tcl,abstract_typical,typical)
+	$(call flow_layout,tpg_link,flow/stages/abstract.tcl,abstract_fast,fast)
+
+.PHONY: flow-abstract flow-ci
+flow-abstract: $(FLOW_ABSTRACT_VIEWS)
+
+# CI: the partition through global placement, its layout checks, then equivalence with the RTL
+flow-ci:
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(FLOW_BUILD)/tpg_link/6_stitch.def && \
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) flow-ci-checks && \
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) flow-ci-equivalence; \
+	status=$$?; echo "flow-ci: $$(( $$(date +%s) - start )) s, exit $$status"; exit $$status
+
+.PHONY: flow-ci-checks flow-ci-equivalence
+flow-ci-checks: $(FLOW_BUILD)/tpg_link/6_stitch.def
+	@rm -f $(FLOW_BUILD)/tpg_link/reports/ci.rpt
+	$(call flow_layout,tpg_link,flow/stages/ci.tcl,ci); status=$$?; cat $(FLOW_BUILD)/tpg_link/reports/ci.rpt 2>/dev/null; exit $$status
+	@if grep -E '$(LAYOUT_UNMATCHED)' $(FLOW_BUILD)/tpg_link/logs/ci.log; then \
+	  echo "flow-ci: a constraint matches nothing"; exit 1; fi
+	@if grep -iE '$(LAYOUT_UNCONSTRAINED)' $(FLOW_BUILD)/tpg_link/logs/ci.log; then \
+	  echo "flow-ci: an endpoint is unconstrained"; exit 1; fi
+
+flow-ci-equivalence: $(FLOW_BUILD)/tpg_link/6_stitch.def
+	$(EQUIVALENCE) tpg_link $(FLOW_BUILD)/tpg_link/6_stitch.v $(FLOW_BUILD)/tpg_link/1_synth/stages \
+	  $(FLOW_BUILD)/tpg_link/equivalence "$(FLOW_CLOCKS_tpg_link)" "$(FLOW_RESETS_tpg_link)" "$(FLOW_MACROS_tpg_link)" "$(FLOW_BLOCKS_tpg_link)" \
+	  $(FLOW_FILES_tpg_link)

@@ -1,0 +1,54 @@
+# Buffer trees, repair and detailed placement
+source flow/lib/flow.tcl
+source flow/$env(FLOW_LEVEL)/setup.tcl
+
+flow_open 6_stitch
+source flow/$env(FLOW_LEVEL)/clock.tcl
+
+# The fences have steered the global placement. Repair buffers join no group, and legalizing
+# would push every buffer inside a fence out to its edge, so the fences go before repair.
+set block [ord::get_db_block]
+foreach group [$block getGroups] {
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
+
+# Buffers from synthesis and placement go, so that the trees and edits see the plain nets
+remove_buffers
+
+# Resets and scan_en reach thousands of flops. Repair alone strings their buffers into long
+# chains that miss recovery, so each gets a balanced tree, and repair may only add repeaters
+# to it before the tree is held.
+set roots [flow_tree_nets {RESET_B SCE} $tree_minimum_loads]
+foreach net $roots {
+  lassign [flow_buffer_tree $net $tree_buffer $tree_fanout] levels buffers
+  puts "detail: tree of [$net getName], $levels levels, $buffers buffers"
+}
+source flow/$env(FLOW_LEVEL)/eco.tcl
+estimate_parasitics -placement
+repair_design -case_ports
+foreach net $roots {
+  set_dont_touch [lmap member [flow_tree_members $net] {get_nets [$member getName]}]
+}
+
+repair_timing -setup -setup_margin 0.0
+
+# Timing repair leaves some slews and loads beyond the limits, so the design is repaired once more
+repair_design -case_ports
+
+detailed_placement
+
+# Legalizing moves repair buffers out of the fences, so timing and limits are repaired again on
+# the legal places, twice, because the second limit repair costs some of the first timing repair
+foreach round {1 2} {
+  estimate_parasitics -placement
+  repair_timing -setup -setup_margin 0.0
+  repair_design -case_ports
+  detailed_placement
+}
+check_placement -verbose
+
+flow_save 7_place
+write_verilog $flow_dir/7_place.v

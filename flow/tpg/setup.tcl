@@ -1,0 +1,75 @@
+# Port group top settings, by stage
+
+# Floorplan
+# Four partitions in a row on the south edge, over a strip for the link port buffers,
+# and the top band above them. The width holds four partitions (810.39 um each), three
+# channels and a margin. The height follows the partition's abstract and the band.
+set die_width        3350.0
+set core_margin      3.78
+set row_height       3.78
+set partition_gap    30.0
+set port_strip       30.0
+set partitions       {u_link0 u_link1 u_link2 u_link3}
+set partition_halo   2.0
+
+# Unit fences in the top band, by instance prefix, for the global placement. They leave a
+# channel along the partitions' north edges, where the buses enter the partitions.
+set unit_guides {
+  centre {u_dist u_merge}
+  west   {u_apb u_regs}
+}
+set guide_density  0.6
+set guide_corridor 30.0
+
+# The band holds the top's cells at the fence density, over the bus channel. The first
+# placement gave 537,000 um2 of cells (synthesis 390,000, scan twins 79,000, repair 68,000).
+set top_cell_area_estimate 537000.0
+set top_band [expr {ceil($top_cell_area_estimate / $guide_density / ($die_width - 2 * $core_margin) / $row_height) * $row_height + $guide_corridor}]
+
+# Pins
+set north_pins  {sw_* core_clk}
+set north_pin_span 1200.0
+set west_pins   {apb_* scan_* core_rst_n}
+set clock_pin   core_clk
+set pin_layer_vertical   Metal2
+set pin_layer_horizontal Metal3
+
+# Layers
+set flow_signal_layers Metal2-Metal5
+set flow_dont_use {
+  sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dlh* sg13g2_dll* sg13g2_dlygate*
+  sg13g2_dfrbp* sg13g2_sdfbbp_1 sg13g2_ebufn_* sg13g2_einvn_* sg13g2_antennanp
+}
+
+# Power grid
+set rail_width          0.44
+set strap_width         2.2
+set strap_pitch         50.4
+set strap_offset        25.2
+
+# Scan
+set scan_enable        scan_en
+set scan_domains       {{core_clk {16 17 18}} {apb_clk {19}}}
+set scan_band          37.8
+set scan_last_excluded {*sync*.stage1*}
+
+# Placement and repair
+set place_density      0.55
+set tree_buffer        sg13g2_buf_8
+set tree_fanout        8
+set tree_minimum_loads 64
+
+# Checks of the placed top, where the partitions count with their contents
+set flat_utilization           52.0
+set flat_utilization_tolerance 3.0
+set keepout_halo               $partition_halo
+set macro_orientations         {u_link0 R0 u_link1 R0 u_link2 R0 u_link3 R0}
+set pin_sides [list \
+  bottom {link0_*} u_link0 \
+  bottom {link1_*} u_link1 \
+  bottom {link2_*} u_link2 \
+  bottom {link3_*} u_link3 \
+  top    $north_pins [list [expr {($die_width - $north_pin_span) / 2}] [expr {($die_width + $north_pin_span) / 2}]] \
+  left   $west_pins *]
+set max_signal_layer           Metal5
+set supply_pin_layer           TopMetal2
