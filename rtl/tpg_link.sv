@@ -1,6 +1,6 @@
 // Link partition: one 2GFC inter-switch link of the trunk
 module tpg_link #(
-  parameter int DESC_DEPTH = 32
+  parameter int DESC_DEPTH = tpg_pkg::DESC_DEPTH
 ) (
   // clock, reset, scan
   input  logic        core_clk,
@@ -85,5 +85,457 @@ module tpg_link #(
   output logic        event_underrun,
   output logic        event_credit_recovered
 );
+
+
+  localparam int COUNT_WIDTH = $clog2(DESC_DEPTH + 1);
+
+  // Frames queued in the transmit buffer. The distributor adds a frame only while at most
+  // 48 beats are queued, which allows 16 minimum frames, one partly sent and the new one.
+  localparam int TX_FRAMES = 18;
+  localparam int FRAME_WIDTH = $clog2(TX_FRAMES);
+
+  assign scan_out = '0;
+
+  // reset
+  logic rst_n;
+
+  tpg_reset_sync u_reset_sync (
+    .clk        (core_clk),
+    .rst_n      (core_rst_n),
+    .scan_mode  (scan_mode),
+    .sync_rst_n (rst_n)
+  );
+
+  // registers at the top edge
+  logic [23:0] time_local;
+  logic        enable_reg;
+  logic        member_reg;
+  logic [3:0]  bb_sc_n_reg;
+  logic        marker_request;
+  logic        grant_reg;
+  logic        discard_reg;
+  logic        credit_reg;
+
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      time_local <= '0;
+      enable_reg <= 1'b0;
+      member_reg <= 1'b0;
+      bb_sc_n_reg <= '0;
+      marker_request <= 1'b0;
+      grant_reg <= 1'b0;
+      discard_reg <= 1'b0;
+      credit_reg <= 1'b0;
+    end else begin
+      time_local <= top_time;
+      enable_reg <= top_enable;
+      member_reg <= top_member;
+      bb_sc_n_reg <= top_bb_sc_n;
+      marker_request <= top_marker_req;
+      grant_reg <= merge_grant;
+      discard_reg <= merge_discard;
+      credit_reg <= merge_credit;
+    end
+  end
+
+  // receive decode
+  logic [31:0] check_word;
+  logic        check_start;
+  logic        check_update;
+  logic        check_end;
+  logic        frame_sof;
+  logic        frame_data;
+  logic [31:0] frame_word;
+  logic        frame_eof;
+  logic [2:0]  frame_eof_code;
+  logic        frame_truncate;
+  logic [2:0]  sof_code;
+  logic [23:0] sof_stamp;
+  logic [23:0] sof_base;
+  logic [15:0] sof_time;
+  logic        sof_time_good;
+  logic        rx_r_rdy;
+  logic        rx_bb_scs;
+  logic        rx_bb_scr;
+  logic        line_active;
+  logic [1:0]  line_primitive;
+  logic        buffer_empty;
+  logic        crc_good;
+
+  link_rx_decode u_rx_decode (
+    .clk            (core_clk),
+    .rst_n          (rst_n),
+    .scan_en        (scan_en),
+    .link_rx_data   (link_rx_data),
+    .link_rx_ctrl   (link_rx_ctrl),
+    .link_rx_valid  (link_rx_valid),
+    .link_enable    (enable_reg),
+    .time_local     (time_local),
+    .buffer_empty   (buffer_empty),
+    .check_word     (check_word),
+    .check_start    (check_start),
+    .check_update   (check_update),
+    .check_end      (check_end),
+    .frame_sof      (frame_sof),
+    .frame_data     (frame_data),
+    .frame_word     (frame_word),
+    .frame_eof      (frame_eof),
+    .frame_eof_code (frame_eof_code),
+    .frame_truncate (frame_truncate),
+    .sof_code       (sof_code),
+    .sof_stamp      (sof_stamp),
+    .sof_base       (sof_base),
+    .sof_time       (sof_time),
+    .sof_time_good  (sof_time_good),
+    .rx_r_rdy       (rx_r_rdy),
+    .rx_bb_scs      (rx_bb_scs),
+    .rx_bb_scr      (rx_bb_scr),
+    .marker_valid   (link_marker_valid),
+    .marker_latency (link_marker_latency),
+    .peer_member    (link_peer_member),
+    .line_active    (line_active),
+    .line_primitive (line_primitive),
+    .link_up        (link_up)
+  );
+
+  link_rx_crc u_rx_crc (
+    .clk          (core_clk),
+    .rst_n        (rst_n),
+    .scan_en      (scan_en),
+    .check_word   (check_word),
+    .check_start  (check_start),
+    .check_update (check_update),
+    .check_end    (check_end),
+    .crc_good     (crc_good)
+  );
+
+  // receive write and descriptors
+  logic [COUNT_WIDTH-1:0] held_count;
+  logic                   store_start;
+  logic                   open_valid;
+  logic [9:0]             open_start;
+  logic [8:0]             open_beats;
+  logic [23:0]            open_tx_time;
+  logic                   open_error;
+  logic                   open_close;
+  logic [2:0]             close_eof_code;
+  logic                   close_error;
+  logic                   close_half;
+  logic                   open_drop;
+  logic                   rx_write_clk;
+  logic                   rx_ram_write;
+  logic [8:0]             rx_write_address;
+  logic [63:0]            rx_write_data;
+  logic                   free_oldest;
+  logic                   free_later;
+  logic                   pop_request;
+  logic                   issued_set;
+  logic                   head0_granted;
+  logic                   head0_issued;
+  logic [9:0]             head0_start;
+  logic                   head0_half;
+  logic [2:0]             head0_sof;
+  logic [2:0]             head0_eof;
+  logic                   head1_granted;
+  logic                   head1_issued;
+  logic [8:0]             head1_start;
+  logic                   head1_half;
+  logic [2:0]             head1_sof;
+  logic [2:0]             head1_eof;
+
+  assign buffer_empty = held_count == '0;
+
+  link_rx_write #(
+    .DESC_DEPTH (DESC_DEPTH)
+  ) u_rx_write (
+    .clk            (core_clk),
+    .rst_n          (rst_n),
+    .scan_en        (scan_en),
+    .frame_sof      (frame_sof),
+    .frame_data     (frame_data),
+    .frame_word     (frame_word),
+    .frame_eof      (frame_eof),
+    .frame_eof_code (frame_eof_code),
+    .frame_truncate (frame_truncate),
+    .sof_base       (sof_base),
+    .sof_time       (sof_time),
+    .sof_time_good  (sof_time_good),
+    .crc_good       (crc_good),
+    .held_count     (held_count),
+    .oldest_valid   (head0_valid),
+    .oldest_start   (head0_start),
+    .open_drop      (open_drop),
+    .store_start    (store_start),
+    .open_valid     (open_valid),
+    .open_start     (open_start),
+    .open_beats     (open_beats),
+    .open_tx_time   (open_tx_time),
+    .open_error     (open_error),
+    .open_close     (open_close),
+    .close_eof_code (close_eof_code),
+    .close_error    (close_error),
+    .close_half     (close_half),
+    .ram_clk        (rx_write_clk),
+    .ram_write      (rx_ram_write),
+    .ram_address    (rx_write_address),
+    .ram_data       (rx_write_data)
+  );
+
+  link_desc #(
+    .DESC_DEPTH (DESC_DEPTH)
+  ) u_desc (
+    .clk            (core_clk),
+    .rst_n          (rst_n),
+    .scan_en        (scan_en),
+    .store_start    (store_start),
+    .open_valid     (open_valid),
+    .open_start     (open_start),
+    .open_beats     (open_beats),
+    .open_tx_time   (open_tx_time),
+    .open_error     (open_error),
+    .sof_code       (sof_code),
+    .sof_stamp      (sof_stamp),
+    .open_close     (open_close),
+    .close_eof_code (close_eof_code),
+    .close_error    (close_error),
+    .close_half     (close_half),
+    .open_drop      (open_drop),
+    .grant          (grant_reg),
+    .discard        (discard_reg),
+    .pop_request    (pop_request),
+    .issued_set     (issued_set),
+    .held_count     (held_count),
+    .free_oldest    (free_oldest),
+    .free_later     (free_later),
+    .head0_granted  (head0_granted),
+    .head0_issued   (head0_issued),
+    .head0_start    (head0_start),
+    .head0_half     (head0_half),
+    .head0_sof      (head0_sof),
+    .head0_eof      (head0_eof),
+    .head1_granted  (head1_granted),
+    .head1_issued   (head1_issued),
+    .head1_start    (head1_start),
+    .head1_half     (head1_half),
+    .head1_sof      (head1_sof),
+    .head1_eof      (head1_eof),
+    .head0_valid    (head0_valid),
+    .head0_done     (head0_done),
+    .head0_error    (head0_error),
+    .head0_tx_time  (head0_tx_time),
+    .head0_stamp    (head0_stamp),
+    .head0_beats    (head0_beats),
+    .head1_valid    (head1_valid),
+    .head1_done     (head1_done),
+    .head1_error    (head1_error),
+    .head1_tx_time  (head1_tx_time),
+    .head1_stamp    (head1_stamp),
+    .head1_beats    (head1_beats)
+  );
+
+  // receive read
+  logic        rx_read_clk;
+  logic        rx_ram_read;
+  logic [8:0]  rx_read_address;
+  logic [63:0] rx_read_data;
+
+  link_rx_read u_rx_read (
+    .clk           (core_clk),
+    .rst_n         (rst_n),
+    .scan_en       (scan_en),
+    .credit        (credit_reg),
+    .head0_valid   (head0_valid),
+    .head0_done    (head0_done),
+    .head0_granted (head0_granted),
+    .head0_issued  (head0_issued),
+    .head0_error   (head0_error),
+    .head0_half    (head0_half),
+    .head0_sof     (head0_sof),
+    .head0_eof     (head0_eof),
+    .head0_start   (head0_start[8:0]),
+    .head0_beats   (head0_beats),
+    .head1_valid   (head1_valid),
+    .head1_done    (head1_done),
+    .head1_granted (head1_granted),
+    .head1_issued  (head1_issued),
+    .head1_error   (head1_error),
+    .head1_half    (head1_half),
+    .head1_sof     (head1_sof),
+    .head1_eof     (head1_eof),
+    .head1_start   (head1_start),
+    .head1_beats   (head1_beats),
+    .issued_set    (issued_set),
+    .pop_request   (pop_request),
+    .ram_clk       (rx_read_clk),
+    .ram_read      (rx_ram_read),
+    .ram_address   (rx_read_address),
+    .ram_data      (rx_read_data),
+    .rd_valid      (rd_valid),
+    .rd_data       (rd_data),
+    .rd_first      (rd_first),
+    .rd_last       (rd_last),
+    .rd_half       (rd_half),
+    .rd_sof        (rd_sof),
+    .rd_eof        (rd_eof),
+    .rd_error      (rd_error)
+  );
+
+  link_rx_buffer u_rx_buffer (
+    .write_clk     (rx_write_clk),
+    .write_enable  (rx_ram_write),
+    .write_address (rx_write_address),
+    .write_data    (rx_write_data),
+    .read_clk      (rx_read_clk),
+    .read_enable   (rx_ram_read),
+    .read_address  (rx_read_address),
+    .read_data     (rx_read_data)
+  );
+
+  // transmit write
+  logic                   tx_write_clk;
+  logic                   tx_ram_write;
+  logic [7:0]             tx_write_address;
+  logic [63:0]            tx_write_data;
+  logic [8:0]             tx_write_pointer;
+  logic [FRAME_WIDTH-1:0] frame_read;
+  logic [FRAME_WIDTH:0]   frame_write;
+  logic                   frame_filling;
+  logic [2:0]             queued_sof;
+  logic [15:0]            queued_time;
+  logic [8:0]             queued_end;
+  logic                   queued_half;
+  logic [2:0]             queued_eof;
+
+  link_tx_write #(
+    .TX_FRAMES (TX_FRAMES)
+  ) u_tx_write (
+    .clk           (core_clk),
+    .rst_n         (rst_n),
+    .scan_en       (scan_en),
+    .dist_valid    (dist_valid),
+    .dist_data     (dist_data),
+    .dist_first    (dist_first),
+    .dist_last     (dist_last),
+    .dist_half     (dist_half),
+    .dist_sof      (dist_sof),
+    .dist_eof      (dist_eof),
+    .dist_time     (dist_time[15:0]),
+    .ram_clk       (tx_write_clk),
+    .ram_write     (tx_ram_write),
+    .ram_address   (tx_write_address),
+    .ram_data      (tx_write_data),
+    .write_pointer (tx_write_pointer),
+    .frame_read    (frame_read),
+    .frame_write   (frame_write),
+    .frame_filling (frame_filling),
+    .frame_sof     (queued_sof),
+    .frame_time    (queued_time),
+    .frame_end     (queued_end),
+    .frame_half    (queued_half),
+    .frame_eof     (queued_eof)
+  );
+
+  // transmit buffer and framer
+  logic        tx_read_clk;
+  logic        tx_ram_read;
+  logic [7:0]  tx_read_address;
+  logic [63:0] tx_read_data;
+  logic        r_rdy_due;
+  logic        bb_scs_due;
+  logic        bb_scr_due;
+  logic        r_rdy_sent;
+  logic        bb_scs_sent;
+  logic        bb_scr_sent;
+  logic        eof_sent;
+
+  link_tx_buffer u_tx_buffer (
+    .write_clk     (tx_write_clk),
+    .write_enable  (tx_ram_write),
+    .write_address (tx_write_address),
+    .write_data    (tx_write_data),
+    .read_clk      (tx_read_clk),
+    .read_enable   (tx_ram_read),
+    .read_address  (tx_read_address),
+    .read_data     (tx_read_data)
+  );
+
+  link_tx_frame #(
+    .TX_FRAMES (TX_FRAMES)
+  ) u_tx_frame (
+    .clk                (core_clk),
+    .rst_n              (rst_n),
+    .scan_en            (scan_en),
+    .link_tx_data       (link_tx_data),
+    .link_tx_ctrl       (link_tx_ctrl),
+    .link_tx_valid      (link_tx_valid),
+    .link_tx_ready      (link_tx_ready),
+    .time_local         (time_local),
+    .member             (member_reg),
+    .marker_request     (marker_request),
+    .line_active        (line_active),
+    .line_primitive     (line_primitive),
+    .r_rdy_due          (r_rdy_due),
+    .bb_scs_due         (bb_scs_due),
+    .bb_scr_due         (bb_scr_due),
+    .r_rdy_sent         (r_rdy_sent),
+    .bb_scs_sent        (bb_scs_sent),
+    .bb_scr_sent        (bb_scr_sent),
+    .eof_sent           (eof_sent),
+    .write_pointer      (tx_write_pointer),
+    .ram_clk            (tx_read_clk),
+    .ram_read           (tx_ram_read),
+    .ram_address        (tx_read_address),
+    .ram_data           (tx_read_data),
+    .frame_read         (frame_read),
+    .frame_write        (frame_write),
+    .frame_filling      (frame_filling),
+    .frame_sof          (queued_sof),
+    .frame_time         (queued_time),
+    .frame_end          (queued_end),
+    .frame_half         (queued_half),
+    .frame_eof          (queued_eof),
+    .link_tx_entry_free (link_tx_entry_free),
+    .link_tx_frame_sent (link_tx_frame_sent),
+    .event_underrun     (event_underrun)
+  );
+
+  // credit
+  link_credit #(
+    .DESC_DEPTH (DESC_DEPTH)
+  ) u_credit (
+    .clk                    (core_clk),
+    .rst_n                  (rst_n),
+    .line_active            (line_active),
+    .bb_sc_n                (bb_sc_n_reg),
+    .rx_r_rdy               (rx_r_rdy),
+    .rx_bb_scs              (rx_bb_scs),
+    .rx_bb_scr              (rx_bb_scr),
+    .frame_received         (store_start),
+    .free_oldest            (free_oldest),
+    .free_later             (free_later),
+    .held_count             (held_count),
+    .r_rdy_sent             (r_rdy_sent),
+    .bb_scs_sent            (bb_scs_sent),
+    .bb_scr_sent            (bb_scr_sent),
+    .eof_sent               (eof_sent),
+    .r_rdy_due              (r_rdy_due),
+    .bb_scs_due             (bb_scs_due),
+    .bb_scr_due             (bb_scr_due),
+    .link_credit_return     (link_credit_return),
+    .event_credit_recovered (event_credit_recovered)
+  );
+
+  // receive events
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      event_frame_received <= 1'b0;
+      event_crc_error <= 1'b0;
+      event_truncated <= 1'b0;
+    end else begin
+      event_frame_received <= frame_eof || frame_truncate;
+      event_crc_error <= frame_eof && !crc_good;
+      event_truncated <= frame_truncate;
+    end
+  end
 
 endmodule

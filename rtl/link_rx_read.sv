@@ -1,0 +1,227 @@
+// Receive read: granted frames out of the deskew buffer, one beat per credit
+//
+// The oldest granted head that has not been read yet starts as soon as it is done and a
+// credit is in hand, so its first beat is addressed straight from the head registers. The
+// read data is captured at the macro's pins, then registered at the partition edge with
+// its sideband. The descriptor is popped as its last beat enters the output register.
+module link_rx_read (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+
+  // merge credit
+  input  logic        credit,
+
+  // heads
+  input  logic        head0_valid,
+  input  logic        head0_done,
+  input  logic        head0_granted,
+  input  logic        head0_issued,
+  input  logic        head0_error,
+  input  logic        head0_half,
+  input  logic [2:0]  head0_sof,
+  input  logic [2:0]  head0_eof,
+  input  logic [8:0]  head0_start,
+  input  logic [8:0]  head0_beats,
+  input  logic        head1_valid,
+  input  logic        head1_done,
+  input  logic        head1_granted,
+  input  logic        head1_issued,
+  input  logic        head1_error,
+  input  logic        head1_half,
+  input  logic [2:0]  head1_sof,
+  input  logic [2:0]  head1_eof,
+  input  logic [8:0]  head1_start,
+  input  logic [8:0]  head1_beats,
+  output logic        issued_set,
+  output logic        pop_request,
+
+  // deskew buffer read port
+  output logic        ram_clk,
+  output logic        ram_read,
+  output logic [8:0]  ram_address,
+  input  logic [63:0] ram_data,
+
+  // beats to the merge
+  output logic        rd_valid,
+  output logic [63:0] rd_data,
+  output logic        rd_first,
+  output logic        rd_last,
+  output logic        rd_half,
+  output logic [2:0]  rd_sof,
+  output logic [2:0]  rd_eof,
+  output logic        rd_error
+);
+
+  logic [4:0] credit_count;
+  logic       reading;
+  logic [8:0] read_address;
+  logic [8:0] remaining;
+  logic       frame_error;
+  logic       frame_half;
+  logic [2:0] frame_eof;
+
+  // issue stage, beside the macro read
+  logic       issue_valid;
+  logic       issue_first;
+  logic       issue_last;
+  logic       issue_error;
+  logic       issue_half;
+  logic [2:0] issue_sof;
+  logic [2:0] issue_eof;
+
+  // capture stage, at the macro's pins
+  logic [63:0] capture_data;
+  logic        capture_valid;
+  logic        capture_first;
+  logic        capture_last;
+  logic        capture_error;
+  logic        capture_half;
+  logic [2:0]  capture_sof;
+  logic [2:0]  capture_eof;
+
+  // next frame to read
+  logic       second;
+  logic       start_ready;
+  logic       start_error;
+  logic       start_half;
+  logic [2:0] start_sof;
+  logic [2:0] start_eof;
+  logic [8:0] start_address;
+  logic [8:0] start_beats;
+  logic       has_credit;
+  logic       start_read;
+  logic       next_read;
+  logic       start_last;
+  logic       next_last;
+
+  assign second = head0_issued;
+  assign start_ready = second ? (head1_valid && head1_granted && !head1_issued && head1_done)
+                              : (head0_valid && head0_granted && head0_done);
+  assign start_error = second ? head1_error : head0_error;
+  assign start_half = second ? head1_half : head0_half;
+  assign start_sof = second ? head1_sof : head0_sof;
+  assign start_eof = second ? head1_eof : head0_eof;
+  assign start_address = second ? head1_start : head0_start;
+  assign start_beats = second ? head1_beats : head0_beats;
+
+  // A credit is used from the count and never straight from its edge register. A beat of a
+  // frame that is ready then reaches rd_* five cycles after its credit at the port, which
+  // is the delay the merge's select is built for.
+  assign has_credit = credit_count != '0;
+  assign start_read = !reading && start_ready && has_credit;
+  assign next_read = reading && has_credit;
+  assign start_last = start_beats == 9'd1;
+  assign next_last = remaining == 9'd1;
+
+  assign ram_read = start_read || next_read;
+  assign ram_address = reading ? read_address : start_address;
+  assign issued_set = (start_read && start_last) || (next_read && next_last);
+
+  tpg_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (credit || head0_granted || head1_granted || reading || issue_valid || capture_valid || rd_valid),
+    .test_enable (scan_en),
+    .gated_clk   (ram_clk)
+  );
+
+  // credits and frame state
+  always_ff @(posedge ram_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      credit_count <= '0;
+      reading <= 1'b0;
+      read_address <= '0;
+      remaining <= '0;
+      frame_error <= 1'b0;
+      frame_half <= 1'b0;
+      frame_eof <= '0;
+    end else begin
+      credit_count <= credit_count + 5'(credit) - 5'(ram_read);
+      if (start_read) begin
+        reading <= !start_last;
+        read_address <= start_address + 9'd1;
+        remaining <= start_beats - 9'd1;
+        frame_error <= start_error;
+        frame_half <= start_half;
+        frame_eof <= start_eof;
+      end else if (next_read) begin
+        reading <= !next_last;
+        read_address <= read_address + 9'd1;
+        remaining <= remaining - 9'd1;
+      end
+    end
+  end
+
+  // pipeline
+  always_ff @(posedge ram_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      issue_valid <= 1'b0;
+      issue_first <= 1'b0;
+      issue_last <= 1'b0;
+      issue_error <= 1'b0;
+      issue_half <= 1'b0;
+      issue_sof <= '0;
+      issue_eof <= '0;
+      capture_valid <= 1'b0;
+      capture_first <= 1'b0;
+      capture_last <= 1'b0;
+      capture_error <= 1'b0;
+      capture_half <= 1'b0;
+      capture_sof <= '0;
+      capture_eof <= '0;
+    end else begin
+      issue_valid <= ram_read;
+      issue_first <= start_read;
+      issue_last <= issued_set;
+      issue_error <= start_read ? start_error : frame_error;
+      issue_half <= start_read ? start_half : frame_half;
+      issue_sof <= start_sof;
+      issue_eof <= start_read ? start_eof : frame_eof;
+      capture_valid <= issue_valid;
+      capture_first <= issue_first;
+      capture_last <= issue_last;
+      capture_error <= issue_error;
+      capture_half <= issue_half;
+      capture_sof <= issue_sof;
+      capture_eof <= issue_eof;
+    end
+  end
+
+  // capture at the macro's pins
+  always_ff @(posedge ram_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      capture_data <= '0;
+    end else begin
+      capture_data <= ram_data;
+    end
+  end
+
+  // output register
+  logic half_beat;
+
+  assign half_beat = capture_last && capture_half;
+  assign pop_request = capture_valid && capture_last;
+
+  always_ff @(posedge ram_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rd_valid <= 1'b0;
+      rd_data <= '0;
+      rd_first <= 1'b0;
+      rd_last <= 1'b0;
+      rd_half <= 1'b0;
+      rd_sof <= '0;
+      rd_eof <= '0;
+      rd_error <= 1'b0;
+    end else begin
+      rd_valid <= capture_valid;
+      rd_data <= {capture_data[63:32], half_beat ? 32'd0 : capture_data[31:0]};
+      rd_first <= capture_valid && capture_first;
+      rd_last <= capture_valid && capture_last;
+      rd_half <= capture_valid && half_beat;
+      rd_sof <= (capture_valid && capture_first) ? capture_sof : 3'd0;
+      rd_eof <= (capture_valid && capture_last) ? capture_eof : 3'd0;
+      rd_error <= capture_valid && capture_last && capture_error;
+    end
+  end
+
+endmodule

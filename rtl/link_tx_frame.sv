@@ -1,0 +1,491 @@
+// Transmit framer: the word stream on the link
+//
+// Between frames the framer sends IDLE, or an R_RDY, BB_SCs, BB_SCr or MARKER pair in its
+// place, and after six such words it starts the next queued frame with TIME and SOF. The
+// content words come from beats read two ahead from the cut-through buffer, followed by the
+// regenerated CRC and the EOF. A frame whose next beat is missing ends with CRC and EOFa and
+// the rest of its beats are skipped, as are all queued frames while the link sends a
+// primitive sequence. Only the output and skid registers depend on the PCS's ready.
+module link_tx_frame #(
+  parameter int TX_FRAMES = 18,
+  localparam int FRAME_WIDTH = $clog2(TX_FRAMES)
+) (
+  input  logic                 clk,
+  input  logic                 rst_n,
+  input  logic                 scan_en,
+
+  // link port
+  output logic [31:0]          link_tx_data,
+  output logic [3:0]           link_tx_ctrl,
+  output logic                 link_tx_valid,
+  input  logic                 link_tx_ready,
+
+  // time, membership and link state
+  input  logic [23:0]          time_local,
+  input  logic                 member,
+  input  logic                 marker_request,
+  input  logic                 line_active,
+  input  logic [1:0]           line_primitive,
+
+  // credit logic
+  input  logic                 r_rdy_due,
+  input  logic                 bb_scs_due,
+  input  logic                 bb_scr_due,
+  output logic                 r_rdy_sent,
+  output logic                 bb_scs_sent,
+  output logic                 bb_scr_sent,
+  output logic                 eof_sent,
+
+  // cut-through buffer
+  input  logic [8:0]           write_pointer,
+  output logic                 ram_clk,
+  output logic                 ram_read,
+  output logic [7:0]           ram_address,
+  input  logic [63:0]          ram_data,
+
+  // frame table
+  output logic [FRAME_WIDTH-1:0] frame_read,
+  input  logic [FRAME_WIDTH:0] frame_write,
+  input  logic                 frame_filling,
+  input  logic [2:0]           frame_sof,
+  input  logic [15:0]          frame_time,
+  input  logic [8:0]           frame_end,
+  input  logic                 frame_half,
+  input  logic [2:0]           frame_eof,
+
+  // to the top
+  output logic                 link_tx_entry_free,
+  output logic                 link_tx_frame_sent,
+  output logic                 event_underrun
+);
+
+  localparam logic [FRAME_WIDTH-1:0] FRAME_LAST = FRAME_WIDTH'(TX_FRAMES - 1);
+
+  localparam logic [2:0] STEP_GAP  = 3'd0;
+  localparam logic [2:0] STEP_SOF  = 3'd1;
+  localparam logic [2:0] STEP_DATA = 3'd2;
+  localparam logic [2:0] STEP_CRC  = 3'd3;
+  localparam logic [2:0] STEP_EOF  = 3'd4;
+
+  localparam logic [2:0] GAP_WORDS = 3'd6;
+  localparam logic [2:0] EOF_ABORT = 3'd3;
+
+  localparam logic [31:0] WORD_IDLE   = 32'hBC95_B5B5;
+  localparam logic [31:0] WORD_R_RDY  = 32'hBC95_4A4A;
+  localparam logic [31:0] WORD_BB_SCS = 32'hBC95_9696;
+  localparam logic [31:0] WORD_BB_SCR = 32'hBC95_D6D6;
+  localparam logic [31:0] WORD_NOS    = 32'hBC55_BF45;
+  localparam logic [31:0] WORD_OLS    = 32'hBC35_8A55;
+  localparam logic [31:0] WORD_LR     = 32'hBC49_BF49;
+  localparam logic [31:0] WORD_LRR    = 32'hBC35_BF49;
+
+  localparam logic [3:0] CTRL_SET  = 4'b1000;
+  localparam logic [3:0] CTRL_DATA = 4'b0000;
+
+  // frame state
+  logic [2:0]  step;
+  logic [31:0] crc_state;
+  logic        word_low;
+  logic        underrun;
+  logic        drain;
+  logic        eof_done;
+  logic        read_phase;
+  logic [8:0]  read_pointer;
+  logic        read_done;
+  logic        inflight;
+  logic        inflight_last;
+  logic [63:0] head_data;
+  logic        head_valid;
+  logic        head_last;
+  logic [63:0] next_data;
+  logic        next_valid;
+  logic        next_last;
+
+  // idle state, always clocked
+  logic [31:0] out_data;
+  logic [3:0]  out_ctrl;
+  logic        out_valid;
+  logic [31:0] skid_data;
+  logic [3:0]  skid_ctrl;
+  logic        skid_valid;
+  logic [2:0]  gap_count;
+  logic        marker_pending;
+  logic        marker_second;
+  logic [15:0] marker_tail;
+
+  // queued frame
+  logic present;
+  logic ended;
+  logic unread;
+  logic beat_is_last;
+
+  assign ended = {read_phase, frame_read} != frame_write;
+  assign present = ended || frame_filling;
+  assign unread = read_pointer != write_pointer;
+  assign beat_is_last = ended && (read_pointer == frame_end);
+
+  // beat reads
+  logic [1:0] occupancy;
+  logic       issue;
+  logic       skip;
+
+  assign occupancy = 2'(head_valid) + 2'(next_valid) + 2'(inflight);
+  assign issue = present && !read_done && unread && !drain && (occupancy < 2'd2);
+  assign skip = present && !read_done && unread && drain;
+
+  assign ram_read = issue;
+  assign ram_address = read_pointer[7:0];
+
+  // words
+  logic        in_frame;
+  logic        abort;
+  logic        can_emit;
+  logic        emit;
+  logic [31:0] word;
+  logic [3:0]  word_ctrl;
+  logic        content;
+  logic [31:0] content_word;
+  logic        beat_done;
+  logic        start_frame;
+  logic        send_marker_first;
+  logic        send_marker_second;
+  logic        send_eof;
+  logic        underrun_now;
+  logic        drain_done;
+  logic [23:0] marker_time;
+  logic [3:0]  time_check;
+  logic [7:0]  sof_byte;
+  logic [7:0]  eof_mark;
+  logic [7:0]  eof_byte;
+  logic [2:0]  eof_code;
+
+  assign in_frame = step != STEP_GAP;
+  assign abort = !line_active && present && !drain;
+  assign can_emit = !skid_valid;
+  assign content_word = word_low ? head_data[31:0] : head_data[63:32];
+  assign underrun_now = !head_valid && !inflight && !read_done && !unread;
+  assign marker_time = time_local + 24'd1;
+  assign time_check = frame_time[15:12] ^ frame_time[11:8] ^ frame_time[7:4] ^ frame_time[3:0];
+  assign eof_code = underrun ? EOF_ABORT : frame_eof;
+  assign drain_done = drain && present && read_done;
+
+  always_comb begin
+    case (frame_sof)
+      3'd0:    sof_byte = 8'h58;
+      3'd1:    sof_byte = 8'h57;
+      3'd2:    sof_byte = 8'h37;
+      3'd3:    sof_byte = 8'h55;
+      3'd4:    sof_byte = 8'h35;
+      3'd5:    sof_byte = 8'h56;
+      3'd6:    sof_byte = 8'h36;
+      default: sof_byte = 8'h17;
+    endcase
+  end
+
+  always_comb begin
+    case (eof_code)
+      3'd2, 3'd5, 3'd7: eof_mark = 8'h8A;
+      default:          eof_mark = 8'h95;
+    endcase
+    case (eof_code)
+      3'd0, 3'd2: eof_byte = 8'hD5;
+      3'd1:       eof_byte = 8'h75;
+      3'd3:       eof_byte = 8'hF5;
+      3'd4, 3'd5: eof_byte = 8'h95;
+      default:    eof_byte = 8'h99;
+    endcase
+  end
+
+  always_comb begin
+    emit = can_emit;
+    word = WORD_IDLE;
+    word_ctrl = CTRL_SET;
+    content = 1'b0;
+    beat_done = 1'b0;
+    start_frame = 1'b0;
+    send_marker_first = 1'b0;
+    send_marker_second = 1'b0;
+    send_eof = 1'b0;
+    r_rdy_sent = 1'b0;
+    bb_scs_sent = 1'b0;
+    bb_scr_sent = 1'b0;
+
+    if (!line_active) begin
+      case (line_primitive)
+        2'd1:    word = WORD_NOS;
+        2'd2:    word = WORD_LR;
+        2'd3:    word = WORD_LRR;
+        default: word = WORD_OLS;
+      endcase
+    end else if (in_frame) begin
+      case (step)
+        STEP_SOF: begin
+          word = {8'hBC, 8'hB5, sof_byte, sof_byte};
+        end
+        STEP_DATA: begin
+          if (head_valid) begin
+            word = content_word;
+            word_ctrl = CTRL_DATA;
+            content = can_emit;
+            beat_done = can_emit && (word_low || (head_last && frame_half));
+          end else if (underrun_now) begin
+            word = ~crc_state;
+            word_ctrl = CTRL_DATA;
+          end else begin
+            emit = 1'b0;
+          end
+        end
+        STEP_CRC: begin
+          word = ~crc_state;
+          word_ctrl = CTRL_DATA;
+        end
+        default: begin
+          word = {8'hBC, eof_mark, eof_byte, eof_byte};
+          send_eof = can_emit;
+        end
+      endcase
+    end else if (marker_second) begin
+      word = {8'hBC, 8'hD8, marker_tail};
+      send_marker_second = can_emit;
+    end else if (bb_scr_due) begin
+      word = WORD_BB_SCR;
+      bb_scr_sent = can_emit;
+    end else if (bb_scs_due) begin
+      word = WORD_BB_SCS;
+      bb_scs_sent = can_emit;
+    end else if (r_rdy_due) begin
+      word = WORD_R_RDY;
+      r_rdy_sent = can_emit;
+    end else if (marker_pending) begin
+      word = {8'hBC, 7'b1101_000, member, marker_time[23:8]};
+      send_marker_first = can_emit;
+    end else if (present && !drain && (gap_count == GAP_WORDS)) begin
+      word = {8'hBC, 4'hE, time_check, frame_time};
+      start_frame = can_emit;
+    end
+  end
+
+  assign eof_sent = send_eof;
+
+  // frame state
+  logic        frame_clk;
+  logic [31:0] crc_next;
+  logic        incoming;
+  logic        pop_frame;
+  logic [FRAME_WIDTH-1:0] read_next;
+
+  assign incoming = inflight && !drain;
+  assign pop_frame = (send_eof && !underrun) || drain_done;
+  assign read_next = (frame_read == FRAME_LAST) ? '0 : frame_read + 1'b1;
+
+  link_crc32 u_crc32 (
+    .crc_in  (crc_state),
+    .data    (content_word),
+    .crc_out (crc_next)
+  );
+
+  tpg_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (present || inflight || head_valid),
+    .test_enable (scan_en),
+    .gated_clk   (frame_clk)
+  );
+
+  assign ram_clk = frame_clk;
+
+  always_ff @(posedge frame_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      step <= STEP_GAP;
+      crc_state <= '1;
+      word_low <= 1'b0;
+      underrun <= 1'b0;
+      drain <= 1'b0;
+      eof_done <= 1'b0;
+      read_phase <= 1'b0;
+      frame_read <= '0;
+    end else begin
+      if (abort) begin
+        step <= STEP_GAP;
+        drain <= 1'b1;
+      end else if (start_frame) begin
+        step <= STEP_SOF;
+        crc_state <= '1;
+        word_low <= 1'b0;
+        underrun <= 1'b0;
+      end else if (can_emit && line_active) begin
+        case (step)
+          STEP_SOF: begin
+            step <= STEP_DATA;
+          end
+          STEP_DATA: begin
+            if (content) begin
+              crc_state <= crc_next;
+              word_low <= !beat_done;
+              if (beat_done && head_last) begin
+                step <= STEP_CRC;
+              end
+            end else if (underrun_now) begin
+              step <= STEP_EOF;
+              underrun <= 1'b1;
+            end
+          end
+          STEP_CRC: begin
+            step <= STEP_EOF;
+          end
+          STEP_EOF: begin
+            step <= STEP_GAP;
+            if (underrun) begin
+              drain <= 1'b1;
+            end
+          end
+          default: begin
+          end
+        endcase
+      end
+      if (drain_done) begin
+        drain <= 1'b0;
+      end
+      if (pop_frame) begin
+        eof_done <= 1'b0;
+      end else if (send_eof) begin
+        eof_done <= 1'b1;
+      end
+      if (pop_frame) begin
+        read_phase <= read_phase ^ (read_next == '0);
+        frame_read <= read_next;
+      end
+    end
+  end
+
+  // reads and the two-beat queue
+  always_ff @(posedge frame_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_pointer <= '0;
+      read_done <= 1'b0;
+      inflight <= 1'b0;
+      inflight_last <= 1'b0;
+    end else begin
+      inflight <= issue;
+      inflight_last <= beat_is_last;
+      if (issue || skip) begin
+        read_pointer <= read_pointer + 9'd1;
+        if (beat_is_last) begin
+          read_done <= 1'b1;
+        end
+      end
+      if (pop_frame) begin
+        read_done <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge frame_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_data <= '0;
+      head_valid <= 1'b0;
+      head_last <= 1'b0;
+      next_data <= '0;
+      next_valid <= 1'b0;
+      next_last <= 1'b0;
+    end else if (abort || (send_eof && underrun)) begin
+      head_valid <= 1'b0;
+      next_valid <= 1'b0;
+    end else if (beat_done) begin
+      if (next_valid) begin
+        head_data <= next_data;
+        head_last <= next_last;
+        next_valid <= incoming;
+        next_data <= ram_data;
+        next_last <= inflight_last;
+      end else begin
+        head_valid <= incoming;
+        head_data <= ram_data;
+        head_last <= inflight_last;
+      end
+    end else if (incoming) begin
+      if (!head_valid) begin
+        head_valid <= 1'b1;
+        head_data <= ram_data;
+        head_last <= inflight_last;
+      end else begin
+        next_valid <= 1'b1;
+        next_data <= ram_data;
+        next_last <= inflight_last;
+      end
+    end
+  end
+
+  // idle side: gap count and markers
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      gap_count <= '0;
+      marker_pending <= 1'b0;
+      marker_second <= 1'b0;
+      marker_tail <= '0;
+    end else begin
+      if (send_eof) begin
+        gap_count <= '0;
+      end else if (emit && !in_frame && (gap_count != GAP_WORDS)) begin
+        gap_count <= gap_count + 3'd1;
+      end
+      if (marker_request) begin
+        marker_pending <= 1'b1;
+      end else if (send_marker_first) begin
+        marker_pending <= 1'b0;
+      end
+      if (!line_active) begin
+        marker_second <= 1'b0;
+      end else if (send_marker_first) begin
+        marker_second <= 1'b1;
+        marker_tail <= {marker_time[7:0], marker_time[23:16] ^ marker_time[15:8] ^ marker_time[7:0] ^ 8'h5A};
+      end else if (send_marker_second) begin
+        marker_second <= 1'b0;
+      end
+    end
+  end
+
+  // output and skid registers
+  logic load_out;
+  logic emit_valid;
+
+  assign load_out = !out_valid || link_tx_ready;
+  assign emit_valid = emit && can_emit;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_data <= '0;
+      out_ctrl <= '0;
+      out_valid <= 1'b0;
+      skid_data <= '0;
+      skid_ctrl <= '0;
+      skid_valid <= 1'b0;
+    end else if (load_out) begin
+      out_data <= skid_valid ? skid_data : word;
+      out_ctrl <= skid_valid ? skid_ctrl : word_ctrl;
+      out_valid <= skid_valid || emit_valid;
+      skid_valid <= 1'b0;
+    end else if (emit_valid) begin
+      skid_data <= word;
+      skid_ctrl <= word_ctrl;
+      skid_valid <= 1'b1;
+    end
+  end
+
+  assign link_tx_data = out_data;
+  assign link_tx_ctrl = out_ctrl;
+  assign link_tx_valid = out_valid;
+
+  // pulses to the top
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      link_tx_entry_free <= 1'b0;
+      link_tx_frame_sent <= 1'b0;
+      event_underrun <= 1'b0;
+    end else begin
+      link_tx_entry_free <= issue || skip;
+      link_tx_frame_sent <= send_eof || (drain_done && !eof_done);
+      event_underrun <= can_emit && line_active && (step == STEP_DATA) && !head_valid && underrun_now;
+    end
+  end
+
+endmodule
