@@ -173,8 +173,8 @@ due. It never puts one of them inside a frame.
 A receive frame is closed as truncated, and leaves the merge in order with
 ``sw_out_error`` set and EOF code EOFa, when any of these happens before its
 EOF: an ordered set other than EOF or a code violation; 16 consecutive
-cycles without ``rx_valid``; more than 2,136 content bytes (the 535th word
-after SOF is not an EOF); 1,200 cycles after its SOF. A frame whose CRC
+cycles without ``rx_valid``; more than 2,136 content bytes (the 536th word
+after SOF, counting the CRC word, is not an EOF); 1,200 cycles after its SOF. A frame whose CRC
 check fails, or that ends in EOFa, keeps its EOF code and leaves with
 ``sw_out_error`` set. A SOF that is not preceded at once by a TIME word
 with a good check is received with ``sw_out_error`` set and is ordered by
@@ -214,8 +214,10 @@ Credit
 ------
 
 Every link advertises a BB_Credit of ``DESC_DEPTH`` frames (32) and returns
-one R_RDY for each received frame as the merge frees it (after its last
-beat is taken or it is discarded). The transmitter starts a frame only with
+one R_RDY for each received frame as its space in the receive buffer is
+freed: when its last beat has been read out of the buffer toward the merge,
+or when it is discarded. The R_RDY can therefore go out a few cycles before
+the frame's last beat is taken on ``sw_out``. The transmitter starts a frame only with
 a frame credit left, and only while the bytes that it has sent and that the
 far end has not yet freed, plus 2,136, are at most 4,096. R_RDYs come back
 in frame order, so each one frees the length of the oldest frame still
