@@ -132,8 +132,8 @@ Name        Word                         Use
 =========== ============================ ======================================
 IDLE        BC 95 B5 B5                  Fill between frames
 R_RDY       BC 95 4A 4A                  One receive buffer freed
-BB_SCs      BC 95 96 96                  Credit recovery, frames sent
-BB_SCr      BC 95 D6 D6                  Credit recovery, R_RDYs sent
+BB_SCs      BC 95 96 nn                  Frames sent, count nn
+BB_SCr      BC 95 D6 nn                  R_RDYs sent, count nn
 NOS         BC 55 BF 45                  Not operational (loss of signal)
 OLS         BC 35 8A 55                  Offline
 LR          BC 49 BF 49                  Link reset
@@ -224,14 +224,22 @@ in frame order, so each one frees the length of the oldest frame still
 outstanding. In these sums a frame counts its content bytes rounded up to
 a multiple of 8 (its beats in the 512-beat receive buffer).
 
-BB_Credit recovery works as in Fibre Channel with BB_SC_N from the
-register of that name (0 turns it off). The transmitter sends BB_SCs after
-every 2^BB_SC_N frames and BB_SCr after every 2^BB_SC_N R_RDYs. A receiver
-that counts fewer frames than the far end sent between two BB_SCs has lost
-frames, and returns an R_RDY for each one lost. A transmitter that counts
-fewer R_RDYs than the far end sent between two BB_SCr has lost R_RDYs, and
-takes back one frame credit (and frees the oldest outstanding length) for
-each one lost.
+BB_Credit recovery follows Fibre Channel's BB_SCs and BB_SCr, with a count in
+the last byte, because the standard windows cannot recover a frame lost in a
+window that never fills (a lost maximum frame then blocks its link for good
+through the byte credit). The count nn is the number of frames (BB_SCs) or
+R_RDYs (BB_SCr) sent since the link came up, modulo 256. With ``BB_SC_N``
+not zero, the transmitter sends a BB_SCs in the gap after every EOF, and a
+BB_SCr after every R_RDY that empties its receive buffer and after every
+2^BB_SC_N R_RDYs. ``BB_SC_N`` = 0 turns recovery off, and received BB_SCs
+and BB_SCr are then ignored.
+
+A receiver whose own count of frames received is below a BB_SCs count has
+lost that many frames. It returns one R_RDY for each, after the R_RDYs of the
+frames that it already holds, so that the far end frees lengths in frame
+order, and counts them in ``RECOVERED``. A transmitter whose count of R_RDYs
+received is below a BB_SCr count has lost that many R_RDYs, and takes back
+one frame credit and frees the oldest outstanding length for each one.
 
 Dispatch
 --------
@@ -281,7 +289,9 @@ time has passed its stamp plus its link's offset plus ``GUARD`` cycles. A
 released frame is output as soon as it is complete. When the output is free,
 the first beat of a complete frame on the earliest link appears on
 ``sw_out`` within 9 cycles of the cycle its EOF word was taken at the link
-port, plus its link's offset. Frames follow each other on ``sw_out`` with at
+port, plus its link's offset, for frames received at line rate. A frame
+received faster than line rate (``rx_valid`` high in every cycle) can finish
+before its release time, and then starts within 9 cycles of that time. Frames follow each other on ``sw_out`` with at
 most one idle cycle when the next one has been released and is complete,
 also when they come from different links.
 
