@@ -213,7 +213,7 @@ any state.
 Credit
 ------
 
-Every link advertises a BB_Credit of ``DESC_DEPTH`` frames (32) and returns
+Every link advertises a BB_Credit of ``DESC_DEPTH`` frames (44) and returns
 one R_RDY for each received frame as its space in the receive buffer is
 freed: when its last beat has been read out of the buffer toward the merge,
 or when it is discarded. The R_RDY can therefore go out a few cycles before
