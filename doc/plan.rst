@@ -283,17 +283,30 @@ buffer never limits this, because 32 minimum frames take 768 of its 4,096
 bytes, and 4 us of maximum frames take 850.
 
 An entry holds about 75 bits (start 9, length 9, stamp 24, transmit time 24,
-codes 6, status 3), and 32 entries are about 2,400 flops per link (estimate).
-The first synthesis decides whether that fits the partition's cell budget.
+codes 6, status 3), about 160 cells with its share of the read multiplexer.
 
-======================== ========== ========================================
-Item                     Planned    First synthesis
-======================== ========== ========================================
-``tpg_link`` cells       14,000     not run yet
-``link_desc`` cells      (none)     not run yet
-``tpg`` cells            12,000     not run yet
-``DESC_DEPTH`` chosen    32         not run yet
-======================== ========== ========================================
+The first syntheses of the partition (``make flow-synth-tpg_link``, RTL of
+commit ed8d217 with the package's ``DESC_DEPTH`` changed in a copy) gave the
+counts below. We chose 44, which comes nearest the planned 14,000 cells. It
+covers 44 x 16 x 18.82 ns = 13.2 us of skew, well above the 4 us that the
+trunk needs.
+
+=============== ========= ========= =========================================
+``DESC_DEPTH``  Cells     Registers Note
+=============== ========= ========= =========================================
+32              11,798    4,089     planned value
+40              13,350    4,692
+44              13,998    4,992     chosen
+=============== ========= ========= =========================================
+
+The top, synthesized with the partition as a black box at ``DESC_DEPTH`` 44,
+has 20,656 cells and 5,931 registers, against about 12,000 planned. Most of
+the difference is function that the plan's count did not foresee: the
+distributor's per-link FIFOs of outstanding frame lengths for the byte
+credit (4 x 44 entries of 9 bits), the merge's output FIFO of 12 beats, and
+the registers on both sides of every partition signal (about 1,100 at the
+top). The top is therefore about 70% over its planned size. Nothing was cut
+or added to move it toward the plan.
 
 Clocks
 ------
