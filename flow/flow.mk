@@ -7,7 +7,8 @@ include tools/tools.mk
 
 FLOW_BUILD     ?= build
 FLOW_RUNS      ?= runs
-FLOW_PICTURE   ?= QT_QPA_PLATFORM=offscreen openroad -no_splash -exit
+PYTHON_EXE     ?= python3
+FLOW_PICTURE   ?= $(PYTHON_EXE) flow/stages/picture.py
 FLOW_LEVELS    := tpg_link tpg
 FLOW_SRAMS     := RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
 
@@ -106,11 +107,12 @@ $(FLOW_BUILD)/$(1)/reports/8_timing.rpt: $(FLOW_BUILD)/$(1)/8_report.inputs
 	$(call flow_layout,$(1),flow/stages/report.tcl,8_report)
 	@cat $(FLOW_BUILD)/$(1)/reports/8_summary.rpt
 
-$(FLOW_RUNS)/$(1)_placed.png: $(FLOW_BUILD)/$(1)/7_place.def flow/stages/picture.tcl
+# A level with partitions shows their placed contents inside them
+$(FLOW_RUNS)/$(1)_placed.png: $(FLOW_BUILD)/$(1)/7_place.def flow/stages/picture.py $(if $(FLOW_BLOCKS_$(1)),$(FLOW_BUILD)/tpg_link/7_place.def)
 	@echo "picture: $(1)"
 	@FLOW_LEVEL=$(1) FLOW_DIR=$(FLOW_BUILD)/$(1) FLOW_MACROS="$(FLOW_MACROS_$(1))" FLOW_BLOCKS="$(FLOW_BLOCKS_$(1))" \
-	FLOW_BLOCK_DIR=$(FLOW_ABSTRACT_DIR) FLOW_PICTURE_OUT=$$@ \
-	$(FLOW_PICTURE) flow/stages/picture.tcl > $(FLOW_BUILD)/$(1)/logs/picture.log 2>&1
+	FLOW_SRAMS="$(FLOW_SRAMS)" FLOW_BLOCK_DIR=$(FLOW_ABSTRACT_DIR) FLOW_BLOCK_LAYOUT=$(if $(FLOW_BLOCKS_$(1)),$(FLOW_BUILD)/tpg_link/7_place.def) \
+	FLOW_PICTURE_OUT=$$@ $(FLOW_PICTURE) > $(FLOW_BUILD)/$(1)/logs/picture.log 2>&1 || (tail -5 $(FLOW_BUILD)/$(1)/logs/picture.log; exit 1)
 
 # Floorplan and scan targets
 flow-check-$(1): $(FLOW_BUILD)/$(1)/7_place.def $(if $(FLOW_BLOCKS_$(1)),$(FLOW_BUILD)/tpg_link/reports/8_timing.rpt)
@@ -139,6 +141,9 @@ $(FLOW_ABSTRACT_VIEWS) &: $(FLOW_BUILD)/tpg_link/abstract.inputs
 
 .PHONY: flow-abstract flow-ci
 flow-abstract: $(FLOW_ABSTRACT_VIEWS)
+
+# The top's early sign-off times the partitions' pins by these views, so they come first
+early-tpg: $(FLOW_ABSTRACT_VIEWS)
 
 # CI: the partition through global placement, its layout checks, then equivalence with the RTL
 flow-ci:

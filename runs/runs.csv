@@ -10,3 +10,8 @@ top_placement: fenced units,tpg,placed,-0.747,-0.761,0.277,-,-,-
 top_placement: repair on legal places,tpg,placed,0.000,0.000,0.278,-,-,-
 top_placement,tpg,placed,0.000,0.000,0.205,-,-,538376
 flow_ci,tpg_link,global,-,-,-,-,-,-
+outline: trees held through limit repair,tpg_link,placed,0.000,0.000,-0.582,-,-,378711
+outline: rows beside the outer partitions,tpg,grid,-,-,-,-,-,-
+outline,tpg_link,placed,0.000,0.000,-0.582,-,-,380273
+outline: committed merge,tpg,placed,0.000,0.000,0.207,-,-,537725
+outline,tpg,placed,0.000,0.000,0.207,-,-,550790

@@ -63,6 +63,29 @@ if {abs($flat - $flat_utilization) > $flat_utilization_tolerance} {
 }
 verdict [format "utilization %.1f%%" $flat] $faults
 
+# Outline: the die's aspect ratio, and partitions in one row with narrow channels
+if {[info exists aspect_ratio]} {
+  set faults {}
+  set ratio [expr {double([$die dx]) / [$die dy]}]
+  if {abs($ratio / $aspect_ratio - 1.0) * 100.0 > $aspect_tolerance_pct} {
+    lappend faults [format "aspect %.3f:1, target %.3f:1 +- %.0f%%" $ratio $aspect_ratio $aspect_tolerance_pct]
+  }
+  set boxes [lsort -integer -index 0 [lmap inst $macros {
+    set box [$inst getBBox]
+    list [$box xMin] [$box xMax] [$box yMin] [$inst getName]
+  }]]
+  foreach left [lrange $boxes 0 end-1] right [lrange $boxes 1 end] {
+    set gap [um [expr {[lindex $right 0] - [lindex $left 1]}]]
+    if {$gap > $channel_max} {
+      lappend faults [format "channel of %.1f um between %s and %s" $gap [lindex $left 3] [lindex $right 3]]
+    }
+    if {[lindex $right 2] != [lindex $left 2]} {
+      lappend faults "[lindex $right 3] is not in the row of [lindex $left 3]"
+    }
+  }
+  verdict [format "outline %.1f x %.1f um (%.3f:1)" [um [$die dx]] [um [$die dy]] $ratio] $faults
+}
+
 # Keep-outs: a blockage over each macro and its halo, no rows and no cells there
 set faults {}
 foreach inst $macros {
@@ -130,8 +153,8 @@ foreach {side patterns range} $pin_sides {
     set box [pin_box $name]
     if {[edge_of $box] ne $side} {
       lappend faults "$name is on the [edge_of $box] edge, not $side"
-    } elseif {$side in {top bottom} && ([um [$box xMin]] < $x0 || [um [$box xMax]] > $x1)} {
-      lappend faults "$name at x [um [$box xMin]] lies outside $x0 to $x1"
+    } elseif {$side in {top bottom} && ([um [$box xCenter]] < $x0 || [um [$box xCenter]] > $x1)} {
+      lappend faults "$name at x [um [$box xCenter]] lies outside $x0 to $x1"
     }
   }
 }

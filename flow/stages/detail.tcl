@@ -29,9 +29,14 @@ foreach net $roots {
 source flow/$env(FLOW_LEVEL)/eco.tcl
 estimate_parasitics -placement
 repair_design -case_ports
-foreach net $roots {
-  set_dont_touch [lmap member [flow_tree_members $net] {get_nets [$member getName]}]
+proc held_tree_nets {roots} {
+  set nets {}
+  foreach net $roots {
+    lappend nets {*}[lmap member [flow_tree_members $net] {get_nets [$member getName]}]
+  }
+  return $nets
 }
+set_dont_touch [held_tree_nets $roots]
 
 repair_timing -setup -setup_margin 0.0
 
@@ -41,11 +46,15 @@ repair_design -case_ports
 detailed_placement
 
 # Legalizing moves repair buffers out of the fences, so timing and limits are repaired again on
-# the legal places, twice, because the second limit repair costs some of the first timing repair
+# the legal places, twice, because the second limit repair costs some of the first timing repair.
+# The trees are let go for the limit repairs alone, since legalizing can leave a tree buffer just
+# over its load limit, and those repairs add only repeaters.
 foreach round {1 2} {
   estimate_parasitics -placement
   repair_timing -setup -setup_margin 0.0
+  unset_dont_touch [held_tree_nets $roots]
   repair_design -case_ports
+  set_dont_touch [held_tree_nets $roots]
   detailed_placement
 }
 check_placement -verbose

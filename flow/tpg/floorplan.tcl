@@ -41,6 +41,18 @@ foreach name $partitions {
   flow_macro_keepout [flow_find_macro $name] $partition_halo
 }
 
+# The 8 um of rows left beside the outer partitions are removed, because no grid strap
+# reaches them and their rails cannot be joined
+set row_x0 [expr {round(([lindex $partition_x 0] - $partition_halo) * 1000)}]
+set row_x1 [expr {round(([lindex $partition_x end] + $partition_width + $partition_halo) * 1000)}]
+set row_y1 [expr {round(($y + $partition_height + $partition_halo) * 1000)}]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] >= round($y * 1000) && [$box yMax] <= $row_y1 && ([$box xMax] <= $row_x0 || [$box xMin] >= $row_x1)} {
+    odb::dbRow_destroy $row
+  }
+}
+
 # Strip and channels keep only port buffers and repeaters
 set strip_top [expr {$core_y0 + $port_strip}]
 create_blockage -soft -region [list $core_x0 $core_y0 $core_x1 $strip_top]
@@ -68,5 +80,7 @@ foreach name $partitions px $partition_x {
 place_pin -pin_name $clock_pin -layer $pin_layer_vertical -location [list [expr {$die_width / 2}] $die_height] -force_to_die_boundary
 set north_ports [lsearch -all -inline -not -exact [lmap port [get_ports $north_pins] {get_name $port}] $clock_pin]
 set_io_pin_constraint -pin_names $north_ports -region top:[expr {($die_width - $north_pin_span) / 2}]-[expr {($die_width + $north_pin_span) / 2}]
-set_io_pin_constraint -pin_names [lmap port [get_ports $west_pins] {get_name $port}] -region left:*
+# The west pins stay beside the band, because the 14 um between partition 0 and the west
+# edge cannot carry them up to the APB and register units.
+set_io_pin_constraint -pin_names [lmap port [get_ports $west_pins] {get_name $port}] -region left:$band_y0-$core_y1
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 0.96

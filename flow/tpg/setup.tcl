@@ -1,10 +1,12 @@
 # Port group top settings, by stage
 
 # Floorplan
-# Four partitions in a row on the south edge, over a strip for the link port buffers,
-# and the top band above them. The width holds four partitions (810.39 um each), three
-# channels and a margin. The height follows the partition's abstract and the band.
-set die_width        3350.0
+# The die holds four placed partitions (4 x 874,600 um2 of cells and macros) and the top's
+# 538,400 um2 of cells, 4,037,000 um2 in all, at 52% flat: 7.76 mm2, or 3,597 x 2,158 um
+# at 5:3. We take 3,600 um. The partitions (870.39 um each) and three 30 um channels fill
+# 3,571.6 um of it, on a 30 um strip for the link port buffers, and the height follows
+# from the partitions' abstract and the band.
+set die_width        3600.0
 set core_margin      3.78
 set row_height       3.78
 set partition_gap    30.0
@@ -21,9 +23,9 @@ set unit_guides {
 set guide_density  0.6
 set guide_corridor 30.0
 
-# The band holds the top's cells at the fence density, over the bus channel. The first
-# placement gave 537,000 um2 of cells (synthesis 390,000, scan twins 79,000, repair 68,000).
-set top_cell_area_estimate 537000.0
+# The band holds the top's placed cells (538,400 um2) at 60% across the 3,592.44 um core,
+# which is 249.8 um or 67 rows (253.26 um), over a 30 um bus channel: 283.26 um.
+set top_cell_area_estimate 538400.0
 set top_band [expr {ceil($top_cell_area_estimate / $guide_density / ($die_width - 2 * $core_margin) / $row_height) * $row_height + $guide_corridor}]
 
 # Pins
@@ -61,7 +63,10 @@ set tree_minimum_loads 64
 
 # Checks of the placed top, where the partitions count with their contents
 set flat_utilization           52.0
-set flat_utilization_tolerance 3.0
+set flat_utilization_tolerance 2.0
+set aspect_ratio               [expr {5.0 / 3.0}]
+set aspect_tolerance_pct       5.0
+set channel_max                30.0
 set keepout_halo               $partition_halo
 set macro_orientations         {u_link0 R0 u_link1 R0 u_link2 R0 u_link3 R0}
 set pin_sides [list \

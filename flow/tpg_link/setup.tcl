@@ -1,23 +1,29 @@
 # Link partition settings, by stage
 
 # Floorplan
-# The macro column is as wide as the transmit macro (702.83 um), and the side lane
-# east of it holds the clock trunk and the vertical buses.
-set lane_width   100.0
+# Four partitions stand in a row across the 3,600 um die with three 30 um channels. Each is
+# the transmit macro (702.83 um) wide plus a 160 um side lane on the east, so the die is
+# 870.39 um wide and the row takes 3,571.6 um. The lane holds the clock trunk and the
+# vertical buses between the bands.
+set lane_width   160.0
 set core_margin  3.78
 set row_height   3.78
 set core_width   [expr {702.83 + $lane_width}]
 set macro_halo   10.0
 
-# Height at 52% flat utilization of the placed partition. Synthesis (DESC_DEPTH 32) gave
-# 277,700 um2 of cells with 4,089 flops, the scan twins add 59,300 um2 and placement repair
-# about 46,400 um2, so 383,400 um2 of cells join 493,834 um2 of macros.
-set cell_area_estimate  383400.0
-set macro_area          493834.0
-set flat_utilization    52.0
-set core_height [expr {ceil(($cell_area_estimate + $macro_area) / ($flat_utilization / 100.0) / $core_width / $row_height) * $row_height}]
+# The height is what the top's 5:3 outline leaves: 2,160 um less the top's margins (7.56 um),
+# port strip (30), halo (2) and band (283.26) is 1,837.2 um, and the core takes the whole
+# rows of that, 484 (1,829.52 um).
+set core_height  [expr {484 * $row_height}]
 set die_width    [expr {$core_width + 2 * $core_margin}]
 set die_height   [expr {$core_height + 2 * $core_margin}]
+
+# The placed partition holds 380,800 um2 of cells (17,137 after scan and repair) and
+# 493,834 um2 of macros, 55.4% of its core. That is the partition's own figure and reads
+# higher than the 52% over the whole die, where the strip, channels and band are emptier.
+set cell_area_estimate  380800.0
+set macro_area          493834.0
+set flat_utilization    [expr {100.0 * ($cell_area_estimate + $macro_area) / ($core_width * $core_height)}]
 
 # Bands between the macros, as shares of the height that the macros and halos leave.
 # They follow the register area of the units that each band holds at the first synthesis:
@@ -78,7 +84,7 @@ set tree_fanout        8
 set tree_minimum_loads 64
 
 # Checks of the placed partition
-set flat_utilization_tolerance 3.0
+set flat_utilization_tolerance 2.0
 set keepout_halo               $macro_halo
 set macro_orientations         $macro_stack
 set pin_sides [list \
