@@ -395,59 +395,54 @@ in series, so they add, and each level is signed off alone against its half.
 Floorplan
 ---------
 
-The die is sized from the macro area and the estimated cell area at the 52%
-utilization target.
+The die is sized from the placed areas of the first layout at the 52%
+utilization target and a 5:3 outline (run record *Outline at 5:3*).
 
 =========================================== ===================================
 Item                                        Figure
 =========================================== ===================================
-Macros                                      1.975 mm2
-Standard cells (68,000 at about 22 um2)     1.5 mm2 (estimate)
-Area at 52%                                 3.475 / 0.52 = 6.68 mm2
-Width and height at 5:3                     3,337 x 2,002 um
-Die, rounded up                             3,350 x 2,010 um = 6.73 mm2
-Flat utilization                            3.475 / 6.73 = 51.6%
+Four partitions, 4 x (380,800 + 493,834)    3.499 mm2 (cells placed, macros)
+Top cells, placed                           0.538 mm2
+Area at 52%                                 4.037 / 0.52 = 7.76 mm2
+Width and height at 5:3                     3,597 x 2,158 um
+Die                                         3,600 x 2,160 um = 7.78 mm2
+Flat utilization, placed                    52.4%
 =========================================== ===================================
 
+The plan first estimated 1.5 mm2 of cells and a die of 3,350 x 2,010 um. The
+first layout placed 4.04 mm2 in all, because scan flops, repair buffers and
+the reset trees add about 40% to the synthesized cell area and the top came
+out larger than planned. The figures above are from partitions with
+``DESC_DEPTH`` at 32. At 44 each partition gains about 2,200 cells, and the
+outline is derived again from the next placement in the same way.
+
 The 52% is the flat figure, all cells and macros over the core area, and is
-measured by our utilization script. The sign-off command counts a
-partition as a macro at the top and will read about 80% there and about 64%
-in a partition, which is expected. The cell area, and with it the figures of
-this section, will be corrected after the first synthesis.
+measured by our utilization script. The sign-off command counts a partition
+as a macro at the top and reads much higher there, and a partition reads
+about 55% of its own area, which is expected.
 
 The four partitions stand in a row along the south edge, link 0 at the west.
-A partition is the transmit macro's width plus a 100 um side lane and its
-core margins, 702.8 + 100 + 7.6 = 810 um, and 1,558 um high. The row takes
-4 x 810 + 3 x 30 = 3,332 um of the 3,350, with 30 um channels between the
-partitions and 9 um to each die edge. Below the row a 30 um strip holds the
-top's buffers for the link ports. Above the row the core has
-2,010 - 2 x 3.8 - 30 - 1,558 = 414 um left. The planned 380 um top band takes
-that less a channel of about 30 um along the partitions' north edges, where
+A partition is the transmit macro's width plus a 160 um side lane and its
+core margins, 702.83 + 160 + 7.56 = 870.4 um, and 1,837.1 um high. The row
+takes 4 x 870.4 + 3 x 30 = 3,571.6 um, with 30 um channels between the
+partitions. Below the row a 30 um strip holds the top's buffers for the link
+ports. Above it the top band is sized for the top's cells at 60% in whole
+rows (253 um), plus a 30 um channel along the partitions' north edges, where
 the 64-bit buses to and from each partition enter. ``tpg_dist`` and
 ``tpg_merge`` sit in the middle of the band under the stream pins, and
 ``tpg_apb`` and ``tpg_regs`` at its west end by the APB pins.
 
 Inside a partition the macros form a column on the west with the side lane
 on the east. The lane holds the clock trunk and the vertical buses between
-the bands. From north to south the bands are as follows (heights from the
-current floorplan, to be corrected by the first synthesis).
-
-============== ============================ ================================================
-Height (um)    Macro and orientation        Band
-============== ============================ ================================================
-136                                         Top-interface registers
-220            receive low half, R0         Pins face south into the receive channel
-315                                         Receive channel (descriptors, write assembly,
-                                            read port and read capture)
-220            receive high half, MX        Pins face north into the receive channel
-20                                          Halos
-137            transmit low half, R0        Pins face south into the transmit channel
-217                                         Transmit channel (cut-through ports, framer,
-                                            CRC generation)
-137            transmit high half, MX       Pins face north into the transmit channel
-150                                         Link band (link registers, decode, CRC check,
-                                            credit)
-============== ============================ ================================================
+the bands. From north to south the bands are: the top-interface registers;
+the receive buffer's low half in R0, its pins facing south into the receive
+channel; the receive channel (descriptors, write assembly, read port and
+read capture); the receive buffer's high half in MX, facing north into the
+channel; the transmit buffer's low half in R0; the transmit channel
+(cut-through ports, framer, CRC generation); the transmit buffer's high half
+in MX; and the link band (link registers, decode, CRC check, credit) on the
+south edge. The channels' heights follow the units' placed areas and are set
+in the partition's floorplan settings.
 
 The pins are placed by edge.
 
