@@ -48,7 +48,17 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=smoke"
+      "+test=mixed",
+      "+test=rates",
+      "+test=backpressure",
+      "+test=errors",
+      "+test=linkdrop",
+      "+test=markers",
+      "+test=credit",
+      "+test=drift",
+      "+test=holdoff",
+      "+test=resets",
+      "+test=workload"
     ],
     "instance": "dut.u_link0"
   },

@@ -1,0 +1,2829 @@
+`timescale 1ns/1ps
+
+// Top-level testbench of the trunking port group, with every link looped back
+module tpg_tb;
+  import tpg_model_pkg::*;
+
+  localparam int LINKS = 4;
+  localparam int MAX_FRAMES = 8192;
+  localparam int RING = 2048;
+  localparam int MAX_ERRORS = 30;
+  localparam int MARKER_RECORDS = 16;
+  localparam int OUTSTANDING = 64;
+  localparam longint RUN_LIMIT = 600000;
+  localparam longint STALL_LIMIT = 40000;
+  localparam int READ_AHEAD_BEATS = 24;
+
+  localparam int S_BETWEEN = 0;
+  localparam int S_AFTER_TIME = 1;
+  localparam int S_IN_FRAME = 2;
+  localparam int S_AFTER_MARKER = 3;
+
+  // run options
+  string test_name = "mixed";
+  int unsigned seed = 1;
+  real core_period_ns = 8.503;
+  real apb_period_ns = 20.0;
+
+  // clocks and resets
+  logic core_clk = 1'b0;
+  logic apb_clk = 1'b0;
+  logic core_rst_n = 1'b0;
+  logic apb_rst_n = 1'b0;
+
+  always #(core_period_ns / 2.0) core_clk = ~core_clk;
+  always #(apb_period_ns / 2.0) apb_clk = ~apb_clk;
+
+  // link ports
+  logic [31:0] rx_data [LINKS];
+  logic [3:0]  rx_ctrl [LINKS];
+  logic        rx_valid [LINKS];
+  logic [31:0] tx_data [LINKS];
+  logic [3:0]  tx_ctrl [LINKS];
+  logic        tx_valid [LINKS];
+  logic        tx_ready [LINKS];
+
+  // switch-core streams
+  logic [63:0] sw_in_data = '0;
+  logic        sw_in_valid = 1'b0;
+  logic        sw_in_ready;
+  logic        sw_in_first = 1'b0;
+  logic        sw_in_last = 1'b0;
+  logic        sw_in_half = 1'b0;
+  logic [2:0]  sw_in_sof = '0;
+  logic [2:0]  sw_in_eof = '0;
+  logic [63:0] sw_out_data;
+  logic        sw_out_valid;
+  logic        sw_out_ready = 1'b0;
+  logic        sw_out_first;
+  logic        sw_out_last;
+  logic        sw_out_half;
+  logic [2:0]  sw_out_sof;
+  logic [2:0]  sw_out_eof;
+  logic        sw_out_error;
+
+  // APB
+  logic [11:0] apb_paddr = '0;
+  logic        apb_psel = 1'b0;
+  logic        apb_penable = 1'b0;
+  logic        apb_pwrite = 1'b0;
+  logic [31:0] apb_pwdata = '0;
+  logic [3:0]  apb_pstrb = '0;
+  logic [2:0]  apb_pprot = '0;
+  logic        apb_pready;
+  logic [31:0] apb_prdata;
+  logic        apb_pslverr;
+
+  // scan, held off
+  logic        scan_en = 1'b0;
+  logic        scan_mode = 1'b0;
+  logic [19:0] scan_in = '0;
+  logic [19:0] scan_out;
+
+  initial begin
+    for (int link = 0; link < LINKS; link++) begin
+      rx_data[link] = OS_IDLE;
+      rx_ctrl[link] = CTRL_SET;
+      rx_valid[link] = 1'b0;
+      tx_ready[link] = 1'b0;
+    end
+  end
+
+  tpg dut (
+    .core_clk       (core_clk),
+    .core_rst_n     (core_rst_n),
+    .apb_clk        (apb_clk),
+    .apb_rst_n      (apb_rst_n),
+    .link0_rx_data  (rx_data[0]),
+    .link0_rx_ctrl  (rx_ctrl[0]),
+    .link0_rx_valid (rx_valid[0]),
+    .link0_tx_data  (tx_data[0]),
+    .link0_tx_ctrl  (tx_ctrl[0]),
+    .link0_tx_valid (tx_valid[0]),
+    .link0_tx_ready (tx_ready[0]),
+    .link1_rx_data  (rx_data[1]),
+    .link1_rx_ctrl  (rx_ctrl[1]),
+    .link1_rx_valid (rx_valid[1]),
+    .link1_tx_data  (tx_data[1]),
+    .link1_tx_ctrl  (tx_ctrl[1]),
+    .link1_tx_valid (tx_valid[1]),
+    .link1_tx_ready (tx_ready[1]),
+    .link2_rx_data  (rx_data[2]),
+    .link2_rx_ctrl  (rx_ctrl[2]),
+    .link2_rx_valid (rx_valid[2]),
+    .link2_tx_data  (tx_data[2]),
+    .link2_tx_ctrl  (tx_ctrl[2]),
+    .link2_tx_valid (tx_valid[2]),
+    .link2_tx_ready (tx_ready[2]),
+    .link3_rx_data  (rx_data[3]),
+    .link3_rx_ctrl  (rx_ctrl[3]),
+    .link3_rx_valid (rx_valid[3]),
+    .link3_tx_data  (tx_data[3]),
+    .link3_tx_ctrl  (tx_ctrl[3]),
+    .link3_tx_valid (tx_valid[3]),
+    .link3_tx_ready (tx_ready[3]),
+    .sw_in_data     (sw_in_data),
+    .sw_in_valid    (sw_in_valid),
+    .sw_in_ready    (sw_in_ready),
+    .sw_in_first    (sw_in_first),
+    .sw_in_last     (sw_in_last),
+    .sw_in_half     (sw_in_half),
+    .sw_in_sof      (sw_in_sof),
+    .sw_in_eof      (sw_in_eof),
+    .sw_out_data    (sw_out_data),
+    .sw_out_valid   (sw_out_valid),
+    .sw_out_ready   (sw_out_ready),
+    .sw_out_first   (sw_out_first),
+    .sw_out_last    (sw_out_last),
+    .sw_out_half    (sw_out_half),
+    .sw_out_sof     (sw_out_sof),
+    .sw_out_eof     (sw_out_eof),
+    .sw_out_error   (sw_out_error),
+    .apb_paddr      (apb_paddr),
+    .apb_psel       (apb_psel),
+    .apb_penable    (apb_penable),
+    .apb_pwrite     (apb_pwrite),
+    .apb_pwdata     (apb_pwdata),
+    .apb_pstrb      (apb_pstrb),
+    .apb_pprot      (apb_pprot),
+    .apb_pready     (apb_pready),
+    .apb_prdata     (apb_prdata),
+    .apb_pslverr    (apb_pslverr),
+    .scan_en        (scan_en),
+    .scan_mode      (scan_mode),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  // The channel, monitors, source, sink, scoreboard and runs live in one class. Verilator
+  // copies a module task into every call site, which made the build take minutes, and it
+  // keeps class methods whole.
+
+  class tpg_bench;
+
+    // ports as sampled at the edge
+    string test_name = "";
+    logic in_core_rst_n;
+    logic in_tx_valid [LINKS];
+    logic [31:0] in_tx_data [LINKS];
+    logic [3:0] in_tx_ctrl [LINKS];
+    logic in_tx_ready [LINKS];
+    logic in_sw_in_ready;
+    logic [63:0] in_sw_out_data;
+    logic in_sw_out_valid;
+    logic in_sw_out_ready;
+    logic in_sw_out_first;
+    logic in_sw_out_last;
+    logic in_sw_out_half;
+    logic [2:0] in_sw_out_sof;
+    logic [2:0] in_sw_out_eof;
+    logic in_sw_out_error;
+
+    // drives for the next cycle
+    bit drive_tx_ready [LINKS];
+    logic [63:0] drive_sw_in_data;
+    bit drive_sw_in_first;
+    bit drive_sw_in_last;
+    bit drive_sw_in_half;
+    logic [2:0] drive_sw_in_sof;
+    logic [2:0] drive_sw_in_eof;
+    bit stop = 1'b0;
+
+    // test process
+    real core_period_ns = 8.503;
+    real apb_period_ns = 20.0;
+    event core_edge;
+    event apb_edge;
+    event reset_change;
+    logic core_reset_drive = 1'b0;
+    logic apb_reset_drive = 1'b0;
+
+    // requests to the APB master
+    bit apb_request_write;
+    logic [11:0] apb_request_address;
+    logic [31:0] apb_request_data;
+    logic [3:0] apb_request_strobe;
+    bit apb_request_release = 1'b0;
+    logic [31:0] apb_response_data;
+    bit apb_response_error;
+    bit apb_response_aborted;
+    int apb_requests = 0;
+    int apb_responses = 0;
+
+    longint cycle = 0;
+    int core_release = 0;
+    bit core_live = 1'b0;
+    bit reset_seen = 1'b0;
+    int error_count = 0;
+    int failure_kinds [string];
+    longint trace_from = -1;
+    longint trace_to = -1;
+    bit finished = 1'b0;
+    longint progress_cycle = 0;
+    longint activity_cycle = 0;
+    int apb_done = 0;
+    logic [31:0] random_state = 32'h2545_F491;
+
+    // frames
+    frame_t frames [MAX_FRAMES];
+    int next_tag = 1;
+    int source_queue [$];
+    int dispatch_order [$];
+    int order_position = 0;
+    int pending_frames = 0;
+
+    // source on sw_in
+    bit source_enable = 1'b1;
+    bit source_valid = 1'b0;
+    int source_tag = 0;
+    int source_beat = 0;
+    int source_gap = 0;
+    int source_gap_min = 0;
+    int source_gap_max = 0;
+
+    // sink on sw_out
+    int sink_ready_percent = 100;
+    bit sink_hold = 1'b0;
+    bit sink_ready_next = 1'b0;
+    bit out_in_frame = 1'b0;
+    int out_tag = -1;
+    int out_beat = 0;
+    bit out_frame_failed = 1'b0;
+    longint out_last_end = -100000;
+    longint last_ready_low = 0;
+    bit previous_stalled = 1'b0;
+    logic [63:0] previous_data;
+    logic [10:0] previous_flags;
+    int outputs_after_hold = 0;
+    longint hold_released = -1;
+
+    // channel
+    bit line_rate = 1'b1;
+    int channel_latency [LINKS];
+    logic [31:0] ring_data [LINKS][RING];
+    logic [3:0]  ring_ctrl [LINKS][RING];
+    longint      ring_time [LINKS][RING];
+    int ring_head [LINKS];
+    int ring_count [LINKS];
+    int tx_phase [LINKS];
+    bit present_valid [LINKS];
+    logic [31:0] present_data [LINKS];
+    logic [3:0] present_ctrl [LINKS];
+    int insert_idle [LINKS];
+    int delete_idle [LINKS];
+    int other_form_percent = 0;
+
+    // channel faults
+    int fault_flip [LINKS];
+    int fault_flip_crc [LINKS];
+    int fault_drop_rrdy [LINKS];
+    bit rrdy_drop_armed [LINKS];
+    int fault_drop_frame [LINKS];
+    int fault_bad_marker [LINKS];
+    int fault_delay_marker [LINKS];
+    int fault_bad_time [LINKS];
+    int fault_extend [LINKS];
+    int fault_violation [LINKS];
+    int fault_drop_eof [LINKS];
+    int fault_bad_sof [LINKS];
+    bit bad_sof_now [LINKS];
+    int marker_fault_round [LINKS];
+    int marker_fault_delay [LINKS];
+    int join_fault [LINKS];
+    int tx_round [LINKS];
+    int rx_markers [LINKS];
+    int dispatch_round = 0;
+    bit strict_release = 1'b0;
+    longint out_last_beat = 0;
+    int sink_hold_tag = -1;
+    int sink_hold_beat = 0;
+    int sink_hold_left = 0;
+    bit leaving [LINKS];
+    int violation_at [LINKS];
+    bit slow_armed [LINKS];
+    bit slow_active [LINKS];
+    longint slow_next [LINKS];
+    bit dropping [LINKS];
+    bit time_spoiled [LINKS];
+    int extend_words [LINKS];
+    int flip_pending [LINKS];
+    bit flip_in_crc [LINKS];
+    int held_marker [LINKS];
+    bit held_capture [LINKS];
+    logic [31:0] held_first [LINKS];
+    logic [31:0] held_second [LINKS];
+    longint held_release [LINKS];
+    bit cut_armed [LINKS];
+    bit cut_replace [LINKS];
+    int cut_length [LINKS];
+    int cut_at_word [LINKS];
+    bit cut_active [LINKS];
+    longint cut_start [LINKS];
+    longint cut_end [LINKS];
+    int cuts_done [LINKS];
+
+    // transmit monitor
+    int tx_state [LINKS];
+    int tx_gap [LINKS];
+    bit tx_had_frame [LINKS];
+    int tx_index [LINKS];
+    int tx_tag [LINKS];
+    logic [15:0] tx_time [LINKS];
+    int tx_sof [LINKS];
+    logic [31:0] tx_crc [LINKS];
+    logic [31:0] tx_marker_word [LINKS];
+    longint tx_marker_cycle [LINKS];
+    longint tx_last_marker [LINKS];
+    int tx_frames [LINKS];
+    int tx_rrdy [LINKS];
+    int tx_frames_session [LINKS];
+    int dropped_on [LINKS];
+    int tx_frames_since_scs [LINKS];
+    int tx_rrdy_since_scr [LINKS];
+    int tx_last_order [LINKS];
+    int tx_markers [LINKS];
+    bit tx_frame_failed [LINKS];
+
+    // receive side
+    int rx_state [LINKS];
+    int rx_gap [LINKS];
+    bit rx_sof_delivered [LINKS];
+    bit rx_lost [LINKS];
+    longint rx_sof_cycle [LINKS];
+    int rx_index [LINKS];
+    int rx_tag [LINKS];
+    logic [31:0] rx_marker_word [LINKS];
+    bit rx_marker_delivered [LINKS];
+    longint rx_last_valid [LINKS];
+
+    // credit toward the far end
+    int credit_bytes [LINKS][OUTSTANDING];
+    int credit_head [LINKS];
+    int credit_count [LINKS];
+    int credit_total [LINKS];
+    int rx_rrdy_since_scr [LINKS];
+    int rx_frames_since_scs [LINKS];
+    int lost_found [LINKS];
+    int freed [LINKS];
+    int discardable [LINKS];
+    bit link_reset_seen [LINKS];
+    longint rrdy_delivered_cycle = 0;
+
+    // markers and latencies
+    logic [23:0] record_value [LINKS][MARKER_RECORDS];
+    longint record_cycle [LINKS][MARKER_RECORDS];
+    int record_next [LINKS];
+    longint tb_latency [LINKS];
+    longint tb_latency_previous [LINKS];
+    bit tb_latency_valid [LINKS];
+    int good_markers [LINKS];
+    longint last_good_marker [LINKS];
+    bit peer_member [LINKS];
+    longint peer_on [LINKS];
+    longint peer_off [LINKS];
+    logic [23:0] marker_constant = '0;
+    bit marker_constant_valid = 1'b0;
+    logic [15:0] time_constant = '0;
+    bit time_constant_valid = 1'b0;
+
+    // register mirror
+    logic [3:0] link_enabled = 4'b0;
+    longint enable_changed = 0;
+    bit trunk_enabled = 1'b0;
+    bit forming = 1'b0;
+    longint formed_cycle = -1;
+    int guard_cycles = 16;
+    int hold_time = 5880000;
+    int marker_period = 11760;
+    int bb_sc_n = 4;
+    int skew_tolerance = 16;
+    bit latency_checks = 1'b1;
+
+    // tallies for the counters
+    int tally_in = 0;
+    int tally_out = 0;
+    int tally_discarded = 0;
+    int tally_rx [LINKS];
+    int tally_crc [LINKS];
+    int tally_truncated [LINKS];
+    int tally_recovered [LINKS];
+    int tally_lost [LINKS];
+
+    // figures
+    longint worst_release = -1;
+    int release_samples = 0;
+
+    // reporting and random numbers
+    // A failure of one kind is printed three times at most, so that other kinds still show.
+    function void fail(string message);
+      string kind;
+      kind = "";
+      foreach (message[i])
+        if (i < 40 && (message[i] < "0" || message[i] > "9")) kind = {kind, message.substr(i, i)};
+      error_count++;
+      if (!failure_kinds.exists(kind)) failure_kinds[kind] = 0;
+      failure_kinds[kind]++;
+      if (failure_kinds[kind] <= 3)
+        $display("BENCH FAIL [%s] %0.1f ns, cycle %0d: %s", test_name, $realtime, cycle, message);
+      if (failure_kinds.num() > MAX_ERRORS) stop = 1'b1;
+    endfunction
+
+    function void note(string message);
+      $display("[%s] %0.1f ns, cycle %0d: %s", test_name, $realtime, cycle, message);
+    endfunction
+
+    function logic [31:0] random_word();
+      random_state = random_state ^ (random_state << 13);
+      random_state = random_state ^ (random_state >> 17);
+      random_state = random_state ^ (random_state << 5);
+      return random_state;
+    endfunction
+
+    function int random_range(int low, int high);
+      if (high <= low) return low;
+      return low + int'(random_word() % (high - low + 1));
+    endfunction
+
+    function bit chance(int percent);
+      return random_range(0, 99) < percent;
+    endfunction
+
+    function longint max2(longint a, longint b);
+      return a > b ? a : b;
+    endfunction
+
+    // frames
+
+    function int new_frame(int words, int sof, int eof, int pattern);
+      int tag;
+      tag = next_tag;
+      if (next_tag < MAX_FRAMES - 1) next_tag++;
+      else fail("frame table full");
+      frames[tag].tag = tag;
+      frames[tag].words = words;
+      frames[tag].sof = sof;
+      frames[tag].eof = eof;
+      frames[tag].pattern = pattern;
+      frames[tag].seed = random_word();
+      frames[tag].state = FS_PREPARED;
+      frames[tag].order = -1;
+      frames[tag].dispatched = -1;
+      frames[tag].link = -1;
+      frames[tag].transmitted = 1'b0;
+      frames[tag].dropped = 1'b0;
+      frames[tag].truncated = 1'b0;
+      frames[tag].damaged = 1'b0;
+      frames[tag].time_bad = 1'b0;
+      frames[tag].discard_allowed = 1'b0;
+      frames[tag].loss_allowed = 1'b0;
+      frames[tag].reorder_allowed = 1'b0;
+      frames[tag].flip_index = -1;
+      frames[tag].flip_mask = '0;
+      frames[tag].sof_received = -1;
+      frames[tag].eof_received = -1;
+      frames[tag].sof_delivered = 1'b0;
+      frames[tag].eof_delivered = 1'b0;
+      frames[tag].first_out = -1;
+      frames[tag].last_out = -1;
+      return tag;
+    endfunction
+
+    function int random_words(int low, int high);
+      int pick;
+      pick = random_range(0, 99);
+      if (low == high) return low;
+      if (pick < 15) return low;
+      if (pick < 25) return high;
+      if (pick < 65) return random_range(low, low + (high - low) / 8);
+      return random_range(low, high);
+    endfunction
+
+    function int random_eof(int abort_percent);
+      int code;
+      if (chance(abort_percent)) return EOFA;
+      code = random_range(0, 6);
+      return code >= EOFA ? code + 1 : code;
+    endfunction
+
+    function int random_pattern();
+      int pick;
+      pick = random_range(0, 99);
+      if (pick < 70) return P_RANDOM;
+      return random_range(P_ZERO, P_ALTERNATE);
+    endfunction
+
+    function void queue_frames(int count, int low, int high, int abort_percent);
+      for (int i = 0; i < count; i++)
+        source_queue.push_back(new_frame(random_words(low, high), random_range(0, 7), random_eof(abort_percent), random_pattern()));
+    endfunction
+
+    function void resolve(int tag, int state);
+      if (frames[tag].state != FS_DISPATCHED) return;
+      frames[tag].state = state;
+      pending_frames--;
+      if (state == FS_DISCARDED) tally_discarded++;
+    endfunction
+
+    function bit may_vanish(int tag);
+      return frames[tag].dropped || frames[tag].loss_allowed || frames[tag].discard_allowed;
+    endfunction
+
+    // credit toward the far end
+
+    function void credit_add(int link, int bytes);
+      if (credit_count[link] >= OUTSTANDING) begin
+        fail($sformatf("link %0d has more than %0d frames outstanding", link, OUTSTANDING));
+        return;
+      end
+      credit_bytes[link][(credit_head[link] + credit_count[link]) % OUTSTANDING] = bytes;
+      credit_count[link]++;
+      credit_total[link] += bytes;
+    endfunction
+
+    function void credit_free(int link);
+      if (credit_count[link] == 0) begin
+        fail($sformatf("R_RDY received on link %0d with no frame outstanding", link));
+        return;
+      end
+      credit_total[link] -= credit_bytes[link][credit_head[link]];
+      credit_head[link] = (credit_head[link] + 1) % OUTSTANDING;
+      credit_count[link]--;
+    endfunction
+
+    function void link_reset_model(int link);
+      credit_head[link] = 0;
+      credit_count[link] = 0;
+      credit_total[link] = 0;
+      rx_rrdy_since_scr[link] = 0;
+      rx_frames_since_scs[link] = 0;
+      link_reset_seen[link] = 1'b1;
+    endfunction
+
+    // channel
+
+    function int word_cycles();
+      return line_rate ? 2 : 1;
+    endfunction
+
+    function void channel_push(int link, logic [31:0] data, logic [3:0] ctrl);
+      int slot;
+      if (ring_count[link] >= RING) begin
+        fail($sformatf("channel of link %0d overflows", link));
+        return;
+      end
+      slot = (ring_head[link] + ring_count[link]) % RING;
+      ring_data[link][slot] = data;
+      ring_ctrl[link][slot] = ctrl;
+      ring_time[link][slot] = cycle;
+      ring_count[link]++;
+    endfunction
+
+    function bit channel_due(int link, longint take);
+      return ring_count[link] > 0 && ring_time[link][ring_head[link]] + channel_latency[link] <= take;
+    endfunction
+
+    function void channel_pop(int link, output logic [31:0] data, output logic [3:0] ctrl);
+      data = ring_data[link][ring_head[link]];
+      ctrl = ring_ctrl[link][ring_head[link]];
+      ring_head[link] = (ring_head[link] + 1) % RING;
+      ring_count[link]--;
+    endfunction
+
+    function bit member_link(int link);
+      return link_enabled[link] && tb_latency_valid[link];
+    endfunction
+
+    function longint largest_latency();
+      longint largest;
+      largest = 0;
+      for (int other = 0; other < LINKS; other++)
+        if (member_link(other)) largest = max2(largest, tb_latency[other]);
+      return largest;
+    endfunction
+
+    // Offset of a link from the markers seen so far, taken generously over the last two rounds
+    function longint tb_offset(int link);
+      longint largest;
+      largest = 0;
+      for (int other = 0; other < LINKS; other++)
+        if (member_link(other))
+          largest = max2(largest, max2(tb_latency[other], tb_latency_previous[other]));
+      if (!tb_latency_valid[link]) return largest;
+      return largest - (tb_latency[link] < tb_latency_previous[link] ? tb_latency[link] : tb_latency_previous[link]);
+    endfunction
+
+    // Frames of a link whose beats may already have left its receive buffer: those within
+    // READ_AHEAD_BEATS of sw_out in output order, counting the beats not yet taken.
+    function int read_ahead(int link);
+      int beats;
+      int count;
+      int tag;
+      beats = 0;
+      count = 0;
+      for (int i = order_position; i < dispatch_order.size() && beats <= READ_AHEAD_BEATS; i++) begin
+        tag = dispatch_order[i];
+        if (frames[tag].state != FS_DISPATCHED || frames[tag].dropped) continue;
+        beats += frame_beats(frames[tag].words) - (out_in_frame && tag == out_tag ? out_beat : 0);
+        if (beats <= READ_AHEAD_BEATS && frames[tag].link == link) count++;
+      end
+      return count;
+    endfunction
+
+    // Frames of a link that HOLD_TIME may have discarded by now
+    function int held_too_long(int link);
+      int count;
+      int tag;
+      count = 0;
+      for (int i = order_position; i < dispatch_order.size(); i++) begin
+        tag = dispatch_order[i];
+        if (frames[tag].state == FS_DISPATCHED && frames[tag].link == link && !frames[tag].discard_allowed &&
+            frames[tag].sof_received >= 0 && cycle - frames[tag].sof_received > hold_time - 50)
+          count++;
+      end
+      return count;
+    endfunction
+
+    // frames cut short
+    function void mark_truncated(int tag, int link);
+      if (tag <= 0 || frames[tag].truncated) return;
+      frames[tag].truncated = 1'b1;
+      tally_truncated[link]++;
+    endfunction
+
+    function void marker_received(int link, logic [31:0] first, logic [31:0] second, longint take);
+      logic [23:0] value;
+      int found;
+      bit member;
+      if (!marker_good(first, second)) return;
+      value = marker_value(first, second);
+      found = -1;
+      for (int i = 0; i < MARKER_RECORDS; i++)
+        if (record_value[link][i] == value && record_cycle[link][i] >= 0) found = i;
+      if (found < 0) begin
+        fail($sformatf("link %0d received a marker of time %06h that it never sent", link, value));
+        return;
+      end
+      tb_latency_previous[link] = tb_latency_valid[link] ? tb_latency[link] : take - record_cycle[link][found];
+      tb_latency[link] = take - record_cycle[link][found];
+      tb_latency_valid[link] = 1'b1;
+      good_markers[link]++;
+      last_good_marker[link] = take;
+      member = first[16];
+      if (member && !peer_member[link]) peer_on[link] = take;
+      if (!member && peer_member[link]) peer_off[link] = take;
+      peer_member[link] = member;
+      if (forming) begin
+        bit all;
+        all = 1'b1;
+        for (int other = 0; other < LINKS; other++)
+          if (link_enabled[other] && good_markers[other] < 2) all = 1'b0;
+        if (all) begin
+          forming = 1'b0;
+          formed_cycle = take;
+        end
+      end
+    endfunction
+
+    // Every word that leaves the channel, taken by the receiver or lost on the way
+    function void parse_received(int link, logic [31:0] data, logic [3:0] ctrl, bit delivered, longint take);
+      word_kind_e kind;
+      kind = classify(data, ctrl, 1'b1);
+      if (delivered) begin
+        rx_last_valid[link] = take;
+        case (kind)
+          W_R_RDY: begin
+            credit_free(link);
+            rx_rrdy_since_scr[link]++;
+            rrdy_delivered_cycle = take;
+          end
+          W_BB_SCR: begin
+            if (bb_sc_n > 0 && rx_rrdy_since_scr[link] < (1 << bb_sc_n)) begin
+              for (int i = rx_rrdy_since_scr[link]; i < (1 << bb_sc_n); i++) credit_free(link);
+              tally_recovered[link] += (1 << bb_sc_n) - rx_rrdy_since_scr[link];
+            end
+            rx_rrdy_since_scr[link] = 0;
+          end
+          W_BB_SCS: begin
+            if (bb_sc_n > 0 && rx_frames_since_scs[link] < (1 << bb_sc_n)) begin
+              lost_found[link] += (1 << bb_sc_n) - rx_frames_since_scs[link];
+              tally_lost[link] += (1 << bb_sc_n) - rx_frames_since_scs[link];
+            end
+            rx_frames_since_scs[link] = 0;
+          end
+          W_NOS, W_OLS, W_LR, W_LRR: link_reset_model(link);
+          default: ;
+        endcase
+      end
+
+      case (rx_state[link])
+        S_BETWEEN: begin
+          if (kind == W_TIME) rx_state[link] = S_AFTER_TIME;
+          else if (kind == W_MARKER1) begin
+            rx_state[link] = S_AFTER_MARKER;
+            rx_marker_word[link] = data;
+            rx_marker_delivered[link] = delivered;
+          end else if (delivered) rx_gap[link]++;
+        end
+        S_AFTER_MARKER: begin
+          if (kind == W_MARKER2 && delivered && rx_marker_delivered[link]) begin
+            rx_markers[link]++;
+            marker_received(link, rx_marker_word[link], data, take);
+          end
+          rx_state[link] = S_BETWEEN;
+          rx_gap[link] += 2;
+        end
+        S_AFTER_TIME: begin
+          if (kind == W_SOF) begin
+            rx_state[link] = S_IN_FRAME;
+            rx_sof_delivered[link] = delivered;
+            rx_lost[link] = !delivered;
+            rx_sof_cycle[link] = take;
+            rx_index[link] = 0;
+            rx_tag[link] = -1;
+            if (delivered && link_enabled[link]) begin
+              tally_rx[link]++;
+              rx_frames_since_scs[link]++;
+            end
+          end else rx_state[link] = S_BETWEEN;
+        end
+        default: begin
+          if (kind == W_DATA) begin
+            if (rx_index[link] == 0 && data[31:24] == TAG_MARK && int'(data[23:0]) > 0 && int'(data[23:0]) < next_tag) begin
+              rx_tag[link] = int'(data[23:0]);
+              frames[rx_tag[link]].sof_received = rx_sof_cycle[link];
+              frames[rx_tag[link]].sof_delivered = rx_sof_delivered[link];
+            end
+            if (!delivered) rx_lost[link] = 1'b1;
+            if (delivered && cut_armed[link] && rx_index[link] == cut_at_word[link] && rx_tag[link] > 0 &&
+                frames[rx_tag[link]].words > cut_at_word[link] + 16) begin
+              cut_armed[link] = 1'b0;
+              cut_active[link] = 1'b1;
+              cut_start[link] = take + 1;
+              cut_end[link] = take + 1 + cut_length[link];
+              cuts_done[link]++;
+              note($sformatf("link %0d cut for %0d cycles in frame %0d (%s)", link, cut_length[link], rx_tag[link],
+                             cut_replace[link] ? "words replaced by NOS" : "rx_valid low"));
+            end
+            if (delivered && slow_armed[link] && rx_index[link] == 40 && rx_tag[link] > 0 && frames[rx_tag[link]].words >= 300) begin
+              slow_armed[link] = 1'b0;
+              slow_active[link] = 1'b1;
+              note($sformatf("link %0d delivers frame %0d at one word in 12 cycles", link, rx_tag[link]));
+            end
+            rx_index[link]++;
+          end else begin
+            slow_active[link] = 1'b0;
+            if (rx_tag[link] > 0) begin
+              int tag;
+              tag = rx_tag[link];
+              if (!rx_sof_delivered[link]) frames[tag].dropped = 1'b1;
+              else if (rx_lost[link] || !delivered || kind != W_EOF || take - rx_sof_cycle[link] > 1200) mark_truncated(tag, link);
+              else begin
+                frames[tag].eof_delivered = 1'b1;
+                frames[tag].eof_received = take;
+                if (frames[tag].damaged) tally_crc[link]++;
+              end
+            end
+            rx_state[link] = S_BETWEEN;
+            rx_gap[link] = 0;
+          end
+        end
+      endcase
+    endfunction
+
+    // Choose the word that the receiver takes at the next edge
+    function void deliver(int link);
+      longint take;
+      logic [31:0] data;
+      logic [3:0] ctrl;
+      take = cycle + 1;
+      if (rx_state[link] == S_IN_FRAME && rx_sof_delivered[link] && rx_tag[link] > 0 && take - rx_sof_cycle[link] > 1200)
+        mark_truncated(rx_tag[link], link);
+      present_valid[link] = 1'b0;
+      present_data[link] = OS_IDLE;
+      present_ctrl[link] = CTRL_SET;
+
+      if (cut_active[link] && take >= cut_end[link]) cut_active[link] = 1'b0;
+      if (cut_active[link]) begin
+        if (channel_due(link, take)) begin
+          channel_pop(link, data, ctrl);
+          parse_received(link, data, ctrl, 1'b0, take);
+          if (cut_replace[link]) begin
+            present_valid[link] = 1'b1;
+            present_data[link] = OS_NOS;
+            present_ctrl[link] = CTRL_SET;
+            if (core_live) link_reset_model(link);
+          end
+        end
+        return;
+      end
+
+      if (slow_active[link] && take < slow_next[link]) return;
+      if (!channel_due(link, take)) return;
+
+      // clock compensation between frames
+      if (delete_idle[link] > 0 && rx_state[link] == S_BETWEEN && rx_gap[link] >= 2 &&
+          ring_data[link][ring_head[link]] == OS_IDLE && ring_ctrl[link][ring_head[link]] == CTRL_SET) begin
+        channel_pop(link, data, ctrl);
+        channel_latency[link] -= word_cycles();
+        delete_idle[link]--;
+        if (!channel_due(link, take)) return;
+      end
+      if (insert_idle[link] > 0 && rx_state[link] == S_BETWEEN && rx_gap[link] >= 1) begin
+        present_valid[link] = 1'b1;
+        channel_latency[link] += word_cycles();
+        insert_idle[link]--;
+        rx_gap[link]++;
+        return;
+      end
+
+      channel_pop(link, data, ctrl);
+      present_valid[link] = 1'b1;
+      present_data[link] = data;
+      present_ctrl[link] = ctrl;
+      slow_next[link] = take + 12;
+      parse_received(link, data, ctrl, core_live, take);
+    endfunction
+
+    // Transmit monitor: checks every word taken from a link and applies the channel's faults
+
+    function bit peer_member_at(int link, longint when);
+      if (!peer_member[link] && peer_off[link] < when) return 1'b0;
+      return peer_on[link] >= 0 && peer_on[link] < when;
+    endfunction
+
+    function void frame_identified(int link, logic [31:0] data);
+      int tag;
+      logic [15:0] expected;
+      tag = int'(data[23:0]);
+      if (data[31:24] != TAG_MARK || tag <= 0 || tag >= next_tag) begin
+        fail($sformatf("link %0d sends a frame that never came in on sw_in (first word %08h)", link, data));
+        tx_tag[link] = -1;
+        return;
+      end
+      tx_tag[link] = tag;
+      if (frames[tag].state == FS_PREPARED || frames[tag].transmitted) begin
+        fail($sformatf("link %0d sends frame %0d, which is not waiting for a link", link, tag));
+        tx_tag[link] = -1;
+        return;
+      end
+      frames[tag].transmitted = 1'b1;
+      frames[tag].link = link;
+
+      // transmit time of the dispatch cycle
+      if (!time_constant_valid) begin
+        time_constant = tx_time[link] - frames[tag].dispatched[15:0];
+        time_constant_valid = 1'b1;
+      end
+      expected = frames[tag].dispatched[15:0] + time_constant;
+      if (tx_time[link] != expected)
+        fail($sformatf("link %0d frame %0d: TIME carries %04h, expected %04h from its dispatch cycle %0d",
+                       link, tag, tx_time[link], expected, frames[tag].dispatched));
+      if (tx_sof[link] != frames[tag].sof)
+        fail($sformatf("link %0d frame %0d: SOF code %0d, sent with %0d", link, tag, tx_sof[link], frames[tag].sof));
+
+      // dispatch rules
+      if (frames[tag].dispatched > enable_changed + 50 && !link_enabled[link])
+        fail($sformatf("frame %0d dispatched to disabled link %0d", tag, link));
+      if (!peer_member_at(link, frames[tag].dispatched))
+        fail($sformatf("frame %0d dispatched to link %0d at cycle %0d before its far end reported it a member",
+                       tag, link, frames[tag].dispatched));
+      if (frames[tag].order <= tx_last_order[link])
+        fail($sformatf("link %0d sends frame %0d after a frame dispatched later", link, tag));
+      tx_last_order[link] = frames[tag].order;
+
+      // a link leaving the merge may discard what it receives
+      if (leaving[link]) begin
+        frames[tag].discard_allowed = 1'b1;
+        discardable[link]++;
+      end
+
+      // faults decided at the frame's start
+      if (dropping[link]) begin
+        frames[tag].dropped = 1'b1;
+        dropped_on[link]++;
+      end
+      if (time_spoiled[link]) begin
+        frames[tag].time_bad = 1'b1;
+        frames[tag].discard_allowed = 1'b1;
+        discardable[link]++;
+        time_spoiled[link] = 1'b0;
+      end
+      if (!dropping[link] && fault_flip[link] > 0) begin
+        fault_flip[link]--;
+        frames[tag].damaged = 1'b1;
+        frames[tag].flip_index = random_range(1, frames[tag].words - 1);
+        frames[tag].flip_mask = 32'h1 << random_range(0, 31);
+      end else if (!dropping[link] && fault_flip_crc[link] > 0) begin
+        fault_flip_crc[link]--;
+        frames[tag].damaged = 1'b1;
+        frames[tag].flip_index = frames[tag].words;
+        frames[tag].flip_mask = 32'h1 << random_range(0, 31);
+      end
+      if (!dropping[link] && fault_violation[link] > 0 && frames[tag].words >= 60) begin
+        fault_violation[link]--;
+        violation_at[link] = 20;
+      end
+      if (!dropping[link] && fault_extend[link] > 0 && frames[tag].words >= 500) begin
+        fault_extend[link]--;
+        extend_words[link] = 4;
+        mark_truncated(tag, link);
+      end
+    endfunction
+
+    function void transmit_word(int link, logic [31:0] data, logic [3:0] ctrl);
+      word_kind_e kind;
+      logic [31:0] out_data;
+      logic [3:0] out_ctrl;
+      int tag;
+      kind = classify(data, ctrl, 1'b0);
+      out_data = data;
+      out_ctrl = ctrl;
+      activity_cycle = cycle;
+
+      // link states
+      if (!link_enabled[link] && cycle > enable_changed + 100 && kind != W_OLS)
+        fail($sformatf("link %0d is disabled and sends %s instead of OLS", link, kind_name(kind)));
+      if (cut_active[link] && !cut_replace[link] && link_enabled[link] && cycle > cut_start[link] + 256 + 40 && kind != W_NOS)
+        fail($sformatf("link %0d has had no rx_valid for %0d cycles and sends %s instead of NOS",
+                       link, cycle - cut_start[link], kind_name(kind)));
+
+      // a held marker goes out again in place of two idles
+      if (held_marker[link] == 2) begin
+        if (kind == W_IDLE) out_data = held_second[link];
+        note($sformatf("channel lets the held marker through on link %0d%s", link, kind == W_IDLE ? "" : ", broken"));
+        held_marker[link] = 0;
+        held_capture[link] = 1'b0;
+      end else if (held_marker[link] == 1 && cycle >= held_release[link] && kind == W_IDLE && tx_state[link] == S_BETWEEN) begin
+        out_data = held_first[link];
+        held_marker[link] = 2;
+      end
+
+      case (tx_state[link])
+        S_BETWEEN: begin
+          case (kind)
+            W_IDLE: tx_gap[link]++;
+            W_R_RDY: begin
+              tx_gap[link]++;
+              tx_rrdy[link]++;
+              tx_rrdy_since_scr[link]++;
+              if (tx_rrdy[link] > freed[link] + lost_found[link] + discardable[link] + read_ahead(link) + held_too_long(link))
+                fail($sformatf("link %0d sends R_RDY number %0d, but only %0d of its frames were taken on sw_out, found lost or within %0d beats of it",
+                               link, tx_rrdy[link], freed[link] + lost_found[link] + discardable[link], READ_AHEAD_BEATS));
+              if (fault_drop_rrdy[link] > 0 && (rrdy_drop_armed[link] || bb_sc_n == 0)) begin
+                fault_drop_rrdy[link]--;
+                rrdy_drop_armed[link] = 1'b0;
+                out_data = OS_IDLE;
+                note($sformatf("channel drops an R_RDY on link %0d", link));
+              end
+            end
+            W_BB_SCS: begin
+              tx_gap[link]++;
+              if (bb_sc_n == 0 || tx_frames_since_scs[link] != (1 << bb_sc_n))
+                fail($sformatf("link %0d sends BB_SCs after %0d frames, BB_SC_N is %0d", link, tx_frames_since_scs[link], bb_sc_n));
+              tx_frames_since_scs[link] = 0;
+            end
+            W_BB_SCR: begin
+              tx_gap[link]++;
+              if (bb_sc_n == 0 || tx_rrdy_since_scr[link] != (1 << bb_sc_n))
+                fail($sformatf("link %0d sends BB_SCr after %0d R_RDYs, BB_SC_N is %0d", link, tx_rrdy_since_scr[link], bb_sc_n));
+              tx_rrdy_since_scr[link] = 0;
+              rrdy_drop_armed[link] = 1'b1;
+            end
+            W_MARKER1: begin
+              tx_state[link] = S_AFTER_MARKER;
+              tx_marker_word[link] = data;
+              tx_marker_cycle[link] = cycle;
+              if (data[16] && good_markers[link] < 2)
+                fail($sformatf("link %0d sends a marker with m = 1 after only %0d good markers received", link, good_markers[link]));
+              tx_round[link]++;
+              if (marker_fault_round[link] == tx_round[link]) begin
+                marker_fault_round[link] = 0;
+                if (marker_fault_delay[link] > 0) fault_delay_marker[link] = marker_fault_delay[link];
+                else fault_bad_marker[link]++;
+                note($sformatf("channel spoils link %0d's marker of round %0d", link, tx_round[link]));
+              end
+              if (data[16] && join_fault[link] > 0) begin
+                join_fault[link]--;
+                fault_bad_marker[link]++;
+                note($sformatf("channel drops link %0d's first join report", link));
+              end
+              if (fault_delay_marker[link] > 0) begin
+                held_first[link] = data;
+                held_release[link] = cycle + fault_delay_marker[link];
+                held_marker[link] = 1;
+                held_capture[link] = 1'b1;
+                fault_delay_marker[link] = 0;
+                out_data = OS_IDLE;
+                note($sformatf("channel holds back a marker on link %0d", link));
+              end
+            end
+            W_TIME: begin
+              if (tx_had_frame[link] && tx_gap[link] < 6)
+                fail($sformatf("link %0d sends TIME %0d words after the last EOF", link, tx_gap[link]));
+              if (!time_good(data))
+                fail($sformatf("link %0d sends TIME %08h with a wrong check", link, data));
+              if (credit_count[link] >= BB_CREDIT || credit_total[link] + MAX_BYTES > RX_BUFFER_BYTES)
+                fail($sformatf("link %0d starts a frame with %0d frames and %0d bytes outstanding at the far end",
+                               link, credit_count[link], credit_total[link]));
+              tx_state[link] = S_AFTER_TIME;
+              tx_time[link] = data[15:0];
+              if (fault_bad_sof[link] > 0 && time_constant_valid)
+                for (int i = order_position; i < dispatch_order.size(); i++)
+                  if (!frames[dispatch_order[i]].transmitted &&
+                      frames[dispatch_order[i]].dispatched[15:0] + time_constant == data[15:0]) begin
+                    if (frames[dispatch_order[i]].words == MAX_WORDS) begin
+                      fault_bad_sof[link]--;
+                      bad_sof_now[link] = 1'b1;
+                      frames[dispatch_order[i]].dropped = 1'b1;
+                      dropped_on[link]++;
+                      note($sformatf("channel spoils the SOF of maximum frame %0d on link %0d", dispatch_order[i], link));
+                    end
+                    break;
+                  end
+              if (fault_drop_frame[link] > 0) begin
+                fault_drop_frame[link]--;
+                dropping[link] = 1'b1;
+              end else if (fault_bad_time[link] > 0) begin
+                fault_bad_time[link]--;
+                time_spoiled[link] = 1'b1;
+                out_data = data ^ 32'h1;
+              end
+            end
+            W_NOS, W_OLS, W_LR, W_LRR: begin
+              tx_frames_since_scs[link] = 0;
+              tx_rrdy_since_scr[link] = 0;
+            end
+            default: fail($sformatf("link %0d sends %s (%08h/%b) between frames", link, kind_name(kind), data, ctrl));
+          endcase
+        end
+
+        S_AFTER_MARKER: begin
+          tx_state[link] = S_BETWEEN;
+          tx_gap[link] += 2;
+          if (kind != W_MARKER2 || !marker_good(tx_marker_word[link], data)) begin
+            fail($sformatf("link %0d sends a broken marker %08h %08h", link, tx_marker_word[link], data));
+          end else begin
+            logic [23:0] value;
+            logic [23:0] constant;
+            value = marker_value(tx_marker_word[link], data);
+            constant = value - tx_marker_cycle[link][23:0];
+            if (!marker_constant_valid) begin
+              marker_constant = constant;
+              marker_constant_valid = 1'b1;
+              if (time_constant_valid && (constant[15:0] - time_constant > 16'd4) && (time_constant - constant[15:0] > 16'd4))
+                fail($sformatf("marker times and TIME words disagree on the time base (%06h against %04h)", constant, time_constant));
+            end else if (constant != marker_constant &&
+                         (!line_rate || (marker_constant - constant > 24'd3 && constant - marker_constant > 24'd3)))
+              fail($sformatf("link %0d marker carries time %06h, %0d cycles off the time base", link, value,
+                             $signed(constant - marker_constant)));
+            if (tx_last_marker[link] >= 0 && tx_last_marker[link] > enable_changed &&
+                (tx_marker_cycle[link] - tx_last_marker[link] > marker_period + 1300 ||
+                 tx_marker_cycle[link] - tx_last_marker[link] < marker_period - 1300))
+              fail($sformatf("link %0d sends markers %0d cycles apart, MARKER_PERIOD is %0d", link,
+                             tx_marker_cycle[link] - tx_last_marker[link], marker_period));
+            tx_last_marker[link] = tx_marker_cycle[link];
+            tx_markers[link]++;
+            record_value[link][record_next[link]] = value;
+            record_cycle[link][record_next[link]] = tx_marker_cycle[link];
+            record_next[link] = (record_next[link] + 1) % MARKER_RECORDS;
+          end
+          if (held_capture[link]) begin
+            held_capture[link] = 1'b0;
+            held_second[link] = data;
+            out_data = OS_IDLE;
+          end else if (kind == W_MARKER2 && fault_bad_marker[link] > 0) begin
+            fault_bad_marker[link]--;
+            out_data = data ^ 32'h1;
+            note($sformatf("channel corrupts a marker on link %0d", link));
+          end
+        end
+
+        S_AFTER_TIME: begin
+          if (kind != W_SOF) begin
+            fail($sformatf("link %0d sends %s after TIME instead of SOF", link, kind_name(kind)));
+            tx_state[link] = S_BETWEEN;
+          end else begin
+            tx_state[link] = S_IN_FRAME;
+            tx_sof[link] = sof_code(data);
+            if (bad_sof_now[link]) begin
+              bad_sof_now[link] = 1'b0;
+              out_data = {data[31:16], 16'h0000};
+            end
+            tx_index[link] = 0;
+            tx_crc[link] = CRC_PRESET;
+            tx_tag[link] = -1;
+            tx_frame_failed[link] = 1'b0;
+          end
+        end
+
+        default: begin
+          tag = tx_tag[link];
+          if (kind == W_DATA) begin
+            if (tx_index[link] == 0) begin
+              frame_identified(link, data);
+              tag = tx_tag[link];
+            end else if (tag > 0 && !tx_frame_failed[link]) begin
+              logic [31:0] expected;
+              if (tx_index[link] < frames[tag].words) expected = content_word(tag, tx_index[link], frames[tag].pattern, frames[tag].seed);
+              else if (tx_index[link] == frames[tag].words) expected = frame_crc(frames[tag]);
+              else expected = ~data;
+              if (data != expected) begin
+                tx_frame_failed[link] = 1'b1;
+                if (tx_index[link] > frames[tag].words)
+                  fail($sformatf("link %0d frame %0d runs past its %0d words and CRC", link, tag, frames[tag].words));
+                else
+                  fail($sformatf("link %0d frame %0d word %0d is %08h, expected %08h%s", link, tag, tx_index[link], data, expected,
+                                 tx_index[link] == frames[tag].words ? " (CRC)" : ""));
+              end
+            end
+            if (tag > 0 && frames[tag].damaged && frames[tag].flip_index == tx_index[link])
+              out_data = data ^ frames[tag].flip_mask;
+            if (violation_at[link] == tx_index[link]) begin
+              out_ctrl = 4'b0100;
+              violation_at[link] = -1;
+              note($sformatf("channel puts a code violation into frame %0d on link %0d", tag, link));
+            end
+            tx_crc[link] = crc_update(tx_crc[link], data);
+            tx_index[link]++;
+            if (tx_index[link] > MAX_WORDS + 1 && !tx_frame_failed[link]) begin
+              tx_frame_failed[link] = 1'b1;
+              fail($sformatf("link %0d sends a frame of more than %0d words", link, MAX_WORDS));
+            end
+          end else if (kind == W_EOF) begin
+            if (tx_crc[link] != CRC_RESIDUE && !tx_frame_failed[link])
+              fail($sformatf("link %0d frame %0d ends with CRC residue %08h", link, tag, tx_crc[link]));
+            if (tag > 0) begin
+              if (tx_index[link] != frames[tag].words + 1 && !tx_frame_failed[link])
+                fail($sformatf("link %0d frame %0d carries %0d words with its CRC, sent with %0d", link, tag, tx_index[link],
+                               frames[tag].words + 1));
+              if (eof_code(data, 1'b0) != frames[tag].eof)
+                fail($sformatf("link %0d frame %0d ends in EOF code %0d, sent with %0d%s", link, tag, eof_code(data, 1'b0),
+                               frames[tag].eof, eof_code(data, 1'b0) == EOFA ? " (underrun?)" : ""));
+              credit_add(link, buffer_bytes(frames[tag].words));
+              if (fault_drop_eof[link] > 0 && !dropping[link]) begin
+                fault_drop_eof[link]--;
+                out_data = OS_IDLE;
+                note($sformatf("channel drops the EOF of frame %0d on link %0d", tag, link));
+              end
+            end else credit_add(link, buffer_bytes(tx_index[link] - 1));
+            tx_frames[link]++;
+            tx_frames_session[link]++;
+            tx_frames_since_scs[link]++;
+            tx_had_frame[link] = 1'b1;
+            tx_gap[link] = 0;
+            tx_state[link] = S_BETWEEN;
+            if (extend_words[link] > 0 && !dropping[link]) begin
+              for (int i = 0; i < extend_words[link]; i++) channel_push(link, random_word(), CTRL_DATA);
+              delete_idle[link] += extend_words[link];
+              note($sformatf("channel lengthens frame %0d on link %0d past the maximum", tag, link));
+              extend_words[link] = 0;
+            end
+            if (chance(other_form_percent)) out_data = eof_other_form(data);
+          end else if ((kind == W_NOS || kind == W_OLS || kind == W_LR || kind == W_LRR) &&
+                       (cut_active[link] || cycle < cut_end[link] + 2000 || !link_enabled[link] || cycle < enable_changed + 2000)) begin
+            note($sformatf("link %0d goes down inside frame %0d and sends %s", link, tag, kind_name(kind)));
+            tx_state[link] = S_BETWEEN;
+            tx_gap[link] = 0;
+            tx_frames_since_scs[link] = 0;
+            tx_rrdy_since_scr[link] = 0;
+          end else begin
+            fail($sformatf("link %0d sends %s inside frame %0d", link, kind_name(kind), tag));
+            tx_state[link] = S_BETWEEN;
+            tx_gap[link] = 0;
+          end
+        end
+      endcase
+
+      if (dropping[link]) begin
+        out_data = OS_IDLE;
+        out_ctrl = CTRL_SET;
+        if (kind == W_EOF || tx_state[link] == S_BETWEEN && kind != W_TIME) begin
+          dropping[link] = 1'b0;
+          note($sformatf("channel drops frame %0d on link %0d", tag, link));
+        end
+      end
+      channel_push(link, out_data, out_ctrl);
+    endfunction
+
+    // source and sink
+
+    // Marker rounds that every enabled link has received since the trunk was enabled
+    function int markers_round();
+      int round;
+      round = 1000;
+      for (int link = 0; link < LINKS; link++)
+        if (link_enabled[link] && rx_markers[link] < round) round = rx_markers[link];
+      return round;
+    endfunction
+
+    function bit any_link_possible();
+      for (int link = 0; link < LINKS; link++)
+        if (peer_member[link]) return 1'b1;
+      return 1'b0;
+    endfunction
+
+    function void source_step();
+      int link;
+      if (core_live && source_valid && source_beat > 0 && in_sw_in_ready !== 1'b1) begin
+        link = frames[source_tag].link;
+        if (link >= 0 && tx_state[link] == S_IN_FRAME && tx_tag[link] == source_tag &&
+            source_beat - tx_index[link] / 2 < 200)
+          fail($sformatf("sw_in_ready low in frame %0d while link %0d's transmit buffer holds about %0d of 256 beats",
+                         source_tag, link, source_beat - tx_index[link] / 2));
+      end
+      if (core_live && source_valid && in_sw_in_ready === 1'b1) begin
+        progress_cycle = cycle;
+        if (source_beat == 0) begin
+          if (!any_link_possible())
+            fail($sformatf("frame %0d taken on sw_in while no link can be a member at both ends", source_tag));
+          if (dispatch_round > 0 && markers_round() < dispatch_round)
+            fail($sformatf("frame %0d taken on sw_in in marker round %0d, before round %0d", source_tag, markers_round(), dispatch_round));
+          frames[source_tag].state = FS_DISPATCHED;
+          frames[source_tag].dispatched = cycle;
+          frames[source_tag].order = dispatch_order.size();
+          dispatch_order.push_back(source_tag);
+          pending_frames++;
+          tally_in++;
+        end
+        source_beat++;
+        if (source_beat == frame_beats(frames[source_tag].words)) begin
+          source_valid = 1'b0;
+          source_gap = random_range(source_gap_min, source_gap_max);
+        end
+      end
+      if (!source_valid) begin
+        if (source_gap > 0) source_gap--;
+        else if (source_enable && source_queue.size() > 0) begin
+          source_tag = source_queue.pop_front();
+          source_beat = 0;
+          source_valid = 1'b1;
+        end
+      end
+    endfunction
+
+    function void output_frame_start(int tag);
+      longint bound;
+      longint offset;
+      int earlier;
+      frames[tag].first_out = cycle;
+
+      // order against every frame dispatched before it
+      if (!frames[tag].time_bad && !frames[tag].reorder_allowed) begin
+        for (int i = order_position; i < frames[tag].order; i++) begin
+          earlier = dispatch_order[i];
+          if (frames[earlier].state != FS_DISPATCHED || frames[earlier].time_bad || frames[earlier].reorder_allowed) continue;
+          if (frames[earlier].dropped || frames[earlier].loss_allowed) resolve(earlier, FS_LOST);
+          else if (frames[earlier].discard_allowed) resolve(earlier, FS_DISCARDED);
+          else begin
+            fail($sformatf("frame %0d (link %0d, dispatched %0d, SOF in %0d, EOF in %0d) comes out before frame %0d (link %0d, dispatched %0d, SOF in %0d, EOF in %0d)",
+                           tag, frames[tag].link, frames[tag].dispatched, frames[tag].sof_received, frames[tag].eof_received,
+                           earlier, frames[earlier].link, frames[earlier].dispatched, frames[earlier].sof_received, frames[earlier].eof_received));
+            resolve(earlier, FS_LOST);
+          end
+        end
+      end
+      while (order_position < dispatch_order.size() && frames[dispatch_order[order_position]].state != FS_DISPATCHED)
+        order_position++;
+
+      // hold time
+      if (hold_released >= 0 && outputs_after_hold >= 3 && frames[tag].sof_received >= 0 &&
+          cycle - frames[tag].sof_received > hold_time + 100)
+        fail($sformatf("frame %0d comes out %0d cycles after its SOF, HOLD_TIME is %0d", tag,
+                       cycle - frames[tag].sof_received, hold_time));
+      if (hold_released >= 0) outputs_after_hold++;
+
+      // release latency
+      if (latency_checks && formed_cycle >= 0 && frames[tag].dispatched > formed_cycle && !forming &&
+          !frames[tag].truncated && !frames[tag].time_bad && frames[tag].eof_delivered && frames[tag].link >= 0 &&
+          last_ready_low < frames[tag].sof_received) begin
+        offset = tb_offset(frames[tag].link);
+        if (line_rate) offset += 3;
+        bound = max2(max2(frames[tag].eof_received + offset + 9, frames[tag].sof_received + offset + guard_cycles + 10),
+                     out_last_end + 2);
+        if (strict_release && tb_latency[frames[tag].link] == largest_latency() && out_last_end + 2 < frames[tag].eof_received &&
+            cycle > frames[tag].eof_received + 9)
+          fail($sformatf("frame %0d on offset-0 link %0d starts on sw_out %0d cycles after its EOF", tag, frames[tag].link,
+                         cycle - frames[tag].eof_received));
+        if (cycle > bound)
+          fail($sformatf("frame %0d from link %0d starts on sw_out at cycle %0d, bound %0d (SOF in %0d, EOF in %0d, offset %0d, last frame out %0d)",
+                         tag, frames[tag].link, cycle, bound, frames[tag].sof_received, frames[tag].eof_received, offset, out_last_end));
+        if (frames[tag].words >= 500 && out_last_end + 2 <= frames[tag].eof_received + offset) begin
+          worst_release = max2(worst_release, cycle - frames[tag].eof_received - offset);
+          release_samples++;
+        end
+      end
+    endfunction
+
+    function void output_beat_check(int tag, int beat);
+      int words;
+      int beats;
+      logic [63:0] expected;
+      words = frames[tag].words;
+      beats = frame_beats(frames[tag].truncated ? words + 1 : words);
+      if (out_frame_failed) return;
+      if (beat >= beats) begin
+        fail($sformatf("frame %0d on sw_out is longer than its %0d beats", tag, beats));
+        out_frame_failed = 1'b1;
+        return;
+      end
+      if (frames[tag].truncated) begin
+        expected[63:32] = received_or_crc(frames[tag], 2 * beat);
+        expected[31:0] = (in_sw_out_last && in_sw_out_half) ? 32'h0 : received_or_crc(frames[tag], 2 * beat + 1);
+        if (2 * beat + (in_sw_out_last && in_sw_out_half ? 0 : 1) > words) expected = ~in_sw_out_data;
+      end else begin
+        expected = output_beat(frames[tag], beat, words);
+        if ((beat == beats - 1) != in_sw_out_last) begin
+          fail($sformatf("frame %0d beat %0d of %0d: last is %b", tag, beat, beats, in_sw_out_last));
+          out_frame_failed = 1'b1;
+        end
+        if (in_sw_out_last && in_sw_out_half != words[0]) begin
+          fail($sformatf("frame %0d of %0d words: half is %b on its last beat", tag, words, in_sw_out_half));
+          out_frame_failed = 1'b1;
+        end
+      end
+      if (in_sw_out_data != expected) begin
+        fail($sformatf("frame %0d beat %0d is %016h, expected %016h%s", tag, beat, in_sw_out_data, expected,
+                       frames[tag].truncated ? " (truncated frame, prefix)" : ""));
+        out_frame_failed = 1'b1;
+      end
+    endfunction
+
+    function void output_frame_end(int tag);
+      int link;
+      if (in_sw_out_error != output_error(frames[tag]))
+        fail($sformatf("frame %0d ends with sw_out_error %b, expected %b (damaged %b, truncated %b, time %s, EOF %0d)", tag,
+                       in_sw_out_error, output_error(frames[tag]), frames[tag].damaged, frames[tag].truncated,
+                       frames[tag].time_bad ? "bad" : "good", frames[tag].eof));
+      if (int'(in_sw_out_eof) != output_eof(frames[tag]))
+        fail($sformatf("frame %0d ends with EOF code %0d, expected %0d", tag, in_sw_out_eof, output_eof(frames[tag])));
+      if (frames[tag].truncated && in_sw_out_error !== 1'b1)
+        fail($sformatf("truncated frame %0d comes out without sw_out_error", tag));
+      frames[tag].last_out = cycle;
+      resolve(tag, FS_OUTPUT);
+      tally_out++;
+      link = frames[tag].link;
+      if (link >= 0) freed[link]++;
+      out_last_end = cycle;
+    endfunction
+
+    function void sink_step();
+      logic [10:0] flags;
+      int tag;
+      flags = {in_sw_out_first, in_sw_out_last, in_sw_out_half, in_sw_out_sof, in_sw_out_eof, in_sw_out_error, in_sw_out_valid};
+      if (core_live && previous_stalled) begin
+        if (in_sw_out_valid !== 1'b1) fail("sw_out_valid falls before the beat is taken");
+        else if (in_sw_out_data !== previous_data || flags !== previous_flags)
+          fail($sformatf("sw_out changes while stalled: %016h %b, was %016h %b", in_sw_out_data, flags, previous_data, previous_flags));
+      end
+      if (core_live && $isunknown(in_sw_out_valid)) fail("sw_out_valid is unknown");
+      if (core_live && forming && in_sw_out_valid === 1'b1)
+        fail("sw_out_valid while the trunk forms, before every enabled link can have its offset");
+
+      if (core_live && in_sw_out_valid === 1'b1 && in_sw_out_ready === 1'b1) begin
+        if (cycle >= trace_from && cycle <= trace_to)
+          $display("trace %0d sw_out %016h first %b last %b half %b sof %0d eof %0d error %b", cycle, in_sw_out_data,
+                   in_sw_out_first, in_sw_out_last, in_sw_out_half, in_sw_out_sof, in_sw_out_eof, in_sw_out_error);
+        progress_cycle = cycle;
+        activity_cycle = cycle;
+        if (in_sw_out_first !== 1'b1 && in_sw_out_sof != 3'd0) fail($sformatf("sw_out_sof is %0d on a beat that is not first", in_sw_out_sof));
+        if (in_sw_out_last !== 1'b1 && in_sw_out_eof != 3'd0) fail($sformatf("sw_out_eof is %0d on a beat that is not last", in_sw_out_eof));
+        if (in_sw_out_last !== 1'b1 && in_sw_out_half === 1'b1) fail("sw_out_half on a beat that is not last");
+        if (in_sw_out_half === 1'b1 && in_sw_out_data[31:0] != 32'h0) fail("bits 31:0 of a half beat are not zero");
+
+        if (!out_in_frame) begin
+          if (in_sw_out_first !== 1'b1) fail("sw_out beat outside a frame without first");
+          out_in_frame = 1'b1;
+          out_beat = 0;
+          out_frame_failed = 1'b0;
+          tag = int'(in_sw_out_data[55:32]);
+          if (in_sw_out_data[63:56] != TAG_MARK || tag <= 0 || tag >= next_tag) begin
+            fail($sformatf("frame on sw_out that never came in (first beat %016h)", in_sw_out_data));
+            out_tag = -1;
+          end else if (frames[tag].state != FS_DISPATCHED) begin
+            fail($sformatf("frame %0d comes out although it was %s", tag,
+                           frames[tag].state == FS_OUTPUT ? "already given" :
+                           frames[tag].state == FS_DISCARDED ? "taken as discarded" : "lost"));
+            out_tag = -1;
+          end else begin
+            out_tag = tag;
+            if (int'(in_sw_out_sof) != frames[tag].sof) fail($sformatf("frame %0d SOF code %0d, sent with %0d", tag, in_sw_out_sof, frames[tag].sof));
+            output_frame_start(tag);
+          end
+        end else if (in_sw_out_first === 1'b1) fail("sw_out_first inside a frame");
+        else if (out_tag > 0 && cycle > out_last_beat + 1 && last_ready_low < out_last_beat && !frames[out_tag].truncated &&
+                 !(out_beat == 3 && cycle - out_last_beat - 1 <= 3 && frames[out_tag].first_out - frames[out_tag].eof_received < 20))
+          fail($sformatf("frame %0d leaves %0d idle cycles before its beat %0d on sw_out (EOF taken %0d cycles before its first beat)",
+                         out_tag, cycle - out_last_beat - 1, out_beat, frames[out_tag].first_out - frames[out_tag].eof_received));
+        out_last_beat = cycle;
+        if (out_tag > 0 && out_tag == sink_hold_tag && out_beat == sink_hold_beat) sink_hold_left = 12;
+        if (out_tag > 0) output_beat_check(out_tag, out_beat);
+        out_beat++;
+        if (in_sw_out_last === 1'b1) begin
+          if (out_tag > 0) output_frame_end(out_tag);
+          out_in_frame = 1'b0;
+        end
+      end
+
+      previous_stalled = core_live && in_sw_out_valid === 1'b1 && in_sw_out_ready !== 1'b1;
+      previous_data = in_sw_out_data;
+      previous_flags = flags;
+      if (in_sw_out_ready !== 1'b1) last_ready_low = cycle;
+      sink_ready_next = !sink_hold && sink_hold_left == 0 && chance(sink_ready_percent);
+      if (sink_hold_left > 0) sink_hold_left--;
+    endfunction
+
+    // core reset
+
+    function void core_reset_model();
+      for (int i = order_position; i < dispatch_order.size(); i++) resolve(dispatch_order[i], FS_LOST);
+      order_position = dispatch_order.size();
+      if (source_valid && source_beat > 0) source_valid = 1'b0;
+      else if (source_valid) source_beat = 0;
+      source_gap = 0;
+      out_in_frame = 1'b0;
+      out_tag = -1;
+      previous_stalled = 1'b0;
+      out_last_end = -100000;
+      time_constant_valid = 1'b0;
+      for (int link = 0; link < LINKS; link++) begin
+        rx_state[link] = S_BETWEEN;
+        rx_tag[link] = -1;
+      end
+      marker_constant_valid = 1'b0;
+      link_enabled = 4'b0;
+      enable_changed = cycle;
+      trunk_enabled = 1'b0;
+      forming = 1'b0;
+      formed_cycle = -1;
+      guard_cycles = 16;
+      hold_time = 5880000;
+      marker_period = 11760;
+      bb_sc_n = 4;
+      skew_tolerance = 16;
+      tally_in = 0;
+      tally_out = 0;
+      tally_discarded = 0;
+      for (int link = 0; link < LINKS; link++) begin
+        tx_state[link] = S_BETWEEN;
+        tx_gap[link] = 0;
+        tx_had_frame[link] = 1'b0;
+        tx_tag[link] = -1;
+        tx_frames_since_scs[link] = 0;
+        tx_rrdy_since_scr[link] = 0;
+        tx_last_marker[link] = -1;
+        tx_last_order[link] = -1;
+        tx_rrdy[link] = 0;
+        tx_frames_session[link] = 0;
+        dropped_on[link] = 0;
+        freed[link] = 0;
+        lost_found[link] = 0;
+        discardable[link] = 0;
+        dropping[link] = 1'b0;
+        time_spoiled[link] = 1'b0;
+        extend_words[link] = 0;
+        held_marker[link] = 0;
+        held_capture[link] = 1'b0;
+        link_reset_model(link);
+        link_reset_seen[link] = 1'b0;
+        tb_latency_valid[link] = 1'b0;
+        good_markers[link] = 0;
+        last_good_marker[link] = -1;
+        peer_member[link] = 1'b0;
+        peer_on[link] = -1;
+        peer_off[link] = -1;
+        tally_rx[link] = 0;
+        tally_crc[link] = 0;
+        tally_truncated[link] = 0;
+        tally_recovered[link] = 0;
+        tally_lost[link] = 0;
+      end
+    endfunction
+
+    function void check_outputs_in_reset();
+      if (in_sw_in_ready !== 1'b0) fail("sw_in_ready is not low while the core domain is in reset");
+      if (in_sw_out_valid !== 1'b0) fail("sw_out_valid is not low while the core domain is in reset");
+      for (int link = 0; link < LINKS; link++)
+        if (in_tx_valid[link] !== 1'b0) fail($sformatf("link%0d_tx_valid is not low while the core domain is in reset", link));
+    endfunction
+
+    function new();
+      for (int link = 0; link < LINKS; link++) begin
+        ring_head[link] = 0;
+        ring_count[link] = 0;
+        tx_phase[link] = 700 * link;
+        insert_idle[link] = 0;
+        delete_idle[link] = 0;
+        fault_flip[link] = 0;
+        fault_flip_crc[link] = 0;
+        fault_drop_rrdy[link] = 0;
+        rrdy_drop_armed[link] = 1'b1;
+        fault_drop_frame[link] = 0;
+        fault_bad_marker[link] = 0;
+        fault_delay_marker[link] = 0;
+        fault_bad_time[link] = 0;
+        fault_extend[link] = 0;
+        fault_violation[link] = 0;
+        fault_drop_eof[link] = 0;
+        fault_bad_sof[link] = 0;
+        bad_sof_now[link] = 1'b0;
+        marker_fault_round[link] = 0;
+        marker_fault_delay[link] = 0;
+        join_fault[link] = 0;
+        tx_round[link] = 0;
+        rx_markers[link] = 0;
+        leaving[link] = 1'b0;
+        violation_at[link] = -1;
+        slow_armed[link] = 1'b0;
+        slow_active[link] = 1'b0;
+        slow_next[link] = 0;
+        cut_armed[link] = 1'b0;
+        cut_active[link] = 1'b0;
+        cuts_done[link] = 0;
+        cut_start[link] = -100000;
+        cut_end[link] = -100000;
+        rx_state[link] = S_BETWEEN;
+        rx_gap[link] = 0;
+        rx_tag[link] = -1;
+        rx_last_valid[link] = 0;
+        tx_frames[link] = 0;
+        tx_markers[link] = 0;
+        record_next[link] = 0;
+        for (int i = 0; i < MARKER_RECORDS; i++) record_cycle[link][i] = -1;
+        tb_latency[link] = 0;
+        tb_latency_previous[link] = 0;
+        present_valid[link] = 1'b0;
+        present_data[link] = OS_IDLE;
+        present_ctrl[link] = CTRL_SET;
+        drive_tx_ready[link] = 1'b0;
+      end
+      core_reset_model();
+    endfunction
+
+    // One rising edge of core_clk
+    function void step();
+      cycle++;
+      if (!in_core_rst_n) begin
+        core_release = 0;
+        if (!reset_seen) core_reset_model();
+        reset_seen = 1'b1;
+      end else begin
+        reset_seen = 1'b0;
+        if (core_release < 3) core_release++;
+      end
+      core_live = in_core_rst_n && core_release >= 3;
+      // Flops take their reset at the first edge, so the first two samples are not judged.
+      if (!core_live && cycle > 2) check_outputs_in_reset();
+      else begin
+        if ($isunknown(in_sw_in_ready)) fail("sw_in_ready is unknown");
+        for (int link = 0; link < LINKS; link++)
+          if ($isunknown(in_tx_valid[link])) fail($sformatf("link%0d_tx_valid is unknown", link));
+      end
+
+      for (int link = 0; link < LINKS; link++) begin
+        if (core_live && in_tx_valid[link] === 1'b1 && in_tx_ready[link] === 1'b1) transmit_word(link, in_tx_data[link], in_tx_ctrl[link]);
+        deliver(link);
+        if (cycle >= trace_from && cycle <= trace_to)
+          $display("trace %0d link %0d tx %b %08h/%b rx %b %08h/%b latency %0d", cycle, link,
+                   in_tx_valid[link] === 1'b1 && in_tx_ready[link] === 1'b1, in_tx_data[link], in_tx_ctrl[link],
+                   present_valid[link], present_data[link], present_ctrl[link], channel_latency[link]);
+      end
+      source_step();
+      sink_step();
+
+      if (cycle - progress_cycle > STALL_LIMIT && !finished) begin
+        fail($sformatf("watchdog: nothing has moved for %0d cycles", STALL_LIMIT));
+        stop = 1'b1;
+      end
+      if (cycle > RUN_LIMIT && !finished) begin
+        fail($sformatf("watchdog: run longer than %0d cycles", RUN_LIMIT));
+        stop = 1'b1;
+      end
+
+      // line rate is one word in 2.214 cycles
+      for (int link = 0; link < LINKS; link++) begin
+        tx_phase[link] += 1000;
+        drive_tx_ready[link] = !line_rate || tx_phase[link] >= 2214;
+        if (tx_phase[link] >= 2214) tx_phase[link] -= 2214;
+      end
+      if (source_valid) begin
+        drive_sw_in_data = input_beat(frames[source_tag], source_beat);
+        drive_sw_in_first = source_beat == 0;
+        drive_sw_in_last = source_beat == frame_beats(frames[source_tag].words) - 1;
+        drive_sw_in_half = source_beat == frame_beats(frames[source_tag].words) - 1 && frames[source_tag].words[0];
+        drive_sw_in_sof = 3'(frames[source_tag].sof);
+        drive_sw_in_eof = 3'(frames[source_tag].eof);
+      end else begin
+        drive_sw_in_data = {random_word(), random_word()};
+        drive_sw_in_first = random_word() % 2 == 0;
+        drive_sw_in_last = random_word() % 2 == 0;
+        drive_sw_in_half = random_word() % 2 == 0;
+        drive_sw_in_sof = 3'(random_word());
+        drive_sw_in_eof = 3'(random_word());
+      end
+    endfunction
+
+    task apb_access(input bit write, input logic [11:0] address, input logic [31:0] wdata, input logic [3:0] strobe,
+                              output logic [31:0] rdata, output bit error, output bit aborted);
+      int ticket;
+      apb_request_write = write;
+      apb_request_address = address;
+      apb_request_data = wdata;
+      apb_request_strobe = strobe;
+      apb_requests++;
+      ticket = apb_requests;
+      while (apb_responses < ticket) @(apb_edge);
+      rdata = apb_response_data;
+      error = apb_response_error;
+      aborted = apb_response_aborted;
+    endtask
+
+    // register mirror
+    function void mirror_write(logic [11:0] address, logic [31:0] value);
+      case (address)
+        REG_CTRL: begin
+          if (value[7:4] != link_enabled) begin
+            for (int link = 0; link < LINKS; link++)
+              if (value[4 + link] && !link_enabled[link]) begin
+                good_markers[link] = 0;
+                tb_latency_valid[link] = 1'b0;
+              end
+            link_enabled = value[7:4];
+            enable_changed = cycle;
+          end
+          if (value[0] && !trunk_enabled) begin
+            forming = 1'b1;
+            formed_cycle = -1;
+            for (int link = 0; link < LINKS; link++) begin
+              good_markers[link] = 0;
+              tx_round[link] = 0;
+              rx_markers[link] = 0;
+            end
+          end
+          trunk_enabled = value[0];
+        end
+        REG_BB_SC_N: bb_sc_n = int'(value[3:0]);
+        REG_GUARD: guard_cycles = int'(value[7:0]);
+        REG_HOLD_TIME: hold_time = int'(value[22:0]);
+        REG_MARKER_PERIOD: marker_period = int'(value[23:0]);
+        REG_SKEW_TOLERANCE: skew_tolerance = int'(value[7:0]);
+        default: ;
+      endcase
+    endfunction
+
+    task reg_write(logic [11:0] address, logic [31:0] value);
+      logic [31:0] rdata;
+      bit error;
+      bit aborted;
+      mirror_write(address, value);
+      apb_access(1'b1, address, value, 4'hF, rdata, error, aborted);
+      if (error) fail($sformatf("write of %08h to %03h completes with apb_pslverr", value, address));
+    endtask
+
+    task reg_read(logic [11:0] address, output logic [31:0] value);
+      bit error;
+      bit aborted;
+      apb_access(1'b0, address, '0, 4'h0, value, error, aborted);
+      if (error) fail($sformatf("read of %03h completes with apb_pslverr", address));
+    endtask
+
+    task reg_expect(logic [11:0] address, logic [31:0] expected, string name);
+      logic [31:0] value;
+      reg_read(address, value);
+      if (value !== expected) fail($sformatf("%s (%03h) reads %08h, expected %08h", name, address, value, expected));
+    endtask
+
+    // test steps
+
+    task wait_cycles(int count);
+      repeat (count) @(core_edge);
+    endtask
+
+    task set_links(bit rate_limited, int latency0, int latency1, int latency2, int latency3);
+      line_rate = rate_limited;
+      channel_latency[0] = latency0;
+      channel_latency[1] = latency1;
+      channel_latency[2] = latency2;
+      channel_latency[3] = latency3;
+    endtask
+
+    function void set_resets(logic core, logic apb);
+      core_reset_drive = core;
+      apb_reset_drive = apb;
+      -> reset_change;
+    endfunction
+
+    task power_on();
+      set_resets(1'b0, 1'b0);
+      repeat (4) @(apb_edge);
+      set_resets(core_reset_drive, 1'b1);
+      @(core_edge);
+      #(core_period_ns * 0.4);
+      set_resets(1'b1, apb_reset_drive);
+      wait_cycles(4);
+      repeat (4) @(apb_edge);
+    endtask
+
+    task read_status(output logic [31:0] value);
+      reg_read(REG_STATUS, value);
+    endtask
+
+    task wait_status(logic [31:0] expected, logic [31:0] mask, int limit, string what);
+      logic [31:0] value;
+      longint start;
+      start = cycle;
+      forever begin
+        read_status(value);
+        if ((value & mask) == expected) break;
+        if (cycle - start > limit) begin
+          fail($sformatf("%s: STATUS reads %08h after %0d cycles, waiting for %08h under mask %08h", what, value, cycle - start,
+                         expected, mask));
+          break;
+        end
+        wait_cycles(40);
+      end
+    endtask
+
+    function logic [31:0] status_formed(logic [3:0] mask);
+      return {15'b0, 1'b1, 4'b0, mask, mask, mask};
+    endfunction
+
+    task form_trunk(logic [3:0] mask, bit at_once);
+      longint start;
+      start = cycle;
+      if (at_once) reg_write(REG_CTRL, {24'b0, mask, 4'b0001});
+      else begin
+        reg_write(REG_CTRL, {24'b0, mask, 4'b0000});
+        wait_status({28'b0, mask}, 32'h0000_000F, 4000, "links coming up");
+        reg_write(REG_CTRL, {24'b0, mask, 4'b0001});
+      end
+      wait_status(status_formed(mask), 32'h0001_0FFF, 4 * marker_period + 6000, "trunk formation");
+      note($sformatf("trunk formed on links %b in %0d cycles", mask, cycle - start));
+    endtask
+
+    // Reads LATENCY and OFFSET right after a marker round and checks them against the markers seen
+    task check_latencies(string when);
+      logic [31:0] latency [LINKS];
+      logic [31:0] offset [LINKS];
+      longint start;
+      longint largest;
+      bit fresh;
+      start = cycle;
+      forever begin
+        fresh = 1'b1;
+        for (int link = 0; link < LINKS; link++)
+          if (link_enabled[link] && last_good_marker[link] <= start) fresh = 1'b0;
+        if (fresh || cycle - start > 2 * marker_period + 4000) break;
+        wait_cycles(20);
+      end
+      wait_cycles(60);
+      for (int link = 0; link < LINKS; link++) reg_read(REG_LATENCY + 12'(4 * link), latency[link]);
+      for (int link = 0; link < LINKS; link++) reg_read(REG_OFFSET + 12'(4 * link), offset[link]);
+      largest = 0;
+      for (int link = 0; link < LINKS; link++)
+        if (link_enabled[link]) largest = max2(largest, longint'(latency[link]));
+      for (int link = 0; link < LINKS; link++) begin
+        if (!link_enabled[link]) continue;
+        if (latency[link][31:24] != 8'h0) fail($sformatf("LATENCY[%0d] has bits above 23 set: %08h", link, latency[link]));
+        if (!tb_latency_valid[link]) fail($sformatf("%s: link %0d has had no good marker", when, link));
+        else if (longint'(latency[link]) > tb_latency[link] + 3 || longint'(latency[link]) + 3 < tb_latency[link])
+          fail($sformatf("%s: LATENCY[%0d] reads %0d, the last marker took %0d cycles", when, link, latency[link], tb_latency[link]));
+        if (offset[link][31] !== 1'b1) fail($sformatf("%s: OFFSET[%0d] is not valid (%08h)", when, link, offset[link]));
+        if (offset[link][30:12] != '0) fail($sformatf("%s: OFFSET[%0d] has unused bits set (%08h)", when, link, offset[link]));
+        if (longint'(offset[link][11:0]) > largest - longint'(latency[link]) + (line_rate ? 3 : 0) ||
+            longint'(offset[link][11:0]) + (line_rate ? 3 : 0) < largest - longint'(latency[link]))
+          fail($sformatf("%s: OFFSET[%0d] reads %0d, the largest latency %0d less its own %0d is %0d", when, link,
+                         offset[link][11:0], largest, latency[link], largest - longint'(latency[link])));
+      end
+      note($sformatf("%s: latencies %0d %0d %0d %0d, offsets %0d %0d %0d %0d", when, latency[0], latency[1], latency[2],
+                     latency[3], offset[0][11:0], offset[1][11:0], offset[2][11:0], offset[3][11:0]));
+    endtask
+
+    function int required_pending();
+      int count;
+      count = 0;
+      for (int i = order_position; i < dispatch_order.size(); i++)
+        if (frames[dispatch_order[i]].state == FS_DISPATCHED && !may_vanish(dispatch_order[i])) count++;
+      return count;
+    endfunction
+
+    // Waits until every frame is out or accounted for, and the links are quiet
+    task drain(int limit);
+      longint start;
+      start = cycle;
+      while (cycle - start < limit) begin
+        wait_cycles(200);
+        if (source_queue.size() == 0 && !source_valid && !out_in_frame && required_pending() == 0 &&
+            cycle - activity_cycle > 1500 && cycle - rrdy_delivered_cycle > 1500) break;
+        if (source_queue.size() == 0 && !source_valid && !out_in_frame && required_pending() == 0 &&
+            cycle - max2(progress_cycle, rrdy_delivered_cycle) > 3000) break;
+      end
+      for (int i = order_position; i < dispatch_order.size(); i++) begin
+        int tag;
+        tag = dispatch_order[i];
+        if (frames[tag].state != FS_DISPATCHED) continue;
+        if (frames[tag].dropped || frames[tag].loss_allowed) resolve(tag, FS_LOST);
+        else if (frames[tag].discard_allowed) resolve(tag, FS_DISCARDED);
+        else begin
+          fail($sformatf("frame %0d (%0d words, link %0d, %s) never came out", tag, frames[tag].words, frames[tag].link,
+                         frames[tag].eof_delivered ? "received whole" : frames[tag].transmitted ? "sent" : "not sent"));
+          resolve(tag, FS_LOST);
+        end
+      end
+      while (order_position < dispatch_order.size() && frames[dispatch_order[order_position]].state != FS_DISPATCHED)
+        order_position++;
+    endtask
+
+    // Compares the counters with the bench's tallies, then clears them
+    task check_counters(string when);
+      logic [31:0] value;
+      reg_expect(REG_FRAMES_IN, 32'(tally_in), {when, ": FRAMES_IN"});
+      reg_expect(REG_FRAMES_OUT, 32'(tally_out), {when, ": FRAMES_OUT"});
+      reg_expect(REG_DISCARDED, 32'(tally_discarded), {when, ": DISCARDED"});
+      for (int link = 0; link < LINKS; link++) begin
+        reg_expect(REG_FRAMES_RX + 12'(4 * link), 32'(tally_rx[link]), $sformatf("%s: FRAMES_RX[%0d]", when, link));
+        reg_expect(REG_CRC_ERRORS + 12'(4 * link), 32'(tally_crc[link]), $sformatf("%s: CRC_ERRORS[%0d]", when, link));
+        reg_expect(REG_TRUNCATED + 12'(4 * link), 32'(tally_truncated[link]), $sformatf("%s: TRUNCATED[%0d]", when, link));
+        reg_expect(REG_UNDERRUNS + 12'(4 * link), 32'h0, $sformatf("%s: UNDERRUNS[%0d]", when, link));
+        reg_read(REG_RECOVERED + 12'(4 * link), value);
+        if (value != 32'(tally_recovered[link]) && value != 32'(tally_recovered[link] + tally_lost[link]))
+          fail($sformatf("%s: RECOVERED[%0d] reads %0d, expected %0d R_RDYs recovered (or %0d with %0d lost frames)", when, link,
+                         value, tally_recovered[link], tally_recovered[link] + tally_lost[link], tally_lost[link]));
+      end
+
+      // R_RDY for every frame freed or found lost
+      for (int link = 0; link < LINKS; link++)
+        if (!link_reset_seen[link] && tx_rrdy[link] != freed[link] + lost_found[link] + discardable[link] &&
+            tx_rrdy[link] != freed[link] + lost_found[link])
+          fail($sformatf("%s: link %0d sent %0d R_RDYs for %0d frames freed and %0d found lost", when, link, tx_rrdy[link],
+                         freed[link], lost_found[link]));
+
+      // clear by writing
+      reg_write(REG_FRAMES_IN, 32'hFFFF_FFFF);
+      reg_write(REG_FRAMES_OUT, 32'h0);
+      reg_write(REG_DISCARDED, 32'h1);
+      for (int link = 0; link < LINKS; link++) begin
+        reg_write(REG_FRAMES_RX + 12'(4 * link), 32'h0);
+        reg_write(REG_CRC_ERRORS + 12'(4 * link), 32'h0);
+        reg_write(REG_TRUNCATED + 12'(4 * link), 32'h0);
+        reg_write(REG_UNDERRUNS + 12'(4 * link), 32'h0);
+        reg_write(REG_RECOVERED + 12'(4 * link), 32'h0);
+        tally_rx[link] = 0;
+        tally_crc[link] = 0;
+        tally_truncated[link] = 0;
+        tally_recovered[link] = 0;
+        tally_lost[link] = 0;
+      end
+      tally_in = 0;
+      tally_out = 0;
+      tally_discarded = 0;
+      reg_expect(REG_FRAMES_IN, 32'h0, {when, ": FRAMES_IN after clearing"});
+      reg_expect(REG_FRAMES_RX + 12'h4, 32'h0, {when, ": FRAMES_RX[1] after clearing"});
+      reg_expect(REG_RECOVERED, 32'h0, {when, ": RECOVERED[0] after clearing"});
+    endtask
+
+    // Reset values, unmapped and read-only addresses, strobes and unused bits
+    task check_register_map();
+      logic [11:0] registers [$];
+      logic [11:0] unmapped [$];
+      logic [31:0] value;
+      logic [31:0] expected;
+      bit error;
+      bit aborted;
+      registers = '{REG_ID, REG_CTRL, REG_STATUS, REG_BB_SC_N, REG_GUARD, REG_HOLD_TIME, REG_MARKER_PERIOD,
+                    REG_SKEW_TOLERANCE, REG_SKEW_MAX, REG_FRAMES_IN, REG_FRAMES_OUT, REG_DISCARDED};
+      for (int link = 0; link < LINKS; link++) begin
+        registers.push_back(REG_LATENCY + 12'(4 * link));
+        registers.push_back(REG_OFFSET + 12'(4 * link));
+        registers.push_back(REG_FRAMES_RX + 12'(4 * link));
+        registers.push_back(REG_CRC_ERRORS + 12'(4 * link));
+        registers.push_back(REG_TRUNCATED + 12'(4 * link));
+        registers.push_back(REG_UNDERRUNS + 12'(4 * link));
+        registers.push_back(REG_RECOVERED + 12'(4 * link));
+      end
+      foreach (registers[i]) reg_expect(registers[i], reset_value(registers[i]), "reset value");
+
+      unmapped = '{12'h024, 12'h03C, 12'h060, 12'h0FC, 12'h15C, 12'h200, 12'h7F0, 12'hFFC, 12'h002};
+      foreach (unmapped[i]) begin
+        apb_access(1'b0, unmapped[i], '0, 4'h0, value, error, aborted);
+        if (!error || value != 32'h0) fail($sformatf("read of unmapped %03h: apb_pslverr %b, data %08h", unmapped[i], error, value));
+        apb_access(1'b1, unmapped[i], 32'hFFFF_FFFF, 4'hF, value, error, aborted);
+        if (!error) fail($sformatf("write to unmapped %03h completes without apb_pslverr", unmapped[i]));
+      end
+      foreach (registers[i]) begin
+        if (!register_read_only(registers[i])) continue;
+        apb_access(1'b1, registers[i], 32'hFFFF_FFFF, 4'hF, value, error, aborted);
+        if (!error) fail($sformatf("write to read-only %03h completes without apb_pslverr", registers[i]));
+      end
+      foreach (registers[i]) if (register_read_only(registers[i])) reg_expect(registers[i], reset_value(registers[i]), "read-only after a write");
+
+      // every writable bit and no other
+      registers = '{REG_BB_SC_N, REG_GUARD, REG_HOLD_TIME, REG_MARKER_PERIOD, REG_SKEW_TOLERANCE, REG_SKEW_MAX};
+      foreach (registers[i]) begin
+        reg_write(registers[i], 32'hFFFF_FFFF);
+        reg_expect(registers[i], writable_mask(registers[i]), "all ones written");
+        reg_write(registers[i], 32'h0);
+        reg_expect(registers[i], 32'h0, "zero written");
+      end
+      reg_write(REG_CTRL, 32'hFFFF_FFF0);
+      reg_expect(REG_CTRL, 32'h0000_00F0, "CTRL with link enables written");
+      reg_write(REG_CTRL, 32'h0);
+
+      // byte strobes
+      reg_write(REG_MARKER_PERIOD, 32'h0012_3456);
+      apb_access(1'b1, REG_MARKER_PERIOD, 32'h00AB_CDEF, 4'b0000, value, error, aborted);
+      reg_expect(REG_MARKER_PERIOD, 32'h0012_3456, "write with no strobe");
+      apb_access(1'b1, REG_MARKER_PERIOD, 32'h00AB_CDEF, 4'b0010, value, error, aborted);
+      reg_expect(REG_MARKER_PERIOD, 32'h0012_CD56, "write of byte 1");
+      apb_access(1'b1, REG_MARKER_PERIOD, 32'h00AB_CDEF, 4'b0101, value, error, aborted);
+      reg_expect(REG_MARKER_PERIOD, 32'h00AB_CDEF, "write of bytes 0 and 2");
+      apb_access(1'b1, REG_HOLD_TIME, 32'h5566_7788, 4'b1000, value, error, aborted);
+      reg_expect(REG_HOLD_TIME, 32'h0000_0000, "write of byte 3 alone");
+      apb_access(1'b1, REG_SKEW_MAX, 32'h0000_0A00, 4'b0010, value, error, aborted);
+      reg_expect(REG_SKEW_MAX, 32'h0000_0A00, "write of byte 1 of SKEW_MAX");
+
+      // back to the reset values
+      registers = '{REG_BB_SC_N, REG_GUARD, REG_HOLD_TIME, REG_MARKER_PERIOD, REG_SKEW_TOLERANCE, REG_SKEW_MAX};
+      foreach (registers[i]) reg_write(registers[i], reset_value(registers[i]));
+      foreach (registers[i]) reg_expect(registers[i], reset_value(registers[i]), "restored");
+    endtask
+
+    task configure(int period, int bb_sc);
+      reg_write(REG_MARKER_PERIOD, period);
+      reg_write(REG_BB_SC_N, bb_sc);
+    endtask
+
+    // share of line-rate word slots
+    function real link_rate(int frames_sent, int words_per_frame, longint cycles);
+      return 100.0 * frames_sent * words_per_frame * LINE_WORD_CYCLES / cycles;
+    endfunction
+
+    task finish_run();
+      finished = 1'b1;
+      $display("[%s] %0d frames dispatched, %0d cycles, %0d errors", test_name, dispatch_order.size(), cycle, error_count);
+      if (error_count > 0) $display("BENCH FAIL");
+      else $display("BENCH PASS");
+      $finish;
+    endtask
+
+    // runs
+
+    task run_mixed();
+      int first_link;
+      set_links(1'b1, 9, 44, 87, 23);
+      other_form_percent = 30;
+      power_on();
+      check_register_map();
+      configure(2500, 4);
+      form_trunk(4'hF, 1'b1);
+      check_latencies("formed");
+
+      // round robin over idle links
+      source_gap_min = 400;
+      source_gap_max = 400;
+      queue_frames(8, 20, 40, 0);
+      drain(20000);
+      first_link = frames[dispatch_order[0]].link;
+      for (int i = 0; i < 8; i++)
+        if (frames[dispatch_order[i]].link != (first_link + i) % LINKS)
+          fail($sformatf("spaced frame %0d went to link %0d, expected round robin from link %0d", i, frames[dispatch_order[i]].link, first_link));
+
+      // mixed traffic
+      source_gap_min = 0;
+      source_gap_max = 30;
+      sink_ready_percent = 85;
+      queue_frames(350, MIN_WORDS, MAX_WORDS, 0);
+      drain(300000);
+      sink_ready_percent = 100;
+      check_counters("mixed traffic");
+      check_latencies("after traffic");
+
+      // minimum frames across the wrap of the 16-bit time set
+      begin
+        logic [15:0] now;
+        longint wait_for;
+        now = cycle[15:0] + time_constant;
+        wait_for = (16'hFFF0 - now) & 16'hFFFF;
+        if (wait_for < 20000) begin
+          wait_cycles(int'(wait_for));
+          note("minimum frames across the wrap of the time set");
+          source_gap_min = 1;
+          source_gap_max = 1;
+          for (int i = 0; i < 8; i++) source_queue.push_back(new_frame(MIN_WORDS, random_range(0, 7), random_eof(0), P_RANDOM));
+          drain(20000);
+          check_counters("time set wrap");
+        end else note($sformatf("the time set wraps %0d cycles from here, too far for this run", wait_for));
+      end
+    endtask
+
+    task run_rates();
+      longint window_start;
+      longint window_end;
+      int sent_start [LINKS];
+      int count;
+      set_links(1'b1, 47, 50, 53, 56);
+      power_on();
+      configure(3000, 4);
+      form_trunk(4'hF, 1'b0);
+
+      // single minimum frames, then single 8-beat frames, with the output free
+      strict_release = 1'b1;
+      source_gap_min = 700;
+      source_gap_max = 700;
+      for (int i = 0; i < 8; i++) source_queue.push_back(new_frame(MIN_WORDS, random_range(0, 7), random_eof(0), P_RANDOM));
+      for (int i = 0; i < 4; i++) source_queue.push_back(new_frame(16, random_range(0, 7), random_eof(0), P_RANDOM));
+      drain(40000);
+      strict_release = 1'b0;
+
+      // minimum frames on all four links
+      source_gap_min = 0;
+      source_gap_max = 0;
+      for (int i = 0; i < 900; i++) source_queue.push_back(new_frame(MIN_WORDS, random_range(0, 7), random_eof(0), random_pattern()));
+      while (!(dispatch_order.size() >= 12 + 150)) @(core_edge);
+      window_start = cycle;
+      for (int link = 0; link < LINKS; link++) sent_start[link] = tx_frames[link];
+      while (!(dispatch_order.size() >= 12 + 750)) @(core_edge);
+      window_end = cycle;
+      for (int link = 0; link < LINKS; link++) begin
+        real rate;
+        count = tx_frames[link] - sent_start[link];
+        rate = link_rate(count, link_frame_words(MIN_WORDS) + 6, window_end - window_start);
+        $display("RATE minimum frames, link %0d: %0d frames in %0d cycles, %0.1f%% of line rate (16 words a frame)",
+                 link, count, window_end - window_start, rate);
+        if (rate < 90.0) fail($sformatf("link %0d carries minimum frames at %0.1f%% of line rate", link, rate));
+      end
+      drain(100000);
+      check_counters("minimum frames");
+
+      // maximum frames in both directions of every link
+      for (int i = 0; i < 44; i++) source_queue.push_back(new_frame(MAX_WORDS, random_range(0, 7), random_eof(0), P_RANDOM));
+      while (!(dispatch_order.size() >= 12 + 900 + 8)) @(core_edge);
+      window_start = cycle;
+      for (int link = 0; link < LINKS; link++) sent_start[link] = tx_frames[link];
+      while (!(dispatch_order.size() >= 12 + 900 + 40)) @(core_edge);
+      window_end = cycle;
+      for (int link = 0; link < LINKS; link++) begin
+        real rate;
+        count = tx_frames[link] - sent_start[link];
+        rate = link_rate(count, link_frame_words(MAX_WORDS), window_end - window_start);
+        $display("RATE maximum frames, link %0d: %0d frames in %0d cycles, %0.1f%% of line rate (the specification gives 43%% to 68%% with 50 cycles of latency)",
+                 link, count, window_end - window_start, rate);
+        if (rate < 43.0) fail($sformatf("link %0d carries maximum frames at %0.1f%% of line rate, below 43%%", link, rate));
+      end
+      drain(100000);
+      check_counters("maximum frames");
+    endtask
+
+    task run_backpressure();
+      longint release_cycle;
+      longint largest_gap;
+      int first_order;
+      set_links(1'b0, 3, 17, 29, 61);
+      power_on();
+      configure(2500, 4);
+      form_trunk(4'b0010, 1'b0);
+
+      // frames queued on one partition behind an output hold-off
+      sink_hold = 1'b1;
+      source_gap_min = 0;
+      source_gap_max = 3;
+      first_order = dispatch_order.size();
+      queue_frames(12, MIN_WORDS, 30, 0);
+      while (!(dispatch_order.size() >= first_order + 12)) @(core_edge);
+      wait_cycles(600);
+      for (int i = first_order; i < first_order + 12; i++)
+        if (!frames[dispatch_order[i]].eof_delivered) fail($sformatf("frame %0d did not reach link 1's receiver during the hold-off", dispatch_order[i]));
+      release_cycle = cycle;
+      sink_hold = 1'b0;
+      drain(20000);
+      largest_gap = 0;
+      for (int i = first_order + 1; i < first_order + 12; i++)
+        largest_gap = max2(largest_gap, frames[dispatch_order[i]].first_out - frames[dispatch_order[i - 1]].last_out - 1);
+      note($sformatf("12 frames from link 1 after the hold-off: largest gap %0d idle cycles", largest_gap));
+      if (largest_gap > 1) fail($sformatf("frames queued on one partition leave %0d idle cycles between them", largest_gap));
+
+      // the other links join
+      form_trunk(4'hF, 1'b1);
+      check_latencies("joined");
+
+      // three frames on alternating links, sw_out_ready low for 12 cycles inside the second
+      begin
+        int refill [3];
+        for (int i = 0; i < 3; i++) begin
+          refill[i] = new_frame(16, random_range(0, 7), random_eof(0), P_RANDOM);
+          source_queue.push_back(refill[i]);
+        end
+        sink_hold_tag = refill[1];
+        sink_hold_beat = 4;
+        source_gap_min = 0;
+        source_gap_max = 0;
+        drain(20000);
+        sink_hold_tag = -1;
+        if (frames[refill[0]].link == frames[refill[1]].link || frames[refill[1]].link == frames[refill[2]].link)
+          fail("the three refill frames did not go to alternating links");
+        if (frames[refill[2]].eof_received + 40 < frames[refill[1]].last_out &&
+            frames[refill[2]].first_out - frames[refill[1]].last_out > 2)
+          fail($sformatf("after the 12-cycle hold the third frame follows the second after %0d idle cycles",
+                         frames[refill[2]].first_out - frames[refill[1]].last_out - 1));
+      end
+
+      // random backpressure
+      sink_ready_percent = 50;
+      source_gap_max = 20;
+      queue_frames(150, MIN_WORDS, MAX_WORDS, 0);
+      while (!(dispatch_order.size() >= first_order + 80)) @(core_edge);
+      sink_hold = 1'b1;
+      wait_cycles(1500);
+      sink_hold = 1'b0;
+      queue_frames(150, MIN_WORDS, 60, 0);
+      drain(300000);
+      sink_ready_percent = 100;
+      check_counters("backpressure");
+    endtask
+
+    task run_errors();
+      set_links(1'b1, 15, 33, 51, 70);
+      other_form_percent = 50;
+      power_on();
+      configure(2500, 4);
+      form_trunk(4'hF, 1'b0);
+      source_gap_min = 0;
+      source_gap_max = 40;
+      fault_flip[0] = 2;
+      fault_flip[1] = 1;
+      fault_flip_crc[2] = 1;
+      fault_flip[3] = 2;
+      fault_bad_time[1] = 1;
+      fault_bad_time[2] = 2;
+      queue_frames(120, MIN_WORDS, MAX_WORDS, 8);
+      for (int i = 0; i < 4; i++) source_queue.push_back(new_frame(MAX_WORDS, 1, 1, P_RANDOM));
+      fault_extend[2] = 1;
+      fault_extend[0] = 1;
+      fault_violation[3] = 1;
+      fault_violation[1] = 1;
+      fault_drop_eof[0] = 1;
+      slow_armed[3] = 1'b1;
+      queue_frames(80, MIN_WORDS, 200, 8);
+      for (int i = 0; i < 4; i++) source_queue.push_back(new_frame(MAX_WORDS - 1, 2, 0, P_ORDERED_SETS));
+      queue_frames(40, MIN_WORDS, 100, 0);
+      drain(300000);
+      for (int link = 0; link < LINKS; link++)
+        if (fault_flip[link] + fault_flip_crc[link] + fault_bad_time[link] + fault_extend[link] + fault_violation[link] +
+            fault_drop_eof[link] > 0 ||
+            slow_armed[link])
+          fail($sformatf("link %0d: not every planned fault was applied", link));
+      check_counters("errors");
+      check_latencies("after errors");
+    endtask
+
+    task run_linkdrop();
+      int first;
+      set_links(1'b1, 12, 30, 48, 66);
+      power_on();
+      configure(2500, 4);
+      form_trunk(4'hF, 1'b0);
+      source_gap_min = 0;
+      source_gap_max = 20;
+      queue_frames(60, MIN_WORDS, MAX_WORDS, 0);
+      while (!(dispatch_order.size() >= 20)) @(core_edge);
+
+      // link 1 goes quiet in the middle of a frame
+      cut_armed[1] = 1'b1;
+      cut_replace[1] = 1'b0;
+      cut_length[1] = 420;
+      cut_at_word[1] = 40;
+      first = dispatch_order.size();
+      queue_frames(30, 150, MAX_WORDS, 0);
+      while (!(cuts_done[1] > 0)) @(core_edge);
+      for (int i = first; i < dispatch_order.size(); i++) frames[dispatch_order[i]].loss_allowed = 1'b1;
+      while (!(!cut_active[1])) @(core_edge);
+      for (int i = first; i < dispatch_order.size(); i++) frames[dispatch_order[i]].loss_allowed = 1'b1;
+      wait_status(status_formed(4'hF), 32'h0001_0FFF, 4 * marker_period + 4000, "link 1 back after the cut");
+
+      // link 2 sees NOS in place of the rest of a frame
+      queue_frames(40, MIN_WORDS, MAX_WORDS, 0);
+      cut_armed[2] = 1'b1;
+      cut_replace[2] = 1'b1;
+      cut_length[2] = 60;
+      cut_at_word[2] = 40;
+      first = dispatch_order.size();
+      queue_frames(30, 150, MAX_WORDS, 0);
+      while (!(cuts_done[2] > 0)) @(core_edge);
+      for (int i = first; i < dispatch_order.size(); i++) frames[dispatch_order[i]].loss_allowed = 1'b1;
+      while (!(!cut_active[2])) @(core_edge);
+      for (int i = first; i < dispatch_order.size(); i++) frames[dispatch_order[i]].loss_allowed = 1'b1;
+      wait_status(status_formed(4'hF), 32'h0001_0FFF, 4 * marker_period + 4000, "link 2 back after NOS");
+      queue_frames(80, MIN_WORDS, 300, 0);
+      drain(300000);
+      if (tally_truncated[1] == 0 || tally_truncated[2] == 0) fail("a cut link did not truncate a frame");
+      check_counters("link drop");
+    endtask
+
+    // Forms the trunk while frames wait on sw_in. The first round whose markers agree with the
+    // round before is accepted, and the join reports of the next round let dispatch start.
+    task formation_case(logic [3:0] mask, int accept_round, string name);
+      reg_write(REG_CTRL, {24'b0, mask, 4'b0000});
+      wait_status({28'b0, mask}, 32'h0000_000F, 4000, {name, ": links coming up"});
+      dispatch_round = accept_round;
+      source_gap_min = 0;
+      source_gap_max = 10;
+      queue_frames(40, MIN_WORDS, 100, 0);
+      reg_write(REG_CTRL, {24'b0, mask, 4'b0001});
+      wait_status(status_formed(mask), 32'h0001_0FFF, (accept_round + 4) * marker_period, name);
+      if (markers_round() > accept_round + 1)
+        fail($sformatf("%s: the trunk forms in round %0d, expected by round %0d", name, markers_round(), accept_round + 1));
+      note($sformatf("%s: trunk formed in marker round %0d", name, markers_round()));
+      dispatch_round = 0;
+      check_latencies(name);
+      drain(100000);
+      check_counters(name);
+    endtask
+
+    task run_markers();
+      int joined;
+      set_links(1'b1, 20, 35, 50, 140);
+
+      // link 0's marker of round 2 held 10 cycles after it was stamped, SKEW_TOLERANCE at 4
+      power_on();
+      configure(1500, 4);
+      reg_write(REG_SKEW_TOLERANCE, 4);
+      marker_fault_round[0] = 2;
+      marker_fault_delay[0] = 10;
+      formation_case(4'b0111, 4, "stale marker");
+
+      // link 1's marker of round 2 lost
+      power_on();
+      configure(1500, 4);
+      marker_fault_round[1] = 2;
+      marker_fault_delay[1] = 0;
+      formation_case(4'b0111, 3, "lost marker");
+
+      // link 0's first join report lost, two links
+      power_on();
+      configure(1500, 4);
+      join_fault[0] = 1;
+      formation_case(4'b0011, 2, "lost join report");
+      joined = 0;
+      foreach (dispatch_order[i]) if (frames[dispatch_order[i]].link == 0) joined++;
+      if (joined == 0) fail("lost join report: link 0 never carries a frame");
+
+      power_on();
+      configure(2500, 4);
+
+      // formation with a corrupted marker on link 1 and a late one on link 2
+      reg_write(REG_CTRL, 32'h0000_0070);
+      wait_status(32'h0000_0007, 32'h0000_000F, 4000, "links 0 to 2 coming up");
+      fault_bad_marker[1] = 1;
+      fault_delay_marker[2] = 700;
+      source_gap_max = 10;
+      queue_frames(60, MIN_WORDS, 200, 0);
+      reg_write(REG_CTRL, 32'h0000_0071);
+      wait_status(status_formed(4'b0111), 32'h0001_0FFF, 6 * marker_period + 6000, "formation with bad markers");
+      check_latencies("formed with bad markers");
+
+      // link 3, the slowest, joins the running trunk
+      queue_frames(200, MIN_WORDS, 400, 0);
+      while (!(dispatch_order.size() >= 100)) @(core_edge);
+      reg_write(REG_CTRL, 32'h0000_00F1);
+      wait_status(status_formed(4'hF), 32'h0001_0FFF, 6 * marker_period + 6000, "link 3 joining");
+      queue_frames(80, MIN_WORDS, 300, 0);
+      drain(300000);
+      joined = 0;
+      foreach (dispatch_order[i]) if (frames[dispatch_order[i]].link == 3) joined++;
+      if (joined == 0) fail("no frame went to link 3 after it joined");
+      check_latencies("link 3 joined");
+
+      // a bad marker in the running trunk leaves the member alone
+      fault_bad_marker[0] = 1;
+      queue_frames(100, MIN_WORDS, 200, 0);
+      while (!(fault_bad_marker[0] == 0)) @(core_edge);
+      wait_cycles(200);
+      wait_status(status_formed(4'hF), 32'h0001_0FFF, 10, "after one bad marker");
+      drain(300000);
+      check_counters("markers");
+
+      // two bad markers in a row take link 2 out of the merge, and good ones bring it back
+      leaving[2] = 1'b1;
+      fault_bad_marker[2] = 2;
+      source_gap_min = 20;
+      source_gap_max = 120;
+      queue_frames(150, MIN_WORDS, 100, 0);
+      begin
+        logic [31:0] status;
+        bit left;
+        longint start;
+        left = 1'b0;
+        start = cycle;
+        while (cycle - start < 6 * marker_period) begin
+          read_status(status);
+          if (!status[6]) left = 1'b1;
+          if (left && status[6]) break;
+          wait_cycles(100);
+        end
+        if (!left) fail("link 2 stays a member after missing two marker rounds");
+        else note("link 2 left the merge after two bad markers and came back");
+      end
+      wait_status(status_formed(4'hF), 32'h0001_0FFF, 4 * marker_period, "link 2 back");
+      wait_cycles(500);
+      leaving[2] = 1'b0;
+      drain(300000);
+      check_counters("member leaving");
+    endtask
+
+    // With sw_out held, each link must fill the far end's buffer up to its credit. Frames held
+    // there are those sent, less those freed by an R_RDY, less those lost on the way.
+    task check_credit_stall(string what, int per_link_frames);
+      int held;
+      wait_cycles(3000);
+      for (int link = 0; link < LINKS; link++) begin
+        held = tx_frames_session[link] - tx_rrdy[link] - dropped_on[link] + lost_found[link];
+        if (held != per_link_frames)
+          fail($sformatf("%s: link %0d fills the far end with %0d frames, expected %0d (sent %0d, R_RDYs %0d, taken out %0d, outstanding %0d)",
+                         what, link, held, per_link_frames, tx_frames_session[link], tx_rrdy[link], freed[link], credit_count[link]));
+      end
+      if (cycle - progress_cycle < 1000 && source_queue.size() > 0)
+        fail($sformatf("%s: sw_in still takes beats with every link out of credit", what));
+      note($sformatf("%s: %0d frames taken, sw_in held", what, dispatch_order.size()));
+    endtask
+
+    task run_credit();
+      set_links(1'b0, 8, 16, 24, 32);
+      power_on();
+      configure(3000, 4);
+      form_trunk(4'hF, 1'b0);
+
+      // an R_RDY lost while link 0 holds two frames, with no traffic after it
+      sink_hold = 1'b1;
+      for (int i = 0; i < 8; i++) source_queue.push_back(new_frame(MIN_WORDS, random_range(0, 7), random_eof(0), P_RANDOM));
+      wait_cycles(600);
+      fault_drop_rrdy[0] = 1;
+      rrdy_drop_armed[0] = 1'b1;
+      sink_hold = 1'b0;
+      drain(20000);
+      sink_hold = 1'b1;
+      for (int i = 0; i < 200; i++) source_queue.push_back(new_frame(MIN_WORDS, random_range(0, 7), random_eof(0), random_pattern()));
+      check_credit_stall("frame credit after an R_RDY lost with the buffer emptied", BB_CREDIT);
+      sink_hold = 1'b0;
+      drain(100000);
+
+      // a lost maximum frame at the end of a burst on link 1
+      fault_bad_sof[1] = 1;
+      for (int burst = 0; burst < 8 && fault_bad_sof[1] > 0; burst++) begin
+        for (int i = 0; i < 3; i++) source_queue.push_back(new_frame(MIN_WORDS, random_range(0, 7), random_eof(0), P_RANDOM));
+        source_queue.push_back(new_frame(MAX_WORDS, random_range(0, 7), random_eof(0), P_RANDOM));
+        drain(30000);
+      end
+      if (fault_bad_sof[1] > 0) fail("no maximum frame went to link 1 for the lost-frame case");
+      wait_cycles(3000);
+      begin
+        int sent_before;
+        sent_before = tx_frames[1];
+        for (int i = 0; i < 8; i++) source_queue.push_back(new_frame(MAX_WORDS, random_range(0, 7), random_eof(0), P_RANDOM));
+        drain(60000);
+        if (tx_frames[1] == sent_before) fail("link 1 takes no frame after losing a maximum frame");
+      end
+      check_counters("lost frames and R_RDYs");
+
+      // BB_SC_N changes only across a reset, where both ends start their counts again
+      power_on();
+      configure(3000, 1);
+      form_trunk(4'hF, 1'b0);
+
+      // frame credit runs out
+      sink_hold = 1'b1;
+      for (int i = 0; i < 200; i++) source_queue.push_back(new_frame(MIN_WORDS, random_range(0, 7), random_eof(0), random_pattern()));
+      check_credit_stall("frame credit", BB_CREDIT);
+      sink_hold = 1'b0;
+      drain(100000);
+
+      // byte credit runs out
+      sink_hold = 1'b1;
+      for (int i = 0; i < 20; i++) source_queue.push_back(new_frame(250, random_range(0, 7), random_eof(0), P_RANDOM));
+      check_credit_stall("byte credit", 2);
+      sink_hold = 1'b0;
+      drain(100000);
+      check_counters("credit exhaustion");
+
+      // a lost R_RDY and a lost frame
+      fault_drop_rrdy[0] = 1;
+      fault_drop_rrdy[3] = 2;
+      fault_drop_frame[2] = 1;
+      source_gap_max = 20;
+      queue_frames(80, MIN_WORDS, 120, 0);
+      drain(100000);
+      if (tally_recovered[0] != 1 || tally_recovered[3] != 2) fail("the lost R_RDYs were not all found by BB_SCr");
+      if (tally_lost[2] != 1) fail("the lost frame was not found by BB_SCs");
+
+      // all credit is back
+      sink_hold = 1'b1;
+      for (int i = 0; i < 200; i++) source_queue.push_back(new_frame(MIN_WORDS, random_range(0, 7), random_eof(0), random_pattern()));
+      check_credit_stall("frame credit after recovery", BB_CREDIT);
+      sink_hold = 1'b0;
+      drain(100000);
+      check_counters("credit recovery");
+    endtask
+
+    task run_drift();
+      set_links(1'b1, 30, 60, 45, 20);
+      power_on();
+      configure(2000, 4);
+      form_trunk(4'hF, 1'b0);
+      check_latencies("before drift");
+
+      // link 0 gains a word and link 1 loses one every 900 cycles, under traffic that
+      // leaves the transmit buffers nearly empty
+      source_gap_min = 8;
+      source_gap_max = 16;
+      queue_frames(500, MIN_WORDS, 24, 0);
+      for (int step = 0; step < 14; step++) begin
+        wait_cycles(900);
+        insert_idle[0]++;
+        delete_idle[1]++;
+      end
+      drain(200000);
+      if (insert_idle[0] > 0 || delete_idle[1] > 0) fail("the channel could not move the latencies as planned");
+      note($sformatf("channel latencies now %0d %0d %0d %0d", channel_latency[0], channel_latency[1], channel_latency[2], channel_latency[3]));
+      check_latencies("after drift");
+      check_counters("drift");
+
+      // short frames offered faster than the links carry them, so the transmit buffers
+      // hold different amounts of work on each link
+      note("short frames above the links' rate");
+      source_gap_min = 0;
+      source_gap_max = 4;
+      queue_frames(300, MIN_WORDS, 24, 0);
+      drain(200000);
+      check_counters("short frames above the links' rate");
+
+      // frame k on link 0, k+1 on link 1 three cycles later, link 0 moved by +5 cycles and
+      // link 1 by -5 between the marker round and the frames, first with the guard, then without
+      set_links(1'b0, 300, 200, 20, 20);
+      power_on();
+      configure(4000, 4);
+      form_trunk(4'b0011, 1'b0);
+      source_gap_min = 0;
+      source_gap_max = 0;
+      for (int guard_case = 0; guard_case < 2; guard_case++) begin
+        int pair [2];
+        int spacer;
+        if (guard_case == 1) reg_write(REG_GUARD, 0);
+        for (int i = 0; i < 3; i++) begin
+          spacer = new_frame(MIN_WORDS, 0, 0, P_RANDOM);
+          source_queue.push_back(spacer);
+          drain(20000);
+          if (frames[spacer].link == 1) break;
+        end
+        wait_round();
+        pair[0] = new_frame(MIN_WORDS, 1, 1, P_RANDOM);
+        pair[1] = new_frame(MIN_WORDS, 2, 1, P_RANDOM);
+        frames[pair[0]].reorder_allowed = guard_case == 1;
+        frames[pair[1]].reorder_allowed = guard_case == 1;
+        insert_idle[0] += 5;
+        delete_idle[1] += 5;
+        wait_cycles(20);
+        source_queue.push_back(pair[0]);
+        source_queue.push_back(pair[1]);
+        drain(20000);
+        if (frames[pair[0]].link != 0 || frames[pair[1]].link != 1)
+          fail($sformatf("opposite drift: the pair went to links %0d and %0d, not 0 and 1", frames[pair[0]].link, frames[pair[1]].link));
+        else if (guard_case == 1 && frames[pair[1]].first_out > frames[pair[0]].first_out)
+          fail("opposite drift with GUARD at 0: frame k+1 does not overtake frame k, so the case does not test the guard");
+        else note($sformatf("opposite drift, GUARD %0d: frame %0s first", guard_case == 0 ? 16 : 0,
+                            frames[pair[0]].first_out < frames[pair[1]].first_out ? "k" : "k+1"));
+      end
+      reg_write(REG_GUARD, 16);
+      check_counters("opposite drift");
+    endtask
+
+    task wait_round();
+      longint start;
+      bit fresh;
+      start = cycle;
+      forever begin
+        fresh = 1'b1;
+        for (int link = 0; link < LINKS; link++)
+          if (link_enabled[link] && last_good_marker[link] <= start) fresh = 1'b0;
+        if (fresh || cycle - start > 2 * marker_period + 4000) break;
+        wait_cycles(20);
+      end
+      wait_cycles(100);
+    endtask
+
+    task run_holdoff();
+      longint release_cycle;
+      set_links(1'b0, 4, 12, 20, 28);
+      power_on();
+      configure(2500, 4);
+      reg_write(REG_HOLD_TIME, 3000);
+      form_trunk(4'hF, 1'b0);
+      source_gap_max = 30;
+      queue_frames(40, MIN_WORDS, 100, 0);
+      drain(50000);
+
+      // long hold-off with traffic
+      sink_hold = 1'b1;
+      queue_frames(300, MIN_WORDS, 60, 0);
+      wait_cycles(9000);
+      release_cycle = cycle;
+      for (int i = order_position; i < dispatch_order.size(); i++)
+        if (frames[dispatch_order[i]].state == FS_DISPATCHED &&
+            (frames[dispatch_order[i]].sof_received < 0 || frames[dispatch_order[i]].sof_received < release_cycle - hold_time + 100)) begin
+          frames[dispatch_order[i]].discard_allowed = 1'b1;
+          if (frames[dispatch_order[i]].link >= 0) discardable[frames[dispatch_order[i]].link]++;
+        end
+      hold_released = release_cycle;
+      outputs_after_hold = 0;
+      sink_hold = 1'b0;
+      drain(100000);
+      note($sformatf("%0d frames discarded after the hold-off", tally_discarded));
+      if (tally_discarded == 0) fail("no frame was discarded after a hold-off of three HOLD_TIMEs");
+      hold_released = -1;
+      check_counters("hold-off");
+    endtask
+
+    task run_resets();
+      logic [31:0] value;
+      bit error;
+      bit aborted;
+      logic [31:0] frames_in;
+      int first;
+      set_links(1'b0, 6, 14, 22, 30);
+      power_on();
+      configure(2500, 4);
+      form_trunk(4'hF, 1'b0);
+      source_gap_max = 10;
+      queue_frames(400, MIN_WORDS, 200, 0);
+      while (!(dispatch_order.size() >= 60)) @(core_edge);
+
+      // core reset alone, in mid-traffic
+      @(core_edge);
+      #(core_period_ns * 0.3);
+      set_resets(1'b0, apb_reset_drive);
+      note("core_rst_n asserted");
+      apb_access(1'b1, REG_CTRL, 32'h0000_00F1, 4'hF, value, error, aborted);
+      if (!error) fail("a write during core reset completes without apb_pslverr");
+      apb_access(1'b0, REG_GUARD, '0, 4'h0, value, error, aborted);
+      if (!error) fail("a read during core reset completes without apb_pslverr");
+      wait_cycles(5);
+      #(core_period_ns * 0.6);
+      set_resets(1'b1, apb_reset_drive);
+      note("core_rst_n released");
+      fork
+        begin
+          // access within three APB cycles of the core leaving reset: either outcome
+          @(core_edge);
+          @(core_edge);
+          apb_access(1'b1, REG_GUARD, 32'h0000_0022, 4'hF, value, error, aborted);
+          if (!error) mirror_write(REG_GUARD, 32'h22);
+        end
+      join
+      reg_expect(REG_GUARD, error ? 32'd16 : 32'h22, "GUARD after a write right after core reset");
+      reg_expect(REG_CTRL, 32'h0, "CTRL after core reset");
+      reg_expect(REG_STATUS, 32'h0, "STATUS after core reset");
+      reg_expect(REG_MARKER_PERIOD, reset_value(REG_MARKER_PERIOD), "MARKER_PERIOD after core reset");
+      reg_expect(REG_FRAMES_IN, 32'h0, "FRAMES_IN after core reset");
+      reg_expect(REG_FRAMES_OUT, 32'h0, "FRAMES_OUT after core reset");
+      for (int link = 0; link < LINKS; link++) reg_expect(REG_OFFSET + 12'(4 * link), 32'h0, "OFFSET after core reset");
+      wait_cycles(300);
+      if (dispatch_order.size() != order_position) fail("sw_in took a frame after core reset with no link enabled");
+      reg_write(REG_GUARD, 16);
+      configure(2500, 4);
+      first = dispatch_order.size();
+      form_trunk(4'hF, 1'b0);
+      while (!(dispatch_order.size() >= first + 60)) @(core_edge);
+
+      // APB reset alone, in mid-traffic
+      reg_read(REG_FRAMES_IN, frames_in);
+      fork
+        begin
+          apb_access(1'b1, REG_GUARD, 32'h0000_0014, 4'hF, value, error, aborted);
+        end
+        begin
+          repeat (2) @(apb_edge);
+          #(apb_period_ns * 0.3);
+          set_resets(core_reset_drive, 1'b0);
+          note("apb_rst_n asserted");
+        end
+      join
+      repeat (5) @(apb_edge);
+
+      // the release and the first access share one edge
+      apb_request_release = 1'b1;
+      reg_read(REG_CTRL, value);
+      if (value != 32'h0000_00F1) fail($sformatf("CTRL reads %08h after APB reset, expected 000000f1", value));
+      reg_read(REG_GUARD, value);
+      if (value != 32'd16 && value != 32'h14) fail($sformatf("GUARD reads %08h after an aborted write of 14", value));
+      guard_cycles = int'(value);
+      reg_read(REG_FRAMES_IN, value);
+      if (value < frames_in) fail($sformatf("FRAMES_IN went from %0d to %0d across an APB reset", frames_in, value));
+      reg_expect(REG_STATUS, status_formed(4'hF), "STATUS after APB reset");
+      drain(300000);
+      check_counters("resets");
+    endtask
+
+    task run_workload();
+      longint window_start;
+      longint window_end;
+      longint bytes;
+      int first;
+      int steady_first;
+      int steady_last;
+      real mbytes;
+      set_links(1'b0, 5, 18, 31, 44);
+      power_on();
+      configure(4000, 4);
+      form_trunk(4'hF, 1'b0);
+
+      // release latency, one frame at a time
+      source_gap_min = 900;
+      source_gap_max = 900;
+      for (int i = 0; i < 8; i++) source_queue.push_back(new_frame(MAX_WORDS, random_range(0, 7), random_eof(0), P_RANDOM));
+      drain(40000);
+      source_gap_min = 0;
+      source_gap_max = 0;
+
+      // full load
+      first = dispatch_order.size();
+      for (int i = 0; i < 56; i++) source_queue.push_back(new_frame(MAX_WORDS, random_range(0, 7), random_eof(0), P_RANDOM));
+      steady_first = first + 10;
+      steady_last = first + 46;
+      wait (frames[dispatch_order.size() > steady_first ? dispatch_order[steady_first] : dispatch_order[0]].state == FS_OUTPUT &&
+            dispatch_order.size() > steady_first);
+      while (!(dispatch_order.size() > steady_last && frames[dispatch_order[steady_last]].state == FS_OUTPUT)) @(core_edge);
+      window_start = frames[dispatch_order[steady_first]].first_out;
+      window_end = frames[dispatch_order[steady_last]].last_out;
+      bytes = 0;
+      for (int i = steady_first; i <= steady_last; i++) bytes += 4 * frames[dispatch_order[i]].words;
+      mbytes = 1000.0 * bytes / ((window_end - window_start + 1) * core_period_ns);
+      $display("FIGURE full_load_start_ns %0.1f", window_start * core_period_ns);
+      $display("FIGURE full_load_end_ns %0.1f", window_end * core_period_ns);
+      $display("FIGURE merge_mbytes_per_s %0.1f", mbytes);
+      if (mbytes < MERGE_LIMIT_MBYTES) fail($sformatf("the merge carries %0.1f MB/s, below %0.1f MB/s", mbytes, MERGE_LIMIT_MBYTES));
+      drain(100000);
+
+      // idle: links carry idles, switch core quiet, between two marker rounds
+      while (!(tx_last_marker[0] > cycle - 50)) @(core_edge);
+      wait_cycles(200);
+      window_start = cycle;
+      wait_cycles(marker_period - 1000);
+      window_end = cycle;
+      $display("FIGURE idle_start_ns %0.1f", window_start * core_period_ns);
+      $display("FIGURE idle_end_ns %0.1f", window_end * core_period_ns);
+      if (release_samples == 0) fail("no frame met the conditions for the release latency");
+      $display("FIGURE merge_latency_cycles %0d", worst_release);
+      note($sformatf("release latency from %0d maximum frames that found the output free", release_samples));
+      check_counters("workload");
+    endtask
+
+  endclass
+
+  tpg_bench bench;
+
+  // Core clock process
+  always @(posedge core_clk) begin
+    if (bench != null && !bench.finished) begin
+      bench.in_core_rst_n = core_rst_n;
+      for (int link = 0; link < LINKS; link++) begin
+        bench.in_tx_valid[link] = tx_valid[link];
+        bench.in_tx_data[link] = tx_data[link];
+        bench.in_tx_ctrl[link] = tx_ctrl[link];
+        bench.in_tx_ready[link] = tx_ready[link];
+      end
+      bench.in_sw_in_ready = sw_in_ready;
+      bench.in_sw_out_data = sw_out_data;
+      bench.in_sw_out_valid = sw_out_valid;
+      bench.in_sw_out_ready = sw_out_ready;
+      bench.in_sw_out_first = sw_out_first;
+      bench.in_sw_out_last = sw_out_last;
+      bench.in_sw_out_half = sw_out_half;
+      bench.in_sw_out_sof = sw_out_sof;
+      bench.in_sw_out_eof = sw_out_eof;
+      bench.in_sw_out_error = sw_out_error;
+      bench.step();
+      for (int link = 0; link < LINKS; link++) begin
+        tx_ready[link] <= bench.drive_tx_ready[link];
+        rx_valid[link] <= bench.present_valid[link];
+        rx_data[link] <= bench.present_data[link];
+        rx_ctrl[link] <= bench.present_ctrl[link];
+      end
+      sw_in_valid <= bench.source_valid;
+      sw_in_data <= bench.drive_sw_in_data;
+      sw_in_first <= bench.drive_sw_in_first;
+      sw_in_last <= bench.drive_sw_in_last;
+      sw_in_half <= bench.drive_sw_in_half;
+      sw_in_sof <= bench.drive_sw_in_sof;
+      sw_in_eof <= bench.drive_sw_in_eof;
+      sw_out_ready <= bench.sink_ready_next;
+      -> bench.core_edge;
+      if (bench.stop) bench.finish_run();
+    end
+  end
+
+  // APB domain checks
+  always @(posedge apb_clk) begin
+    if (bench != null) begin
+      if (!apb_rst_n && apb_pready === 1'b1) bench.fail("apb_pready is high while apb_rst_n is asserted");
+      -> bench.apb_edge;
+    end
+  end
+
+  // APB master
+
+  // One process owns the bus, so every access in the tests is a short request to it.
+
+  initial begin
+    int waited;
+    wait (bench != null);
+    forever begin
+      @(posedge apb_clk);
+      if (bench.apb_requests == bench.apb_responses) continue;
+      if (bench.apb_request_release) begin
+        apb_rst_n <= 1'b1;
+        bench.apb_reset_drive = 1'b1;
+      end
+      else if (!apb_rst_n) begin
+        bench.apb_response_aborted = 1'b1;
+        bench.apb_response_error = 1'b0;
+        bench.apb_responses++;
+        continue;
+      end
+      bench.apb_request_release = 1'b0;
+      bench.apb_response_aborted = 1'b0;
+      bench.apb_response_error = 1'b0;
+      bench.apb_response_data = '0;
+      apb_psel <= 1'b1;
+      apb_penable <= 1'b0;
+      apb_paddr <= bench.apb_request_address;
+      apb_pwrite <= bench.apb_request_write;
+      apb_pwdata <= bench.apb_request_write ? bench.apb_request_data : bench.random_word();
+      apb_pstrb <= bench.apb_request_write ? bench.apb_request_strobe : 4'b0;
+      apb_pprot <= 3'(bench.random_word());
+      @(posedge apb_clk);
+      if (!apb_rst_n) bench.apb_response_aborted = 1'b1;
+      else begin
+        apb_penable <= 1'b1;
+        waited = 0;
+        forever begin
+          @(posedge apb_clk);
+          if (!apb_rst_n) begin
+            bench.apb_response_aborted = 1'b1;
+            break;
+          end
+          if (apb_pready === 1'b1) begin
+            bench.apb_response_data = apb_prdata;
+            bench.apb_response_error = apb_pslverr;
+            if ($isunknown(apb_pslverr)) bench.fail($sformatf("apb_pslverr unknown at %03h", bench.apb_request_address));
+            break;
+          end
+          waited++;
+          if (waited > 200) begin
+            bench.fail($sformatf("APB access to %03h gets no apb_pready", bench.apb_request_address));
+            bench.apb_response_aborted = 1'b1;
+            break;
+          end
+        end
+      end
+      apb_psel <= 1'b0;
+      apb_penable <= 1'b0;
+      bench.progress_cycle = bench.cycle;
+      bench.apb_responses++;
+    end
+  end
+
+  initial begin
+    if ($value$plusargs("test=%s", test_name)) ;
+    if ($value$plusargs("seed=%d", seed)) ;
+    if ($value$plusargs("period_ns=%f", core_period_ns)) ;
+    bench = new();
+    bench.test_name = test_name;
+    if ($value$plusargs("trace_from=%d", bench.trace_from)) ;
+    if ($value$plusargs("trace_to=%d", bench.trace_to)) ;
+    bench.core_period_ns = core_period_ns;
+    bench.apb_period_ns = apb_period_ns;
+    bench.random_state = 32'h2545_F491 ^ (seed * 32'h9E37_79B9);
+    if (bench.random_state == 0) bench.random_state = 32'h1;
+    fork
+      forever begin
+        @(bench.reset_change);
+        core_rst_n <= bench.core_reset_drive;
+        apb_rst_n <= bench.apb_reset_drive;
+      end
+    join_none
+    $display("[%s] core clock %0.3f ns, APB clock %0.1f ns, seed %0d", test_name, core_period_ns, apb_period_ns, seed);
+    case (test_name)
+      "mixed": bench.run_mixed();
+      "rates": bench.run_rates();
+      "backpressure": bench.run_backpressure();
+      "errors": bench.run_errors();
+      "linkdrop": bench.run_linkdrop();
+      "markers": bench.run_markers();
+      "credit": bench.run_credit();
+      "drift": bench.run_drift();
+      "holdoff": bench.run_holdoff();
+      "resets": bench.run_resets();
+      "workload": bench.run_workload();
+      default: bench.fail($sformatf("unknown test %s", test_name));
+    endcase
+    bench.finish_run();
+  end
+
+endmodule
