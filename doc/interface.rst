@@ -253,10 +253,20 @@ the link that took the previous frame, in the order 0, 1, 2, 3. With no
 eligible link, ``sw_in_ready`` stays low before a first beat. Within a frame
 it is low only while the chosen link's transmit buffer is full.
 
-The frame's transmit time is the time base value in the cycle its first
-beat is taken. Transmit times are therefore distinct and increase in
-dispatch order. The time base is a 24-bit count of ``core_clk`` cycles
-(wraps every 142.7 ms).
+A frame's transmit time is the local time at which its TIME word is taken
+by the PCS, and its SOF follows as the next word. SOFs leave the trunk in
+dispatch order: a link sends a frame's TIME and SOF only after the frame
+dispatched before it, on whatever link, has sent its SOF. Transmit times are
+therefore distinct and increase in dispatch order, however much work each
+link still had queued when its frame was dispatched. The time base is a
+24-bit count of ``core_clk`` cycles (wraps every 142.7 ms), and every link
+of one TPG sees the same local time.
+
+A transmit time taken at dispatch would not do. A link that is still
+sending the tail of a long frame sends a new frame's SOF later than a link
+that is idle, so a frame dispatched earlier could reach the far end later
+than its transmit time and the guard allow, and the merge would release the
+next frame ahead of it.
 
 A frame whose transmit buffer runs empty before its last beat ends on the
 link with EOFa and is counted as an underrun. This cannot happen while the

@@ -30,7 +30,9 @@ Signal               Kind  Meaning
 ``dist_half``        data  Last beat holds 4 bytes
 ``dist_sof``         data  SOF code, with the first beat
 ``dist_eof``         data  EOF code, with the last beat
-``dist_time``        data  Transmit time (24 bits), with the first beat
+``dist_start``       pulse The oldest frame in the transmit buffer whose
+                           SOF has not gone out may now send its TIME and
+                           SOF. One pulse for each frame, in dispatch order.
 ``merge_grant``      pulse Grants the oldest descriptor not yet granted. At
                            most two grants are outstanding.
 ``merge_discard``    pulse Drops the oldest descriptor not yet granted,
@@ -49,6 +51,7 @@ Signal                   Kind  Meaning
 ``link_tx_entry_free``   pulse The framer has emptied one transmit buffer
                                entry
 ``link_tx_frame_sent``   pulse The framer has sent a frame's EOF
+``link_tx_sof_sent``     pulse The framer has sent a frame's SOF
 ``link_credit_return``   pulse One frame credit is back (an R_RDY received,
                                or one recovered by BB_SCr). It frees the
                                oldest outstanding frame length.
@@ -79,6 +82,11 @@ frame, and the output FIFO's free slots are its depth less its contents less
 the credits outstanding. A granted frame is read from its first beat as soon
 as it is done and a credit is in hand, and the second granted frame follows
 the first with no gap when credits allow.
+
+The distributor keeps the links of the dispatched frames whose SOF has not
+gone out in dispatch order, and gives ``dist_start`` to the link of the
+oldest one when the SOF of the frame before it has been reported by
+``link_tx_sof_sent``, so SOFs leave the trunk in dispatch order.
 
 The distributor resets its frame credit (``DESC_DEPTH``) and byte count of a
 link when ``link_up`` rises.
