@@ -51,7 +51,9 @@ Signal                   Kind  Meaning
 ``link_tx_entry_free``   pulse The framer has emptied one transmit buffer
                                entry
 ``link_tx_frame_sent``   pulse The framer has sent a frame's EOF
-``link_tx_sof_sent``     pulse The framer has sent a frame's SOF
+``link_tx_sof_sent``     pulse The framer has sent a frame's SOF, or has
+                               dropped a frame before its SOF because the
+                               link went down
 ``link_credit_return``   pulse One frame credit is back (an R_RDY received,
                                or one recovered by BB_SCr). It frees the
                                oldest outstanding frame length.
