@@ -4,9 +4,9 @@
 // the two heads with the transmit times of the frames already granted or discarded there.
 // The four candidates are ordered in a pipeline (pairwise signed comparisons and release
 // checks in one stage, selection in the next), and the earliest is granted once due.
-// Credits then go out one beat at a time in grant order, for beats already written and
-// only while the output FIFO has room, so the beats of all partitions arrive one a cycle
-// in output order and need only a 4:1 select.
+// Credits go out one frame at a time in grant order, a few ahead of a frame that is still
+// arriving and the rest once it is done, so the beats of all partitions reach the 4:1
+// select one a cycle and in output order.
 module tpg_merge (
   input  logic        core_clk,
   input  logic        core_rst_n,
@@ -62,16 +62,14 @@ module tpg_merge (
   output logic        event_discarded
 );
 
-  // Cycles from a credit decision to its beat in the input register, as the partition's read
-  // port has them: credit register, partition input register, credit count and read issue,
-  // macro read, capture at the macro's pins, partition output register, top input register.
-  localparam logic [3:0] CREDIT_LOOP = 4'd7;
-
-  // Room for beats: the FIFO and the output register. A credit comes back as a free slot
-  // nine cycles after its decision, so twelve slots leave three to spare.
+  // Room for beats: the FIFO and the output register. A credit holds a slot for eight
+  // cycles, so twelve slots carry one beat a cycle with four to spare.
   localparam int FIFO_DEPTH = 11;
   localparam logic [4:0] SLOTS = 5'd12;
   localparam logic [3:0] LAST_SLOT = 4'(FIFO_DEPTH - 1);
+
+  // Credits sent for a frame before the top sees it done
+  localparam logic [8:0] EARLY_CREDITS = 9'd3;
 
   typedef struct packed {
     logic [63:0] data;
@@ -104,8 +102,6 @@ module tpg_merge (
   // frames granted or discarded and still shown by the partition
   logic [1:0]  entry_valid [4];
   logic [23:0] entry_time [4][2];
-  logic [8:0]  entry_beats [4][2];
-  logic        entry_done [4][2];
   logic [1:0]  entry_in_head0 [4];
   logic [1:0]  entry_in_head1 [4];
   logic [3:0]  entry_free;
@@ -131,6 +127,8 @@ module tpg_merge (
   logic [23:0] age [4];
   logic [23:0] order_difference [6];
   logic [5:0]  goes_first;
+  logic [5:0]  lower_close;
+  logic [5:0]  upper_close;
   logic [3:0]  ranked;
   logic [3:0]  hidden;
   logic [3:0]  due;
@@ -143,6 +141,8 @@ module tpg_merge (
   // decision
   logic [3:0]  in_order;
   logic [3:0]  first_of [4];
+  logic [3:0]  close_to [4];
+  logic [3:0]  clear;
   logic [3:0]  winner;
   logic [1:0]  winner_link;
   logic [3:0]  discard_need;
@@ -160,14 +160,22 @@ module tpg_merge (
   logic [1:0]  queue1_link;
   logic        queue1_slot;
   logic [8:0]  credited;
-  logic [8:0]  queue0_beats;
-  logic        queue0_done;
+  logic [8:0]  credited_next;
   logic        queue0_active;
   logic        queue_space;
   logic        target_valid;
   logic [1:0]  target_link;
   logic        target_available;
-  logic [1:0]  last_credit_link;
+  logic        queue0_in_head0;
+  logic        queue0_in_head1;
+  logic        queue0_done0;
+  logic        queue0_done1;
+  logic [8:0]  queue0_beats0;
+  logic [8:0]  queue0_beats1;
+  logic [8:0]  queue0_limit0;
+  logic [8:0]  queue0_limit1;
+  logic        queue0_finished;
+  logic        queue0_short;
   logic [3:0]  in_flight;
   logic        room;
   logic        credit_fire;
@@ -180,6 +188,8 @@ module tpg_merge (
   logic [3:0]  write_pointer;
   logic [3:0]  read_pointer;
   logic [3:0]  fifo_count;
+  logic [3:0]  count_if_free;
+  logic [3:0]  count_if_held;
   logic        fifo_empty;
   logic        output_free;
   logic        push;
@@ -298,8 +308,25 @@ module tpg_merge (
     assign age[link] = time_now + ~candidate_stamp[link];
   end
 
+  // True when later - earlier is 1 to 5, modulo 2^24. The sum later + ~earlier must then be 0
+  // to 4, and we check that without a carry chain: its bits above bit 2 are all zero exactly
+  // when each one's carry in, which is then the OR of the two bits below, equals its own XOR.
+  function automatic logic within_five(input logic [23:0] later, input logic [23:0] earlier);
+    logic [23:0] addend;
+    logic [3:0]  low;
+    logic        upper_zero;
+    addend = ~earlier;
+    low = {1'b0, later[2:0]} + {1'b0, addend[2:0]};
+    upper_zero = (later[3] ^ addend[3]) == low[3];
+    for (int position = 3; position < 23; position++) begin
+      upper_zero = upper_zero && ((later[position + 1] ^ addend[position + 1]) == (later[position] | addend[position]));
+    end
+    return upper_zero && (low[2:0] <= 3'd4);
+  endfunction
+
   // Pairs in the order (0,1) (0,2) (0,3) (1,2) (1,3) (2,3). A bit is set when the lower link
   // of its pair goes first, and ties go to the lower link, so that exactly one candidate wins.
+  // The close bits mark a lower link whose time is 1 to 5 cycles after its partner's, or the reverse.
   assign order_difference[0] = candidate_time[0] + ~candidate_time[1];
   assign order_difference[1] = candidate_time[0] + ~candidate_time[2];
   assign order_difference[2] = candidate_time[0] + ~candidate_time[3];
@@ -310,6 +337,8 @@ module tpg_merge (
   always_ff @(posedge gated_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       goes_first <= '0;
+      lower_close <= '0;
+      upper_close <= '0;
       ranked <= '0;
       hidden <= '0;
       due <= '0;
@@ -322,6 +351,18 @@ module tpg_merge (
         due[link] <= age[link] >= {11'd0, offset_guard[link]};
         expired[link] <= age[link] > {1'b0, cfg_hold_time};
       end
+      lower_close[0] <= within_five(candidate_time[0], candidate_time[1]);
+      lower_close[1] <= within_five(candidate_time[0], candidate_time[2]);
+      lower_close[2] <= within_five(candidate_time[0], candidate_time[3]);
+      lower_close[3] <= within_five(candidate_time[1], candidate_time[2]);
+      lower_close[4] <= within_five(candidate_time[1], candidate_time[3]);
+      lower_close[5] <= within_five(candidate_time[2], candidate_time[3]);
+      upper_close[0] <= within_five(candidate_time[1], candidate_time[0]);
+      upper_close[1] <= within_five(candidate_time[2], candidate_time[0]);
+      upper_close[2] <= within_five(candidate_time[3], candidate_time[0]);
+      upper_close[3] <= within_five(candidate_time[2], candidate_time[1]);
+      upper_close[4] <= within_five(candidate_time[3], candidate_time[1]);
+      upper_close[5] <= within_five(candidate_time[3], candidate_time[2]);
       ranked <= candidate_valid & ~acted;
       hidden <= candidate_hidden;
     end
@@ -376,6 +417,19 @@ module tpg_merge (
     assign winner[link] = in_order[link] && !(|(in_order & first_of[link]));
   end
 
+  // A member link whose two heads are both taken may hold a third frame that we cannot see,
+  // and that frame can go before the winner. It cannot when the winner was sent less than six
+  // cycles after the last frame taken there, because every frame has at least three beats and
+  // sw_in takes one beat a cycle, so no frame fits between the two.
+  assign close_to[0] = {lower_close[2], lower_close[1], lower_close[0], 1'b0};
+  assign close_to[1] = {lower_close[4], lower_close[3], 1'b0, upper_close[0]};
+  assign close_to[2] = {lower_close[5], 1'b0, upper_close[3], upper_close[1]};
+  assign close_to[3] = {1'b0, upper_close[5], upper_close[4], upper_close[2]};
+
+  for (genvar link = 0; link < 4; link++) begin : g_clear
+    assign clear[link] = !(|(hidden & member & ~close_to[link]));
+  end
+
   always_comb begin
     winner_link = 2'd0;
     for (int link = 3; link >= 0; link--) begin
@@ -394,9 +448,9 @@ module tpg_merge (
   assign discard_pick = discard_need & ~(discard_need - 4'd1);
   assign discard_fire = |discard_need;
 
-  // A link whose two heads are both granted may hold an earlier frame that the top cannot see
-  assign queue_space = !queue1_valid || !queue0_active;
-  assign grant_fire = trunk_formed && !any_stale && !(|(hidden & member)) && (|winner) && (due_held[winner_link] || due[winner_link])
+  // A grant waits for a free place in the queue, which keeps the credit checks off its path
+  assign queue_space = !queue1_valid;
+  assign grant_fire = trunk_formed && !any_stale && (|(winner & clear)) && (due_held[winner_link] || due[winner_link])
                     && !candidate_empty[winner_link] && !discard_need[winner_link] && entry_free[winner_link] && queue_space;
   assign grant_pick = grant_fire ? winner : 4'b0000;
   assign acted = grant_pick | discard_pick;
@@ -425,45 +479,67 @@ module tpg_merge (
       for (int slot = 0; slot < 2; slot++) begin
         if (acted[link] && (entry_slot[link] == 1'(slot))) begin
           entry_time[link][slot] <= candidate_time[link];
-          entry_beats[link][slot] <= candidate_beats[link];
-          entry_done[link][slot] <= candidate_done[link];
-        end else if (entry_in_head0[link][slot]) begin
-          entry_beats[link][slot] <= beats0_in[link];
-          entry_done[link][slot] <= done0_in[link];
-        end else if (entry_in_head1[link][slot]) begin
-          entry_beats[link][slot] <= beats1_in[link];
-          entry_done[link][slot] <= done1_in[link];
         end
       end
     end
   end
 
-  // Credits in grant order. The first credit to a different link waits until every beat still
-  // on its way will arrive before the new one, because the select takes one beat a cycle.
-  assign queue0_beats = entry_beats[queue0_link][queue0_slot];
-  assign queue0_done = entry_done[queue0_link][queue0_slot];
-  assign queue0_active = queue0_valid && !(queue0_done && (credited == queue0_beats));
+  // Credits in grant order, one frame at a time
+  //
+  // A partition reads a granted frame only once it is done, and a credit decided in cycle c is
+  // read at c + 3 at the earliest and reaches the select at c + 7. A frame done there in cycle
+  // D shows done here from D + 1, and before that it gets at most EARLY_CREDITS, read in D to
+  // D + 2. Every later credit is decided in D + 1 or after and is read at exactly c + 3. The next
+  // frame gets its first credit only once this one shows done and has all its credits, so its
+  // beats follow this frame's last beat on any partition, one idle cycle later at most. Three
+  // early credits leave a cycle to spare against the partition's read start, and cost one idle
+  // cycle before the fourth beat of a frame that finishes while it is being credited.
+  assign queue0_in_head0 = entry_in_head0[queue0_link][queue0_slot];
+  assign queue0_in_head1 = entry_in_head1[queue0_link][queue0_slot];
+  assign queue0_done0 = done0_in[queue0_link];
+  assign queue0_done1 = done1_in[queue0_link];
+  assign queue0_beats0 = beats0_in[queue0_link];
+  assign queue0_beats1 = beats1_in[queue0_link];
+  assign queue0_limit0 = (queue0_done0 || (queue0_beats0 < EARLY_CREDITS)) ? queue0_beats0 : EARLY_CREDITS;
+  assign queue0_limit1 = (queue0_done1 || (queue0_beats1 < EARLY_CREDITS)) ? queue0_beats1 : EARLY_CREDITS;
 
+  // A frame that the partition no longer shows has been read out, so it was finished before
+  always_comb begin
+    queue0_finished = 1'b1;
+    queue0_short = 1'b0;
+    if (queue0_in_head0) begin
+      queue0_finished = queue0_done0 && (credited == queue0_beats0);
+      queue0_short = credited < queue0_limit0;
+    end else if (queue0_in_head1) begin
+      queue0_finished = queue0_done1 && (credited == queue0_beats1);
+      queue0_short = credited < queue0_limit1;
+    end
+  end
+
+  assign queue0_active = queue0_valid && !queue0_finished;
+
+  // A granted frame has at least one beat written, so the next frame can take a credit at once
   always_comb begin
     target_valid = 1'b0;
     target_link = queue0_link;
     target_available = 1'b0;
     if (queue0_active) begin
       target_valid = 1'b1;
-      target_available = credited < queue0_beats;
+      target_available = queue0_short;
     end else if (queue1_valid) begin
       target_valid = 1'b1;
       target_link = queue1_link;
-      target_available = entry_beats[queue1_link][queue1_slot] != 9'd0;
+      target_available = 1'b1;
     end else if (grant_fire) begin
       target_valid = 1'b1;
       target_link = winner_link;
-      target_available = !candidate_empty[winner_link];
+      target_available = 1'b1;
     end
   end
 
+  assign credited_next = credited + 9'd1;
   assign room = ({1'b0, fifo_count} + {4'd0, sw_out_valid} + {1'b0, in_flight}) < SLOTS;
-  assign credit_fire = target_valid && target_available && room && ((target_link == last_credit_link) || (in_flight <= CREDIT_LOOP));
+  assign credit_fire = target_valid && target_available && room;
 
   always_ff @(posedge gated_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -474,7 +550,6 @@ module tpg_merge (
       queue1_link <= '0;
       queue1_slot <= 1'b0;
       credited <= '0;
-      last_credit_link <= '0;
       in_flight <= '0;
     end else begin
       if (!queue0_active) begin
@@ -485,14 +560,13 @@ module tpg_merge (
         credited <= {8'd0, credit_fire};
       end else begin
         queue1_valid <= queue1_valid || grant_fire;
-        credited <= credited + {8'd0, credit_fire};
+        if (credit_fire) begin
+          credited <= credited_next;
+        end
       end
       if (grant_fire && (queue1_valid || queue0_active)) begin
         queue1_link <= winner_link;
         queue1_slot <= entry_slot[winner_link];
-      end
-      if (credit_fire) begin
-        last_credit_link <= target_link;
       end
       in_flight <= in_flight + {3'd0, credit_fire} - {3'd0, arriving_valid};
     end
@@ -531,6 +605,10 @@ module tpg_merge (
   assign pop = output_free && !fifo_empty;
   assign push = arriving_valid && !(output_free && fifo_empty);
 
+  // Both counts are formed ahead, so that sw_out_ready, which arrives late, only picks one
+  assign count_if_free = fifo_empty ? 4'd0 : fifo_count + {3'd0, arriving_valid} - 4'd1;
+  assign count_if_held = fifo_count + {3'd0, arriving_valid};
+
   always_ff @(posedge gated_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       write_pointer <= '0;
@@ -543,7 +621,7 @@ module tpg_merge (
       if (pop) begin
         read_pointer <= (read_pointer == LAST_SLOT) ? 4'd0 : read_pointer + 4'd1;
       end
-      fifo_count <= fifo_count + {3'd0, push} - {3'd0, pop};
+      fifo_count <= output_free ? count_if_free : count_if_held;
     end
   end
 
