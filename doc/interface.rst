@@ -132,8 +132,8 @@ Name        Word                         Use
 =========== ============================ ======================================
 IDLE        BC 95 B5 B5                  Fill between frames
 R_RDY       BC 95 4A 4A                  One receive buffer freed
-BB_SCs      BC 95 96 nn                  Frames sent, count nn
-BB_SCr      BC 95 D6 nn                  R_RDYs sent, count nn
+BB_SCs      BC 96 nn NN                  Frames sent, count nn
+BB_SCr      BC A6 nn NN                  R_RDYs sent, count nn
 NOS         BC 55 BF 45                  Not operational (loss of signal)
 OLS         BC 35 8A 55                  Offline
 LR          BC 49 BF 49                  Link reset
@@ -224,22 +224,29 @@ in frame order, so each one frees the length of the oldest frame still
 outstanding. In these sums a frame counts its content bytes rounded up to
 a multiple of 8 (its beats in the 512-beat receive buffer).
 
-BB_Credit recovery follows Fibre Channel's BB_SCs and BB_SCr, with a count in
-the last byte, because the standard windows cannot recover a frame lost in a
-window that never fills (a lost maximum frame then blocks its link for good
-through the byte credit). The count nn is the number of frames (BB_SCs) or
-R_RDYs (BB_SCr) sent since the link came up, modulo 256. With ``BB_SC_N``
-not zero, the transmitter sends a BB_SCs in the gap after every EOF, and a
-BB_SCr after every R_RDY that empties its receive buffer and after every
-2^BB_SC_N R_RDYs. ``BB_SC_N`` = 0 turns recovery off, and received BB_SCs
-and BB_SCr are then ignored.
+BB_Credit recovery follows Fibre Channel's BB_SCs and BB_SCr, with a count,
+because the standard windows cannot recover a frame lost in a window that
+never fills (a lost maximum frame then blocks its link for good through the
+byte credit). The count nn is the number of frames (BB_SCs) or R_RDYs
+(BB_SCr) sent since the link came up, modulo 256, and NN is its complement,
+which serves as the check. A word whose NN is not the complement of nn is
+ignored. With ``BB_SC_N`` not zero, the transmitter sends a BB_SCs in the
+gap after every EOF, and a BB_SCr after every R_RDY that empties its receive
+buffer and after every 2^BB_SC_N R_RDYs. ``BB_SC_N`` = 0 turns recovery off,
+and received BB_SCs and BB_SCr are then ignored. A frame is counted at its
+SOF at both ends.
 
-A receiver whose own count of frames received is below a BB_SCs count has
-lost that many frames. It returns one R_RDY for each, after the R_RDYs of the
-frames that it already holds, so that the far end frees lengths in frame
-order, and counts them in ``RECOVERED``. A transmitter whose count of R_RDYs
-received is below a BB_SCr count has lost that many R_RDYs, and takes back
-one frame credit and frees the oldest outstanding length for each one.
+The counts are compared as signed 8-bit differences. A receiver whose own
+count of frames received is below a BB_SCs count by d (1 to 127) has lost d
+frames. It returns one R_RDY for each, after the R_RDYs of the frames that
+it already holds, so that the far end frees lengths in frame order, counts
+them in ``RECOVERED``, and sets its own count to the BB_SCs count. It never
+recovers more than ``DESC_DEPTH`` less the frames that it holds and the
+R_RDYs that it still owes. A transmitter whose count of R_RDYs received is
+below a BB_SCr count by d has lost d R_RDYs. It takes back one frame credit
+and frees the oldest outstanding length for each one, never more than the
+frames outstanding, and sets its own count to the BB_SCr count. A difference
+of zero or below recovers nothing.
 
 Dispatch
 --------
@@ -254,11 +261,19 @@ eligible link, ``sw_in_ready`` stays low before a first beat. Within a frame
 it is low only while the chosen link's transmit buffer is full.
 
 A frame's transmit time is the local time at which its TIME word is taken
-by the PCS, and its SOF follows as the next word. SOFs leave the trunk in
-dispatch order: a link sends a frame's TIME and SOF only after the frame
-dispatched before it, on whatever link, has sent its SOF. Transmit times are
-therefore distinct and increase in dispatch order, however much work each
-link still had queued when its frame was dispatched. The time base is a
+by the PCS, and its SOF follows as the next word. TIME words leave the trunk
+in dispatch order: a link sends a frame's TIME only after the TIME of the
+frame dispatched before it, on whatever link, has been taken. Transmit times
+are therefore distinct and increase in dispatch order, however much work
+each link still had queued when its frame was dispatched. We assume that the
+PCS takes the SOF within 3 cycles of its TIME word, and the guard allows for
+that lag.
+
+A link that goes down keeps the frames that it has not started until each
+has had its turn in the dispatch order, and then drops it, so the frames
+after it go on. The link stays down (and takes no new frame) until all of
+them are dropped. A frame whose TIME word is not taken within 1,300 cycles
+of its turn takes its link down. The time base is a
 24-bit count of ``core_clk`` cycles (wraps every 142.7 ms), and every link
 of one TPG sees the same local time.
 
@@ -303,7 +318,12 @@ port, plus its link's offset, for frames received at line rate. A frame
 received faster than line rate (``rx_valid`` high in every cycle) can finish
 before its release time, and then starts within 9 cycles of that time. Frames follow each other on ``sw_out`` with at
 most one idle cycle when the next one has been released and is complete,
-also when they come from different links.
+also when they come from different links. There is one exception, because
+each link shows the merge only its two oldest frames: when three or more
+frames in a row come from one link, a frame that follows two others of that
+link can start up to 6 idle cycles after the one before it, if that one is
+shorter than 8 beats. This misses the one-idle-cycle rule of the
+requirements for such runs, and it is listed as open.
 
 Frames received on a link that is not a member are discarded at once and
 counted in ``DISCARDED``. The far end dispatches only on links that are

@@ -30,9 +30,10 @@ Signal               Kind  Meaning
 ``dist_half``        data  Last beat holds 4 bytes
 ``dist_sof``         data  SOF code, with the first beat
 ``dist_eof``         data  EOF code, with the last beat
-``dist_start``       pulse The oldest frame in the transmit buffer whose
-                           SOF has not gone out may now send its TIME and
-                           SOF. One pulse for each frame, in dispatch order.
+``dist_start``       pulse The oldest frame in the transmit buffer that has
+                           not had its turn may now send its TIME and SOF
+                           (or be dropped, if the link is down). One pulse
+                           for each frame, in dispatch order.
 ``merge_grant``      pulse Grants the oldest descriptor not yet granted. At
                            most two grants are outstanding.
 ``merge_discard``    pulse Drops the oldest descriptor not yet granted,
@@ -51,9 +52,10 @@ Signal                   Kind  Meaning
 ``link_tx_entry_free``   pulse The framer has emptied one transmit buffer
                                entry
 ``link_tx_frame_sent``   pulse The framer has sent a frame's EOF
-``link_tx_sof_sent``     pulse The framer has sent a frame's SOF, or has
-                               dropped a frame before its SOF because the
-                               link went down
+``link_tx_time_sent``    pulse The PCS has taken a frame's TIME word, or
+                               the frame that had its turn was dropped
+                               because the link is down. Exactly one for
+                               each ``dist_start``, never one without it.
 ``link_credit_return``   pulse One frame credit is back (an R_RDY received,
                                or one recovered by BB_SCr). It frees the
                                oldest outstanding frame length.
@@ -87,8 +89,11 @@ the first with no gap when credits allow.
 
 The distributor keeps the links of the dispatched frames whose SOF has not
 gone out in dispatch order, and gives ``dist_start`` to the link of the
-oldest one when the SOF of the frame before it has been reported by
-``link_tx_sof_sent``, so SOFs leave the trunk in dispatch order.
+oldest one when the TIME word of the frame before it has been reported by
+``link_tx_time_sent``, so TIME words leave the trunk in dispatch order. From
+a report to the next start pulse at the framer takes 4 cycles (two
+registers each way), which keeps four links of minimum frames at line rate
+(one TIME word every 8.85 cycles).
 
 The distributor resets its frame credit (``DESC_DEPTH``) and byte count of a
 link when ``link_up`` rises.
