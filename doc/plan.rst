@@ -205,8 +205,14 @@ low 16 bits of the frame's transmit time. A MARKER carries its own transmit
 time and is sent on every link in the same round at trunk formation and then
 about every 100 us.
 
-SOFs leave the distributor in dispatch order and not two in one cycle.
-Transmit times are therefore distinct and increase in dispatch order. The
+A frame's transmit time is taken when its TIME word leaves the link, and the
+distributor lets the links send their TIME words strictly in dispatch order,
+with a start pulse to a link and a report back of each TIME word taken. A
+link may still be sending the tail of a long frame when it is given the next
+one, so a transmit time taken at dispatch would not do: the testbench's drift
+run found a frame queued about 365 cycles behind a long frame on one link
+released after the next frame of another link. Transmit times are therefore
+distinct and increase in dispatch order. The
 merge orders the heads by transmit time, extended to 24 bits with the local
 stamp, and the order stays exact however the latencies move. A head is
 released once the local time has passed its stamp plus its link's offset plus
@@ -321,8 +327,9 @@ through root-level gates (one per partition, one per top unit) and an H tree
 on Metal4 and Metal5 at double width and double spacing to the clock pins of
 the four partitions. A partition's clock pin sits at the north end of its side
 lane, east of the macro column. Because the four partitions are placed in the
-same orientation 840 um apart, the pins are evenly spaced, and the H tree is
-centred on them about 350 um east of the die's clock pin (estimate).
+same orientation 900.4 um apart, the pins are evenly spaced, and the H tree
+is centred on them, east of the die's clock pin by about half the side lane
+(estimate).
 
 Inside a partition no layer is free over the macros. They block Metal1 to
 Metal4, their supply pins run upright on Metal4, and the Metal5 straps of the
@@ -457,7 +464,7 @@ partition  north                 Signals to and from the top
 partition  north end of the lane ``core_clk``
 ========== ===================== ================================================
 
-A partition has 75 link pins on its 810 um south edge and about 375 pins on
+A partition has 75 link pins on its 870 um south edge and about 375 pins on
 its north edge, well within the 0.96 um pin pitch. The die has 300 link pins
 on the south edge, 152 stream and clock pins at the north centre and about
 135 pins on the west edge.
