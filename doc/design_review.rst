@@ -166,6 +166,71 @@ models are run by ``make model``.
      - Utilization script on the placed and the final layouts of both
        levels (``make flow-check-tpg_link``, ``make flow-check-tpg``).
      - open
+   * - 12
+     - The transmit time was taken at dispatch. A link still sending a long
+       frame sent the next frame's SOF about 365 cycles after dispatch, while
+       an idle link sent a later frame at once, and the 16-cycle guard did
+       not cover the difference. Found by the testbench's drift run, not by
+       the review.
+     - high
+     - The transmit time is taken when the TIME word leaves, and the links
+       send their TIME words in dispatch order through a start pulse from the
+       distributor and a report of each TIME word taken.
+     - Bench run ``+test=drift``.
+     - open
+   * - 13
+     - Review of the changed plan: a link that goes down while holding frames
+       that have not had their turn can leave a start pulse without a report
+       (the chain stops) or report early and let a later frame overtake.
+     - high
+     - Exactly one report for each start pulse. A link that goes down keeps
+       its unstarted frames until each has had its turn, then drops it, and
+       stays down until all are dropped. A TIME word not taken within 1,300
+       cycles of its turn takes the link down.
+     - Bench run ``+test=linkdrop``.
+     - open
+   * - 14
+     - Review of the changed plan: with counted BB_SCs, a receiver that did
+       not take the recovered count recovered the same lost frame again at
+       every BB_SCs, and a bit error in an unchecked count gave 16 phantom
+       R_RDYs.
+     - high
+     - The count carries its complement as a check. Counts are compared as
+       signed 8-bit differences and taken over after a recovery, and a
+       recovery is capped by the descriptors free or the frames outstanding.
+       A frame counts at its SOF.
+     - Bench run ``+test=credit`` (a lost frame, a lost maximum frame, a lost
+       R_RDY).
+     - open
+   * - 15
+     - Review of the changed plan: the start chain's round trip sets the rate
+       of minimum frames. At 5 cycles from a SOF report to the next start
+       four links fall up to 4% short of line rate, at 6 cycles up to 17%.
+     - medium
+     - The next start follows the report of the previous TIME word, not of
+       its SOF, and the round trip is fixed at 4 cycles.
+     - Bench run ``+test=rates`` (minimum frames at line rate on four links).
+     - open
+   * - 16
+     - Review of the changed plan: each link shows only two frames, so with
+       three or more frames in a row from one link a frame shorter than 8
+       beats is followed by up to 6 idle cycles.
+     - medium
+     - None yet. The interface specification states the exception, and it is
+       listed as open. A third head at the partition's edge would remove it.
+     - Bench runs ``+test=backpressure`` and ``+test=holdoff``.
+     - open (miss)
+   * - 17
+     - Review of the changed plan: ``DESC_DEPTH`` of 44 adds about 2,200
+       cells a partition, and the outline derived at 32 would reach 55.6%
+       flat.
+     - medium
+     - ``DESC_DEPTH`` stays at 44, the value that comes nearest the planned
+       14,000 cells a partition. Every entry is function (13.2 us of skew
+       cover and a BB_Credit of 44). The outline is derived again from the
+       next placement at 44.
+     - Outline run record, utilization script on the placed layouts.
+     - open
 
 The reviewers also recomputed the following and found them sound: the area
 and outline (51.6% flat at 3,350 by 2,010 um), the partition fit and pin
