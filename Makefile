@@ -8,6 +8,7 @@ SIGNOFF ?= signoff
 
 include flow/flow.mk
 -include model/model.mk
+include scripts/checks/checks.mk
 
 .PHONY: help ci ci-lock ci-bench ci-flow ci-early signoff signoff-% bench-% early-%
 
