@@ -4,8 +4,8 @@ package tpg_model_pkg;
   // ordered sets
   localparam logic [31:0] OS_IDLE   = 32'hBC95_B5B5;
   localparam logic [31:0] OS_R_RDY  = 32'hBC95_4A4A;
-  localparam logic [31:0] OS_BB_SCS = 32'hBC95_9696;
-  localparam logic [31:0] OS_BB_SCR = 32'hBC95_D6D6;
+  localparam logic [15:0] OS_BB_SCS = 16'hBC96;
+  localparam logic [15:0] OS_BB_SCR = 16'hBCA6;
   localparam logic [31:0] OS_NOS    = 32'hBC55_BF45;
   localparam logic [31:0] OS_OLS    = 32'hBC35_8A55;
   localparam logic [31:0] OS_LR     = 32'hBC49_BF49;
@@ -21,7 +21,11 @@ package tpg_model_pkg;
   localparam int MAX_WORDS = 534;
   localparam int MAX_BYTES = 2136;
   localparam int RX_BUFFER_BYTES = 4096;
-  localparam int BB_CREDIT = 32;
+  localparam int DESC_DEPTH = 44;
+  localparam int BB_CREDIT = DESC_DEPTH;
+
+  // The 536th word after a SOF, counting the CRC word, must be the EOF.
+  localparam int TRUNCATE_WORD = 536;
   localparam int EOFA = 3;
   localparam logic [7:0] TAG_MARK = 8'h46;
 
@@ -174,6 +178,24 @@ package tpg_model_pkg;
     return -1;
   endfunction
 
+  // counted BB_SCs and BB_SCr, the count followed by its complement
+  function automatic logic [31:0] bb_scs_word(int count);
+    return {OS_BB_SCS, 8'(count), ~8'(count)};
+  endfunction
+
+  function automatic logic [31:0] bb_scr_word(int count);
+    return {OS_BB_SCR, 8'(count), ~8'(count)};
+  endfunction
+
+  function automatic bit bb_sc_good(logic [31:0] word);
+    return word[7:0] == ~word[15:8];
+  endfunction
+
+  // Counts are compared as signed 8-bit differences
+  function automatic int count_ahead(logic [7:0] count, int own);
+    return int'($signed(count - 8'(own)));
+  endfunction
+
   // time set and marker
   function automatic logic [3:0] time_check(logic [15:0] value);
     return value[15:12] ^ value[11:8] ^ value[7:4] ^ value[3:0];
@@ -220,14 +242,14 @@ package tpg_model_pkg;
     case (data)
       OS_IDLE:   return W_IDLE;
       OS_R_RDY:  return W_R_RDY;
-      OS_BB_SCS: return W_BB_SCS;
-      OS_BB_SCR: return W_BB_SCR;
       OS_NOS:    return W_NOS;
       OS_OLS:    return W_OLS;
       OS_LR:     return W_LR;
       OS_LRR:    return W_LRR;
       default: ;
     endcase
+    if (data[31:16] == OS_BB_SCS) return W_BB_SCS;
+    if (data[31:16] == OS_BB_SCR) return W_BB_SCR;
     if (data[23:20] == 4'hE) return W_TIME;
     if (data[23:17] == 7'b1101_000) return W_MARKER1;
     if (data[23:16] == 8'hD8) return W_MARKER2;
@@ -315,6 +337,9 @@ package tpg_model_pkg;
     longint dispatched;
     int link;
     bit transmitted;
+    longint time_cycle;
+    longint sof_cycle;
+    bit skipped;
     // channel
     bit dropped;
     bit truncated;
@@ -325,6 +350,7 @@ package tpg_model_pkg;
     bit reorder_allowed;
     int flip_index;
     logic [31:0] flip_mask;
+    int extra_words;
     longint sof_received;
     longint eof_received;
     bit sof_delivered;
@@ -357,10 +383,16 @@ package tpg_model_pkg;
     return word;
   endfunction
 
-  // A truncated frame may also carry its CRC word as content
+  // Words that the channel adds after a frame's CRC word
+  function automatic logic [31:0] extra_word(frame_t frame, int index);
+    return mix(frame.seed ^ 32'h5EED_0000 ^ index);
+  endfunction
+
+  // A truncated or lengthened frame also carries its CRC word and any added words as content
   function automatic logic [31:0] received_or_crc(frame_t frame, int index);
     logic [31:0] crc;
     if (index < frame.words) return received_word(frame, index);
+    if (index > frame.words) return extra_word(frame, index - frame.words - 1);
     crc = CRC_PRESET;
     for (int i = 0; i < frame.words; i++)
       crc = crc_update(crc, content_word(frame.tag, i, frame.pattern, frame.seed));
@@ -383,15 +415,6 @@ package tpg_model_pkg;
     logic [31:0] low;
     high = content_word(frame.tag, 2 * beat, frame.pattern, frame.seed);
     low = (2 * beat + 1 < frame.words) ? content_word(frame.tag, 2 * beat + 1, frame.pattern, frame.seed) : 32'h0;
-    return {high, low};
-  endfunction
-
-  // Beat expected on sw_out for a frame of a given received length in words
-  function automatic logic [63:0] output_beat(frame_t frame, int beat, int words);
-    logic [31:0] high;
-    logic [31:0] low;
-    high = received_word(frame, 2 * beat);
-    low = (2 * beat + 1 < words) ? received_word(frame, 2 * beat + 1) : 32'h0;
     return {high, low};
   endfunction
 

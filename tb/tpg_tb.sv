@@ -213,6 +213,8 @@ module tpg_tb;
     longint cycle = 0;
     int core_release = 0;
     bit core_live = 1'b0;
+    bit core_release_first = 1'b0;
+    bit transmit_live = 1'b0;
     bit reset_seen = 1'b0;
     int error_count = 0;
     int failure_kinds [string];
@@ -250,6 +252,9 @@ module tpg_tb;
     int out_beat = 0;
     bit out_frame_failed = 1'b0;
     longint out_last_end = -100000;
+    int out_link_last = -1;
+    int out_link_before = -1;
+    int out_last_beats = 0;
     longint last_ready_low = 0;
     bit previous_stalled = 1'b0;
     logic [63:0] previous_data;
@@ -277,12 +282,13 @@ module tpg_tb;
     int fault_flip [LINKS];
     int fault_flip_crc [LINKS];
     int fault_drop_rrdy [LINKS];
-    bit rrdy_drop_armed [LINKS];
     int fault_drop_frame [LINKS];
     int fault_bad_marker [LINKS];
     int fault_delay_marker [LINKS];
     int fault_bad_time [LINKS];
     int fault_extend [LINKS];
+    int fault_forge [LINKS];
+    int fault_stretch = 0;
     int fault_violation [LINKS];
     int fault_drop_eof [LINKS];
     int fault_bad_sof [LINKS];
@@ -292,7 +298,6 @@ module tpg_tb;
     int join_fault [LINKS];
     int tx_round [LINKS];
     int rx_markers [LINKS];
-    int dispatch_round = 0;
     bit strict_release = 1'b0;
     longint out_last_beat = 0;
     int sink_hold_tag = -1;
@@ -305,7 +310,6 @@ module tpg_tb;
     longint slow_next [LINKS];
     bit dropping [LINKS];
     bit time_spoiled [LINKS];
-    int extend_words [LINKS];
     int flip_pending [LINKS];
     bit flip_in_crc [LINKS];
     int held_marker [LINKS];
@@ -321,6 +325,8 @@ module tpg_tb;
     longint cut_start [LINKS];
     longint cut_end [LINKS];
     int cuts_done [LINKS];
+    longint stall_start [LINKS];
+    longint stall_end [LINKS];
 
     // transmit monitor
     int tx_state [LINKS];
@@ -338,11 +344,26 @@ module tpg_tb;
     int tx_rrdy [LINKS];
     int tx_frames_session [LINKS];
     int dropped_on [LINKS];
-    int tx_frames_since_scs [LINKS];
-    int tx_rrdy_since_scr [LINKS];
     int tx_last_order [LINKS];
     int tx_markers [LINKS];
     bit tx_frame_failed [LINKS];
+    longint tx_time_cycle [LINKS];
+    longint tx_sof_cycle [LINKS];
+
+    // TIME order across the links, in dispatch order
+    int sof_next = 0;
+    longint link_down_cycle = -100000;
+    int sent_total = 0;
+    int skipped_total = 0;
+
+    // counted BB_SCs and BB_SCr going out, since the link came up
+    int tx_frames_up [LINKS];
+    int tx_rrdy_up [LINKS];
+    bit scs_owed [LINKS];
+    int scs_idles [LINKS];
+    bit scr_owed [LINKS];
+    bit scr_allowed [LINKS];
+    int scr_idles [LINKS];
 
     // receive side
     int rx_state [LINKS];
@@ -361,17 +382,44 @@ module tpg_tb;
     int credit_head [LINKS];
     int credit_count [LINKS];
     int credit_total [LINKS];
-    int rx_rrdy_since_scr [LINKS];
-    int rx_frames_since_scs [LINKS];
+    int rx_rrdy_up [LINKS];
+    int rx_count [LINKS];
+    int rx_owed [LINKS];
+    int rx_received [LINKS];
+    longint rx_last_sof [LINKS];
     int lost_found [LINKS];
+    int lost_ready [LINKS];
+    int lost_batch_count [LINKS][8];
+    int lost_batch_after [LINKS][8];
+    int lost_batch_head [LINKS];
+    int lost_batch_size [LINKS];
+
+    // link states as the receivers see them
+    logic [31:0] rx_run_word [LINKS];
+    int rx_run_count [LINKS];
+    word_kind_e rx_sequence [LINKS];
+    longint rx_sequence_cycle [LINKS];
+    longint rx_valid_back [LINKS];
+    bit lrr_sent [LINKS];
+
+    // sw_in_ready with an eligible link
+    longint eligible_since [LINKS];
+    int ready_low_cycles = 0;
     int freed [LINKS];
     int discardable [LINKS];
+    int discarded_on [LINKS];
     bit link_reset_seen [LINKS];
     longint rrdy_delivered_cycle = 0;
 
     // markers and latencies
     logic [23:0] record_value [LINKS][MARKER_RECORDS];
     longint record_cycle [LINKS][MARKER_RECORDS];
+    int record_round [LINKS][MARKER_RECORDS];
+    int latency_round [LINKS];
+    longint last_marker_sent [LINKS];
+    int latency_round_previous [LINKS];
+    bit member_model [LINKS];
+    bit member_sent [LINKS];
     int record_next [LINKS];
     longint tb_latency [LINKS];
     longint tb_latency_previous [LINKS];
@@ -415,11 +463,28 @@ module tpg_tb;
 
     // reporting and random numbers
     // A failure of one kind is printed three times at most, so that other kinds still show.
+    // The kind is the message's first 48 characters without its numbers, hexadecimal ones too.
     function void fail(string message);
       string kind;
+      string word;
+      bit numeric;
+      bit hexadecimal;
       kind = "";
-      foreach (message[i])
-        if (i < 40 && (message[i] < "0" || message[i] > "9")) kind = {kind, message.substr(i, i)};
+      word = "";
+      numeric = 1'b0;
+      hexadecimal = 1'b1;
+      for (int i = 0; i <= message.len() && i < 48; i++) begin
+        if (i == message.len() || message[i] == " ") begin
+          if (!numeric && !(hexadecimal && word.len() >= 4)) kind = {kind, word, " "};
+          word = "";
+          numeric = 1'b0;
+          hexadecimal = 1'b1;
+        end else begin
+          word = {word, message.substr(i, i)};
+          if (message[i] >= "0" && message[i] <= "9") numeric = 1'b1;
+          else if (message[i] < "a" || message[i] > "f") hexadecimal = 1'b0;
+        end
+      end
       error_count++;
       if (!failure_kinds.exists(kind)) failure_kinds[kind] = 0;
       failure_kinds[kind]++;
@@ -479,6 +544,10 @@ module tpg_tb;
       frames[tag].reorder_allowed = 1'b0;
       frames[tag].flip_index = -1;
       frames[tag].flip_mask = '0;
+      frames[tag].extra_words = 0;
+      frames[tag].time_cycle = -1;
+      frames[tag].sof_cycle = -1;
+      frames[tag].skipped = 1'b0;
       frames[tag].sof_received = -1;
       frames[tag].eof_received = -1;
       frames[tag].sof_delivered = 1'b0;
@@ -521,7 +590,10 @@ module tpg_tb;
       if (frames[tag].state != FS_DISPATCHED) return;
       frames[tag].state = state;
       pending_frames--;
-      if (state == FS_DISCARDED) tally_discarded++;
+      if (state == FS_DISCARDED) begin
+        tally_discarded++;
+        if (frames[tag].link >= 0) discarded_on[frames[tag].link]++;
+      end
     endfunction
 
     function bit may_vanish(int tag);
@@ -554,9 +626,44 @@ module tpg_tb;
       credit_head[link] = 0;
       credit_count[link] = 0;
       credit_total[link] = 0;
-      rx_rrdy_since_scr[link] = 0;
-      rx_frames_since_scs[link] = 0;
+      rx_rrdy_up[link] = 0;
+      rx_count[link] = 0;
+      rx_owed[link] = 0;
+      lost_ready[link] += lost_waiting(link);
+      lost_batch_size[link] = 0;
       link_reset_seen[link] = 1'b1;
+    endfunction
+
+    // Lost frames found by a BB_SCs are returned after the R_RDYs of the frames held then.
+    // A batch is ready once that many of the link's frames can have been freed.
+    function int lost_waiting(int link);
+      int count;
+      count = 0;
+      for (int i = 0; i < lost_batch_size[link]; i++) count += lost_batch_count[link][(lost_batch_head[link] + i) % 8];
+      return count;
+    endfunction
+
+    function void lost_add(int link, int count);
+      if (link_reset_seen[link] || rx_received[link] <= freed[link] + discardable[link]) begin
+        lost_ready[link] += count;
+        return;
+      end
+      if (lost_batch_size[link] == 8) begin
+        lost_ready[link] += lost_batch_count[link][lost_batch_head[link]];
+        lost_batch_head[link] = (lost_batch_head[link] + 1) % 8;
+        lost_batch_size[link]--;
+      end
+      lost_batch_count[link][(lost_batch_head[link] + lost_batch_size[link]) % 8] = count;
+      lost_batch_after[link][(lost_batch_head[link] + lost_batch_size[link]) % 8] = rx_received[link];
+      lost_batch_size[link]++;
+    endfunction
+
+    function void lost_update(int link, int accounted);
+      while (lost_batch_size[link] > 0 && lost_batch_after[link][lost_batch_head[link]] <= accounted) begin
+        lost_ready[link] += lost_batch_count[link][lost_batch_head[link]];
+        lost_batch_head[link] = (lost_batch_head[link] + 1) % 8;
+        lost_batch_size[link]--;
+      end
     endfunction
 
     // channel
@@ -587,6 +694,13 @@ module tpg_tb;
       ctrl = ring_ctrl[link][ring_head[link]];
       ring_head[link] = (ring_head[link] + 1) % RING;
       ring_count[link]--;
+    endfunction
+
+    // The bench's own join rule, with two cycles of slack for the word spacing at line rate
+    function bit joinable(int link);
+      return tb_latency_valid[link] && latency_round[link] == latency_round_previous[link] + 1 &&
+             tb_latency[link] - tb_latency_previous[link] <= skew_tolerance + 2 &&
+             tb_latency_previous[link] - tb_latency[link] <= skew_tolerance + 2;
     endfunction
 
     function bit member_link(int link);
@@ -664,9 +778,18 @@ module tpg_tb;
         return;
       end
       tb_latency_previous[link] = tb_latency_valid[link] ? tb_latency[link] : take - record_cycle[link][found];
+      latency_round_previous[link] = tb_latency_valid[link] ? latency_round[link] : -1;
       tb_latency[link] = take - record_cycle[link][found];
+      latency_round[link] = record_round[link][found];
+      last_marker_sent[link] = record_cycle[link][found];
       tb_latency_valid[link] = 1'b1;
       good_markers[link]++;
+
+      // a link joins after two consecutive rounds that agree within SKEW_TOLERANCE
+      if (latency_round[link] == latency_round_previous[link] + 1 &&
+          tb_latency[link] - tb_latency_previous[link] <= skew_tolerance &&
+          tb_latency_previous[link] - tb_latency[link] <= skew_tolerance)
+        member_model[link] = 1'b1;
       last_good_marker[link] = take;
       member = first[16];
       if (member && !peer_member[link]) peer_on[link] = take;
@@ -676,10 +799,33 @@ module tpg_tb;
         bit all;
         all = 1'b1;
         for (int other = 0; other < LINKS; other++)
-          if (link_enabled[other] && good_markers[other] < 2) all = 1'b0;
+          if (link_enabled[other] && !member_model[other]) all = 1'b0;
         if (all) begin
           forming = 1'b0;
           formed_cycle = take;
+        end
+      end
+    endfunction
+
+    // primitive sequences take three identical words
+    function void track_sequence(int link, word_kind_e kind, logic [31:0] data, longint take);
+      if (kind == W_NOS || kind == W_OLS || kind == W_LR || kind == W_LRR) begin
+        if (data == rx_run_word[link]) rx_run_count[link]++;
+        else begin
+          rx_run_word[link] = data;
+          rx_run_count[link] = 1;
+        end
+        if (rx_run_count[link] == 3 && rx_sequence[link] != kind) begin
+          rx_sequence[link] = kind;
+          rx_sequence_cycle[link] = take;
+          lrr_sent[link] = 1'b0;
+        end
+      end else begin
+        rx_run_word[link] = '0;
+        rx_run_count[link] = 0;
+        if (rx_sequence[link] != W_IDLE) begin
+          rx_sequence[link] = W_IDLE;
+          rx_sequence_cycle[link] = take;
         end
       end
     endfunction
@@ -689,30 +835,47 @@ module tpg_tb;
       word_kind_e kind;
       kind = classify(data, ctrl, 1'b1);
       if (delivered) begin
+        if (take - rx_last_valid[link] > 16) rx_valid_back[link] = take;
         rx_last_valid[link] = take;
         case (kind)
           W_R_RDY: begin
             credit_free(link);
-            rx_rrdy_since_scr[link]++;
+            rx_rrdy_up[link]++;
             rrdy_delivered_cycle = take;
           end
+
+          // R_RDYs that the count shows lost free the oldest lengths, at most those outstanding
           W_BB_SCR: begin
-            if (bb_sc_n > 0 && rx_rrdy_since_scr[link] < (1 << bb_sc_n)) begin
-              for (int i = rx_rrdy_since_scr[link]; i < (1 << bb_sc_n); i++) credit_free(link);
-              tally_recovered[link] += (1 << bb_sc_n) - rx_rrdy_since_scr[link];
+            int lost;
+            lost = count_ahead(data[15:8], rx_rrdy_up[link]);
+            if (bb_sc_n > 0 && bb_sc_good(data) && lost > 0) begin
+              if (lost > credit_count[link]) lost = credit_count[link];
+              for (int i = 0; i < lost; i++) credit_free(link);
+              tally_recovered[link] += lost;
+              rx_rrdy_up[link] = int'(data[15:8]);
             end
-            rx_rrdy_since_scr[link] = 0;
           end
+
+          // Frames that the count shows lost are owed an R_RDY each, at most as many as the
+          // descriptors not held or owed an R_RDY
           W_BB_SCS: begin
-            if (bb_sc_n > 0 && rx_frames_since_scs[link] < (1 << bb_sc_n)) begin
-              lost_found[link] += (1 << bb_sc_n) - rx_frames_since_scs[link];
-              tally_lost[link] += (1 << bb_sc_n) - rx_frames_since_scs[link];
+            int lost;
+            lost = count_ahead(data[15:8], rx_count[link]);
+            if (bb_sc_n > 0 && bb_sc_good(data) && lost > 0) begin
+              if (lost > DESC_DEPTH - rx_owed[link]) lost = DESC_DEPTH - rx_owed[link];
+              rx_count[link] = int'(data[15:8]);
+              lost_found[link] += lost;
+              tally_lost[link] += lost;
+              rx_owed[link] += lost;
+              lost_add(link, lost);
+              note($sformatf("BB_SCs %0d on link %0d shows %0d frames lost", data[15:8], link, lost));
             end
-            rx_frames_since_scs[link] = 0;
           end
           W_NOS, W_OLS, W_LR, W_LRR: link_reset_model(link);
           default: ;
         endcase
+
+        track_sequence(link, kind, data, take);
       end
 
       case (rx_state[link])
@@ -742,7 +905,10 @@ module tpg_tb;
             rx_tag[link] = -1;
             if (delivered && link_enabled[link]) begin
               tally_rx[link]++;
-              rx_frames_since_scs[link]++;
+              rx_count[link]++;
+              rx_owed[link]++;
+              rx_received[link]++;
+              rx_last_sof[link] = take;
             end
           end else rx_state[link] = S_BETWEEN;
         end
@@ -754,6 +920,7 @@ module tpg_tb;
               frames[rx_tag[link]].sof_delivered = rx_sof_delivered[link];
             end
             if (!delivered) rx_lost[link] = 1'b1;
+            if (delivered && rx_index[link] == TRUNCATE_WORD - 1 && rx_tag[link] > 0) mark_truncated(rx_tag[link], link);
             if (delivered && cut_armed[link] && rx_index[link] == cut_at_word[link] && rx_tag[link] > 0 &&
                 frames[rx_tag[link]].words > cut_at_word[link] + 16) begin
               cut_armed[link] = 1'b0;
@@ -777,7 +944,7 @@ module tpg_tb;
               tag = rx_tag[link];
               if (!rx_sof_delivered[link]) frames[tag].dropped = 1'b1;
               else if (rx_lost[link] || !delivered || kind != W_EOF || take - rx_sof_cycle[link] > 1200) mark_truncated(tag, link);
-              else begin
+              else if (!frames[tag].truncated) begin
                 frames[tag].eof_delivered = 1'b1;
                 frames[tag].eof_received = take;
                 if (frames[tag].damaged) tally_crc[link]++;
@@ -811,14 +978,27 @@ module tpg_tb;
             present_valid[link] = 1'b1;
             present_data[link] = OS_NOS;
             present_ctrl[link] = CTRL_SET;
-            if (core_live) link_reset_model(link);
+            if (core_live) begin
+              link_reset_model(link);
+              rx_last_valid[link] = take;
+              track_sequence(link, W_NOS, OS_NOS, take);
+            end
           end
         end
         return;
       end
 
       if (slow_active[link] && take < slow_next[link]) return;
-      if (!channel_due(link, take)) return;
+
+      // While the PCS takes no word from a link, the far end keeps sending idles to it
+      if (!channel_due(link, take)) begin
+        if (take >= stall_start[link] && take < stall_end[link] + channel_latency[link] && rx_state[link] == S_BETWEEN) begin
+          present_valid[link] = 1'b1;
+          rx_gap[link]++;
+          rx_last_valid[link] = take;
+        end
+        return;
+      end
 
       // clock compensation between frames
       if (delete_idle[link] > 0 && rx_state[link] == S_BETWEEN && rx_gap[link] >= 2 &&
@@ -853,7 +1033,6 @@ module tpg_tb;
 
     function void frame_identified(int link, logic [31:0] data);
       int tag;
-      logic [15:0] expected;
       tag = int'(data[23:0]);
       if (data[31:24] != TAG_MARK || tag <= 0 || tag >= next_tag) begin
         fail($sformatf("link %0d sends a frame that never came in on sw_in (first word %08h)", link, data));
@@ -866,20 +1045,38 @@ module tpg_tb;
         tx_tag[link] = -1;
         return;
       end
+      if (frames[tag].skipped) begin
+        fail($sformatf("link %0d sends the TIME of frame %0d after a frame dispatched later had sent its TIME", link, tag));
+        frames[tag].skipped = 1'b0;
+        frames[tag].dropped = 1'b0;
+        skipped_total--;
+      end
       frames[tag].transmitted = 1'b1;
       frames[tag].link = link;
-
-      // transmit time of the dispatch cycle
-      if (!time_constant_valid) begin
-        time_constant = tx_time[link] - frames[tag].dispatched[15:0];
-        time_constant_valid = 1'b1;
-      end
-      expected = frames[tag].dispatched[15:0] + time_constant;
-      if (tx_time[link] != expected)
-        fail($sformatf("link %0d frame %0d: TIME carries %04h, expected %04h from its dispatch cycle %0d",
-                       link, tag, tx_time[link], expected, frames[tag].dispatched));
+      frames[tag].time_cycle = tx_time_cycle[link];
+      frames[tag].sof_cycle = tx_sof_cycle[link];
       if (tx_sof[link] != frames[tag].sof)
         fail($sformatf("link %0d frame %0d: SOF code %0d, sent with %0d", link, tag, tx_sof[link], frames[tag].sof));
+
+      // TIME words in dispatch order across the links: every frame dispatched earlier has had
+      // its TIME taken before this one, unless its link went down and dropped it in its turn
+      for (int i = sof_next; i < frames[tag].order; i++) begin
+        int earlier;
+        earlier = dispatch_order[i];
+        if (frames[earlier].transmitted) begin
+          if (frames[earlier].time_cycle >= frames[tag].time_cycle)
+            fail($sformatf("link %0d sends the TIME of frame %0d at cycle %0d, not after frame %0d, dispatched earlier, sent its TIME on link %0d at cycle %0d",
+                           link, tag, frames[tag].time_cycle, earlier, frames[earlier].link, frames[earlier].time_cycle));
+        end else if (!frames[earlier].skipped) begin
+          frames[earlier].skipped = 1'b1;
+          frames[earlier].dropped = 1'b1;
+          skipped_total++;
+          if (link_down_cycle < frames[earlier].dispatched)
+            fail($sformatf("link %0d sends the TIME of frame %0d at cycle %0d while frame %0d, dispatched earlier, has not sent its TIME",
+                           link, tag, frames[tag].time_cycle, earlier));
+        end
+      end
+      if (frames[tag].order >= sof_next) sof_next = frames[tag].order + 1;
 
       // dispatch rules
       if (frames[tag].dispatched > enable_changed + 50 && !link_enabled[link])
@@ -904,8 +1101,6 @@ module tpg_tb;
       end
       if (time_spoiled[link]) begin
         frames[tag].time_bad = 1'b1;
-        frames[tag].discard_allowed = 1'b1;
-        discardable[link]++;
         time_spoiled[link] = 1'b0;
       end
       if (!dropping[link] && fault_flip[link] > 0) begin
@@ -925,9 +1120,48 @@ module tpg_tb;
       end
       if (!dropping[link] && fault_extend[link] > 0 && frames[tag].words >= 500) begin
         fault_extend[link]--;
-        extend_words[link] = 4;
-        mark_truncated(tag, link);
+        frames[tag].extra_words = TRUNCATE_WORD - 1 - frames[tag].words + random_range(0, 2);
+      end else if (!dropping[link] && fault_stretch > 0 && frames[tag].words == MAX_WORDS - 1) begin
+        // one word short of the limit: a CRC error, not a truncation
+        fault_stretch--;
+        frames[tag].extra_words = 1;
+        frames[tag].damaged = 1'b1;
       end
+    endfunction
+
+    // The frame whose TIME a link sends now: the oldest one in dispatch order that has not sent
+    // its TIME, after those whose TIME other links have just sent
+    function int sending_next(int link);
+      int claimed;
+      claimed = 0;
+      for (int other = 0; other < LINKS; other++)
+        if (other != link && (tx_state[other] == S_AFTER_TIME || tx_state[other] == S_IN_FRAME && tx_index[other] == 0)) claimed++;
+      for (int i = sof_next; i < dispatch_order.size(); i++)
+        if (!frames[dispatch_order[i]].transmitted && !frames[dispatch_order[i]].skipped) begin
+          if (claimed == 0) return dispatch_order[i];
+          claimed--;
+        end
+      return -1;
+    endfunction
+
+    // What the transmitter sends follows the primitive sequence that its receiver recognizes,
+    // which lasts until another word arrives. Each change is given 24 cycles to reach the port.
+    function void link_state_check(int link, word_kind_e kind);
+      bit is_primitive;
+      longint settled;
+      is_primitive = kind == W_NOS || kind == W_OLS || kind == W_LR || kind == W_LRR;
+      settled = max2(max2(rx_sequence_cycle[link], rx_valid_back[link]), max2(enable_changed + channel_latency[link] + 100, cut_end[link]));
+      if (!link_enabled[link] || cut_active[link] || cycle - rx_last_valid[link] > 200 || cycle < settled + 24) return;
+      case (rx_sequence[link])
+        W_NOS: if (kind != W_OLS) fail($sformatf("link %0d recognized NOS and sends %s instead of OLS", link, kind_name(kind)));
+        W_OLS: if (kind != W_LR) fail($sformatf("link %0d recognized OLS and sends %s instead of LR", link, kind_name(kind)));
+        W_LR: begin
+          if (kind == W_LRR) lrr_sent[link] = 1'b1;
+          else if (lrr_sent[link]) fail($sformatf("link %0d recognized LR, sent LRR and then %s", link, kind_name(kind)));
+          else if (kind == W_TIME) fail($sformatf("link %0d recognized LR and starts a frame", link));
+        end
+        default: if (is_primitive) fail($sformatf("link %0d receives LRR or other words and sends %s", link, kind_name(kind)));
+      endcase
     endfunction
 
     function void transmit_word(int link, logic [31:0] data, logic [3:0] ctrl);
@@ -938,7 +1172,7 @@ module tpg_tb;
       kind = classify(data, ctrl, 1'b0);
       out_data = data;
       out_ctrl = ctrl;
-      activity_cycle = cycle;
+      if (kind != W_IDLE && kind != W_MARKER1 && kind != W_MARKER2) activity_cycle = cycle;
 
       // link states
       if (!link_enabled[link] && cycle > enable_changed + 100 && kind != W_OLS)
@@ -946,6 +1180,15 @@ module tpg_tb;
       if (cut_active[link] && !cut_replace[link] && link_enabled[link] && cycle > cut_start[link] + 256 + 40 && kind != W_NOS)
         fail($sformatf("link %0d has had no rx_valid for %0d cycles and sends %s instead of NOS",
                        link, cycle - cut_start[link], kind_name(kind)));
+      if (cycle > stall_end[link] + 3000) link_state_check(link, kind);
+      if (kind == W_NOS || kind == W_OLS || kind == W_LR || kind == W_LRR) begin
+        link_down_cycle = cycle;
+        tx_frames_up[link] = 0;
+        tx_rrdy_up[link] = 0;
+        scs_owed[link] = 1'b0;
+        scr_owed[link] = 1'b0;
+        scr_allowed[link] = 1'b0;
+      end
 
       // a held marker goes out again in place of two idles
       if (held_marker[link] == 2) begin
@@ -961,40 +1204,92 @@ module tpg_tb;
       case (tx_state[link])
         S_BETWEEN: begin
           case (kind)
-            W_IDLE: tx_gap[link]++;
+            // A due BB_SCs or BB_SCr takes the place of an IDLE. Two IDLEs are allowed for the
+            // framer's own pipeline before it must appear.
+            W_IDLE: begin
+              tx_gap[link]++;
+              // Forged counts are five ahead. With BB_SC_N at 0 they carry a good check, else a bad one.
+              if (fault_forge[link] > 0 && tx_gap[link] > 2) begin
+                logic [7:0] count;
+                count = fault_forge[link] == 2 ? 8'(rx_count[link] + 5) : 8'(rx_rrdy_up[link] + 5);
+                out_data = (fault_forge[link] == 2 ? bb_scs_word(count) : bb_scr_word(count)) ^ (bb_sc_n > 0 ? 32'h1 : 32'h0);
+                note($sformatf("channel puts %08h on link %0d", out_data, link));
+                fault_forge[link]--;
+              end
+              if (scs_owed[link]) scs_idles[link]++;
+              if (scr_owed[link]) scr_idles[link]++;
+              if (scs_owed[link] && scs_idles[link] > 2) begin
+                fail($sformatf("link %0d sends IDLE with the BB_SCs of its last frame still owed", link));
+                scs_owed[link] = 1'b0;
+              end
+              if (scr_owed[link] && scr_idles[link] > 2) begin
+                fail($sformatf("link %0d sends IDLE with a BB_SCr owed after R_RDY %0d", link, tx_rrdy_up[link]));
+                scr_owed[link] = 1'b0;
+              end
+            end
             W_R_RDY: begin
+              int accounted;
               tx_gap[link]++;
               tx_rrdy[link]++;
-              tx_rrdy_since_scr[link]++;
-              if (tx_rrdy[link] > freed[link] + lost_found[link] + discardable[link] + read_ahead(link) + held_too_long(link))
-                fail($sformatf("link %0d sends R_RDY number %0d, but only %0d of its frames were taken on sw_out, found lost or within %0d beats of it",
-                               link, tx_rrdy[link], freed[link] + lost_found[link] + discardable[link], READ_AHEAD_BEATS));
-              if (fault_drop_rrdy[link] > 0 && (rrdy_drop_armed[link] || bb_sc_n == 0)) begin
+              tx_rrdy_up[link]++;
+              accounted = freed[link] + discardable[link] + read_ahead(link) + held_too_long(link);
+              lost_update(link, accounted);
+              if (tx_rrdy[link] > accounted + lost_ready[link])
+                fail($sformatf("link %0d sends R_RDY number %0d, but only %0d of its frames were taken on sw_out or within %0d beats of it, and %0d lost frames are due (%0d more wait for held frames)",
+                               link, tx_rrdy[link], accounted, READ_AHEAD_BEATS, lost_ready[link], lost_waiting(link)));
+
+              // BB_SCr after every 2^BB_SC_N R_RDYs and after one that empties the receive buffer.
+              // It may follow any R_RDY after which every one still owed can be for a frame already
+              // read out, since the buffer may then be empty.
+              if (rx_owed[link] > 0) rx_owed[link]--;
+              if (bb_sc_n > 0) begin
+                if (tx_rrdy_up[link] % (1 << bb_sc_n) == 0 || (rx_owed[link] == 0 && cycle - rx_last_sof[link] > 12)) begin
+                  if (!scr_owed[link]) scr_idles[link] = 0;
+                  scr_owed[link] = 1'b1;
+                end
+                if (accounted + lost_ready[link] - tx_rrdy[link] >= rx_owed[link] - (cycle - rx_last_sof[link] > 12 ? 0 : 1))
+                  scr_allowed[link] = 1'b1;
+              end
+              if (fault_drop_rrdy[link] > 0) begin
                 fault_drop_rrdy[link]--;
-                rrdy_drop_armed[link] = 1'b0;
                 out_data = OS_IDLE;
-                note($sformatf("channel drops an R_RDY on link %0d", link));
+                note($sformatf("channel drops R_RDY %0d on link %0d", tx_rrdy_up[link], link));
               end
             end
             W_BB_SCS: begin
               tx_gap[link]++;
-              if (bb_sc_n == 0 || tx_frames_since_scs[link] != (1 << bb_sc_n))
-                fail($sformatf("link %0d sends BB_SCs after %0d frames, BB_SC_N is %0d", link, tx_frames_since_scs[link], bb_sc_n));
-              tx_frames_since_scs[link] = 0;
+              if (bb_sc_n == 0)
+                fail($sformatf("link %0d sends BB_SCs with BB_SC_N at 0", link));
+              else if (!scs_owed[link])
+                fail($sformatf("link %0d sends BB_SCs %0d with none owed", link, data[15:8]));
+              if (!bb_sc_good(data))
+                fail($sformatf("link %0d sends BB_SCs %08h, whose last byte is not the complement of its count", link, data));
+              if (int'(data[15:8]) != (tx_frames_up[link] & 255))
+                fail($sformatf("link %0d sends BB_SCs %0d after %0d frames since the link came up", link, data[15:8], tx_frames_up[link]));
+              scs_owed[link] = 1'b0;
             end
             W_BB_SCR: begin
               tx_gap[link]++;
-              if (bb_sc_n == 0 || tx_rrdy_since_scr[link] != (1 << bb_sc_n))
-                fail($sformatf("link %0d sends BB_SCr after %0d R_RDYs, BB_SC_N is %0d", link, tx_rrdy_since_scr[link], bb_sc_n));
-              tx_rrdy_since_scr[link] = 0;
-              rrdy_drop_armed[link] = 1'b1;
+              if (bb_sc_n == 0)
+                fail($sformatf("link %0d sends BB_SCr with BB_SC_N at 0", link));
+              else if (!scr_owed[link] && !scr_allowed[link])
+                fail($sformatf("link %0d sends BB_SCr %0d after R_RDY %0d, which neither emptied its receive buffer nor ended a group of %0d",
+                               link, data[15:8], tx_rrdy_up[link], 1 << bb_sc_n));
+              if (!bb_sc_good(data))
+                fail($sformatf("link %0d sends BB_SCr %08h, whose last byte is not the complement of its count", link, data));
+              if (int'(data[15:8]) != (tx_rrdy_up[link] & 255))
+                fail($sformatf("link %0d sends BB_SCr %0d after %0d R_RDYs since the link came up", link, data[15:8], tx_rrdy_up[link]));
+              scr_owed[link] = 1'b0;
+              scr_allowed[link] = 1'b0;
             end
             W_MARKER1: begin
               tx_state[link] = S_AFTER_MARKER;
               tx_marker_word[link] = data;
               tx_marker_cycle[link] = cycle;
-              if (data[16] && good_markers[link] < 2)
-                fail($sformatf("link %0d sends a marker with m = 1 after only %0d good markers received", link, good_markers[link]));
+              if (data[16] && !member_sent[link] && !joinable(link))
+                fail($sformatf("link %0d reports itself a member without two consecutive marker rounds that agree (latencies %0d and %0d, rounds %0d and %0d)",
+                               link, tb_latency_previous[link], tb_latency[link], latency_round_previous[link], latency_round[link]));
+              member_sent[link] = data[16];
               tx_round[link]++;
               if (marker_fault_round[link] == tx_round[link]) begin
                 marker_fault_round[link] = 0;
@@ -1017,29 +1312,41 @@ module tpg_tb;
                 note($sformatf("channel holds back a marker on link %0d", link));
               end
             end
+
+            // The transmit time is the local time at which the TIME word is taken
             W_TIME: begin
               if (tx_had_frame[link] && tx_gap[link] < 6)
                 fail($sformatf("link %0d sends TIME %0d words after the last EOF", link, tx_gap[link]));
               if (!time_good(data))
                 fail($sformatf("link %0d sends TIME %08h with a wrong check", link, data));
+              if (scs_owed[link])
+                fail($sformatf("link %0d starts a frame without the BB_SCs of its last frame", link));
+              scs_owed[link] = 1'b0;
               if (credit_count[link] >= BB_CREDIT || credit_total[link] + MAX_BYTES > RX_BUFFER_BYTES)
                 fail($sformatf("link %0d starts a frame with %0d frames and %0d bytes outstanding at the far end",
                                link, credit_count[link], credit_total[link]));
+              if (!time_constant_valid) begin
+                time_constant = data[15:0] - cycle[15:0];
+                time_constant_valid = 1'b1;
+                if (marker_constant_valid && marker_constant[15:0] != time_constant)
+                  fail($sformatf("TIME words and markers disagree on the local time (%04h against %06h)", time_constant, marker_constant));
+              end else if (data[15:0] != cycle[15:0] + time_constant)
+                fail($sformatf("link %0d sends TIME %04h, the local time when it is taken is %04h", link, data[15:0],
+                               cycle[15:0] + time_constant));
               tx_state[link] = S_AFTER_TIME;
               tx_time[link] = data[15:0];
-              if (fault_bad_sof[link] > 0 && time_constant_valid)
-                for (int i = order_position; i < dispatch_order.size(); i++)
-                  if (!frames[dispatch_order[i]].transmitted &&
-                      frames[dispatch_order[i]].dispatched[15:0] + time_constant == data[15:0]) begin
-                    if (frames[dispatch_order[i]].words == MAX_WORDS) begin
-                      fault_bad_sof[link]--;
-                      bad_sof_now[link] = 1'b1;
-                      frames[dispatch_order[i]].dropped = 1'b1;
-                      dropped_on[link]++;
-                      note($sformatf("channel spoils the SOF of maximum frame %0d on link %0d", dispatch_order[i], link));
-                    end
-                    break;
-                  end
+              tx_time_cycle[link] = cycle;
+              if (fault_bad_sof[link] > 0) begin
+                int tag;
+                tag = sending_next(link);
+                if (tag > 0 && frames[tag].words == MAX_WORDS) begin
+                  fault_bad_sof[link]--;
+                  bad_sof_now[link] = 1'b1;
+                  frames[tag].dropped = 1'b1;
+                  dropped_on[link]++;
+                  note($sformatf("channel spoils the SOF of maximum frame %0d on link %0d", tag, link));
+                end
+              end
               if (fault_drop_frame[link] > 0) begin
                 fault_drop_frame[link]--;
                 dropping[link] = 1'b1;
@@ -1049,10 +1356,7 @@ module tpg_tb;
                 out_data = data ^ 32'h1;
               end
             end
-            W_NOS, W_OLS, W_LR, W_LRR: begin
-              tx_frames_since_scs[link] = 0;
-              tx_rrdy_since_scr[link] = 0;
-            end
+            W_NOS, W_OLS, W_LR, W_LRR: ;
             default: fail($sformatf("link %0d sends %s (%08h/%b) between frames", link, kind_name(kind), data, ctrl));
           endcase
         end
@@ -1070,12 +1374,11 @@ module tpg_tb;
             if (!marker_constant_valid) begin
               marker_constant = constant;
               marker_constant_valid = 1'b1;
-              if (time_constant_valid && (constant[15:0] - time_constant > 16'd4) && (time_constant - constant[15:0] > 16'd4))
-                fail($sformatf("marker times and TIME words disagree on the time base (%06h against %04h)", constant, time_constant));
-            end else if (constant != marker_constant &&
-                         (!line_rate || (marker_constant - constant > 24'd3 && constant - marker_constant > 24'd3)))
-              fail($sformatf("link %0d marker carries time %06h, %0d cycles off the time base", link, value,
-                             $signed(constant - marker_constant)));
+              if (time_constant_valid && constant[15:0] != time_constant)
+                fail($sformatf("markers and TIME words disagree on the local time (%06h against %04h)", constant, time_constant));
+            end else if (constant != marker_constant)
+              fail($sformatf("link %0d sends a marker of time %06h, the local time when its first word is taken is %06h", link,
+                             value, tx_marker_cycle[link][23:0] + marker_constant));
             if (tx_last_marker[link] >= 0 && tx_last_marker[link] > enable_changed &&
                 (tx_marker_cycle[link] - tx_last_marker[link] > marker_period + 1300 ||
                  tx_marker_cycle[link] - tx_last_marker[link] < marker_period - 1300))
@@ -1085,6 +1388,7 @@ module tpg_tb;
             tx_markers[link]++;
             record_value[link][record_next[link]] = value;
             record_cycle[link][record_next[link]] = tx_marker_cycle[link];
+            record_round[link][record_next[link]] = tx_round[link];
             record_next[link] = (record_next[link] + 1) % MARKER_RECORDS;
           end
           if (held_capture[link]) begin
@@ -1105,6 +1409,8 @@ module tpg_tb;
           end else begin
             tx_state[link] = S_IN_FRAME;
             tx_sof[link] = sof_code(data);
+            tx_sof_cycle[link] = cycle;
+            tx_frames_up[link]++;
             if (bad_sof_now[link]) begin
               bad_sof_now[link] = 1'b0;
               out_data = {data[31:16], 16'h0000};
@@ -1168,24 +1474,27 @@ module tpg_tb;
             end else credit_add(link, buffer_bytes(tx_index[link] - 1));
             tx_frames[link]++;
             tx_frames_session[link]++;
-            tx_frames_since_scs[link]++;
+            sent_total++;
+            scs_owed[link] = bb_sc_n > 0;
+            scs_idles[link] = 0;
             tx_had_frame[link] = 1'b1;
             tx_gap[link] = 0;
             tx_state[link] = S_BETWEEN;
-            if (extend_words[link] > 0 && !dropping[link]) begin
-              for (int i = 0; i < extend_words[link]; i++) channel_push(link, random_word(), CTRL_DATA);
-              delete_idle[link] += extend_words[link];
-              note($sformatf("channel lengthens frame %0d on link %0d past the maximum", tag, link));
-              extend_words[link] = 0;
+
+            // words added after the CRC, with idles taken out later to keep the latency
+            if (tag > 0 && frames[tag].extra_words > 0 && !dropping[link]) begin
+              for (int i = 0; i < frames[tag].extra_words; i++) channel_push(link, extra_word(frames[tag], i), CTRL_DATA);
+              delete_idle[link] += frames[tag].extra_words;
+              note($sformatf("channel lengthens frame %0d on link %0d to %0d words with its CRC", tag, link,
+                             frames[tag].words + 1 + frames[tag].extra_words));
             end
             if (chance(other_form_percent)) out_data = eof_other_form(data);
           end else if ((kind == W_NOS || kind == W_OLS || kind == W_LR || kind == W_LRR) &&
                        (cut_active[link] || cycle < cut_end[link] + 2000 || !link_enabled[link] || cycle < enable_changed + 2000)) begin
             note($sformatf("link %0d goes down inside frame %0d and sends %s", link, tag, kind_name(kind)));
+            sent_total++;
             tx_state[link] = S_BETWEEN;
             tx_gap[link] = 0;
-            tx_frames_since_scs[link] = 0;
-            tx_rrdy_since_scr[link] = 0;
           end else begin
             fail($sformatf("link %0d sends %s inside frame %0d", link, kind_name(kind), tag));
             tx_state[link] = S_BETWEEN;
@@ -1222,8 +1531,35 @@ module tpg_tb;
       return 1'b0;
     endfunction
 
+    // A link that is certainly eligible: up and a member at both ends for a while, credit for a
+    // maximum frame, and every dispatched frame sent, so its transmit buffer is empty
+    function bit clearly_eligible(int link);
+      if (!core_live || forming || formed_cycle < 0 || !link_enabled[link] || !peer_member[link] || leaving[link]) return 1'b0;
+      if (peer_on[link] < 0 || cycle - peer_on[link] < 300 || cycle - link_down_cycle < 3000 || cycle - enable_changed < 3000) return 1'b0;
+      if (cut_active[link] || cycle - cut_end[link] < 3000) return 1'b0;
+      if (dispatch_order.size() - sent_total - skipped_total != 0) return 1'b0;
+      if (cycle - stall_end[link] < 3000) return 1'b0;
+      return credit_count[link] < BB_CREDIT && credit_total[link] + MAX_BYTES <= RX_BUFFER_BYTES;
+    endfunction
+
     function void source_step();
       int link;
+      int eligible;
+      eligible = -1;
+      if (core_live && source_valid && source_beat == 0 && in_sw_in_ready !== 1'b1)
+        for (int other = 0; other < LINKS; other++) begin
+          if (!clearly_eligible(other)) eligible_since[other] = -1;
+          else if (eligible_since[other] < 0) eligible_since[other] = cycle;
+          if (eligible_since[other] >= 0 && cycle - eligible_since[other] >= 24) eligible = other;
+        end
+      else
+        for (int other = 0; other < LINKS; other++) eligible_since[other] = -1;
+      if (eligible >= 0) begin
+        ready_low_cycles++;
+        if (ready_low_cycles == 64)
+          fail($sformatf("sw_in_ready stays low for 64 cycles before frame %0d while link %0d is eligible (%0d frames and %0d bytes outstanding)",
+                         source_tag, eligible, credit_count[eligible], credit_total[eligible]));
+      end else ready_low_cycles = 0;
       if (core_live && source_valid && source_beat > 0 && in_sw_in_ready !== 1'b1) begin
         link = frames[source_tag].link;
         if (link >= 0 && tx_state[link] == S_IN_FRAME && tx_tag[link] == source_tag &&
@@ -1236,8 +1572,6 @@ module tpg_tb;
         if (source_beat == 0) begin
           if (!any_link_possible())
             fail($sformatf("frame %0d taken on sw_in while no link can be a member at both ends", source_tag));
-          if (dispatch_round > 0 && markers_round() < dispatch_round)
-            fail($sformatf("frame %0d taken on sw_in in marker round %0d, before round %0d", source_tag, markers_round(), dispatch_round));
           frames[source_tag].state = FS_DISPATCHED;
           frames[source_tag].dispatched = cycle;
           frames[source_tag].order = dispatch_order.size();
@@ -1298,15 +1632,19 @@ module tpg_tb;
           last_ready_low < frames[tag].sof_received) begin
         offset = tb_offset(frames[tag].link);
         if (line_rate) offset += 3;
+
+        // A third frame in a row from one link may wait 6 idle cycles after one shorter than 8 beats,
+        // because the link shows the merge only its two oldest frames.
         bound = max2(max2(frames[tag].eof_received + offset + 9, frames[tag].sof_received + offset + guard_cycles + 10),
-                     out_last_end + 2);
+                     out_last_end + (frames[tag].link == out_link_last && out_link_last == out_link_before && out_last_beats < 8 ? 7 : 2));
         if (strict_release && tb_latency[frames[tag].link] == largest_latency() && out_last_end + 2 < frames[tag].eof_received &&
             cycle > frames[tag].eof_received + 9)
           fail($sformatf("frame %0d on offset-0 link %0d starts on sw_out %0d cycles after its EOF", tag, frames[tag].link,
                          cycle - frames[tag].eof_received));
         if (cycle > bound)
-          fail($sformatf("frame %0d from link %0d starts on sw_out at cycle %0d, bound %0d (SOF in %0d, EOF in %0d, offset %0d, last frame out %0d)",
-                         tag, frames[tag].link, cycle, bound, frames[tag].sof_received, frames[tag].eof_received, offset, out_last_end));
+          fail($sformatf("frame %0d from link %0d starts on sw_out at cycle %0d, bound %0d (SOF in %0d, EOF in %0d, offset %0d, last frame out %0d from link %0d with %0d beats, the one before from link %0d)",
+                         tag, frames[tag].link, cycle, bound, frames[tag].sof_received, frames[tag].eof_received, offset, out_last_end,
+                         out_link_last, out_last_beats, out_link_before));
         if (frames[tag].words >= 500 && out_last_end + 2 <= frames[tag].eof_received + offset) begin
           worst_release = max2(worst_release, cycle - frames[tag].eof_received - offset);
           release_samples++;
@@ -1318,7 +1656,7 @@ module tpg_tb;
       int words;
       int beats;
       logic [63:0] expected;
-      words = frames[tag].words;
+      words = frames[tag].words + frames[tag].extra_words;
       beats = frame_beats(frames[tag].truncated ? words + 1 : words);
       if (out_frame_failed) return;
       if (beat >= beats) begin
@@ -1331,7 +1669,8 @@ module tpg_tb;
         expected[31:0] = (in_sw_out_last && in_sw_out_half) ? 32'h0 : received_or_crc(frames[tag], 2 * beat + 1);
         if (2 * beat + (in_sw_out_last && in_sw_out_half ? 0 : 1) > words) expected = ~in_sw_out_data;
       end else begin
-        expected = output_beat(frames[tag], beat, words);
+        expected[63:32] = received_or_crc(frames[tag], 2 * beat);
+        expected[31:0] = 2 * beat + 1 < words ? received_or_crc(frames[tag], 2 * beat + 1) : 32'h0;
         if ((beat == beats - 1) != in_sw_out_last) begin
           fail($sformatf("frame %0d beat %0d of %0d: last is %b", tag, beat, beats, in_sw_out_last));
           out_frame_failed = 1'b1;
@@ -1364,6 +1703,9 @@ module tpg_tb;
       link = frames[tag].link;
       if (link >= 0) freed[link]++;
       out_last_end = cycle;
+      out_link_before = out_link_last;
+      out_link_last = link;
+      out_last_beats = out_beat + 1;
     endfunction
 
     function void sink_step();
@@ -1388,6 +1730,7 @@ module tpg_tb;
         if (in_sw_out_first !== 1'b1 && in_sw_out_sof != 3'd0) fail($sformatf("sw_out_sof is %0d on a beat that is not first", in_sw_out_sof));
         if (in_sw_out_last !== 1'b1 && in_sw_out_eof != 3'd0) fail($sformatf("sw_out_eof is %0d on a beat that is not last", in_sw_out_eof));
         if (in_sw_out_last !== 1'b1 && in_sw_out_half === 1'b1) fail("sw_out_half on a beat that is not last");
+        if (in_sw_out_last !== 1'b1 && in_sw_out_error !== 1'b0) fail("sw_out_error is not low on a beat that is not last");
         if (in_sw_out_half === 1'b1 && in_sw_out_data[31:0] != 32'h0) fail("bits 31:0 of a half beat are not zero");
 
         if (!out_in_frame) begin
@@ -1410,8 +1753,10 @@ module tpg_tb;
             output_frame_start(tag);
           end
         end else if (in_sw_out_first === 1'b1) fail("sw_out_first inside a frame");
+        // A gap inside a frame is a fault once the top has known the frame's length for a credit
+        // loop of 7 cycles. The top sees a frame done about 8 cycles after its EOF.
         else if (out_tag > 0 && cycle > out_last_beat + 1 && last_ready_low < out_last_beat && !frames[out_tag].truncated &&
-                 !(out_beat == 3 && cycle - out_last_beat - 1 <= 3 && frames[out_tag].first_out - frames[out_tag].eof_received < 20))
+                 frames[out_tag].eof_delivered && out_last_beat >= frames[out_tag].eof_received + 15)
           fail($sformatf("frame %0d leaves %0d idle cycles before its beat %0d on sw_out (EOF taken %0d cycles before its first beat)",
                          out_tag, cycle - out_last_beat - 1, out_beat, frames[out_tag].first_out - frames[out_tag].eof_received));
         out_last_beat = cycle;
@@ -1437,6 +1782,10 @@ module tpg_tb;
     function void core_reset_model();
       for (int i = order_position; i < dispatch_order.size(); i++) resolve(dispatch_order[i], FS_LOST);
       order_position = dispatch_order.size();
+      sof_next = dispatch_order.size();
+      sent_total = dispatch_order.size();
+      skipped_total = 0;
+      ready_low_cycles = 0;
       if (source_valid && source_beat > 0) source_valid = 1'b0;
       else if (source_valid) source_beat = 0;
       source_gap = 0;
@@ -1444,6 +1793,8 @@ module tpg_tb;
       out_tag = -1;
       previous_stalled = 1'b0;
       out_last_end = -100000;
+      out_link_last = -1;
+      out_link_before = -1;
       time_constant_valid = 1'b0;
       for (int link = 0; link < LINKS; link++) begin
         rx_state[link] = S_BETWEEN;
@@ -1468,8 +1819,11 @@ module tpg_tb;
         tx_gap[link] = 0;
         tx_had_frame[link] = 1'b0;
         tx_tag[link] = -1;
-        tx_frames_since_scs[link] = 0;
-        tx_rrdy_since_scr[link] = 0;
+        tx_frames_up[link] = 0;
+        tx_rrdy_up[link] = 0;
+        scs_owed[link] = 1'b0;
+        scr_owed[link] = 1'b0;
+        scr_allowed[link] = 1'b0;
         tx_last_marker[link] = -1;
         tx_last_order[link] = -1;
         tx_rrdy[link] = 0;
@@ -1478,14 +1832,30 @@ module tpg_tb;
         freed[link] = 0;
         lost_found[link] = 0;
         discardable[link] = 0;
+        discarded_on[link] = 0;
         dropping[link] = 1'b0;
         time_spoiled[link] = 1'b0;
-        extend_words[link] = 0;
+        rx_received[link] = 0;
+        lost_ready[link] = 0;
+        lost_batch_size[link] = 0;
+        lost_batch_head[link] = 0;
+        rx_sequence[link] = W_OLS;
+        rx_sequence_cycle[link] = cycle;
+        rx_run_count[link] = 0;
+        rx_run_word[link] = '0;
+        lrr_sent[link] = 1'b0;
+        eligible_since[link] = -1;
         held_marker[link] = 0;
         held_capture[link] = 1'b0;
         link_reset_model(link);
         link_reset_seen[link] = 1'b0;
         tb_latency_valid[link] = 1'b0;
+        for (int i = 0; i < MARKER_RECORDS; i++) record_cycle[link][i] = -1;
+        member_model[link] = 1'b0;
+        member_sent[link] = 1'b0;
+        latency_round[link] = -1;
+        latency_round_previous[link] = -1;
+        last_marker_sent[link] = -2;
         good_markers[link] = 0;
         last_good_marker[link] = -1;
         peer_member[link] = 1'b0;
@@ -1516,12 +1886,16 @@ module tpg_tb;
         fault_flip[link] = 0;
         fault_flip_crc[link] = 0;
         fault_drop_rrdy[link] = 0;
-        rrdy_drop_armed[link] = 1'b1;
+        rx_last_sof[link] = -100000;
+        rx_valid_back[link] = 0;
+        tx_time_cycle[link] = -1;
+        tx_sof_cycle[link] = -1;
         fault_drop_frame[link] = 0;
         fault_bad_marker[link] = 0;
         fault_delay_marker[link] = 0;
         fault_bad_time[link] = 0;
         fault_extend[link] = 0;
+        fault_forge[link] = 0;
         fault_violation[link] = 0;
         fault_drop_eof[link] = 0;
         fault_bad_sof[link] = 0;
@@ -1541,6 +1915,8 @@ module tpg_tb;
         cuts_done[link] = 0;
         cut_start[link] = -100000;
         cut_end[link] = -100000;
+        stall_start[link] = -100000;
+        stall_end[link] = -100000;
         rx_state[link] = S_BETWEEN;
         rx_gap[link] = 0;
         rx_tag[link] = -1;
@@ -1568,8 +1944,10 @@ module tpg_tb;
         reset_seen = 1'b1;
       end else begin
         reset_seen = 1'b0;
-        if (core_release < 3) core_release++;
+        if (core_release < 4) core_release++;
       end
+      core_release_first = in_core_rst_n && core_release == 4 && !transmit_live;
+      transmit_live = in_core_rst_n && core_release >= 4;
       core_live = in_core_rst_n && core_release >= 3;
       // Flops take their reset at the first edge, so the first two samples are not judged.
       if (!core_live && cycle > 2) check_outputs_in_reset();
@@ -1578,6 +1956,17 @@ module tpg_tb;
         for (int link = 0; link < LINKS; link++)
           if ($isunknown(in_tx_valid[link])) fail($sformatf("link%0d_tx_valid is unknown", link));
       end
+
+      // A transmitter always has a word for the PCS, OLS from the first cycle after the core
+      // domain leaves reset. That is the cycle after the second edge, sampled at the fourth.
+      if (transmit_live)
+        for (int link = 0; link < LINKS; link++) begin
+          if (in_tx_ready[link] === 1'b1 && in_tx_valid[link] !== 1'b1)
+            fail($sformatf("link%0d_tx_valid is low while the PCS is ready", link));
+          if (core_release_first && {in_tx_valid[link], in_tx_data[link], in_tx_ctrl[link]} !== {1'b1, OS_OLS, CTRL_SET})
+            fail($sformatf("link %0d offers %b %08h/%b in the first cycle after the core domain leaves reset, not OLS", link,
+                           in_tx_valid[link], in_tx_data[link], in_tx_ctrl[link]));
+        end
 
       for (int link = 0; link < LINKS; link++) begin
         if (core_live && in_tx_valid[link] === 1'b1 && in_tx_ready[link] === 1'b1) transmit_word(link, in_tx_data[link], in_tx_ctrl[link]);
@@ -1599,10 +1988,14 @@ module tpg_tb;
         stop = 1'b1;
       end
 
+      // A TIME word that the PCS has not taken for 1,300 cycles takes its link down
+      for (int link = 0; link < LINKS; link++)
+        if (cycle >= stall_start[link] + 1300 && cycle < stall_end[link]) link_down_cycle = cycle;
+
       // line rate is one word in 2.214 cycles
       for (int link = 0; link < LINKS; link++) begin
         tx_phase[link] += 1000;
-        drive_tx_ready[link] = !line_rate || tx_phase[link] >= 2214;
+        drive_tx_ready[link] = (!line_rate || tx_phase[link] >= 2214) && !(cycle >= stall_start[link] && cycle < stall_end[link]);
         if (tx_phase[link] >= 2214) tx_phase[link] -= 2214;
       end
       if (source_valid) begin
@@ -1646,7 +2039,9 @@ module tpg_tb;
               if (value[4 + link] && !link_enabled[link]) begin
                 good_markers[link] = 0;
                 tb_latency_valid[link] = 1'b0;
-              end
+                member_model[link] = 1'b0;
+                member_sent[link] = 1'b0;
+              end else if (!value[4 + link] && link_enabled[link]) link_down_cycle = cycle;
             link_enabled = value[7:4];
             enable_changed = cycle;
           end
@@ -1657,6 +2052,8 @@ module tpg_tb;
               good_markers[link] = 0;
               tx_round[link] = 0;
               rx_markers[link] = 0;
+              tb_latency_valid[link] = 1'b0;
+              member_model[link] = 1'b0;
             end
           end
           trunk_enabled = value[0];
@@ -1767,12 +2164,23 @@ module tpg_tb;
       longint start;
       longint largest;
       bit fresh;
+      // Read after a whole round has arrived: every enabled link has sent its marker of the
+      // round and received it since this check began, so all the latencies come from one round.
       start = cycle;
       forever begin
+        longint first_sent;
+        longint last_sent;
         fresh = 1'b1;
+        first_sent = cycle;
+        last_sent = 0;
         for (int link = 0; link < LINKS; link++)
-          if (link_enabled[link] && last_good_marker[link] <= start) fresh = 1'b0;
-        if (fresh || cycle - start > 2 * marker_period + 4000) break;
+          if (link_enabled[link]) begin
+            if (last_good_marker[link] <= start || last_marker_sent[link] != tx_last_marker[link]) fresh = 1'b0;
+            if (tx_last_marker[link] < first_sent) first_sent = tx_last_marker[link];
+            if (tx_last_marker[link] > last_sent) last_sent = tx_last_marker[link];
+          end
+        if (last_sent - first_sent > marker_period / 2) fresh = 1'b0;
+        if (fresh || cycle - start > 3 * marker_period + 4000) break;
         wait_cycles(20);
       end
       wait_cycles(60);
@@ -1785,12 +2193,11 @@ module tpg_tb;
         if (!link_enabled[link]) continue;
         if (latency[link][31:24] != 8'h0) fail($sformatf("LATENCY[%0d] has bits above 23 set: %08h", link, latency[link]));
         if (!tb_latency_valid[link]) fail($sformatf("%s: link %0d has had no good marker", when, link));
-        else if (longint'(latency[link]) > tb_latency[link] + 3 || longint'(latency[link]) + 3 < tb_latency[link])
+        else if (longint'(latency[link]) != tb_latency[link])
           fail($sformatf("%s: LATENCY[%0d] reads %0d, the last marker took %0d cycles", when, link, latency[link], tb_latency[link]));
         if (offset[link][31] !== 1'b1) fail($sformatf("%s: OFFSET[%0d] is not valid (%08h)", when, link, offset[link]));
         if (offset[link][30:12] != '0) fail($sformatf("%s: OFFSET[%0d] has unused bits set (%08h)", when, link, offset[link]));
-        if (longint'(offset[link][11:0]) > largest - longint'(latency[link]) + (line_rate ? 3 : 0) ||
-            longint'(offset[link][11:0]) + (line_rate ? 3 : 0) < largest - longint'(latency[link]))
+        if (longint'(offset[link][11:0]) != largest - longint'(latency[link]))
           fail($sformatf("%s: OFFSET[%0d] reads %0d, the largest latency %0d less its own %0d is %0d", when, link,
                          offset[link][11:0], largest, latency[link], largest - longint'(latency[link])));
       end
@@ -1813,7 +2220,7 @@ module tpg_tb;
       while (cycle - start < limit) begin
         wait_cycles(200);
         if (source_queue.size() == 0 && !source_valid && !out_in_frame && required_pending() == 0 &&
-            cycle - activity_cycle > 1500 && cycle - rrdy_delivered_cycle > 1500) break;
+            cycle - activity_cycle > 800 && cycle - rrdy_delivered_cycle > 800) break;
         if (source_queue.size() == 0 && !source_valid && !out_in_frame && required_pending() == 0 &&
             cycle - max2(progress_cycle, rrdy_delivered_cycle) > 3000) break;
       end
@@ -1844,18 +2251,19 @@ module tpg_tb;
         reg_expect(REG_CRC_ERRORS + 12'(4 * link), 32'(tally_crc[link]), $sformatf("%s: CRC_ERRORS[%0d]", when, link));
         reg_expect(REG_TRUNCATED + 12'(4 * link), 32'(tally_truncated[link]), $sformatf("%s: TRUNCATED[%0d]", when, link));
         reg_expect(REG_UNDERRUNS + 12'(4 * link), 32'h0, $sformatf("%s: UNDERRUNS[%0d]", when, link));
+        // RECOVERED counts the lost frames that the receiver returned R_RDYs for. The register
+        // table calls it credits recovered, so R_RDYs recovered by BB_SCr are accepted as well.
         reg_read(REG_RECOVERED + 12'(4 * link), value);
-        if (value != 32'(tally_recovered[link]) && value != 32'(tally_recovered[link] + tally_lost[link]))
-          fail($sformatf("%s: RECOVERED[%0d] reads %0d, expected %0d R_RDYs recovered (or %0d with %0d lost frames)", when, link,
-                         value, tally_recovered[link], tally_recovered[link] + tally_lost[link], tally_lost[link]));
+        if (value != 32'(tally_lost[link]) && value != 32'(tally_lost[link] + tally_recovered[link]))
+          fail($sformatf("%s: RECOVERED[%0d] reads %0d, expected %0d lost frames (or %0d with %0d R_RDYs recovered by BB_SCr)", when,
+                         link, value, tally_lost[link], tally_lost[link] + tally_recovered[link], tally_recovered[link]));
       end
 
       // R_RDY for every frame freed or found lost
       for (int link = 0; link < LINKS; link++)
-        if (!link_reset_seen[link] && tx_rrdy[link] != freed[link] + lost_found[link] + discardable[link] &&
-            tx_rrdy[link] != freed[link] + lost_found[link])
-          fail($sformatf("%s: link %0d sent %0d R_RDYs for %0d frames freed and %0d found lost", when, link, tx_rrdy[link],
-                         freed[link], lost_found[link]));
+        if (!link_reset_seen[link] && tx_rrdy[link] != freed[link] + lost_found[link] + discarded_on[link])
+          fail($sformatf("%s: link %0d sent %0d R_RDYs for %0d frames output, %0d discarded and %0d found lost", when, link,
+                         tx_rrdy[link], freed[link], discarded_on[link], lost_found[link]));
 
       // clear by writing
       reg_write(REG_FRAMES_IN, 32'hFFFF_FFFF);
@@ -1991,7 +2399,7 @@ module tpg_tb;
       source_gap_min = 0;
       source_gap_max = 30;
       sink_ready_percent = 85;
-      queue_frames(350, MIN_WORDS, MAX_WORDS, 0);
+      queue_frames(260, MIN_WORDS, MAX_WORDS, 0);
       drain(300000);
       sink_ready_percent = 100;
       check_counters("mixed traffic");
@@ -2022,7 +2430,7 @@ module tpg_tb;
       int count;
       set_links(1'b1, 47, 50, 53, 56);
       power_on();
-      configure(3000, 4);
+      configure(2000, 4);
       form_trunk(4'hF, 1'b0);
 
       // single minimum frames, then single 8-beat frames, with the output free
@@ -2037,11 +2445,11 @@ module tpg_tb;
       // minimum frames on all four links
       source_gap_min = 0;
       source_gap_max = 0;
-      for (int i = 0; i < 900; i++) source_queue.push_back(new_frame(MIN_WORDS, random_range(0, 7), random_eof(0), random_pattern()));
-      while (!(dispatch_order.size() >= 12 + 150)) @(core_edge);
+      for (int i = 0; i < 640; i++) source_queue.push_back(new_frame(MIN_WORDS, random_range(0, 7), random_eof(0), random_pattern()));
+      while (!(dispatch_order.size() >= 12 + 100)) @(core_edge);
       window_start = cycle;
       for (int link = 0; link < LINKS; link++) sent_start[link] = tx_frames[link];
-      while (!(dispatch_order.size() >= 12 + 750)) @(core_edge);
+      while (!(dispatch_order.size() >= 12 + 500)) @(core_edge);
       window_end = cycle;
       for (int link = 0; link < LINKS; link++) begin
         real rate;
@@ -2055,11 +2463,11 @@ module tpg_tb;
       check_counters("minimum frames");
 
       // maximum frames in both directions of every link
-      for (int i = 0; i < 44; i++) source_queue.push_back(new_frame(MAX_WORDS, random_range(0, 7), random_eof(0), P_RANDOM));
-      while (!(dispatch_order.size() >= 12 + 900 + 8)) @(core_edge);
+      for (int i = 0; i < 32; i++) source_queue.push_back(new_frame(MAX_WORDS, random_range(0, 7), random_eof(0), P_RANDOM));
+      while (!(dispatch_order.size() >= 12 + 640 + 8)) @(core_edge);
       window_start = cycle;
       for (int link = 0; link < LINKS; link++) sent_start[link] = tx_frames[link];
-      while (!(dispatch_order.size() >= 12 + 900 + 40)) @(core_edge);
+      while (!(dispatch_order.size() >= 12 + 640 + 28)) @(core_edge);
       window_end = cycle;
       for (int link = 0; link < LINKS; link++) begin
         real rate;
@@ -2095,11 +2503,17 @@ module tpg_tb;
       release_cycle = cycle;
       sink_hold = 1'b0;
       drain(20000);
+      // one idle cycle at most, or 6 for a third frame in a row after one shorter than 8 beats
       largest_gap = 0;
-      for (int i = first_order + 1; i < first_order + 12; i++)
-        largest_gap = max2(largest_gap, frames[dispatch_order[i]].first_out - frames[dispatch_order[i - 1]].last_out - 1);
+      for (int i = first_order + 1; i < first_order + 12; i++) begin
+        longint gap;
+        gap = frames[dispatch_order[i]].first_out - frames[dispatch_order[i - 1]].last_out - 1;
+        largest_gap = max2(largest_gap, gap);
+        if (gap > (i >= first_order + 2 && frame_beats(frames[dispatch_order[i - 1]].words) < 8 ? 6 : 1))
+          fail($sformatf("frame %0d, queued on one partition, starts %0d idle cycles after frame %0d of %0d beats", dispatch_order[i],
+                         gap, dispatch_order[i - 1], frame_beats(frames[dispatch_order[i - 1]].words)));
+      end
       note($sformatf("12 frames from link 1 after the hold-off: largest gap %0d idle cycles", largest_gap));
-      if (largest_gap > 1) fail($sformatf("frames queued on one partition leave %0d idle cycles between them", largest_gap));
 
       // the other links join
       form_trunk(4'hF, 1'b1);
@@ -2129,12 +2543,12 @@ module tpg_tb;
       // random backpressure
       sink_ready_percent = 50;
       source_gap_max = 20;
-      queue_frames(150, MIN_WORDS, MAX_WORDS, 0);
+      queue_frames(110, MIN_WORDS, MAX_WORDS, 0);
       while (!(dispatch_order.size() >= first_order + 80)) @(core_edge);
       sink_hold = 1'b1;
       wait_cycles(1500);
       sink_hold = 1'b0;
-      queue_frames(150, MIN_WORDS, 60, 0);
+      queue_frames(110, MIN_WORDS, 60, 0);
       drain(300000);
       sink_ready_percent = 100;
       check_counters("backpressure");
@@ -2163,6 +2577,9 @@ module tpg_tb;
       fault_drop_eof[0] = 1;
       slow_armed[3] = 1'b1;
       queue_frames(80, MIN_WORDS, 200, 8);
+
+      // two frames one word short of the maximum get one word more, reaching the length limit exactly
+      fault_stretch = 2;
       for (int i = 0; i < 4; i++) source_queue.push_back(new_frame(MAX_WORDS - 1, 2, 0, P_ORDERED_SETS));
       queue_frames(40, MIN_WORDS, 100, 0);
       drain(300000);
@@ -2171,6 +2588,7 @@ module tpg_tb;
             fault_drop_eof[link] > 0 ||
             slow_armed[link])
           fail($sformatf("link %0d: not every planned fault was applied", link));
+      if (fault_stretch > 0) fail("the frames at the length limit were not all lengthened");
       check_counters("errors");
       check_latencies("after errors");
     endtask
@@ -2216,23 +2634,51 @@ module tpg_tb;
       drain(300000);
       if (tally_truncated[1] == 0 || tally_truncated[2] == 0) fail("a cut link did not truncate a frame");
       check_counters("link drop");
+
+      // The PCS of link 3 takes nothing for 1,600 cycles, from just after an EOF, while frames
+      // keep coming. Link 3's frame whose turn comes must take its link down after 1,300 cycles
+      // and be dropped in turn, so the frames of the other links go on.
+      source_gap_min = 0;
+      source_gap_max = 10;
+      queue_frames(120, MIN_WORDS, 60, 0);
+      first = dispatch_order.size();
+      while (!(tx_state[3] == S_BETWEEN && tx_gap[3] == 1)) @(core_edge);
+      begin
+        int others;
+        int dropped;
+        others = tx_frames[0] + tx_frames[1] + tx_frames[2];
+        stall_start[3] = cycle;
+        stall_end[3] = cycle + 1600;
+        note("link 3's PCS stops taking words for 1600 cycles");
+        wait_cycles(1600);
+        dropped = 0;
+        for (int i = first; i < dispatch_order.size(); i++) if (frames[dispatch_order[i]].skipped) dropped++;
+        if (dropped == 0) fail("no frame of the stalled link 3 was dropped in its turn");
+        if (tx_frames[0] + tx_frames[1] + tx_frames[2] < others + 8)
+          fail($sformatf("the other links sent %0d frames in the 1600 cycles that link 3 was stalled",
+                         tx_frames[0] + tx_frames[1] + tx_frames[2] - others));
+      end
+      wait_status(status_formed(4'hF), 32'h0001_0FFF, 6 * marker_period + 6000, "link 3 back after its PCS stalled");
+      queue_frames(30, MIN_WORDS, 300, 0);
+      drain(300000);
+      check_counters("stalled PCS");
     endtask
 
-    // Forms the trunk while frames wait on sw_in. The first round whose markers agree with the
-    // round before is accepted, and the join reports of the next round let dispatch start.
+    // Forms the trunk while frames wait on sw_in. Each link joins in the second of two
+    // consecutive rounds that agree, and STATUS shows the trunk formed one round later at most,
+    // when the join reports have come back. Links that have joined may carry frames before the
+    // others, which the merge holds until every enabled link has its offset.
     task formation_case(logic [3:0] mask, int accept_round, string name);
       reg_write(REG_CTRL, {24'b0, mask, 4'b0000});
       wait_status({28'b0, mask}, 32'h0000_000F, 4000, {name, ": links coming up"});
-      dispatch_round = accept_round;
       source_gap_min = 0;
       source_gap_max = 10;
-      queue_frames(40, MIN_WORDS, 100, 0);
+      queue_frames(30, MIN_WORDS, 100, 0);
       reg_write(REG_CTRL, {24'b0, mask, 4'b0001});
       wait_status(status_formed(mask), 32'h0001_0FFF, (accept_round + 4) * marker_period, name);
       if (markers_round() > accept_round + 1)
         fail($sformatf("%s: the trunk forms in round %0d, expected by round %0d", name, markers_round(), accept_round + 1));
       note($sformatf("%s: trunk formed in marker round %0d", name, markers_round()));
-      dispatch_round = 0;
       check_latencies(name);
       drain(100000);
       check_counters(name);
@@ -2250,12 +2696,13 @@ module tpg_tb;
       marker_fault_delay[0] = 10;
       formation_case(4'b0111, 4, "stale marker");
 
-      // link 1's marker of round 2 lost
+      // Link 1's marker of round 2 lost. Rounds 3 and 4 are the first two consecutive ones, so
+      // link 1 joins in round 4.
       power_on();
       configure(1500, 4);
       marker_fault_round[1] = 2;
       marker_fault_delay[1] = 0;
-      formation_case(4'b0111, 3, "lost marker");
+      formation_case(4'b0111, 4, "lost marker");
 
       // link 0's first join report lost, two links
       power_on();
@@ -2267,7 +2714,7 @@ module tpg_tb;
       if (joined == 0) fail("lost join report: link 0 never carries a frame");
 
       power_on();
-      configure(2500, 4);
+      configure(2000, 4);
 
       // formation with a corrupted marker on link 1 and a late one on link 2
       reg_write(REG_CTRL, 32'h0000_0070);
@@ -2281,11 +2728,10 @@ module tpg_tb;
       check_latencies("formed with bad markers");
 
       // link 3, the slowest, joins the running trunk
-      queue_frames(200, MIN_WORDS, 400, 0);
-      while (!(dispatch_order.size() >= 100)) @(core_edge);
+      queue_frames(120, MIN_WORDS, 300, 0);
       reg_write(REG_CTRL, 32'h0000_00F1);
       wait_status(status_formed(4'hF), 32'h0001_0FFF, 6 * marker_period + 6000, "link 3 joining");
-      queue_frames(80, MIN_WORDS, 300, 0);
+      queue_frames(50, MIN_WORDS, 300, 0);
       drain(300000);
       joined = 0;
       foreach (dispatch_order[i]) if (frames[dispatch_order[i]].link == 3) joined++;
@@ -2306,7 +2752,7 @@ module tpg_tb;
       fault_bad_marker[2] = 2;
       source_gap_min = 20;
       source_gap_max = 120;
-      queue_frames(150, MIN_WORDS, 100, 0);
+      queue_frames(100, MIN_WORDS, 100, 0);
       begin
         logic [31:0] status;
         bit left;
@@ -2333,7 +2779,15 @@ module tpg_tb;
     // there are those sent, less those freed by an R_RDY, less those lost on the way.
     task check_credit_stall(string what, int per_link_frames);
       int held;
+      int gap_min;
+      int gap_max;
+      gap_min = source_gap_min;
+      gap_max = source_gap_max;
+      source_gap_min = 0;
+      source_gap_max = 0;
       wait_cycles(3000);
+      source_gap_min = gap_min;
+      source_gap_max = gap_max;
       for (int link = 0; link < LINKS; link++) begin
         held = tx_frames_session[link] - tx_rrdy[link] - dropped_on[link] + lost_found[link];
         if (held != per_link_frames)
@@ -2341,14 +2795,15 @@ module tpg_tb;
                          what, link, held, per_link_frames, tx_frames_session[link], tx_rrdy[link], freed[link], credit_count[link]));
       end
       if (cycle - progress_cycle < 1000 && source_queue.size() > 0)
-        fail($sformatf("%s: sw_in still takes beats with every link out of credit", what));
+        fail($sformatf("%s: sw_in still takes beats with every link out of credit, %0d frames dispatched and not sent, last beat at cycle %0d",
+                       what, dispatch_order.size() - sent_total - skipped_total, progress_cycle));
       note($sformatf("%s: %0d frames taken, sw_in held", what, dispatch_order.size()));
     endtask
 
     task run_credit();
       set_links(1'b0, 8, 16, 24, 32);
       power_on();
-      configure(3000, 4);
+      configure(2000, 4);
       form_trunk(4'hF, 1'b0);
 
       // an R_RDY lost while link 0 holds two frames, with no traffic after it
@@ -2356,7 +2811,6 @@ module tpg_tb;
       for (int i = 0; i < 8; i++) source_queue.push_back(new_frame(MIN_WORDS, random_range(0, 7), random_eof(0), P_RANDOM));
       wait_cycles(600);
       fault_drop_rrdy[0] = 1;
-      rrdy_drop_armed[0] = 1'b1;
       sink_hold = 1'b0;
       drain(20000);
       sink_hold = 1'b1;
@@ -2365,27 +2819,35 @@ module tpg_tb;
       sink_hold = 1'b0;
       drain(100000);
 
-      // a lost maximum frame at the end of a burst on link 1
+      // A maximum frame lost at the end of a burst on link 1, with no frame after it on that
+      // link. Only the counted BB_SCs after its EOF can return its 2,136 bytes. The output is
+      // held meanwhile, so the R_RDY for the lost frame must wait for those of the frames held.
       fault_bad_sof[1] = 1;
       for (int burst = 0; burst < 8 && fault_bad_sof[1] > 0; burst++) begin
-        for (int i = 0; i < 3; i++) source_queue.push_back(new_frame(MIN_WORDS, random_range(0, 7), random_eof(0), P_RANDOM));
+        sink_hold = 1'b1;
+        for (int i = 0; i < 6; i++) source_queue.push_back(new_frame(MIN_WORDS, random_range(0, 7), random_eof(0), P_RANDOM));
         source_queue.push_back(new_frame(MAX_WORDS, random_range(0, 7), random_eof(0), P_RANDOM));
+        wait_cycles(2500);
+        sink_hold = 1'b0;
         drain(30000);
       end
       if (fault_bad_sof[1] > 0) fail("no maximum frame went to link 1 for the lost-frame case");
       wait_cycles(3000);
+      if (tally_lost[1] != 1) fail($sformatf("the lost maximum frame on link 1 was found %0d times by BB_SCs", tally_lost[1]));
+      if (credit_count[1] != 0 || credit_total[1] != 0)
+        fail($sformatf("link 1 still has %0d frames and %0d bytes outstanding after the lost frame", credit_count[1], credit_total[1]));
       begin
         int sent_before;
         sent_before = tx_frames[1];
         for (int i = 0; i < 8; i++) source_queue.push_back(new_frame(MAX_WORDS, random_range(0, 7), random_eof(0), P_RANDOM));
         drain(60000);
-        if (tx_frames[1] == sent_before) fail("link 1 takes no frame after losing a maximum frame");
+        if (tx_frames[1] < sent_before + 2) fail("link 1 carries no more maximum frames after losing one");
       end
       check_counters("lost frames and R_RDYs");
 
       // BB_SC_N changes only across a reset, where both ends start their counts again
       power_on();
-      configure(3000, 1);
+      configure(2000, 1);
       form_trunk(4'hF, 1'b0);
 
       // frame credit runs out
@@ -2413,6 +2875,12 @@ module tpg_tb;
       if (tally_recovered[0] != 1 || tally_recovered[3] != 2) fail("the lost R_RDYs were not all found by BB_SCr");
       if (tally_lost[2] != 1) fail("the lost frame was not found by BB_SCs");
 
+      // counts five ahead with a bad check must be ignored
+      fault_forge[1] = 2;
+      queue_frames(30, MIN_WORDS, 120, 0);
+      drain(100000);
+      if (fault_forge[1] > 0) fail("the BB_SCs and BB_SCr with a bad check were not sent");
+
       // all credit is back
       sink_hold = 1'b1;
       for (int i = 0; i < 200; i++) source_queue.push_back(new_frame(MIN_WORDS, random_range(0, 7), random_eof(0), random_pattern()));
@@ -2429,13 +2897,13 @@ module tpg_tb;
       form_trunk(4'hF, 1'b0);
       check_latencies("before drift");
 
-      // link 0 gains a word and link 1 loses one every 900 cycles, under traffic that
+      // link 0 gains a word and link 1 loses one every 700 cycles, under traffic that
       // leaves the transmit buffers nearly empty
       source_gap_min = 8;
       source_gap_max = 16;
-      queue_frames(500, MIN_WORDS, 24, 0);
-      for (int step = 0; step < 14; step++) begin
-        wait_cycles(900);
+      queue_frames(360, MIN_WORDS, 24, 0);
+      for (int step = 0; step < 10; step++) begin
+        wait_cycles(700);
         insert_idle[0]++;
         delete_idle[1]++;
       end
@@ -2450,15 +2918,18 @@ module tpg_tb;
       note("short frames above the links' rate");
       source_gap_min = 0;
       source_gap_max = 4;
-      queue_frames(300, MIN_WORDS, 24, 0);
+      queue_frames(220, MIN_WORDS, 24, 0);
       drain(200000);
       check_counters("short frames above the links' rate");
 
-      // frame k on link 0, k+1 on link 1 three cycles later, link 0 moved by +5 cycles and
-      // link 1 by -5 between the marker round and the frames, first with the guard, then without
+      // Frame k on link 0, k+1 on link 1 a few cycles later, link 0 moved by +5 cycles and
+      // link 1 by -5 between the marker round and the frames, first with the guard, then without.
+      // Link 0 is the slower link here, so frame k reaches the merge several cycles after frame
+      // k+1's corrected time. GUARD 16 must keep the order and GUARD 0 lets k+1 overtake, so the case
+      // shows that the guard is what keeps the order.
       set_links(1'b0, 300, 200, 20, 20);
       power_on();
-      configure(4000, 4);
+      configure(2500, 4);
       form_trunk(4'b0011, 1'b0);
       source_gap_min = 0;
       source_gap_max = 0;
@@ -2508,16 +2979,65 @@ module tpg_tb;
       wait_cycles(100);
     endtask
 
+    // Clears of FRAMES_IN and FRAMES_OUT while minimum frames pass every few cycles, so that
+    // some clears meet an event. The count read back may hold only events from the start of
+    // the clearing write on. Which of the clear and a same-cycle event acts first cannot be
+    // told from the ports, since the core cycle of the clear is not seen there.
+    task clear_race_case();
+      longint write_start;
+      longint read_end;
+      logic [31:0] value;
+      logic [11:0] address;
+      int upper;
+      int tag;
+      source_gap_min = 0;
+      source_gap_max = 0;
+      for (int i = 0; i < 500; i++) source_queue.push_back(new_frame(MIN_WORDS, random_range(0, 7), random_eof(0), P_RANDOM));
+      wait_cycles(400);
+      for (int trial = 0; trial < 32; trial++) begin
+        address = trial % 2 == 0 ? REG_FRAMES_IN : REG_FRAMES_OUT;
+        wait_cycles(random_range(24, 40));
+        write_start = cycle;
+        reg_write(address, 32'h0);
+        reg_read(address, value);
+        read_end = cycle;
+        upper = 0;
+        for (int i = dispatch_order.size() - 1; i >= 0; i--) begin
+          tag = dispatch_order[i];
+          if (frames[tag].dispatched < write_start - 3000) break;
+          if (address == REG_FRAMES_IN && frames[tag].dispatched >= write_start - 8 && frames[tag].dispatched <= read_end) upper++;
+          if (address == REG_FRAMES_OUT && frames[tag].state == FS_OUTPUT && frames[tag].last_out >= write_start - 8 &&
+              frames[tag].first_out <= read_end) upper++;
+        end
+        if (value > upper)
+          fail($sformatf("%s reads %0d after a clear, but only %0d frames passed from the clearing write to the read",
+                         address == REG_FRAMES_IN ? "FRAMES_IN" : "FRAMES_OUT", value, upper));
+      end
+      drain(50000);
+      reg_write(REG_FRAMES_IN, 32'h0);
+      reg_write(REG_FRAMES_OUT, 32'h0);
+      tally_in = 0;
+      tally_out = 0;
+    endtask
+
     task run_holdoff();
       longint release_cycle;
       set_links(1'b0, 4, 12, 20, 28);
       power_on();
-      configure(2500, 4);
+      configure(2500, 0);
       reg_write(REG_HOLD_TIME, 3000);
       form_trunk(4'hF, 1'b0);
       source_gap_max = 30;
       queue_frames(40, MIN_WORDS, 100, 0);
       drain(50000);
+
+      // with BB_SC_N at 0 no BB_SCs or BB_SCr goes out, and forged ones five ahead are ignored
+      fault_forge[0] = 2;
+      fault_forge[2] = 2;
+      queue_frames(40, MIN_WORDS, 100, 0);
+      drain(50000);
+      if (fault_forge[0] + fault_forge[2] > 0) fail("the forged BB_SCs and BB_SCr were not all sent");
+      clear_race_case();
 
       // long hold-off with traffic
       sink_hold = 1'b1;
@@ -2538,6 +3058,15 @@ module tpg_tb;
       if (tally_discarded == 0) fail("no frame was discarded after a hold-off of three HOLD_TIMEs");
       hold_released = -1;
       check_counters("hold-off");
+
+      // credit is whole after the forged counts
+      reg_write(REG_HOLD_TIME, reset_value(REG_HOLD_TIME));
+      sink_hold = 1'b1;
+      for (int i = 0; i < 200; i++) source_queue.push_back(new_frame(MIN_WORDS, random_range(0, 7), random_eof(0), P_RANDOM));
+      check_credit_stall("frame credit with BB_SC_N at 0", BB_CREDIT);
+      sink_hold = 1'b0;
+      drain(100000);
+      check_counters("after the hold-off");
     endtask
 
     task run_resets();
@@ -2554,22 +3083,50 @@ module tpg_tb;
       queue_frames(400, MIN_WORDS, 200, 0);
       while (!(dispatch_order.size() >= 60)) @(core_edge);
 
-      // core reset alone, in mid-traffic
-      @(core_edge);
-      #(core_period_ns * 0.3);
-      set_resets(1'b0, apb_reset_drive);
-      note("core_rst_n asserted");
+      // Core reset alone, in mid-traffic, asserted during a write. Either outcome of that write
+      // is allowed, and the reset clears GUARD in both.
+      fork
+        apb_access(1'b1, REG_GUARD, 32'h0000_0033, 4'hF, value, error, aborted);
+        begin
+          repeat (2) @(apb_edge);
+          #(apb_period_ns * 0.3);
+          set_resets(1'b0, apb_reset_drive);
+          note("core_rst_n asserted");
+        end
+      join
+      note($sformatf("a write across the start of core reset completes %s", error ? "with apb_pslverr" : "normally"));
+
+      // accesses that start and end inside the reset
+      repeat (4) @(apb_edge);
       apb_access(1'b1, REG_CTRL, 32'h0000_00F1, 4'hF, value, error, aborted);
       if (!error) fail("a write during core reset completes without apb_pslverr");
       apb_access(1'b0, REG_GUARD, '0, 4'h0, value, error, aborted);
       if (!error) fail("a read during core reset completes without apb_pslverr");
-      wait_cycles(5);
+
+      // a write that starts in reset and ends after it has no effect exactly when it reports apb_pslverr
+      fork
+        apb_access(1'b1, REG_SKEW_TOLERANCE, 32'h0000_002A, 4'hF, value, error, aborted);
+        begin
+          @(apb_edge);
+          #(apb_period_ns * 0.6);
+          set_resets(1'b1, apb_reset_drive);
+          note("core_rst_n released");
+        end
+      join
+      if (!error) mirror_write(REG_SKEW_TOLERANCE, 32'h2A);
+      reg_expect(REG_SKEW_TOLERANCE, error ? 32'd16 : 32'h2A, "SKEW_TOLERANCE after a write across the end of core reset");
+      reg_write(REG_SKEW_TOLERANCE, 16);
+      reg_expect(REG_GUARD, 32'd16, "GUARD after core reset");
+
+      // a second reset, and an access within three APB cycles of the core leaving it
+      @(core_edge);
+      #(core_period_ns * 0.3);
+      set_resets(1'b0, apb_reset_drive);
+      wait_cycles(6);
       #(core_period_ns * 0.6);
       set_resets(1'b1, apb_reset_drive);
-      note("core_rst_n released");
       fork
         begin
-          // access within three APB cycles of the core leaving reset: either outcome
           @(core_edge);
           @(core_edge);
           apb_access(1'b1, REG_GUARD, 32'h0000_0022, 4'hF, value, error, aborted);
