@@ -17,6 +17,7 @@ module link_rx_decode (
 
   // configuration and state of the rest
   input  logic        link_enable,
+  input  logic        transmit_stuck,
   input  logic [23:0] time_local,
   input  logic        buffer_empty,
 
@@ -45,6 +46,7 @@ module link_rx_decode (
   output logic        rx_r_rdy,
   output logic        rx_bb_scs,
   output logic        rx_bb_scr,
+  output logic [7:0]  rx_bb_count,
 
   // marker
   output logic        marker_valid,
@@ -127,8 +129,8 @@ module link_rx_decode (
 
   assign is_idle = is_set && (byte2 == 8'h95) && (byte1 == 8'hB5) && is_pair;
   assign is_r_rdy = is_set && (byte2 == 8'h95) && (byte1 == 8'h4A) && is_pair;
-  assign is_bb_scs = is_set && (byte2 == 8'h95) && (byte1 == 8'h96) && is_pair;
-  assign is_bb_scr = is_set && (byte2 == 8'h95) && (byte1 == 8'hD6) && is_pair;
+  assign is_bb_scs = is_set && (byte2 == 8'h96) && (byte0 == ~byte1);
+  assign is_bb_scr = is_set && (byte2 == 8'hA6) && (byte0 == ~byte1);
 
   always_comb begin
     is_primitive = is_set;
@@ -239,6 +241,8 @@ module link_rx_decode (
       line_next = STATE_OLS;
     end else if (signal_lost) begin
       line_next = STATE_NOS;
+    end else if (transmit_stuck) begin
+      line_next = STATE_OLS;
     end else if (sequence_seen) begin
       case (sequence_kind)
         PRIMITIVE_NOS: line_next = STATE_OLS;
@@ -501,10 +505,14 @@ module link_rx_decode (
       rx_r_rdy <= 1'b0;
       rx_bb_scs <= 1'b0;
       rx_bb_scr <= 1'b0;
+      rx_bb_count <= '0;
     end else begin
       rx_r_rdy <= port_valid && is_r_rdy && active_now;
       rx_bb_scs <= port_valid && is_bb_scs && active_now;
       rx_bb_scr <= port_valid && is_bb_scr && active_now;
+      if (port_valid && (is_bb_scs || is_bb_scr)) begin
+        rx_bb_count <= byte1;
+      end
     end
   end
 

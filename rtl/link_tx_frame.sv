@@ -1,11 +1,12 @@
 // Transmit framer: the word stream on the link
 //
 // Between frames the framer sends IDLE, or an R_RDY, BB_SCs, BB_SCr or MARKER pair in its
-// place, and after six such words it starts the next queued frame with TIME and SOF. The
-// content words come from beats read two ahead from the cut-through buffer, followed by the
-// regenerated CRC and the EOF. A frame whose next beat is missing ends with CRC and EOFa and
-// the rest of its beats are skipped, as are all queued frames while the link sends a
-// primitive sequence. Only the output and skid registers depend on the PCS's ready.
+// place. After six such words, and once the top has given the oldest queued frame its turn,
+// it starts that frame with TIME and SOF. The content words come from beats read two ahead
+// from the cut-through buffer, followed by the regenerated CRC and the EOF. A frame whose
+// next beat is missing ends with CRC and EOFa and the rest of its beats are skipped. A link
+// that goes down cuts its current frame short and drops each queued frame at its turn, and
+// it is held down until none is left. Only the output stage depends on the PCS's ready.
 module link_tx_frame #(
   parameter int TX_FRAMES = 18,
   localparam int FRAME_WIDTH = $clog2(TX_FRAMES)
@@ -27,13 +28,21 @@ module link_tx_frame #(
   input  logic                 line_active,
   input  logic [1:0]           line_primitive,
 
+  // turns in the dispatch order
+  input  logic                 start,
+  output logic                 transmit_held,
+  output logic                 transmit_stuck,
+
   // credit logic
   input  logic                 r_rdy_due,
   input  logic                 bb_scs_due,
   input  logic                 bb_scr_due,
+  input  logic [7:0]           frames_sent,
+  input  logic [7:0]           ready_sent,
   output logic                 r_rdy_sent,
   output logic                 bb_scs_sent,
   output logic                 bb_scr_sent,
+  output logic                 sof_sent,
   output logic                 eof_sent,
 
   // cut-through buffer
@@ -48,7 +57,6 @@ module link_tx_frame #(
   input  logic [FRAME_WIDTH:0] frame_write,
   input  logic                 frame_filling,
   input  logic [2:0]           frame_sof,
-  input  logic [15:0]          frame_time,
   input  logic [8:0]           frame_end,
   input  logic                 frame_half,
   input  logic [2:0]           frame_eof,
@@ -56,6 +64,7 @@ module link_tx_frame #(
   // to the top
   output logic                 link_tx_entry_free,
   output logic                 link_tx_frame_sent,
+  output logic                 link_tx_time_sent,
   output logic                 event_underrun
 );
 
@@ -70,10 +79,11 @@ module link_tx_frame #(
   localparam logic [2:0] GAP_WORDS = 3'd6;
   localparam logic [2:0] EOF_ABORT = 3'd3;
 
+  // A TIME word not taken this many cycles after its frame's turn takes the link down
+  localparam logic [10:0] TURN_LIMIT = 11'd1300;
+
   localparam logic [31:0] WORD_IDLE   = 32'hBC95_B5B5;
   localparam logic [31:0] WORD_R_RDY  = 32'hBC95_4A4A;
-  localparam logic [31:0] WORD_BB_SCS = 32'hBC95_9696;
-  localparam logic [31:0] WORD_BB_SCR = 32'hBC95_D6D6;
   localparam logic [31:0] WORD_NOS    = 32'hBC55_BF45;
   localparam logic [31:0] WORD_OLS    = 32'hBC35_8A55;
   localparam logic [31:0] WORD_LR     = 32'hBC49_BF49;
@@ -110,8 +120,14 @@ module link_tx_frame #(
   logic        skid_valid;
   logic [2:0]  gap_count;
   logic        marker_pending;
-  logic        marker_second;
-  logic [15:0] marker_tail;
+  logic        turn;
+  logic        time_wait;
+  logic [10:0] turn_age;
+  logic        out_marker;
+  logic        out_stamp;
+  logic [23:0] out_time;
+  logic        skid_marker;
+  logic        skid_stamp;
 
   // queued frame
   logic present;
@@ -138,6 +154,8 @@ module link_tx_frame #(
 
   // words
   logic        in_frame;
+  logic        cut_short;
+  logic        drop;
   logic        abort;
   logic        can_emit;
   logic        emit;
@@ -147,25 +165,27 @@ module link_tx_frame #(
   logic [31:0] content_word;
   logic        beat_done;
   logic        start_frame;
-  logic        send_marker_first;
-  logic        send_marker_second;
+  logic        send_marker;
   logic        send_eof;
   logic        underrun_now;
   logic        drain_done;
-  logic [23:0] marker_time;
+  logic [23:0] next_time;
   logic [3:0]  time_check;
+  logic [31:0] time_word;
   logic [7:0]  sof_byte;
   logic [7:0]  eof_mark;
   logic [7:0]  eof_byte;
   logic [2:0]  eof_code;
 
   assign in_frame = step != STEP_GAP;
-  assign abort = !line_active && present && !drain;
-  assign can_emit = !skid_valid;
+  assign cut_short = !line_active && in_frame;
+  assign drop = (!line_active || transmit_held) && (turn || start) && present && !in_frame && !drain;
+  assign abort = cut_short || drop;
+  assign can_emit = !skid_valid && !out_marker;
   assign content_word = word_low ? head_data[31:0] : head_data[63:32];
   assign underrun_now = !head_valid && !inflight && !read_done && !unread;
-  assign marker_time = time_local + 24'd1;
-  assign time_check = frame_time[15:12] ^ frame_time[11:8] ^ frame_time[7:4] ^ frame_time[3:0];
+  assign time_check = next_time[15:12] ^ next_time[11:8] ^ next_time[7:4] ^ next_time[3:0];
+  assign time_word = {8'hBC, 4'hE, time_check, next_time[15:0]};
   assign eof_code = underrun ? EOF_ABORT : frame_eof;
   assign drain_done = drain && present && read_done;
 
@@ -203,8 +223,8 @@ module link_tx_frame #(
     content = 1'b0;
     beat_done = 1'b0;
     start_frame = 1'b0;
-    send_marker_first = 1'b0;
-    send_marker_second = 1'b0;
+    send_marker = 1'b0;
+    sof_sent = 1'b0;
     send_eof = 1'b0;
     r_rdy_sent = 1'b0;
     bb_scs_sent = 1'b0;
@@ -221,6 +241,7 @@ module link_tx_frame #(
       case (step)
         STEP_SOF: begin
           word = {8'hBC, 8'hB5, sof_byte, sof_byte};
+          sof_sent = can_emit;
         end
         STEP_DATA: begin
           if (head_valid) begin
@@ -244,23 +265,20 @@ module link_tx_frame #(
           send_eof = can_emit;
         end
       endcase
-    end else if (marker_second) begin
-      word = {8'hBC, 8'hD8, marker_tail};
-      send_marker_second = can_emit;
     end else if (bb_scr_due) begin
-      word = WORD_BB_SCR;
+      word = {8'hBC, 8'hA6, ready_sent, ~ready_sent};
       bb_scr_sent = can_emit;
     end else if (bb_scs_due) begin
-      word = WORD_BB_SCS;
+      word = {8'hBC, 8'h96, frames_sent, ~frames_sent};
       bb_scs_sent = can_emit;
     end else if (r_rdy_due) begin
       word = WORD_R_RDY;
       r_rdy_sent = can_emit;
     end else if (marker_pending) begin
-      word = {8'hBC, 7'b1101_000, member, marker_time[23:8]};
-      send_marker_first = can_emit;
-    end else if (present && !drain && (gap_count == GAP_WORDS)) begin
-      word = {8'hBC, 4'hE, time_check, frame_time};
+      word = {8'hBC, 7'b1101_000, member, next_time[23:8]};
+      send_marker = can_emit;
+    end else if ((turn || start) && present && !drain && !transmit_held && (gap_count == GAP_WORDS)) begin
+      word = time_word;
       start_frame = can_emit;
     end
   end
@@ -415,13 +433,67 @@ module link_tx_frame #(
     end
   end
 
-  // idle side: gap count and markers
+  // Local time of the next cycle. The time base counts one a cycle, so we form its high
+  // bits a cycle ahead, which keeps the long carry off the paths into the output stage.
+  logic [15:0] next_high;
+
+  assign next_time = {next_high, time_local[7:0] + 8'd1};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      next_high <= '0;
+    end else begin
+      next_high <= time_local[23:8] + 16'(time_local[7:0] >= 8'hFE);
+    end
+  end
+
+  // Turns. The top gives this link its next turn only after the last TIME word of the trunk
+  // has been reported, so at most one is pending here.
+  logic stamp_taken;
+  logic stuck_now;
+
+  assign stamp_taken = out_stamp && link_tx_ready;
+  assign stuck_now = (turn || time_wait) && (turn_age == TURN_LIMIT - 11'd1);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      turn <= 1'b0;
+      time_wait <= 1'b0;
+      turn_age <= '0;
+      transmit_stuck <= 1'b0;
+      transmit_held <= 1'b0;
+      link_tx_time_sent <= 1'b0;
+    end else begin
+      if (start_frame || drop) begin
+        turn <= 1'b0;
+      end else if (start) begin
+        turn <= 1'b1;
+      end
+      if (start_frame) begin
+        time_wait <= 1'b1;
+      end else if (stamp_taken || stuck_now) begin
+        time_wait <= 1'b0;
+      end
+      if (!turn && !time_wait) begin
+        turn_age <= '0;
+      end else if (turn_age != TURN_LIMIT) begin
+        turn_age <= turn_age + 11'd1;
+      end
+      transmit_stuck <= stuck_now;
+      if (!line_active) begin
+        transmit_held <= 1'b1;
+      end else if (!present && !drain) begin
+        transmit_held <= 1'b0;
+      end
+      link_tx_time_sent <= (time_wait && (stamp_taken || stuck_now)) || drop;
+    end
+  end
+
+  // idle side: gap count and marker request
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       gap_count <= '0;
       marker_pending <= 1'b0;
-      marker_second <= 1'b0;
-      marker_tail <= '0;
     end else begin
       if (send_eof) begin
         gap_count <= '0;
@@ -430,44 +502,85 @@ module link_tx_frame #(
       end
       if (marker_request) begin
         marker_pending <= 1'b1;
-      end else if (send_marker_first) begin
+      end else if (send_marker) begin
         marker_pending <= 1'b0;
-      end
-      if (!line_active) begin
-        marker_second <= 1'b0;
-      end else if (send_marker_first) begin
-        marker_second <= 1'b1;
-        marker_tail <= {marker_time[7:0], marker_time[23:16] ^ marker_time[15:8] ^ marker_time[7:0] ^ 8'h5A};
-      end else if (send_marker_second) begin
-        marker_second <= 1'b0;
       end
     end
   end
 
-  // output and skid registers
-  logic load_out;
-  logic emit_valid;
+  // Output and skid registers. The PCS's ready goes to them and to the TIME report, and
+  // nowhere else, because a ready taken through a register could not keep a word going out in
+  // every cycle. A TIME word and a marker's first word carry the time of the cycle in which
+  // the PCS takes them, so their time fields move on in every cycle that they wait. The
+  // marker's second word is built here from that time once the first is taken, and the framer
+  // emits nothing meanwhile, so the pair stays together.
+  logic        load_out;
+  logic        emit_valid;
+  logic [7:0]  marker_check;
 
   assign load_out = !out_valid || link_tx_ready;
   assign emit_valid = emit && can_emit;
+  assign marker_check = out_time[23:16] ^ out_time[15:8] ^ out_time[7:0] ^ 8'h5A;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       out_data <= '0;
       out_ctrl <= '0;
       out_valid <= 1'b0;
+      out_marker <= 1'b0;
+      out_time <= '0;
       skid_data <= '0;
       skid_ctrl <= '0;
       skid_valid <= 1'b0;
+      skid_marker <= 1'b0;
+      skid_stamp <= 1'b0;
+      out_stamp <= 1'b0;
     end else if (load_out) begin
-      out_data <= skid_valid ? skid_data : word;
-      out_ctrl <= skid_valid ? skid_ctrl : word_ctrl;
-      out_valid <= skid_valid || emit_valid;
-      skid_valid <= 1'b0;
-    end else if (emit_valid) begin
-      skid_data <= word;
-      skid_ctrl <= word_ctrl;
-      skid_valid <= 1'b1;
+      if (out_marker) begin
+        out_data <= {8'hBC, 8'hD8, out_time[7:0], marker_check};
+        out_ctrl <= CTRL_SET;
+        out_valid <= 1'b1;
+        out_marker <= 1'b0;
+        out_stamp <= 1'b0;
+      end else if (skid_valid) begin
+        if (skid_marker) begin
+          out_data <= {skid_data[31:16], next_time[23:8]};
+        end else if (skid_stamp) begin
+          out_data <= time_word;
+        end else begin
+          out_data <= skid_data;
+        end
+        out_ctrl <= skid_ctrl;
+        out_valid <= 1'b1;
+        out_marker <= skid_marker;
+        out_stamp <= skid_stamp;
+        out_time <= next_time;
+        skid_valid <= 1'b0;
+        skid_marker <= 1'b0;
+        skid_stamp <= 1'b0;
+      end else begin
+        out_data <= word;
+        out_ctrl <= word_ctrl;
+        out_valid <= emit_valid;
+        out_marker <= send_marker;
+        out_stamp <= start_frame;
+        out_time <= next_time;
+      end
+    end else begin
+      if (out_marker) begin
+        out_data[15:0] <= next_time[23:8];
+        out_time <= next_time;
+      end
+      if (out_stamp) begin
+        out_data <= time_word;
+      end
+      if (emit_valid) begin
+        skid_data <= word;
+        skid_ctrl <= word_ctrl;
+        skid_valid <= 1'b1;
+        skid_marker <= send_marker;
+        skid_stamp <= start_frame;
+      end
     end
   end
 

@@ -1,8 +1,8 @@
 // Transmit write: the distributor's beats into the cut-through buffer
 //
 // Every beat is registered at the partition edge and written to the buffer in the next
-// cycle. A small table keeps each queued frame's SOF code and TIME value, written with its
-// first beat, and its end address, half flag and EOF code, written with its last beat.
+// cycle. A small table keeps each queued frame's SOF code, written with its first beat, and
+// its end address, half flag and EOF code, written with its last beat.
 module link_tx_write #(
   parameter int TX_FRAMES = 18,
   localparam int FRAME_WIDTH = $clog2(TX_FRAMES)
@@ -19,7 +19,6 @@ module link_tx_write #(
   input  logic                   dist_half,
   input  logic [2:0]             dist_sof,
   input  logic [2:0]             dist_eof,
-  input  logic [15:0]            dist_time,
 
   // cut-through buffer write port
   output logic                   ram_clk,
@@ -33,7 +32,6 @@ module link_tx_write #(
   output logic [FRAME_WIDTH:0]   frame_write,
   output logic                   frame_filling,
   output logic [2:0]             frame_sof,
-  output logic [15:0]            frame_time,
   output logic [8:0]             frame_end,
   output logic                   frame_half,
   output logic [2:0]             frame_eof
@@ -49,16 +47,10 @@ module link_tx_write #(
   logic        beat_half;
   logic [2:0]  beat_sof;
   logic [2:0]  beat_eof;
-  logic [15:0] beat_time;
 
-  tpg_clock_gate u_gate (
-    .clk         (clk),
-    .enable      (dist_valid || beat_valid),
-    .test_enable (scan_en),
-    .gated_clk   (ram_clk)
-  );
-
-  always_ff @(posedge ram_clk or negedge rst_n) begin
+  // The edge registers run on the free clock, because no earlier signal announces a beat and
+  // the port must not drive a clock gate.
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       beat_valid <= 1'b0;
       beat_data <= '0;
@@ -67,7 +59,6 @@ module link_tx_write #(
       beat_half <= 1'b0;
       beat_sof <= '0;
       beat_eof <= '0;
-      beat_time <= '0;
     end else begin
       beat_valid <= dist_valid;
       beat_data <= dist_data;
@@ -76,9 +67,15 @@ module link_tx_write #(
       beat_half <= dist_half;
       beat_sof <= dist_sof;
       beat_eof <= dist_eof;
-      beat_time <= dist_time;
     end
   end
+
+  tpg_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (beat_valid),
+    .test_enable (scan_en),
+    .gated_clk   (ram_clk)
+  );
 
   // buffer write and frame table pointer
   logic [FRAME_WIDTH-1:0] write_next;
@@ -106,7 +103,6 @@ module link_tx_write #(
 
   // frame table
   logic [2:0]  table_sof [2**FRAME_WIDTH];
-  logic [15:0] table_time [2**FRAME_WIDTH];
   logic [8:0]  table_end [2**FRAME_WIDTH];
   logic        table_half [2**FRAME_WIDTH];
   logic [2:0]  table_eof [2**FRAME_WIDTH];
@@ -130,7 +126,6 @@ module link_tx_write #(
     );
 
     logic [2:0]  sof;
-    logic [15:0] time_low;
     logic [8:0]  last_beat;
     logic        half;
     logic [2:0]  eof;
@@ -138,10 +133,8 @@ module link_tx_write #(
     always_ff @(posedge head_clk or negedge rst_n) begin
       if (!rst_n) begin
         sof <= '0;
-        time_low <= '0;
       end else begin
         sof <= beat_sof;
-        time_low <= beat_time;
       end
     end
 
@@ -158,7 +151,6 @@ module link_tx_write #(
     end
 
     assign table_sof[i] = sof;
-    assign table_time[i] = time_low;
     assign table_end[i] = last_beat;
     assign table_half[i] = half;
     assign table_eof[i] = eof;
@@ -167,14 +159,12 @@ module link_tx_write #(
   // Rows past the last entry read as zeros, so the read mux has no undefined inputs.
   for (genvar i = TX_FRAMES; i < 2**FRAME_WIDTH; i++) begin : g_spare
     assign table_sof[i] = '0;
-    assign table_time[i] = '0;
     assign table_end[i] = '0;
     assign table_half[i] = 1'b0;
     assign table_eof[i] = '0;
   end
 
   assign frame_sof = table_sof[frame_read];
-  assign frame_time = table_time[frame_read];
   assign frame_end = table_end[frame_read];
   assign frame_half = table_half[frame_read];
   assign frame_eof = table_eof[frame_read];

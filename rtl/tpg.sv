@@ -137,6 +137,7 @@ module tpg (
   logic [3:0]  link_up;
   logic [3:0]  link_peer_member;
   logic [3:0]  link_tx_entry_free;
+  logic [3:0]  link_tx_time_sent;
   logic [3:0]  link_credit_return;
   logic [3:0]  link_marker_valid;
   logic [23:0] link_marker_latency [LINKS];
@@ -172,7 +173,7 @@ module tpg (
   logic [3:0]  dist_half;
   logic [2:0]  dist_sof [LINKS];
   logic [2:0]  dist_eof [LINKS];
-  logic [23:0] dist_time [LINKS];
+  logic [3:0]  dist_start;
   logic [3:0]  merge_grant;
   logic [3:0]  merge_discard;
   logic [3:0]  merge_credit;
@@ -304,7 +305,6 @@ module tpg (
     .core_clk           (core_clk),
     .core_rst_n         (core_reset_n),
     .scan_en            (scan_en),
-    .time_now           (time_now),
     .sw_in_data         (sw_in_data),
     .sw_in_valid        (sw_in_valid),
     .sw_in_ready        (sw_in_ready),
@@ -318,6 +318,7 @@ module tpg (
     .link_up            (status_link_up),
     .peer_member        (status_peer_member),
     .link_tx_entry_free (link_tx_entry_free),
+    .link_tx_time_sent  (link_tx_time_sent),
     .link_credit_return (link_credit_return),
     .dist_valid         (dist_valid),
     .dist_data          (dist_data),
@@ -326,7 +327,7 @@ module tpg (
     .dist_half          (dist_half),
     .dist_sof           (dist_sof),
     .dist_eof           (dist_eof),
-    .dist_time          (dist_time),
+    .dist_start         (dist_start),
     .event_frame_in     (event_frame_in)
   );
 
@@ -374,10 +375,12 @@ module tpg (
     .event_discarded (event_discarded)
   );
 
-  // Link partitions, link 0 at the west
+  // Link partitions, link 0 at the west. Each takes the raw reset into its own synchronizer,
+  // so that it leaves reset on the same edge as the top. Our synchronized reset would cost
+  // it two more edges.
   tpg_link u_link0 (
     .core_clk               (core_clk),
-    .core_rst_n             (core_reset_n),
+    .core_rst_n             (core_rst_n),
     .scan_en                (scan_en),
     .scan_mode              (scan_mode),
     .scan_in                (scan_in[3:0]),
@@ -401,11 +404,12 @@ module tpg (
     .dist_half              (dist_half[0]),
     .dist_sof               (dist_sof[0]),
     .dist_eof               (dist_eof[0]),
-    .dist_time              (dist_time[0]),
+    .dist_start             (dist_start[0]),
     .link_up                (link_up[0]),
     .link_peer_member       (link_peer_member[0]),
     .link_tx_entry_free     (link_tx_entry_free[0]),
     .link_tx_frame_sent     (),
+    .link_tx_time_sent      (link_tx_time_sent[0]),
     .link_credit_return     (link_credit_return[0]),
     .link_marker_valid      (link_marker_valid[0]),
     .link_marker_latency    (link_marker_latency[0]),
@@ -441,7 +445,7 @@ module tpg (
 
   tpg_link u_link1 (
     .core_clk               (core_clk),
-    .core_rst_n             (core_reset_n),
+    .core_rst_n             (core_rst_n),
     .scan_en                (scan_en),
     .scan_mode              (scan_mode),
     .scan_in                (scan_in[7:4]),
@@ -465,11 +469,12 @@ module tpg (
     .dist_half              (dist_half[1]),
     .dist_sof               (dist_sof[1]),
     .dist_eof               (dist_eof[1]),
-    .dist_time              (dist_time[1]),
+    .dist_start             (dist_start[1]),
     .link_up                (link_up[1]),
     .link_peer_member       (link_peer_member[1]),
     .link_tx_entry_free     (link_tx_entry_free[1]),
     .link_tx_frame_sent     (),
+    .link_tx_time_sent      (link_tx_time_sent[1]),
     .link_credit_return     (link_credit_return[1]),
     .link_marker_valid      (link_marker_valid[1]),
     .link_marker_latency    (link_marker_latency[1]),
@@ -505,7 +510,7 @@ module tpg (
 
   tpg_link u_link2 (
     .core_clk               (core_clk),
-    .core_rst_n             (core_reset_n),
+    .core_rst_n             (core_rst_n),
     .scan_en                (scan_en),
     .scan_mode              (scan_mode),
     .scan_in                (scan_in[11:8]),
@@ -529,11 +534,12 @@ module tpg (
     .dist_half              (dist_half[2]),
     .dist_sof               (dist_sof[2]),
     .dist_eof               (dist_eof[2]),
-    .dist_time              (dist_time[2]),
+    .dist_start             (dist_start[2]),
     .link_up                (link_up[2]),
     .link_peer_member       (link_peer_member[2]),
     .link_tx_entry_free     (link_tx_entry_free[2]),
     .link_tx_frame_sent     (),
+    .link_tx_time_sent      (link_tx_time_sent[2]),
     .link_credit_return     (link_credit_return[2]),
     .link_marker_valid      (link_marker_valid[2]),
     .link_marker_latency    (link_marker_latency[2]),
@@ -569,7 +575,7 @@ module tpg (
 
   tpg_link u_link3 (
     .core_clk               (core_clk),
-    .core_rst_n             (core_reset_n),
+    .core_rst_n             (core_rst_n),
     .scan_en                (scan_en),
     .scan_mode              (scan_mode),
     .scan_in                (scan_in[15:12]),
@@ -593,11 +599,12 @@ module tpg (
     .dist_half              (dist_half[3]),
     .dist_sof               (dist_sof[3]),
     .dist_eof               (dist_eof[3]),
-    .dist_time              (dist_time[3]),
+    .dist_start             (dist_start[3]),
     .link_up                (link_up[3]),
     .link_peer_member       (link_peer_member[3]),
     .link_tx_entry_free     (link_tx_entry_free[3]),
     .link_tx_frame_sent     (),
+    .link_tx_time_sent      (link_tx_time_sent[3]),
     .link_credit_return     (link_credit_return[3]),
     .link_marker_valid      (link_marker_valid[3]),
     .link_marker_latency    (link_marker_latency[3]),

@@ -3,15 +3,16 @@
 // Beats from sw_in enter a two-entry skid buffer, so sw_in_ready comes straight from a
 // register. The first beat of a frame picks the next eligible link after the previous
 // one, and every beat of the frame then goes to that link's beat register. Frame credit,
-// byte credit and transmit buffer occupancy are counted here per link as the beats leave,
-// because the partition's own status reaches the top several cycles late.
+// byte credit and transmit buffer occupancy are counted here per link from the dispatch,
+// because the partition's own status reaches the top several cycles late. A queue keeps
+// the link of every dispatched frame in dispatch order, and its oldest link gets its start
+// pulse once the TIME word of the frame before has been reported.
 module tpg_dist #(
   parameter int DESC_DEPTH = 32
 ) (
   input  logic        core_clk,
   input  logic        core_rst_n,
   input  logic        scan_en,
-  input  logic [23:0] time_now,
 
   // stream from the switch core
   input  logic [63:0] sw_in_data,
@@ -31,6 +32,7 @@ module tpg_dist #(
 
   // transmit status from the partitions
   input  logic [3:0]  link_tx_entry_free,
+  input  logic [3:0]  link_tx_time_sent,
   input  logic [3:0]  link_credit_return,
 
   // beats to the partitions
@@ -41,7 +43,7 @@ module tpg_dist #(
   output logic [3:0]  dist_half,
   output logic [2:0]  dist_sof [4],
   output logic [2:0]  dist_eof [4],
-  output logic [23:0] dist_time [4],
+  output logic [3:0]  dist_start,
 
   output logic        event_frame_in
 );
@@ -51,12 +53,19 @@ module tpg_dist #(
   localparam logic [CREDIT_BITS-1:0] FULL_CREDIT = CREDIT_BITS'(DESC_DEPTH);
   localparam logic [POINTER_BITS-1:0] LAST_ENTRY = POINTER_BITS'(DESC_DEPTH - 1);
 
-  // A maximum frame is 267 beats, so a link may start one while at most 245 of the far end's
-  // 512 beats are unreleased. The counts below lag the dispatch by up to two beats, which
-  // the limits allow for.
-  localparam logic [9:0] OUTSTANDING_LIMIT = 10'd243;
-  localparam logic [8:0] OCCUPANCY_LIMIT = 9'd46;
+  // A maximum frame is 267 beats, so a link may take one while at most 245 of the far end's
+  // 512 beats are unreleased. The counts lag the dispatch by two beats, and the eligibility
+  // adds those beats back, so both limits are exact. The room check needs no such care,
+  // since it only has to keep the 256 entries from overflowing.
+  localparam logic [9:0] OUTSTANDING_LIMIT = 10'd245;
+  localparam logic [8:0] OCCUPANCY_LIMIT = 9'd48;
   localparam logic [8:0] ROOM_LIMIT = 9'd253;
+
+  // A link takes a frame only while its 48 beats hold at most 16 minimum frames, so at most
+  // 17 frames of each link wait for their turn.
+  localparam int ORDER_DEPTH = 68;
+  localparam int ORDER_BITS = $clog2(ORDER_DEPTH);
+  localparam logic [ORDER_BITS-1:0] ORDER_LAST = ORDER_BITS'(ORDER_DEPTH - 1);
 
   typedef struct packed {
     logic [63:0] data;
@@ -72,6 +81,7 @@ module tpg_dist #(
 
   logic [3:0]        credit_return_in;
   logic [3:0]        entry_free_in;
+  logic [3:0]        time_sent_in;
 
   beat_t             in_beat;
   beat_t             head;
@@ -83,7 +93,6 @@ module tpg_dist #(
   logic              pop;
   logic              in_frame;
   logic              in_frame_next;
-  logic [23:0]       first_time;
 
   logic [3:0]        eligible;
   logic [3:0]        room;
@@ -111,11 +120,24 @@ module tpg_dist #(
   logic [POINTER_BITS-1:0] read_pointer [4];
   logic [CREDIT_BITS-1:0]  length_count [4];
   logic [8:0]              oldest_length [4];
+  logic [1:0]              in_flight [4];
+
+  logic [1:0]              order_link [ORDER_DEPTH];
+  logic [ORDER_BITS-1:0]   order_write;
+  logic [ORDER_BITS-1:0]   order_read;
+  logic                    order_empty;
+  logic                    order_push;
+  logic                    order_wait;
+  logic                    turn_free;
+  logic                    start_fire;
 
   // Clock gate, open while beats or credit events are present. The skid buffer runs on the
-  // free clock, so that no port drives the enable.
+  // free clock, so that no port drives the enable. Reset opens the gate too, so that the
+  // registers behind it take their reset at the first edge even when the reset gives no
+  // falling edge of its own (a simulation that starts with it low).
   assign up_rise = link_up & ~up_seen;
-  assign unit_enable = head_valid || spare_valid || (|dist_valid) || (|credit_return_in) || (|entry_free_in) || (link_up != up_seen);
+  assign unit_enable = head_valid || spare_valid || (|dist_valid) || (|credit_return_in) || (|entry_free_in) || (link_up != up_seen)
+                     || !order_empty || (|time_sent_in) || (|dist_start) || !core_rst_n;
 
   tpg_clock_gate u_gate (
     .clk         (core_clk),
@@ -129,9 +151,11 @@ module tpg_dist #(
     if (!core_rst_n) begin
       credit_return_in <= '0;
       entry_free_in <= '0;
+      time_sent_in <= '0;
     end else begin
       credit_return_in <= link_credit_return;
       entry_free_in <= link_tx_entry_free;
+      time_sent_in <= link_tx_time_sent;
     end
   end
 
@@ -167,9 +191,6 @@ module tpg_dist #(
     end
     if (!spare_valid) begin
       spare <= in_beat;
-    end
-    if (accept && sw_in_first) begin
-      first_time <= time_now;
     end
   end
 
@@ -239,7 +260,6 @@ module tpg_dist #(
       dist_half[link] <= head.half;
       dist_sof[link] <= head.sof;
       dist_eof[link] <= head.eof;
-      dist_time[link] <= first_time;
     end
   end
 
@@ -339,15 +359,88 @@ module tpg_dist #(
     end
   end
 
-  // Eligibility for the next frame and room for the next beat
+  // Eligibility for the next frame and room for the next beat. The beats of this cycle and
+  // the last are not in the counts yet, so the limits are lowered by them.
+  logic [3:0] byte_credit;
+  logic [3:0] buffer_space;
+
+  for (genvar link = 0; link < 4; link++) begin : g_eligible
+    assign in_flight[link] = {1'b0, dist_valid[link]} + {1'b0, beat_sent[link]};
+
+    always_comb begin
+      case (in_flight[link])
+        2'd0: begin
+          byte_credit[link] = outstanding[link] <= OUTSTANDING_LIMIT;
+          buffer_space[link] = occupancy[link] <= OCCUPANCY_LIMIT;
+        end
+        2'd1: begin
+          byte_credit[link] = outstanding[link] <= OUTSTANDING_LIMIT - 10'd1;
+          buffer_space[link] = occupancy[link] <= OCCUPANCY_LIMIT - 9'd1;
+        end
+        default: begin
+          byte_credit[link] = outstanding[link] <= OUTSTANDING_LIMIT - 10'd2;
+          buffer_space[link] = occupancy[link] <= OCCUPANCY_LIMIT - 9'd2;
+        end
+      endcase
+    end
+  end
+
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       eligible <= '0;
       room <= '0;
     end else begin
       for (int link = 0; link < 4; link++) begin
-        eligible[link] <= cfg_link_enable[link] && link_up[link] && up_seen[link] && member[link] && peer_member[link] && (frame_credit[link] != '0) && (outstanding[link] <= OUTSTANDING_LIMIT) && (occupancy[link] <= OCCUPANCY_LIMIT);
+        eligible[link] <= cfg_link_enable[link] && link_up[link] && up_seen[link] && member[link] && peer_member[link] && (frame_credit[link] != '0) && byte_credit[link] && buffer_space[link];
         room[link] <= (occupancy[link] <= ROOM_LIMIT);
+      end
+    end
+  end
+
+  // Turns in dispatch order
+  //
+  // The report of a TIME word arrives through two registers and the start pulse leaves
+  // through two, so we decide the next start straight from the input register to keep the
+  // round trip at four cycles.
+  logic [ORDER_BITS:0] order_count;
+
+  assign order_push = pop && head.first;
+  assign order_empty = order_count == '0;
+  assign turn_free = !order_wait || (|time_sent_in);
+  assign start_fire = turn_free && !order_empty;
+
+  always_ff @(posedge gated_clk) begin
+    if (order_push) begin
+      order_link[order_write] <= target;
+    end
+  end
+
+  always_ff @(posedge gated_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      order_write <= '0;
+      order_read <= '0;
+      order_count <= '0;
+      order_wait <= 1'b0;
+      dist_start <= '0;
+    end else begin
+      if (order_push) begin
+        order_write <= (order_write == ORDER_LAST) ? '0 : order_write + 1'b1;
+      end
+      if (start_fire) begin
+        order_read <= (order_read == ORDER_LAST) ? '0 : order_read + 1'b1;
+      end
+      if (order_push && !start_fire) begin
+        order_count <= order_count + 1'b1;
+      end else if (!order_push && start_fire) begin
+        order_count <= order_count - 1'b1;
+      end
+      if (start_fire) begin
+        order_wait <= 1'b1;
+      end else if (|time_sent_in) begin
+        order_wait <= 1'b0;
+      end
+      for (int link = 0; link < 4; link++) begin
+        dist_start[link] <= start_fire && (order_link[order_read] == 2'(link));
       end
     end
   end

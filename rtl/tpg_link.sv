@@ -36,13 +36,14 @@ module tpg_link #(
   input  logic        dist_half,
   input  logic [2:0]  dist_sof,
   input  logic [2:0]  dist_eof,
-  input  logic [23:0] dist_time,
+  input  logic        dist_start,
 
   // transmit status to the distributor
   output logic        link_up,
   output logic        link_peer_member,
   output logic        link_tx_entry_free,
   output logic        link_tx_frame_sent,
+  output logic        link_tx_time_sent,
   output logic        link_credit_return,
 
   // marker measurement to the skew unit
@@ -112,6 +113,7 @@ module tpg_link #(
   logic        member_reg;
   logic [3:0]  bb_sc_n_reg;
   logic        marker_request;
+  logic        start_reg;
   logic        grant_reg;
   logic        discard_reg;
   logic        credit_reg;
@@ -123,6 +125,7 @@ module tpg_link #(
       member_reg <= 1'b0;
       bb_sc_n_reg <= '0;
       marker_request <= 1'b0;
+      start_reg <= 1'b0;
       grant_reg <= 1'b0;
       discard_reg <= 1'b0;
       credit_reg <= 1'b0;
@@ -132,6 +135,7 @@ module tpg_link #(
       member_reg <= top_member;
       bb_sc_n_reg <= top_bb_sc_n;
       marker_request <= top_marker_req;
+      start_reg <= dist_start;
       grant_reg <= merge_grant;
       discard_reg <= merge_discard;
       credit_reg <= merge_credit;
@@ -157,9 +161,13 @@ module tpg_link #(
   logic        rx_r_rdy;
   logic        rx_bb_scs;
   logic        rx_bb_scr;
+  logic [7:0]  rx_bb_count;
   logic        line_active;
   logic [1:0]  line_primitive;
   logic        buffer_empty;
+  logic        line_up;
+  logic        transmit_held;
+  logic        transmit_stuck;
   logic        crc_good;
 
   link_rx_decode u_rx_decode (
@@ -170,6 +178,7 @@ module tpg_link #(
     .link_rx_ctrl   (link_rx_ctrl),
     .link_rx_valid  (link_rx_valid),
     .link_enable    (enable_reg),
+    .transmit_stuck (transmit_stuck),
     .time_local     (time_local),
     .buffer_empty   (buffer_empty),
     .check_word     (check_word),
@@ -190,12 +199,13 @@ module tpg_link #(
     .rx_r_rdy       (rx_r_rdy),
     .rx_bb_scs      (rx_bb_scs),
     .rx_bb_scr      (rx_bb_scr),
+    .rx_bb_count    (rx_bb_count),
     .marker_valid   (link_marker_valid),
     .marker_latency (link_marker_latency),
     .peer_member    (link_peer_member),
     .line_active    (line_active),
     .line_primitive (line_primitive),
-    .link_up        (link_up)
+    .link_up        (line_up)
   );
 
   link_rx_crc u_rx_crc (
@@ -401,7 +411,6 @@ module tpg_link #(
   logic [FRAME_WIDTH:0]   frame_write;
   logic                   frame_filling;
   logic [2:0]             queued_sof;
-  logic [15:0]            queued_time;
   logic [8:0]             queued_end;
   logic                   queued_half;
   logic [2:0]             queued_eof;
@@ -419,7 +428,6 @@ module tpg_link #(
     .dist_half     (dist_half),
     .dist_sof      (dist_sof),
     .dist_eof      (dist_eof),
-    .dist_time     (dist_time[15:0]),
     .ram_clk       (tx_write_clk),
     .ram_write     (tx_ram_write),
     .ram_address   (tx_write_address),
@@ -429,7 +437,6 @@ module tpg_link #(
     .frame_write   (frame_write),
     .frame_filling (frame_filling),
     .frame_sof     (queued_sof),
-    .frame_time    (queued_time),
     .frame_end     (queued_end),
     .frame_half    (queued_half),
     .frame_eof     (queued_eof)
@@ -443,9 +450,12 @@ module tpg_link #(
   logic        r_rdy_due;
   logic        bb_scs_due;
   logic        bb_scr_due;
+  logic [7:0]  frames_sent;
+  logic [7:0]  ready_sent;
   logic        r_rdy_sent;
   logic        bb_scs_sent;
   logic        bb_scr_sent;
+  logic        sof_sent;
   logic        eof_sent;
 
   link_tx_buffer u_tx_buffer (
@@ -474,12 +484,18 @@ module tpg_link #(
     .marker_request     (marker_request),
     .line_active        (line_active),
     .line_primitive     (line_primitive),
+    .start              (start_reg),
+    .transmit_held      (transmit_held),
+    .transmit_stuck     (transmit_stuck),
     .r_rdy_due          (r_rdy_due),
     .bb_scs_due         (bb_scs_due),
     .bb_scr_due         (bb_scr_due),
+    .frames_sent        (frames_sent),
+    .ready_sent         (ready_sent),
     .r_rdy_sent         (r_rdy_sent),
     .bb_scs_sent        (bb_scs_sent),
     .bb_scr_sent        (bb_scr_sent),
+    .sof_sent           (sof_sent),
     .eof_sent           (eof_sent),
     .write_pointer      (tx_write_pointer),
     .ram_clk            (tx_read_clk),
@@ -490,12 +506,12 @@ module tpg_link #(
     .frame_write        (frame_write),
     .frame_filling      (frame_filling),
     .frame_sof          (queued_sof),
-    .frame_time         (queued_time),
     .frame_end          (queued_end),
     .frame_half         (queued_half),
     .frame_eof          (queued_eof),
     .link_tx_entry_free (link_tx_entry_free),
     .link_tx_frame_sent (link_tx_frame_sent),
+    .link_tx_time_sent  (link_tx_time_sent),
     .event_underrun     (event_underrun)
   );
 
@@ -510,20 +526,34 @@ module tpg_link #(
     .rx_r_rdy               (rx_r_rdy),
     .rx_bb_scs              (rx_bb_scs),
     .rx_bb_scr              (rx_bb_scr),
-    .frame_received         (store_start),
+    .rx_bb_count            (rx_bb_count),
+    .frame_received         (frame_sof),
+    .frame_stored           (store_start),
     .free_oldest            (free_oldest),
     .free_later             (free_later),
     .held_count             (held_count),
     .r_rdy_sent             (r_rdy_sent),
     .bb_scs_sent            (bb_scs_sent),
     .bb_scr_sent            (bb_scr_sent),
+    .sof_sent               (sof_sent),
     .eof_sent               (eof_sent),
     .r_rdy_due              (r_rdy_due),
     .bb_scs_due             (bb_scs_due),
     .bb_scr_due             (bb_scr_due),
+    .frames_sent            (frames_sent),
+    .ready_sent             (ready_sent),
     .link_credit_return     (link_credit_return),
     .event_credit_recovered (event_credit_recovered)
   );
+
+  // The link stays down for the top while the framer still holds frames from before it went down
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      link_up <= 1'b0;
+    end else begin
+      link_up <= line_up && !transmit_held;
+    end
+  end
 
   // receive events
   always_ff @(posedge core_clk or negedge rst_n) begin

@@ -195,12 +195,13 @@ module tpg_merge (
   logic        push;
   logic [FIFO_DEPTH-1:0] slot_write;
   logic        pop;
-  beat_t       out_beat;
+  beat_t       next_beat;
 
-  // Clock gate, open while frames are held or beats are on their way
+  // Clock gate, open while frames are held or beats are on their way, and in reset so that
+  // the registers behind it are reset at the first edge
   assign unit_enable = (|valid0_in) || (|valid1_in) || queue0_valid || (|entry_valid[0]) || (|entry_valid[1]) || (|entry_valid[2]) || (|entry_valid[3])
                      || (in_flight != 4'd0) || (|rd_valid_in) || !fifo_empty || sw_out_valid
-                     || (|merge_grant) || (|merge_discard) || (|merge_credit) || event_frame_out || event_discarded;
+                     || (|merge_grant) || (|merge_discard) || (|merge_credit) || event_frame_out || event_discarded || !core_rst_n;
 
   tpg_clock_gate u_gate (
     .clk         (core_clk),
@@ -308,25 +309,25 @@ module tpg_merge (
     assign age[link] = time_now + ~candidate_stamp[link];
   end
 
-  // True when later - earlier is 1 to 5, modulo 2^24. The sum later + ~earlier must then be 0
-  // to 4, and we check that without a carry chain: its bits above bit 2 are all zero exactly
+  // True when later - earlier is 1 to 9, modulo 2^24. The sum later + ~earlier must then be 0
+  // to 8, and we check that without a carry chain: its bits above bit 3 are all zero exactly
   // when each one's carry in, which is then the OR of the two bits below, equals its own XOR.
-  function automatic logic within_five(input logic [23:0] later, input logic [23:0] earlier);
+  function automatic logic within_nine(input logic [23:0] later, input logic [23:0] earlier);
     logic [23:0] addend;
-    logic [3:0]  low;
+    logic [4:0]  low;
     logic        upper_zero;
     addend = ~earlier;
-    low = {1'b0, later[2:0]} + {1'b0, addend[2:0]};
-    upper_zero = (later[3] ^ addend[3]) == low[3];
-    for (int position = 3; position < 23; position++) begin
+    low = {1'b0, later[3:0]} + {1'b0, addend[3:0]};
+    upper_zero = (later[4] ^ addend[4]) == low[4];
+    for (int position = 4; position < 23; position++) begin
       upper_zero = upper_zero && ((later[position + 1] ^ addend[position + 1]) == (later[position] | addend[position]));
     end
-    return upper_zero && (low[2:0] <= 3'd4);
+    return upper_zero && (low[3:0] <= 4'd8);
   endfunction
 
   // Pairs in the order (0,1) (0,2) (0,3) (1,2) (1,3) (2,3). A bit is set when the lower link
   // of its pair goes first, and ties go to the lower link, so that exactly one candidate wins.
-  // The close bits mark a lower link whose time is 1 to 5 cycles after its partner's, or the reverse.
+  // The close bits mark a lower link whose time is 1 to 9 cycles after its partner's, or the reverse.
   assign order_difference[0] = candidate_time[0] + ~candidate_time[1];
   assign order_difference[1] = candidate_time[0] + ~candidate_time[2];
   assign order_difference[2] = candidate_time[0] + ~candidate_time[3];
@@ -351,18 +352,18 @@ module tpg_merge (
         due[link] <= age[link] >= {11'd0, offset_guard[link]};
         expired[link] <= age[link] > {1'b0, cfg_hold_time};
       end
-      lower_close[0] <= within_five(candidate_time[0], candidate_time[1]);
-      lower_close[1] <= within_five(candidate_time[0], candidate_time[2]);
-      lower_close[2] <= within_five(candidate_time[0], candidate_time[3]);
-      lower_close[3] <= within_five(candidate_time[1], candidate_time[2]);
-      lower_close[4] <= within_five(candidate_time[1], candidate_time[3]);
-      lower_close[5] <= within_five(candidate_time[2], candidate_time[3]);
-      upper_close[0] <= within_five(candidate_time[1], candidate_time[0]);
-      upper_close[1] <= within_five(candidate_time[2], candidate_time[0]);
-      upper_close[2] <= within_five(candidate_time[3], candidate_time[0]);
-      upper_close[3] <= within_five(candidate_time[2], candidate_time[1]);
-      upper_close[4] <= within_five(candidate_time[3], candidate_time[1]);
-      upper_close[5] <= within_five(candidate_time[3], candidate_time[2]);
+      lower_close[0] <= within_nine(candidate_time[0], candidate_time[1]);
+      lower_close[1] <= within_nine(candidate_time[0], candidate_time[2]);
+      lower_close[2] <= within_nine(candidate_time[0], candidate_time[3]);
+      lower_close[3] <= within_nine(candidate_time[1], candidate_time[2]);
+      lower_close[4] <= within_nine(candidate_time[1], candidate_time[3]);
+      lower_close[5] <= within_nine(candidate_time[2], candidate_time[3]);
+      upper_close[0] <= within_nine(candidate_time[1], candidate_time[0]);
+      upper_close[1] <= within_nine(candidate_time[2], candidate_time[0]);
+      upper_close[2] <= within_nine(candidate_time[3], candidate_time[0]);
+      upper_close[3] <= within_nine(candidate_time[2], candidate_time[1]);
+      upper_close[4] <= within_nine(candidate_time[3], candidate_time[1]);
+      upper_close[5] <= within_nine(candidate_time[3], candidate_time[2]);
       ranked <= candidate_valid & ~acted;
       hidden <= candidate_hidden;
     end
@@ -418,9 +419,10 @@ module tpg_merge (
   end
 
   // A member link whose two heads are both taken may hold a third frame that we cannot see,
-  // and that frame can go before the winner. It cannot when the winner was sent less than six
-  // cycles after the last frame taken there, because every frame has at least three beats and
-  // sw_in takes one beat a cycle, so no frame fits between the two.
+  // and that frame can go before the winner. It cannot when the winner was sent less than ten
+  // cycles after the last frame taken there. The far end's start chain takes four cycles from
+  // one TIME word taken to the next start at a framer, so transmit times are at least five
+  // cycles apart and no frame fits between the two.
   assign close_to[0] = {lower_close[2], lower_close[1], lower_close[0], 1'b0};
   assign close_to[1] = {lower_close[4], lower_close[3], 1'b0, upper_close[0]};
   assign close_to[2] = {lower_close[5], 1'b0, upper_close[3], upper_close[1]};
@@ -670,18 +672,31 @@ module tpg_merge (
     end
   end
 
-  always_ff @(posedge gated_clk) begin
-    if (output_free) begin
-      out_beat <= fifo_empty ? arriving : fifo_head;
+  assign next_beat = fifo_empty ? arriving : fifo_head;
+
+  // The flags are reset so that no control output is unknown after reset. The data needs none.
+  always_ff @(posedge gated_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      sw_out_first <= 1'b0;
+      sw_out_last <= 1'b0;
+      sw_out_half <= 1'b0;
+      sw_out_sof <= '0;
+      sw_out_eof <= '0;
+      sw_out_error <= 1'b0;
+    end else if (output_free) begin
+      sw_out_first <= next_beat.first;
+      sw_out_last <= next_beat.last;
+      sw_out_half <= next_beat.half;
+      sw_out_sof <= next_beat.sof;
+      sw_out_eof <= next_beat.eof;
+      sw_out_error <= next_beat.error;
     end
   end
 
-  assign sw_out_data = out_beat.data;
-  assign sw_out_first = out_beat.first;
-  assign sw_out_last = out_beat.last;
-  assign sw_out_half = out_beat.half;
-  assign sw_out_sof = out_beat.sof;
-  assign sw_out_eof = out_beat.eof;
-  assign sw_out_error = out_beat.error;
+  always_ff @(posedge gated_clk) begin
+    if (output_free) begin
+      sw_out_data <= next_beat.data;
+    end
+  end
 
 endmodule

@@ -2,10 +2,11 @@
 //
 // Markers are requested on every enabled link when the trunk is enabled and then every
 // MARKER_PERIOD cycles. Received markers are grouped into rounds by arrival: the first
-// one opens a window of half a period, and at its close the latencies of the round are
-// evaluated one link at a time against the smallest of the round, giving membership and
-// offsets as signed differences. A round with no marker at all is taken as missed by
-// every link one period after the last one closed.
+// one opens a window that closes once every enabled link has a marker, or after half a
+// period. The latencies of the round are then evaluated one link at a time against the
+// smallest of the round, giving membership and offsets as signed differences. A round
+// with no marker at all is taken as missed by every link one period after the last one
+// closed.
 module tpg_skew (
   input  logic        core_clk,
   input  logic        core_rst_n,
@@ -85,8 +86,9 @@ module tpg_skew (
   logic [3:0]        member_allowed;
   logic [3:0]        all_enabled_members;
 
-  // Clock gate for the stored latencies and the evaluation datapath
-  assign unit_enable = (|marker_in) || (round_state == ROUND_EVALUATE);
+  // Clock gate for the stored latencies and the evaluation datapath, open in reset so that
+  // they are reset at the first edge
+  assign unit_enable = (|marker_in) || (round_state == ROUND_EVALUATE) || !core_rst_n;
 
   tpg_clock_gate u_gate (
     .clk         (core_clk),
@@ -159,9 +161,19 @@ module tpg_skew (
   end
 
   // Receive rounds
-  assign round_close = (round_state == ROUND_OPEN) && (round_count == 24'd0);
+  assign round_close = (round_state == ROUND_OPEN) && ((round_count == 24'd0) || (&(got | ~member_allowed)));
   assign round_timeout = (round_state == ROUND_IDLE) && (round_count == 24'd1) && !(|marker_taken);
   assign step_last = step[5];
+
+  // A round that closed early keeps the rest of its window in the count, so that the next
+  // round is taken as missed no sooner than after a round that ran its whole window. Markers
+  // can wait a maximum frame for a gap, so a round may open well after a whole period. The
+  // count holds still while a round is evaluated, so the sum is registered then.
+  logic [24:0] next_timeout;
+
+  always_ff @(posedge gated_clk) begin
+    next_timeout <= {1'b0, cfg_marker_period} + {1'b0, round_count};
+  end
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -196,7 +208,7 @@ module tpg_skew (
           step <= step + 6'd1;
           if (step_last) begin
             round_state <= ROUND_IDLE;
-            round_count <= cfg_marker_period;
+            round_count <= next_timeout[24] ? 24'hFF_FFFF : next_timeout[23:0];
             step <= '0;
           end
         end

@@ -31,8 +31,9 @@ set scan_apb_delay [expr {0.4 * 20.0}]
 source constraints/tpg/ports.sdc
 
 # Resets
-# Both resets assert at any time and leave reset through a tpg_reset_sync. As asynchronous
-# inputs they are bounded to one core_clk period instead of being timed against a clock.
+# Both resets assert at any time and leave reset through a tpg_reset_sync, the core reset also
+# through the one in each partition. As asynchronous inputs they are bounded to one core_clk
+# period instead of being timed against a clock.
 set_max_delay -ignore_clock_latency 8.0 -from [get_ports {core_rst_n apb_rst_n}]
 # Removal is left unchecked because the synchronizer times the release.
 set_false_path -hold -from [get_ports {core_rst_n apb_rst_n}]

@@ -10,12 +10,12 @@ set_input_delay {*}$core -min 0.0 $link_inputs
 set_output_delay {*}$core -max $link_delay $link_outputs
 set_output_delay {*}$core -min 0.0 $link_outputs
 
-# Top, north edge: time, configuration, distributor beats, merge control and scan in
+# Top, north edge: time, configuration, distributor beats and starts, merge control and scan in
 set top_inputs [get_ports {top_* dist_* merge_* scan_in*}]
 set_input_delay {*}$core -max $top_delay $top_inputs
 set_input_delay {*}$core -min 0.0 $top_inputs
 
-# Top, north edge: status, markers, heads, read beats, events and scan out
-set top_outputs [get_ports {link_up link_peer_member link_tx_entry_free link_tx_frame_sent link_credit_return link_marker_* head* rd_* event_* scan_out*}]
+# Top, north edge: status, transmit reports, markers, heads, read beats, events and scan out
+set top_outputs [get_ports {link_up link_peer_member link_tx_entry_free link_tx_frame_sent link_tx_time_sent link_credit_return link_marker_* head* rd_* event_* scan_out*}]
 set_output_delay {*}$core -max $top_delay $top_outputs
 set_output_delay {*}$core -min 0.0 $top_outputs
