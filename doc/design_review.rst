@@ -216,10 +216,11 @@ models are run by ``make model``.
        three or more frames in a row from one link a frame shorter than 8
        beats is followed by up to 6 idle cycles.
      - medium
-     - None yet. The interface specification states the exception, and it is
-       listed as open. A third head at the partition's edge would remove it.
+     - Each partition shows its three oldest descriptors, and up to three
+       grants are outstanding, so the merge always sees one frame behind two
+       grants.
      - Bench runs ``+test=backpressure`` and ``+test=holdoff``.
-     - open (miss)
+     - open
    * - 17
      - Review of the changed plan: ``DESC_DEPTH`` of 44 adds about 2,200
        cells a partition, and the outline derived at 32 would reach 55.6%

@@ -318,12 +318,7 @@ port, plus its link's offset, for frames received at line rate. A frame
 received faster than line rate (``rx_valid`` high in every cycle) can finish
 before its release time, and then starts within 9 cycles of that time. Frames follow each other on ``sw_out`` with at
 most one idle cycle when the next one has been released and is complete,
-also when they come from different links. There is one exception, because
-each link shows the merge only its two oldest frames: when three or more
-frames in a row come from one link, a frame that follows two others of that
-link can start up to 6 idle cycles after the one before it, if that one is
-shorter than 8 beats. This misses the one-idle-cycle rule of the
-requirements for such runs, and it is listed as open.
+also when they come from different links.
 
 Frames received on a link that is not a member are discarded at once and
 counted in ``DISCARDED``. The far end dispatches only on links that are

@@ -35,7 +35,7 @@ Signal               Kind  Meaning
                            (or be dropped, if the link is down). One pulse
                            for each frame, in dispatch order.
 ``merge_grant``      pulse Grants the oldest descriptor not yet granted. At
-                           most two grants are outstanding.
+                           most three grants are outstanding.
 ``merge_discard``    pulse Drops the oldest descriptor not yet granted,
                            without reading it
 ``merge_credit``     pulse One beat may be sent on ``rd_*``
@@ -69,6 +69,7 @@ Signal                   Kind  Meaning
 ``head0_stamp``          data  Local time of its SOF
 ``head0_beats``          data  64-bit beats written so far (final when done)
 ``head1_*``              ...   The same for the second oldest
+``head2_*``              ...   The same for the third oldest
 ``rd_valid``             pulse One beat of the granted frame, sent only with
                                a credit in hand
 ``rd_data``, ``rd_first``,     The beat and its sideband, as on ``sw_out``
@@ -80,7 +81,8 @@ Signal                   Kind  Meaning
 
 A descriptor leaves the partition, and the heads move up, when its last beat
 has been sent on ``rd_*`` or when it is discarded. The top gives credits only
-for beats that ``head0_beats`` or ``head1_beats`` show as written and that it
+for beats that ``head0_beats``, ``head1_beats`` or ``head2_beats`` show as
+written and that it
 has not credited before, so credits are never left over at the end of a
 frame, and the output FIFO's free slots are its depth less its contents less
 the credits outstanding. A granted frame is read from its first beat as soon

@@ -41,7 +41,7 @@ Inbound, each partition decodes the words on ``linkL_rx_*``, checks the CRC,
 stamps every SOF with its local time and writes the content into its 4 KB
 deskew buffer. A descriptor for each frame keeps its place in the buffer,
 its length, both times, its codes and its status. The partition shows its
-two oldest descriptors to the merge ``tpg_merge``, which takes the frame with
+three oldest descriptors to the merge ``tpg_merge``, which takes the frame with
 the earliest transmit time over all links, grants it once its release time
 has passed, and hands out one credit for each beat. The partition reads the
 granted frame out of the buffer a beat per credit, and the top passes the
@@ -125,7 +125,7 @@ Unit                Function
 ``link_rx_crc``     CRC-32 over each 32-bit word, residue check at EOF
 ``link_rx_write``   Assembly of 64-bit beats, SOF stamp, deskew buffer writes,
                     space and R_RDY accounting
-``link_desc``       Descriptor FIFO of ``DESC_DEPTH`` entries, two oldest
+``link_desc``       Descriptor FIFO of ``DESC_DEPTH`` entries, three oldest
                     shown to the top
 ``link_rx_read``    Reads granted frames from the deskew buffer, a beat per
                     credit
