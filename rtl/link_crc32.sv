@@ -5,19 +5,41 @@ module link_crc32 (
   output logic [31:0] crc_out
 );
 
-  logic [31:0] state;
-  logic        feedback;
+  // The step is linear, and a state bit and the word bit of the same place act alike, so each
+  // output bit is the parity of a constant selection of crc_in ^ data, which synthesis builds
+  // as a balanced XOR tree. Written bit by bit, the step became a chain of a dozen XOR gates,
+  // the partition's longest path.
+  function automatic logic [31:0] serial_step(input logic [31:0] start);
+    logic [31:0] state;
+    state = start;
+    for (int i = 0; i < 32; i++) begin
+      state = state[31] ? ({state[30:0], 1'b0} ^ 32'h04C1_1DB7) : {state[30:0], 1'b0};
+    end
+    return state;
+  endfunction
 
-  always_comb begin
-    state = crc_in;
-    for (int i = 31; i >= 0; i--) begin
-      feedback = state[31] ^ data[i];
-      state = {state[30:0], 1'b0};
-      if (feedback) begin
-        state = state ^ 32'h04C1_1DB7;
+  // Bit 32 * i + j is set when bit j of crc_in ^ data reaches output bit i
+  function automatic logic [1023:0] selections();
+    logic [31:0]   response;
+    logic [1023:0] result;
+    result = '0;
+    for (int j = 0; j < 32; j++) begin
+      response = serial_step(32'd1 << j);
+      for (int i = 0; i < 32; i++) begin
+        result[32 * i + j] = response[i];
       end
     end
-    crc_out = state;
+    return result;
+  endfunction
+
+  localparam logic [1023:0] SELECT = selections();
+
+  logic [31:0] mixed;
+
+  assign mixed = crc_in ^ data;
+
+  for (genvar i = 0; i < 32; i++) begin : g_bit
+    assign crc_out[i] = ^(mixed & SELECT[32 * i +: 32]);
   end
 
 endmodule

@@ -26,7 +26,8 @@ module link_credit #(
   input  logic                   frame_received,
   input  logic                   frame_stored,
   input  logic                   free_oldest,
-  input  logic                   free_later,
+  input  logic                   free_second,
+  input  logic                   free_third,
   input  logic [COUNT_WIDTH-1:0] held_count,
 
   // framer
@@ -133,16 +134,19 @@ module link_credit #(
     end
   end
 
-  // R_RDYs released by frames leaving the buffer
+  // R_RDYs released by frames leaving the buffer. A frame discarded behind the oldest one
+  // waits in deferred, and one discarded behind the second oldest in deferred_second, which
+  // moves up when the oldest leaves. So an R_RDY never frees a frame that is still held.
   logic                   stale_free;
   logic                   live_free;
   logic [OWED_WIDTH-1:0]  released;
   logic [COUNT_WIDTH-1:0] deferred;
+  logic [COUNT_WIDTH-1:0] deferred_second;
   logic [COUNT_WIDTH-1:0] stale;
   logic [COUNT_WIDTH-1:0] live_held;
   logic [OWED_WIDTH-1:0]  owed;
 
-  assign stale_free = (free_oldest || free_later) && (stale != '0);
+  assign stale_free = (free_oldest || free_second || free_third) && (stale != '0);
   assign live_free = free_oldest && !stale_free;
   assign released = live_free ? OWED_WIDTH'(deferred) + 1'b1 : '0;
   assign live_held = held_count - stale;
@@ -162,7 +166,8 @@ module link_credit #(
   logic                  stored_seen;
   logic                  ready_seen;
 
-  assign wait_held = live_free ? OWED_WIDTH'(live_held) - 1'b1 : OWED_WIDTH'(live_held) + OWED_WIDTH'(deferred);
+  assign wait_held = live_free ? OWED_WIDTH'(live_held) - 1'b1 + OWED_WIDTH'(deferred_second)
+                               : OWED_WIDTH'(live_held) + OWED_WIDTH'(deferred) + OWED_WIDTH'(deferred_second);
   assign wait_left = (recover_wait > released) ? recover_wait - released : '0;
   assign recover_release = (recover_count != '0) && (recover_wait == '0);
   assign room_next = {1'b0, room} + (OWED_WIDTH + 1)'(ready_seen) - (OWED_WIDTH + 1)'(stored_seen) - {1'b0, frames_missed};
@@ -187,6 +192,7 @@ module link_credit #(
       room <= OWED_WIDTH'(DESC_DEPTH);
       owed <= '0;
       deferred <= '0;
+      deferred_second <= '0;
       stale <= '0;
       recover_count <= '0;
       recover_wait <= '0;
@@ -195,15 +201,20 @@ module link_credit #(
         room <= OWED_WIDTH'(DESC_DEPTH);
         owed <= '0;
         deferred <= '0;
+        deferred_second <= '0;
         recover_count <= '0;
         recover_wait <= '0;
       end else begin
         owed <= (owed_sum > SUM_WIDTH'(OWED_FULL)) ? OWED_FULL : owed_sum[OWED_WIDTH-1:0];
         room <= room_next[OWED_WIDTH] ? '0 : room_next[OWED_WIDTH-1:0];
-        if (free_later && !stale_free) begin
-          deferred <= deferred + 1'b1;
-        end else if (live_free) begin
-          deferred <= '0;
+        if (live_free) begin
+          deferred <= deferred_second;
+          deferred_second <= '0;
+        end else if (free_second && !stale_free) begin
+          deferred <= deferred + deferred_second + 1'b1;
+          deferred_second <= '0;
+        end else if (free_third && !stale_free) begin
+          deferred_second <= deferred_second + 1'b1;
         end
         recover_count <= (recover_release ? '0 : recover_count) + frames_missed;
         if (frames_missed != '0) begin

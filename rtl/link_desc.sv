@@ -1,11 +1,11 @@
 // Receive descriptors: the frames held in the deskew buffer, oldest first
 //
-// The two oldest descriptors sit in the head registers, which the top and the read port
-// see directly, and the rest wait in a FIFO of DESC_DEPTH - 2 entries, each clocked only
-// on its own write. The frame being received joins the heads as soon as there is room
-// and is completed in place at its EOF; otherwise it goes into the FIFO when it closes.
-// A descriptor leaves when its last beat is sent or when the top discards it, and the
-// heads then move up, refilled from the FIFO or from the open frame.
+// The three oldest descriptors sit in the head registers, which the top and the read port
+// see directly, and the rest wait in a FIFO of DESC_DEPTH - 3 entries, each clocked only on
+// its own write. The frame being received joins the heads as soon as there is room and is
+// completed in place at its EOF; otherwise it goes into the FIFO when it closes. A
+// descriptor leaves when its last beat is sent or when the top discards it, and the heads
+// behind it move up, the free place refilled from the FIFO or from the open frame.
 module link_desc #(
   parameter int DESC_DEPTH = 32,
   localparam int COUNT_WIDTH = $clog2(DESC_DEPTH + 1)
@@ -40,7 +40,8 @@ module link_desc #(
   // state for the other units
   output logic [COUNT_WIDTH-1:0] held_count,
   output logic                   free_oldest,
-  output logic                   free_later,
+  output logic                   free_second,
+  output logic                   free_third,
   output logic                   head0_granted,
   output logic                   head0_issued,
   output logic [9:0]             head0_start,
@@ -53,6 +54,12 @@ module link_desc #(
   output logic                   head1_half,
   output logic [2:0]             head1_sof,
   output logic [2:0]             head1_eof,
+  output logic                   head2_granted,
+  output logic                   head2_issued,
+  output logic [8:0]             head2_start,
+  output logic                   head2_half,
+  output logic [2:0]             head2_sof,
+  output logic [2:0]             head2_eof,
 
   // heads to the merge
   output logic                   head0_valid,
@@ -66,10 +73,16 @@ module link_desc #(
   output logic                   head1_error,
   output logic [23:0]            head1_tx_time,
   output logic [23:0]            head1_stamp,
-  output logic [8:0]             head1_beats
+  output logic [8:0]             head1_beats,
+  output logic                   head2_valid,
+  output logic                   head2_done,
+  output logic                   head2_error,
+  output logic [23:0]            head2_tx_time,
+  output logic [23:0]            head2_stamp,
+  output logic [8:0]             head2_beats
 );
 
-  localparam int FIFO_DEPTH = DESC_DEPTH - 2;
+  localparam int FIFO_DEPTH = DESC_DEPTH - 3;
   localparam int POINTER_WIDTH = $clog2(FIFO_DEPTH);
   localparam int FILL_WIDTH = $clog2(FIFO_DEPTH + 1);
   localparam logic [POINTER_WIDTH-1:0] POINTER_LAST = POINTER_WIDTH'(FIFO_DEPTH - 1);
@@ -96,6 +109,7 @@ module link_desc #(
 
   head_t                    head0;
   head_t                    head1;
+  head_t                    head2;
   logic                     pop_pending;
   entry_t                   fifo [2**POINTER_WIDTH];
   logic [POINTER_WIDTH-1:0] fifo_read;
@@ -124,7 +138,7 @@ module link_desc #(
   assign tail = '{valid: 1'b1, open: !open_close, done: open_close, granted: 1'b0, issued: 1'b0, entry: tail_entry};
   assign fifo_head = '{valid: 1'b1, open: 1'b0, done: 1'b1, granted: 1'b0, issued: 1'b0, entry: fifo[fifo_read]};
 
-  assign open_in_head = (head0.valid && head0.open) || (head1.valid && head1.open);
+  assign open_in_head = (head0.valid && head0.open) || (head1.valid && head1.open) || (head2.valid && head2.open);
   assign tail_ready = open_valid && !open_in_head;
   assign refill_from_fifo = fifo_fill != '0;
   assign refill_from_tail = !refill_from_fifo && tail_ready;
@@ -138,60 +152,76 @@ module link_desc #(
     end
   end
 
-  // A grant in the cycle of a discard is applied first, and the discard then takes the
-  // oldest descriptor still not granted.
+  // Granted heads are always the oldest ones. A grant in the cycle of a discard is applied
+  // first, and the discard then takes the oldest descriptor still not granted.
   logic grant_head0;
   logic grant_head1;
+  logic grant_head2;
   logic granted0;
   logic granted1;
+  logic granted2;
   logic discard_head0;
   logic discard_head1;
+  logic discard_head2;
+  logic discard_any;
   logic pop_now;
   logic remove_head0;
   logic remove_head1;
+  logic remove_head2;
 
   assign grant_head0 = grant && head0.valid && !head0.granted;
-  assign grant_head1 = grant && head0.valid && head0.granted && head1.valid && !head1.granted;
+  assign grant_head1 = grant && head0.granted && head1.valid && !head1.granted;
+  assign grant_head2 = grant && head1.granted && head2.valid && !head2.granted;
   assign granted0 = head0.granted || grant_head0;
   assign granted1 = head1.granted || grant_head1;
+  assign granted2 = head2.granted || grant_head2;
   assign discard_head0 = discard && head0.valid && !granted0;
   assign discard_head1 = discard && granted0 && head1.valid && !granted1;
+  assign discard_head2 = discard && granted1 && head2.valid && !granted2;
+  assign discard_any = discard_head0 || discard_head1 || discard_head2;
 
   // A pop that meets a discard waits one cycle, so that the heads never need two FIFO entries at once
-  assign pop_now = (pop_request || pop_pending) && !discard_head0 && !discard_head1;
+  assign pop_now = (pop_request || pop_pending) && !discard_any;
   assign remove_head0 = pop_now || discard_head0;
   assign remove_head1 = discard_head1;
+  assign remove_head2 = discard_head2;
 
   // next heads
   head_t next0;
   head_t next1;
+  head_t next2;
   logic  take;
 
   always_comb begin
     next0 = head0;
     next1 = head1;
+    next2 = head2;
     next0.granted = granted0;
     next1.granted = granted1;
-    take = 1'b0;
+    next2.granted = granted2;
 
+    // the heads behind a removed one move up
     if (remove_head0) begin
-      if (head1.valid) begin
-        next0 = head1;
-        next0.granted = granted1;
-        next1 = refill;
-      end else begin
-        next0 = refill;
-        next1 = '0;
-      end
-      take = 1'b1;
+      next0 = next1;
+      next1 = next2;
+      next2 = '0;
     end else if (remove_head1) begin
-      next1 = refill;
-      take = 1'b1;
-    end else if (!head0.valid) begin
+      next1 = next2;
+      next2 = '0;
+    end else if (remove_head2) begin
+      next2 = '0;
+    end
+
+    // first free place refilled
+    take = 1'b0;
+    if (!next0.valid) begin
       next0 = refill;
       take = 1'b1;
-    end else if (!head1.valid) begin
+    end else if (!next1.valid) begin
       next1 = refill;
+      take = 1'b1;
+    end else if (!next2.valid) begin
+      next2 = refill;
       take = 1'b1;
     end
 
@@ -216,6 +246,16 @@ module link_desc #(
         next1.entry.eof_code = close_eof_code;
       end
     end
+    if (next2.open) begin
+      next2.entry.beats = open_beats;
+      if (open_close) begin
+        next2.open = 1'b0;
+        next2.done = 1'b1;
+        next2.entry.error = close_error;
+        next2.entry.half = close_half;
+        next2.entry.eof_code = close_eof_code;
+      end
+    end
 
     // all beats issued
     if (issued_set) begin
@@ -223,6 +263,8 @@ module link_desc #(
         next0.issued = 1'b1;
       end else if (next1.valid && !next1.issued) begin
         next1.issued = 1'b1;
+      end else if (next2.valid && !next2.issued) begin
+        next2.issued = 1'b1;
       end
     end
   end
@@ -230,20 +272,23 @@ module link_desc #(
   logic take_fifo;
   logic take_tail;
   logic push;
+  logic remove_any;
 
   assign take_fifo = take && refill_from_fifo;
   assign take_tail = take && refill_from_tail;
   assign push = open_close && tail_ready && !take_tail;
-  assign open_drop = (remove_head0 && head0.open) || (remove_head1 && head1.open);
+  assign remove_any = remove_head0 || remove_head1 || remove_head2;
+  assign open_drop = (remove_head0 && head0.open) || (remove_head1 && head1.open) || (remove_head2 && head2.open);
   assign free_oldest = remove_head0;
-  assign free_later = remove_head1;
+  assign free_second = remove_head1;
+  assign free_third = remove_head2;
 
   // control and heads
   logic control_clk;
 
   tpg_clock_gate u_gate (
     .clk         (clk),
-    .enable      (head0.valid || open_valid || store_start || grant || discard || pop_request || pop_pending),
+    .enable      (head0.valid || open_valid || store_start || grant || discard || pop_request || pop_pending || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (control_clk)
   );
@@ -252,6 +297,7 @@ module link_desc #(
     if (!rst_n) begin
       head0 <= '0;
       head1 <= '0;
+      head2 <= '0;
       pop_pending <= 1'b0;
       held_count <= '0;
       fifo_read <= '0;
@@ -260,8 +306,9 @@ module link_desc #(
     end else begin
       head0 <= next0;
       head1 <= next1;
+      head2 <= next2;
       pop_pending <= (pop_request || pop_pending) && !pop_now;
-      held_count <= held_count + COUNT_WIDTH'(store_start) - COUNT_WIDTH'(remove_head0) - COUNT_WIDTH'(remove_head1);
+      held_count <= held_count + COUNT_WIDTH'(store_start) - COUNT_WIDTH'(remove_any);
       if (take_fifo) begin
         fifo_read <= (fifo_read == POINTER_LAST) ? '0 : fifo_read + 1'b1;
       end
@@ -278,7 +325,7 @@ module link_desc #(
 
     tpg_clock_gate u_gate (
       .clk         (clk),
-      .enable      (push && (fifo_write == POINTER_WIDTH'(i))),
+      .enable      ((push && (fifo_write == POINTER_WIDTH'(i))) || !rst_n),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
@@ -301,14 +348,15 @@ module link_desc #(
     assign fifo[i] = '0;
   end
 
-  // outputs
+  // Outputs. The read port sees a grant in the cycle it arrives, so that a beat credited
+  // together with its grant is read as soon as the credit is in.
   assign head0_valid = head0.valid;
   assign head0_done = head0.done;
   assign head0_error = head0.entry.error;
   assign head0_tx_time = head0.entry.tx_time;
   assign head0_stamp = head0.entry.stamp;
   assign head0_beats = head0.entry.beats;
-  assign head0_granted = head0.granted;
+  assign head0_granted = granted0;
   assign head0_issued = head0.issued;
   assign head0_start = head0.entry.start;
   assign head0_half = head0.entry.half;
@@ -321,11 +369,24 @@ module link_desc #(
   assign head1_tx_time = head1.entry.tx_time;
   assign head1_stamp = head1.entry.stamp;
   assign head1_beats = head1.entry.beats;
-  assign head1_granted = head1.granted;
+  assign head1_granted = granted1;
   assign head1_issued = head1.issued;
   assign head1_start = head1.entry.start[8:0];
   assign head1_half = head1.entry.half;
   assign head1_sof = head1.entry.sof_code;
   assign head1_eof = head1.entry.eof_code;
+
+  assign head2_valid = head2.valid;
+  assign head2_done = head2.done;
+  assign head2_error = head2.entry.error;
+  assign head2_tx_time = head2.entry.tx_time;
+  assign head2_stamp = head2.entry.stamp;
+  assign head2_beats = head2.entry.beats;
+  assign head2_granted = granted2;
+  assign head2_issued = head2.issued;
+  assign head2_start = head2.entry.start[8:0];
+  assign head2_half = head2.entry.half;
+  assign head2_sof = head2.entry.sof_code;
+  assign head2_eof = head2.entry.eof_code;
 
 endmodule

@@ -19,7 +19,7 @@ module link_rx_crc (
 
   tpg_clock_gate u_gate (
     .clk         (clk),
-    .enable      (check_start || check_update || check_end),
+    .enable      (check_start || check_update || check_end || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (crc_clk)
   );

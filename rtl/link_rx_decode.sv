@@ -320,7 +320,7 @@ module link_rx_decode (
       frame_age <= '0;
       data_count <= '0;
     end else begin
-      if (sof_start) begin
+      if (sof_start || !rst_n) begin
         frame_open <= 1'b1;
         frame_age <= 11'd1;
         data_count <= '0;
@@ -330,7 +330,7 @@ module link_rx_decode (
         data_count <= '0;
       end else if (frame_open) begin
         frame_age <= frame_age + 11'd1;
-        if (data_accept) begin
+        if (data_accept || !rst_n) begin
           data_count <= data_count + 10'd1;
         end
       end
@@ -367,7 +367,7 @@ module link_rx_decode (
 
   tpg_clock_gate u_word_gate (
     .clk         (clk),
-    .enable      (data_accept),
+    .enable      (data_accept || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (word_clk)
   );
@@ -398,7 +398,7 @@ module link_rx_decode (
 
   tpg_clock_gate u_time_gate (
     .clk         (clk),
-    .enable      (time_load),
+    .enable      (time_load || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (time_clk)
   );
@@ -417,7 +417,7 @@ module link_rx_decode (
 
   tpg_clock_gate u_sof_gate (
     .clk         (clk),
-    .enable      (sof_start),
+    .enable      (sof_start || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (sof_clk)
   );
@@ -467,7 +467,7 @@ module link_rx_decode (
 
   tpg_clock_gate u_marker_gate (
     .clk         (clk),
-    .enable      (marker_load),
+    .enable      (marker_load || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (marker_clk)
   );
@@ -484,7 +484,7 @@ module link_rx_decode (
 
   tpg_clock_gate u_latency_gate (
     .clk         (clk),
-    .enable      (marker_good),
+    .enable      (marker_good || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (latency_clk)
   );

@@ -1,9 +1,10 @@
 // Receive read: granted frames out of the deskew buffer, one beat per credit
 //
-// The oldest granted head that has not been read yet starts as soon as it is done and a
-// credit is in hand, so its first beat is addressed straight from the head registers. The
-// read data is captured at the macro's pins, then registered at the partition edge with
-// its sideband. The descriptor is popped as its last beat enters the output register.
+// Up to three heads may be granted, and the oldest one that has not been read yet starts
+// as soon as it is done and a credit is in hand, so its first beat is addressed straight
+// from the head registers. The read data is captured at the macro's pins, then registered
+// at the partition edge with its sideband. The descriptor is popped as its last beat enters
+// the output register.
 module link_rx_read (
   input  logic        clk,
   input  logic        rst_n,
@@ -33,6 +34,16 @@ module link_rx_read (
   input  logic [2:0]  head1_eof,
   input  logic [8:0]  head1_start,
   input  logic [8:0]  head1_beats,
+  input  logic        head2_valid,
+  input  logic        head2_done,
+  input  logic        head2_granted,
+  input  logic        head2_issued,
+  input  logic        head2_error,
+  input  logic        head2_half,
+  input  logic [2:0]  head2_sof,
+  input  logic [2:0]  head2_eof,
+  input  logic [8:0]  head2_start,
+  input  logic [8:0]  head2_beats,
   output logic        issued_set,
   output logic        pop_request,
 
@@ -82,6 +93,7 @@ module link_rx_read (
 
   // next frame to read
   logic       second;
+  logic       third;
   logic       start_ready;
   logic       start_error;
   logic       start_half;
@@ -95,20 +107,41 @@ module link_rx_read (
   logic       start_last;
   logic       next_last;
 
-  assign second = head0_issued;
-  assign start_ready = second ? (head1_valid && head1_granted && !head1_issued && head1_done)
-                              : (head0_valid && head0_granted && head0_done);
-  assign start_error = second ? head1_error : head0_error;
-  assign start_half = second ? head1_half : head0_half;
-  assign start_sof = second ? head1_sof : head0_sof;
-  assign start_eof = second ? head1_eof : head0_eof;
-  assign start_address = second ? head1_start : head0_start;
-  assign start_beats = second ? head1_beats : head0_beats;
+  assign second = head0_issued && !head1_issued;
+  assign third = head0_issued && head1_issued;
 
-  // A credit is used from the count and never straight from its edge register. A beat of a
-  // frame that is ready then reaches rd_* five cycles after its credit at the port, which
-  // is the delay the merge's select is built for.
-  assign has_credit = credit_count != '0;
+  always_comb begin
+    if (third) begin
+      start_ready = head2_valid && head2_granted && !head2_issued && head2_done;
+      start_error = head2_error;
+      start_half = head2_half;
+      start_sof = head2_sof;
+      start_eof = head2_eof;
+      start_address = head2_start;
+      start_beats = head2_beats;
+    end else if (second) begin
+      start_ready = head1_valid && head1_granted && head1_done;
+      start_error = head1_error;
+      start_half = head1_half;
+      start_sof = head1_sof;
+      start_eof = head1_eof;
+      start_address = head1_start;
+      start_beats = head1_beats;
+    end else begin
+      start_ready = head0_valid && head0_granted && head0_done;
+      start_error = head0_error;
+      start_half = head0_half;
+      start_sof = head0_sof;
+      start_eof = head0_eof;
+      start_address = head0_start;
+      start_beats = head0_beats;
+    end
+  end
+
+  // A credit is used in the cycle it arrives, and the grants that come with it count at once,
+  // so a beat credited in cycle c at the top is read here in c + 2 if its frame is done. The
+  // merge's order of beats and its argument for the hidden frame rest on that delay.
+  assign has_credit = (credit_count != '0) || credit;
   assign start_read = !reading && start_ready && has_credit;
   assign next_read = reading && has_credit;
   assign start_last = start_beats == 9'd1;
@@ -120,7 +153,7 @@ module link_rx_read (
 
   tpg_clock_gate u_gate (
     .clk         (clk),
-    .enable      (credit || head0_granted || head1_granted || reading || issue_valid || capture_valid || rd_valid),
+    .enable      (credit || head0_granted || head1_granted || head2_granted || reading || issue_valid || capture_valid || rd_valid || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (ram_clk)
   );

@@ -68,7 +68,7 @@ module link_rx_write #(
 
   tpg_clock_gate u_gate (
     .clk         (clk),
-    .enable      (frame_sof || storing),
+    .enable      (frame_sof || storing || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (ram_clk)
   );

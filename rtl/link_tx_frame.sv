@@ -304,7 +304,7 @@ module link_tx_frame #(
 
   tpg_clock_gate u_gate (
     .clk         (clk),
-    .enable      (present || inflight || head_valid),
+    .enable      (present || inflight || head_valid || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (frame_clk)
   );

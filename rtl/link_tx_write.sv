@@ -72,7 +72,7 @@ module link_tx_write #(
 
   tpg_clock_gate u_gate (
     .clk         (clk),
-    .enable      (beat_valid),
+    .enable      (beat_valid || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (ram_clk)
   );
@@ -113,14 +113,14 @@ module link_tx_write #(
 
     tpg_clock_gate u_head_gate (
       .clk         (clk),
-      .enable      (beat_valid && beat_first && (frame_write[FRAME_WIDTH-1:0] == FRAME_WIDTH'(i))),
+      .enable      ((beat_valid && beat_first && (frame_write[FRAME_WIDTH-1:0] == FRAME_WIDTH'(i))) || !rst_n),
       .test_enable (scan_en),
       .gated_clk   (head_clk)
     );
 
     tpg_clock_gate u_tail_gate (
       .clk         (clk),
-      .enable      (beat_valid && beat_last && (frame_write[FRAME_WIDTH-1:0] == FRAME_WIDTH'(i))),
+      .enable      ((beat_valid && beat_last && (frame_write[FRAME_WIDTH-1:0] == FRAME_WIDTH'(i))) || !rst_n),
       .test_enable (scan_en),
       .gated_clk   (tail_clk)
     );

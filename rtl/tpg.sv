@@ -151,6 +151,11 @@ module tpg (
   logic [23:0] head1_tx_time [LINKS];
   logic [23:0] head1_stamp [LINKS];
   logic [8:0]  head1_beats [LINKS];
+  logic [3:0]  head2_valid;
+  logic [3:0]  head2_done;
+  logic [23:0] head2_tx_time [LINKS];
+  logic [23:0] head2_stamp [LINKS];
+  logic [8:0]  head2_beats [LINKS];
   logic [3:0]  rd_valid;
   logic [63:0] rd_data [LINKS];
   logic [3:0]  rd_first;
@@ -351,6 +356,11 @@ module tpg (
     .head1_tx_time   (head1_tx_time),
     .head1_stamp     (head1_stamp),
     .head1_beats     (head1_beats),
+    .head2_valid     (head2_valid),
+    .head2_done      (head2_done),
+    .head2_tx_time   (head2_tx_time),
+    .head2_stamp     (head2_stamp),
+    .head2_beats     (head2_beats),
     .rd_valid        (rd_valid),
     .rd_data         (rd_data),
     .rd_first        (rd_first),
@@ -425,6 +435,12 @@ module tpg (
     .head1_tx_time          (head1_tx_time[0]),
     .head1_stamp            (head1_stamp[0]),
     .head1_beats            (head1_beats[0]),
+    .head2_valid            (head2_valid[0]),
+    .head2_done             (head2_done[0]),
+    .head2_error            (),
+    .head2_tx_time          (head2_tx_time[0]),
+    .head2_stamp            (head2_stamp[0]),
+    .head2_beats            (head2_beats[0]),
     .merge_grant            (merge_grant[0]),
     .merge_discard          (merge_discard[0]),
     .merge_credit           (merge_credit[0]),
@@ -490,6 +506,12 @@ module tpg (
     .head1_tx_time          (head1_tx_time[1]),
     .head1_stamp            (head1_stamp[1]),
     .head1_beats            (head1_beats[1]),
+    .head2_valid            (head2_valid[1]),
+    .head2_done             (head2_done[1]),
+    .head2_error            (),
+    .head2_tx_time          (head2_tx_time[1]),
+    .head2_stamp            (head2_stamp[1]),
+    .head2_beats            (head2_beats[1]),
     .merge_grant            (merge_grant[1]),
     .merge_discard          (merge_discard[1]),
     .merge_credit           (merge_credit[1]),
@@ -555,6 +577,12 @@ module tpg (
     .head1_tx_time          (head1_tx_time[2]),
     .head1_stamp            (head1_stamp[2]),
     .head1_beats            (head1_beats[2]),
+    .head2_valid            (head2_valid[2]),
+    .head2_done             (head2_done[2]),
+    .head2_error            (),
+    .head2_tx_time          (head2_tx_time[2]),
+    .head2_stamp            (head2_stamp[2]),
+    .head2_beats            (head2_beats[2]),
     .merge_grant            (merge_grant[2]),
     .merge_discard          (merge_discard[2]),
     .merge_credit           (merge_credit[2]),
@@ -620,6 +648,12 @@ module tpg (
     .head1_tx_time          (head1_tx_time[3]),
     .head1_stamp            (head1_stamp[3]),
     .head1_beats            (head1_beats[3]),
+    .head2_valid            (head2_valid[3]),
+    .head2_done             (head2_done[3]),
+    .head2_error            (),
+    .head2_tx_time          (head2_tx_time[3]),
+    .head2_stamp            (head2_stamp[3]),
+    .head2_beats            (head2_beats[3]),
     .merge_grant            (merge_grant[3]),
     .merge_discard          (merge_discard[3]),
     .merge_credit           (merge_credit[3]),

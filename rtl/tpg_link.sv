@@ -50,7 +50,7 @@ module tpg_link #(
   output logic        link_marker_valid,
   output logic [23:0] link_marker_latency,
 
-  // two oldest descriptors to the merge
+  // three oldest descriptors to the merge
   output logic        head0_valid,
   output logic        head0_done,
   output logic        head0_error,
@@ -63,6 +63,12 @@ module tpg_link #(
   output logic [23:0] head1_tx_time,
   output logic [23:0] head1_stamp,
   output logic [8:0]  head1_beats,
+  output logic        head2_valid,
+  output logic        head2_done,
+  output logic        head2_error,
+  output logic [23:0] head2_tx_time,
+  output logic [23:0] head2_stamp,
+  output logic [8:0]  head2_beats,
 
   // read control from the merge
   input  logic        merge_grant,
@@ -97,7 +103,9 @@ module tpg_link #(
 
   assign scan_out = '0;
 
-  // reset
+  // Reset. Every clock gate in the partition is also open while rst_n is low. A synchronizer
+  // that powers up low gives no reset edge, and the registers behind a closed gate would
+  // otherwise keep their power-up state after reset.
   logic rst_n;
 
   tpg_reset_sync u_reset_sync (
@@ -237,7 +245,8 @@ module tpg_link #(
   logic [8:0]             rx_write_address;
   logic [63:0]            rx_write_data;
   logic                   free_oldest;
-  logic                   free_later;
+  logic                   free_second;
+  logic                   free_third;
   logic                   pop_request;
   logic                   issued_set;
   logic                   head0_granted;
@@ -252,6 +261,12 @@ module tpg_link #(
   logic                   head1_half;
   logic [2:0]             head1_sof;
   logic [2:0]             head1_eof;
+  logic                   head2_granted;
+  logic                   head2_issued;
+  logic [8:0]             head2_start;
+  logic                   head2_half;
+  logic [2:0]             head2_sof;
+  logic [2:0]             head2_eof;
 
   assign buffer_empty = held_count == '0;
 
@@ -316,7 +331,8 @@ module tpg_link #(
     .issued_set     (issued_set),
     .held_count     (held_count),
     .free_oldest    (free_oldest),
-    .free_later     (free_later),
+    .free_second    (free_second),
+    .free_third     (free_third),
     .head0_granted  (head0_granted),
     .head0_issued   (head0_issued),
     .head0_start    (head0_start),
@@ -329,6 +345,12 @@ module tpg_link #(
     .head1_half     (head1_half),
     .head1_sof      (head1_sof),
     .head1_eof      (head1_eof),
+    .head2_granted  (head2_granted),
+    .head2_issued   (head2_issued),
+    .head2_start    (head2_start),
+    .head2_half     (head2_half),
+    .head2_sof      (head2_sof),
+    .head2_eof      (head2_eof),
     .head0_valid    (head0_valid),
     .head0_done     (head0_done),
     .head0_error    (head0_error),
@@ -340,7 +362,13 @@ module tpg_link #(
     .head1_error    (head1_error),
     .head1_tx_time  (head1_tx_time),
     .head1_stamp    (head1_stamp),
-    .head1_beats    (head1_beats)
+    .head1_beats    (head1_beats),
+    .head2_valid    (head2_valid),
+    .head2_done     (head2_done),
+    .head2_error    (head2_error),
+    .head2_tx_time  (head2_tx_time),
+    .head2_stamp    (head2_stamp),
+    .head2_beats    (head2_beats)
   );
 
   // receive read
@@ -374,6 +402,16 @@ module tpg_link #(
     .head1_eof     (head1_eof),
     .head1_start   (head1_start),
     .head1_beats   (head1_beats),
+    .head2_valid   (head2_valid),
+    .head2_done    (head2_done),
+    .head2_granted (head2_granted),
+    .head2_issued  (head2_issued),
+    .head2_error   (head2_error),
+    .head2_half    (head2_half),
+    .head2_sof     (head2_sof),
+    .head2_eof     (head2_eof),
+    .head2_start   (head2_start),
+    .head2_beats   (head2_beats),
     .issued_set    (issued_set),
     .pop_request   (pop_request),
     .ram_clk       (rx_read_clk),
@@ -530,7 +568,8 @@ module tpg_link #(
     .frame_received         (frame_sof),
     .frame_stored           (store_start),
     .free_oldest            (free_oldest),
-    .free_later             (free_later),
+    .free_second            (free_second),
+    .free_third             (free_third),
     .held_count             (held_count),
     .r_rdy_sent             (r_rdy_sent),
     .bb_scs_sent            (bb_scs_sent),

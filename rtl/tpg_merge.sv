@@ -1,7 +1,7 @@
 // Merge: received frames back onto sw_out in transmit order
 //
 // Each link offers its oldest descriptor not yet granted or discarded, found by comparing
-// the two heads with the transmit times of the frames already granted or discarded there.
+// its three heads with the transmit times of the frames already granted or discarded there.
 // The four candidates are ordered in a pipeline (pairwise signed comparisons and release
 // checks in one stage, selection in the next), and the earliest is granted once due.
 // Credits go out one frame at a time in grant order, a few ahead of a frame that is still
@@ -31,6 +31,11 @@ module tpg_merge (
   input  logic [23:0] head1_tx_time [4],
   input  logic [23:0] head1_stamp [4],
   input  logic [8:0]  head1_beats [4],
+  input  logic [3:0]  head2_valid,
+  input  logic [3:0]  head2_done,
+  input  logic [23:0] head2_tx_time [4],
+  input  logic [23:0] head2_stamp [4],
+  input  logic [8:0]  head2_beats [4],
 
   // read beats from the partitions
   input  logic [3:0]  rd_valid,
@@ -62,8 +67,8 @@ module tpg_merge (
   output logic        event_discarded
 );
 
-  // Room for beats: the FIFO and the output register. A credit holds a slot for eight
-  // cycles, so twelve slots carry one beat a cycle with four to spare.
+  // Room for beats: the FIFO and the output register. A credit holds a slot for seven
+  // cycles, so twelve slots carry one beat a cycle with five to spare.
   localparam int FIFO_DEPTH = 11;
   localparam logic [4:0] SLOTS = 5'd12;
   localparam logic [3:0] LAST_SLOT = 4'(FIFO_DEPTH - 1);
@@ -88,30 +93,38 @@ module tpg_merge (
   // input registers
   logic [3:0]  valid0_in;
   logic [3:0]  valid1_in;
+  logic [3:0]  valid2_in;
   logic [3:0]  done0_in;
   logic [3:0]  done1_in;
+  logic [3:0]  done2_in;
   logic [23:0] time0_in [4];
   logic [23:0] time1_in [4];
+  logic [23:0] time2_in [4];
   logic [23:0] stamp0_in [4];
   logic [23:0] stamp1_in [4];
+  logic [23:0] stamp2_in [4];
   logic [8:0]  beats0_in [4];
   logic [8:0]  beats1_in [4];
+  logic [8:0]  beats2_in [4];
   logic [3:0]  rd_valid_in;
   beat_t       rd_beat_in [4];
 
   // frames granted or discarded and still shown by the partition
-  logic [1:0]  entry_valid [4];
-  logic [23:0] entry_time [4][2];
-  logic [1:0]  entry_in_head0 [4];
-  logic [1:0]  entry_in_head1 [4];
+  logic [2:0]  entry_valid [4];
+  logic [23:0] entry_time [4][3];
+  logic [2:0]  entry_in_head0 [4];
+  logic [2:0]  entry_in_head1 [4];
+  logic [2:0]  entry_in_head2 [4];
   logic [3:0]  entry_free;
-  logic        entry_slot [4];
+  logic [1:0]  entry_slot [4];
 
   // candidate, one per link
   logic [3:0]  seen0;
   logic [3:0]  seen1;
+  logic [3:0]  seen2;
   logic [3:0]  taken0;
   logic [3:0]  taken1;
+  logic [3:0]  taken2;
   logic [3:0]  candidate_next;
   logic [3:0]  hidden_next;
   logic [3:0]  candidate_valid;
@@ -124,11 +137,10 @@ module tpg_merge (
 
   // order and release stage
   logic [12:0] offset_guard [4];
-  logic [23:0] age [4];
+  logic [3:0]  due_now;
+  logic [3:0]  expired_now;
   logic [23:0] order_difference [6];
   logic [5:0]  goes_first;
-  logic [5:0]  lower_close;
-  logic [5:0]  upper_close;
   logic [3:0]  ranked;
   logic [3:0]  hidden;
   logic [3:0]  due;
@@ -141,8 +153,7 @@ module tpg_merge (
   // decision
   logic [3:0]  in_order;
   logic [3:0]  first_of [4];
-  logic [3:0]  close_to [4];
-  logic [3:0]  clear;
+  logic        clear;
   logic [3:0]  winner;
   logic [1:0]  winner_link;
   logic [3:0]  discard_need;
@@ -155,10 +166,10 @@ module tpg_merge (
   // grant queue and credits
   logic        queue0_valid;
   logic [1:0]  queue0_link;
-  logic        queue0_slot;
+  logic [1:0]  queue0_slot;
   logic        queue1_valid;
   logic [1:0]  queue1_link;
-  logic        queue1_slot;
+  logic [1:0]  queue1_slot;
   logic [8:0]  credited;
   logic [8:0]  credited_next;
   logic        queue0_active;
@@ -168,12 +179,16 @@ module tpg_merge (
   logic        target_available;
   logic        queue0_in_head0;
   logic        queue0_in_head1;
+  logic        queue0_in_head2;
   logic        queue0_done0;
   logic        queue0_done1;
+  logic        queue0_done2;
   logic [8:0]  queue0_beats0;
   logic [8:0]  queue0_beats1;
+  logic [8:0]  queue0_beats2;
   logic [8:0]  queue0_limit0;
   logic [8:0]  queue0_limit1;
+  logic [8:0]  queue0_limit2;
   logic        queue0_finished;
   logic        queue0_short;
   logic [3:0]  in_flight;
@@ -199,7 +214,7 @@ module tpg_merge (
 
   // Clock gate, open while frames are held or beats are on their way, and in reset so that
   // the registers behind it are reset at the first edge
-  assign unit_enable = (|valid0_in) || (|valid1_in) || queue0_valid || (|entry_valid[0]) || (|entry_valid[1]) || (|entry_valid[2]) || (|entry_valid[3])
+  assign unit_enable = (|valid0_in) || (|valid1_in) || (|valid2_in) || queue0_valid || (|entry_valid[0]) || (|entry_valid[1]) || (|entry_valid[2]) || (|entry_valid[3])
                      || (in_flight != 4'd0) || (|rd_valid_in) || !fifo_empty || sw_out_valid
                      || (|merge_grant) || (|merge_discard) || (|merge_credit) || event_frame_out || event_discarded || !core_rst_n;
 
@@ -216,10 +231,12 @@ module tpg_merge (
       awake <= 1'b0;
       valid0_in <= '0;
       valid1_in <= '0;
+      valid2_in <= '0;
     end else begin
       awake <= unit_enable;
       valid0_in <= head0_valid;
       valid1_in <= head1_valid;
+      valid2_in <= head2_valid;
     end
   end
 
@@ -235,13 +252,17 @@ module tpg_merge (
   always_ff @(posedge gated_clk) begin
     done0_in <= head0_done;
     done1_in <= head1_done;
+    done2_in <= head2_done;
     for (int link = 0; link < 4; link++) begin
       time0_in[link] <= head0_tx_time[link];
       time1_in[link] <= head1_tx_time[link];
+      time2_in[link] <= head2_tx_time[link];
       stamp0_in[link] <= head0_stamp[link];
       stamp1_in[link] <= head1_stamp[link];
+      stamp2_in[link] <= head2_stamp[link];
       beats0_in[link] <= head0_beats[link];
       beats1_in[link] <= head1_beats[link];
+      beats2_in[link] <= head2_beats[link];
       rd_beat_in[link] <= '{
         data:  rd_data[link],
         first: rd_first[link],
@@ -254,22 +275,27 @@ module tpg_merge (
     end
   end
 
-  // Candidate per link: the oldest head that is neither granted nor discarded
+  // Candidate per link: the oldest head that is neither granted nor discarded. Taken heads
+  // are always the oldest ones shown.
   assign seen0 = valid0_in & {4{awake}};
   assign seen1 = valid1_in & {4{awake}};
+  assign seen2 = valid2_in & {4{awake}};
 
   for (genvar link = 0; link < 4; link++) begin : g_candidate
-    for (genvar slot = 0; slot < 2; slot++) begin : g_slot
+    for (genvar slot = 0; slot < 3; slot++) begin : g_slot
       assign entry_in_head0[link][slot] = entry_valid[link][slot] && seen0[link] && (entry_time[link][slot] == time0_in[link]);
       assign entry_in_head1[link][slot] = entry_valid[link][slot] && seen1[link] && (entry_time[link][slot] == time1_in[link]);
+      assign entry_in_head2[link][slot] = entry_valid[link][slot] && seen2[link] && (entry_time[link][slot] == time2_in[link]);
     end
 
     assign taken0[link] = |entry_in_head0[link];
     assign taken1[link] = |entry_in_head1[link];
-    assign candidate_next[link] = (seen0[link] && !taken0[link]) || (seen0[link] && seen1[link] && !taken1[link]);
-    assign hidden_next[link] = seen0[link] && seen1[link] && taken0[link] && taken1[link];
+    assign taken2[link] = |entry_in_head2[link];
+    assign candidate_next[link] = (seen0[link] && !taken0[link]) || (seen1[link] && taken0[link] && !taken1[link])
+                                || (seen2[link] && taken1[link] && !taken2[link]);
+    assign hidden_next[link] = taken0[link] && taken1[link] && taken2[link];
     assign entry_free[link] = !(&entry_valid[link]);
-    assign entry_slot[link] = entry_valid[link][0];
+    assign entry_slot[link] = !entry_valid[link][0] ? 2'd0 : (!entry_valid[link][1] ? 2'd1 : 2'd2);
   end
 
   always_ff @(posedge gated_clk or negedge core_rst_n) begin
@@ -289,11 +315,16 @@ module tpg_merge (
         candidate_stamp[link] <= stamp0_in[link];
         candidate_beats[link] <= beats0_in[link];
         candidate_done[link] <= done0_in[link];
-      end else begin
+      end else if (!taken1[link]) begin
         candidate_time[link] <= time1_in[link];
         candidate_stamp[link] <= stamp1_in[link];
         candidate_beats[link] <= beats1_in[link];
         candidate_done[link] <= done1_in[link];
+      end else begin
+        candidate_time[link] <= time2_in[link];
+        candidate_stamp[link] <= stamp2_in[link];
+        candidate_beats[link] <= beats2_in[link];
+        candidate_done[link] <= done2_in[link];
       end
     end
   end
@@ -302,32 +333,64 @@ module tpg_merge (
     assign candidate_empty[link] = candidate_beats[link] == 9'd0;
   end
 
-  // Age of each candidate in the partitions' local time, which runs two cycles behind
-  // time_now. It is taken a cycle ahead of its use, so it is time_now - 1 - stamp.
-  for (genvar link = 0; link < 4; link++) begin : g_release
-    assign offset_guard[link] = {1'b0, offset[link]} + {5'd0, cfg_guard};
-    assign age[link] = time_now + ~candidate_stamp[link];
+  // Carry out of a + b + carry, from a tree of generate and propagate pairs five levels deep.
+  // The synthesis keeps a carry chain written bit by bit, and a chain through 24 bits was the
+  // longest path of the top.
+  function automatic logic carry_out(input logic [23:0] a, input logic [23:0] b, input logic carry);
+    logic [31:0] generated;
+    logic [31:0] propagated;
+    generated = {8'd0, a & b};
+    propagated = {8'hFF, a | b};
+    generated[0] = generated[0] | (propagated[0] & carry);
+    for (int span = 1; span < 32; span = span * 2) begin
+      for (int low = 0; low < 32; low = low + 2 * span) begin
+        generated[low] = generated[low + span] | (propagated[low + span] & generated[low]);
+        propagated[low] = propagated[low + span] & propagated[low];
+      end
+    end
+    return generated[0];
+  endfunction
+
+  // Whether a + b + c + carry holds one more multiple of 2^24 than a + b, whose carry out is
+  // given as base_carry. A row of full adders gives a sum word and a carry word, the carry tree
+  // adds them below bit 24, and the multiples are the top carry word bit plus that carry.
+  function automatic logic carries_past(input logic [23:0] a, input logic [23:0] b, input logic [23:0] c,
+                                        input logic carry, input logic base_carry);
+    logic [23:0] sum_word;
+    logic [23:0] carry_word;
+    logic        low_carry;
+    sum_word = a ^ b ^ c;
+    carry_word = (a & b) | (a & c) | (b & c);
+    low_carry = carry_out(sum_word, {carry_word[22:0], 1'b0}, carry);
+    return base_carry ? (carry_word[23] && low_carry) : (carry_word[23] != low_carry);
+  endfunction
+
+  // Release and expiry of each candidate. Its age in the partitions' local time, which runs
+  // two cycles behind time_now, is time_now - 1 - stamp modulo 2^24, taken a cycle ahead of
+  // its use. It is due when the age is at least offset plus GUARD and expired when it is above
+  // HOLD_TIME, both compared unsigned. Each compare is the carry of one three-input sum,
+  // time_now + ~stamp + ~bound (+ 1 for the due check), less the wrap of time_now + ~stamp.
+  //
+  // Offset plus GUARD is registered, so it follows a new offset or GUARD a cycle late. That can
+  // move a release by one cycle in the cycle an offset changes, inside the guard's margin.
+  always_ff @(posedge gated_clk) begin
+    for (int link = 0; link < 4; link++) begin
+      offset_guard[link] <= {1'b0, offset[link]} + {5'd0, cfg_guard};
+    end
   end
 
-  // True when later - earlier is 1 to 9, modulo 2^24. The sum later + ~earlier must then be 0
-  // to 8, and we check that without a carry chain: its bits above bit 3 are all zero exactly
-  // when each one's carry in, which is then the OR of the two bits below, equals its own XOR.
-  function automatic logic within_nine(input logic [23:0] later, input logic [23:0] earlier);
-    logic [23:0] addend;
-    logic [4:0]  low;
-    logic        upper_zero;
-    addend = ~earlier;
-    low = {1'b0, later[3:0]} + {1'b0, addend[3:0]};
-    upper_zero = (later[4] ^ addend[4]) == low[4];
-    for (int position = 4; position < 23; position++) begin
-      upper_zero = upper_zero && ((later[position + 1] ^ addend[position + 1]) == (later[position] | addend[position]));
-    end
-    return upper_zero && (low[3:0] <= 4'd8);
-  endfunction
+  for (genvar link = 0; link < 4; link++) begin : g_release
+    logic [23:0] stamp_inverse;
+    logic        above_stamp;
+
+    assign stamp_inverse = ~candidate_stamp[link];
+    assign above_stamp = carry_out(time_now, stamp_inverse, 1'b0);
+    assign due_now[link] = carries_past(time_now, stamp_inverse, ~{11'd0, offset_guard[link]}, 1'b1, above_stamp);
+    assign expired_now[link] = carries_past(time_now, stamp_inverse, ~{1'b0, cfg_hold_time}, 1'b0, above_stamp);
+  end
 
   // Pairs in the order (0,1) (0,2) (0,3) (1,2) (1,3) (2,3). A bit is set when the lower link
   // of its pair goes first, and ties go to the lower link, so that exactly one candidate wins.
-  // The close bits mark a lower link whose time is 1 to 9 cycles after its partner's, or the reverse.
   assign order_difference[0] = candidate_time[0] + ~candidate_time[1];
   assign order_difference[1] = candidate_time[0] + ~candidate_time[2];
   assign order_difference[2] = candidate_time[0] + ~candidate_time[3];
@@ -338,8 +401,6 @@ module tpg_merge (
   always_ff @(posedge gated_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       goes_first <= '0;
-      lower_close <= '0;
-      upper_close <= '0;
       ranked <= '0;
       hidden <= '0;
       due <= '0;
@@ -348,22 +409,8 @@ module tpg_merge (
       for (int pair = 0; pair < 6; pair++) begin
         goes_first[pair] <= order_difference[pair][23];
       end
-      for (int link = 0; link < 4; link++) begin
-        due[link] <= age[link] >= {11'd0, offset_guard[link]};
-        expired[link] <= age[link] > {1'b0, cfg_hold_time};
-      end
-      lower_close[0] <= within_nine(candidate_time[0], candidate_time[1]);
-      lower_close[1] <= within_nine(candidate_time[0], candidate_time[2]);
-      lower_close[2] <= within_nine(candidate_time[0], candidate_time[3]);
-      lower_close[3] <= within_nine(candidate_time[1], candidate_time[2]);
-      lower_close[4] <= within_nine(candidate_time[1], candidate_time[3]);
-      lower_close[5] <= within_nine(candidate_time[2], candidate_time[3]);
-      upper_close[0] <= within_nine(candidate_time[1], candidate_time[0]);
-      upper_close[1] <= within_nine(candidate_time[2], candidate_time[0]);
-      upper_close[2] <= within_nine(candidate_time[3], candidate_time[0]);
-      upper_close[3] <= within_nine(candidate_time[2], candidate_time[1]);
-      upper_close[4] <= within_nine(candidate_time[3], candidate_time[1]);
-      upper_close[5] <= within_nine(candidate_time[3], candidate_time[2]);
+      due <= due_now;
+      expired <= expired_now;
       ranked <= candidate_valid & ~acted;
       hidden <= candidate_hidden;
     end
@@ -418,19 +465,24 @@ module tpg_merge (
     assign winner[link] = in_order[link] && !(|(in_order & first_of[link]));
   end
 
-  // A member link whose two heads are both taken may hold a third frame that we cannot see,
-  // and that frame can go before the winner. It cannot when the winner was sent less than ten
-  // cycles after the last frame taken there. The far end's start chain takes four cycles from
-  // one TIME word taken to the next start at a framer, so transmit times are at least five
-  // cycles apart and no frame fits between the two.
-  assign close_to[0] = {lower_close[2], lower_close[1], lower_close[0], 1'b0};
-  assign close_to[1] = {lower_close[4], lower_close[3], 1'b0, upper_close[0]};
-  assign close_to[2] = {lower_close[5], 1'b0, upper_close[3], upper_close[1]};
-  assign close_to[3] = {1'b0, upper_close[5], upper_close[4], upper_close[2]};
-
-  for (genvar link = 0; link < 4; link++) begin : g_clear
-    assign clear[link] = !(|(hidden & member & ~close_to[link]));
-  end
+  // A member link whose three shown heads are all taken may hold a fourth frame that we
+  // cannot see yet and that could go before the winner, so nothing is granted until the
+  // link's heads move up. With three granted heads F1, F2, F3 and frames of at least 3 beats,
+  // the wait costs no more than the one idle cycle allowed between frames on sw_out:
+  //  - A grant needs the second place of the queue free, so at most one granted frame still
+  //    takes credits, and F1 and F2 have all of theirs.
+  //  - A credit decided in cycle c is read in the partition in c + 2 once its frame is done,
+  //    and a frame whose last beat is read in cycle r leaves our view in r + 4 (capture and
+  //    pop, head registers, input registers). With F1 read out in r, the frame behind F3 is
+  //    ranked in r + 6, granted and credited at once, and its first beat is read in r + 8.
+  //  - F2 and F3 follow F1 with at least 6 beats, one a cycle, so F3 ends in r + 6 or later,
+  //    and a start in r + 8 leaves one idle cycle at most.
+  // A discarded head leaves our view four cycles after the discard, and heads are taken in
+  // order at least three cycles apart, so a discarded head can only be the third, behind two
+  // granted ones. Then only F2 follows F1, and the next frame can start up to 4 idle cycles
+  // after F2. A truncated F2 or F3 of one or two beats adds an idle cycle for each beat below
+  // three.
+  assign clear = !(|(hidden & member));
 
   always_comb begin
     winner_link = 2'd0;
@@ -452,7 +504,7 @@ module tpg_merge (
 
   // A grant waits for a free place in the queue, which keeps the credit checks off its path
   assign queue_space = !queue1_valid;
-  assign grant_fire = trunk_formed && !any_stale && (|(winner & clear)) && (due_held[winner_link] || due[winner_link])
+  assign grant_fire = trunk_formed && !any_stale && (|winner) && clear && (due_held[winner_link] || due[winner_link])
                     && !candidate_empty[winner_link] && !discard_need[winner_link] && entry_free[winner_link] && queue_space;
   assign grant_pick = grant_fire ? winner : 4'b0000;
   assign acted = grant_pick | discard_pick;
@@ -465,10 +517,10 @@ module tpg_merge (
       end
     end else begin
       for (int link = 0; link < 4; link++) begin
-        for (int slot = 0; slot < 2; slot++) begin
-          if (acted[link] && (entry_slot[link] == 1'(slot))) begin
+        for (int slot = 0; slot < 3; slot++) begin
+          if (acted[link] && (entry_slot[link] == 2'(slot))) begin
             entry_valid[link][slot] <= 1'b1;
-          end else if (!entry_in_head0[link][slot] && !entry_in_head1[link][slot]) begin
+          end else if (!entry_in_head0[link][slot] && !entry_in_head1[link][slot] && !entry_in_head2[link][slot]) begin
             entry_valid[link][slot] <= 1'b0;
           end
         end
@@ -478,8 +530,8 @@ module tpg_merge (
 
   always_ff @(posedge gated_clk) begin
     for (int link = 0; link < 4; link++) begin
-      for (int slot = 0; slot < 2; slot++) begin
-        if (acted[link] && (entry_slot[link] == 1'(slot))) begin
+      for (int slot = 0; slot < 3; slot++) begin
+        if (acted[link] && (entry_slot[link] == 2'(slot))) begin
           entry_time[link][slot] <= candidate_time[link];
         end
       end
@@ -489,21 +541,25 @@ module tpg_merge (
   // Credits in grant order, one frame at a time
   //
   // A partition reads a granted frame only once it is done, and a credit decided in cycle c is
-  // read at c + 3 at the earliest and reaches the select at c + 7. A frame done there in cycle
+  // read at c + 2 at the earliest and reaches the select at c + 6. A frame done there in cycle
   // D shows done here from D + 1, and before that it gets at most EARLY_CREDITS, read in D to
-  // D + 2. Every later credit is decided in D + 1 or after and is read at exactly c + 3. The next
-  // frame gets its first credit only once this one shows done and has all its credits, so its
-  // beats follow this frame's last beat on any partition, one idle cycle later at most. Three
-  // early credits leave a cycle to spare against the partition's read start, and cost one idle
-  // cycle before the fourth beat of a frame that finishes while it is being credited.
+  // D + 2. Every later credit is decided in D + 1 or after and is read at exactly c + 2. The
+  // next frame gets its first credit only once this one shows done and has all its credits, so
+  // its beats follow this frame's last beat on any partition, one idle cycle later at most.
+  // Three early credits fill the cycles from D to D + 2, just ahead of the first credit decided
+  // in D + 1, so a frame that finishes while it is being credited is read without a gap.
   assign queue0_in_head0 = entry_in_head0[queue0_link][queue0_slot];
   assign queue0_in_head1 = entry_in_head1[queue0_link][queue0_slot];
+  assign queue0_in_head2 = entry_in_head2[queue0_link][queue0_slot];
   assign queue0_done0 = done0_in[queue0_link];
   assign queue0_done1 = done1_in[queue0_link];
+  assign queue0_done2 = done2_in[queue0_link];
   assign queue0_beats0 = beats0_in[queue0_link];
   assign queue0_beats1 = beats1_in[queue0_link];
+  assign queue0_beats2 = beats2_in[queue0_link];
   assign queue0_limit0 = (queue0_done0 || (queue0_beats0 < EARLY_CREDITS)) ? queue0_beats0 : EARLY_CREDITS;
   assign queue0_limit1 = (queue0_done1 || (queue0_beats1 < EARLY_CREDITS)) ? queue0_beats1 : EARLY_CREDITS;
+  assign queue0_limit2 = (queue0_done2 || (queue0_beats2 < EARLY_CREDITS)) ? queue0_beats2 : EARLY_CREDITS;
 
   // A frame that the partition no longer shows has been read out, so it was finished before
   always_comb begin
@@ -515,6 +571,9 @@ module tpg_merge (
     end else if (queue0_in_head1) begin
       queue0_finished = queue0_done1 && (credited == queue0_beats1);
       queue0_short = credited < queue0_limit1;
+    end else if (queue0_in_head2) begin
+      queue0_finished = queue0_done2 && (credited == queue0_beats2);
+      queue0_short = credited < queue0_limit2;
     end
   end
 
@@ -547,10 +606,10 @@ module tpg_merge (
     if (!core_rst_n) begin
       queue0_valid <= 1'b0;
       queue0_link <= '0;
-      queue0_slot <= 1'b0;
+      queue0_slot <= '0;
       queue1_valid <= 1'b0;
       queue1_link <= '0;
-      queue1_slot <= 1'b0;
+      queue1_slot <= '0;
       credited <= '0;
       in_flight <= '0;
     end else begin
