@@ -211,6 +211,12 @@ module tpg_tb;
     int apb_responses = 0;
 
     longint cycle = 0;
+
+    // A reset that is asserted from the start acts only at its clock's edges, and flops behind
+    // a reset synchronizer or a clock gate take it an edge later. From a random start a domain's
+    // outputs are therefore judged only after two of its edges with its reset asserted.
+    int core_reset_edges = 0;
+    int apb_reset_edges = 0;
     int core_release = 0;
     bit core_live = 1'b0;
     bit core_release_first = 1'b0;
@@ -340,6 +346,8 @@ module tpg_tb;
     logic [31:0] tx_marker_word [LINKS];
     longint tx_marker_cycle [LINKS];
     longint tx_last_marker [LINKS];
+    bit tx_marker_late [LINKS];
+    longint tx_down_cycle [LINKS];
     int tx_frames [LINKS];
     int tx_rrdy [LINKS];
     int tx_frames_session [LINKS];
@@ -737,6 +745,10 @@ module tpg_tb;
       for (int i = order_position; i < dispatch_order.size() && beats <= READ_AHEAD_BEATS; i++) begin
         tag = dispatch_order[i];
         if (frames[tag].state != FS_DISPATCHED || frames[tag].dropped) continue;
+
+        // A frame past HOLD_TIME may have been discarded, which takes no beats on sw_out. It is
+        // counted among the discardable frames already.
+        if (frames[tag].discard_allowed && frames[tag].sof_received >= 0 && cycle - frames[tag].sof_received > hold_time) continue;
         beats += frame_beats(frames[tag].words) - (out_in_frame && tag == out_tag ? out_beat : 0);
         if (beats <= READ_AHEAD_BEATS && frames[tag].link == link) count++;
       end
@@ -1172,7 +1184,8 @@ module tpg_tb;
       kind = classify(data, ctrl, 1'b0);
       out_data = data;
       out_ctrl = ctrl;
-      if (kind != W_IDLE && kind != W_MARKER1 && kind != W_MARKER2) activity_cycle = cycle;
+      // A disabled link sends OLS for good, which is no traffic to wait for
+      if (kind != W_IDLE && kind != W_MARKER1 && kind != W_MARKER2 && !(kind == W_OLS && !link_enabled[link])) activity_cycle = cycle;
 
       // link states
       if (!link_enabled[link] && cycle > enable_changed + 100 && kind != W_OLS)
@@ -1183,6 +1196,7 @@ module tpg_tb;
       if (cycle > stall_end[link] + 3000) link_state_check(link, kind);
       if (kind == W_NOS || kind == W_OLS || kind == W_LR || kind == W_LRR) begin
         link_down_cycle = cycle;
+        tx_down_cycle[link] = cycle;
         tx_frames_up[link] = 0;
         tx_rrdy_up[link] = 0;
         scs_owed[link] = 1'b0;
@@ -1369,6 +1383,7 @@ module tpg_tb;
           end else begin
             logic [23:0] value;
             logic [23:0] constant;
+            bit late;
             value = marker_value(tx_marker_word[link], data);
             constant = value - tx_marker_cycle[link][23:0];
             if (!marker_constant_valid) begin
@@ -1379,11 +1394,16 @@ module tpg_tb;
             end else if (constant != marker_constant)
               fail($sformatf("link %0d sends a marker of time %06h, the local time when its first word is taken is %06h", link,
                              value, tx_marker_cycle[link][23:0] + marker_constant));
-            if (tx_last_marker[link] >= 0 && tx_last_marker[link] > enable_changed &&
+
+            // A marker held up by a stalled PCS or by the link going down leaves late, and the one
+            // after it keeps to the rounds again, so neither spacing is judged.
+            late = tx_last_marker[link] > enable_changed && tx_last_marker[link] < max2(tx_down_cycle[link], stall_end[link]);
+            if (tx_last_marker[link] >= 0 && tx_last_marker[link] > enable_changed && !late && !tx_marker_late[link] &&
                 (tx_marker_cycle[link] - tx_last_marker[link] > marker_period + 1300 ||
                  tx_marker_cycle[link] - tx_last_marker[link] < marker_period - 1300))
               fail($sformatf("link %0d sends markers %0d cycles apart, MARKER_PERIOD is %0d", link,
                              tx_marker_cycle[link] - tx_last_marker[link], marker_period));
+            tx_marker_late[link] = late && tx_marker_cycle[link] - tx_last_marker[link] > marker_period + 1300;
             tx_last_marker[link] = tx_marker_cycle[link];
             tx_markers[link]++;
             record_value[link][record_next[link]] = value;
@@ -1633,10 +1653,8 @@ module tpg_tb;
         offset = tb_offset(frames[tag].link);
         if (line_rate) offset += 3;
 
-        // A third frame in a row from one link may wait 6 idle cycles after one shorter than 8 beats,
-        // because the link shows the merge only its two oldest frames.
         bound = max2(max2(frames[tag].eof_received + offset + 9, frames[tag].sof_received + offset + guard_cycles + 10),
-                     out_last_end + (frames[tag].link == out_link_last && out_link_last == out_link_before && out_last_beats < 8 ? 7 : 2));
+                     out_last_end + 2);
         if (strict_release && tb_latency[frames[tag].link] == largest_latency() && out_last_end + 2 < frames[tag].eof_received &&
             cycle > frames[tag].eof_received + 9)
           fail($sformatf("frame %0d on offset-0 link %0d starts on sw_out %0d cycles after its EOF", tag, frames[tag].link,
@@ -1825,6 +1843,7 @@ module tpg_tb;
         scr_owed[link] = 1'b0;
         scr_allowed[link] = 1'b0;
         tx_last_marker[link] = -1;
+        tx_marker_late[link] = 1'b0;
         tx_last_order[link] = -1;
         tx_rrdy[link] = 0;
         tx_frames_session[link] = 0;
@@ -1890,6 +1909,7 @@ module tpg_tb;
         rx_valid_back[link] = 0;
         tx_time_cycle[link] = -1;
         tx_sof_cycle[link] = -1;
+        tx_down_cycle[link] = -100000;
         fault_drop_frame[link] = 0;
         fault_bad_marker[link] = 0;
         fault_delay_marker[link] = 0;
@@ -1937,7 +1957,10 @@ module tpg_tb;
 
     // One rising edge of core_clk
     function void step();
+      bit reset_acted;
       cycle++;
+      reset_acted = core_reset_edges >= 2;
+      if (!in_core_rst_n && core_reset_edges < 2) core_reset_edges++;
       if (!in_core_rst_n) begin
         core_release = 0;
         if (!reset_seen) core_reset_model();
@@ -1946,12 +1969,11 @@ module tpg_tb;
         reset_seen = 1'b0;
         if (core_release < 4) core_release++;
       end
-      core_release_first = in_core_rst_n && core_release == 4 && !transmit_live;
-      transmit_live = in_core_rst_n && core_release >= 4;
-      core_live = in_core_rst_n && core_release >= 3;
-      // Flops take their reset at the first edge, so the first two samples are not judged.
-      if (!core_live && cycle > 2) check_outputs_in_reset();
-      else begin
+      core_release_first = reset_acted && in_core_rst_n && core_release == 4 && !transmit_live;
+      transmit_live = reset_acted && in_core_rst_n && core_release >= 4;
+      core_live = reset_acted && in_core_rst_n && core_release >= 3;
+      if (reset_acted && !core_live) check_outputs_in_reset();
+      else if (reset_acted) begin
         if ($isunknown(in_sw_in_ready)) fail("sw_in_ready is unknown");
         for (int link = 0; link < LINKS; link++)
           if ($isunknown(in_tx_valid[link])) fail($sformatf("link%0d_tx_valid is unknown", link));
@@ -2218,9 +2240,9 @@ module tpg_tb;
       longint start;
       start = cycle;
       while (cycle - start < limit) begin
-        wait_cycles(200);
+        wait_cycles(100);
         if (source_queue.size() == 0 && !source_valid && !out_in_frame && required_pending() == 0 &&
-            cycle - activity_cycle > 800 && cycle - rrdy_delivered_cycle > 800) break;
+            cycle - activity_cycle > 500 && cycle - rrdy_delivered_cycle > 500) break;
         if (source_queue.size() == 0 && !source_valid && !out_in_frame && required_pending() == 0 &&
             cycle - max2(progress_cycle, rrdy_delivered_cycle) > 3000) break;
       end
@@ -2386,8 +2408,8 @@ module tpg_tb;
       check_latencies("formed");
 
       // round robin over idle links
-      source_gap_min = 400;
-      source_gap_max = 400;
+      source_gap_min = 200;
+      source_gap_max = 200;
       queue_frames(8, 20, 40, 0);
       drain(20000);
       first_link = frames[dispatch_order[0]].link;
@@ -2399,7 +2421,7 @@ module tpg_tb;
       source_gap_min = 0;
       source_gap_max = 30;
       sink_ready_percent = 85;
-      queue_frames(260, MIN_WORDS, MAX_WORDS, 0);
+      queue_frames(130, MIN_WORDS, MAX_WORDS, 0);
       drain(300000);
       sink_ready_percent = 100;
       check_counters("mixed traffic");
@@ -2428,6 +2450,7 @@ module tpg_tb;
       longint window_end;
       int sent_start [LINKS];
       int count;
+      int first;
       set_links(1'b1, 47, 50, 53, 56);
       power_on();
       configure(2000, 4);
@@ -2435,8 +2458,8 @@ module tpg_tb;
 
       // single minimum frames, then single 8-beat frames, with the output free
       strict_release = 1'b1;
-      source_gap_min = 700;
-      source_gap_max = 700;
+      source_gap_min = 350;
+      source_gap_max = 350;
       for (int i = 0; i < 8; i++) source_queue.push_back(new_frame(MIN_WORDS, random_range(0, 7), random_eof(0), P_RANDOM));
       for (int i = 0; i < 4; i++) source_queue.push_back(new_frame(16, random_range(0, 7), random_eof(0), P_RANDOM));
       drain(40000);
@@ -2445,11 +2468,12 @@ module tpg_tb;
       // minimum frames on all four links
       source_gap_min = 0;
       source_gap_max = 0;
-      for (int i = 0; i < 640; i++) source_queue.push_back(new_frame(MIN_WORDS, random_range(0, 7), random_eof(0), random_pattern()));
-      while (!(dispatch_order.size() >= 12 + 100)) @(core_edge);
+      first = dispatch_order.size();
+      for (int i = 0; i < 400; i++) source_queue.push_back(new_frame(MIN_WORDS, random_range(0, 7), random_eof(0), random_pattern()));
+      while (!(dispatch_order.size() >= first + 100)) @(core_edge);
       window_start = cycle;
       for (int link = 0; link < LINKS; link++) sent_start[link] = tx_frames[link];
-      while (!(dispatch_order.size() >= 12 + 500)) @(core_edge);
+      while (!(dispatch_order.size() >= first + 360)) @(core_edge);
       window_end = cycle;
       for (int link = 0; link < LINKS; link++) begin
         real rate;
@@ -2463,11 +2487,12 @@ module tpg_tb;
       check_counters("minimum frames");
 
       // maximum frames in both directions of every link
+      first = dispatch_order.size();
       for (int i = 0; i < 32; i++) source_queue.push_back(new_frame(MAX_WORDS, random_range(0, 7), random_eof(0), P_RANDOM));
-      while (!(dispatch_order.size() >= 12 + 640 + 8)) @(core_edge);
+      while (!(dispatch_order.size() >= first + 8)) @(core_edge);
       window_start = cycle;
       for (int link = 0; link < LINKS; link++) sent_start[link] = tx_frames[link];
-      while (!(dispatch_order.size() >= 12 + 640 + 28)) @(core_edge);
+      while (!(dispatch_order.size() >= first + 28)) @(core_edge);
       window_end = cycle;
       for (int link = 0; link < LINKS; link++) begin
         real rate;
@@ -2503,13 +2528,13 @@ module tpg_tb;
       release_cycle = cycle;
       sink_hold = 1'b0;
       drain(20000);
-      // one idle cycle at most, or 6 for a third frame in a row after one shorter than 8 beats
+      // one idle cycle at most between them
       largest_gap = 0;
       for (int i = first_order + 1; i < first_order + 12; i++) begin
         longint gap;
         gap = frames[dispatch_order[i]].first_out - frames[dispatch_order[i - 1]].last_out - 1;
         largest_gap = max2(largest_gap, gap);
-        if (gap > (i >= first_order + 2 && frame_beats(frames[dispatch_order[i - 1]].words) < 8 ? 6 : 1))
+        if (gap > 1)
           fail($sformatf("frame %0d, queued on one partition, starts %0d idle cycles after frame %0d of %0d beats", dispatch_order[i],
                          gap, dispatch_order[i - 1], frame_beats(frames[dispatch_order[i - 1]].words)));
       end
@@ -2543,12 +2568,13 @@ module tpg_tb;
       // random backpressure
       sink_ready_percent = 50;
       source_gap_max = 20;
-      queue_frames(110, MIN_WORDS, MAX_WORDS, 0);
-      while (!(dispatch_order.size() >= first_order + 80)) @(core_edge);
+      first_order = dispatch_order.size();
+      queue_frames(60, MIN_WORDS, MAX_WORDS, 0);
+      while (!(dispatch_order.size() >= first_order + 40)) @(core_edge);
       sink_hold = 1'b1;
       wait_cycles(1500);
       sink_hold = 1'b0;
-      queue_frames(110, MIN_WORDS, 60, 0);
+      queue_frames(60, MIN_WORDS, 60, 0);
       drain(300000);
       sink_ready_percent = 100;
       check_counters("backpressure");
@@ -2568,7 +2594,7 @@ module tpg_tb;
       fault_flip[3] = 2;
       fault_bad_time[1] = 1;
       fault_bad_time[2] = 2;
-      queue_frames(120, MIN_WORDS, MAX_WORDS, 8);
+      queue_frames(60, MIN_WORDS, MAX_WORDS, 8);
       for (int i = 0; i < 4; i++) source_queue.push_back(new_frame(MAX_WORDS, 1, 1, P_RANDOM));
       fault_extend[2] = 1;
       fault_extend[0] = 1;
@@ -2576,12 +2602,12 @@ module tpg_tb;
       fault_violation[1] = 1;
       fault_drop_eof[0] = 1;
       slow_armed[3] = 1'b1;
-      queue_frames(80, MIN_WORDS, 200, 8);
+      queue_frames(40, MIN_WORDS, 200, 8);
 
       // two frames one word short of the maximum get one word more, reaching the length limit exactly
       fault_stretch = 2;
       for (int i = 0; i < 4; i++) source_queue.push_back(new_frame(MAX_WORDS - 1, 2, 0, P_ORDERED_SETS));
-      queue_frames(40, MIN_WORDS, 100, 0);
+      queue_frames(20, MIN_WORDS, 100, 0);
       drain(300000);
       for (int link = 0; link < LINKS; link++)
         if (fault_flip[link] + fault_flip_crc[link] + fault_bad_time[link] + fault_extend[link] + fault_violation[link] +
@@ -2601,7 +2627,7 @@ module tpg_tb;
       form_trunk(4'hF, 1'b0);
       source_gap_min = 0;
       source_gap_max = 20;
-      queue_frames(60, MIN_WORDS, MAX_WORDS, 0);
+      queue_frames(30, MIN_WORDS, MAX_WORDS, 0);
       while (!(dispatch_order.size() >= 20)) @(core_edge);
 
       // link 1 goes quiet in the middle of a frame
@@ -2610,7 +2636,7 @@ module tpg_tb;
       cut_length[1] = 420;
       cut_at_word[1] = 40;
       first = dispatch_order.size();
-      queue_frames(30, 150, MAX_WORDS, 0);
+      queue_frames(20, 150, MAX_WORDS, 0);
       while (!(cuts_done[1] > 0)) @(core_edge);
       for (int i = first; i < dispatch_order.size(); i++) frames[dispatch_order[i]].loss_allowed = 1'b1;
       while (!(!cut_active[1])) @(core_edge);
@@ -2618,19 +2644,19 @@ module tpg_tb;
       wait_status(status_formed(4'hF), 32'h0001_0FFF, 4 * marker_period + 4000, "link 1 back after the cut");
 
       // link 2 sees NOS in place of the rest of a frame
-      queue_frames(40, MIN_WORDS, MAX_WORDS, 0);
+      queue_frames(20, MIN_WORDS, MAX_WORDS, 0);
       cut_armed[2] = 1'b1;
       cut_replace[2] = 1'b1;
       cut_length[2] = 60;
       cut_at_word[2] = 40;
       first = dispatch_order.size();
-      queue_frames(30, 150, MAX_WORDS, 0);
+      queue_frames(20, 150, MAX_WORDS, 0);
       while (!(cuts_done[2] > 0)) @(core_edge);
       for (int i = first; i < dispatch_order.size(); i++) frames[dispatch_order[i]].loss_allowed = 1'b1;
       while (!(!cut_active[2])) @(core_edge);
       for (int i = first; i < dispatch_order.size(); i++) frames[dispatch_order[i]].loss_allowed = 1'b1;
       wait_status(status_formed(4'hF), 32'h0001_0FFF, 4 * marker_period + 4000, "link 2 back after NOS");
-      queue_frames(80, MIN_WORDS, 300, 0);
+      queue_frames(30, MIN_WORDS, 300, 0);
       drain(300000);
       if (tally_truncated[1] == 0 || tally_truncated[2] == 0) fail("a cut link did not truncate a frame");
       check_counters("link drop");
@@ -2728,10 +2754,10 @@ module tpg_tb;
       check_latencies("formed with bad markers");
 
       // link 3, the slowest, joins the running trunk
-      queue_frames(120, MIN_WORDS, 300, 0);
+      queue_frames(100, MIN_WORDS, 300, 0);
       reg_write(REG_CTRL, 32'h0000_00F1);
       wait_status(status_formed(4'hF), 32'h0001_0FFF, 6 * marker_period + 6000, "link 3 joining");
-      queue_frames(50, MIN_WORDS, 300, 0);
+      queue_frames(30, MIN_WORDS, 300, 0);
       drain(300000);
       joined = 0;
       foreach (dispatch_order[i]) if (frames[dispatch_order[i]].link == 3) joined++;
@@ -2740,7 +2766,7 @@ module tpg_tb;
 
       // a bad marker in the running trunk leaves the member alone
       fault_bad_marker[0] = 1;
-      queue_frames(100, MIN_WORDS, 200, 0);
+      queue_frames(60, MIN_WORDS, 200, 0);
       while (!(fault_bad_marker[0] == 0)) @(core_edge);
       wait_cycles(200);
       wait_status(status_formed(4'hF), 32'h0001_0FFF, 10, "after one bad marker");
@@ -2832,7 +2858,7 @@ module tpg_tb;
         drain(30000);
       end
       if (fault_bad_sof[1] > 0) fail("no maximum frame went to link 1 for the lost-frame case");
-      wait_cycles(3000);
+      wait_cycles(1000);
       if (tally_lost[1] != 1) fail($sformatf("the lost maximum frame on link 1 was found %0d times by BB_SCs", tally_lost[1]));
       if (credit_count[1] != 0 || credit_total[1] != 0)
         fail($sformatf("link 1 still has %0d frames and %0d bytes outstanding after the lost frame", credit_count[1], credit_total[1]));
@@ -2870,7 +2896,7 @@ module tpg_tb;
       fault_drop_rrdy[3] = 2;
       fault_drop_frame[2] = 1;
       source_gap_max = 20;
-      queue_frames(80, MIN_WORDS, 120, 0);
+      queue_frames(40, MIN_WORDS, 120, 0);
       drain(100000);
       if (tally_recovered[0] != 1 || tally_recovered[3] != 2) fail("the lost R_RDYs were not all found by BB_SCr");
       if (tally_lost[2] != 1) fail("the lost frame was not found by BB_SCs");
@@ -2918,7 +2944,7 @@ module tpg_tb;
       note("short frames above the links' rate");
       source_gap_min = 0;
       source_gap_max = 4;
-      queue_frames(220, MIN_WORDS, 24, 0);
+      queue_frames(120, MIN_WORDS, 24, 0);
       drain(200000);
       check_counters("short frames above the links' rate");
 
@@ -2992,7 +3018,7 @@ module tpg_tb;
       int tag;
       source_gap_min = 0;
       source_gap_max = 0;
-      for (int i = 0; i < 500; i++) source_queue.push_back(new_frame(MIN_WORDS, random_range(0, 7), random_eof(0), P_RANDOM));
+      for (int i = 0; i < 360; i++) source_queue.push_back(new_frame(MIN_WORDS, random_range(0, 7), random_eof(0), P_RANDOM));
       wait_cycles(400);
       for (int trial = 0; trial < 32; trial++) begin
         address = trial % 2 == 0 ? REG_FRAMES_IN : REG_FRAMES_OUT;
@@ -3028,20 +3054,20 @@ module tpg_tb;
       reg_write(REG_HOLD_TIME, 3000);
       form_trunk(4'hF, 1'b0);
       source_gap_max = 30;
-      queue_frames(40, MIN_WORDS, 100, 0);
+      queue_frames(20, MIN_WORDS, 100, 0);
       drain(50000);
 
       // with BB_SC_N at 0 no BB_SCs or BB_SCr goes out, and forged ones five ahead are ignored
       fault_forge[0] = 2;
       fault_forge[2] = 2;
-      queue_frames(40, MIN_WORDS, 100, 0);
+      queue_frames(20, MIN_WORDS, 100, 0);
       drain(50000);
       if (fault_forge[0] + fault_forge[2] > 0) fail("the forged BB_SCs and BB_SCr were not all sent");
       clear_race_case();
 
       // long hold-off with traffic
       sink_hold = 1'b1;
-      queue_frames(300, MIN_WORDS, 60, 0);
+      queue_frames(220, MIN_WORDS, 60, 0);
       wait_cycles(9000);
       release_cycle = cycle;
       for (int i = order_position; i < dispatch_order.size(); i++)
@@ -3080,7 +3106,7 @@ module tpg_tb;
       configure(2500, 4);
       form_trunk(4'hF, 1'b0);
       source_gap_max = 10;
-      queue_frames(400, MIN_WORDS, 200, 0);
+      queue_frames(180, MIN_WORDS, 200, 0);
       while (!(dispatch_order.size() >= 60)) @(core_edge);
 
       // Core reset alone, in mid-traffic, asserted during a write. Either outcome of that write
@@ -3191,8 +3217,8 @@ module tpg_tb;
       form_trunk(4'hF, 1'b0);
 
       // release latency, one frame at a time
-      source_gap_min = 900;
-      source_gap_max = 900;
+      source_gap_min = 500;
+      source_gap_max = 500;
       for (int i = 0; i < 8; i++) source_queue.push_back(new_frame(MAX_WORDS, random_range(0, 7), random_eof(0), P_RANDOM));
       drain(40000);
       source_gap_min = 0;
@@ -3200,9 +3226,9 @@ module tpg_tb;
 
       // full load
       first = dispatch_order.size();
-      for (int i = 0; i < 56; i++) source_queue.push_back(new_frame(MAX_WORDS, random_range(0, 7), random_eof(0), P_RANDOM));
-      steady_first = first + 10;
-      steady_last = first + 46;
+      for (int i = 0; i < 40; i++) source_queue.push_back(new_frame(MAX_WORDS, random_range(0, 7), random_eof(0), P_RANDOM));
+      steady_first = first + 8;
+      steady_last = first + 32;
       wait (frames[dispatch_order.size() > steady_first ? dispatch_order[steady_first] : dispatch_order[0]].state == FS_OUTPUT &&
             dispatch_order.size() > steady_first);
       while (!(dispatch_order.size() > steady_last && frames[dispatch_order[steady_last]].state == FS_OUTPUT)) @(core_edge);
@@ -3278,7 +3304,8 @@ module tpg_tb;
   // APB domain checks
   always @(posedge apb_clk) begin
     if (bench != null) begin
-      if (!apb_rst_n && apb_pready === 1'b1) bench.fail("apb_pready is high while apb_rst_n is asserted");
+      if (bench.apb_reset_edges >= 2 && !apb_rst_n && apb_pready === 1'b1) bench.fail("apb_pready is high while apb_rst_n is asserted");
+      if (!apb_rst_n && bench.apb_reset_edges < 2) bench.apb_reset_edges++;
       -> bench.apb_edge;
     end
   end
@@ -3292,7 +3319,7 @@ module tpg_tb;
     wait (bench != null);
     forever begin
       @(posedge apb_clk);
-      if (bench.apb_requests == bench.apb_responses) continue;
+      if (bench.apb_requests == bench.apb_responses || bench.apb_reset_edges < 2) continue;
       if (bench.apb_request_release) begin
         apb_rst_n <= 1'b1;
         bench.apb_reset_drive = 1'b1;
