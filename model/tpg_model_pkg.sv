@@ -27,6 +27,10 @@ package tpg_model_pkg;
   // The 536th word after a SOF, counting the CRC word, must be the EOF.
   localparam int TRUNCATE_WORD = 536;
   localparam int EOFA = 3;
+
+  // Phase of the far end's time base against ours. Its low byte must stay zero, and it puts
+  // every loopback latency just below the 24-bit wrap, with high bits set.
+  localparam logic [23:0] FAR_PHASE = 24'h000100;
   localparam logic [7:0] TAG_MARK = 8'h46;
 
   // rates

@@ -13,6 +13,7 @@ module tpg_tb;
   localparam longint RUN_LIMIT = 600000;
   localparam longint STALL_LIMIT = 40000;
   localparam int READ_AHEAD_BEATS = 24;
+  localparam int TIME_MARGIN = 6;
 
   localparam int S_BETWEEN = 0;
   localparam int S_AFTER_TIME = 1;
@@ -328,6 +329,7 @@ module tpg_tb;
     int cut_length [LINKS];
     int cut_at_word [LINKS];
     bit cut_active [LINKS];
+    logic [31:0] phase_first [LINKS];
     longint cut_start [LINKS];
     longint cut_end [LINKS];
     int cuts_done [LINKS];
@@ -781,7 +783,7 @@ module tpg_tb;
       int found;
       bit member;
       if (!marker_good(first, second)) return;
-      value = marker_value(first, second);
+      value = marker_value(first, second) - FAR_PHASE;
       found = -1;
       for (int i = 0; i < MARKER_RECORDS; i++)
         if (record_value[link][i] == value && record_cycle[link][i] >= 0) found = i;
@@ -1417,8 +1419,17 @@ module tpg_tb;
             out_data = OS_IDLE;
           end else if (kind == W_MARKER2 && fault_bad_marker[link] > 0) begin
             fault_bad_marker[link]--;
-            out_data = data ^ 32'h1;
-            note($sformatf("channel corrupts a marker on link %0d", link));
+
+            // The first of two bad markers in a row has an IDLE between its words
+            if (fault_bad_marker[link] == 1) begin
+              held_second[link] = data;
+              held_marker[link] = 2;
+              out_data = OS_IDLE;
+              note($sformatf("channel puts an IDLE inside a marker on link %0d", link));
+            end else begin
+              out_data = data ^ 32'h1;
+              note($sformatf("channel corrupts a marker on link %0d", link));
+            end
           end
         end
 
@@ -1531,7 +1542,26 @@ module tpg_tb;
           note($sformatf("channel drops frame %0d on link %0d", tag, link));
         end
       end
-      channel_push(link, out_data, out_ctrl);
+      channel_push(link, far_end_time(link, out_data, out_ctrl), out_ctrl);
+    endfunction
+
+    // The far end's time base runs FAR_PHASE ahead of ours, so every TIME and MARKER gets it
+    // added with its check recomputed, and a spoiled check stays spoiled. The phase has a zero
+    // low byte, which lets the first word of a marker change before its second word is seen.
+    function logic [31:0] far_end_time(int link, logic [31:0] data, logic [3:0] ctrl);
+      logic [23:0] value;
+      case (classify(data, ctrl, 1'b0))
+        W_TIME: return time_word(data[15:0] + FAR_PHASE[15:0]) ^ data ^ time_word(data[15:0]);
+        W_MARKER1: begin
+          phase_first[link] = data;
+          return {data[31:16], data[15:0] + FAR_PHASE[23:8]};
+        end
+        W_MARKER2: begin
+          value = marker_value(phase_first[link], data);
+          return marker_second(value + FAR_PHASE) ^ data ^ marker_second(value);
+        end
+        default: return data;
+      endcase
     endfunction
 
     // source and sink
@@ -1634,6 +1664,23 @@ module tpg_tb;
                            earlier, frames[earlier].link, frames[earlier].dispatched, frames[earlier].sof_received, frames[earlier].eof_received));
             resolve(earlier, FS_LOST);
           end
+        end
+      end
+
+      // A frame whose TIME was spoiled is ordered by its SOF stamp less its link's latency, which
+      // is its transmit time within a few cycles, so every frame sent clearly before it goes first.
+      if (frames[tag].time_bad && frames[tag].sof_received >= 0 && tb_latency_valid[frames[tag].link]) begin
+        longint estimate;
+        estimate = frames[tag].sof_received - tb_latency[frames[tag].link];
+        for (int i = order_position; i < frames[tag].order; i++) begin
+          earlier = dispatch_order[i];
+          if (frames[earlier].state != FS_DISPATCHED || frames[earlier].time_bad || frames[earlier].reorder_allowed ||
+              frames[earlier].dropped || frames[earlier].loss_allowed || frames[earlier].discard_allowed ||
+              frames[earlier].time_cycle < 0 || frames[earlier].time_cycle + TIME_MARGIN >= estimate)
+            continue;
+          fail($sformatf("frame %0d with a spoiled TIME (link %0d, SOF in %0d, sent near %0d) comes out before frame %0d (link %0d, sent in %0d)",
+                         tag, frames[tag].link, frames[tag].sof_received, estimate, earlier, frames[earlier].link,
+                         frames[earlier].time_cycle));
         end
       end
       while (order_position < dispatch_order.size() && frames[dispatch_order[order_position]].state != FS_DISPATCHED)
@@ -2208,12 +2255,17 @@ module tpg_tb;
       wait_cycles(60);
       for (int link = 0; link < LINKS; link++) reg_read(REG_LATENCY + 12'(4 * link), latency[link]);
       for (int link = 0; link < LINKS; link++) reg_read(REG_OFFSET + 12'(4 * link), offset[link]);
+
+      // back to our own time base, where loopback latencies are small and positive
+      for (int link = 0; link < LINKS; link++) begin
+        if (latency[link][31:24] != 8'h0) fail($sformatf("LATENCY[%0d] has bits above 23 set: %08h", link, latency[link]));
+        if (link_enabled[link]) latency[link] = {8'h0, latency[link][23:0] + FAR_PHASE};
+      end
       largest = 0;
       for (int link = 0; link < LINKS; link++)
         if (link_enabled[link]) largest = max2(largest, longint'(latency[link]));
       for (int link = 0; link < LINKS; link++) begin
         if (!link_enabled[link]) continue;
-        if (latency[link][31:24] != 8'h0) fail($sformatf("LATENCY[%0d] has bits above 23 set: %08h", link, latency[link]));
         if (!tb_latency_valid[link]) fail($sformatf("%s: link %0d has had no good marker", when, link));
         else if (longint'(latency[link]) != tb_latency[link])
           fail($sformatf("%s: LATENCY[%0d] reads %0d, the last marker took %0d cycles", when, link, latency[link], tb_latency[link]));
@@ -2581,10 +2633,11 @@ module tpg_tb;
     endtask
 
     task run_errors();
-      set_links(1'b1, 15, 33, 51, 70);
+      set_links(1'b1, 15, 33, 8, 70);
       other_form_percent = 50;
       power_on();
       configure(2500, 4);
+
       form_trunk(4'hF, 1'b0);
       source_gap_min = 0;
       source_gap_max = 40;
@@ -2592,8 +2645,10 @@ module tpg_tb;
       fault_flip[1] = 1;
       fault_flip_crc[2] = 1;
       fault_flip[3] = 2;
-      fault_bad_time[1] = 1;
-      fault_bad_time[2] = 2;
+      fault_bad_time[0] = 2;
+      fault_bad_time[1] = 2;
+      fault_bad_time[2] = 4;
+      fault_bad_time[3] = 2;
       queue_frames(60, MIN_WORDS, MAX_WORDS, 8);
       for (int i = 0; i < 4; i++) source_queue.push_back(new_frame(MAX_WORDS, 1, 1, P_RANDOM));
       fault_extend[2] = 1;
@@ -2602,6 +2657,7 @@ module tpg_tb;
       fault_violation[1] = 1;
       fault_drop_eof[0] = 1;
       slow_armed[3] = 1'b1;
+      for (int link = 0; link < LINKS; link++) fault_bad_time[link] += 2;
       queue_frames(40, MIN_WORDS, 200, 8);
 
       // two frames one word short of the maximum get one word more, reaching the length limit exactly
@@ -2901,6 +2957,18 @@ module tpg_tb;
       if (tally_recovered[0] != 1 || tally_recovered[3] != 2) fail("the lost R_RDYs were not all found by BB_SCr");
       if (tally_lost[2] != 1) fail("the lost frame was not found by BB_SCs");
 
+      // the same faults on the other links
+      fault_drop_rrdy[1] = 1;
+      fault_drop_rrdy[2] = 1;
+      fault_drop_frame[0] = 1;
+      fault_drop_frame[1] = 1;
+      fault_drop_frame[3] = 1;
+      queue_frames(40, MIN_WORDS, 120, 0);
+      drain(100000);
+      if (tally_recovered[1] != 1 || tally_recovered[2] != 1) fail("the lost R_RDYs on links 1 and 2 were not both found by BB_SCr");
+      if (tally_lost[0] != 1 || tally_lost[1] != 1 || tally_lost[3] != 1)
+        fail($sformatf("lost frames on links 0, 1 and 3 found %0d, %0d and %0d times by BB_SCs", tally_lost[0], tally_lost[1], tally_lost[3]));
+
       // counts five ahead with a bad check must be ignored
       fault_forge[1] = 2;
       queue_frames(30, MIN_WORDS, 120, 0);
@@ -3085,8 +3153,16 @@ module tpg_tb;
       hold_released = -1;
       check_counters("hold-off");
 
-      // credit is whole after the forged counts
+      // Every descriptor of the FIFO in use at once, and then again with other frames. The
+      // first fill ends every frame in EOFa, the second in a normal EOF.
       reg_write(REG_HOLD_TIME, reset_value(REG_HOLD_TIME));
+      sink_hold = 1'b1;
+      for (int i = 0; i < 200; i++) source_queue.push_back(new_frame(MIN_WORDS + i % 2, random_range(0, 7), EOFA, P_RANDOM));
+      check_credit_stall("descriptors full of aborted frames", BB_CREDIT);
+      sink_hold = 1'b0;
+      drain(100000);
+
+      // credit is whole after the forged counts
       sink_hold = 1'b1;
       for (int i = 0; i < 200; i++) source_queue.push_back(new_frame(MIN_WORDS, random_range(0, 7), random_eof(0), P_RANDOM));
       check_credit_stall("frame credit with BB_SC_N at 0", BB_CREDIT);
@@ -3101,6 +3177,7 @@ module tpg_tb;
       bit aborted;
       logic [31:0] frames_in;
       int first;
+      run_short_resets();
       set_links(1'b0, 6, 14, 22, 30);
       power_on();
       configure(2500, 4);
@@ -3201,6 +3278,41 @@ module tpg_tb;
       reg_expect(REG_STATUS, status_formed(4'hF), "STATUS after APB reset");
       drain(300000);
       check_counters("resets");
+    endtask
+
+    task run_short_resets();
+      logic [31:0] value;
+      bit error;
+      bit aborted;
+      set_links(1'b0, 6, 14, 22, 30);
+      power_on();
+      configure(2500, 4);
+      form_trunk(4'hF, 1'b0);
+
+      // A core reset of one cycle at each point of a write. Either outcome is allowed, but a
+      // write that reports apb_pslverr must leave the register at its reset value.
+      for (int delay = 0; delay < 14; delay++) begin
+        logic [31:0] written;
+        written = 32'h20 + delay;
+        fork
+          apb_access(1'b1, REG_SKEW_TOLERANCE, written, 4'hF, value, error, aborted);
+          begin
+            repeat (delay) @(core_edge);
+            #(core_period_ns * 0.3);
+            set_resets(1'b0, apb_reset_drive);
+            @(core_edge);
+            #(core_period_ns * 0.3);
+            set_resets(1'b1, apb_reset_drive);
+          end
+        join
+        repeat (8) @(apb_edge);
+        reg_read(REG_SKEW_TOLERANCE, value);
+        if (error && value != 32'd16)
+          fail($sformatf("a write of %0h across a short core reset reports apb_pslverr, and SKEW_TOLERANCE reads %0h", written, value));
+        else if (value != 32'd16 && value != written)
+          fail($sformatf("SKEW_TOLERANCE reads %0h after a write of %0h across a short core reset", value, written));
+        mirror_write(REG_SKEW_TOLERANCE, value);
+      end
     endtask
 
     task run_workload();
