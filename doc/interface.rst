@@ -324,9 +324,11 @@ Frames received on a link that is not a member are discarded at once and
 counted in ``DISCARDED``. The far end dispatches only on links that are
 members at both ends, so this happens only while a link joins or leaves.
 
-Every held frame becomes due when its release time has passed. A frame held
-for longer than ``HOLD_TIME`` cycles after its stamp is discarded without
-output and counted in ``DISCARDED``, so no two stamps in the buffers are
+Every held frame becomes due when its release time has passed. A frame not
+yet granted that is held for longer than ``HOLD_TIME`` cycles after its stamp
+is discarded without output and counted in ``DISCARDED``. Up to three frames
+of each link may already be granted, and those wait for the output however
+long it is held, because their place in the output order is fixed, so no two stamps in the buffers are
 ever half the time range apart.
 
 Registers
