@@ -328,8 +328,8 @@ Every held frame becomes due when its release time has passed. A frame not
 yet granted that is held for longer than ``HOLD_TIME`` cycles after its stamp
 is discarded without output and counted in ``DISCARDED``. Up to three frames
 of each link may already be granted, and those wait for the output however
-long it is held, because their place in the output order is fixed, so no two stamps in the buffers are
-ever half the time range apart.
+long it is held, because their place in the output order is fixed. No two
+stamps that the merge still compares are ever half the time range apart.
 
 Registers
 ---------
