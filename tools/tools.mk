@@ -12,6 +12,10 @@ synthesize        = gatesyn --run-record $(1)/run.json tools/synth.tcl
 LAYOUT_VERSION = laypnr --version
 LAYOUT         = laypnr -threads $(FLOW_THREADS) -no_splash -exit
 
+# The tree builder spends skew on data paths unless told not to, and repair then reshapes the
+# tree; with a bound of 0 it builds the tree balanced and repair keeps it
+LAYOUT_CTS_OPTIONS = -max_skew 0
+
 # Lines of a layout log that show a constraint matching nothing, or an endpoint without one
 LAYOUT_UNMATCHED      = \[WARNING STA-0[0-9]+\] .*(not found\.|does nothing)
 LAYOUT_UNCONSTRAINED  = unconstrained endpoint
