@@ -22,6 +22,10 @@ FLOW_SDC_tpg        ?= $(call flow_json,tpg,flow sdc)
 # Every constraint file that a level's SDC may source
 flow_constraints = $(sort $(FLOW_SDC_$(1)) $(wildcard constraints/*.sdc constraints/$(1)/*.sdc))
 
+# Modes of sign-off, each with its SDC, which the stages from the clock tree on time together
+FLOW_MODES := func shift
+flow_mode_sdc = $(foreach mode,$(FLOW_MODES),$(mode)=constraints/$(1)/$(mode).sdc)
+
 FLOW_MACROS_tpg_link := $(FLOW_SRAMS)
 FLOW_MACROS_tpg      :=
 FLOW_BLOCKS_tpg_link :=
@@ -45,7 +49,13 @@ flow-help:
 	@echo "flow-global-LEVEL   through global placement and scan stitching"
 	@echo "flow-place-LEVEL    through detailed placement, timing report and picture"
 	@echo "flow-check-LEVEL    floorplan and scan targets on the placed level"
-	@echo "flow-abstract       the placed partition's LEF and timing views (estimates)"
+	@echo "flow-clock-tpg_link clock tree and timing repair on propagated clocks"
+	@echo "flow-groute-tpg_link global route, repair on its wires and antenna diodes"
+	@echo "flow-route-tpg_link detailed route and fill cells"
+	@echo "flow-final-tpg_link routed database, DEF, netlist, SPEF, reports and GDS"
+	@echo "flow-views-tpg_link the routed partition and its LEF and timing views"
+	@echo "flow-abstract       the partition's LEF and timing views, from the routed partition"
+	@echo "                    where it has been routed, else estimates from the placed one"
 	@echo "flow-ci             partition through global placement, checks and equivalence"
 	@echo "flow-clean-LEVEL    remove one level's build"
 
@@ -60,9 +70,10 @@ endef
 # One layout script in the layout tool: $(1) level, $(2) script, $(3) log, $(4) corner (default slow)
 define flow_layout
 	@echo "layout: $(1) $(notdir $(2)) $(4)"
-	@FLOW_LEVEL=$(1) FLOW_CORNER=$(4) FLOW_DIR=$(FLOW_BUILD)/$(1) FLOW_SDC="$(FLOW_SDC_$(1))" \
+	@FLOW_LEVEL=$(1) FLOW_CORNER=$(4) FLOW_DIR=$(FLOW_BUILD)/$(1) FLOW_SDC="$(FLOW_SDC_$(1))" FLOW_MODE_SDC="$(call flow_mode_sdc,$(1))" \
 	FLOW_MACROS="$(FLOW_MACROS_$(1))" FLOW_BLOCKS="$(FLOW_BLOCKS_$(1))" FLOW_BLOCK_DIR=$(FLOW_ABSTRACT_DIR) \
 	FLOW_BLOCK_SUMMARY=$(FLOW_BUILD)/tpg_link/reports/8_summary.rpt FLOW_NETLIST=$(FLOW_BUILD)/$(1)/1_synth.v \
+	FLOW_ABSTRACT_FROM=$(FLOW_ABSTRACT_FROM) FLOW_CTS_OPTIONS="$(LAYOUT_CTS_OPTIONS)" \
 	$(LAYOUT) -log $(FLOW_BUILD)/$(1)/logs/$(3).log $(2) > /dev/null || (grep -E "ERROR|Error" $(FLOW_BUILD)/$(1)/logs/$(3).log | tail -5; exit 1)
 endef
 
@@ -86,7 +97,7 @@ $(eval $(call flow_stamp,$(FLOW_BUILD)/$(1)/3_scan.inputs,$(FLOW_BUILD)/$(1)/2_f
 $(eval $(call flow_stamp,$(FLOW_BUILD)/$(1)/4_grid.inputs,$(FLOW_BUILD)/$(1)/3_scan.def $(FLOW_LIB_SCRIPTS) flow/stages/grid.tcl flow/$(1)/setup.tcl flow/$(1)/grid.tcl))
 $(eval $(call flow_stamp,$(FLOW_BUILD)/$(1)/5_global.inputs,$(FLOW_BUILD)/$(1)/4_grid.def $(FLOW_LIB_SCRIPTS) flow/stages/global.tcl flow/$(1)/setup.tcl))
 $(eval $(call flow_stamp,$(FLOW_BUILD)/$(1)/6_stitch.inputs,$(FLOW_BUILD)/$(1)/5_global.def $(FLOW_SCAN_SCRIPTS) flow/stages/stitch.tcl flow/$(1)/setup.tcl))
-$(eval $(call flow_stamp,$(FLOW_BUILD)/$(1)/7_place.inputs,$(FLOW_BUILD)/$(1)/6_stitch.def $(FLOW_LIB_SCRIPTS) flow/stages/detail.tcl flow/$(1)/setup.tcl flow/$(1)/clock.tcl flow/$(1)/eco.tcl))
+$(eval $(call flow_stamp,$(FLOW_BUILD)/$(1)/7_place.inputs,$(FLOW_BUILD)/$(1)/6_stitch.def $(FLOW_LIB_SCRIPTS) flow/stages/detail.tcl flow/$(1)/setup.tcl flow/$(1)/eco.tcl))
 
 $(FLOW_BUILD)/$(1)/2_floorplan.def: $(FLOW_BUILD)/$(1)/2_floorplan.inputs
 	$(call flow_layout,$(1),flow/stages/floorplan.tcl,2_floorplan)
@@ -129,18 +140,73 @@ endef
 
 $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_level,$(level))))
 
-# The placed partition's abstract for the top: LEF and a timing view of each corner, each
-# written in a session of its own so that no view takes another corner's delays. They are estimates.
+# Clock tree, global route, detailed route and the final layout, of the levels that have them
+FLOW_ROUTED_LEVELS := tpg_link
+FLOW_CLOCK_TRUNK_tpg_link := core_clk clock_trunk_* clock_branch_* clock_delay_*
+
+define flow_routed
+$(eval $(call flow_stamp,$(FLOW_BUILD)/$(1)/10_clock.inputs,$(FLOW_BUILD)/$(1)/7_place.def $(call flow_constraints,$(1)) $(FLOW_LIB_SCRIPTS) flow/stages/clock.tcl flow/stages/clock_repair.tcl flow/$(1)/setup.tcl flow/$(1)/clock.tcl))
+$(eval $(call flow_stamp,$(FLOW_BUILD)/$(1)/11_groute.inputs,$(FLOW_BUILD)/$(1)/10_clock.def $(call flow_constraints,$(1)) $(FLOW_LIB_SCRIPTS) flow/stages/groute.tcl flow/stages/groute_repair.tcl flow/stages/groute_report.tcl flow/$(1)/setup.tcl))
+$(eval $(call flow_stamp,$(FLOW_BUILD)/$(1)/12_route.inputs,$(FLOW_BUILD)/$(1)/11_groute.def $(call flow_constraints,$(1)) $(FLOW_LIB_SCRIPTS) flow/stages/route.tcl flow/stages/route_repair.tcl flow/$(1)/setup.tcl))
+$(eval $(call flow_stamp,$(FLOW_BUILD)/$(1)/13_final.inputs,$(FLOW_BUILD)/$(1)/12_route.def $(call flow_constraints,$(1)) $(FLOW_LIB_SCRIPTS) flow/stages/final.tcl flow/$(1)/setup.tcl))
+
+$(FLOW_BUILD)/$(1)/10_clock.def: $(FLOW_BUILD)/$(1)/10_clock.inputs
+	$(call flow_layout,$(1),flow/stages/clock.tcl,10_tree)
+	$(call flow_layout,$(1),flow/stages/clock_repair.tcl,10_clock)
+	@cat $(FLOW_BUILD)/$(1)/reports/10_summary.rpt
+$(FLOW_BUILD)/$(1)/11_groute.def: $(FLOW_BUILD)/$(1)/11_groute.inputs
+	$(call flow_layout,$(1),flow/stages/groute.tcl,11_global)
+	$(call flow_layout,$(1),flow/stages/groute_repair.tcl,11_groute)
+	$(call flow_layout,$(1),flow/stages/groute_report.tcl,11_report)
+	@cat $(FLOW_BUILD)/$(1)/reports/11_summary.rpt
+$(FLOW_BUILD)/$(1)/12_route.def: $(FLOW_BUILD)/$(1)/12_route.inputs
+	$(call flow_layout,$(1),flow/stages/route.tcl,12_droute)
+	$(call flow_layout,$(1),flow/stages/route_repair.tcl,12_route)
+$(FLOW_BUILD)/$(1)/final.def: $(FLOW_BUILD)/$(1)/13_final.inputs
+	$(call flow_layout,$(1),flow/stages/final.tcl,13_final)
+	@cat $(FLOW_BUILD)/$(1)/reports/13_summary.rpt
+
+# GDS, with the kit's cells and macros merged in
+$(FLOW_BUILD)/$(1)/final.gds: $(FLOW_BUILD)/$(1)/final.def flow/stages/gds.py
+	@echo "gds: $(1)"
+	@FLOW_LEVEL=$(1) FLOW_DIR=$(FLOW_BUILD)/$(1) FLOW_MACROS="$(FLOW_MACROS_$(1))" \
+	$(PYTHON_EXE) flow/stages/gds.py > $(FLOW_BUILD)/$(1)/logs/14_gds.log 2>&1 || (tail -5 $(FLOW_BUILD)/$(1)/logs/14_gds.log; exit 1)
+	@tail -1 $(FLOW_BUILD)/$(1)/logs/14_gds.log
+
+.PHONY: flow-clock-$(1) flow-groute-$(1) flow-route-$(1) flow-final-$(1)
+flow-clock-$(1): $(FLOW_BUILD)/$(1)/10_clock.def
+flow-groute-$(1): $(FLOW_BUILD)/$(1)/11_groute.def
+flow-route-$(1): $(FLOW_BUILD)/$(1)/12_route.def
+flow-final-$(1): $(FLOW_BUILD)/$(1)/final.def $(FLOW_BUILD)/$(1)/final.gds $(FLOW_RUNS)/$(1)_routed.png
+
+# Picture of the routed level with its clock trunk
+$(FLOW_RUNS)/$(1)_routed.png: $(FLOW_BUILD)/$(1)/final.def flow/stages/picture.py
+	@echo "picture: $(1) routed"
+	@FLOW_LEVEL=$(1) FLOW_DIR=$(FLOW_BUILD)/$(1) FLOW_MACROS="$(FLOW_MACROS_$(1))" FLOW_SRAMS="$(FLOW_SRAMS)" \
+	FLOW_PICTURE_DEF=final.def FLOW_PICTURE_CLOCK="$(FLOW_CLOCK_TRUNK_$(1))" FLOW_PICTURE_OUT=$$@ \
+	$(FLOW_PICTURE) > $(FLOW_BUILD)/$(1)/logs/picture_routed.log 2>&1 || (tail -5 $(FLOW_BUILD)/$(1)/logs/picture_routed.log; exit 1)
+endef
+
+$(foreach level,$(FLOW_ROUTED_LEVELS),$(eval $(call flow_routed,$(level))))
+
+# The partition's abstract for the top: LEF and a timing view of each corner, each written in
+# a session of its own so that no view takes another corner's delays. They come from the routed
+# partition once it has been routed here, and are estimates from the placed one until then.
+FLOW_ABSTRACT_FROM  ?= $(if $(wildcard $(FLOW_BUILD)/tpg_link/final.def),final,7_place)
 FLOW_ABSTRACT_VIEWS := $(FLOW_ABSTRACT_DIR)/tpg_link.lef $(foreach corner,slow typical fast,$(FLOW_ABSTRACT_DIR)/tpg_link_$(corner).lib)
-$(eval $(call flow_stamp,$(FLOW_BUILD)/tpg_link/abstract.inputs,$(FLOW_BUILD)/tpg_link/7_place.def $(FLOW_LIB_SCRIPTS) flow/stages/abstract.tcl $(call flow_constraints,tpg_link)))
+$(eval $(call flow_stamp,$(FLOW_BUILD)/tpg_link/abstract.inputs,$(FLOW_BUILD)/tpg_link/$(FLOW_ABSTRACT_FROM).def $(FLOW_LIB_SCRIPTS) flow/stages/abstract.tcl $(call flow_constraints,tpg_link),$(FLOW_ABSTRACT_FROM)))
 $(FLOW_ABSTRACT_VIEWS) &: $(FLOW_BUILD)/tpg_link/abstract.inputs
 	@mkdir -p $(FLOW_ABSTRACT_DIR)
 	$(call flow_layout,tpg_link,flow/stages/abstract.tcl,abstract_slow,slow)
 	$(call flow_layout,tpg_link,flow/stages/abstract.tcl,abstract_typical,typical)
 	$(call flow_layout,tpg_link,flow/stages/abstract.tcl,abstract_fast,fast)
 
-.PHONY: flow-abstract flow-ci
+.PHONY: flow-abstract flow-views-tpg_link flow-ci
 flow-abstract: $(FLOW_ABSTRACT_VIEWS)
+
+# The routed partition and its views for the top
+flow-views-tpg_link: flow-final-tpg_link
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) FLOW_ABSTRACT_FROM=final flow-abstract
 
 # The top's early sign-off times the partitions' pins by these views, so they come first
 early-tpg: $(FLOW_ABSTRACT_VIEWS)

@@ -15,3 +15,14 @@ outline: rows beside the outer partitions,tpg,grid,-,-,-,-,-,-
 outline,tpg_link,placed,0.000,0.000,-0.582,-,-,380273
 outline: committed merge,tpg,placed,0.000,0.000,0.207,-,-,537725
 outline,tpg,placed,0.000,0.000,0.207,-,-,550790
+partition_route: trees per net,tpg_link,clock,0.000,0.000,0.100,-,-,495103
+partition_route: first global route,tpg_link,global route,-0.371,-4.763,-0.174,3780,-,484243
+partition_route: lane keeps its Metal2,tpg_link,global route,-0.223,-0.223,-0.186,1188,-,484791
+partition_route: placement repeaters on the trees,tpg_link,routed,0.000,0.000,0.026,4,0,495925
+partition_route: new RTL with the same trees,tpg_link,routed,-0.619,-0.701,0.060,-,0,495681
+partition_route: tree repeaters rebuilt,tpg_link,routed,0.000,0.000,0.066,3,0,493626
+partition_route: port buffers and one repair round,tpg_link,routed,0.000,0.000,0.077,-,0,515088
+partition_route,tpg_link,routed,0.000,0.000,0.104,3,0,500693
+outline_44: old outline at the final RTL,tpg_link,placed,0.000,0.000,-0.598,-,-,443352
+outline_44,tpg_link,placed,0.000,0.000,-0.599,-,-,445909
+outline_44,tpg,placed,0.000,0.000,0.383,-,-,638945

@@ -25,7 +25,7 @@ step lock signoff lock
 
 # Function checks of both levels
 for level in tpg_link tpg; do
-  step "bench_$level" signoff run "signoff/$level.toml" --only lock,design,bench --out "$build/signoff/$level.ci"
+  step "bench_$level" signoff run "signoff/$level.toml" --only lock,design,bench,mutants --out "$build/signoff/$level.ci"
 done
 
 # Partition through global placement, its checks and equivalence

@@ -77,3 +77,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain ones after the floorplan, and the chains are stitched after global placement"
+
+# Power from the workload's full-load window
+[power]
+workload = "test=workload"
+from_ns = "full_load_start_ns"
+to_ns = "full_load_end_ns"

@@ -48,7 +48,56 @@ proc flow_open {stage} {
   flow_read_liberty
   read_db $::flow_dir/$stage.odb
   flow_read_constraints
-  set_routing_layers -signal $::flow_signal_layers -clock $::flow_signal_layers
+  set_routing_layers -signal $::flow_signal_layers -clock $::flow_clock_layers
+}
+
+# From the clock tree on, every mode is timed at the slow and the fast corner. Each scene has a
+# mode of its own, read with its corner's role, so that it carries the grade's derates of that corner.
+set flow_scene_corners {slow fast}
+
+proc flow_scene_libraries {corner} {
+  global flow_kit flow_platform
+  set cells [dict get {slow slow_1p08V_125C typical typ_1p20V_25C fast fast_1p32V_m40C} $corner]
+  set srams [dict get {slow slow_1p08V_125C typical typ_1p20V_25C fast fast_1p32V_m55C} $corner]
+  set files [list $flow_platform/lib/sg13g2_stdcell_$cells.lib]
+  foreach macro $::env(FLOW_MACROS) {
+    lappend files $flow_kit/sg13g2_sram/lib/${macro}_$srams.lib
+  }
+  foreach block $::env(FLOW_BLOCKS) {
+    lappend files $::env(FLOW_BLOCK_DIR)/${block}_$corner.lib
+  }
+  return $files
+}
+
+proc flow_read_modes {} {
+  foreach entry $::env(FLOW_MODE_SDC) {
+    lassign [split $entry =] mode sdc
+    foreach corner $::flow_scene_corners {
+      set ::env(SIGNOFF_ROLE) $corner
+      read_sdc -mode ${mode}_$corner $sdc
+    }
+  }
+  set ::env(SIGNOFF_ROLE) $::flow_corner
+}
+
+proc flow_open_scenes {stage} {
+  foreach corner $::flow_scene_corners {
+    foreach file [flow_scene_libraries $corner] {
+      read_liberty $file
+    }
+  }
+  read_db $::flow_dir/$stage.odb
+  flow_read_modes
+  foreach entry $::env(FLOW_MODE_SDC) {
+    set mode [lindex [split $entry =] 0]
+    foreach corner $::flow_scene_corners {
+      set libraries [lmap file [flow_scene_libraries $corner] {file rootname [file tail $file]}]
+      define_scene ${mode}_$corner -mode ${mode}_$corner -liberty $libraries
+    }
+  }
+  source $::flow_platform/setRC.tcl
+  set_dont_use $::flow_dont_use
+  set_routing_layers -signal $::flow_signal_layers -clock $::flow_clock_layers
 }
 
 proc flow_save {stage} {
@@ -160,7 +209,7 @@ proc flow_buffer_tree {net master fanout} {
     foreach group [flow_tree_groups $loads $fanout] {
       set name "${base}_tree${level}_[incr index]"
       set inst [odb::dbInst_create $block $cell $name]
-      set branch [odb::dbNet_create $block $name]
+      set branch [odb::dbNet_create $block "${base}_branch${level}_$index"]
       set sum_x 0
       set sum_y 0
       foreach load $group {
@@ -255,4 +304,313 @@ proc flow_port_registers {ports} {
     }
   }
   return $registers
+}
+
+# Clock network of a port, through buffers, inverters and clock gates: its nets and its sinks
+# (register and macro clock pins)
+proc flow_clock_network {port} {
+  return [flow_clock_tree [[[ord::get_db_block] findBTerm $port] getNet]]
+}
+
+proc flow_clock_tree {root} {
+  set nets [list $root]
+  set network {}
+  set sinks {}
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    lappend network $net
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set master [[$iterm getInst] getMaster]
+      set name [$master getName]
+      if {[$master isBlock] || ([$master isSequential] && ![string match sg13g2_slgcp* $name])} {
+        lappend sinks $iterm
+        continue
+      }
+      foreach output [[$iterm getInst] getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+  return [list $network $sinks]
+}
+
+proc flow_pin_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# Insertion delay, skew and slew of the clock tree at the slow corner, from the late arrivals at
+# every sink, by unit and for the macro clock pins. Skew is the spread of those arrivals, so the
+# derates of the timing checks are not counted twice. The read clock of each macro must reach it
+# no later than the registers that capture its data.
+proc flow_clock_report {name} {
+  lassign [flow_clock_network $::clock_pin] network sinks
+  set groups [dict create]
+  set arrivals [dict create]
+  foreach iterm $sinks {
+    set pin [get_pins [flow_pin_name $iterm]]
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq "" || ![string is double $arrival]} {
+      continue
+    }
+    dict set arrivals [flow_pin_name $iterm] $arrival
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} {
+      set group "macro [[$iterm getMTerm] getName]"
+    } elseif {![regexp {^([^./]+)[./]} [$inst getName] -> group]} {
+      set group "(partition)"
+    }
+    dict lappend groups $group $arrival
+  }
+  set values [dict values $arrivals]
+  set latest [tcl::mathfunc::max {*}$values]
+  set earliest [tcl::mathfunc::min {*}$values]
+
+  set slew 0.0
+  set slew_pin ""
+  foreach net $network {
+    foreach iterm [$net getITerms] {
+      set value [get_property [get_pins [flow_pin_name $iterm]] slew_max]
+      if {$value ne "" && $value > $slew} {
+        set slew $value
+        set slew_pin [flow_pin_name $iterm]
+      }
+    }
+  }
+
+  set report [open [flow_report $name] w]
+  puts $report [format "sinks %d (of %d), nets %d" [dict size $arrivals] [llength $sinks] [llength $network]]
+  puts $report [format "insertion_ns %.3f" $latest]
+  puts $report [format "skew_ns %.3f" [expr {$latest - $earliest}]]
+  puts $report [format "slew_ns %.3f at %s" $slew $slew_pin]
+  puts $report ""
+  puts $report [format "%-24s %6s %8s %8s" group sinks earliest latest]
+  foreach group [lsort [dict keys $groups]] {
+    set times [dict get $groups $group]
+    puts $report [format "%-24s %6d %8.3f %8.3f" $group [llength $times] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+  }
+
+  # Read clock against the registers that take each macro's read data
+  puts $report ""
+  puts $report [format "%-28s %8s %8s %8s" "macro read clock" clock capture margin]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set clock_pin "[$inst getName]/B_CLK"
+    if {![dict exists $arrivals $clock_pin]} {
+      continue
+    }
+    set capture {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        foreach register [flow_capture_registers [$iterm getNet] 3] {
+          set key "$register/CLK"
+          if {[dict exists $arrivals $key]} {
+            lappend capture [dict get $arrivals $key]
+          }
+        }
+      }
+    }
+    if {[llength $capture]} {
+      set first [tcl::mathfunc::min {*}$capture]
+      set clock [dict get $arrivals $clock_pin]
+      puts $report [format "%-28s %8.3f %8.3f %8.3f" [$inst getName] $clock $first [expr {$first - $clock}]]
+    }
+  }
+  close $report
+  puts [format "clock: insertion %.3f ns, skew %.3f ns, slew %.3f ns" $latest [expr {$latest - $earliest}] $slew]
+}
+
+# Registers that a net reaches through at most depth gates
+proc flow_capture_registers {net depth} {
+  set registers {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      continue
+    }
+    if {[$master isSequential]} {
+      lappend registers [$inst getName]
+    } elseif {$depth > 0} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend registers {*}[flow_capture_registers [$output getNet] [expr {$depth - 1}]]
+        }
+      }
+    }
+  }
+  return [lsort -unique $registers]
+}
+
+# Setup, hold, limits and size of the level, over every scene
+proc flow_timing_summary {name} {
+  set block [ord::get_db_block]
+  set unit_um2 [expr {double([$block getDbUnitsPerMicron]) ** 2}]
+  set cell_area 0.0
+  set macro_area 0.0
+  set cells 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[string match sg13g2_fill* [$master getName]] || [string match sg13g2_decap* [$master getName]]} {
+      continue
+    }
+    set area [expr {[$master getWidth] * [$master getHeight] / $unit_um2}]
+    if {[$master isBlock]} {
+      set macro_area [expr {$macro_area + $area}]
+    } else {
+      set cell_area [expr {$cell_area + $area}]
+      incr cells
+    }
+  }
+  set core [$block getCoreArea]
+  set core_area [expr {[$core dx] * [$core dy] / $unit_um2}]
+  set report [open [flow_report $name] w]
+  puts $report [format "setup_worst_ns %.3f" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+  puts $report [format "setup_tns_ns %.3f" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+  puts $report [format "hold_worst_ns %.3f" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+  puts $report [format "hold_tns_ns %.3f" [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
+  foreach scene [lmap scene [sta::scenes] {$scene name}] {
+    foreach side {max min} {
+      set paths [find_timing_paths -path_delay $side -scenes $scene -group_path_count 1 -sort_by_slack]
+      if {[llength $paths]} {
+        puts $report [format "%s_%s_ns %.3f" [expr {$side eq "max" ? "setup" : "hold"}] $scene [get_property [lindex $paths 0] slack]]
+      }
+    }
+  }
+  puts $report [format "slew_violations %d" [sta::max_slew_violation_count]]
+  puts $report [format "capacitance_violations %d" [sta::max_capacitance_violation_count]]
+  puts $report [format "fanout_violations %d" [sta::max_fanout_violation_count]]
+  puts $report [format "cells %d" $cells]
+  puts $report [format "cell_area_um2 %.0f" $cell_area]
+  puts $report [format "macro_area_um2 %.0f" $macro_area]
+  puts $report [format "level_utilization_pct %.1f" [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
+  close $report
+}
+
+# Routed shapes of a net's wire, vias left out: {layer width_um length_um} each
+proc flow_wire_segments {net} {
+  set segments {}
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return $segments
+  }
+  set shapes [odb::dbWireShapeItr]
+  set shape [odb::dbShape]
+  $shapes begin $wire
+  while {[$shapes next $shape]} {
+    if {[$shape isVia]} {
+      continue
+    }
+    set dx [expr {[$shape getDX] / 1000.0}]
+    set dy [expr {[$shape getDY] / 1000.0}]
+    lappend segments [list [[$shape getTechLayer] getName] [expr {min($dx, $dy)}] [expr {max($dx, $dy)}]]
+  }
+  return $segments
+}
+
+# Layer and width of every routed segment of the clock trunk. A segment keeps to the trunk's
+# rule on Metal4 or Metal5 at twice the layer's width; short pieces on lower layers reach pins.
+proc flow_trunk_report {names name} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set report [open [flow_report $name] w]
+  puts $report [format "%-28s %-8s %9s %10s  %-12s %s" net layer width_um length_um rule segment]
+  set off 0
+  foreach net_name $names {
+    set net [$block findNet $net_name]
+    set rule [$net getNonDefaultRule]
+    set rule_name [expr {$rule eq "NULL" ? "default" : [$rule getName]}]
+    foreach segment [flow_wire_segments $net] {
+      lassign $segment layer width length
+      set nominal [expr {[[$tech findLayer $layer] getWidth] / 1000.0}]
+      if {$layer in {Metal4 Metal5} && $width >= 2 * $nominal - 0.001} {
+        set verdict trunk
+      } elseif {$length <= $::trunk_stub_length} {
+        set verdict "pin access"
+      } else {
+        set verdict "off the rule"
+        incr off
+      }
+      puts $report [format "%-28s %-8s %9.3f %10.2f  %-12s %s" $net_name $layer $width $length $rule_name $verdict]
+    }
+  }
+  puts $report "segments off the rule: $off"
+  close $report
+  puts "trunk: $off segments off the rule"
+}
+
+# Signal wires above the top routing layer, and the layers of the pins
+proc flow_layer_report {top_layer name} {
+  set block [ord::get_db_block]
+  set top_level [[[ord::get_db_tech] findLayer $top_layer] getRoutingLevel]
+  set above 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach segment [flow_wire_segments $net] {
+      if {[[[ord::get_db_tech] findLayer [lindex $segment 0]] getRoutingLevel] > $top_level} {
+        incr above
+      }
+    }
+  }
+  set pin_layers [dict create]
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        dict incr pin_layers [[$box getTechLayer] getName]
+      }
+    }
+  }
+  set report [open [flow_report $name] w]
+  puts $report "signal segments above $top_layer: $above"
+  dict for {layer count} $pin_layers {
+    puts $report "signal pins on $layer: $count"
+  }
+  close $report
+}
+
+# Hold uncertainty at the macros' clock pins, in every mode, while the flow repairs hold. It is
+# the flow's own margin at the macro inputs and never reaches the constraints that sign-off reads.
+proc flow_macro_hold_uncertainty {value} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
+        if {[get_property $pin is_register_clock]} {
+          lappend pins $pin
+        }
+      }
+    }
+  }
+  foreach entry $::env(FLOW_MODE_SDC) {
+    foreach corner $::flow_scene_corners {
+      set_mode "[lindex [split $entry =] 0]_$corner"
+      set_clock_uncertainty -hold $value $pins
+    }
+  }
+  puts "flow: hold uncertainty $value ns at [llength $pins] macro clock pins"
+}
+
+# A port held by case analysis in every mode has no edges for the timer, so its nets get no
+# limit repair or check. Letting it free serves the limit repair and its report alone.
+proc flow_free_port {port} {
+  foreach entry $::env(FLOW_MODE_SDC) {
+    foreach corner $::flow_scene_corners {
+      set_mode "[lindex [split $entry =] 0]_$corner"
+      unset_case_analysis [get_ports $port]
+    }
+  }
 }

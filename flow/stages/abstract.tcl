@@ -1,4 +1,4 @@
-# Placed partition abstract: LEF and the timing view of one corner, an estimate until the partition is routed
+# Partition abstract: LEF and the timing view of one corner
 source flow/lib/flow.tcl
 source flow/$env(FLOW_LEVEL)/setup.tcl
 
@@ -6,9 +6,23 @@ source flow/$env(FLOW_LEVEL)/setup.tcl
 rename set_driving_cell flow_set_driving_cell
 proc set_driving_cell {args} {}
 
-flow_open 7_place
-estimate_parasitics -placement
-set note "Estimate from the placed $env(FLOW_LEVEL) (7_place) at the $flow_corner corner, with estimated wires and ideal clocks, written by flow/stages/abstract.tcl. It stands until the partition is routed."
+# From the routed partition the view has its clock tree and extracted wires, and from the
+# placed one estimated wires and ideal clocks
+set source $env(FLOW_ABSTRACT_FROM)
+if {$source eq "final"} {
+  set ::clock_tree_built 1
+  flow_open final
+  read_spef $flow_dir/final.spef
+  set note "Routed $env(FLOW_LEVEL) at the $flow_corner corner, with its clock tree and extracted wires, written by flow/stages/abstract.tcl."
+} else {
+  flow_open $source
+  estimate_parasitics -placement
+  set note "Estimate from the placed $env(FLOW_LEVEL) ($source) at the $flow_corner corner, with estimated wires and ideal clocks, written by flow/stages/abstract.tcl. It stands until the partition is routed."
+}
+
+# The top's constraints derate the partition's arcs as they do every cell, so the view is
+# written without the grade's derates, which would otherwise count twice
+unset_timing_derate
 
 set lef $flow_dir/abstract/$env(FLOW_LEVEL).lef
 set lib $flow_dir/abstract/$env(FLOW_LEVEL)_$flow_corner.lib

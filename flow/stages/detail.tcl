@@ -3,7 +3,6 @@ source flow/lib/flow.tcl
 source flow/$env(FLOW_LEVEL)/setup.tcl
 
 flow_open 6_stitch
-source flow/$env(FLOW_LEVEL)/clock.tcl
 
 # The fences have steered the global placement. Repair buffers join no group, and legalizing
 # would push every buffer inside a fence out to its edge, so the fences go before repair.
@@ -15,8 +14,10 @@ foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
 }
 
-# Buffers from synthesis and placement go, so that the trees and edits see the plain nets
+# Buffers from synthesis and placement go, so that the trees and edits see the plain nets.
+# Each port that switches then gets a buffer of its own, so its load and drive are one cell's.
 remove_buffers
+buffer_ports
 
 # Resets and scan_en reach thousands of flops. Repair alone strings their buffers into long
 # chains that miss recovery, so each gets a balanced tree, and repair may only add repeaters

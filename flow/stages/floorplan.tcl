@@ -9,6 +9,6 @@ link_design $env(FLOW_LEVEL)
 flow_read_constraints
 
 source flow/$env(FLOW_LEVEL)/floorplan.tcl
-set_routing_layers -signal $flow_signal_layers -clock $flow_signal_layers
+set_routing_layers -signal $flow_signal_layers -clock $flow_clock_layers
 
 flow_save 2_floorplan

@@ -1,4 +1,5 @@
-# Layout picture of a placed level: macros, standard cells by unit, and signal pins
+# Layout picture of a placed or routed level: macros, standard cells by unit, signal pins and the clock trunk
+import fnmatch
 import os
 import re
 
@@ -14,6 +15,8 @@ block_dir = os.environ.get("FLOW_BLOCK_DIR", "")
 block_layout = os.environ.get("FLOW_BLOCK_LAYOUT", "")
 output = os.environ["FLOW_PICTURE_OUT"]
 long_side = int(os.environ.get("FLOW_PICTURE_PIXELS", "900"))
+layout_def = os.environ.get("FLOW_PICTURE_DEF", "7_place.def")
+clock_nets = os.environ.get("FLOW_PICTURE_CLOCK", "").split()
 
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2", "lef")
 sram_dir = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref", "sg13g2_sram", "lef")
@@ -35,6 +38,7 @@ inner_macro_colour = 0xe0cf8a
 macro_colour = 0xf2e6b8
 frame_colour = 0x404040
 pin_colour = 0x000000
+clock_colour = 0xb00000
 
 
 # Macro sizes from the LEF files, since the DEF reader gives the cells no outline
@@ -53,13 +57,14 @@ def macro_sizes(files):
     return sizes
 
 
-def read_def(path):
+def read_def(path, routing=False):
     options = db.LoadLayoutOptions()
     config = options.lefdef_config
     config.lef_files = lef_files
     config.read_lef_with_def = False
     config.instance_property_name = "name"
     config.pin_property_name = "name"
+    config.net_property_name = "net"
     config.produce_cell_outlines = True
     config.cell_outline_layer = "OUTLINE (20/0)"
     config.produce_pins = True
@@ -67,6 +72,7 @@ def read_def(path):
                     "produce_blockages", "produce_lef_pins", "produce_regions", "produce_fills", "produce_labels",
                     "produce_lef_labels"):
         setattr(config, setting, False)
+    config.produce_routing = routing
     options.lefdef_config = config
     layout = db.Layout()
     layout.read(path, options)
@@ -74,7 +80,7 @@ def read_def(path):
 
 
 sizes = macro_sizes(lef_files)
-source = read_def(os.path.join(flow_dir, "7_place.def"))
+source = read_def(os.path.join(flow_dir, layout_def))
 top = source.top_cell()
 
 
@@ -131,7 +137,7 @@ for name, master, box in placed(source):
     elif master in blocks:
         block_boxes.append(box)
         labels.append((name, box.center()))
-    else:
+    elif not master.startswith(("sg13g2_fill", "sg13g2_decap")):
         cells.setdefault(unit_of(name), []).append(box)
 
 grow = int(2 * pixel / picture.dbu)
@@ -162,6 +168,18 @@ if block_layout:
     canvas.shapes(layer_for(inner_macro_colour)).insert(inner_macros)
 
 canvas.shapes(layer_for(macro_colour)).insert(region_of(macro_boxes))
+
+# A routed level shows its clock trunk and branches, their wires widened to be seen
+if clock_nets:
+    routed = read_def(os.path.join(flow_dir, layout_def), routing=True)
+    trunk = db.Region()
+    scale = routed.dbu / picture.dbu
+    for index in routed.layer_indexes():
+        for shape in routed.top_cell().shapes(index).each():
+            net = shape.property("net")
+            if net and any(fnmatch.fnmatchcase(net, pattern) for pattern in clock_nets):
+                trunk.insert(shape.bbox().transformed(db.ICplxTrans(scale)))
+    canvas.shapes(layer_for(clock_colour)).insert(trunk.sized(grow))
 frames = layer_for(frame_colour)
 canvas.shapes(frames).insert(region_of(block_boxes))
 

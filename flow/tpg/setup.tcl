@@ -1,12 +1,12 @@
 # Port group top settings, by stage
 
 # Floorplan
-# The die holds four placed partitions (4 x 874,600 um2 of cells and macros) and the top's
-# 538,400 um2 of cells, 4,037,000 um2 in all, at 52% flat: 7.76 mm2, or 3,597 x 2,158 um
-# at 5:3. We take 3,600 um. The partitions (870.39 um each) and three 30 um channels fill
-# 3,571.6 um of it, on a 30 um strip for the link port buffers, and the height follows
-# from the partitions' abstract and the band.
-set die_width        3600.0
+# The die holds four placed partitions (4 x 937,186 um2 of cells and macros) and the top's
+# 640,895 um2 of cells, 4,389,639 um2 in all, at 52% flat: 8.44 mm2, or 3,751 x 2,251 um
+# at 5:3. We take 3,760 um. The partitions (910.39 um each) and three 30 um channels fill
+# 3,731.56 um of it, on a 30 um strip for the link port buffers, and the height follows
+# from the partitions' abstract and the band (2,254.4 um in all).
+set die_width        3760.0
 set core_margin      3.78
 set row_height       3.78
 set partition_gap    30.0
@@ -23,9 +23,9 @@ set unit_guides {
 set guide_density  0.6
 set guide_corridor 30.0
 
-# The band holds the top's placed cells (538,400 um2) at 60% across the 3,592.44 um core,
-# which is 249.8 um or 67 rows (253.26 um), over a 30 um bus channel: 283.26 um.
-set top_cell_area_estimate 538400.0
+# The band holds the top's placed cells (640,895 um2) at 60% across the 3,752.44 um core,
+# which is 284.7 um or 76 rows (287.28 um), over a 30 um bus channel: 317.28 um.
+set top_cell_area_estimate 640895.0
 set top_band [expr {ceil($top_cell_area_estimate / $guide_density / ($die_width - 2 * $core_margin) / $row_height) * $row_height + $guide_corridor}]
 
 # Pins
@@ -37,7 +37,9 @@ set pin_layer_vertical   Metal2
 set pin_layer_horizontal Metal3
 
 # Layers
+# Clock nets above the registers' own nets, the trunk among them, stay on Metal4 and Metal5.
 set flow_signal_layers Metal2-Metal5
+set flow_clock_layers  Metal4-Metal5
 set flow_dont_use {
   sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dlh* sg13g2_dll* sg13g2_dlygate*
   sg13g2_dfrbp* sg13g2_sdfbbp_1 sg13g2_ebufn_* sg13g2_einvn_* sg13g2_antennanp

@@ -41,7 +41,7 @@ foreach {pattern orientation} $macro_stack {
 
 # Pins: link port on the south edge, clock at the north end of the lane, all else on the north edge
 set lane_x [expr {[$core xMax] / 1000.0 - $lane_width / 2}]
-place_pin -pin_name $clock_pin -layer $pin_layer_vertical -location [list $lane_x $die_height] -force_to_die_boundary
+place_pin -pin_name $clock_pin -layer $clock_pin_layer -location [list $lane_x $die_height] -pin_size $clock_pin_size -force_to_die_boundary
 
 set link_ports [lmap port [get_ports $link_pins] {get_name $port}]
 set north_ports {}
@@ -69,7 +69,9 @@ set fence_boxes [dict create \
   rx   [list $core_x [expr {[$rx_high yMax] / 1000.0 + $macro_halo}] $fence_x1 [expr {[$rx_low yMin] / 1000.0 - $macro_halo}]] \
   top  [list $core_x [expr {[$rx_low yMax] / 1000.0 + $macro_halo}] $fence_x1 [expr {$core_y + $core_height}]]]
 
-set interface [flow_port_registers [lsearch -all -inline -not -regexp $north_ports {^(VDD|VSS)$}]]
+# The test pins are left out, because scan_en reaches every clock gate, and a gate belongs
+# beside the registers that it clocks.
+set interface [flow_port_registers [lsearch -all -inline -not -regexp $north_ports {^(VDD|VSS|scan_en|scan_mode)$}]]
 set fenced [dict create]
 dict for {band units} $band_units {
   set cells {}

@@ -1,27 +1,29 @@
 # Link partition settings, by stage
 
 # Floorplan
-# Four partitions stand in a row across the 3,600 um die with three 30 um channels. Each is
-# the transmit macro (702.83 um) wide plus a 160 um side lane on the east, so the die is
-# 870.39 um wide and the row takes 3,571.6 um. The lane holds the clock trunk and the
+# Four partitions stand in a row across the 3,760 um die with three 30 um channels. Each is
+# the transmit macro (702.83 um) wide plus a 200 um side lane on the east, so the die is
+# 910.39 um wide and the row takes 3,731.56 um. The lane holds the clock trunk and the
 # vertical buses between the bands.
-set lane_width   160.0
+set lane_width   200.0
 set core_margin  3.78
 set row_height   3.78
+set site_width   0.48
 set core_width   [expr {702.83 + $lane_width}]
 set macro_halo   10.0
 
-# The height is what the top's 5:3 outline leaves: 2,160 um less the top's margins (7.56 um),
-# port strip (30), halo (2) and band (283.26) is 1,837.2 um, and the core takes the whole
-# rows of that, 484 (1,829.52 um).
-set core_height  [expr {484 * $row_height}]
+# The height is what the top's 5:3 outline leaves: 2,256 um less the top's margins (7.56 um),
+# port strip (30), halo (2) and band (317.28) is 1,899.2 um, and the core takes the whole
+# rows of that, 500 (1,890 um).
+set core_height  [expr {500 * $row_height}]
 set die_width    [expr {$core_width + 2 * $core_margin}]
 set die_height   [expr {$core_height + 2 * $core_margin}]
 
-# The placed partition holds 380,800 um2 of cells (17,137 after scan and repair) and
-# 493,834 um2 of macros, 55.4% of its core. That is the partition's own figure and reads
-# higher than the 52% over the whole die, where the strip, channels and band are emptier.
-set cell_area_estimate  380800.0
+# The placed partition holds 443,352 um2 of cells (20,439 after scan and repair, with
+# DESC_DEPTH at 44 and three heads) and 493,834 um2 of macros, 54.9% of its core. That is
+# the partition's own figure and reads higher than the 52% over the whole die, where the
+# strip, channels and band are emptier.
+set cell_area_estimate  443352.0
 set macro_area          493834.0
 set flat_utilization    [expr {100.0 * ($cell_area_estimate + $macro_area) / ($core_width * $core_height)}]
 
@@ -54,8 +56,14 @@ set clock_pin  core_clk
 set pin_layer_vertical   Metal2
 set pin_layer_horizontal Metal3
 
+# The clock pin is on the trunk's layer at the trunk's width, so the top's trunk meets it on Metal4
+set clock_pin_layer Metal4
+set clock_pin_size  {0.4 4.0}
+
 # Layers
+# Clock nets above the registers' own nets, the trunk among them, stay on Metal4 and Metal5.
 set flow_signal_layers Metal2-Metal5
+set flow_clock_layers  Metal4-Metal5
 set flow_dont_use {
   sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dlh* sg13g2_dll* sg13g2_dlygate*
   sg13g2_dfrbp* sg13g2_sdfbbp_1 sg13g2_ebufn_* sg13g2_einvn_* sg13g2_antennanp
@@ -93,3 +101,68 @@ set pin_sides [list \
   top    *          [list 0 $die_width]]
 set max_signal_layer           Metal5
 set supply_pin_layer           TopMetal1
+
+# Clock tree
+# The trunk halves each carry about 900 um of Metal4 at twice its width, about 0.19 pF, under
+# the 0.24 pF limit. Each tap drives its band's branch across the band on Metal5.
+set clock_trunk_buffer sg13g2_buf_16
+set clock_tap_buffer   sg13g2_buf_8
+set clock_delay_buffer sg13g2_buf_2
+set clock_trunk_nets   {core_clk clock_trunk_* clock_branch_*}
+set trunk_stub_length  3.0
+set clock_gate_buffer  sg13g2_buf_4
+set clock_lift_capacitance 0.2
+set clock_root_offset  2.0
+set clock_fanout       8
+set clock_buffers      {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set clock_cap_derate   0.06
+set clock_setup_margin 0.05
+set clock_hold_margin  0.1
+# The SRAM inputs lost 0.07 ns of hold from the global routes to extraction, so while the flow
+# repairs they see this uncertainty in place of the constraints' 0.05 ns
+set macro_hold_uncertainty 0.15
+set hold_cells         {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+
+# Routing
+# Global-route capacity kept back by layer. Every net between the bands runs up the side lane,
+# the only way past the macros, and 519 of them pass the low receive macro, where the lane
+# has about 740 vertical tracks. The lane has few cells, so it keeps most of Metal2, and only
+# the bands west of it hold back the share of Metal2 that their pins need.
+set route_adjustments {Metal2 0.05 Metal3 0.1 Metal4-Metal5 0.0}
+# The bands' share ends a global-route cell (7.2 um) short of the east edge of the narrower
+# receive macros, so that the cell column beside them belongs wholly to the lane.
+proc route_region_adjustments {} {
+  set core [[ord::get_db_block] getCoreArea]
+  set x0 [expr {[$core xMin] / 1000.0}]
+  set y0 [expr {[$core yMin] / 1000.0}]
+  set x1 [expr {[[[flow_find_macro u_rx_buffer.u_ram_low] getBBox] xMax] / 1000.0 - 7.2}]
+  set y1 [expr {[$core yMax] / 1000.0}]
+  return [list [list $x0 $y0 $x1 $y1] Metal2 0.6]
+}
+
+# The strip between the macros and the west edge of the die is 3.8 um wide. Global routing
+# took it as a way past the macros and put 15 nets on its 8 tracks, so signal layers are
+# blocked there beside each macro.
+proc route_blockages {} {
+  set block [ord::get_db_block]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend boxes [list [[$block getDieArea] xMin] [expr {[$box yMin] - round($::macro_halo * 1000)}] [$box xMin] [expr {[$box yMax] + round($::macro_halo * 1000)}]]
+    }
+  }
+  return $boxes
+}
+set route_congestion_iterations 100
+set route_setup_margin          0.1
+set route_hold_margin           0.1
+# Sign-off's slow corner with its largest RC read slews and loads up to 5% above the flow's extraction
+set route_limit_margin          20
+set antenna_diode               sg13g2_antennanp
+set eco_setup_margin            0.05
+set eco_hold_margin             0.05
+set route_bottom_layer          Metal1
+set route_top_layer             Metal5
+set antenna_margin              30
+set fill_cells                  {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

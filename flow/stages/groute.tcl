@@ -1,0 +1,45 @@
+# Global route of the clocked level, with diodes at its input pins
+source flow/lib/flow.tcl
+source flow/$env(FLOW_LEVEL)/setup.tcl
+
+set ::clock_tree_built 1
+flow_open_scenes 10_clock
+
+# A diode beside every input pin. The level's abstract has no antenna figures, so the wires of
+# the level above reach the gates behind these pins unseen by its antenna check. The clock pin
+# has none, so that its net stays a short drop to the root buffer.
+set block [ord::get_db_block]
+set diode [[ord::get_db] findMaster $antenna_diode]
+set count 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] in {POWER GROUND} || [$bterm getNet] eq "NULL" \
+      || [$bterm getName] eq $clock_pin} {
+    continue
+  }
+  set inst [odb::dbInst_create $block $diode "port_diode_[incr count]"]
+  [$inst findITerm A] connect [$bterm getNet]
+  lassign [$bterm getFirstPinLocation] found x y
+  set core [$block getCoreArea]
+  $inst setLocation [expr {min(max($x, [$core xMin]), [$core xMax] - [$diode getWidth])}] \
+    [expr {min(max($y, [$core yMin]), [$core yMax] - [$diode getHeight])}]
+  $inst setPlacementStatus PLACED
+}
+global_connect
+detailed_placement
+puts "groute: $count diodes at the input pins"
+
+set tech [ord::get_db_tech]
+foreach box [route_blockages] {
+  foreach layer {Metal2 Metal3 Metal4 Metal5} {
+    odb::dbObstruction_create $block [$tech findLayer $layer] {*}$box
+  }
+}
+foreach {layers adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layers $adjustment
+}
+foreach {region layer adjustment} [route_region_adjustments] {
+  set_global_routing_region_adjustment $region -layer $layer -adjustment $adjustment
+}
+global_route -congestion_report_file [flow_report 11_congestion_first.rpt] -congestion_iterations $route_congestion_iterations -allow_congestion
+
+flow_save 11_global

@@ -1,0 +1,82 @@
+# Repair on extracted wires, the changed nets routed again, then fill cells
+source flow/lib/flow.tcl
+source flow/$env(FLOW_LEVEL)/setup.tcl
+
+set ::clock_tree_built 1
+flow_open_scenes 12_droute
+set block [ord::get_db_block]
+
+# Where every cell stands and what each net joins before a repair, to find what it changes
+proc net_pins {net} {
+  lsort [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
+    [[[$iterm getInst] getMaster] getName] [[$iterm getInst] getLocation]}]
+}
+
+# Three rounds, since the nets routed again in a round can still break a limit
+foreach round {1 2 3} {
+  extract_parasitics -ext_model_file $flow_platform/rcx_patterns.rules
+  write_spef $flow_dir/12_droute.spef
+  read_spef $flow_dir/12_droute.spef
+  flow_timing_summary 12_round$round.rpt
+  set before [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+      dict set before [$net getName] [net_pins $net]
+    }
+  }
+
+  # The repairs of the global routes again, with scan_en let free for the limit repair alone
+  global_route -start_incremental
+  flow_free_port $scan_enable
+  lassign [flow_clock_network $clock_pin] clock_nets
+  set held {}
+  foreach net [$block getNets] {
+    if {[$net isDoNotTouch] && $net ni $clock_nets} {
+      lappend held [$net getName]
+      $net setDoNotTouch 0
+    }
+  }
+  repair_design -case_ports -slew_margin $route_limit_margin -cap_margin $route_limit_margin
+  foreach name $held {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+      $net setDoNotTouch 1
+    }
+  }
+  flow_read_modes
+
+  # The macros' own hold margin served to cover the step from global routes to extraction,
+  # which is behind us here
+  repair_timing -setup -setup_margin $eco_setup_margin
+  unset_dont_use $hold_cells
+  repair_timing -hold -hold_margin $eco_hold_margin
+  set_dont_use $hold_cells
+  detailed_placement
+
+  # Nets whose pins were added, removed, moved or resized lose their wires and are routed again
+  set touched 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set name [$net getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne [net_pins $net]} {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      incr touched
+    }
+  }
+  puts "route: round $round, $touched nets routed again after the repair"
+  global_route -end_incremental
+  detailed_route -output_drc [flow_report 12_drc.rpt] -bottom_routing_layer $route_bottom_layer \
+    -top_routing_layer $route_top_layer -verbose 1
+}
+
+# Fill cells alone, since the kit's decap cells break its Metal1 spacing rule (M1.b)
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+check_antennas -report_file [flow_report 12_antenna.rpt]
+
+flow_save 12_route
