@@ -327,7 +327,7 @@ through root-level gates (one per partition, one per top unit) and an H tree
 on Metal4 and Metal5 at double width and double spacing to the clock pins of
 the four partitions. A partition's clock pin sits at the north end of its side
 lane, east of the macro column. Because the four partitions are placed in the
-same orientation 900.4 um apart, the pins are evenly spaced, and the H tree
+same orientation 940.4 um apart, the pins are evenly spaced, and the H tree
 is centred on them, east of the die's clock pin by about half the side lane
 (estimate).
 
@@ -402,26 +402,26 @@ in series, so they add, and each level is signed off alone against its half.
 Floorplan
 ---------
 
-The die is sized from the placed areas of the first layout at the 52%
-utilization target and a 5:3 outline (run record *Outline at 5:3*).
+The die is sized from the placed areas at the 52% utilization target and a
+5:3 outline (run records *Outline at 5:3* and *Outline at the final
+descriptor depth*).
 
 =========================================== ===================================
 Item                                        Figure
 =========================================== ===================================
-Four partitions, 4 x (380,800 + 493,834)    3.499 mm2 (cells placed, macros)
-Top cells, placed                           0.538 mm2
-Area at 52%                                 4.037 / 0.52 = 7.76 mm2
-Width and height at 5:3                     3,597 x 2,158 um
-Die                                         3,600 x 2,160 um = 7.78 mm2
-Flat utilization, placed                    52.4%
+Four partitions, 4 x (443,352 + 493,834)    3.749 mm2 (cells placed, macros)
+Top cells, placed                           0.641 mm2
+Area at 52%                                 4.390 / 0.52 = 8.44 mm2
+Width and height at 5:3                     3,751 x 2,251 um
+Die                                         3,760 x 2,254 um = 8.48 mm2
+Flat utilization, placed                    52.2%
 =========================================== ===================================
 
 The plan first estimated 1.5 mm2 of cells and a die of 3,350 x 2,010 um. The
-first layout placed 4.04 mm2 in all, because scan flops, repair buffers and
-the reset trees add about 40% to the synthesized cell area and the top came
-out larger than planned. The figures above are from partitions with
-``DESC_DEPTH`` at 32. At 44 each partition gains about 2,200 cells, and the
-outline is derived again from the next placement in the same way.
+layouts placed 4.39 mm2 in all, because scan flops, repair buffers and the
+reset trees add about 40% to the synthesized cell area, the top came out
+larger than planned, and the partition grew with 44 descriptors and a third
+visible head.
 
 The 52% is the flat figure, all cells and macros over the core area, and is
 measured by our utilization script. The sign-off command counts a partition
@@ -429,12 +429,12 @@ as a macro at the top and reads much higher there, and a partition reads
 about 55% of its own area, which is expected.
 
 The four partitions stand in a row along the south edge, link 0 at the west.
-A partition is the transmit macro's width plus a 160 um side lane and its
-core margins, 702.83 + 160 + 7.56 = 870.4 um, and 1,837.1 um high. The row
-takes 4 x 870.4 + 3 x 30 = 3,571.6 um, with 30 um channels between the
+A partition is the transmit macro's width plus a 200 um side lane and its
+core margins, 702.83 + 200 + 7.56 = 910.4 um, and 1,897.6 um high. The row
+takes 4 x 910.4 + 3 x 30 = 3,731.6 um, with 30 um channels between the
 partitions. Below the row a 30 um strip holds the top's buffers for the link
 ports. Above it the top band is sized for the top's cells at 60% in whole
-rows (253 um), plus a 30 um channel along the partitions' north edges, where
+rows (287 um), plus a 30 um channel along the partitions' north edges, where
 the 64-bit buses to and from each partition enter. ``tpg_dist`` and
 ``tpg_merge`` sit in the middle of the band under the stream pins, and
 ``tpg_apb`` and ``tpg_regs`` at its west end by the APB pins.
@@ -464,7 +464,7 @@ partition  north                 Signals to and from the top
 partition  north end of the lane ``core_clk``
 ========== ===================== ================================================
 
-A partition has 75 link pins on its 870 um south edge and about 375 pins on
+A partition has 75 link pins on its 910 um south edge and about 375 pins on
 its north edge, well within the 0.96 um pin pitch. The die has 300 link pins
 on the south edge, 152 stream and clock pins at the north centre and about
 135 pins on the west edge.
