@@ -314,6 +314,12 @@ the registers on both sides of every partition signal (about 1,100 at the
 top). The top is therefore about 70% over its planned size. Nothing was cut
 or added to move it toward the plan.
 
+At the RTL of commit 4697251 (three visible descriptors, counted BB_SC, the
+TIME-word start chain) synthesis gives 14,090 cells and 4,754 registers in the
+partition and 22,017 cells and 6,301 registers at the top, 78,377 cells in
+all against the requirements' about 68,000. After scan and placement repair
+the partition holds 20,571 cells and the top 27,854.
+
 Clocks
 ------
 
