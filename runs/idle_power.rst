@@ -7,7 +7,8 @@ found 35.7% on the placed netlists, so we broke both windows down by unit and by
 kind, tried clock-gate inference in synthesis, and gated the RTL where the idle
 power goes. The work was done on commit 538355b and repeated on 2b4fd35, which
 had moved on meanwhile. The figures below are from 2b4fd35 unless a row says
-otherwise.
+otherwise. The RTL, the synthesis script and the scan stage are the same at fc70861,
+and the three proposed patches apply to it as they stand.
 
 Method
 ------
@@ -117,8 +118,8 @@ stage now moves every gate whose test enable is a constant onto ``scan_en``
 (``scan_inferred_gates.diff``), after which all 24 chains passed. The equivalence
 job of ``make flow-ci-equivalence`` proved the partition equal to the RTL with the
 inferred gates, with ``scan_en`` held at 0, on both commits. The same job on the top
-proved it at 538355b. At 2b4fd35 with the RTL changes it gave no answer within its
-budget of 1,200 s.
+proved it at 538355b. At 2b4fd35 it gave no answer within its budget, with the
+changes (1,200 s) and also on the committed RTL and script (900 s).
 
 RTL changes
 -----------
@@ -217,7 +218,8 @@ Not run
 -------
 
 No clock tree, routing or extraction, so every figure is an estimate from
-placement, and the tree's share rests on the model above. The sign-off command's
+placement, and the tree's share rests on the model above. The model was not checked
+against the partition's routed tree. The sign-off command's
 power check, gate-level simulation from random starts, coverage and mutants, the
 four-state check and flat timing were not run on the changed RTL. The workload was
 not run at line rate.
