@@ -38,7 +38,7 @@ RTL freeze has not been declared. The figures below come from commit 4697251
 | Routed partition, sign-off layout and timing groups | pass | placement, macros, grid, routing, antenna, slack, clocks, electrical pass | `runs/partition_route.rst` (earlier RTL, 870 um outline) | open on the final RTL |
 | Insertion delay through the hierarchy | 5.1 ns | partition 1.67 ns alone; top has no tree | `runs/partition_route.rst` | open |
 | Clock skew, SRAM pins included | 0.7 ns | partition 0.29 ns alone | `runs/partition_route.rst` | open |
-| Idle power against full-load cell power | at most 15% | 35.7% (estimate, placed netlists, no tree) | `make check-power`, `runs/idle_power.rst` | open |
+| Idle power against full-load cell power | at most 15% | 35.9% (estimate: placed netlists of commit 2b4fd35, no clock tree) | `make check-power`, `runs/idle_power.rst` | open |
 | Static IR drop per level | 1.5% | not run | | open |
 | Four-state simulation, control outputs after reset | none unknown | 0 of 26 unknown | `make check-fourstate` | met |
 | Scan shift through every chain | every chain | placed netlists, 4 + 20 chains | `make check-scan` | met on placed netlists |
