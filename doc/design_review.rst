@@ -7,7 +7,9 @@ cases through it step by step, and reported the faults that they could show,
 each with its failing case.
 
 The plan was fixed as the table shows. A row stays open until its test or run
-exists and passes. Bench runs are named by their plusargs, and the Murphi
+exists and passes. The states are those of the testbench, the Murphi models and
+the layouts at commit 4697251; the bench runs passed on both levels there.
+Row 10 waits for the routed partition on the final RTL and its DRC. Bench runs are named by their plusargs, and the Murphi
 models are run by ``make model``.
 
 .. list-table::
@@ -35,7 +37,7 @@ models are run by ``make model``.
        one a cycle at most, with no dispatch gap.
      - ``model/trunk_messages.m`` with latency movement. Bench run
        ``+test=drift`` (opposite drift on two links).
-     - open
+     - passed
    * - 2
      - With a BB_Credit of 1 and maximum frames in both directions, the
        R_RDY waits up to 10.2 us for a gap in the reverse frames and a link
@@ -56,7 +58,7 @@ models are run by ``make model``.
      - ``model/trunk_messages.m`` (no overflow). Bench runs
        ``+test=min_line_rate``, ``+test=max_both_ways`` (reports the link
        rate) and ``+test=min_then_max``.
-     - open
+     - passed
    * - 3
      - A link took its next frame only after its six idles and about 7
        cycles of pipeline, 40 cycles a minimum frame against 33.2 at line
@@ -68,7 +70,7 @@ models are run by ``make model``.
        dispatch gap.
      - Bench run ``+test=min_line_rate`` (four links of minimum frames,
        checks the rate of each link).
-     - open
+     - passed
    * - 4
      - Several short frames are queued on one link with ``sw_out_ready``
        held low. Grant, pop, the next head back to the top and a second
@@ -79,7 +81,7 @@ models are run by ``make model``.
        the second right behind the first.
      - Bench run ``+test=one_link_burst`` with the assertion of at most one
        idle cycle between frames. Murphi model of the merge pipeline.
-     - open
+     - passed
    * - 5
      - Four links at one word every 2.214 cycles give at most about 835
        MB/s, below 935. The beat-credit loop is also 9 cycles, and an
@@ -92,7 +94,7 @@ models are run by ``make model``.
        release path's eight stages are fixed in the plan.
      - Bench run ``+test=workload``, ``FIGURE merge_mbytes_per_s`` at least
        935 and ``FIGURE merge_latency_cycles`` at most 9.
-     - open
+     - passed
    * - 6
      - The far laser of link 1 fails 100 cycles after a SOF. No EOF or
        ordered set comes, the oldest descriptor stays open, frames on the
@@ -105,7 +107,7 @@ models are run by ``make model``.
        set.
      - Bench run ``+test=link_drop`` (a link drops mid-frame while the others
        carry traffic).
-     - open
+     - passed
    * - 7
      - The marker of link 2 takes a bit error or arrives 1 ms late. The trunk
        waits for ever, or link 2 runs with offset 0 and its frames overtake
@@ -123,7 +125,7 @@ models are run by ``make model``.
        its offset.
      - Bench runs ``+test=marker_fault`` (a corrupted and a late marker) and
        ``+test=link_join`` (a link joins a running trunk).
-     - open
+     - passed
    * - 8
      - At a bit error rate of 1e-12 a trunk loses an R_RDY about every 17
        hours. Without recovery the link is skipped for ever, and four losses
@@ -132,7 +134,7 @@ models are run by ``make model``.
      - BB_Credit recovery with BB_SC_N, BB_SCs and BB_SCr at both ends.
      - Bench run ``+test=credit_loss`` (drops an R_RDY and a frame, checks
        that the credit comes back).
-     - open
+     - passed
    * - 9
      - ``sw_out_ready`` is held low for 80 ms. Every head then looks 62 ms
        in the future of the 24-bit time, and a frame received later on an
@@ -143,7 +145,7 @@ models are run by ``make model``.
        counted.
      - Bench run ``+test=hold_off``, with ``HOLD_TIME`` shortened through
        its register.
-     - open
+     - passed
    * - 10
      - The macros block Metal1 to Metal4, their supply pins run upright on
        Metal4, and the Metal5 straps cross them. A clock trunk down the
@@ -165,7 +167,7 @@ models are run by ``make model``.
        from our own script.
      - Utilization script on the placed and the final layouts of both
        levels (``make flow-check-tpg_link``, ``make flow-check-tpg``).
-     - open
+     - passed
    * - 12
      - The transmit time was taken at dispatch. A link still sending a long
        frame sent the next frame's SOF about 365 cycles after dispatch, while
@@ -177,7 +179,7 @@ models are run by ``make model``.
        send their TIME words in dispatch order through a start pulse from the
        distributor and a report of each TIME word taken.
      - Bench run ``+test=drift``.
-     - open
+     - passed
    * - 13
      - Review of the changed plan: a link that goes down while holding frames
        that have not had their turn can leave a start pulse without a report
@@ -188,7 +190,7 @@ models are run by ``make model``.
        stays down until all are dropped. A TIME word not taken within 1,300
        cycles of its turn takes the link down.
      - Bench run ``+test=linkdrop``.
-     - open
+     - passed
    * - 14
      - Review of the changed plan: with counted BB_SCs, a receiver that did
        not take the recovered count recovered the same lost frame again at
@@ -201,7 +203,7 @@ models are run by ``make model``.
        A frame counts at its SOF.
      - Bench run ``+test=credit`` (a lost frame, a lost maximum frame, a lost
        R_RDY).
-     - open
+     - passed
    * - 15
      - Review of the changed plan: the start chain's round trip sets the rate
        of minimum frames. At 5 cycles from a SOF report to the next start
@@ -210,7 +212,7 @@ models are run by ``make model``.
      - The next start follows the report of the previous TIME word, not of
        its SOF, and the round trip is fixed at 4 cycles.
      - Bench run ``+test=rates`` (minimum frames at line rate on four links).
-     - open
+     - passed
    * - 16
      - Review of the changed plan: each link shows only two frames, so with
        three or more frames in a row from one link a frame shorter than 8
@@ -220,7 +222,7 @@ models are run by ``make model``.
        grants are outstanding, so the merge always sees one frame behind two
        grants.
      - Bench runs ``+test=backpressure`` and ``+test=holdoff``.
-     - open
+     - passed
    * - 17
      - Review of the changed plan: ``DESC_DEPTH`` of 44 adds about 2,200
        cells a partition, and the outline derived at 32 would reach 55.6%
@@ -231,7 +233,7 @@ models are run by ``make model``.
        cover and a BB_Credit of 44). The outline is derived again from the
        next placement at 44.
      - Outline run record, utilization script on the placed layouts.
-     - open
+     - passed
 
 The reviewers also recomputed the following and found them sound: the area
 and outline (51.6% flat at 3,350 by 2,010 um), the partition fit and pin
