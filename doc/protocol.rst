@@ -199,3 +199,27 @@ the FIFO) and have not been repeated at the final size.
 The FIFO check did not fail at depth 6, so this size of model does not reach
 the refill gap that fixes the depth. The depth of 8 is the model's passing
 figure, and the counted loop of the specification (about 12) stands.
+
+Where the design goes past the models
+-------------------------------------
+
+The models were written before the testbench found that a transmit time taken
+at dispatch lets queued work on one link reorder the trunk, and before the
+review of the changed plan. The design therefore differs from what the models
+check in these points, and the interface specification rules where the two
+differ:
+
+- The transmit time is taken when the TIME word leaves, and TIME words leave
+  in dispatch order through the distributor's start chain. The messages model
+  dispatches only to a link that is not sending, so it never had queued work
+  and does not model the chain.
+- Each partition shows three descriptors, not two, and a credit is read in the
+  cycle it arrives. The pipeline model still has two heads and the older
+  credit timing.
+- A link joins the merge on its own, after two agreeing rounds of its own
+  samples, not when a whole round agrees.
+- BB_SCr also follows every 2^BB_SC_N R_RDYs, and both counted words carry
+  their complement as a check, which the models leave out.
+
+The testbench covers each of these points (runs drift, linkdrop, credit,
+backpressure and markers); the models have not been run again with them.
