@@ -16,7 +16,7 @@ with 16 two-port SRAM macros in all.
 RTL with all 16 macros, the testbench and the constraints are in place, and
 both levels are placed on their designed 5:3 floorplan with positive slack at
 the slow corner. The partition has been routed once and passed the sign-off
-command's layout and timing groups on an earlier RTL; the top is placed but
+command's layout and timing groups on an earlier RTL. The top is placed but
 not yet given a clock tree or routed, so no level has a whole SIGNOFF PASS.
 RTL freeze has not been declared. The figures below come from commit 4697251
 (the last RTL change) unless the row says otherwise; what is open is listed in
