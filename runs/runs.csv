@@ -22,7 +22,9 @@ partition_route: placement repeaters on the trees,tpg_link,routed,0.000,0.000,0.
 partition_route: new RTL with the same trees,tpg_link,routed,-0.619,-0.701,0.060,-,0,495681
 partition_route: tree repeaters rebuilt,tpg_link,routed,0.000,0.000,0.066,3,0,493626
 partition_route: port buffers and one repair round,tpg_link,routed,0.000,0.000,0.077,-,0,515088
-partition_route,tpg_link,routed,0.000,0.000,0.104,3,0,500693
+partition_route: gate buffers and three repair rounds,tpg_link,routed,0.000,0.000,0.104,3,0,500693
+partition_route: 910 um outline,tpg_link,routed,0.000,0.000,0.102,3,0,504421
+partition_route,tpg_link,routed,0.000,0.000,0.102,0,0,503837
 outline_44: old outline at the final RTL,tpg_link,placed,0.000,0.000,-0.598,-,-,443352
 outline_44,tpg_link,placed,0.000,0.000,-0.599,-,-,445909
 outline_44,tpg,placed,0.000,0.000,0.383,-,-,638945

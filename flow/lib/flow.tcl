@@ -614,3 +614,81 @@ proc flow_free_port {port} {
     }
   }
 }
+
+# Middle of the late arrivals at the sinks below a clock net
+proc flow_arrival_middle {net} {
+  set times {}
+  foreach iterm [lindex [flow_clock_tree $net] 1] {
+    lappend times [get_property [get_pins [flow_pin_name $iterm]] arrival_max_rise]
+  }
+  return [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2}]
+}
+
+# One more buffer ahead of a tap, in the first free row above it with its input pin over the tap's
+proc flow_add_ahead {tap master} {
+  set block [ord::get_db_block]
+  set row [lindex [$block getRows] 0]
+  set row_x [lindex [$row getOrigin] 0]
+  set site [[$row getSite] getWidth]
+  set input_x [[[[[ord::get_db] findMaster $master] findMTerm A] getBBox] xCenter]
+  set chain 0
+  set driver [[[$tap findITerm A] getNet] getFirstOutput]
+  while {$driver ne "NULL" && [[[$driver getInst] getMaster] getName] eq $master} {
+    incr chain
+    set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
+  }
+  set tap_input [$tap findITerm A]
+  lassign [$tap_input getAvgXY] found pin_x
+  set x [expr {$row_x + round(($pin_x - $input_x - $row_x) / double($site)) * $site}]
+  set y [expr {[[$tap getBBox] yMin] + ($chain + 1) * [[$row getSite] getHeight]}]
+
+  # A tap held against repair is let go for the insertion alone
+  set feed [$tap_input getNet]
+  set held [list [$tap isDoNotTouch] [$feed isDoNotTouch]]
+  $tap setDoNotTouch 0
+  $feed setDoNotTouch 0
+  set buffer [insert_buffer -load_pins [get_pins [flow_pin_name $tap_input]] -buffer_cell $master \
+    -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+    -buffer_name "[$tap getName]_delay" -net_name "[$tap getName]_delay"]
+  $tap setDoNotTouch [lindex $held 0]
+  $feed setDoNotTouch [lindex $held 1]
+  return $buffer
+}
+
+# Taps of a clock trunk whose sinks arrive early get buffers ahead of them, stacked in the rows
+# above the tap with their input pin over the tap's, while the middle of the tap's arrivals is
+# more than the tolerance before that of the latest tap and each buffer brings it nearer. Every
+# tap first gets the minimum count. The refresh script updates the wires' parasitics after each
+# buffer. Returns the buffers added.
+proc flow_balance_taps {taps master minimum tolerance refresh} {
+  set added {}
+  foreach tap $taps {
+    for {set count 0} {$count < $minimum} {incr count} {
+      lappend added [flow_add_ahead $tap $master]
+    }
+  }
+  uplevel #0 $refresh
+  set target [tcl::mathfunc::max {*}[lmap tap $taps {flow_arrival_middle [[$tap findITerm X] getNet]}]]
+  foreach tap $taps {
+    set branch [[$tap findITerm X] getNet]
+    set gap [expr {$target - [flow_arrival_middle $branch]}]
+    set count 0
+    while {$gap > $tolerance} {
+      set buffer [flow_add_ahead $tap $master]
+      uplevel #0 $refresh
+      set next [expr {$target - [flow_arrival_middle $branch]}]
+      if {abs($next) >= $gap} {
+        remove_buffers [list $buffer]
+        uplevel #0 $refresh
+        break
+      }
+      lappend added $buffer
+      incr count
+      set gap $next
+    }
+    puts [format "flow: %s arrivals centred at %.3f ns after %d more buffers ahead of it" [$tap getName] \
+      [flow_arrival_middle $branch] $count]
+  }
+  return $added
+}
+

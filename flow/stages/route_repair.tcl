@@ -25,8 +25,20 @@ foreach round {1 2 3} {
     }
   }
 
-  # The repairs of the global routes again, with scan_en let free for the limit repair alone
+  # The trunk's taps are evened out again on the extracted wires, ahead of the other repairs.
+  # The new buffers' own short nets have no wires yet, so a buffer there counts a little short.
   global_route -start_incremental
+  set trunk_cells {}
+  if {$round == 1 && [info exists clock_tap_cells]} {
+    set taps [lsearch -all -inline -not [lmap inst [$block getInsts] {
+      expr {[regexp $clock_tap_cells [$inst getName]] ? $inst : ""}}] {}]
+    set trunk_cells [flow_balance_taps $taps $clock_delay_buffer 0 $clock_band_tolerance {}]
+  }
+  if {[llength $trunk_cells]} {
+    set_dont_touch $trunk_cells
+  }
+
+  # The repairs of the global routes again, with scan_en let free for the limit repair alone
   flow_free_port $scan_enable
   lassign [flow_clock_network $clock_pin] clock_nets
   set held {}
@@ -52,6 +64,9 @@ foreach round {1 2 3} {
   repair_timing -hold -hold_margin $eco_hold_margin
   set_dont_use $hold_cells
   detailed_placement
+  foreach cell $trunk_cells {
+    [$block findInst [get_full_name $cell]] setPlacementStatus FIRM
+  }
 
   # Nets whose pins were added, removed, moved or resized lose their wires and are routed again
   set touched 0

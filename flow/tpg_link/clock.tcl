@@ -228,43 +228,11 @@ foreach inst $macros {
 detailed_placement
 
 # Bands against each other: each band's tree is as deep as its registers need, so the
-# earlier bands get buffers ahead of their tap, in the lane, for as long as each buffer brings
-# the middle of their registers' arrivals nearer to that of the latest band.
-proc arrival_middle {net} {
-  set times {}
-  foreach iterm [lindex [flow_clock_tree [[ord::get_db_block] findNet [get_full_name $net]]] 1] {
-    lappend times [get_property [get_pins [flow_pin_name $iterm]] arrival_max_rise]
-  }
-  return [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2}]
-}
-
-estimate_parasitics -placement
-set middles [lmap net $branch_nets {arrival_middle $net}]
-puts "clock: band middles $middles"
-set target [tcl::mathfunc::max {*}$middles]
-set delay_cells {}
-foreach band {top rx tx link} net $branch_nets {
-  set tap [dict get $taps $band]
-  set step 0
-  set gap [expr {$target - [arrival_middle $net]}]
-  while {$gap > 0} {
-    set cell [insert_buffer -load_pins [get_pins -of_objects $tap -filter "direction == input"] \
-      -buffer_cell $clock_delay_buffer \
-      -location [on_wire [dict get $wire_x $band] $clock_delay_buffer [expr {[dict get $tap_y $band] + $row_height * ($step + 1)}]] \
-      -buffer_name clock_delay_$band -net_name clock_delay_$band]
-    estimate_parasitics -placement
-    set next [expr {$target - [arrival_middle $net]}]
-    if {abs($next) >= $gap} {
-      remove_buffers [list $cell]
-      estimate_parasitics -placement
-      break
-    }
-    lappend delay_cells $cell
-    incr step
-    set gap $next
-  }
-  puts [format "clock: %s band middle %.3f ns, %d buffers ahead of its tap" $band [arrival_middle $net] $step]
-}
+# earlier bands get buffers ahead of their tap. Every tap gets one at least, so that the
+# routed layout can be evened out again by adding to these chains alone, without touching
+# the trunk.
+set delay_cells [flow_balance_taps [lmap band {top rx tx link} {$block findInst [get_full_name [dict get $taps $band]]}] \
+  $clock_delay_buffer 1 $clock_band_tolerance {estimate_parasitics -placement}]
 detailed_placement
 hold_on_trunk $delay_cells
 

@@ -109,6 +109,9 @@ set clock_trunk_buffer sg13g2_buf_16
 set clock_tap_buffer   sg13g2_buf_8
 set clock_delay_buffer sg13g2_buf_2
 set clock_trunk_nets   {core_clk clock_trunk_* clock_branch_*}
+set clock_tap_cells    {^clock_tap_[a-z]+[0-9]*$}
+# Half the delay of one delay buffer at the slow corner
+set clock_band_tolerance 0.06
 set trunk_stub_length  3.0
 set clock_gate_buffer  sg13g2_buf_4
 set clock_lift_capacitance 0.2
