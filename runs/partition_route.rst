@@ -208,7 +208,22 @@ Sign-off
 --------
 
 ``signoff run signoff/tpg_link.toml --only slack,clocks,electrical,placement,macros,grid,routing,antenna``
-on the final layout gives SIGNOFF PARTIAL with all 8 groups passed.
+on the final layout gives SIGNOFF PARTIAL with all 8 groups passed. The whole run on the
+same layout took 27 minutes and passed 27 groups, DRC (3 of 3, density not checked) and LVS
+(11 of 11) among them, with the SRAMs as the kit's black boxes:
+
+::
+
+  OPEN  mutants      1 of 2 items passed, 391 s
+          fail all: 80 % (at least 85), 24 of 30 caught (2 others proved equivalent)
+  ERROR record       0 of 1 items passed, 0 s
+          error run: runs/signoff.csv has no row for tpg_link: run once with --record, and commit it
+  SIGNOFF FAIL tpg_link (not signed off): 27 passed; failed: record; open: mutants
+
+The mutant survivors stand on the pending list. A second whole run with ``--record`` wrote
+the figures to ``runs/signoff.csv`` and ends in SIGNOFF OPEN: 27 passed, mutants open. The
+first whole run, on the 870 um outline, had failed the bench's hold-off run on the RTL of
+that time, and could not read the netlist for the name clash above.
 
 Not checked
 -----------

@@ -128,9 +128,10 @@ set hold_cells         {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate
 
 # Routing
 # Global-route capacity kept back by layer. Every net between the bands runs up the side lane,
-# the only way past the macros, and 519 of them pass the low receive macro, where the lane
-# has about 740 vertical tracks. The lane has few cells, so it keeps most of Metal2, and only
-# the bands west of it hold back the share of Metal2 that their pins need.
+# the only way past the macros, and some 640 of them pass the low receive macro, where the
+# lane has about 900 vertical tracks. The lane has few cells, so it keeps nearly all of
+# Metal2 and Metal4, and only the bands west of it hold back the share of Metal2 that their
+# pins need.
 set route_adjustments {Metal2 0.05 Metal3 0.1 Metal4-Metal5 0.0}
 # The bands' share ends a global-route cell (7.2 um) short of the east edge of the narrower
 # receive macros, so that the cell column beside them belongs wholly to the lane.

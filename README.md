@@ -15,8 +15,8 @@ with 16 two-port SRAM macros in all.
 **Status: not signed off.** The specification, the protocol models, the full
 RTL with all 16 macros, the testbench and the constraints are in place, and
 both levels are placed on their designed 5:3 floorplan with positive slack at
-the slow corner. The partition is routed on the final RTL and passes the sign-off
-command's layout and timing groups. The top is placed but
+the slow corner. The partition is routed on the final RTL, and its whole sign-off run
+ends SIGNOFF OPEN with only the mutants open. The top is placed but
 not yet given a clock tree or routed, so no level has a whole SIGNOFF PASS.
 RTL freeze has not been declared. The figures below come from commit 4697251
 (the last RTL change) unless the row says otherwise; what is open is listed in
@@ -35,15 +35,15 @@ RTL freeze has not been declared. The figures below come from commit 4697251
 | Placed setup slack, slow corner, aged | WNS no worse than -0.43 ns | 0.000 ns WNS at both levels (worst +0.529 ns partition, +0.717 ns top) | `runs/outline_44.rst` | met |
 | Flat utilization and outline | 52%, about 5:3 | 52.2%, 3,760 x 2,254 um (1.668:1) | `runs/outline_44.rst` | met |
 | Channels between partitions | at most 30 um | 30 um | floorplan check | met |
-| Routed partition, sign-off layout and timing groups | pass | placement, macros, grid, routing, antenna, slack (setup +0.508 ns, hold +0.097 ns), clocks, electrical pass | `runs/partition_route.rst` | met for these groups; DRC, LVS, power and IR not yet run to the end |
+| Routed partition, whole sign-off run | SIGNOFF PASS | SIGNOFF OPEN: 27 groups pass (DRC, LVS, IR, power, slack at +0.508 ns setup and +0.097 ns hold among them); mutants open | `runs/partition_route.rst` | open (mutants) |
 | Insertion delay through the hierarchy | 5.1 ns | partition 1.99 ns alone; top has no tree | `runs/partition_route.rst` | open |
 | Clock skew, SRAM pins included | 0.7 ns | partition 0.32 ns alone | `runs/partition_route.rst` | open |
 | Idle power against full-load cell power | at most 15% | 35.9% (estimate: placed netlists of commit 2b4fd35, no clock tree) | `make check-power`, `runs/idle_power.rst` | open |
-| Static IR drop per level | 1.5% | not run | | open |
+| Static IR drop per level | 1.5% | partition passes in its whole sign-off run; top not run | `runs/partition_route.rst` | open at the top |
 | Four-state simulation, control outputs after reset | none unknown | 0 of 26 unknown | `make check-fourstate` | met |
 | Scan shift through every chain | every chain | placed netlists, 4 + 20 chains | `make check-scan` | met on placed netlists |
 | Flat timing across the hierarchy | no negative slack | not run on a routed top | `make check-flat` | open |
-| DRC and LVS | clean | not run to the end | | open |
+| DRC and LVS | clean | partition clean (DRC 3 of 3, LVS 11 of 11); top has no GDS | `runs/partition_route.rst` | open at the top |
 | Partition cells at `DESC_DEPTH` 44 | about 14,000 | 14,090 (synthesis) | `make flow-synth-tpg_link` | met |
 | Top cells | about 12,000 | 22,017 (synthesis) | `make flow-synth-tpg` | over plan |
 
