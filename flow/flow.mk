@@ -72,7 +72,7 @@ define flow_layout
 	@echo "layout: $(1) $(notdir $(2)) $(4)"
 	@FLOW_LEVEL=$(1) FLOW_CORNER=$(4) FLOW_DIR=$(FLOW_BUILD)/$(1) FLOW_SDC="$(FLOW_SDC_$(1))" FLOW_MODE_SDC="$(call flow_mode_sdc,$(1))" \
 	FLOW_MACROS="$(FLOW_MACROS_$(1))" FLOW_BLOCKS="$(FLOW_BLOCKS_$(1))" FLOW_BLOCK_DIR=$(FLOW_ABSTRACT_DIR) \
-	FLOW_BLOCK_SUMMARY=$(FLOW_BUILD)/tpg_link/reports/8_summary.rpt FLOW_NETLIST=$(FLOW_BUILD)/$(1)/1_synth.v \
+	FLOW_BLOCK_SUMMARY=$(FLOW_BUILD)/tpg_link/reports/8_summary.rpt FLOW_BLOCK_CLOCK=$(FLOW_BUILD)/tpg_link/reports/13_clock.rpt FLOW_NETLIST=$(FLOW_BUILD)/$(1)/1_synth.v \
 	FLOW_ABSTRACT_FROM=$(FLOW_ABSTRACT_FROM) FLOW_CTS_OPTIONS="$(LAYOUT_CTS_OPTIONS)" \
 	$(LAYOUT) -log $(FLOW_BUILD)/$(1)/logs/$(3).log $(2) > /dev/null || (grep -E "ERROR|Error" $(FLOW_BUILD)/$(1)/logs/$(3).log | tail -5; exit 1)
 endef
@@ -141,11 +141,15 @@ endef
 $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_level,$(level))))
 
 # Clock tree, global route, detailed route and the final layout, of the levels that have them
-FLOW_ROUTED_LEVELS := tpg_link
+FLOW_ROUTED_LEVELS := tpg_link tpg
 FLOW_CLOCK_TRUNK_tpg_link := core_clk clock_trunk_* clock_branch_* clock_delay_*
+FLOW_CLOCK_TRUNK_tpg      := core_clk clock_trunk_*
+
+# The top balances its registers against the partition's routed leaves
+FLOW_CLOCK_INPUTS_tpg := $(FLOW_BUILD)/tpg_link/reports/13_clock.rpt
 
 define flow_routed
-$(eval $(call flow_stamp,$(FLOW_BUILD)/$(1)/10_clock.inputs,$(FLOW_BUILD)/$(1)/7_place.def $(call flow_constraints,$(1)) $(FLOW_LIB_SCRIPTS) flow/stages/clock.tcl flow/stages/clock_repair.tcl flow/$(1)/setup.tcl flow/$(1)/clock.tcl))
+$(eval $(call flow_stamp,$(FLOW_BUILD)/$(1)/10_clock.inputs,$(FLOW_BUILD)/$(1)/7_place.def $(call flow_constraints,$(1)) $(FLOW_LIB_SCRIPTS) flow/stages/clock.tcl flow/stages/clock_repair.tcl flow/$(1)/setup.tcl flow/$(1)/clock.tcl $(FLOW_CLOCK_INPUTS_$(1))))
 $(eval $(call flow_stamp,$(FLOW_BUILD)/$(1)/11_groute.inputs,$(FLOW_BUILD)/$(1)/10_clock.def $(call flow_constraints,$(1)) $(FLOW_LIB_SCRIPTS) flow/stages/groute.tcl flow/stages/groute_repair.tcl flow/stages/groute_report.tcl flow/$(1)/setup.tcl))
 $(eval $(call flow_stamp,$(FLOW_BUILD)/$(1)/12_route.inputs,$(FLOW_BUILD)/$(1)/11_groute.def $(call flow_constraints,$(1)) $(FLOW_LIB_SCRIPTS) flow/stages/route.tcl flow/stages/route_repair.tcl flow/$(1)/setup.tcl))
 $(eval $(call flow_stamp,$(FLOW_BUILD)/$(1)/13_final.inputs,$(FLOW_BUILD)/$(1)/12_route.def $(call flow_constraints,$(1)) $(FLOW_LIB_SCRIPTS) flow/stages/final.tcl flow/$(1)/setup.tcl))
@@ -167,9 +171,10 @@ $(FLOW_BUILD)/$(1)/final.def: $(FLOW_BUILD)/$(1)/13_final.inputs
 	@cat $(FLOW_BUILD)/$(1)/reports/13_summary.rpt
 
 # GDS, with the kit's cells and macros merged in
-$(FLOW_BUILD)/$(1)/final.gds: $(FLOW_BUILD)/$(1)/final.def flow/stages/gds.py
+$(FLOW_BUILD)/$(1)/final.gds: $(FLOW_BUILD)/$(1)/final.def flow/stages/gds.py $(foreach block,$(FLOW_BLOCKS_$(1)),$(FLOW_BUILD)/$(block)/final.gds)
 	@echo "gds: $(1)"
 	@FLOW_LEVEL=$(1) FLOW_DIR=$(FLOW_BUILD)/$(1) FLOW_MACROS="$(FLOW_MACROS_$(1))" \
+	FLOW_BLOCKS="$(FLOW_BLOCKS_$(1))" FLOW_BLOCK_DIR=$(FLOW_ABSTRACT_DIR) FLOW_BLOCK_GDS_DIR=$(FLOW_BUILD) \
 	$(PYTHON_EXE) flow/stages/gds.py > $(FLOW_BUILD)/$(1)/logs/14_gds.log 2>&1 || (tail -5 $(FLOW_BUILD)/$(1)/logs/14_gds.log; exit 1)
 	@tail -1 $(FLOW_BUILD)/$(1)/logs/14_gds.log
 
@@ -180,10 +185,11 @@ flow-route-$(1): $(FLOW_BUILD)/$(1)/12_route.def
 flow-final-$(1): $(FLOW_BUILD)/$(1)/final.def $(FLOW_BUILD)/$(1)/final.gds $(FLOW_RUNS)/$(1)_routed.png
 
 # Picture of the routed level with its clock trunk
-$(FLOW_RUNS)/$(1)_routed.png: $(FLOW_BUILD)/$(1)/final.def flow/stages/picture.py
+$(FLOW_RUNS)/$(1)_routed.png: $(FLOW_BUILD)/$(1)/final.def flow/stages/picture.py $(if $(FLOW_BLOCKS_$(1)),$(FLOW_BUILD)/tpg_link/final.def)
 	@echo "picture: $(1) routed"
 	@FLOW_LEVEL=$(1) FLOW_DIR=$(FLOW_BUILD)/$(1) FLOW_MACROS="$(FLOW_MACROS_$(1))" FLOW_SRAMS="$(FLOW_SRAMS)" \
 	FLOW_PICTURE_DEF=final.def FLOW_PICTURE_CLOCK="$(FLOW_CLOCK_TRUNK_$(1))" FLOW_PICTURE_OUT=$$@ \
+	FLOW_BLOCKS="$(FLOW_BLOCKS_$(1))" FLOW_BLOCK_DIR=$(FLOW_ABSTRACT_DIR) FLOW_BLOCK_LAYOUT=$(if $(FLOW_BLOCKS_$(1)),$(FLOW_BUILD)/tpg_link/final.def) \
 	$(FLOW_PICTURE) > $(FLOW_BUILD)/$(1)/logs/picture_routed.log 2>&1 || (tail -5 $(FLOW_BUILD)/$(1)/logs/picture_routed.log; exit 1)
 endef
 

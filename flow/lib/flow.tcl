@@ -692,3 +692,66 @@ proc flow_balance_taps {taps master minimum tolerance refresh} {
   return $added
 }
 
+
+# Middle of the late arrivals at a hardened partition's own registers, behind its clock pin,
+# from the routed partition's clock report
+proc flow_block_clock_middle {} {
+  set channel [open $::env(FLOW_BLOCK_CLOCK)]
+  set text [read $channel]
+  close $channel
+  if {![regexp {insertion_ns ([0-9.]+)} $text -> insertion] || ![regexp {skew_ns ([0-9.]+)} $text -> skew]} {
+    error "flow: no insertion or skew in $::env(FLOW_BLOCK_CLOCK)"
+  }
+  return [expr {$insertion - $skew / 2}]
+}
+
+# A tap's sinks brought to a target time: buffers ahead of it are added while they arrive early
+# and taken off while they arrive late, each step kept only if it brings the middle of the
+# arrivals nearer. Returns the buffers ahead of the tap afterwards.
+proc flow_balance_to_target {tap master target tolerance refresh} {
+  set branch [[$tap findITerm X] getNet]
+  set gap [expr {$target - [flow_arrival_middle $branch]}]
+  while {abs($gap) > $tolerance} {
+    set driver [[[$tap findITerm A] getNet] getFirstOutput]
+    if {$gap > 0} {
+      set buffer [flow_add_ahead $tap $master]
+    } elseif {$driver ne "NULL" && [[[$driver getInst] getMaster] getName] eq $master} {
+      set inst [$driver getInst]
+      $inst setDoNotTouch 0
+      foreach pin {A X} {
+        [[$inst findITerm $pin] getNet] setDoNotTouch 0
+      }
+      remove_buffers [list [get_cells [$inst getName]]]
+    } else {
+      break
+    }
+    uplevel #0 $refresh
+    set next [expr {$target - [flow_arrival_middle $branch]}]
+    if {abs($next) >= abs($gap)} {
+      if {$gap > 0} {
+        remove_buffers [list $buffer]
+      } else {
+        flow_add_ahead $tap $master
+      }
+      uplevel #0 $refresh
+      break
+    }
+    set gap $next
+  }
+  set chain {}
+  set driver [[[$tap findITerm A] getNet] getFirstOutput]
+  while {$driver ne "NULL" && [[[$driver getInst] getMaster] getName] eq $master} {
+    lappend chain [get_cells [[$driver getInst] getName]]
+    set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
+  }
+  puts [format "flow: %s arrivals centred at %.3f ns against %.3f ns, %d buffers ahead of it" [$tap getName] \
+    [flow_arrival_middle $branch] $target [llength $chain]]
+  return $chain
+}
+
+# Time at which a level's registers meet the partitions' own: the latest partition clock pin
+# plus the middle of the partition's leaves behind it
+proc flow_block_clock_target {partitions} {
+  set arrivals [lmap name $partitions {get_property [get_pins $name/$::clock_pin] arrival_max_rise}]
+  return [expr {[tcl::mathfunc::max {*}$arrivals] + [flow_block_clock_middle]}]
+}

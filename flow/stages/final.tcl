@@ -19,7 +19,17 @@ report_checks -path_delay min -group_path_count 20 -sort_by_slack -digits 3 > [f
 report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3 > [flow_report 13_electrical.rpt]
 flow_clock_report 13_clock.rpt
 flow_timing_summary 13_summary.rpt
-flow_trunk_report [concat {*}[lmap pattern $clock_trunk_nets {lmap net [get_nets $pattern] {get_full_name $net}}]] 13_trunk.rpt
+# The nets onto the partitions' clock pins belong to the trunk, a root-level gate's own among them
+set trunk_names [concat {*}[lmap pattern $clock_trunk_nets {lmap net [get_nets $pattern] {get_full_name $net}}]]
+if {[info exists partitions]} {
+  foreach name $partitions {
+    set net [[[flow_find_macro $name] findITerm $clock_pin] getNet]
+    if {[$net getName] ni $trunk_names} {
+      lappend trunk_names [$net getName]
+    }
+  }
+}
+flow_trunk_report $trunk_names 13_trunk.rpt
 flow_layer_report $route_top_layer 13_layers.rpt
 
 # Sign-off reads slews and loads on the nets that case analysis holds still, scan_en among them

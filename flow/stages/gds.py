@@ -15,6 +15,11 @@ lef_files += [os.path.join(kit, "sg13g2_sram", "lef", name + ".lef") for name in
 gds_files = [os.path.join(platform, "gds", "sg13g2_stdcell.gds")]
 gds_files += [os.path.join(kit, "sg13g2_sram", "gds", name + ".gds") for name in macros]
 
+# A hardened partition comes from its own routed GDS, by its abstract
+for block in os.environ.get("FLOW_BLOCKS", "").split():
+    lef_files.append(os.path.abspath(os.path.join(os.environ["FLOW_BLOCK_DIR"], block + ".lef")))
+    gds_files.append(os.path.abspath(os.path.join(os.environ["FLOW_BLOCK_GDS_DIR"], block, "final.gds")))
+
 # The platform's layer map gives wires and vias datatype 0, pins datatype 2 and their names 25,
 # which is what the kit's decks read. Cells come from their GDS, never from their LEF outline.
 options = db.LoadLayoutOptions()

@@ -7,26 +7,61 @@ flow_open_scenes 10_clock
 
 # A diode beside every input pin. The level's abstract has no antenna figures, so the wires of
 # the level above reach the gates behind these pins unseen by its antenna check. The clock pin
-# has none, so that its net stays a short drop to the root buffer.
+# has none, so that its net stays a short drop to the root buffer. A net held against repair is
+# let go for the connection alone.
 set block [ord::get_db_block]
 set diode [[ord::get_db] findMaster $antenna_diode]
+proc diode_beside {block diode net x y name} {
+  set core [$block getCoreArea]
+  set inst [odb::dbInst_create $block $diode $name]
+  set held [$net isDoNotTouch]
+  $net setDoNotTouch 0
+  [$inst findITerm A] connect $net
+  $net setDoNotTouch $held
+  $inst setLocation [expr {min(max($x, [$core xMin]), [$core xMax] - [$diode getWidth])}] \
+    [expr {min(max($y, [$core yMin]), [$core yMax] - [$diode getHeight])}]
+  $inst setPlacementStatus PLACED
+}
 set count 0
 foreach bterm [$block getBTerms] {
   if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] in {POWER GROUND} || [$bterm getNet] eq "NULL" \
       || [$bterm getName] eq $clock_pin} {
     continue
   }
-  set inst [odb::dbInst_create $block $diode "port_diode_[incr count]"]
-  [$inst findITerm A] connect [$bterm getNet]
   lassign [$bterm getFirstPinLocation] found x y
-  set core [$block getCoreArea]
-  $inst setLocation [expr {min(max($x, [$core xMin]), [$core xMax] - [$diode getWidth])}] \
-    [expr {min(max($y, [$core yMin]), [$core yMax] - [$diode getHeight])}]
-  $inst setPlacementStatus PLACED
+  diode_beside $block $diode [$bterm getNet] $x $y "port_diode_[incr count]"
 }
+
+# A hardened partition's view tells the antenna check little of the wires and gates behind its
+# edge. Its inputs get a diode beside each pin, and every gate that one of its outputs drives
+# gets one beside that gate.
+set edge_count 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $env(FLOW_BLOCKS)} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [$net getName] eq $clock_pin} {
+      continue
+    }
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      diode_beside $block $diode $net $x $y "edge_diode_[incr edge_count]"
+    } elseif {[$iterm isOutputSignal]} {
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} {
+          set box [[$load getInst] getBBox]
+          diode_beside $block $diode $net [$box xMax] [$box yMin] "edge_diode_[incr edge_count]"
+        }
+      }
+    }
+  }
+}
+
 global_connect
 detailed_placement
-puts "groute: $count diodes at the input pins"
+puts "groute: $count diodes at the input pins, $edge_count at the partitions' edges"
 
 set tech [ord::get_db_tech]
 foreach box [route_blockages] {

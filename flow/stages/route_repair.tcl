@@ -34,6 +34,12 @@ foreach round {1 2 3} {
       expr {[regexp $clock_tap_cells [$inst getName]] ? $inst : ""}}] {}]
     set trunk_cells [flow_balance_taps $taps $clock_delay_buffer 0 $clock_band_tolerance {}]
   }
+  if {$round == 1 && [info exists clock_band_tap]} {
+    set tap [lsearch -inline -regexp [lmap inst [$block getInsts] {$inst getName}] $clock_band_tap]
+    set tap [$block findInst $tap]
+    set trunk_cells [flow_balance_to_target $tap $clock_delay_buffer [flow_block_clock_target $partitions] \
+      $clock_band_tolerance {}]
+  }
   if {[llength $trunk_cells]} {
     set_dont_touch $trunk_cells
   }

@@ -1,4 +1,185 @@
-# Top clock: the H tree from the north centre to the partitions' clock pins is not built yet
+# Top clock: an H tree from the north centre to the partitions' clock pins, and a tap for the
+# band's registers, delayed until they meet the partitions' own leaves
 
 # Wiring rule of the tree from the root to each partition's clock pin
 create_ndr -name clock_trunk -width {Metal4:Metal5 *2} -spacing {Metal4:Metal5 *2}
+
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set row [lindex [$block getRows] 0]
+set row_x [expr {[lindex [$row getOrigin] 0] / 1000.0}]
+set row_y [expr {[$core yMin] / 1000.0}]
+
+proc pin_offset {master pin} {
+  set box [[[[ord::get_db] findMaster $master] findMTerm $pin] getBBox]
+  return [expr {[$box xCenter] / 1000.0}]
+}
+
+# A cell at x, y with its input pin at x, on the nearest site and row
+proc on_wire {x master y} {
+  set x [expr {$x - [pin_offset $master A] - $::row_x}]
+  return [list [expr {$::row_x + round($x / $::site_width) * $::site_width}] \
+               [expr {$::row_y + round(($y - $::row_y) / $::row_height) * $::row_height}]]
+}
+
+proc output_net {cell} {
+  return [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+}
+
+proc hold_on_trunk {cells} {
+  foreach cell $cells {
+    [[ord::get_db_block] findInst [get_full_name $cell]] setPlacementStatus FIRM
+  }
+}
+
+# Leaves of the H tree: each partition's clock pin, or the root-level gate in front of it, which
+# then stands right over the pin so that its own net is a short drop
+set port_net [[$block findBTerm $clock_pin] getNet]
+set leaves {}
+set leaf_x {}
+set partition_nets {}
+foreach name $partitions {
+  set partition [flow_find_macro $name]
+  set pin [$partition findITerm $clock_pin]
+  lassign [$pin getAvgXY] found pin_x pin_y
+  set pin_x [expr {$pin_x / 1000.0}]
+  set pin_y [expr {[[$partition getBBox] yMax] / 1000.0}]
+  set net [$pin getNet]
+  lappend partition_nets $net
+  if {$net eq $port_net} {
+    lappend leaves [get_pins [flow_pin_name $pin]]
+  } else {
+    set gate [[$net getFirstOutput] getInst]
+    set master [[$gate getMaster] getName]
+    set at [on_wire $pin_x $master [expr {$pin_y + $partition_halo + $clock_gate_offset}]]
+    $gate setLocation [expr {round([lindex $at 0] * 1000)}] [expr {round([lindex $at 1] * 1000)}]
+    $gate setPlacementStatus FIRM
+    lappend leaves [get_pins "[$gate getName]/CLK"]
+  }
+  lappend leaf_x $pin_x
+}
+set top_loads {}
+foreach iterm [$port_net getITerms] {
+  set pin [get_pins [flow_pin_name $iterm]]
+  if {$pin ni $leaves} {
+    lappend top_loads $pin
+  }
+}
+puts "clock: [llength $leaves] partition leaves, [llength $top_loads] loads in the top"
+
+# Root under the die pin, and the H tree's level in the channel along the partitions' north edges
+lassign [[$block findBTerm $clock_pin] getFirstPinLocation] found root_x
+set root_x [expr {$root_x / 1000.0}]
+set root_y [expr {[$core yMax] / 1000.0 - $clock_root_offset}]
+set partition_top [expr {[[[flow_find_macro [lindex $partitions 0]] getBBox] yMax] / 1000.0}]
+set tree_y [expr {$partition_top + $partition_halo + $clock_tree_offset}]
+
+set root [insert_buffer -net $clock_pin -buffer_cell $clock_trunk_buffer -location [on_wire $root_x $clock_trunk_buffer $root_y] \
+  -buffer_name clock_root -net_name clock_trunk_root]
+
+# Second level: one buffer midway between each pair of partitions drives the two arms to them
+set middle_west [expr {([lindex $leaf_x 0] + [lindex $leaf_x 1]) / 2}]
+set middle_east [expr {([lindex $leaf_x 2] + [lindex $leaf_x 3]) / 2}]
+set arm_west [insert_buffer -load_pins [lrange $leaves 0 1] -buffer_cell $clock_trunk_buffer \
+  -location [on_wire $middle_west $clock_trunk_buffer $tree_y] -buffer_name clock_arm_west -net_name clock_trunk_arm_west]
+set arm_east [insert_buffer -load_pins [lrange $leaves 2 3] -buffer_cell $clock_trunk_buffer \
+  -location [on_wire $middle_east $clock_trunk_buffer $tree_y] -buffer_name clock_arm_east -net_name clock_trunk_arm_east]
+
+# First level: two buffers under the root, one for each half, so that each drives one 940 um
+# run. They stand one above the other with their inputs under the run from the root.
+set half_west [insert_buffer -load_pins [get_pins [get_full_name $arm_west]/A] -buffer_cell $clock_trunk_buffer \
+  -location [on_wire $root_x $clock_trunk_buffer $tree_y] -buffer_name clock_half_west -net_name clock_trunk_half_west]
+set half_east [insert_buffer -load_pins [get_pins [get_full_name $arm_east]/A] -buffer_cell $clock_trunk_buffer \
+  -location [on_wire $root_x $clock_trunk_buffer [expr {$tree_y + $row_height}]] -buffer_name clock_half_east -net_name clock_trunk_half_east]
+
+# The band's registers hang on a tap of their own in the middle of the band
+set band_y [expr {($tree_y + [$core yMax] / 1000.0) / 2}]
+set tap [insert_buffer -load_pins $top_loads -buffer_cell $clock_tap_buffer \
+  -location [on_wire $root_x $clock_tap_buffer $band_y] -buffer_name clock_tap_band -net_name clock_branch_band]
+detailed_placement
+set trunk_cells [list $root $arm_west $arm_east $half_west $half_east $tap]
+hold_on_trunk $trunk_cells
+
+# Every net from the port to the partition pins keeps the rule, the root-level gates' own too
+set trunk_nets [list [get_nets $clock_pin]]
+foreach cell [list $root $half_west $half_east $arm_west $arm_east] {
+  lappend trunk_nets [output_net $cell]
+}
+foreach net $partition_nets {
+  if {$net ne $port_net} {
+    lappend trunk_nets [get_nets [$net getName]]
+  }
+}
+foreach net $trunk_nets {
+  assign_ndr -ndr clock_trunk -net [get_full_name $net]
+}
+
+# Leaves of the band, as in the partition: first a tree below each clock gate, then one below
+# the tap, which sees through the gates to their registers. Each gate first moves to the middle
+# of its registers, because its single drive strength reached a tree buffer 0.4 mm away with
+# an edge of 0.413 ns, over the clock's 0.4 ns.
+set_max_fanout $clock_fanout [current_design]
+set gated_nets {}
+foreach gate [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"] {
+  set net [output_net $gate]
+  if {[get_full_name $net] ni [lmap item $partition_nets {$item getName}]} {
+    lappend gated_nets $net
+    set inst [$block findInst [get_full_name $gate]]
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        set box [[$iterm getInst] getBBox]
+        incr sum_x [$box xCenter]
+        incr sum_y [$box yCenter]
+        incr count
+      }
+    }
+    $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+  }
+}
+detailed_placement
+clock_tree_synthesis -clk_nets $gated_nets -sink_clustering_size $clock_fanout -buf_list $clock_buffers \
+  -sink_buffer_max_cap_derate $clock_cap_derate -apply_ndr none -distance_between_buffers $clock_buffer_distance {*}$::env(FLOW_CTS_OPTIONS)
+
+set ::clock_tree_built 1
+flow_read_modes
+estimate_parasitics -placement
+foreach net $gated_nets {
+  if {[llength [get_pins -of_objects $net -filter "direction == input"]] > 1} {
+    set gate [get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]]
+    set box [[$block findInst [get_full_name $gate]] getBBox]
+    insert_buffer -net [get_full_name $net] -buffer_cell $clock_gate_buffer \
+      -location [list [expr {[$box xMax] / 1000.0}] [expr {[$box yMin] / 1000.0}]] -buffer_name clock_gate_drive -net_name clock_gate_drive
+  }
+}
+
+set band_net [output_net $tap]
+set band_branch [[$block findInst [get_full_name $tap]] findITerm X]
+clock_tree_synthesis -clk_nets [list $band_net] -sink_clustering_size $clock_fanout -buf_list $clock_buffers \
+  -sink_buffer_max_cap_derate $clock_cap_derate -apply_ndr none -distance_between_buffers $clock_buffer_distance {*}$::env(FLOW_CTS_OPTIONS)
+
+# The APB clock gets a small tree with the default rules
+clock_tree_synthesis -clk_nets [list [get_nets $apb_clock_pin]] -sink_clustering_size $clock_fanout -buf_list $clock_buffers \
+  -sink_buffer_max_cap_derate $clock_cap_derate -apply_ndr none -distance_between_buffers $clock_buffer_distance {*}$::env(FLOW_CTS_OPTIONS)
+detailed_placement
+hold_on_trunk $trunk_cells
+
+# The band's registers are balanced against the partitions' registers, not their pins: the
+# partition's routed tree adds the middle of its own leaves' arrivals behind each pin. Delay
+# buffers ahead of the tap bring the middle of the band's arrivals to that time.
+estimate_parasitics -placement
+set block_middle [flow_block_clock_middle]
+set pin_arrivals [lmap name $partitions {get_property [get_pins $name/$clock_pin] arrival_max_rise}]
+set target [flow_block_clock_target $partitions]
+set tap_inst [$block findInst [get_full_name $tap]]
+set delay_cells [flow_balance_to_target $tap_inst $clock_delay_buffer $target $clock_band_tolerance {estimate_parasitics -placement}]
+puts [format "clock: partition pins at %s ns, their leaves at +%.3f ns; band centred at %.3f ns against %.3f ns after %d delay buffers" \
+  [join [lmap value $pin_arrivals {format %.3f $value}] " "] $block_middle [flow_arrival_middle [$band_branch getNet]] $target [llength $delay_cells]]
+detailed_placement
+hold_on_trunk $delay_cells
+
+# The trunk keeps its cells and nets
+set_dont_touch [concat $trunk_cells $delay_cells]
+set_dont_touch $trunk_nets

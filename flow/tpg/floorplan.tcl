@@ -77,7 +77,10 @@ foreach name $partitions px $partition_x {
   set ports [lmap port [get_ports ${link}_*] {get_name $port}]
   set_io_pin_constraint -pin_names $ports -region bottom:$px-[expr {$px + $partition_width}]
 }
-place_pin -pin_name $clock_pin -layer $pin_layer_vertical -location [list [expr {$die_width / 2}] $die_height] -force_to_die_boundary
+# The clock pin stands over the middle of the partitions' clock pins, where the H tree starts
+set partition_clock_x [expr {[[[$partition_master findMTerm $clock_pin] getBBox] xCenter] / 1000.0}]
+set tree_centre [expr {([lindex $partition_x 0] + [lindex $partition_x end]) / 2 + $partition_clock_x}]
+place_pin -pin_name $clock_pin -layer $clock_pin_layer -pin_size $clock_pin_size -location [list $tree_centre $die_height] -force_to_die_boundary
 set north_ports [lsearch -all -inline -not -exact [lmap port [get_ports $north_pins] {get_name $port}] $clock_pin]
 set_io_pin_constraint -pin_names $north_ports -region top:[expr {($die_width - $north_pin_span) / 2}]-[expr {($die_width + $north_pin_span) / 2}]
 # The west pins stay beside the band, because the 14 um between partition 0 and the west

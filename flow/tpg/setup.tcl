@@ -9,6 +9,7 @@
 set die_width        3760.0
 set core_margin      3.78
 set row_height       3.78
+set site_width       0.48
 set partition_gap    30.0
 set port_strip       30.0
 set partitions       {u_link0 u_link1 u_link2 u_link3}
@@ -33,6 +34,10 @@ set north_pins  {sw_* core_clk}
 set north_pin_span 1200.0
 set west_pins   {apb_* scan_* core_rst_n}
 set clock_pin   core_clk
+# The clock pin is on the trunk's layer at the trunk's width, long enough to reach over the root
+# buffer in the top row, so the tree leaves it on Metal4 by vias alone
+set clock_pin_layer Metal4
+set clock_pin_size  {0.4 8.0}
 set pin_layer_vertical   Metal2
 set pin_layer_horizontal Metal3
 
@@ -80,3 +85,57 @@ set pin_sides [list \
   left   $west_pins *]
 set max_signal_layer           Metal5
 set supply_pin_layer           TopMetal2
+
+# Clock tree
+# The root buffer under the die pin drives the run down to the channel north of the
+# partitions, where two buffers each drive one 940 um half of the H tree on Metal5 at twice its
+# width, about 0.2 pF, under the 0.24 pF limit. A buffer midway between each pair of
+# partitions drives the two 470 um arms down to their pins.
+set apb_clock_pin      apb_clk
+set clock_trunk_buffer sg13g2_buf_16
+set clock_tap_buffer   sg13g2_buf_8
+set clock_delay_buffer sg13g2_buf_2
+set clock_trunk_nets   {core_clk clock_trunk_*}
+# The band's tap, evened out again against the partitions on the extracted wires
+set clock_band_tap     {^clock_tap_band[0-9]*$}
+set clock_root_offset  2.0
+set clock_tree_offset  10.0
+set clock_gate_offset  2.0
+# Half the delay of one delay buffer at the slow corner
+set clock_band_tolerance 0.06
+set trunk_stub_length  3.0
+set clock_gate_buffer  sg13g2_buf_4
+set clock_fanout       8
+# The band's trees span up to 3.7 mm. With buffers no further apart than this, the nets from the
+# tap and from the gates stay under the clock nets' 0.24 pF, where the tap alone drove 0.343 pF.
+set clock_buffer_distance 200
+set clock_buffers      {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set clock_cap_derate   0.06
+set clock_setup_margin 0.05
+set clock_hold_margin  0.1
+# The partitions' inputs see this hold uncertainty while the flow repairs, against the step
+# from global routes to extraction
+set macro_hold_uncertainty 0.1
+set hold_cells         {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+
+# Routing
+# Global-route capacity kept back by layer. The band's units sit at 60% under their fences,
+# and every bus into a partition crosses the channel along its north edge.
+set route_adjustments {Metal2 0.5 Metal3 0.3 Metal4-Metal5 0.1}
+proc route_region_adjustments {} {
+  return {}
+}
+proc route_blockages {} {
+  return {}
+}
+set route_congestion_iterations 100
+set route_setup_margin          0.1
+set route_hold_margin           0.1
+set route_limit_margin          20
+set antenna_diode               sg13g2_antennanp
+set eco_setup_margin            0.05
+set eco_hold_margin             0.05
+set route_bottom_layer          Metal1
+set route_top_layer             Metal5
+set antenna_margin              30
+set fill_cells                  {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
