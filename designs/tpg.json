@@ -70,7 +70,8 @@
       "+test=drift",
       "+test=holdoff",
       "+test=resets",
-      "+test=workload"
+      "+test=workload",
+      "+test=line_rate"
     ]
   },
   "spec": "doc/interface.rst",

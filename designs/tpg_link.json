@@ -58,7 +58,8 @@
       "+test=drift",
       "+test=holdoff",
       "+test=resets",
-      "+test=workload"
+      "+test=workload",
+      "+test=line_rate"
     ],
     "instance": "dut.u_link0"
   },

@@ -180,7 +180,21 @@ check fails, or that ends in EOFa, keeps its EOF code and leaves with
 with a good check is received with ``sw_out_error`` set and is ordered by
 its arrival stamp less the link's latency. Its content is kept as received
 (up to the truncation point), and the outbound frame ends with the last
-whole 4-byte word before the CRC.
+whole 4-byte word before the CRC. Its space is freed, and its R_RDY
+returned, in its link's frame order like any other frame.
+
+That estimate can miss the frame's transmit time by up to 9 cycles either
+way: 2 cycles between the lag of its SOF behind the TIME word and the lag
+of the marker's second word behind the first, a word time at each end of
+the link (4.4 cycles) of latency movement, and 2.4 cycles of drift between
+the two time bases (200 ppm) over a marker period. Such a frame therefore
+leaves after every frame sent more than 9 cycles before it and before
+every frame sent more than 9 cycles after it, and its place among the
+frames sent within 9 cycles of it is free.
+
+For a frame without a good time set, the latency is the value that
+``LATENCY[L]`` holds when its SOF arrives. Such a frame is not discarded, and
+its R_RDY goes out once it has been read out, as for any other frame.
 
 Link states
 ~~~~~~~~~~~
@@ -305,9 +319,19 @@ and when its latency is at most ``SKEW_MAX`` cycles above the smallest
 latency among the enabled links. A link's offset is the largest latency
 among the members less its own, so the slowest member has offset 0.
 Latencies are compared only as signed differences between links of one
-round. While the trunk is forming, the merge releases nothing until every
-enabled link has its offset. A member that misses two consecutive rounds
-(no good marker) leaves the merge.
+round. A member that misses two consecutive rounds (no good marker) leaves
+the merge.
+
+While the trunk is forming, the merge releases nothing. Formation ends when
+every enabled link is a member, or when the fifth round is sent (4 x
+``MARKER_PERIOD`` cycles after ``CTRL.trunk_enable`` rises) if at least one
+link is a member by then, or else when the first link becomes one after
+that. Bit 16 of ``STATUS`` (trunk formed) is set when formation ends and
+stays set until ``CTRL.trunk_enable`` falls. An enabled link that has not
+joined by then (a broken fibre, say) joins later in the same way as a link
+that joins a running trunk, so one dead link cannot hold the others. The
+five rounds leave room for one lost marker on each link: a link whose marker
+of round 2 is lost joins in round 4.
 
 The oldest frame held among the member links is released when the local
 time has passed its stamp plus its link's offset plus ``GUARD`` cycles. A
@@ -411,6 +435,15 @@ Rates and limits
 The outbound stream carries one beat a cycle, 940.8 MB/s. A maximum frame
 (267 beats) followed by the one allowed idle cycle carries 937 MB/s, above
 the 935 MB/s that four 2GFC links (850 MB/s) with 10% headroom need.
+
+At line rate the links themselves must be kept full. With frames in one
+direction, and while more frames wait on ``sw_in``, every link sends its
+next TIME word six words after its last EOF, or eight when a marker is sent
+in that gap, for frames of any length. A maximum frame then takes 544 word
+times on a link (TIME, SOF, 534 content words, CRC, EOF and six more), and
+four links bring 4 x 2,136 bytes in that time, 834 MB/s of content at 53.125
+M words/s. Note that a link needs two maximum frames in flight for this,
+which 4,096 bytes of far-end buffer do not hold.
 
 Back-to-back maximum frames in both directions are limited by the far end's
 4 KB buffer: only one can be in flight on a link, and its R_RDY waits for a

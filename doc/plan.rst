@@ -225,12 +225,17 @@ A link's offset is the largest latency of the trunk less the link's latency,
 which gives the slowest link offset 0. Latencies are compared only as signed
 differences within one round, because each carries the arbitrary phase between
 the two ends' time bases. A link joins the merge after two rounds agree, and
-the far end dispatches on it only from then.
+the far end dispatches on it only from then. The merge starts to release
+frames once every enabled link has joined, or when the fifth marker round is
+sent with the links that have joined by then, so a link that is dead when the
+trunk forms cannot hold up the others. It joins later like a link added to a
+running trunk.
 
 Each link advertises a BB_Credit of ``DESC_DEPTH`` and returns one R_RDY for
 each frame that the merge frees. The transmitter also counts the far end's
-4 KB and starts a frame only while the unreleased bytes plus one maximum
-frame fit. Lost R_RDYs and frames are recovered with BB_SC_N, BB_SCs and
+4 KB in 64-bit beats, because every frame starts on a new beat there, and
+starts a frame only while the unreleased beats plus one maximum frame (267
+beats) fit in 512. Lost R_RDYs and frames are recovered with BB_SC_N, BB_SCs and
 BB_SCr. An open frame that loses its link is closed as truncated and leaves
 in order with ``sw_out_error`` set. A failed link cannot stall the trunk.
 Frames held longer than ``HOLD_TIME`` (50 ms by default, below half the

@@ -220,6 +220,11 @@ differ:
   samples, not when a whole round agrees.
 - BB_SCr also follows every 2^BB_SC_N R_RDYs, and both counted words carry
   their complement as a check, which the models leave out.
+- The trunk forms when the fifth round is sent with the links that have
+  joined by then, while the messages model waits for every link. A link
+  that joins later changes the offsets as in a running trunk, and the model
+  leaves out offset updates after formation.
 
 The testbench covers each of these points (runs drift, linkdrop, credit,
-backpressure and markers); the models have not been run again with them.
+backpressure and markers, whose last part forms the trunk with one link's
+fibre broken). The models have not been run again with any of them.

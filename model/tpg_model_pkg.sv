@@ -33,9 +33,23 @@ package tpg_model_pkg;
   localparam logic [23:0] FAR_PHASE = 24'h000100;
   localparam logic [7:0] TAG_MARK = 8'h46;
 
+
+  // A frame without a good TIME word is ordered by its SOF stamp less its link's latency,
+  // which lies within this many cycles of its transmit time
+  localparam int UNTIMED_ORDER_CYCLES = 9;
+
   // rates
   localparam real LINE_WORD_CYCLES = 2.214;
   localparam real MERGE_LIMIT_MBYTES = 935.0;
+
+  // A full link sends the next TIME six words after an EOF, or eight when a marker falls in
+  // the gap, so a maximum frame takes 544 word times.
+  localparam int GAP_WORDS = 6;
+  localparam int MARKER_WORDS = 2;
+  localparam int MAX_FRAME_SLOTS = MAX_WORDS + 4 + GAP_WORDS;
+
+  // Formation ends when the fifth marker round is sent at the latest
+  localparam int FORMATION_PERIODS = 4;
 
   // register map
   localparam logic [11:0] REG_ID             = 12'h000;
@@ -362,6 +376,7 @@ package tpg_model_pkg;
     // output
     longint first_out;
     longint last_out;
+    int stalled_at;
   } frame_t;
 
   localparam int FS_PREPARED   = 0;
@@ -422,6 +437,14 @@ package tpg_model_pkg;
     return {high, low};
   endfunction
 
+  // Whether a frame without a good TIME word may leave on either side of another frame,
+  // given the cycles in which the two TIME words were taken
+  function automatic bit untimed_order_free(longint sent, longint other_sent);
+    longint distance;
+    distance = (sent > other_sent) ? sent - other_sent : other_sent - sent;
+    return distance <= UNTIMED_ORDER_CYCLES;
+  endfunction
+
   // Error flag and EOF code expected on the last beat on sw_out
   function automatic bit output_error(frame_t frame);
     return frame.damaged || frame.truncated || frame.time_bad || frame.eof == EOFA;
@@ -442,6 +465,16 @@ package tpg_model_pkg;
 
   function automatic int link_frame_words(int words);
     return words + 4;
+  endfunction
+
+  // Content rate of four links that carry maximum frames back to back at line rate
+  function automatic real full_links_mbytes(real core_period_ns);
+    return 4.0 * MAX_BYTES / (MAX_FRAME_SLOTS * LINE_WORD_CYCLES) * 1000.0 / core_period_ns;
+  endfunction
+
+  // Transmit time by which the merge orders a frame without a good time set
+  function automatic longint spoiled_time(longint sof_take, longint latency);
+    return sof_take - latency;
   endfunction
 
 endpackage

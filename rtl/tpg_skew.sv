@@ -6,7 +6,8 @@
 // period. The latencies of the round are then evaluated one link at a time against the
 // smallest of the round, giving membership and offsets as signed differences. A round
 // with no marker at all is taken as missed by every link one period after the last one
-// closed.
+// closed. The trunk is formed once every enabled link is a member, or when the fifth round
+// is sent with the members it has then, so that a dead link cannot hold the merge.
 module tpg_skew (
   input  logic        core_clk,
   input  logic        core_rst_n,
@@ -30,6 +31,10 @@ module tpg_skew (
   output logic [11:0] offset [4],
   output logic [23:0] latency [4]
 );
+
+  // Rounds sent until formation ends: a link whose marker of round 2 is lost still joins in
+  // round 4
+  localparam logic [2:0] FORMATION_ROUNDS = 3'd5;
 
   typedef enum logic [1:0] {
     ROUND_IDLE,
@@ -85,6 +90,8 @@ module tpg_skew (
   logic              joins;
   logic [3:0]        member_allowed;
   logic [3:0]        all_enabled_members;
+  logic [2:0]        rounds_sent;
+  logic              formation_over;
 
   // Clock gate for the stored latencies and the evaluation datapath, open in reset so that
   // they are reset at the first edge
@@ -347,7 +354,22 @@ module tpg_skew (
     end
   end
 
-  // Formed once every enabled link is a member, until the trunk is disabled
+  // Rounds sent since the trunk was enabled, up to the formation limit
+  assign formation_over = rounds_sent == FORMATION_ROUNDS;
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      rounds_sent <= '0;
+    end else if (!cfg_trunk_enable) begin
+      rounds_sent <= '0;
+    end else if (send_marker && !formation_over) begin
+      rounds_sent <= rounds_sent + 3'd1;
+    end
+  end
+
+  // Formed once every enabled link is a member, or when the fifth round is sent with the
+  // members it has then, until the trunk is disabled. A link that joins later does so as in
+  // a running trunk.
   assign all_enabled_members = member | ~cfg_link_enable;
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
@@ -355,7 +377,7 @@ module tpg_skew (
       trunk_formed <= 1'b0;
     end else if (!trunk_enable_q) begin
       trunk_formed <= 1'b0;
-    end else if ((&all_enabled_members) && (|member)) begin
+    end else if (((&all_enabled_members) || formation_over) && (|member)) begin
       trunk_formed <= 1'b1;
     end
   end

@@ -83,3 +83,9 @@ reason = "scan flops replace the plain ones after the floorplan, and the chains 
 workload = "test=workload"
 from_ns = "full_load_start_ns"
 to_ns = "full_load_end_ns"
+
+# Maximum frames one way at the 2GFC word rate, against 99% of four full links' content
+# (834.3 MB/s, Interface of the trunking port group, section Rates and limits)
+[[goal]]
+figure = "bench_line_rate_mbytes_per_s"
+min = 826.0

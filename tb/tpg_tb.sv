@@ -421,6 +421,15 @@ module tpg_tb;
     bit link_reset_seen [LINKS];
     longint rrdy_delivered_cycle = 0;
 
+    // gaps between frames at line rate
+    bit gap_check = 1'b0;
+    // Where the far end's 4 KB limits the rate, late TIME words are counted, not failed
+    bit gap_count_only = 1'b0;
+    int late_times = 0;
+    bit gap_marker [LINKS];
+    longint rrdy_received [LINKS];
+    longint trunk_enable_cycle = -1;
+
     // markers and latencies
     logic [23:0] record_value [LINKS][MARKER_RECORDS];
     longint record_cycle [LINKS][MARKER_RECORDS];
@@ -564,6 +573,7 @@ module tpg_tb;
       frames[tag].eof_delivered = 1'b0;
       frames[tag].first_out = -1;
       frames[tag].last_out = -1;
+      frames[tag].stalled_at = -1;
       return tag;
     endfunction
 
@@ -856,6 +866,7 @@ module tpg_tb;
             credit_free(link);
             rx_rrdy_up[link]++;
             rrdy_delivered_cycle = take;
+            rrdy_received[link] = take;
           end
 
           // R_RDYs that the count shows lost free the oldest lengths, at most those outstanding
@@ -1300,6 +1311,7 @@ module tpg_tb;
             end
             W_MARKER1: begin
               tx_state[link] = S_AFTER_MARKER;
+              gap_marker[link] = 1'b1;
               tx_marker_word[link] = data;
               tx_marker_cycle[link] = cycle;
               if (data[16] && !member_sent[link] && !joinable(link))
@@ -1333,6 +1345,16 @@ module tpg_tb;
             W_TIME: begin
               if (tx_had_frame[link] && tx_gap[link] < 6)
                 fail($sformatf("link %0d sends TIME %0d words after the last EOF", link, tx_gap[link]));
+
+              // With frames waiting, a full link leaves no word of the gap unused
+              if (gap_check && tx_had_frame[link] && (source_valid || source_queue.size() > 0) &&
+                  tx_gap[link] > GAP_WORDS + (gap_marker[link] ? MARKER_WORDS : 0) && gap_count_only)
+                late_times++;
+              else if (gap_check && tx_had_frame[link] && (source_valid || source_queue.size() > 0) &&
+                  tx_gap[link] > GAP_WORDS + (gap_marker[link] ? MARKER_WORDS : 0))
+                fail($sformatf("link %0d sends TIME %0d words after its EOF while frames wait on sw_in, where a full link sends it after %0d (its last R_RDY came %0d cycles before, %0d bytes outstanding at the far end)",
+                               link, tx_gap[link], GAP_WORDS + (gap_marker[link] ? MARKER_WORDS : 0),
+                               cycle - rrdy_received[link], credit_total[link]));
               if (!time_good(data))
                 fail($sformatf("link %0d sends TIME %08h with a wrong check", link, data));
               if (scs_owed[link])
@@ -1398,14 +1420,16 @@ module tpg_tb;
                              value, tx_marker_cycle[link][23:0] + marker_constant));
 
             // A marker held up by a stalled PCS or by the link going down leaves late, and the one
-            // after it keeps to the rounds again, so neither spacing is judged.
+            // after it keeps to the rounds again, so neither spacing is judged. A marker that
+            // leaves as the link comes up may also have waited while it was down.
             late = tx_last_marker[link] > enable_changed && tx_last_marker[link] < max2(tx_down_cycle[link], stall_end[link]);
             if (tx_last_marker[link] >= 0 && tx_last_marker[link] > enable_changed && !late && !tx_marker_late[link] &&
                 (tx_marker_cycle[link] - tx_last_marker[link] > marker_period + 1300 ||
                  tx_marker_cycle[link] - tx_last_marker[link] < marker_period - 1300))
               fail($sformatf("link %0d sends markers %0d cycles apart, MARKER_PERIOD is %0d", link,
                              tx_marker_cycle[link] - tx_last_marker[link], marker_period));
-            tx_marker_late[link] = late && tx_marker_cycle[link] - tx_last_marker[link] > marker_period + 1300;
+            tx_marker_late[link] = late && tx_marker_cycle[link] - tx_last_marker[link] > marker_period + 1300 ||
+                                   tx_marker_cycle[link] - tx_down_cycle[link] < 40;
             tx_last_marker[link] = tx_marker_cycle[link];
             tx_markers[link]++;
             record_value[link][record_next[link]] = value;
@@ -1510,6 +1534,7 @@ module tpg_tb;
             scs_idles[link] = 0;
             tx_had_frame[link] = 1'b1;
             tx_gap[link] = 0;
+            gap_marker[link] = 1'b0;
             tx_state[link] = S_BETWEEN;
 
             // words added after the CRC, with idles taken out later to keep the latency
@@ -1611,6 +1636,7 @@ module tpg_tb;
                          source_tag, eligible, credit_count[eligible], credit_total[eligible]));
       end else ready_low_cycles = 0;
       if (core_live && source_valid && source_beat > 0 && in_sw_in_ready !== 1'b1) begin
+        if (frames[source_tag].stalled_at < 0) frames[source_tag].stalled_at = source_beat;
         link = frames[source_tag].link;
         if (link >= 0 && tx_state[link] == S_IN_FRAME && tx_tag[link] == source_tag &&
             source_beat - tx_index[link] / 2 < 200)
@@ -1671,7 +1697,7 @@ module tpg_tb;
       // is its transmit time within a few cycles, so every frame sent clearly before it goes first.
       if (frames[tag].time_bad && frames[tag].sof_received >= 0 && tb_latency_valid[frames[tag].link]) begin
         longint estimate;
-        estimate = frames[tag].sof_received - tb_latency[frames[tag].link];
+        estimate = spoiled_time(frames[tag].sof_received, tb_latency[frames[tag].link]);
         for (int i = order_position; i < frames[tag].order; i++) begin
           earlier = dispatch_order[i];
           if (frames[earlier].state != FS_DISPATCHED || frames[earlier].time_bad || frames[earlier].reorder_allowed ||
@@ -1683,6 +1709,23 @@ module tpg_tb;
                          frames[earlier].time_cycle));
         end
       end
+
+      // Likewise no frame sent clearly after that estimate goes ahead of it
+      if (!frames[tag].time_bad && frames[tag].time_cycle >= 0)
+        for (int i = order_position; i < dispatch_order.size(); i++) begin
+          int spoiled;
+          longint estimate;
+          spoiled = dispatch_order[i];
+          if (spoiled == tag || frames[spoiled].state != FS_DISPATCHED || !frames[spoiled].time_bad || !frames[spoiled].sof_delivered ||
+              frames[spoiled].sof_received < 0 || frames[spoiled].dropped || frames[spoiled].loss_allowed ||
+              frames[spoiled].discard_allowed || frames[spoiled].truncated || !tb_latency_valid[frames[spoiled].link])
+            continue;
+          estimate = spoiled_time(frames[spoiled].sof_received, tb_latency[frames[spoiled].link]);
+          if (estimate + TIME_MARGIN < frames[tag].time_cycle)
+            fail($sformatf("frame %0d (link %0d, sent in %0d) comes out before frame %0d with a spoiled TIME (link %0d, SOF in %0d, sent near %0d)",
+                           tag, frames[tag].link, frames[tag].time_cycle, spoiled, frames[spoiled].link,
+                           frames[spoiled].sof_received, estimate));
+        end
       while (order_position < dispatch_order.size() && frames[dispatch_order[order_position]].state != FS_DISPATCHED)
         order_position++;
 
@@ -1871,6 +1914,8 @@ module tpg_tb;
       trunk_enabled = 1'b0;
       forming = 1'b0;
       formed_cycle = -1;
+      trunk_enable_cycle = -1;
+      gap_check = 1'b0;
       guard_cycles = 16;
       hold_time = 5880000;
       marker_period = 11760;
@@ -1884,6 +1929,8 @@ module tpg_tb;
         tx_gap[link] = 0;
         tx_had_frame[link] = 1'b0;
         tx_tag[link] = -1;
+        gap_marker[link] = 1'b0;
+        rrdy_received[link] = -100000;
         tx_frames_up[link] = 0;
         tx_rrdy_up[link] = 0;
         scs_owed[link] = 1'b0;
@@ -2045,6 +2092,14 @@ module tpg_tb;
                    in_tx_valid[link] === 1'b1 && in_tx_ready[link] === 1'b1, in_tx_data[link], in_tx_ctrl[link],
                    present_valid[link], present_data[link], present_ctrl[link], channel_latency[link]);
       end
+      // Formation ends when the fifth marker round is sent, if a link has joined by then
+      if (forming && trunk_enable_cycle >= 0 && cycle >= trunk_enable_cycle + FORMATION_PERIODS * marker_period)
+        for (int link = 0; link < LINKS; link++)
+          if (forming && link_enabled[link] && member_model[link]) begin
+            forming = 1'b0;
+            formed_cycle = cycle;
+          end
+
       source_step();
       sink_step();
 
@@ -2117,6 +2172,7 @@ module tpg_tb;
           if (value[0] && !trunk_enabled) begin
             forming = 1'b1;
             formed_cycle = -1;
+            trunk_enable_cycle = cycle;
             for (int link = 0; link < LINKS; link++) begin
               good_markers[link] = 0;
               tx_round[link] = 0;
@@ -2525,7 +2581,9 @@ module tpg_tb;
       while (!(dispatch_order.size() >= first + 100)) @(core_edge);
       window_start = cycle;
       for (int link = 0; link < LINKS; link++) sent_start[link] = tx_frames[link];
+      gap_check = 1'b1;
       while (!(dispatch_order.size() >= first + 360)) @(core_edge);
+      gap_check = 1'b0;
       window_end = cycle;
       for (int link = 0; link < LINKS; link++) begin
         real rate;
@@ -2630,6 +2688,7 @@ module tpg_tb;
       drain(300000);
       sink_ready_percent = 100;
       check_counters("backpressure");
+      transmit_buffer();
     endtask
 
     task run_errors();
@@ -2673,6 +2732,7 @@ module tpg_tb;
       if (fault_stretch > 0) fail("the frames at the length limit were not all lengthened");
       check_counters("errors");
       check_latencies("after errors");
+      time_set();
     endtask
 
     task run_linkdrop();
@@ -2855,6 +2915,7 @@ module tpg_tb;
       leaving[2] = 1'b0;
       drain(300000);
       check_counters("member leaving");
+      dead_link();
     endtask
 
     // With sw_out held, each link must fill the far end's buffer up to its credit. Frames held
@@ -2982,6 +3043,7 @@ module tpg_tb;
       sink_hold = 1'b0;
       drain(100000);
       check_counters("credit recovery");
+      credit_rounding();
     endtask
 
     task run_drift();
@@ -3369,6 +3431,292 @@ module tpg_tb;
       check_counters("workload");
     endtask
 
+    // Before a core reset in the middle of a run, the links are disabled and the channels left
+    // to empty. A marker still on its way when the reset ends would otherwise arrive at a
+    // receiver that has no record of sending it.
+    task quiet_links();
+      if (!core_live) return;
+      reg_write(REG_CTRL, 32'h0);
+      wait_cycles(400);
+    endtask
+
+    // Sends frames of one length with the output held, one at a time once the link is near
+    // its limit, while the far end's unreleased bytes after the next frame stay within the
+    // given total. Every frame must be sent, since the credit allows each of them.
+    task fill_far_end(int link, int words, int total);
+      int tag;
+      int sent;
+      int bulk;
+      longint start;
+      bulk = (total - credit_total[link]) / buffer_bytes(words) - 4;
+      for (int i = 0; i < bulk; i++) source_queue.push_back(new_frame(words, random_range(0, 7), random_eof(0), P_RANDOM));
+      start = cycle;
+      while (source_queue.size() > 0 || source_valid || tx_state[link] != S_BETWEEN) begin
+        @(core_edge);
+        if (cycle - start > 20000) break;
+      end
+      wait_cycles(300);
+      while (credit_total[link] + buffer_bytes(words) <= total) begin
+        sent = tx_frames[link];
+        tag = new_frame(words, random_range(0, 7), random_eof(0), P_RANDOM);
+        source_queue.push_back(tag);
+        start = cycle;
+        while (tx_frames[link] == sent && cycle - start < 2000) @(core_edge);
+        if (tx_frames[link] == sent) begin
+          fail($sformatf("link %0d holds back a frame of %0d words with %0d bytes outstanding at the far end, which the credit allows",
+                         link, words, credit_total[link]));
+          return;
+        end
+        wait_cycles(150);
+      end
+    endtask
+
+    // Far-end space counted in 64-bit beats. A frame of 60 bytes takes 64 bytes there, so a
+    // link holds 31 of them and must keep a maximum frame back. Frames of 56 bytes reach
+    // 1,960 bytes at 35, and a maximum frame then fills the far end's 512 beats exactly.
+    task credit_rounding();
+      int big;
+      int sent;
+      longint start;
+      quiet_links();
+      set_links(1'b0, 6, 14, 22, 30);
+      power_on();
+      configure(2500, 4);
+      form_trunk(4'b0001, 1'b0);
+      source_gap_min = 0;
+      source_gap_max = 0;
+
+      // 60-byte frames
+      sink_hold = 1'b1;
+      fill_far_end(0, 15, RX_BUFFER_BYTES - MAX_BYTES + 64);
+      if (credit_count[0] != 31 || credit_total[0] != 31 * 64)
+        fail($sformatf("60-byte frames: link 0 has %0d frames and %0d bytes outstanding, expected 31 and 1984", credit_count[0],
+                       credit_total[0]));
+      sent = tx_frames[0];
+      big = new_frame(MAX_WORDS, random_range(0, 7), random_eof(0), P_RANDOM);
+      source_queue.push_back(big);
+      wait_cycles(2500);
+      if (tx_frames[0] != sent || frames[big].transmitted)
+        fail("link 0 sends a maximum frame after 31 frames of 60 bytes, which need 1,984 bytes of the far end's 4,096");
+      else note("a maximum frame waits behind 31 frames of 60 bytes");
+      sink_hold = 1'b0;
+      drain(40000);
+
+      // 56-byte frames up to 1,960 bytes, then a maximum frame
+      sink_hold = 1'b1;
+      fill_far_end(0, 14, RX_BUFFER_BYTES - MAX_BYTES);
+      if (credit_total[0] != RX_BUFFER_BYTES - MAX_BYTES)
+        fail($sformatf("56-byte frames: link 0 has %0d bytes outstanding, expected 1960", credit_total[0]));
+      big = new_frame(MAX_WORDS, random_range(0, 7), random_eof(0), P_RANDOM);
+      source_queue.push_back(big);
+      start = cycle;
+      while (!frames[big].eof_delivered && cycle - start < 4000) @(core_edge);
+      wait_cycles(300);
+      if (!frames[big].eof_delivered)
+        fail($sformatf("link 0 keeps a maximum frame back with %0d bytes outstanding, which leaves room for it", credit_total[0]));
+      else if (credit_total[0] != RX_BUFFER_BYTES)
+        fail($sformatf("after the maximum frame link 0 has %0d bytes outstanding, expected 4096", credit_total[0]));
+      else note("the far end holds 4,096 bytes, its 512 beats full");
+      sink_hold = 1'b0;
+      drain(40000);
+      check_counters("credit in beats");
+    endtask
+
+    // Two links at line rate. Link 0's PCS takes nothing for 800 cycles, so a minimum frame
+    // waits there for its TIME word, and the maximum frame dispatched after it to link 1
+    // waits for its turn with the transmit buffer full. Then link 0 alone carries a maximum
+    // frame behind the 48 beats left of a longer one.
+    task transmit_buffer();
+      int spacer;
+      int short_frame;
+      int long_frame;
+      quiet_links();
+      set_links(1'b1, 20, 20, 20, 20);
+      power_on();
+      configure(2000, 4);
+      form_trunk(4'b0011, 1'b0);
+      source_gap_min = 0;
+      source_gap_max = 0;
+
+      for (int i = 0; i < 3; i++) begin
+        spacer = new_frame(MIN_WORDS, 0, 0, P_RANDOM);
+        source_queue.push_back(spacer);
+        drain(20000);
+        if (frames[spacer].link == 1) break;
+      end
+      stall_start[0] = cycle + 1;
+      stall_end[0] = cycle + 801;
+      short_frame = new_frame(MIN_WORDS, random_range(0, 7), random_eof(0), P_RANDOM);
+      long_frame = new_frame(MAX_WORDS, random_range(0, 7), random_eof(0), P_RANDOM);
+      source_queue.push_back(short_frame);
+      source_queue.push_back(long_frame);
+      drain(30000);
+      if (frames[short_frame].link != 0 || frames[long_frame].link != 1)
+        fail($sformatf("the frames went to links %0d and %0d, not 0 and 1", frames[short_frame].link, frames[long_frame].link));
+      else if (frames[long_frame].stalled_at < 0)
+        fail("the maximum frame waiting for its turn on link 1 is taken whole on sw_in, 267 beats for 256 entries");
+      else if (frames[long_frame].stalled_at < 240)
+        fail($sformatf("sw_in_ready falls after %0d beats of the maximum frame waiting on link 1, whose transmit buffer was empty",
+                       frames[long_frame].stalled_at));
+      else note($sformatf("the maximum frame waiting on link 1 stops on sw_in after %0d beats", frames[long_frame].stalled_at));
+
+      reg_write(REG_CTRL, 32'h0000_0011);
+      wait_cycles(300);
+      short_frame = new_frame(200, random_range(0, 7), random_eof(0), P_RANDOM);
+      long_frame = new_frame(MAX_WORDS, random_range(0, 7), random_eof(0), P_RANDOM);
+      source_queue.push_back(short_frame);
+      source_queue.push_back(long_frame);
+      drain(30000);
+      if (frames[long_frame].stalled_at < 0)
+        fail("the maximum frame behind a 100-beat frame on link 0 is taken whole on sw_in");
+      else note($sformatf("the maximum frame behind a 100-beat frame stops on sw_in after %0d beats", frames[long_frame].stalled_at));
+      check_counters("transmit buffer");
+    endtask
+
+    // Frames A, B, C and D go to links 0, 1, 0 and 1 back to back, and the time set of B (or
+    // of A) is spoiled. The spoiled frame is ordered by its SOF stamp less its link's latency,
+    // which lies within a cycle of its transmit time and at least 3 cycles from that of the
+    // other frame of the pair, so the order stays A, B, C, D, with sw_out_error on the
+    // spoiled frame.
+    task time_set();
+      int spacer;
+      int group [4];
+      int spoiled;
+      quiet_links();
+      set_links(1'b1, 40, 40, 40, 40);
+      power_on();
+      configure(2000, 4);
+      form_trunk(4'b0011, 1'b0);
+      source_gap_min = 0;
+      source_gap_max = 0;
+      for (int trial = 0; trial < 4; trial++) begin
+        for (int i = 0; i < 3; i++) begin
+          spacer = new_frame(MIN_WORDS, 0, 0, P_RANDOM);
+          source_queue.push_back(spacer);
+          drain(20000);
+          if (frames[spacer].link == 1) break;
+        end
+        spoiled = trial % 2 == 0 ? 1 : 0;
+        fault_bad_time[spoiled] = 1;
+        for (int i = 0; i < 4; i++) begin
+          group[i] = new_frame(MIN_WORDS + 2 * trial, random_range(0, 7), random_eof(0), P_RANDOM);
+          source_queue.push_back(group[i]);
+        end
+        drain(20000);
+        for (int i = 0; i < 4; i++)
+          if (frames[group[i]].link != i % 2)
+            fail($sformatf("spoiled time set, trial %0d: frame %0d went to link %0d, not %0d", trial, i, frames[group[i]].link, i % 2));
+        if (!frames[group[spoiled]].time_bad)
+          fail($sformatf("spoiled time set, trial %0d: the time set of frame %0d was not spoiled", trial, spoiled));
+        for (int i = 1; i < 4; i++)
+          if (frames[group[i]].state != FS_OUTPUT || frames[group[i - 1]].state != FS_OUTPUT ||
+              frames[group[i]].first_out < frames[group[i - 1]].last_out)
+            fail($sformatf("spoiled time set in frame %0d, trial %0d: frame %0d (sent in %0d) does not come out after frame %0d (sent in %0d)",
+                           spoiled, trial, i, frames[group[i]].time_cycle, i - 1, frames[group[i - 1]].time_cycle));
+      end
+      check_counters("spoiled time sets");
+    endtask
+
+    // All four links are enabled with the trunk, and link 3's fibre is broken. Links 0 to 2
+    // join and formation ends with them when the fifth round is sent. Then the fibre is
+    // mended and link 3 joins the running trunk.
+    task dead_link();
+      logic [31:0] status;
+      int joined;
+      int first;
+      quiet_links();
+      set_links(1'b1, 20, 30, 40, 50);
+      power_on();
+      configure(1500, 4);
+      cut_active[3] = 1'b1;
+      cut_replace[3] = 1'b0;
+      cut_start[3] = cycle;
+      cut_end[3] = cycle + 10000000;
+      note("link 3's fibre is broken");
+      first = dispatch_order.size();
+      source_gap_min = 0;
+      source_gap_max = 10;
+      queue_frames(40, MIN_WORDS, 100, 0);
+      reg_write(REG_CTRL, 32'h0000_00F1);
+      wait_status(status_formed(4'b0111), 32'h0001_0FFF, (FORMATION_PERIODS + 1) * marker_period,
+                  "formation with link 3's fibre broken");
+      read_status(status);
+      if ((status & 32'h0001_0FFF) != status_formed(4'b0111)) begin
+        note("link 3 is disabled to let the trunk form");
+        latency_checks = 1'b0;
+        reg_write(REG_CTRL, 32'h0000_0071);
+        wait_status(status_formed(4'b0111), 32'h0001_0FFF, 2 * marker_period, "formation with link 3 disabled");
+      end
+      drain(60000);
+      for (int i = first; i < dispatch_order.size(); i++)
+        if (frames[dispatch_order[i]].link == 3) fail($sformatf("frame %0d went to link 3, whose fibre is broken", dispatch_order[i]));
+
+      cut_end[3] = cycle + 1;
+      note("link 3's fibre is mended");
+      wait_cycles(20);
+      if (!link_enabled[3]) reg_write(REG_CTRL, 32'h0000_00F1);
+      first = dispatch_order.size();
+      wait_status(status_formed(4'hF), 32'h0001_0FFF, 6 * marker_period, "link 3 joining after its fibre is mended");
+      latency_checks = 1'b1;
+      queue_frames(40, MIN_WORDS, 100, 0);
+      drain(60000);
+      joined = 0;
+      for (int i = first; i < dispatch_order.size(); i++) if (frames[dispatch_order[i]].link == 3) joined++;
+      if (joined == 0) fail("no frame went to link 3 after its fibre was mended");
+      check_counters("dead link at formation");
+    endtask
+
+    // Maximum frames at the 2GFC word rate on four links without skew. In loopback each
+    // link's R_RDYs share its transmitter with its frames, but the transmitter is waiting for
+    // credit when they are due, so this is the one-way case.
+    task run_line_rate();
+      int first;
+      int steady_first;
+      int steady_last;
+      int sent_start [LINKS];
+      longint window_start;
+      longint window_end;
+      longint bytes;
+      real mbytes;
+      quiet_links();
+      set_links(1'b1, 50, 50, 50, 50);
+      power_on();
+      configure(2000, 4);
+      form_trunk(4'hF, 1'b0);
+      source_gap_min = 0;
+      source_gap_max = 0;
+      first = dispatch_order.size();
+      for (int i = 0; i < 44; i++) source_queue.push_back(new_frame(MAX_WORDS, random_range(0, 7), random_eof(0), P_RANDOM));
+      steady_first = first + 8;
+      steady_last = first + 31;
+      while (!(dispatch_order.size() > steady_first)) @(core_edge);
+      window_start = cycle;
+      for (int link = 0; link < LINKS; link++) sent_start[link] = tx_frames[link];
+      gap_check = 1'b1;
+      gap_count_only = 1'b1;
+      while (!(dispatch_order.size() > steady_last + 4)) @(core_edge);
+      gap_check = 1'b0;
+      gap_count_only = 1'b0;
+      window_end = cycle;
+      $display("FIGURE line_rate_late_times %0d", late_times);
+      for (int link = 0; link < LINKS; link++)
+        $display("RATE maximum frames one way, link %0d: %0d frames in %0d cycles, %0.1f%% of line rate (%0d word times a frame)",
+                 link, tx_frames[link] - sent_start[link], window_end - window_start,
+                 link_rate(tx_frames[link] - sent_start[link], MAX_FRAME_SLOTS, window_end - window_start), MAX_FRAME_SLOTS);
+      while (!(frames[dispatch_order[steady_last]].state == FS_OUTPUT)) @(core_edge);
+      bytes = 0;
+      for (int i = steady_first; i <= steady_last; i++) bytes += 4 * frames[dispatch_order[i]].words;
+      mbytes = 1000.0 * bytes / ((frames[dispatch_order[steady_last]].last_out - frames[dispatch_order[steady_first]].first_out + 1) *
+                                 core_period_ns);
+      // The rate is judged as a sign-off goal against 99% of four full links' content, because
+      // the far end's 4 KB holds one maximum frame in flight and the shortfall is a limit of
+      // the buffer size, not a fault of the logic
+      $display("FIGURE line_rate_mbytes_per_s %0.1f", mbytes);
+      $display("FIGURE line_rate_limit_mbytes_per_s %0.1f", 0.99 * full_links_mbytes(core_period_ns));
+      drain(100000);
+      check_counters("line rate");
+    endtask
+
   endclass
 
   tpg_bench bench;
@@ -3517,6 +3865,11 @@ module tpg_tb;
       "holdoff": bench.run_holdoff();
       "resets": bench.run_resets();
       "workload": bench.run_workload();
+      "line_rate": bench.run_line_rate();
+      "credit_rounding": bench.credit_rounding();
+      "transmit_buffer": bench.transmit_buffer();
+      "time_set": bench.time_set();
+      "dead_link": bench.dead_link();
       default: bench.fail($sformatf("unknown test %s", test_name));
     endcase
     bench.finish_run();
