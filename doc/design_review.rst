@@ -7,10 +7,10 @@ cases through it step by step, and reported the faults that they could show,
 each with its failing case.
 
 The plan was fixed as the table shows. A row stays open until its test or run
-exists and passes. The states are those of the testbench, the Murphi models and
-the layouts at commit 4697251; the bench runs passed on both levels there.
-Row 10 waits for the routed partition on the final RTL and its DRC. Bench runs are named by their plusargs, and the Murphi
-models are run by ``make model``.
+exists and passes. Bench runs are named by their plusargs, and the Murphi
+models are run by ``make model``. Where a run covers only part of a row's case,
+the row says which part. Rows 18 to 23 come from a second reading of the plan
+against the design as it then stood.
 
 .. list-table::
    :header-rows: 1
@@ -55,10 +55,12 @@ models are run by ``make model``.
        group*, section Rates and limits, and is not claimed as met. The
        distributor keeps its own assigned flag and credit counts per link,
        changed in the dispatch cycle.
-     - ``model/trunk_messages.m`` (no overflow). Bench runs
-       ``+test=min_line_rate``, ``+test=max_both_ways`` (reports the link
-       rate) and ``+test=min_then_max``.
-     - passed
+     - ``model/trunk_messages.m`` (no overflow). Bench run ``+test=rates``
+       (minimum frames on four links, checked at 90% of line rate; maximum
+       frames both ways, rate printed and checked only above 43%) and the
+       credit check at every TIME word in all runs. No run sends a maximum
+       frame right behind a minimum one on the same link.
+     - passed in part
    * - 3
      - A link took its next frame only after its six idles and about 7
        cycles of pipeline, 40 cycles a minimum frame against 33.2 at line
@@ -68,8 +70,9 @@ models are run by ``make model``.
      - A link takes its next frame while it still sends the tail of the
        current one, and the framer counts the idles. With fix 1 there is no
        dispatch gap.
-     - Bench run ``+test=min_line_rate`` (four links of minimum frames,
-       checks the rate of each link).
+     - Bench run ``+test=rates`` (four links of minimum frames, each link's
+       rate checked at 90%, and each TIME word checked to leave six words
+       after the last EOF while frames wait).
      - passed
    * - 4
      - Several short frames are queued on one link with ``sw_out_ready``
@@ -79,8 +82,9 @@ models are run by ``make model``.
      - medium
      - Each partition shows its two oldest descriptors, and the merge grants
        the second right behind the first.
-     - Bench run ``+test=one_link_burst`` with the assertion of at most one
-       idle cycle between frames. Murphi model of the merge pipeline.
+     - Bench run ``+test=backpressure`` (short frames queued on one link
+       behind a held output, at most one idle cycle between them). Murphi
+       model of the merge pipeline.
      - passed
    * - 5
      - Four links at one word every 2.214 cycles give at most about 835
@@ -105,8 +109,9 @@ models are run by ``make model``.
        EOF, 16 cycles without a valid word, more than 2,136 bytes or 1,200
        cycles after its SOF. It is released in order with ``sw_out_error``
        set.
-     - Bench run ``+test=link_drop`` (a link drops mid-frame while the others
-       carry traffic).
+     - Bench runs ``+test=linkdrop`` (a link drops mid-frame while the others
+       carry traffic) and ``+test=errors`` (an over-length frame, a dropped
+       EOF).
      - passed
    * - 7
      - The marker of link 2 takes a bit error or arrives 1 ms late. The trunk
@@ -122,18 +127,20 @@ models are run by ``make model``.
        the same round, latencies are compared as signed differences within
        a round, and a joining link is measured in a round with the others.
        At formation the merge grants nothing until every enabled link has
-       its offset.
-     - Bench runs ``+test=marker_fault`` (a corrupted and a late marker) and
-       ``+test=link_join`` (a link joins a running trunk).
-     - passed
+       its offset, or the fifth round is sent (row 22).
+     - Bench run ``+test=markers`` (a stale, a lost, a corrupted and a late
+       marker, a lost join report, and a link that joins a running trunk).
+       Markers are late by 700 cycles at most, never by 1 ms, and the far
+       end's time base does not drift in that run.
+     - passed in part
    * - 8
      - At a bit error rate of 1e-12 a trunk loses an R_RDY about every 17
        hours. Without recovery the link is skipped for ever, and four losses
        deadlock the trunk.
      - high
      - BB_Credit recovery with BB_SC_N, BB_SCs and BB_SCr at both ends.
-     - Bench run ``+test=credit_loss`` (drops an R_RDY and a frame, checks
-       that the credit comes back).
+     - Bench run ``+test=credit`` (drops R_RDYs and frames on every link,
+       checks that the credit comes back).
      - passed
    * - 9
      - ``sw_out_ready`` is held low for 80 ms. Every head then looks 62 ms
@@ -143,9 +150,10 @@ models are run by ``make model``.
      - Heads latch a sticky due bit. Frames held longer than ``HOLD_TIME``
        (50 ms by default, below half the 142.7 ms range) are discarded and
        counted.
-     - Bench run ``+test=hold_off``, with ``HOLD_TIME`` shortened through
-       its register.
-     - passed
+     - Bench run ``+test=holdoff``, with ``HOLD_TIME`` shortened through
+       its register. It covers the discard and its count. The 24-bit time
+       does not wrap within a run, so the sticky due bit is not exercised.
+     - passed in part
    * - 10
      - The macros block Metal1 to Metal4, their supply pins run upright on
        Metal4, and the Metal5 straps cross them. A clock trunk down the
@@ -154,10 +162,10 @@ models are run by ``make model``.
      - The partition's clock pin is at the north end of a side lane beside
        the macros. The trunk runs down the lane on Metal4 and branches on
        Metal5 in the logic channels.
-     - Trunk clock segment report (layer and width of every segment). Routing
-       and DRC of the partition, ``signoff run signoff/tpg_link.toml --only
-       routing,drc``.
-     - open
+     - Trunk clock segment report (layer and width of every segment, in
+       ``reports/13_trunk.rpt`` of the routed partition). Routing and DRC of
+       the partition in its whole sign-off run (``runs/partition_route.rst``).
+     - passed
    * - 11
      - The 52% utilization had no defined measure. The sign-off command
        reads about 64% in a partition and about 80% at the top, where the
@@ -202,8 +210,9 @@ models are run by ``make model``.
        recovery is capped by the descriptors free or the frames outstanding.
        A frame counts at its SOF.
      - Bench run ``+test=credit`` (a lost frame, a lost maximum frame, a lost
-       R_RDY).
-     - passed
+       R_RDY, forged counts with a bad check). The 8-bit counts do not wrap
+       within the run, and no case makes the recovery cap bind.
+     - passed in part
    * - 15
      - Review of the changed plan: the start chain's round trip sets the rate
        of minimum frames. At 5 cycles from a SOF report to the next start
@@ -211,8 +220,10 @@ models are run by ``make model``.
      - medium
      - The next start follows the report of the previous TIME word, not of
        its SOF, and the round trip is fixed at 4 cycles.
-     - Bench run ``+test=rates`` (minimum frames at line rate on four links).
-     - passed
+     - Bench run ``+test=rates`` (minimum frames at line rate on four links,
+       checked at 90% of line rate). A round trip of 5 cycles in place of 4
+       would still pass that check.
+     - passed in part
    * - 16
      - Review of the changed plan: each link shows only two frames, so with
        three or more frames in a row from one link a frame shorter than 8
@@ -221,7 +232,8 @@ models are run by ``make model``.
      - Each partition shows its three oldest descriptors, and up to three
        grants are outstanding, so the merge always sees one frame behind two
        grants.
-     - Bench runs ``+test=backpressure`` and ``+test=holdoff``.
+     - Bench run ``+test=backpressure`` (twelve frames in a row from one
+       link, most under 8 beats).
      - passed
    * - 17
      - Review of the changed plan: ``DESC_DEPTH`` of 44 adds about 2,200
@@ -233,6 +245,72 @@ models are run by ``make model``.
        cover and a BB_Credit of 44). The outline is derived again from the
        next placement at 44.
      - Outline run record, utilization script on the placed layouts.
+     - passed
+   * - 18
+     - The plan counted the far end's 4 KB in bytes. Thirty-one 60-byte
+       frames count 1,860 bytes but fill 248 of the 512 beats, and a
+       maximum frame after them needs 267 more.
+     - high
+     - The design already counted beats (a frame takes its length rounded up
+       to 8 bytes) and starts a frame only while the outstanding beats plus
+       267 fit in 512. The plan now says so.
+     - End of bench run ``+test=credit`` (60-byte frames up to the limit,
+       then a maximum frame, and a fill to exactly 512 beats).
+     - passed
+   * - 19
+     - Maximum frames in one direction wait for the previous frame's R_RDY,
+       because two of them (534 beats) do not fit the far end's 512. At the
+       2GFC word rate a link then runs at 70 to 82% of line rate.
+     - high
+     - None in the design. Line rate for maximum frames needs about 534
+       beats a link while twice the link latency plus the offset stays under
+       about 900 cycles, and about 801 beats otherwise, against the two
+       512x32 macros that the requirements fix. Open with the customer.
+     - Bench run ``+test=line_rate`` (four links at 50 cycles of latency),
+       ``FIGURE line_rate_mbytes_per_s`` as a sign-off goal of at least
+       826 MB/s (99% of four full links' content). It measures 672.1 MB/s.
+     - open
+   * - 20
+     - SOFs of frames on different partitions must follow one another every
+       8.3 cycles for four links of minimum frames, and a time set could
+       state a time that its SOF only reaches later.
+     - high
+     - Already so in the design: the transmit time is taken when the TIME
+       word leaves and is rewritten while it waits, and the next link's turn
+       follows the report of the previous TIME word, 5 to 7 cycles apart.
+     - Bench run ``+test=rates`` (TIME spacing check while frames wait).
+     - passed
+   * - 21
+     - A maximum frame for an idle link waits behind a minimum frame that
+       still waits on a busy link, and its 267 beats would pass the 256
+       entries of the transmit buffer.
+     - high
+     - Already so in the design: the distributor counts each buffer's
+       entries and lowers ``sw_in_ready`` in mid-frame when none is free.
+     - End of bench run ``+test=backpressure`` (both cases of the finding,
+       the frames stop on ``sw_in`` after 260 and 264 beats and arrive
+       intact).
+     - passed
+   * - 22
+     - A link whose fibre is broken when the trunk forms never gets an
+       offset, and the merge waited for every enabled link, so the trunk
+       never formed.
+     - high
+     - Formation ends when every enabled link is a member, or when the
+       fifth marker round is sent with the links that have joined. A link
+       that joins later does so as in a running trunk.
+     - End of bench run ``+test=markers`` (link 3 broken at formation, then
+       mended). It failed on the design before the fix.
+     - passed
+   * - 23
+     - A good frame whose time set was damaged has no stated transmit time,
+       and could be ordered before an older frame with good status.
+     - medium
+     - Already so in the design: such a frame is ordered by its SOF stamp
+       less its link's latency and leaves with ``sw_out_error``. The
+       interface specification now bounds that estimate at 9 cycles.
+     - End of bench run ``+test=errors`` (damaged time sets on frames sent
+       back to back on two links) and an order check in every run.
      - passed
 
 The reviewers also recomputed the following and found them sound: the area
