@@ -22,8 +22,8 @@ set_timing_derate -late -net_delay 1.05
 
 # Transition
 set_max_transition 0.9 [current_design]
-# OpenSTA checks no pin against a -clock_path limit once clocks are propagated, and gives clock pins
-# the data limit instead, so sign-off holds clock nets to 0.9 ns only. Their 0.4 ns must be read off the tree.
+# The timer holds the clock pins of the propagated tree to the -clock_path limit, and the project's
+# clock check reads it off the tree too
 set_max_transition -clock_path 0.4 [all_clocks]
 
 # Capacitance
