@@ -198,6 +198,7 @@ module tpg_tb;
     event reset_change;
     logic core_reset_drive = 1'b0;
     logic apb_reset_drive = 1'b0;
+    logic scan_mode_drive = 1'b0;
 
     // requests to the APB master
     bit apb_request_write;
@@ -223,6 +224,7 @@ module tpg_tb;
     bit core_release_first = 1'b0;
     bit transmit_live = 1'b0;
     bit reset_seen = 1'b0;
+    bit core_reset_pulse = 1'b0;
     int error_count = 0;
     int failure_kinds [string];
     longint trace_from = -1;
@@ -295,6 +297,7 @@ module tpg_tb;
     int fault_bad_time [LINKS];
     int fault_extend [LINKS];
     int fault_forge [LINKS];
+    int forge_ahead [LINKS];
     int fault_stretch = 0;
     int fault_violation [LINKS];
     int fault_drop_eof [LINKS];
@@ -617,7 +620,18 @@ module tpg_tb;
     endfunction
 
     function bit may_vanish(int tag);
-      return frames[tag].dropped || frames[tag].loss_allowed || frames[tag].discard_allowed;
+      return frames[tag].dropped || frames[tag].loss_allowed || frames[tag].discard_allowed || held_past(tag);
+    endfunction
+
+    // A frame held past HOLD_TIME since its SOF may have been discarded
+    function bit held_past(int tag);
+      return frames[tag].sof_received >= 0 && cycle - frames[tag].sof_received > hold_time;
+    endfunction
+
+    function void resolve_discarded(int tag);
+      if (!frames[tag].discard_allowed && frames[tag].link >= 0) discardable[frames[tag].link]++;
+      frames[tag].discard_allowed = 1'b1;
+      resolve(tag, FS_DISCARDED);
     endfunction
 
     // credit toward the far end
@@ -1243,6 +1257,13 @@ module tpg_tb;
                 note($sformatf("channel puts %08h on link %0d", out_data, link));
                 fault_forge[link]--;
               end
+
+              // a BB_SCs with a good check, far ahead of the receiver's count
+              if (forge_ahead[link] > 0 && fault_forge[link] == 0 && tx_gap[link] > 2) begin
+                out_data = bb_scs_word(8'(rx_count[link] + forge_ahead[link]));
+                note($sformatf("channel puts %08h on link %0d, %0d frames ahead", out_data, link, forge_ahead[link]));
+                forge_ahead[link] = 0;
+              end
               if (scs_owed[link]) scs_idles[link]++;
               if (scr_owed[link]) scr_idles[link]++;
               if (scs_owed[link] && scs_idles[link] > 2) begin
@@ -1683,7 +1704,7 @@ module tpg_tb;
           earlier = dispatch_order[i];
           if (frames[earlier].state != FS_DISPATCHED || frames[earlier].time_bad || frames[earlier].reorder_allowed) continue;
           if (frames[earlier].dropped || frames[earlier].loss_allowed) resolve(earlier, FS_LOST);
-          else if (frames[earlier].discard_allowed) resolve(earlier, FS_DISCARDED);
+          else if (frames[earlier].discard_allowed || held_past(earlier)) resolve_discarded(earlier);
           else begin
             fail($sformatf("frame %0d (link %0d, dispatched %0d, SOF in %0d, EOF in %0d) comes out before frame %0d (link %0d, dispatched %0d, SOF in %0d, EOF in %0d)",
                            tag, frames[tag].link, frames[tag].dispatched, frames[tag].sof_received, frames[tag].eof_received,
@@ -2010,6 +2031,7 @@ module tpg_tb;
         fault_bad_time[link] = 0;
         fault_extend[link] = 0;
         fault_forge[link] = 0;
+        forge_ahead[link] = 0;
         fault_violation[link] = 0;
         fault_drop_eof[link] = 0;
         fault_bad_sof[link] = 0;
@@ -2059,10 +2081,21 @@ module tpg_tb;
         core_release = 0;
         if (!reset_seen) core_reset_model();
         reset_seen = 1'b1;
+      end else if (core_reset_pulse && reset_acted) begin
+        // A reset asserted and released between two edges acts all the same, and this edge is
+        // the first after its release.
+        core_release = 1;
+        core_reset_model();
+        reset_seen = 1'b0;
       end else begin
         reset_seen = 1'b0;
         if (core_release < 4) core_release++;
       end
+      core_reset_pulse = 1'b0;
+
+      // With scan_mode high the reset synchronizers are bypassed, so the core domain leaves
+      // reset at the first edge after core_rst_n rises, two edges early.
+      if (in_core_rst_n && scan_mode_drive && core_release < 3) core_release = 3;
       core_release_first = reset_acted && in_core_rst_n && core_release == 4 && !transmit_live;
       transmit_live = reset_acted && in_core_rst_n && core_release >= 4;
       core_live = reset_acted && in_core_rst_n && core_release >= 3;
@@ -2129,6 +2162,10 @@ module tpg_tb;
         drive_sw_in_half = source_beat == frame_beats(frames[source_tag].words) - 1 && frames[source_tag].words[0];
         drive_sw_in_sof = 3'(frames[source_tag].sof);
         drive_sw_in_eof = 3'(frames[source_tag].eof);
+
+        // The codes are read on the first and last beat only, so the other beats carry other codes
+        if (!drive_sw_in_first) drive_sw_in_sof = 3'(cycle * 5 + 3);
+        if (!drive_sw_in_last) drive_sw_in_eof = 3'(cycle * 3 + 1);
       end else begin
         drive_sw_in_data = {random_word(), random_word()};
         drive_sw_in_first = random_word() % 2 == 0;
@@ -2359,7 +2396,7 @@ module tpg_tb;
         tag = dispatch_order[i];
         if (frames[tag].state != FS_DISPATCHED) continue;
         if (frames[tag].dropped || frames[tag].loss_allowed) resolve(tag, FS_LOST);
-        else if (frames[tag].discard_allowed) resolve(tag, FS_DISCARDED);
+        else if (frames[tag].discard_allowed || held_past(tag)) resolve_discarded(tag);
         else begin
           fail($sformatf("frame %0d (%0d words, link %0d, %s) never came out", tag, frames[tag].words, frames[tag].link,
                          frames[tag].eof_delivered ? "received whole" : frames[tag].transmitted ? "sent" : "not sent"));
@@ -3043,7 +3080,25 @@ module tpg_tb;
       sink_hold = 1'b0;
       drain(100000);
       check_counters("credit recovery");
+      recovery_limit_case(0);
       credit_rounding();
+    endtask
+
+    // A BB_SCs with a good check, 100 frames ahead, reaches an idle link whose receiver holds no
+    // frame and owes no R_RDY. It recovers exactly DESC_DEPTH frames. The channel takes the
+    // R_RDYs out, because the far end has nothing outstanding for them to free.
+    task recovery_limit_case(int link);
+      int ready_before;
+      ready_before = tx_rrdy[link];
+      fault_drop_rrdy[link] = DESC_DEPTH;
+      forge_ahead[link] = 100;
+      while (forge_ahead[link] > 0) @(core_edge);
+      wait_cycles(2000);
+      if (tx_rrdy[link] - ready_before != DESC_DEPTH)
+        fail($sformatf("link %0d sends %0d R_RDYs after a BB_SCs 100 frames ahead with an empty buffer, expected %0d", link,
+                       tx_rrdy[link] - ready_before, DESC_DEPTH));
+      fault_drop_rrdy[link] = 0;
+      check_counters("recovery limit");
     endtask
 
     task run_drift();
@@ -3215,6 +3270,18 @@ module tpg_tb;
       hold_released = -1;
       check_counters("hold-off");
 
+      // A HOLD_TIME of 100 cycles under heavy backpressure, so that frames of a link are
+      // discarded while others of the same link are read out
+      reg_write(REG_HOLD_TIME, 100);
+      sink_ready_percent = 20;
+      source_gap_max = 2;
+      queue_frames(400, MIN_WORDS, 12, 0);
+      drain(100000);
+      sink_ready_percent = 100;
+      note($sformatf("%0d frames discarded with HOLD_TIME at 100 cycles", tally_discarded));
+      if (tally_discarded == 0) fail("no frame was discarded with HOLD_TIME at 100 cycles and sw_out_ready high one cycle in five");
+      check_counters("short hold time");
+
       // Every descriptor of the FIFO in use at once, and then again with other frames. The
       // first fill ends every frame in EOFa, the second in a normal EOF.
       reg_write(REG_HOLD_TIME, reset_value(REG_HOLD_TIME));
@@ -3340,39 +3407,90 @@ module tpg_tb;
       reg_expect(REG_STATUS, status_formed(4'hF), "STATUS after APB reset");
       drain(300000);
       check_counters("resets");
+      short_reset_sweep("after traffic", 1'b0);
+      short_reset_sweep("after traffic", 1'b1);
+      scan_mode_reset_case();
+    endtask
+
+    // With scan_mode high and scan_en low, the reset synchronizers are bypassed and the core
+    // domain leaves reset at the first edge after core_rst_n rises. The step checks that every
+    // transmitter offers OLS from the next cycle on.
+    task scan_mode_reset_case();
+      reg_write(REG_GUARD, 32'h21);
+      next_core_edge();
+      #(core_period_ns * 0.3);
+      scan_mode_drive = 1'b1;
+      set_resets(core_reset_drive, apb_reset_drive);
+      wait_cycles(20);
+      reg_expect(REG_GUARD, 32'h21, "GUARD with scan_mode raised");
+      next_core_edge();
+      #(core_period_ns * 0.3);
+      set_resets(1'b0, apb_reset_drive);
+      repeat (3) next_core_edge();
+      #(core_period_ns * 0.3);
+      set_resets(1'b1, apb_reset_drive);
+      wait_cycles(8);
+      repeat (4) @(apb_edge);
+      reg_expect(REG_GUARD, 32'd16, "GUARD after a core reset with scan_mode high");
+      reg_write(REG_GUARD, 32'h22);
+      reg_expect(REG_GUARD, 32'h22, "GUARD written after a core reset with scan_mode high");
+      next_core_edge();
+      #(core_period_ns * 0.3);
+      scan_mode_drive = 1'b0;
+      set_resets(core_reset_drive, apb_reset_drive);
+      wait_cycles(20);
+      reg_expect(REG_GUARD, 32'h22, "GUARD after scan_mode falls");
+      reg_write(REG_GUARD, 16);
     endtask
 
     task run_short_resets();
-      logic [31:0] value;
-      bit error;
-      bit aborted;
       set_links(1'b0, 6, 14, 22, 30);
       power_on();
       configure(2500, 4);
       form_trunk(4'hF, 1'b0);
+      short_reset_sweep("after power-on", 1'b0);
+    endtask
 
-      // A core reset of one cycle at each point of a write. Either outcome is allowed, but a
-      // write that reports apb_pslverr must leave the register at its reset value.
+    // A wait on core_edge alone has been seen to return at once in the simulator, when the
+    // event had fired earlier with no process waiting. The cycle count decides instead.
+    task next_core_edge();
+      longint start;
+      start = cycle;
+      @(core_edge);
+      while (cycle == start) #(core_period_ns * 0.05);
+    endtask
+
+    // A core reset of one cycle, or one that starts and ends between two edges, at each point
+    // of a write. Either outcome is allowed, but a write that reports apb_pslverr must leave
+    // the register at its reset value.
+    task short_reset_sweep(string when, bit within_cycle);
+      logic [31:0] value;
+      bit error;
+      bit aborted;
+      note($sformatf("%s core resets across a write, %s", within_cycle ? "sub-cycle" : "one-cycle", when));
       for (int delay = 0; delay < 14; delay++) begin
         logic [31:0] written;
         written = 32'h20 + delay;
         fork
           apb_access(1'b1, REG_SKEW_TOLERANCE, written, 4'hF, value, error, aborted);
           begin
-            repeat (delay) @(core_edge);
-            #(core_period_ns * 0.3);
+            repeat (delay) next_core_edge();
+            #(core_period_ns * (within_cycle ? 0.2 : 0.3));
             set_resets(1'b0, apb_reset_drive);
-            @(core_edge);
-            #(core_period_ns * 0.3);
+            if (within_cycle) #(core_period_ns * 0.4);
+            else begin
+              next_core_edge();
+              #(core_period_ns * 0.3);
+            end
             set_resets(1'b1, apb_reset_drive);
           end
         join
         repeat (8) @(apb_edge);
         reg_read(REG_SKEW_TOLERANCE, value);
         if (error && value != 32'd16)
-          fail($sformatf("a write of %0h across a short core reset reports apb_pslverr, and SKEW_TOLERANCE reads %0h", written, value));
+          fail($sformatf("%s: a write of %0h across a short core reset reports apb_pslverr, and SKEW_TOLERANCE reads %0h", when, written, value));
         else if (value != 32'd16 && value != written)
-          fail($sformatf("SKEW_TOLERANCE reads %0h after a write of %0h across a short core reset", value, written));
+          fail($sformatf("%s: SKEW_TOLERANCE reads %0h after a write of %0h across a short core reset", when, value, written));
         mirror_write(REG_SKEW_TOLERANCE, value);
       end
     endtask
@@ -3761,6 +3879,9 @@ module tpg_tb;
     end
   end
 
+  // core resets that fall between two edges
+  always @(negedge core_rst_n) if (bench != null) bench.core_reset_pulse = 1'b1;
+
   // APB domain checks
   always @(posedge apb_clk) begin
     if (bench != null) begin
@@ -3850,6 +3971,7 @@ module tpg_tb;
         @(bench.reset_change);
         core_rst_n <= bench.core_reset_drive;
         apb_rst_n <= bench.apb_reset_drive;
+        scan_mode <= bench.scan_mode_drive;
       end
     join_none
     $display("[%s] core clock %0.3f ns, APB clock %0.1f ns, seed %0d", test_name, core_period_ns, apb_period_ns, seed);
