@@ -56,7 +56,11 @@ foreach sdc $env(SYNTH_SDC) {
 # An instantiated clock gate that is always enabled would otherwise be swept
 set_dont_touch [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
 
-synthesize -stages $out_dir/stages
+# Inferred clock gates, on the kit's gate with a test enable so that scan can open them
+set_clock_gating -cells sg13g2_slgcp_1
+
+synthesize -stages $out_dir/stages_raw
+write_hints $out_dir/stages
 
 report_results > $out_dir/results.rpt
 report_cell_usage > $out_dir/cells.rpt
