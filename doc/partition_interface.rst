@@ -21,6 +21,11 @@ Signal               Kind  Meaning
                            as m in this link's markers
 ``top_bb_sc_n``      level ``BB_SC_N``
 ``top_marker_req``   pulse Send a marker at the next gap between frames
+``dist_ahead``       level High in the cycle before every cycle in which
+                           ``dist_valid`` is high, and may be high in other
+                           cycles too. The partition clocks the fields of a
+                           beat only after this input, so a beat without it
+                           is written with the fields of an earlier one.
 ``dist_valid``       pulse One beat for the transmit buffer. The partition
                            takes every beat; the distributor keeps count of
                            the buffer's 256 entries.

@@ -323,7 +323,9 @@ At the RTL of commit 4697251 (three visible descriptors, counted BB_SC, the
 TIME-word start chain) synthesis gives 14,090 cells and 4,754 registers in the
 partition and 22,017 cells and 6,301 registers at the top, 78,377 cells in
 all against the requirements' about 68,000. After scan and placement repair
-the partition holds 20,571 cells and the top 27,854.
+the partition holds 20,571 cells and the top 27,854. The clock gating for idle
+power (section Power) adds 195 cells to the partition and 256 to the top at
+synthesis, and placement then gives 20,745 and 28,278.
 
 Clocks
 ------
@@ -387,20 +389,40 @@ Power
 
 Idle power may be at most 15% of full-load standard-cell power, measured with
 the links carrying only idles and the switch core quiet. Every unit that moves
-frames sits behind a clock gate that only frame activity opens.
+frames sits behind a clock gate that only frame activity opens, and registers
+that hold a value for long stretches are clocked only when it changes.
 
-========================================================== ===================================
-Logic                                                      Clock
-========================================================== ===================================
-Descriptor entries                                         gated, open on their write
-Receive write path                                         gated, open while a frame is open
-Transmit write path and framer data path                   gated, open while a frame is queued
-Merge and distributor                                      gated, open while frames are held
-Link input registers, decoders, idle generators, time base free-running
-Credit logic                                               free-running
-========================================================== ===================================
+============================================================ =====================================
+Logic                                                        Clock
+============================================================ =====================================
+Descriptor entries                                           gated, open on their write
+Receive write path                                           gated, open while a frame is open
+Transmit write path and framer data path                     gated, open while a frame is queued
+Transmit edge registers of the beat fields                   gated, open in the cycle before a
+                                                             beat (``dist_ahead``)
+Framer output and skid registers                             gated, open when one of them would
+                                                             change
+Framer time and turn age                                     gated, open while a frame is queued,
+                                                             a marker is due or a turn is open
+Receive port register                                        gated, open for a word that differs
+                                                             from the one held
+Credit logic                                                 gated, open on every credit event,
+                                                             while a count moves and while the
+                                                             link is down
+Partition copies of enable, membership and ``BB_SC_N``       gated, open when the top's value
+                                                             differs
+Merge and distributor                                        gated, open while frames are held
+Distributor skid buffer                                      gated, open with each beat
+Register file                                                gated, open around an access, each
+                                                             counter on its event or clear
+High 16 bits of the time base and of its copies              gated, open on a carry out of the
+                                                             low byte
+Silence count                                                gated, open while it moves
+Low bytes of the time, link state, decoders' classification, free-running
+partition status at the top, skew rounds
+============================================================ =====================================
 
-On an idle link only the last two rows run, and the SRAMs are not enabled. The
+On an idle link only the last row runs, and the SRAMs are not enabled. The
 ratio will be measured from the workload run's full-load and idle windows.
 
 The static IR drop limit is 3% of the supply, shared out as 1.5% in each

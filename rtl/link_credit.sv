@@ -13,6 +13,7 @@ module link_credit #(
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   scan_en,
 
   // link state and configuration
   input  logic                   line_active,
@@ -52,6 +53,7 @@ module link_credit #(
   localparam logic [OWED_WIDTH-1:0] OWED_FULL = '1;
 
   logic recovery_on;
+  logic credit_clk;
 
   assign recovery_on = bb_sc_n != 4'd0;
 
@@ -86,7 +88,7 @@ module link_credit #(
   assign frames_short = rx_bb_scs && recovery_on && !frames_gap[7] && (frames_gap != 8'd0);
   assign ready_short = rx_bb_scr && recovery_on && !ready_gap[7] && (ready_gap != 8'd0);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge credit_clk or negedge rst_n) begin
     if (!rst_n) begin
       frames_in <= '0;
       ready_in <= '0;
@@ -124,7 +126,7 @@ module link_credit #(
   logic [OWED_WIDTH-1:0] frames_missed;
   logic [OWED_WIDTH-1:0] ready_missed;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge credit_clk or negedge rst_n) begin
     if (!rst_n) begin
       frames_missed <= '0;
       ready_missed <= '0;
@@ -184,7 +186,7 @@ module link_credit #(
     owed_sum = owed_sum - SUM_WIDTH'(r_rdy_sent);
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge credit_clk or negedge rst_n) begin
     if (!rst_n) begin
       active_seen <= 1'b0;
       stored_seen <= 1'b0;
@@ -246,7 +248,7 @@ module link_credit #(
   assign window_full = (ready_out & window_mask) == window_mask;
   assign buffer_empties = (owed == OWED_WIDTH'(1)) && (live_held == '0) && (recover_count == '0) && (frames_missed == '0);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge credit_clk or negedge rst_n) begin
     if (!rst_n) begin
       bb_scs_due <= 1'b0;
       bb_scr_due <= 1'b0;
@@ -278,13 +280,32 @@ module link_credit #(
   logic [SUM_WIDTH-1:0]  recovered_left;
 
   assign return_sum = SUM_WIDTH'(return_pending) + SUM_WIDTH'(ready_missed) + SUM_WIDTH'(rx_r_rdy);
+
+  // Clock gate of the unit, open on every event and while a count or pulse is still moving.
+  // It is also open while the link is down or recovery is off, the states that clear the counts.
+  logic credit_enable;
+
+  assign credit_enable = !rst_n || !line_active || !active_seen || !recovery_on
+                       || rx_r_rdy || rx_bb_scs || rx_bb_scr || frame_received || frame_stored
+                       || free_oldest || free_second || free_third
+                       || r_rdy_sent || bb_scs_sent || bb_scr_sent || sof_sent || eof_sent
+                       || stored_seen || ready_seen || recover_release
+                       || (frames_missed != '0) || (ready_missed != '0) || (return_pending != '0) || (recovered_pending != '0)
+                       || link_credit_return || event_credit_recovered;
+
+  tpg_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (credit_enable),
+    .test_enable (scan_en),
+    .gated_clk   (credit_clk)
+  );
   assign recovered_sum = SUM_WIDTH'(recovered_pending) + SUM_WIDTH'(frames_missed);
   assign return_now = return_sum != '0;
   assign recovered_now = recovered_sum != '0;
   assign return_left = return_sum - SUM_WIDTH'(return_now);
   assign recovered_left = recovered_sum - SUM_WIDTH'(recovered_now);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge credit_clk or negedge rst_n) begin
     if (!rst_n) begin
       return_pending <= '0;
       recovered_pending <= '0;

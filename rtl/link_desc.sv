@@ -324,7 +324,7 @@ module link_desc #(
     logic entry_clk;
 
     tpg_clock_gate u_gate (
-      .clk         (clk),
+      .clk         (control_clk),
       .enable      ((push && (fifo_write == POINTER_WIDTH'(i))) || !rst_n),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)

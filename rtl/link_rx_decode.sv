@@ -81,15 +81,32 @@ module link_rx_decode (
   logic [3:0]  port_ctrl;
   logic        port_valid;
 
+  // Every reader of the word also tests port_valid, so the word is loaded only with its valid,
+  // and only when it differs from the one held. A line of idles then leaves it still.
+  logic port_clk;
+
+  tpg_clock_gate u_port_gate (
+    .clk         (clk),
+    .enable      ((link_rx_valid && ({link_rx_data, link_rx_ctrl} != {port_data, port_ctrl})) || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (port_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      port_valid <= 1'b0;
+    end else begin
+      port_valid <= link_rx_valid;
+    end
+  end
+
+  always_ff @(posedge port_clk or negedge rst_n) begin
     if (!rst_n) begin
       port_data <= '0;
       port_ctrl <= '0;
-      port_valid <= 1'b0;
     end else begin
       port_data <= link_rx_data;
       port_ctrl <= link_rx_ctrl;
-      port_valid <= link_rx_valid;
     end
   end
 
@@ -194,7 +211,17 @@ module link_rx_decode (
   assign silent_next = port_valid ? 9'd0 : (silent_count == SILENT_LOSS) ? SILENT_LOSS : silent_count + 9'd1;
   assign signal_lost = silent_next == SILENT_LOSS;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // A line that keeps its valid high holds the count at zero, so it is clocked only when it moves
+  logic silent_clk;
+
+  tpg_clock_gate u_silent_gate (
+    .clk         (clk),
+    .enable      ((silent_next != silent_count) || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (silent_clk)
+  );
+
+  always_ff @(posedge silent_clk or negedge rst_n) begin
     if (!rst_n) begin
       silent_count <= '0;
     end else begin
@@ -314,7 +341,16 @@ module link_rx_decode (
 
   assign frame_ends = end_eof || end_truncate;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic frame_clk;
+
+  tpg_clock_gate u_frame_gate (
+    .clk         (clk),
+    .enable      (sof_start || frame_open || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (frame_clk)
+  );
+
+  always_ff @(posedge frame_clk or negedge rst_n) begin
     if (!rst_n) begin
       frame_open <= 1'b0;
       frame_age <= '0;
@@ -505,14 +541,27 @@ module link_rx_decode (
       rx_r_rdy <= 1'b0;
       rx_bb_scs <= 1'b0;
       rx_bb_scr <= 1'b0;
-      rx_bb_count <= '0;
     end else begin
       rx_r_rdy <= port_valid && is_r_rdy && active_now;
       rx_bb_scs <= port_valid && is_bb_scs && active_now;
       rx_bb_scr <= port_valid && is_bb_scr && active_now;
-      if (port_valid && (is_bb_scs || is_bb_scr)) begin
-        rx_bb_count <= byte1;
-      end
+    end
+  end
+
+  logic count_clk;
+
+  tpg_clock_gate u_count_gate (
+    .clk         (clk),
+    .enable      ((port_valid && (is_bb_scs || is_bb_scr)) || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (count_clk)
+  );
+
+  always_ff @(posedge count_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rx_bb_count <= '0;
+    end else begin
+      rx_bb_count <= byte1;
     end
   end
 

@@ -46,6 +46,7 @@ module link_tx_frame #(
   output logic                 eof_sent,
 
   // cut-through buffer
+  input  logic                 beat_write,
   input  logic [8:0]           write_pointer,
   output logic                 ram_clk,
   output logic                 ram_read,
@@ -111,7 +112,7 @@ module link_tx_frame #(
   logic        next_valid;
   logic        next_last;
 
-  // idle state, always clocked
+  // idle state, output stage and turns
   logic [31:0] out_data;
   logic [3:0]  out_ctrl;
   logic        out_valid;
@@ -435,11 +436,25 @@ module link_tx_frame #(
 
   // Local time of the next cycle. The time base counts one a cycle, so we form its high
   // bits a cycle ahead, which keeps the long carry off the paths into the output stage.
+  // Only TIME and marker words read them, so they are clocked only while a frame is queued
+  // or a marker is on its way. The enable must rise a cycle before the first such word,
+  // which is why it takes the beat write that makes a frame present and the marker request.
   logic [15:0] next_high;
+  logic        time_enable;
+  logic        time_clk;
 
   assign next_time = {next_high, time_local[7:0] + 8'd1};
+  assign time_enable = present || beat_write || marker_request || marker_pending
+                     || out_marker || skid_marker || out_stamp || skid_stamp || !rst_n;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  tpg_clock_gate u_time_gate (
+    .clk         (clk),
+    .enable      (time_enable),
+    .test_enable (scan_en),
+    .gated_clk   (time_clk)
+  );
+
+  always_ff @(posedge time_clk or negedge rst_n) begin
     if (!rst_n) begin
       next_high <= '0;
     end else begin
@@ -459,7 +474,6 @@ module link_tx_frame #(
     if (!rst_n) begin
       turn <= 1'b0;
       time_wait <= 1'b0;
-      turn_age <= '0;
       transmit_stuck <= 1'b0;
       transmit_held <= 1'b0;
       link_tx_time_sent <= 1'b0;
@@ -474,11 +488,6 @@ module link_tx_frame #(
       end else if (stamp_taken || stuck_now) begin
         time_wait <= 1'b0;
       end
-      if (!turn && !time_wait) begin
-        turn_age <= '0;
-      end else if (turn_age != TURN_LIMIT) begin
-        turn_age <= turn_age + 11'd1;
-      end
       transmit_stuck <= stuck_now;
       if (!line_active) begin
         transmit_held <= 1'b1;
@@ -486,6 +495,26 @@ module link_tx_frame #(
         transmit_held <= 1'b0;
       end
       link_tx_time_sent <= (time_wait && (stamp_taken || stuck_now)) || drop;
+    end
+  end
+
+  // Turn age, clocked while a turn or TIME report is open and until the age is back at zero
+  logic age_clk;
+
+  tpg_clock_gate u_age_gate (
+    .clk         (clk),
+    .enable      (turn || time_wait || (turn_age != '0) || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (age_clk)
+  );
+
+  always_ff @(posedge age_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      turn_age <= '0;
+    end else if (!turn && !time_wait) begin
+      turn_age <= '0;
+    end else if (turn_age != TURN_LIMIT) begin
+      turn_age <= turn_age + 11'd1;
     end
   end
 
@@ -522,7 +551,23 @@ module link_tx_frame #(
   assign emit_valid = emit && can_emit;
   assign marker_check = out_time[23:16] ^ out_time[15:8] ^ out_time[7:0] ^ 8'h5A;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The registers are clocked only when one of them would change, so a line of idles leaves
+  // them still. out_time then falls behind, which is harmless, because it is read only while
+  // out_marker is set and is loaded in the same edge that sets it.
+  logic out_enable;
+  logic out_clk;
+
+  assign out_enable = !rst_n || !line_active || out_marker || out_stamp || skid_valid || (emit_valid && !load_out)
+                    || (load_out && (send_marker || start_frame || ({word, word_ctrl, emit_valid} != {out_data, out_ctrl, out_valid})));
+
+  tpg_clock_gate u_out_gate (
+    .clk         (clk),
+    .enable      (out_enable),
+    .test_enable (scan_en),
+    .gated_clk   (out_clk)
+  );
+
+  always_ff @(posedge out_clk or negedge rst_n) begin
     if (!rst_n) begin
       out_data <= '0;
       out_ctrl <= '0;

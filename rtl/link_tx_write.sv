@@ -12,6 +12,7 @@ module link_tx_write #(
   input  logic                   scan_en,
 
   // beats from the distributor
+  input  logic                   dist_ahead,
   input  logic                   dist_valid,
   input  logic [63:0]            dist_data,
   input  logic                   dist_first,
@@ -40,6 +41,7 @@ module link_tx_write #(
   localparam logic [FRAME_WIDTH-1:0] FRAME_LAST = FRAME_WIDTH'(TX_FRAMES - 1);
 
   // edge registers
+  logic        beat_ahead;
   logic        beat_valid;
   logic [63:0] beat_data;
   logic        beat_first;
@@ -47,12 +49,30 @@ module link_tx_write #(
   logic        beat_half;
   logic [2:0]  beat_sof;
   logic [2:0]  beat_eof;
+  logic        edge_clk;
 
-  // The edge registers run on the free clock, because no earlier signal announces a beat and
-  // the port must not drive a clock gate.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      beat_ahead <= 1'b0;
       beat_valid <= 1'b0;
+    end else begin
+      beat_ahead <= dist_ahead;
+      beat_valid <= dist_valid;
+    end
+  end
+
+  // The top raises dist_ahead in the cycle before each beat, so this gate's enable comes from
+  // a register and not from the port. Between beats the fields keep old values, which only
+  // beat_valid qualifies.
+  tpg_clock_gate u_edge_gate (
+    .clk         (clk),
+    .enable      (beat_ahead || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (edge_clk)
+  );
+
+  always_ff @(posedge edge_clk or negedge rst_n) begin
+    if (!rst_n) begin
       beat_data <= '0;
       beat_first <= 1'b0;
       beat_last <= 1'b0;
@@ -60,7 +80,6 @@ module link_tx_write #(
       beat_sof <= '0;
       beat_eof <= '0;
     end else begin
-      beat_valid <= dist_valid;
       beat_data <= dist_data;
       beat_first <= dist_first;
       beat_last <= dist_last;
@@ -112,14 +131,14 @@ module link_tx_write #(
     logic tail_clk;
 
     tpg_clock_gate u_head_gate (
-      .clk         (clk),
+      .clk         (ram_clk),
       .enable      ((beat_valid && beat_first && (frame_write[FRAME_WIDTH-1:0] == FRAME_WIDTH'(i))) || !rst_n),
       .test_enable (scan_en),
       .gated_clk   (head_clk)
     );
 
     tpg_clock_gate u_tail_gate (
-      .clk         (clk),
+      .clk         (ram_clk),
       .enable      ((beat_valid && beat_last && (frame_write[FRAME_WIDTH-1:0] == FRAME_WIDTH'(i))) || !rst_n),
       .test_enable (scan_en),
       .gated_clk   (tail_clk)

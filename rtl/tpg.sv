@@ -171,6 +171,7 @@ module tpg (
   logic [3:0]  event_credit_recovered;
 
   // Partition inputs
+  logic [3:0]  dist_ahead;
   logic [3:0]  dist_valid;
   logic [63:0] dist_data [LINKS];
   logic [3:0]  dist_first;
@@ -244,6 +245,7 @@ module tpg (
   tpg_regs u_regs (
     .core_clk               (core_clk),
     .core_rst_n             (core_reset_n),
+    .scan_en                (scan_en),
     .request                (request),
     .request_address        (request_address),
     .request_write          (request_write),
@@ -282,6 +284,7 @@ module tpg (
   tpg_timebase u_timebase (
     .core_clk   (core_clk),
     .core_rst_n (core_reset_n),
+    .scan_en    (scan_en),
     .time_now   (time_now),
     .top_time   (top_time)
   );
@@ -325,6 +328,7 @@ module tpg (
     .link_tx_entry_free (link_tx_entry_free),
     .link_tx_time_sent  (link_tx_time_sent),
     .link_credit_return (link_credit_return),
+    .dist_ahead         (dist_ahead),
     .dist_valid         (dist_valid),
     .dist_data          (dist_data),
     .dist_first         (dist_first),
@@ -407,6 +411,7 @@ module tpg (
     .top_member             (member[0]),
     .top_bb_sc_n            (cfg_bb_sc_n),
     .top_marker_req         (top_marker_req[0]),
+    .dist_ahead             (dist_ahead[0]),
     .dist_valid             (dist_valid[0]),
     .dist_data              (dist_data[0]),
     .dist_first             (dist_first[0]),
@@ -478,6 +483,7 @@ module tpg (
     .top_member             (member[1]),
     .top_bb_sc_n            (cfg_bb_sc_n),
     .top_marker_req         (top_marker_req[1]),
+    .dist_ahead             (dist_ahead[1]),
     .dist_valid             (dist_valid[1]),
     .dist_data              (dist_data[1]),
     .dist_first             (dist_first[1]),
@@ -549,6 +555,7 @@ module tpg (
     .top_member             (member[2]),
     .top_bb_sc_n            (cfg_bb_sc_n),
     .top_marker_req         (top_marker_req[2]),
+    .dist_ahead             (dist_ahead[2]),
     .dist_valid             (dist_valid[2]),
     .dist_data              (dist_data[2]),
     .dist_first             (dist_first[2]),
@@ -620,6 +627,7 @@ module tpg (
     .top_member             (member[3]),
     .top_bb_sc_n            (cfg_bb_sc_n),
     .top_marker_req         (top_marker_req[3]),
+    .dist_ahead             (dist_ahead[3]),
     .dist_valid             (dist_valid[3]),
     .dist_data              (dist_data[3]),
     .dist_first             (dist_first[3]),

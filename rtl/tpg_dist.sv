@@ -36,6 +36,7 @@ module tpg_dist #(
   input  logic [3:0]  link_credit_return,
 
   // beats to the partitions
+  output logic [3:0]  dist_ahead,
   output logic [3:0]  dist_valid,
   output logic [63:0] dist_data [4],
   output logic [3:0]  dist_first,
@@ -131,8 +132,8 @@ module tpg_dist #(
   logic                    turn_free;
   logic                    start_fire;
 
-  // Clock gate, open while beats or credit events are present. The skid buffer runs on the
-  // free clock, so that no port drives the enable. Reset opens the gate too, so that the
+  // Clock gate, open while beats or credit events are present. The skid buffer has a gate of
+  // its own, so that no port drives this enable. Reset opens the gate too, so that the
   // registers behind it take their reset at the first edge even when the reset gives no
   // falling edge of its own (a simulation that starts with it low).
   assign up_rise = link_up & ~up_seen;
@@ -185,11 +186,33 @@ module tpg_dist #(
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    if (!head_valid || pop) begin
+  // A beat reaches a beat register only from a valid head, so a copy of head_valid for each
+  // partition is high in the cycle before every beat that it gets. It opens the partition's
+  // edge gate, because the beat itself arrives too late to drive one.
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      dist_ahead <= '0;
+    end else begin
+      dist_ahead <= {4{spare_valid || accept || (head_valid && !pop)}};
+    end
+  end
+
+  // Skid registers, clocked only with a beat. Their enable comes from sw_in_valid, 4.3 ns
+  // after the edge, which leaves about 4 ns for the gate's setup.
+  logic skid_clk;
+
+  tpg_clock_gate u_skid_gate (
+    .clk         (core_clk),
+    .enable      (accept || spare_valid),
+    .test_enable (scan_en),
+    .gated_clk   (skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    if ((!head_valid || pop) && (spare_valid || accept)) begin
       head <= spare_valid ? spare : in_beat;
     end
-    if (!spare_valid) begin
+    if (!spare_valid && accept) begin
       spare <= in_beat;
     end
   end
@@ -334,7 +357,7 @@ module tpg_dist #(
       assign length_write[link][entry] = frame_ended[link] && (write_pointer[link] == POINTER_BITS'(entry));
 
       tpg_clock_gate u_gate (
-        .clk         (core_clk),
+        .clk         (gated_clk),
         .enable      (length_write[link][entry]),
         .test_enable (scan_en),
         .gated_clk   (entry_clk)

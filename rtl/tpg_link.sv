@@ -29,6 +29,7 @@ module tpg_link #(
   input  logic        top_marker_req,
 
   // transmit beats from the distributor
+  input  logic        dist_ahead,
   input  logic        dist_valid,
   input  logic [63:0] dist_data,
   input  logic        dist_first,
@@ -117,6 +118,8 @@ module tpg_link #(
 
   // registers at the top edge
   logic [23:0] time_local;
+  logic [7:0]  time_low;
+  logic [15:0] time_high;
   logic        enable_reg;
   logic        member_reg;
   logic [3:0]  bb_sc_n_reg;
@@ -128,25 +131,64 @@ module tpg_link #(
 
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
-      time_local <= '0;
-      enable_reg <= 1'b0;
-      member_reg <= 1'b0;
-      bb_sc_n_reg <= '0;
+      time_low <= '0;
       marker_request <= 1'b0;
       start_reg <= 1'b0;
       grant_reg <= 1'b0;
       discard_reg <= 1'b0;
       credit_reg <= 1'b0;
     end else begin
-      time_local <= top_time;
-      enable_reg <= top_enable;
-      member_reg <= top_member;
-      bb_sc_n_reg <= top_bb_sc_n;
+      time_low <= top_time[7:0];
       marker_request <= top_marker_req;
       start_reg <= dist_start;
       grant_reg <= merge_grant;
       discard_reg <= merge_discard;
       credit_reg <= merge_credit;
+    end
+  end
+
+  // The high bits of the time move once in 256 cycles, so they are clocked only when the top's
+  // value differs. The enable comes from ports through one 16-bit compare, which fits the input
+  // budget.
+  logic time_clk;
+
+  tpg_clock_gate u_time_gate (
+    .clk         (core_clk),
+    .enable      ((top_time[23:8] != time_high) || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (time_clk)
+  );
+
+  always_ff @(posedge time_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      time_high <= '0;
+    end else begin
+      time_high <= top_time[23:8];
+    end
+  end
+
+  assign time_local = {time_high, time_low};
+
+  // Configuration and membership copies, clocked only when the top's value differs. The
+  // enable comes from ports through one 6-bit compare, which fits the input budget.
+  logic config_clk;
+
+  tpg_clock_gate u_config_gate (
+    .clk         (core_clk),
+    .enable      (({top_enable, top_member, top_bb_sc_n} != {enable_reg, member_reg, bb_sc_n_reg}) || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (config_clk)
+  );
+
+  always_ff @(posedge config_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      enable_reg <= 1'b0;
+      member_reg <= 1'b0;
+      bb_sc_n_reg <= '0;
+    end else begin
+      enable_reg <= top_enable;
+      member_reg <= top_member;
+      bb_sc_n_reg <= top_bb_sc_n;
     end
   end
 
@@ -459,6 +501,7 @@ module tpg_link #(
     .clk           (core_clk),
     .rst_n         (rst_n),
     .scan_en       (scan_en),
+    .dist_ahead    (dist_ahead),
     .dist_valid    (dist_valid),
     .dist_data     (dist_data),
     .dist_first    (dist_first),
@@ -535,6 +578,7 @@ module tpg_link #(
     .bb_scr_sent        (bb_scr_sent),
     .sof_sent           (sof_sent),
     .eof_sent           (eof_sent),
+    .beat_write         (tx_ram_write),
     .write_pointer      (tx_write_pointer),
     .ram_clk            (tx_read_clk),
     .ram_read           (tx_ram_read),
@@ -559,6 +603,7 @@ module tpg_link #(
   ) u_credit (
     .clk                    (core_clk),
     .rst_n                  (rst_n),
+    .scan_en                (scan_en),
     .line_active            (line_active),
     .bb_sc_n                (bb_sc_n_reg),
     .rx_r_rdy               (rx_r_rdy),

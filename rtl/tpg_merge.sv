@@ -694,7 +694,7 @@ module tpg_merge (
     logic slot_clk;
 
     tpg_clock_gate u_gate (
-      .clk         (core_clk),
+      .clk         (gated_clk),
       .enable      (slot_write[slot]),
       .test_enable (scan_en),
       .gated_clk   (slot_clk)

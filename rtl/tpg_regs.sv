@@ -7,6 +7,7 @@
 module tpg_regs (
   input  logic        core_clk,
   input  logic        core_rst_n,
+  input  logic        scan_en,
 
   // request from the APB domain
   input  logic        request,
@@ -101,6 +102,17 @@ module tpg_regs (
   // Command capture
   assign start = request_synced & core_running & ~command_valid & ~acknowledge;
 
+  // Command, configuration and answer registers, clocked only around an access. Reset opens
+  // this gate and the counters' gates too, so that their registers take the reset at an edge.
+  logic access_clk;
+
+  tpg_clock_gate u_access_gate (
+    .clk         (core_clk),
+    .enable      (start || command_valid || !core_rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (access_clk)
+  );
+
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       command_valid <= 1'b0;
@@ -111,7 +123,7 @@ module tpg_regs (
 
   // Only the low three bytes are captured, because no register has a
   // writable field above bit 23.
-  always_ff @(posedge core_clk) begin
+  always_ff @(posedge access_clk) begin
     if (start) begin
       command_address <= request_address;
       command_write <= request_write;
@@ -197,7 +209,7 @@ module tpg_regs (
   assign byte_mask = {{8{command_strobe[2]}}, {8{command_strobe[1]}}, {8{command_strobe[0]}}};
   assign merged_data = (read_data[23:0] & ~byte_mask) | (command_data & byte_mask);
 
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
+  always_ff @(posedge access_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       cfg_trunk_enable <= 1'b0;
       cfg_link_enable <= '0;
@@ -240,12 +252,32 @@ module tpg_regs (
   // clear takes priority over an event in the same cycle.
   assign counter_window = command_address[11:7] == 5'b00010 && command_address[1:0] == 2'b00;
 
+  // The counters' own gates sit behind one that any event or register write opens, so that
+  // only this one takes the free clock.
+  logic event_clk;
+
+  tpg_clock_gate u_event_gate (
+    .clk         (core_clk),
+    .enable      ((|counter_event) || register_write || !core_rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (event_clk)
+  );
+
   for (genvar index = 0; index < COUNTERS; index++) begin : g_counter
     logic clear;
 
     assign clear = register_write & counter_window & (counter_index == 5'(index));
 
-    always_ff @(posedge core_clk or negedge core_rst_n) begin
+    logic counter_clk;
+
+    tpg_clock_gate u_gate (
+      .clk         (event_clk),
+      .enable      (clear || counter_event[index] || !core_rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (counter_clk)
+    );
+
+    always_ff @(posedge counter_clk or negedge core_rst_n) begin
       if (!core_rst_n) begin
         counter[index] <= '0;
       end else if (clear) begin
@@ -269,7 +301,7 @@ module tpg_regs (
 
   // The answer has no reset, so it stays stable for the APB side even when
   // a core reset cuts the handshake short.
-  always_ff @(posedge core_clk) begin
+  always_ff @(posedge access_clk) begin
     if (command_valid) begin
       answer_data <= read_data;
       acknowledge_error <= ~mapped | (command_write & ~writable);

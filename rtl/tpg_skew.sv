@@ -95,7 +95,7 @@ module tpg_skew (
 
   // Clock gate for the stored latencies and the evaluation datapath, open in reset so that
   // they are reset at the first edge
-  assign unit_enable = (|marker_in) || (round_state == ROUND_EVALUATE) || !core_rst_n;
+  assign unit_enable = (|link_marker_valid) || (|marker_in) || (round_state == ROUND_EVALUATE) || !core_rst_n;
 
   tpg_clock_gate u_gate (
     .clk         (core_clk),
@@ -144,7 +144,7 @@ module tpg_skew (
     end
   end
 
-  always_ff @(posedge core_clk) begin
+  always_ff @(posedge gated_clk) begin
     for (int link = 0; link < 4; link++) begin
       latency_in[link] <= link_marker_latency[link];
     end

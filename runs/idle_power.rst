@@ -2,224 +2,236 @@ Idle power
 ==========
 
 The specification allows idle power of at most 15% of full-load standard-cell
-power (*Plan of the trunking port group*, section Power). The project's power check
-found 35.7% on the placed netlists, so we broke both windows down by unit and by
-kind, tried clock-gate inference in synthesis, and gated the RTL where the idle
-power goes. The work was done on commit 538355b and repeated on 2b4fd35, which
-had moved on meanwhile. The figures below are from 2b4fd35 unless a row says
-otherwise. The RTL, the synthesis script and the scan stage are the same at fc70861,
-and the three proposed patches apply to it as they stand.
+power (*Plan of the trunking port group*, section Power). The placed netlists of
+commit 7d84463, whose RTL is that of 2b4fd35, gave 35.8%, and about 42% once a clock
+tree is counted (estimate). We gated the RTL where the idle power goes, let
+synthesis infer the gates that it finds, and moved those gates onto ``scan_en`` in
+the scan stage. The placed netlists now give 8.5%, and 10.5% to 13.2% with a clock
+tree (estimate).
 
 Method
 ------
 
-Each build is a fresh synthesis and placement of both levels from a clean export of
-the commit (``make flow-place-tpg_link flow-abstract flow-place-tpg``), followed by
-``make check-power``. That check runs the workload on the placed netlists, dumps the
-full-load and idle windows (56.7 us and 25.5 us) and reports standard-cell power at
-the typical corner with parasitics estimated from placement and no clock tree. For
-the breakdown we ran the check's own timing session again on the same netlists and
-dumps and wrote the power of every instance. The clock-pin share of a register is
-its clock-pin energy per cycle from the kit's typical Liberty (0.0437 pJ for
-``sg13g2_sdfrbpq_1``) times its clock activity. Partition figures are summed over
-the four instances. Leakage is 0.034 mW in every build and is left out of the
-tables.
+Each build is a fresh synthesis and placement of both levels (``make FLOW_THREADS=4
+flow-place-tpg_link flow-abstract flow-place-tpg``) followed by ``make check-power``.
+The check runs the workload on the placed netlists, dumps the full-load window
+(152.3 to 209.0 us) and the idle window (242.2 to 267.7 us), and reports
+standard-cell power at the typical corner with parasitics estimated from placement
+and no clock tree. For the breakdown we ran the check's session again on the same
+netlists and dumps and wrote the power of every instance. Partition figures are
+summed over the four instances.
 
-In idle every clock gate of the design is shut. All idle register power comes from
-the flops on the free clock, 2,878 on ``core_clk`` (1,908 in the partitions, 970 in
-the top) and 83 on ``apb_clk``. Each of them costs 5.1 uW for its clock pin alone.
+The simulator gives some vector signals of the SRAM models identifier codes that
+begin with ``#`` or ``$``. The timer reads a value line such as ``b0101 #_.`` as a
+time, and on the committed check this gave negative sequential power and a ratio of
+-21.6%, which the check reported as a pass. The check now puts a ``%`` in front of
+such codes before the timer reads the dump, and fails when any group's power is
+negative. Every figure below was taken on corrected dumps. The earlier runs that
+stopped with ``Error: stoll`` had the same cause.
 
-Breakdown before the changes
-----------------------------
+Where the idle power went
+-------------------------
 
-Commit 2b4fd35, idle 19.12 mW against 53.25 mW at full load, 35.9%.
+In idle every gate of the design is shut, so idle power is that of the free clock.
+Before the changes 2,260 clock pins of the partitions (565 in each) and 1,160 of the
+top sat on the root of ``core_clk``, each costing about 5.1 uW for its clock pin
+alone. After them 324 (81 in each) and 186 are left.
 
-===================  ==========  ==========  =======  =======  =========  =========
-Unit                 Clock pins  Other reg.  Gates    Logic    Idle (mW)  Full (mW)
-===================  ==========  ==========  =======  =======  =========  =========
-``tpg_dist``         0.88        1.37        0.32     0.52     3.08       7.80
-``link_tx_frame``    2.84        0.06        0.01     0.09     3.00       7.99
-``tpg_regs``         2.70        0.01        0        0        2.71       2.68
-``link_rx_decode``   2.08        0.13        0.04     0.39     2.63       5.24
-``link_credit``      2.47        0           0        0        2.47       2.41
-``link_tx_write``    1.52        0.01        0.27     0        1.80       6.74
-``tpg_skew``         0.92        0.04        0        0.01     0.97       0.99
-Partition edge       0.76        0.04        0        0        0.81       0.85
-``tpg_timebase``     0.23        0.03        0        0.16     0.42       0.41
-Port buffers         0           0           0        0.36     0.36       0.54
-Others               0.44        0.01        0.35     0.06     0.87       17.62
-Total                14.84       1.69        0.97     1.59     19.12      53.25
-===================  ==========  ==========  =======  =======  =========  =========
+====================  =========  =========  =========  =========
+Unit                  Idle (mW)             Full (mW)
+--------------------  --------------------  --------------------
+\                     Before     After      Before     After
+====================  =========  =========  =========  =========
+``link_tx_frame``     2.98       0.38       7.13       5.86
+``tpg_regs``          2.71       0.03       2.67       0.04
+``tpg_dist``          2.70       0.23       6.35       5.78
+``link_credit``       2.47       0.01       2.40       0.06
+``link_rx_decode``    2.34       0.86       3.52       3.06
+``link_tx_write``     1.80       0.06       2.87       3.16
+Partition edge        1.59       0.91       9.40       8.35
+``tpg_skew``          0.96       0.46       0.99       0.53
+Top edge              0.86       0.41       2.57       2.65
+Others                0.98       0.52       16.25      16.03
+Total                 19.38      3.86       54.15      45.49
+====================  =========  =========  =========  =========
 
-"Other reg." is register power beyond the clock pin (data pins, outputs), "Gates"
-the clock gates and the nets they drive. The ten largest idle consumers:
+"Edge" is the logic of a level outside its units: the partition's copies of the top's
+time and controls, port buffers and the buffers that placement added.
 
-==  =========================================  =====  =====  ============================================
-#   Registers                                  Flops  mW     Why they stay clocked
-==  =========================================  =====  =====  ============================================
-1   Framer output, skid and time registers     564    3.00   Free clock. The output register reloads the
-                                                             same IDLE word every cycle, and ``out_time``
-                                                             and ``next_high`` follow the time.
-2   Distributor skid buffer                    146    2.6    Free clock, and it loads ``sw_in_*`` whenever
-                                                             it is empty. The testbench drives random data
-                                                             there while ``sw_in_valid`` is low, which also
-                                                             moves the data pins of 256 gated beat flops.
-3   Credit counts and pending counts           480    2.47   No gate. They move only on R_RDY, frame and
-                                                             BB_SC events.
-4   Register file event counters               368    1.89   No gate, and the enable (event or clear) is
-                                                             rare.
-5   Transmit edge beat registers               296    1.53   Free clock since 2b4fd35, because no earlier
-                                                             signal announces a beat.
-6   Decoder port register and frame counters   228    1.18   The port register reloads the same IDLE word,
-                                                             and frame age and count run with no frame
-                                                             open.
-7   Per-entry clock gates                      495    0.91   Descriptor, frame table, length and FIFO slot
-                                                             gates take the free clock rather than their
-                                                             unit's gated clock.
-8   Register file command, configuration and   153    0.79   Free clock, and the enable (an access) is
-    answer                                                   rare.
-9   Partition time copy                        96     0.50   Needed, since the stamps take the time.
-10  Skew latency capture                       96     0.49   Free-running register in front of the gated
-                                                             unit.
-==  =========================================  =====  =====  ============================================
+Changes
+-------
 
-Row 7 counts gates, not flops.
+Every new gate takes ``scan_en`` as its test enable, and each one in front of
+registers with a reset is also open while that reset is asserted, as the existing
+gates are.
 
-A clock tree adds to this. The timer gives the root net no power, because a port
-drives it, so every sink on the root gets its pin, wire and leaf buffer counted
-only once there is a tree. We estimate 1.7 uW per root sink from a ``sg13g2_buf_8``
-per 20 sinks, 26 um of clock wire per sink at 0.145 fF/um, and 10 mm of
-double-width trunk at 0.18 fF/um with twelve ``sg13g2_buf_16``, at 1.2 V. Behind a
-gate only the buffers and 30% more wire are new. With 3,420 sinks on the root that
-is 6.35 mW in idle and 8.01 mW at full load, which takes the ratio to 41.6%
-(estimate).
+==  ====================================  ======================================  =====
+#   Registers                             Gate open when                          Flops
+==  ====================================  ======================================  =====
+1   Register file event counters          their event or their clear              368
+2   Framer output and skid registers      one of them would take a new value      408
+3   Distributor skid buffer               a beat is accepted or held              146
+4   Per-entry gates of the descriptor     their unit's gate is open, since they   none
+    FIFO, frame table, length store and   now take its gated clock
+    output FIFO (495 gates)
+5   Skew latency capture                  the skew unit's gate is open            96
+6   Credit unit                           a credit event, a count still moving,   480
+                                          or the link down
+7   Register file command,                an access                               153
+    configuration and answer
+8   Decoder frame age and count           a frame is open                         88
+9   Decoder port register                 a valid word differs from the held one  144
+10  Transmit edge beat fields             ``dist_ahead`` after its register       292
+11  Framer ``next_high``                  a frame is queued or being written, or  64
+                                          a marker is on its way
+12  Framer ``turn_age``                   a turn or TIME report is open, or the   44
+                                          age is not yet back at zero
+13  Decoder ``rx_bb_count``               a BB_SCs or BB_SCr is received          32
+14  Partition copies of enable,           the top's value differs                 24
+    membership and ``BB_SC_N``
+15  High 16 bits of the time base and     a carry out of the low byte, or the     32
+    of its launch copy                    copy differs from the count
+16  High 16 bits of the partitions' time  the top's value differs                 64
+    copies
+17  Decoder silence count                 the count would move                    36
+18  Per-counter gates of the register     an event or a register write (22        none
+    file                                  gates leave the root)
+==  ====================================  ======================================  =====
 
-Clock-gate inference in synthesis
----------------------------------
+Changes 1 to 9 are those of the earlier study of this record, which applied without
+change. Change 10 adds the partition input ``dist_ahead``, a copy of the
+distributor's ``head_valid`` for each link (*Partition interface*, section Top to
+partition). A beat can only reach a beat register from a valid head, so the input is
+high in the cycle before every beat, and the partition registers it before the gate.
+``beat_valid`` stays on the free clock, and the other fields keep their old values
+between beats, which only ``beat_valid`` qualifies. Change 11 takes the buffer write
+(``beat_write``) into its enable because a frame's TIME word can go out in the first
+cycle in which the frame is present, and ``next_high`` must be loaded a cycle before.
+Changes 14, 16 and 17 load a register only when its new value differs, which keeps
+them exact whatever their inputs do.
 
-A copy of the synthesis script with ``sg13g2_slgcp_1`` named as the inferred gate
-(``synth_clock_gating.diff``) gated only 36 bits of the partition (the framer's skid
-register) and 40 bits of the top (the APB request fields), with eight gates in each
-level. Most registers with an enable already sit behind the wrappers' gates.
-Synthesis took none of the register file's counters, and it judged the enables of its
-84 configuration bits late or untimed, also when the registers were named to it.
+Synthesis now infers clock gates with ``sg13g2_slgcp_1`` and writes the hints that
+equivalence needs. In the last build it found eight in the partition (36 bits) and
+none at the top, where it judged the enables late or untimed (``SEQ-011``). Their
+test enable comes out tied low, so the scan stage moves every gate whose test enable
+is a constant onto ``scan_en`` (``scan: 8 inferred clock gates moved onto scan_en``).
 
-==================================  =========  =========  ========  ==================
-Commit 538355b                      Idle (mW)  Full (mW)  Ratio     With tree (est.)
-==================================  =========  =========  ========  ==================
-Committed script                    16.50      46.47      35.5%     41.1%
-Clock-gate inference                15.68      46.05      34.1%     39.7%
-==================================  =========  =========  ========  ==================
+Enable timing
+-------------
 
-The inferred gates get their test enable tied low, so the registers behind them see
-no clock in shift. ``make check-scan`` then failed the APB chain of the top
-(``chain 19 fails, 83 flops expected, 0 wrong and 1936 unknown bits``). The scan
-stage now moves every gate whose test enable is a constant onto ``scan_en``
-(``scan_inferred_gates.diff``), after which all 24 chains passed. The equivalence
-job of ``make flow-ci-equivalence`` proved the partition equal to the RTL with the
-inferred gates, with ``scan_en`` held at 0, on both commits. The same job on the top
-proved it at 538355b. At 2b4fd35 it gave no answer within its budget, with the
-changes (1,200 s) and also on the committed RTL and script (900 s).
+The gates' enables were timed at the slow corner on the placed levels, with ideal
+clocks. The partition times its link ports with 4.0 ns of input delay and its top
+ports with 5.0 ns, more than the top's 3.0 ns (links) and 4.3 ns (streams). The
+table gives the worst path other than the reset release.
 
-RTL changes
------------
+=====================================  ==============================  =========
+Gate                                   Worst path                      Slack (ns)
+=====================================  ==============================  =========
+Framer output stage                    internal (``time_low``)         1.633
+Decoder port register                  ``link_rx_data`` at 4.0 ns,     1.728
+                                       36-bit compare
+Partition time copy                    ``top_time`` at 5.0 ns, 16-bit  1.857
+                                       compare
+Credit unit                            internal                        2.060
+Partition copies                       ``top_bb_sc_n`` at 5.0 ns       2.123
+Distributor skid buffer                ``sw_in_valid`` at 4.3 ns       3.279
+Transmit edge beat fields              ``beat_ahead`` register         5.808
+=====================================  ==============================  =========
 
-``rtl_idle_gating.diff`` holds the changes below, in order of saving per line
-changed. Every new gate takes ``scan_en`` as its test enable, and those in front of
-registers with a reset are also opened by the reset, as the existing gates are. A
-saving is the measured change of the unit's idle power at 2b4fd35, with the tree's
-share (1.7 uW for each sink that leaves the root) added as an estimate.
+A clock tree reaches a gate's clock pin earlier than the registers behind it. On the
+routed partition of commit 7d84463 the same gates lost 0.16 to 1.10 ns of slack
+between placement and the tree (for example the framer's frame gate, 2.764 to
+1.666 ns), so every enable above keeps at least 0.5 ns.
 
-==  ==============================================================  =====  ===========
-#   Change                                                          Lines  Idle saving
-==  ==============================================================  =====  ===========
-1   Each event counter behind a gate opened by its event or clear   12     2.4 mW
-2   Framer output and skid registers clocked only when one of them  15     2.8 mW
-    would take a new value
-3   Distributor skid buffer loads only with a beat, on a gate of    15     2.8 mW
-    its own
-4   Per-entry gates clocked from their unit's gated clock           10     1.7 mW
-    (descriptor FIFO, frame table, length store, output FIFO)
-5   Skew latency capture behind the unit's gate                     4      0.7 mW
-6   Credit unit behind a gate opened by every event, by a count     29     3.3 mW
-    still moving, and while the link is down
-7   Register file command, configuration and answer behind an       14     1.1 mW
-    access gate
-8   Decoder frame age and count behind a gate open with a frame     9      0.6 mW
-9   Decoder port register loads a word only when it differs         18     0.8 mW
-==  ==============================================================  =====  ===========
+The reset term of the enables is worse at placement. The partition's reset leaves
+its synchronizer through a chain of about 35 buffers that placement repair built, so
+it reaches the turn-age gate at 7.41 ns (+0.599 ns) and the frame-table gates with
++1.5 ns. The same chain sets the partition's worst setup figure, now recovery checks
+at +0.144 ns against +0.614 ns before. On the routed partition of 7d84463, where the
+clock-tree and repair stages rebuild the reset net, the frame-table gates had 1.85 ns.
 
-Change 3 lets ``sw_in_valid`` reach a gate enable 4.3 ns after the edge, and changes
-2 and 9 do the same for ``linkL_tx_ready`` and ``linkL_rx_valid`` (3.0 ns). Changes 2
-and 9 compare the new word with the one held, because the workload runs the links at
-one word a cycle, so a gate on the valid or ready alone would stay open. The plan's
-Power table lists the credit logic as free-running, which change 6 ends.
+Results
+-------
 
-===========================================  =========  =========  =====  ================
-Build                                        Idle (mW)  Full (mW)  Ratio  With tree (est.)
-===========================================  =========  =========  =====  ================
-538355b, committed                           16.50      46.47      35.5%  41.1%
-538355b, changes 1, 4, 5, 7, 8, 3 in part    9.84       42.44      23.2%
-538355b, all changes and inference           4.35       39.60      11.0%  13.8%
-2b4fd35, committed                           19.12      53.25      35.9%  41.6%
-2b4fd35, all changes and inference           6.80       46.57      14.6%  17.9%
-===========================================  =========  =========  =====  ================
+=================================  ===========  ===========
+Figure                             Before       After
+=================================  ===========  ===========
+Idle, standard cells               19.38 mW     3.86 mW
+Full load, standard cells          54.15 mW     45.49 mW
+Ratio, placed                      35.8%        8.5%
+Sinks on the root of ``core_clk``  3,420        510
+Sinks clocked per cycle, full      7,763        5,948
+Idle clock tree (est.)             13.33 mW     2.45 mW
+Full-load clock tree (est.)        23.15 mW     14.74 mW
+Ratio with a clock tree (est.)     42.3%        10.5%
+Partition cells, synthesis         14,090       14,285
+Partition cells, placed            20,571       20,745
+Top cells, synthesis               22,017       22,273
+Top cells, placed                  27,854       28,278
+Partition setup, worst (ns)        +0.529       +0.144
+Top setup, worst (ns)              +0.717       +0.982
+Partition hold, worst (ns)         -0.599       -0.600
+Top hold, worst (ns)               +0.383       +0.381
+=================================  ===========  ===========
 
-The check's own line for the last build was ``CHECK power PASS 14.59 15.0``. Only
-the absent clock tree lets it pass, so the target is not met yet.
+The check's line was ``CHECK power PASS 8.5 15.0``. Hold is before repair, which
+comes with the clock tree. Both testbenches pass all their runs, ``make check-scan``
+passes all 24 chains, ``make check-fourstate`` passes on the RTL and the synthesized
+netlists, and ``make flow-ci`` proves the partition's netlist equal to the RTL. The
+mutant draws caught 24 of 30 in the partition (control 18 of 20) and 25 of 30 at the
+top (control 15 of 20), against 24 and 19, and 25 and 16, before. Two survivors at
+the top are gate enables: a register-file counter's enable stuck at 0, and the
+receive port gate held open, which only reloads equal words but was not proved so
+within the proof's minute.
 
-Still open
-----------
+The tree's share is built from the routed partition of 7d84463. With every clock net
+toggling in each cycle its clock network takes 17.80 mW at the typical corner over
+4,762 sinks, 3.74 uW a sink, of which 1.48 uW is the switching of the clock nets and
+the rest the buffers and gates. The root net has no power in the placed figures,
+because a port drives it, so each sink on the root counts 3.74 uW. A gated net is
+already switched in the placed figures, so a sink behind a gate counts only the
+buffers, 2.26 uW, in the cycles in which its gate passes an edge, as counted in each
+window's dump. The top's trunk adds 0.54 mW (the earlier study's 10 mm at double
+width with twelve ``sg13g2_buf_16``). In idle no gate passed an edge, so the tree is
+510 x 3.74 uW plus the trunk. Leaving the gated part out of the full load gives an
+upper bound of (3.86 + 2.45) / (45.49 + 2.45) = 13.2%.
 
-At 2b4fd35 the new transmit edge beat registers undo part of the gain. Each flop
-that leaves the free clock saves 6.8 uW with the tree (estimate), which puts these
-further changes at the savings below.
+Root-level gates
+----------------
 
-=================================================================  =====  ===========
-Change                                                             Flops  Idle saving
-=================================================================  =====  ===========
-Transmit edge beat registers behind a gate opened by a bit from     296    2.0 mW
-the top that rises with the skid buffer's head, one cycle ahead
-of the beat (a new partition input, so the plan is reviewed)
-``next_high`` of the framer clocked only while a frame is queued    64     0.4 mW
-or a marker is pending
-``turn_age`` clocked only while a turn or TIME report is open       44     0.3 mW
-``rx_bb_count`` behind a gate opened by a BB_SC                     32     0.2 mW
-Skew send and round counts with a prescaler                         48     0.3 mW
-Partition copies of ``bb_sc_n``, enable and membership loaded on   24     0.2 mW
-change
-=================================================================  =====  ===========
+The plan's Clocks section puts a gate per partition and per top unit at the root.
+They are not in the RTL, and we did not add them, because a partition's gate cannot
+be closed soundly under the present specification. Its only safe condition is a
+disabled link, and a disabled partition still has work that the interface
+specifies:
 
-With all of them, about 530 flops stay on the free clock, and those run by design:
-the time base, the partition time copies, the silence counters, the line state and
-the decoders' classification. Idle would then be about 5.8 mW against 50.4 mW at
-full load with the tree, 11.5% (estimate).
+- The receiver counts cycles without ``rx_valid`` while the link is disabled. If the
+  far end falls silent meanwhile, the link sends NOS as soon as it is enabled again.
+  A stopped partition would start the count from its old value and send OLS for up
+  to 256 more cycles.
+- Frames queued for transmit are dropped only at their turn in the dispatch order,
+  so the partition must run until the other links have sent the frames dispatched
+  before them, or the whole trunk stops. Held receive frames, pulses to the
+  counters and the credit reset need cycles too, which the top can only see through
+  a new partition output.
 
-Findings
---------
-
-- The check failed on two of its seven runs here with ``Error: stoll`` in the full
-  window. The simulator gave a word or real signal a code starting with ``#``, and
-  the timer took ``b0101 #H7`` for a time. We repeated its session on a copy of the
-  dump with those codes renamed, and the figures above come from that.
-- The workload's idle window is not quiet. The testbench drives random data on
-  ``sw_in_*`` while ``sw_in_valid`` is low (about 2.6 mW of the committed idle
-  figure), and runs the links at one word a cycle rather than at line rate.
-- The plan's root-level gates (one per partition, one per top unit) are not in the
-  RTL. The partitions take ``core_clk`` straight from the port.
-- At 538355b the testbench failed 7 of its 11 runs in the bench build, the same runs
-  at the same cycles with and without the changes. At 2b4fd35 all 11 passed with
-  the changes.
-- At 538355b with the changes the placed partition had -0.118 ns of recovery slack
-  on a reset path through the layout's buffer chain, one slew and one capacitance
-  violation. At 2b4fd35 it placed clean.
+A stopped partition is therefore allowed only if the specification states that a
+disabled link neither watches its receive port nor keeps its place in the dispatch
+order, and the partition reports when it is quiet. Even then the gate saves nothing
+in the specified idle case, in which every link is enabled and decodes and sends
+idles. At the top, the time base, the skew rounds, the request synchronizer of the
+register file and the distributor's and merge's partition inputs run in every
+cycle, so a root gate of their units could never close, and the merge and the
+distributor already gate the rest.
 
 Not run
 -------
 
-No clock tree, routing or extraction, so every figure is an estimate from
-placement, and the tree's share rests on the model above. The model was not checked
-against the partition's routed tree. The sign-off command's
-power check, gate-level simulation from random starts, coverage and mutants, the
-four-state check and flat timing were not run on the changed RTL. The workload was
-not run at line rate.
+No clock tree, routing or extraction was run on the changed RTL, so every figure is
+an estimate from placement, and the tree's share rests on the partition's tree at
+7d84463 and a model of the top's trunk. The skew unit's send and round counts
+(48 flops, about 0.4 mW with the tree) are still on the free clock. Gate-level
+simulation from random starts, coverage and the top's equivalence were not run on
+the changed RTL, and neither was the sign-off command's power check. The workload
+was not run at line rate, and its idle window still runs the links at a word a
+cycle.

@@ -28,3 +28,5 @@ partition_route,tpg_link,routed,0.000,0.000,0.102,0,0,503837
 outline_44: old outline at the final RTL,tpg_link,placed,0.000,0.000,-0.598,-,-,443352
 outline_44,tpg_link,placed,0.000,0.000,-0.599,-,-,445909
 outline_44,tpg,placed,0.000,0.000,0.383,-,-,638945
+idle_power,tpg_link,placed,0.000,0.000,-0.600,-,-,451025
+idle_power,tpg,placed,0.000,0.000,0.381,-,-,644747

@@ -70,6 +70,48 @@ proc scan_replace {enable_port} {
   return $swapped
 }
 
+# Net driven by a tie cell, directly or through buffers and inverters
+proc scan_constant_net {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_tie* $master]} {
+      return 1
+    }
+    if {[string match sg13g2_buf* $master] || [string match sg13g2_inv* $master]} {
+      set input [[$inst findITerm A] getNet]
+      return [expr {$input ne "NULL" && [scan_constant_net $input]}]
+    }
+    return 0
+  }
+  return 0
+}
+
+# Clock gates that synthesis inferred have their test enable tied low. They are moved onto
+# scan_en, or the registers behind them would get no clock in shift.
+proc scan_gate_enables {enable_port} {
+  set enable [scan_port_net $enable_port]
+  set moved 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match sg13g2_slgcp* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set pin [$inst findITerm SCE]
+    set net [$pin getNet]
+    if {$net eq "NULL" || [scan_constant_net $net]} {
+      if {$net ne "NULL"} {
+        $pin disconnect
+      }
+      $pin connect $enable
+      incr moved
+    }
+  }
+  return $moved
+}
+
 # Port or instance at the root of a clock net, through buffers, inverters and clock gates
 proc scan_clock_root {net} {
   foreach bterm [$net getBTerms] {

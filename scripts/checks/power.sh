@@ -64,6 +64,17 @@ for window in full idle; do
     +test=workload +dump_from_ns=${!from} +dump_to_ns=${!to} +dump_file=$vcd > "$check_dir/$window.log" 2>&1
   grep -q '^power: activity from' "$check_dir/$window.log" && [ -s "$vcd" ] ||
     { tail -n 5 "$check_dir/$window.log"; check_error "the $window window run wrote no activity (log $check_dir/$window.log)"; }
+
+  # The timer takes a vector value whose code starts with '#' or '$' ("b0101 #H7") for a time
+  # or a keyword, and then either stops or reads the rest of the dump wrongly. Such codes get
+  # a '%' in front, which is also a legal code character.
+  awk '
+    body == 0 && $1 == "$var" && ($4 ~ /^[#$]/) && ($2 == "real" || $3 > 1) { $4 = "%" $4 }
+    body == 0 && $1 == "$enddefinitions" { body = 1 }
+    body == 1 && /^[br][^ ]* [#$]/ { sub(/ /, " %") }
+    { print }
+  ' "$vcd" > "$vcd.codes" && mv -f "$vcd.codes" "$vcd" ||
+    check_error "the $window window's dump could not be rewritten"
 done
 
 # Power of each window; macros and pads are left out
@@ -82,6 +93,8 @@ for window in full idle; do
     check_error "only $share% of the pins get activity from the $window window"
   power=$(awk '$1 == "Total" {t = $5} $1 == "Macro" {m = $5} $1 == "Pad" {p = $5} END {printf "%.6f", (t - m - p) * 1000}' \
     "$check_dir/power_$window.rpt")
+  negative=$(awk '$5 ~ /^-/ {print $1}' "$check_dir/power_$window.rpt" | head -1)
+  [ -z "$negative" ] || check_error "the $window window gives negative power ($negative), so its activity was misread"
   echo "power: $window window $power mW of standard cells, activity on $share% of the pins"
   eval "power_$window=$power"
 done

@@ -31,14 +31,14 @@ RTL freeze has not been declared. The figures below come from commit 4697251
 | Idle cycles between released frames | at most 1 | at most 1 in all eleven runs | bench, every run | met |
 | Testbench | every run passes | 11 of 11 runs, both levels | `make bench-tpg`, `make bench-tpg_link` | met |
 | Coverage, lines and branches | 90% | 97.7%, 96.3% | sign-off `--only coverage` on the top | met |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | 25 of 30, 16 of 20 | sign-off `--only mutants` on the top | open |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | 25 of 30, 15 of 20 | sign-off `--only mutants` on the top | open |
 | Placed setup slack, slow corner, aged | WNS no worse than -0.43 ns | 0.000 ns WNS at both levels (worst +0.529 ns partition, +0.717 ns top) | `runs/outline_44.rst` | met |
 | Flat utilization and outline | 52%, about 5:3 | 52.2%, 3,760 x 2,254 um (1.668:1) | `runs/outline_44.rst` | met |
 | Channels between partitions | at most 30 um | 30 um | floorplan check | met |
 | Routed partition, whole sign-off run | SIGNOFF PASS | SIGNOFF OPEN: 27 groups pass (DRC, LVS, IR, power, slack at +0.508 ns setup and +0.097 ns hold among them); mutants open | `runs/partition_route.rst` | open (mutants) |
 | Insertion delay through the hierarchy | 5.1 ns | partition 1.99 ns alone; top has no tree | `runs/partition_route.rst` | open |
 | Clock skew, SRAM pins included | 0.7 ns | partition 0.32 ns alone | `runs/partition_route.rst` | open |
-| Idle power against full-load cell power | at most 15% | 35.9% (estimate: placed netlists of commit 2b4fd35, no clock tree) | `make check-power`, `runs/idle_power.rst` | open |
+| Idle power against full-load cell power | at most 15% | 8.5% on placed netlists without a clock tree, 10.5% to 13.2% with the tree's share (estimates) | `make check-power`, `runs/idle_power.rst` | open until measured routed |
 | Static IR drop per level | 1.5% | partition passes in its whole sign-off run; top not run | `runs/partition_route.rst` | open at the top |
 | Four-state simulation, control outputs after reset | none unknown | 0 of 26 unknown | `make check-fourstate` | met |
 | Scan shift through every chain | every chain | placed netlists, 4 + 20 chains | `make check-scan` | met on placed netlists |
