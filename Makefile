@@ -17,7 +17,7 @@ help:
 	@echo "                 through global placement with its checks and equivalence, early sign-off"
 	@echo "bench-LEVEL      design and bench checks of one level"
 	@echo "early-LEVEL      sign-off of constraints on the placed or synthesized level"
-	@echo "signoff          every level from a clean build through placement, then the sign-off command"
+	@echo "signoff          both levels to GDS, the sign-off command on each, then the project's own checks"
 	@echo "model            the protocol models (outside CI)"
 	@$(MAKE) --no-print-directory flow-help
 
@@ -31,8 +31,13 @@ early-tpg_link: $(FLOW_BUILD)/tpg_link/5_global.def
 early-tpg: $(FLOW_BUILD)/tpg/1_synth.v
 	$(SIGNOFF) run signoff/tpg.toml --early $< --out $(FLOW_BUILD)/signoff/tpg.early
 
-signoff:
-	for level in $(LEVELS); do $(SIGNOFF) run signoff/$$level.toml --out $(FLOW_BUILD)/signoff/$$level || exit 1; done
+# Both levels to GDS, the sign-off command on each, then the project's own checks. Every step runs,
+# and the target fails if one of them fails.
+signoff: flow-views-tpg_link flow-final-tpg
+	@status=0; \
+	for level in $(LEVELS); do $(SIGNOFF) run signoff/$$level.toml --out $(FLOW_BUILD)/signoff/$$level || status=1; done; \
+	$(MAKE) --no-print-directory check-all || status=1; \
+	exit $$status
 
 # Continuous integration
 ci:

@@ -716,12 +716,21 @@ proc flow_balance_to_target {tap master target tolerance refresh} {
     if {$gap > 0} {
       set buffer [flow_add_ahead $tap $master]
     } elseif {$driver ne "NULL" && [[[$driver getInst] getMaster] getName] eq $master} {
+      # The tree's buffers are not removable by repair, so the tap is joined to the net ahead
       set inst [$driver getInst]
+      set ahead [[$inst findITerm A] getNet]
+      set feed [[$tap findITerm A] getNet]
+      set held [list [$ahead isDoNotTouch] [$tap isDoNotTouch]]
+      $ahead setDoNotTouch 0
+      $tap setDoNotTouch 0
+      [$tap findITerm A] disconnect
+      [$tap findITerm A] connect $ahead
+      $ahead setDoNotTouch [lindex $held 0]
+      $tap setDoNotTouch [lindex $held 1]
       $inst setDoNotTouch 0
-      foreach pin {A X} {
-        [[$inst findITerm $pin] getNet] setDoNotTouch 0
-      }
-      remove_buffers [list [get_cells [$inst getName]]]
+      $feed setDoNotTouch 0
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $feed
     } else {
       break
     }

@@ -6,8 +6,9 @@ create_ndr -name clock_trunk -width {Metal4:Metal5 *2} -spacing {Metal4:Metal5 *
 
 set block [ord::get_db_block]
 set core [$block getCoreArea]
-set row [lindex [$block getRows] 0]
-set row_x [expr {[lindex [$row getOrigin] 0] / 1000.0}]
+# Sites count from the westmost row's origin, since the rows beside the partitions were cut from
+# those that span the core
+set row_x [expr {[tcl::mathfunc::min {*}[lmap row [$block getRows] {lindex [$row getOrigin] 0}]] / 1000.0}]
 set row_y [expr {[$core yMin] / 1000.0}]
 
 proc pin_offset {master pin} {
@@ -15,20 +16,31 @@ proc pin_offset {master pin} {
   return [expr {[$box xCenter] / 1000.0}]
 }
 
-# A cell at x, y with its input pin at x, on the nearest site and row
+# A cell at x, y with its input pin at x, on the nearest site and in the row at or below y.
+# The trunk's cells are held before the other cells are legalized, so each must stand in a row.
 proc on_wire {x master y} {
   set x [expr {$x - [pin_offset $master A] - $::row_x}]
   return [list [expr {$::row_x + round($x / $::site_width) * $::site_width}] \
-               [expr {$::row_y + round(($y - $::row_y) / $::row_height) * $::row_height}]]
+               [expr {$::row_y + floor(($y - $::row_y) / $::row_height) * $::row_height}]]
 }
 
 proc output_net {cell} {
   return [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
 }
 
+# Each cell takes its row's orientation, since it is held before the legalizer could give it one
 proc hold_on_trunk {cells} {
   foreach cell $cells {
-    [[ord::get_db_block] findInst [get_full_name $cell]] setPlacementStatus FIRM
+    set inst [[ord::get_db_block] findInst [get_full_name $cell]]
+    lassign [$inst getLocation] x y
+    foreach row [[ord::get_db_block] getRows] {
+      if {[lindex [$row getOrigin] 1] == $y} {
+        $inst setOrient [$row getOrient]
+        $inst setLocation $x $y
+        break
+      }
+    }
+    $inst setPlacementStatus FIRM
   }
 }
 
@@ -77,32 +89,39 @@ set tree_y [expr {$partition_top + $partition_halo + $clock_tree_offset}]
 set root [insert_buffer -net $clock_pin -buffer_cell $clock_trunk_buffer -location [on_wire $root_x $clock_trunk_buffer $root_y] \
   -buffer_name clock_root -net_name clock_trunk_root]
 
-# Second level: one buffer midway between each pair of partitions drives the two arms to them
-set middle_west [expr {([lindex $leaf_x 0] + [lindex $leaf_x 1]) / 2}]
-set middle_east [expr {([lindex $leaf_x 2] + [lindex $leaf_x 3]) / 2}]
-set arm_west [insert_buffer -load_pins [lrange $leaves 0 1] -buffer_cell $clock_trunk_buffer \
-  -location [on_wire $middle_west $clock_trunk_buffer $tree_y] -buffer_name clock_arm_west -net_name clock_trunk_arm_west]
-set arm_east [insert_buffer -load_pins [lrange $leaves 2 3] -buffer_cell $clock_trunk_buffer \
-  -location [on_wire $middle_east $clock_trunk_buffer $tree_y] -buffer_name clock_arm_east -net_name clock_trunk_arm_east]
+# Second level: midway between each pair of partitions, one buffer for each partition drives its
+# 470 um arm. One arm buffer for both came to 0.253 pF extracted, over the 0.24 pF limit. The
+# two stand one above the other with their inputs under the run that feeds them.
+set arms {}
+foreach index {0 1 2 3} {
+  set pair [expr {$index / 2}]
+  set middle [expr {([lindex $leaf_x [expr {2 * $pair}]] + [lindex $leaf_x [expr {2 * $pair + 1}]]) / 2}]
+  lappend arms [insert_buffer -load_pins [list [lindex $leaves $index]] -buffer_cell $clock_trunk_buffer \
+    -location [on_wire $middle $clock_trunk_buffer [expr {$tree_y + ($index % 2) * $row_height}]] \
+    -buffer_name clock_arm_$index -net_name clock_trunk_arm_$index]
+}
+proc arm_inputs {arms} {
+  return [lmap arm $arms {get_pins [get_full_name $arm]/A}]
+}
 
 # First level: two buffers under the root, one for each half, so that each drives one 940 um
 # run. They stand one above the other with their inputs under the run from the root.
-set half_west [insert_buffer -load_pins [get_pins [get_full_name $arm_west]/A] -buffer_cell $clock_trunk_buffer \
+set half_west [insert_buffer -load_pins [arm_inputs [lrange $arms 0 1]] -buffer_cell $clock_trunk_buffer \
   -location [on_wire $root_x $clock_trunk_buffer $tree_y] -buffer_name clock_half_west -net_name clock_trunk_half_west]
-set half_east [insert_buffer -load_pins [get_pins [get_full_name $arm_east]/A] -buffer_cell $clock_trunk_buffer \
+set half_east [insert_buffer -load_pins [arm_inputs [lrange $arms 2 3]] -buffer_cell $clock_trunk_buffer \
   -location [on_wire $root_x $clock_trunk_buffer [expr {$tree_y + $row_height}]] -buffer_name clock_half_east -net_name clock_trunk_half_east]
 
 # The band's registers hang on a tap of their own in the middle of the band
 set band_y [expr {($tree_y + [$core yMax] / 1000.0) / 2}]
 set tap [insert_buffer -load_pins $top_loads -buffer_cell $clock_tap_buffer \
   -location [on_wire $root_x $clock_tap_buffer $band_y] -buffer_name clock_tap_band -net_name clock_branch_band]
-detailed_placement
-set trunk_cells [list $root $arm_west $arm_east $half_west $half_east $tap]
+set trunk_cells [concat [list $root $half_west $half_east $tap] $arms]
 hold_on_trunk $trunk_cells
+detailed_placement
 
 # Every net from the port to the partition pins keeps the rule, the root-level gates' own too
 set trunk_nets [list [get_nets $clock_pin]]
-foreach cell [list $root $half_west $half_east $arm_west $arm_east] {
+foreach cell [concat [list $root $half_west $half_east] $arms] {
   lappend trunk_nets [output_net $cell]
 }
 foreach net $partition_nets {
@@ -141,7 +160,8 @@ foreach gate [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"] {
 }
 detailed_placement
 clock_tree_synthesis -clk_nets $gated_nets -sink_clustering_size $clock_fanout -buf_list $clock_buffers \
-  -sink_buffer_max_cap_derate $clock_cap_derate -apply_ndr none -distance_between_buffers $clock_buffer_distance {*}$::env(FLOW_CTS_OPTIONS)
+  -sink_buffer_max_cap_derate $clock_cap_derate -apply_ndr none -distance_between_buffers $clock_gate_tree_distance \
+  {*}$::env(FLOW_CTS_OPTIONS)
 
 set ::clock_tree_built 1
 flow_read_modes
@@ -158,11 +178,43 @@ foreach net $gated_nets {
 set band_net [output_net $tap]
 set band_branch [[$block findInst [get_full_name $tap]] findITerm X]
 clock_tree_synthesis -clk_nets [list $band_net] -sink_clustering_size $clock_fanout -buf_list $clock_buffers \
-  -sink_buffer_max_cap_derate $clock_cap_derate -apply_ndr none -distance_between_buffers $clock_buffer_distance {*}$::env(FLOW_CTS_OPTIONS)
+  -sink_buffer_max_cap_derate $clock_cap_derate -apply_ndr none {*}$::env(FLOW_CTS_OPTIONS)
+
+# The tap's net runs to the first buffers of the tree across the band. Extracted it came to
+# 0.343 pF, over the 0.24 pF limit, where the placement estimate read less, and with one buffer
+# for each side of the tap each still drove 0.247 pF. Each side's loads are therefore split
+# into the nearer and the farther half, and each half gets a buffer halfway to its loads.
+lassign [[$band_branch getInst] getLocation] tap_x tap_y
+set groups [dict create]
+foreach pin [get_pins -of_objects $band_net -filter "direction == input"] {
+  set x [[[$block findInst [get_full_name [get_cells -of_objects $pin]]] getBBox] xCenter]
+  dict lappend groups [expr {$x < $tap_x ? "west" : "east"}] [list $pin $x]
+}
+foreach side [dict keys $groups] {
+  set ordered [lsort -integer -index 1 [dict get $groups $side]]
+  if {$side eq "west"} {
+    set ordered [lreverse $ordered]
+  }
+  set near_count [expr {([llength $ordered] + 1) / 2}]
+  foreach part {near far} members [list [lrange $ordered 0 [expr {$near_count - 1}]] [lrange $ordered $near_count end]] {
+    if {![llength $members]} {
+      continue
+    }
+    set sum 0
+    foreach member $members {
+      incr sum [lindex $member 1]
+    }
+    set middle [expr {($tap_x + $sum / [llength $members]) / 2000.0}]
+    insert_buffer -load_pins [lmap member $members {lindex $member 0}] -buffer_cell $clock_tap_buffer \
+      -location [on_wire $middle $clock_tap_buffer $band_y] -buffer_name clock_band_${side}_$part -net_name clock_band_${side}_$part
+  }
+}
+estimate_parasitics -placement
+puts [format "clock: band tap net split, %.3f pF" [get_property $band_net capacitance]]
 
 # The APB clock gets a small tree with the default rules
 clock_tree_synthesis -clk_nets [list [get_nets $apb_clock_pin]] -sink_clustering_size $clock_fanout -buf_list $clock_buffers \
-  -sink_buffer_max_cap_derate $clock_cap_derate -apply_ndr none -distance_between_buffers $clock_buffer_distance {*}$::env(FLOW_CTS_OPTIONS)
+  -sink_buffer_max_cap_derate $clock_cap_derate -apply_ndr none {*}$::env(FLOW_CTS_OPTIONS)
 detailed_placement
 hold_on_trunk $trunk_cells
 

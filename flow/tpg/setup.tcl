@@ -37,7 +37,7 @@ set clock_pin   core_clk
 # The clock pin is on the trunk's layer at the trunk's width, long enough to reach over the root
 # buffer in the top row, so the tree leaves it on Metal4 by vias alone
 set clock_pin_layer Metal4
-set clock_pin_size  {0.4 8.0}
+set clock_pin_size  {0.4 16.0}
 set pin_layer_vertical   Metal2
 set pin_layer_horizontal Metal3
 
@@ -106,9 +106,9 @@ set clock_band_tolerance 0.06
 set trunk_stub_length  3.0
 set clock_gate_buffer  sg13g2_buf_4
 set clock_fanout       8
-# The band's trees span up to 3.7 mm. With buffers no further apart than this, the nets from the
-# tap and from the gates stay under the clock nets' 0.24 pF, where the tap alone drove 0.343 pF.
-set clock_buffer_distance 200
+# The trees below the merge's gates span its 0.8 mm fence, and their upper nets came to 0.249 pF
+# extracted. Buffers no further apart than this keep them under the 0.24 pF limit.
+set clock_gate_tree_distance 300
 set clock_buffers      {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set clock_cap_derate   0.06
 set clock_setup_margin 0.05
