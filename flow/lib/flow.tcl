@@ -725,12 +725,12 @@ proc flow_balance_to_target {tap master target tolerance refresh} {
       $tap setDoNotTouch 0
       [$tap findITerm A] disconnect
       [$tap findITerm A] connect $ahead
-      $ahead setDoNotTouch [lindex $held 0]
-      $tap setDoNotTouch [lindex $held 1]
       $inst setDoNotTouch 0
       $feed setDoNotTouch 0
       odb::dbInst_destroy $inst
       odb::dbNet_destroy $feed
+      $ahead setDoNotTouch [lindex $held 0]
+      $tap setDoNotTouch [lindex $held 1]
     } else {
       break
     }
