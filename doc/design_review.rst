@@ -10,7 +10,9 @@ The plan was fixed as the table shows. A row stays open until its test or run
 exists and passes. Bench runs are named by their plusargs, and the Murphi
 models are run by ``make model``. Where a run covers only part of a row's case,
 the row says which part. Rows 18 to 23 come from a second reading of the plan
-against the design as it then stood.
+against the design as it then stood, and rows 24 and 25 from a review of the
+clock gating for idle power, which also added the partition input
+``dist_ahead``.
 
 .. list-table::
    :header-rows: 1
@@ -312,6 +314,37 @@ against the design as it then stood.
      - End of bench run ``+test=errors`` (damaged time sets on frames sent
        back to back on two links) and an order check in every run.
      - passed
+   * - 24
+     - Review of the clock gating and ``dist_ahead``, by working cases
+       through the RTL: beat alignment, the first cycle after reset and after
+       scan, ``sw_in_valid`` rising as a link is chosen, back-to-back frames,
+       a stall in mid-frame, a link going down while ``dist_ahead`` is high,
+       the wrap of the time base, a counter event with its clear, and the
+       timing of enables fed from late ports. No functional fault was found.
+     - none
+     - None needed in the design. The faults that the review found in the
+       documents are corrected: row 25, the gate enables fed from crossings
+       and ports, the opening of the transmit edge gates in every partition,
+       and the source of the floorplan's areas.
+     - Every bench run, at the partition and at the top, checks every beat
+       and word. The placed enable timing is in the run record *Idle power*.
+     - passed
+   * - 25
+     - The plan put a root-level clock gate in front of each partition and
+       each top unit, and counted them in its insertion budget, but the
+       design has none. Added as planned, a partition's gate could close only
+       for a disabled link, which must still count cycles without
+       ``rx_valid`` (and send NOS when enabled again) and drop its queued
+       frames at their turn, so closing it would change the specified link
+       behaviour or stall the trunk.
+     - medium
+     - The plan now describes the tree as built, from the die pin through
+       the H tree to each partition's clock pin with no gate, and each top
+       unit's own gate below the band's tap, and gives the reasons. Leaving
+       out the requirements' root-level gates is a deviation that is open
+       with the customer.
+     - None. The row stays open until the deviation is agreed.
+     - open
 
 The reviewers also recomputed the following and found them sound: the area
 and outline (51.6% flat at 3,350 by 2,010 um), the partition fit and pin

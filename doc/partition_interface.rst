@@ -7,6 +7,26 @@ a signal arrives two cycles after the cycle in which its source decided it.
 Pulses are one cycle long and count one event each. Levels may change in any
 cycle.
 
+Three crossings also reach a clock gate's enable through logic before any
+register. The values are still registered on both sides, and the timing rule
+above holds for them.
+
+====================================== ====================================
+Crossing                               Gate enable
+====================================== ====================================
+``top_time[23:8]``                     Partition's copy of the high 16 bits,
+                                       through a 16-bit compare with it
+``top_enable``, ``top_member``,        Partition's copies, through a 6-bit
+``top_bb_sc_n``                        compare with them
+``link_marker_valid`` of all four      Skew unit's latency registers at the
+partitions                             top, through an OR of the four
+====================================== ====================================
+
+Each of these enables was timed at the slow corner on the placed levels. The
+run record *Idle power*, section Enable timing, gives the slacks of the
+partition's two, and the skew unit's enable has at least the placed top's
+worst setup slack given there.
+
 Top to partition
 ----------------
 
@@ -49,40 +69,40 @@ Signal               Kind  Meaning
 Partition to top
 ----------------
 
-======================== ===== ===============================================
-Signal                   Kind  Meaning
-======================== ===== ===============================================
-``link_up``              level The link is up
-``link_peer_member``     level m of the last good marker received
-``link_tx_entry_free``   pulse The framer has emptied one transmit buffer
-                               entry
-``link_tx_frame_sent``   pulse The framer has sent a frame's EOF
-``link_tx_time_sent``    pulse The PCS has taken a frame's TIME word, or
-                               the frame that had its turn was dropped
-                               because the link is down. Exactly one for
-                               each ``dist_start``, never one without it.
-``link_credit_return``   pulse One frame credit is back (an R_RDY received,
-                               or one recovered by BB_SCr). It frees the
-                               oldest outstanding frame length.
-``link_marker_valid``    pulse A good marker was received
-``link_marker_latency``  data  Its latency, local time less transmit time,
-                               modulo 2^24
-``head0_valid``          level The oldest descriptor still held exists
-``head0_done``           level Its frame is complete (EOF or truncation)
-``head0_error``          level CRC error, EOFa, truncation or missing TIME
-``head0_tx_time``        data  Transmit time extended to 24 bits
-``head0_stamp``          data  Local time of its SOF
-``head0_beats``          data  64-bit beats written so far (final when done)
-``head1_*``              ...   The same for the second oldest
-``head2_*``              ...   The same for the third oldest
-``rd_valid``             pulse One beat of the granted frame, sent only with
-                               a credit in hand
-``rd_data``, ``rd_first``,     The beat and its sideband, as on ``sw_out``
+========================== ===== ===============================================
+Signal                     Kind  Meaning
+========================== ===== ===============================================
+``link_up``                level The link is up
+``link_peer_member``       level m of the last good marker received
+``link_tx_entry_free``     pulse The framer has emptied one transmit buffer
+                                 entry
+``link_tx_frame_sent``     pulse The framer has sent a frame's EOF
+``link_tx_time_sent``      pulse The PCS has taken a frame's TIME word, or
+                                 the frame that had its turn was dropped
+                                 because the link is down. Exactly one for
+                                 each ``dist_start``, never one without it.
+``link_credit_return``     pulse One frame credit is back (an R_RDY received,
+                                 or one recovered by BB_SCr). It frees the
+                                 oldest outstanding frame length.
+``link_marker_valid``      pulse A good marker was received
+``link_marker_latency``    data  Its latency, local time less transmit time,
+                                 modulo 2^24
+``head0_valid``            level The oldest descriptor still held exists
+``head0_done``             level Its frame is complete (EOF or truncation)
+``head0_error``            level CRC error, EOFa, truncation or missing TIME
+``head0_tx_time``          data  Transmit time extended to 24 bits
+``head0_stamp``            data  Local time of its SOF
+``head0_beats``            data  64-bit beats written so far (final when done)
+``head1_*``                ...   The same for the second oldest
+``head2_*``                ...   The same for the third oldest
+``rd_valid``               pulse One beat of the granted frame, sent only with
+                                 a credit in hand
+``rd_data``, ``rd_first``,       The beat and its sideband, as on ``sw_out``
 ``rd_last``, ``rd_half``,
 ``rd_sof``, ``rd_eof``,
 ``rd_error``
-``event_*``              pulse Counter events of this link
-======================== ===== ===============================================
+``event_*``                pulse Counter events of this link
+========================== ===== ===============================================
 
 A descriptor leaves the partition, and the heads move up, when its last beat
 has been sent on ``rd_*`` or when it is discarded. The top gives credits only

@@ -61,6 +61,9 @@ arrived on link 0 and is ordered first.
 
 A signal that crosses a partition edge is registered on both sides, with
 nothing but buffers between. Each die crossing therefore gets a whole cycle.
+The one exception is the enable of a few clock gates, which some crossings
+reach through a compare or an OR before any register (section Die crossings
+and port budgets).
 
 Rates and throughput
 --------------------
@@ -335,14 +338,32 @@ slave, which runs on ``apb_clk`` (50 MHz, asynchronous). The two
 domains meet only in the request and acknowledge handshake of ``tpg_apb``
 and in the reset synchronizers.
 
-``core_clk`` enters at the north centre of the die. In the top band it goes
-through root-level gates (one per partition, one per top unit) and an H tree
-on Metal4 and Metal5 at double width and double spacing to the clock pins of
-the four partitions. A partition's clock pin sits at the north end of its side
-lane, east of the macro column. Because the four partitions are placed in the
-same orientation 940.4 um apart, the pins are evenly spaced, and the H tree
-is centred on them, east of the die's clock pin by about half the side lane
-(estimate).
+``core_clk`` enters at the north centre of the die. An H tree on Metal4 and
+Metal5 at double width and double spacing takes it from the die pin to the
+clock pins of the four partitions, with no gate on the way. A partition's
+clock pin sits at the north end of its side lane, east of the macro column.
+Because the four partitions are placed in the same orientation 940.4 um
+apart, the pins are evenly spaced, and the die's clock pin stands over the
+middle of the four, where the H tree starts. The band's
+registers hang on a tap of their own below the root, and each top unit's
+clock gate sits below that tap among the registers that it clocks.
+
+The requirements route the clock through root-level gates, one per partition
+and one per top unit. The design has none, and this departure is open with
+the customer (*Design review*). A partition's gate could only be closed while
+its link is disabled, and a disabled link still does work that *Interface of
+the trunking port group* specifies. Its receiver keeps counting cycles
+without ``rx_valid``, and a link whose far end fell silent meanwhile sends NOS
+as soon as it is enabled again. A stopped count would instead send OLS for
+up to 256 more cycles. Its queued frames are dropped only at their turn in
+the dispatch order, and a stopped partition would hold up every frame given
+to the other links after them, which stalls the trunk. Such a gate would
+also save nothing in the idle case in which the power target is measured,
+because every link is then enabled and carries idles. At the top, the time
+base, the skew rounds, the register file's request synchronizer and the
+registers that take the partitions' status run in every cycle, so a root gate
+of their units could never close. The merge and the distributor already gate
+the rest of their logic (section Power).
 
 Inside a partition no layer is free over the macros. They block Metal1 to
 Metal4, their supply pins run upright on Metal4, and the Metal5 straps of the
@@ -353,7 +374,7 @@ the macros, where Metal5 carries no straps.
 =============================================== =================== ===========
 Part of the tree                                Layers              Insertion
 =============================================== =================== ===========
-Die pin, root-level gates, H tree to partition  Metal4, Metal5      1.5 ns
+Die pin, H tree to the partition pin            Metal4, Metal5      1.5 ns
 Partition pin, lane trunk, branches, leaves     Metal4, Metal5      2.5 ns
 Margin                                                              1.1 ns
 Budget through both levels                                          5.1 ns
@@ -398,8 +419,9 @@ Logic                                                        Clock
 Descriptor entries                                           gated, open on their write
 Receive write path                                           gated, open while a frame is open
 Transmit write path and framer data path                     gated, open while a frame is queued
-Transmit edge registers of the beat fields                   gated, open in the cycle before a
-                                                             beat (``dist_ahead``)
+Transmit edge registers of the beat fields                   gated, open in all four partitions
+                                                             while the distributor holds or takes
+                                                             a beat (``dist_ahead``)
 Framer output and skid registers                             gated, open when one of them would
                                                              change
 Framer time and turn age                                     gated, open while a frame is queued,
@@ -425,6 +447,13 @@ partition status at the top, skew rounds
 On an idle link only the last row runs, and the SRAMs are not enabled. The
 ratio will be measured from the workload run's full-load and idle windows.
 
+The distributor sends the same ``dist_ahead`` to every link, from one
+register that is set while it holds or takes a beat. The edge gates of all
+four partitions therefore open for each beat, whichever link takes it, and
+stay open while a frame stalls in mid-frame. This costs power only under load
+and does not change what a partition writes, because the fields are used
+only with a beat's ``dist_valid``.
+
 The static IR drop limit is 3% of the supply, shared out as 1.5% in each
 level. The partition's cells draw their current through the partition grid
 (Metal1 rails, Metal5 straps over the macros, TopMetal1 straps) from its
@@ -449,6 +478,12 @@ Width and height at 5:3                     3,751 x 2,251 um
 Die                                         3,760 x 2,254 um = 8.48 mm2
 Flat utilization, placed                    52.2%
 =========================================== ===================================
+
+These areas come from the outline run, on the RTL before the clock gating for
+idle power. The gated RTL places at 451,025 um2 of cells in a partition and
+644,747 um2 at the top (rows ``idle_power`` of the table of runs), about 52.5%
+flat. That is inside the floorplan check's tolerance of 2 points, so the
+outline stands.
 
 The plan first estimated 1.5 mm2 of cells and a die of 3,350 x 2,010 um. The
 layouts placed 4.39 mm2 in all, because scan flops, repair buffers and the
@@ -543,6 +578,33 @@ The stream ports have the smallest budget, and each of them is registered
 next to its pin: the distributor's skid buffer drives ``sw_in_ready``, and
 the merge's output register drives ``sw_out_*``. Every port is driven by
 ``sg13g2_buf_4`` and loaded with 10 fF in every mode.
+
+Six clock gates take their enable from a crossing or a die port through a
+little logic, ahead of any register, because the registers behind them must
+load in the cycle in which the value arrives. The values themselves are still
+registered at the edge, and only the gates' enables see the ports.
+
+========================== ========= =============================== ==============================
+Gate                       Level     Enable fed by                   Logic ahead of the gate
+========================== ========= =============================== ==============================
+Skew unit's latencies      top       ``link_marker_valid`` of the    OR of the four, with no
+                                     four partitions                 register at the top
+Time copy, high 16 bits    partition ``top_time[23:8]``              16-bit compare with the copy
+Configuration copies       partition ``top_enable``, ``top_member``, 6-bit compare with the copies
+                                     ``top_bb_sc_n``
+Distributor skid buffer    top       ``sw_in_valid``                 AND with ``sw_in_ready``
+Decoder port register      partition ``link_rx_valid``,              36-bit compare with the held
+                                     ``link_rx_data``,               word
+                                     ``link_rx_ctrl``
+Framer output stage        partition ``link_tx_ready``               the output stage's load
+                                                                     condition
+========================== ========= =============================== ==============================
+
+Each of these enables was timed at the slow corner on the placed levels, with
+ideal clocks, against the port budgets above. The run record *Idle power*,
+section Enable timing, gives their slacks. The skew unit's enable is not
+listed there, and it has at least the placed top's worst setup slack, which
+the record also gives.
 
 Scan
 ----

@@ -686,8 +686,8 @@ module tpg_merge (
     end
   end
 
-  // Each entry is clocked only by its own write. The write leaves out sw_out_ready, so that
-  // no port drives a clock gate, and may fill the free slot with a beat that bypasses it.
+  // Each entry is clocked only by its own write. The write leaves out sw_out_ready, which keeps
+  // the output port off these gates, and may fill the free slot with a beat that bypasses it.
   for (genvar slot = 0; slot < FIFO_DEPTH; slot++) begin : g_fifo
     assign slot_write[slot] = arriving_valid && (sw_out_valid || !fifo_empty) && (write_pointer == 4'(slot));
 
