@@ -764,3 +764,52 @@ proc flow_block_clock_target {partitions} {
   set arrivals [lmap name $partitions {get_property [get_pins $name/$::clock_pin] arrival_max_rise}]
   return [expr {[tcl::mathfunc::max {*}$arrivals] + [flow_block_clock_middle]}]
 }
+
+# Clock gates by depth below other gates. The first list holds the gates that drive no other
+# gate, and each later one the gates whose gated loads all stand in the lists before it, so
+# that a tree built level by level sees through every gate below it.
+proc flow_gate_levels {gates} {
+  set by_name [dict create]
+  foreach gate $gates {
+    dict set by_name [get_full_name $gate] $gate
+  }
+  set driven [dict create]
+  dict for {name gate} $by_name {
+    set output [get_pins -of_objects $gate -filter "direction == output"]
+    set loads {}
+    foreach pin [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
+      set load [get_full_name [get_cells -of_objects $pin]]
+      if {[dict exists $by_name $load]} {
+        lappend loads $load
+      }
+    }
+    dict set driven $name $loads
+  }
+  set placed [dict create]
+  set levels {}
+  while {[dict size $placed] < [dict size $by_name]} {
+    set level {}
+    dict for {name loads} $driven {
+      if {[dict exists $placed $name]} {
+        continue
+      }
+      set ready 1
+      foreach load $loads {
+        if {![dict exists $placed $load]} {
+          set ready 0
+        }
+      }
+      if {$ready} {
+        lappend level $name
+      }
+    }
+    if {![llength $level]} {
+      error "flow: clock gates drive each other in a loop"
+    }
+    foreach name $level {
+      dict set placed $name 1
+    }
+    lappend levels [lmap name $level {dict get $by_name $name}]
+  }
+  return $levels
+}

@@ -159,19 +159,24 @@ foreach gate [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"] {
   }
 }
 detailed_placement
-clock_tree_synthesis -clk_nets $gated_nets -sink_clustering_size $clock_fanout -buf_list $clock_buffers \
-  -sink_buffer_max_cap_derate $clock_cap_derate -apply_ndr none -distance_between_buffers $clock_gate_tree_distance \
-  {*}$::env(FLOW_CTS_OPTIONS)
 
-set ::clock_tree_built 1
-flow_read_modes
-estimate_parasitics -placement
-foreach net $gated_nets {
-  if {[llength [get_pins -of_objects $net -filter "direction == input"]] > 1} {
-    set gate [get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]]
-    set box [[$block findInst [get_full_name $gate]] getBBox]
-    insert_buffer -net [get_full_name $net] -buffer_cell $clock_gate_buffer \
-      -location [list [expr {[$box xMax] / 1000.0}] [expr {[$box yMin] / 1000.0}]] -buffer_name clock_gate_drive -net_name clock_gate_drive
+# Trees below the gates from the innermost gates outwards, as in the partition, each gate with
+# a buffer of its own where its tree starts with several
+set band_gates [lmap net $gated_nets {get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]}]
+foreach gates [flow_gate_levels $band_gates] {
+  clock_tree_synthesis -clk_nets [lmap gate $gates {output_net $gate}] -sink_clustering_size $clock_fanout \
+    -buf_list $clock_buffers -sink_buffer_max_cap_derate $clock_cap_derate -apply_ndr none \
+    -distance_between_buffers $clock_gate_tree_distance {*}$::env(FLOW_CTS_OPTIONS)
+  set ::clock_tree_built 1
+  flow_read_modes
+  estimate_parasitics -placement
+  foreach gate $gates {
+    set net [output_net $gate]
+    if {[llength [get_pins -of_objects $net -filter "direction == input"]] > 1} {
+      set box [[$block findInst [get_full_name $gate]] getBBox]
+      insert_buffer -net [get_full_name $net] -buffer_cell $clock_gate_buffer \
+        -location [list [expr {[$box xMax] / 1000.0}] [expr {[$box yMin] / 1000.0}]] -buffer_name clock_gate_drive -net_name clock_gate_drive
+    }
   }
 }
 

@@ -160,32 +160,31 @@ foreach net [concat $trunk_nets $branch_nets] {
   assign_ndr -ndr clock_trunk -net [get_full_name $net]
 }
 
-# Leaves, in two passes: first a tree below each clock gate, then one below each tap. The
-# second pass sees through the gates to their registers and balances each band's gated and
-# free registers. Gates' nets must be named, or they keep all their registers on one net.
-# The tree builder takes neither the library's fanout limit nor the grade's capacitance
-# limit unless told: the fanout is set for the session, and the capacitance is a share of
-# the largest buffer's own limit.
-set_max_fanout $clock_fanout [current_design]
-set gated_nets {}
-foreach gate [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"] {
-  lappend gated_nets [output_net $gate]
-}
-clock_tree_synthesis -clk_nets $gated_nets -sink_clustering_size $clock_fanout -buf_list $clock_buffers \
-  -sink_buffer_max_cap_derate $clock_cap_derate -apply_ndr none {*}$::env(FLOW_CTS_OPTIONS)
-
+# Leaves, in passes: first a tree below each clock gate, from the gates that drive no other
+# gate outwards, then one below each tap. Each pass sees through the gates below it to their
+# registers and balances gated and free registers. Built in one pass, the gates that feed
+# other gates (the descriptor entries behind the unit's gate) left 1.03 ns of skew. Gates' nets
+# must be named, or they keep all their registers on one net. The tree builder takes neither
+# the library's fanout limit nor the grade's capacitance limit unless told: the fanout is set
+# for the session, and the capacitance is a share of the largest buffer's own limit.
+#
 # A gate has a single drive strength. Where its tree starts with several buffers spread over
 # its registers, a buffer at the gate takes their load: without it the routed edge at them
 # reached 0.49 ns, over the clock's 0.4 ns.
-set ::clock_tree_built 1
-flow_read_modes
-estimate_parasitics -placement
-foreach gate [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"] {
-  set net [output_net $gate]
-  if {[llength [get_pins -of_objects $net -filter "direction == input"]] > 1} {
-    set box [[$block findInst [get_full_name $gate]] getBBox]
-    insert_buffer -net [get_full_name $net] -buffer_cell $clock_gate_buffer \
-      -location [list [expr {[$box xMax] / 1000.0}] [expr {[$box yMin] / 1000.0}]] -buffer_name clock_gate_drive -net_name clock_gate_drive
+set_max_fanout $clock_fanout [current_design]
+foreach gates [flow_gate_levels [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]] {
+  clock_tree_synthesis -clk_nets [lmap gate $gates {output_net $gate}] -sink_clustering_size $clock_fanout \
+    -buf_list $clock_buffers -sink_buffer_max_cap_derate $clock_cap_derate -apply_ndr none {*}$::env(FLOW_CTS_OPTIONS)
+  set ::clock_tree_built 1
+  flow_read_modes
+  estimate_parasitics -placement
+  foreach gate $gates {
+    set net [output_net $gate]
+    if {[llength [get_pins -of_objects $net -filter "direction == input"]] > 1} {
+      set box [[$block findInst [get_full_name $gate]] getBBox]
+      insert_buffer -net [get_full_name $net] -buffer_cell $clock_gate_buffer \
+        -location [list [expr {[$box xMax] / 1000.0}] [expr {[$box yMin] / 1000.0}]] -buffer_name clock_gate_drive -net_name clock_gate_drive
+    }
   }
 }
 
