@@ -23,9 +23,9 @@ step() {
 
 step lock signoff lock
 
-# Function checks of both levels
+# Function checks of both levels, with coverage from RTL freeze on
 for level in tpg_link tpg; do
-  step "bench_$level" signoff run "signoff/$level.toml" --only lock,design,bench,mutants --out "$build/signoff/$level.ci"
+  step "bench_$level" signoff run "signoff/$level.toml" --only lock,design,bench,mutants,coverage --out "$build/signoff/$level.ci"
 done
 
 # Partition through global placement, its checks and equivalence

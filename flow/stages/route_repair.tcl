@@ -44,6 +44,42 @@ foreach round {1 2 3} {
     set_dont_touch $trunk_cells
   }
 
+  # Limit repair leaves clock nets alone, and the tree builder prices their wires from
+  # placement. A clock net over the capacitance limit once extracted gives the farther half of
+  # its loads a buffer of the driver's size at their middle.
+  set split 0
+  foreach net [lindex [flow_clock_network $clock_pin] 0] {
+    set driver [$net getFirstOutput]
+    if {[$net isDoNotTouch] || $driver eq "NULL" || [[$driver getInst] isDoNotTouch]} {
+      continue
+    }
+    set master [[[$driver getInst] getMaster] getName]
+    if {![string match sg13g2_buf_* $master] ||
+        [get_property [get_nets [$net getName]] capacitance] <= $clock_split_capacitance} {
+      continue
+    }
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [$iterm getAvgXY] found x y
+        lappend loads [list [flow_pin_name $iterm] [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $x $y]
+      }
+    }
+    set far [lrange [lsort -integer -index 1 $loads] [expr {[llength $loads] / 2}] end]
+    set sum_x 0
+    set sum_y 0
+    foreach load $far {
+      incr sum_x [lindex $load 2]
+      incr sum_y [lindex $load 3]
+    }
+    insert_buffer -load_pins [lmap load $far {get_pins [lindex $load 0]}] -buffer_cell $master \
+      -location [list [expr {$sum_x / [llength $far] / 1000.0}] [expr {$sum_y / [llength $far] / 1000.0}]] \
+      -buffer_name clock_split -net_name clock_split
+    incr split
+  }
+  puts "route: round $round, $split clock nets over [format %.3f $clock_split_capacitance] pF split"
+
   # The repairs of the global routes again, with scan_en let free for the limit repair alone
   flow_free_port $scan_enable
   lassign [flow_clock_network $clock_pin] clock_nets

@@ -132,6 +132,9 @@ set route_congestion_iterations 100
 set route_setup_margin          0.1
 set route_hold_margin           0.1
 set route_limit_margin          20
+# A clock net above this, extracted, is split: the limit is 0.24 pF, and the tree builder's nets
+# came to 0.245 and 0.254 pF
+set clock_split_capacitance     0.225
 set antenna_diode               sg13g2_antennanp
 set eco_setup_margin            0.05
 set eco_hold_margin             0.05

@@ -93,6 +93,16 @@ check_design_files() {
 }
 
 # Routed netlist of a level, from sign-off's output or the flow's
+# Sign-off names its parasitics by the kit's corner
+check_corner_name() {
+  case $1 in
+    slow) echo slow_1p08V_125C ;;
+    fast) echo fast_1p32V_m40C ;;
+    typical) echo typ_1p20V_25C ;;
+    *) echo "$1" ;;
+  esac
+}
+
 check_routed_netlist() {
   check_first "$check_inputs/signoff/$1/layout/final.v" "$check_inputs/$1/final.v"
 }
@@ -108,7 +118,8 @@ check_flat_inputs() {
     if [ -n "$routed" ]; then
       netlist=$routed
       for corner in $corners; do
-        spef=$(check_first "$check_inputs/signoff/$level/parasitics/$corner.spef" "$check_inputs/$level/final_$corner.spef") ||
+        spef=$(check_first "$check_inputs/signoff/$level/parasitics/$(check_corner_name "$corner").spef" \
+          "$check_inputs/$level/final_$corner.spef") ||
           check_error "$level is routed ($routed) but has no $corner SPEF"
         eval "check_spef_${level}_$corner=$spef"
       done
