@@ -2522,6 +2522,16 @@ module tpg_tb;
       foreach (registers[i]) reg_expect(registers[i], reset_value(registers[i]), "restored");
     endtask
 
+    // With BB_SC_N at 0 and no faults, every frame received since its link came up has had
+    // its R_RDY once the output is drained, whether it was output or discarded
+    task check_ready_returned(string when);
+      wait_cycles(200);
+      for (int link = 0; link < LINKS; link++)
+        if (tx_rrdy_up[link] != rx_count[link])
+          fail($sformatf("%s: link %0d sent %0d R_RDYs for %0d frames received since it came up", when, link, tx_rrdy_up[link],
+                         rx_count[link]));
+    endtask
+
     task configure(int period, int bb_sc);
       reg_write(REG_MARKER_PERIOD, period);
       reg_write(REG_BB_SC_N, bb_sc);
@@ -3024,6 +3034,7 @@ module tpg_tb;
         if (tx_frames[1] < sent_before + 2) fail("link 1 carries no more maximum frames after losing one");
       end
       check_counters("lost frames and R_RDYs");
+      recovery_count_case();
 
       // BB_SC_N changes only across a reset, where both ends start their counts again
       power_on();
@@ -3099,6 +3110,37 @@ module tpg_tb;
                        tx_rrdy[link] - ready_before, DESC_DEPTH));
       fault_drop_rrdy[link] = 0;
       check_counters("recovery limit");
+    endtask
+
+    // RECOVERED must read back past 0x0FFF, so every link gets 96 forged BB_SCs, each 64 frames
+    // ahead, and recovers DESC_DEPTH frames from each (4,224 in all). Four rounds of 64 bring
+    // the counts back to where the links' own BB_SCs agree with them.
+    task recovery_count_case();
+      int ready_before [LINKS];
+      longint start;
+      bit stuck;
+      stuck = 1'b0;
+      for (int round = 0; round < 96 && !stuck; round++) begin
+        for (int link = 0; link < LINKS; link++) begin
+          ready_before[link] = tx_rrdy[link];
+          fault_drop_rrdy[link] = DESC_DEPTH;
+          forge_ahead[link] = 64;
+        end
+
+        start = cycle;
+        for (int link = 0; link < LINKS; link++) begin
+          while (tx_rrdy[link] - ready_before[link] < DESC_DEPTH && cycle - start < 2000) @(core_edge);
+          if (tx_rrdy[link] - ready_before[link] != DESC_DEPTH) begin
+            fail($sformatf("link %0d sends %0d R_RDYs after BB_SCs %0d of 96, 64 frames ahead, expected %0d", link,
+                           tx_rrdy[link] - ready_before[link], round + 1, DESC_DEPTH));
+            stuck = 1'b1;
+          end
+        end
+        wait_cycles(4);
+      end
+
+      for (int link = 0; link < LINKS; link++) fault_drop_rrdy[link] = 0;
+      check_counters("recovered past 0x0FFF");
     endtask
 
     task run_drift();
@@ -3280,6 +3322,7 @@ module tpg_tb;
       sink_ready_percent = 100;
       note($sformatf("%0d frames discarded with HOLD_TIME at 100 cycles", tally_discarded));
       if (tally_discarded == 0) fail("no frame was discarded with HOLD_TIME at 100 cycles and sw_out_ready high one cycle in five");
+      check_ready_returned("short hold time");
       check_counters("short hold time");
 
       // Every descriptor of the FIFO in use at once, and then again with other frames. The
