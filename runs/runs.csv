@@ -30,3 +30,11 @@ outline_44,tpg_link,placed,0.000,0.000,-0.599,-,-,445909
 outline_44,tpg,placed,0.000,0.000,0.383,-,-,638945
 idle_power,tpg_link,placed,0.000,0.000,-0.600,-,-,451025
 idle_power,tpg,placed,0.000,0.000,0.381,-,-,644747
+top_route: first tree,tpg,routed,0.000,0.000,0.052,-,0,720553
+top_route: 200 um between tree buffers,tpg,routed,0.000,0.000,-,-,0,774279
+top_route: tap split and band balanced on extraction,tpg,routed,0.000,0.000,0.098,-,0,-
+top_route: gated RTL with one pass below the gates,tpg,routed,0.000,0.000,0.103,-,0,716124
+top_route: gated RTL with one pass below the gates,tpg_link,routed,0.000,0.000,0.103,-,0,-
+top_route: trees by gate level,tpg,routed,0.000,0.000,0.103,-,0,721770
+top_route: clock nets split on extraction,tpg_link,routed,0.000,0.000,0.103,0,0,509318
+top_route,tpg,routed,0.000,0.000,0.102,0,0,722989

@@ -60,6 +60,13 @@ reason = "held while acknowledge is high, and taken only on the synchronized ack
 
 # Resets
 [[crossing]]
+scheme = "other"
+from = ["core_rst_n"]
+to = ["u_link*.core_rst_n"]
+modes = ["func"]
+reason = "each partition releases the raw reset through its own tpg_reset_sync, which the partition's sign-off checks as a reset crossing"
+
+[[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "apb_rst_n"]
 modes = ["func"]

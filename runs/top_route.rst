@@ -1,0 +1,89 @@
+Top route
+=========
+
+These runs took the top from placement through its clock tree, global and detailed routing,
+fill and GDS for the first time, with the routed partition's LEF and timing views. Each was
+run with ``make FLOW_THREADS=6 flow-final-tpg`` (8 threads from the level-by-level trees on)
+and judged on the stage reports of ``build/tpg/reports``. From placement to GDS the top takes
+about 9 minutes, and the partition before it about 6.
+
+Clock tree
+----------
+
+``core_clk`` now enters over the middle of the four partitions' clock pins (x = 2,231 um),
+on Metal4 at twice its width and 16 um long, so that the root buffer in the top row takes it
+by vias alone. The root buffer drives the run down to the channel north of the partitions,
+where two buffers, one above the other, each drive one 940 um half of the H tree on Metal5.
+Midway between each pair of partitions one buffer for each partition drives its 470 um arm
+down to the partition's pin on Metal4. Every net from the port to the partition pins has the
+``clock_trunk`` rule of twice the width and spacing, and the trunk cells are held in their rows
+before the rest is legalized.
+
+The band's registers hang on a tap of their own below the root. The tree builder makes their
+leaves below each clock gate, gate level by gate level from the innermost outwards, and then
+below the tap. Buffers ahead of the tap then bring the middle of the band's arrivals to the
+partition pins' latest arrival plus the middle of the partition's own leaves (from its routed
+clock report), so that the band's registers meet the partitions' registers rather than their
+pins. The first repair round on extracted wires evens this out again, adding or taking off
+buffers ahead of the tap.
+
+Faults met on the way, each found on the routed top:
+
+- The die pin was on Metal2 and the two half buffers stood side by side, so 6 um of Metal2 and
+  a 39 um Metal3 jog were off the trunk's rule. The pin is now on Metal4 and the half buffers
+  are stacked under the run.
+- A clock gate of the merge output FIFO drove its first tree buffer 0.4 mm away with an edge
+  of 0.413 ns, over the 0.4 ns limit. Every gate now moves to the middle of its registers
+  before its tree is built.
+- Extraction prices the band's tree about 0.35 ns slower than the placement estimate. The
+  delay chain had been sized on the estimate and could only grow, so the band came 0.39 ns
+  late. The tap is now joined to the net ahead of the buffer that it drops.
+- Limiting every tree buffer to 200 um apart (to keep the tap's net under 0.24 pF) deepened
+  the band's tree by 0.8 ns. The band then arrived 1.5 ns after the partitions' registers and
+  hold repair added about 5,000 cells. That limit was dropped. The tap's net is instead split
+  into four, each quarter with a buffer halfway to its loads, and only the trees below the
+  gates keep a limit of 300 um.
+- One arm buffer for two partitions drove 0.253 pF extracted. Each partition now has its own.
+- With the gated RTL, trees built in one pass below all gates at once left the registers
+  straight below a unit's gate 0.86 ns ahead of those below the unit's per-entry gates (1.03
+  ns in the partition). The trees are now built level by level.
+
+The table follows the top through these runs. The partition's registers behind its pins are
+the pins' arrivals plus the spread of the routed partition's own leaves. The first three
+columns have the RTL before the idle-power gating, the last three the gated RTL.
+
+==================================  ============  ============  ============  ============  ============  ============
+Top, slow corner, extracted         First tree    200 um limit  Tap split     One pass      By levels     Final
+==================================  ============  ============  ============  ============  ============  ============
+Partition pins (ns)                 0.567-0.572   0.571-0.585   0.573-0.586   0.542-0.571   0.531-0.554   0.551-0.563
+Band registers (ns)                 2.634-2.938   3.564-3.890   2.309-2.580   1.860-2.718   2.308-2.998   2.268-2.967
+Partition registers (ns)            2.35-2.56     2.35-2.58     2.35-2.58     1.80-2.80     2.40-2.79     2.42-2.91
+Skew through both levels (ns)       0.59          1.54          0.27          0.94          0.69          0.70
+Trunk segments off the rule         2             2             0             0             0             4
+Clock nets over 0.24 pF             1             0             5             0             1 + 1         0
+Setup / hold (ns)                   +0.714/0.052  +0.662/-      +0.695/0.098  +0.833/0.103  +0.685/0.103  +0.320/0.102
+Cells of the top                    35,140        39,079        33,112        33,987        34,374        34,354
+==================================  ============  ============  ============  ============  ============  ============
+
+The skew through both levels in this table is read off the two levels' own clock reports
+(placement of the partition's leaves by its own report), and the flat timing check gives the
+figure that counts. "1 + 1" is one net over the limit in each level; route repair now splits a
+clock net that extraction finds over the limit, which cleared both.
+
+Still open
+----------
+
+- The band's own registers spread over 0.70 ns (2.268 to 2.967 ns): the registers straight
+  below the merge's and the distributor's gates come earliest, and the free registers at the
+  far west end of the band (partition status and skew inputs near link 0) latest. With the
+  partition's leaves the skew through both levels sits at the 0.7 ns limit.
+- Four segments of the H tree are on Metal3 (3.6 to 88.5 um, on the halves and two arms) where
+  the router reached the trunk buffers' pins through the crowded channel, and eight in the
+  partition (seven of 3 to 6 um at pins, one of 42.9 um on the transmit band's branch). The
+  rule of twice the width holds on every Metal4 and Metal5 segment. Routing those nets again
+  on their own made it worse (26 segments at the top), so that step was not kept.
+- Setup at the top fell from +0.685 ns to +0.320 ns between the last two runs, where the split
+  clock nets and a new partition abstract changed the paths into the partitions. It is met.
+
+Not run here: the strict antenna deck on the top's GDS, and any corner beyond the flow's slow
+and fast scenes. The sign-off runs of both levels follow from the final layouts.
