@@ -77,6 +77,17 @@ define flow_layout
 	$(LAYOUT) -log $(FLOW_BUILD)/$(1)/logs/$(3).log $(2) > /dev/null || (grep -E "ERROR|Error" $(FLOW_BUILD)/$(1)/logs/$(3).log | tail -5; exit 1)
 endef
 
+# A layout script that opens another stage's database: $(4) is that stage
+define flow_layout_from
+	@echo "layout: $(1) $(notdir $(2)) from $(4)"
+	@FLOW_FINAL_FROM=$(4) FLOW_SIGNOFF_PARASITICS=$(FLOW_BUILD)/signoff/$(1)/parasitics FLOW_LEVEL=$(1) FLOW_CORNER= FLOW_DIR=$(FLOW_BUILD)/$(1) \
+	FLOW_SDC="$(FLOW_SDC_$(1))" FLOW_MODE_SDC="$(call flow_mode_sdc,$(1))" \
+	FLOW_MACROS="$(FLOW_MACROS_$(1))" FLOW_BLOCKS="$(FLOW_BLOCKS_$(1))" FLOW_BLOCK_DIR=$(FLOW_ABSTRACT_DIR) \
+	FLOW_BLOCK_SUMMARY=$(FLOW_BUILD)/tpg_link/reports/8_summary.rpt FLOW_BLOCK_CLOCK=$(FLOW_BUILD)/tpg_link/reports/13_clock.rpt \
+	FLOW_NETLIST=$(FLOW_BUILD)/$(1)/1_synth.v FLOW_ABSTRACT_FROM=$(FLOW_ABSTRACT_FROM) FLOW_CTS_OPTIONS="$(LAYOUT_CTS_OPTIONS)" \
+	$(LAYOUT) -log $(FLOW_BUILD)/$(1)/logs/$(3).log $(2) > /dev/null || (grep -E "ERROR|Error" $(FLOW_BUILD)/$(1)/logs/$(3).log | tail -5; exit 1)
+endef
+
 define flow_level
 
 # Synthesis
@@ -169,6 +180,17 @@ $(FLOW_BUILD)/$(1)/12_route.def: $(FLOW_BUILD)/$(1)/12_route.inputs
 $(FLOW_BUILD)/$(1)/final.def: $(FLOW_BUILD)/$(1)/13_final.inputs
 	$(call flow_layout,$(1),flow/stages/final.tcl,13_final)
 	@cat $(FLOW_BUILD)/$(1)/reports/13_summary.rpt
+
+# Change on the routed level after a sign-off run, timed on that run's parasitics, and the final
+# layout written again from it: make flow-eco-LEVEL after signoff run
+$(FLOW_BUILD)/$(1)/12_eco.def: $(FLOW_BUILD)/$(1)/12_route.def flow/stages/eco.tcl $(FLOW_BUILD)/signoff/$(1)/parasitics/slow_1p08V_125C.spef
+	$(call flow_layout_from,$(1),flow/stages/eco.tcl,12_eco,12_route)
+	$(call flow_layout_from,$(1),flow/stages/final.tcl,13_final_eco,12_eco)
+	@cat $(FLOW_BUILD)/$(1)/reports/13_summary.rpt
+
+.PHONY: flow-eco-$(1)
+flow-eco-$(1): $(FLOW_BUILD)/$(1)/12_eco.def
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(FLOW_BUILD)/$(1)/final.gds $(FLOW_RUNS)/$(1)_routed.png
 
 # GDS, with the kit's cells and macros merged in
 $(FLOW_BUILD)/$(1)/final.gds: $(FLOW_BUILD)/$(1)/final.def flow/stages/gds.py $(foreach block,$(FLOW_BLOCKS_$(1)),$(FLOW_BUILD)/$(block)/final.gds)

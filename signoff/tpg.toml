@@ -37,6 +37,14 @@ lef = "build/tpg_link/abstract/tpg_link.lef"
 gds = "build/tpg_link/final.gds"
 lib = { slow = "build/tpg_link/abstract/tpg_link_slow.lib", typical = "build/tpg_link/abstract/tpg_link_typical.lib", fast = "build/tpg_link/abstract/tpg_link_fast.lib" }
 
+# APB inputs that no register needs: protection is ignored, and no register has a field in
+# bits 31:24, so those data bits and their strobe are never read
+[[allow]]
+what = "unread_input"
+names = ["apb_pprot", "apb_pstrb[3]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]",
+         "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "apb_pprot is ignored and every register field lies in bits 23:0 (Interface of the trunking port group, section Registers)"
+
 # APB handshake
 [[crossing]]
 scheme = "synchroniser"

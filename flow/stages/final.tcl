@@ -3,7 +3,8 @@ source flow/lib/flow.tcl
 source flow/$env(FLOW_LEVEL)/setup.tcl
 
 set ::clock_tree_built 1
-flow_open_scenes 12_route
+# The routed database, or the change made on it after sign-off
+flow_open_scenes [expr {[info exists env(FLOW_FINAL_FROM)] && $env(FLOW_FINAL_FROM) ne "" ? $env(FLOW_FINAL_FROM) : "12_route"}]
 
 # The database and DEF go out before extraction, which drops the router's patches
 flow_save final

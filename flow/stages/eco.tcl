@@ -1,0 +1,85 @@
+# Change on the routed level, timed on sign-off's own parasitics: what sign-off found over a
+# limit or short of setup is repaired, and the nets that changed are routed again
+source flow/lib/flow.tcl
+source flow/$env(FLOW_LEVEL)/setup.tcl
+
+set ::clock_tree_built 1
+flow_open_scenes 12_route
+set block [ord::get_db_block]
+
+# Sign-off reads the slow corner with the extraction rules' capacitance raised by 12% and the
+# fast one lowered by as much, so its setup slack came 0.4 ns short of the flow's own
+foreach entry $env(FLOW_MODE_SDC) {
+  set mode [lindex [split $entry =] 0]
+  foreach corner $flow_scene_corners {
+    read_spef -corner ${mode}_$corner $env(FLOW_SIGNOFF_PARASITICS)/[dict get {slow slow_1p08V_125C fast fast_1p32V_m40C} $corner].spef
+  }
+}
+flow_timing_summary 12_eco_before.rpt
+
+proc net_pins {net} {
+  lsort [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
+    [[[$iterm getInst] getMaster] getName] [[$iterm getInst] getLocation]}]
+}
+remove_fillers
+set before [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    dict set before [$net getName] [net_pins $net]
+  }
+}
+global_route -start_incremental
+
+# Limits on the nets that case analysis holds still in every mode (scan_en and scan_mode),
+# which sign-off reads too
+foreach port $eco_free_ports {
+  flow_free_port $port
+}
+lassign [flow_clock_network $clock_pin] clock_nets
+set held {}
+foreach net [$block getNets] {
+  if {[$net isDoNotTouch] && $net ni $clock_nets} {
+    lappend held [$net getName]
+    $net setDoNotTouch 0
+  }
+}
+repair_design -case_ports -slew_margin $route_limit_margin -cap_margin $route_limit_margin
+foreach name $held {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    $net setDoNotTouch 1
+  }
+}
+flow_read_modes
+
+repair_timing -setup -setup_margin $eco_setup_margin
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $eco_hold_margin
+set_dont_use $hold_cells
+detailed_placement
+
+# Nets whose pins were added, removed, moved or resized lose their wires and are routed again
+set touched 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set name [$net getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne [net_pins $net]} {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr touched
+  }
+}
+puts "eco: $touched nets routed again after the repair"
+global_route -end_incremental
+detailed_route -output_drc [flow_report 12_eco_drc.rpt] -bottom_routing_layer $route_bottom_layer \
+  -top_routing_layer $route_top_layer -verbose 1
+
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+check_antennas -report_file [flow_report 12_eco_antenna.rpt]
+
+flow_save 12_eco
