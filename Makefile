@@ -31,11 +31,14 @@ early-tpg_link: $(FLOW_BUILD)/tpg_link/5_global.def
 early-tpg: $(FLOW_BUILD)/tpg/1_synth.v
 	$(SIGNOFF) run signoff/tpg.toml --early $< --out $(FLOW_BUILD)/signoff/tpg.early
 
-# Both levels to GDS, the sign-off command on each, then the project's own checks. Every step runs,
-# and the target fails if one of them fails.
+# Both levels to GDS and the sign-off command on each. The top's ECO then repairs what its first
+# run found, on that run's parasitics, and the top is signed off again before the project's own
+# checks. Every step runs, and the target fails if one of them fails.
 signoff: flow-views-tpg_link flow-final-tpg
 	@status=0; \
 	for level in $(LEVELS); do $(SIGNOFF) run signoff/$$level.toml --out $(FLOW_BUILD)/signoff/$$level || status=1; done; \
+	$(MAKE) --no-print-directory flow-eco-tpg && \
+	$(SIGNOFF) run signoff/tpg.toml --out $(FLOW_BUILD)/signoff/tpg --record || status=1; \
 	$(MAKE) --no-print-directory check-all || status=1; \
 	exit $$status
 
