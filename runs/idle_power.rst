@@ -235,3 +235,22 @@ simulation from random starts, coverage and the top's equivalence were not run o
 the changed RTL, and neither was the sign-off command's power check. The workload
 was not run at line rate, and its idle window still runs the links at a word a
 cycle.
+
+Routed layouts
+--------------
+
+Once both levels were routed with their clock trees, ``make check-power`` ran the
+workload on the routed netlists with sign-off's extracted parasitics of the typical
+corner (layouts of commit 3c6bf83, activity on 100% of the pins):
+
+==========================================  ============  ============  =======
+Build                                       Idle (mW)     Full (mW)     Ratio
+==========================================  ============  ============  =======
+Placed, no tree (above)                     3.86          45.49         8.5%
+Routed, with both trees, extracted          7.57          89.63         8.45%
+==========================================  ============  ============  =======
+
+The check's line was ``CHECK power PASS 8.45 15.0``. Both windows roughly doubled
+with the trees and the extracted wires, so the ratio held where the placed estimate
+put it, under the 10.5% to 13.2% that the tree model had allowed for. The workload's
+idle window still runs the links at a word a cycle.

@@ -70,6 +70,39 @@ The skew through both levels in this table is read off the two levels' own clock
 figure that counts. "1 + 1" is one net over the limit in each level; route repair now splits a
 clock net that extraction finds over the limit, which cleared both.
 
+Partition on the gated RTL
+--------------------------
+
+The idle-power gating put many registers behind gates that hang below other gates (the
+descriptor entries below the descriptor unit's gate). Trees built in one pass below all gates
+left the partition with 1.03 ns of skew, and 0.37 ns once built level by level. Two of the
+tree builder's nets then came to 0.251 and 0.254 pF extracted, over the 0.24 pF limit, and
+sign-off failed the partition's electrical group on them. Route repair now splits such a net:
+the farther half of its loads gets a buffer of the driver's size, which took the skew to
+0.482 ns (flow) and cleared the limit.
+
+Sign-off runs
+-------------
+
+The partition's whole run on its final layout (``signoff run signoff/tpg_link.toml --record``)
+ended::
+
+    PASS  drc  ...  PASS  lvs  11 of 11  ...  PASS  mutants  ...  PASS  ir  2 of 2
+    OPEN  goals  0 of 1 items passed
+            fail bench_line_rate_mbytes_per_s: 672.1 (at least 826)
+    SIGNOFF OPEN tpg_link (not signed off): 28 passed; open: goals
+
+with setup +0.225 ns and hold +0.094 ns, clock skew 0.502 ns over its own registers, 0 router
+and 0 DRC violations, and 0.07% static IR drop.
+
+The top's first whole run, on the layout before its ECO, failed setup by 0.079 ns on four
+paths from the merge's ``awake`` register, 13 pins over the 0.9 ns slew limit on the
+``scan_mode`` net and a tie-high net, and 12 APB inputs that no register reads. The ECO stage
+(``flow/stages/eco.tcl``) read that run's parasitics, saw the same -0.082 ns, repaired limits
+with ``scan_en`` and ``scan_mode`` let free and then setup and hold, and routed 812 nets again.
+The unread inputs were listed with their reason. The second whole run's slack group passed all
+48 items.
+
 Still open
 ----------
 

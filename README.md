@@ -10,49 +10,60 @@ for IHP SG13G2 at 117.6 MHz and the long-life grade (slow corner 1.08 V,
 partition `tpg_link`, hardened once and placed four times, and the top `tpg`
 with 16 two-port SRAM macros in all.
 
-![Placed top level](runs/tpg_placed.png)
+![Routed top level with its H tree](runs/tpg_routed.png)
 
-**Status: not signed off.** The specification, the protocol models, the full
-RTL with all 16 macros, the testbench and the constraints are in place, and
-both levels are placed on their designed 5:3 floorplan with positive slack at
-the slow corner. The partition is routed on the final RTL, and its whole sign-off run
-ends SIGNOFF OPEN with only the mutants open. The top is placed but
-not yet given a clock tree or routed, so no level has a whole SIGNOFF PASS.
-RTL freeze has not been declared. The figures below come from commit 4697251
-(the last RTL change) unless the row says otherwise; what is open is listed in
-`signoff/pending` and in the last column.
+**Status: not signed off.** Both levels are routed to GDS on the final RTL,
+and a whole sign-off run has completed on each. Neither ends in SIGNOFF
+PASS. What is open stands in `signoff/pending` and in the last column below.
+RTL freeze is declared at commit 6cb68d1 (see below). The layouts were built
+by the flow of commit 2fa8055 and the top's ECO of commit 3c6bf83, and the
+figures below come from those layouts and the sign-off runs on them unless a
+row names another run.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Outbound throughput, maximum frames | at least 935 MB/s | 940.8 MB/s | bench `+test=workload` | met |
+| Outbound throughput, one word a cycle | at least 935 MB/s | 940.8 MB/s | bench `+test=workload` | met |
+| Maximum frames one way at the 2GFC word rate | 826 MB/s (99% of four full links) | 672.1 MB/s | bench `+test=line_rate`, sign-off goal | open: the far end's 4 KB holds one maximum frame in flight |
 | Release latency less the link's offset | at most 9 cycles | 8 cycles | bench `+test=workload` | met |
-| Idle cycles between released frames | at most 1 | at most 1 in all eleven runs | bench, every run | met |
-| Testbench | every run passes | 11 of 11 runs, both levels | `make bench-tpg`, `make bench-tpg_link` | met |
-| Coverage, lines and branches | 90% | 97.7%, 96.3% | sign-off `--only coverage` on the top | met |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | 25 of 30, 15 of 20 | sign-off `--only mutants` on the top | open |
-| Placed setup slack, slow corner, aged | WNS no worse than -0.43 ns | 0.000 ns WNS at both levels (worst +0.529 ns partition, +0.717 ns top) | `runs/outline_44.rst` | met |
-| Flat utilization and outline | 52%, about 5:3 | 52.2%, 3,760 x 2,254 um (1.668:1) | `runs/outline_44.rst` | met |
-| Channels between partitions | at most 30 um | 30 um | floorplan check | met |
-| Routed partition, whole sign-off run | SIGNOFF PASS | SIGNOFF OPEN: 27 groups pass (DRC, LVS, IR, power, slack at +0.508 ns setup and +0.097 ns hold among them); mutants open | `runs/partition_route.rst` | open (mutants) |
-| Insertion delay through the hierarchy | 5.1 ns | partition 1.99 ns alone; top has no tree | `runs/partition_route.rst` | open |
-| Clock skew, SRAM pins included | 0.7 ns | partition 0.32 ns alone | `runs/partition_route.rst` | open |
-| Idle power against full-load cell power | at most 15% | 8.5% on placed netlists without a clock tree, 10.5% to 13.2% with the tree's share (estimates) | `make check-power`, `runs/idle_power.rst` | open until measured routed |
-| Static IR drop per level | 1.5% | partition passes in its whole sign-off run; top not run | `runs/partition_route.rst` | open at the top |
+| Testbench | every run passes | 12 of 12 runs at both levels | sign-off `bench` | met |
+| Coverage, lines and branches | sign-off's bars | passes at both levels | sign-off `coverage` | met |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | partition 27 of 30 and 18 of 20; top passes | sign-off `mutants` | met |
+| Setup and hold, slow and fast corners, both modes | no negative slack | partition +0.225 ns setup, +0.094 ns hold; top passes all 48 items after its ECO | sign-off `slack` | met |
+| Flat timing across the hierarchy | no negative slack | -0.141 ns in func at the slow corner on four paths from `scan_in` ports into partitions 2 and 3; every other mode and corner positive, hold +0.072 ns | `make check-flat` | open |
+| Insertion delay through the hierarchy | at most 5.1 ns | 3.149 ns | `make check-clock` | met |
+| Clock skew through the hierarchy, SRAM pins included | at most 0.7 ns | 0.766 ns | `make check-clock` | open |
+| Clock slew | at most 0.4 ns | 0.299 ns | `make check-clock` | met |
+| Trunk on Metal4 and Metal5 at double width | every segment | 13 of 144 segments off the rule (`runs/trunk_segments.rpt`) | `make check-clock` | open |
+| Idle power against full-load cell power | at most 15% | 8.45% (7.57 mW against 89.63 mW, routed, extracted) | `make check-power`, `runs/idle_power.rst` | met |
+| Static IR drop per level | 1.5% | passes at both levels | sign-off `ir` | met |
+| Slew, capacitance, fanout | the grade's limits | partition passes; top: 6 pins of a tie-high net at 1.089 ns against 0.9 ns | sign-off `electrical` | open at the top |
+| DRC and LVS | clean | partition: 0 DRC violations, LVS 11 of 11; top: not finished in its whole run at this commit | sign-off `drc`, `lvs` | met in the partition, open at the top |
 | Four-state simulation, control outputs after reset | none unknown | 0 of 26 unknown | `make check-fourstate` | met |
-| Scan shift through every chain | every chain | placed netlists, 4 + 20 chains | `make check-scan` | met on placed netlists |
-| Flat timing across the hierarchy | no negative slack | not run on a routed top | `make check-flat` | open |
-| DRC and LVS | clean | partition clean (DRC 3 of 3, LVS 11 of 11); top has no GDS | `runs/partition_route.rst` | open at the top |
-| Partition cells at `DESC_DEPTH` 44 | about 14,000 | 14,090 (synthesis) | `make flow-synth-tpg_link` | met |
-| Top cells | about 12,000 | 22,017 (synthesis) | `make flow-synth-tpg` | over plan |
+| Scan shift through every chain | every chain | 4 + 20 chains | `make check-scan` | met |
+| Flat utilization and outline | 52%, about 5:3 | 52.5%, 3,760 x 2,254 um (1.668:1) | `make flow-check-tpg` | met |
+| Channels between partitions | at most 30 um | 30 um | floorplan check | met |
+| Partition cells at `DESC_DEPTH` 44 | about 14,000 | 14,285 (synthesis) | `make flow-synth-tpg_link` | met |
+| Top cells | about 12,000 | 22,309 (synthesis) | `make flow-synth-tpg` | over plan |
+| Root-level clock gates | one per partition and top unit | none | plan, section Clocks | open with the customer |
 
-The top is about 80% over its planned size: the byte credit needs a FIFO of
+The top is about 85% over its planned size: the byte credit needs a FIFO of
 outstanding frame lengths per link, the merge an output FIFO of 12 beats, and
 every partition signal a register on both sides. Nothing was padded or cut.
 The grade set-up's table of tightened limits against the kit's values is in
 `doc/grade_limits.rst`, and the specification's limits are in
-`signoff/*.limits.toml`.
+`signoff/*.limits.toml`. Two misses rest on the requirements themselves: the
+4 KB deskew buffer that they fix cannot keep maximum frames at line rate in
+one direction, and the root-level gates that they name would stop a disabled
+link's specified behaviour (plan, sections Ordering, credit and skew, and
+Clocks; design review rows 19 and 25).
+
+## RTL freeze
+
+The RTL is frozen at commit 6cb68d1. From then on an RTL change needs a
+reason from a report, a review or a failing test, and CI runs coverage with
+the bench and the mutants.
 
 ## Layout of the repository
 
@@ -78,6 +89,8 @@ layout, simulation and equivalence tools are named in `tools/README.rst`.
 |---|---|
 | `make ci` | The test command: lock and bench of both levels, the partition through global placement with its checks and equivalence, and early sign-off of both levels |
 | `make flow-place-tpg_link flow-abstract flow-place-tpg` | Both levels through placement |
+| `make flow-views-tpg_link flow-final-tpg` | The partition to GDS with its LEF and timing views, then the top to GDS |
+| `make flow-eco-tpg` | The top's ECO on the parasitics of its last sign-off run, and its GDS again |
 | `make check-all` | The project's own checks (four-state reset, scan shift, flat timing, clock targets, idle power) |
 | `make model` | The Murphi models of the protocol (outside CI) |
-| `make signoff` | The sign-off command on every level |
+| `make signoff` | Both levels to GDS, the sign-off command on each, the top's ECO and its second run, then the project's own checks |
