@@ -12,9 +12,10 @@ with 16 two-port SRAM macros in all.
 
 ![Routed top level with its H tree](runs/tpg_routed.png)
 
-**Status: not signed off.** Both levels are routed to GDS on the final RTL,
-and a whole sign-off run has completed on each. Neither ends in SIGNOFF
-PASS. What is open stands in `signoff/pending` and in the last column below.
+**Status: not signed off.** Both levels are routed to GDS on the final RTL.
+The partition's whole sign-off run ends SIGNOFF OPEN on its line-rate goal
+alone, and the top's whole run had not finished its DRC and LVS at this
+commit. What is open stands in `signoff/pending` and in the last column below.
 RTL freeze is declared at commit 6cb68d1 (see below). The layouts were built
 by the flow of commit 2fa8055 and the top's ECO of commit 3c6bf83, and the
 figures below come from those layouts and the sign-off runs on them unless a
