@@ -118,5 +118,9 @@ Still open
 - Setup at the top fell from +0.685 ns to +0.320 ns between the last two runs, where the split
   clock nets and a new partition abstract changed the paths into the partitions. It is met.
 
-Not run here: the strict antenna deck on the top's GDS, and any corner beyond the flow's slow
-and fast scenes. The sign-off runs of both levels follow from the final layouts.
+The sign-off command's antenna check reads the view, not the partitions' wires behind it. We
+therefore also ran the kit's antenna deck on the top's merged GDS (partitions included) with
+its diode credit taken out, so that a gate counts as protected only by a diode on its own net
+(a copy of the deck edited outside the repository, 39 minutes on one thread). It reported 0
+violations on the final GDS of commit 3c6bf83. No corner beyond the flow's slow and fast
+scenes was timed in the flow.
