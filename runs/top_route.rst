@@ -100,8 +100,20 @@ paths from the merge's ``awake`` register, 13 pins over the 0.9 ns slew limit on
 ``scan_mode`` net and a tie-high net, and 12 APB inputs that no register reads. The ECO stage
 (``flow/stages/eco.tcl``) read that run's parasitics, saw the same -0.082 ns, repaired limits
 with ``scan_en`` and ``scan_mode`` let free and then setup and hold, and routed 812 nets again.
-The unread inputs were listed with their reason. The second whole run's slack group passed all
-48 items.
+The unread inputs were listed with their reason. The second whole run, on the final layout,
+passed 25 groups (slack with all 48 items, clocks, ir, power, mutants, gatesim, equiv and rtl
+among them) and failed electrical on one net::
+
+    FAIL  electrical   17 of 19 items passed
+            fail slew/func/slow_1p08V_125C: 6 pins over; worst _3935__tree3_10/A 1.089 ns (at most 0.9)
+    PASS  slack        48 of 48 items passed
+    PASS  mutants      2 of 2 items passed
+
+That net is a tie-high cell's buffer tree to the reset pins of 4,830 registers that have no
+reset, which never switches and which limit repair leaves alone. The run's DRC was still
+running its flat decks after about two hours, one thread each on the whole die, and was
+stopped before the work was landed, so the top's DRC, LVS, levels, goals and record are not
+judged on the final GDS.
 
 Still open
 ----------

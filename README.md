@@ -14,8 +14,10 @@ with 16 two-port SRAM macros in all.
 
 **Status: not signed off.** Both levels are routed to GDS on the final RTL.
 The partition's whole sign-off run ends SIGNOFF OPEN on its line-rate goal
-alone, and the top's whole run had not finished its DRC and LVS at this
-commit. What is open stands in `signoff/pending` and in the last column below.
+alone. The top's whole run on its final layout passed 25 groups and failed
+one (electrical, on a tie-high net), but its DRC was still running after
+about two hours and was stopped, so DRC, LVS, levels, goals and the record
+of the top are not judged on the final GDS. What is open stands in `signoff/pending` and in the last column below.
 RTL freeze is declared at commit 6cb68d1 (see below). The layouts were built
 by the flow of commit 2fa8055 and the top's ECO of commit 3c6bf83, and the
 figures below come from those layouts and the sign-off runs on them unless a
@@ -30,17 +32,18 @@ row names another run.
 | Release latency less the link's offset | at most 9 cycles | 8 cycles | bench `+test=workload` | met |
 | Testbench | every run passes | 12 of 12 runs at both levels | sign-off `bench` | met |
 | Coverage, lines and branches | sign-off's bars | passes at both levels | sign-off `coverage` | met |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | partition 27 of 30 and 18 of 20; top passes | sign-off `mutants` | met |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | partition 27 of 30 and 18 of 20; top 27 of 30 and 15 of 20 | sign-off `mutants` | met |
 | Setup and hold, slow and fast corners, both modes | no negative slack | partition +0.225 ns setup, +0.094 ns hold; top passes all 48 items after its ECO | sign-off `slack` | met |
 | Flat timing across the hierarchy | no negative slack | -0.141 ns in func at the slow corner on four paths from `scan_in` ports into partitions 2 and 3; every other mode and corner positive, hold +0.072 ns | `make check-flat` | open |
 | Insertion delay through the hierarchy | at most 5.1 ns | 3.149 ns | `make check-clock` | met |
 | Clock skew through the hierarchy, SRAM pins included | at most 0.7 ns | 0.766 ns | `make check-clock` | open |
 | Clock slew | at most 0.4 ns | 0.299 ns | `make check-clock` | met |
 | Trunk on Metal4 and Metal5 at double width | every segment | 13 of 144 segments off the rule (`runs/trunk_segments.rpt`) | `make check-clock` | open |
+| Antennas at the partitions' edges | none | 0 with the kit's deck and no diode credit, on the merged top GDS | `runs/top_route.rst` | met |
 | Idle power against full-load cell power | at most 15% | 8.45% (7.57 mW against 89.63 mW, routed, extracted) | `make check-power`, `runs/idle_power.rst` | met |
-| Static IR drop per level | 1.5% | passes at both levels | sign-off `ir` | met |
+| Static IR drop per level | 1.5% | partition 0.07%; top passes | sign-off `ir` | met |
 | Slew, capacitance, fanout | the grade's limits | partition passes; top: 6 pins of a tie-high net at 1.089 ns against 0.9 ns | sign-off `electrical` | open at the top |
-| DRC and LVS | clean | partition: 0 DRC violations, LVS 11 of 11; top: not finished in its whole run at this commit | sign-off `drc`, `lvs` | met in the partition, open at the top |
+| DRC and LVS | clean | partition: 0 DRC violations, LVS 11 of 11; top: DRC stopped unfinished after about two hours, LVS not reported | sign-off `drc`, `lvs` | met in the partition, not judged at the top |
 | Four-state simulation, control outputs after reset | none unknown | 0 of 26 unknown | `make check-fourstate` | met |
 | Scan shift through every chain | every chain | 4 + 20 chains | `make check-scan` | met |
 | Flat utilization and outline | 52%, about 5:3 | 52.5%, 3,760 x 2,254 um (1.668:1) | `make flow-check-tpg` | met |
@@ -59,6 +62,12 @@ The grade set-up's table of tightened limits against the kit's values is in
 one direction, and the root-level gates that they name would stop a disabled
 link's specified behaviour (plan, sections Ordering, credit and skew, and
 Clocks; design review rows 19 and 25).
+
+CI (`make ci`) passed all six steps in 19.8 minutes in a clean clone with an
+empty HOME at commit f925baf. The project's checks were seen to fail on bad
+inputs (`make check-cases`) in earlier work; that set was not run again on
+the final layouts, and the power check's guard against a negative power
+group, added since, has not been seen to fail on a bad input.
 
 ## RTL freeze
 
