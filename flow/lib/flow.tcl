@@ -234,6 +234,107 @@ proc flow_buffer_tree {net master fanout} {
   return [list $level $buffers]
 }
 
+# Buffers fed by a tie cell's net, directly or through other such buffers, are removed and
+# their loads moved onto that net; returns the number removed
+proc flow_tie_absorb_buffers {net} {
+  set removed 0
+  set again 1
+  while {$again} {
+    set again 0
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        continue
+      }
+      set output [[$inst findITerm X] getNet]
+      if {$output eq "NULL" || [llength [$output getBTerms]] > 0} {
+        continue
+      }
+      foreach load [$output getITerms] {
+        if {[$load isInputSignal]} {
+          $load disconnect
+          $load connect $net
+        }
+      }
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
+      incr removed
+      set again 1
+      break
+    }
+  }
+  return $removed
+}
+
+# A tie cell whose net reaches many pins (the reset pins of registers without a reset) is
+# copied, one copy of the same cell for each group of loads and placed among them. A tie
+# output has no timing arc, so a buffer tree below it is sized as if it never switched and can
+# drive long wires far beyond the slew limit; local tie cells need no buffers.
+proc flow_split_tie_nets {fanout} {
+  set block [ord::get_db_block]
+  set ties {}
+  foreach inst [$block getInsts] {
+    if {[string match sg13g2_tie* [[$inst getMaster] getName]]} {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+          lappend ties [list [$inst getName] [[$iterm getMTerm] getName] [[$iterm getNet] getName]]
+        }
+      }
+    }
+  }
+  set copies 0
+  set split 0
+  set absorbed 0
+  foreach tie $ties {
+    lassign $tie driver_name output net_name
+    set net [$block findNet $net_name]
+    set driver [$block findInst $driver_name]
+    if {$net eq "NULL" || $driver eq "NULL"} {
+      continue
+    }
+    # Buffers below the tie cell go, and their loads join its net
+    incr absorbed [flow_tie_absorb_buffers $net]
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        set box [[$iterm getInst] getBBox]
+        lappend loads [list $iterm [$box xCenter] [$box yCenter]]
+      }
+    }
+    if {[llength $loads] <= $fanout} {
+      continue
+    }
+    set master [$driver getMaster]
+    set base [string map {/ _ . _ [ _ ] _} $net_name]
+    set index 0
+    foreach group [flow_tree_groups $loads $fanout] {
+      incr index
+      set inst [odb::dbInst_create $block $master "${base}_tie_$index"]
+      set branch [odb::dbNet_create $block "${base}_tie_$index"]
+      set sum_x 0
+      set sum_y 0
+      foreach load $group {
+        lassign $load iterm x y
+        $iterm disconnect
+        $iterm connect $branch
+        incr sum_x $x
+        incr sum_y $y
+      }
+      $inst setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+      $inst setPlacementStatus PLACED
+      [$inst findITerm $output] connect $branch
+      incr copies
+    }
+    incr split
+    # The first tie cell stays only where a port still takes its value
+    if {[llength [$net getBTerms]] == 0} {
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $net
+    }
+  }
+  puts "detail: $absorbed buffers below tie cells removed, $split tie nets split into $copies tie cells of at most $fanout loads"
+}
+
 # Nets that reach many reset or scan-enable pins of flops
 proc flow_tree_nets {pins minimum} {
   set nets {}

@@ -21,7 +21,9 @@ buffer_ports
 
 # Resets and scan_en reach thousands of flops. Repair alone strings their buffers into long
 # chains that miss recovery, so each gets a balanced tree, and repair may only add repeaters
-# to it before the tree is held.
+# to it before the tree is held. The tie cells of registers without a reset are copied beside
+# their loads instead, since a tree below a tie cell is sized as a constant net.
+flow_split_tie_nets $tree_fanout
 set roots [flow_tree_nets {RESET_B SCE} $tree_minimum_loads]
 foreach net $roots {
   lassign [flow_buffer_tree $net $tree_buffer $tree_fanout] levels buffers
