@@ -30,6 +30,44 @@ foreach net [$block getNets] {
 }
 global_route -start_incremental
 
+# A clock net over the capacitance limit on sign-off's parasitics, pins included, gives the
+# farther half of its loads a buffer of the driver's size, halfway from the driver to their
+# middle, since a net of two loads can have its whole wire on the way to the far one. The
+# flow's own split runs on its own extraction, which reads lower, and its last round is not
+# extracted again.
+set clock_split_limit 0.228
+set split 0
+foreach net [lindex [flow_clock_network $clock_pin] 0] {
+  set driver [$net getFirstOutput]
+  if {[$net isDoNotTouch] || $driver eq "NULL" || [[$driver getInst] isDoNotTouch]} {
+    continue
+  }
+  set master [[[$driver getInst] getMaster] getName]
+  if {![string match sg13g2_buf_* $master] || [get_property [get_nets [$net getName]] capacitance] <= $clock_split_limit} {
+    continue
+  }
+  lassign [$driver getAvgXY] found driver_x driver_y
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend loads [list [flow_pin_name $iterm] [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $x $y]
+    }
+  }
+  set far [lrange [lsort -integer -index 1 $loads] [expr {[llength $loads] / 2}] end]
+  set sum_x 0
+  set sum_y 0
+  foreach load $far {
+    incr sum_x [lindex $load 2]
+    incr sum_y [lindex $load 3]
+  }
+  insert_buffer -load_pins [lmap load $far {get_pins [lindex $load 0]}] -buffer_cell $master \
+    -location [list [expr {($driver_x + $sum_x / [llength $far]) / 2000.0}] [expr {($driver_y + $sum_y / [llength $far]) / 2000.0}]] \
+    -buffer_name clock_eco_split -net_name clock_eco_split
+  incr split
+}
+puts "eco: $split clock nets over [format %.3f $clock_split_limit] pF split"
+
 # Limits on the nets that case analysis holds still in every mode (scan_en and scan_mode),
 # which sign-off reads too
 foreach port $eco_free_ports {
