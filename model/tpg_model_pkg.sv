@@ -472,9 +472,4 @@ package tpg_model_pkg;
     return 4.0 * MAX_BYTES / (MAX_FRAME_SLOTS * LINE_WORD_CYCLES) * 1000.0 / core_period_ns;
   endfunction
 
-  // Transmit time by which the merge orders a frame without a good time set
-  function automatic longint spoiled_time(longint sof_take, longint latency);
-    return sof_take - latency;
-  endfunction
-
 endpackage

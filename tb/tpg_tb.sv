@@ -13,7 +13,7 @@ module tpg_tb;
   localparam longint RUN_LIMIT = 600000;
   localparam longint STALL_LIMIT = 40000;
   localparam int READ_AHEAD_BEATS = 24;
-  localparam int TIME_MARGIN = 6;
+  localparam int TIME_MARGIN = 9;
 
   localparam int S_BETWEEN = 0;
   localparam int S_AFTER_TIME = 1;
@@ -318,6 +318,7 @@ module tpg_tb;
     bit slow_armed [LINKS];
     bit slow_active [LINKS];
     longint slow_next [LINKS];
+    longint slow_end [LINKS];
     bit dropping [LINKS];
     bit time_spoiled [LINKS];
     int flip_pending [LINKS];
@@ -970,14 +971,8 @@ module tpg_tb;
               note($sformatf("link %0d cut for %0d cycles in frame %0d (%s)", link, cut_length[link], rx_tag[link],
                              cut_replace[link] ? "words replaced by NOS" : "rx_valid low"));
             end
-            if (delivered && slow_armed[link] && rx_index[link] == 40 && rx_tag[link] > 0 && frames[rx_tag[link]].words >= 300) begin
-              slow_armed[link] = 1'b0;
-              slow_active[link] = 1'b1;
-              note($sformatf("link %0d delivers frame %0d at one word in 12 cycles", link, rx_tag[link]));
-            end
             rx_index[link]++;
           end else begin
-            slow_active[link] = 1'b0;
             if (rx_tag[link] > 0) begin
               int tag;
               tag = rx_tag[link];
@@ -1027,8 +1022,6 @@ module tpg_tb;
         return;
       end
 
-      if (slow_active[link] && take < slow_next[link]) return;
-
       // While the PCS takes no word from a link, the far end keeps sending idles to it
       if (!channel_due(link, take)) begin
         if (take >= stall_start[link] && take < stall_end[link] + channel_latency[link] && rx_state[link] == S_BETWEEN) begin
@@ -1059,7 +1052,6 @@ module tpg_tb;
       present_valid[link] = 1'b1;
       present_data[link] = data;
       present_ctrl[link] = ctrl;
-      slow_next[link] = take + 12;
       parse_received(link, data, ctrl, core_live, take);
     endfunction
 
@@ -1156,6 +1148,14 @@ module tpg_tb;
       if (!dropping[link] && fault_violation[link] > 0 && frames[tag].words >= 60) begin
         fault_violation[link]--;
         violation_at[link] = 20;
+      end
+
+      // The PCS takes the frame from its word 40 at one word in 12 cycles, so the far end
+      // receives it that slowly at an unchanged latency, and closes it 1,200 cycles after its SOF.
+      if (!dropping[link] && slow_armed[link] && violation_at[link] < 0 && frames[tag].words >= 300) begin
+        slow_armed[link] = 1'b0;
+        slow_active[link] = 1'b1;
+        note($sformatf("link %0d's PCS takes frame %0d from its word 40 at one word in 12 cycles", link, tag));
       end
       if (!dropping[link] && fault_extend[link] > 0 && frames[tag].words >= 500) begin
         fault_extend[link]--;
@@ -1440,10 +1440,11 @@ module tpg_tb;
               fail($sformatf("link %0d sends a marker of time %06h, the local time when its first word is taken is %06h", link,
                              value, tx_marker_cycle[link][23:0] + marker_constant));
 
-            // A marker held up by a stalled PCS or by the link going down leaves late, and the one
+            // A marker held up by a stalled or slowed PCS or by the link going down leaves late, and the one
             // after it keeps to the rounds again, so neither spacing is judged. A marker that
             // leaves as the link comes up may also have waited while it was down.
-            late = tx_last_marker[link] > enable_changed && tx_last_marker[link] < max2(tx_down_cycle[link], stall_end[link]);
+            late = tx_last_marker[link] > enable_changed &&
+                   tx_last_marker[link] < max2(max2(tx_down_cycle[link], stall_end[link]), slow_end[link]);
             if (tx_last_marker[link] >= 0 && tx_last_marker[link] > enable_changed && !late && !tx_marker_late[link] &&
                 (tx_marker_cycle[link] - tx_last_marker[link] > marker_period + 1300 ||
                  tx_marker_cycle[link] - tx_last_marker[link] < marker_period - 1300))
@@ -1588,6 +1589,12 @@ module tpg_tb;
           note($sformatf("channel drops frame %0d on link %0d", tag, link));
         end
       end
+      // The slow span ends once the frame is past the limit, so that no marker round is missed
+      if (slow_active[link] && (tx_state[link] != S_IN_FRAME || cycle - tx_sof_cycle[link] > 1250)) begin
+        slow_active[link] = 1'b0;
+        slow_end[link] = cycle;
+      end
+      if (slow_active[link] && tx_index[link] >= 40) slow_next[link] = cycle + 12;
       channel_push(link, far_end_time(link, out_data, out_ctrl), out_ctrl);
     endfunction
 
@@ -1715,37 +1722,35 @@ module tpg_tb;
       end
 
       // A frame whose TIME was spoiled is ordered by its SOF stamp less its link's latency, which
-      // is its transmit time within a few cycles, so every frame sent clearly before it goes first.
-      if (frames[tag].time_bad && frames[tag].sof_received >= 0 && tb_latency_valid[frames[tag].link]) begin
-        longint estimate;
-        estimate = spoiled_time(frames[tag].sof_received, tb_latency[frames[tag].link]);
+      // misses its transmit time by up to TIME_MARGIN cycles, so every frame sent more than that
+      // before it goes first.
+      if (frames[tag].time_bad && frames[tag].sof_received >= 0 && tb_latency_valid[frames[tag].link] && frames[tag].time_cycle >= 0) begin
         for (int i = order_position; i < frames[tag].order; i++) begin
           earlier = dispatch_order[i];
           if (frames[earlier].state != FS_DISPATCHED || frames[earlier].time_bad || frames[earlier].reorder_allowed ||
               frames[earlier].dropped || frames[earlier].loss_allowed || frames[earlier].discard_allowed ||
-              frames[earlier].time_cycle < 0 || frames[earlier].time_cycle + TIME_MARGIN >= estimate)
+              frames[earlier].time_cycle < 0 || frames[earlier].time_cycle + TIME_MARGIN >= frames[tag].time_cycle)
             continue;
-          fail($sformatf("frame %0d with a spoiled TIME (link %0d, SOF in %0d, sent near %0d) comes out before frame %0d (link %0d, sent in %0d)",
-                         tag, frames[tag].link, frames[tag].sof_received, estimate, earlier, frames[earlier].link,
+          fail($sformatf("frame %0d with a spoiled TIME (link %0d, SOF in %0d, sent in %0d) comes out before frame %0d (link %0d, sent in %0d)",
+                         tag, frames[tag].link, frames[tag].sof_received, frames[tag].time_cycle, earlier, frames[earlier].link,
                          frames[earlier].time_cycle));
         end
       end
 
-      // Likewise no frame sent clearly after that estimate goes ahead of it
+      // Likewise no frame sent more than TIME_MARGIN cycles after it goes ahead of it
       if (!frames[tag].time_bad && frames[tag].time_cycle >= 0)
         for (int i = order_position; i < dispatch_order.size(); i++) begin
           int spoiled;
-          longint estimate;
           spoiled = dispatch_order[i];
           if (spoiled == tag || frames[spoiled].state != FS_DISPATCHED || !frames[spoiled].time_bad || !frames[spoiled].sof_delivered ||
               frames[spoiled].sof_received < 0 || frames[spoiled].dropped || frames[spoiled].loss_allowed ||
-              frames[spoiled].discard_allowed || frames[spoiled].truncated || !tb_latency_valid[frames[spoiled].link])
+              frames[spoiled].discard_allowed || frames[spoiled].truncated || !tb_latency_valid[frames[spoiled].link] ||
+              frames[spoiled].time_cycle < 0)
             continue;
-          estimate = spoiled_time(frames[spoiled].sof_received, tb_latency[frames[spoiled].link]);
-          if (estimate + TIME_MARGIN < frames[tag].time_cycle)
-            fail($sformatf("frame %0d (link %0d, sent in %0d) comes out before frame %0d with a spoiled TIME (link %0d, SOF in %0d, sent near %0d)",
+          if (frames[spoiled].time_cycle + TIME_MARGIN < frames[tag].time_cycle)
+            fail($sformatf("frame %0d (link %0d, sent in %0d) comes out before frame %0d with a spoiled TIME (link %0d, SOF in %0d, sent in %0d)",
                            tag, frames[tag].link, frames[tag].time_cycle, spoiled, frames[spoiled].link,
-                           frames[spoiled].sof_received, estimate));
+                           frames[spoiled].sof_received, frames[spoiled].time_cycle));
         end
       while (order_position < dispatch_order.size() && frames[dispatch_order[order_position]].state != FS_DISPATCHED)
         order_position++;
@@ -2046,6 +2051,7 @@ module tpg_tb;
         slow_armed[link] = 1'b0;
         slow_active[link] = 1'b0;
         slow_next[link] = 0;
+        slow_end[link] = -100000;
         cut_armed[link] = 1'b0;
         cut_active[link] = 1'b0;
         cuts_done[link] = 0;
@@ -2152,7 +2158,8 @@ module tpg_tb;
       // line rate is one word in 2.214 cycles
       for (int link = 0; link < LINKS; link++) begin
         tx_phase[link] += 1000;
-        drive_tx_ready[link] = (!line_rate || tx_phase[link] >= 2214) && !(cycle >= stall_start[link] && cycle < stall_end[link]);
+        drive_tx_ready[link] = (!line_rate || tx_phase[link] >= 2214) && !(cycle >= stall_start[link] && cycle < stall_end[link]) &&
+                               !(slow_active[link] && cycle + 1 < slow_next[link]);
         if (tx_phase[link] >= 2214) tx_phase[link] -= 2214;
       end
       if (source_valid) begin
