@@ -213,6 +213,7 @@ module tpg_tb;
     int apb_responses = 0;
 
     longint cycle = 0;
+    longint apb_cycle = 0;
 
     // A reset that is asserted from the start acts only at its clock's edges, and flops behind
     // a reset synchronizer or a clock gate take it an edge later. From a random start a domain's
@@ -268,7 +269,7 @@ module tpg_tb;
     bit previous_stalled = 1'b0;
     logic [63:0] previous_data;
     logic [10:0] previous_flags;
-    int outputs_after_hold = 0;
+    int outputs_after_hold [LINKS];
     longint hold_released = -1;
 
     // channel
@@ -366,6 +367,7 @@ module tpg_tb;
 
     // TIME order across the links, in dispatch order
     int sof_next = 0;
+    longint last_time_cycle = -1;
     longint link_down_cycle = -100000;
     int sent_total = 0;
     int skipped_total = 0;
@@ -605,9 +607,24 @@ module tpg_tb;
       return random_range(P_ZERO, P_ALTERNATE);
     endfunction
 
+    // The order in which a call's arguments are evaluated is not defined, so the draws of a
+    // frame are made one by one here and every simulator gives the same frames.
+    function int random_frame(int words, int abort_percent, bit any_pattern);
+      int sof;
+      int eof;
+      int pattern;
+      sof = random_range(0, 7);
+      eof = random_eof(abort_percent);
+      pattern = any_pattern ? random_pattern() : P_RANDOM;
+      return new_frame(words, sof, eof, pattern);
+    endfunction
+
     function void queue_frames(int count, int low, int high, int abort_percent);
-      for (int i = 0; i < count; i++)
-        source_queue.push_back(new_frame(random_words(low, high), random_range(0, 7), random_eof(abort_percent), random_pattern()));
+      for (int i = 0; i < count; i++) begin
+        int words;
+        words = random_words(low, high);
+        source_queue.push_back(random_frame(words, abort_percent, 1'b1));
+      end
     endfunction
 
     function void resolve(int tag, int state);
@@ -1168,6 +1185,15 @@ module tpg_tb;
       end
     endfunction
 
+    // The turn of the oldest frame still waiting for its TIME: the later of the last TIME taken
+    // and its dispatch
+    function longint waiting_turn();
+      for (int i = sof_next; i < dispatch_order.size(); i++)
+        if (!frames[dispatch_order[i]].transmitted && !frames[dispatch_order[i]].skipped)
+          return max2(last_time_cycle, frames[dispatch_order[i]].dispatched);
+      return cycle;
+    endfunction
+
     // The frame whose TIME a link sends now: the oldest one in dispatch order that has not sent
     // its TIME, after those whose TIME other links have just sent
     function int sending_next(int link);
@@ -1395,6 +1421,7 @@ module tpg_tb;
               tx_state[link] = S_AFTER_TIME;
               tx_time[link] = data[15:0];
               tx_time_cycle[link] = cycle;
+              last_time_cycle = cycle;
               if (fault_bad_sof[link] > 0) begin
                 int tag;
                 tag = sending_next(link);
@@ -1755,12 +1782,13 @@ module tpg_tb;
       while (order_position < dispatch_order.size() && frames[dispatch_order[order_position]].state != FS_DISPATCHED)
         order_position++;
 
-      // hold time
-      if (hold_released >= 0 && outputs_after_hold >= 3 && frames[tag].sof_received >= 0 &&
+      // hold time, once the three frames of the link that may have been granted before the
+      // release have come out
+      if (hold_released >= 0 && frames[tag].link >= 0 && outputs_after_hold[frames[tag].link] >= 3 && frames[tag].sof_received >= 0 &&
           cycle - frames[tag].sof_received > hold_time + 100)
         fail($sformatf("frame %0d comes out %0d cycles after its SOF, HOLD_TIME is %0d", tag,
                        cycle - frames[tag].sof_received, hold_time));
-      if (hold_released >= 0) outputs_after_hold++;
+      if (hold_released >= 0 && frames[tag].link >= 0) outputs_after_hold[frames[tag].link]++;
 
       // release latency
       if (latency_checks && formed_cycle >= 0 && frames[tag].dispatched > formed_cycle && !forming &&
@@ -2151,9 +2179,11 @@ module tpg_tb;
         stop = 1'b1;
       end
 
-      // A TIME word that the PCS has not taken for 1,300 cycles takes its link down
+      // A TIME word not taken within 1,300 cycles of its frame's turn takes its link down. The
+      // turn can come before the PCS stalls, while the link still sends its previous frame.
       for (int link = 0; link < LINKS; link++)
-        if (cycle >= stall_start[link] + 1300 && cycle < stall_end[link]) link_down_cycle = cycle;
+        if (cycle >= stall_start[link] && cycle < stall_end[link] &&
+            (cycle >= stall_start[link] + 1300 || cycle >= waiting_turn() + 1300)) link_down_cycle = cycle;
 
       // line rate is one word in 2.214 cycles
       for (int link = 0; link < LINKS; link++) begin
@@ -2174,7 +2204,8 @@ module tpg_tb;
         if (!drive_sw_in_first) drive_sw_in_sof = 3'(cycle * 5 + 3);
         if (!drive_sw_in_last) drive_sw_in_eof = 3'(cycle * 3 + 1);
       end else begin
-        drive_sw_in_data = {random_word(), random_word()};
+        drive_sw_in_data[63:32] = random_word();
+        drive_sw_in_data[31:0] = random_word();
         drive_sw_in_first = random_word() % 2 == 0;
         drive_sw_in_last = random_word() % 2 == 0;
         drive_sw_in_half = random_word() % 2 == 0;
@@ -2192,7 +2223,7 @@ module tpg_tb;
       apb_request_strobe = strobe;
       apb_requests++;
       ticket = apb_requests;
-      while (apb_responses < ticket) @(apb_edge);
+      while (apb_responses < ticket) next_apb_edge();
       rdata = apb_response_data;
       error = apb_response_error;
       aborted = apb_response_aborted;
@@ -2260,8 +2291,23 @@ module tpg_tb;
 
     // test steps
 
+    // The two-state simulator lets a wait on an event of this class return at once when the
+    // event fired earlier while no process waited on it. Every wait for an edge therefore also
+    // needs the edge's count to move, so that both simulators resume at the same edge.
+    task next_core_edge();
+      longint start;
+      start = cycle;
+      do @(core_edge); while (cycle == start);
+    endtask
+
+    task next_apb_edge();
+      longint start;
+      start = apb_cycle;
+      do @(apb_edge); while (apb_cycle == start);
+    endtask
+
     task wait_cycles(int count);
-      repeat (count) @(core_edge);
+      repeat (count) next_core_edge();
     endtask
 
     task set_links(bit rate_limited, int latency0, int latency1, int latency2, int latency3);
@@ -2280,13 +2326,13 @@ module tpg_tb;
 
     task power_on();
       set_resets(1'b0, 1'b0);
-      repeat (4) @(apb_edge);
+      repeat (4) next_apb_edge();
       set_resets(core_reset_drive, 1'b1);
-      @(core_edge);
+      next_core_edge();
       #(core_period_ns * 0.4);
       set_resets(1'b1, apb_reset_drive);
       wait_cycles(4);
-      repeat (4) @(apb_edge);
+      repeat (4) next_apb_edge();
     endtask
 
     task read_status(output logic [31:0] value);
@@ -2600,7 +2646,7 @@ module tpg_tb;
           note("minimum frames across the wrap of the time set");
           source_gap_min = 1;
           source_gap_max = 1;
-          for (int i = 0; i < 8; i++) source_queue.push_back(new_frame(MIN_WORDS, random_range(0, 7), random_eof(0), P_RANDOM));
+          for (int i = 0; i < 8; i++) source_queue.push_back(random_frame(MIN_WORDS, 0, 1'b0));
           drain(20000);
           check_counters("time set wrap");
         end else note($sformatf("the time set wraps %0d cycles from here, too far for this run", wait_for));
@@ -2622,8 +2668,8 @@ module tpg_tb;
       strict_release = 1'b1;
       source_gap_min = 350;
       source_gap_max = 350;
-      for (int i = 0; i < 8; i++) source_queue.push_back(new_frame(MIN_WORDS, random_range(0, 7), random_eof(0), P_RANDOM));
-      for (int i = 0; i < 4; i++) source_queue.push_back(new_frame(16, random_range(0, 7), random_eof(0), P_RANDOM));
+      for (int i = 0; i < 8; i++) source_queue.push_back(random_frame(MIN_WORDS, 0, 1'b0));
+      for (int i = 0; i < 4; i++) source_queue.push_back(random_frame(16, 0, 1'b0));
       drain(40000);
       strict_release = 1'b0;
 
@@ -2631,12 +2677,12 @@ module tpg_tb;
       source_gap_min = 0;
       source_gap_max = 0;
       first = dispatch_order.size();
-      for (int i = 0; i < 400; i++) source_queue.push_back(new_frame(MIN_WORDS, random_range(0, 7), random_eof(0), random_pattern()));
-      while (!(dispatch_order.size() >= first + 100)) @(core_edge);
+      for (int i = 0; i < 400; i++) source_queue.push_back(random_frame(MIN_WORDS, 0, 1'b1));
+      while (!(dispatch_order.size() >= first + 100)) next_core_edge();
       window_start = cycle;
       for (int link = 0; link < LINKS; link++) sent_start[link] = tx_frames[link];
       gap_check = 1'b1;
-      while (!(dispatch_order.size() >= first + 360)) @(core_edge);
+      while (!(dispatch_order.size() >= first + 360)) next_core_edge();
       gap_check = 1'b0;
       window_end = cycle;
       for (int link = 0; link < LINKS; link++) begin
@@ -2652,11 +2698,11 @@ module tpg_tb;
 
       // maximum frames in both directions of every link
       first = dispatch_order.size();
-      for (int i = 0; i < 32; i++) source_queue.push_back(new_frame(MAX_WORDS, random_range(0, 7), random_eof(0), P_RANDOM));
-      while (!(dispatch_order.size() >= first + 8)) @(core_edge);
+      for (int i = 0; i < 32; i++) source_queue.push_back(random_frame(MAX_WORDS, 0, 1'b0));
+      while (!(dispatch_order.size() >= first + 8)) next_core_edge();
       window_start = cycle;
       for (int link = 0; link < LINKS; link++) sent_start[link] = tx_frames[link];
-      while (!(dispatch_order.size() >= first + 28)) @(core_edge);
+      while (!(dispatch_order.size() >= first + 28)) next_core_edge();
       window_end = cycle;
       for (int link = 0; link < LINKS; link++) begin
         real rate;
@@ -2685,7 +2731,7 @@ module tpg_tb;
       source_gap_max = 3;
       first_order = dispatch_order.size();
       queue_frames(12, MIN_WORDS, 30, 0);
-      while (!(dispatch_order.size() >= first_order + 12)) @(core_edge);
+      while (!(dispatch_order.size() >= first_order + 12)) next_core_edge();
       wait_cycles(600);
       for (int i = first_order; i < first_order + 12; i++)
         if (!frames[dispatch_order[i]].eof_delivered) fail($sformatf("frame %0d did not reach link 1's receiver during the hold-off", dispatch_order[i]));
@@ -2712,7 +2758,7 @@ module tpg_tb;
       begin
         int refill [3];
         for (int i = 0; i < 3; i++) begin
-          refill[i] = new_frame(16, random_range(0, 7), random_eof(0), P_RANDOM);
+          refill[i] = random_frame(16, 0, 1'b0);
           source_queue.push_back(refill[i]);
         end
         sink_hold_tag = refill[1];
@@ -2734,7 +2780,7 @@ module tpg_tb;
       source_gap_max = 20;
       first_order = dispatch_order.size();
       queue_frames(60, MIN_WORDS, MAX_WORDS, 0);
-      while (!(dispatch_order.size() >= first_order + 40)) @(core_edge);
+      while (!(dispatch_order.size() >= first_order + 40)) next_core_edge();
       sink_hold = 1'b1;
       wait_cycles(1500);
       sink_hold = 1'b0;
@@ -2798,7 +2844,7 @@ module tpg_tb;
       source_gap_min = 0;
       source_gap_max = 20;
       queue_frames(30, MIN_WORDS, MAX_WORDS, 0);
-      while (!(dispatch_order.size() >= 20)) @(core_edge);
+      while (!(dispatch_order.size() >= 20)) next_core_edge();
 
       // link 1 goes quiet in the middle of a frame
       cut_armed[1] = 1'b1;
@@ -2807,9 +2853,9 @@ module tpg_tb;
       cut_at_word[1] = 40;
       first = dispatch_order.size();
       queue_frames(20, 150, MAX_WORDS, 0);
-      while (!(cuts_done[1] > 0)) @(core_edge);
+      while (!(cuts_done[1] > 0)) next_core_edge();
       for (int i = first; i < dispatch_order.size(); i++) frames[dispatch_order[i]].loss_allowed = 1'b1;
-      while (!(!cut_active[1])) @(core_edge);
+      while (!(!cut_active[1])) next_core_edge();
       for (int i = first; i < dispatch_order.size(); i++) frames[dispatch_order[i]].loss_allowed = 1'b1;
       wait_status(status_formed(4'hF), 32'h0001_0FFF, 4 * marker_period + 4000, "link 1 back after the cut");
 
@@ -2821,9 +2867,9 @@ module tpg_tb;
       cut_at_word[2] = 40;
       first = dispatch_order.size();
       queue_frames(20, 150, MAX_WORDS, 0);
-      while (!(cuts_done[2] > 0)) @(core_edge);
+      while (!(cuts_done[2] > 0)) next_core_edge();
       for (int i = first; i < dispatch_order.size(); i++) frames[dispatch_order[i]].loss_allowed = 1'b1;
-      while (!(!cut_active[2])) @(core_edge);
+      while (!(!cut_active[2])) next_core_edge();
       for (int i = first; i < dispatch_order.size(); i++) frames[dispatch_order[i]].loss_allowed = 1'b1;
       wait_status(status_formed(4'hF), 32'h0001_0FFF, 4 * marker_period + 4000, "link 2 back after NOS");
       queue_frames(30, MIN_WORDS, 300, 0);
@@ -2838,7 +2884,7 @@ module tpg_tb;
       source_gap_max = 10;
       queue_frames(120, MIN_WORDS, 60, 0);
       first = dispatch_order.size();
-      while (!(tx_state[3] == S_BETWEEN && tx_gap[3] == 1)) @(core_edge);
+      while (!(tx_state[3] == S_BETWEEN && tx_gap[3] == 1)) next_core_edge();
       begin
         int others;
         int dropped;
@@ -2937,7 +2983,7 @@ module tpg_tb;
       // a bad marker in the running trunk leaves the member alone
       fault_bad_marker[0] = 1;
       queue_frames(60, MIN_WORDS, 200, 0);
-      while (!(fault_bad_marker[0] == 0)) @(core_edge);
+      while (!(fault_bad_marker[0] == 0)) next_core_edge();
       wait_cycles(200);
       wait_status(status_formed(4'hF), 32'h0001_0FFF, 10, "after one bad marker");
       drain(300000);
@@ -3005,13 +3051,13 @@ module tpg_tb;
 
       // an R_RDY lost while link 0 holds two frames, with no traffic after it
       sink_hold = 1'b1;
-      for (int i = 0; i < 8; i++) source_queue.push_back(new_frame(MIN_WORDS, random_range(0, 7), random_eof(0), P_RANDOM));
+      for (int i = 0; i < 8; i++) source_queue.push_back(random_frame(MIN_WORDS, 0, 1'b0));
       wait_cycles(600);
       fault_drop_rrdy[0] = 1;
       sink_hold = 1'b0;
       drain(20000);
       sink_hold = 1'b1;
-      for (int i = 0; i < 200; i++) source_queue.push_back(new_frame(MIN_WORDS, random_range(0, 7), random_eof(0), random_pattern()));
+      for (int i = 0; i < 200; i++) source_queue.push_back(random_frame(MIN_WORDS, 0, 1'b1));
       check_credit_stall("frame credit after an R_RDY lost with the buffer emptied", BB_CREDIT);
       sink_hold = 1'b0;
       drain(100000);
@@ -3022,8 +3068,8 @@ module tpg_tb;
       fault_bad_sof[1] = 1;
       for (int burst = 0; burst < 8 && fault_bad_sof[1] > 0; burst++) begin
         sink_hold = 1'b1;
-        for (int i = 0; i < 6; i++) source_queue.push_back(new_frame(MIN_WORDS, random_range(0, 7), random_eof(0), P_RANDOM));
-        source_queue.push_back(new_frame(MAX_WORDS, random_range(0, 7), random_eof(0), P_RANDOM));
+        for (int i = 0; i < 6; i++) source_queue.push_back(random_frame(MIN_WORDS, 0, 1'b0));
+        source_queue.push_back(random_frame(MAX_WORDS, 0, 1'b0));
         wait_cycles(2500);
         sink_hold = 1'b0;
         drain(30000);
@@ -3036,7 +3082,7 @@ module tpg_tb;
       begin
         int sent_before;
         sent_before = tx_frames[1];
-        for (int i = 0; i < 8; i++) source_queue.push_back(new_frame(MAX_WORDS, random_range(0, 7), random_eof(0), P_RANDOM));
+        for (int i = 0; i < 8; i++) source_queue.push_back(random_frame(MAX_WORDS, 0, 1'b0));
         drain(60000);
         if (tx_frames[1] < sent_before + 2) fail("link 1 carries no more maximum frames after losing one");
       end
@@ -3050,14 +3096,14 @@ module tpg_tb;
 
       // frame credit runs out
       sink_hold = 1'b1;
-      for (int i = 0; i < 200; i++) source_queue.push_back(new_frame(MIN_WORDS, random_range(0, 7), random_eof(0), random_pattern()));
+      for (int i = 0; i < 200; i++) source_queue.push_back(random_frame(MIN_WORDS, 0, 1'b1));
       check_credit_stall("frame credit", BB_CREDIT);
       sink_hold = 1'b0;
       drain(100000);
 
       // byte credit runs out
       sink_hold = 1'b1;
-      for (int i = 0; i < 20; i++) source_queue.push_back(new_frame(250, random_range(0, 7), random_eof(0), P_RANDOM));
+      for (int i = 0; i < 20; i++) source_queue.push_back(random_frame(250, 0, 1'b0));
       check_credit_stall("byte credit", 2);
       sink_hold = 1'b0;
       drain(100000);
@@ -3093,7 +3139,7 @@ module tpg_tb;
 
       // all credit is back
       sink_hold = 1'b1;
-      for (int i = 0; i < 200; i++) source_queue.push_back(new_frame(MIN_WORDS, random_range(0, 7), random_eof(0), random_pattern()));
+      for (int i = 0; i < 200; i++) source_queue.push_back(random_frame(MIN_WORDS, 0, 1'b1));
       check_credit_stall("frame credit after recovery", BB_CREDIT);
       sink_hold = 1'b0;
       drain(100000);
@@ -3110,7 +3156,7 @@ module tpg_tb;
       ready_before = tx_rrdy[link];
       fault_drop_rrdy[link] = DESC_DEPTH;
       forge_ahead[link] = 100;
-      while (forge_ahead[link] > 0) @(core_edge);
+      while (forge_ahead[link] > 0) next_core_edge();
       wait_cycles(2000);
       if (tx_rrdy[link] - ready_before != DESC_DEPTH)
         fail($sformatf("link %0d sends %0d R_RDYs after a BB_SCs 100 frames ahead with an empty buffer, expected %0d", link,
@@ -3136,7 +3182,7 @@ module tpg_tb;
 
         start = cycle;
         for (int link = 0; link < LINKS; link++) begin
-          while (tx_rrdy[link] - ready_before[link] < DESC_DEPTH && cycle - start < 2000) @(core_edge);
+          while (tx_rrdy[link] - ready_before[link] < DESC_DEPTH && cycle - start < 2000) next_core_edge();
           if (tx_rrdy[link] - ready_before[link] != DESC_DEPTH) begin
             fail($sformatf("link %0d sends %0d R_RDYs after BB_SCs %0d of 96, 64 frames ahead, expected %0d", link,
                            tx_rrdy[link] - ready_before[link], round + 1, DESC_DEPTH));
@@ -3252,7 +3298,7 @@ module tpg_tb;
       int tag;
       source_gap_min = 0;
       source_gap_max = 0;
-      for (int i = 0; i < 360; i++) source_queue.push_back(new_frame(MIN_WORDS, random_range(0, 7), random_eof(0), P_RANDOM));
+      for (int i = 0; i < 360; i++) source_queue.push_back(random_frame(MIN_WORDS, 0, 1'b0));
       wait_cycles(400);
       for (int trial = 0; trial < 32; trial++) begin
         address = trial % 2 == 0 ? REG_FRAMES_IN : REG_FRAMES_OUT;
@@ -3311,7 +3357,7 @@ module tpg_tb;
           if (frames[dispatch_order[i]].link >= 0) discardable[frames[dispatch_order[i]].link]++;
         end
       hold_released = release_cycle;
-      outputs_after_hold = 0;
+      outputs_after_hold = '{default: 0};
       sink_hold = 1'b0;
       drain(100000);
       note($sformatf("%0d frames discarded after the hold-off", tally_discarded));
@@ -3343,7 +3389,7 @@ module tpg_tb;
 
       // credit is whole after the forged counts
       sink_hold = 1'b1;
-      for (int i = 0; i < 200; i++) source_queue.push_back(new_frame(MIN_WORDS, random_range(0, 7), random_eof(0), P_RANDOM));
+      for (int i = 0; i < 200; i++) source_queue.push_back(random_frame(MIN_WORDS, 0, 1'b0));
       check_credit_stall("frame credit with BB_SC_N at 0", BB_CREDIT);
       sink_hold = 1'b0;
       drain(100000);
@@ -3363,14 +3409,14 @@ module tpg_tb;
       form_trunk(4'hF, 1'b0);
       source_gap_max = 10;
       queue_frames(180, MIN_WORDS, 200, 0);
-      while (!(dispatch_order.size() >= 60)) @(core_edge);
+      while (!(dispatch_order.size() >= 60)) next_core_edge();
 
       // Core reset alone, in mid-traffic, asserted during a write. Either outcome of that write
       // is allowed, and the reset clears GUARD in both.
       fork
         apb_access(1'b1, REG_GUARD, 32'h0000_0033, 4'hF, value, error, aborted);
         begin
-          repeat (2) @(apb_edge);
+          repeat (2) next_apb_edge();
           #(apb_period_ns * 0.3);
           set_resets(1'b0, apb_reset_drive);
           note("core_rst_n asserted");
@@ -3379,7 +3425,7 @@ module tpg_tb;
       note($sformatf("a write across the start of core reset completes %s", error ? "with apb_pslverr" : "normally"));
 
       // accesses that start and end inside the reset
-      repeat (4) @(apb_edge);
+      repeat (4) next_apb_edge();
       apb_access(1'b1, REG_CTRL, 32'h0000_00F1, 4'hF, value, error, aborted);
       if (!error) fail("a write during core reset completes without apb_pslverr");
       apb_access(1'b0, REG_GUARD, '0, 4'h0, value, error, aborted);
@@ -3389,7 +3435,7 @@ module tpg_tb;
       fork
         apb_access(1'b1, REG_SKEW_TOLERANCE, 32'h0000_002A, 4'hF, value, error, aborted);
         begin
-          @(apb_edge);
+          next_apb_edge();
           #(apb_period_ns * 0.6);
           set_resets(1'b1, apb_reset_drive);
           note("core_rst_n released");
@@ -3401,7 +3447,7 @@ module tpg_tb;
       reg_expect(REG_GUARD, 32'd16, "GUARD after core reset");
 
       // a second reset, and an access within three APB cycles of the core leaving it
-      @(core_edge);
+      next_core_edge();
       #(core_period_ns * 0.3);
       set_resets(1'b0, apb_reset_drive);
       wait_cycles(6);
@@ -3409,8 +3455,8 @@ module tpg_tb;
       set_resets(1'b1, apb_reset_drive);
       fork
         begin
-          @(core_edge);
-          @(core_edge);
+          next_core_edge();
+          next_core_edge();
           apb_access(1'b1, REG_GUARD, 32'h0000_0022, 4'hF, value, error, aborted);
           if (!error) mirror_write(REG_GUARD, 32'h22);
         end
@@ -3428,7 +3474,7 @@ module tpg_tb;
       configure(2500, 4);
       first = dispatch_order.size();
       form_trunk(4'hF, 1'b0);
-      while (!(dispatch_order.size() >= first + 60)) @(core_edge);
+      while (!(dispatch_order.size() >= first + 60)) next_core_edge();
 
       // APB reset alone, in mid-traffic
       reg_read(REG_FRAMES_IN, frames_in);
@@ -3437,13 +3483,13 @@ module tpg_tb;
           apb_access(1'b1, REG_GUARD, 32'h0000_0014, 4'hF, value, error, aborted);
         end
         begin
-          repeat (2) @(apb_edge);
+          repeat (2) next_apb_edge();
           #(apb_period_ns * 0.3);
           set_resets(core_reset_drive, 1'b0);
           note("apb_rst_n asserted");
         end
       join
-      repeat (5) @(apb_edge);
+      repeat (5) next_apb_edge();
 
       // the release and the first access share one edge
       apb_request_release = 1'b1;
@@ -3480,7 +3526,7 @@ module tpg_tb;
       #(core_period_ns * 0.3);
       set_resets(1'b1, apb_reset_drive);
       wait_cycles(8);
-      repeat (4) @(apb_edge);
+      repeat (4) next_apb_edge();
       reg_expect(REG_GUARD, 32'd16, "GUARD after a core reset with scan_mode high");
       reg_write(REG_GUARD, 32'h22);
       reg_expect(REG_GUARD, 32'h22, "GUARD written after a core reset with scan_mode high");
@@ -3501,14 +3547,6 @@ module tpg_tb;
       short_reset_sweep("after power-on", 1'b0);
     endtask
 
-    // A wait on core_edge alone has been seen to return at once in the simulator, when the
-    // event had fired earlier with no process waiting. The cycle count decides instead.
-    task next_core_edge();
-      longint start;
-      start = cycle;
-      @(core_edge);
-      while (cycle == start) #(core_period_ns * 0.05);
-    endtask
 
     // A core reset of one cycle, or one that starts and ends between two edges, at each point
     // of a write. Either outcome is allowed, but a write that reports apb_pslverr must leave
@@ -3535,7 +3573,7 @@ module tpg_tb;
             set_resets(1'b1, apb_reset_drive);
           end
         join
-        repeat (8) @(apb_edge);
+        repeat (8) next_apb_edge();
         reg_read(REG_SKEW_TOLERANCE, value);
         if (error && value != 32'd16)
           fail($sformatf("%s: a write of %0h across a short core reset reports apb_pslverr, and SKEW_TOLERANCE reads %0h", when, written, value));
@@ -3561,19 +3599,19 @@ module tpg_tb;
       // release latency, one frame at a time
       source_gap_min = 500;
       source_gap_max = 500;
-      for (int i = 0; i < 8; i++) source_queue.push_back(new_frame(MAX_WORDS, random_range(0, 7), random_eof(0), P_RANDOM));
+      for (int i = 0; i < 8; i++) source_queue.push_back(random_frame(MAX_WORDS, 0, 1'b0));
       drain(40000);
       source_gap_min = 0;
       source_gap_max = 0;
 
       // full load
       first = dispatch_order.size();
-      for (int i = 0; i < 40; i++) source_queue.push_back(new_frame(MAX_WORDS, random_range(0, 7), random_eof(0), P_RANDOM));
+      for (int i = 0; i < 40; i++) source_queue.push_back(random_frame(MAX_WORDS, 0, 1'b0));
       steady_first = first + 8;
       steady_last = first + 32;
       wait (frames[dispatch_order.size() > steady_first ? dispatch_order[steady_first] : dispatch_order[0]].state == FS_OUTPUT &&
             dispatch_order.size() > steady_first);
-      while (!(dispatch_order.size() > steady_last && frames[dispatch_order[steady_last]].state == FS_OUTPUT)) @(core_edge);
+      while (!(dispatch_order.size() > steady_last && frames[dispatch_order[steady_last]].state == FS_OUTPUT)) next_core_edge();
       window_start = frames[dispatch_order[steady_first]].first_out;
       window_end = frames[dispatch_order[steady_last]].last_out;
       bytes = 0;
@@ -3586,7 +3624,7 @@ module tpg_tb;
       drain(100000);
 
       // idle: links carry idles, switch core quiet, between two marker rounds
-      while (!(tx_last_marker[0] > cycle - 50)) @(core_edge);
+      while (!(tx_last_marker[0] > cycle - 50)) next_core_edge();
       wait_cycles(200);
       window_start = cycle;
       wait_cycles(marker_period - 1000);
@@ -3617,19 +3655,19 @@ module tpg_tb;
       int bulk;
       longint start;
       bulk = (total - credit_total[link]) / buffer_bytes(words) - 4;
-      for (int i = 0; i < bulk; i++) source_queue.push_back(new_frame(words, random_range(0, 7), random_eof(0), P_RANDOM));
+      for (int i = 0; i < bulk; i++) source_queue.push_back(random_frame(words, 0, 1'b0));
       start = cycle;
       while (source_queue.size() > 0 || source_valid || tx_state[link] != S_BETWEEN) begin
-        @(core_edge);
+        next_core_edge();
         if (cycle - start > 20000) break;
       end
       wait_cycles(300);
       while (credit_total[link] + buffer_bytes(words) <= total) begin
         sent = tx_frames[link];
-        tag = new_frame(words, random_range(0, 7), random_eof(0), P_RANDOM);
+        tag = random_frame(words, 0, 1'b0);
         source_queue.push_back(tag);
         start = cycle;
-        while (tx_frames[link] == sent && cycle - start < 2000) @(core_edge);
+        while (tx_frames[link] == sent && cycle - start < 2000) next_core_edge();
         if (tx_frames[link] == sent) begin
           fail($sformatf("link %0d holds back a frame of %0d words with %0d bytes outstanding at the far end, which the credit allows",
                          link, words, credit_total[link]));
@@ -3661,7 +3699,7 @@ module tpg_tb;
         fail($sformatf("60-byte frames: link 0 has %0d frames and %0d bytes outstanding, expected 31 and 1984", credit_count[0],
                        credit_total[0]));
       sent = tx_frames[0];
-      big = new_frame(MAX_WORDS, random_range(0, 7), random_eof(0), P_RANDOM);
+      big = random_frame(MAX_WORDS, 0, 1'b0);
       source_queue.push_back(big);
       wait_cycles(2500);
       if (tx_frames[0] != sent || frames[big].transmitted)
@@ -3675,10 +3713,10 @@ module tpg_tb;
       fill_far_end(0, 14, RX_BUFFER_BYTES - MAX_BYTES);
       if (credit_total[0] != RX_BUFFER_BYTES - MAX_BYTES)
         fail($sformatf("56-byte frames: link 0 has %0d bytes outstanding, expected 1960", credit_total[0]));
-      big = new_frame(MAX_WORDS, random_range(0, 7), random_eof(0), P_RANDOM);
+      big = random_frame(MAX_WORDS, 0, 1'b0);
       source_queue.push_back(big);
       start = cycle;
-      while (!frames[big].eof_delivered && cycle - start < 4000) @(core_edge);
+      while (!frames[big].eof_delivered && cycle - start < 4000) next_core_edge();
       wait_cycles(300);
       if (!frames[big].eof_delivered)
         fail($sformatf("link 0 keeps a maximum frame back with %0d bytes outstanding, which leaves room for it", credit_total[0]));
@@ -3714,8 +3752,8 @@ module tpg_tb;
       end
       stall_start[0] = cycle + 1;
       stall_end[0] = cycle + 801;
-      short_frame = new_frame(MIN_WORDS, random_range(0, 7), random_eof(0), P_RANDOM);
-      long_frame = new_frame(MAX_WORDS, random_range(0, 7), random_eof(0), P_RANDOM);
+      short_frame = random_frame(MIN_WORDS, 0, 1'b0);
+      long_frame = random_frame(MAX_WORDS, 0, 1'b0);
       source_queue.push_back(short_frame);
       source_queue.push_back(long_frame);
       drain(30000);
@@ -3730,8 +3768,8 @@ module tpg_tb;
 
       reg_write(REG_CTRL, 32'h0000_0011);
       wait_cycles(300);
-      short_frame = new_frame(200, random_range(0, 7), random_eof(0), P_RANDOM);
-      long_frame = new_frame(MAX_WORDS, random_range(0, 7), random_eof(0), P_RANDOM);
+      short_frame = random_frame(200, 0, 1'b0);
+      long_frame = random_frame(MAX_WORDS, 0, 1'b0);
       source_queue.push_back(short_frame);
       source_queue.push_back(long_frame);
       drain(30000);
@@ -3767,7 +3805,7 @@ module tpg_tb;
         spoiled = trial % 2 == 0 ? 1 : 0;
         fault_bad_time[spoiled] = 1;
         for (int i = 0; i < 4; i++) begin
-          group[i] = new_frame(MIN_WORDS + 2 * trial, random_range(0, 7), random_eof(0), P_RANDOM);
+          group[i] = random_frame(MIN_WORDS + 2 * trial, 0, 1'b0);
           source_queue.push_back(group[i]);
         end
         drain(20000);
@@ -3854,15 +3892,15 @@ module tpg_tb;
       source_gap_min = 0;
       source_gap_max = 0;
       first = dispatch_order.size();
-      for (int i = 0; i < 44; i++) source_queue.push_back(new_frame(MAX_WORDS, random_range(0, 7), random_eof(0), P_RANDOM));
+      for (int i = 0; i < 44; i++) source_queue.push_back(random_frame(MAX_WORDS, 0, 1'b0));
       steady_first = first + 8;
       steady_last = first + 31;
-      while (!(dispatch_order.size() > steady_first)) @(core_edge);
+      while (!(dispatch_order.size() > steady_first)) next_core_edge();
       window_start = cycle;
       for (int link = 0; link < LINKS; link++) sent_start[link] = tx_frames[link];
       gap_check = 1'b1;
       gap_count_only = 1'b1;
-      while (!(dispatch_order.size() > steady_last + 4)) @(core_edge);
+      while (!(dispatch_order.size() > steady_last + 4)) next_core_edge();
       gap_check = 1'b0;
       gap_count_only = 1'b0;
       window_end = cycle;
@@ -3871,7 +3909,7 @@ module tpg_tb;
         $display("RATE maximum frames one way, link %0d: %0d frames in %0d cycles, %0.1f%% of line rate (%0d word times a frame)",
                  link, tx_frames[link] - sent_start[link], window_end - window_start,
                  link_rate(tx_frames[link] - sent_start[link], MAX_FRAME_SLOTS, window_end - window_start), MAX_FRAME_SLOTS);
-      while (!(frames[dispatch_order[steady_last]].state == FS_OUTPUT)) @(core_edge);
+      while (!(frames[dispatch_order[steady_last]].state == FS_OUTPUT)) next_core_edge();
       bytes = 0;
       for (int i = steady_first; i <= steady_last; i++) bytes += 4 * frames[dispatch_order[i]].words;
       mbytes = 1000.0 * bytes / ((frames[dispatch_order[steady_last]].last_out - frames[dispatch_order[steady_first]].first_out + 1) *
@@ -3937,6 +3975,7 @@ module tpg_tb;
     if (bench != null) begin
       if (bench.apb_reset_edges >= 2 && !apb_rst_n && apb_pready === 1'b1) bench.fail("apb_pready is high while apb_rst_n is asserted");
       if (!apb_rst_n && bench.apb_reset_edges < 2) bench.apb_reset_edges++;
+      bench.apb_cycle++;
       -> bench.apb_edge;
     end
   end
