@@ -310,7 +310,7 @@ proc flow_split_tie_nets {fanout} {
     foreach group [flow_tree_groups $loads $fanout] {
       incr index
       set inst [odb::dbInst_create $block $master "${base}_tie_$index"]
-      set branch [odb::dbNet_create $block "${base}_tie_$index"]
+      set branch [odb::dbNet_create $block "${base}_tied_$index"]
       set sum_x 0
       set sum_y 0
       foreach load $group {
@@ -726,19 +726,19 @@ proc flow_arrival_middle {net} {
 }
 
 # One more buffer ahead of a tap, in the first free row above it with its input pin over the tap's
-proc flow_add_ahead {tap master} {
+proc flow_add_ahead {tap master {input A}} {
   set block [ord::get_db_block]
   set row [lindex [$block getRows] 0]
   set row_x [lindex [$row getOrigin] 0]
   set site [[$row getSite] getWidth]
   set input_x [[[[[ord::get_db] findMaster $master] findMTerm A] getBBox] xCenter]
   set chain 0
-  set driver [[[$tap findITerm A] getNet] getFirstOutput]
+  set driver [[[$tap findITerm $input] getNet] getFirstOutput]
   while {$driver ne "NULL" && [[[$driver getInst] getMaster] getName] eq $master} {
     incr chain
     set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
   }
-  set tap_input [$tap findITerm A]
+  set tap_input [$tap findITerm $input]
   lassign [$tap_input getAvgXY] found pin_x
   set x [expr {$row_x + round(($pin_x - $input_x - $row_x) / double($site)) * $site}]
   set y [expr {[[$tap getBBox] yMin] + ($chain + 1) * [[$row getSite] getHeight]}]
