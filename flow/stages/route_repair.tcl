@@ -46,7 +46,9 @@ foreach round {1 2 3} {
 
   # Limit repair leaves clock nets alone, and the tree builder prices their wires from
   # placement. A clock net over the capacitance limit once extracted gives the farther half of
-  # its loads a buffer of the driver's size at their middle.
+  # its loads a buffer of the driver's size at their middle, or halfway there where the level
+  # asks for it: a buffer at a single far load leaves the whole wire on the driver's net, and
+  # the top's band then got four such buffers in a row.
   set split 0
   foreach net [lindex [flow_clock_network $clock_pin] 0] {
     set driver [$net getFirstOutput]
@@ -73,9 +75,14 @@ foreach round {1 2 3} {
       incr sum_x [lindex $load 2]
       incr sum_y [lindex $load 3]
     }
+    set x [expr {$sum_x / [llength $far]}]
+    set y [expr {$sum_y / [llength $far]}]
+    if {[info exists clock_split_halfway]} {
+      set x [expr {($driver_x + $x) / 2}]
+      set y [expr {($driver_y + $y) / 2}]
+    }
     insert_buffer -load_pins [lmap load $far {get_pins [lindex $load 0]}] -buffer_cell $master \
-      -location [list [expr {$sum_x / [llength $far] / 1000.0}] [expr {$sum_y / [llength $far] / 1000.0}]] \
-      -buffer_name clock_split -net_name clock_split
+      -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name clock_split -net_name clock_split
     incr split
   }
   puts "route: round $round, $split clock nets over [format %.3f $clock_split_capacitance] pF split"
