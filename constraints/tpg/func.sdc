@@ -27,6 +27,11 @@ set link_delay 3.0
 set stream_delay 4.3
 set apb_delay 8.0
 set scan_core_delay [expr {0.4 * 8.503}]
+# The layout flow sets flow_scan_margin: timed with the partitions flat, the scan inputs' long
+# wires to the far partitions came 0.2 ns shorter than their views showed at the top
+if {[info exists ::flow_scan_margin]} {
+  set scan_core_delay [expr {$scan_core_delay + $::flow_scan_margin}]
+}
 set scan_apb_delay [expr {0.4 * 20.0}]
 source constraints/tpg/ports.sdc
 

@@ -172,8 +172,16 @@ foreach gates [flow_gate_levels $band_gates] {
   estimate_parasitics -placement
   foreach gate $gates {
     set net [output_net $gate]
-    if {[llength [get_pins -of_objects $net -filter "direction == input"]] > 1} {
-      set box [[$block findInst [get_full_name $gate]] getBBox]
+    set loads [get_pins -of_objects $net -filter "direction == input"]
+    set box [[$block findInst [get_full_name $gate]] getBBox]
+    set reach 0
+    foreach load $loads {
+      set load_box [[$block findInst [get_full_name [get_cells -of_objects $load]]] getBBox]
+      set reach [expr {max($reach, abs([$load_box xCenter] - [$box xCenter]) + abs([$load_box yCenter] - [$box yCenter]))}]
+    }
+    # A gate whose registers span the band (the skew unit's) has its one tree buffer 0.2 mm
+    # away, which its single drive strength reached with an edge of 0.407 ns
+    if {[llength $loads] > 1 || $reach > $clock_gate_reach * 1000} {
       insert_buffer -net [get_full_name $net] -buffer_cell $clock_gate_buffer \
         -location [list [expr {[$box xMax] / 1000.0}] [expr {[$box yMin] / 1000.0}]] -buffer_name clock_gate_drive -net_name clock_gate_drive
     }
@@ -183,7 +191,8 @@ foreach gates [flow_gate_levels $band_gates] {
 set band_net [output_net $tap]
 set band_branch [[$block findInst [get_full_name $tap]] findITerm X]
 clock_tree_synthesis -clk_nets [list $band_net] -sink_clustering_size $clock_fanout -buf_list $clock_buffers \
-  -sink_buffer_max_cap_derate $clock_cap_derate -apply_ndr none {*}$::env(FLOW_CTS_OPTIONS)
+  -sink_buffer_max_cap_derate $clock_cap_derate -apply_ndr none -distance_between_buffers $clock_band_tree_distance \
+  {*}$::env(FLOW_CTS_OPTIONS)
 
 # The tap's net runs to the first buffers of the tree across the band. Extracted it came to
 # 0.343 pF, over the 0.24 pF limit, where the placement estimate read less, and with one buffer
@@ -223,6 +232,59 @@ clock_tree_synthesis -clk_nets [list [get_nets $apb_clock_pin]] -sink_clustering
 detailed_placement
 hold_on_trunk $trunk_cells
 
+# The tree builder takes each gate's clock pin as one sink, so the registers below the
+# merge's and the distributor's gates came 0.4 ns ahead of the free ones. Delay buffers ahead
+# of each outer gate bring the middle of its registers to the latest middle among the outer
+# gates and the free registers of the band.
+estimate_parasitics -placement
+set outer_gates {}
+set free_sinks {}
+set nets [list $band_net]
+while {[llength $nets]} {
+  set nets [lassign $nets net]
+  foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+    set cell [get_cells -of_objects $pin]
+    set master [get_property $cell ref_name]
+    if {$master eq "sg13g2_slgcp_1"} {
+      lappend outer_gates $cell
+    } elseif {[string match sg13g2_buf_* $master]} {
+      lappend nets [output_net $cell]
+    } else {
+      lappend free_sinks $pin
+    }
+  }
+}
+set free_times [lmap pin $free_sinks {get_property $pin arrival_max_rise}]
+set middles [list [expr {([tcl::mathfunc::min {*}$free_times] + [tcl::mathfunc::max {*}$free_times]) / 2}]]
+foreach gate $outer_gates {
+  lappend middles [flow_arrival_middle [[[$block findInst [get_full_name $gate]] findITerm GCLK] getNet]]
+}
+set gate_target [tcl::mathfunc::max {*}$middles]
+set gate_delays {}
+foreach gate $outer_gates {
+  set inst [$block findInst [get_full_name $gate]]
+  set branch [[$inst findITerm GCLK] getNet]
+  set gap [expr {$gate_target - [flow_arrival_middle $branch]}]
+  set count 0
+  while {$gap > $clock_band_tolerance} {
+    set buffer [flow_add_ahead $inst $clock_delay_buffer CLK]
+    estimate_parasitics -placement
+    set next [expr {$gate_target - [flow_arrival_middle $branch]}]
+    if {abs($next) >= $gap} {
+      remove_buffers [list $buffer]
+      estimate_parasitics -placement
+      break
+    }
+    lappend gate_delays $buffer
+    incr count
+    set gap $next
+  }
+  puts [format "clock: %s registers centred at %.3f ns against %.3f ns after %d delay buffers" \
+    [get_full_name $gate] [flow_arrival_middle $branch] $gate_target $count]
+}
+detailed_placement
+hold_on_trunk $trunk_cells
+
 # The band's registers are balanced against the partitions' registers, not their pins: the
 # partition's routed tree adds the middle of its own leaves' arrivals behind each pin. Delay
 # buffers ahead of the tap bring the middle of the band's arrivals to that time.
@@ -237,6 +299,6 @@ puts [format "clock: partition pins at %s ns, their leaves at +%.3f ns; band cen
 detailed_placement
 hold_on_trunk $delay_cells
 
-# The trunk keeps its cells and nets
-set_dont_touch [concat $trunk_cells $delay_cells]
+# The trunk keeps its cells and nets, and the gates their delay buffers
+set_dont_touch [concat $trunk_cells $delay_cells $gate_delays]
 set_dont_touch $trunk_nets

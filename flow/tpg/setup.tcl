@@ -105,10 +105,15 @@ set clock_gate_offset  2.0
 set clock_band_tolerance 0.06
 set trunk_stub_length  3.0
 set clock_gate_buffer  sg13g2_buf_4
+# A gate whose tree starts further away than this gets its drive buffer too
+set clock_gate_reach   50
 set clock_fanout       8
 # The trees below the merge's gates span its 0.8 mm fence, and their upper nets came to 0.249 pF
 # extracted. Buffers no further apart than this keep them under the 0.24 pF limit.
 set clock_gate_tree_distance 300
+# The tap's tree across the band: without a limit its 0.7 mm branches needed repeaters after
+# routing, four in a row on one, and at 300 um its free registers came 16 levels deep
+set clock_band_tree_distance 600
 set clock_buffers      {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set clock_cap_derate   0.06
 set clock_setup_margin 0.05
@@ -130,11 +135,14 @@ proc route_blockages {} {
 }
 set route_congestion_iterations 100
 set route_setup_margin          0.1
+# Added to the scan inputs' functional budget while the flow repairs
+set flow_scan_margin            0.4
 set route_hold_margin           0.1
 set route_limit_margin          20
 # A clock net above this, extracted, is split: the limit is 0.24 pF, and the tree builder's nets
 # came to 0.245 and 0.254 pF
 set clock_split_capacitance     0.225
+set clock_split_halfway         1
 set antenna_diode               sg13g2_antennanp
 set eco_setup_margin            0.05
 set eco_hold_margin             0.05

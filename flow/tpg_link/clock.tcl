@@ -227,11 +227,12 @@ foreach inst $macros {
 detailed_placement
 
 # Bands against each other: each band's tree is as deep as its registers need, so the
-# earlier bands get buffers ahead of their tap. Every tap gets one at least, so that the
-# routed layout can be evened out again by adding to these chains alone, without touching
-# the trunk.
+# earlier bands get buffers ahead of their tap. Every tap first gets a chain of its own, so
+# that the routed layout can be evened out again by adding to these chains alone, without
+# touching the trunk, and so that the partition's registers meet the top's band, whose tree
+# spans the die.
 set delay_cells [flow_balance_taps [lmap band {top rx tx link} {$block findInst [get_full_name [dict get $taps $band]]}] \
-  $clock_delay_buffer 1 $clock_band_tolerance {estimate_parasitics -placement}]
+  $clock_delay_buffer $clock_tap_delays $clock_band_tolerance {estimate_parasitics -placement}]
 detailed_placement
 hold_on_trunk $delay_cells
 

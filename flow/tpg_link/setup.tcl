@@ -110,6 +110,8 @@ set clock_tap_buffer   sg13g2_buf_8
 set clock_delay_buffer sg13g2_buf_2
 set clock_trunk_nets   {core_clk clock_trunk_* clock_branch_*}
 set clock_tap_cells    {^clock_tap_[a-z]+[0-9]*$}
+# Delay buffers that every tap gets first, about 0.1 ns each at the slow corner
+set clock_tap_delays   6
 # Half the delay of one delay buffer at the slow corner
 set clock_band_tolerance 0.06
 set trunk_stub_length  3.0
