@@ -30,13 +30,6 @@ modes = ["func"]
 input_pct = [0, 40]
 output_pct = [0, 40]
 
-# The kit's extra rules run flat, on one core each, over the whole 8.5 mm2 die: on the final top
-# they were still running after about two hours. They are left out here, as the sign-off command
-# leaves them out at a release of over 10,000 cells, and the main rules run in full. The
-# partition's own run keeps the extra rules on its GDS.
-[decks]
-extra_rules = false
-
 # Link partition, hardened once and placed four times
 [[macro]]
 name = "tpg_link"
