@@ -9,12 +9,17 @@ mkdir -p "$cases"
 refused=0
 accepted=0
 
+# A case counts as refused only when the check fails for the reason that the case plants,
+# so that a check failing on something else in the build does not hide a blind spot
 expect_failure() {
-  local name=$1
-  shift
+  local name=$1 reason=$2
+  shift 2
   echo "=== $name"
   if env CHECK_BUILD="$cases/$name" "$@" > "$cases/$name.log" 2>&1; then
     echo "--- $name was accepted"
+    accepted=$((accepted + 1))
+  elif ! grep -qE "$reason" "$cases/$name.log"; then
+    echo "--- $name failed, but not for its reason ($reason)"
     accepted=$((accepted + 1))
   else
     refused=$((refused + 1))
@@ -33,28 +38,52 @@ truncated_inputs() {
   head -c "$(( $(stat -c %s "$folder/$file") / 2 ))" "build/$file" > "$folder/$file"
 }
 
+# The routed levels as sign-off exported them, linked, with one file cut off halfway
+routed_inputs() {
+  local folder=$1 file=$2 level part item
+  for level in tpg tpg_link; do
+    mkdir -p "$folder/signoff/$level"
+    ln -s "$PWD/build/$level" "$folder/$level"
+    for part in layout parasitics; do
+      mkdir -p "$folder/signoff/$level/$part"
+      for item in build/signoff/$level/$part/*; do
+        ln -s "$PWD/$item" "$folder/signoff/$level/$part/"
+      done
+    done
+  done
+  rm "$folder/$file"
+  head -c "$(( $(stat -L -c %s "build/$file") / 2 ))" "build/$file" > "$folder/$file"
+}
+
 # Four-state: control outputs from registers without reset
-expect_failure fourstate_noreset env FOURSTATE_RUNS=netlist \
+expect_failure fourstate_noreset "control bits of [0-9]+ ever unknown" env FOURSTATE_RUNS=netlist \
   FOURSTATE_TOP_NETLIST=tests/cases/check_fourstate_noreset.v bash scripts/checks/fourstate.sh
 
 # Four-state: no synthesized netlist
-expect_failure fourstate_missing env FOURSTATE_TOP_NETLIST=$cases/none.v bash scripts/checks/fourstate.sh
+expect_failure fourstate_missing "missing input" env FOURSTATE_TOP_NETLIST=$cases/none.v bash scripts/checks/fourstate.sh
 
 # Scan: the partition's chain report with chain 2 one flop short
 awk '$1 == "2" {$2 -= 1} {print}' build/tpg_link/reports/6_chains.rpt > "$cases/short_chain.rpt"
 touch -r build/tpg_link/reports/6_chains.rpt "$cases/short_chain.rpt"
-expect_failure scan_wrong_length env SCAN_LEVELS=tpg_link SCAN_LINK_CHAINS="$cases/short_chain.rpt" bash scripts/checks/scan.sh
+expect_failure scan_wrong_length "chain 2 fails" env SCAN_LEVELS=tpg_link SCAN_LINK_CHAINS="$cases/short_chain.rpt" \
+  bash scripts/checks/scan.sh
 
-# Flat timing: the partition's placed layout cut off halfway
-truncated_inputs "$cases/flat_inputs" tpg_link/7_place.def
-expect_failure flat_truncated env CHECK_INPUTS="$cases/flat_inputs" bash scripts/checks/flat.sh
+# Flat timing: the partition's slow-corner parasitics cut off halfway
+routed_inputs "$cases/flat_inputs" signoff/tpg_link/parasitics/slow_1p08V_125C.spef
+expect_failure flat_truncated "no parasitics|SPEF|spef" env CHECK_INPUTS="$cases/flat_inputs" bash scripts/checks/flat.sh
 
-# Clock: no routed level, so no tree to measure
-expect_failure clock_no_tree bash scripts/checks/clock.sh
+# Clock: only placed levels, so no tree to measure
+for level in tpg tpg_link; do
+  mkdir -p "$cases/clock_inputs/$level"
+  cp -rp build/$level/reports build/$level/7_place.v build/$level/7_place.def "$cases/clock_inputs/$level/"
+done
+cp -rp build/tpg_link/abstract "$cases/clock_inputs/tpg_link/"
+expect_failure clock_no_tree "no clock tree yet" env CHECK_INPUTS="$cases/clock_inputs" bash scripts/checks/clock.sh
 
-# Power: the top's placed netlist cut off halfway, so the workload cannot run
-truncated_inputs "$cases/power_inputs" tpg/7_place.v
-expect_failure power_truncated env CHECK_INPUTS="$cases/power_inputs" bash scripts/checks/power.sh
+# Power: the top's routed netlist cut off halfway, so the workload cannot run
+routed_inputs "$cases/power_inputs" signoff/tpg/layout/final.v
+expect_failure power_truncated "simulation|workload|compil|syntax" env CHECK_INPUTS="$cases/power_inputs" \
+  bash scripts/checks/power.sh
 
 echo "$refused refused, $accepted accepted"
 [ "$accepted" -eq 0 ]
