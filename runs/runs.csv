@@ -38,3 +38,9 @@ top_route: gated RTL with one pass below the gates,tpg_link,routed,0.000,0.000,0
 top_route: trees by gate level,tpg,routed,0.000,0.000,0.103,-,0,721770
 top_route: clock nets split on extraction,tpg_link,routed,0.000,0.000,0.103,0,0,509318
 top_route,tpg,routed,0.000,0.000,0.102,0,0,722989
+closure: tie cells copied beside their loads,tpg,routed,0.000,0.000,0.041,-,0,697270
+closure: tie cells copied beside their loads,tpg,eco,0.000,0.000,0.039,-,0,698774
+closure: halfway split and gates balanced,tpg,routed,0.000,0.000,0.110,-,-,703085
+closure: partition taps six delay buffers deeper,tpg_link,routed,0.000,0.000,0.095,-,0,509797
+closure: band repeaters every 600 um and scan margin,tpg,routed,0.000,0.000,0.107,-,0,713809
+closure,tpg,eco,0.000,0.000,0.107,-,0,715741

@@ -1,23 +1,45 @@
 name,figure,value
-tpg_link,bench_full_load_end_ns,208970
-tpg_link,bench_full_load_start_ns,152221
-tpg_link,bench_idle_end_ns,267666
-tpg_link,bench_idle_start_ns,242157
+tpg,bench_full_load_end_ns,209038
+tpg,bench_full_load_start_ns,152289
+tpg,bench_idle_end_ns,267691
+tpg,bench_idle_start_ns,242182
+tpg,bench_line_rate_late_times,27
+tpg,bench_line_rate_limit_mbytes_per_s,825.9
+tpg,bench_line_rate_mbytes_per_s,672.2
+tpg,bench_merge_latency_cycles,8
+tpg,bench_merge_mbytes_per_s,940.8
+tpg,cell_area_um2,715741
+tpg,core_area_um2,8.4248e+06
+tpg,die_area_um2,8.47654e+06
+tpg,excepted_endpoints,320
+tpg,exceptions,10
+tpg,hold_slack_ns,0.10608
+tpg,max_delays_ns,8
+tpg,period_ns,8.503
+tpg,power_mw,96.5313
+tpg,setup_slack_ns,0.4473
+tpg,synth_cells,22305
+tpg,timed_endpoints,30398
+tpg,wire_length_um,3.13646e+06
+tpg_link,bench_full_load_end_ns,209038
+tpg_link,bench_full_load_start_ns,152289
+tpg_link,bench_idle_end_ns,267691
+tpg_link,bench_idle_start_ns,242182
 tpg_link,bench_line_rate_late_times,27
 tpg_link,bench_line_rate_limit_mbytes_per_s,825.9
-tpg_link,bench_line_rate_mbytes_per_s,672.1
+tpg_link,bench_line_rate_mbytes_per_s,672.2
 tpg_link,bench_merge_latency_cycles,8
 tpg_link,bench_merge_mbytes_per_s,940.8
-tpg_link,cell_area_um2,509318
+tpg_link,cell_area_um2,509797
 tpg_link,core_area_um2,1.70554e+06
 tpg_link,die_area_um2,1.72752e+06
 tpg_link,excepted_endpoints,8
 tpg_link,exceptions,6
-tpg_link,hold_slack_ns,0.093871
+tpg_link,hold_slack_ns,0.093113
 tpg_link,max_delays_ns,8
 tpg_link,period_ns,8.503
-tpg_link,power_mw,14.161
-tpg_link,setup_slack_ns,0.225278
+tpg_link,power_mw,14.2725
+tpg_link,setup_slack_ns,0.274727
 tpg_link,synth_cells,14281
 tpg_link,timed_endpoints,29842
-tpg_link,wire_length_um,2.54684e+06
+tpg_link,wire_length_um,2.54576e+06

@@ -136,3 +136,7 @@ its diode credit taken out, so that a gate counts as protected only by a diode o
 (a copy of the deck edited outside the repository, 39 minutes on one thread). It reported 0
 violations on the final GDS of commit 3c6bf83. No corner beyond the flow's slow and fast
 scenes was timed in the flow.
+
+Both levels were later built again from the committed files, with the tie cells, the band's
+clock tree and the flat scan timing reworked; the record *Closure on a rebuilt layout* takes
+over from here, and the open items above are settled there but for the trunk's segments.

@@ -12,41 +12,42 @@ with 16 two-port SRAM macros in all.
 
 ![Routed top level with its H tree](runs/tpg_routed.png)
 
-**Status: not signed off.** Both levels are routed to GDS on the final RTL.
-The partition's whole sign-off run ends SIGNOFF OPEN on its line-rate goal
-alone. The top's whole run on its final layout passed 25 groups and failed
-one (electrical, on a tie-high net), but its DRC was still running after
-about two hours and was stopped, so DRC, LVS, levels, goals and the record
-of the top are not judged on the final GDS. What is open stands in `signoff/pending` and in the last column below.
-RTL freeze is declared at commit 6cb68d1 (see below). The layouts were built
-by the flow of commit 2fa8055 and the top's ECO of commit 3c6bf83, and the
-figures below come from those layouts and the sign-off runs on them unless a
-row names another run.
+**Status: not signed off.** Both levels are routed to GDS on the final RTL,
+and each has completed a whole run of the sign-off command on its final
+layout. Both runs end SIGNOFF OPEN: the partition on its line-rate goal alone,
+and the top on the same goal and on the partition's level, which is open for
+that goal. Every other group passes at both levels, DRC and LVS included. The
+project's own checks meet every target but the trunk rule, which 11 short
+segments miss. What is open stands in `signoff/pending` and in the last column
+below. RTL freeze is declared at commit 6cb68d1 (see below). The layouts were
+built by the flow of commit c413373, the top with its ECO, and the figures
+below come from those layouts and the sign-off runs on them (`runs/closure.rst`)
+unless a row names another run.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
 | Outbound throughput, one word a cycle | at least 935 MB/s | 940.8 MB/s | bench `+test=workload` | met |
-| Maximum frames one way at the 2GFC word rate | 826 MB/s (99% of four full links) | 672.1 MB/s | bench `+test=line_rate`, sign-off goal | open: the far end's 4 KB holds one maximum frame in flight |
+| Maximum frames one way at the 2GFC word rate | 826 MB/s (99% of four full links) | 672.2 MB/s | bench `+test=line_rate`, sign-off goal | open: the far end's 4 KB holds one maximum frame in flight |
 | Release latency less the link's offset | at most 9 cycles | 8 cycles | bench `+test=workload` | met |
-| Testbench | every run passes | 12 of 12 runs at both levels | sign-off `bench` | met |
+| Testbench | every run passes | every run at both levels (15 and 16 items); the same result in both simulators | sign-off `bench` | met |
 | Coverage, lines and branches | sign-off's bars | passes at both levels | sign-off `coverage` | met |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | partition 27 of 30 and 18 of 20; top 27 of 30 and 15 of 20 | sign-off `mutants` | met |
-| Setup and hold, slow and fast corners, both modes | no negative slack | partition +0.225 ns setup, +0.094 ns hold; top passes all 48 items after its ECO | sign-off `slack` | met |
-| Flat timing across the hierarchy | no negative slack | -0.141 ns in func at the slow corner on four paths from `scan_in` ports into partitions 2 and 3; every other mode and corner positive, hold +0.072 ns | `make check-flat` | open |
-| Insertion delay through the hierarchy | at most 5.1 ns | 3.149 ns | `make check-clock` | met |
-| Clock skew through the hierarchy, SRAM pins included | at most 0.7 ns | 0.766 ns | `make check-clock` | open |
-| Clock slew | at most 0.4 ns | 0.299 ns | `make check-clock` | met |
-| Trunk on Metal4 and Metal5 at double width | every segment | 13 of 144 segments off the rule (`runs/trunk_segments.rpt`) | `make check-clock` | open |
-| Antennas at the partitions' edges | none | 0 with the kit's deck and no diode credit, on the merged top GDS | `runs/top_route.rst` | met |
-| Idle power against full-load cell power | at most 15% | 8.45% (7.57 mW against 89.63 mW, routed, extracted) | `make check-power`, `runs/idle_power.rst` | met |
-| Static IR drop per level | 1.5% | partition 0.07%; top passes | sign-off `ir` | met |
-| Slew, capacitance, fanout | the grade's limits | partition passes; top: 6 pins of a tie-high net at 1.089 ns against 0.9 ns | sign-off `electrical` | open at the top |
-| DRC and LVS | clean | partition: 0 DRC violations, LVS 11 of 11; top: DRC stopped unfinished after about two hours, LVS not reported | sign-off `drc`, `lvs` | met in the partition, not judged at the top |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | partition 27 of 30 and 18 of 20; top 26 of 30 and 15 of 20 | sign-off `mutants` | met |
+| Setup and hold, slow and fast corners, both modes | no negative slack | partition +0.275 ns setup, +0.093 ns hold; top +0.447 ns, +0.106 ns | sign-off `slack` | met |
+| Flat timing across the hierarchy | no negative slack | setup +0.274 ns, hold +0.093 ns | `make check-flat` | met |
+| Insertion delay through the hierarchy | at most 5.1 ns | 3.533 ns | `make check-clock` | met |
+| Clock skew through the hierarchy, SRAM pins included | at most 0.7 ns | 0.591 ns | `make check-clock` | met |
+| Clock slew | at most 0.4 ns | 0.300 ns | `make check-clock` | met |
+| Trunk on Metal4 and Metal5 at double width | every segment | 11 of 119 segments off the rule, 9 of them narrow Metal4 pieces of 0.4 to 2.2 um at buffer pins (`runs/trunk_segments.rpt`) | `make check-clock` | open |
+| Antennas at the partitions' edges | none | 0 with the kit's deck and no diode credit, on the merged top GDS of commit 3c6bf83; not run again on the final GDS | `runs/top_route.rst` | met on the earlier layout |
+| Idle power against full-load cell power | at most 15% | 8.59% (7.80 mW against 90.85 mW, routed, extracted) | `make check-power`, `runs/idle_power.rst` | met |
+| Static IR drop per level | 1.5% | partition 0.07%, top 0.11% | sign-off `ir` | met |
+| Slew, capacitance, fanout | the grade's limits | pass at both levels | sign-off `electrical` | met |
+| DRC and LVS | clean | 0 DRC violations at both levels with the kit's main and extra rules (862 rules; the top reads the partition as a black box passed by its own run; density not checked), LVS 11 of 11 and 10 of 10 | sign-off `drc`, `lvs` | met |
 | Four-state simulation, control outputs after reset | none unknown | 0 of 26 unknown | `make check-fourstate` | met |
 | Scan shift through every chain | every chain | 4 + 20 chains | `make check-scan` | met |
-| Flat utilization and outline | 52%, about 5:3 | 52.5%, 3,760 x 2,254 um (1.668:1) | `make flow-check-tpg` | met |
+| Flat utilization and outline | 52%, about 5:3 | 52.3%, 3,760 x 2,254 um (1.668:1) | `make flow-check-tpg` | met |
 | Channels between partitions | at most 30 um | 30 um | floorplan check | met |
 | Partition cells at `DESC_DEPTH` 44 | about 14,000 | 14,285 (synthesis) | `make flow-synth-tpg_link` | met |
 | Top cells | about 12,000 | 22,309 (synthesis) | `make flow-synth-tpg` | over plan |
@@ -63,11 +64,11 @@ one direction, and the root-level gates that they name would stop a disabled
 link's specified behaviour (plan, sections Ordering, credit and skew, and
 Clocks; design review rows 19 and 25).
 
-CI (`make ci`) passed all six steps in 19.8 minutes in a clean clone with an
-empty HOME at commit f925baf. The project's checks were seen to fail on bad
-inputs (`make check-cases`) in earlier work; that set was not run again on
-the final layouts, and the power check's guard against a negative power
-group, added since, has not been seen to fail on a bad input.
+CI (`make ci`) passed all six steps in 10.3 minutes in a clean clone with an
+empty HOME at commit 823e023. Each of the project's checks was seen to fail
+on a bad input planted in the final layouts, and for that input's reason
+(`make check-cases`, 6 of 6 refused). The power check's guard against a
+negative power group has not been seen to fail on a bad input.
 
 ## RTL freeze
 
@@ -102,5 +103,6 @@ layout, simulation and equivalence tools are named in `tools/README.rst`.
 | `make flow-views-tpg_link flow-final-tpg` | The partition to GDS with its LEF and timing views, then the top to GDS |
 | `make flow-eco-tpg` | The top's ECO on the parasitics of its last sign-off run, and its GDS again |
 | `make check-all` | The project's own checks (four-state reset, scan shift, flat timing, clock targets, idle power) |
+| `make check-cases` | Each of those checks on a bad input, which it must refuse for that input's reason |
 | `make model` | The Murphi models of the protocol (outside CI) |
 | `make signoff` | Both levels to GDS, the sign-off command on each, the top's ECO and its second run, then the project's own checks |
