@@ -70,6 +70,21 @@ on a bad input planted in the final layouts, and for that input's reason
 (`make check-cases`, 6 of 6 refused). The power check's guard against a
 negative power group has not been seen to fail on a bad input.
 
+## Known weaknesses
+
+- A single-byte error in a time set's T1 or T0 passes the check nibble of the
+  interface in about 6% of cases, and the frame then comes out with a wrong
+  time and good status.
+- At the top, four mutants survive the bench: an inverted clock pin on one
+  descriptor entry's gate, a synchronizer first stage and a descriptor entry
+  never reset, and the transmit frame's drop stuck at 0 in partition 1. The
+  first three were judged equivalent by reasoning only.
+- In the four-state simulator the `resets` run raises `apb_penable` one APB
+  cycle later than in the sign-off simulator. Both runs pass, and the cause
+  was not found.
+- The clock gates' delay buffers in the band are sized on placement estimates,
+  and the skew through both levels (0.591 ns) leaves 0.11 ns to its limit.
+
 ## RTL freeze
 
 The RTL is frozen at commit 6cb68d1. From then on an RTL change needs a
