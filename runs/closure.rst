@@ -133,7 +133,10 @@ Idle against full-load power           15%           8.59%
 Four-state, scan shift                 pass          pass, 4 + 20 chains
 =====================================  ============  ===========================
 
-CI in a clean clone with an empty HOME passed its six steps in 10.3 minutes (commit 823e023).
+The kit's antenna deck with its diode credit taken out, so that a gate counts as protected only
+by a diode on its own net (a copy edited outside the repository, as in *Top route*), found 0
+violations on the merged final top GDS in 22 minutes on one thread. CI in a clean clone with an
+empty HOME passed its six steps in 10.3 minutes (commit 823e023).
 
 Not checked
 -----------

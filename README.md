@@ -40,7 +40,7 @@ unless a row names another run.
 | Clock skew through the hierarchy, SRAM pins included | at most 0.7 ns | 0.591 ns | `make check-clock` | met |
 | Clock slew | at most 0.4 ns | 0.300 ns | `make check-clock` | met |
 | Trunk on Metal4 and Metal5 at double width | every segment | 11 of 119 segments off the rule, 9 of them narrow Metal4 pieces of 0.4 to 2.2 um at buffer pins (`runs/trunk_segments.rpt`) | `make check-clock` | open |
-| Antennas at the partitions' edges | none | 0 with the kit's deck and no diode credit, on the merged top GDS of commit 3c6bf83; not run again on the final GDS | `runs/top_route.rst` | met on the earlier layout |
+| Antennas at the partitions' edges | none | 0 with the kit's antenna deck and no diode credit, on the merged final top GDS (22 minutes, one thread) | `runs/closure.rst` | met |
 | Idle power against full-load cell power | at most 15% | 8.59% (7.80 mW against 90.85 mW, routed, extracted) | `make check-power`, `runs/idle_power.rst` | met |
 | Static IR drop per level | 1.5% | partition 0.07%, top 0.11% | sign-off `ir` | met |
 | Slew, capacitance, fanout | the grade's limits | pass at both levels | sign-off `electrical` | met |
