@@ -247,6 +247,11 @@ module tpg_tb;
     // source on sw_in
     bit source_enable = 1'b1;
     bit source_valid = 1'b0;
+    int source_hold = 0;
+    int pause_tag = -1;
+    int pause_beat = 0;
+    int pause_cycles = 0;
+    int underrun_after [int];
     int source_tag = 0;
     int source_beat = 0;
     int source_gap = 0;
@@ -362,6 +367,7 @@ module tpg_tb;
     int tx_last_order [LINKS];
     int tx_markers [LINKS];
     bit tx_frame_failed [LINKS];
+    bit tx_underrun [LINKS];
     longint tx_time_cycle [LINKS];
     longint tx_sof_cycle [LINKS];
 
@@ -479,6 +485,7 @@ module tpg_tb;
     int tally_rx [LINKS];
     int tally_crc [LINKS];
     int tally_truncated [LINKS];
+    int tally_underrun [LINKS];
     int tally_recovered [LINKS];
     int tally_lost [LINKS];
 
@@ -1106,6 +1113,11 @@ module tpg_tb;
       if (tx_sof[link] != frames[tag].sof)
         fail($sformatf("link %0d frame %0d: SOF code %0d, sent with %0d", link, tag, tx_sof[link], frames[tag].sof));
 
+      // A frame that its link held, unstarted, when the link went down is dropped in its turn
+      if (frames[tag].dispatched < tx_down_cycle[link] && frames[tag].time_cycle > tx_down_cycle[link])
+        fail($sformatf("link %0d sends frame %0d, dispatched at cycle %0d, after the link went down at cycle %0d",
+                       link, tag, frames[tag].dispatched, tx_down_cycle[link]));
+
       // TIME words in dispatch order across the links: every frame dispatched earlier has had
       // its TIME taken before this one, unless its link went down and dropped it in its turn
       for (int i = sof_next; i < frames[tag].order; i++) begin
@@ -1523,6 +1535,7 @@ module tpg_tb;
             tx_crc[link] = CRC_PRESET;
             tx_tag[link] = -1;
             tx_frame_failed[link] = 1'b0;
+            tx_underrun[link] = 1'b0;
           end
         end
 
@@ -1537,6 +1550,15 @@ module tpg_tb;
               if (tx_index[link] < frames[tag].words) expected = content_word(tag, tx_index[link], frames[tag].pattern, frames[tag].seed);
               else if (tx_index[link] == frames[tag].words) expected = frame_crc(frames[tag]);
               else expected = ~data;
+
+              // A frame whose transmit buffer ran empty ends with the CRC of what was sent
+              if (data != expected && underrun_after.exists(tag) && tx_index[link] == underrun_after[tag] && data == ~tx_crc[link]) begin
+                tx_underrun[link] = 1'b1;
+                frames[tag].truncated = 1'b1;
+                tally_underrun[link]++;
+                note($sformatf("link %0d frame %0d runs out of beats after %0d words", link, tag, tx_index[link]));
+                expected = data;
+              end
               if (data != expected) begin
                 tx_frame_failed[link] = 1'b1;
                 if (tx_index[link] > frames[tag].words)
@@ -1562,7 +1584,11 @@ module tpg_tb;
           end else if (kind == W_EOF) begin
             if (tx_crc[link] != CRC_RESIDUE && !tx_frame_failed[link])
               fail($sformatf("link %0d frame %0d ends with CRC residue %08h", link, tag, tx_crc[link]));
-            if (tag > 0) begin
+            if (tag > 0 && tx_underrun[link]) begin
+              if (eof_code(data, 1'b0) != EOFA)
+                fail($sformatf("link %0d frame %0d runs out of beats and ends in EOF code %0d, not EOFa", link, tag, eof_code(data, 1'b0)));
+              credit_add(link, buffer_bytes(tx_index[link] - 1));
+            end else if (tag > 0) begin
               if (tx_index[link] != frames[tag].words + 1 && !tx_frame_failed[link])
                 fail($sformatf("link %0d frame %0d carries %0d words with its CRC, sent with %0d", link, tag, tx_index[link],
                                frames[tag].words + 1));
@@ -1714,10 +1740,17 @@ module tpg_tb;
         if (source_beat == frame_beats(frames[source_tag].words)) begin
           source_valid = 1'b0;
           source_gap = random_range(source_gap_min, source_gap_max);
+        end else if (source_tag == pause_tag && source_beat == pause_beat) begin
+          source_valid = 1'b0;
+          source_hold = pause_cycles;
+          pause_tag = -1;
         end
       end
       if (!source_valid) begin
-        if (source_gap > 0) source_gap--;
+        if (source_hold > 0) begin
+          source_hold--;
+          if (source_hold == 0) source_valid = 1'b1;
+        end else if (source_gap > 0) source_gap--;
         else if (source_enable && source_queue.size() > 0) begin
           source_tag = source_queue.pop_front();
           source_beat = 0;
@@ -1950,6 +1983,8 @@ module tpg_tb;
       ready_low_cycles = 0;
       if (source_valid && source_beat > 0) source_valid = 1'b0;
       else if (source_valid) source_beat = 0;
+      source_hold = 0;
+      pause_tag = -1;
       source_gap = 0;
       out_in_frame = 1'b0;
       out_tag = -1;
@@ -2031,6 +2066,7 @@ module tpg_tb;
         tally_rx[link] = 0;
         tally_crc[link] = 0;
         tally_truncated[link] = 0;
+        tally_underrun[link] = 0;
         tally_recovered[link] = 0;
         tally_lost[link] = 0;
       end
@@ -2470,7 +2506,7 @@ module tpg_tb;
         reg_expect(REG_FRAMES_RX + 12'(4 * link), 32'(tally_rx[link]), $sformatf("%s: FRAMES_RX[%0d]", when, link));
         reg_expect(REG_CRC_ERRORS + 12'(4 * link), 32'(tally_crc[link]), $sformatf("%s: CRC_ERRORS[%0d]", when, link));
         reg_expect(REG_TRUNCATED + 12'(4 * link), 32'(tally_truncated[link]), $sformatf("%s: TRUNCATED[%0d]", when, link));
-        reg_expect(REG_UNDERRUNS + 12'(4 * link), 32'h0, $sformatf("%s: UNDERRUNS[%0d]", when, link));
+        reg_expect(REG_UNDERRUNS + 12'(4 * link), 32'(tally_underrun[link]), $sformatf("%s: UNDERRUNS[%0d]", when, link));
         // RECOVERED counts the lost frames that the receiver returned R_RDYs for. The register
         // table calls it credits recovered, so R_RDYs recovered by BB_SCr are accepted as well.
         reg_read(REG_RECOVERED + 12'(4 * link), value);
@@ -2498,6 +2534,7 @@ module tpg_tb;
         tally_rx[link] = 0;
         tally_crc[link] = 0;
         tally_truncated[link] = 0;
+        tally_underrun[link] = 0;
         tally_recovered[link] = 0;
         tally_lost[link] = 0;
       end
@@ -2833,6 +2870,35 @@ module tpg_tb;
       check_counters("errors");
       check_latencies("after errors");
       time_set();
+      underrun_case();
+    endtask
+
+    // The switch core breaks its no-gap rule: the beats of a frame stop on sw_in for 400 cycles
+    // after its first 20. Its link runs out of beats, ends the frame with EOFa, counts an
+    // underrun and skips the rest. Four such frames, one on each link in dispatch order.
+    task underrun_case();
+      int tag;
+      quiet_links();
+      set_links(1'b1, 20, 30, 40, 50);
+      power_on();
+      configure(2000, 4);
+      form_trunk(4'hF, 1'b0);
+      source_gap_min = 0;
+      source_gap_max = 0;
+      for (int i = 0; i < LINKS; i++) begin
+        tag = random_frame(300, 0, 1'b0);
+        pause_tag = tag;
+        pause_beat = 20;
+        underrun_after[tag] = 2 * pause_beat;
+        pause_cycles = 400;
+        source_queue.push_back(tag);
+        while (!(pause_tag < 0 && source_hold == 0)) next_core_edge();
+        drain(20000);
+      end
+      for (int link = 0; link < LINKS; link++)
+        if (tally_underrun[link] != 1)
+          fail($sformatf("link %0d ran out of beats %0d times, expected once", link, tally_underrun[link]));
+      check_counters("underruns");
     endtask
 
     task run_linkdrop();
@@ -2877,33 +2943,71 @@ module tpg_tb;
       if (tally_truncated[1] == 0 || tally_truncated[2] == 0) fail("a cut link did not truncate a frame");
       check_counters("link drop");
 
-      // The PCS of link 3 takes nothing for 1,600 cycles, from just after an EOF, while frames
-      // keep coming. Link 3's frame whose turn comes must take its link down after 1,300 cycles
-      // and be dropped in turn, so the frames of the other links go on.
+      // Each PCS in turn stalls, link 3 first, so every link drops frames in its turn
+      pcs_stall_case(3);
+      for (int link = 0; link < 3; link++) pcs_stall_case(link);
+      down_behind_stall();
+    endtask
+
+    // Link 0 goes down and comes up again while link 1's stalled PCS holds the turn. The frames
+    // that link 0 held when it went down keep it down until each is dropped in its turn.
+    task down_behind_stall();
+      int first;
+      source_gap_min = 0;
+      source_gap_max = 10;
+      first = dispatch_order.size();
+      queue_frames(120, MIN_WORDS, 60, 0);
+      while (!(tx_state[1] == S_BETWEEN && tx_gap[1] == 1)) next_core_edge();
+      stall_start[1] = cycle;
+      stall_end[1] = cycle + 1600;
+      note("link 1's PCS stops taking words for 1600 cycles");
+      wait_cycles(200);
+      cut_active[0] = 1'b1;
+      cut_replace[0] = 1'b0;
+      cut_start[0] = cycle;
+      cut_end[0] = cycle + 300;
+      note("link 0 cut for 300 cycles");
+      while (!(!cut_active[0])) next_core_edge();
+      for (int i = first; i < dispatch_order.size(); i++) frames[dispatch_order[i]].loss_allowed = 1'b1;
+      wait_cycles(1400);
+      wait_status(status_formed(4'hF), 32'h0001_0FFF, 6 * marker_period + 6000, "links 0 and 1 back after the cut and the stall");
+      queue_frames(30, MIN_WORDS, 300, 0);
+      drain(300000);
+      check_counters("link down behind a stalled turn");
+    endtask
+
+    // The PCS of one link takes nothing for 1,600 cycles, from just after an EOF, while frames
+    // keep coming. The link's frame whose turn comes must take its link down after 1,300 cycles
+    // and be dropped in turn, so the frames of the other links go on.
+    task pcs_stall_case(int link);
+      int first;
+      int others_before;
+      int others_sent;
+      int dropped;
       source_gap_min = 0;
       source_gap_max = 10;
       queue_frames(120, MIN_WORDS, 60, 0);
       first = dispatch_order.size();
-      while (!(tx_state[3] == S_BETWEEN && tx_gap[3] == 1)) next_core_edge();
-      begin
-        int others;
-        int dropped;
-        others = tx_frames[0] + tx_frames[1] + tx_frames[2];
-        stall_start[3] = cycle;
-        stall_end[3] = cycle + 1600;
-        note("link 3's PCS stops taking words for 1600 cycles");
-        wait_cycles(1600);
-        dropped = 0;
-        for (int i = first; i < dispatch_order.size(); i++) if (frames[dispatch_order[i]].skipped) dropped++;
-        if (dropped == 0) fail("no frame of the stalled link 3 was dropped in its turn");
-        if (tx_frames[0] + tx_frames[1] + tx_frames[2] < others + 8)
-          fail($sformatf("the other links sent %0d frames in the 1600 cycles that link 3 was stalled",
-                         tx_frames[0] + tx_frames[1] + tx_frames[2] - others));
-      end
-      wait_status(status_formed(4'hF), 32'h0001_0FFF, 6 * marker_period + 6000, "link 3 back after its PCS stalled");
+      while (!(tx_state[link] == S_BETWEEN && tx_gap[link] == 1)) next_core_edge();
+      others_before = 0;
+      for (int other = 0; other < LINKS; other++) if (other != link) others_before += tx_frames[other];
+      stall_start[link] = cycle;
+      stall_end[link] = cycle + 1600;
+      note($sformatf("link %0d's PCS stops taking words for 1600 cycles", link));
+      wait_cycles(1600);
+      dropped = 0;
+      for (int i = first; i < dispatch_order.size(); i++) if (frames[dispatch_order[i]].skipped) dropped++;
+      if (dropped == 0) fail($sformatf("no frame of the stalled link %0d was dropped in its turn", link));
+      others_sent = 0;
+      for (int other = 0; other < LINKS; other++) if (other != link) others_sent += tx_frames[other];
+      others_sent -= others_before;
+      if (others_sent < 8)
+        fail($sformatf("the other links sent %0d frames in the 1600 cycles that link %0d was stalled", others_sent, link));
+      wait_status(status_formed(4'hF), 32'h0001_0FFF, 6 * marker_period + 6000,
+                  $sformatf("link %0d back after its PCS stalled", link));
       queue_frames(30, MIN_WORDS, 300, 0);
       drain(300000);
-      check_counters("stalled PCS");
+      check_counters($sformatf("stalled PCS of link %0d", link));
     endtask
 
     // Forms the trunk while frames wait on sw_in. Each link joins in the second of two
