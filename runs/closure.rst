@@ -89,8 +89,11 @@ d4f8404 and 9f37274 describe: a slow frame that changed the link's latency, a sp
 ordered against an estimate, a two-state simulator's event waits that returned at once, and
 random draws whose order depended on argument evaluation. With the runs alike in both
 simulators, two checks turned out stricter than the interface and were brought to its wording.
-The partition's whole run on the new bench passed its mutants (27 of 30, and 18 of 20 in
-control logic, as before) and coverage.
+The new draws let one top mutant through that the old ones had caught (link 1 never dropping a
+queued frame in its turn), since only link 3's PCS ever stalled. The link-drop run now stalls
+each link in turn, a new case cuts one link while another holds the turn, and the errors run
+ends with four frames that underrun mid-frame. That also caught two control mutants that had
+always survived (a hold cleared early, and underruns never counted), and one in the partition.
 
 Sign-off runs
 -------------
@@ -98,27 +101,28 @@ Sign-off runs
 The partition's whole run on its final layout (``signoff run signoff/tpg_link.toml --record``)
 ended::
 
-    PASS  mutants      2 of 2 items passed, 874 s
-    PASS  drc          3 of 3 items passed, 906 s
+    PASS  mutants      2 of 2 items passed, 333 s
+    PASS  drc          3 of 3 items passed, 743 s
     OPEN  goals        0 of 1 items passed, 0 s
     SIGNOFF OPEN tpg_link (not signed off): 28 passed; open: goals
 
-with setup +0.275 ns, hold +0.093 ns, 0.07% static IR drop, 27 of 30 mutants caught (18 of 20
+with setup +0.275 ns, hold +0.093 ns, 0.07% static IR drop, 27 of 30 mutants caught (19 of 20
 in control logic), LVS 11 of 11 and 0 DRC violations over 862 rules. The top's whole run after
 its ECO (``signoff run signoff/tpg.toml --record``) ended::
 
-    PASS  lvs          10 of 10 items passed, 588 s
-    PASS  mutants      2 of 2 items passed, 635 s
-    PASS  drc          3 of 3 items passed, 2558 s
+    PASS  lvs          10 of 10 items passed, 473 s
+    PASS  mutants      2 of 2 items passed, 517 s
+    PASS  drc          3 of 3 items passed, 2439 s
     OPEN  levels       0 of 1 items passed, 0 s
     OPEN  goals        2 of 3 items passed, 0 s
     SIGNOFF OPEN tpg (not signed off): 28 passed; open: levels, goals
 
-with setup +0.447 ns, hold +0.106 ns, 0.11% static IR drop, 26 of 30 mutants caught (15 of 20
+with setup +0.447 ns, hold +0.106 ns, 0.11% static IR drop, 27 of 30 mutants caught (17 of 20
 in control logic) and 0 DRC violations over the kit's main and extra rules. Its only open items
 are the line-rate goal and the partition's level, which is open on the same goal. The top's DRC
 reads the partition as a black box, passed by the partition's own run. A run of the top with
-the extra rules left out, on the same layout, ended the same way (DRC in 730 s). The project's
+the extra rules left out, on the same layout and an earlier bench, ended the same way (DRC in
+730 s). Both runs above used the bench of commit e9fa6af. The project's
 checks on these runs (``make check-all``):
 
 =====================================  ============  ===========================
@@ -136,7 +140,7 @@ Four-state, scan shift                 pass          pass, 4 + 20 chains
 The kit's antenna deck with its diode credit taken out, so that a gate counts as protected only
 by a diode on its own net (a copy edited outside the repository, as in *Top route*), found 0
 violations on the merged final top GDS in 22 minutes on one thread. CI in a clean clone with an
-empty HOME passed its six steps in 10.3 minutes (commit 823e023).
+empty HOME passed its six steps in 10.1 minutes (commit e9fa6af).
 
 Not checked
 -----------

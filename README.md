@@ -21,8 +21,8 @@ project's own checks meet every target but the trunk rule, which 11 short
 segments miss. What is open stands in `signoff/pending` and in the last column
 below. RTL freeze is declared at commit 6cb68d1 (see below). The layouts were
 built by the flow of commit c413373, the top with its ECO, and the figures
-below come from those layouts and the sign-off runs on them (`runs/closure.rst`)
-unless a row names another run.
+below come from those layouts and the sign-off runs on them with the bench
+of commit e9fa6af (`runs/closure.rst`) unless a row names another run.
 
 ## Targets and results
 
@@ -33,7 +33,7 @@ unless a row names another run.
 | Release latency less the link's offset | at most 9 cycles | 8 cycles | bench `+test=workload` | met |
 | Testbench | every run passes | every run at both levels (15 and 16 items); the same result in both simulators | sign-off `bench` | met |
 | Coverage, lines and branches | sign-off's bars | passes at both levels | sign-off `coverage` | met |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | partition 27 of 30 and 18 of 20; top 26 of 30 and 15 of 20 | sign-off `mutants` | met |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | partition 27 of 30 and 19 of 20; top 27 of 30 and 17 of 20 | sign-off `mutants` | met |
 | Setup and hold, slow and fast corners, both modes | no negative slack | partition +0.275 ns setup, +0.093 ns hold; top +0.447 ns, +0.106 ns | sign-off `slack` | met |
 | Flat timing across the hierarchy | no negative slack | setup +0.274 ns, hold +0.093 ns | `make check-flat` | met |
 | Insertion delay through the hierarchy | at most 5.1 ns | 3.533 ns | `make check-clock` | met |
@@ -64,8 +64,8 @@ one direction, and the root-level gates that they name would stop a disabled
 link's specified behaviour (plan, sections Ordering, credit and skew, and
 Clocks; design review rows 19 and 25).
 
-CI (`make ci`) passed all six steps in 10.3 minutes in a clean clone with an
-empty HOME at commit 823e023. Each of the project's checks was seen to fail
+CI (`make ci`) passed all six steps in 10.1 minutes in a clean clone with an
+empty HOME at commit e9fa6af. Each of the project's checks was seen to fail
 on a bad input planted in the final layouts, and for that input's reason
 (`make check-cases`, 6 of 6 refused). The power check's guard against a
 negative power group has not been seen to fail on a bad input.
@@ -75,10 +75,14 @@ negative power group has not been seen to fail on a bad input.
 - A single-byte error in a time set's T1 or T0 passes the check nibble of the
   interface in about 6% of cases, and the frame then comes out with a wrong
   time and good status.
-- At the top, four mutants survive the bench: an inverted clock pin on one
-  descriptor entry's gate, a synchronizer first stage and a descriptor entry
-  never reset, and the transmit frame's drop stuck at 0 in partition 1. The
-  first three were judged equivalent by reasoning only.
+- At the top, three mutants of all logic survive the bench (an inverted clock
+  pin on one descriptor entry's gate, a synchronizer first stage and a
+  descriptor entry never reset), judged equivalent by reasoning only. Of the
+  control mutants, a frame-half register reloaded every cycle and a port
+  register's clock-gate enable stuck at 1 are judged unobservable by reading
+  the RTL, not by proof. The third, a receive buffer counted empty while
+  lost-frame R_RDYs are still due, gives one extra BB_SCr that the interface
+  neither requires nor forbids (section Credit), so no test asserts it.
 - In the four-state simulator the `resets` run raises `apb_penable` one APB
   cycle later than in the sign-off simulator. Both runs pass, and the cause
   was not found.
