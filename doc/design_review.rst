@@ -328,22 +328,33 @@ clock gating for idle power, which also added the partition input
        and the source of the floorplan's areas.
      - Every bench run, at the partition and at the top, checks every beat
        and word. The placed enable timing is in the run record *Idle power*.
+       The root gates of row 25 add a gate ahead of each partition, whose
+       enable is a register and whose cases are those of row 25.
      - passed
    * - 25
      - The plan put a root-level clock gate in front of each partition and
        each top unit, and counted them in its insertion budget, but the
-       design has none. Added as planned, a partition's gate could close only
-       for a disabled link, which must still count cycles without
-       ``rx_valid`` (and send NOS when enabled again) and drop its queued
-       frames at their turn, so closing it would change the specified link
-       behaviour or stall the trunk.
+       design had none. Added naively, a partition's gate would close on a
+       disabled link that must still drop its queued frames at their turn,
+       and would leave the silence count where it stopped, so a re-enabled
+       link with a silent far end would send NOS at once.
      - medium
-     - The plan now describes the tree as built, from the die pin through
-       the H tree to each partition's clock pin with no gate, and each top
-       unit's own gate below the band's tap, and gives the reasons. Leaving
-       out the requirements' root-level gates is a deviation that is open
-       with the customer.
-     - None. The row stays open until the deviation is agreed.
+     - Each partition now has its root gate in the top. It closes only when
+       the partition reports ``link_drained`` (link disabled for two cycles,
+       OLS presented with valid high, no frame queued, held or open, no turn
+       open, nothing owed, every pulse low) and the top has sent it nothing
+       for five cycles. It opens on the enable, in either reset and in scan
+       mode. A disabled link ignores received words and holds its silence
+       count at zero, so its timers start from zero when it is enabled
+       again. The top units keep their gates below the band's tap. The
+       specification states the ports and registers of a stopped link, the
+       re-enable and each reset while stopped.
+     - Bench runs to be added: a link disabled in mid-traffic whose
+       partition stops with OLS at its transmit port while the other links
+       carry on; re-enable that comes up and carries frames; a core reset,
+       a one-cycle core reset and an APB reset while a partition is stopped,
+       each with an access in the first cycle after. The existing runs
+       (``resets`` among them) pass with the gates.
      - open
 
 The reviewers also recomputed the following and found them sound: the area

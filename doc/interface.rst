@@ -224,6 +224,12 @@ the far end answers LR only with an empty buffer. In loopback (a link's
 transmit port wired to its own receive port) an enabled link comes up from
 any state.
 
+A disabled link ignores every word that it receives. Its count of cycles
+without ``rx_valid`` stays at zero, so the 256 cycles are counted from the
+cycle in which the link is enabled again, and bit 8+L of ``STATUS`` (member
+at the far end) keeps the value of the last good marker received while the
+link was enabled.
+
 Credit
 ------
 
@@ -428,6 +434,87 @@ touched. While it is asserted ``apb_pready`` is low. The first access after
 it is released, from the first ``apb_clk`` cycle, completes normally
 (``apb_pready`` may stay low a few cycles longer while the handshake
 settles).
+
+Stopped links
+-------------
+
+Each link's logic gets its clock through a gate of its own at the root of
+the clock tree. The gate closes once the link is disabled and holds no more
+work, and the link then stays exactly as it was until the gate opens. We call
+such a link stopped. A stopped link costs no clock power, and its ports show
+what a disabled link shows, so the PCS keeps sending the offline sequence.
+
+A disabled link is drained, and its gate closes, when all of the following
+hold:
+
+- ``CTRL.link_enable`` of the link has been clear for at least two cycles and
+  the link is down.
+- Its transmitter presents OLS with ``linkL_tx_valid`` high. No frame waits
+  in its transmit buffer, because each frame that it had not started has had
+  its turn in the dispatch order and been dropped, and the TIME report of that
+  turn has gone to the distributor.
+- No received frame of the link is held for the merge. Each has been read out
+  on ``sw_out`` or discarded, and no frame is open.
+- No R_RDY, BB_SCs or BB_SCr is owed. A link that is down owes none, so this
+  holds from the cycle after it goes down.
+- The top has sent the link no start, grant, discard, read credit, beat or
+  marker request for five cycles, and every event of the link has been
+  counted.
+
+A link that carries only idles when it is disabled stops about eight cycles
+after the write takes effect in the core domain. A link that still holds
+received frames stops once the merge has output or discarded them, so a
+switch core that holds ``sw_out_ready`` low keeps the link running. Note that
+the ports and registers show no difference between a drained link that is
+stopped and one that still runs.
+
+========================== ==================================================
+Port or register           Stopped link L
+========================== ==================================================
+``linkL_tx_data``,         OLS (BC 35 8A 55, ``ctrl`` = 1000), with valid
+``linkL_tx_ctrl``,         high. The PCS may take it in any cycle, and gets
+``linkL_tx_valid``         OLS each time.
+``linkL_tx_ready``,        Ignored
+``linkL_rx_*``
+``STATUS`` bits L, 4+L     Clear (down, not a member here)
+``STATUS`` bit 8+L         Value of the last good marker received while the
+                           link was enabled
+``LATENCY[L]``,            As for any disabled link, since the skew unit
+``OFFSET[L]``              keeps running
+``FRAMES_RX[L]`` to        Keep their values and count nothing. They can be
+``RECOVERED[L]``           read and cleared as usual.
+Every other register       Not affected
+========================== ==================================================
+
+The other links carry on meanwhile. The distributor gives a stopped link no
+frame, and the merge orders the other links' frames as before.
+
+Setting ``CTRL.link_enable`` opens the gate in the next cycle, and the link
+starts exactly as a disabled link that is enabled. It sends OLS until the
+far end answers, goes through LR and LRR as the link states table gives,
+and comes up with its frame credit at BB_Credit and its byte credit full.
+Every timer of its receiver starts from zero: the 256 cycles without
+``rx_valid`` are counted from the enable, and no frame is open and no
+primitive sequence is counted when it restarts. A marker round that starts
+in the cycle in which the enable takes effect includes the link.
+
+A core reset (``core_rst_n`` low) opens every gate as it asserts, and a
+stopped link is reset with the rest of the core domain. While the reset is
+asserted its ``linkL_tx_valid`` is low. It leaves reset on the same edge as
+the rest of the core domain, also after a reset of one cycle or less, and
+from the next cycle it sends OLS with valid high, because the reset clears
+``CTRL``. Having nothing to do, it stops again a few cycles later. An
+APB access in the first cycle after the reset behaves as the Resets section
+gives, and a write that sets ``CTRL.link_enable`` starts the link as above.
+
+An APB reset (``apb_rst_n`` low) opens the gates of stopped links from at
+most four ``core_clk`` cycles after it asserts until at most four cycles
+after it is released. A stopped link runs meanwhile, but it is drained and
+its link is disabled, so its ports, registers and counters do not change, and
+it stops again. The first access after the APB reset completes normally, and
+a write that sets ``CTRL.link_enable`` starts the link as above.
+
+With ``scan_mode`` high every gate is open.
 
 Rates and limits
 ----------------

@@ -74,6 +74,8 @@ Signal                     Kind  Meaning
 ========================== ===== ===============================================
 ``link_up``                level The link is up
 ``link_peer_member``       level m of the last good marker received
+``link_drained``           level The partition holds no work and may be
+                                 stopped (section Root gate)
 ``link_tx_entry_free``     pulse The framer has emptied one transmit buffer
                                  entry
 ``link_tx_frame_sent``     pulse The framer has sent a frame's EOF
@@ -124,3 +126,54 @@ registers each way), which keeps four links of minimum frames at line rate
 
 The distributor resets its frame credit (``DESC_DEPTH``) and byte count of a
 link when ``link_up`` rises.
+
+Root gate
+---------
+
+The top clocks each partition through a gate at the root of its arm of the
+clock tree, and stops it while its link is disabled and drained. The
+partition raises ``link_drained`` when all of the following held in the
+previous cycle:
+
+- its copy of ``top_enable`` has been low for two cycles, and the link is
+  down for the top (``link_up`` low);
+- the framer presents OLS on ``link_tx_*`` with ``link_tx_valid`` high;
+- the transmit frame table is empty, no beat is being written, no turn is
+  open (a ``dist_start`` not yet answered by ``link_tx_time_sent``), and no
+  start is in its input register;
+- no descriptor is held or open, and no grant, discard or credit is in its
+  input registers;
+- no R_RDY, BB_SCs or BB_SCr is due, and no marker request is pending at
+  the edge;
+- every pulse to the top (``link_tx_*`` reports, ``link_credit_return``,
+  ``link_marker_valid``, ``rd_valid``, ``event_*``) is low.
+
+A disabled partition ignores ``link_rx_valid``, so none of this can change
+while the top sends it nothing, and the clock can stop in any cycle. The top
+closes the gate only when ``link_drained`` is high at its input register,
+``top_enable`` is low, and it has sent the partition no ``dist_valid``,
+``dist_start``, ``top_marker_req``, ``merge_grant``, ``merge_discard`` or
+``merge_credit`` in the last five cycles. The status is two cycles old when
+it arrives, and the partition still takes what the top sent in the three
+cycles before that, so the five quiet cycles make sure that the status
+followed the last request. The top sends a drained partition nothing more,
+because each of those pulses answers a frame or head that the partition
+shows, or needs ``top_enable`` high.
+
+While a partition is stopped its input registers hold their last values and
+the top's registers that take its outputs keep sampling the same values.
+Both are harmless by the rule above: the held pulses are all low, and the
+held levels are those of a disabled link that is down with no heads. The
+first edge after the gate opens takes ``top_time``, ``top_enable``,
+``top_member`` and ``top_bb_sc_n`` afresh, and the partition's copy of
+``top_enable`` is still low in that cycle, so no stale value is used. The
+gate opens in the cycle after ``top_enable`` rises, so the first marker
+request after an enable arrives at an edge that the partition sees.
+
+The core reset opens the gate as it asserts, through the top's reset
+synchronizer, so the partition's own synchronizer sees the same edges as
+the top's and both leave reset together. The gate stays open until the
+partition reports itself drained again. The APB reset opens it through a
+two-flop synchronizer into ``core_clk``, and ``scan_mode`` opens it
+directly. In ``shift`` the gate's test enable (``scan_en``) holds it open.
+

@@ -338,32 +338,33 @@ slave, which runs on ``apb_clk`` (50 MHz, asynchronous). The two
 domains meet only in the request and acknowledge handshake of ``tpg_apb``
 and in the reset synchronizers.
 
-``core_clk`` enters at the north centre of the die. An H tree on Metal4 and
-Metal5 at double width and double spacing takes it from the die pin to the
-clock pins of the four partitions, with no gate on the way. A partition's
-clock pin sits at the north end of its side lane, east of the macro column.
-Because the four partitions are placed in the same orientation 940.4 um
-apart, the pins are evenly spaced, and the die's clock pin stands over the
-middle of the four, where the H tree starts. The band's
-registers hang on a tap of their own below the root, and each top unit's
-clock gate sits below that tap among the registers that it clocks.
+``core_clk`` enters at the north centre of the die. Right beside the die's
+clock pin stand four root gates (``tpg_clock_gate``), one for each
+partition, and an H tree on Metal4 and Metal5 at double width and double
+spacing takes each gate's output to its partition's clock pin. A
+partition's clock pin sits at the north end of its side lane, east of the
+macro column. Because the four partitions are placed in the same
+orientation 940.4 um apart, the pins are evenly spaced, and the die's clock
+pin stands over the middle of the four. The four arms have the same length
+and the same gate, so they stay balanced. The band's registers hang on a tap
+of their own below the root, ahead of the gates, and each top unit's clock
+gate sits below that tap among the registers that it clocks.
 
-The requirements route the clock through root-level gates, one per partition
-and one per top unit. The design has none, and this departure is open with
-the customer (*Design review*). A partition's gate could only be closed while
-its link is disabled, and a disabled link still does work that *Interface of
-the trunking port group* specifies. Its receiver keeps counting cycles
-without ``rx_valid``, and a link whose far end fell silent meanwhile sends NOS
-as soon as it is enabled again. A stopped count would instead send OLS for
-up to 256 more cycles. Its queued frames are dropped only at their turn in
-the dispatch order, and a stopped partition would hold up every frame given
-to the other links after them, which stalls the trunk. Such a gate would
-also save nothing in the idle case in which the power target is measured,
-because every link is then enabled and carries idles. At the top, the time
-base, the skew rounds, the register file's request synchronizer and the
-registers that take the partitions' status run in every cycle, so a root gate
-of their units could never close. The merge and the distributor already gate
-the rest of their logic (section Power).
+A root gate stops its partition while the link is disabled and the
+partition holds no work, and the link's transmit port keeps presenting OLS
+meanwhile (*Interface of the trunking port group*, section Stopped links;
+*Partition interface*, section Root gate). Its enable is a register in the
+band, ORed with the core reset from our reset synchronizer and with
+``scan_mode``. The register is to be placed next to the gates, to keep the enable path
+short. Being clocked from the band's tap, it launches about 1.5 ns after the gate's
+clock pin sees the edge, which still leaves about 6 ns of the period for the
+gate's setup. The top units keep their own gates below the tap rather than at
+the root, because the time base, the skew rounds, the request synchronizer
+and the registers that take the partitions' status run in every cycle.
+
+Note that the root gates save nothing in the idle case in which the power
+target is measured, because every link is then enabled and carries idles.
+They serve a link that is left disabled for a long time.
 
 Inside a partition no layer is free over the macros. They block Metal1 to
 Metal4, their supply pins run upright on Metal4, and the Metal5 straps of the
@@ -374,13 +375,18 @@ the macros, where Metal5 carries no straps.
 =============================================== =================== ===========
 Part of the tree                                Layers              Insertion
 =============================================== =================== ===========
-Die pin, H tree to the partition pin            Metal4, Metal5      1.5 ns
+Die pin to the root gates                       Metal4, Metal5      0.1 ns
+Root gate                                                           0.3 ns
+Gate output, H tree arm to the partition pin    Metal4, Metal5      1.4 ns
 Partition pin, lane trunk, branches, leaves     Metal4, Metal5      2.5 ns
-Margin                                                              1.1 ns
+Margin                                                              0.8 ns
 Budget through both levels                                          5.1 ns
 =============================================== =================== ===========
 
-The insertion figures per level are estimates. The skew limit is 0.7 ns over
+The insertion figures per level are estimates. The gate's 0.3 ns is that of
+one ``sg13g2_slgcp_1`` driving the first trunk buffer at the slow corner with
+the aged derate. The layout without the gates measured 3.533 ns through both
+levels, so about 3.8 ns is expected with them. The skew limit is 0.7 ns over
 the registers and macro clock pins of both levels, which include the
 ``A_CLK`` and ``B_CLK`` pins of the 16 macros (32 pins). The registers of the
 top are balanced against the partition's leaves, at about 4 ns, and not
@@ -416,6 +422,8 @@ that hold a value for long stretches are clocked only when it changes.
 ============================================================ =====================================
 Logic                                                        Clock
 ============================================================ =====================================
+Whole partition                                              root gate, open while its link is
+                                                             enabled or holds work
 Descriptor entries                                           gated, open on their write
 Receive write path                                           gated, open while a frame is open
 Transmit write path and framer data path                     gated, open while a frame is queued

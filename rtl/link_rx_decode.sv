@@ -208,7 +208,9 @@ module link_rx_decode (
   logic [8:0] silent_next;
   logic       signal_lost;
 
-  assign silent_next = port_valid ? 9'd0 : (silent_count == SILENT_LOSS) ? SILENT_LOSS : silent_count + 9'd1;
+  // The count stays at zero while the link is disabled, so it starts from zero when the link
+  // is enabled again, also after the top has stopped the partition's clock
+  assign silent_next = (port_valid || !link_enable) ? 9'd0 : (silent_count == SILENT_LOSS) ? SILENT_LOSS : silent_count + 9'd1;
   assign signal_lost = silent_next == SILENT_LOSS;
 
   // A line that keeps its valid high holds the count at zero, so it is clocked only when it moves

@@ -389,11 +389,88 @@ module tpg (
     .event_discarded (event_discarded)
   );
 
+  // Root gates of the partitions
+  //
+  // Each partition's clock passes a gate at the root of its arm of the tree. The gate closes
+  // once the link is disabled, the partition reports itself drained, and the top has sent it
+  // nothing for five cycles, so the partition stops with OLS at its transmit port. It opens in
+  // the cycle after CTRL.link_enable is set, in either reset and in scan mode.
+  logic       apb_running_sync;
+  logic [3:0] link_quiet;
+  logic [3:0] quiet_history [LINKS];
+  logic [3:0] drained_seen;
+  logic [3:0] link_drained;
+  logic [3:0] link_gate_enable;
+  logic [3:0] link_open;
+  logic [3:0] link_clk;
+
+  // The APB reset is asynchronous to core_clk, so it reaches the enables through a synchronizer
+  tpg_sync u_apb_running_sync (
+    .clk      (core_clk),
+    .rst_n    (1'b1),
+    .async_in (apb_rst_n),
+    .sync_out (apb_running_sync)
+  );
+
+  for (genvar link = 0; link < LINKS; link++) begin : g_quiet
+    assign link_quiet[link] = !(cfg_link_enable[link] || dist_valid[link] || dist_start[link] || top_marker_req[link]
+                              || merge_grant[link] || merge_discard[link] || merge_credit[link]);
+  end
+
+  // The drained status is two cycles old when it arrives, and the partition still takes what
+  // the top sent in the last three cycles. The history covers four, and the enable also sees
+  // this cycle's outputs, so a status that predates the last request is never trusted. The
+  // enable takes CTRL.link_enable straight from its register, which lets the first marker
+  // request after an enable reach the partition. That register clears asynchronously only
+  // in a core reset, while the partition is held in reset itself.
+  always_ff @(posedge core_clk) begin
+    for (int link = 0; link < LINKS; link++) begin
+      quiet_history[link] <= {quiet_history[link][2:0], link_quiet[link]};
+      drained_seen[link] <= link_drained[link];
+      link_gate_enable[link] <= !apb_running_sync || !link_quiet[link] || !(&quiet_history[link]) || !drained_seen[link];
+    end
+  end
+
+  // The core reset opens the gates through our reset synchronizer, at once, because a stopped
+  // partition must see the same edges as the top to leave even a one-cycle reset with it. Its
+  // assertion moves the enable between edges only while the partition goes into reset too, and
+  // its release is synchronous. The registered enable then holds the gate open until the
+  // partition reports itself drained again.
+  assign link_open = link_gate_enable | {4{!core_reset_n}} | {4{scan_mode}};
+
+  tpg_clock_gate u_link0_gate (
+    .clk         (core_clk),
+    .enable      (link_open[0]),
+    .test_enable (scan_en),
+    .gated_clk   (link_clk[0])
+  );
+
+  tpg_clock_gate u_link1_gate (
+    .clk         (core_clk),
+    .enable      (link_open[1]),
+    .test_enable (scan_en),
+    .gated_clk   (link_clk[1])
+  );
+
+  tpg_clock_gate u_link2_gate (
+    .clk         (core_clk),
+    .enable      (link_open[2]),
+    .test_enable (scan_en),
+    .gated_clk   (link_clk[2])
+  );
+
+  tpg_clock_gate u_link3_gate (
+    .clk         (core_clk),
+    .enable      (link_open[3]),
+    .test_enable (scan_en),
+    .gated_clk   (link_clk[3])
+  );
+
   // Link partitions, link 0 at the west. Each takes the raw reset into its own synchronizer,
   // so that it leaves reset on the same edge as the top. Our synchronized reset would cost
   // it two more edges.
   tpg_link u_link0 (
-    .core_clk               (core_clk),
+    .core_clk               (link_clk[0]),
     .core_rst_n             (core_rst_n),
     .scan_en                (scan_en),
     .scan_mode              (scan_mode),
@@ -426,6 +503,7 @@ module tpg (
     .link_tx_frame_sent     (),
     .link_tx_time_sent      (link_tx_time_sent[0]),
     .link_credit_return     (link_credit_return[0]),
+    .link_drained           (link_drained[0]),
     .link_marker_valid      (link_marker_valid[0]),
     .link_marker_latency    (link_marker_latency[0]),
     .head0_valid            (head0_valid[0]),
@@ -465,7 +543,7 @@ module tpg (
   );
 
   tpg_link u_link1 (
-    .core_clk               (core_clk),
+    .core_clk               (link_clk[1]),
     .core_rst_n             (core_rst_n),
     .scan_en                (scan_en),
     .scan_mode              (scan_mode),
@@ -498,6 +576,7 @@ module tpg (
     .link_tx_frame_sent     (),
     .link_tx_time_sent      (link_tx_time_sent[1]),
     .link_credit_return     (link_credit_return[1]),
+    .link_drained           (link_drained[1]),
     .link_marker_valid      (link_marker_valid[1]),
     .link_marker_latency    (link_marker_latency[1]),
     .head0_valid            (head0_valid[1]),
@@ -537,7 +616,7 @@ module tpg (
   );
 
   tpg_link u_link2 (
-    .core_clk               (core_clk),
+    .core_clk               (link_clk[2]),
     .core_rst_n             (core_rst_n),
     .scan_en                (scan_en),
     .scan_mode              (scan_mode),
@@ -570,6 +649,7 @@ module tpg (
     .link_tx_frame_sent     (),
     .link_tx_time_sent      (link_tx_time_sent[2]),
     .link_credit_return     (link_credit_return[2]),
+    .link_drained           (link_drained[2]),
     .link_marker_valid      (link_marker_valid[2]),
     .link_marker_latency    (link_marker_latency[2]),
     .head0_valid            (head0_valid[2]),
@@ -609,7 +689,7 @@ module tpg (
   );
 
   tpg_link u_link3 (
-    .core_clk               (core_clk),
+    .core_clk               (link_clk[3]),
     .core_rst_n             (core_rst_n),
     .scan_en                (scan_en),
     .scan_mode              (scan_mode),
@@ -642,6 +722,7 @@ module tpg (
     .link_tx_frame_sent     (),
     .link_tx_time_sent      (link_tx_time_sent[3]),
     .link_credit_return     (link_credit_return[3]),
+    .link_drained           (link_drained[3]),
     .link_marker_valid      (link_marker_valid[3]),
     .link_marker_latency    (link_marker_latency[3]),
     .head0_valid            (head0_valid[3]),

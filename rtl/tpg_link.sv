@@ -46,6 +46,7 @@ module tpg_link #(
   output logic        link_tx_frame_sent,
   output logic        link_tx_time_sent,
   output logic        link_credit_return,
+  output logic        link_drained,
 
   // marker measurement to the skew unit
   output logic        link_marker_valid,
@@ -219,6 +220,11 @@ module tpg_link #(
   logic        transmit_held;
   logic        transmit_stuck;
   logic        crc_good;
+  logic        rx_valid_enabled;
+
+  // A disabled link ignores every received word. Its state then stays still until the top
+  // stops its clock, and no marker can raise a pulse toward the top meanwhile.
+  assign rx_valid_enabled = link_rx_valid && enable_reg;
 
   link_rx_decode u_rx_decode (
     .clk            (core_clk),
@@ -226,7 +232,7 @@ module tpg_link #(
     .scan_en        (scan_en),
     .link_rx_data   (link_rx_data),
     .link_rx_ctrl   (link_rx_ctrl),
-    .link_rx_valid  (link_rx_valid),
+    .link_rx_valid  (rx_valid_enabled),
     .link_enable    (enable_reg),
     .transmit_stuck (transmit_stuck),
     .time_local     (time_local),
@@ -649,6 +655,57 @@ module tpg_link #(
       event_frame_received <= frame_eof || frame_truncate;
       event_crc_error <= frame_eof && !crc_good;
       event_truncated <= frame_truncate;
+    end
+  end
+
+  // Drained status for the top's root gate
+  //
+  // The partition is drained when its link has been disabled for two cycles, the framer
+  // presents OLS with its valid high, no frame is queued, held or on its way in either
+  // direction, no turn is open, nothing is owed to the far end, and every pulse to the top is
+  // low. With the top quiet and the receive port ignored, none of this can change, so the
+  // clock may stop in any cycle after the top has seen the status.
+  logic enable_last;
+  logic turn_open;
+  logic transmit_empty;
+  logic receive_empty;
+  logic pulses_quiet;
+  logic presenting_offline;
+  logic drained_now;
+
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      enable_last <= 1'b0;
+      turn_open <= 1'b0;
+    end else begin
+      enable_last <= enable_reg;
+      if (start_reg) begin
+        turn_open <= 1'b1;
+      end else if (link_tx_time_sent) begin
+        turn_open <= 1'b0;
+      end
+    end
+  end
+
+  // The distributor queues at most 17 frames on a link, so equal table indices mean an empty table
+  assign transmit_empty = (frame_read == frame_write[FRAME_WIDTH-1:0]) && !frame_filling && !tx_ram_write
+                        && !turn_open && !start_reg && !transmit_stuck;
+  assign receive_empty = (held_count == '0) && !open_valid && !frame_sof && !frame_data && !frame_eof
+                       && !frame_truncate && !store_start && !grant_reg && !discard_reg && !credit_reg;
+  assign pulses_quiet = !link_tx_entry_free && !link_tx_frame_sent && !link_tx_time_sent && !link_credit_return
+                      && !link_marker_valid && !rd_valid && !event_frame_received && !event_crc_error
+                      && !event_truncated && !event_underrun && !event_credit_recovered && !rx_r_rdy
+                      && !rx_bb_scs && !rx_bb_scr;
+  assign presenting_offline = link_tx_valid && (link_tx_ctrl == 4'b1000) && (link_tx_data == 32'hBC35_8A55);
+  assign drained_now = !enable_reg && !enable_last && !line_active && !line_up && !link_up && !marker_request
+                     && !r_rdy_due && !bb_scs_due && !bb_scr_due && transmit_empty && receive_empty
+                     && pulses_quiet && presenting_offline;
+
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      link_drained <= 1'b0;
+    end else begin
+      link_drained <= drained_now;
     end
   end
 

@@ -51,18 +51,19 @@ of commit e9fa6af (`runs/closure.rst`) unless a row names another run.
 | Channels between partitions | at most 30 um | 30 um | floorplan check | met |
 | Partition cells at `DESC_DEPTH` 44 | about 14,000 | 14,285 (synthesis) | `make flow-synth-tpg_link` | met |
 | Top cells | about 12,000 | 22,309 (synthesis) | `make flow-synth-tpg` | over plan |
-| Root-level clock gates | one per partition and top unit | none | plan, section Clocks | open with the customer |
+| Root-level clock gates | one per partition and top unit | one per partition in the RTL, top units gated below the band's tap; not yet in the layout | plan, section Clocks | open |
 
 The top is about 85% over its planned size: the byte credit needs a FIFO of
 outstanding frame lengths per link, the merge an output FIFO of 12 beats, and
 every partition signal a register on both sides. Nothing was padded or cut.
 The grade set-up's table of tightened limits against the kit's values is in
 `doc/grade_limits.rst`, and the specification's limits are in
-`signoff/*.limits.toml`. Two misses rest on the requirements themselves: the
+`signoff/*.limits.toml`. One miss rests on the requirements themselves: the
 4 KB deskew buffer that they fix cannot keep maximum frames at line rate in
-one direction, and the root-level gates that they name would stop a disabled
-link's specified behaviour (plan, sections Ordering, credit and skew, and
-Clocks; design review rows 19 and 25).
+one direction (plan, section Ordering, credit and skew; design review row
+19). The root gates of the partitions are in the RTL and the specification
+(*Interface of the trunking port group*, section Stopped links), and the
+clock tree of the layout does not have them yet.
 
 CI (`make ci`) passed all six steps in 10.1 minutes in a clean clone with an
 empty HOME at commit e9fa6af. Each of the project's checks was seen to fail
