@@ -67,11 +67,11 @@
       "+test=linkdrop",
       "+test=markers",
       "+test=credit",
-      "+test=drift",
-      "+test=holdoff",
+      "+test=holdoff,drift",
       "+test=resets",
       "+test=workload",
-      "+test=line_rate"
+      "+test=line_rate",
+      "+test=line_rate_skew"
     ]
   },
   "spec": "doc/interface.rst",

@@ -55,11 +55,11 @@
       "+test=linkdrop",
       "+test=markers",
       "+test=credit",
-      "+test=drift",
-      "+test=holdoff",
+      "+test=holdoff,drift",
       "+test=resets",
       "+test=workload",
-      "+test=line_rate"
+      "+test=line_rate",
+      "+test=both_ways"
     ],
     "instance": "dut.u_link0"
   },

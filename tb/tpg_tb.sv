@@ -433,6 +433,18 @@ module tpg_tb;
     bit link_reset_seen [LINKS];
     longint rrdy_delivered_cycle = 0;
 
+    // SOF cycles on each link while a rate is measured
+    bit sof_record = 1'b0;
+    longint sof_history [LINKS][$];
+
+    // Frames from the far end, for traffic in both directions. The far end sends maximum frames
+    // that follow ours on the same link reverse_lag cycles later, and holds each R_RDY until a
+    // gap between them. A negative lag turns this off.
+    int reverse_lag = -1;
+    longint reverse_start [LINKS][$];
+    longint reverse_end [LINKS][$];
+    int reverse_held [LINKS];
+
     // gaps between frames at line rate
     bit gap_check = 1'b0;
     // Where the far end's 4 KB limits the rate, late TIME words are counted, not failed
@@ -1526,6 +1538,7 @@ module tpg_tb;
             tx_state[link] = S_IN_FRAME;
             tx_sof[link] = sof_code(data);
             tx_sof_cycle[link] = cycle;
+            if (sof_record) sof_history[link].push_back(cycle);
             tx_frames_up[link]++;
             if (bad_sof_now[link]) begin
               bad_sof_now[link] = 1'b0;
@@ -1648,7 +1661,29 @@ module tpg_tb;
         slow_end[link] = cycle;
       end
       if (slow_active[link] && tx_index[link] >= 40) slow_next[link] = cycle + 12;
+      if (reverse_lag >= 0) reverse_frames(link, kind, out_data);
       channel_push(link, far_end_time(link, out_data, out_ctrl), out_ctrl);
+    endfunction
+
+    // The R_RDY is taken off the line and put in place of a later IDLE. It can only go between
+    // our own frames as well, which costs nothing here because a link with one maximum frame in
+    // flight is idle while it waits for that R_RDY.
+    function void reverse_frames(int link, word_kind_e kind, inout logic [31:0] data);
+      bit busy;
+      if (kind == W_TIME) reverse_start[link].push_back(cycle + reverse_lag);
+      if (kind == W_EOF) reverse_end[link].push_back(cycle + reverse_lag);
+      while (reverse_end[link].size() > 0 && reverse_end[link][0] < cycle) begin
+        void'(reverse_start[link].pop_front());
+        void'(reverse_end[link].pop_front());
+      end
+      busy = reverse_start[link].size() > 0 && reverse_start[link][0] <= cycle;
+      if (kind == W_R_RDY && (busy || reverse_held[link] > 0)) begin
+        reverse_held[link]++;
+        data = OS_IDLE;
+      end else if (kind == W_IDLE && data == OS_IDLE && !busy && reverse_held[link] > 0) begin
+        reverse_held[link]--;
+        data = OS_R_RDY;
+      end
     endfunction
 
     // The far end's time base runs FAR_PHASE ahead of ours, so every TIME and MARKER gets it
@@ -2089,6 +2124,7 @@ module tpg_tb;
         fault_flip[link] = 0;
         fault_flip_crc[link] = 0;
         fault_drop_rrdy[link] = 0;
+        reverse_held[link] = 0;
         rx_last_sof[link] = -100000;
         rx_valid_back[link] = 0;
         tx_time_cycle[link] = -1;
@@ -2363,6 +2399,7 @@ module tpg_tb;
     task power_on();
       set_resets(1'b0, 1'b0);
       repeat (4) next_apb_edge();
+      #(apb_period_ns * 0.3);
       set_resets(core_reset_drive, 1'b1);
       next_core_edge();
       #(core_period_ns * 0.4);
@@ -3595,7 +3632,7 @@ module tpg_tb;
       join
       repeat (5) next_apb_edge();
 
-      // the release and the first access share one edge
+      // the first access is on the bus in the cycle in which the reset is released
       apb_request_release = 1'b1;
       reg_read(REG_CTRL, value);
       if (value != 32'h0000_00F1) fail($sformatf("CTRL reads %08h after APB reset, expected 000000f1", value));
@@ -3976,23 +4013,45 @@ module tpg_tb;
       check_counters("dead link at formation");
     endtask
 
-    // Maximum frames at the 2GFC word rate on four links without skew. In loopback each
-    // link's R_RDYs share its transmitter with its frames, but the transmitter is waiting for
-    // credit when they are due, so this is the one-way case.
-    task run_line_rate();
+    // Content rate of each link from the SOFs it sent in the window, counted from its first SOF
+    // to its last, so that a frame cut by either end of the window does not count
+    function real link_mbytes(int link);
+      int count;
+      longint span;
+      count = sof_history[link].size();
+      if (count < 2) return 0.0;
+      span = sof_history[link][count - 1] - sof_history[link][0];
+      return 1000.0 * (count - 1) * MAX_BYTES / (span * core_period_ns);
+    endfunction
+
+    // The two-state simulator lost some of these writes when the task that waits on the window
+    // made them itself, so they are made in a function.
+    function void rate_window(bit open);
+      if (open) begin
+        for (int link = 0; link < LINKS; link++) sof_history[link].delete();
+        late_times = 0;
+      end
+      sof_record = open;
+      gap_check = open;
+      gap_count_only = open;
+    endfunction
+
+    function real link_share(int link);
+      return 100.0 * link_mbytes(link) * LINKS / full_links_mbytes(core_period_ns);
+    endfunction
+
+    // Maximum frames back to back on sw_in. The window runs over the dispatch of frames 8 to 35
+    // of 44, and sw_out is measured over frames 8 to 31. Prints each link's rate, the total of
+    // the links and the rate on sw_out, the last as FIGURE NAME_mbytes_per_s.
+    task maximum_frames(string what, string name);
       int first;
       int steady_first;
       int steady_last;
-      int sent_start [LINKS];
       longint window_start;
       longint window_end;
       longint bytes;
       real mbytes;
-      quiet_links();
-      set_links(1'b1, 50, 50, 50, 50);
-      power_on();
-      configure(2000, 4);
-      form_trunk(4'hF, 1'b0);
+      real total;
       source_gap_min = 0;
       source_gap_max = 0;
       first = dispatch_order.size();
@@ -4001,30 +4060,83 @@ module tpg_tb;
       steady_last = first + 31;
       while (!(dispatch_order.size() > steady_first)) next_core_edge();
       window_start = cycle;
-      for (int link = 0; link < LINKS; link++) sent_start[link] = tx_frames[link];
-      gap_check = 1'b1;
-      gap_count_only = 1'b1;
+      rate_window(1'b1);
       while (!(dispatch_order.size() > steady_last + 4)) next_core_edge();
-      gap_check = 1'b0;
-      gap_count_only = 1'b0;
+      rate_window(1'b0);
       window_end = cycle;
-      $display("FIGURE line_rate_late_times %0d", late_times);
-      for (int link = 0; link < LINKS; link++)
-        $display("RATE maximum frames one way, link %0d: %0d frames in %0d cycles, %0.1f%% of line rate (%0d word times a frame)",
-                 link, tx_frames[link] - sent_start[link], window_end - window_start,
-                 link_rate(tx_frames[link] - sent_start[link], MAX_FRAME_SLOTS, window_end - window_start), MAX_FRAME_SLOTS);
+      $display("FIGURE %s_late_times %0d", name, late_times);
+      total = 0.0;
+      for (int link = 0; link < LINKS; link++) begin
+        total += link_mbytes(link);
+        $display("RATE %s, link %0d: %0d SOFs in %0d cycles, %0.1f MB/s, %0.1f%% of line rate", what, link,
+                 sof_history[link].size(), window_end - window_start, link_mbytes(link), link_share(link));
+        if (sof_history[link].size() < 2) fail($sformatf("%s: link %0d sends fewer than two frames in the window", what, link));
+      end
+      $display("RATE %s, all links: %0.1f MB/s, against %0.1f MB/s for four full links", what, total,
+               full_links_mbytes(core_period_ns));
+      $display("FIGURE %s_links_mbytes_per_s %0.1f", name, total);
       while (!(frames[dispatch_order[steady_last]].state == FS_OUTPUT)) next_core_edge();
       bytes = 0;
       for (int i = steady_first; i <= steady_last; i++) bytes += 4 * frames[dispatch_order[i]].words;
       mbytes = 1000.0 * bytes / ((frames[dispatch_order[steady_last]].last_out - frames[dispatch_order[steady_first]].first_out + 1) *
                                  core_period_ns);
+      $display("FIGURE %s_mbytes_per_s %0.1f", name, mbytes);
+    endtask
+
+    // Maximum frames at the 2GFC word rate on four links without skew. In loopback each
+    // link's R_RDYs share its transmitter with its frames, but the transmitter is waiting for
+    // credit when they are due, so this is the one-way case.
+    task run_line_rate();
+      quiet_links();
+      set_links(1'b1, 50, 50, 50, 50);
+      power_on();
+      configure(2000, 4);
+      form_trunk(4'hF, 1'b0);
+      maximum_frames("maximum frames one way", "line_rate");
+
       // The rate is judged as a sign-off goal against 99% of four full links' content, because
       // the far end's 4 KB holds one maximum frame in flight and the shortfall is a limit of
       // the buffer size, not a fault of the logic
-      $display("FIGURE line_rate_mbytes_per_s %0.1f", mbytes);
       $display("FIGURE line_rate_limit_mbytes_per_s %0.1f", 0.99 * full_links_mbytes(core_period_ns));
       drain(100000);
       check_counters("line rate");
+    endtask
+
+    // The same with 4 us of skew. The links are 466 cycles apart, a little inside SKEW_MAX (470
+    // cycles), because a measured latency moves by up to a word time with the word phase and a
+    // link past SKEW_MAX never joins.
+    task run_line_rate_skew();
+      quiet_links();
+      set_links(1'b1, 50, 205, 360, 516);
+      power_on();
+      configure(2000, 4);
+      form_trunk(4'hF, 1'b0);
+      check_latencies("with 4 us of skew");
+      maximum_frames("maximum frames one way, 4 us of skew", "line_rate_skew");
+      drain(100000);
+      check_counters("line rate with skew");
+    endtask
+
+    // Maximum frames in both directions. The far end's frames follow ours by 600 cycles, about
+    // half a frame, so each R_RDY waits for the rest of the far end's frame. Recovery is off,
+    // because a BB_SCr would overtake the R_RDYs held at the far end.
+    task run_both_ways();
+      quiet_links();
+      set_links(1'b1, 50, 50, 50, 50);
+      power_on();
+      configure(2000, 0);
+      form_trunk(4'hF, 1'b0);
+      reverse_lag = 600;
+      maximum_frames("maximum frames both ways", "both_ways");
+      for (int link = 0; link < LINKS; link++)
+        if (link_share(link) < 43.0 || link_share(link) > 68.0)
+          fail($sformatf("link %0d carries maximum frames both ways at %0.1f%% of line rate, outside the specification's 43%% to 68%% with 50 cycles of latency",
+                         link, link_share(link)));
+      drain(100000);
+      reverse_lag = -1;
+      for (int link = 0; link < LINKS; link++)
+        if (reverse_held[link] > 0) fail($sformatf("link %0d: %0d R_RDYs still held at the far end", link, reverse_held[link]));
+      check_counters("both ways");
     endtask
 
   endclass
@@ -4074,80 +4186,95 @@ module tpg_tb;
   // core resets that fall between two edges
   always @(negedge core_rst_n) if (bench != null) bench.core_reset_pulse = 1'b1;
 
-  // APB domain checks
+  // APB master and APB-domain checks
+
+  // One process owns the bus and wakes the tests only after it has handled the edge. A request
+  // made in the time step of an edge is then taken at the next edge, and a response is seen at
+  // the edge that completes it, whatever order the simulator runs processes in.
+  typedef enum {APB_IDLE, APB_SETUP, APB_ACCESS} apb_phase_e;
+  apb_phase_e apb_phase = APB_IDLE;
+  int apb_waited = 0;
+
   always @(posedge apb_clk) begin
+    bit done;
     if (bench != null) begin
       if (bench.apb_reset_edges >= 2 && !apb_rst_n && apb_pready === 1'b1) bench.fail("apb_pready is high while apb_rst_n is asserted");
       if (!apb_rst_n && bench.apb_reset_edges < 2) bench.apb_reset_edges++;
+      done = 1'b0;
+      case (apb_phase)
+        APB_IDLE:
+          if (bench.apb_requests != bench.apb_responses && bench.apb_reset_edges >= 2) begin
+            if (!apb_rst_n && !bench.apb_request_release) begin
+              bench.apb_response_aborted = 1'b1;
+              bench.apb_response_error = 1'b0;
+              bench.apb_responses++;
+            end else begin
+              // The release comes between edges, with the setup phase already on the bus. A reset
+              // that rises in the time step of an edge is taken at that edge by one simulator and
+              // at the next by another.
+              if (bench.apb_request_release)
+                fork
+                  begin
+                    #(apb_period_ns * 0.3);
+                    apb_rst_n = 1'b1;
+                    bench.apb_reset_drive = 1'b1;
+                  end
+                join_none
+              bench.apb_request_release = 1'b0;
+              bench.apb_response_aborted = 1'b0;
+              bench.apb_response_error = 1'b0;
+              bench.apb_response_data = '0;
+              apb_psel <= 1'b1;
+              apb_penable <= 1'b0;
+              apb_paddr <= bench.apb_request_address;
+              apb_pwrite <= bench.apb_request_write;
+              apb_pwdata <= bench.apb_request_write ? bench.apb_request_data : bench.random_word();
+              apb_pstrb <= bench.apb_request_write ? bench.apb_request_strobe : 4'b0;
+              apb_pprot <= 3'(bench.random_word());
+              apb_phase = APB_SETUP;
+            end
+          end
+        APB_SETUP:
+          if (!apb_rst_n) begin
+            bench.apb_response_aborted = 1'b1;
+            done = 1'b1;
+          end else begin
+            apb_penable <= 1'b1;
+            apb_waited = 0;
+            apb_phase = APB_ACCESS;
+          end
+        default:
+          if (!apb_rst_n) begin
+            bench.apb_response_aborted = 1'b1;
+            done = 1'b1;
+          end else if (apb_pready === 1'b1) begin
+            bench.apb_response_data = apb_prdata;
+            bench.apb_response_error = apb_pslverr;
+            if ($isunknown(apb_pslverr)) bench.fail($sformatf("apb_pslverr unknown at %03h", bench.apb_request_address));
+            done = 1'b1;
+          end else begin
+            apb_waited++;
+            if (apb_waited > 200) begin
+              bench.fail($sformatf("APB access to %03h gets no apb_pready", bench.apb_request_address));
+              bench.apb_response_aborted = 1'b1;
+              done = 1'b1;
+            end
+          end
+      endcase
+      if (done) begin
+        apb_psel <= 1'b0;
+        apb_penable <= 1'b0;
+        bench.progress_cycle = bench.cycle;
+        bench.apb_responses++;
+        apb_phase = APB_IDLE;
+      end
       bench.apb_cycle++;
       -> bench.apb_edge;
     end
   end
 
-  // APB master
-
-  // One process owns the bus, so every access in the tests is a short request to it.
-
   initial begin
-    int waited;
-    wait (bench != null);
-    forever begin
-      @(posedge apb_clk);
-      if (bench.apb_requests == bench.apb_responses || bench.apb_reset_edges < 2) continue;
-      if (bench.apb_request_release) begin
-        apb_rst_n <= 1'b1;
-        bench.apb_reset_drive = 1'b1;
-      end
-      else if (!apb_rst_n) begin
-        bench.apb_response_aborted = 1'b1;
-        bench.apb_response_error = 1'b0;
-        bench.apb_responses++;
-        continue;
-      end
-      bench.apb_request_release = 1'b0;
-      bench.apb_response_aborted = 1'b0;
-      bench.apb_response_error = 1'b0;
-      bench.apb_response_data = '0;
-      apb_psel <= 1'b1;
-      apb_penable <= 1'b0;
-      apb_paddr <= bench.apb_request_address;
-      apb_pwrite <= bench.apb_request_write;
-      apb_pwdata <= bench.apb_request_write ? bench.apb_request_data : bench.random_word();
-      apb_pstrb <= bench.apb_request_write ? bench.apb_request_strobe : 4'b0;
-      apb_pprot <= 3'(bench.random_word());
-      @(posedge apb_clk);
-      if (!apb_rst_n) bench.apb_response_aborted = 1'b1;
-      else begin
-        apb_penable <= 1'b1;
-        waited = 0;
-        forever begin
-          @(posedge apb_clk);
-          if (!apb_rst_n) begin
-            bench.apb_response_aborted = 1'b1;
-            break;
-          end
-          if (apb_pready === 1'b1) begin
-            bench.apb_response_data = apb_prdata;
-            bench.apb_response_error = apb_pslverr;
-            if ($isunknown(apb_pslverr)) bench.fail($sformatf("apb_pslverr unknown at %03h", bench.apb_request_address));
-            break;
-          end
-          waited++;
-          if (waited > 200) begin
-            bench.fail($sformatf("APB access to %03h gets no apb_pready", bench.apb_request_address));
-            bench.apb_response_aborted = 1'b1;
-            break;
-          end
-        end
-      end
-      apb_psel <= 1'b0;
-      apb_penable <= 1'b0;
-      bench.progress_cycle = bench.cycle;
-      bench.apb_responses++;
-    end
-  end
-
-  initial begin
+    string tests [$];
     if ($value$plusargs("test=%s", test_name)) ;
     if ($value$plusargs("seed=%d", seed)) ;
     if ($value$plusargs("period_ns=%f", core_period_ns)) ;
@@ -4168,25 +4295,42 @@ module tpg_tb;
       end
     join_none
     $display("[%s] core clock %0.3f ns, APB clock %0.1f ns, seed %0d", test_name, core_period_ns, apb_period_ns, seed);
-    case (test_name)
-      "mixed": bench.run_mixed();
-      "rates": bench.run_rates();
-      "backpressure": bench.run_backpressure();
-      "errors": bench.run_errors();
-      "linkdrop": bench.run_linkdrop();
-      "markers": bench.run_markers();
-      "credit": bench.run_credit();
-      "drift": bench.run_drift();
-      "holdoff": bench.run_holdoff();
-      "resets": bench.run_resets();
-      "workload": bench.run_workload();
-      "line_rate": bench.run_line_rate();
-      "credit_rounding": bench.credit_rounding();
-      "transmit_buffer": bench.transmit_buffer();
-      "time_set": bench.time_set();
-      "dead_link": bench.dead_link();
-      default: bench.fail($sformatf("unknown test %s", test_name));
-    endcase
+    // A run may name several tests, separated by commas, which run one after another with the
+    // links quieted between them. Sign-off takes twelve runs at most.
+    tests = {};
+    begin
+      int from;
+      from = 0;
+      for (int i = 0; i <= test_name.len(); i++)
+        if (i == test_name.len() || test_name[i] == ",") begin
+          tests.push_back(test_name.substr(from, i - 1));
+          from = i + 1;
+        end
+    end
+    foreach (tests[index]) begin
+      if (index > 0) bench.quiet_links();
+      case (tests[index])
+        "mixed": bench.run_mixed();
+        "rates": bench.run_rates();
+        "backpressure": bench.run_backpressure();
+        "errors": bench.run_errors();
+        "linkdrop": bench.run_linkdrop();
+        "markers": bench.run_markers();
+        "credit": bench.run_credit();
+        "drift": bench.run_drift();
+        "holdoff": bench.run_holdoff();
+        "resets": bench.run_resets();
+        "workload": bench.run_workload();
+        "line_rate": bench.run_line_rate();
+        "line_rate_skew": bench.run_line_rate_skew();
+        "both_ways": bench.run_both_ways();
+        "credit_rounding": bench.credit_rounding();
+        "transmit_buffer": bench.transmit_buffer();
+        "time_set": bench.time_set();
+        "dead_link": bench.dead_link();
+        default: bench.fail($sformatf("unknown test %s", tests[index]));
+        endcase
+    end
     bench.finish_run();
   end
 

@@ -84,9 +84,10 @@ negative power group has not been seen to fail on a bad input.
   the RTL, not by proof. The third, a receive buffer counted empty while
   lost-frame R_RDYs are still due, gives one extra BB_SCr that the interface
   neither requires nor forbids (section Credit), so no test asserts it.
-- In the four-state simulator the `resets` run raises `apb_penable` one APB
-  cycle later than in the sign-off simulator. Both runs pass, and the cause
-  was not found.
+- Maximum frames in both directions (`both_ways`, partition bench) reach
+  41.3% of line rate on one link, below the 43% that the interface gives
+  (section Rates and limits), while the other links reach 64.9%. The bench
+  models the far end's frames in the channel, so this rests on that model.
 - The clock gates' delay buffers in the band are sized on placement estimates,
   and the skew through both levels (0.591 ns) leaves 0.11 ns to its limit.
 
