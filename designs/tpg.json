@@ -68,7 +68,7 @@
       "+test=markers",
       "+test=credit",
       "+test=holdoff,drift",
-      "+test=resets",
+      "+test=resets,stopped",
       "+test=workload",
       "+test=line_rate",
       "+test=line_rate_skew"

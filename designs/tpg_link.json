@@ -56,7 +56,7 @@
       "+test=markers",
       "+test=credit",
       "+test=holdoff,drift",
-      "+test=resets",
+      "+test=resets,stopped",
       "+test=workload",
       "+test=line_rate",
       "+test=both_ways"

@@ -346,6 +346,16 @@ module tpg_tb;
     longint stall_start [LINKS];
     longint stall_end [LINKS];
 
+    // stopped links
+    bit stop_expected [LINKS];
+    bit ols_required [LINKS];
+    bit rx_noise [LINKS];
+    logic [31:0] noise_words [LINKS][$];
+    longint disabled_from [LINKS];
+    longint silent_enable [LINKS];
+    longint first_nos [LINKS];
+    bit cut_unknown [int];
+
     // transmit monitor
     int tx_state [LINKS];
     int tx_gap [LINKS];
@@ -479,6 +489,7 @@ module tpg_tb;
 
     // register mirror
     logic [3:0] link_enabled = 4'b0;
+    longint disable_written [LINKS];
     longint enable_changed = 0;
     bit trunk_enabled = 1'b0;
     bit forming = 1'b0;
@@ -1027,6 +1038,47 @@ module tpg_tb;
       endcase
     endfunction
 
+    // Anything at all for a disabled link's receiver: whole frames with good TIME words,
+    // markers with a good check, primitive sequences, counts far ahead, violations and noise
+    function void noise_word(int link);
+      logic [23:0] value;
+      if (!chance(70)) return;
+      if (noise_words[link].size() == 0)
+        case (random_range(0, 7))
+          0: begin
+            int words;
+            value = 24'(random_word());
+            words = random_range(6, 40);
+            noise_words[link].push_back(time_word(value[15:0]));
+            noise_words[link].push_back(sof_word(random_range(0, 7)));
+            for (int i = 0; i < words; i++) noise_words[link].push_back(random_word());
+            noise_words[link].push_back(eof_word(random_range(0, 7)));
+          end
+          1: begin
+            value = 24'(random_word());
+            noise_words[link].push_back(marker_first(value, random_word() % 2 == 0));
+            noise_words[link].push_back(marker_second(value));
+          end
+          2: begin
+            logic [31:0] repeated;
+            case (random_range(0, 3))
+              0: repeated = OS_NOS;
+              1: repeated = OS_OLS;
+              2: repeated = OS_LR;
+              default: repeated = OS_LRR;
+            endcase
+            for (int i = 0; i < 4; i++) noise_words[link].push_back(repeated);
+          end
+          3: noise_words[link].push_back(random_word() % 2 == 0 ? bb_scs_word(random_range(0, 255)) : bb_scr_word(random_range(0, 255)));
+          4: noise_words[link].push_back(OS_R_RDY);
+          default: noise_words[link].push_back(OS_IDLE);
+        endcase
+      present_valid[link] = 1'b1;
+      present_data[link] = noise_words[link].pop_front();
+      present_ctrl[link] = present_data[link][31:24] == K28_5 ? CTRL_SET : CTRL_DATA;
+      if (chance(2)) present_ctrl[link] = 4'(random_word());
+    endfunction
+
     // Choose the word that the receiver takes at the next edge
     function void deliver(int link);
       longint take;
@@ -1038,6 +1090,13 @@ module tpg_tb;
       present_valid[link] = 1'b0;
       present_data[link] = OS_IDLE;
       present_ctrl[link] = CTRL_SET;
+
+      // A stopped link's own OLS is taken off the line and other words put in its place
+      if (rx_noise[link]) begin
+        while (channel_due(link, take)) channel_pop(link, data, ctrl);
+        noise_word(link);
+        return;
+      end
 
       if (cut_active[link] && take >= cut_end[link]) cut_active[link] = 1'b0;
       if (cut_active[link]) begin
@@ -1160,6 +1219,13 @@ module tpg_tb;
         fail($sformatf("link %0d sends frame %0d after a frame dispatched later", link, tag));
       tx_last_order[link] = frames[tag].order;
 
+      // A frame sent after its link's disable was written may reach a receiver that already
+      // ignores it, or be cut there
+      if (disabled_from[link] >= 0) begin
+        frames[tag].loss_allowed = 1'b1;
+        cut_unknown[tag] = 1'b1;
+      end
+
       // a link leaving the merge may discard what it receives
       if (leaving[link]) begin
         frames[tag].discard_allowed = 1'b1;
@@ -1271,8 +1337,17 @@ module tpg_tb;
         fail($sformatf("link %0d has had no rx_valid for %0d cycles and sends %s instead of NOS",
                        link, cycle - cut_start[link], kind_name(kind)));
       if (cycle > stall_end[link] + 3000) link_state_check(link, kind);
+      if (kind == W_NOS && first_nos[link] < 0) begin
+        first_nos[link] = cycle;
+        if (silent_enable[link] >= 0 && cycle < silent_enable[link] + 256)
+          fail($sformatf("link %0d sends NOS %0d cycles after the write that enabled it, with the far end silent", link,
+                         cycle - silent_enable[link]));
+      end
+
+      // The OLS of a disabled link moves no turn, so it does not excuse a frame that another
+      // link skips
       if (kind == W_NOS || kind == W_OLS || kind == W_LR || kind == W_LRR) begin
-        link_down_cycle = cycle;
+        if (link_enabled[link]) link_down_cycle = cycle;
         tx_down_cycle[link] = cycle;
         tx_frames_up[link] = 0;
         tx_rrdy_up[link] = 0;
@@ -1894,7 +1969,7 @@ module tpg_tb;
         out_frame_failed = 1'b1;
         return;
       end
-      if (frames[tag].truncated) begin
+      if (frames[tag].truncated || cut_unknown.exists(tag)) begin
         expected[63:32] = received_or_crc(frames[tag], 2 * beat);
         expected[31:0] = (in_sw_out_last && in_sw_out_half) ? 32'h0 : received_or_crc(frames[tag], 2 * beat + 1);
         if (2 * beat + (in_sw_out_last && in_sw_out_half ? 0 : 1) > words) expected = ~in_sw_out_data;
@@ -1919,6 +1994,14 @@ module tpg_tb;
 
     function void output_frame_end(int tag);
       int link;
+
+      // A frame cut by its link's disable ends early, in EOFa with sw_out_error
+      if (cut_unknown.exists(tag) && !frames[tag].truncated) begin
+        if (in_sw_out_error === 1'b1 && int'(in_sw_out_eof) == EOFA) mark_truncated(tag, frames[tag].link);
+        else if (out_beat + 1 != frame_beats(frames[tag].words + frames[tag].extra_words))
+          fail($sformatf("frame %0d, received as its link was disabled, ends after %0d of its %0d beats without EOFa and sw_out_error",
+                         tag, out_beat + 1, frame_beats(frames[tag].words + frames[tag].extra_words)));
+      end
       if (in_sw_out_error != output_error(frames[tag]))
         fail($sformatf("frame %0d ends with sw_out_error %b, expected %b (damaged %b, truncated %b, time %s, EOF %0d)", tag,
                        in_sw_out_error, output_error(frames[tag]), frames[tag].damaged, frames[tag].truncated,
@@ -2086,6 +2169,7 @@ module tpg_tb;
         held_capture[link] = 1'b0;
         link_reset_model(link);
         link_reset_seen[link] = 1'b0;
+        disable_written[link] = -1;
         tb_latency_valid[link] = 1'b0;
         for (int i = 0; i < MARKER_RECORDS; i++) record_cycle[link][i] = -1;
         member_model[link] = 1'b0;
@@ -2159,6 +2243,13 @@ module tpg_tb;
         cut_end[link] = -100000;
         stall_start[link] = -100000;
         stall_end[link] = -100000;
+        stop_expected[link] = 1'b0;
+        ols_required[link] = 1'b0;
+        rx_noise[link] = 1'b0;
+        disabled_from[link] = -1;
+        disable_written[link] = -1;
+        silent_enable[link] = -1;
+        first_nos[link] = -1;
         rx_state[link] = S_BETWEEN;
         rx_gap[link] = 0;
         rx_tag[link] = -1;
@@ -2218,6 +2309,8 @@ module tpg_tb;
         for (int link = 0; link < LINKS; link++) begin
           if (in_tx_ready[link] === 1'b1 && in_tx_valid[link] !== 1'b1)
             fail($sformatf("link%0d_tx_valid is low while the PCS is ready", link));
+          if (ols_required[link] && {in_tx_valid[link], in_tx_data[link], in_tx_ctrl[link]} !== {1'b1, OS_OLS, CTRL_SET})
+            fail($sformatf("stopped link %0d offers %b %08h/%b, not OLS", link, in_tx_valid[link], in_tx_data[link], in_tx_ctrl[link]));
           if (core_release_first && {in_tx_valid[link], in_tx_data[link], in_tx_ctrl[link]} !== {1'b1, OS_OLS, CTRL_SET})
             fail($sformatf("link %0d offers %b %08h/%b in the first cycle after the core domain leaves reset, not OLS", link,
                            in_tx_valid[link], in_tx_data[link], in_tx_ctrl[link]));
@@ -2307,12 +2400,15 @@ module tpg_tb;
         REG_CTRL: begin
           if (value[7:4] != link_enabled) begin
             for (int link = 0; link < LINKS; link++)
-              if (value[4 + link] && !link_enabled[link]) begin
+              if (value[4 + link] && !link_enabled[link] && round_missed(link)) begin
                 good_markers[link] = 0;
                 tb_latency_valid[link] = 1'b0;
                 member_model[link] = 1'b0;
                 member_sent[link] = 1'b0;
-              end else if (!value[4 + link] && link_enabled[link]) link_down_cycle = cycle;
+              end else if (!value[4 + link] && link_enabled[link]) begin
+                link_down_cycle = cycle;
+                disable_written[link] = cycle;
+              end
             link_enabled = value[7:4];
             enable_changed = cycle;
           end
@@ -2337,6 +2433,17 @@ module tpg_tb;
         REG_SKEW_TOLERANCE: skew_tolerance = int'(value[7:0]);
         default: ;
       endcase
+    endfunction
+
+    // A link disabled and enabled again between two marker rounds may join on the rounds on
+    // either side, which are consecutive. Within 50 cycles of a round either is allowed.
+    function bit round_missed(int link);
+      longint first_round;
+      longint last_round;
+      if (!trunk_enabled || trunk_enable_cycle < 0 || disable_written[link] < 0) return 1'b1;
+      first_round = (disable_written[link] + 50 - trunk_enable_cycle) / marker_period;
+      last_round = (cycle - 50 - trunk_enable_cycle) / marker_period;
+      return last_round > first_round;
     endfunction
 
     task reg_write(logic [11:0] address, logic [31:0] value);
@@ -4139,9 +4246,297 @@ module tpg_tb;
       check_counters("both ways");
     endtask
 
+    // stopped links
+
+    // The root-gate check, bound into the top in RTL runs, takes the expectation at the edge
+    // after this is called, so every step that may open the gate waits two cycles after it.
+    task expect_running(int link);
+      stop_expected[link] = 1'b0;
+      wait_cycles(2);
+    endtask
+
+    task read_link_counters(int link, output logic [31:0] values [5]);
+      for (int i = 0; i < 5; i++) reg_read(REG_FRAMES_RX + 12'(16 * i + 4 * link), values[i]);
+    endtask
+
+    // Waits until the disabled link holds no frame that must still come out, and the turns of
+    // the frames queued for it have passed, then expects its partition stopped
+    task wait_stopped(int link, int settle);
+      longint start;
+      bit holding;
+      start = cycle;
+      forever begin
+        holding = 1'b0;
+        for (int i = order_position; i < dispatch_order.size(); i++) begin
+          int tag;
+          tag = dispatch_order[i];
+          if (frames[tag].state == FS_DISPATCHED && frames[tag].link == link && !may_vanish(tag)) holding = 1'b1;
+        end
+        if (!holding || cycle - start > 20000) break;
+        wait_cycles(50);
+      end
+      if (holding) fail($sformatf("link %0d still holds received frames %0d cycles after it was disabled", link, cycle - start));
+      wait_cycles(settle);
+      stop_expected[link] = 1'b1;
+      ols_required[link] = 1'b1;
+    endtask
+
+    // Link 2 is disabled with frames both ways and a backlog on sw_out, stays stopped under
+    // noise on its receiver and stretches of tx_ready low, is enabled against a silent far end,
+    // goes through each reset while stopped, and is disabled and enabled again in quick turns.
+    task run_stopped();
+      int link;
+      logic [31:0] status;
+      logic [31:0] counts_before [5];
+      logic [31:0] counts_after [5];
+      int held [$];
+      int first;
+      int carried;
+      link = 2;
+      set_links(1'b1, 14, 26, 20, 38);
+      power_on();
+      configure(2000, 4);
+      form_trunk(4'hF, 1'b0);
+
+      // disable in mid-traffic, with received frames of the link held behind sw_out
+      source_gap_min = 0;
+      source_gap_max = 6;
+      queue_frames(120, MIN_WORDS, 120, 0);
+      first = dispatch_order.size();
+      while (!(dispatch_order.size() >= first + 30)) next_core_edge();
+      sink_hold = 1'b1;
+      wait_cycles(250);
+      for (int i = order_position; i < dispatch_order.size(); i++) begin
+        int tag;
+        tag = dispatch_order[i];
+        if (frames[tag].link != link || frames[tag].state != FS_DISPATCHED) continue;
+        if (frames[tag].eof_delivered) begin
+          held.push_back(tag);
+          frames[tag].discard_allowed = 1'b1;
+          discardable[link]++;
+        end else begin
+          frames[tag].loss_allowed = 1'b1;
+          cut_unknown[tag] = 1'b1;
+        end
+      end
+      if (held.size() == 0) fail($sformatf("link %0d holds no received frame when it is disabled", link));
+      disabled_from[link] = cycle;
+      reg_write(REG_CTRL, 32'h0000_00B1);
+      wait_cycles(300);
+      sink_hold = 1'b0;
+      wait_stopped(link, 200);
+      begin
+        int output_count;
+        output_count = 0;
+        foreach (held[i]) if (frames[held[i]].state == FS_OUTPUT) output_count++;
+        note($sformatf("link %0d disabled with %0d received frames held: %0d came out, %0d were discarded; %0d frames dropped in their turn so far",
+                       link, held.size(), output_count, held.size() - output_count, skipped_total));
+      end
+
+      // The counters of the disabled link may hold a frame received between the write and its
+      // effect, and the frame cut then
+      read_link_counters(link, counts_before);
+      if (counts_before[0] < tally_rx[link] || counts_before[0] > tally_rx[link] + 2)
+        fail($sformatf("FRAMES_RX[%0d] reads %0d after the disable, the bench counted %0d", link, counts_before[0], tally_rx[link]));
+      if (counts_before[2] < tally_truncated[link] || counts_before[2] > tally_truncated[link] + 1)
+        fail($sformatf("TRUNCATED[%0d] reads %0d after the disable, the bench counted %0d", link, counts_before[2], tally_truncated[link]));
+      tally_rx[link] = int'(counts_before[0]);
+      tally_truncated[link] = int'(counts_before[2]);
+      begin
+        logic [31:0] discarded;
+        reg_read(REG_DISCARDED, discarded);
+        if (discarded < tally_discarded || discarded > tally_discarded + 2)
+          fail($sformatf("DISCARDED reads %0d after link %0d was disabled, the bench counted %0d", discarded, link, tally_discarded));
+        tally_discarded = int'(discarded);
+      end
+      read_status(status);
+      if (status[link] || status[4 + link]) fail($sformatf("STATUS reads %08h with link %0d stopped", status, link));
+
+      // stopped: noise on the receiver, tx_ready held low for stretches, the other links at full rate
+      drain(60000);
+      begin
+        longint window_start;
+        int sent_start [LINKS];
+        rx_noise[link] = 1'b1;
+        source_gap_min = 0;
+        source_gap_max = 0;
+        first = dispatch_order.size();
+        for (int i = 0; i < 400; i++) source_queue.push_back(random_frame(MIN_WORDS, 0, 1'b1));
+        while (!(dispatch_order.size() >= first + 60)) next_core_edge();
+        window_start = cycle;
+        for (int other = 0; other < LINKS; other++) sent_start[other] = tx_frames[other];
+        gap_check = 1'b1;
+        for (int stretch = 0; stretch < 4; stretch++) begin
+          stall_start[link] = cycle + 1;
+          stall_end[link] = cycle + 1 + random_range(100, 400);
+          wait_cycles(random_range(500, 700));
+        end
+        gap_check = 1'b0;
+        for (int other = 0; other < LINKS; other++) begin
+          real rate;
+          if (other == link) continue;
+          rate = link_rate(tx_frames[other] - sent_start[other], link_frame_words(MIN_WORDS) + 6, cycle - window_start);
+          $display("RATE minimum frames with link %0d stopped, link %0d: %0.1f%% of line rate", link, other, rate);
+          if (rate < 90.0) fail($sformatf("link %0d carries minimum frames at %0.1f%% of line rate while link %0d is stopped", other, rate, link));
+        end
+        if (tx_frames[link] != sent_start[link]) fail($sformatf("stopped link %0d sent a frame", link));
+        rx_noise[link] = 1'b0;
+        drain(100000);
+      end
+      read_link_counters(link, counts_after);
+      for (int i = 0; i < 5; i++)
+        if (counts_after[i] != counts_before[i])
+          fail($sformatf("counter %03h of stopped link %0d went from %0d to %0d", REG_FRAMES_RX + 12'(16 * i + 4 * link), link, counts_before[i], counts_after[i]));
+      reg_expect(REG_STATUS, status, "STATUS after noise on the stopped link");
+      check_counters("link stopped under noise");
+      read_link_counters(link, counts_after);
+      foreach (counts_after[i]) if (counts_after[i] != 0) fail($sformatf("counter %0d of stopped link %0d reads %0d after clearing", i, link, counts_after[i]));
+
+      // enabled against a far end silent since well before the enable
+      cut_active[link] = 1'b1;
+      cut_replace[link] = 1'b0;
+      cut_start[link] = cycle;
+      cut_end[link] = cycle + 10000000;
+      wait_cycles(600);
+      expect_running(link);
+      ols_required[link] = 1'b0;
+      disabled_from[link] = -1;
+      first_nos[link] = -1;
+      silent_enable[link] = cycle;
+      cut_start[link] = cycle;
+      reg_write(REG_CTRL, 32'h0000_00F1);
+      while (!(first_nos[link] >= 0 || cycle - silent_enable[link] > 600)) next_core_edge();
+      if (first_nos[link] < 0) fail($sformatf("link %0d sends no NOS within 600 cycles of its enable with the far end silent", link));
+      else note($sformatf("link %0d sends NOS %0d cycles after the write that enabled it", link, first_nos[link] - silent_enable[link]));
+      silent_enable[link] = -1;
+      cut_end[link] = cycle + 1;
+      wait_status(status_formed(4'hF), 32'h0001_0FFF, 6 * marker_period + 6000, $sformatf("link %0d joining after its stop", link));
+      first = dispatch_order.size();
+      source_gap_max = 10;
+      queue_frames(40, MIN_WORDS, 100, 0);
+      drain(60000);
+      carried = 0;
+      for (int i = first; i < dispatch_order.size(); i++) if (frames[dispatch_order[i]].link == link) carried++;
+      if (carried == 0) fail($sformatf("no frame went to link %0d after it was enabled again", link));
+
+      stopped_resets(link);
+      quick_turns(link);
+    endtask
+
+    // Each reset with link 2 stopped, an access in the first cycle after it, and the link
+    // enabled again
+    task stopped_resets(int link);
+      logic [31:0] value;
+      logic [31:0] counts_before [5];
+      logic [31:0] counts_after [5];
+      bit error;
+      bit aborted;
+
+      // APB reset, with the other links carrying the trunk
+      reg_write(REG_CTRL, 32'h0000_00B1);
+      wait_stopped(link, 100);
+      read_link_counters(link, counts_before);
+      expect_running(link);
+      next_apb_edge();
+      #(apb_period_ns * 0.3);
+      set_resets(core_reset_drive, 1'b0);
+      repeat (5) next_apb_edge();
+      apb_request_release = 1'b1;
+      reg_read(REG_CTRL, value);
+      if (value != 32'h0000_00B1) fail($sformatf("CTRL reads %08h in the first access after an APB reset, expected 000000b1", value));
+      wait_cycles(40);
+      stop_expected[link] = 1'b1;
+      read_link_counters(link, counts_after);
+      for (int i = 0; i < 5; i++)
+        if (counts_after[i] != counts_before[i])
+          fail($sformatf("counter %0d of stopped link %0d went from %0d to %0d across an APB reset", i, link, counts_before[i], counts_after[i]));
+      wait_cycles(200);
+      expect_running(link);
+      ols_required[link] = 1'b0;
+      reg_write(REG_CTRL, 32'h0000_00F1);
+      wait_status(status_formed(4'hF), 32'h0001_0FFF, 6 * marker_period + 6000, "link joining after an APB reset while stopped");
+      drain(20000);
+      check_counters("APB reset with a link stopped");
+
+      // Core resets of several cycles, one cycle and part of a cycle. The links are quieted
+      // first, so every partition is stopped when the reset comes.
+      quiet_links();
+      for (int kind = 0; kind < 3; kind++) begin
+        for (int other = 0; other < LINKS; other++) stop_expected[other] = 1'b1;
+        wait_cycles(100);
+        for (int other = 0; other < LINKS; other++) stop_expected[other] = 1'b0;
+        wait_cycles(2);
+        next_core_edge();
+        #(core_period_ns * 0.3);
+        set_resets(1'b0, apb_reset_drive);
+        if (kind == 0) begin
+          wait_cycles(6);
+          #(core_period_ns * 0.6);
+        end else if (kind == 1) begin
+          next_core_edge();
+          #(core_period_ns * 0.3);
+        end else #(core_period_ns * 0.4);
+        set_resets(1'b1, apb_reset_drive);
+
+        // the access starts in the first APB cycle after the core domain leaves reset
+        next_core_edge();
+        next_core_edge();
+        apb_access(1'b1, REG_CTRL, 32'h0000_0010 << link, 4'hF, value, error, aborted);
+        note($sformatf("%s core reset with the links stopped: the write right after it completes %s",
+                       kind == 0 ? "a long" : kind == 1 ? "a one-cycle" : "a sub-cycle", error ? "with apb_pslverr" : "normally"));
+        if (error) apb_access(1'b1, REG_CTRL, 32'h0000_0010 << link, 4'hF, value, error, aborted);
+        mirror_write(REG_CTRL, 32'h0000_0010 << link);
+        if (error) fail("a second write after a core reset completes with apb_pslverr");
+        wait_cycles(60);
+        for (int other = 0; other < LINKS; other++) if (other != link) stop_expected[other] = 1'b1;
+        wait_status(32'h1 << link, 32'h0000_000F, 3000, $sformatf("link %0d coming up after a core reset", link));
+        for (int other = 0; other < LINKS; other++) stop_expected[other] = 1'b0;
+        quiet_links();
+      end
+    endtask
+
+    // Disable and enable written back to back, then enable and disable, each with 0 to 5
+    // cycles more between the writes. A disabled link must end stopped at OLS, an enabled one up.
+    task quick_turns(int link);
+      longint spacing;
+      reg_write(REG_CTRL, 32'h0000_0010 << link);
+      wait_status(32'h1 << link, 32'h0000_000F, 3000, "link coming up before the quick turns");
+      for (int extra = 0; extra < 6; extra++) begin
+        spacing = cycle;
+        reg_write(REG_CTRL, 32'h0);
+        spacing = cycle - spacing;
+        wait_cycles(extra);
+        reg_write(REG_CTRL, 32'h0000_0010 << link);
+        wait_status(32'h1 << link, 32'h0000_000F, 3000,
+                    $sformatf("link %0d disabled and enabled %0d cycles after the disable was written", link, spacing + extra));
+      end
+      for (int extra = 0; extra < 6; extra++) begin
+        reg_write(REG_CTRL, 32'h0);
+        wait_cycles(300);
+        stop_expected[link] = 1'b1;
+        ols_required[link] = 1'b1;
+        wait_cycles(100);
+        expect_running(link);
+        ols_required[link] = 1'b0;
+        reg_write(REG_CTRL, 32'h0000_0010 << link);
+        wait_cycles(extra);
+        reg_write(REG_CTRL, 32'h0);
+        wait_cycles(300);
+        stop_expected[link] = 1'b1;
+        ols_required[link] = 1'b1;
+        wait_cycles(300);
+        ols_required[link] = 1'b0;
+        expect_running(link);
+      end
+      note($sformatf("quick turns on link %0d: %0d core cycles between back-to-back writes", link, spacing));
+    endtask
+
   endclass
 
   tpg_bench bench;
+
+  // Links that the testbench expects stopped, for the root-gate check of RTL runs
+  logic [3:0] link_stop_expected = '0;
 
   // Core clock process
   always @(posedge core_clk) begin
@@ -4165,6 +4560,7 @@ module tpg_tb;
       bench.in_sw_out_error = sw_out_error;
       bench.step();
       for (int link = 0; link < LINKS; link++) begin
+        link_stop_expected[link] <= bench.stop_expected[link];
         tx_ready[link] <= bench.drive_tx_ready[link];
         rx_valid[link] <= bench.present_valid[link];
         rx_data[link] <= bench.present_data[link];
@@ -4328,6 +4724,7 @@ module tpg_tb;
         "transmit_buffer": bench.transmit_buffer();
         "time_set": bench.time_set();
         "dead_link": bench.dead_link();
+        "stopped": bench.run_stopped();
         default: bench.fail($sformatf("unknown test %s", tests[index]));
         endcase
     end

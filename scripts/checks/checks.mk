@@ -5,7 +5,7 @@ include tools/checks_tools.mk
 CHECK_BUILD ?= build/checks
 CHECK_ENV    = CHECK_BUILD=$(CHECK_BUILD) CHECK_THREADS=$(CHECK_THREADS) \
                CHECK_SIMULATE="$(CHECK_SIMULATE)" CHECK_SIMULATE_CELLS="$(CHECK_SIMULATE_CELLS)"
-CHECKS       = fourstate scan flat clock power
+CHECKS       = fourstate scan flat clock power gates
 
 .PHONY: check-all check-cases check-help $(addprefix check-,$(CHECKS))
 
@@ -15,6 +15,7 @@ check-help:
 	@echo "check-flat       setup and hold of the top with the partitions linked in, both modes"
 	@echo "check-clock      insertion delay, skew and clock slew through the hierarchy, trunk layers"
 	@echo "check-power      idle against full-load standard-cell power from the workload run"
+	@echo "check-gates      root-gate assertions over the stopped-link run, on the RTL"
 	@echo "check-all        every check above; fails if one fails"
 	@echo "check-cases      every check on a bad input, which each must refuse"
 

@@ -85,5 +85,8 @@ routed_inputs "$cases/power_inputs" signoff/tpg/layout/final.v
 expect_failure power_truncated "simulation|workload|compil|syntax" env CHECK_INPUTS="$cases/power_inputs" \
   bash scripts/checks/power.sh
 
+# Root gates: a pulse shown to the check while link 2 is stopped
+expect_failure gates_pulse "pulse to partition 2" env GATES_EXTRA=tests/cases/gate_check_pulse.sv bash scripts/checks/gates.sh
+
 echo "$refused refused, $accepted accepted"
 [ "$accepted" -eq 0 ]
