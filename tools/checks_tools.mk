@@ -5,3 +5,6 @@ CHECK_THREADS ?= 2
 # Four-state simulation; kit cells run with their specify blocks off
 CHECK_SIMULATE       = poppy sim --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS)
 CHECK_SIMULATE_CELLS = -nospecify
+
+# Layout tool that reads the hand-off views back
+CHECK_LAYOUT = laypnr -threads $(CHECK_THREADS) -no_splash -exit
