@@ -4,8 +4,9 @@ include tools/checks_tools.mk
 
 CHECK_BUILD ?= build/checks
 CHECK_ENV    = CHECK_BUILD=$(CHECK_BUILD) CHECK_THREADS=$(CHECK_THREADS) \
-               CHECK_SIMULATE="$(CHECK_SIMULATE)" CHECK_SIMULATE_CELLS="$(CHECK_SIMULATE_CELLS)"
-CHECKS       = fourstate scan flat clock power gates
+               CHECK_SIMULATE="$(CHECK_SIMULATE)" CHECK_SIMULATE_CELLS="$(CHECK_SIMULATE_CELLS)" \
+               CHECK_LAYOUT="$(CHECK_LAYOUT)"
+CHECKS       = fourstate scan flat clock power gates views
 
 .PHONY: check-all check-cases check-help $(addprefix check-,$(CHECKS))
 
@@ -16,6 +17,8 @@ check-help:
 	@echo "check-clock      insertion delay, skew and clock slew through the hierarchy, trunk layers"
 	@echo "check-power      idle against full-load standard-cell power from the workload run"
 	@echo "check-gates      root-gate assertions over the stopped-link run, on the RTL"
+	@echo "check-views      the hand-off views: pins across them, each read back, the top timed with"
+	@echo "                 the partitions' Liberty views against flat"
 	@echo "check-all        every check above; fails if one fails"
 	@echo "check-cases      every check on a bad input, which each must refuse"
 

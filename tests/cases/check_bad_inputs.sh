@@ -87,6 +87,38 @@ expect_failure power_truncated "simulation|workload|compil|syntax" env CHECK_INP
 
 # Root gates: a pulse shown to the check while link 2 is stopped
 expect_failure gates_pulse "pulse to partition 2" env GATES_EXTRA=tests/cases/gate_check_pulse.sv bash scripts/checks/gates.sh
+# Power: a copy of the typical cell library with its internal power negated, so that a group's
+# power comes out below zero as misread activity once made it
+library=$cases/negative_home/platforms/ihp-sg13g2/lib
+mkdir -p "$library"
+awk '
+  /(rise|fall)_power *\(/ { table = 1 }
+  table && /^[ \t]*(values *\( *)?"/ {
+    rest = $0
+    line = ""
+    while (match(rest, /-?[0-9]+\.?[0-9]*(e-?[0-9]+)?/)) {
+      number = substr(rest, RSTART, RLENGTH)
+      number = number ~ /^-/ ? substr(number, 2) : "-" number
+      line = line substr(rest, 1, RSTART - 1) number
+      rest = substr(rest, RSTART + RLENGTH)
+    }
+    $0 = line rest
+  }
+  table && /^[ \t]*}/ { table = 0 }
+  { print }
+' "$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib" > "$library/sg13g2_stdcell_typ_1p20V_25C.lib"
+expect_failure power_negative "gives negative power" env FLOW_HOME="$cases/negative_home" bash scripts/checks/power.sh
+
+# Views: the partition's LEF with one pin renamed
+mkdir -p "$cases/views_inputs/tpg_link" "$cases/views_inputs/tpg"
+for file in build/views/tpg_link/* build/views/tpg/*; do
+  ln -s "$PWD/$file" "$cases/views_inputs/$(basename "$(dirname "$file")")/"
+done
+rm -f "$cases/views_inputs/tpg_link/tpg_link.lef"
+sed -e 's/^  PIN dist_ahead$/  PIN dist_ahead_renamed/' -e 's/^  END dist_ahead$/  END dist_ahead_renamed/' \
+  build/views/tpg_link/tpg_link.lef > "$cases/views_inputs/tpg_link/tpg_link.lef"
+expect_failure views_renamed_pin "dist_ahead is a port without a LEF pin" env VIEWS_INPUTS="$cases/views_inputs" \
+  VIEWS_PARTS=pins bash scripts/checks/views.sh
 
 echo "$refused refused, $accepted accepted"
 [ "$accepted" -eq 0 ]

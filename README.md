@@ -68,8 +68,8 @@ clock tree of the layout does not have them yet.
 CI (`make ci`) passed all six steps in 10.1 minutes in a clean clone with an
 empty HOME at commit e9fa6af. Each of the project's checks was seen to fail
 on a bad input planted in the final layouts, and for that input's reason
-(`make check-cases`, 6 of 6 refused). The power check's guard against a
-negative power group has not been seen to fail on a bad input.
+(`make check-cases`, 8 of 8 refused), the power check's guard against a
+negative power group among them.
 
 ## Known weaknesses
 
@@ -90,6 +90,11 @@ negative power group has not been seen to fail on a bad input.
   models the far end's frames in the channel, so this rests on that model.
 - The clock gates' delay buffers in the band are sized on placement estimates,
   and the skew through both levels (0.591 ns) leaves 0.11 ns to its limit.
+- The hand-off views fail their own check (`make check-views`, `runs/views.rst`).
+  The partition's Liberty is timed on the nominal extraction at every corner, so at
+  the slow corner the top reads 0.054 ns better with it than flat. It is written in
+  the functional mode only, so shift-mode paths from the top's reset and scan pins
+  into a partition have no arcs in it.
 
 ## RTL freeze
 
@@ -123,7 +128,9 @@ layout, simulation and equivalence tools are named in `tools/README.rst`.
 | `make flow-place-tpg_link flow-abstract flow-place-tpg` | Both levels through placement |
 | `make flow-views-tpg_link flow-final-tpg` | The partition to GDS with its LEF and timing views, then the top to GDS |
 | `make flow-eco-tpg` | The top's ECO on the parasitics of its last sign-off run, and its GDS again |
-| `make check-all` | The project's own checks (four-state reset, scan shift, flat timing, clock targets, idle power) |
+| `make views` | The hand-off views of both levels in `build/views`: GDS, LEF, Liberty at each corner, netlists with and without supplies, SPEF at each corner, SDC of each mode |
+| `make check-all` | The project's own checks (four-state reset, scan shift, flat timing, clock targets, idle power, hand-off views) |
 | `make check-cases` | Each of those checks on a bad input, which it must refuse for that input's reason |
 | `make model` | The Murphi models of the protocol (outside CI) |
-| `make signoff` | Both levels to GDS, the sign-off command on each, the top's ECO and its second run, then the project's own checks |
+| `make signoff` | Both levels to GDS, the sign-off command on each, the top's ECO and its second run, the hand-off views, then the project's own checks |
+| `make grade` | The grade set-up and its table of limits, generated from the kit's Liberty |
