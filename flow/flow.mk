@@ -222,9 +222,26 @@ $(foreach level,$(FLOW_ROUTED_LEVELS),$(eval $(call flow_routed,$(level))))
 # partition once it has been routed here, and are estimates from the placed one until then.
 FLOW_ABSTRACT_FROM  ?= $(if $(wildcard $(FLOW_BUILD)/tpg_link/final.def),final,7_place)
 FLOW_ABSTRACT_VIEWS := $(FLOW_ABSTRACT_DIR)/tpg_link.lef $(foreach corner,slow typical fast,$(FLOW_ABSTRACT_DIR)/tpg_link_$(corner).lib)
-$(eval $(call flow_stamp,$(FLOW_BUILD)/tpg_link/abstract.inputs,$(FLOW_BUILD)/tpg_link/$(FLOW_ABSTRACT_FROM).def $(FLOW_LIB_SCRIPTS) flow/stages/abstract.tcl $(call flow_constraints,tpg_link),$(FLOW_ABSTRACT_FROM)))
+#
+# The flow's extraction stands for the typical corner. Sign-off times the slow corner with every
+# capacitance 12% up and the fast one 12% down, so a routed level's views are timed on copies of
+# its extraction scaled alike.
+FLOW_CAP_slow    := 1.12
+FLOW_CAP_typical := 1.0
+FLOW_CAP_fast    := 0.88
+
+# $(call flow_corner_spefs,LEVEL): the scaled copies in the level's abstract folder
+define flow_corner_spefs
+	@for corner in slow typical fast; do \
+	  case $$corner in slow) scale=$(FLOW_CAP_slow);; typical) scale=$(FLOW_CAP_typical);; fast) scale=$(FLOW_CAP_fast);; esac; \
+	  python3 flow/stages/spef_scale.py $(FLOW_BUILD)/$(1)/final.spef $(FLOW_BUILD)/$(1)/abstract/final_$$corner.spef $$scale || exit 1; \
+	done
+endef
+
+$(eval $(call flow_stamp,$(FLOW_BUILD)/tpg_link/abstract.inputs,$(FLOW_BUILD)/tpg_link/$(FLOW_ABSTRACT_FROM).def $(if $(filter final,$(FLOW_ABSTRACT_FROM)),$(FLOW_BUILD)/tpg_link/final.spef flow/stages/spef_scale.py) $(FLOW_LIB_SCRIPTS) flow/stages/abstract.tcl $(call flow_constraints,tpg_link),$(FLOW_ABSTRACT_FROM) $(FLOW_CAP_slow) $(FLOW_CAP_fast)))
 $(FLOW_ABSTRACT_VIEWS) &: $(FLOW_BUILD)/tpg_link/abstract.inputs
 	@mkdir -p $(FLOW_ABSTRACT_DIR)
+	$(if $(filter final,$(FLOW_ABSTRACT_FROM)),$(call flow_corner_spefs,tpg_link))
 	$(call flow_layout,tpg_link,flow/stages/abstract.tcl,abstract_slow,slow)
 	$(call flow_layout,tpg_link,flow/stages/abstract.tcl,abstract_typical,typical)
 	$(call flow_layout,tpg_link,flow/stages/abstract.tcl,abstract_fast,fast)

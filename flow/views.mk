@@ -3,11 +3,6 @@
 VIEWS_DIR     ?= $(FLOW_BUILD)/views
 VIEWS_CORNERS := slow typical fast
 
-# The flow's extraction stands for the typical corner. Sign-off times the slow corner with its
-# capacitance 12% up and the fast one with it 12% down, and the views' parasitics follow.
-VIEWS_CAP_slow := 1.12
-VIEWS_CAP_fast := 0.88
-
 # The layout that a level's final files must come from: the top's change after sign-off where it has one
 views_source = $(if $(wildcard $(FLOW_BUILD)/$(1)/12_eco.def),12_eco,12_route)
 
@@ -23,10 +18,11 @@ views-help:
 # The top as the chip places it: its LEF and a timing view of each corner, written by the
 # partition's abstract script, each corner in a session of its own
 VIEWS_TOP_ABSTRACT := $(FLOW_BUILD)/tpg/abstract/tpg.lef $(foreach corner,$(VIEWS_CORNERS),$(FLOW_BUILD)/tpg/abstract/tpg_$(corner).lib)
-$(eval $(call flow_stamp,$(FLOW_BUILD)/tpg/abstract.inputs,$(FLOW_BUILD)/tpg/final.def $(FLOW_BUILD)/tpg/final.spef $(FLOW_ABSTRACT_VIEWS) $(FLOW_LIB_SCRIPTS) flow/stages/abstract.tcl flow/tpg/setup.tcl $(call flow_constraints,tpg),final))
+$(eval $(call flow_stamp,$(FLOW_BUILD)/tpg/abstract.inputs,$(FLOW_BUILD)/tpg/final.def $(FLOW_BUILD)/tpg/final.spef flow/stages/spef_scale.py $(FLOW_ABSTRACT_VIEWS) $(FLOW_LIB_SCRIPTS) flow/stages/abstract.tcl flow/tpg/setup.tcl $(call flow_constraints,tpg),final))
 $(VIEWS_TOP_ABSTRACT): private FLOW_ABSTRACT_FROM = final
 $(VIEWS_TOP_ABSTRACT) &: $(FLOW_BUILD)/tpg/abstract.inputs
 	@mkdir -p $(FLOW_BUILD)/tpg/abstract
+	$(call flow_corner_spefs,tpg)
 	$(call flow_layout,tpg,flow/stages/abstract.tcl,abstract_slow,slow)
 	$(call flow_layout,tpg,flow/stages/abstract.tcl,abstract_typical,typical)
 	$(call flow_layout,tpg,flow/stages/abstract.tcl,abstract_fast,fast)
@@ -36,11 +32,11 @@ views_abstract_tpg      := $(VIEWS_TOP_ABSTRACT)
 
 define views_level
 # Netlist with supplies, constraints by mode and parasitics by corner
-$(eval $(call flow_stamp,$(FLOW_BUILD)/$(1)/15_views.inputs,$(FLOW_BUILD)/$(1)/final.def $(FLOW_BUILD)/$(1)/final.spef $(FLOW_LIB_SCRIPTS) flow/stages/views.tcl flow/stages/spef_scale.py flow/$(1)/setup.tcl $(call flow_constraints,$(1)) $(if $(FLOW_BLOCKS_$(1)),$(FLOW_ABSTRACT_VIEWS)),slow=$(VIEWS_CAP_slow) fast=$(VIEWS_CAP_fast)))
+$(eval $(call flow_stamp,$(FLOW_BUILD)/$(1)/15_views.inputs,$(FLOW_BUILD)/$(1)/final.def $(FLOW_BUILD)/$(1)/final.spef $(FLOW_LIB_SCRIPTS) flow/stages/views.tcl flow/stages/spef_scale.py flow/$(1)/setup.tcl $(call flow_constraints,$(1)) $(if $(FLOW_BLOCKS_$(1)),$(FLOW_ABSTRACT_VIEWS)),slow=$(FLOW_CAP_slow) fast=$(FLOW_CAP_fast)))
 $(FLOW_BUILD)/$(1)/final_power.v $(FLOW_BUILD)/$(1)/final_slow.spef $(FLOW_BUILD)/$(1)/final_fast.spef $(foreach mode,$(FLOW_MODES),$(FLOW_BUILD)/$(1)/final_$(mode).sdc) &: $(FLOW_BUILD)/$(1)/15_views.inputs
 	$(call flow_layout,$(1),flow/stages/views.tcl,15_views)
-	@python3 flow/stages/spef_scale.py $(FLOW_BUILD)/$(1)/final.spef $(FLOW_BUILD)/$(1)/final_slow.spef $(VIEWS_CAP_slow)
-	@python3 flow/stages/spef_scale.py $(FLOW_BUILD)/$(1)/final.spef $(FLOW_BUILD)/$(1)/final_fast.spef $(VIEWS_CAP_fast)
+	@python3 flow/stages/spef_scale.py $(FLOW_BUILD)/$(1)/final.spef $(FLOW_BUILD)/$(1)/final_slow.spef $(FLOW_CAP_slow)
+	@python3 flow/stages/spef_scale.py $(FLOW_BUILD)/$(1)/final.spef $(FLOW_BUILD)/$(1)/final_fast.spef $(FLOW_CAP_fast)
 
 # The views, each a copy of a file that the flow wrote. A final layout written from an older
 # stage than the level's last one (a top whose change was left out) is refused.

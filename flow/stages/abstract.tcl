@@ -12,7 +12,7 @@ set source $env(FLOW_ABSTRACT_FROM)
 if {$source eq "final"} {
   set ::clock_tree_built 1
   flow_open final
-  read_spef $flow_dir/final.spef
+  read_spef $flow_dir/abstract/final_$flow_corner.spef
   set note "Routed $env(FLOW_LEVEL) at the $flow_corner corner, with its clock tree and extracted wires, written by flow/stages/abstract.tcl."
 } else {
   flow_open $source
