@@ -13,4 +13,6 @@ Document                                        Contents
 *Protocol of order, credit and skew*            The model-checked protocol and its decisions
 *Grade limits*                                  Limits of the long-life grade against the kit's
 *Design review*                                 Findings on the plan, their fixes and tests
+*Integration notes*                             Outline, pins, placement, power, clocks, budgets,
+                                                resets, scan, limits and hand-off views
 =============================================== =================================================
