@@ -6,9 +6,10 @@ trunk. On the way out it takes whole frames from the switch core's 64-bit
 stream and sends each one down the next link that can take it. On the way in
 it receives frames on the four links, checks them, and puts them back on the
 switch core's outbound stream in the order in which the far end sent them.
-Both ends of a trunk are this design, so the links carry two ordered sets of
-our own besides the Fibre Channel ones: a time set before every SOF and a
-marker that measures each link's latency.
+Both ends of a trunk are this design, so the links carry ordered sets of our
+own besides the Fibre Channel ones: a time set before every SOF, a marker
+that measures each link's latency, and two counts of beats that carry the
+credit of the receive buffer.
 
 This document gives everything that can be seen at the ports and registers.
 The internal structure is in the plan.
@@ -138,28 +139,42 @@ NOS         BC 55 BF 45                  Not operational (loss of signal)
 OLS         BC 35 8A 55                  Offline
 LR          BC 49 BF 49                  Link reset
 LRR         BC 35 BF 49                  Link reset response
-TIME        BC Ec T1 T0                  Transmit time of the next SOF
-MARKER      BC Dm M2 M1, BC D8 M0 MC     Latency marker, two words
+TIME        BC E0 T1 T0, BC E8 ~T1 ~T0   Transmit time of the next SOF
+MARKER      BC Dm M2 M1, BC D8 M0 MC     Latency marker
+SENT        BC C4 S1 S0, BC CC ~S1 ~S0   Beats of the frames sent
+FREED       BC C0 F1 F0, BC C8 ~F1 ~F0   Beats freed in the receive buffer
 =========== ============================ ======================================
 
-A TIME word carries the low 16 bits of the next frame's transmit time, T1
-in bits 15:8 and T0 in bits 7:0. Its second byte is 0xE0 plus a check
-nibble c, the exclusive OR of the four nibbles of T1 and T0. The
-transmitter sends TIME as the word right before every SOF.
+Each set of our own is a pair of consecutive words. The pair counts only
+when its first word is followed at once, as the next valid word, by its
+second, and its check holds. Otherwise both words are ignored. The second
+words of TIME, SENT and FREED carry the complements (~) of bytes 1 and 0 of
+the first word. Every single-byte error in any of the eight bytes of a pair
+is therefore detected: an error in K28.5 or in a code byte breaks the pair,
+and an error in a data byte breaks the check. No single-byte error turns an
+IDLE, R_RDY, BB_SCs or BB_SCr into a first or second word of ours that
+would complete a pair.
 
-A MARKER is two consecutive words. M2, M1 and M0 are bits 23:16, 15:8 and
-7:0 of the transmit time of the first word. The second byte of the first
-word is 0xD0 plus m, where m = 1 means that the sender's receiver has this
-link in its merge (the link is a member at the sender). MC is the
-exclusive OR of M2, M1, M0 and 0x5A. A marker with a wrong check, or a
-first word not followed at once by its second, is ignored.
+A TIME pair carries the low 16 bits of the next frame's transmit time, T1
+in bits 15:8 and T0 in bits 7:0. The transmitter sends it as the two words
+right before every SOF.
+
+M2, M1 and M0 are bits 23:16, 15:8 and 7:0 of the transmit time of a
+MARKER's first word. The second byte of the first word is 0xD0 plus m,
+where m = 1 means that the sender's receiver has this link in its merge
+(the link is a member at the sender). MC is the exclusive OR of 0xD0 plus m,
+M2, M1, M0 and 0x5A, so it covers m.
+
+SENT and FREED carry 16-bit counts of 64-bit beats, S1 and F1 the high
+bytes. Section Credit gives their use.
 
 Frames on a link
 ~~~~~~~~~~~~~~~~
 
-A frame on a link is TIME, SOF, the content words, the CRC word and EOF, in
-consecutive words, with at least six words between an EOF and the next TIME (IDLE, R_RDY,
-BB_SCs, BB_SCr or the first word of a MARKER). The CRC is the Fibre Channel
+A frame on a link is the TIME pair, SOF, the content words, the CRC word
+and EOF, in consecutive words, with at least six words between an EOF and
+the next TIME (IDLE, R_RDY, BB_SCs, BB_SCr, or a word of a MARKER, SENT or
+FREED pair). The CRC is the Fibre Channel
 CRC-32 (polynomial 0x04C11DB7, preset to all ones, complemented) over the
 content, transmitted as a 32-bit word most significant byte first. On
 receive the residue over content and CRC must equal 0xC704DD7B in the
@@ -167,30 +182,37 @@ unreflected form, which is the same as recomputing the CRC over the content
 and comparing it.
 
 The transmitter regenerates the CRC. Between frames it sends IDLE, and it
-inserts an R_RDY, BB_SCs, BB_SCr or MARKER in place of an IDLE when one is
-due. It never puts one of them inside a frame.
+inserts an R_RDY, BB_SCs, BB_SCr, MARKER, SENT or FREED in place of IDLEs
+when one is due, in that order of priority: BB_SCr, BB_SCs, SENT, R_RDY,
+FREED, MARKER. A pair always goes out as two consecutive words. None of
+them is ever put inside a frame, and the next TIME waits until none is due
+and six words have gone out since the EOF.
 
 A receive frame is closed as truncated, and leaves the merge in order with
 ``sw_out_error`` set and EOF code EOFa, when any of these happens before its
 EOF: an ordered set other than EOF or a code violation; 16 consecutive
 cycles without ``rx_valid``; more than 2,136 content bytes (the 536th word
-after SOF, counting the CRC word, is not an EOF); 1,200 cycles after its SOF. A frame whose CRC
+after SOF, counting the CRC word, is not an EOF); 1,200 cycles after its SOF.
+A truncated frame keeps every content word received before the truncation
+except the last one, which may be its CRC, so its last beat has ``half`` set
+when an even number of words was received. A frame whose CRC
 check fails, or that ends in EOFa, keeps its EOF code and leaves with
-``sw_out_error`` set. A SOF that is not preceded at once by a TIME word
-with a good check is received with ``sw_out_error`` set and is ordered by
+``sw_out_error`` set. A SOF that is not preceded at once by a good TIME
+pair is received with ``sw_out_error`` set and is ordered by
 its arrival stamp less the link's latency. Its content is kept as received
 (up to the truncation point), and the outbound frame ends with the last
 whole 4-byte word before the CRC. Its space is freed, and its R_RDY
 returned, in its link's frame order like any other frame.
 
-That estimate can miss the frame's transmit time by up to 9 cycles either
-way: 2 cycles between the lag of its SOF behind the TIME word and the lag
-of the marker's second word behind the first, a word time at each end of
-the link (4.4 cycles) of latency movement, and 2.4 cycles of drift between
-the two time bases (200 ppm) over a marker period. Such a frame therefore
-leaves after every frame sent more than 9 cycles before it and before
-every frame sent more than 9 cycles after it, and its place among the
-frames sent within 9 cycles of it is free.
+That estimate can miss the frame's transmit time by up to 12 cycles either
+way: -1 to 5 cycles between the lag of its SOF behind the first TIME word
+(two words) and the lag of the marker's second word behind the first (one
+word), a word time at each end of the link (4.4 cycles) of latency
+movement, and 2.4 cycles of drift between the two time bases (200 ppm) over
+a marker period. Such a frame therefore leaves after every frame sent more
+than 12 cycles before it and before every frame sent more than 12 cycles
+after it, and its place among the frames sent within 12 cycles of it is
+free.
 
 For a frame without a good time set, the latency is the value that
 ``LATENCY[L]`` holds when its SOF arrives. Such a frame is not discarded, and
@@ -201,7 +223,8 @@ Link states
 
 The receiver recognizes a primitive sequence (NOS, OLS, LR, LRR) after three
 consecutive identical words of it. A link is up after 8 consecutive valid
-words of IDLE, R_RDY, BB_SCs, BB_SCr, TIME, MARKER or frame traffic with the
+words of IDLE, R_RDY, BB_SCs, BB_SCr, words of TIME, MARKER, SENT or
+FREED, or frame traffic with the
 transmitter sending IDLE, and goes down when a primitive sequence is
 recognized, when the link is disabled, or after 256 cycles without
 ``rx_valid``.
@@ -219,8 +242,10 @@ otherwise                        IDLE and frames
 ================================ =============================================
 
 A link that is down has its open receive frame truncated. When it comes up
-again its frame credit is BB_Credit and its byte credit is full, because
-the far end answers LR only with an empty buffer. In loopback (a link's
+again its frame credit is BB_Credit and both beat counts of section Credit
+start again from zero at both ends, because the far end answers LR only
+with an empty buffer. Frames still held in the receive buffer from before
+the link came up return no R_RDY and add nothing to the freed count. In loopback (a link's
 transmit port wired to its own receive port) an enabled link comes up from
 any state.
 
@@ -234,39 +259,72 @@ Credit
 ------
 
 Every link advertises a BB_Credit of ``DESC_DEPTH`` frames (44) and returns
-one R_RDY for each received frame as its space in the receive buffer is
-freed: when its last beat has been read out of the buffer toward the merge,
-or when it is discarded. The R_RDY can therefore go out a few cycles before
-the frame's last beat is taken on ``sw_out``. The transmitter starts a frame only with
-a frame credit left, and only while the bytes that it has sent and that the
-far end has not yet freed, plus 2,136, are at most 4,096. R_RDYs come back
-in frame order, so each one frees the length of the oldest frame still
-outstanding. In these sums a frame counts its content bytes rounded up to
-a multiple of 8 (its beats in the 512-beat receive buffer).
+one R_RDY for each received frame as its descriptor is freed: when its last
+beat has been read out of the buffer toward the merge, or when it is
+discarded. The R_RDY can therefore go out a few cycles before the frame's
+last beat is taken on ``sw_out``. The transmitter starts a frame only with a
+frame credit left. An R_RDY returns one frame credit and nothing else.
+
+The receive buffer of 512 beats is credited in beats, with two 16-bit
+counts that both ends keep from the moment the link comes up. A frame
+counts its content bytes rounded up to a multiple of 8, one beat for each
+beat of ``sw_in``.
+
+- The transmitter counts the beats of every frame that it takes for the
+  link (S). It starts a frame only while S less the last freed count
+  received (F), taken modulo 2^16 as a signed number, is at most 245, so
+  that a maximum frame (267 beats) fits in 512. A negative difference
+  counts as room.
+- The receiver counts as freed (F) every beat that leaves the buffer in
+  buffer order: a beat counts once it and every beat before it have been
+  read toward the merge or dropped with a discarded frame. A frame is read
+  out in order, so its beats count one by one as they are read.
+- The receiver sends F in a FREED pair whenever F has moved by 32 beats or
+  more since the last FREED, when it has moved at all and the buffer holds
+  no frame (none held, none open), and again if 1,024 cycles pass without a
+  FREED while the link is up. A lost FREED therefore costs nothing but time,
+  because the next one carries the total.
+- The transmitter sends its count of the beats of every frame that it has
+  finished since the link came up in a SENT pair in the gap after every EOF,
+  after an underrun frame is finished, and again if 1,024 cycles pass
+  without one. A frame is finished when its EOF has gone out, or, after an
+  underrun, once its remaining beats have been skipped, and it counts its
+  whole length either way.
+- The receiver adds every frame's written beats to an accounted count A
+  when the frame closes. A SENT whose count is ahead of A by d (a signed
+  16-bit difference of 1 to 32,767) shows d beats that were sent but never
+  written here: a lost SOF, a frame refused or truncated, a lost word. A
+  becomes the SENT count at once, and F grows by d once every frame held
+  when the SENT arrived has left the buffer. A difference of zero or below
+  changes nothing.
+
+A receive frame is stored only if a descriptor is free and at most 245 of
+the 512 beats are held, counted from the oldest beat not yet freed. With
+the counts above this never refuses a frame. The counts restart at zero at
+both ends when the link comes up, and while the link is down the receiver
+sends neither R_RDY nor FREED. ``BB_SC_N`` has no effect on SENT and FREED.
 
 BB_Credit recovery follows Fibre Channel's BB_SCs and BB_SCr, with a count,
 because the standard windows cannot recover a frame lost in a window that
-never fills (a lost maximum frame then blocks its link for good through the
-byte credit). The count nn is the number of frames (BB_SCs) or R_RDYs
-(BB_SCr) sent since the link came up, modulo 256, and NN is its complement,
-which serves as the check. A word whose NN is not the complement of nn is
-ignored. With ``BB_SC_N`` not zero, the transmitter sends a BB_SCs in the
-gap after every EOF, and a BB_SCr after every R_RDY that empties its receive
-buffer and after every 2^BB_SC_N R_RDYs. ``BB_SC_N`` = 0 turns recovery off,
-and received BB_SCs and BB_SCr are then ignored. A frame is counted at its
-SOF at both ends.
+never fills (a lost frame then holds a frame credit for good). The count nn
+is the number of frames (BB_SCs) or R_RDYs (BB_SCr) sent since the link came
+up, modulo 256, and NN is its complement, which serves as the check. A word
+whose NN is not the complement of nn is ignored. With ``BB_SC_N`` not zero,
+the transmitter sends a BB_SCs in the gap after every EOF, and a BB_SCr
+after every R_RDY that empties its receive buffer and after every 2^BB_SC_N
+R_RDYs. ``BB_SC_N`` = 0 turns recovery off, and received BB_SCs and BB_SCr
+are then ignored. A frame is counted at its SOF at both ends.
 
 The counts are compared as signed 8-bit differences. A receiver whose own
 count of frames received is below a BB_SCs count by d (1 to 127) has lost d
 frames. It returns one R_RDY for each, after the R_RDYs of the frames that
-it already holds, so that the far end frees lengths in frame order, counts
-them in ``RECOVERED``, and sets its own count to the BB_SCs count. It never
+it already holds, counts them in ``RECOVERED``, and sets its own count to
+the BB_SCs count. The beats of such frames come back through SENT. It never
 recovers more than ``DESC_DEPTH`` less the frames that it holds and the
 R_RDYs that it still owes. A transmitter whose count of R_RDYs received is
 below a BB_SCr count by d has lost d R_RDYs. It takes back one frame credit
-and frees the oldest outstanding length for each one, never more than the
-frames outstanding, and sets its own count to the BB_SCr count. A difference
-of zero or below recovers nothing.
+for each one, never more than the frames outstanding, and sets its own count
+to the BB_SCr count. A difference of zero or below recovers nothing.
 
 Dispatch
 --------
@@ -274,25 +332,28 @@ Dispatch
 The distributor gives each whole frame from ``sw_in`` to one link. A link
 is eligible when it is enabled, up, a member at both ends (its own merge
 has it, and the far end's last marker had m = 1), has a frame credit and
-byte credit for a maximum frame, and its transmit buffer holds at most 48 of
-its 256 beats. Among eligible links the frame goes to the first one after
+beat credit for a maximum frame (section Credit), and its transmit buffer
+holds at most 48 of its 256 beats. Among eligible links the frame goes to the first one after
 the link that took the previous frame, in the order 0, 1, 2, 3. With no
 eligible link, ``sw_in_ready`` stays low before a first beat. Within a frame
 it is low only while the chosen link's transmit buffer is full.
 
-A frame's transmit time is the local time at which its TIME word is taken
-by the PCS, and its SOF follows as the next word. TIME words leave the trunk
-in dispatch order: a link sends a frame's TIME only after the TIME of the
-frame dispatched before it, on whatever link, has been taken. Transmit times
-are therefore distinct and increase in dispatch order, however much work
+A frame's transmit time is the local time at which the first word of its
+TIME pair is taken by the PCS. The second word and the SOF follow as the
+next two words. TIME pairs leave the trunk in dispatch order: a link sends
+a frame's TIME only after the first TIME word of the frame dispatched before
+it, on whatever link, has been taken. Transmit times are therefore distinct
+and increase in dispatch order, at least 5 cycles apart, however much work
 each link still had queued when its frame was dispatched. We assume that the
-PCS takes the SOF within 3 cycles of its TIME word, and the guard allows for
-that lag.
+PCS takes each of the next two words within 3 cycles of the one before, so
+a SOF lags its transmit time by 2 to 6 cycles. The lags of two frames differ
+by at most 4 cycles, less than the 5 cycles between their transmit times,
+so the guard needs no allowance for them.
 
 A link that goes down keeps the frames that it has not started until each
 has had its turn in the dispatch order, and then drops it, so the frames
 after it go on. The link stays down (and takes no new frame) until all of
-them are dropped. A frame whose TIME word is not taken within 1,300 cycles
+them are dropped. A frame whose first TIME word is not taken within 1,300 cycles
 of its turn takes its link down. The time base is a
 24-bit count of ``core_clk`` cycles (wraps every 142.7 ms), and every link
 of one TPG sees the same local time.
@@ -341,14 +402,37 @@ of round 2 is lost joins in round 4.
 
 The oldest frame held among the member links is released when the local
 time has passed its stamp plus its link's offset plus ``GUARD`` cycles. A
-released frame is output as soon as it is complete. When the output is free,
+released frame is output as soon as it is ready. A frame is ready when it is
+complete, or earlier, once 210 of its beats have been written to the
+receive buffer. Only frames of 210 beats or more (more than 1,672 bytes)
+can be ready before their EOF. When the output is free,
 the first beat of a complete frame on the earliest link appears on
 ``sw_out`` within 9 cycles of the cycle its EOF word was taken at the link
 port, plus its link's offset, for frames received at line rate. A frame
 received faster than line rate (``rx_valid`` high in every cycle) can finish
 before its release time, and then starts within 9 cycles of that time. Frames follow each other on ``sw_out`` with at
 most one idle cycle when the next one has been released and is complete,
-also when they come from different links.
+also when they come from different links. After a frame whose last beat
+waited for its EOF (below), the next one follows after at most two idle
+cycles.
+
+A frame that is ready before its EOF is read out at one beat a cycle while
+its remaining words still arrive. At line rate they arrive at one beat per
+4.43 cycles, and 210 beats are enough that the read never catches up with
+them, so the frame leaves without an idle cycle inside it. The last beat
+written is never read before the frame closes, because it carries the EOF
+code and the status. Its first beats therefore leave before the CRC has
+been checked, and ``sw_out_error``, ``sw_out_eof`` and ``sw_out_half`` on
+the last beat are as for any frame: the EOF received, with
+``sw_out_error`` set for a CRC error or EOFa. If a ready frame's words
+arrive slower than line rate or stop, the read waits on the beats written,
+and ``sw_out_valid`` is low inside the frame while it waits. When such a
+frame is truncated (section Frames on a link), its last beat follows with
+``sw_out_last``, EOF code EOFa and ``sw_out_error`` set, and it holds the
+content received up to the truncation less the last word, as for any
+truncated frame. The wait ends with the truncation plus the read path: 16
+cycles after the line falls silent, at once on an ordered set or a code
+violation, and 1,200 cycles after the SOF at the latest.
 
 Frames received on a link that is not a member are discarded at once and
 counted in ``DISCARDED``. The far end dispatches only on links that are
@@ -525,17 +609,41 @@ the 935 MB/s that four 2GFC links (850 MB/s) with 10% headroom need.
 
 At line rate the links themselves must be kept full. With frames in one
 direction, and while more frames wait on ``sw_in``, every link sends its
-next TIME word six words after its last EOF, or eight when a marker is sent
-in that gap, for frames of any length. A maximum frame then takes 544 word
-times on a link (TIME, SOF, 534 content words, CRC, EOF and six more), and
-four links bring 4 x 2,136 bytes in that time, 834 MB/s of content at 53.125
-M words/s. Note that a link needs two maximum frames in flight for this,
-which 4,096 bytes of far-end buffer do not hold.
+next TIME pair six words after its last EOF, or eight when a marker is sent
+in that gap, for frames of any length. The gap after an EOF also carries
+the BB_SCs and the SENT pair, and in the other direction the R_RDY and the
+FREED pair, within the same six words.
 
-Back-to-back maximum frames in both directions are limited by the far end's
-4 KB buffer: only one can be in flight on a link, and its R_RDY waits for a
-gap in the reverse frames. A link then carries one frame each 1,191 cycles
-of transmission, plus the read-out at the far end (267 cycles), twice the
-link latency, and a wait of 0 to 1,191 cycles for the reverse gap. With a
-latency of 50 cycles that is 43% to 68% of line rate, about 55% on average.
-This is a limit of the 4 KB buffer, not a target that the design meets.
+================================ ===================================== ==========
+Frames, four links at line rate  Word times a frame                    Content
+================================ ===================================== ==========
+Maximum, 2,136 bytes             545 (TIME 2, SOF, 534, CRC, EOF, 6)   832.8 MB/s
+Minimum, 24 bytes                17 (TIME 2, SOF, 6, CRC, EOF, 6)      300.0 MB/s
+================================ ===================================== ==========
+
+A word time is 18.82 ns (53.125 M words/s), so four links carry 4 x 2,136
+bytes each 545 word times, 832.8 MB/s, which is above the sign-off goal of
+826 MB/s, 99% of the 834.3 MB/s that four links would carry with a
+one-word TIME (544 word times). The TIME pair costs one word a frame, 0.2%
+of a maximum frame and 6% of a minimum one. Four links of minimum frames
+need a TIME pair on the trunk every 9.41 cycles, and the start chain allows
+one every 5 to 7 cycles, so they run at line rate too.
+
+A link keeps maximum frames going in one direction when the credit of its
+first beats comes back before the gap after its current frame ends. The
+first FREED of a maximum frame leaves the far end about 975 + L cycles
+after the frame's first TIME word left here, and the next frame can be
+started about
+990 + 2L cycles after it, for a one-way link latency of L cycles. A
+maximum frame takes 1,206 cycles on the link, so links of up to about 108
+cycles (0.92 us) of one-way latency run at line rate. A link of longer
+latency carries a maximum frame every 990 + 2L cycles, 59% of line rate at
+the 520 cycles of a link that is 4 us slower than one of 50 cycles.
+
+Maximum frames in both directions are also limited by the 4 KB buffer. A
+FREED can only go out in a gap between the frames of the other direction,
+which come every 1,206 cycles. A link then starts a frame every
+max(1,206, 990 + 2L + w) cycles, where w, the wait for a reverse gap, is 0
+to 1,193 cycles. With L = 50 that is 53% to 100% of line rate, about 70%
+when the gaps fall evenly. This is a limit of the 4 KB buffer, not a target
+that the design meets.

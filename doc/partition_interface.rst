@@ -79,13 +79,16 @@ Signal                     Kind  Meaning
 ``link_tx_entry_free``     pulse The framer has emptied one transmit buffer
                                  entry
 ``link_tx_frame_sent``     pulse The framer has sent a frame's EOF
-``link_tx_time_sent``      pulse The PCS has taken a frame's TIME word, or
+``link_tx_time_sent``      pulse The PCS has taken the first word of a frame's
+                                 TIME pair, or
                                  the frame that had its turn was dropped
                                  because the link is down. Exactly one for
                                  each ``dist_start``, never one without it.
 ``link_credit_return``     pulse One frame credit is back (an R_RDY received,
-                                 or one recovered by BB_SCr). It frees the
-                                 oldest outstanding frame length.
+                                 or one recovered by BB_SCr)
+``link_freed``             data  F, the count of the last good FREED pair
+                                 received (16 bits), zero while the link is
+                                 down
 ``link_marker_valid``      pulse A good marker was received
 ``link_marker_latency``    data  Its latency, local time less transmit time,
                                  modulo 2^24
@@ -95,6 +98,8 @@ Signal                     Kind  Meaning
 ``head0_tx_time``          data  Transmit time extended to 24 bits
 ``head0_stamp``            data  Local time of its SOF
 ``head0_beats``            data  64-bit beats written so far (final when done)
+``head0_ready``            level Its frame may be read: done, or at least 210
+                                 beats written
 ``head1_*``                ...   The same for the second oldest
 ``head2_*``                ...   The same for the third oldest
 ``rd_valid``               pulse One beat of the granted frame, sent only with
@@ -112,20 +117,43 @@ for beats that ``head0_beats``, ``head1_beats`` or ``head2_beats`` show as
 written and that it
 has not credited before, so credits are never left over at the end of a
 frame, and the output FIFO's free slots are its depth less its contents less
-the credits outstanding. A granted frame is read from its first beat as soon
-as it is done and a credit is in hand, and the second granted frame follows
-the first with no gap when credits allow.
+the credits outstanding. Before the top sees a granted frame ready it gives
+it at most 3 credits, once it sees it ready as many as its beats shown
+written, and once it sees it done the rest. The next frame gets credits only
+once the current one shows done and has all of its credits.
+
+A granted frame is read from its first beat as soon as it is ready and a
+credit is in hand, and the second granted frame follows the first with no
+gap when credits allow. A beat is read only while a later beat of its frame
+has been written or the frame is done, so the last beat written waits for
+the close and carries ``rd_last``, ``rd_eof``, ``rd_half`` and ``rd_error``
+from it. A frame read before its EOF thus has the same sideband on
+``rd_*`` as one read after it.
+
+The receiver's freed count F advances with the oldest beat still held in the
+deskew buffer: one for each beat read of the oldest frame, the written
+beats of a discarded frame once it is the oldest, and the beats that a SENT
+shows missing once every frame held when it arrived has left. A SOF is
+stored only while at most 245 beats are held from the oldest one, and the
+FREED and SENT pairs go out as the interface specification says. All of
+this stays inside the partition. The top sees only ``link_freed``.
 
 The distributor keeps the links of the dispatched frames whose SOF has not
 gone out in dispatch order, and gives ``dist_start`` to the link of the
-oldest one when the TIME word of the frame before it has been reported by
-``link_tx_time_sent``, so TIME words leave the trunk in dispatch order. From
+oldest one when the first TIME word of the frame before it has been
+reported by ``link_tx_time_sent``, so TIME pairs leave the trunk in dispatch
+order. From
 a report to the next start pulse at the framer takes 4 cycles (two
 registers each way), which keeps four links of minimum frames at line rate
-(one TIME word every 8.85 cycles).
+(one TIME pair every 9.41 cycles).
 
-The distributor resets its frame credit (``DESC_DEPTH``) and byte count of a
-link when ``link_up`` rises.
+The distributor counts the beats that it gives each link (S, 16 bits) and
+makes a link eligible only while S less ``link_freed``, as a signed 16-bit
+number, is at most 245. The beats given in this cycle and the last are not
+yet in S, so the limit is lowered by them. It keeps no frame lengths. It resets its
+frame credit (``DESC_DEPTH``) and S when ``link_up`` rises, and
+``link_freed`` is then zero, because the partition clears its counts while
+the link is down.
 
 Root gate
 ---------

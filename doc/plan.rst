@@ -33,7 +33,7 @@ header and payload, without CRC. The distributor ``tpg_dist`` chooses a link
 for each whole frame when its first beat is taken, stamps it with the time
 base as its transmit time, and passes its beats through that link's beat
 register into the partition. There the beats go into a 2 KB cut-through
-buffer, and the framer sends a TIME word, the SOF, the content with a fresh
+buffer, and the framer sends a TIME pair, the SOF, the content with a fresh
 CRC and the EOF on ``linkL_tx_*``. Between frames it sends idles, R_RDY,
 BB_SCs, BB_SCr and markers.
 
@@ -88,9 +88,12 @@ the stream allows between frames it carries 937 MB/s, only 2 MB/s above the
 therefore add nothing to the one idle cycle, also when consecutive frames
 come from different partitions.
 
-Four links at line rate cannot show this margin. A maximum frame takes 544
-word times on a link (TIME, SOF, 534 content words, CRC, EOF and six idles),
-so the links deliver at most 850 x 2,136 / 2,176 = 834 MB/s of content. The
+Four links at line rate cannot show this margin. A maximum frame takes 545
+word times on a link (a TIME pair, SOF, 534 content words, CRC, EOF and six
+idles), so the links deliver at most 850 x 2,136 / 2,180 = 832.8 MB/s of
+content, above the sign-off goal of 826 MB/s (99% of the 834.3 MB/s of a
+one-word TIME). Section Early release and beat credit shows how the 4 KB
+buffer keeps them at that rate. The
 link logic therefore keeps up with ``linkL_rx_valid`` and ``linkL_tx_ready``
 high in each cycle, and the throughput run feeds the receive ports a word a
 cycle. The merge and not the links then sets the rate.
@@ -110,7 +113,7 @@ Unit              Function
                   counters
 ``tpg_timebase``  24-bit free-running time, sent to every partition
 ``tpg_dist``      Input skid buffer, link choice per frame, transmit time,
-                  own frame and byte credit per link, one beat register per
+                  own frame and beat credit per link, one beat register per
                   link
 ``tpg_merge``     Head order by transmit time, release by stamp plus offset
                   plus guard, grants, beat credits, 4:1 select, output FIFO
@@ -135,7 +138,7 @@ Unit                Function
 ``link_tx_write``   Writes the distributor's beats into the cut-through buffer
 ``link_tx_frame``   TIME, SOF, word serialization, CRC-32, EOF, idles and the
                     ordered sets between frames, primitive sequences
-``link_credit``     BB_Credit and byte count against the far end, R_RDYs
+``link_credit``     BB_Credit against the far end, freed and sent beat counts, R_RDYs
                     received and owed, BB_Credit recovery
 =================== =========================================================
 
@@ -202,15 +205,18 @@ pins need padding on those nets (estimated at 0.3 ns at the fast corner and
 Ordering, credit and skew
 -------------------------
 
-Because both ends of the trunk are this design, the links carry two ordered
-sets of our own. A TIME word goes out just before every SOF and carries the
-low 16 bits of the frame's transmit time. A MARKER carries its own transmit
-time and is sent on every link in the same round at trunk formation and then
-about every 100 us.
+Because both ends of the trunk are this design, the links carry ordered sets
+of our own, each a pair of words with a check that catches every
+single-byte error. A TIME pair goes out just before every SOF and carries
+the low 16 bits of the frame's transmit time. A MARKER carries its own
+transmit time and is sent on every link in the same round at trunk
+formation and then about every 100 us. SENT and FREED carry the beat counts
+of the credit.
 
-A frame's transmit time is taken when its TIME word leaves the link, and the
-distributor lets the links send their TIME words strictly in dispatch order,
-with a start pulse to a link and a report back of each TIME word taken. A
+A frame's transmit time is taken when the first word of its TIME pair leaves
+the link, and the distributor lets the links send their TIME pairs strictly
+in dispatch order, with a start pulse to a link and a report back of each
+first TIME word taken. A
 link may still be sending the tail of a long frame when it is given the next
 one, so a transmit time taken at dispatch would not do: the testbench's drift
 run found a frame queued about 365 cycles behind a long frame on one link
@@ -235,14 +241,17 @@ trunk forms cannot hold up the others. It joins later like a link added to a
 running trunk.
 
 Each link advertises a BB_Credit of ``DESC_DEPTH`` and returns one R_RDY for
-each frame that the merge frees. The transmitter also counts the far end's
-4 KB in 64-bit beats, because every frame starts on a new beat there, and
-starts a frame only while the unreleased beats plus one maximum frame (267
-beats) fit in 512. Lost R_RDYs and frames are recovered with BB_SC_N, BB_SCs and
-BB_SCr. An open frame that loses its link is closed as truncated and leaves
-in order with ``sw_out_error`` set. A failed link cannot stall the trunk.
-Frames held longer than ``HOLD_TIME`` (50 ms by default, below half the
-142.7 ms range of the time base) are discarded and counted.
+each frame that the merge frees. The transmitter also counts the far end's 4
+KB in 64-bit beats, because every frame starts on a new beat there, and
+starts a frame only while the beats sent less the beats freed, plus one
+maximum frame (267 beats), fit in 512. The far end returns its count of freed
+beats as they are read out (section Early release and beat credit). Lost
+R_RDYs and frames are recovered with BB_SC_N, BB_SCs and BB_SCr, and the
+beats of lost or truncated frames with the SENT count. An open frame that
+loses its link is closed as truncated and leaves in order with
+``sw_out_error`` set. A failed link cannot stall the trunk. Frames held
+longer than ``HOLD_TIME`` (50 ms by default, below half the 142.7 ms range of
+the time base) are discarded and counted.
 
 The rules at the ports are stated in *Interface of the trunking port group*,
 sections Dispatch, Merge and Credit. The models, what they check and what
@@ -280,6 +289,132 @@ of 8 entries would carry 8/9 of the rate (about 833 MB/s). We plan 12
 entries, three more than the loop needs, to avoid losing rate if the RTL
 adds a stage to the loop.
 
+Early release and beat credit
+-----------------------------
+
+The first full pass released a frame's credit only after the merge had read
+the whole frame out, and the far end's 4 KB holds one maximum frame in
+flight. Each link then waited about 290 of every 1,204 cycles for the
+previous frame's R_RDY, and maximum frames ran one way at 672 MB/s. Two
+changes remove that wait without a larger buffer: a long frame is read out
+before its EOF, and its beats are credited back as they are read.
+
+**Release threshold.** A partition shows a head as ready once the frame is
+done, or once 210 beats are written. A frame of B beats that is ready with w
+beats written is read at one beat a cycle, and its remaining B - w beats
+arrive at one beat per 4.43 cycles (two words). Both the ready indication and
+each beat's credit take the same path to the read, about 7 cycles from the
+word at the link port (port register, decode, buffer write, head register,
+top input register, credit, partition credit register), so the read of beat i
+can never come before the word that completes it. The read can only overtake
+at the end of the frame, where the last beat must also wait for the EOF,
+which comes two words (4.43 cycles) after it and is seen 3 cycles later.
+Counted from the cycle in which beat w - 1 is complete, the last beat is read
+at 7 + (B - 1) cycles at the earliest, and it can be read from 4.43 (B - w) +
+4.43 + 3 cycles. Reading never waits when B + 3 >= 4.43 (B - w + 1), that is
+w >= B + 1 - (B + 3) / 4.43. For B = 267 this gives 207.0, so 208 beats.
+Words come every 2 or 3 cycles, which can add a cycle, and we keep two beats
+(9 cycles) of margin: the threshold is 210 beats, written about 930 cycles
+after the SOF arrives. A frame that reaches 210 beats has at most 57 more, so
+the threshold fits every length. Frames of fewer than 210 beats are ready at
+their EOF as before. A later grant, for the guard, an offset or a busy
+output, only makes the read later and safer.
+
+The release does not change the order, the guard or the 9-cycle bound,
+which concern the first beat and the grant. A ready head is granted like a
+done one. The top gives it credits for the beats that it has seen written,
+and the partition reads a beat only while a later one is written or the
+frame is done. The last beat therefore waits for the close and carries the
+EOF code, the half flag and the CRC result. After such a frame the next one
+can follow after two idle cycles instead of one, because its first credit
+waits until the top has seen the EOF. At line rate the output has about 34
+cycles to spare for each maximum frame, so this costs nothing there. In the
+throughput run the frames arrive faster than the merge reads them, are
+complete before they are read, and keep the one idle cycle.
+
+**Beat credit.** Both ends count 64-bit beats modulo 2^16 from the moment
+the link comes up. The distributor counts the beats that it gives a link
+(S) and keeps the last freed count that the link's partition has received
+(F). It makes the link eligible only while S - F, as a signed number, is at
+most 245, so that a maximum frame of 267 beats fits in 512. The receiver
+advances F with the oldest beat still held, beat by beat as a frame is read
+out, and sends it in a FREED pair when it has moved 32 beats since the last
+one, when it has moved at all and the buffer is empty, and at least every
+1,024 cycles while the link is up. The distributor's per-link FIFOs of
+frame lengths are no longer needed, and an R_RDY returns a frame credit
+only.
+
+The block of 32 beats (one FREED pair for every 64 content words received)
+is small against the 245 beats of slack, so credit comes back with at most
+31 beats still unreported, and the pairs fit in
+the gaps of a link that carries frames both ways. A maximum frame needs
+only 22 of its beats freed before the next one fits, and the first FREED
+covers them.
+
+A frame that is lost, refused or truncated was counted in S but was never
+all written at the far end, so F alone would never catch up with S. The
+model showed that one lost maximum frame then blocks its link for good, as
+the frame count did before the counted BB_SCs. The transmitter therefore
+sends its own count of finished frames' beats in a SENT pair after every
+EOF, and the receiver frees the beats that it never saw behind the frames
+that it holds. A lost FREED or SENT costs nothing but time, because the
+next one, at the latest the repeat after 1,024 cycles, carries the total.
+
+**Credit loop.** The table follows one maximum frame on a link of one-way
+latency L cycles, from the moment the PCS takes the first word of its TIME
+pair at the far end.
+
+============================================== =================================
+Event                                          Cycles after the first TIME word
+============================================== =================================
+Beat 209 complete at the near link port        422 words x 2.214 + L = 934 + L
+Head ready, seen by the top                    939 + L
+First beat read (grant held, output free)      941 + L
+Beat 31 read, F has moved 32 beats             972 + L
+FREED pair taken by the near PCS               about 978 + L
+FREED received, ``link_freed`` at the top      about 982 + 2L
+Eligible, next frame dispatched and started    about 988 + 2L
+TIME pair of the next frame taken              about 990 + 2L
+Earliest next TIME pair on the link            545 words x 2.214 = 1,206
+============================================== =================================
+
+The next frame keeps the line full while 990 + 2L <= 1,206, a one-way
+latency of up to about 108 cycles (0.92 us). The bench's line-rate run
+uses 50 cycles on every link, so the credit is back at about 1,090 cycles,
+116 cycles early, and four links carry 832.8 MB/s. Twice the latency,
+about 100 cycles, is the only part of the loop that depends on the link.
+
+With 4 us of skew the slowest link is 470 cycles behind the fastest. Take
+50 and 520 cycles. On the fast link (offset 470) the frame is due
+stamp + 470 + 16, about 490 cycles after its SOF, long before it is ready
+at about 935, so the offset delays nothing. On the slow link (offset 0) the
+credit returns at about 990 + 1,040 = 2,030 cycles, so that link carries a
+maximum frame every 2,030 cycles, 59% of line rate. With three links at 50
+cycles and one at 520, the trunk carries (3 + 0.59) / 4 x 832.8 = 748 MB/s
+of maximum frames. A longer link needs a larger buffer, and this is a limit
+of the 4 KB buffer.
+
+With frames in both directions the FREED pair can only leave in a gap of
+the reverse frames, which come every 1,206 cycles. The wait w is 0 to 1,193
+cycles, and a link starts a frame every max(1,206, 990 + 2L + w) cycles.
+At 50 cycles of latency that is 53% to 100% of line rate, about 70% when
+the gaps fall evenly, against 43% to 68% with the credit returned per frame.
+
+**Ordered sets.** The TIME word's 4-bit check let through about 6% of
+single-byte errors in T1 and T0, and a frame then left with a wrong time
+and good status. The MARKER's check did not cover the membership bit. Every
+set of our own is now a pair of words whose check catches every single-byte
+error: TIME, SENT and FREED repeat their two data bytes complemented in the
+second word, and the MARKER's check byte takes in the code byte that holds
+m. A pair is ignored unless its second word follows the first at once, so
+an error in K28.5 or a code byte breaks the pair. The cost is one word for
+every frame (the second TIME word), 0.2% of a maximum frame, so four links
+carry 832.8 MB/s of maximum frames against the 826 MB/s goal, and 300 MB/s
+of minimum frames (17 word times each). SENT goes in the six words of the
+gap after each EOF with the BB_SCs, and FREED, R_RDY and BB_SCr in those of
+the other direction, so the gap does not grow. Four links of minimum frames
+need a TIME pair every 9.41 cycles, and the start chain takes 5 to 7.
+
 Descriptors per link
 --------------------
 
@@ -291,8 +426,8 @@ their way, and they set the skew that the trunk can absorb.
 A minimum frame takes 15 word times on a link at line rate (SOF, six header
 words, CRC, EOF and six idles), 15 x 18.82 ns = 282 ns. Then 32 descriptors
 hold 32 x 282 ns = 9.0 us of skew, and 16 hold 4.5 us. The trunk needs 4 us
-(``SKEW_MAX`` is 470 cycles, 4.0 us). Our TIME word makes a minimum frame 16
-word times, which only lengthens the cover to 9.6 and 4.8 us. The deskew
+(``SKEW_MAX`` is 470 cycles, 4.0 us). Our TIME pair makes a minimum frame 17
+word times, which only lengthens the cover to 10.2 and 5.1 us. The deskew
 buffer never limits this, because 32 minimum frames take 768 of its 4,096
 bytes, and 4 us of maximum frames take 850.
 
@@ -302,7 +437,7 @@ codes 6, status 3), about 160 cells with its share of the read multiplexer.
 The first syntheses of the partition (``make flow-synth-tpg_link``, RTL of
 commit ed8d217 with the package's ``DESC_DEPTH`` changed in a copy) gave the
 counts below. We chose 44, which comes nearest the planned 14,000 cells. It
-covers 44 x 16 x 18.82 ns = 13.2 us of skew, well above the 4 us that the
+covers 44 x 17 x 18.82 ns = 14.1 us of skew, well above the 4 us that the
 trunk needs.
 
 =============== ========= ========= =========================================

@@ -6,13 +6,14 @@ const
   MIN_BEATS: 3;
   LONG_BEATS: 8;
   LINK_MIN: 18;
-  LINK_LONG: 27;
+  LINK_LONG: 40;
+  READY_BEATS: 8;
   GUARD: 16;
   FIFO_DEPTH: 8;
   STALLS: 12;
   BOUND: 9;
   DONE_DELAY: 3;
-  SOF_MAX: 27;
+  SOF_MAX: 52;
   EOF_MAX: 16;
   CREDIT_LOOP: 7;
   SEEN_MAX: 6;
@@ -72,6 +73,7 @@ var
   sent_index: beats_t;
   idle: 0..3;
   gap_known: boolean;
+  early: array [frame_t] of boolean;
   queued: array [frame_t] of boolean;
   output_free: array [frame_t] of boolean;
 
@@ -92,6 +94,51 @@ begin
   return !isundefined(sof_age[k]) & sof_age[k] >= DONE_DELAY + status_delay[part[k]];
 end;
 
+-- Words arrive at line rate, a word each 2.214 cycles, so beat j is complete
+-- with word 2j+2 and shows in the head registers four cycles later.
+function beat_age(j: beats_t): 0..SOF_MAX;
+begin
+  switch j
+  case 0: return 9;
+  case 1: return 13;
+  case 2: return 18;
+  case 3: return 22;
+  case 4: return 27;
+  case 5: return 31;
+  case 6: return 35;
+  else return 40;
+  end;
+end;
+
+function written_at(k: frame_t; age: 0..SOF_MAX): beats_t;
+var n: beats_t;
+begin
+  n := 0;
+  for j: 0..LONG_BEATS-1 do
+    if j < beats[k] & age >= beat_age(j) then n := n + 1; end;
+  end;
+  return n;
+end;
+
+function written_here(k: frame_t): beats_t;
+begin
+  if isundefined(sof_age[k]) then return 0; end;
+  return written_at(k, sof_age[k]);
+end;
+
+-- A long frame is ready for reading once READY_BEATS are written, a short one
+-- at its EOF.
+function ready_here(k: frame_t): boolean;
+begin
+  return done_here(k) | written_here(k) >= READY_BEATS;
+end;
+
+function seen_written(k: frame_t): beats_t;
+begin
+  if isundefined(sof_age[k]) | sof_age[k] < status_delay[part[k]] then return 0; end;
+  return written_at(k, sof_age[k] - status_delay[part[k]]);
+end;
+
 function seen_done(k: frame_t): boolean;
 begin
   return !isundefined(eof_age[k]) & eof_age[k] >= DONE_DELAY + status_delay[part[k]];
@@ -103,7 +150,7 @@ begin
          | (!isundefined(read_age[k]) & read_age[k] >= status_delay[part[k]]);
 end;
 
--- A partition shows only its two oldest descriptors.
+-- A partition shows its three oldest descriptors.
 function shown(k: frame_t): boolean;
 var older: 0..FRAMES;
 begin
@@ -111,7 +158,7 @@ begin
   for j: frame_t do
     if j < k & part[j] = part[k] & !seen_popped(j) then older := older + 1; end;
   end;
-  return seen_created(k) & older < 2;
+  return seen_created(k) & older < 3;
 end;
 
 -- The stamp is taken in the input register, one cycle after the SOF word.
@@ -124,7 +171,9 @@ end;
 -- MIN_BEATS beats, so it sends no more credits than that ahead.
 function allowance(k: frame_t): beats_t;
 begin
-  if seen_done(k) then return beats[k]; else return MIN_BEATS; end;
+  if seen_done(k) then return beats[k];
+  elsif seen_written(k) >= READY_BEATS then return seen_written(k);
+  else return MIN_BEATS; end;
 end;
 
 function credit_target(): frame_z;
@@ -207,6 +256,7 @@ startstate "start"
     credits_sent[k] := 0;
     beats_read[k] := 0;
     queued[k] := false;
+    early[k] := false;
     output_free[k] := false;
   end;
   for p: part_t do
@@ -290,11 +340,18 @@ begin
         put "frame "; put moved.frame; put " after "; put idle; put " idle cycles\n";
         error "more than one idle cycle between frames";
       end;
+      -- The last beat of an early frame waits for its EOF in the partition,
+      -- and the top sees the EOF a cycle later.
+      if early[moved.frame - 1] & queued[moved.frame] & idle > 2 then
+        put "frame "; put moved.frame; put " after "; put idle; put " idle cycles\n";
+        error "more than two idle cycles after an early frame";
+      end;
     elsif moved.index > 0 & gap_known & idle > 0 then
       put "frame "; put moved.frame; put " beat "; put moved.index; put " after a gap\n";
       error "gap inside a frame";
     end;
-    if moved.index = 0 & output_free[moved.frame] & eof_age[moved.frame] + 1 > BOUND then
+    if moved.index = 0 & output_free[moved.frame] & !isundefined(eof_age[moved.frame])
+       & eof_age[moved.frame] + 1 > BOUND then
       put "frame "; put moved.frame; put " starts "; put eof_age[moved.frame] + 1;
       put " cycles after its EOF\n";
       error "release latency bound";
@@ -304,8 +361,11 @@ begin
     -- A gap inside a frame is an error only where the top has known the
     -- frame's length for a whole credit loop.
     if idle = 0 & sent_frame <= FRAMES then
-      gap_known := sent_index > 0 & !isundefined(eof_age[sent_frame])
-                   & eof_age[sent_frame] >= DONE_DELAY + status_delay[part[sent_frame]] + CREDIT_LOOP;
+      gap_known := sent_index > 0
+                   & ((!isundefined(eof_age[sent_frame])
+                       & eof_age[sent_frame] >= DONE_DELAY + status_delay[part[sent_frame]] + CREDIT_LOOP)
+                      | (beats[sent_frame] = LONG_BEATS & !isundefined(sof_age[sent_frame])
+                         & sof_age[sent_frame] >= beat_age(READY_BEATS - 1) + status_delay[part[sent_frame]] + CREDIT_LOOP));
     end;
     if idle < 3 then idle := idle + 1; end;
   end;
@@ -335,9 +395,12 @@ begin
     credit_in[p] := credit_reg[p];
     r := reading(p);
     if r != 0 then
-      if done_here(r) & held[p] > 0 then
+      -- The last beat written waits for the EOF, which brings its code.
+      if (beats_read[r] > 0 | ready_here(r)) & held[p] > 0
+         & (done_here(r) | beats_read[r] + 1 < written_here(r)) then
         if beats_read[r] = 0 then
           queued[r] := seen_done(r);
+          early[r] := !done_here(r);
         end;
         issue[p].valid := true;
         issue[p].frame := r;
