@@ -16,6 +16,7 @@
     "rtl/link_tx_buffer.sv",
     "rtl/link_tx_frame.sv",
     "rtl/link_credit.sv",
+    "rtl/link_beat_credit.sv",
     "rtl/tpg_link.sv",
     "rtl/tpg_apb.sv",
     "rtl/tpg_regs.sv",

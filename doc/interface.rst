@@ -128,32 +128,39 @@ than 0xBC in bits 31:24, is a code violation.
 Ordered sets
 ~~~~~~~~~~~~
 
-=========== ============================ ======================================
-Name        Word                         Use
-=========== ============================ ======================================
-IDLE        BC 95 B5 B5                  Fill between frames
-R_RDY       BC 95 4A 4A                  One receive buffer freed
-BB_SCs      BC 96 nn NN                  Frames sent, count nn
-BB_SCr      BC A6 nn NN                  R_RDYs sent, count nn
-NOS         BC 55 BF 45                  Not operational (loss of signal)
-OLS         BC 35 8A 55                  Offline
-LR          BC 49 BF 49                  Link reset
-LRR         BC 35 BF 49                  Link reset response
-TIME        BC E0 T1 T0, BC E8 ~T1 ~T0   Transmit time of the next SOF
-MARKER      BC Dm M2 M1, BC D8 M0 MC     Latency marker
-SENT        BC C4 S1 S0, BC CC ~S1 ~S0   Beats of the frames sent
-FREED       BC C0 F1 F0, BC C8 ~F1 ~F0   Beats freed in the receive buffer
-=========== ============================ ======================================
+=========== ========================================== ============================
+Name        Words                                      Use
+=========== ========================================== ============================
+IDLE        BC 95 B5 B5                                Fill between frames
+R_RDY       BC 95 4A 4A                                One receive buffer freed
+BB_SCs      BC 96 nn NN                                Frames sent, count nn
+BB_SCr      BC A6 nn NN                                R_RDYs sent, count nn
+NOS         BC 55 BF 45                                Not operational (loss of
+                                                       signal)
+OLS         BC 35 8A 55                                Offline
+LR          BC 49 BF 49                                Link reset
+LRR         BC 35 BF 49                                Link reset response
+TIME        BC E0 T1 c, BC E8 T0 c                     Transmit time of the next
+                                                       SOF
+MARKER      BC Dm M2 c2, BC D8 M1 c, BC DC M0 c        Latency marker
+SENT        BC C4 S1 c, BC CC S0 c                     Beats of the frames sent
+FREED       BC C0 F1 c, BC C8 F0 c                     Beats freed in the receive
+                                                       buffer
+=========== ========================================== ============================
 
-Each set of our own is a pair of consecutive words. The pair counts only
-when its first word is followed at once, as the next valid word, by its
-second, and its check holds. Otherwise both words are ignored. The second
-words of TIME, SENT and FREED carry the complements (~) of bytes 1 and 0 of
-the first word. Every single-byte error in any of the eight bytes of a pair
-is therefore detected: an error in K28.5 or in a code byte breaks the pair,
-and an error in a data byte breaks the check. No single-byte error turns an
-IDLE, R_RDY, BB_SCs or BB_SCr into a first or second word of ours that
-would complete a pair.
+Each set of our own is a run of consecutive words (a pair, or three words
+for MARKER), and every word carries one payload byte and its check byte c,
+the payload XOR 0x5A. In the first word of a MARKER the check byte is c2,
+M2 XOR 0x5A XOR 0x80 when m = 1, so that it covers m. A set counts only when
+its words arrive as consecutive valid words and every check holds. Otherwise
+all of its words are ignored.
+
+The two data bytes of a word of ours always differ by 0x5A or 0xDA, while
+those of IDLE, R_RDY, EOF, SOF, BB_SCs and BB_SCr are equal or complements,
+so one byte in error cannot turn either kind into the other. An error in
+K28.5 or in a code byte breaks the run of a set, and an error in a payload
+or check byte breaks that word's check, so every single-byte error in a set
+is detected.
 
 A TIME pair carries the low 16 bits of the next frame's transmit time, T1
 in bits 15:8 and T0 in bits 7:0. The transmitter sends it as the two words
@@ -162,11 +169,10 @@ right before every SOF.
 M2, M1 and M0 are bits 23:16, 15:8 and 7:0 of the transmit time of a
 MARKER's first word. The second byte of the first word is 0xD0 plus m,
 where m = 1 means that the sender's receiver has this link in its merge
-(the link is a member at the sender). MC is the exclusive OR of 0xD0 plus m,
-M2, M1, M0 and 0x5A, so it covers m.
+(the link is a member at the sender).
 
 SENT and FREED carry 16-bit counts of 64-bit beats, S1 and F1 the high
-bytes. Section Credit gives their use.
+bytes and S0 and F0 the low ones. Section Credit gives their use.
 
 Frames on a link
 ~~~~~~~~~~~~~~~~
@@ -174,7 +180,7 @@ Frames on a link
 A frame on a link is the TIME pair, SOF, the content words, the CRC word
 and EOF, in consecutive words, with at least six words between an EOF and
 the next TIME (IDLE, R_RDY, BB_SCs, BB_SCr, or a word of a MARKER, SENT or
-FREED pair). The CRC is the Fibre Channel
+FREED). The CRC is the Fibre Channel
 CRC-32 (polynomial 0x04C11DB7, preset to all ones, complemented) over the
 content, transmitted as a 32-bit word most significant byte first. On
 receive the residue over content and CRC must equal 0xC704DD7B in the
@@ -184,7 +190,7 @@ and comparing it.
 The transmitter regenerates the CRC. Between frames it sends IDLE, and it
 inserts an R_RDY, BB_SCs, BB_SCr, MARKER, SENT or FREED in place of IDLEs
 when one is due, in that order of priority: BB_SCr, BB_SCs, SENT, R_RDY,
-FREED, MARKER. A pair always goes out as two consecutive words. None of
+FREED, MARKER. The words of a set always go out consecutively. None of
 them is ever put inside a frame, and the next TIME waits until none is due
 and six words have gone out since the EOF.
 
@@ -204,14 +210,14 @@ its arrival stamp less the link's latency. Its content is kept as received
 whole 4-byte word before the CRC. Its space is freed, and its R_RDY
 returned, in its link's frame order like any other frame.
 
-That estimate can miss the frame's transmit time by up to 12 cycles either
-way: -1 to 5 cycles between the lag of its SOF behind the first TIME word
-(two words) and the lag of the marker's second word behind the first (one
-word), a word time at each end of the link (4.4 cycles) of latency
+That estimate can miss the frame's transmit time by up to 11 cycles either
+way: -4 to 4 cycles between the lag of its SOF behind the first TIME word
+and the lag of the marker's third word behind its first (two words each, of
+2 to 6 cycles), a word time at each end of the link (4.4 cycles) of latency
 movement, and 2.4 cycles of drift between the two time bases (200 ppm) over
 a marker period. Such a frame therefore leaves after every frame sent more
-than 12 cycles before it and before every frame sent more than 12 cycles
-after it, and its place among the frames sent within 12 cycles of it is
+than 11 cycles before it and before every frame sent more than 11 cycles
+after it, and its place among the frames sent within 11 cycles of it is
 free.
 
 For a frame without a good time set, the latency is the value that
@@ -376,7 +382,7 @@ transmit time is extended to 24 bits as the value with the received low 16
 bits nearest to the stamp less the link's latency. Frames are released in
 increasing transmit time, compared as signed 24-bit differences.
 
-A link's latency is the local time at which the second word of a marker
+A link's latency is the local time at which the third word of a marker
 is taken at its receive port, less the marker's transmit time, modulo
 2^24. Markers go out on every enabled link in the same round, when the
 trunk is formed (``CTRL.trunk_enable`` rises) and then every
@@ -609,7 +615,7 @@ the 935 MB/s that four 2GFC links (850 MB/s) with 10% headroom need.
 
 At line rate the links themselves must be kept full. With frames in one
 direction, and while more frames wait on ``sw_in``, every link sends its
-next TIME pair six words after its last EOF, or eight when a marker is sent
+next TIME pair six words after its last EOF, or nine when a marker is sent
 in that gap, for frames of any length. The gap after an EOF also carries
 the BB_SCs and the SENT pair, and in the other direction the R_RDY and the
 FREED pair, within the same six words.

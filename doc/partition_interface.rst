@@ -165,14 +165,15 @@ previous cycle:
 
 - its copy of ``top_enable`` has been low for two cycles, and the link is
   down for the top (``link_up`` low);
-- the framer presents OLS on ``link_tx_*`` with ``link_tx_valid`` high;
+- the framer presents OLS on ``link_tx_*`` with ``link_tx_valid`` high, and
+  no set of our own is partly sent;
 - the transmit frame table is empty, no beat is being written, no turn is
   open (a ``dist_start`` not yet answered by ``link_tx_time_sent``), and no
   start is in its input register;
 - no descriptor is held or open, and no grant, discard or credit is in its
   input registers;
-- no R_RDY, BB_SCs or BB_SCr is due, and no marker request is pending at
-  the edge;
+- no R_RDY, BB_SCs, BB_SCr, SENT or FREED is due, and no marker request is
+  pending at the edge;
 - every pulse to the top (``link_tx_*`` reports, ``link_credit_return``,
   ``link_marker_valid``, ``rd_valid``, ``event_*``) is low.
 

@@ -123,24 +123,27 @@ Unit              Function
 
 Partition ``tpg_link``, about 14,000 cells (estimate):
 
-=================== =========================================================
-Unit                Function
-=================== =========================================================
-``link_rx_decode``  Ordered sets (SOF, EOF, IDLE, R_RDY, BB_SCs, BB_SCr, NOS,
-                    OLS, LR, LRR, TIME, MARKER), link state, truncation
-``link_rx_crc``     CRC-32 over each 32-bit word, residue check at EOF
-``link_rx_write``   Assembly of 64-bit beats, SOF stamp, deskew buffer writes,
-                    space and R_RDY accounting
-``link_desc``       Descriptor FIFO of ``DESC_DEPTH`` entries, three oldest
-                    shown to the top
-``link_rx_read``    Reads granted frames from the deskew buffer, a beat per
-                    credit
-``link_tx_write``   Writes the distributor's beats into the cut-through buffer
-``link_tx_frame``   TIME, SOF, word serialization, CRC-32, EOF, idles and the
-                    ordered sets between frames, primitive sequences
-``link_credit``     BB_Credit against the far end, freed and sent beat counts, R_RDYs
-                    received and owed, BB_Credit recovery
-=================== =========================================================
+==================== =========================================================
+Unit                 Function
+==================== =========================================================
+``link_rx_decode``   Ordered sets (SOF, EOF, IDLE, R_RDY, BB_SCs, BB_SCr, NOS,
+                     OLS, LR, LRR, TIME, MARKER, SENT, FREED), link state,
+                     truncation
+``link_rx_crc``      CRC-32 over each 32-bit word, residue check at EOF
+``link_rx_write``    Assembly of 64-bit beats, SOF stamp, deskew buffer writes,
+                     space and R_RDY accounting
+``link_desc``        Descriptor FIFO of ``DESC_DEPTH`` entries, three oldest
+                     shown to the top
+``link_rx_read``     Reads granted frames from the deskew buffer, a beat per
+                     credit
+``link_tx_write``    Writes the distributor's beats into the cut-through buffer
+``link_tx_frame``    TIME, SOF, word serialization, CRC-32, EOF, idles and the
+                     ordered sets between frames, primitive sequences
+``link_credit``      BB_Credit against the far end, R_RDYs received and owed,
+                     BB_Credit recovery
+``link_beat_credit`` Freed and sent beat counts, FREED and SENT owed, the far
+                     end's freed count for the top
+==================== =========================================================
 
 The wrappers are ``tpg_clock_gate`` (``sg13g2_slgcp_1``, test enable on
 ``scan_en``), ``tpg_sync`` (two flops), ``tpg_reset_sync``, and one SRAM
@@ -206,7 +209,7 @@ Ordering, credit and skew
 -------------------------
 
 Because both ends of the trunk are this design, the links carry ordered sets
-of our own, each a pair of words with a check that catches every
+of our own, each a short run of words with a check that catches every
 single-byte error. A TIME pair goes out just before every SOF and carries
 the low 16 bits of the frame's transmit time. A MARKER carries its own
 transmit time and is sent on every link in the same round at trunk
@@ -403,17 +406,28 @@ the gaps fall evenly, against 43% to 68% with the credit returned per frame.
 **Ordered sets.** The TIME word's 4-bit check let through about 6% of
 single-byte errors in T1 and T0, and a frame then left with a wrong time
 and good status. The MARKER's check did not cover the membership bit. Every
-set of our own is now a pair of words whose check catches every single-byte
-error: TIME, SENT and FREED repeat their two data bytes complemented in the
-second word, and the MARKER's check byte takes in the code byte that holds
-m. A pair is ignored unless its second word follows the first at once, so
-an error in K28.5 or a code byte breaks the pair. The cost is one word for
-every frame (the second TIME word), 0.2% of a maximum frame, so four links
-carry 832.8 MB/s of maximum frames against the 826 MB/s goal, and 300 MB/s
-of minimum frames (17 word times each). SENT goes in the six words of the
-gap after each EOF with the BB_SCs, and FREED, R_RDY and BB_SCr in those of
-the other direction, so the gap does not grow. Four links of minimum frames
-need a TIME pair every 9.41 cycles, and the start chain takes 5 to 7.
+word of our own sets now carries one payload byte and its check byte, the
+payload XOR 0x5A, and the MARKER's first check byte also takes in m. A set
+counts only when its words come as consecutive valid words. A first try
+repeated the data bytes complemented in a second word, but a single byte in
+error could then turn one of our words whose data bytes happened to be
+complements into a BB_SCs or BB_SCr, or a TIME word with both bytes 0x4A
+into an R_RDY, and give a false recovery or frame credit. With one payload
+byte a word, the data bytes of our words differ by 0x5A or 0xDA, and those
+of the Fibre Channel words are equal or complements, so no single byte
+turns one kind into the other.
+
+TIME, SENT and FREED take two words and MARKER three. The cost is one word
+for every frame (the second TIME word), 0.2% of a maximum frame, so four
+links carry 832.8 MB/s of maximum frames against the 826 MB/s goal, and
+300 MB/s of minimum frames (17 word times each). A marker round every
+100 us adds three words on each link, well under 0.1%. SENT goes in the six
+words of the gap after each EOF with the BB_SCs, and FREED, R_RDY and BB_SCr
+in those of the other direction, so the gap does not grow. A marker in the
+gap can make it nine words. The latency of a marker is taken at its last
+word, two words after its first, which matches the lag of a SOF behind its
+first TIME word. Four links of minimum frames need a TIME pair every 9.41
+cycles, and the start chain takes 5 to 7.
 
 Descriptors per link
 --------------------

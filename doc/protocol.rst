@@ -306,7 +306,7 @@ interface specification rules where the two differ:
 - A link joins the merge on its own, after two agreeing rounds of its own
   samples, not when a whole round agrees.
 - BB_SCr also follows every 2^BB_SC_N R_RDYs, and the counted words carry a
-  complement as a check. The pairs of our own and their checks are not
+  complement as a check. The words of our own sets and their checks are not
   modelled; a lost word stands for any word that fails its check.
 - The trunk forms when the fifth round is sent with the links that have
   joined by then, while the messages model waits for every link. A link

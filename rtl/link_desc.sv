@@ -3,9 +3,10 @@
 // The three oldest descriptors sit in the head registers, which the top and the read port
 // see directly, and the rest wait in a FIFO of DESC_DEPTH - 3 entries, each clocked only on
 // its own write. The frame being received joins the heads as soon as there is room and is
-// completed in place at its EOF; otherwise it goes into the FIFO when it closes. A
-// descriptor leaves when its last beat is sent or when the top discards it, and the heads
-// behind it move up, the free place refilled from the FIFO or from the open frame.
+// completed in place at its EOF; otherwise it goes into the FIFO when it closes. A head is
+// ready for reading once it is done or has READY_BEATS beats written. A descriptor leaves
+// when its last beat is sent or when the top discards it, and the heads behind it move up,
+// the free place refilled from the FIFO or from the open frame.
 module link_desc #(
   parameter int DESC_DEPTH = 32,
   localparam int COUNT_WIDTH = $clog2(DESC_DEPTH + 1)
@@ -50,13 +51,13 @@ module link_desc #(
   output logic [2:0]             head0_eof,
   output logic                   head1_granted,
   output logic                   head1_issued,
-  output logic [8:0]             head1_start,
+  output logic [9:0]             head1_start,
   output logic                   head1_half,
   output logic [2:0]             head1_sof,
   output logic [2:0]             head1_eof,
   output logic                   head2_granted,
   output logic                   head2_issued,
-  output logic [8:0]             head2_start,
+  output logic [9:0]             head2_start,
   output logic                   head2_half,
   output logic [2:0]             head2_sof,
   output logic [2:0]             head2_eof,
@@ -64,18 +65,21 @@ module link_desc #(
   // heads to the merge
   output logic                   head0_valid,
   output logic                   head0_done,
+  output logic                   head0_ready,
   output logic                   head0_error,
   output logic [23:0]            head0_tx_time,
   output logic [23:0]            head0_stamp,
   output logic [8:0]             head0_beats,
   output logic                   head1_valid,
   output logic                   head1_done,
+  output logic                   head1_ready,
   output logic                   head1_error,
   output logic [23:0]            head1_tx_time,
   output logic [23:0]            head1_stamp,
   output logic [8:0]             head1_beats,
   output logic                   head2_valid,
   output logic                   head2_done,
+  output logic                   head2_ready,
   output logic                   head2_error,
   output logic [23:0]            head2_tx_time,
   output logic [23:0]            head2_stamp,
@@ -83,6 +87,11 @@ module link_desc #(
 );
 
   localparam int FIFO_DEPTH = DESC_DEPTH - 3;
+
+  // A frame of 267 beats arriving at line rate is never overtaken by a read that starts with
+  // 208 written (plan, section Early release and beat credit), and two beats more cover the
+  // spacing of the words.
+  localparam logic [8:0] READY_BEATS = 9'd210;
   localparam int POINTER_WIDTH = $clog2(FIFO_DEPTH);
   localparam int FILL_WIDTH = $clog2(FIFO_DEPTH + 1);
   localparam logic [POINTER_WIDTH-1:0] POINTER_LAST = POINTER_WIDTH'(FIFO_DEPTH - 1);
@@ -102,6 +111,7 @@ module link_desc #(
     logic   valid;
     logic   open;
     logic   done;
+    logic   ready;
     logic   granted;
     logic   issued;
     entry_t entry;
@@ -135,8 +145,8 @@ module link_desc #(
   assign tail_entry.stamp = sof_stamp;
   assign tail_entry.tx_time = open_tx_time;
 
-  assign tail = '{valid: 1'b1, open: !open_close, done: open_close, granted: 1'b0, issued: 1'b0, entry: tail_entry};
-  assign fifo_head = '{valid: 1'b1, open: 1'b0, done: 1'b1, granted: 1'b0, issued: 1'b0, entry: fifo[fifo_read]};
+  assign tail = '{valid: 1'b1, open: !open_close, done: open_close, ready: 1'b0, granted: 1'b0, issued: 1'b0, entry: tail_entry};
+  assign fifo_head = '{valid: 1'b1, open: 1'b0, done: 1'b1, ready: 1'b0, granted: 1'b0, issued: 1'b0, entry: fifo[fifo_read]};
 
   assign open_in_head = (head0.valid && head0.open) || (head1.valid && head1.open) || (head2.valid && head2.open);
   assign tail_ready = open_valid && !open_in_head;
@@ -257,6 +267,11 @@ module link_desc #(
       end
     end
 
+    // ready once done or far enough written
+    next0.ready = next0.done || (next0.entry.beats >= READY_BEATS);
+    next1.ready = next1.done || (next1.entry.beats >= READY_BEATS);
+    next2.ready = next2.done || (next2.entry.beats >= READY_BEATS);
+
     // all beats issued
     if (issued_set) begin
       if (next0.valid && !next0.issued) begin
@@ -352,6 +367,7 @@ module link_desc #(
   // together with its grant is read as soon as the credit is in.
   assign head0_valid = head0.valid;
   assign head0_done = head0.done;
+  assign head0_ready = head0.ready;
   assign head0_error = head0.entry.error;
   assign head0_tx_time = head0.entry.tx_time;
   assign head0_stamp = head0.entry.stamp;
@@ -365,26 +381,28 @@ module link_desc #(
 
   assign head1_valid = head1.valid;
   assign head1_done = head1.done;
+  assign head1_ready = head1.ready;
   assign head1_error = head1.entry.error;
   assign head1_tx_time = head1.entry.tx_time;
   assign head1_stamp = head1.entry.stamp;
   assign head1_beats = head1.entry.beats;
   assign head1_granted = granted1;
   assign head1_issued = head1.issued;
-  assign head1_start = head1.entry.start[8:0];
+  assign head1_start = head1.entry.start;
   assign head1_half = head1.entry.half;
   assign head1_sof = head1.entry.sof_code;
   assign head1_eof = head1.entry.eof_code;
 
   assign head2_valid = head2.valid;
   assign head2_done = head2.done;
+  assign head2_ready = head2.ready;
   assign head2_error = head2.entry.error;
   assign head2_tx_time = head2.entry.tx_time;
   assign head2_stamp = head2.entry.stamp;
   assign head2_beats = head2.entry.beats;
   assign head2_granted = granted2;
   assign head2_issued = head2.issued;
-  assign head2_start = head2.entry.start[8:0];
+  assign head2_start = head2.entry.start;
   assign head2_half = head2.entry.half;
   assign head2_sof = head2.entry.sof_code;
   assign head2_eof = head2.entry.eof_code;

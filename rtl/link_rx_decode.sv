@@ -3,8 +3,9 @@
 // Each word from the PCS is registered at the port and classified in the next cycle. The
 // decoder keeps the link state (what the transmitter must send), recognizes primitive
 // sequences, and follows the open frame, closing it as truncated on an unexpected word, a
-// silent line, an overlong frame or its age. TIME words give the SOF its transmit time, and
-// a good MARKER pair gives the link's latency, local arrival time less transmit time.
+// silent line, an overlong frame or its age. Our own sets count only as unbroken runs of
+// checked words: a TIME pair gives the SOF its transmit time, SENT and FREED pairs carry beat
+// counts, and a MARKER triple gives the link's latency, local arrival time less transmit time.
 module link_rx_decode (
   input  logic        clk,
   input  logic        rst_n,
@@ -47,6 +48,9 @@ module link_rx_decode (
   output logic        rx_bb_scs,
   output logic        rx_bb_scr,
   output logic [7:0]  rx_bb_count,
+  output logic        rx_sent,
+  output logic        rx_freed,
+  output logic [15:0] rx_beat_count,
 
   // marker
   output logic        marker_valid,
@@ -124,10 +128,6 @@ module link_rx_decode (
   logic       is_bb_scr;
   logic       is_primitive;
   logic [1:0] primitive_kind;
-  logic       is_time;
-  logic [3:0] time_check;
-  logic       is_marker_first;
-  logic       is_marker_second;
   logic       is_sof;
   logic [2:0] sof_code_in;
   logic       is_eof;
@@ -161,10 +161,34 @@ module link_rx_decode (
     endcase
   end
 
-  assign time_check = byte1[7:4] ^ byte1[3:0] ^ byte0[7:4] ^ byte0[3:0];
-  assign is_time = is_set && (byte2[7:4] == 4'hE) && (byte2[3:0] == time_check);
-  assign is_marker_first = is_set && (byte2[7:1] == 7'b1101_000);
-  assign is_marker_second = is_set && (byte2 == 8'hD8);
+  // Words of our own sets: one payload byte and its check byte, the payload XOR 0x5A. The
+  // check of a marker's first word also takes in m as bit 7.
+  logic mark_bit;
+  logic is_checked;
+  logic is_time_first;
+  logic is_time_second;
+  logic is_sent_first;
+  logic is_sent_second;
+  logic is_freed_first;
+  logic is_freed_second;
+  logic is_marker_first;
+  logic is_marker_second;
+  logic is_marker_third;
+  logic is_own;
+
+  assign mark_bit = byte2 == 8'hD1;
+  assign is_checked = is_set && (byte0 == (byte1 ^ 8'h5A ^ {mark_bit, 7'd0}));
+  assign is_time_first = is_checked && (byte2 == 8'hE0);
+  assign is_time_second = is_checked && (byte2 == 8'hE8);
+  assign is_sent_first = is_checked && (byte2 == 8'hC4);
+  assign is_sent_second = is_checked && (byte2 == 8'hCC);
+  assign is_freed_first = is_checked && (byte2 == 8'hC0);
+  assign is_freed_second = is_checked && (byte2 == 8'hC8);
+  assign is_marker_first = is_checked && (byte2[7:1] == 7'b1101_000);
+  assign is_marker_second = is_checked && (byte2 == 8'hD8);
+  assign is_marker_third = is_checked && (byte2 == 8'hDC);
+  assign is_own = is_time_first || is_time_second || is_sent_first || is_sent_second || is_freed_first
+                || is_freed_second || is_marker_first || is_marker_second || is_marker_third;
 
   // SOF codes
   always_comb begin
@@ -418,25 +442,71 @@ module link_rx_decode (
     end
   end
 
-  // TIME word before the SOF
+  // Runs of our own words. Each flag says what the last valid word was, so a set counts only
+  // when its words come as consecutive valid words. The first payload byte is kept for every
+  // set, and the second for a marker.
+  logic        after_time;
+  logic        after_sent;
+  logic        after_freed;
+  logic        after_marker;
+  logic        after_marker_second;
   logic        time_pending;
+  logic [7:0]  payload_first;
+  logic [7:0]  payload_second;
+  logic        marker_member;
+  logic        payload_load;
+  logic        payload_clk;
+  logic        time_done;
+  logic        count_done;
   logic [15:0] time_value;
-  logic        time_load;
   logic        time_clk;
 
-  assign time_load = port_valid && is_time;
+  assign time_done = port_valid && is_time_second && after_time;
+  assign count_done = port_valid && ((is_sent_second && after_sent) || (is_freed_second && after_freed));
+  assign payload_load = port_valid && (is_time_first || is_sent_first || is_freed_first || is_marker_first
+                                       || (is_marker_second && after_marker));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      after_time <= 1'b0;
+      after_sent <= 1'b0;
+      after_freed <= 1'b0;
+      after_marker <= 1'b0;
+      after_marker_second <= 1'b0;
       time_pending <= 1'b0;
     end else if (port_valid) begin
-      time_pending <= is_time;
+      after_time <= is_time_first;
+      after_sent <= is_sent_first;
+      after_freed <= is_freed_first;
+      after_marker <= is_marker_first;
+      after_marker_second <= is_marker_second && after_marker;
+      time_pending <= is_time_second && after_time;
+    end
+  end
+
+  tpg_clock_gate u_payload_gate (
+    .clk         (clk),
+    .enable      (payload_load || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (payload_clk)
+  );
+
+  always_ff @(posedge payload_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      payload_first <= '0;
+      payload_second <= '0;
+      marker_member <= 1'b0;
+    end else if (is_marker_second) begin
+      payload_second <= byte1;
+    end else begin
+      payload_first <= byte1;
+      marker_member <= mark_bit;
     end
   end
 
   tpg_clock_gate u_time_gate (
     .clk         (clk),
-    .enable      (time_load || !rst_n),
+    .enable      (time_done || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (time_clk)
   );
@@ -445,7 +515,7 @@ module link_rx_decode (
     if (!rst_n) begin
       time_value <= '0;
     end else begin
-      time_value <= port_data[15:0];
+      time_value <= {payload_first, byte1};
     end
   end
 
@@ -476,47 +546,19 @@ module link_rx_decode (
     end
   end
 
-  // marker pair
-  logic        marker_pending;
-  logic [15:0] marker_high;
-  logic        marker_member;
-  logic        marker_load;
-  logic        marker_clk;
+  // marker, taken at its third word
   logic        marker_good;
   logic [23:0] marker_sent;
   logic        latency_clk;
 
-  assign marker_load = port_valid && is_marker_first;
-  assign marker_sent = {marker_high, byte1};
-  assign marker_good = port_valid && is_marker_second && marker_pending
-                     && (byte0 == (marker_high[15:8] ^ marker_high[7:0] ^ byte1 ^ 8'h5A));
+  assign marker_sent = {payload_first, payload_second, byte1};
+  assign marker_good = port_valid && is_marker_third && after_marker_second;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      marker_pending <= 1'b0;
       marker_valid <= 1'b0;
     end else begin
-      if (port_valid) begin
-        marker_pending <= is_marker_first;
-      end
       marker_valid <= marker_good;
-    end
-  end
-
-  tpg_clock_gate u_marker_gate (
-    .clk         (clk),
-    .enable      (marker_load || !rst_n),
-    .test_enable (scan_en),
-    .gated_clk   (marker_clk)
-  );
-
-  always_ff @(posedge marker_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      marker_high <= '0;
-      marker_member <= 1'b0;
-    end else begin
-      marker_high <= port_data[15:0];
-      marker_member <= byte2[0];
     end
   end
 
@@ -543,10 +585,14 @@ module link_rx_decode (
       rx_r_rdy <= 1'b0;
       rx_bb_scs <= 1'b0;
       rx_bb_scr <= 1'b0;
+      rx_sent <= 1'b0;
+      rx_freed <= 1'b0;
     end else begin
       rx_r_rdy <= port_valid && is_r_rdy && active_now;
       rx_bb_scs <= port_valid && is_bb_scs && active_now;
       rx_bb_scr <= port_valid && is_bb_scr && active_now;
+      rx_sent <= port_valid && is_sent_second && after_sent && active_now;
+      rx_freed <= port_valid && is_freed_second && after_freed && active_now;
     end
   end
 
@@ -567,12 +613,29 @@ module link_rx_decode (
     end
   end
 
+  logic beat_count_clk;
+
+  tpg_clock_gate u_beat_count_gate (
+    .clk         (clk),
+    .enable      (count_done || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (beat_count_clk)
+  );
+
+  always_ff @(posedge beat_count_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rx_beat_count <= '0;
+    end else begin
+      rx_beat_count <= {payload_first, byte1};
+    end
+  end
+
   // link up
   logic       good_word;
   logic [3:0] good_run;
 
-  assign good_word = is_idle || is_r_rdy || is_bb_scs || is_bb_scr || is_time || is_marker_first
-                   || is_marker_second || is_sof || is_eof || (is_data && frame_open);
+  assign good_word = is_idle || is_r_rdy || is_bb_scs || is_bb_scr || is_own || is_sof || is_eof
+                   || (is_data && frame_open);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

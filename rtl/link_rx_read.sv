@@ -1,10 +1,12 @@
 // Receive read: granted frames out of the deskew buffer, one beat per credit
 //
 // Up to three heads may be granted, and the oldest one that has not been read yet starts
-// as soon as it is done and a credit is in hand, so its first beat is addressed straight
-// from the head registers. The read data is captured at the macro's pins, then registered
-// at the partition edge with its sideband. The descriptor is popped as its last beat enters
-// the output register.
+// as soon as it is ready and a credit is in hand, so its first beat is addressed straight
+// from the head registers. A frame still arriving is read only up to its last written beat
+// but one, and its last beat waits for the close, whose EOF code and status it carries. The
+// read data is captured at the macro's pins, then registered at the partition edge with its
+// sideband. The descriptor is popped as its last beat enters the output register. The
+// oldest beat not yet read, in buffer order, goes to the beat credit as the freed position.
 module link_rx_read (
   input  logic        clk,
   input  logic        rst_n,
@@ -16,36 +18,45 @@ module link_rx_read (
   // heads
   input  logic        head0_valid,
   input  logic        head0_done,
+  input  logic        head0_ready,
   input  logic        head0_granted,
   input  logic        head0_issued,
   input  logic        head0_error,
   input  logic        head0_half,
   input  logic [2:0]  head0_sof,
   input  logic [2:0]  head0_eof,
-  input  logic [8:0]  head0_start,
+  input  logic [9:0]  head0_start,
   input  logic [8:0]  head0_beats,
   input  logic        head1_valid,
   input  logic        head1_done,
+  input  logic        head1_ready,
   input  logic        head1_granted,
   input  logic        head1_issued,
   input  logic        head1_error,
   input  logic        head1_half,
   input  logic [2:0]  head1_sof,
   input  logic [2:0]  head1_eof,
-  input  logic [8:0]  head1_start,
+  input  logic [9:0]  head1_start,
   input  logic [8:0]  head1_beats,
   input  logic        head2_valid,
   input  logic        head2_done,
+  input  logic        head2_ready,
   input  logic        head2_granted,
   input  logic        head2_issued,
   input  logic        head2_error,
   input  logic        head2_half,
   input  logic [2:0]  head2_sof,
   input  logic [2:0]  head2_eof,
-  input  logic [8:0]  head2_start,
+  input  logic [9:0]  head2_start,
   input  logic [8:0]  head2_beats,
   output logic        issued_set,
   output logic        pop_request,
+
+  // buffer positions
+  input  logic        open_valid,
+  input  logic [9:0]  open_start,
+  input  logic [9:0]  write_position,
+  output logic [9:0]  freed_position,
 
   // deskew buffer read port
   output logic        ram_clk,
@@ -66,11 +77,8 @@ module link_rx_read (
 
   logic [4:0] credit_count;
   logic       reading;
-  logic [8:0] read_address;
-  logic [8:0] remaining;
-  logic       frame_error;
-  logic       frame_half;
-  logic [2:0] frame_eof;
+  logic [9:0] read_address;
+  logic [8:0] read_count;
 
   // issue stage, beside the macro read
   logic       issue_valid;
@@ -91,28 +99,36 @@ module link_rx_read (
   logic [2:0]  capture_sof;
   logic [2:0]  capture_eof;
 
-  // next frame to read
+  // Oldest head not yet read to its end. Heads move up only behind frames already read, so the
+  // choice stays on the frame being read.
   logic       second;
   logic       third;
+  logic       start_valid;
+  logic       start_granted;
+  logic       start_done;
   logic       start_ready;
   logic       start_error;
   logic       start_half;
   logic [2:0] start_sof;
   logic [2:0] start_eof;
-  logic [8:0] start_address;
+  logic [9:0] start_address;
   logic [8:0] start_beats;
   logic       has_credit;
   logic       start_read;
   logic       next_read;
   logic       start_last;
   logic       next_last;
+  logic       next_written;
 
   assign second = head0_issued && !head1_issued;
   assign third = head0_issued && head1_issued;
 
   always_comb begin
     if (third) begin
-      start_ready = head2_valid && head2_granted && !head2_issued && head2_done;
+      start_valid = head2_valid && !head2_issued;
+      start_granted = head2_granted;
+      start_done = head2_done;
+      start_ready = head2_ready;
       start_error = head2_error;
       start_half = head2_half;
       start_sof = head2_sof;
@@ -120,7 +136,10 @@ module link_rx_read (
       start_address = head2_start;
       start_beats = head2_beats;
     end else if (second) begin
-      start_ready = head1_valid && head1_granted && head1_done;
+      start_valid = head1_valid;
+      start_granted = head1_granted;
+      start_done = head1_done;
+      start_ready = head1_ready;
       start_error = head1_error;
       start_half = head1_half;
       start_sof = head1_sof;
@@ -128,7 +147,10 @@ module link_rx_read (
       start_address = head1_start;
       start_beats = head1_beats;
     end else begin
-      start_ready = head0_valid && head0_granted && head0_done;
+      start_valid = head0_valid;
+      start_granted = head0_granted;
+      start_done = head0_done;
+      start_ready = head0_ready;
       start_error = head0_error;
       start_half = head0_half;
       start_sof = head0_sof;
@@ -139,16 +161,20 @@ module link_rx_read (
   end
 
   // A credit is used in the cycle it arrives, and the grants that come with it count at once,
-  // so a beat credited in cycle c at the top is read here in c + 2 if its frame is done. The
-  // merge's order of beats and its argument for the hidden frame rest on that delay.
+  // so a beat credited in cycle c at the top is read here in c + 2 if it may be read. The
+  // merge's order of beats and its argument for the hidden frame rest on that delay. The
+  // sideband of every beat comes from the head as it is issued, so the last beat, read only
+  // once the frame is done, carries the close.
   assign has_credit = (credit_count != '0) || credit;
-  assign start_read = !reading && start_ready && has_credit;
-  assign next_read = reading && has_credit;
-  assign start_last = start_beats == 9'd1;
-  assign next_last = remaining == 9'd1;
+  assign start_last = start_done && (start_beats == 9'd1);
+  assign next_last = start_done && (read_count + 9'd1 == start_beats);
+  assign next_written = start_done || (read_count + 9'd1 < start_beats);
+  assign start_read = !reading && start_valid && start_granted && start_ready && has_credit
+                    && (start_done || (start_beats > 9'd1));
+  assign next_read = reading && has_credit && next_written;
 
   assign ram_read = start_read || next_read;
-  assign ram_address = reading ? read_address : start_address;
+  assign ram_address = reading ? read_address[8:0] : start_address[8:0];
   assign issued_set = (start_read && start_last) || (next_read && next_last);
 
   tpg_clock_gate u_gate (
@@ -164,24 +190,45 @@ module link_rx_read (
       credit_count <= '0;
       reading <= 1'b0;
       read_address <= '0;
-      remaining <= '0;
-      frame_error <= 1'b0;
-      frame_half <= 1'b0;
-      frame_eof <= '0;
+      read_count <= '0;
     end else begin
       credit_count <= credit_count + 5'(credit) - 5'(ram_read);
       if (start_read) begin
         reading <= !start_last;
-        read_address <= start_address + 9'd1;
-        remaining <= start_beats - 9'd1;
-        frame_error <= start_error;
-        frame_half <= start_half;
-        frame_eof <= start_eof;
+        read_address <= start_address + 10'd1;
+        read_count <= 9'd1;
       end else if (next_read) begin
         reading <= !next_last;
-        read_address <= read_address + 9'd1;
-        remaining <= remaining - 9'd1;
+        read_address <= read_address + 10'd1;
+        read_count <= read_count + 9'd1;
       end
+    end
+  end
+
+  // Freed position: the next beat of the frame being read, or else the start of the oldest
+  // frame not read, or else the end of what is written. With all three heads read, the next
+  // frame starts where the third ends.
+  logic [9:0] freed_next;
+
+  always_comb begin
+    if (reading) begin
+      freed_next = read_address;
+    end else if (start_valid) begin
+      freed_next = start_address;
+    end else if (third && head2_valid) begin
+      freed_next = head2_start + 10'(head2_beats);
+    end else if (open_valid) begin
+      freed_next = open_start;
+    end else begin
+      freed_next = write_position;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      freed_position <= '0;
+    end else begin
+      freed_position <= freed_next;
     end
   end
 
@@ -206,10 +253,10 @@ module link_rx_read (
       issue_valid <= ram_read;
       issue_first <= start_read;
       issue_last <= issued_set;
-      issue_error <= start_read ? start_error : frame_error;
-      issue_half <= start_read ? start_half : frame_half;
+      issue_error <= start_error;
+      issue_half <= start_half;
       issue_sof <= start_sof;
-      issue_eof <= start_read ? start_eof : frame_eof;
+      issue_eof <= start_eof;
       capture_valid <= issue_valid;
       capture_first <= issue_first;
       capture_last <= issue_last;

@@ -1,7 +1,7 @@
 // Receive write: frame words into 64-bit beats of the deskew buffer
 //
 // A frame is stored only if a descriptor is free and the buffer has room for a maximum
-// frame behind the oldest frame held. Words are paired into beats and a beat is written
+// frame behind the oldest beat not yet freed. Words are paired into beats and a beat is written
 // when its second word arrives, so the last data word, which is the CRC, is dropped or
 // fills the low half of a half beat. The open frame's start, beat count and extended
 // transmit time go to the descriptors.
@@ -27,8 +27,7 @@ module link_rx_write #(
 
   // descriptors
   input  logic [COUNT_WIDTH-1:0] held_count,
-  input  logic                   oldest_valid,
-  input  logic [9:0]             oldest_start,
+  input  logic [9:0]             freed_position,
   input  logic                   open_drop,
   output logic                   store_start,
   output logic                   open_valid,
@@ -40,6 +39,8 @@ module link_rx_write #(
   output logic [2:0]             close_eof_code,
   output logic                   close_error,
   output logic                   close_half,
+  output logic                   frame_closed,
+  output logic [9:0]             write_position,
 
   // deskew buffer write port
   output logic                   ram_clk,
@@ -61,8 +62,8 @@ module link_rx_write #(
   logic        close_now;
 
   // admission
-  assign used = write_pointer - oldest_start;
-  assign accept = (held_count < COUNT_WIDTH'(DESC_DEPTH)) && (!oldest_valid || (used <= SPACE_LIMIT));
+  assign used = write_pointer - freed_position;
+  assign accept = (held_count < COUNT_WIDTH'(DESC_DEPTH)) && (used <= SPACE_LIMIT);
   assign store_start = frame_sof && accept;
   assign close_now = storing && (frame_eof || frame_truncate);
 
@@ -131,5 +132,9 @@ module link_rx_write #(
   assign close_eof_code = frame_truncate ? EOF_ABORT : frame_eof_code;
   assign close_error = frame_truncate || !crc_good || (frame_eof_code == EOF_ABORT) || !sof_time_good;
   assign close_half = !half_full;
+
+  // Beats accounted for the SENT check, at the close or when the open frame is discarded
+  assign frame_closed = close_now || (open_drop && storing);
+  assign write_position = write_pointer;
 
 endmodule

@@ -1,8 +1,8 @@
 // Transmit framer: the word stream on the link
 //
-// Between frames the framer sends IDLE, or an R_RDY, BB_SCs, BB_SCr or MARKER pair in its
-// place. After six such words, and once the top has given the oldest queued frame its turn,
-// it starts that frame with TIME and SOF. The content words come from beats read two ahead
+// Between frames the framer sends IDLE, or in its place an R_RDY, BB_SCs, BB_SCr, or a SENT,
+// FREED or MARKER set. After six such words, with nothing else due, and once the top has given
+// the oldest queued frame its turn, it starts that frame with the TIME pair and SOF. The content words come from beats read two ahead
 // from the cut-through buffer, followed by the regenerated CRC and the EOF. A frame whose
 // next beat is missing ends with CRC and EOFa and the rest of its beats are skipped. A link
 // that goes down cuts its current frame short and drops each queued frame at its turn, and
@@ -45,6 +45,17 @@ module link_tx_frame #(
   output logic                 sof_sent,
   output logic                 eof_sent,
 
+  // beat credit
+  input  logic                 sent_due,
+  input  logic [15:0]          sent_value,
+  input  logic                 freed_due,
+  input  logic [15:0]          freed_value,
+  output logic                 sent_emitted,
+  output logic                 freed_emitted,
+  output logic                 beat_taken,
+  output logic                 frame_finished,
+  output logic                 set_pending,
+
   // cut-through buffer
   input  logic                 beat_write,
   input  logic [8:0]           write_pointer,
@@ -77,7 +88,7 @@ module link_tx_frame #(
   localparam logic [2:0] STEP_CRC  = 3'd3;
   localparam logic [2:0] STEP_EOF  = 3'd4;
 
-  localparam logic [2:0] GAP_WORDS = 3'd6;
+  localparam logic [3:0] GAP_WORDS = 4'd6;
   localparam logic [2:0] EOF_ABORT = 3'd3;
 
   // A TIME word not taken this many cycles after its frame's turn takes the link down
@@ -92,6 +103,16 @@ module link_tx_frame #(
 
   localparam logic [3:0] CTRL_SET  = 4'b1000;
   localparam logic [3:0] CTRL_DATA = 4'b0000;
+
+  // words still to follow the first word of a set
+  localparam logic [1:0] FOLLOW_TIME   = 2'd0;
+  localparam logic [1:0] FOLLOW_MARKER = 2'd1;
+  localparam logic [1:0] FOLLOW_COUNT  = 2'd2;
+
+  // check byte of a word of our own sets
+  function automatic logic [31:0] own_word(input logic [7:0] code, input logic [7:0] payload);
+    return {8'hBC, code, payload, payload ^ 8'h5A};
+  endfunction
 
   // frame state
   logic [2:0]  step;
@@ -119,16 +140,19 @@ module link_tx_frame #(
   logic [31:0] skid_data;
   logic [3:0]  skid_ctrl;
   logic        skid_valid;
-  logic [2:0]  gap_count;
+  logic [3:0]  gap_count;
   logic        marker_pending;
   logic        turn;
   logic        time_wait;
   logic [10:0] turn_age;
   logic        out_marker;
   logic        out_stamp;
-  logic [23:0] out_time;
+  logic [15:0] out_time;
   logic        skid_marker;
   logic        skid_stamp;
+  logic [1:0]  follow_left;
+  logic [1:0]  follow_kind;
+  logic [31:0] follow_count_word;
 
   // queued frame
   logic present;
@@ -171,8 +195,13 @@ module link_tx_frame #(
   logic        underrun_now;
   logic        drain_done;
   logic [23:0] next_time;
-  logic [3:0]  time_check;
   logic [31:0] time_word;
+  logic [31:0] marker_word;
+  logic [1:0]  set_follow;
+  logic [1:0]  set_kind;
+  logic [31:0] set_count_word;
+  logic        send_sent;
+  logic        send_freed;
   logic [7:0]  sof_byte;
   logic [7:0]  eof_mark;
   logic [7:0]  eof_byte;
@@ -182,11 +211,11 @@ module link_tx_frame #(
   assign cut_short = !line_active && in_frame;
   assign drop = (!line_active || transmit_held) && (turn || start) && present && !in_frame && !drain;
   assign abort = cut_short || drop;
-  assign can_emit = !skid_valid && !out_marker;
+  assign can_emit = !skid_valid && (follow_left == 2'd0);
   assign content_word = word_low ? head_data[31:0] : head_data[63:32];
   assign underrun_now = !head_valid && !inflight && !read_done && !unread;
-  assign time_check = next_time[15:12] ^ next_time[11:8] ^ next_time[7:4] ^ next_time[3:0];
-  assign time_word = {8'hBC, 4'hE, time_check, next_time[15:0]};
+  assign time_word = own_word(8'hE0, next_time[15:8]);
+  assign marker_word = {8'hBC, 7'b1101_000, member, next_time[23:16], next_time[23:16] ^ 8'h5A ^ {member, 7'd0}};
   assign eof_code = underrun ? EOF_ABORT : frame_eof;
   assign drain_done = drain && present && read_done;
 
@@ -230,6 +259,11 @@ module link_tx_frame #(
     r_rdy_sent = 1'b0;
     bb_scs_sent = 1'b0;
     bb_scr_sent = 1'b0;
+    send_sent = 1'b0;
+    send_freed = 1'b0;
+    set_follow = 2'd0;
+    set_kind = FOLLOW_COUNT;
+    set_count_word = own_word(8'hCC, sent_value[7:0]);
 
     if (!line_active) begin
       case (line_primitive)
@@ -272,17 +306,34 @@ module link_tx_frame #(
     end else if (bb_scs_due) begin
       word = {8'hBC, 8'h96, frames_sent, ~frames_sent};
       bb_scs_sent = can_emit;
+    end else if (sent_due) begin
+      word = own_word(8'hC4, sent_value[15:8]);
+      send_sent = can_emit;
+      set_follow = 2'd1;
     end else if (r_rdy_due) begin
       word = WORD_R_RDY;
       r_rdy_sent = can_emit;
+    end else if (freed_due) begin
+      word = own_word(8'hC0, freed_value[15:8]);
+      send_freed = can_emit;
+      set_follow = 2'd1;
+      set_count_word = own_word(8'hC8, freed_value[7:0]);
     end else if (marker_pending) begin
-      word = {8'hBC, 7'b1101_000, member, next_time[23:8]};
+      word = marker_word;
       send_marker = can_emit;
+      set_follow = 2'd2;
+      set_kind = FOLLOW_MARKER;
     end else if ((turn || start) && present && !drain && !transmit_held && (gap_count == GAP_WORDS)) begin
       word = time_word;
       start_frame = can_emit;
+      set_follow = 2'd1;
+      set_kind = FOLLOW_TIME;
     end
   end
+
+  assign sent_emitted = send_sent;
+  assign freed_emitted = send_freed;
+  assign set_pending = follow_left != 2'd0;
 
   assign eof_sent = send_eof;
 
@@ -296,6 +347,8 @@ module link_tx_frame #(
   assign incoming = inflight && !drain;
   assign pop_frame = (send_eof && !underrun) || drain_done;
   assign read_next = (frame_read == FRAME_LAST) ? '0 : frame_read + 1'b1;
+  assign beat_taken = issue || skip;
+  assign frame_finished = pop_frame;
 
   link_crc32 u_crc32 (
     .crc_in  (crc_state),
@@ -462,8 +515,8 @@ module link_tx_frame #(
     end
   end
 
-  // Turns. The top gives this link its next turn only after the last TIME word of the trunk
-  // has been reported, so at most one is pending here.
+  // Turns. The top gives this link its next turn only after the first TIME word of the last
+  // frame of the trunk has been reported, so at most one is pending here.
   logic stamp_taken;
   logic stuck_now;
 
@@ -518,7 +571,12 @@ module link_tx_frame #(
     end
   end
 
-  // idle side: gap count and marker request
+  // Idle side: gap count and marker request. A set counts all of its words when its first
+  // word is emitted, because nothing else goes out before the rest of it.
+  logic [3:0] gap_sum;
+
+  assign gap_sum = gap_count + 4'd1 + 4'(set_follow);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       gap_count <= '0;
@@ -526,8 +584,8 @@ module link_tx_frame #(
     end else begin
       if (send_eof) begin
         gap_count <= '0;
-      end else if (emit && !in_frame && (gap_count != GAP_WORDS)) begin
-        gap_count <= gap_count + 3'd1;
+      end else if (emit && can_emit && !in_frame && (gap_count != GAP_WORDS)) begin
+        gap_count <= (gap_sum > GAP_WORDS) ? GAP_WORDS : gap_sum;
       end
       if (marker_request) begin
         marker_pending <= 1'b1;
@@ -539,25 +597,56 @@ module link_tx_frame #(
 
   // Output and skid registers. The PCS's ready goes to them and to the TIME report, and
   // nowhere else, because a ready taken through a register could not keep a word going out in
-  // every cycle. A TIME word and a marker's first word carry the time of the cycle in which
-  // the PCS takes them, so their time fields move on in every cycle that they wait. The
-  // marker's second word is built here from that time once the first is taken, and the framer
-  // emits nothing meanwhile, so the pair stays together.
+  // every cycle. The first word of a TIME pair or a marker carries the time of the cycle in
+  // which the PCS takes it, so its time field moves on in every cycle that it waits. The rest
+  // of a set is loaded here once the first word is taken, a TIME's or marker's from the time
+  // it was taken with, and the framer emits nothing meanwhile, so a set stays together.
   logic        load_out;
   logic        emit_valid;
-  logic [7:0]  marker_check;
+  logic [31:0] follow_word;
+  logic        skid_has_time;
+  logic [31:0] skid_word;
 
   assign load_out = !out_valid || link_tx_ready;
   assign emit_valid = emit && can_emit;
-  assign marker_check = out_time[23:16] ^ out_time[15:8] ^ out_time[7:0] ^ 8'h5A;
+  assign skid_has_time = skid_marker || skid_stamp;
+
+  always_comb begin
+    case (follow_kind)
+      FOLLOW_TIME:   follow_word = own_word(8'hE8, out_time[7:0]);
+      FOLLOW_MARKER: follow_word = (follow_left == 2'd2) ? own_word(8'hD8, out_time[15:8]) : own_word(8'hDC, out_time[7:0]);
+      default:       follow_word = follow_count_word;
+    endcase
+  end
+
+  always_comb begin
+    skid_word = skid_data;
+    if (skid_marker) begin
+      skid_word = {skid_data[31:16], next_time[23:16], next_time[23:16] ^ 8'h5A ^ {skid_data[16], 7'd0}};
+    end else if (skid_stamp) begin
+      skid_word = time_word;
+    end
+  end
+
+  // Words of a set still to follow, given when its first word is emitted
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      follow_kind <= FOLLOW_TIME;
+      follow_count_word <= '0;
+    end else if (emit_valid && (set_follow != 2'd0)) begin
+      follow_kind <= set_kind;
+      follow_count_word <= set_count_word;
+    end
+  end
 
   // The registers are clocked only when one of them would change, so a line of idles leaves
-  // them still. out_time then falls behind, which is harmless, because it is read only while
-  // out_marker is set and is loaded in the same edge that sets it.
+  // them still. out_time then falls behind, which is harmless, because it is read only for the
+  // rest of a set and is loaded in the edges that present the set's first word.
   logic out_enable;
   logic out_clk;
 
-  assign out_enable = !rst_n || !line_active || out_marker || out_stamp || skid_valid || (emit_valid && !load_out)
+  assign out_enable = !rst_n || !line_active || out_marker || out_stamp || skid_valid || (follow_left != 2'd0)
+                    || (emit_valid && (!load_out || (set_follow != 2'd0)))
                     || (load_out && (send_marker || start_frame || ({word, word_ctrl, emit_valid} != {out_data, out_ctrl, out_valid})));
 
   tpg_clock_gate u_out_gate (
@@ -580,51 +669,58 @@ module link_tx_frame #(
       skid_marker <= 1'b0;
       skid_stamp <= 1'b0;
       out_stamp <= 1'b0;
-    end else if (load_out) begin
-      if (out_marker) begin
-        out_data <= {8'hBC, 8'hD8, out_time[7:0], marker_check};
-        out_ctrl <= CTRL_SET;
-        out_valid <= 1'b1;
-        out_marker <= 1'b0;
-        out_stamp <= 1'b0;
-      end else if (skid_valid) begin
-        if (skid_marker) begin
-          out_data <= {skid_data[31:16], next_time[23:8]};
-        end else if (skid_stamp) begin
-          out_data <= time_word;
-        end else begin
-          out_data <= skid_data;
-        end
-        out_ctrl <= skid_ctrl;
-        out_valid <= 1'b1;
-        out_marker <= skid_marker;
-        out_stamp <= skid_stamp;
-        out_time <= next_time;
-        skid_valid <= 1'b0;
-        skid_marker <= 1'b0;
-        skid_stamp <= 1'b0;
-      end else begin
-        out_data <= word;
-        out_ctrl <= word_ctrl;
-        out_valid <= emit_valid;
-        out_marker <= send_marker;
-        out_stamp <= start_frame;
-        out_time <= next_time;
-      end
+      follow_left <= '0;
     end else begin
-      if (out_marker) begin
-        out_data[15:0] <= next_time[23:8];
-        out_time <= next_time;
-      end
-      if (out_stamp) begin
-        out_data <= time_word;
-      end
       if (emit_valid) begin
-        skid_data <= word;
-        skid_ctrl <= word_ctrl;
-        skid_valid <= 1'b1;
-        skid_marker <= send_marker;
-        skid_stamp <= start_frame;
+        follow_left <= set_follow;
+      end else if (load_out && !skid_valid && (follow_left != 2'd0)) begin
+        follow_left <= follow_left - 2'd1;
+      end
+      if (load_out) begin
+        if (skid_valid) begin
+          out_data <= skid_word;
+          out_ctrl <= skid_ctrl;
+          out_valid <= 1'b1;
+          out_marker <= skid_marker;
+          out_stamp <= skid_stamp;
+          if (skid_has_time) begin
+            out_time <= next_time[15:0];
+          end
+          skid_valid <= 1'b0;
+          skid_marker <= 1'b0;
+          skid_stamp <= 1'b0;
+        end else if (follow_left != 2'd0) begin
+          out_data <= follow_word;
+          out_ctrl <= CTRL_SET;
+          out_valid <= 1'b1;
+          out_marker <= 1'b0;
+          out_stamp <= 1'b0;
+        end else begin
+          out_data <= word;
+          out_ctrl <= word_ctrl;
+          out_valid <= emit_valid;
+          out_marker <= send_marker;
+          out_stamp <= start_frame;
+          if (send_marker || start_frame) begin
+            out_time <= next_time[15:0];
+          end
+        end
+      end else begin
+        if (out_marker) begin
+          out_data[15:0] <= {next_time[23:16], next_time[23:16] ^ 8'h5A ^ {out_data[16], 7'd0}};
+          out_time <= next_time[15:0];
+        end
+        if (out_stamp) begin
+          out_data <= time_word;
+          out_time <= next_time[15:0];
+        end
+        if (emit_valid) begin
+          skid_data <= word;
+          skid_ctrl <= word_ctrl;
+          skid_valid <= 1'b1;
+          skid_marker <= send_marker;
+          skid_stamp <= start_frame;
+        end
       end
     end
   end

@@ -3,10 +3,11 @@
 // Beats from sw_in enter a two-entry skid buffer, so sw_in_ready comes straight from a
 // register. The first beat of a frame picks the next eligible link after the previous
 // one, and every beat of the frame then goes to that link's beat register. Frame credit,
-// byte credit and transmit buffer occupancy are counted here per link from the dispatch,
-// because the partition's own status reaches the top several cycles late. A queue keeps
-// the link of every dispatched frame in dispatch order, and its oldest link gets its start
-// pulse once the TIME word of the frame before has been reported.
+// beats given and transmit buffer occupancy are counted here per link from the dispatch,
+// because the partition's own status reaches the top several cycles late, and the beats
+// given are held against the far end's freed count. A queue keeps the link of every
+// dispatched frame in dispatch order, and its oldest link gets its start pulse once the
+// first TIME word of the frame before has been reported.
 module tpg_dist #(
   parameter int DESC_DEPTH = 32
 ) (
@@ -34,6 +35,7 @@ module tpg_dist #(
   input  logic [3:0]  link_tx_entry_free,
   input  logic [3:0]  link_tx_time_sent,
   input  logic [3:0]  link_credit_return,
+  input  logic [15:0] link_freed [4],
 
   // beats to the partitions
   output logic [3:0]  dist_ahead,
@@ -50,15 +52,13 @@ module tpg_dist #(
 );
 
   localparam int CREDIT_BITS = $clog2(DESC_DEPTH + 1);
-  localparam int POINTER_BITS = $clog2(DESC_DEPTH);
   localparam logic [CREDIT_BITS-1:0] FULL_CREDIT = CREDIT_BITS'(DESC_DEPTH);
-  localparam logic [POINTER_BITS-1:0] LAST_ENTRY = POINTER_BITS'(DESC_DEPTH - 1);
 
   // A maximum frame is 267 beats, so a link may take one while at most 245 of the far end's
-  // 512 beats are unreleased. The counts lag the dispatch by two beats, and the eligibility
-  // adds those beats back, so both limits are exact. The room check needs no such care,
-  // since it only has to keep the 256 entries from overflowing.
-  localparam logic [9:0] OUTSTANDING_LIMIT = 10'd245;
+  // 512 beats are given and not freed. The counts lag the dispatch by two beats, and the
+  // eligibility adds those beats back, so both limits are exact. The room check needs no
+  // such care, since it only has to keep the 256 entries from overflowing.
+  localparam logic [15:0] OUTSTANDING_LIMIT = 16'd245;
   localparam logic [8:0] OCCUPANCY_LIMIT = 9'd48;
   localparam logic [8:0] ROOM_LIMIT = 9'd253;
 
@@ -83,6 +83,7 @@ module tpg_dist #(
   logic [3:0]        credit_return_in;
   logic [3:0]        entry_free_in;
   logic [3:0]        time_sent_in;
+  logic [15:0]       freed_in [4];
 
   beat_t             in_beat;
   beat_t             head;
@@ -103,24 +104,16 @@ module tpg_dist #(
   logic [1:0]        current_link;
   logic [1:0]        target;
   logic              target_ready;
-  logic [8:0]        frame_beats;
 
   logic [3:0]        up_seen;
   logic [3:0]        up_rise;
   logic [3:0]        beat_sent;
   logic [3:0]        frame_started;
-  logic [3:0]        frame_ended;
-  logic [3:0]        length_pop;
-  logic [DESC_DEPTH-1:0]   length_write [4];
 
   logic [CREDIT_BITS-1:0]  frame_credit [4];
-  logic [9:0]              outstanding [4];
+  logic [15:0]             beats_given [4];
+  logic [15:0]             outstanding [4];
   logic [8:0]              occupancy [4];
-  logic [8:0]              length_store [4][DESC_DEPTH];
-  logic [POINTER_BITS-1:0] write_pointer [4];
-  logic [POINTER_BITS-1:0] read_pointer [4];
-  logic [CREDIT_BITS-1:0]  length_count [4];
-  logic [8:0]              oldest_length [4];
   logic [1:0]              in_flight [4];
 
   logic [1:0]              order_link [ORDER_DEPTH];
@@ -157,6 +150,19 @@ module tpg_dist #(
       credit_return_in <= link_credit_return;
       entry_free_in <= link_tx_entry_free;
       time_sent_in <= link_tx_time_sent;
+    end
+  end
+
+  // Freed counts, on the ungated clock, since a FREED may arrive while the unit is idle
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      for (int link = 0; link < 4; link++) begin
+        freed_in[link] <= '0;
+      end
+    end else begin
+      for (int link = 0; link < 4; link++) begin
+        freed_in[link] <= link_freed[link];
+      end
     end
   end
 
@@ -248,10 +254,8 @@ module tpg_dist #(
     if (!core_rst_n) begin
       last_link <= 2'd3;
       current_link <= '0;
-      frame_beats <= '0;
     end else if (pop) begin
       current_link <= target;
-      frame_beats <= head.first ? 9'd1 : frame_beats + 9'd1;
       if (head.first) begin
         last_link <= target;
       end
@@ -262,8 +266,6 @@ module tpg_dist #(
   for (genvar link = 0; link < 4; link++) begin : g_event
     assign beat_sent[link] = pop && (target == 2'(link));
     assign frame_started[link] = dist_valid[link] && dist_first[link];
-    assign frame_ended[link] = dist_valid[link] && dist_last[link];
-    assign length_pop[link] = credit_return_in[link] && (length_count[link] != '0);
   end
 
   // Beat registers, one per link
@@ -286,13 +288,13 @@ module tpg_dist #(
     end
   end
 
-  // Frame credit, byte credit and transmit buffer occupancy per link
+  // Frame credit, beats given and transmit buffer occupancy per link
   always_ff @(posedge gated_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       up_seen <= '0;
       for (int link = 0; link < 4; link++) begin
         frame_credit[link] <= FULL_CREDIT;
-        outstanding[link] <= '0;
+        beats_given[link] <= '0;
         occupancy[link] <= '0;
       end
     end else begin
@@ -300,14 +302,14 @@ module tpg_dist #(
       for (int link = 0; link < 4; link++) begin
         if (up_rise[link]) begin
           frame_credit[link] <= FULL_CREDIT;
-          outstanding[link] <= '0;
+          beats_given[link] <= '0;
         end else begin
           if (frame_started[link] && !(credit_return_in[link] && (frame_credit[link] != FULL_CREDIT))) begin
             frame_credit[link] <= frame_credit[link] - 1'b1;
           end else if (!frame_started[link] && credit_return_in[link] && (frame_credit[link] != FULL_CREDIT)) begin
             frame_credit[link] <= frame_credit[link] + 1'b1;
           end
-          outstanding[link] <= outstanding[link] + {9'd0, dist_valid[link]} - (length_pop[link] ? {1'b0, oldest_length[link]} : 10'd0);
+          beats_given[link] <= beats_given[link] + 16'(dist_valid[link]);
         end
         if (dist_valid[link] && !(entry_free_in[link] && (occupancy[link] != '0))) begin
           occupancy[link] <= occupancy[link] + 1'b1;
@@ -318,90 +320,28 @@ module tpg_dist #(
     end
   end
 
-  // Lengths of the frames not yet released at the far end, in beats
-  always_ff @(posedge gated_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      for (int link = 0; link < 4; link++) begin
-        write_pointer[link] <= '0;
-        read_pointer[link] <= '0;
-        length_count[link] <= '0;
-      end
-    end else begin
-      for (int link = 0; link < 4; link++) begin
-        if (up_rise[link]) begin
-          write_pointer[link] <= '0;
-          read_pointer[link] <= '0;
-          length_count[link] <= '0;
-        end else begin
-          if (frame_ended[link]) begin
-            write_pointer[link] <= (write_pointer[link] == LAST_ENTRY) ? '0 : write_pointer[link] + 1'b1;
-          end
-          if (length_pop[link]) begin
-            read_pointer[link] <= (read_pointer[link] == LAST_ENTRY) ? '0 : read_pointer[link] + 1'b1;
-          end
-          if (frame_ended[link] && !length_pop[link]) begin
-            length_count[link] <= length_count[link] + 1'b1;
-          end else if (!frame_ended[link] && length_pop[link]) begin
-            length_count[link] <= length_count[link] - 1'b1;
-          end
-        end
-      end
-    end
-  end
-
-  // Each entry is clocked only by its own write
-  for (genvar link = 0; link < 4; link++) begin : g_length
-    for (genvar entry = 0; entry < DESC_DEPTH; entry++) begin : g_entry
-      logic entry_clk;
-
-      assign length_write[link][entry] = frame_ended[link] && (write_pointer[link] == POINTER_BITS'(entry));
-
-      tpg_clock_gate u_gate (
-        .clk         (gated_clk),
-        .enable      (length_write[link][entry]),
-        .test_enable (scan_en),
-        .gated_clk   (entry_clk)
-      );
-
-      logic [8:0] value;
-
-      always_ff @(posedge entry_clk) begin
-        value <= frame_beats;
-      end
-
-      assign length_store[link][entry] = value;
-    end
-
-    always_comb begin
-      oldest_length[link] = '0;
-      for (int entry = 0; entry < DESC_DEPTH; entry++) begin
-        if (read_pointer[link] == POINTER_BITS'(entry)) begin
-          oldest_length[link] = length_store[link][entry];
-        end
-      end
-    end
-  end
-
   // Eligibility for the next frame and room for the next beat. The beats of this cycle and
-  // the last are not in the counts yet, so the limits are lowered by them.
-  logic [3:0] byte_credit;
+  // the last are not in the counts yet, so the limits are lowered by them. Beats given less
+  // beats freed is a signed 16-bit difference, and a negative one counts as room.
+  logic [3:0] beat_credit;
   logic [3:0] buffer_space;
 
   for (genvar link = 0; link < 4; link++) begin : g_eligible
     assign in_flight[link] = {1'b0, dist_valid[link]} + {1'b0, beat_sent[link]};
+    assign outstanding[link] = beats_given[link] - freed_in[link];
 
     always_comb begin
       case (in_flight[link])
         2'd0: begin
-          byte_credit[link] = outstanding[link] <= OUTSTANDING_LIMIT;
+          beat_credit[link] = outstanding[link][15] || (outstanding[link] <= OUTSTANDING_LIMIT);
           buffer_space[link] = occupancy[link] <= OCCUPANCY_LIMIT;
         end
         2'd1: begin
-          byte_credit[link] = outstanding[link] <= OUTSTANDING_LIMIT - 10'd1;
+          beat_credit[link] = outstanding[link][15] || (outstanding[link] <= OUTSTANDING_LIMIT - 16'd1);
           buffer_space[link] = occupancy[link] <= OCCUPANCY_LIMIT - 9'd1;
         end
         default: begin
-          byte_credit[link] = outstanding[link] <= OUTSTANDING_LIMIT - 10'd2;
+          beat_credit[link] = outstanding[link][15] || (outstanding[link] <= OUTSTANDING_LIMIT - 16'd2);
           buffer_space[link] = occupancy[link] <= OCCUPANCY_LIMIT - 9'd2;
         end
       endcase
@@ -414,7 +354,7 @@ module tpg_dist #(
       room <= '0;
     end else begin
       for (int link = 0; link < 4; link++) begin
-        eligible[link] <= cfg_link_enable[link] && link_up[link] && up_seen[link] && member[link] && peer_member[link] && (frame_credit[link] != '0) && byte_credit[link] && buffer_space[link];
+        eligible[link] <= cfg_link_enable[link] && link_up[link] && up_seen[link] && member[link] && peer_member[link] && (frame_credit[link] != '0) && beat_credit[link] && buffer_space[link];
         room[link] <= (occupancy[link] <= ROOM_LIMIT);
       end
     end
@@ -422,7 +362,7 @@ module tpg_dist #(
 
   // Turns in dispatch order
   //
-  // The report of a TIME word arrives through two registers and the start pulse leaves
+  // The report of a first TIME word arrives through two registers and the start pulse leaves
   // through two, so we decide the next start straight from the input register to keep the
   // round trip at four cycles.
   logic [ORDER_BITS:0] order_count;

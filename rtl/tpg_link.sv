@@ -46,6 +46,7 @@ module tpg_link #(
   output logic        link_tx_frame_sent,
   output logic        link_tx_time_sent,
   output logic        link_credit_return,
+  output logic [15:0] link_freed,
   output logic        link_drained,
 
   // marker measurement to the skew unit
@@ -55,18 +56,21 @@ module tpg_link #(
   // three oldest descriptors to the merge
   output logic        head0_valid,
   output logic        head0_done,
+  output logic        head0_ready,
   output logic        head0_error,
   output logic [23:0] head0_tx_time,
   output logic [23:0] head0_stamp,
   output logic [8:0]  head0_beats,
   output logic        head1_valid,
   output logic        head1_done,
+  output logic        head1_ready,
   output logic        head1_error,
   output logic [23:0] head1_tx_time,
   output logic [23:0] head1_stamp,
   output logic [8:0]  head1_beats,
   output logic        head2_valid,
   output logic        head2_done,
+  output logic        head2_ready,
   output logic        head2_error,
   output logic [23:0] head2_tx_time,
   output logic [23:0] head2_stamp,
@@ -213,6 +217,9 @@ module tpg_link #(
   logic        rx_bb_scs;
   logic        rx_bb_scr;
   logic [7:0]  rx_bb_count;
+  logic        rx_sent;
+  logic        rx_freed;
+  logic [15:0] rx_beat_count;
   logic        line_active;
   logic [1:0]  line_primitive;
   logic        buffer_empty;
@@ -256,6 +263,9 @@ module tpg_link #(
     .rx_bb_scs      (rx_bb_scs),
     .rx_bb_scr      (rx_bb_scr),
     .rx_bb_count    (rx_bb_count),
+    .rx_sent        (rx_sent),
+    .rx_freed       (rx_freed),
+    .rx_beat_count  (rx_beat_count),
     .marker_valid   (link_marker_valid),
     .marker_latency (link_marker_latency),
     .peer_member    (link_peer_member),
@@ -287,6 +297,9 @@ module tpg_link #(
   logic [2:0]             close_eof_code;
   logic                   close_error;
   logic                   close_half;
+  logic                   frame_closed;
+  logic [9:0]             write_position;
+  logic [9:0]             freed_position;
   logic                   open_drop;
   logic                   rx_write_clk;
   logic                   rx_ram_write;
@@ -305,13 +318,13 @@ module tpg_link #(
   logic [2:0]             head0_eof;
   logic                   head1_granted;
   logic                   head1_issued;
-  logic [8:0]             head1_start;
+  logic [9:0]             head1_start;
   logic                   head1_half;
   logic [2:0]             head1_sof;
   logic [2:0]             head1_eof;
   logic                   head2_granted;
   logic                   head2_issued;
-  logic [8:0]             head2_start;
+  logic [9:0]             head2_start;
   logic                   head2_half;
   logic [2:0]             head2_sof;
   logic [2:0]             head2_eof;
@@ -335,8 +348,7 @@ module tpg_link #(
     .sof_time_good  (sof_time_good),
     .crc_good       (crc_good),
     .held_count     (held_count),
-    .oldest_valid   (head0_valid),
-    .oldest_start   (head0_start),
+    .freed_position (freed_position),
     .open_drop      (open_drop),
     .store_start    (store_start),
     .open_valid     (open_valid),
@@ -348,6 +360,8 @@ module tpg_link #(
     .close_eof_code (close_eof_code),
     .close_error    (close_error),
     .close_half     (close_half),
+    .frame_closed   (frame_closed),
+    .write_position (write_position),
     .ram_clk        (rx_write_clk),
     .ram_write      (rx_ram_write),
     .ram_address    (rx_write_address),
@@ -401,18 +415,21 @@ module tpg_link #(
     .head2_eof      (head2_eof),
     .head0_valid    (head0_valid),
     .head0_done     (head0_done),
+    .head0_ready    (head0_ready),
     .head0_error    (head0_error),
     .head0_tx_time  (head0_tx_time),
     .head0_stamp    (head0_stamp),
     .head0_beats    (head0_beats),
     .head1_valid    (head1_valid),
     .head1_done     (head1_done),
+    .head1_ready    (head1_ready),
     .head1_error    (head1_error),
     .head1_tx_time  (head1_tx_time),
     .head1_stamp    (head1_stamp),
     .head1_beats    (head1_beats),
     .head2_valid    (head2_valid),
     .head2_done     (head2_done),
+    .head2_ready    (head2_ready),
     .head2_error    (head2_error),
     .head2_tx_time  (head2_tx_time),
     .head2_stamp    (head2_stamp),
@@ -432,16 +449,18 @@ module tpg_link #(
     .credit        (credit_reg),
     .head0_valid   (head0_valid),
     .head0_done    (head0_done),
+    .head0_ready   (head0_ready),
     .head0_granted (head0_granted),
     .head0_issued  (head0_issued),
     .head0_error   (head0_error),
     .head0_half    (head0_half),
     .head0_sof     (head0_sof),
     .head0_eof     (head0_eof),
-    .head0_start   (head0_start[8:0]),
+    .head0_start   (head0_start),
     .head0_beats   (head0_beats),
     .head1_valid   (head1_valid),
     .head1_done    (head1_done),
+    .head1_ready   (head1_ready),
     .head1_granted (head1_granted),
     .head1_issued  (head1_issued),
     .head1_error   (head1_error),
@@ -452,6 +471,7 @@ module tpg_link #(
     .head1_beats   (head1_beats),
     .head2_valid   (head2_valid),
     .head2_done    (head2_done),
+    .head2_ready   (head2_ready),
     .head2_granted (head2_granted),
     .head2_issued  (head2_issued),
     .head2_error   (head2_error),
@@ -462,6 +482,10 @@ module tpg_link #(
     .head2_beats   (head2_beats),
     .issued_set    (issued_set),
     .pop_request   (pop_request),
+    .open_valid    (open_valid),
+    .open_start    (open_start),
+    .write_position (write_position),
+    .freed_position (freed_position),
     .ram_clk       (rx_read_clk),
     .ram_read      (rx_ram_read),
     .ram_address   (rx_read_address),
@@ -544,6 +568,15 @@ module tpg_link #(
   logic        bb_scr_sent;
   logic        sof_sent;
   logic        eof_sent;
+  logic        sent_due;
+  logic [15:0] sent_value;
+  logic        freed_due;
+  logic [15:0] freed_value;
+  logic        sent_emitted;
+  logic        freed_emitted;
+  logic        beat_taken;
+  logic        frame_finished;
+  logic        set_pending;
 
   link_tx_buffer u_tx_buffer (
     .write_clk     (tx_write_clk),
@@ -584,6 +617,15 @@ module tpg_link #(
     .bb_scr_sent        (bb_scr_sent),
     .sof_sent           (sof_sent),
     .eof_sent           (eof_sent),
+    .sent_due           (sent_due),
+    .sent_value         (sent_value),
+    .freed_due          (freed_due),
+    .freed_value        (freed_value),
+    .sent_emitted       (sent_emitted),
+    .freed_emitted      (freed_emitted),
+    .beat_taken         (beat_taken),
+    .frame_finished     (frame_finished),
+    .set_pending        (set_pending),
     .beat_write         (tx_ram_write),
     .write_pointer      (tx_write_pointer),
     .ram_clk            (tx_read_clk),
@@ -636,6 +678,32 @@ module tpg_link #(
     .event_credit_recovered (event_credit_recovered)
   );
 
+  // beat credit
+  link_beat_credit u_beat_credit (
+    .clk            (core_clk),
+    .rst_n          (rst_n),
+    .scan_en        (scan_en),
+    .line_active    (line_active),
+    .transmit_held  (transmit_held),
+    .beat_taken     (beat_taken),
+    .frame_finished (frame_finished),
+    .sent_emitted   (sent_emitted),
+    .sent_due       (sent_due),
+    .sent_value     (sent_value),
+    .rx_sent        (rx_sent),
+    .rx_freed       (rx_freed),
+    .rx_beat_count  (rx_beat_count),
+    .frame_closed   (frame_closed),
+    .closed_beats   (open_beats),
+    .freed_position (freed_position),
+    .write_position (write_position),
+    .buffer_empty   (buffer_empty && !open_valid),
+    .freed_emitted  (freed_emitted),
+    .freed_due      (freed_due),
+    .freed_value    (freed_value),
+    .link_freed     (link_freed)
+  );
+
   // The link stays down for the top while the framer still holds frames from before it went down
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -661,9 +729,9 @@ module tpg_link #(
   // Drained status for the top's root gate
   //
   // The partition is drained when its link has been disabled for two cycles, the framer
-  // presents OLS with its valid high, no frame is queued, held or on its way in either
-  // direction, no turn is open, nothing is owed to the far end, and every pulse to the top is
-  // low. With the top quiet and the receive port ignored, none of this can change, so the
+  // presents OLS with its valid high and no set is half sent, no frame is queued, held or on
+  // its way in either direction, no turn is open, nothing is owed to the far end (R_RDY,
+  // BB_SCs, BB_SCr, SENT or FREED), and every pulse to the top is low. With the top quiet and the receive port ignored, none of this can change, so the
   // clock may stop in any cycle after the top has seen the status.
   logic enable_last;
   logic turn_open;
@@ -695,11 +763,11 @@ module tpg_link #(
   assign pulses_quiet = !link_tx_entry_free && !link_tx_frame_sent && !link_tx_time_sent && !link_credit_return
                       && !link_marker_valid && !rd_valid && !event_frame_received && !event_crc_error
                       && !event_truncated && !event_underrun && !event_credit_recovered && !rx_r_rdy
-                      && !rx_bb_scs && !rx_bb_scr;
+                      && !rx_bb_scs && !rx_bb_scr && !rx_sent && !rx_freed;
   assign presenting_offline = link_tx_valid && (link_tx_ctrl == 4'b1000) && (link_tx_data == 32'hBC35_8A55);
   assign drained_now = !enable_reg && !enable_last && !line_active && !line_up && !link_up && !marker_request
-                     && !r_rdy_due && !bb_scs_due && !bb_scr_due && transmit_empty && receive_empty
-                     && pulses_quiet && presenting_offline;
+                     && !r_rdy_due && !bb_scs_due && !bb_scr_due && !sent_due && !freed_due && !set_pending
+                     && transmit_empty && receive_empty && pulses_quiet && presenting_offline;
 
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin

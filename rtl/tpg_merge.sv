@@ -4,9 +4,9 @@
 // its three heads with the transmit times of the frames already granted or discarded there.
 // The four candidates are ordered in a pipeline (pairwise signed comparisons and release
 // checks in one stage, selection in the next), and the earliest is granted once due.
-// Credits go out one frame at a time in grant order, a few ahead of a frame that is still
-// arriving and the rest once it is done, so the beats of all partitions reach the 4:1
-// select one a cycle and in output order.
+// Credits go out one frame at a time in grant order: a few ahead of a frame that is still
+// arriving, as many as its written beats once it is ready, and the rest once it is done, so
+// the beats of all partitions reach the 4:1 select one a cycle and in output order.
 module tpg_merge (
   input  logic        core_clk,
   input  logic        core_rst_n,
@@ -23,16 +23,19 @@ module tpg_merge (
   // heads from the partitions
   input  logic [3:0]  head0_valid,
   input  logic [3:0]  head0_done,
+  input  logic [3:0]  head0_ready,
   input  logic [23:0] head0_tx_time [4],
   input  logic [23:0] head0_stamp [4],
   input  logic [8:0]  head0_beats [4],
   input  logic [3:0]  head1_valid,
   input  logic [3:0]  head1_done,
+  input  logic [3:0]  head1_ready,
   input  logic [23:0] head1_tx_time [4],
   input  logic [23:0] head1_stamp [4],
   input  logic [8:0]  head1_beats [4],
   input  logic [3:0]  head2_valid,
   input  logic [3:0]  head2_done,
+  input  logic [3:0]  head2_ready,
   input  logic [23:0] head2_tx_time [4],
   input  logic [23:0] head2_stamp [4],
   input  logic [8:0]  head2_beats [4],
@@ -97,6 +100,9 @@ module tpg_merge (
   logic [3:0]  done0_in;
   logic [3:0]  done1_in;
   logic [3:0]  done2_in;
+  logic [3:0]  ready0_in;
+  logic [3:0]  ready1_in;
+  logic [3:0]  ready2_in;
   logic [23:0] time0_in [4];
   logic [23:0] time1_in [4];
   logic [23:0] time2_in [4];
@@ -183,6 +189,9 @@ module tpg_merge (
   logic        queue0_done0;
   logic        queue0_done1;
   logic        queue0_done2;
+  logic        queue0_ready0;
+  logic        queue0_ready1;
+  logic        queue0_ready2;
   logic [8:0]  queue0_beats0;
   logic [8:0]  queue0_beats1;
   logic [8:0]  queue0_beats2;
@@ -253,6 +262,9 @@ module tpg_merge (
     done0_in <= head0_done;
     done1_in <= head1_done;
     done2_in <= head2_done;
+    ready0_in <= head0_ready;
+    ready1_in <= head1_ready;
+    ready2_in <= head2_ready;
     for (int link = 0; link < 4; link++) begin
       time0_in[link] <= head0_tx_time[link];
       time1_in[link] <= head1_tx_time[link];
@@ -540,26 +552,31 @@ module tpg_merge (
 
   // Credits in grant order, one frame at a time
   //
-  // A partition reads a granted frame only once it is done, and a credit decided in cycle c is
-  // read at c + 2 at the earliest and reaches the select at c + 6. A frame done there in cycle
-  // D shows done here from D + 1, and before that it gets at most EARLY_CREDITS, read in D to
-  // D + 2. Every later credit is decided in D + 1 or after and is read at exactly c + 2. The
-  // next frame gets its first credit only once this one shows done and has all its credits, so
-  // its beats follow this frame's last beat on any partition, one idle cycle later at most.
-  // Three early credits fill the cycles from D to D + 2, just ahead of the first credit decided
-  // in D + 1, so a frame that finishes while it is being credited is read without a gap.
+  // A partition reads a granted frame only once it is ready, and a credit decided in cycle c is
+  // read at c + 2 at the earliest and reaches the select at c + 6. A frame ready there in cycle
+  // D shows ready here from D + 1, and before that it gets at most EARLY_CREDITS, read in D to
+  // D + 2. Every later credit is decided in D + 1 or after and is read at c + 2, or once its beat
+  // has a written beat behind it. A ready frame gets credits for the beats shown written, and a
+  // done one the rest. The next frame gets its first credit only once this one shows done and
+  // has all its credits, so its beats follow this frame's last beat on any partition, one idle
+  // cycle later at most, or two after a last beat that waited for the close. Three early
+  // credits fill the cycles from D to D + 2, just ahead of the first credit decided in D + 1, so
+  // a frame that becomes ready while it is being credited is read without a gap.
   assign queue0_in_head0 = entry_in_head0[queue0_link][queue0_slot];
   assign queue0_in_head1 = entry_in_head1[queue0_link][queue0_slot];
   assign queue0_in_head2 = entry_in_head2[queue0_link][queue0_slot];
   assign queue0_done0 = done0_in[queue0_link];
   assign queue0_done1 = done1_in[queue0_link];
   assign queue0_done2 = done2_in[queue0_link];
+  assign queue0_ready0 = ready0_in[queue0_link];
+  assign queue0_ready1 = ready1_in[queue0_link];
+  assign queue0_ready2 = ready2_in[queue0_link];
   assign queue0_beats0 = beats0_in[queue0_link];
   assign queue0_beats1 = beats1_in[queue0_link];
   assign queue0_beats2 = beats2_in[queue0_link];
-  assign queue0_limit0 = (queue0_done0 || (queue0_beats0 < EARLY_CREDITS)) ? queue0_beats0 : EARLY_CREDITS;
-  assign queue0_limit1 = (queue0_done1 || (queue0_beats1 < EARLY_CREDITS)) ? queue0_beats1 : EARLY_CREDITS;
-  assign queue0_limit2 = (queue0_done2 || (queue0_beats2 < EARLY_CREDITS)) ? queue0_beats2 : EARLY_CREDITS;
+  assign queue0_limit0 = (queue0_ready0 || (queue0_beats0 < EARLY_CREDITS)) ? queue0_beats0 : EARLY_CREDITS;
+  assign queue0_limit1 = (queue0_ready1 || (queue0_beats1 < EARLY_CREDITS)) ? queue0_beats1 : EARLY_CREDITS;
+  assign queue0_limit2 = (queue0_ready2 || (queue0_beats2 < EARLY_CREDITS)) ? queue0_beats2 : EARLY_CREDITS;
 
   // A frame that the partition no longer shows has been read out, so it was finished before
   always_comb begin
