@@ -49,10 +49,10 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=mixed",
-      "+test=rates",
-      "+test=backpressure",
-      "+test=errors",
+      "+test=mixed,threshold,latency_move",
+      "+test=rates,lost_counts",
+      "+test=backpressure,early_errors",
+      "+test=errors,set_errors",
       "+test=linkdrop",
       "+test=markers",
       "+test=credit",

@@ -20,33 +20,40 @@ package tpg_model_pkg;
   localparam int MIN_WORDS = 6;
   localparam int MAX_WORDS = 534;
   localparam int MAX_BYTES = 2136;
-  localparam int RX_BUFFER_BYTES = 4096;
   localparam int DESC_DEPTH = 44;
   localparam int BB_CREDIT = DESC_DEPTH;
+
+  // beat credit of the receive buffer
+  localparam int RX_BUFFER_BEATS = 512;
+  localparam int BEAT_LIMIT = 245;
+  localparam int READY_BEATS = 210;
+  localparam int COUNT_REPEAT = 1024;
 
   // The 536th word after a SOF, counting the CRC word, must be the EOF.
   localparam int TRUNCATE_WORD = 536;
   localparam int EOFA = 3;
 
-  // Phase of the far end's time base against ours. Its low byte must stay zero, and it puts
-  // every loopback latency just below the 24-bit wrap, with high bits set.
-  localparam logic [23:0] FAR_PHASE = 24'h000100;
+  // Phase of the far end's time base against ours. It puts every loopback latency just below
+  // the 24-bit wrap, with high bits set. Its low 16 bits are zero, so that only the first word
+  // of a marker changes and no carry has to reach a word already on the line.
+  localparam logic [23:0] FAR_PHASE = 24'h010000;
   localparam logic [7:0] TAG_MARK = 8'h46;
 
 
   // A frame without a good TIME word is ordered by its SOF stamp less its link's latency,
   // which lies within this many cycles of its transmit time
-  localparam int UNTIMED_ORDER_CYCLES = 9;
+  localparam int UNTIMED_ORDER_CYCLES = 12;
 
   // rates
   localparam real LINE_WORD_CYCLES = 2.214;
   localparam real MERGE_LIMIT_MBYTES = 935.0;
+  localparam real LINE_RATE_GOAL_MBYTES = 826.0;
 
-  // A full link sends the next TIME six words after an EOF, or eight when a marker falls in
-  // the gap, so a maximum frame takes 544 word times.
+  // A full link sends the next TIME six words after an EOF, or nine when a marker falls in
+  // the gap, so a maximum frame takes 545 word times.
   localparam int GAP_WORDS = 6;
-  localparam int MARKER_WORDS = 2;
-  localparam int MAX_FRAME_SLOTS = MAX_WORDS + 4 + GAP_WORDS;
+  localparam int MARKER_WORDS = 3;
+  localparam int MAX_FRAME_SLOTS = MAX_WORDS + 5 + GAP_WORDS;
 
   // Formation ends when the fifth marker round is sent at the latest
   localparam int FORMATION_PERIODS = 4;
@@ -214,44 +221,89 @@ package tpg_model_pkg;
     return int'($signed(count - 8'(own)));
   endfunction
 
-  // time set and marker
-  function automatic logic [3:0] time_check(logic [15:0] value);
-    return value[15:12] ^ value[11:8] ^ value[7:4] ^ value[3:0];
+  // Sets of our own. Every word carries one payload byte and its check byte, the payload
+  // XOR 0x5A. The first word of a marker also folds m into its check.
+  localparam logic [7:0] SET_CHECK   = 8'h5A;
+  localparam logic [7:0] CODE_TIME1  = 8'hE0;
+  localparam logic [7:0] CODE_TIME2  = 8'hE8;
+  localparam logic [7:0] CODE_SENT1  = 8'hC4;
+  localparam logic [7:0] CODE_SENT2  = 8'hCC;
+  localparam logic [7:0] CODE_FREED1 = 8'hC0;
+  localparam logic [7:0] CODE_FREED2 = 8'hC8;
+  localparam logic [7:0] CODE_MARKER1 = 8'hD0;
+  localparam logic [7:0] CODE_MARKER2 = 8'hD8;
+  localparam logic [7:0] CODE_MARKER3 = 8'hDC;
+
+  function automatic logic [31:0] set_word(logic [7:0] code, logic [7:0] payload);
+    return {K28_5, code, payload, payload ^ SET_CHECK};
   endfunction
 
-  function automatic logic [31:0] time_word(logic [15:0] value);
-    return {K28_5, 4'hE, time_check(value), value};
+  function automatic bit set_word_good(logic [31:0] word, logic [7:0] code);
+    return word[31:16] == {K28_5, code} && word[7:0] == (word[15:8] ^ SET_CHECK);
   endfunction
 
-  function automatic bit time_good(logic [31:0] word);
-    return word[31:20] == {K28_5, 4'hE} && word[19:16] == time_check(word[15:0]);
+  function automatic logic [31:0] time_first(logic [15:0] value);
+    return set_word(CODE_TIME1, value[15:8]);
   endfunction
 
-  function automatic logic [7:0] marker_check(logic [23:0] value);
-    return value[23:16] ^ value[15:8] ^ value[7:0] ^ 8'h5A;
+  function automatic logic [31:0] time_second(logic [15:0] value);
+    return set_word(CODE_TIME2, value[7:0]);
+  endfunction
+
+  function automatic logic [31:0] sent_first(logic [15:0] count);
+    return set_word(CODE_SENT1, count[15:8]);
+  endfunction
+
+  function automatic logic [31:0] sent_second(logic [15:0] count);
+    return set_word(CODE_SENT2, count[7:0]);
+  endfunction
+
+  function automatic logic [31:0] freed_first(logic [15:0] count);
+    return set_word(CODE_FREED1, count[15:8]);
+  endfunction
+
+  function automatic logic [31:0] freed_second(logic [15:0] count);
+    return set_word(CODE_FREED2, count[7:0]);
   endfunction
 
   function automatic logic [31:0] marker_first(logic [23:0] value, bit member);
-    return {K28_5, 7'b1101_000, member, value[23:8]};
+    return {K28_5, CODE_MARKER1 | 8'(member), value[23:16], value[23:16] ^ SET_CHECK ^ {member, 7'b0}};
   endfunction
 
   function automatic logic [31:0] marker_second(logic [23:0] value);
-    return {K28_5, 8'hD8, value[7:0], marker_check(value)};
+    return set_word(CODE_MARKER2, value[15:8]);
   endfunction
 
-  function automatic logic [23:0] marker_value(logic [31:0] first, logic [31:0] second);
-    return {first[15:0], second[15:8]};
+  function automatic logic [31:0] marker_third(logic [23:0] value);
+    return set_word(CODE_MARKER3, value[7:0]);
   endfunction
 
-  function automatic bit marker_good(logic [31:0] first, logic [31:0] second);
-    return first[31:17] == {K28_5, 7'b1101_000} && second[31:16] == {K28_5, 8'hD8} &&
-           second[7:0] == marker_check(marker_value(first, second));
+  function automatic bit marker_first_good(logic [31:0] word);
+    return word[31:17] == {K28_5, 7'b1101_000} && word[7:0] == (word[15:8] ^ SET_CHECK ^ {word[16], 7'b0});
+  endfunction
+
+  // A pair or triple counts only when every word is good and they came as consecutive words
+  function automatic bit time_good(logic [31:0] first, logic [31:0] second);
+    return set_word_good(first, CODE_TIME1) && set_word_good(second, CODE_TIME2);
+  endfunction
+
+  function automatic bit marker_good(logic [31:0] first, logic [31:0] second, logic [31:0] third);
+    return marker_first_good(first) && set_word_good(second, CODE_MARKER2) && set_word_good(third, CODE_MARKER3);
+  endfunction
+
+  function automatic logic [23:0] marker_value(logic [31:0] first, logic [31:0] second, logic [31:0] third);
+    return {first[15:8], second[15:8], third[15:8]};
+  endfunction
+
+  function automatic logic [15:0] pair_value(logic [31:0] first, logic [31:0] second);
+    return {first[15:8], second[15:8]};
   endfunction
 
   // word kinds
   typedef enum int {
     W_DATA, W_IDLE, W_R_RDY, W_BB_SCS, W_BB_SCR, W_NOS, W_OLS, W_LR, W_LRR,
-    W_TIME, W_MARKER1, W_MARKER2, W_SOF, W_EOF, W_OTHER, W_VIOLATION
+    W_TIME1, W_TIME2, W_MARKER1, W_MARKER2, W_MARKER3, W_SENT1, W_SENT2, W_FREED1, W_FREED2,
+    W_SOF, W_EOF, W_OTHER, W_VIOLATION
   } word_kind_e;
 
   function automatic word_kind_e classify(logic [31:0] data, logic [3:0] ctrl, bit other_forms);
@@ -268,9 +320,19 @@ package tpg_model_pkg;
     endcase
     if (data[31:16] == OS_BB_SCS) return W_BB_SCS;
     if (data[31:16] == OS_BB_SCR) return W_BB_SCR;
-    if (data[23:20] == 4'hE) return W_TIME;
-    if (data[23:17] == 7'b1101_000) return W_MARKER1;
-    if (data[23:16] == 8'hD8) return W_MARKER2;
+    // sets of our own go by their code byte alone, their checks are judged where they are used
+    case (data[23:16])
+      CODE_TIME1:                  return W_TIME1;
+      CODE_TIME2:                  return W_TIME2;
+      CODE_MARKER1, CODE_MARKER1 | 8'h01: return W_MARKER1;
+      CODE_MARKER2:                return W_MARKER2;
+      CODE_MARKER3:                return W_MARKER3;
+      CODE_SENT1:                  return W_SENT1;
+      CODE_SENT2:                  return W_SENT2;
+      CODE_FREED1:                 return W_FREED1;
+      CODE_FREED2:                 return W_FREED2;
+      default: ;
+    endcase
     if (sof_code(data) >= 0) return W_SOF;
     if (eof_code(data, other_forms) >= 0) return W_EOF;
     return W_OTHER;
@@ -287,9 +349,15 @@ package tpg_model_pkg;
       W_OLS:     return "OLS";
       W_LR:      return "LR";
       W_LRR:     return "LRR";
-      W_TIME:    return "TIME";
+      W_TIME1:   return "TIME first word";
+      W_TIME2:   return "TIME second word";
       W_MARKER1: return "MARKER first word";
       W_MARKER2: return "MARKER second word";
+      W_MARKER3: return "MARKER third word";
+      W_SENT1:   return "SENT first word";
+      W_SENT2:   return "SENT second word";
+      W_FREED1:  return "FREED first word";
+      W_FREED2:  return "FREED second word";
       W_SOF:     return "SOF";
       W_EOF:     return "EOF";
       W_OTHER:   return "unknown ordered set";
@@ -300,7 +368,8 @@ package tpg_model_pkg;
   // Words that may stand between an EOF and the next TIME
   function automatic bit fill_word(word_kind_e kind);
     return kind == W_IDLE || kind == W_R_RDY || kind == W_BB_SCS || kind == W_BB_SCR ||
-           kind == W_MARKER1 || kind == W_MARKER2;
+           kind == W_MARKER1 || kind == W_MARKER2 || kind == W_MARKER3 ||
+           kind == W_SENT1 || kind == W_SENT2 || kind == W_FREED1 || kind == W_FREED2;
   endfunction
 
   // content patterns
@@ -327,8 +396,8 @@ package tpg_model_pkg;
     lookalike[1] = OS_R_RDY;
     lookalike[2] = sof_word(index % 8);
     lookalike[3] = eof_word(index % 8);
-    lookalike[4] = time_word(index[15:0]);
-    lookalike[5] = marker_first(24'h123456, 1'b1);
+    lookalike[4] = index[1] ? time_second(index[15:0]) : time_first(index[15:0]);
+    lookalike[5] = index[1] ? freed_first(index[15:0]) : marker_first(24'h123456, 1'b1);
     lookalike[6] = OS_NOS;
     lookalike[7] = OS_LR;
     case (pattern)
@@ -371,12 +440,17 @@ package tpg_model_pkg;
     int extra_words;
     longint sof_received;
     longint eof_received;
+    int rx_words;
     bit sof_delivered;
     bit eof_delivered;
     // output
     longint first_out;
     longint last_out;
     int stalled_at;
+    int idle_inside;
+    bit held_inside;
+    int out_beats;
+    bit out_half;
   } frame_t;
 
   localparam int FS_PREPARED   = 0;
@@ -387,11 +461,6 @@ package tpg_model_pkg;
 
   function automatic int frame_beats(int words);
     return (words + 1) / 2;
-  endfunction
-
-  // Bytes that a frame holds in the far end's receive buffer
-  function automatic int buffer_bytes(int words);
-    return frame_beats(words) * 8;
   endfunction
 
   // Content word as the far end receives it, with any injected bit error
@@ -454,17 +523,9 @@ package tpg_model_pkg;
     return frame.truncated ? EOFA : frame.eof;
   endfunction
 
-  // Word k of a frame on the link: TIME, SOF, content, CRC, EOF
-  function automatic logic [31:0] link_word(frame_t frame, int index, logic [15:0] time_value);
-    if (index == 0) return time_word(time_value);
-    if (index == 1) return sof_word(frame.sof);
-    if (index < frame.words + 2) return content_word(frame.tag, index - 2, frame.pattern, frame.seed);
-    if (index == frame.words + 2) return frame_crc(frame);
-    return eof_word(frame.eof);
-  endfunction
-
+  // Words of a frame on the link: TIME pair, SOF, content, CRC, EOF
   function automatic int link_frame_words(int words);
-    return words + 4;
+    return words + 5;
   endfunction
 
   // Content rate of four links that carry maximum frames back to back at line rate

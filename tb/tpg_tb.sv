@@ -13,12 +13,12 @@ module tpg_tb;
   localparam longint RUN_LIMIT = 600000;
   localparam longint STALL_LIMIT = 40000;
   localparam int READ_AHEAD_BEATS = 24;
-  localparam int TIME_MARGIN = 9;
+  localparam int TIME_MARGIN = UNTIMED_ORDER_CYCLES;
 
   localparam int S_BETWEEN = 0;
   localparam int S_AFTER_TIME = 1;
   localparam int S_IN_FRAME = 2;
-  localparam int S_AFTER_MARKER = 3;
+  localparam int S_IN_SET = 3;
 
   // run options
   string test_name = "mixed";
@@ -329,17 +329,15 @@ module tpg_tb;
     bit time_spoiled [LINKS];
     int flip_pending [LINKS];
     bit flip_in_crc [LINKS];
-    int held_marker [LINKS];
-    bit held_capture [LINKS];
-    logic [31:0] held_first [LINKS];
-    logic [31:0] held_second [LINKS];
+    logic [31:0] held_words [LINKS][$];
+    int held_capture [LINKS];
+    bit held_replaying [LINKS];
     longint held_release [LINKS];
     bit cut_armed [LINKS];
     bit cut_replace [LINKS];
     int cut_length [LINKS];
     int cut_at_word [LINKS];
     bit cut_active [LINKS];
-    logic [31:0] phase_first [LINKS];
     longint cut_start [LINKS];
     longint cut_end [LINKS];
     int cuts_done [LINKS];
@@ -381,6 +379,30 @@ module tpg_tb;
     longint tx_time_cycle [LINKS];
     longint tx_sof_cycle [LINKS];
 
+    // sets of our own going out, and the SENT owed after an EOF
+    int tx_set_kind [LINKS];
+    int tx_set_count [LINKS];
+    logic [31:0] tx_set_word [LINKS][3];
+    bit sent_owed [LINKS];
+    int sent_idles [LINKS];
+
+    // Beat credit since the link came up: beats of the frames finished here (S), the last good
+    // FREED received back (F), and what the FREED words that go out may show
+    int sent_beats [LINKS];
+    int underrun_beats [LINKS];
+    logic [15:0] freed_seen [LINKS];
+    logic [15:0] freed_last_sent [LINKS];
+    int freed_allowance [LINKS];
+
+    // single-byte errors in the sets of our own, put on the line after the far end's phase
+    int hit_kind [LINKS];
+    int hit_word [LINKS];
+    int hit_byte [LINKS];
+    int hits_done [LINKS];
+    longint freed_drop_until [LINKS];
+    int sent_drop [LINKS];
+    int freed_dropped [LINKS];
+
     // TIME order across the links, in dispatch order
     int sof_next = 0;
     longint last_time_cycle = -1;
@@ -405,15 +427,16 @@ module tpg_tb;
     longint rx_sof_cycle [LINKS];
     int rx_index [LINKS];
     int rx_tag [LINKS];
-    logic [31:0] rx_marker_word [LINKS];
-    bit rx_marker_delivered [LINKS];
+    int rx_set_kind [LINKS];
+    int rx_set_count [LINKS];
+    logic [31:0] rx_set_word [LINKS][3];
+    bit rx_set_delivered [LINKS];
+    bit rx_time_ok [LINKS];
+    bit rx_frame_time_ok [LINKS];
     longint rx_last_valid [LINKS];
 
     // credit toward the far end
-    int credit_bytes [LINKS][OUTSTANDING];
-    int credit_head [LINKS];
     int credit_count [LINKS];
-    int credit_total [LINKS];
     int rx_rrdy_up [LINKS];
     int rx_count [LINKS];
     int rx_owed [LINKS];
@@ -454,9 +477,18 @@ module tpg_tb;
     longint reverse_start [LINKS][$];
     longint reverse_end [LINKS][$];
     int reverse_held [LINKS];
+    logic [31:0] reverse_freed [LINKS][2];
+    bit reverse_freed_held [LINKS];
+    bit reverse_capture [LINKS];
+    bit reverse_second [LINKS];
+    bit phased_drop [LINKS];
 
-    // gaps between frames at line rate
+    // gaps between frames at line rate, and inside frames whose words arrive at line rate
     bit gap_check = 1'b0;
+    bit strict_gaps = 1'b0;
+    int hold_crc [LINKS];
+    bit move_inside [LINKS];
+    int latency_seen [LINKS];
     // Where the far end's 4 KB limits the rate, late TIME words are counted, not failed
     bit gap_count_only = 1'b0;
     int late_times = 0;
@@ -610,6 +642,11 @@ module tpg_tb;
       frames[tag].first_out = -1;
       frames[tag].last_out = -1;
       frames[tag].stalled_at = -1;
+      frames[tag].rx_words = 0;
+      frames[tag].idle_inside = 0;
+      frames[tag].held_inside = 1'b0;
+      frames[tag].out_beats = 0;
+      frames[tag].out_half = 1'b0;
       return tag;
     endfunction
 
@@ -684,14 +721,12 @@ module tpg_tb;
 
     // credit toward the far end
 
-    function void credit_add(int link, int bytes);
+    function void credit_add(int link);
       if (credit_count[link] >= OUTSTANDING) begin
         fail($sformatf("link %0d has more than %0d frames outstanding", link, OUTSTANDING));
         return;
       end
-      credit_bytes[link][(credit_head[link] + credit_count[link]) % OUTSTANDING] = bytes;
       credit_count[link]++;
-      credit_total[link] += bytes;
     endfunction
 
     function void credit_free(int link);
@@ -699,15 +734,17 @@ module tpg_tb;
         fail($sformatf("R_RDY received on link %0d with no frame outstanding", link));
         return;
       end
-      credit_total[link] -= credit_bytes[link][credit_head[link]];
-      credit_head[link] = (credit_head[link] + 1) % OUTSTANDING;
       credit_count[link]--;
     endfunction
 
+    // Beats sent less the last freed count received, a signed 16-bit difference
+    function int outstanding_beats(int link);
+      return int'($signed(16'(sent_beats[link]) - freed_seen[link]));
+    endfunction
+
     function void link_reset_model(int link);
-      credit_head[link] = 0;
       credit_count[link] = 0;
-      credit_total[link] = 0;
+      freed_seen[link] = '0;
       rx_rrdy_up[link] = 0;
       rx_count[link] = 0;
       rx_owed[link] = 0;
@@ -850,12 +887,13 @@ module tpg_tb;
       tally_truncated[link]++;
     endfunction
 
-    function void marker_received(int link, logic [31:0] first, logic [31:0] second, longint take);
+    // The latency is taken at the marker's last word
+    function void marker_received(int link, logic [31:0] first, logic [31:0] second, logic [31:0] third, longint take);
       logic [23:0] value;
       int found;
       bit member;
-      if (!marker_good(first, second)) return;
-      value = marker_value(first, second) - FAR_PHASE;
+      if (!marker_good(first, second, third)) return;
+      value = marker_value(first, second, third) - FAR_PHASE;
       found = -1;
       for (int i = 0; i < MARKER_RECORDS; i++)
         if (record_value[link][i] == value && record_cycle[link][i] >= 0) found = i;
@@ -917,6 +955,35 @@ module tpg_tb;
     endfunction
 
     // Every word that leaves the channel, taken by the receiver or lost on the way
+    function void rx_set_end(int link, longint take);
+      logic [31:0] first;
+      logic [31:0] second;
+      logic [31:0] third;
+      bit good;
+      first = rx_set_word[link][0];
+      second = rx_set_word[link][1];
+      third = rx_set_word[link][2];
+      rx_state[link] = S_BETWEEN;
+      rx_gap[link] += rx_set_count[link];
+      case (rx_set_kind[link])
+        W_TIME1: begin
+          rx_gap[link] -= 2;
+          rx_time_ok[link] = rx_set_delivered[link] && time_good(first, second);
+          rx_state[link] = S_AFTER_TIME;
+        end
+        W_MARKER1:
+          if (rx_set_delivered[link] && marker_good(first, second, third)) begin
+            rx_markers[link]++;
+            marker_received(link, first, second, third, take);
+          end
+        W_SENT1: ;
+        default: begin
+          good = rx_set_delivered[link] && set_word_good(first, CODE_FREED1) && set_word_good(second, CODE_FREED2);
+          if (good) freed_seen[link] = pair_value(first, second);
+        end
+      endcase
+    endfunction
+
     function void parse_received(int link, logic [31:0] data, logic [3:0] ctrl, bit delivered, longint take);
       word_kind_e kind;
       kind = classify(data, ctrl, 1'b1);
@@ -965,25 +1032,30 @@ module tpg_tb;
         track_sequence(link, kind, data, take);
       end
 
+      // a set of our own counts only when its words came one after another, all of them good
+      if (rx_state[link] == S_IN_SET) begin
+        if (kind == word_kind_e'(rx_set_kind[link] + rx_set_count[link])) begin
+          rx_set_word[link][rx_set_count[link]] = data;
+          rx_set_delivered[link] = rx_set_delivered[link] && delivered;
+          rx_set_count[link]++;
+          if (rx_set_count[link] == set_length(rx_set_kind[link])) rx_set_end(link, take);
+          return;
+        end
+        rx_state[link] = S_BETWEEN;
+      end
+      if (rx_state[link] == S_AFTER_TIME && kind != W_SOF) rx_state[link] = S_BETWEEN;
+
       case (rx_state[link])
-        S_BETWEEN: begin
-          if (kind == W_TIME) rx_state[link] = S_AFTER_TIME;
-          else if (kind == W_MARKER1) begin
-            rx_state[link] = S_AFTER_MARKER;
-            rx_marker_word[link] = data;
-            rx_marker_delivered[link] = delivered;
-          end else if (delivered) rx_gap[link]++;
-        end
-        S_AFTER_MARKER: begin
-          if (kind == W_MARKER2 && delivered && rx_marker_delivered[link]) begin
-            rx_markers[link]++;
-            marker_received(link, rx_marker_word[link], data, take);
-          end
-          rx_state[link] = S_BETWEEN;
-          rx_gap[link] += 2;
-        end
-        S_AFTER_TIME: begin
-          if (kind == W_SOF) begin
+        S_BETWEEN, S_AFTER_TIME: begin
+          if (kind == W_TIME1 || kind == W_MARKER1 || kind == W_SENT1 || kind == W_FREED1) begin
+            rx_state[link] = S_IN_SET;
+            rx_set_kind[link] = kind;
+            rx_set_count[link] = 1;
+            rx_set_word[link][0] = data;
+            rx_set_delivered[link] = delivered;
+          end else if (kind == W_SOF) begin
+            // a SOF without a good TIME pair right before it is still a frame
+            rx_frame_time_ok[link] = rx_state[link] == S_AFTER_TIME && rx_time_ok[link];
             rx_state[link] = S_IN_FRAME;
             rx_sof_delivered[link] = delivered;
             rx_lost[link] = !delivered;
@@ -997,7 +1069,7 @@ module tpg_tb;
               rx_received[link]++;
               rx_last_sof[link] = take;
             end
-          end else rx_state[link] = S_BETWEEN;
+          end else if (delivered) rx_gap[link]++;
         end
         default: begin
           if (kind == W_DATA) begin
@@ -1005,8 +1077,20 @@ module tpg_tb;
               rx_tag[link] = int'(data[23:0]);
               frames[rx_tag[link]].sof_received = rx_sof_cycle[link];
               frames[rx_tag[link]].sof_delivered = rx_sof_delivered[link];
+              if (rx_sof_delivered[link] && !rx_frame_time_ok[link]) frames[rx_tag[link]].time_bad = 1'b1;
             end
             if (!delivered) rx_lost[link] = 1'b1;
+            if (delivered && rx_tag[link] > 0 && !rx_lost[link]) frames[rx_tag[link]].rx_words = rx_index[link] + 1;
+
+            // The model's case: the delay line holds a frame's words back by one word time
+            // after 220 of its beats, which a PCS never does
+            if (delivered && move_inside[link] && rx_index[link] == 439 && rx_tag[link] > 0 && frames[rx_tag[link]].words >= 500) begin
+              move_inside[link] = 1'b0;
+              channel_latency[link] += word_cycles();
+              latency_seen[link] = channel_latency[link];
+              frames[rx_tag[link]].held_inside = 1'b1;
+              note($sformatf("channel holds frame %0d on link %0d back by one word time after 220 beats", rx_tag[link], link));
+            end
             if (delivered && rx_index[link] == TRUNCATE_WORD - 1 && rx_tag[link] > 0) mark_truncated(rx_tag[link], link);
             if (delivered && cut_armed[link] && rx_index[link] == cut_at_word[link] && rx_tag[link] > 0 &&
                 frames[rx_tag[link]].words > cut_at_word[link] + 16) begin
@@ -1033,6 +1117,15 @@ module tpg_tb;
             end
             rx_state[link] = S_BETWEEN;
             rx_gap[link] = 0;
+
+            // an ordered set that cuts a frame short may begin a set of our own
+            if (kind == W_TIME1 || kind == W_MARKER1 || kind == W_SENT1 || kind == W_FREED1) begin
+              rx_state[link] = S_IN_SET;
+              rx_set_kind[link] = kind;
+              rx_set_count[link] = 1;
+              rx_set_word[link][0] = data;
+              rx_set_delivered[link] = delivered;
+            end
           end
         end
       endcase
@@ -1049,7 +1142,8 @@ module tpg_tb;
             int words;
             value = 24'(random_word());
             words = random_range(6, 40);
-            noise_words[link].push_back(time_word(value[15:0]));
+            noise_words[link].push_back(time_first(value[15:0]));
+            noise_words[link].push_back(time_second(value[15:0]));
             noise_words[link].push_back(sof_word(random_range(0, 7)));
             for (int i = 0; i < words; i++) noise_words[link].push_back(random_word());
             noise_words[link].push_back(eof_word(random_range(0, 7)));
@@ -1058,6 +1152,7 @@ module tpg_tb;
             value = 24'(random_word());
             noise_words[link].push_back(marker_first(value, random_word() % 2 == 0));
             noise_words[link].push_back(marker_second(value));
+            noise_words[link].push_back(marker_third(value));
           end
           2: begin
             logic [31:0] repeated;
@@ -1070,6 +1165,11 @@ module tpg_tb;
             for (int i = 0; i < 4; i++) noise_words[link].push_back(repeated);
           end
           3: noise_words[link].push_back(random_word() % 2 == 0 ? bb_scs_word(random_range(0, 255)) : bb_scr_word(random_range(0, 255)));
+          5: begin
+            value = 24'(random_word());
+            noise_words[link].push_back(random_word() % 2 == 0 ? freed_first(value[15:0]) : sent_first(value[15:0]));
+            noise_words[link].push_back(random_word() % 2 == 0 ? freed_second(value[15:0]) : sent_second(value[15:0]));
+          end
           4: noise_words[link].push_back(OS_R_RDY);
           default: noise_words[link].push_back(OS_IDLE);
         endcase
@@ -1099,6 +1199,12 @@ module tpg_tb;
       end
 
       if (cut_active[link] && take >= cut_end[link]) cut_active[link] = 1'b0;
+
+      // A frame open when its line falls silent is truncated after 16 cycles, which can be
+      // before its rest has passed the channel
+      if (cut_active[link] && !cut_replace[link] && take - cut_start[link] >= 16 && rx_state[link] == S_IN_FRAME &&
+          rx_sof_delivered[link] && rx_tag[link] > 0)
+        mark_truncated(rx_tag[link], link);
       if (cut_active[link]) begin
         if (channel_due(link, take)) begin
           channel_pop(link, data, ctrl);
@@ -1290,7 +1396,8 @@ module tpg_tb;
       int claimed;
       claimed = 0;
       for (int other = 0; other < LINKS; other++)
-        if (other != link && (tx_state[other] == S_AFTER_TIME || tx_state[other] == S_IN_FRAME && tx_index[other] == 0)) claimed++;
+        if (other != link && (tx_state[other] == S_AFTER_TIME || tx_state[other] == S_IN_SET && tx_set_kind[other] == W_TIME1 ||
+                              tx_state[other] == S_IN_FRAME && tx_index[other] == 0)) claimed++;
       for (int i = sof_next; i < dispatch_order.size(); i++)
         if (!frames[dispatch_order[i]].transmitted && !frames[dispatch_order[i]].skipped) begin
           if (claimed == 0) return dispatch_order[i];
@@ -1313,22 +1420,179 @@ module tpg_tb;
         W_LR: begin
           if (kind == W_LRR) lrr_sent[link] = 1'b1;
           else if (lrr_sent[link]) fail($sformatf("link %0d recognized LR, sent LRR and then %s", link, kind_name(kind)));
-          else if (kind == W_TIME) fail($sformatf("link %0d recognized LR and starts a frame", link));
+          else if (kind == W_TIME1) fail($sformatf("link %0d recognized LR and starts a frame", link));
         end
         default: if (is_primitive) fail($sformatf("link %0d receives LRR or other words and sends %s", link, kind_name(kind)));
       endcase
+    endfunction
+
+    // sets of our own on the transmit side
+
+    function int set_length(int kind);
+      return kind == W_MARKER1 ? 3 : 2;
+    endfunction
+
+    function void tx_set_begin(int link, word_kind_e kind, logic [31:0] data);
+      tx_state[link] = S_IN_SET;
+      tx_set_kind[link] = kind;
+      tx_set_count[link] = 1;
+      tx_set_word[link][0] = data;
+    endfunction
+
+    function void tx_set_end(int link);
+      logic [31:0] first;
+      logic [31:0] second;
+      logic [31:0] third;
+      logic [15:0] value;
+      first = tx_set_word[link][0];
+      second = tx_set_word[link][1];
+      third = tx_set_word[link][2];
+      value = pair_value(first, second);
+      tx_state[link] = S_BETWEEN;
+      case (tx_set_kind[link])
+        W_TIME1: begin
+          if (!time_good(first, second))
+            fail($sformatf("link %0d sends TIME %08h %08h with a wrong check", link, first, second));
+          if (!time_constant_valid) begin
+            time_constant = value - tx_time_cycle[link][15:0];
+            time_constant_valid = 1'b1;
+            if (marker_constant_valid && marker_constant[15:0] != time_constant)
+              fail($sformatf("TIME words and markers disagree on the local time (%04h against %06h)", time_constant, marker_constant));
+          end else if (value != tx_time_cycle[link][15:0] + time_constant)
+            fail($sformatf("link %0d sends TIME %04h, the local time when its first word is taken is %04h", link, value,
+                           tx_time_cycle[link][15:0] + time_constant));
+          tx_time[link] = value;
+          tx_state[link] = S_AFTER_TIME;
+        end
+
+        W_MARKER1: begin
+          if (!marker_good(first, second, third)) begin
+            fail($sformatf("link %0d sends a broken marker %08h %08h %08h", link, first, second, third));
+          end else begin
+            logic [23:0] marker;
+            logic [23:0] constant;
+            bit late;
+            marker = marker_value(first, second, third);
+            constant = marker - tx_marker_cycle[link][23:0];
+            if (!marker_constant_valid) begin
+              marker_constant = constant;
+              marker_constant_valid = 1'b1;
+              if (time_constant_valid && constant[15:0] != time_constant)
+                fail($sformatf("markers and TIME words disagree on the local time (%06h against %04h)", constant, time_constant));
+            end else if (constant != marker_constant)
+              fail($sformatf("link %0d sends a marker of time %06h, the local time when its first word is taken is %06h", link,
+                             marker, tx_marker_cycle[link][23:0] + marker_constant));
+
+            // A marker held up by a stalled or slowed PCS or by the link going down leaves late, and the one
+            // after it keeps to the rounds again, so neither spacing is judged. A marker that
+            // leaves as the link comes up may also have waited while it was down.
+            late = tx_last_marker[link] > enable_changed &&
+                   tx_last_marker[link] < max2(max2(tx_down_cycle[link], stall_end[link]), slow_end[link]);
+            if (tx_last_marker[link] >= 0 && tx_last_marker[link] > enable_changed && !late && !tx_marker_late[link] &&
+                (tx_marker_cycle[link] - tx_last_marker[link] > marker_period + 1300 ||
+                 tx_marker_cycle[link] - tx_last_marker[link] < marker_period - 1300))
+              fail($sformatf("link %0d sends markers %0d cycles apart, MARKER_PERIOD is %0d", link,
+                             tx_marker_cycle[link] - tx_last_marker[link], marker_period));
+            tx_marker_late[link] = late && tx_marker_cycle[link] - tx_last_marker[link] > marker_period + 1300 ||
+                                   tx_marker_cycle[link] - tx_down_cycle[link] < 40;
+            tx_last_marker[link] = tx_marker_cycle[link];
+            tx_markers[link]++;
+            record_value[link][record_next[link]] = marker;
+            record_cycle[link][record_next[link]] = tx_marker_cycle[link];
+            record_round[link][record_next[link]] = tx_round[link];
+            record_next[link] = (record_next[link] + 1) % MARKER_RECORDS;
+          end
+        end
+
+        // SENT carries the beats of every frame finished since the link came up. After an
+        // underrun the count may still leave out that frame until its rest has been skipped.
+        W_SENT1: begin
+          if (!set_word_good(first, CODE_SENT1) || !set_word_good(second, CODE_SENT2))
+            fail($sformatf("link %0d sends SENT %08h %08h with a wrong check", link, first, second));
+          else if (value != 16'(sent_beats[link]) && !(underrun_beats[link] > 0 && value == 16'(sent_beats[link] - underrun_beats[link])))
+            fail($sformatf("link %0d sends SENT %0d after %0d beats of finished frames since the link came up", link, value,
+                           sent_beats[link] & 16'hFFFF));
+          if (value == 16'(sent_beats[link])) underrun_beats[link] = 0;
+          sent_owed[link] = 1'b0;
+        end
+
+        // FREED never goes back, and never shows more beats than were sent, less those that
+        // a lengthened frame wrote beyond its own
+        W_FREED1: begin
+          if (!set_word_good(first, CODE_FREED1) || !set_word_good(second, CODE_FREED2))
+            fail($sformatf("link %0d sends FREED %08h %08h with a wrong check", link, first, second));
+          else begin
+            if ($signed(value - freed_last_sent[link]) < 0)
+              fail($sformatf("link %0d sends FREED %0d after FREED %0d", link, value, freed_last_sent[link]));
+            if (int'($signed(value - 16'(sent_beats[link]))) > freed_allowance[link])
+              fail($sformatf("link %0d sends FREED %0d with %0d beats of frames sent on it since it came up", link, value,
+                             sent_beats[link] & 16'hFFFF));
+            freed_last_sent[link] = value;
+          end
+        end
+        default: ;
+      endcase
+    endfunction
+
+    // A single-byte error in the next set of the chosen kind: word hit_word, byte hit_byte
+    // (3 the K28.5, 2 the code, 1 the payload, 0 the check). A code becomes that of another
+    // set's word at the same place, so the word itself looks good, and a payload grows by one,
+    // so a count taken in error would run ahead.
+    function logic [31:0] spoil_set_word(int link, logic [31:0] data);
+      logic [31:0] word;
+      logic [7:0] code;
+      word = data;
+      case (hit_byte[link])
+        3: word[31:24] = 8'h3C;
+        2: begin
+          case (data[23:16])
+            CODE_TIME1:   code = CODE_FREED1;
+            CODE_TIME2:   code = CODE_FREED2;
+            CODE_SENT1:   code = CODE_FREED1;
+            CODE_SENT2:   code = CODE_FREED2;
+            CODE_FREED1:  code = CODE_SENT1;
+            CODE_FREED2:  code = CODE_SENT2;
+            CODE_MARKER2: code = CODE_TIME2;
+            CODE_MARKER3: code = CODE_MARKER2;
+            default:      code = data[23:16] ^ 8'h01;
+          endcase
+          word[23:16] = code;
+        end
+        1: word[15:8] = data[15:8] + 8'h01;
+        default: word[7:0] = data[7:0] ^ (data[23:17] == 7'b1101_000 ? 8'h80 : 8'h01);
+      endcase
+      note($sformatf("channel hits byte %0d of word %0d of a %s on link %0d: %08h for %08h", hit_byte[link], hit_word[link] + 1,
+                     kind_name(word_kind_e'(hit_kind[link])), link, word, data));
+      hit_kind[link] = -1;
+      hits_done[link]++;
+      return word;
     endfunction
 
     function void transmit_word(int link, logic [31:0] data, logic [3:0] ctrl);
       word_kind_e kind;
       logic [31:0] out_data;
       logic [3:0] out_ctrl;
+      logic [31:0] phased;
       int tag;
+      int set_kind;
+      int position;
+      int crc_held;
+      crc_held = 0;
       kind = classify(data, ctrl, 1'b0);
       out_data = data;
       out_ctrl = ctrl;
+
+      // place of this word in a set of our own
+      set_kind = -1;
+      position = 0;
+      if (tx_state[link] == S_IN_SET && kind == word_kind_e'(tx_set_kind[link] + tx_set_count[link])) begin
+        set_kind = tx_set_kind[link];
+        position = tx_set_count[link];
+      end else if (tx_state[link] == S_BETWEEN && (kind == W_TIME1 || kind == W_MARKER1 || kind == W_SENT1 || kind == W_FREED1))
+        set_kind = kind;
       // A disabled link sends OLS for good, which is no traffic to wait for
-      if (kind != W_IDLE && kind != W_MARKER1 && kind != W_MARKER2 && !(kind == W_OLS && !link_enabled[link])) activity_cycle = cycle;
+      if (kind != W_IDLE && kind != W_MARKER1 && kind != W_MARKER2 && kind != W_MARKER3 && kind != W_SENT1 && kind != W_SENT2 &&
+          kind != W_FREED1 && kind != W_FREED2 && !(kind == W_OLS && !link_enabled[link])) activity_cycle = cycle;
 
       // link states
       if (!link_enabled[link] && cycle > enable_changed + 100 && kind != W_OLS)
@@ -1354,24 +1618,34 @@ module tpg_tb;
         scs_owed[link] = 1'b0;
         scr_owed[link] = 1'b0;
         scr_allowed[link] = 1'b0;
+        sent_owed[link] = 1'b0;
+        sent_beats[link] = 0;
+        underrun_beats[link] = 0;
+        freed_last_sent[link] = '0;
+        freed_allowance[link] = 0;
       end
 
-      // a held marker goes out again in place of two idles
-      if (held_marker[link] == 2) begin
-        if (kind == W_IDLE) out_data = held_second[link];
-        note($sformatf("channel lets the held marker through on link %0d%s", link, kind == W_IDLE ? "" : ", broken"));
-        held_marker[link] = 0;
-        held_capture[link] = 1'b0;
-      end else if (held_marker[link] == 1 && cycle >= held_release[link] && kind == W_IDLE && tx_state[link] == S_BETWEEN) begin
-        out_data = held_first[link];
-        held_marker[link] = 2;
+      // held words go out again in place of idles, one after another
+      if (held_words[link].size() > 0 && held_capture[link] == 0 && cycle >= held_release[link] && tx_state[link] == S_BETWEEN) begin
+        if (kind == W_IDLE) begin
+          out_data = held_words[link].pop_front();
+          held_replaying[link] = 1'b1;
+        end else if (held_replaying[link]) begin
+          note($sformatf("channel lets the held marker through on link %0d, broken", link));
+          held_words[link].delete();
+          held_replaying[link] = 1'b0;
+        end
+        if (held_words[link].size() == 0 && held_replaying[link]) begin
+          note($sformatf("channel lets the held marker through on link %0d", link));
+          held_replaying[link] = 1'b0;
+        end
       end
 
       case (tx_state[link])
         S_BETWEEN: begin
           case (kind)
-            // A due BB_SCs or BB_SCr takes the place of an IDLE. Two IDLEs are allowed for the
-            // framer's own pipeline before it must appear.
+            // A due BB_SCs, BB_SCr or SENT takes the place of an IDLE. Two IDLEs are allowed for
+            // the framer's own pipeline before it must appear.
             W_IDLE: begin
               tx_gap[link]++;
               // Forged counts are five ahead. With BB_SC_N at 0 they carry a good check, else a bad one.
@@ -1391,6 +1665,7 @@ module tpg_tb;
               end
               if (scs_owed[link]) scs_idles[link]++;
               if (scr_owed[link]) scr_idles[link]++;
+              if (sent_owed[link]) sent_idles[link]++;
               if (scs_owed[link] && scs_idles[link] > 2) begin
                 fail($sformatf("link %0d sends IDLE with the BB_SCs of its last frame still owed", link));
                 scs_owed[link] = 1'b0;
@@ -1398,6 +1673,10 @@ module tpg_tb;
               if (scr_owed[link] && scr_idles[link] > 2) begin
                 fail($sformatf("link %0d sends IDLE with a BB_SCr owed after R_RDY %0d", link, tx_rrdy_up[link]));
                 scr_owed[link] = 1'b0;
+              end
+              if (sent_owed[link] && sent_idles[link] > 2) begin
+                fail($sformatf("link %0d sends IDLE with the SENT of its last frame still owed", link));
+                sent_owed[link] = 1'b0;
               end
             end
             W_R_RDY: begin
@@ -1456,9 +1735,9 @@ module tpg_tb;
               scr_allowed[link] = 1'b0;
             end
             W_MARKER1: begin
-              tx_state[link] = S_AFTER_MARKER;
+              tx_gap[link]++;
+              tx_set_begin(link, kind, data);
               gap_marker[link] = 1'b1;
-              tx_marker_word[link] = data;
               tx_marker_cycle[link] = cycle;
               if (data[16] && !member_sent[link] && !joinable(link))
                 fail($sformatf("link %0d reports itself a member without two consecutive marker rounds that agree (latencies %0d and %0d, rounds %0d and %0d)",
@@ -1477,18 +1756,22 @@ module tpg_tb;
                 note($sformatf("channel drops link %0d's first join report", link));
               end
               if (fault_delay_marker[link] > 0) begin
-                held_first[link] = data;
+                held_words[link].delete();
+                held_words[link].push_back(data);
                 held_release[link] = cycle + fault_delay_marker[link];
-                held_marker[link] = 1;
-                held_capture[link] = 1'b1;
+                held_capture[link] = 2;
                 fault_delay_marker[link] = 0;
                 out_data = OS_IDLE;
                 note($sformatf("channel holds back a marker on link %0d", link));
               end
             end
+            W_SENT1, W_FREED1: begin
+              tx_gap[link]++;
+              tx_set_begin(link, kind, data);
+            end
 
-            // The transmit time is the local time at which the TIME word is taken
-            W_TIME: begin
+            // The transmit time is the local time at which the first TIME word is taken
+            W_TIME1: begin
               if (tx_had_frame[link] && tx_gap[link] < 6)
                 fail($sformatf("link %0d sends TIME %0d words after the last EOF", link, tx_gap[link]));
 
@@ -1498,27 +1781,19 @@ module tpg_tb;
                 late_times++;
               else if (gap_check && tx_had_frame[link] && (source_valid || source_queue.size() > 0) &&
                   tx_gap[link] > GAP_WORDS + (gap_marker[link] ? MARKER_WORDS : 0))
-                fail($sformatf("link %0d sends TIME %0d words after its EOF while frames wait on sw_in, where a full link sends it after %0d (its last R_RDY came %0d cycles before, %0d bytes outstanding at the far end)",
+                fail($sformatf("link %0d sends TIME %0d words after its EOF while frames wait on sw_in, where a full link sends it after %0d (its last R_RDY came %0d cycles before, %0d beats outstanding at the far end)",
                                link, tx_gap[link], GAP_WORDS + (gap_marker[link] ? MARKER_WORDS : 0),
-                               cycle - rrdy_received[link], credit_total[link]));
-              if (!time_good(data))
-                fail($sformatf("link %0d sends TIME %08h with a wrong check", link, data));
+                               cycle - rrdy_received[link], outstanding_beats(link)));
               if (scs_owed[link])
                 fail($sformatf("link %0d starts a frame without the BB_SCs of its last frame", link));
+              if (sent_owed[link])
+                fail($sformatf("link %0d starts a frame without the SENT of its last frame", link));
               scs_owed[link] = 1'b0;
-              if (credit_count[link] >= BB_CREDIT || credit_total[link] + MAX_BYTES > RX_BUFFER_BYTES)
-                fail($sformatf("link %0d starts a frame with %0d frames and %0d bytes outstanding at the far end",
-                               link, credit_count[link], credit_total[link]));
-              if (!time_constant_valid) begin
-                time_constant = data[15:0] - cycle[15:0];
-                time_constant_valid = 1'b1;
-                if (marker_constant_valid && marker_constant[15:0] != time_constant)
-                  fail($sformatf("TIME words and markers disagree on the local time (%04h against %06h)", time_constant, marker_constant));
-              end else if (data[15:0] != cycle[15:0] + time_constant)
-                fail($sformatf("link %0d sends TIME %04h, the local time when it is taken is %04h", link, data[15:0],
-                               cycle[15:0] + time_constant));
-              tx_state[link] = S_AFTER_TIME;
-              tx_time[link] = data[15:0];
+              sent_owed[link] = 1'b0;
+              if (credit_count[link] >= BB_CREDIT || outstanding_beats(link) > BEAT_LIMIT)
+                fail($sformatf("link %0d starts a frame with %0d frames and %0d beats outstanding at the far end (%0d beats sent, last FREED %0d)",
+                               link, credit_count[link], outstanding_beats(link), sent_beats[link], freed_seen[link]));
+              tx_set_begin(link, kind, data);
               tx_time_cycle[link] = cycle;
               last_time_cycle = cycle;
               if (fault_bad_sof[link] > 0) begin
@@ -1546,62 +1821,37 @@ module tpg_tb;
           endcase
         end
 
-        S_AFTER_MARKER: begin
-          tx_state[link] = S_BETWEEN;
-          tx_gap[link] += 2;
-          if (kind != W_MARKER2 || !marker_good(tx_marker_word[link], data)) begin
-            fail($sformatf("link %0d sends a broken marker %08h %08h", link, tx_marker_word[link], data));
+        // the later words of a set of our own, which must follow at once
+        S_IN_SET: begin
+          if (kind != word_kind_e'(tx_set_kind[link] + tx_set_count[link])) begin
+            fail($sformatf("link %0d sends %s (%08h) as word %0d of a set that began with its %s", link, kind_name(kind), data,
+                           tx_set_count[link] + 1, kind_name(word_kind_e'(tx_set_kind[link]))));
+            tx_state[link] = S_BETWEEN;
           end else begin
-            logic [23:0] value;
-            logic [23:0] constant;
-            bit late;
-            value = marker_value(tx_marker_word[link], data);
-            constant = value - tx_marker_cycle[link][23:0];
-            if (!marker_constant_valid) begin
-              marker_constant = constant;
-              marker_constant_valid = 1'b1;
-              if (time_constant_valid && constant[15:0] != time_constant)
-                fail($sformatf("markers and TIME words disagree on the local time (%06h against %04h)", constant, time_constant));
-            end else if (constant != marker_constant)
-              fail($sformatf("link %0d sends a marker of time %06h, the local time when its first word is taken is %06h", link,
-                             value, tx_marker_cycle[link][23:0] + marker_constant));
-
-            // A marker held up by a stalled or slowed PCS or by the link going down leaves late, and the one
-            // after it keeps to the rounds again, so neither spacing is judged. A marker that
-            // leaves as the link comes up may also have waited while it was down.
-            late = tx_last_marker[link] > enable_changed &&
-                   tx_last_marker[link] < max2(max2(tx_down_cycle[link], stall_end[link]), slow_end[link]);
-            if (tx_last_marker[link] >= 0 && tx_last_marker[link] > enable_changed && !late && !tx_marker_late[link] &&
-                (tx_marker_cycle[link] - tx_last_marker[link] > marker_period + 1300 ||
-                 tx_marker_cycle[link] - tx_last_marker[link] < marker_period - 1300))
-              fail($sformatf("link %0d sends markers %0d cycles apart, MARKER_PERIOD is %0d", link,
-                             tx_marker_cycle[link] - tx_last_marker[link], marker_period));
-            tx_marker_late[link] = late && tx_marker_cycle[link] - tx_last_marker[link] > marker_period + 1300 ||
-                                   tx_marker_cycle[link] - tx_down_cycle[link] < 40;
-            tx_last_marker[link] = tx_marker_cycle[link];
-            tx_markers[link]++;
-            record_value[link][record_next[link]] = value;
-            record_cycle[link][record_next[link]] = tx_marker_cycle[link];
-            record_round[link][record_next[link]] = tx_round[link];
-            record_next[link] = (record_next[link] + 1) % MARKER_RECORDS;
-          end
-          if (held_capture[link]) begin
-            held_capture[link] = 1'b0;
-            held_second[link] = data;
-            out_data = OS_IDLE;
-          end else if (kind == W_MARKER2 && fault_bad_marker[link] > 0) begin
-            fault_bad_marker[link]--;
-
-            // The first of two bad markers in a row has an IDLE between its words
-            if (fault_bad_marker[link] == 1) begin
-              held_second[link] = data;
-              held_marker[link] = 2;
+            tx_set_word[link][tx_set_count[link]] = data;
+            tx_set_count[link]++;
+            if (tx_set_kind[link] != W_TIME1) tx_gap[link]++;
+            if (held_capture[link] > 0) begin
+              held_words[link].push_back(data);
+              held_capture[link]--;
               out_data = OS_IDLE;
-              note($sformatf("channel puts an IDLE inside a marker on link %0d", link));
-            end else begin
-              out_data = data ^ 32'h1;
-              note($sformatf("channel corrupts a marker on link %0d", link));
+            end else if (kind == W_MARKER2 && fault_bad_marker[link] > 0) begin
+              fault_bad_marker[link]--;
+
+              // The first of two bad markers in a row has IDLEs between its words
+              if (fault_bad_marker[link] == 1) begin
+                held_words[link].delete();
+                held_words[link].push_back(data);
+                held_release[link] = cycle;
+                held_capture[link] = 1;
+                out_data = OS_IDLE;
+                note($sformatf("channel puts IDLEs inside a marker on link %0d", link));
+              end else begin
+                out_data = data ^ 32'h1;
+                note($sformatf("channel corrupts a marker on link %0d", link));
+              end
             end
+            if (tx_set_count[link] == set_length(tx_set_kind[link])) tx_set_end(link);
           end
         end
 
@@ -1658,6 +1908,12 @@ module tpg_tb;
             end
             if (tag > 0 && frames[tag].damaged && frames[tag].flip_index == tx_index[link])
               out_data = data ^ frames[tag].flip_mask;
+            if (tag > 0 && hold_crc[link] > 0 && tx_index[link] == frames[tag].words) begin
+              crc_held = hold_crc[link];
+              frames[tag].held_inside = 1'b1;
+              hold_crc[link] = 0;
+              note($sformatf("channel holds the CRC word of frame %0d on link %0d for %0d cycles", tag, link, crc_held));
+            end
             if (violation_at[link] == tx_index[link]) begin
               out_ctrl = 4'b0100;
               violation_at[link] = -1;
@@ -1675,7 +1931,9 @@ module tpg_tb;
             if (tag > 0 && tx_underrun[link]) begin
               if (eof_code(data, 1'b0) != EOFA)
                 fail($sformatf("link %0d frame %0d runs out of beats and ends in EOF code %0d, not EOFa", link, tag, eof_code(data, 1'b0)));
-              credit_add(link, buffer_bytes(tx_index[link] - 1));
+              credit_add(link);
+              sent_beats[link] += frame_beats(frames[tag].words);
+              underrun_beats[link] = frame_beats(frames[tag].words);
             end else if (tag > 0) begin
               if (tx_index[link] != frames[tag].words + 1 && !tx_frame_failed[link])
                 fail($sformatf("link %0d frame %0d carries %0d words with its CRC, sent with %0d", link, tag, tx_index[link],
@@ -1683,18 +1941,25 @@ module tpg_tb;
               if (eof_code(data, 1'b0) != frames[tag].eof)
                 fail($sformatf("link %0d frame %0d ends in EOF code %0d, sent with %0d%s", link, tag, eof_code(data, 1'b0),
                                frames[tag].eof, eof_code(data, 1'b0) == EOFA ? " (underrun?)" : ""));
-              credit_add(link, buffer_bytes(frames[tag].words));
+              credit_add(link);
+              sent_beats[link] += frame_beats(frames[tag].words);
+              if (frames[tag].extra_words > 0) freed_allowance[link] += frame_beats(frames[tag].extra_words) + 1;
               if (fault_drop_eof[link] > 0 && !dropping[link]) begin
                 fault_drop_eof[link]--;
                 out_data = OS_IDLE;
                 note($sformatf("channel drops the EOF of frame %0d on link %0d", tag, link));
               end
-            end else credit_add(link, buffer_bytes(tx_index[link] - 1));
+            end else begin
+              credit_add(link);
+              sent_beats[link] += frame_beats(tx_index[link] - 1);
+            end
             tx_frames[link]++;
             tx_frames_session[link]++;
             sent_total++;
             scs_owed[link] = bb_sc_n > 0;
             scs_idles[link] = 0;
+            sent_owed[link] = !tx_underrun[link];
+            sent_idles[link] = 0;
             tx_had_frame[link] = 1'b1;
             tx_gap[link] = 0;
             gap_marker[link] = 1'b0;
@@ -1725,7 +1990,7 @@ module tpg_tb;
       if (dropping[link]) begin
         out_data = OS_IDLE;
         out_ctrl = CTRL_SET;
-        if (kind == W_EOF || tx_state[link] == S_BETWEEN && kind != W_TIME) begin
+        if (kind == W_EOF || tx_state[link] == S_BETWEEN && kind != W_TIME1 && kind != W_TIME2) begin
           dropping[link] = 1'b0;
           note($sformatf("channel drops frame %0d on link %0d", tag, link));
         end
@@ -1737,47 +2002,78 @@ module tpg_tb;
       end
       if (slow_active[link] && tx_index[link] >= 40) slow_next[link] = cycle + 12;
       if (reverse_lag >= 0) reverse_frames(link, kind, out_data);
-      channel_push(link, far_end_time(link, out_data, out_ctrl), out_ctrl);
+      phased = far_end_time(link, out_data, out_ctrl);
+
+      // faults on the sets of our own, on words that no other fault has touched
+      if (set_kind >= 0 && out_data == data && out_ctrl == ctrl) begin
+        if (hit_kind[link] == set_kind && hit_word[link] == position) phased = spoil_set_word(link, phased);
+        if (set_kind == W_FREED1 && (cycle < freed_drop_until[link] || position == 1 && phased_drop[link])) begin
+          if (position == 0) begin
+            freed_dropped[link]++;
+            note($sformatf("channel drops FREED %0d on link %0d", data[15:8], link));
+          end
+          phased_drop[link] = position == 0;
+          phased = OS_IDLE;
+        end
+        if (set_kind == W_SENT1 && sent_drop[link] > 0) begin
+          if (position == 0) note($sformatf("channel drops SENT on link %0d after %0d beats sent", link, sent_beats[link]));
+          else sent_drop[link]--;
+          phased = OS_IDLE;
+        end
+      end
+      channel_push(link, phased, out_ctrl);
+      if (crc_held > 0) ring_time[link][(ring_head[link] + ring_count[link] - 1) % RING] += crc_held;
+      if (reverse_second[link]) begin
+        channel_push(link, reverse_freed[link][1], CTRL_SET);
+        reverse_second[link] = 1'b0;
+      end
     endfunction
 
-    // The R_RDY is taken off the line and put in place of a later IDLE. It can only go between
-    // our own frames as well, which costs nothing here because a link with one maximum frame in
-    // flight is idle while it waits for that R_RDY.
+    // The far end's frames take the reverse direction of the link, so the R_RDYs and FREED
+    // pairs that stand for the far end's credit are taken off the line while one of its frames
+    // passes, and go out in place of a later IDLE. A held FREED goes out as both its words at
+    // once, the second pushed into the channel right behind the first, and a newer FREED
+    // replaces an older one still held. SENT belongs with our own frames and passes.
     function void reverse_frames(int link, word_kind_e kind, inout logic [31:0] data);
       bit busy;
-      if (kind == W_TIME) reverse_start[link].push_back(cycle + reverse_lag);
+      if (kind == W_TIME1) reverse_start[link].push_back(cycle + reverse_lag);
       if (kind == W_EOF) reverse_end[link].push_back(cycle + reverse_lag);
       while (reverse_end[link].size() > 0 && reverse_end[link][0] < cycle) begin
         void'(reverse_start[link].pop_front());
         void'(reverse_end[link].pop_front());
       end
       busy = reverse_start[link].size() > 0 && reverse_start[link][0] <= cycle;
-      if (kind == W_R_RDY && (busy || reverse_held[link] > 0)) begin
+      if (reverse_capture[link] && kind == W_FREED2) begin
+        reverse_freed[link][1] = data;
+        reverse_freed_held[link] = 1'b1;
+        reverse_capture[link] = 1'b0;
+        data = OS_IDLE;
+      end else if (kind == W_FREED1 && tx_state[link] == S_IN_SET && (busy || reverse_held[link] > 0 || reverse_freed_held[link])) begin
+        reverse_freed[link][0] = data;
+        reverse_freed_held[link] = 1'b0;
+        reverse_capture[link] = 1'b1;
+        data = OS_IDLE;
+      end else if (kind == W_R_RDY && (busy || reverse_held[link] > 0)) begin
         reverse_held[link]++;
         data = OS_IDLE;
-      end else if (kind == W_IDLE && data == OS_IDLE && !busy && reverse_held[link] > 0) begin
+      end else if (kind == W_IDLE && data == OS_IDLE && !busy && tx_state[link] == S_BETWEEN && reverse_held[link] > 0) begin
         reverse_held[link]--;
         data = OS_R_RDY;
+      end else if (kind == W_IDLE && data == OS_IDLE && !busy && tx_state[link] == S_BETWEEN && reverse_freed_held[link]) begin
+        reverse_freed_held[link] = 1'b0;
+        reverse_second[link] = 1'b1;
+        data = reverse_freed[link][0];
       end
     endfunction
 
-    // The far end's time base runs FAR_PHASE ahead of ours, so every TIME and MARKER gets it
-    // added with its check recomputed, and a spoiled check stays spoiled. The phase has a zero
-    // low byte, which lets the first word of a marker change before its second word is seen.
+    // The far end's time base runs FAR_PHASE ahead of ours. Only the first word of a marker
+    // carries bits that the phase changes, and it gets them added with its check recomputed,
+    // so a spoiled check stays spoiled.
     function logic [31:0] far_end_time(int link, logic [31:0] data, logic [3:0] ctrl);
       logic [23:0] value;
-      case (classify(data, ctrl, 1'b0))
-        W_TIME: return time_word(data[15:0] + FAR_PHASE[15:0]) ^ data ^ time_word(data[15:0]);
-        W_MARKER1: begin
-          phase_first[link] = data;
-          return {data[31:16], data[15:0] + FAR_PHASE[23:8]};
-        end
-        W_MARKER2: begin
-          value = marker_value(phase_first[link], data);
-          return marker_second(value + FAR_PHASE) ^ data ^ marker_second(value);
-        end
-        default: return data;
-      endcase
+      if (classify(data, ctrl, 1'b0) != W_MARKER1) return data;
+      value = {data[15:8], 16'h0};
+      return marker_first(value + FAR_PHASE, data[16]) ^ data ^ marker_first(value, data[16]);
     endfunction
 
     // source and sink
@@ -1805,7 +2101,7 @@ module tpg_tb;
       if (cut_active[link] || cycle - cut_end[link] < 3000) return 1'b0;
       if (dispatch_order.size() - sent_total - skipped_total != 0) return 1'b0;
       if (cycle - stall_end[link] < 3000) return 1'b0;
-      return credit_count[link] < BB_CREDIT && credit_total[link] + MAX_BYTES <= RX_BUFFER_BYTES;
+      return credit_count[link] < BB_CREDIT && outstanding_beats(link) <= BEAT_LIMIT;
     endfunction
 
     function void source_step();
@@ -1823,8 +2119,8 @@ module tpg_tb;
       if (eligible >= 0) begin
         ready_low_cycles++;
         if (ready_low_cycles == 64)
-          fail($sformatf("sw_in_ready stays low for 64 cycles before frame %0d while link %0d is eligible (%0d frames and %0d bytes outstanding)",
-                         source_tag, eligible, credit_count[eligible], credit_total[eligible]));
+          fail($sformatf("sw_in_ready stays low for 64 cycles before frame %0d while link %0d is eligible (%0d frames and %0d beats outstanding)",
+                         source_tag, eligible, credit_count[eligible], outstanding_beats(eligible)));
       end else ready_low_cycles = 0;
       if (core_live && source_valid && source_beat > 0 && in_sw_in_ready !== 1'b1) begin
         if (frames[source_tag].stalled_at < 0) frames[source_tag].stalled_at = source_beat;
@@ -1950,7 +2246,8 @@ module tpg_tb;
           fail($sformatf("frame %0d from link %0d starts on sw_out at cycle %0d, bound %0d (SOF in %0d, EOF in %0d, offset %0d, last frame out %0d from link %0d with %0d beats, the one before from link %0d)",
                          tag, frames[tag].link, cycle, bound, frames[tag].sof_received, frames[tag].eof_received, offset, out_last_end,
                          out_link_last, out_last_beats, out_link_before));
-        if (frames[tag].words >= 500 && out_last_end + 2 <= frames[tag].eof_received + offset) begin
+        if (frames[tag].words >= 2 * READY_BEATS - 100 && frames[tag].words < 2 * READY_BEATS &&
+            out_last_end + 2 <= frames[tag].eof_received + offset) begin
           worst_release = max2(worst_release, cycle - frames[tag].eof_received - offset);
           release_samples++;
         end
@@ -2011,6 +2308,11 @@ module tpg_tb;
       if (frames[tag].truncated && in_sw_out_error !== 1'b1)
         fail($sformatf("truncated frame %0d comes out without sw_out_error", tag));
       frames[tag].last_out = cycle;
+      frames[tag].out_beats = out_beat;
+      frames[tag].out_half = in_sw_out_half === 1'b1;
+      if (strict_gaps && frames[tag].idle_inside > 0 && !frames[tag].held_inside && !frames[tag].truncated && last_ready_low < frames[tag].first_out)
+        fail($sformatf("frame %0d from link %0d has %0d idle cycles inside it on sw_out, with its words at line rate", tag, frames[tag].link,
+                       frames[tag].idle_inside));
       resolve(tag, FS_OUTPUT);
       tally_out++;
       link = frames[tag].link;
@@ -2033,6 +2335,8 @@ module tpg_tb;
       if (core_live && $isunknown(in_sw_out_valid)) fail("sw_out_valid is unknown");
       if (core_live && forming && in_sw_out_valid === 1'b1)
         fail("sw_out_valid while the trunk forms, before every enabled link can have its offset");
+      if (core_live && out_in_frame && out_tag > 0 && in_sw_out_valid !== 1'b1 && in_sw_out_ready === 1'b1)
+        frames[out_tag].idle_inside++;
 
       if (core_live && in_sw_out_valid === 1'b1 && in_sw_out_ready === 1'b1) begin
         if (cycle >= trace_from && cycle <= trace_to)
@@ -2140,6 +2444,11 @@ module tpg_tb;
         rrdy_received[link] = -100000;
         tx_frames_up[link] = 0;
         tx_rrdy_up[link] = 0;
+        sent_owed[link] = 1'b0;
+        sent_beats[link] = 0;
+        underrun_beats[link] = 0;
+        freed_last_sent[link] = '0;
+        freed_allowance[link] = 0;
         scs_owed[link] = 1'b0;
         scr_owed[link] = 1'b0;
         scr_allowed[link] = 1'b0;
@@ -2165,8 +2474,9 @@ module tpg_tb;
         rx_run_word[link] = '0;
         lrr_sent[link] = 1'b0;
         eligible_since[link] = -1;
-        held_marker[link] = 0;
-        held_capture[link] = 1'b0;
+        held_words[link].delete();
+        held_capture[link] = 0;
+        held_replaying[link] = 1'b0;
         link_reset_model(link);
         link_reset_seen[link] = 1'b0;
         disable_written[link] = -1;
@@ -2209,6 +2519,22 @@ module tpg_tb;
         fault_flip_crc[link] = 0;
         fault_drop_rrdy[link] = 0;
         reverse_held[link] = 0;
+        reverse_freed_held[link] = 1'b0;
+        reverse_capture[link] = 1'b0;
+        reverse_second[link] = 1'b0;
+        phased_drop[link] = 1'b0;
+        hit_kind[link] = -1;
+        hit_word[link] = 0;
+        hit_byte[link] = 0;
+        hits_done[link] = 0;
+        freed_drop_until[link] = -1;
+        sent_drop[link] = 0;
+        freed_dropped[link] = 0;
+        hold_crc[link] = 0;
+        move_inside[link] = 1'b0;
+        latency_seen[link] = 0;
+        rx_time_ok[link] = 1'b0;
+        rx_frame_time_ok[link] = 1'b0;
         rx_last_sof[link] = -100000;
         rx_valid_back[link] = 0;
         tx_time_cycle[link] = -1;
@@ -2317,8 +2643,16 @@ module tpg_tb;
         end
 
       for (int link = 0; link < LINKS; link++) begin
+        int state_before;
         if (core_live && in_tx_valid[link] === 1'b1 && in_tx_ready[link] === 1'b1) transmit_word(link, in_tx_data[link], in_tx_ctrl[link]);
+        state_before = rx_state[link];
         deliver(link);
+
+        // The delay line moves a link's latency only between frames and sets, as a PCS does
+        if (channel_latency[link] != latency_seen[link] && state_before != S_BETWEEN)
+          fail($sformatf("the channel moves link %0d's latency from %0d to %0d inside a frame or set", link, latency_seen[link],
+                         channel_latency[link]));
+        latency_seen[link] = channel_latency[link];
         if (cycle >= trace_from && cycle <= trace_to)
           $display("trace %0d link %0d tx %b %08h/%b rx %b %08h/%b latency %0d", cycle, link,
                    in_tx_valid[link] === 1'b1 && in_tx_ready[link] === 1'b1, in_tx_data[link], in_tx_ctrl[link],
@@ -2495,6 +2829,7 @@ module tpg_tb;
       channel_latency[1] = latency1;
       channel_latency[2] = latency2;
       channel_latency[3] = latency3;
+      for (int link = 0; link < LINKS; link++) latency_seen[link] = channel_latency[link];
     endtask
 
     function void set_resets(logic core, logic apb);
@@ -2613,6 +2948,14 @@ module tpg_tb;
       return count;
     endfunction
 
+    // Every enabled link has had back in FREED all the beats that it sent, or more where a
+    // lengthened frame wrote beats of its own
+    function bit counts_settled();
+      for (int link = 0; link < LINKS; link++)
+        if (link_enabled[link] && outstanding_beats(link) > 0) return 1'b0;
+      return 1'b1;
+    endfunction
+
     // Waits until every frame is out or accounted for, and the links are quiet
     task drain(int limit);
       longint start;
@@ -2620,7 +2963,7 @@ module tpg_tb;
       while (cycle - start < limit) begin
         wait_cycles(100);
         if (source_queue.size() == 0 && !source_valid && !out_in_frame && required_pending() == 0 &&
-            cycle - activity_cycle > 500 && cycle - rrdy_delivered_cycle > 500) break;
+            cycle - activity_cycle > 500 && cycle - rrdy_delivered_cycle > 500 && counts_settled()) break;
         if (source_queue.size() == 0 && !source_valid && !out_in_frame && required_pending() == 0 &&
             cycle - max2(progress_cycle, rrdy_delivered_cycle) > 3000) break;
       end
@@ -2643,6 +2986,16 @@ module tpg_tb;
     // Compares the counters with the bench's tallies, then clears them
     task check_counters(string when);
       logic [31:0] value;
+      longint start;
+
+      // every beat sent comes back in FREED once the frames are out, at the latest with the
+      // repeat after 1,024 cycles
+      start = cycle;
+      while (!counts_settled() && cycle - start < COUNT_REPEAT + 600) wait_cycles(20);
+      for (int link = 0; link < LINKS; link++)
+        if (link_enabled[link] && outstanding_beats(link) > 0)
+          fail($sformatf("%s: link %0d has sent %0d beats since it came up, and the last FREED received shows %0d", when, link,
+                         sent_beats[link] & 16'hFFFF, freed_seen[link]));
       reg_expect(REG_FRAMES_IN, 32'(tally_in), {when, ": FRAMES_IN"});
       reg_expect(REG_FRAMES_OUT, 32'(tally_out), {when, ": FRAMES_OUT"});
       reg_expect(REG_DISCARDED, 32'(tally_discarded), {when, ": DISCARDED"});
@@ -2869,8 +3222,8 @@ module tpg_tb;
       for (int link = 0; link < LINKS; link++) begin
         real rate;
         count = tx_frames[link] - sent_start[link];
-        rate = link_rate(count, link_frame_words(MIN_WORDS) + 6, window_end - window_start);
-        $display("RATE minimum frames, link %0d: %0d frames in %0d cycles, %0.1f%% of line rate (16 words a frame)",
+        rate = link_rate(count, link_frame_words(MIN_WORDS) + GAP_WORDS, window_end - window_start);
+        $display("RATE minimum frames, link %0d: %0d frames in %0d cycles, %0.1f%% of line rate (17 words a frame)",
                  link, count, window_end - window_start, rate);
         if (rate < 90.0) fail($sformatf("link %0d carries minimum frames at %0.1f%% of line rate", link, rate));
       end
@@ -2888,10 +3241,12 @@ module tpg_tb;
       for (int link = 0; link < LINKS; link++) begin
         real rate;
         count = tx_frames[link] - sent_start[link];
-        rate = link_rate(count, link_frame_words(MAX_WORDS), window_end - window_start);
-        $display("RATE maximum frames, link %0d: %0d frames in %0d cycles, %0.1f%% of line rate (the specification gives 43%% to 68%% with 50 cycles of latency)",
-                 link, count, window_end - window_start, rate);
-        if (rate < 43.0) fail($sformatf("link %0d carries maximum frames at %0.1f%% of line rate, below 43%%", link, rate));
+        rate = link_rate(count, link_frame_words(MAX_WORDS) + GAP_WORDS, window_end - window_start);
+        $display("RATE maximum frames, link %0d: %0d frames in %0d cycles, %0.1f%% of line rate (%0.1f%% expected at %0d cycles of latency)",
+                 link, count, window_end - window_start, rate, one_way_share(channel_latency[link]), channel_latency[link]);
+        if (rate < one_way_share(channel_latency[link]) - 10.0)
+          fail($sformatf("link %0d carries maximum frames at %0.1f%% of line rate, below %0.1f%%", link, rate,
+                         one_way_share(channel_latency[link]) - 10.0));
       end
       drain(100000);
       check_counters("maximum frames");
@@ -3281,7 +3636,14 @@ module tpg_tb;
       source_gap_max = gap_max;
       for (int link = 0; link < LINKS; link++) begin
         held = tx_frames_session[link] - tx_rrdy[link] - dropped_on[link] + lost_found[link];
-        if (held != per_link_frames)
+
+        // Limited by beats, a link stops once its next maximum frame no longer fits. The merge may
+        // read a few beats ahead into its output FIFO while sw_out is held, which frees them.
+        if (per_link_frames < 0) begin
+          if (outstanding_beats(link) <= BEAT_LIMIT)
+            fail($sformatf("%s: link %0d stops with %0d beats outstanding at the far end, which leaves room for a maximum frame",
+                           what, link, outstanding_beats(link)));
+        end else if (held != per_link_frames)
           fail($sformatf("%s: link %0d fills the far end with %0d frames, expected %0d (sent %0d, R_RDYs %0d, taken out %0d, outstanding %0d)",
                          what, link, held, per_link_frames, tx_frames_session[link], tx_rrdy[link], freed[link], credit_count[link]));
       end
@@ -3325,8 +3687,8 @@ module tpg_tb;
       if (fault_bad_sof[1] > 0) fail("no maximum frame went to link 1 for the lost-frame case");
       wait_cycles(1000);
       if (tally_lost[1] != 1) fail($sformatf("the lost maximum frame on link 1 was found %0d times by BB_SCs", tally_lost[1]));
-      if (credit_count[1] != 0 || credit_total[1] != 0)
-        fail($sformatf("link 1 still has %0d frames and %0d bytes outstanding after the lost frame", credit_count[1], credit_total[1]));
+      if (credit_count[1] != 0 || outstanding_beats(1) != 0)
+        fail($sformatf("link 1 still has %0d frames and %0d beats outstanding after the lost frame", credit_count[1], outstanding_beats(1)));
       begin
         int sent_before;
         sent_before = tx_frames[1];
@@ -3352,7 +3714,7 @@ module tpg_tb;
       // byte credit runs out
       sink_hold = 1'b1;
       for (int i = 0; i < 20; i++) source_queue.push_back(random_frame(250, 0, 1'b0));
-      check_credit_stall("byte credit", 2);
+      check_credit_stall("byte credit", -1);
       sink_hold = 1'b0;
       drain(100000);
       check_counters("credit exhaustion");
@@ -3844,10 +4206,11 @@ module tpg_tb;
       configure(4000, 4);
       form_trunk(4'hF, 1'b0);
 
-      // release latency, one frame at a time
+      // Release latency, one frame at a time. Frames of 210 beats or more are read before their
+      // EOF, so the largest frame that waits for its EOF is used.
       source_gap_min = 500;
       source_gap_max = 500;
-      for (int i = 0; i < 8; i++) source_queue.push_back(random_frame(MAX_WORDS, 0, 1'b0));
+      for (int i = 0; i < 8; i++) source_queue.push_back(random_frame(2 * READY_BEATS - 2, 0, 1'b0));
       drain(40000);
       source_gap_min = 0;
       source_gap_max = 0;
@@ -3881,7 +4244,7 @@ module tpg_tb;
       $display("FIGURE idle_end_ns %0.1f", window_end * core_period_ns);
       if (release_samples == 0) fail("no frame met the conditions for the release latency");
       $display("FIGURE merge_latency_cycles %0d", worst_release);
-      note($sformatf("release latency from %0d maximum frames that found the output free", release_samples));
+      note($sformatf("release latency from %0d frames of 209 beats that found the output free", release_samples));
       check_counters("workload");
     endtask
 
@@ -3895,14 +4258,14 @@ module tpg_tb;
     endtask
 
     // Sends frames of one length with the output held, one at a time once the link is near
-    // its limit, while the far end's unreleased bytes after the next frame stay within the
-    // given total. Every frame must be sent, since the credit allows each of them.
+    // its limit, while the beats outstanding at the far end after the next frame stay within
+    // the given total. Every frame must be sent, since the credit allows each of them.
     task fill_far_end(int link, int words, int total);
       int tag;
       int sent;
       int bulk;
       longint start;
-      bulk = (total - credit_total[link]) / buffer_bytes(words) - 4;
+      bulk = (total - outstanding_beats(link)) / frame_beats(words) - 4;
       for (int i = 0; i < bulk; i++) source_queue.push_back(random_frame(words, 0, 1'b0));
       start = cycle;
       while (source_queue.size() > 0 || source_valid || tx_state[link] != S_BETWEEN) begin
@@ -3910,24 +4273,25 @@ module tpg_tb;
         if (cycle - start > 20000) break;
       end
       wait_cycles(300);
-      while (credit_total[link] + buffer_bytes(words) <= total) begin
+      while (outstanding_beats(link) + frame_beats(words) <= total) begin
         sent = tx_frames[link];
         tag = random_frame(words, 0, 1'b0);
         source_queue.push_back(tag);
         start = cycle;
         while (tx_frames[link] == sent && cycle - start < 2000) next_core_edge();
         if (tx_frames[link] == sent) begin
-          fail($sformatf("link %0d holds back a frame of %0d words with %0d bytes outstanding at the far end, which the credit allows",
-                         link, words, credit_total[link]));
+          fail($sformatf("link %0d holds back a frame of %0d words with %0d beats outstanding at the far end, which the credit allows",
+                         link, words, outstanding_beats(link)));
           return;
         end
         wait_cycles(150);
       end
     endtask
 
-    // Far-end space counted in 64-bit beats. A frame of 60 bytes takes 64 bytes there, so a
-    // link holds 31 of them and must keep a maximum frame back. Frames of 56 bytes reach
-    // 1,960 bytes at 35, and a maximum frame then fills the far end's 512 beats exactly.
+    // Far-end space counted in 64-bit beats. A frame of 60 bytes takes 8 beats, so a link
+    // stops with 246 to 253 beats outstanding and must then keep a maximum frame back. Frames
+    // of 56 bytes are sent up to 245 beats, and a maximum frame then fills the far end's 512
+    // beats, less the few that the merge has read ahead while sw_out is held.
     task credit_rounding();
       int big;
       int sent;
@@ -3942,35 +4306,36 @@ module tpg_tb;
 
       // 60-byte frames
       sink_hold = 1'b1;
-      fill_far_end(0, 15, RX_BUFFER_BYTES - MAX_BYTES + 64);
-      if (credit_count[0] != 31 || credit_total[0] != 31 * 64)
-        fail($sformatf("60-byte frames: link 0 has %0d frames and %0d bytes outstanding, expected 31 and 1984", credit_count[0],
-                       credit_total[0]));
+      fill_far_end(0, 15, BEAT_LIMIT + 8);
+      if (outstanding_beats(0) <= BEAT_LIMIT || outstanding_beats(0) > BEAT_LIMIT + 8)
+        fail($sformatf("60-byte frames: link 0 has %0d frames and %0d beats outstanding, expected 246 to 253", credit_count[0],
+                       outstanding_beats(0)));
       sent = tx_frames[0];
       big = random_frame(MAX_WORDS, 0, 1'b0);
       source_queue.push_back(big);
       wait_cycles(2500);
       if (tx_frames[0] != sent || frames[big].transmitted)
-        fail("link 0 sends a maximum frame after 31 frames of 60 bytes, which need 1,984 bytes of the far end's 4,096");
+        fail("link 0 sends a maximum frame after 31 frames of 60 bytes, which hold 248 of the far end's 512 beats");
       else note("a maximum frame waits behind 31 frames of 60 bytes");
       sink_hold = 1'b0;
       drain(40000);
 
-      // 56-byte frames up to 1,960 bytes, then a maximum frame
+      // 56-byte frames up to 245 beats, then a maximum frame
       sink_hold = 1'b1;
-      fill_far_end(0, 14, RX_BUFFER_BYTES - MAX_BYTES);
-      if (credit_total[0] != RX_BUFFER_BYTES - MAX_BYTES)
-        fail($sformatf("56-byte frames: link 0 has %0d bytes outstanding, expected 1960", credit_total[0]));
+      fill_far_end(0, 14, BEAT_LIMIT);
+      if (outstanding_beats(0) < BEAT_LIMIT - 6 || outstanding_beats(0) > BEAT_LIMIT)
+        fail($sformatf("56-byte frames: link 0 has %0d beats outstanding, expected %0d to %0d", outstanding_beats(0), BEAT_LIMIT - 6,
+                       BEAT_LIMIT));
       big = random_frame(MAX_WORDS, 0, 1'b0);
       source_queue.push_back(big);
       start = cycle;
       while (!frames[big].eof_delivered && cycle - start < 4000) next_core_edge();
       wait_cycles(300);
       if (!frames[big].eof_delivered)
-        fail($sformatf("link 0 keeps a maximum frame back with %0d bytes outstanding, which leaves room for it", credit_total[0]));
-      else if (credit_total[0] != RX_BUFFER_BYTES)
-        fail($sformatf("after the maximum frame link 0 has %0d bytes outstanding, expected 4096", credit_total[0]));
-      else note("the far end holds 4,096 bytes, its 512 beats full");
+        fail($sformatf("link 0 keeps a maximum frame back with %0d beats outstanding, which leaves room for it", outstanding_beats(0)));
+      else if (outstanding_beats(0) > RX_BUFFER_BEATS || outstanding_beats(0) < RX_BUFFER_BEATS - 6)
+        fail($sformatf("after the maximum frame link 0 has %0d beats outstanding, expected 506 to 512", outstanding_beats(0)));
+      else note($sformatf("the far end holds %0d of its 512 beats", outstanding_beats(0)));
       sink_hold = 1'b0;
       drain(40000);
       check_counters("credit in beats");
@@ -4150,7 +4515,7 @@ module tpg_tb;
     // Maximum frames back to back on sw_in. The window runs over the dispatch of frames 8 to 35
     // of 44, and sw_out is measured over frames 8 to 31. Prints each link's rate, the total of
     // the links and the rate on sw_out, the last as FIGURE NAME_mbytes_per_s.
-    task maximum_frames(string what, string name);
+    task maximum_frames(string what, string name, bit early);
       int first;
       int steady_first;
       int steady_last;
@@ -4188,7 +4553,37 @@ module tpg_tb;
       mbytes = 1000.0 * bytes / ((frames[dispatch_order[steady_last]].last_out - frames[dispatch_order[steady_first]].first_out + 1) *
                                  core_period_ns);
       $display("FIGURE %s_mbytes_per_s %0.1f", name, mbytes);
+
+      // Frames that arrive at line rate are released before their EOF, once 210 of their
+      // beats are written, and leave with no idle cycle inside them
+      if (line_rate && early) begin
+        longint earliest;
+        longint latest;
+        earliest = 100000;
+        latest = -100000;
+        for (int i = steady_first; i <= steady_last; i++) begin
+          int tag;
+          tag = dispatch_order[i];
+          if (frames[tag].eof_received < 0) continue;
+          earliest = frames[tag].first_out - frames[tag].eof_received < earliest ? frames[tag].first_out - frames[tag].eof_received : earliest;
+          latest = frames[tag].first_out - frames[tag].eof_received > latest ? frames[tag].first_out - frames[tag].eof_received : latest;
+          if (frames[tag].first_out >= frames[tag].eof_received)
+            fail($sformatf("%s: frame %0d on link %0d starts on sw_out %0d cycles after its EOF, not before it", what, tag,
+                           frames[tag].link, frames[tag].first_out - frames[tag].eof_received));
+          if (frames[tag].idle_inside > 0)
+            fail($sformatf("%s: frame %0d on link %0d has %0d idle cycles inside it", what, tag, frames[tag].link, frames[tag].idle_inside));
+        end
+        $display("RATE %s: first beats on sw_out %0d to %0d cycles from the EOF at the link port", what, earliest, latest);
+      end
     endtask
+
+    // Share of line rate that a link of one-way latency L keeps with maximum frames in one
+    // direction: a frame every max(1,206, 990 + 2L) cycles
+    function real one_way_share(int latency);
+      real period;
+      period = MAX_FRAME_SLOTS * LINE_WORD_CYCLES;
+      return 100.0 * period / (990.0 + 2.0 * latency > period ? 990.0 + 2.0 * latency : period);
+    endfunction
 
     // Maximum frames at the 2GFC word rate on four links without skew. In loopback each
     // link's R_RDYs share its transmitter with its frames, but the transmitter is waiting for
@@ -4199,12 +4594,15 @@ module tpg_tb;
       power_on();
       configure(2000, 4);
       form_trunk(4'hF, 1'b0);
-      maximum_frames("maximum frames one way", "line_rate");
-
-      // The rate is judged as a sign-off goal against 99% of four full links' content, because
-      // the far end's 4 KB holds one maximum frame in flight and the shortfall is a limit of
-      // the buffer size, not a fault of the logic
-      $display("FIGURE line_rate_limit_mbytes_per_s %0.1f", 0.99 * full_links_mbytes(core_period_ns));
+      maximum_frames("maximum frames one way", "line_rate", 1'b1);
+      $display("FIGURE line_rate_limit_mbytes_per_s %0.1f", LINE_RATE_GOAL_MBYTES);
+      begin
+        real total;
+        total = 0.0;
+        for (int link = 0; link < LINKS; link++) total += link_mbytes(link);
+        if (total < LINE_RATE_GOAL_MBYTES)
+          fail($sformatf("four links carry maximum frames at %0.1f MB/s, below the goal of %0.1f MB/s", total, LINE_RATE_GOAL_MBYTES));
+      end
       drain(100000);
       check_counters("line rate");
     endtask
@@ -4219,14 +4617,32 @@ module tpg_tb;
       configure(2000, 4);
       form_trunk(4'hF, 1'b0);
       check_latencies("with 4 us of skew");
-      maximum_frames("maximum frames one way, 4 us of skew", "line_rate_skew");
+      maximum_frames("maximum frames one way, 4 us of skew", "line_rate_skew", 1'b0);
+
+      // The slowest link waits for the credit of its frame's first beats, and the interface
+      // gives its rate, 59% at 520 cycles. The faster links' frames also wait in the merge for
+      // the slower links' frames sent before them, for which it gives no figure. A few points
+      // are allowed for the "about" in the figure.
+      for (int link = 0; link < LINKS; link++) begin
+        $display("RATE maximum frames one way, 4 us of skew, link %0d: %0.1f%% of line rate, %0.1f%% alone at %0d cycles of latency",
+                 link, link_share(link), one_way_share(channel_latency[link]), channel_latency[link]);
+        if (link == 3 && link_share(link) < one_way_share(channel_latency[link]) - 3.0)
+          fail($sformatf("link %0d at %0d cycles of latency carries maximum frames at %0.1f%% of line rate, where the interface gives %0.1f%%",
+                         link, channel_latency[link], link_share(link), one_way_share(channel_latency[link])));
+      end
       drain(100000);
       check_counters("line rate with skew");
     endtask
 
+    function real both_ways_share(int latency, int wait_cycles);
+      real period;
+      period = MAX_FRAME_SLOTS * LINE_WORD_CYCLES;
+      return 100.0 * period / (990.0 + 2.0 * latency + wait_cycles > period ? 990.0 + 2.0 * latency + wait_cycles : period);
+    endfunction
+
     // Maximum frames in both directions. The far end's frames follow ours by 600 cycles, about
-    // half a frame, so each R_RDY waits for the rest of the far end's frame. Recovery is off,
-    // because a BB_SCr would overtake the R_RDYs held at the far end.
+    // half a frame, so each R_RDY and FREED waits for the rest of the far end's frame. Recovery
+    // is off, because a BB_SCr would overtake the R_RDYs held at the far end.
     task run_both_ways();
       quiet_links();
       set_links(1'b1, 50, 50, 50, 50);
@@ -4234,16 +4650,322 @@ module tpg_tb;
       configure(2000, 0);
       form_trunk(4'hF, 1'b0);
       reverse_lag = 600;
-      maximum_frames("maximum frames both ways", "both_ways");
+      maximum_frames("maximum frames both ways", "both_ways", 1'b1);
+
+      // The limit of the buffer: a frame every max(1,206, 990 + 2L + w) cycles, w up to 1,193
       for (int link = 0; link < LINKS; link++)
-        if (link_share(link) < 43.0 || link_share(link) > 68.0)
-          fail($sformatf("link %0d carries maximum frames both ways at %0.1f%% of line rate, outside the specification's 43%% to 68%% with 50 cycles of latency",
-                         link, link_share(link)));
+        if (link_share(link) < both_ways_share(50, 1193))
+          fail($sformatf("link %0d carries maximum frames both ways at %0.1f%% of line rate, below the interface's %0.1f%% with 50 cycles of latency",
+                         link, link_share(link), both_ways_share(50, 1193)));
       drain(100000);
       reverse_lag = -1;
-      for (int link = 0; link < LINKS; link++)
+      for (int link = 0; link < LINKS; link++) begin
         if (reverse_held[link] > 0) fail($sformatf("link %0d: %0d R_RDYs still held at the far end", link, reverse_held[link]));
+        if (reverse_freed_held[link] || reverse_capture[link]) fail($sformatf("link %0d: a FREED still held at the far end", link));
+      end
       check_counters("both ways");
+    endtask
+
+    // Maximum frames at line rate with faults that show only after early release. A content
+    // word of one frame is hit after its 230th beat and the next frame ends in EOFa. Both are
+    // read out before their EOF, and their last beats carry the outcome.
+    task early_errors();
+      int group [8];
+      int first;
+      int cut_tag;
+      int sent_before;
+      quiet_links();
+      set_links(1'b1, 50, 50, 50, 50);
+      power_on();
+      configure(2000, 4);
+      form_trunk(4'hF, 1'b0);
+      source_gap_min = 0;
+      source_gap_max = 0;
+      strict_gaps = 1'b1;
+      for (int i = 0; i < 8; i++) begin
+        group[i] = new_frame(MAX_WORDS, random_range(0, 7), i == 5 ? EOFA : random_eof(0), P_RANDOM);
+        source_queue.push_back(group[i]);
+      end
+      frames[group[4]].damaged = 1'b1;
+      frames[group[4]].flip_index = 2 * 230 + random_range(0, 40);
+      frames[group[4]].flip_mask = 32'h1 << random_range(0, 31);
+      drain(40000);
+      for (int i = 4; i < 6; i++) begin
+        if (frames[group[i]].state != FS_OUTPUT)
+          fail($sformatf("early release: frame %0d with a %s never came out", i, i == 4 ? "CRC error" : "EOFa"));
+        else if (frames[group[i]].first_out >= frames[group[i]].eof_received)
+          fail($sformatf("early release: frame %0d with a %s starts on sw_out %0d cycles after its EOF at the link port", i,
+                         i == 4 ? "CRC error" : "EOFa", frames[group[i]].first_out - frames[group[i]].eof_received));
+      end
+      note($sformatf("early release: the frame with a CRC error starts %0d cycles and the EOFa frame %0d cycles before their EOF",
+                     frames[group[4]].eof_received - frames[group[4]].first_out, frames[group[5]].eof_received - frames[group[5]].first_out));
+      check_counters("CRC error and EOFa after early release");
+
+      // Link 0 falls silent after 220 beats of a maximum frame. The frame leaves with the 439
+      // words received before its last one, in 220 beats, ending in EOFa with sw_out_error.
+      first = dispatch_order.size();
+      cut_armed[0] = 1'b1;
+      cut_replace[0] = 1'b0;
+      cut_length[0] = 600;
+      cut_at_word[0] = 439;
+      for (int i = 0; i < 8; i++) source_queue.push_back(random_frame(MAX_WORDS, 0, 1'b0));
+      while (!(cuts_done[0] > 0)) next_core_edge();
+      cut_tag = rx_tag[0];
+      for (int i = first; i < dispatch_order.size(); i++)
+        if (dispatch_order[i] != cut_tag) frames[dispatch_order[i]].loss_allowed = 1'b1;
+      while (!(!cut_active[0])) next_core_edge();
+      for (int i = first; i < dispatch_order.size(); i++)
+        if (dispatch_order[i] != cut_tag) frames[dispatch_order[i]].loss_allowed = 1'b1;
+      wait_status(status_formed(4'hF), 32'h0001_0FFF, 4 * marker_period + 4000, "link 0 back after a cut in a released frame");
+      drain(40000);
+      if (frames[cut_tag].state != FS_OUTPUT)
+        fail($sformatf("frame %0d, cut after 220 beats, never came out", cut_tag));
+      else begin
+        if (frames[cut_tag].rx_words != 440)
+          fail($sformatf("frame %0d was cut after %0d words, not 440", cut_tag, frames[cut_tag].rx_words));
+        if (frames[cut_tag].out_beats != 220 || !frames[cut_tag].out_half)
+          fail($sformatf("frame %0d, cut after 440 words, leaves in %0d beats with half %b, expected 220 beats with half set", cut_tag,
+                         frames[cut_tag].out_beats, frames[cut_tag].out_half));
+        note($sformatf("frame %0d, cut after 440 words, leaves in %0d beats with %0d idle cycles inside", cut_tag,
+                       frames[cut_tag].out_beats, frames[cut_tag].idle_inside));
+      end
+      if (credit_count[0] != 0 || outstanding_beats(0) > 0)
+        fail($sformatf("link 0 comes back with %0d frames and %0d beats outstanding", credit_count[0], outstanding_beats(0)));
+      sent_before = tx_frames[0];
+      for (int i = 0; i < 8; i++) source_queue.push_back(random_frame(MAX_WORDS, 0, 1'b0));
+      drain(40000);
+      if (tx_frames[0] < sent_before + 2)
+        fail($sformatf("link 0 carries %0d maximum frames after it came back, expected 2", tx_frames[0] - sent_before));
+      strict_gaps = 1'b0;
+      check_counters("link lost in a released frame");
+    endtask
+
+    // A frame of exactly 210 beats and one of 209, each alone, with its CRC word held 12
+    // cycles in the channel. The first is ready once its beats are written and leaves
+    // before its EOF; the second only when its EOF closes it.
+    task threshold();
+      int tag;
+      int words [2];
+      quiet_links();
+      set_links(1'b1, 40, 40, 40, 40);
+      power_on();
+      configure(2000, 4);
+      form_trunk(4'hF, 1'b0);
+      words = '{2 * READY_BEATS, 2 * READY_BEATS - 2};
+      source_gap_min = 0;
+      source_gap_max = 0;
+      for (int trial = 0; trial < 4; trial++) begin
+        tag = random_frame(words[trial % 2], 0, 1'b0);
+        for (int link = 0; link < LINKS; link++) hold_crc[link] = 12;
+        source_queue.push_back(tag);
+        drain(20000);
+        for (int link = 0; link < LINKS; link++) hold_crc[link] = 0;
+        if (frames[tag].state != FS_OUTPUT) fail($sformatf("threshold: frame %0d of %0d beats never came out", tag, words[trial % 2] / 2));
+        else if (trial % 2 == 0 && frames[tag].first_out >= frames[tag].eof_received)
+          fail($sformatf("threshold: frame %0d of %0d beats starts on sw_out %0d cycles after its EOF, not before it", tag,
+                         READY_BEATS, frames[tag].first_out - frames[tag].eof_received));
+        else if (trial % 2 == 1 && frames[tag].first_out <= frames[tag].eof_received)
+          fail($sformatf("threshold: frame %0d of %0d beats starts on sw_out %0d cycles before its EOF", tag, READY_BEATS - 1,
+                         frames[tag].eof_received - frames[tag].first_out));
+        else note($sformatf("threshold: frame of %0d beats starts on sw_out %0d cycles from its EOF at the link port", words[trial % 2] / 2,
+                            frames[tag].first_out - frames[tag].eof_received));
+      end
+      check_counters("readiness threshold");
+    endtask
+
+    // Waits for a link's beats sent less its last FREED received to come back to zero and
+    // gives the cycles it took, or -1
+    task wait_counts(int link, int limit, output longint took);
+      longint start;
+      start = cycle;
+      while (outstanding_beats(link) > 0 && cycle - start < limit) next_core_edge();
+      took = outstanding_beats(link) > 0 ? -1 : cycle - start;
+    endtask
+
+    // Lost count words cost time only. The last FREED after a burst is lost and the repeat
+    // after 1,024 cycles brings it back. A SENT after a frame lost on the line is lost, and
+    // the next SENT, after the next frame or the 1,024-cycle repeat, frees its beats.
+    task lost_counts();
+      int last;
+      int sent_before;
+      longint took;
+      quiet_links();
+      set_links(1'b1, 30, 30, 30, 30);
+      power_on();
+      configure(4000, 4);
+      form_trunk(4'hF, 1'b0);
+      source_gap_min = 0;
+      source_gap_max = 0;
+
+      // lost FREED
+      for (int i = 0; i < 8; i++) source_queue.push_back(random_frame(MAX_WORDS, 0, 1'b0));
+      while (!(dispatch_order.size() > 0 && source_queue.size() == 0 && !source_valid)) next_core_edge();
+      last = -1;
+      foreach (dispatch_order[i]) if (frames[dispatch_order[i]].link == 1 || last < 0 && i == dispatch_order.size() - 1) last = dispatch_order[i];
+      while (!(frames[last].link >= 0 && frames[last].first_out >= 0)) next_core_edge();
+      for (int i = 0; i < dispatch_order.size(); i++)
+        if (frames[dispatch_order[i]].link == 1 && frames[dispatch_order[i]].order > frames[last].order) last = dispatch_order[i];
+      freed_drop_until[1] = cycle + 100000;
+      while (!(frames[last].state == FS_OUTPUT)) next_core_edge();
+      wait_cycles(300);
+      freed_drop_until[1] = cycle;
+      if (outstanding_beats(1) <= 0 || freed_dropped[1] == 0)
+        fail($sformatf("lost FREED: link 1 shows %0d beats outstanding after %0d FREED dropped, the case is not reached",
+                       outstanding_beats(1), freed_dropped[1]));
+      wait_counts(1, 2000, took);
+      if (took < 0 || took > COUNT_REPEAT)
+        fail($sformatf("lost FREED: link 1 still has %0d beats outstanding 2,000 cycles after its last FREED was dropped", outstanding_beats(1)));
+      else note($sformatf("lost FREED: the repeat came %0d cycles after the drop window", took));
+      wait_cycles(2000 - int'(took < 0 ? 2000 : took));
+      sent_before = tx_frames[1];
+      for (int i = 0; i < 4; i++) source_queue.push_back(random_frame(MAX_WORDS, 0, 1'b0));
+      drain(30000);
+      if (tx_frames[1] == sent_before) fail("lost FREED: no maximum frame went to link 1 after the repeat");
+
+      // lost SENT behind a lost frame, then the SENT of the next frame
+      for (int part = 0; part < 2; part++) begin
+        fault_bad_sof[2] = 1;
+        source_gap_min = 400;
+        source_gap_max = 400;
+        for (int i = 0; i < 4; i++) source_queue.push_back(random_frame(MAX_WORDS, 0, 1'b0));
+        while (!(fault_bad_sof[2] == 0)) next_core_edge();
+        sent_drop[2] = 1;
+        drain(30000);
+        if (sent_drop[2] > 0) fail("lost SENT: the SENT after the lost frame was not dropped");
+        if (part == 0) begin
+          for (int i = 0; i < 4; i++) source_queue.push_back(random_frame(MAX_WORDS, 0, 1'b0));
+          drain(30000);
+          wait_counts(2, 600, took);
+          if (took < 0) fail($sformatf("lost SENT: the next frame's SENT leaves link 2 with %0d beats outstanding", outstanding_beats(2)));
+        end else begin
+          wait_counts(2, COUNT_REPEAT + 600, took);
+          if (took < 0) fail($sformatf("lost SENT: the repeat leaves link 2 with %0d beats outstanding", outstanding_beats(2)));
+          else note($sformatf("lost SENT: link 2's beats came back %0d cycles after the drain", took));
+        end
+      end
+      if (tally_lost[2] != 2) fail($sformatf("the two lost frames on link 2 were found %0d times by BB_SCs", tally_lost[2]));
+      source_gap_min = 0;
+      source_gap_max = 0;
+      sent_before = tx_frames[2];
+      for (int i = 0; i < 4; i++) source_queue.push_back(random_frame(MAX_WORDS, 0, 1'b0));
+      drain(30000);
+      if (tx_frames[2] == sent_before) fail("lost SENT: no maximum frame went to link 2 afterwards");
+      check_counters("lost count words");
+    endtask
+
+    // Hits the next set of one kind on every link at once, word by word and byte by byte
+    task hit_sets(word_kind_e kind, int word, int count_from);
+      for (int link = 0; link < LINKS; link++) begin
+        hit_kind[link] = kind;
+        hit_word[link] = word;
+        hit_byte[link] = (link + count_from) % 4;
+      end
+    endtask
+
+    function bit hits_pending();
+      for (int link = 0; link < LINKS; link++) if (hit_kind[link] >= 0) return 1'b1;
+      return 1'b0;
+    endfunction
+
+    // A single-byte error in each byte of each word of TIME, SENT, FREED and MARKER. The set
+    // is ignored and taken for no other: a hit TIME leaves its frame with sw_out_error, in
+    // order within 12 cycles, a hit marker gives no latency, a hit count changes no credit.
+    task set_errors();
+      int done_before;
+      int sent_before [LINKS];
+      logic [31:0] latency;
+      quiet_links();
+      set_links(1'b1, 40, 40, 40, 40);
+      power_on();
+      configure(1500, 4);
+      form_trunk(4'hF, 1'b0);
+      done_before = 0;
+      for (int link = 0; link < LINKS; link++) done_before += hits_done[link];
+
+      // TIME and SENT under minimum frames on every link
+      source_gap_min = 20;
+      source_gap_max = 40;
+      for (int set = 0; set < 2; set++)
+        for (int word = 0; word < 2; word++) begin
+          hit_sets(set == 0 ? W_TIME1 : W_SENT1, word, 0);
+          queue_frames(12, MIN_WORDS, 40, 0);
+          while (hits_pending() && source_queue.size() > 0) next_core_edge();
+          drain(20000);
+          if (hits_pending()) fail($sformatf("set errors: not every %s was hit", set == 0 ? "TIME" : "SENT"));
+        end
+
+      // FREED with the output held, when each link has one maximum frame out and only the
+      // repeated FREED goes. A count taken in error would let a second frame start.
+      source_gap_min = 0;
+      source_gap_max = 0;
+      for (int word = 0; word < 2; word++) begin
+        sink_hold = 1'b1;
+        for (int link = 0; link < LINKS; link++) sent_before[link] = tx_frames[link];
+        for (int i = 0; i < 8; i++) source_queue.push_back(random_frame(MAX_WORDS, 0, 1'b0));
+        wait_cycles(3000);
+        hit_sets(W_FREED1, word, 0);
+        wait_cycles(COUNT_REPEAT + 400);
+        if (hits_pending()) fail("set errors: not every FREED was hit");
+        for (int link = 0; link < LINKS; link++)
+          if (tx_frames[link] - sent_before[link] != 1)
+            fail($sformatf("set errors: link %0d sends %0d maximum frames with the output held, expected 1", link,
+                           tx_frames[link] - sent_before[link]));
+        sink_hold = 1'b0;
+        drain(40000);
+      end
+
+      // MARKER, a round missed on each link in turn
+      for (int word = 0; word < 3; word++) begin
+        hit_sets(W_MARKER1, word, word);
+        while (hits_pending()) next_core_edge();
+        wait_cycles(200);
+        for (int link = 0; link < LINKS; link++) begin
+          reg_read(REG_LATENCY + 12'(4 * link), latency);
+          if (latency[23:0] + FAR_PHASE != 24'(tb_latency[link]))
+            fail($sformatf("set errors: LATENCY[%0d] reads %0d after a hit marker, the last good marker took %0d", link,
+                           24'(latency[23:0] + FAR_PHASE), tb_latency[link]));
+        end
+        wait_round();
+        wait_status(status_formed(4'hF), 32'h0001_0FFF, 10, "after one hit marker on each link");
+      end
+      for (int link = 0; link < LINKS; link++) done_before -= hits_done[link];
+      if (done_before != -36) fail($sformatf("set errors: %0d of 36 bytes were hit", -done_before));
+      check_latencies("after hit markers");
+      check_counters("single-byte errors in sets of our own");
+    endtask
+
+    // A latency move that arrives while a released maximum frame comes in. The delay line
+    // applies it in the next gap, as a PCS does, and no frame has an idle cycle inside. Then
+    // the model's case: the words held back by one word time inside such a frame, which may
+    // leave an idle cycle in that frame alone.
+    task latency_move();
+      quiet_links();
+      set_links(1'b1, 50, 50, 50, 50);
+      power_on();
+      configure(2000, 4);
+      form_trunk(4'hF, 1'b0);
+      source_gap_min = 0;
+      source_gap_max = 0;
+      strict_gaps = 1'b1;
+      for (int i = 0; i < 12; i++) source_queue.push_back(random_frame(MAX_WORDS, 0, 1'b0));
+      for (int step = 0; step < 2; step++) begin
+        while (!(rx_state[0] == S_IN_FRAME && rx_index[0] >= 440)) next_core_edge();
+        if (step == 0) insert_idle[0]++;
+        else delete_idle[0]++;
+        note($sformatf("latency move asked for on link 0 inside a frame, at word %0d", rx_index[0]));
+        while (!(rx_state[0] != S_IN_FRAME)) next_core_edge();
+        wait_cycles(40);
+      end
+      drain(40000);
+      if (insert_idle[0] > 0 || delete_idle[0] > 0) fail("the channel did not move link 0's latency in the gaps");
+      move_inside[0] = 1'b1;
+      for (int i = 0; i < 8; i++) source_queue.push_back(random_frame(MAX_WORDS, 0, 1'b0));
+      drain(40000);
+      if (move_inside[0]) fail("no frame on link 0 was held back inside");
+      delete_idle[0]++;
+      drain(20000);
+      strict_gaps = 1'b0;
+      check_counters("latency moves");
     endtask
 
     // stopped links
@@ -4375,7 +5097,7 @@ module tpg_tb;
         for (int other = 0; other < LINKS; other++) begin
           real rate;
           if (other == link) continue;
-          rate = link_rate(tx_frames[other] - sent_start[other], link_frame_words(MIN_WORDS) + 6, cycle - window_start);
+          rate = link_rate(tx_frames[other] - sent_start[other], link_frame_words(MIN_WORDS) + GAP_WORDS, cycle - window_start);
           $display("RATE minimum frames with link %0d stopped, link %0d: %0.1f%% of line rate", link, other, rate);
           if (rate < 90.0) fail($sformatf("link %0d carries minimum frames at %0.1f%% of line rate while link %0d is stopped", other, rate, link));
         end
@@ -4725,6 +5447,11 @@ module tpg_tb;
         "time_set": bench.time_set();
         "dead_link": bench.dead_link();
         "stopped": bench.run_stopped();
+        "early_errors": bench.early_errors();
+        "threshold": bench.threshold();
+        "lost_counts": bench.lost_counts();
+        "set_errors": bench.set_errors();
+        "latency_move": bench.latency_move();
         default: bench.fail($sformatf("unknown test %s", tests[index]));
         endcase
     end
