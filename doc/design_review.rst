@@ -12,7 +12,8 @@ models are run by ``make model``. Where a run covers only part of a row's case,
 the row says which part. Rows 18 to 23 come from a second reading of the plan
 against the design as it then stood, and rows 24 and 25 from a review of the
 clock gating for idle power, which also added the partition input
-``dist_ahead``.
+``dist_ahead``. Rows 26 to 34 come from the review of the changed plan for
+early release, beat credit and the root gates.
 
 .. list-table::
    :header-rows: 1
@@ -355,6 +356,101 @@ clock gating for idle power, which also added the partition input
        a one-cycle core reset and an APB reset while a partition is stopped,
        each with an access in the first cycle after. The existing runs
        (``resets`` among them) pass with the gates.
+     - open
+   * - 26
+     - A link enable is toggled while the far end holds a maximum frame. The
+       far end answered OLS with LR at once, we answered LRR with an empty
+       buffer, both came up, and our first maximum frame was refused there
+       (more than 245 beats held) and counted nowhere.
+     - high
+     - Neither end sends LR or LRR, or comes up, while its own receive buffer
+       holds a frame. It answers with OLS until the buffer is empty (interface
+       specification, section Link states).
+     - Bench run to be added: re-enable against a far end that holds a maximum
+       frame.
+     - open
+   * - 27
+     - BB_SCs and BB_SCr differed only in their code byte and shared the
+       complement as check, so one byte in error turned one into the other and
+       gave a false recovery.
+     - high
+     - BB_SCr carries nn XOR 0xA5 as its check. Every pair of word kinds
+       differs in the code byte and in the XOR of the data bytes (section
+       Ordered sets).
+     - Bench update for the new encoding, with a damaged code byte on each
+       kind.
+     - open
+   * - 28
+     - With a marker's latency taken at its third word, the lag of two words
+       enters the latency and differs between links, and the guard needs 17.8
+       cycles against 16.
+     - medium
+     - The latency is taken at the marker's first word and used once the set
+       checks. The guard needs 13.8 cycles (plan, section Ordering, credit and
+       skew), and the bound of the estimate without TIME is now -4 to 12
+       cycles.
+     - Bench runs drift and errors with the new bound.
+     - open
+   * - 29
+     - A frame cut by link loss or disable while its beats still come from
+       sw_in either fills the transmit buffer or, skipped while the link comes
+       up, leaves S at the distributor off for good.
+     - medium
+     - The framer skips the rest of a cut frame as after an underrun and holds
+       link_up low until its last beat is taken, as it already did for frames
+       not yet started. The RTL behaved so before, and the specification now
+       states it (section Dispatch).
+     - Bench run to be added: link lost in mid-frame from sw_in, line back
+       before the frame's last beat.
+     - open
+   * - 30
+     - SKEW_MAX reset at 470 cycles lies below 4.0 us (470.4) and below the
+       measured latency differences of a link exactly 4 us slower.
+     - low
+     - Reset value 482, derived from 4 us, two links' latency movement,
+       rounding and drift (plan, section Descriptors per link).
+     - Register reset check of every run.
+     - open
+   * - 31
+     - A truncated frame that keeps no content word cannot appear on sw_out as
+       a frame of 0 beats.
+     - low
+     - It is discarded, counted in DISCARDED, and its descriptor and R_RDY are
+       freed as for any discard. The merge already did this, and the
+       specification now states it.
+     - Bench run to be added: SOF followed by an ordered set, and SOF with 16
+       silent cycles.
+     - open
+   * - 32
+     - A marker request might be lost if CTRL.link_enable rises in the cycle in
+       which a root gate's close is decided.
+     - low
+     - None needed: the close is decided only while the enable is clear, the
+       enable opens the gate first, and every request follows the enable by a
+       cycle. Stated in section Stopped links.
+     - Bench run resets,stopped with an enable in that cycle, to be added.
+     - open
+   * - 33
+     - Figures of the changed plan were off: the trunk rate at 4 us of skew,
+       the gap and rate with frames both ways, maximum frames both ways at 50
+       cycles, the root gate's enable timing, the release of a stopped
+       partition after a one-cycle reset, and the credit loop.
+     - medium
+     - Recomputed in the plan and the interface specification: about 620 to 665
+       MB/s at 4 us, gaps of 7 words and 283 MB/s of minimum frames both ways
+       (10 with a marker), about 95% both ways, about 2.8 ns at the gate's
+       enable, release within one cycle, and a latency limit of about 104
+       cycles.
+     - Bench runs line_rate and both_ways measure the rates.
+     - open
+   * - 34
+     - In loopback a link also carries its own receiver's R_RDY, BB_SCr and
+       FREED in its gaps, ahead of TIME, so TIME came 7 or 8 words after an EOF
+       where the interface said 6.
+     - low
+     - The interface now states the rule as the design behaves: TIME goes at
+       the first gap word in which nothing else is due, after at least six.
+     - Bench update for the gap check.
      - open
 
 The reviewers also recomputed the following and found them sound: the area

@@ -155,12 +155,30 @@ M2 XOR 0x5A XOR 0x80 when m = 1, so that it covers m. A set counts only when
 its words arrive as consecutive valid words and every check holds. Otherwise
 all of its words are ignored.
 
-The two data bytes of a word of ours always differ by 0x5A or 0xDA, while
-those of IDLE, R_RDY, EOF, SOF, BB_SCs and BB_SCr are equal or complements,
-so one byte in error cannot turn either kind into the other. An error in
-K28.5 or in a code byte breaks the run of a set, and an error in a payload
-or check byte breaks that word's check, so every single-byte error in a set
-is detected.
+In BB_SCs NN is the complement of nn, and in BB_SCr it is nn XOR 0xA5, so
+that the check also tells the two apart. Every word that we send or accept
+between frames falls into one of these kinds, by the XOR of its two data
+bytes and by its code byte (the second byte):
+
+=========================== ================ ===========================
+Kind                        Data bytes XORed Code bytes
+=========================== ================ ===========================
+IDLE, R_RDY, SOF, EOF       0x00             0x95, 0xB5, 0x8A, 0xAA
+BB_SCs                      0xFF             0x96
+BB_SCr                      0xA5             0xA6
+Words of our own sets       0x5A             0xC0 to 0xE8 as above
+First MARKER word, m = 1    0xDA             0xD1
+=========================== ================ ===========================
+
+Any two kinds differ both in the XOR and in the code byte. One byte in
+error changes either the code byte, which leaves the XOR alone, or one data
+byte, which leaves the code byte alone, so it cannot turn a word of one kind
+into a valid word of another. In particular no single-byte error turns
+IDLE, R_RDY, SOF, EOF or a word of ours into a BB_SCs or BB_SCr, turns one
+of these two into the other, or turns either into one of the other words.
+Within our own sets, an error in K28.5 or in a code byte breaks the run of
+a set, and an error in a payload or check byte breaks that word's check, so
+every single-byte error in a set is detected.
 
 A TIME pair carries the low 16 bits of the next frame's transmit time, T1
 in bits 15:8 and T0 in bits 7:0. The transmitter sends it as the two words
@@ -190,9 +208,21 @@ and comparing it.
 The transmitter regenerates the CRC. Between frames it sends IDLE, and it
 inserts an R_RDY, BB_SCs, BB_SCr, MARKER, SENT or FREED in place of IDLEs
 when one is due, in that order of priority: BB_SCr, BB_SCs, SENT, R_RDY,
-FREED, MARKER. The words of a set always go out consecutively. None of
-them is ever put inside a frame, and the next TIME waits until none is due
-and six words have gone out since the EOF.
+FREED, MARKER, TIME. The words of a set always go out consecutively. None
+of them is ever put inside a frame.
+
+The TIME pair of the next frame goes out at the first word of the gap in
+which nothing else is due, once at least six words have gone out since the
+EOF (and once the frame has its turn, section Dispatch). Whatever is due
+goes first, so the gap is exactly six words only when everything due in it
+has gone out within the first six. The BB_SCs and SENT of the frame just
+sent take three of them. The link's own receiver adds its R_RDY, FREED and
+BB_SCr when they fall due in the gap, and a marker adds three words. In
+loopback, where a link receives its own frames, a gap can therefore hold
+BB_SCs, SENT, R_RDY, FREED and BB_SCr, seven words, and the TIME goes out
+as the eighth word after the EOF, or the eleventh with a marker. Each
+further R_RDY that is owed adds a word. Section Rates and limits gives the
+effect on rates.
 
 A receive frame is closed as truncated, and leaves the merge in order with
 ``sw_out_error`` set and EOF code EOFa, when any of these happens before its
@@ -210,19 +240,30 @@ its arrival stamp less the link's latency. Its content is kept as received
 whole 4-byte word before the CRC. Its space is freed, and its R_RDY
 returned, in its link's frame order like any other frame.
 
-That estimate can miss the frame's transmit time by up to 11 cycles either
-way: -4 to 4 cycles between the lag of its SOF behind the first TIME word
-and the lag of the marker's third word behind its first (two words each, of
-2 to 6 cycles), a word time at each end of the link (4.4 cycles) of latency
-movement, and 2.4 cycles of drift between the two time bases (200 ppm) over
-a marker period. Such a frame therefore leaves after every frame sent more
-than 11 cycles before it and before every frame sent more than 11 cycles
-after it, and its place among the frames sent within 11 cycles of it is
-free.
+That estimate lies between 4 cycles before and 12 cycles after the frame's
+transmit time. The SOF lags the first TIME word by two words, 2 to 6 cycles,
+while the latency is taken at the marker's first word and has no such lag.
+The latency can also have moved by a word time at each end of the link
+(4.4 cycles) since the marker, and the two time bases drift apart by up to
+2.4 cycles (200 ppm) over a marker period. That gives -4.8 to 12.8 cycles,
+and the estimate is a whole number of cycles. Such a frame therefore leaves
+after every frame sent more than 4 cycles before it and before every frame
+sent more than 12 cycles after it, and its place among the other frames
+sent within that window is free.
 
 For a frame without a good time set, the latency is the value that
 ``LATENCY[L]`` holds when its SOF arrives. Such a frame is not discarded, and
 its R_RDY goes out once it has been read out, as for any other frame.
+
+A received frame that keeps no content word cannot be shown on ``sw_out``,
+which has no frame of zero beats. This happens when its SOF is followed at
+once by its EOF, by an ordered set or a code violation, or by 16 silent
+cycles, or when only one word came before its EOF or truncation (that word
+is taken as its CRC). Such a frame is discarded without output and counted
+in ``DISCARDED`` and, if it was truncated, in ``TRUNCATED[L]``. It is
+discarded once it is closed and is the oldest frame of its link that has
+not been granted, and its descriptor is then freed and its R_RDY returned
+as for any discarded frame. It frees no beat.
 
 Link states
 ~~~~~~~~~~~
@@ -241,19 +282,27 @@ Condition                        Transmitter sends
 Link disabled                    OLS
 256 cycles without ``rx_valid``  NOS
 NOS recognized                   OLS
-OLS recognized                   LR
-LR recognized                    LRR, once the receive buffer is empty
-LRR recognized                   IDLE
+OLS recognized                   LR once the receive buffer is empty, OLS
+                                 until then
+LR recognized                    LRR once the receive buffer is empty, OLS
+                                 until then
+LRR recognized                   IDLE (OLS while the receive buffer holds a
+                                 frame, which cannot happen after the
+                                 exchange above)
 otherwise                        IDLE and frames
 ================================ =============================================
 
-A link that is down has its open receive frame truncated. When it comes up
-again its frame credit is BB_Credit and both beat counts of section Credit
-start again from zero at both ends, because the far end answers LR only
-with an empty buffer. Frames still held in the receive buffer from before
-the link came up return no R_RDY and add nothing to the freed count. In loopback (a link's
-transmit port wired to its own receive port) an enabled link comes up from
-any state.
+The receive buffer is empty when it holds no frame, open or closed, that has
+not been read out toward the merge or discarded. A link that is down has its
+open receive frame truncated, and its held frames leave through the merge
+as usual. Neither end sends LR or LRR while its own receive buffer holds a
+frame, so a link comes up only with both buffers empty. For example, if the
+far end still holds a maximum frame when we re-enable a link, it answers our
+OLS with OLS until that frame has been read out, then sends LR, and we
+answer LRR. When the link comes up its frame credit is BB_Credit and both
+beat counts of section Credit start again from zero at both ends. In
+loopback (a link's transmit port wired to its own receive port) an enabled
+link comes up from any state once its own buffer is empty.
 
 A disabled link ignores every word that it receives. Its count of cycles
 without ``rx_valid`` stays at zero, so the 256 cycles are counted from the
@@ -314,8 +363,9 @@ BB_Credit recovery follows Fibre Channel's BB_SCs and BB_SCr, with a count,
 because the standard windows cannot recover a frame lost in a window that
 never fills (a lost frame then holds a frame credit for good). The count nn
 is the number of frames (BB_SCs) or R_RDYs (BB_SCr) sent since the link came
-up, modulo 256, and NN is its complement, which serves as the check. A word
-whose NN is not the complement of nn is ignored. With ``BB_SC_N`` not zero,
+up, modulo 256. NN is the check, the complement of nn in BB_SCs and nn XOR
+0xA5 in BB_SCr (section Ordered sets). A word whose NN does not match is
+ignored. With ``BB_SC_N`` not zero,
 the transmitter sends a BB_SCs in the gap after every EOF, and a BB_SCr
 after every R_RDY that empties its receive buffer and after every 2^BB_SC_N
 R_RDYs. ``BB_SC_N`` = 0 turns recovery off, and received BB_SCs and BB_SCr
@@ -356,10 +406,16 @@ a SOF lags its transmit time by 2 to 6 cycles. The lags of two frames differ
 by at most 4 cycles, less than the 5 cycles between their transmit times,
 so the guard needs no allowance for them.
 
-A link that goes down keeps the frames that it has not started until each
-has had its turn in the dispatch order, and then drops it, so the frames
-after it go on. The link stays down (and takes no new frame) until all of
-them are dropped. A frame whose first TIME word is not taken within 1,300 cycles
+A link that goes down, or is disabled, in the middle of sending a frame
+cuts the frame short. The distributor still passes it the rest of the
+frame's beats as ``sw_in`` delivers them, and the link takes each one and
+drops it, as after an underrun. The frames that it has not started wait
+until each has had its turn in the dispatch order, and are then dropped in
+the same way, so the frames after them go on. The link stays down for the
+distributor (and takes no new frame) until the last beat of each of these
+frames has been taken, even if the line comes up earlier, so that the beat
+counts of both ends start from zero together and the transmit buffer never
+fills with beats that will not be sent. A frame whose first TIME word is not taken within 1,300 cycles
 of its turn takes its link down. The time base is a
 24-bit count of ``core_clk`` cycles (wraps every 142.7 ms), and every link
 of one TPG sees the same local time.
@@ -382,9 +438,10 @@ transmit time is extended to 24 bits as the value with the received low 16
 bits nearest to the stamp less the link's latency. Frames are released in
 increasing transmit time, compared as signed 24-bit differences.
 
-A link's latency is the local time at which the third word of a marker
+A link's latency is the local time at which the first word of a marker
 is taken at its receive port, less the marker's transmit time, modulo
-2^24. Markers go out on every enabled link in the same round, when the
+2^24. It is recorded when the first word arrives and used once the third
+word has arrived and the whole set checks. Markers go out on every enabled link in the same round, when the
 trunk is formed (``CTRL.trunk_enable`` rises) and then every
 ``MARKER_PERIOD`` cycles. A link becomes a member of the merge after two
 consecutive rounds whose latencies agree within ``SKEW_TOLERANCE`` cycles,
@@ -476,7 +533,8 @@ Offset    Name             Type Reset      Fields
 0x014     HOLD_TIME        RW   5880000    bits 22:0, cycles (50 ms)
 0x018     MARKER_PERIOD    RW   11760      bits 23:0, cycles (100 us)
 0x01C     SKEW_TOLERANCE   RW   16         bits 7:0, cycles
-0x020     SKEW_MAX         RW   470        bits 11:0, cycles (4 us)
+0x020     SKEW_MAX         RW   482        bits 11:0, cycles (4 us and
+                                           the latencies' movement)
 0x040+4L  LATENCY[L]       RO   0          bits 23:0, last latency of link L
 0x050+4L  OFFSET[L]        RO   0          bits 11:0 offset, bit 31 valid
 0x100+4L  FRAMES_RX[L]     RC   0          bits 15:0
@@ -486,7 +544,11 @@ Offset    Name             Type Reset      Fields
 0x140+4L  RECOVERED[L]     RC   0          bits 15:0, credits recovered
 0x150     FRAMES_IN        RC   0          bits 15:0, frames taken on sw_in
 0x154     FRAMES_OUT       RC   0          bits 15:0, frames given on sw_out
-0x158     DISCARDED        RC   0          bits 15:0, held past HOLD_TIME
+0x158     DISCARDED        RC   0          bits 15:0, frames discarded
+                                           without output (held past
+                                           HOLD_TIME, received on a link
+                                           that is not a member, or with
+                                           no content word)
 ========= ================ ==== ========== ====================================
 
 RC counters count events of the core domain, saturate at 0xFFFF, and are
@@ -580,7 +642,13 @@ The other links carry on meanwhile. The distributor gives a stopped link no
 frame, and the merge orders the other links' frames as before.
 
 Setting ``CTRL.link_enable`` opens the gate in the next cycle, and the link
-starts exactly as a disabled link that is enabled. It sends OLS until the
+starts exactly as a disabled link that is enabled. The gate is closed only
+by a decision taken in a cycle in which ``CTRL.link_enable`` of the link is
+clear, and opening has priority: if the bit is set in the cycle after a
+decision to close, the gate misses one edge and opens for the next, before
+any request for the link, a marker request included, can reach the
+partition. No request is lost in that case, because every request to the
+partition follows the enable by at least one cycle. It sends OLS until the
 far end answers, goes through LR and LRR as the link states table gives,
 and comes up with its frame credit at BB_Credit and its byte credit full.
 Every timer of its receiver starts from zero: the 256 cycles without
@@ -590,10 +658,11 @@ in the cycle in which the enable takes effect includes the link.
 
 A core reset (``core_rst_n`` low) opens every gate as it asserts, and a
 stopped link is reset with the rest of the core domain. While the reset is
-asserted its ``linkL_tx_valid`` is low. It leaves reset on the same edge as
-the rest of the core domain, also after a reset of one cycle or less, and
-from the next cycle it sends OLS with valid high, because the reset clears
-``CTRL``. Having nothing to do, it stops again a few cycles later. An
+asserted its ``linkL_tx_valid`` is low. It leaves reset within one cycle of
+the rest of the core domain, also after a reset of one cycle or less,
+because the partition and the top each take the release of ``core_rst_n``
+through a synchronizer of their own. From its first cycle out of reset it
+sends OLS with valid high, because the reset clears ``CTRL``. Having nothing to do, it stops again a few cycles later. An
 APB access in the first cycle after the reset behaves as the Resets section
 gives, and a write that sets ``CTRL.link_enable`` starts the link as above.
 
@@ -615,41 +684,69 @@ the 935 MB/s that four 2GFC links (850 MB/s) with 10% headroom need.
 
 At line rate the links themselves must be kept full. With frames in one
 direction, and while more frames wait on ``sw_in``, every link sends its
-next TIME pair six words after its last EOF, or nine when a marker is sent
-in that gap, for frames of any length. The gap after an EOF also carries
-the BB_SCs and the SENT pair, and in the other direction the R_RDY and the
-FREED pair, within the same six words.
+next TIME pair six words after its last EOF, for frames of any length. The
+BB_SCs and the SENT pair of the frame just sent fit in those six words, and
+so does a marker with them if it is due at the EOF. A marker that falls due
+later in the gap can make it up to nine words. The R_RDY, FREED and BB_SCr
+of the far end's receiver travel on the other direction's link, which then
+carries only idles.
+
+When a link also carries frames toward us, or in loopback, its own
+receiver's R_RDY, FREED and BB_SCr share the gap after each of its frames
+and go ahead of the TIME (section Frames on a link). For minimum frames
+each gap then holds all seven words (BB_SCs, SENT, R_RDY, FREED, BB_SCr),
+because every frame is read out before the next one arrives and empties the
+buffer, so the next TIME goes out seven words after the EOF.
 
 ================================ ===================================== ==========
 Frames, four links at line rate  Word times a frame                    Content
 ================================ ===================================== ==========
 Maximum, 2,136 bytes             545 (TIME 2, SOF, 534, CRC, EOF, 6)   832.8 MB/s
 Minimum, 24 bytes                17 (TIME 2, SOF, 6, CRC, EOF, 6)      300.0 MB/s
+Minimum, frames both ways        18 (gap of 7)                         283.3 MB/s
+Minimum, both ways, with marker  21 (gap of 10), once a marker period  242.9 MB/s
 ================================ ===================================== ==========
 
 A word time is 18.82 ns (53.125 M words/s), so four links carry 4 x 2,136
 bytes each 545 word times, 832.8 MB/s, which is above the sign-off goal of
-826 MB/s, 99% of the 834.3 MB/s that four links would carry with a
-one-word TIME (544 word times). The TIME pair costs one word a frame, 0.2%
-of a maximum frame and 6% of a minimum one. Four links of minimum frames
-need a TIME pair on the trunk every 9.41 cycles, and the start chain allows
-one every 5 to 7 cycles, so they run at line rate too.
+826 MB/s, 99.8% of the 834.4 MB/s (834.375) that four links would carry
+with a one-word TIME (544 word times). The TIME pair costs one word a frame,
+0.2% of a maximum frame and 6% of a minimum one. Four links of minimum
+frames need a TIME pair on the trunk every 9.41 cycles, and the start chain
+allows one every 5 to 7 cycles, so they run at line rate too. A gap of seven
+costs maximum frames one word more (546 word times, 831.3 MB/s), but in
+both directions they are limited by the credit of the 4 KB buffer first
+(below).
 
 A link keeps maximum frames going in one direction when the credit of its
 first beats comes back before the gap after its current frame ends. The
-first FREED of a maximum frame leaves the far end about 975 + L cycles
-after the frame's first TIME word left here, and the next frame can be
-started about
-990 + 2L cycles after it, for a one-way link latency of L cycles. A
-maximum frame takes 1,206 cycles on the link, so links of up to about 108
-cycles (0.92 us) of one-way latency run at line rate. A link of longer
-latency carries a maximum frame every 990 + 2L cycles, 59% of line rate at
-the 520 cycles of a link that is 4 us slower than one of 50 cycles.
+first FREED of a maximum frame is taken by the far end's PCS about 978 + L
+cycles after the frame's first TIME word left here, for a one-way link
+latency of L cycles. Its count reaches our distributor about 985 + 2L
+cycles after that TIME word, the next frame is dispatched about 988 + 2L,
+and its TIME pair is taken at least 4 cycles after the dispatch, about
+992 + 2L to 998 + 2L with the PCS's word slots. A maximum frame takes 1,206
+cycles on the link, so links of up to about 104 cycles (0.88 us) of one-way
+latency run at line rate. A link of longer latency carries a maximum frame
+about every 998 + 2L cycles, 59% of line rate at the 520 cycles of a link
+that is 4 us slower than one of 50 cycles.
+
+With 4 us of skew the trunk loses more than that link's share. The merge
+outputs frames in transmit order, so a frame of a fast link that was sent
+after a frame of the slow link is read out only after that frame, which
+arrives 470 cycles later and is read as its words arrive. The fast link's
+FREED is delayed by as much, and so is its next frame. With three links of
+50 cycles and one of 520, maximum frames then run at about 620 to 665 MB/s
+on the trunk (estimates of the loop frame by frame, which differ in how they
+model the output order), not at the 748 MB/s that the slow link's credit
+alone would give. A longer link needs a larger buffer, and this is a limit
+of the 4 KB buffer, not a target that the design meets.
 
 Maximum frames in both directions are also limited by the 4 KB buffer. A
 FREED can only go out in a gap between the frames of the other direction,
-which come every 1,206 cycles. A link then starts a frame every
-max(1,206, 990 + 2L + w) cycles, where w, the wait for a reverse gap, is 0
-to 1,193 cycles. With L = 50 that is 53% to 100% of line rate, about 70%
-when the gaps fall evenly. This is a limit of the 4 KB buffer, not a target
-that the design meets.
+but a FREED that falls due in a gap goes before that gap's TIME and keeps
+the gap open. The two directions settle into a phase in which each one's
+FREED leaves at the end of the other's gap. At L = 50 each direction then
+carries a maximum frame about every 1,263 cycles, about 95% of line rate,
+whatever the phase at the start. This is a limit of the 4 KB buffer, not a
+target that the design meets.

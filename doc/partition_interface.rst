@@ -72,7 +72,9 @@ Partition to top
 ========================== ===== ===============================================
 Signal                     Kind  Meaning
 ========================== ===== ===============================================
-``link_up``                level The link is up
+``link_up``                level The link is up, and the framer has taken
+                                 the last beat of every frame that it cut
+                                 short or dropped while it was down
 ``link_peer_member``       level m of the last good marker received
 ``link_drained``           level The partition holds no work and may be
                                  stopped (section Root gate)
@@ -90,8 +92,8 @@ Signal                     Kind  Meaning
                                  received (16 bits), zero while the link is
                                  down
 ``link_marker_valid``      pulse A good marker was received
-``link_marker_latency``    data  Its latency, local time less transmit time,
-                                 modulo 2^24
+``link_marker_latency``    data  Its latency, local time of its first word
+                                 less its transmit time, modulo 2^24
 ``head0_valid``            level The oldest descriptor still held exists
 ``head0_done``             level Its frame is complete (EOF or truncation)
 ``head0_error``            level CRC error, EOFa, truncation or missing TIME
@@ -153,7 +155,11 @@ number, is at most 245. The beats given in this cycle and the last are not
 yet in S, so the limit is lowered by them. It keeps no frame lengths. It resets its
 frame credit (``DESC_DEPTH``) and S when ``link_up`` rises, and
 ``link_freed`` is then zero, because the partition clears its counts while
-the link is down.
+the link is down. A frame that the framer cut short when the link went down
+still gets its remaining beats from the distributor, which counts them in
+S. The framer drops them as they come and holds ``link_up`` low until the
+last one is taken, so no beat given before the rise of ``link_up`` is
+counted after it, and S and the partition's SENT count start together.
 
 Root gate
 ---------
@@ -197,11 +203,17 @@ first edge after the gate opens takes ``top_time``, ``top_enable``,
 ``top_member`` and ``top_bb_sc_n`` afresh, and the partition's copy of
 ``top_enable`` is still low in that cycle, so no stale value is used. The
 gate opens in the cycle after ``top_enable`` rises, so the first marker
-request after an enable arrives at an edge that the partition sees.
+request after an enable arrives at an edge that the partition sees. The top
+decides to close only in a cycle in which ``top_enable`` is low, and its
+enable register is set by ``top_enable`` itself, so opening wins. When
+``top_enable`` rises in the cycle after a decision to close, the gate
+withholds one edge, and the first request, which leaves the top a cycle
+after ``top_enable`` at the earliest, still meets an open gate.
 
 The core reset opens the gate as it asserts, through the top's reset
 synchronizer, so the partition's own synchronizer sees the same edges as
-the top's and both leave reset together. The gate stays open until the
+the top's. Both leave reset within one cycle of each other, because two
+synchronizers can take the same release on different edges. The gate stays open until the
 partition reports itself drained again. The APB reset opens it through a
 two-flop synchronizer into ``core_clk``, and ``scan_mode`` opens it
 directly. In ``shift`` the gate's test enable (``scan_en``) holds it open.

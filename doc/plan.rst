@@ -228,10 +228,34 @@ distinct and increase in dispatch order. The
 merge orders the heads by transmit time, extended to 24 bits with the local
 stamp, and the order stays exact however the latencies move. A head is
 released once the local time has passed its stamp plus its link's offset plus
-``GUARD``. The guard covers the 6 cycles from stamp to head and a word of
-latency movement at both ends of two links (2 x 4.4 cycles), 14.8 cycles in
-all, and its reset value is 16. It fits inside the 17.7 cycles from SOF to EOF
-of a minimum frame (eight word times), and it does not delay a finished frame.
+``GUARD``.
+
+The guard follows from two frames, Y sent on link b at transmit time t and X
+sent on link a at least 5 cycles later (TIME words leave the trunk in
+dispatch order, at least 5 cycles apart). Each SOF lags its first TIME word
+by 2 to 6 cycles, so the two lags differ by at most 4. X is released at its
+stamp plus the largest measured latency less a's measured latency plus the
+guard, and Y reaches the merge 6 cycles after its own stamp. Each link's
+latency may have moved by a word at both ends (4.4 cycles) since it was
+measured, one up and one down. X must not be released before Y is visible:
+
+======================================================= ==========
+Item                                                    Cycles
+======================================================= ==========
+Stamp to head, Y                                        6
+Latency movement, a word at both ends of two links      8.8
+Difference of the two SOF lags                          4
+Less the spacing of the two transmit times              -5
+Guard needed                                            13.8
+======================================================= ==========
+
+This holds because a marker's latency is taken at its first word, which is
+also the word whose transmit time it carries. Taken at its third word, a
+measured latency would include a lag of two words (2 to 6 cycles) that
+differs between links and rounds, and the guard would need 4 cycles more,
+17.8, above the reset value. The guard's reset value is 16, 2.2 cycles
+above the need. It fits inside the 17.7 cycles from SOF to EOF of a minimum
+frame (eight word times), and it does not delay a finished frame.
 
 A link's offset is the largest latency of the trunk less the link's latency,
 which gives the slowest link offset 0. Latencies are compared only as signed
@@ -374,34 +398,48 @@ Beat 209 complete at the near link port        422 words x 2.214 + L = 934 + L
 Head ready, seen by the top                    939 + L
 First beat read (grant held, output free)      941 + L
 Beat 31 read, F has moved 32 beats             972 + L
-FREED pair taken by the near PCS               about 978 + L
-FREED received, ``link_freed`` at the top      about 982 + 2L
-Eligible, next frame dispatched and started    about 988 + 2L
-TIME pair of the next frame taken              about 990 + 2L
+FREED owed (position, count and flag)          975 + L
+First FREED word taken by the near PCS         about 978 + L
+``link_freed`` at the top (second word, port   about 985 + 2L
+register, decode, count, top input register)
+Eligible, first beat taken, dispatched         about 988 + 2L
+TIME pair of the next frame taken (start       about 992 + 2L to 998 + 2L
+chain of 4 cycles, then the PCS's word slots)
 Earliest next TIME pair on the link            545 words x 2.214 = 1,206
 ============================================== =================================
 
-The next frame keeps the line full while 990 + 2L <= 1,206, a one-way
-latency of up to about 108 cycles (0.92 us). The bench's line-rate run
-uses 50 cycles on every link, so the credit is back at about 1,090 cycles,
-116 cycles early, and four links carry 832.8 MB/s. Twice the latency,
+The next frame keeps the line full while 998 + 2L <= 1,206, a one-way
+latency of up to about 104 cycles (0.88 us). The bench's line-rate run
+uses 50 cycles on every link, so the credit is back at about 1,098 cycles,
+108 cycles early, and four links carry 832.8 MB/s. Twice the latency,
 about 100 cycles, is the only part of the loop that depends on the link.
 
 With 4 us of skew the slowest link is 470 cycles behind the fastest. Take
 50 and 520 cycles. On the fast link (offset 470) the frame is due
 stamp + 470 + 16, about 490 cycles after its SOF, long before it is ready
-at about 935, so the offset delays nothing. On the slow link (offset 0) the
-credit returns at about 990 + 1,040 = 2,030 cycles, so that link carries a
-maximum frame every 2,030 cycles, 59% of line rate. With three links at 50
-cycles and one at 520, the trunk carries (3 + 0.59) / 4 x 832.8 = 748 MB/s
-of maximum frames. A longer link needs a larger buffer, and this is a limit
-of the 4 KB buffer.
+at about 935, so the offset alone delays nothing. On the slow link (offset
+0) the credit returns at about 998 + 1,040 = 2,038 cycles, so that link
+carries a maximum frame every 2,038 cycles, 59% of line rate. Counting that
+alone, three links at 50 cycles and one at 520 would carry
+(3 + 0.59) / 4 x 832.8 = 748 MB/s. The merge costs more, because it outputs
+in transmit order. A fast link's frame sent just after a frame of the slow
+link is read only after that frame, which arrives 470 cycles later and is
+read out as its words arrive, so the fast frame's first FREED, and the fast
+link's next frame, come about as much later. Stepping the loop frame by
+frame with round-robin dispatch gives about 620 MB/s on the trunk, and
+other models of the output order give up to about 665 MB/s. A longer link
+needs a larger buffer, and this is a limit of the 4 KB buffer.
 
 With frames in both directions the FREED pair can only leave in a gap of
-the reverse frames, which come every 1,206 cycles. The wait w is 0 to 1,193
-cycles, and a link starts a frame every max(1,206, 990 + 2L + w) cycles.
-At 50 cycles of latency that is 53% to 100% of line rate, about 70% when
-the gaps fall evenly, against 43% to 68% with the credit returned per frame.
+the reverse frames, which come every 1,206 cycles at line rate. A FREED
+that falls due in such a gap goes before its TIME and so keeps the gap open
+(interface specification, section Frames on a link), and a direction that
+waits for its credit leaves a long gap for the other's FREED. The two
+directions therefore settle into a phase in which each one's FREED leaves
+at the end of the other's gap. Stepping the two loops frame by frame at 50
+cycles of latency gives a maximum frame about every 1,263 cycles in each
+direction, about 95% of line rate, from any starting phase, against 43% to
+68% with the credit returned per frame.
 
 **Ordered sets.** The TIME word's 4-bit check let through about 6% of
 single-byte errors in T1 and T0, and a frame then left with a wrong time
@@ -417,17 +455,30 @@ byte a word, the data bytes of our words differ by 0x5A or 0xDA, and those
 of the Fibre Channel words are equal or complements, so no single byte
 turns one kind into the other.
 
+BB_SCs and BB_SCr themselves differed only in their code byte, with the
+complement as the check of both, so one byte in error turned one into the
+other and gave a false recovery (frame credit taken back, and frames later
+refused). BB_SCr now carries nn XOR 0xA5 as its check. Every pair of word
+kinds on the link then differs both in the code byte and in the XOR of the
+two data bytes (0x00 for IDLE, R_RDY, SOF and EOF, 0xFF for BB_SCs, 0xA5
+for BB_SCr, 0x5A or 0xDA for ours), and one byte in error changes only
+one of the two (interface specification, section Ordered sets).
+
 TIME, SENT and FREED take two words and MARKER three. The cost is one word
 for every frame (the second TIME word), 0.2% of a maximum frame, so four
 links carry 832.8 MB/s of maximum frames against the 826 MB/s goal, and
 300 MB/s of minimum frames (17 word times each). A marker round every
 100 us adds three words on each link, well under 0.1%. SENT goes in the six
-words of the gap after each EOF with the BB_SCs, and FREED, R_RDY and BB_SCr
-in those of the other direction, so the gap does not grow. A marker in the
-gap can make it nine words. The latency of a marker is taken at its last
-word, two words after its first, which matches the lag of a SOF behind its
-first TIME word. Four links of minimum frames need a TIME pair every 9.41
-cycles, and the start chain takes 5 to 7.
+words of the gap after each EOF with the BB_SCs, so with frames in one
+direction the gap does not grow. Everything due goes before the next TIME,
+so the gap grows when the link's own receiver owes its R_RDY, FREED and
+BB_SCr there too, as with frames in both directions or in loopback. Minimum
+frames then have gaps of seven words and run at 283 MB/s (18 word times),
+and a marker in such a gap makes it ten. The latency of a marker is taken
+at its first word, the word whose transmit time it carries, and counts once
+the third word checks (section Ordering, credit and skew). Four links of
+minimum frames need a TIME pair every 9.41 cycles, and the start chain
+takes 5 to 7.
 
 Descriptors per link
 --------------------
@@ -440,10 +491,21 @@ their way, and they set the skew that the trunk can absorb.
 A minimum frame takes 15 word times on a link at line rate (SOF, six header
 words, CRC, EOF and six idles), 15 x 18.82 ns = 282 ns. Then 32 descriptors
 hold 32 x 282 ns = 9.0 us of skew, and 16 hold 4.5 us. The trunk needs 4 us
-(``SKEW_MAX`` is 470 cycles, 4.0 us). Our TIME pair makes a minimum frame 17
+(``SKEW_MAX``, below). Our TIME pair makes a minimum frame 17
 word times, which only lengthens the cover to 10.2 and 5.1 us. The deskew
 buffer never limits this, because 32 minimum frames take 768 of its 4,096
 bytes, and 4 us of maximum frames take 850.
+
+``SKEW_MAX`` must admit a link that is exactly 4 us (470.4 cycles) slower
+than the fastest in every round, although each measured latency can be off
+its true value. Each latency moves by up to a word at both ends of its link
+(4.4 cycles), so the difference of two moves by up to 8.9 cycles. Each
+latency is a whole number of cycles (up to 1 cycle off on each link), and
+the markers of one round can leave up to a maximum frame apart, over which
+the time bases drift by up to 0.3 cycles (200 ppm of 1,206 cycles). That
+gives 470.4 + 8.9 + 2 + 0.3 = 481.6 cycles, and the reset value is 482. With
+the latency taken at a marker's first word, no lag of the marker's own words
+enters the figure.
 
 An entry holds about 75 bits (start 9, length 9, stamp 24, transmit time 24,
 codes 6, status 3), about 160 cells with its share of the read multiplexer.
@@ -479,6 +541,19 @@ the partition holds 20,571 cells and the top 27,854. The clock gating for idle
 power (section Power) adds 195 cells to the partition and 256 to the top at
 synthesis, and placement then gives 20,745 and 28,278.
 
+Early release and beat credit (section Early release and beat credit) took
+the partition to 15,959 cells at synthesis. Two trims serve no function that
+the design keeps: the receiver counts the beats freed since the last FREED
+in a count that stops at 32, instead of keeping the 16-bit count last
+reported, and it no longer passes over beats held from before the link came
+up, since the link now comes up only with an empty buffer. The marker's
+arrival register (24 bits) is new. The partition then synthesizes at 15,863
+cells and 4,987 registers and the top at 18,430 cells and 4,769 registers,
+without the distributor's FIFOs of frame lengths. Placed with scan, the
+partition holds 22,790 cells at 57.2% of its frozen outline (910.39 by
+1,897.56 um), against about 55% before, and its worst setup slack at the
+slow corner with ideal clocks is 0.501 ns, on the deskew read.
+
 Clocks
 ------
 
@@ -505,9 +580,10 @@ meanwhile (*Interface of the trunking port group*, section Stopped links;
 *Partition interface*, section Root gate). Its enable is a register in the
 band, ORed with the core reset from our reset synchronizer and with
 ``scan_mode``. The register is to be placed next to the gates, to keep the enable path
-short. Being clocked from the band's tap, it launches about 1.5 ns after the gate's
-clock pin sees the edge, which still leaves about 6 ns of the period for the
-gate's setup. The top units keep their own gates below the tap rather than at
+short. The band's registers are balanced to the partitions' leaves, so this
+register launches about 4 ns after the gate's clock pin sees the edge. With
+its clock to output, the OR and the wire, that leaves about 2.8 ns of slack
+at the gate's enable (estimate). The top units keep their own gates below the tap rather than at
 the root, because the time base, the skew rounds, the request synchronizer
 and the registers that take the partitions' status run in every cycle.
 

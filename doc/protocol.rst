@@ -111,7 +111,12 @@ Sizes modelled
 
 In the messages model one tick stands for one movement step, so the guard of 3
 is the stamp-to-head pipeline plus two links' movement. With the figures of
-the specification that is 6 + 2 x 4.4 = 14.8 cycles, inside the 16-cycle guard.
+the specification that is 6 + 2 x 4.4 + 4 - 5 = 13.8 cycles, inside the
+16-cycle guard, where 4 is the largest difference between two SOFs' lags
+behind their TIME words and 5 the least spacing of two transmit times. The
+model's ticks have no such lags, and its latency is that of the marker's
+one message, as the design's is that of a marker's first word (*Plan*,
+section Ordering, credit and skew).
 The ratio of read to arrival is 2 in the messages model and 4.43 in the
 design. The model's threshold of 3 of 4 beats is the smallest at which its
 read never waits, as 210 of 267 is in the design (*Plan*, section Early
@@ -126,7 +131,9 @@ and due bit (releases happen as soon as they are due, so no head ages past the
 hold time), the frame age limit of the truncation (a frame is truncated after
 4 silent ticks), the repeat of SENT after 1,024 cycles, the link states
 between a lost link and its return, frames held across a link reset (the
-link comes up only with an empty buffer), the gap words and their order,
+link comes up only with both receive buffers empty, because neither end
+sends LR or LRR while its own buffer holds a frame), the gap words and
+their order,
 and more than one fault per run. The fault runs other than the two marker runs
 start from the formed trunk that the clean run reaches, and the marker runs
 send two frames. The repeat of FREED is modelled only in the run that loses
@@ -306,14 +313,21 @@ interface specification rules where the two differ:
 - A link joins the merge on its own, after two agreeing rounds of its own
   samples, not when a whole round agrees.
 - BB_SCr also follows every 2^BB_SC_N R_RDYs, and the counted words carry a
-  complement as a check. The words of our own sets and their checks are not
-  modelled; a lost word stands for any word that fails its check.
+  check, the complement of the count in BB_SCs and the count XOR 0xA5 in
+  BB_SCr, so that no single-byte error turns one into the other. The words
+  of our own sets and their checks are not modelled; a lost word stands for
+  any word that fails its check.
 - The trunk forms when the fifth round is sent with the links that have
   joined by then, while the messages model waits for every link. A link
   that joins later changes the offsets as in a running trunk, and the model
   leaves out offset updates after formation.
 - The SENT count is repeated every 1,024 cycles, and SENT is also due when
-  an underrun frame's beats have been skipped. Underruns are not modelled.
+  an underrun frame's beats have been skipped. Underruns are not modelled,
+  nor is a transmit frame cut short when its link goes down, whose remaining
+  beats are skipped in the same way while the link is held down for the
+  distributor. The model's transmitter loses such a frame whole, and its
+  beat counts restart when the link comes up, which the design matches by
+  holding the link down until the last beat is taken.
 
 The testbench covers the first three points (runs drift, linkdrop, credit,
 backpressure and markers, whose last part forms the trunk with one link's

@@ -79,22 +79,17 @@ module link_beat_credit (
     end
   end
 
-  // Receiver: the freed count follows the oldest held beat. Beats of frames held from before
-  // the link came up are passed over without counting.
+  // Receiver: the freed count follows the oldest held beat. The link comes up only with
+  // the buffer empty, so every beat that the position passes counts.
   logic [9:0]  position_last;
   logic [9:0]  position_step;
-  logic [9:0]  stale_left;
-  logic [9:0]  stale_taken;
-  logic [9:0]  freed_step;
+  logic [15:0] freed_step;
   logic [15:0] freed_count;
-  logic [15:0] freed_reported;
-  logic [15:0] freed_moved;
+  logic [5:0]  freed_moved;
+  logic [6:0]  moved_sum;
   logic [9:0]  freed_age;
 
   assign position_step = freed_position - position_last;
-  assign stale_taken = (position_step > stale_left) ? stale_left : position_step;
-  assign freed_step = position_step - stale_taken;
-  assign freed_moved = freed_count - freed_reported;
   assign freed_value = freed_count;
 
   // Beats accounted when their frame closes, and beats that a SENT shows missing. A second
@@ -112,6 +107,7 @@ module link_beat_credit (
   assign missing_gap = rx_beat_count - accounted_now;
   assign missing_found = rx_sent && !missing_gap[15] && (missing_gap != 16'd0);
   assign missing_free = (missing != 16'd0) && (missing_wait == 10'd0);
+  assign freed_step = 16'(position_step) + (missing_free ? missing : 16'd0);
 
   // Clocked while the link is down, which clears the counts, and on every event
   logic active_seen;
@@ -139,7 +135,6 @@ module link_beat_credit (
   always_ff @(posedge receive_clk or negedge rst_n) begin
     if (!rst_n) begin
       position_last <= '0;
-      stale_left <= '0;
       freed_count <= '0;
       accounted <= '0;
       missing <= '0;
@@ -147,7 +142,6 @@ module link_beat_credit (
       link_freed <= '0;
     end else if (!line_active) begin
       position_last <= freed_position;
-      stale_left <= write_position - freed_position;
       freed_count <= '0;
       accounted <= '0;
       missing <= '0;
@@ -155,8 +149,7 @@ module link_beat_credit (
       link_freed <= '0;
     end else begin
       position_last <= freed_position;
-      stale_left <= stale_left - stale_taken;
-      freed_count <= freed_count + 16'(freed_step) + (missing_free ? missing : 16'd0);
+      freed_count <= freed_count + freed_step;
       accounted <= missing_found ? rx_beat_count : accounted_now;
       if (missing_found) begin
         missing <= (missing_free ? 16'd0 : missing) + missing_gap;
@@ -173,22 +166,30 @@ module link_beat_credit (
     end
   end
 
-  // FREED owed. The flag is cleared in the cycle after the pair goes, before it can be set
-  // again from the reported count.
+  // FREED owed. Only the beats freed since the last FREED matter, and only up to a block,
+  // so they are kept as a count that stops at 32. The pair carries the count of the cycle
+  // in which it goes, and the beats freed in that cycle start the next count. The flag is
+  // cleared in the cycle after the pair goes, before it can be set again.
+  assign moved_sum = {1'b0, freed_moved} + {1'b0, freed_step[5:0]};
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      freed_reported <= '0;
+      freed_moved <= '0;
       freed_due <= 1'b0;
       freed_age <= '0;
     end else if (!line_active) begin
-      freed_reported <= '0;
+      freed_moved <= '0;
       freed_due <= 1'b0;
       freed_age <= '0;
     end else begin
       if (freed_emitted) begin
-        freed_reported <= freed_count;
+        freed_moved <= (freed_step >= FREED_BLOCK) ? 6'(FREED_BLOCK) : freed_step[5:0];
+      end else if ((freed_step >= FREED_BLOCK) || (moved_sum >= 7'(FREED_BLOCK))) begin
+        freed_moved <= 6'(FREED_BLOCK);
+      end else begin
+        freed_moved <= moved_sum[5:0];
       end
-      freed_due <= !freed_emitted && ((freed_moved >= FREED_BLOCK) || ((freed_moved != 16'd0) && buffer_empty)
+      freed_due <= !freed_emitted && ((freed_moved >= 6'(FREED_BLOCK)) || ((freed_moved != 6'd0) && buffer_empty)
                                       || (freed_age == REPEAT_LAST));
       if (freed_emitted) begin
         freed_age <= '0;

@@ -5,7 +5,8 @@
 // sequences, and follows the open frame, closing it as truncated on an unexpected word, a
 // silent line, an overlong frame or its age. Our own sets count only as unbroken runs of
 // checked words: a TIME pair gives the SOF its transmit time, SENT and FREED pairs carry beat
-// counts, and a MARKER triple gives the link's latency, local arrival time less transmit time.
+// counts, and a MARKER triple gives the link's latency, the local arrival time of its first
+// word less its transmit time.
 module link_rx_decode (
   input  logic        clk,
   input  logic        rst_n,
@@ -147,7 +148,7 @@ module link_rx_decode (
   assign is_idle = is_set && (byte2 == 8'h95) && (byte1 == 8'hB5) && is_pair;
   assign is_r_rdy = is_set && (byte2 == 8'h95) && (byte1 == 8'h4A) && is_pair;
   assign is_bb_scs = is_set && (byte2 == 8'h96) && (byte0 == ~byte1);
-  assign is_bb_scr = is_set && (byte2 == 8'hA6) && (byte0 == ~byte1);
+  assign is_bb_scr = is_set && (byte2 == 8'hA6) && (byte0 == (byte1 ^ 8'hA5));
 
   always_comb begin
     is_primitive = is_set;
@@ -282,7 +283,8 @@ module link_rx_decode (
     end
   end
 
-  // link state
+  // Link state. Neither LR nor LRR goes out, and the link does not come up, while frames
+  // are still held here, because the far end restarts its frame and beat credit at zero.
   logic [2:0] line_state;
   logic [2:0] line_next;
   logic       active_now;
@@ -299,9 +301,9 @@ module link_rx_decode (
     end else if (sequence_seen) begin
       case (sequence_kind)
         PRIMITIVE_NOS: line_next = STATE_OLS;
-        PRIMITIVE_OLS: line_next = STATE_LR;
+        PRIMITIVE_OLS: line_next = buffer_empty ? STATE_LR : STATE_OLS;
         PRIMITIVE_LR:  line_next = buffer_empty ? STATE_LRR : STATE_OLS;
-        default:       line_next = STATE_ACTIVE;
+        default:       line_next = buffer_empty ? STATE_ACTIVE : STATE_OLS;
       endcase
     end else if ((line_state == STATE_LRR) && port_valid && is_idle) begin
       line_next = STATE_ACTIVE;
@@ -546,13 +548,32 @@ module link_rx_decode (
     end
   end
 
-  // marker, taken at its third word
+  // Marker. Its arrival is the time of its first word, as its transmit time is, and counts
+  // once the third word checks. Taken at the third word it would add the spacing of two
+  // words, which differs between links and which the guard does not cover.
   logic        marker_good;
   logic [23:0] marker_sent;
+  logic [23:0] marker_arrival;
+  logic        arrival_clk;
   logic        latency_clk;
 
   assign marker_sent = {payload_first, payload_second, byte1};
   assign marker_good = port_valid && is_marker_third && after_marker_second;
+
+  tpg_clock_gate u_arrival_gate (
+    .clk         (clk),
+    .enable      ((port_valid && is_marker_first) || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (arrival_clk)
+  );
+
+  always_ff @(posedge arrival_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      marker_arrival <= '0;
+    end else begin
+      marker_arrival <= time_local;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -574,7 +595,7 @@ module link_rx_decode (
       marker_latency <= '0;
       peer_member <= 1'b0;
     end else begin
-      marker_latency <= time_local + ~marker_sent;
+      marker_latency <= marker_arrival + ~marker_sent;
       peer_member <= marker_member;
     end
   end

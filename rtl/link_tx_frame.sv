@@ -301,7 +301,7 @@ module link_tx_frame #(
         end
       endcase
     end else if (bb_scr_due) begin
-      word = {8'hBC, 8'hA6, ready_sent, ~ready_sent};
+      word = {8'hBC, 8'hA6, ready_sent, ready_sent ^ 8'hA5};
       bb_scr_sent = can_emit;
     end else if (bb_scs_due) begin
       word = {8'hBC, 8'h96, frames_sent, ~frames_sent};

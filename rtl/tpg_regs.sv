@@ -218,7 +218,7 @@ module tpg_regs (
       cfg_hold_time <= 23'd5880000;
       cfg_marker_period <= 24'd11760;
       cfg_skew_tolerance <= 8'd16;
-      cfg_skew_max <= 12'd470;
+      cfg_skew_max <= 12'd482;
     end else if (register_write) begin
       case (command_address)
         12'h004: begin

@@ -37,7 +37,7 @@ set band_shares {link 0.12 tx 0.21 rx 0.52 top 0.15}
 
 # Units fenced into the bands. The partition's own logic takes the top-interface band.
 set band_units {
-  link {u_rx_decode u_rx_crc u_credit}
+  link {u_rx_decode u_rx_crc u_credit u_beat_credit}
   tx   {u_tx_write u_tx_frame}
   rx   {u_desc u_rx_write u_rx_read}
 }
