@@ -90,7 +90,7 @@ package tpg_model_pkg;
       REG_HOLD_TIME:      return 32'd5880000;
       REG_MARKER_PERIOD:  return 32'd11760;
       REG_SKEW_TOLERANCE: return 32'd16;
-      REG_SKEW_MAX:       return 32'd470;
+      REG_SKEW_MAX:       return 32'd482;
       default:            return 32'd0;
     endcase
   endfunction
@@ -209,11 +209,16 @@ package tpg_model_pkg;
   endfunction
 
   function automatic logic [31:0] bb_scr_word(int count);
-    return {OS_BB_SCR, 8'(count), ~8'(count)};
+    return {OS_BB_SCR, 8'(count), 8'(count) ^ 8'hA5};
   endfunction
 
   function automatic bit bb_sc_good(logic [31:0] word);
     return word[7:0] == ~word[15:8];
+  endfunction
+
+  // BB_SCr folds its kind into the check, so that one byte never turns a BB_SCs into it
+  function automatic bit bb_scr_good(logic [31:0] word);
+    return word[7:0] == (word[15:8] ^ 8'hA5);
   endfunction
 
   // Counts are compared as signed 8-bit differences

@@ -430,6 +430,7 @@ module tpg_tb;
     int rx_set_kind [LINKS];
     int rx_set_count [LINKS];
     logic [31:0] rx_set_word [LINKS][3];
+    longint rx_set_first_take [LINKS];
     bit rx_set_delivered [LINKS];
     bit rx_time_ok [LINKS];
     bit rx_frame_time_ok [LINKS];
@@ -887,7 +888,7 @@ module tpg_tb;
       tally_truncated[link]++;
     endfunction
 
-    // The latency is taken at the marker's last word
+    // The latency is taken at the marker's first word, once the whole set checks
     function void marker_received(int link, logic [31:0] first, logic [31:0] second, logic [31:0] third, longint take);
       logic [23:0] value;
       int found;
@@ -974,7 +975,7 @@ module tpg_tb;
         W_MARKER1:
           if (rx_set_delivered[link] && marker_good(first, second, third)) begin
             rx_markers[link]++;
-            marker_received(link, first, second, third, take);
+            marker_received(link, first, second, third, rx_set_first_take[link]);
           end
         W_SENT1: ;
         default: begin
@@ -1002,7 +1003,7 @@ module tpg_tb;
           W_BB_SCR: begin
             int lost;
             lost = count_ahead(data[15:8], rx_rrdy_up[link]);
-            if (bb_sc_n > 0 && bb_sc_good(data) && lost > 0) begin
+            if (bb_sc_n > 0 && bb_scr_good(data) && lost > 0) begin
               if (lost > credit_count[link]) lost = credit_count[link];
               for (int i = 0; i < lost; i++) credit_free(link);
               tally_recovered[link] += lost;
@@ -1053,6 +1054,7 @@ module tpg_tb;
             rx_set_count[link] = 1;
             rx_set_word[link][0] = data;
             rx_set_delivered[link] = delivered;
+            rx_set_first_take[link] = take;
           end else if (kind == W_SOF) begin
             // a SOF without a good TIME pair right before it is still a frame
             rx_frame_time_ok[link] = rx_state[link] == S_AFTER_TIME && rx_time_ok[link];
@@ -1125,6 +1127,7 @@ module tpg_tb;
               rx_set_count[link] = 1;
               rx_set_word[link][0] = data;
               rx_set_delivered[link] = delivered;
+              rx_set_first_take[link] = take;
             end
           end
         end
@@ -1727,8 +1730,8 @@ module tpg_tb;
               else if (!scr_owed[link] && !scr_allowed[link])
                 fail($sformatf("link %0d sends BB_SCr %0d after R_RDY %0d, which neither emptied its receive buffer nor ended a group of %0d",
                                link, data[15:8], tx_rrdy_up[link], 1 << bb_sc_n));
-              if (!bb_sc_good(data))
-                fail($sformatf("link %0d sends BB_SCr %08h, whose last byte is not the complement of its count", link, data));
+              if (!bb_scr_good(data))
+                fail($sformatf("link %0d sends BB_SCr %08h, whose last byte is not its count XOR A5", link, data));
               if (int'(data[15:8]) != (tx_rrdy_up[link] & 255))
                 fail($sformatf("link %0d sends BB_SCr %0d after %0d R_RDYs since the link came up", link, data[15:8], tx_rrdy_up[link]));
               scr_owed[link] = 1'b0;
@@ -4607,9 +4610,9 @@ module tpg_tb;
       check_counters("line rate");
     endtask
 
-    // The same with 4 us of skew. The links are 466 cycles apart, a little inside SKEW_MAX (470
-    // cycles), because a measured latency moves by up to a word time with the word phase and a
-    // link past SKEW_MAX never joins.
+    // The same with 4 us of skew. The links are 466 cycles apart, inside SKEW_MAX (482 cycles),
+    // because a measured latency moves by up to a word time with the word phase and a link past
+    // SKEW_MAX never joins.
     task run_line_rate_skew();
       quiet_links();
       set_links(1'b1, 50, 205, 360, 516);
