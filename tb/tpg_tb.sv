@@ -2787,8 +2787,14 @@ module tpg_tb;
       logic [31:0] rdata;
       bit error;
       bit aborted;
+      logic [3:0] disabled;
+      disabled = address == REG_CTRL ? link_enabled & ~value[7:4] : 4'b0000;
       mirror_write(address, value);
       apb_access(1'b1, address, value, 4'hF, rdata, error, aborted);
+
+      // The distributor may still give a link frames until the disable reaches the core domain,
+      // some cycles into the access, and the link then drops them in their turn.
+      if (disabled != 4'b0000) link_down_cycle = cycle;
       if (error) fail($sformatf("write of %08h to %03h completes with apb_pslverr", value, address));
     endtask
 
