@@ -280,7 +280,7 @@ early release, beat credit and the root gates.
      - high
      - Already so in the design: the transmit time is taken when the TIME
        word leaves and is rewritten while it waits, and the next link's turn
-       follows the report of the previous TIME word, 5 to 7 cycles apart.
+       follows the report of the previous TIME word, 7 to 9 cycles apart.
      - Bench run ``+test=rates`` (TIME spacing check while frames wait).
      - passed
    * - 21

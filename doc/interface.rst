@@ -452,6 +452,46 @@ Latencies are compared only as signed differences between links of one
 round. A member that misses two consecutive rounds (no good marker) leaves
 the merge.
 
+The receiver tells the rounds apart by the transmit times that the markers
+carry, never by when they arrive. A marker never leaves before its round
+starts, but it may wait for a gap, so the receiver keeps an estimate of each
+round's start: the earliest transmit time among the round's markers, or one
+``MARKER_PERIOD`` after the last round's start if that is earlier. The first
+marker that belongs to no round yet opens one. A later marker counts in the
+open round when its transmit time lies from a quarter period before to
+three quarters of a period after the round's start (signed 24-bit
+differences). A marker sent three quarters of a period or more after the
+start belongs to a later round. It closes the open round and opens the next
+one once that has been evaluated. A marker of a round already evaluated is
+ignored, and so is its latency. A round is evaluated once every enabled link
+has a marker in it, once a marker of a later round arrives, or
+``MARKER_PERIOD`` cycles after it opened. The evaluation takes about 35
+cycles, and a marker that arrives meanwhile waits and is counted after it.
+A marker sent one and three quarter periods or more after the last round's
+start counts every round between the two as missed by every link. With no
+marker at all, a round is taken as missed by every link about two periods
+after the last round opened, and then once every period.
+
+A marker waits for a gap only behind the rest of a maximum frame (539 words
+with its TIME pair) and the sets that go ahead of it (BB_SCr, BB_SCs, SENT,
+FREED and up to 44 owed R_RDYs). Every marker of a round is therefore sent
+within 1,310 cycles of the round's start while the PCS takes a word every
+word time. The estimated start is exact to a few cycles once one marker has
+gone out without waiting, as every marker of the first round does when both
+ends form the trunk together, since no frame is dispatched before that. From
+then on the rule above puts every marker in its own round when
+``MARKER_PERIOD`` is at least 1,800 cycles (15.3 us), so that 1,310 cycles
+stay below three quarters of it. It must also be at least ``SKEW_MAX`` plus
+1,400 cycles, so that the marker of a link within ``SKEW_MAX`` arrives before
+its round closes. A receiver that joins a running trunk may take its first
+start from a marker that waited, up to 1,310 cycles late, and the rule then
+holds from a period of 5,300 cycles (45 us) until a marker arrives that did
+not wait. For example, with a period of 2,000 cycles, markers sent 0, 900
+and 1,200 cycles after a round's start all count in it, and the next round's
+markers, 2,000 cycles after it, are outside its window. A marker delayed
+beyond the window, by a PCS that stops taking words, opens a round of its
+own, which costs each other link one missed round and no membership.
+
 While the trunk is forming, the merge releases nothing. Formation ends when
 every enabled link is a member, or when the fifth round is sent (4 x
 ``MARKER_PERIOD`` cycles after ``CTRL.trunk_enable`` rises) if at least one
@@ -531,11 +571,14 @@ Offset    Name             Type Reset      Fields
 0x00C     BB_SC_N          RW   4          bits 3:0
 0x010     GUARD            RW   16         bits 7:0, cycles
 0x014     HOLD_TIME        RW   5880000    bits 22:0, cycles (50 ms)
-0x018     MARKER_PERIOD    RW   11760      bits 23:0, cycles (100 us)
+0x018     MARKER_PERIOD    RW   11760      bits 23:0, cycles (100 us), at
+                                           least 1,800 and ``SKEW_MAX``
+                                           + 1,400 (section Merge)
 0x01C     SKEW_TOLERANCE   RW   16         bits 7:0, cycles
 0x020     SKEW_MAX         RW   482        bits 11:0, cycles (4 us and
                                            the latencies' movement)
-0x040+4L  LATENCY[L]       RO   0          bits 23:0, last latency of link L
+0x040+4L  LATENCY[L]       RO   0          bits 23:0, latency of link L's
+                                           last marker counted in a round
 0x050+4L  OFFSET[L]        RO   0          bits 11:0 offset, bit 31 valid
 0x100+4L  FRAMES_RX[L]     RC   0          bits 15:0
 0x110+4L  CRC_ERRORS[L]    RC   0          bits 15:0
@@ -712,8 +755,13 @@ bytes each 545 word times, 832.8 MB/s, which is above the sign-off goal of
 826 MB/s, 99.8% of the 834.4 MB/s (834.375) that four links would carry
 with a one-word TIME (544 word times). The TIME pair costs one word a frame,
 0.2% of a maximum frame and 6% of a minimum one. Four links of minimum
-frames need a TIME pair on the trunk every 9.41 cycles, and the start chain
-allows one every 5 to 7 cycles, so they run at line rate too. A gap of seven
+frames need a TIME pair on the trunk every 9.41 cycles on average. The report
+of a first TIME word and the next link's start pulse pass two registers each
+way, 4 cycles, and the next TIME then waits in its framer's output stage
+behind the word already presented there. At the PCS's word slots it is
+presented 6 or 7 cycles, and taken 7 to 9 cycles, after the previous link's
+TIME word was taken. Minimum frames therefore still run at line rate on four
+links (the testbench's ``rates`` run checks it). A gap of seven
 costs maximum frames one word more (546 word times, 831.3 MB/s), but in
 both directions they are limited by the credit of the 4 KB buffer first
 (below).
@@ -727,9 +775,28 @@ cycles after that TIME word, the next frame is dispatched about 988 + 2L,
 and its TIME pair is taken at least 4 cycles after the dispatch, about
 992 + 2L to 998 + 2L with the PCS's word slots. A maximum frame takes 1,206
 cycles on the link, so links of up to about 104 cycles (0.88 us) of one-way
-latency run at line rate. A link of longer latency carries a maximum frame
-about every 998 + 2L cycles, 59% of line rate at the 520 cycles of a link
-that is 4 us slower than one of 50 cycles.
+latency run at line rate.
+
+These figures are for one-way traffic with the output free. They assume that
+the far end reads the frame out as soon as it is ready (the frame is granted
+and ``sw_out`` is idle), and that its FREED goes out at once on a reverse
+link that carries only idles. A link of longer latency then
+carries a maximum frame about every 998 + 2L cycles, 59.4% of line rate at
+L = 516 cycles (a link about 4 us slower than one of 50 cycles).
+
+The loop runs from the first beat read out of the far end's buffer, so the
+rule that holds in every setting is this. A link's next TIME pair is taken
+L + 51 to L + 57 cycles after the first beat of its previous maximum frame
+is read toward the far end's merge, or as soon as the gap rules allow if
+that is later. Every cycle by which the read starts late is added to the
+period. In loopback with maximum frames on all four links, the frame of the
+slowest link finds ``sw_out`` busy with another link's frame, or waits for
+frames sent before it, for part of the time. Its rate is then below the
+one-way figure, by the mean of that wait. At L = 516 a mean wait of 110
+cycles gives 56.4%. A link's own receiver also sends its R_RDY and FREED in
+the gaps of that link's frames in loopback, which delays the credit of a
+faster link whose transmitter is still busy (the slowest link waits for
+its credit with an idle transmitter, so this costs it nothing).
 
 With 4 us of skew the trunk loses more than that link's share. The merge
 outputs frames in transmit order, so a frame of a fast link that was sent

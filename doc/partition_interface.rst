@@ -146,8 +146,10 @@ oldest one when the first TIME word of the frame before it has been
 reported by ``link_tx_time_sent``, so TIME pairs leave the trunk in dispatch
 order. From
 a report to the next start pulse at the framer takes 4 cycles (two
-registers each way), which keeps four links of minimum frames at line rate
-(one TIME pair every 9.41 cycles).
+registers each way). The TIME word then waits behind the word already in
+the framer's output stage, so it is taken 7 to 9 cycles after the one
+reported, which keeps four links of minimum frames at line rate (one TIME
+pair every 9.41 cycles).
 
 The distributor counts the beats that it gives each link (S, 16 bits) and
 makes a link eligible only while S less ``link_freed``, as a signed 16-bit

@@ -419,7 +419,8 @@ With 4 us of skew the slowest link is 470 cycles behind the fastest. Take
 stamp + 470 + 16, about 490 cycles after its SOF, long before it is ready
 at about 935, so the offset alone delays nothing. On the slow link (offset
 0) the credit returns at about 998 + 1,040 = 2,038 cycles, so that link
-carries a maximum frame every 2,038 cycles, 59% of line rate. Counting that
+carries a maximum frame every 2,038 cycles, 59% of line rate, when the far
+end reads each frame out as soon as it is ready. Counting that
 alone, three links at 50 cycles and one at 520 would carry
 (3 + 0.59) / 4 x 832.8 = 748 MB/s. The merge costs more, because it outputs
 in transmit order. A fast link's frame sent just after a frame of the slow
@@ -477,8 +478,10 @@ frames then have gaps of seven words and run at 283 MB/s (18 word times),
 and a marker in such a gap makes it ten. The latency of a marker is taken
 at its first word, the word whose transmit time it carries, and counts once
 the third word checks (section Ordering, credit and skew). Four links of
-minimum frames need a TIME pair every 9.41 cycles, and the start chain
-takes 5 to 7.
+minimum frames need a TIME pair every 9.41 cycles on average. The start
+chain passes 4 registers, and the TIME then waits behind the word already
+in the framer's output stage, so it is taken 7 to 9 cycles after the
+previous link's.
 
 Descriptors per link
 --------------------

@@ -134,7 +134,12 @@ between a lost link and its return, frames held across a link reset (the
 link comes up only with both receive buffers empty, because neither end
 sends LR or LRR while its own buffer holds a frame), the gap words and
 their order,
-and more than one fault per run. The fault runs other than the two marker runs
+and more than one fault per run. Each marker carries its round's number, and
+the next round is sent only once every marker of the last one has been
+received, so the model never has to tell rounds apart. The design finds a
+marker's round from its transmit time instead, and from the round's
+start, which it estimates as the earliest transmit time seen (interface
+specification, section Merge). The fault runs other than the two marker runs
 start from the formed trunk that the clean run reaches, and the marker runs
 send two frames. The repeat of FREED is modelled only in the run that loses
 a FREED, where it may come at any time after the loss. The pipeline model

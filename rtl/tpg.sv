@@ -302,6 +302,7 @@ module tpg (
     .cfg_marker_period   (cfg_marker_period),
     .cfg_skew_tolerance  (cfg_skew_tolerance),
     .cfg_skew_max        (cfg_skew_max),
+    .time_now            (time_now),
     .link_marker_valid   (link_marker_valid),
     .link_marker_latency (link_marker_latency),
     .top_marker_req      (top_marker_req),

@@ -1,13 +1,14 @@
 // Skew measurement and trunk membership
 //
 // Markers are requested on every enabled link when the trunk is enabled and then every
-// MARKER_PERIOD cycles. Received markers are grouped into rounds by arrival: the first
-// one opens a window that closes once every enabled link has a marker, or after half a
-// period. The latencies of the round are then evaluated one link at a time against the
-// smallest of the round, giving membership and offsets as signed differences. A round
-// with no marker at all is taken as missed by every link one period after the last one
-// closed. The trunk is formed once every enabled link is a member, or when the fifth round
-// is sent with the members it has then, so that a dead link cannot hold the merge.
+// MARKER_PERIOD cycles. Each received marker waits in a slot of its link until the round logic
+// takes it, and it counts in the open round when the transmit time that it carries lies from a
+// quarter period before to three quarters after the round's start, the earliest transmit time
+// seen. A round is evaluated once every enabled link has a marker in it, once a marker of a
+// later round comes, or a period after it opened, one link at a time against the smallest
+// latency of the round, giving membership and offsets as signed differences. The trunk is
+// formed once every enabled link is a member, or when the fifth round is sent with the members
+// it has then, so that a dead link cannot hold the merge.
 module tpg_skew (
   input  logic        core_clk,
   input  logic        core_rst_n,
@@ -19,6 +20,9 @@ module tpg_skew (
   input  logic [23:0] cfg_marker_period,
   input  logic [7:0]  cfg_skew_tolerance,
   input  logic [11:0] cfg_skew_max,
+
+  // local time
+  input  logic [23:0] time_now,
 
   // partitions
   input  logic [3:0]  link_marker_valid,
@@ -51,7 +55,28 @@ module tpg_skew (
 
   logic [3:0]        marker_in;
   logic [23:0]       latency_in [4];
-  logic [3:0]        marker_taken;
+  logic [3:0]        allowed;
+  logic [3:0]        waiting;
+  logic [23:0]       arrival [4];
+  logic              pick_valid;
+  logic [1:0]        pick_link;
+  logic [23:0]       pick_sent;
+  logic [23:0]       pick_difference;
+  logic signed [25:0] pick_distance;
+  logic signed [25:0] quarter_period;
+  logic signed [25:0] early_limit;
+  logic signed [25:0] late_limit;
+  logic signed [25:0] skip_limit;
+  logic              pick_same;
+  logic              pick_later;
+  logic              pick_stale;
+  logic              pick_skips;
+  logic              take;
+  logic              drop;
+  logic              open_round;
+  logic              skip_round;
+  logic [23:0]       reference;
+  logic              reference_valid;
 
   round_state_t      round_state;
   logic [23:0]       round_count;
@@ -95,7 +120,7 @@ module tpg_skew (
 
   // Clock gate for the stored latencies and the evaluation datapath, open in reset so that
   // they are reset at the first edge
-  assign unit_enable = (|link_marker_valid) || (|marker_in) || (round_state == ROUND_EVALUATE) || !core_rst_n;
+  assign unit_enable = (|link_marker_valid) || (|marker_in) || (|waiting) || (round_state == ROUND_EVALUATE) || !core_rst_n;
 
   tpg_clock_gate u_gate (
     .clk         (core_clk),
@@ -150,32 +175,137 @@ module tpg_skew (
     end
   end
 
-  // Markers that join the round, without those that arrive during an evaluation
-  assign marker_taken = (round_state == ROUND_EVALUATE) ? 4'b0000 : marker_in & cfg_link_enable & {4{trunk_enable_q}};
+  // Marker slots. A marker waits here through an evaluation, and one of a later round waits
+  // until the open round has been evaluated.
+  assign allowed = cfg_link_enable & {4{trunk_enable_q}};
+
+  always_ff @(posedge gated_clk) begin
+    for (int link = 0; link < 4; link++) begin
+      if (marker_in[link]) begin
+        arrival[link] <= time_now;
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      waiting <= '0;
+    end else begin
+      for (int link = 0; link < 4; link++) begin
+        if (!allowed[link]) begin
+          waiting[link] <= 1'b0;
+        end else if (marker_in[link]) begin
+          waiting[link] <= 1'b1;
+        end else if ((take || drop) && (pick_link == 2'(link))) begin
+          waiting[link] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // One waiting marker a cycle, lowest link first
+  always_comb begin
+    pick_valid = 1'b0;
+    pick_link = '0;
+    for (int link = 3; link >= 0; link--) begin
+      if (waiting[link] && allowed[link]) begin
+        pick_valid = 1'b1;
+        pick_link = 2'(link);
+      end
+    end
+  end
+
+  // Transmit time against the round's own, as a signed difference. The arrival time is taken
+  // a few cycles after the marker's first word, which shifts every link alike.
+  assign pick_sent = arrival[pick_link] - latency_in[pick_link];
+  assign pick_difference = pick_sent - reference;
+  assign pick_distance = {{2{pick_difference[23]}}, pick_difference};
+  assign quarter_period = {4'b0000, cfg_marker_period[23:2]};
+  assign early_limit = -quarter_period;
+  assign late_limit = {2'b00, cfg_marker_period} - quarter_period;
+  assign skip_limit = {2'b00, cfg_marker_period} + late_limit;
+  assign pick_later = pick_distance >= late_limit;
+  assign pick_stale = pick_distance < early_limit;
+  assign pick_same = !pick_later && !pick_stale;
+  assign pick_skips = pick_distance >= skip_limit;
+
+  // Round decisions on the picked marker. With no round open, a marker of the round last
+  // evaluated, or of an earlier one, is dropped, and one that comes two rounds or more after it
+  // stands for an empty round first.
+  always_comb begin
+    take = 1'b0;
+    drop = 1'b0;
+    open_round = 1'b0;
+    skip_round = 1'b0;
+    if (pick_valid && trunk_enable_q) begin
+      case (round_state)
+        ROUND_IDLE: begin
+          if (reference_valid && !pick_later) begin
+            drop = 1'b1;
+          end else if (reference_valid && pick_skips) begin
+            skip_round = 1'b1;
+          end else begin
+            open_round = 1'b1;
+            take = 1'b1;
+          end
+        end
+        ROUND_OPEN: begin
+          take = pick_same;
+          drop = pick_stale;
+        end
+        default: begin
+        end
+      endcase
+    end
+  end
 
   always_ff @(posedge gated_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       for (int link = 0; link < 4; link++) begin
         latency[link] <= '0;
       end
-    end else begin
-      for (int link = 0; link < 4; link++) begin
-        if (marker_in[link] && (round_state != ROUND_EVALUATE)) begin
-          latency[link] <= latency_in[link];
-        end
-      end
+    end else if (take) begin
+      latency[pick_link] <= latency_in[pick_link];
+    end
+  end
+
+  // Round start: the earliest transmit time seen, carried on a period at each new round. A
+  // marker never leaves before its round starts, but one that waited for a gap may open the
+  // round, so a later marker that was sent earlier moves the start back.
+  logic [23:0] predicted_start;
+
+  assign predicted_start = reference + cfg_marker_period;
+
+  always_ff @(posedge gated_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      reference <= '0;
+    end else if (open_round) begin
+      reference <= (reference_valid && (pick_distance > $signed({2'b00, cfg_marker_period}))) ? predicted_start : pick_sent;
+    end else if (take && pick_distance[25]) begin
+      reference <= pick_sent;
+    end else if ((round_state == ROUND_EVALUATE) && step_last && (got == 4'b0000)) begin
+      reference <= predicted_start;
+    end
+  end
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      reference_valid <= 1'b0;
+    end else if (!trunk_enable_q) begin
+      reference_valid <= 1'b0;
+    end else if (open_round) begin
+      reference_valid <= 1'b1;
     end
   end
 
   // Receive rounds
-  assign round_close = (round_state == ROUND_OPEN) && ((round_count == 24'd0) || (&(got | ~member_allowed)));
-  assign round_timeout = (round_state == ROUND_IDLE) && (round_count == 24'd1) && !(|marker_taken);
+  assign round_close = (round_state == ROUND_OPEN) && ((round_count == 24'd0) || (&(got | ~member_allowed)) || (pick_valid && pick_later));
+  assign round_timeout = (round_state == ROUND_IDLE) && (round_count == 24'd1) && !pick_valid;
   assign step_last = step[5];
 
-  // A round that closed early keeps the rest of its window in the count, so that the next
-  // round is taken as missed no sooner than after a round that ran its whole window. Markers
-  // can wait a maximum frame for a gap, so a round may open well after a whole period. The
-  // count holds still while a round is evaluated, so the sum is registered then.
+  // A round that closed early keeps the rest of its window in the count, so that an empty
+  // round is declared two periods after the last one opened. The count holds still while a
+  // round is evaluated, so the sum is registered then.
   logic [24:0] next_timeout;
 
   always_ff @(posedge gated_clk) begin
@@ -194,10 +324,10 @@ module tpg_skew (
     end else begin
       case (round_state)
         ROUND_IDLE: begin
-          if (|marker_taken) begin
+          if (open_round) begin
             round_state <= ROUND_OPEN;
-            round_count <= {1'b0, cfg_marker_period[23:1]};
-          end else if (round_timeout) begin
+            round_count <= cfg_marker_period - 24'd1;
+          end else if (skip_round || round_timeout) begin
             round_state <= ROUND_EVALUATE;
             round_count <= '0;
           end else if (round_count != 24'd0) begin
@@ -226,14 +356,14 @@ module tpg_skew (
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       got <= '0;
-    end else if ((round_state == ROUND_IDLE) && (|marker_taken)) begin
-      got <= marker_taken;
-    end else if (round_state == ROUND_EVALUATE) begin
-      if (step_last) begin
-        got <= '0;
-      end
-    end else begin
-      got <= got | marker_taken;
+    end else if (!trunk_enable_q) begin
+      got <= '0;
+    end else if (open_round) begin
+      got <= 4'b0001 << pick_link;
+    end else if ((round_state == ROUND_EVALUATE) && step_last) begin
+      got <= '0;
+    end else if (take) begin
+      got <= (got | (4'b0001 << pick_link)) & member_allowed;
     end
   end
 
