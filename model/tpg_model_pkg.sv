@@ -49,10 +49,9 @@ package tpg_model_pkg;
   localparam real MERGE_LIMIT_MBYTES = 935.0;
   localparam real LINE_RATE_GOAL_MBYTES = 826.0;
 
-  // A full link sends the next TIME six words after an EOF, or nine when a marker falls in
-  // the gap, so a maximum frame takes 545 word times.
+  // A full link sends the next TIME six words after an EOF, so a maximum frame takes 545 word
+  // times.
   localparam int GAP_WORDS = 6;
-  localparam int MARKER_WORDS = 3;
   localparam int MAX_FRAME_SLOTS = MAX_WORDS + 5 + GAP_WORDS;
 
   // Formation ends when the fifth marker round is sent at the latest

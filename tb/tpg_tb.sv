@@ -1,6 +1,6 @@
 `timescale 1ns/1ps
 
-// Top-level testbench of the trunking port group, with every link looped back
+// Top-level testbench of the trunking port group, with every link looped back or facing a modelled far end
 module tpg_tb;
   import tpg_model_pkg::*;
 
@@ -357,6 +357,7 @@ module tpg_tb;
     // transmit monitor
     int tx_state [LINKS];
     int tx_gap [LINKS];
+    longint tx_late_idle [LINKS];
     bit tx_had_frame [LINKS];
     int tx_index [LINKS];
     int tx_tag [LINKS];
@@ -484,6 +485,59 @@ module tpg_tb;
     bit reverse_second [LINKS];
     bit phased_drop [LINKS];
 
+    // Far end modelled in the channel, for frames in one direction at line rate. It takes the
+    // design's words off the transmit ports after the link's latency and sends its own frames
+    // into the receive ports.
+    bit far_end = 1'b0;
+    int far_queue [$];
+    int far_sequence [int];
+    int far_dispatched = 0;
+    int far_timed = 0;
+    longint far_input_free = 0;
+    int far_last_link = LINKS - 1;
+    longint far_last_time = -100;
+    longint far_round_next = -1;
+    int far_round = 0;
+    int far_phase [LINKS];
+    logic [31:0] far_inbound_data [LINKS][$];
+    logic [3:0] far_inbound_ctrl [LINKS][$];
+    longint far_inbound_time [LINKS][$];
+    logic [31:0] far_set_words [LINKS][$];
+    bit far_in_frame [LINKS];
+    int far_tag [LINKS];
+    int far_index [LINKS];
+    logic [15:0] far_time_value [LINKS];
+    int far_gap [LINKS];
+    int far_pending [LINKS];
+    bit far_scs_owed [LINKS];
+    bit far_sent_owed [LINKS];
+    bit far_marker_owed [LINKS];
+    int far_frames_up [LINKS];
+    int far_outstanding [LINKS];
+    int far_rrdy_up [LINKS];
+    int far_sent_beats [LINKS];
+    int far_finished_beats [LINKS];
+    logic [15:0] far_freed [LINKS];
+    longint far_sent_last [LINKS];
+    longint far_freed_last [LINKS];
+    longint far_last_marker [LINKS];
+
+    // the far end's receiver
+    logic [31:0] far_run_word [LINKS];
+    int far_run_count [LINKS];
+    word_kind_e far_recognized [LINKS];
+    bit far_up [LINKS];
+    int far_up_count [LINKS];
+    longint far_rx_last [LINKS];
+    int far_set_kind [LINKS];
+    int far_set_count [LINKS];
+    logic [31:0] far_set_in [LINKS][3];
+    longint far_set_take [LINKS];
+    bit far_member [LINKS];
+    bit far_peer [LINKS];
+    bit far_latency_valid [LINKS];
+    logic [23:0] far_latency [LINKS];
+
     // gaps between frames at line rate, and inside frames whose words arrive at line rate
     bit gap_check = 1'b0;
     bit strict_gaps = 1'b0;
@@ -493,8 +547,6 @@ module tpg_tb;
     // Where the far end's 4 KB limits the rate, late TIME words are counted, not failed
     bit gap_count_only = 1'b0;
     int late_times = 0;
-    bit gap_marker [LINKS];
-    longint rrdy_received [LINKS];
     longint trunk_enable_cycle = -1;
 
     // markers and latencies
@@ -996,7 +1048,6 @@ module tpg_tb;
             credit_free(link);
             rx_rrdy_up[link]++;
             rrdy_delivered_cycle = take;
-            rrdy_received[link] = take;
           end
 
           // R_RDYs that the count shows lost free the oldest lengths, at most those outstanding
@@ -1409,21 +1460,71 @@ module tpg_tb;
       return -1;
     endfunction
 
+    // A received frame of the link that is surely still in its receive buffer: its SOF came in
+    // a while ago, it has not started on sw_out, is not within reach of the read ahead of
+    // sw_out, and nothing allows it to vanish. Returns the frame, or -1.
+    function int frame_held(int link);
+      int beats;
+      int tag;
+      beats = 0;
+      for (int i = order_position; i < dispatch_order.size(); i++) begin
+        tag = dispatch_order[i];
+        if (frames[tag].state != FS_DISPATCHED || frames[tag].dropped) continue;
+        beats += frame_beats(frames[tag].words) - (out_in_frame && tag == out_tag ? out_beat : 0);
+        if (frames[tag].link != link || beats <= READ_AHEAD_BEATS || may_vanish(tag) || frames[tag].first_out >= 0) continue;
+        if (frames[tag].sof_delivered && frames[tag].sof_received >= 0 && frames[tag].sof_received < cycle - 30 &&
+            frames[tag].rx_words > 1)
+          return tag;
+      end
+      return -1;
+    endfunction
+
+    // A received frame of the link that may still be in its receive buffer, open, held, or
+    // output on sw_out within the last 40 cycles
+    function bit buffer_may_hold(int link);
+      int tag;
+      if (rx_state[link] == S_IN_FRAME && rx_sof_delivered[link]) return 1'b1;
+      for (int i = order_position; i < dispatch_order.size(); i++) begin
+        tag = dispatch_order[i];
+        if (frames[tag].link == link && frames[tag].state == FS_DISPATCHED && frames[tag].sof_received >= 0) return 1'b1;
+      end
+      for (int i = dispatch_order.size() - 1; i >= 0 && i >= dispatch_order.size() - 64; i--) begin
+        tag = dispatch_order[i];
+        if (frames[tag].link == link && frames[tag].last_out > cycle - 40) return 1'b1;
+      end
+      return 1'b0;
+    endfunction
+
     // What the transmitter sends follows the primitive sequence that its receiver recognizes,
     // which lasts until another word arrives. Each change is given 24 cycles to reach the port.
+    // LR and LRR wait for the link's own receive buffer to be empty, with OLS until then.
     function void link_state_check(int link, word_kind_e kind);
       bit is_primitive;
       longint settled;
       is_primitive = kind == W_NOS || kind == W_OLS || kind == W_LR || kind == W_LRR;
-      settled = max2(max2(rx_sequence_cycle[link], rx_valid_back[link]), max2(enable_changed + channel_latency[link] + 100, cut_end[link]));
+      // With the far end modelled an answer takes the channel both ways
+      settled = max2(max2(rx_sequence_cycle[link], rx_valid_back[link]),
+                     max2(enable_changed + (far_end ? 2 : 1) * channel_latency[link] + 100, cut_end[link]));
       if (!link_enabled[link] || cut_active[link] || cycle - rx_last_valid[link] > 200 || cycle < settled + 24) return;
       case (rx_sequence[link])
         W_NOS: if (kind != W_OLS) fail($sformatf("link %0d recognized NOS and sends %s instead of OLS", link, kind_name(kind)));
-        W_OLS: if (kind != W_LR) fail($sformatf("link %0d recognized OLS and sends %s instead of LR", link, kind_name(kind)));
+        W_OLS: begin
+          if (kind == W_LR && frame_held(link) > 0)
+            fail($sformatf("link %0d recognized OLS and sends LR while its receive buffer holds frame %0d", link, frame_held(link)));
+          else if (kind == W_OLS && !buffer_may_hold(link))
+            fail($sformatf("link %0d recognized OLS and sends OLS instead of LR with its receive buffer empty", link));
+          else if (kind != W_LR && kind != W_OLS)
+            fail($sformatf("link %0d recognized OLS and sends %s instead of LR or OLS", link, kind_name(kind)));
+        end
         W_LR: begin
-          if (kind == W_LRR) lrr_sent[link] = 1'b1;
-          else if (lrr_sent[link]) fail($sformatf("link %0d recognized LR, sent LRR and then %s", link, kind_name(kind)));
+          if (kind == W_LRR) begin
+            if (frame_held(link) > 0)
+              fail($sformatf("link %0d recognized LR and sends LRR while its receive buffer holds frame %0d", link, frame_held(link)));
+            lrr_sent[link] = 1'b1;
+          end else if (lrr_sent[link]) fail($sformatf("link %0d recognized LR, sent LRR and then %s", link, kind_name(kind)));
           else if (kind == W_TIME1) fail($sformatf("link %0d recognized LR and starts a frame", link));
+          else if (kind == W_OLS && !buffer_may_hold(link))
+            fail($sformatf("link %0d recognized LR and sends OLS instead of LRR with its receive buffer empty", link));
         end
         default: if (is_primitive) fail($sformatf("link %0d receives LRR or other words and sends %s", link, kind_name(kind)));
       endcase
@@ -1500,10 +1601,14 @@ module tpg_tb;
                                    tx_marker_cycle[link] - tx_down_cycle[link] < 40;
             tx_last_marker[link] = tx_marker_cycle[link];
             tx_markers[link]++;
-            record_value[link][record_next[link]] = marker;
-            record_cycle[link][record_next[link]] = tx_marker_cycle[link];
-            record_round[link][record_next[link]] = tx_round[link];
-            record_next[link] = (record_next[link] + 1) % MARKER_RECORDS;
+
+            // With the far end modelled, the design's receivers see the far end's markers instead
+            if (!far_end) begin
+              record_value[link][record_next[link]] = marker;
+              record_cycle[link][record_next[link]] = tx_marker_cycle[link];
+              record_round[link][record_next[link]] = round_of(tx_marker_cycle[link]);
+              record_next[link] = (record_next[link] + 1) % MARKER_RECORDS;
+            end
           end
         end
 
@@ -1527,9 +1632,9 @@ module tpg_tb;
           else begin
             if ($signed(value - freed_last_sent[link]) < 0)
               fail($sformatf("link %0d sends FREED %0d after FREED %0d", link, value, freed_last_sent[link]));
-            if (int'($signed(value - 16'(sent_beats[link]))) > freed_allowance[link])
+            if (int'($signed(value - 16'(far_end ? far_sent_beats[link] : sent_beats[link]))) > freed_allowance[link])
               fail($sformatf("link %0d sends FREED %0d with %0d beats of frames sent on it since it came up", link, value,
-                             sent_beats[link] & 16'hFFFF));
+                             (far_end ? far_sent_beats[link] : sent_beats[link]) & 16'hFFFF));
             freed_last_sent[link] = value;
           end
         end
@@ -1651,6 +1756,7 @@ module tpg_tb;
             // the framer's own pipeline before it must appear.
             W_IDLE: begin
               tx_gap[link]++;
+              if (tx_had_frame[link] && tx_gap[link] > GAP_WORDS) tx_late_idle[link] = cycle;
               // Forged counts are five ahead. With BB_SC_N at 0 they carry a good check, else a bad one.
               if (fault_forge[link] > 0 && tx_gap[link] > 2) begin
                 logic [7:0] count;
@@ -1740,7 +1846,6 @@ module tpg_tb;
             W_MARKER1: begin
               tx_gap[link]++;
               tx_set_begin(link, kind, data);
-              gap_marker[link] = 1'b1;
               tx_marker_cycle[link] = cycle;
               if (data[16] && !member_sent[link] && !joinable(link))
                 fail($sformatf("link %0d reports itself a member without two consecutive marker rounds that agree (latencies %0d and %0d, rounds %0d and %0d)",
@@ -1778,15 +1883,24 @@ module tpg_tb;
               if (tx_had_frame[link] && tx_gap[link] < 6)
                 fail($sformatf("link %0d sends TIME %0d words after the last EOF", link, tx_gap[link]));
 
-              // With frames waiting, a full link leaves no word of the gap unused
-              if (gap_check && tx_had_frame[link] && (source_valid || source_queue.size() > 0) &&
-                  tx_gap[link] > GAP_WORDS + (gap_marker[link] ? MARKER_WORDS : 0) && gap_count_only)
-                late_times++;
-              else if (gap_check && tx_had_frame[link] && (source_valid || source_queue.size() > 0) &&
-                  tx_gap[link] > GAP_WORDS + (gap_marker[link] ? MARKER_WORDS : 0))
-                fail($sformatf("link %0d sends TIME %0d words after its EOF while frames wait on sw_in, where a full link sends it after %0d (its last R_RDY came %0d cycles before, %0d beats outstanding at the far end)",
-                               link, tx_gap[link], GAP_WORDS + (gap_marker[link] ? MARKER_WORDS : 0),
-                               cycle - rrdy_received[link], outstanding_beats(link)));
+              // The TIME goes at the first word of the gap in which nothing else is due, once six
+              // words have gone. An IDLE after the sixth word is therefore a late TIME, unless the
+              // frame did not have its turn yet. The turn comes with the frame's dispatch and with
+              // the TIME of the frame dispatched before it, and 9 cycles are allowed for the start
+              // chain and the PCS's word slots. A gap that holds only the BB_SCs and SENT of
+              // the frame just sent is six words then, or nine with a marker, and one that also
+              // holds the link's own receiver's R_RDY, FREED and BB_SCr is as long as those words.
+              if (gap_check && tx_had_frame[link] && tx_late_idle[link] >= 0) begin
+                int waiting;
+                waiting = sending_next(link);
+                if (waiting > 0 && tx_late_idle[link] > last_time_cycle + 9 && tx_late_idle[link] > frames[waiting].dispatched + 9) begin
+                  if (gap_count_only) late_times++;
+                  else
+                    fail($sformatf("link %0d sends TIME %0d words after its EOF, with an IDLE at cycle %0d after the sixth word although frame %0d had its turn (dispatched at cycle %0d, the TIME before it at cycle %0d)",
+                                   link, tx_gap[link], tx_late_idle[link], waiting, frames[waiting].dispatched, last_time_cycle));
+                end
+              end
+              tx_late_idle[link] = -1;
               if (scs_owed[link])
                 fail($sformatf("link %0d starts a frame without the BB_SCs of its last frame", link));
               if (sent_owed[link])
@@ -1965,7 +2079,7 @@ module tpg_tb;
             sent_idles[link] = 0;
             tx_had_frame[link] = 1'b1;
             tx_gap[link] = 0;
-            gap_marker[link] = 1'b0;
+            tx_late_idle[link] = -1;
             tx_state[link] = S_BETWEEN;
 
             // words added after the CRC, with idles taken out later to keep the latency
@@ -1982,10 +2096,12 @@ module tpg_tb;
             sent_total++;
             tx_state[link] = S_BETWEEN;
             tx_gap[link] = 0;
+            tx_late_idle[link] = -1;
           end else begin
             fail($sformatf("link %0d sends %s inside frame %0d", link, kind_name(kind), tag));
             tx_state[link] = S_BETWEEN;
             tx_gap[link] = 0;
+            tx_late_idle[link] = -1;
           end
         end
       endcase
@@ -2023,6 +2139,10 @@ module tpg_tb;
           else sent_drop[link]--;
           phased = OS_IDLE;
         end
+      end
+      if (far_end) begin
+        far_receive_push(link, out_data, out_ctrl);
+        return;
       end
       channel_push(link, phased, out_ctrl);
       if (crc_held > 0) ring_time[link][(ring_head[link] + ring_count[link] - 1) % RING] += crc_held;
@@ -2077,6 +2197,354 @@ module tpg_tb;
       if (classify(data, ctrl, 1'b0) != W_MARKER1) return data;
       value = {data[15:8], 16'h0};
       return marker_first(value + FAR_PHASE, data[16]) ^ data ^ marker_first(value, data[16]);
+    endfunction
+
+    // far end
+
+    function void far_end_reset();
+      far_queue.delete();
+      far_sequence.delete();
+      far_dispatched = 0;
+      far_timed = 0;
+      far_input_free = 0;
+      far_last_link = LINKS - 1;
+      far_last_time = -100;
+      far_round_next = -1;
+      far_round = 0;
+      for (int link = 0; link < LINKS; link++) begin
+        far_phase[link] = 700 * link + 350;
+        far_inbound_data[link].delete();
+        far_inbound_ctrl[link].delete();
+        far_inbound_time[link].delete();
+        far_set_words[link].delete();
+        far_in_frame[link] = 1'b0;
+        far_tag[link] = -1;
+        far_index[link] = 0;
+        far_gap[link] = 100;
+        far_pending[link] = -1;
+        far_marker_owed[link] = 1'b0;
+        far_last_marker[link] = -1;
+        far_run_word[link] = '0;
+        far_run_count[link] = 0;
+        far_recognized[link] = W_IDLE;
+        far_up[link] = 1'b0;
+        far_up_count[link] = 0;
+        far_rx_last[link] = cycle;
+        far_set_kind[link] = -1;
+        far_set_count[link] = 0;
+        far_member[link] = 1'b0;
+        far_peer[link] = 1'b0;
+        far_latency_valid[link] = 1'b0;
+        far_counts_reset(link);
+      end
+    endfunction
+
+    // The far end's time base, FAR_PHASE ahead of ours as in loopback
+    function logic [23:0] far_time(longint at);
+      return 24'(at) + marker_constant + FAR_PHASE;
+    endfunction
+
+    // Both counts restart when the link comes up
+    function void far_counts_reset(int link);
+      far_frames_up[link] = 0;
+      far_outstanding[link] = 0;
+      far_rrdy_up[link] = 0;
+      far_sent_beats[link] = 0;
+      far_finished_beats[link] = 0;
+      far_freed[link] = '0;
+      far_sent_last[link] = cycle;
+      far_freed_last[link] = cycle;
+      far_scs_owed[link] = 1'b0;
+      far_sent_owed[link] = 1'b0;
+    endfunction
+
+    function void far_receive_push(int link, logic [31:0] data, logic [3:0] ctrl);
+      far_inbound_data[link].push_back(data);
+      far_inbound_ctrl[link].push_back(ctrl);
+      far_inbound_time[link].push_back(cycle);
+    endfunction
+
+    // A set of the design's own, complete at the far end
+    function void far_set_done(int link);
+      logic [31:0] first;
+      logic [31:0] second;
+      logic [31:0] third;
+      logic [23:0] latency;
+      first = far_set_in[link][0];
+      second = far_set_in[link][1];
+      third = far_set_in[link][2];
+      case (far_set_kind[link])
+        W_MARKER1:
+          if (marker_good(first, second, third)) begin
+            latency = far_time(far_set_take[link]) - marker_value(first, second, third);
+            if (far_latency_valid[link] && int'($signed(latency - far_latency[link])) <= skew_tolerance &&
+                int'($signed(far_latency[link] - latency)) <= skew_tolerance)
+              far_member[link] = 1'b1;
+            far_latency[link] = latency;
+            far_latency_valid[link] = 1'b1;
+            far_peer[link] = first[16];
+          end
+        W_FREED1:
+          if (set_word_good(first, CODE_FREED1) && set_word_good(second, CODE_FREED2)) far_freed[link] = pair_value(first, second);
+        default: ;
+      endcase
+      far_set_kind[link] = -1;
+    endfunction
+
+    // The far end's receiver takes one word from the design
+    function void far_take(int link, logic [31:0] data, logic [3:0] ctrl, longint take);
+      word_kind_e kind;
+      kind = classify(data, ctrl, 1'b1);
+      far_rx_last[link] = take;
+
+      // link states
+      if (kind == W_NOS || kind == W_OLS || kind == W_LR || kind == W_LRR) begin
+        if (data == far_run_word[link]) far_run_count[link]++;
+        else begin
+          far_run_word[link] = data;
+          far_run_count[link] = 1;
+        end
+        if (far_run_count[link] >= 3) begin
+          far_recognized[link] = kind;
+          far_up[link] = 1'b0;
+        end
+        far_up_count[link] = 0;
+        far_set_kind[link] = -1;
+        return;
+      end
+      far_run_word[link] = '0;
+      far_run_count[link] = 0;
+      far_recognized[link] = W_IDLE;
+      if (kind == W_OTHER || kind == W_VIOLATION) begin
+        far_up_count[link] = 0;
+        return;
+      end
+      if (!far_up[link]) begin
+        far_up_count[link]++;
+        if (far_up_count[link] == 8) begin
+          far_up[link] = 1'b1;
+          far_counts_reset(link);
+          note($sformatf("far end: link %0d up", link));
+        end
+        return;
+      end
+
+      // credit
+      case (kind)
+        W_R_RDY: begin
+          if (far_outstanding[link] == 0) fail($sformatf("far end: R_RDY on link %0d with no frame outstanding", link));
+          else far_outstanding[link]--;
+          far_rrdy_up[link]++;
+        end
+        W_BB_SCR:
+          if (bb_sc_n > 0 && bb_scr_good(data) && count_ahead(data[15:8], far_rrdy_up[link]) > 0) begin
+            fail($sformatf("far end: BB_SCr %0d on link %0d counts more R_RDYs than the %0d received on a channel that loses none",
+                           data[15:8], link, far_rrdy_up[link] & 255));
+            far_rrdy_up[link] = int'(data[15:8]);
+          end
+        default: ;
+      endcase
+
+      // sets of our own, consecutive words only
+      if (far_set_kind[link] >= 0) begin
+        if (kind == word_kind_e'(far_set_kind[link] + far_set_count[link])) begin
+          far_set_in[link][far_set_count[link]] = data;
+          far_set_count[link]++;
+          if (far_set_count[link] == set_length(far_set_kind[link])) far_set_done(link);
+          return;
+        end
+        far_set_kind[link] = -1;
+      end
+      if (kind == W_TIME1 || kind == W_MARKER1 || kind == W_SENT1 || kind == W_FREED1) begin
+        far_set_kind[link] = kind;
+        far_set_count[link] = 1;
+        far_set_in[link][0] = data;
+        far_set_take[link] = take;
+      end
+    endfunction
+
+    // A link is eligible at the far end as the interface's distributor has it: up, a member at
+    // both ends, a frame credit, beat credit for a maximum frame, and its transmit buffer within
+    // 48 beats of empty
+    function bit far_eligible(int link);
+      if (!far_up[link] || !far_member[link] || !far_peer[link] || far_pending[link] >= 0) return 1'b0;
+      if (far_outstanding[link] >= BB_CREDIT || int'($signed(16'(far_sent_beats[link]) - far_freed[link])) > BEAT_LIMIT) return 1'b0;
+      return !far_in_frame[link] || frames[far_tag[link]].words + 4 - far_index[link] <= 96;
+    endfunction
+
+    // The far end's switch core gives one beat a cycle, so frames are dispatched at least a
+    // frame's beats apart
+    function void far_dispatch();
+      int link;
+      int tag;
+      if (far_queue.size() == 0 || cycle < far_input_free) return;
+      for (int step = 1; step <= LINKS; step++) begin
+        link = (far_last_link + step) % LINKS;
+        if (!far_eligible(link)) continue;
+        tag = far_queue.pop_front();
+        frames[tag].state = FS_DISPATCHED;
+        frames[tag].dispatched = cycle;
+        frames[tag].order = dispatch_order.size();
+        frames[tag].link = link;
+        dispatch_order.push_back(tag);
+        pending_frames++;
+        far_sequence[tag] = far_dispatched;
+        far_dispatched++;
+        far_pending[link] = tag;
+        far_sent_beats[link] += frame_beats(frames[tag].words);
+        far_outstanding[link]++;
+        far_input_free = cycle + frame_beats(frames[tag].words) + 1;
+        far_last_link = link;
+        progress_cycle = cycle;
+        return;
+      end
+    endfunction
+
+    // Words of a frame after its first TIME word
+    function void far_frame_word(int link, output logic [31:0] data, output logic [3:0] ctrl);
+      int tag;
+      int index;
+      tag = far_tag[link];
+      index = far_index[link];
+      far_index[link]++;
+      ctrl = CTRL_SET;
+      if (index == 1) data = time_second(far_time_value[link]);
+      else if (index == 2) begin
+        data = sof_word(frames[tag].sof);
+        frames[tag].sof_cycle = cycle;
+        far_frames_up[link]++;
+        if (sof_record) sof_history[link].push_back(cycle);
+      end else if (index < frames[tag].words + 3) begin
+        data = content_word(tag, index - 3, frames[tag].pattern, frames[tag].seed);
+        ctrl = CTRL_DATA;
+      end else if (index == frames[tag].words + 3) begin
+        data = frame_crc(frames[tag]);
+        ctrl = CTRL_DATA;
+      end else begin
+        data = eof_word(frames[tag].eof);
+        far_in_frame[link] = 1'b0;
+        far_gap[link] = 0;
+        far_scs_owed[link] = bb_sc_n > 0;
+        far_sent_owed[link] = 1'b1;
+        far_finished_beats[link] += frame_beats(frames[tag].words);
+      end
+    endfunction
+
+    // The next word of the far end's transmitter: link states, then the words of a set or a
+    // frame, then whatever is due in the gap in the interface's order, then TIME
+    function void far_word(int link, output logic [31:0] data, output logic [3:0] ctrl);
+      int tag;
+      ctrl = CTRL_SET;
+      data = OS_IDLE;
+      if (far_set_words[link].size() > 0) begin
+        data = far_set_words[link].pop_front();
+        return;
+      end
+      if (far_in_frame[link]) begin
+        far_frame_word(link, data, ctrl);
+        return;
+      end
+
+      // link states
+      if (cycle - far_rx_last[link] > 256) begin
+        far_up[link] = 1'b0;
+        far_up_count[link] = 0;
+        data = OS_NOS;
+        return;
+      end
+      case (far_recognized[link])
+        W_NOS: data = OS_OLS;
+        W_OLS: data = OS_LR;
+        W_LR: data = OS_LRR;
+        default: ;
+      endcase
+      if (!far_up[link] || data != OS_IDLE) return;
+
+      // the gap
+      far_gap[link]++;
+      if (far_scs_owed[link]) begin
+        far_scs_owed[link] = 1'b0;
+        data = bb_scs_word(far_frames_up[link]);
+        return;
+      end
+      if (far_sent_owed[link] || cycle - far_sent_last[link] >= COUNT_REPEAT) begin
+        far_sent_owed[link] = 1'b0;
+        far_sent_last[link] = cycle;
+        data = sent_first(16'(far_finished_beats[link]));
+        far_set_words[link].push_back(sent_second(16'(far_finished_beats[link])));
+        far_gap[link]++;
+        return;
+      end
+
+      // The far end receives no frame, so its FREED repeats a count of zero
+      if (cycle - far_freed_last[link] >= COUNT_REPEAT) begin
+        far_freed_last[link] = cycle;
+        data = freed_first(16'h0);
+        far_set_words[link].push_back(freed_second(16'h0));
+        far_gap[link]++;
+        return;
+      end
+      if (far_marker_owed[link]) begin
+        logic [23:0] value;
+        far_marker_owed[link] = 1'b0;
+        value = far_time(cycle);
+        data = marker_first(value, far_member[link]);
+        far_set_words[link].push_back(marker_second(value));
+        far_set_words[link].push_back(marker_third(value));
+        far_gap[link] += 2;
+        record_value[link][record_next[link]] = value - FAR_PHASE;
+        record_cycle[link][record_next[link]] = cycle;
+        record_round[link][record_next[link]] = far_round;
+        record_next[link] = (record_next[link] + 1) % MARKER_RECORDS;
+        far_last_marker[link] = cycle;
+        return;
+      end
+
+      // TIME pairs in dispatch order, at least 5 cycles apart and 4 after the dispatch
+      tag = far_pending[link];
+      if (far_gap[link] > GAP_WORDS && tag > 0 && far_sequence[tag] == far_timed && cycle >= far_last_time + 5 &&
+          cycle >= frames[tag].dispatched + 4) begin
+        far_pending[link] = -1;
+        far_tag[link] = tag;
+        far_in_frame[link] = 1'b1;
+        far_index[link] = 1;
+        far_time_value[link] = far_time(cycle)[15:0];
+        data = time_first(far_time_value[link]);
+        frames[tag].time_cycle = cycle;
+        frames[tag].transmitted = 1'b1;
+        far_last_time = cycle;
+        far_timed++;
+      end
+    endfunction
+
+    // One edge of the far end: marker rounds from the design's first marker on, the words that
+    // have crossed the channel, dispatch, and a word on every link at the 2GFC word rate
+    function void far_end_step();
+      logic [31:0] data;
+      logic [3:0] ctrl;
+      if (!far_end) return;
+      if (far_round_next < 0 && marker_constant_valid) far_round_next = cycle;
+      if (far_round_next >= 0 && cycle >= far_round_next) begin
+        far_round++;
+        far_round_next += marker_period;
+        for (int link = 0; link < LINKS; link++) far_marker_owed[link] = far_up[link];
+      end
+      for (int link = 0; link < LINKS; link++)
+        while (far_inbound_time[link].size() > 0 && far_inbound_time[link][0] + channel_latency[link] <= cycle) begin
+          far_take(link, far_inbound_data[link][0], far_inbound_ctrl[link][0], cycle);
+          void'(far_inbound_data[link].pop_front());
+          void'(far_inbound_ctrl[link].pop_front());
+          void'(far_inbound_time[link].pop_front());
+        end
+      far_dispatch();
+      for (int link = 0; link < LINKS; link++) begin
+        far_phase[link] += 1000;
+        if (far_phase[link] >= 2214) begin
+          far_phase[link] -= 2214;
+          far_word(link, data, ctrl);
+          channel_push(link, data, ctrl);
+        end
+      end
     endfunction
 
     // source and sink
@@ -2441,10 +2909,9 @@ module tpg_tb;
       for (int link = 0; link < LINKS; link++) begin
         tx_state[link] = S_BETWEEN;
         tx_gap[link] = 0;
+        tx_late_idle[link] = -1;
         tx_had_frame[link] = 1'b0;
         tx_tag[link] = -1;
-        gap_marker[link] = 1'b0;
-        rrdy_received[link] = -100000;
         tx_frames_up[link] = 0;
         tx_rrdy_up[link] = 0;
         sent_owed[link] = 1'b0;
@@ -2645,6 +3112,7 @@ module tpg_tb;
                            in_tx_valid[link], in_tx_data[link], in_tx_ctrl[link]));
         end
 
+      far_end_step();
       for (int link = 0; link < LINKS; link++) begin
         int state_before;
         if (core_live && in_tx_valid[link] === 1'b1 && in_tx_ready[link] === 1'b1) transmit_word(link, in_tx_data[link], in_tx_ctrl[link]);
@@ -2770,6 +3238,14 @@ module tpg_tb;
         REG_SKEW_TOLERANCE: skew_tolerance = int'(value[7:0]);
         default: ;
       endcase
+    endfunction
+
+    // A marker counts in the round in which it was sent, which its transmit time gives: rounds
+    // start when the trunk is enabled and then every MARKER_PERIOD cycles, and a marker leaves
+    // within a maximum frame or a stall of its round's start.
+    function int round_of(longint sent);
+      if (trunk_enable_cycle < 0 || marker_period <= 0) return 0;
+      return int'((sent - trunk_enable_cycle) / marker_period) + 1;
     endfunction
 
     // A link disabled and enabled again between two marker rounds may join on the rounds on
@@ -2914,9 +3390,11 @@ module tpg_tb;
         last_sent = 0;
         for (int link = 0; link < LINKS; link++)
           if (link_enabled[link]) begin
-            if (last_good_marker[link] <= start || last_marker_sent[link] != tx_last_marker[link]) fresh = 1'b0;
-            if (tx_last_marker[link] < first_sent) first_sent = tx_last_marker[link];
-            if (tx_last_marker[link] > last_sent) last_sent = tx_last_marker[link];
+            longint sent;
+            sent = far_end ? far_last_marker[link] : tx_last_marker[link];
+            if (last_good_marker[link] <= start || last_marker_sent[link] != sent) fresh = 1'b0;
+            if (sent < first_sent) first_sent = sent;
+            if (sent > last_sent) last_sent = sent;
           end
         if (last_sent - first_sent > marker_period / 2) fresh = 1'b0;
         if (fresh || cycle - start > 3 * marker_period + 4000) break;
@@ -4536,7 +5014,9 @@ module tpg_tb;
       source_gap_min = 0;
       source_gap_max = 0;
       first = dispatch_order.size();
-      for (int i = 0; i < 44; i++) source_queue.push_back(random_frame(MAX_WORDS, 0, 1'b0));
+      for (int i = 0; i < 44; i++)
+        if (far_end) far_queue.push_back(random_frame(MAX_WORDS, 0, 1'b0));
+        else source_queue.push_back(random_frame(MAX_WORDS, 0, 1'b0));
       steady_first = first + 8;
       steady_last = first + 31;
       while (!(dispatch_order.size() > steady_first)) next_core_edge();
@@ -4587,22 +5067,50 @@ module tpg_tb;
     endtask
 
     // Share of line rate that a link of one-way latency L keeps with maximum frames in one
-    // direction: a frame every max(1,206, 990 + 2L) cycles
+    // direction: a frame every max(1,206, 998 + 2L) cycles
     function real one_way_share(int latency);
       real period;
       period = MAX_FRAME_SLOTS * LINE_WORD_CYCLES;
-      return 100.0 * period / (990.0 + 2.0 * latency > period ? 990.0 + 2.0 * latency : period);
+      return 100.0 * period / (998.0 + 2.0 * latency > period ? 998.0 + 2.0 * latency : period);
     endfunction
 
-    // Maximum frames at the 2GFC word rate on four links without skew. In loopback each
-    // link's R_RDYs share its transmitter with its frames, but the transmitter is waiting for
-    // credit when they are due, so this is the one-way case.
-    task run_line_rate();
-      quiet_links();
-      set_links(1'b1, 50, 50, 50, 50);
+    // Every beat and frame that the far end sent has come back in FREED and R_RDY
+    task far_end_settled(string when);
+      longint start;
+      start = cycle;
+      while (cycle - start < COUNT_REPEAT + 600) begin
+        bit settled;
+        settled = 1'b1;
+        for (int link = 0; link < LINKS; link++)
+          if (far_outstanding[link] > 0 || int'($signed(16'(far_sent_beats[link]) - far_freed[link])) > 0) settled = 1'b0;
+        if (settled) break;
+        wait_cycles(20);
+      end
+      for (int link = 0; link < LINKS; link++) begin
+        if (far_outstanding[link] > 0)
+          fail($sformatf("%s: the far end still waits for %0d R_RDYs on link %0d", when, far_outstanding[link], link));
+        if (int'($signed(16'(far_sent_beats[link]) - far_freed[link])) > 0)
+          fail($sformatf("%s: the far end sent %0d beats on link %0d and the last FREED shows %0d", when,
+                         far_sent_beats[link] & 16'hFFFF, link, far_freed[link]));
+      end
+    endtask
+
+    // The trunk formed against a far end modelled in the channel
+    task far_end_start();
+      far_end_reset();
+      far_end = 1'b1;
       power_on();
       configure(2000, 4);
       form_trunk(4'hF, 1'b0);
+    endtask
+
+    // Maximum frames at line rate on four links without skew, one way. The far end is a model
+    // of the interface's transmitter in the channel, so the design's own transmitter and
+    // distributor carry line rate only in the loopback runs (rates, both_ways, workload).
+    task run_line_rate();
+      quiet_links();
+      set_links(1'b1, 50, 50, 50, 50);
+      far_end_start();
       maximum_frames("maximum frames one way", "line_rate", 1'b1);
       $display("FIGURE line_rate_limit_mbytes_per_s %0.1f", LINE_RATE_GOAL_MBYTES);
       begin
@@ -4613,18 +5121,17 @@ module tpg_tb;
           fail($sformatf("four links carry maximum frames at %0.1f MB/s, below the goal of %0.1f MB/s", total, LINE_RATE_GOAL_MBYTES));
       end
       drain(100000);
+      far_end_settled("line rate");
       check_counters("line rate");
     endtask
 
-    // The same with 4 us of skew. The links are 466 cycles apart, inside SKEW_MAX (482 cycles),
-    // because a measured latency moves by up to a word time with the word phase and a link past
-    // SKEW_MAX never joins.
+    // The same with 4 us of skew, again from the modelled far end. The links are 466 cycles
+    // apart, inside SKEW_MAX (482 cycles), because a measured latency moves by up to a word
+    // time with the word phase and a link past SKEW_MAX never joins.
     task run_line_rate_skew();
       quiet_links();
       set_links(1'b1, 50, 205, 360, 516);
-      power_on();
-      configure(2000, 4);
-      form_trunk(4'hF, 1'b0);
+      far_end_start();
       check_latencies("with 4 us of skew");
       maximum_frames("maximum frames one way, 4 us of skew", "line_rate_skew", 1'b0);
 
@@ -4640,6 +5147,7 @@ module tpg_tb;
                          link, channel_latency[link], link_share(link), one_way_share(channel_latency[link])));
       end
       drain(100000);
+      far_end_settled("line rate with skew");
       check_counters("line rate with skew");
     endtask
 
