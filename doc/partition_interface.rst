@@ -216,7 +216,8 @@ The core reset opens the gate as it asserts, through the top's reset
 synchronizer, so the partition's own synchronizer sees the same edges as
 the top's. Both leave reset within one cycle of each other, because two
 synchronizers can take the same release on different edges. The gate stays open until the
-partition reports itself drained again. The APB reset opens it through a
+partition reports itself drained again. The APB reset opens it from a
+register of the APB domain, cleared by that domain's reset, through a
 two-flop synchronizer into ``core_clk``, and ``scan_mode`` opens it
 directly. In ``shift`` the gate's test enable (``scan_en``) holds it open.
 

@@ -404,6 +404,7 @@ module tpg (
   // once the link is disabled, the partition reports itself drained, and the top has sent it
   // nothing for five cycles, so the partition stops with OLS at its transmit port. It opens in
   // the cycle after CTRL.link_enable is set, in either reset and in scan mode.
+  logic       apb_running;
   logic       apb_running_sync;
   logic [3:0] link_quiet;
   logic [3:0] quiet_history [LINKS];
@@ -413,11 +414,21 @@ module tpg (
   logic [3:0] link_open;
   logic [3:0] link_clk;
 
-  // The APB reset is asynchronous to core_clk, so it reaches the enables through a synchronizer
+  // The APB reset reaches the enables from a register of its own domain through a synchronizer.
+  // Taken from the port or the reset synchronizer, whose scan bypass passes the port through,
+  // it would be a crossing launched by the tester's input delay in shift mode.
+  always_ff @(posedge apb_clk or negedge apb_reset_n) begin
+    if (!apb_reset_n) begin
+      apb_running <= 1'b0;
+    end else begin
+      apb_running <= 1'b1;
+    end
+  end
+
   tpg_sync u_apb_running_sync (
     .clk      (core_clk),
     .rst_n    (1'b1),
-    .async_in (apb_rst_n),
+    .async_in (apb_running),
     .sync_out (apb_running_sync)
   );
 
