@@ -50,13 +50,13 @@
     "seconds": 40,
     "plusargs": [
       "+test=mixed,threshold,latency_move",
-      "+test=rates,lost_counts",
-      "+test=backpressure,early_errors",
+      "+test=rates,lost_counts,enable_race",
+      "+test=backpressure,early_errors,empty_frames",
       "+test=errors,set_errors",
       "+test=linkdrop",
-      "+test=markers",
-      "+test=credit",
-      "+test=holdoff,drift",
+      "+test=markers,held_enable",
+      "+test=credit,code_errors",
+      "+test=holdoff,drift,cut_from_source",
       "+test=resets,stopped",
       "+test=workload",
       "+test=line_rate",

@@ -366,9 +366,13 @@ early release, beat credit and the root gates.
      - Neither end sends LR or LRR, or comes up, while its own receive buffer
        holds a frame. It answers with OLS until the buffer is empty (interface
        specification, section Link states).
-     - Bench run to be added: re-enable against a far end that holds a maximum
-       frame.
-     - open
+     - Bench run ``+test=markers,held_enable``. Link 0 is disabled and enabled
+       again while its own receiver holds a granted maximum frame behind a
+       held ``sw_out``. For 3,000 cycles it sends no LR, LRR or IDLE, and
+       ``STATUS`` shows it down. It sends LR once the frame has left (in the cycle of its last
+       beat on ``sw_out``), is up 84 cycles later and joins again, and the 12
+       maximum frames sent after that all come out, with the counters right.
+     - passed
    * - 27
      - BB_SCs and BB_SCr differed only in their code byte and shared the
        complement as check, so one byte in error turned one into the other and
@@ -377,9 +381,15 @@ early release, beat credit and the root gates.
      - BB_SCr carries nn XOR 0xA5 as its check. Every pair of word kinds
        differs in the code byte and in the XOR of the data bytes (section
        Ordered sets).
-     - Bench update for the new encoding, with a damaged code byte on each
-       kind.
-     - open
+     - Bench run ``+test=credit,code_errors``, on all four links: the code
+       byte of BB_SCs made that of BB_SCr or IDLE, of BB_SCr that of BB_SCs or
+       IDLE, of IDLE and R_RDY that of BB_SCs or BB_SCr, and of the first word
+       of TIME, SENT, FREED and MARKER that of BB_SCs or BB_SCr (64 words).
+       None is taken for another set: every link then fills the far end with
+       exactly 44 frames, and frame order, errors, latencies and counters
+       check. Byte errors in every byte of our own sets are in
+       ``+test=errors,set_errors``.
+     - passed
    * - 28
      - With a marker's latency taken at its third word, the lag of two words
        enters the latency and differs between links, and the guard needs 17.8
@@ -400,9 +410,14 @@ early release, beat credit and the root gates.
        link_up low until its last beat is taken, as it already did for frames
        not yet started. The RTL behaved so before, and the specification now
        states it (section Dispatch).
-     - Bench run to be added: link lost in mid-frame from sw_in, line back
-       before the frame's last beat.
-     - open
+     - Bench run ``+test=holdoff,drift,cut_from_source``. Link 0 gets NOS after
+       word 8 of a maximum frame whose beats still come from ``sw_in``. Its line
+       is back 183 cycles and the link up again 125 cycles before the last beat
+       is taken, and every ``STATUS`` read that completes before that beat (10
+       reads) shows the link down. The link alone then fills the far end with
+       60-byte frames to 246 to 253 beats, so the distributor's beat count is
+       exact.
+     - passed
    * - 30
      - SKEW_MAX reset at 470 cycles lies below 4.0 us (470.4) and below the
        measured latency differences of a link exactly 4 us slower.
@@ -418,9 +433,12 @@ early release, beat credit and the root gates.
      - It is discarded, counted in DISCARDED, and its descriptor and R_RDY are
        freed as for any discard. The merge already did this, and the
        specification now states it.
-     - Bench run to be added: SOF followed by an ordered set, and SOF with 16
-       silent cycles.
-     - open
+     - Bench run ``+test=backpressure,early_errors,empty_frames``, on a trunk of
+       link 1: a SOF followed at once by an IDLE, then a SOF followed by
+       silence, each behind four held frames of 30 beats. No R_RDY leaves
+       while they are held, six follow once ``sw_out`` runs, the frame never
+       shows on ``sw_out``, and ``DISCARDED`` and ``TRUNCATED[1]`` count it.
+     - passed
    * - 32
      - A marker request might be lost if CTRL.link_enable rises in the cycle in
        which a root gate's close is decided.
@@ -428,8 +446,16 @@ early release, beat credit and the root gates.
      - None needed: the close is decided only while the enable is clear, the
        enable opens the gate first, and every request follows the enable by a
        cycle. Stated in section Stopped links.
-     - Bench run resets,stopped with an enable in that cycle, to be added.
-     - open
+     - Bench run ``+test=rates,lost_counts,enable_race``. Link 1 is disabled
+       with a granted frame held, and its enable is written again 0 to 31
+       cycles after ``sw_out`` runs. Read from the top's gate signals in a
+       four-state run of the test, the enable rose 0 to 21 cycles after the
+       close decision in steps of one (0 is the decision cycle, 1 the cycle
+       after it), and ahead of the decision in the other 9 trials. A marker
+       round started in the enable's cycle in 3 trials, none of them with the
+       enable in the decision cycle. In every trial the link comes up, sends a
+       marker in the first round after the enable, and joins.
+     - passed
    * - 33
      - Figures of the changed plan were off: the trunk rate at 4 us of skew,
        the gap and rate with frames both ways, maximum frames both ways at 50

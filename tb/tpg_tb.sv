@@ -601,6 +601,21 @@ module tpg_tb;
     longint worst_release = -1;
     int release_samples = 0;
 
+    // A link whose receive buffer a run follows takes the buffer rule of the link states in
+    // place of the general check: no LR or LRR, and no coming up, while it holds a frame
+    bit held_rule [LINKS];
+    bit tx_was_primitive [LINKS];
+    longint first_lr [LINKS];
+    longint line_up_at [LINKS];
+
+    // code bytes damaged on the line, and frames emptied after their SOF
+    int code_hit [LINKS];
+    bit code_variant [LINKS];
+    int code_hits_done [LINKS];
+    int empty_target [LINKS];
+    bit empty_silent [LINKS];
+    bit empty_active [LINKS];
+
     // reporting and random numbers
     // A failure of one kind is printed three times at most, so that other kinds still show.
     // The kind is the message's first 48 characters without its numbers, hexadecimal ones too.
@@ -1708,7 +1723,8 @@ module tpg_tb;
       if (cut_active[link] && !cut_replace[link] && link_enabled[link] && cycle > cut_start[link] + 256 + 40 && kind != W_NOS)
         fail($sformatf("link %0d has had no rx_valid for %0d cycles and sends %s instead of NOS",
                        link, cycle - cut_start[link], kind_name(kind)));
-      if (cycle > stall_end[link] + 3000) link_state_check(link, kind);
+      if (held_rule[link]) buffer_state_check(link, kind);
+      else if (cycle > stall_end[link] + 3000) link_state_check(link, kind);
       if (kind == W_NOS && first_nos[link] < 0) begin
         first_nos[link] = cycle;
         if (silent_enable[link] >= 0 && cycle < silent_enable[link] + 256)
@@ -2139,6 +2155,24 @@ module tpg_tb;
           else sent_drop[link]--;
           phased = OS_IDLE;
         end
+      end
+      if (code_hit[link] == kind && out_data == data && out_ctrl == ctrl && (kind != W_IDLE || tx_gap[link] > 2))
+        phased = damage_code(link, phased);
+
+      // A frame emptied on the line: an IDLE in place of every word after its SOF, or nothing
+      if (kind == W_DATA && tx_index[link] == 1 && tx_tag[link] > 0 && tx_tag[link] == empty_target[link]) begin
+        empty_active[link] = 1'b1;
+        empty_target[link] = -1;
+        resolve_discarded(tx_tag[link]);
+        tally_truncated[link]++;
+        if (empty_silent[link]) note($sformatf("channel empties frame %0d on link %0d after its SOF, silence", tx_tag[link], link));
+        else note($sformatf("channel empties frame %0d on link %0d after its SOF, IDLE at once", tx_tag[link], link));
+      end
+      if (empty_active[link]) begin
+        if (kind == W_EOF) empty_active[link] = 1'b0;
+        phased = OS_IDLE;
+        out_ctrl = CTRL_SET;
+        if (empty_silent[link]) return;
       end
       if (far_end) begin
         far_receive_push(link, out_data, out_ctrl);
@@ -3060,6 +3094,10 @@ module tpg_tb;
         present_data[link] = OS_IDLE;
         present_ctrl[link] = CTRL_SET;
         drive_tx_ready[link] = 1'b0;
+        first_lr[link] = -1;
+        line_up_at[link] = -1;
+        code_hit[link] = -1;
+        empty_target[link] = -1;
       end
       core_reset_model();
     endfunction
@@ -5770,6 +5808,373 @@ module tpg_tb;
       note($sformatf("quick turns on link %0d: %0d core cycles between back-to-back writes", link, spacing));
     endtask
 
+    // buffer rule of the link states, damaged codes, emptied frames, enable against the root gate
+
+    // Frames of a link that its receive buffer certainly holds: received, not yet out, and not
+    // within the read-ahead of sw_out
+    function int held_frames(int link);
+      int count;
+      int tag;
+      count = 0;
+      for (int i = order_position; i < dispatch_order.size(); i++) begin
+        tag = dispatch_order[i];
+        if (frames[tag].state == FS_DISPATCHED && frames[tag].link == link && frames[tag].sof_delivered && !may_vanish(tag))
+          count++;
+      end
+      return count - read_ahead(link);
+    endfunction
+
+    function void buffer_state_check(int link, word_kind_e kind);
+      bit is_primitive;
+      int held;
+      is_primitive = kind == W_NOS || kind == W_OLS || kind == W_LR || kind == W_LRR;
+      if (link_enabled[link]) begin
+        held = held_frames(link);
+        if ((kind == W_LR || kind == W_LRR) && first_lr[link] < 0) first_lr[link] = cycle;
+        if ((kind == W_LR || kind == W_LRR) && held > 0)
+          fail($sformatf("link %0d sends %s while its receive buffer holds %0d frames", link, kind_name(kind), held));
+        if (!is_primitive && tx_was_primitive[link] && held > 0)
+          fail($sformatf("link %0d comes up (%s after a primitive sequence) while its receive buffer holds %0d frames", link,
+                         kind_name(kind), held));
+        if (!is_primitive && tx_was_primitive[link] && line_up_at[link] < 0) line_up_at[link] = cycle;
+      end
+      tx_was_primitive[link] = is_primitive;
+    endfunction
+
+    // The code byte of the next word of the chosen kind becomes that of BB_SCs, BB_SCr or IDLE.
+    // The data bytes stay, so their XOR no longer fits the new kind.
+    function logic [31:0] damage_code(int link, logic [31:0] data);
+      logic [31:0] word;
+      word = data;
+      case (data[23:16])
+        8'h96:   word[23:16] = code_variant[link] ? 8'h95 : 8'hA6;
+        8'hA6:   word[23:16] = code_variant[link] ? 8'h95 : 8'h96;
+        default: word[23:16] = code_variant[link] ? 8'hA6 : 8'h96;
+      endcase
+      note($sformatf("channel damages the code byte of a %s on link %0d: %08h for %08h", kind_name(word_kind_e'(code_hit[link])), link,
+                     word, data));
+      code_hit[link] = -1;
+      code_hits_done[link]++;
+      return word;
+    endfunction
+
+    // Link enable toggled while the link's own receiver holds a maximum frame behind sw_out.
+    // The link answers OLS with OLS until the frame has left, then goes through LR and LRR, and
+    // the maximum frames after it are all taken.
+    task held_enable();
+      int link;
+      int tag;
+      int sent_before;
+      logic [31:0] status;
+      longint start;
+      quiet_links();
+      set_links(1'b1, 30, 30, 30, 30);
+      power_on();
+      configure(2000, 4);
+      form_trunk(4'hF, 1'b0);
+      source_gap_min = 0;
+      source_gap_max = 0;
+
+      // maximum frame granted and held at sw_out
+      sink_hold = 1'b1;
+      tag = random_frame(MAX_WORDS, 0, 1'b0);
+      source_queue.push_back(tag);
+      start = cycle;
+      while (!(frames[tag].eof_delivered && in_sw_out_valid === 1'b1 && in_sw_out_data[55:32] == 24'(tag)) && cycle - start < 6000)
+        next_core_edge();
+      if (!frames[tag].eof_delivered || in_sw_out_valid !== 1'b1) begin
+        fail($sformatf("held enable: maximum frame %0d is not held at sw_out", tag));
+        sink_hold = 1'b0;
+        return;
+      end
+      link = frames[tag].link;
+      held_rule[link] = 1'b1;
+      first_lr[link] = -1;
+      line_up_at[link] = -1;
+
+      // disable and enable again
+      reg_write(REG_CTRL, 32'h0000_00F1 & ~(32'h10 << link));
+      wait_cycles(300);
+      reg_write(REG_CTRL, 32'h0000_00F1);
+      start = cycle;
+      while (cycle - start < 3000) begin
+        read_status(status);
+        if (status[link] || status[4 + link])
+          fail($sformatf("held enable: STATUS reads %08h %0d cycles after link %0d was enabled with a frame held", status,
+                         cycle - start, link));
+        wait_cycles(200);
+      end
+      if (first_lr[link] >= 0 || line_up_at[link] >= 0)
+        fail($sformatf("held enable: link %0d left OLS while its frame was held", link));
+
+      // the frame leaves, then LR, LRR and IDLE
+      sink_hold = 1'b0;
+      wait_status(status_formed(4'hF), 32'h0001_0FFF, 4 * marker_period + 6000, "held enable: trunk whole after the frame left");
+      if (frames[tag].state != FS_OUTPUT) fail($sformatf("held enable: frame %0d never came out", tag));
+      else if (first_lr[link] < 0 || line_up_at[link] < 0) fail($sformatf("held enable: link %0d did not go through LR and LRR", link));
+      else note($sformatf("held enable: link %0d sends LR %0d cycles after its frame's last beat on sw_out, and is up %0d cycles later",
+                          link, first_lr[link] - frames[tag].last_out, line_up_at[link] - first_lr[link]));
+      held_rule[link] = 1'b0;
+
+      // maximum frames on every link
+      sent_before = tx_frames[link];
+      for (int i = 0; i < 12; i++) source_queue.push_back(random_frame(MAX_WORDS, 0, 1'b0));
+      drain(60000);
+      if (tx_frames[link] - sent_before < 2)
+        fail($sformatf("held enable: link %0d carries %0d of 12 maximum frames after it came up", link, tx_frames[link] - sent_before));
+      check_counters("held enable");
+    endtask
+
+    // A damaged code byte on each kind of word between frames, on every link at once, then the
+    // frame credit filled. No word is taken for another kind, so there is no false recovery and
+    // every link stops at exactly BB_Credit frames.
+    task code_errors();
+      word_kind_e kinds [8];
+      bit pending;
+      longint start;
+      quiet_links();
+      set_links(1'b0, 8, 16, 24, 32);
+      power_on();
+      configure(1500, 4);
+      form_trunk(4'hF, 1'b0);
+      kinds = '{W_BB_SCS, W_BB_SCR, W_IDLE, W_R_RDY, W_TIME1, W_SENT1, W_FREED1, W_MARKER1};
+      source_gap_min = 10;
+      source_gap_max = 30;
+      foreach (kinds[k])
+        for (int variant = 0; variant < 2; variant++) begin
+          for (int link = 0; link < LINKS; link++) begin
+            code_hit[link] = kinds[k];
+            code_variant[link] = variant[0];
+          end
+          queue_frames(12, MIN_WORDS, 40, 0);
+          start = cycle;
+          do begin
+            wait_cycles(20);
+            pending = 1'b0;
+            for (int link = 0; link < LINKS; link++) if (code_hit[link] >= 0) pending = 1'b1;
+            if (pending && source_queue.size() == 0 && !source_valid) queue_frames(4, MIN_WORDS, 40, 0);
+          end while (pending && cycle - start < 2 * marker_period + 2000);
+          if (pending) fail($sformatf("code errors: not every %s was damaged", kind_name(kinds[k])));
+          for (int link = 0; link < LINKS; link++) code_hit[link] = -1;
+          drain(20000);
+
+          // A member that misses two rounds in a row leaves the merge, so hit markers get a
+          // good round between them
+          if (kinds[k] == W_MARKER1) wait_round();
+        end
+      begin
+        int done;
+        done = 0;
+        for (int link = 0; link < LINKS; link++) done += code_hits_done[link];
+        note($sformatf("code errors: %0d words damaged", done));
+      end
+      wait_status(status_formed(4'hF), 32'h0001_0FFF, 2 * marker_period + 2000, "code errors: trunk after the damaged words");
+
+      // exact frame credit
+      sink_hold = 1'b1;
+      for (int i = 0; i < 200; i++) source_queue.push_back(random_frame(MIN_WORDS, 0, 1'b0));
+      check_credit_stall("frame credit after damaged code bytes", BB_CREDIT);
+      sink_hold = 1'b0;
+      drain(100000);
+      check_latencies("after damaged code bytes");
+      check_counters("damaged code bytes");
+    endtask
+
+    // A link lost in a maximum frame while its beats still come from sw_in, with the line back
+    // well before the last one. The framer skips the rest, link_up stays low until the last
+    // beat is taken, and the distributor's beat count then lets the link fill the far end to
+    // exactly the credit.
+    task cut_from_source();
+      int tag;
+      int link;
+      int reads;
+      longint last_taken;
+      logic [31:0] status;
+      quiet_links();
+      set_links(1'b1, 10, 10, 10, 10);
+      power_on();
+      configure(2000, 4);
+      form_trunk(4'hF, 1'b0);
+      source_gap_min = 0;
+      source_gap_max = 0;
+      tag = random_frame(MAX_WORDS, 0, 1'b0);
+      source_queue.push_back(tag);
+      while (!(frames[tag].link >= 0)) next_core_edge();
+      link = frames[tag].link;
+      held_rule[link] = 1'b1;
+      line_up_at[link] = -1;
+      cut_armed[link] = 1'b1;
+      cut_replace[link] = 1'b1;
+      cut_length[link] = 40;
+      cut_at_word[link] = 8;
+
+      // STATUS while the rest of the frame comes in. A read that completes before the last beat
+      // is taken saw the link earlier still.
+      last_taken = -1;
+      reads = 0;
+      fork
+        begin
+          while (source_valid && source_tag == tag) begin
+            next_core_edge();
+
+            // the NOS that follows word 8 truncates the frame at once
+            if (cuts_done[link] > 0) mark_truncated(tag, link);
+          end
+          last_taken = cycle;
+        end
+        while (last_taken < 0) begin
+          read_status(status);
+          if (last_taken < 0 && cuts_done[link] > 0 && cycle > cut_end[link]) begin
+            reads++;
+            if (status[link])
+              fail($sformatf("cut from sw_in: STATUS shows link %0d up at cycle %0d, before the last beat of frame %0d is taken", link,
+                             cycle, tag));
+          end
+        end
+      join
+      if (cuts_done[link] == 0 || cut_end[link] >= last_taken)
+        fail($sformatf("cut from sw_in: the line of link %0d was not back before the last beat of frame %0d (cut until %0d, last beat %0d)",
+                       link, tag, cut_end[link], last_taken));
+      else if (line_up_at[link] < 0 || line_up_at[link] >= last_taken || reads == 0)
+        fail($sformatf("cut from sw_in: case not reached, link %0d up at %0d, last beat at %0d, %0d STATUS reads between", link,
+                       line_up_at[link], last_taken, reads));
+      else note($sformatf("cut from sw_in: line of link %0d back at %0d and up at %0d, last beat of frame %0d taken at %0d, %0d STATUS reads between",
+                          link, cut_end[link], line_up_at[link], tag, last_taken, reads));
+      for (int i = 0; i < dispatch_order.size(); i++)
+        if (frames[dispatch_order[i]].link == link && frames[dispatch_order[i]].order > frames[tag].order &&
+            frames[dispatch_order[i]].dispatched <= last_taken)
+          fail($sformatf("cut from sw_in: frame %0d went to link %0d before the last beat of the cut frame", dispatch_order[i], link));
+      wait_status(status_formed(4'hF), 32'h0001_0FFF, 4 * marker_period + 4000, "cut from sw_in: trunk whole again");
+      held_rule[link] = 1'b0;
+      drain(20000);
+
+      // the link alone, filled with 60-byte frames to 246 to 253 beats, as the credit allows
+      reg_write(REG_CTRL, 32'h0000_0001 | (32'h10 << link));
+      wait_cycles(400);
+      sink_hold = 1'b1;
+      fill_far_end(link, 15, BEAT_LIMIT + 8);
+      if (outstanding_beats(link) <= BEAT_LIMIT || outstanding_beats(link) > BEAT_LIMIT + 8)
+        fail($sformatf("cut from sw_in: link %0d stops with %0d beats outstanding, expected 246 to 253", link, outstanding_beats(link)));
+      sink_hold = 1'b0;
+      drain(40000);
+      check_counters("cut from sw_in");
+    endtask
+
+    // Frames that keep no content word, on a trunk of link 1: its SOF followed at once by an
+    // IDLE, then by silence. Four frames of 30 beats are held ahead of each at sw_out, so it is
+    // not the oldest frame without a grant, and no R_RDY may leave until sw_out runs again.
+    task empty_frames();
+      int link;
+      int group [6];
+      int ready_before;
+      longint start;
+      string name;
+      link = 1;
+      quiet_links();
+      set_links(1'b0, 10, 10, 10, 10);
+      power_on();
+      configure(2500, 4);
+      form_trunk(4'b0010, 1'b0);
+      source_gap_min = 30;
+      source_gap_max = 30;
+      for (int silent = 0; silent < 2; silent++) begin
+        if (silent) name = "SOF followed by silence";
+        else name = "SOF followed by an ordered set";
+        sink_hold = 1'b1;
+        ready_before = tx_rrdy[link];
+        for (int i = 0; i < 6; i++) begin
+          group[i] = random_frame(i == 4 ? 40 : 60, 0, 1'b0);
+          source_queue.push_back(group[i]);
+        end
+        empty_target[link] = group[4];
+        empty_silent[link] = silent[0];
+        start = cycle;
+        while (!(frames[group[5]].eof_delivered) && cycle - start < 4000) next_core_edge();
+        wait_cycles(300);
+        if (empty_target[link] >= 0 || frames[group[4]].state != FS_DISCARDED)
+          fail($sformatf("%s: frame %0d was not emptied", name, group[4]));
+        if (tx_rrdy[link] != ready_before)
+          fail($sformatf("%s: link %0d sends %0d R_RDYs while its frames are held, before the empty frame is the oldest without a grant",
+                         name, link, tx_rrdy[link] - ready_before));
+        sink_hold = 1'b0;
+        drain(20000);
+        wait_cycles(300);
+        if (tx_rrdy[link] - ready_before != 6)
+          fail($sformatf("%s: link %0d sends %0d R_RDYs for 6 frames received", name, link, tx_rrdy[link] - ready_before));
+        check_counters(name);
+      end
+    endtask
+
+    // CTRL.link_enable of link 1 written again while its partition drains a held frame, with
+    // sw_out started 0 to 31 cycles ahead of a write at a fixed APB time, so that the enable
+    // falls before, in and after the cycle in which the root gate's close is decided. The link comes up, sends a marker
+    // in the first round after the enable, and joins.
+    task enable_race();
+      int link;
+      int tag;
+      int spacer;
+      int markers_before;
+      int other_markers;
+      longint start;
+      link = 1;
+      quiet_links();
+      set_links(1'b0, 6, 6, 6, 6);
+      power_on();
+      configure(500, 4);
+      form_trunk(4'b0011, 1'b0);
+      source_gap_min = 0;
+      source_gap_max = 0;
+      held_rule[link] = 1'b1;
+      for (int delay = 0; delay < 32; delay++) begin
+        for (int i = 0; i < 3; i++) begin
+          spacer = new_frame(MIN_WORDS, 0, 0, P_RANDOM);
+          source_queue.push_back(spacer);
+          drain(20000);
+          if (frames[spacer].link == 0) break;
+        end
+
+        // a frame of 30 beats granted and held, then the disable
+        sink_hold = 1'b1;
+        tag = random_frame(60, 0, 1'b0);
+        source_queue.push_back(tag);
+        start = cycle;
+        while (!(in_sw_out_valid === 1'b1 && in_sw_out_data[55:32] == 24'(tag)) && cycle - start < 3000) next_core_edge();
+        if (frames[tag].link != link) fail($sformatf("enable race, delay %0d: frame %0d went to link %0d", delay, tag, frames[tag].link));
+        reg_write(REG_CTRL, 32'h0000_0011);
+
+        // The trials keep nearly one phase to the marker rounds, and this wait puts a round's
+        // requests within 12 cycles of the enable
+        wait_cycles(208);
+
+        // The write is put on the bus a fixed number of APB cycles after an APB edge, and sw_out
+        // runs again a swept number of core cycles after that edge, so the enable moves against
+        // the drain by single core cycles
+        next_apb_edge();
+        fork
+          begin
+            wait_cycles(delay);
+            sink_hold = 1'b0;
+          end
+          begin
+            repeat (16) next_apb_edge();
+            reg_write(REG_CTRL, 32'h0000_0031);
+          end
+        join
+        markers_before = tx_markers[link];
+        other_markers = tx_markers[0];
+        start = cycle;
+        while (!(tx_markers[link] > markers_before || tx_markers[0] >= other_markers + 2) && cycle - start < 4 * marker_period)
+          next_core_edge();
+        if (tx_markers[link] == markers_before)
+          fail($sformatf("enable race, delay %0d: link %0d sends no marker in the first round after its enable", delay, link));
+        wait_status(status_formed(4'b0011), 32'h0001_0FFF, 4 * marker_period + 3000,
+                    $sformatf("enable race, delay %0d: link %0d joining", delay, link));
+      end
+      held_rule[link] = 1'b0;
+      drain(20000);
+      check_counters("enable race");
+    endtask
+
   endclass
 
   tpg_bench bench;
@@ -5969,6 +6374,11 @@ module tpg_tb;
         "lost_counts": bench.lost_counts();
         "set_errors": bench.set_errors();
         "latency_move": bench.latency_move();
+        "held_enable": bench.held_enable();
+        "code_errors": bench.code_errors();
+        "cut_from_source": bench.cut_from_source();
+        "empty_frames": bench.empty_frames();
+        "enable_race": bench.enable_race();
         default: bench.fail($sformatf("unknown test %s", tests[index]));
         endcase
     end
