@@ -914,3 +914,117 @@ proc flow_gate_levels {gates} {
   }
   return $levels
 }
+
+# Nets of the trunk, from the clock port down: those that the level names, and at a level with
+# partitions every net on the way from the port to their clock pins, through the root-level gates
+proc flow_trunk_nets {patterns} {
+  set block [ord::get_db_block]
+  set names {}
+  foreach pattern $patterns {
+    foreach net [get_nets -quiet $pattern] {
+      lappend names [get_full_name $net]
+    }
+  }
+  if {[info exists ::partitions]} {
+    foreach name $::partitions {
+      set net [[[flow_find_macro $name] findITerm $::clock_pin] getNet]
+      while {$net ne "NULL"} {
+        if {[$net getName] ni $names} {
+          lappend names [$net getName]
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+          break
+        }
+        set inst [$driver getInst]
+        set input [$inst findITerm CLK]
+        if {$input eq "NULL"} {
+          set input [$inst findITerm A]
+        }
+        set net [$input getNet]
+      }
+    }
+  }
+  set ordered {}
+  set queue [list [[$block findBTerm $::clock_pin] getNet]]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    if {[$net getName] ni $names || [$net getName] in $ordered} {
+      continue
+    }
+    lappend ordered [$net getName]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        foreach output [[$iterm getInst] getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend queue [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  foreach name $names {
+    if {$name ni $ordered} {
+      error "trunk: $name is not reached from $::clock_pin"
+    }
+  }
+  return $ordered
+}
+
+# A clock gate that clocks inner gates as well as registers gets two buffers: one for its own
+# registers and one for the inner gates, each at the middle of its loads, and the tree builder
+# takes each as a root of its own. It takes an inner gate's clock pin as one sink, so the
+# gate's own registers came a gate and a tree ahead of the inner gates' registers (0.25 ns at
+# the descriptors, 0.3 ns at the merge and the distributor), and behind a single buffer at
+# the inner gates' level they came 0.4 to 0.6 ns after them. Returns {registers inner} pairs
+# of the new buffers.
+proc flow_split_gate_registers {gates master} {
+  set block [ord::get_db_block]
+  set pairs {}
+  foreach gate $gates {
+    set inst [$block findInst [get_full_name $gate]]
+    set groups [dict create registers {} inner {}]
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        set kind [expr {[string match sg13g2_slgcp* [[[$iterm getInst] getMaster] getName]] ? "inner" : "registers"}]
+        dict lappend groups $kind $iterm
+      }
+    }
+    if {![llength [dict get $groups inner]] || ![llength [dict get $groups registers]]} {
+      continue
+    }
+    set pair {}
+    foreach kind {registers inner} {
+      set loads [dict get $groups $kind]
+      set sum_x 0
+      set sum_y 0
+      foreach iterm $loads {
+        set box [[$iterm getInst] getBBox]
+        incr sum_x [$box xCenter]
+        incr sum_y [$box yCenter]
+      }
+      set count [llength $loads]
+      lappend pair [insert_buffer -load_pins [lmap iterm $loads {get_pins [flow_pin_name $iterm]}] -buffer_cell $master \
+        -location [list [expr {$sum_x / $count / 1000.0}] [expr {$sum_y / $count / 1000.0}]] \
+        -buffer_name clock_$kind -net_name clock_$kind]
+    }
+    lappend pairs $pair
+    puts "clock: [$inst getName] has [llength [dict get $groups inner]] inner gates and [llength [dict get $groups registers]] registers, each group behind a buffer of its own"
+  }
+  return $pairs
+}
+
+# The earlier group of each pair gets delay buffers ahead of its buffer until it meets the
+# other. Returns the pairs' buffers and the delay buffers.
+proc flow_balance_gate_registers {pairs master tolerance} {
+  set block [ord::get_db_block]
+  set cells {}
+  foreach pair $pairs {
+    set insts [lmap buffer $pair {$block findInst [get_full_name $buffer]}]
+    set middles [lmap inst $insts {flow_arrival_middle [[$inst findITerm X] getNet]}]
+    set early [expr {[lindex $middles 0] < [lindex $middles 1] ? 0 : 1}]
+    set target [lindex $middles [expr {1 - $early}]]
+    lappend cells {*}$pair {*}[flow_balance_to_target [lindex $insts $early] $master $target $tolerance {estimate_parasitics -placement}]
+  }
+  return $cells
+}

@@ -34,7 +34,10 @@ foreach bterm [$block getBTerms] {
 
 # A hardened partition's view tells the antenna check little of the wires and gates behind its
 # edge. Its inputs get a diode beside each pin, and every gate that one of its outputs drives
-# gets one beside that gate.
+# gets one beside that gate. The trunk's nets get none, so that their drawn wires reach only the
+# tree's own pins. The wire onto a partition's clock pin is a Metal4 tooth of under 20 um, and
+# the abstract gives that pin's gate area, so the antenna check sees it.
+set trunk_names [flow_trunk_nets $clock_drawn_nets]
 set edge_count 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ni $env(FLOW_BLOCKS)} {
@@ -42,7 +45,7 @@ foreach inst [$block getInsts] {
   }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [$net getName] eq $clock_pin} {
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [$net getName] in $trunk_names} {
       continue
     }
     if {[$iterm isInputSignal]} {

@@ -96,11 +96,18 @@ set clock_trunk_buffer sg13g2_buf_16
 set clock_tap_buffer   sg13g2_buf_8
 set clock_delay_buffer sg13g2_buf_2
 set clock_trunk_nets   {core_clk clock_trunk_*}
+# Nets drawn as wires before routing, from the clock pin to the first branch
+set clock_drawn_nets   {core_clk clock_trunk_*}
 # The band's tap, evened out again against the partitions on the extracted wires
 set clock_band_tap     {^clock_tap_band[0-9]*$}
 set clock_root_offset  2.0
 set clock_tree_offset  10.0
-set clock_gate_offset  2.0
+# Root-level gates stand this far apart in the row under the root, and so do the arms of a pair
+set clock_gate_pitch   30.0
+# An upright run of the trunk keeps this far from a supply strap's edge: the stacks' pads are
+# 1.93 um wide under a 2.2 um strap, and the wire, its spacing and the choice of output finger
+# take 1.1 um
+set clock_strap_clearance 1.2
 # Half the delay of one delay buffer at the slow corner
 set clock_band_tolerance 0.06
 set trunk_stub_length  3.0

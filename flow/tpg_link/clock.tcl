@@ -171,10 +171,16 @@ foreach net [concat $trunk_nets $branch_nets] {
 # A gate has a single drive strength. Where its tree starts with several buffers spread over
 # its registers, a buffer at the gate takes their load: without it the routed edge at them
 # reached 0.49 ns, over the clock's 0.4 ns.
+#
+# A gate that clocks inner gates as well has its registers and its inner gates behind a buffer
+# each, and the earlier group gets delay buffers ahead of its buffer until the two meet.
 set_max_fanout $clock_fanout [current_design]
+set gate_registers {}
 foreach gates [flow_gate_levels [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]] {
-  clock_tree_synthesis -clk_nets [lmap gate $gates {output_net $gate}] -sink_clustering_size $clock_fanout \
-    -buf_list $clock_buffers -sink_buffer_max_cap_derate $clock_cap_derate -apply_ndr none {*}$::env(FLOW_CTS_OPTIONS)
+  set pairs [flow_split_gate_registers $gates $clock_gate_buffer]
+  clock_tree_synthesis -clk_nets [concat [lmap gate $gates {output_net $gate}] [lmap buffer [concat {*}$pairs] {output_net $buffer}]] \
+    -sink_clustering_size $clock_fanout -buf_list $clock_buffers -sink_buffer_max_cap_derate $clock_cap_derate -apply_ndr none \
+    {*}$::env(FLOW_CTS_OPTIONS)
   set ::clock_tree_built 1
   flow_read_modes
   estimate_parasitics -placement
@@ -186,6 +192,8 @@ foreach gates [flow_gate_levels [get_cells -hierarchical -filter "ref_name == sg
         -location [list [expr {[$box xMax] / 1000.0}] [expr {[$box yMin] / 1000.0}]] -buffer_name clock_gate_drive -net_name clock_gate_drive
     }
   }
+  estimate_parasitics -placement
+  lappend gate_registers {*}[flow_balance_gate_registers $pairs $clock_delay_buffer $clock_band_tolerance]
 }
 
 clock_tree_synthesis -clk_nets $branch_nets -sink_clustering_size $clock_fanout -buf_list $clock_buffers \
@@ -237,5 +245,5 @@ detailed_placement
 hold_on_trunk $delay_cells
 
 # The trunk and the branches keep their cells
-set_dont_touch [concat [list $root $repeater] [dict values $taps] $delay_cells]
+set_dont_touch [concat [list $root $repeater] [dict values $taps] $delay_cells $gate_registers]
 set_dont_touch [concat $trunk_nets $branch_nets]

@@ -109,6 +109,8 @@ set clock_trunk_buffer sg13g2_buf_16
 set clock_tap_buffer   sg13g2_buf_8
 set clock_delay_buffer sg13g2_buf_2
 set clock_trunk_nets   {core_clk clock_trunk_* clock_branch_*}
+# Nets drawn as wires before routing, from the clock pin to the first branch
+set clock_drawn_nets   {core_clk clock_trunk_*}
 set clock_tap_cells    {^clock_tap_[a-z]+[0-9]*$}
 # Delay buffers that every tap gets first, about 0.1 ns each at the slow corner
 set clock_tap_delays   6
