@@ -14,6 +14,13 @@ module tpg_tb;
   localparam longint STALL_LIMIT = 40000;
   localparam int READ_AHEAD_BEATS = 24;
   localparam int TIME_MARGIN = UNTIMED_ORDER_CYCLES;
+  localparam int FREED_STEP = 32;
+  localparam int BOTH_WAYS_PERIOD = 1263;
+  localparam int BOTH_WAYS_TOLERANCE = 25;
+  localparam int BOTH_WAYS_LAG = 600;
+  localparam int FAR_WRITE_CYCLES = 3;
+  localparam int FAR_START_CYCLES = 3;
+  localparam int FAR_FREED_CYCLES = 4;
 
   localparam int S_BETWEEN = 0;
   localparam int S_AFTER_TIME = 1;
@@ -403,6 +410,7 @@ module tpg_tb;
     longint freed_drop_until [LINKS];
     int sent_drop [LINKS];
     int freed_dropped [LINKS];
+    bit phased_drop [LINKS];
 
     // TIME order across the links, in dispatch order
     int sof_next = 0;
@@ -472,22 +480,10 @@ module tpg_tb;
     bit sof_record = 1'b0;
     longint sof_history [LINKS][$];
 
-    // Frames from the far end, for traffic in both directions. The far end sends maximum frames
-    // that follow ours on the same link reverse_lag cycles later, and holds each R_RDY until a
-    // gap between them. A negative lag turns this off.
-    int reverse_lag = -1;
-    longint reverse_start [LINKS][$];
-    longint reverse_end [LINKS][$];
-    int reverse_held [LINKS];
-    logic [31:0] reverse_freed [LINKS][2];
-    bit reverse_freed_held [LINKS];
-    bit reverse_capture [LINKS];
-    bit reverse_second [LINKS];
-    bit phased_drop [LINKS];
-
-    // Far end modelled in the channel, for frames in one direction at line rate. It takes the
-    // design's words off the transmit ports after the link's latency and sends its own frames
-    // into the receive ports.
+    // Far end modelled in the channel. It takes the design's words off the transmit ports after
+    // the link's latency and sends its own frames into the receive ports. The design's own
+    // frames then keep a dispatch order of their own (near_order), since they leave on the links
+    // and never reach sw_out.
     bit far_end = 1'b0;
     int far_queue [$];
     int far_sequence [int];
@@ -521,6 +517,41 @@ module tpg_tb;
     longint far_sent_last [LINKS];
     longint far_freed_last [LINKS];
     longint far_last_marker [LINKS];
+    int near_order [$];
+    longint near_sof_history [LINKS][$];
+
+    // The far end's receiver and merge, for frames in both directions. Beats become readable
+    // FAR_WRITE_CYCLES after the word that completes them is taken, a frame is read from
+    // FAR_START_CYCLES after it is ready, and a beat read counts as freed at the transmitter
+    // FAR_FREED_CYCLES later. With these the first FREED of a maximum frame leaves about
+    // 976 + L cycles after its TIME, where the interface gives about 978 + L.
+    int far_rx_tag [LINKS];
+    int far_rx_words [LINKS];
+    logic [31:0] far_rx_crc [LINKS];
+    bit far_rx_time_ok [LINKS];
+    logic [15:0] far_rx_time [LINKS];
+    longint far_rx_sof [LINKS];
+    bit far_rx_open [LINKS];
+    bit far_rx_failed [LINKS];
+    int far_rx_frames_up [LINKS];
+    int far_rx_held [LINKS];
+    int far_rx_freed [LINKS];
+    int far_rx_freed_sent [LINKS];
+    int far_rrdy_owed [LINKS];
+    int far_rrdy_sent [LINKS];
+    bit far_scr_owed [LINKS];
+    longint far_beat_ready [LINKS][$];
+    longint far_free_at [LINKS][$];
+    longint far_rrdy_at [LINKS][$];
+    logic [15:0] far_frame_time [int];
+    longint far_frame_sof [int];
+    longint far_frame_ready [int];
+    int far_read_next = 0;
+    int far_read_tag = -1;
+    int far_read_beat = 0;
+    longint far_read_free = 0;
+    bit far_read_any = 1'b0;
+    logic [15:0] far_read_time;
 
     // the far end's receiver
     logic [31:0] far_run_word [LINKS];
@@ -1368,7 +1399,7 @@ module tpg_tb;
       // its TIME taken before this one, unless its link went down and dropped it in its turn
       for (int i = sof_next; i < frames[tag].order; i++) begin
         int earlier;
-        earlier = dispatch_order[i];
+        earlier = outbound_at(i);
         if (frames[earlier].transmitted) begin
           if (frames[earlier].time_cycle >= frames[tag].time_cycle)
             fail($sformatf("link %0d sends the TIME of frame %0d at cycle %0d, not after frame %0d, dispatched earlier, sent its TIME on link %0d at cycle %0d",
@@ -1453,10 +1484,20 @@ module tpg_tb;
     // The turn of the oldest frame still waiting for its TIME: the later of the last TIME taken
     // and its dispatch
     function longint waiting_turn();
-      for (int i = sof_next; i < dispatch_order.size(); i++)
-        if (!frames[dispatch_order[i]].transmitted && !frames[dispatch_order[i]].skipped)
-          return max2(last_time_cycle, frames[dispatch_order[i]].dispatched);
+      for (int i = sof_next; i < outbound_count(); i++)
+        if (!frames[outbound_at(i)].transmitted && !frames[outbound_at(i)].skipped)
+          return max2(last_time_cycle, frames[outbound_at(i)].dispatched);
       return cycle;
+    endfunction
+
+    // Frames taken on sw_in in dispatch order, which with the far end modelled is an order of
+    // their own
+    function int outbound_count();
+      return far_end ? near_order.size() : dispatch_order.size();
+    endfunction
+
+    function int outbound_at(int position);
+      return far_end ? near_order[position] : dispatch_order[position];
     endfunction
 
     // The frame whose TIME a link sends now: the oldest one in dispatch order that has not sent
@@ -1467,9 +1508,9 @@ module tpg_tb;
       for (int other = 0; other < LINKS; other++)
         if (other != link && (tx_state[other] == S_AFTER_TIME || tx_state[other] == S_IN_SET && tx_set_kind[other] == W_TIME1 ||
                               tx_state[other] == S_IN_FRAME && tx_index[other] == 0)) claimed++;
-      for (int i = sof_next; i < dispatch_order.size(); i++)
-        if (!frames[dispatch_order[i]].transmitted && !frames[dispatch_order[i]].skipped) begin
-          if (claimed == 0) return dispatch_order[i];
+      for (int i = sof_next; i < outbound_count(); i++)
+        if (!frames[outbound_at(i)].transmitted && !frames[outbound_at(i)].skipped) begin
+          if (claimed == 0) return outbound_at(i);
           claimed--;
         end
       return -1;
@@ -1996,7 +2037,8 @@ module tpg_tb;
             tx_state[link] = S_IN_FRAME;
             tx_sof[link] = sof_code(data);
             tx_sof_cycle[link] = cycle;
-            if (sof_record) sof_history[link].push_back(cycle);
+            if (sof_record && far_end) near_sof_history[link].push_back(cycle);
+            else if (sof_record) sof_history[link].push_back(cycle);
             tx_frames_up[link]++;
             if (bad_sof_now[link]) begin
               bad_sof_now[link] = 1'b0;
@@ -2136,7 +2178,6 @@ module tpg_tb;
         slow_end[link] = cycle;
       end
       if (slow_active[link] && tx_index[link] >= 40) slow_next[link] = cycle + 12;
-      if (reverse_lag >= 0) reverse_frames(link, kind, out_data);
       phased = far_end_time(link, out_data, out_ctrl);
 
       // faults on the sets of our own, on words that no other fault has touched
@@ -2180,47 +2221,6 @@ module tpg_tb;
       end
       channel_push(link, phased, out_ctrl);
       if (crc_held > 0) ring_time[link][(ring_head[link] + ring_count[link] - 1) % RING] += crc_held;
-      if (reverse_second[link]) begin
-        channel_push(link, reverse_freed[link][1], CTRL_SET);
-        reverse_second[link] = 1'b0;
-      end
-    endfunction
-
-    // The far end's frames take the reverse direction of the link, so the R_RDYs and FREED
-    // pairs that stand for the far end's credit are taken off the line while one of its frames
-    // passes, and go out in place of a later IDLE. A held FREED goes out as both its words at
-    // once, the second pushed into the channel right behind the first, and a newer FREED
-    // replaces an older one still held. SENT belongs with our own frames and passes.
-    function void reverse_frames(int link, word_kind_e kind, inout logic [31:0] data);
-      bit busy;
-      if (kind == W_TIME1) reverse_start[link].push_back(cycle + reverse_lag);
-      if (kind == W_EOF) reverse_end[link].push_back(cycle + reverse_lag);
-      while (reverse_end[link].size() > 0 && reverse_end[link][0] < cycle) begin
-        void'(reverse_start[link].pop_front());
-        void'(reverse_end[link].pop_front());
-      end
-      busy = reverse_start[link].size() > 0 && reverse_start[link][0] <= cycle;
-      if (reverse_capture[link] && kind == W_FREED2) begin
-        reverse_freed[link][1] = data;
-        reverse_freed_held[link] = 1'b1;
-        reverse_capture[link] = 1'b0;
-        data = OS_IDLE;
-      end else if (kind == W_FREED1 && tx_state[link] == S_IN_SET && (busy || reverse_held[link] > 0 || reverse_freed_held[link])) begin
-        reverse_freed[link][0] = data;
-        reverse_freed_held[link] = 1'b0;
-        reverse_capture[link] = 1'b1;
-        data = OS_IDLE;
-      end else if (kind == W_R_RDY && (busy || reverse_held[link] > 0)) begin
-        reverse_held[link]++;
-        data = OS_IDLE;
-      end else if (kind == W_IDLE && data == OS_IDLE && !busy && tx_state[link] == S_BETWEEN && reverse_held[link] > 0) begin
-        reverse_held[link]--;
-        data = OS_R_RDY;
-      end else if (kind == W_IDLE && data == OS_IDLE && !busy && tx_state[link] == S_BETWEEN && reverse_freed_held[link]) begin
-        reverse_freed_held[link] = 1'b0;
-        reverse_second[link] = 1'b1;
-        data = reverse_freed[link][0];
-      end
     endfunction
 
     // The far end's time base runs FAR_PHASE ahead of ours. Only the first word of a marker
@@ -2269,8 +2269,17 @@ module tpg_tb;
         far_member[link] = 1'b0;
         far_peer[link] = 1'b0;
         far_latency_valid[link] = 1'b0;
+        far_rx_open[link] = 1'b0;
+        far_rx_time_ok[link] = 1'b0;
+        far_beat_ready[link].delete();
+        far_free_at[link].delete();
+        far_rrdy_at[link].delete();
         far_counts_reset(link);
       end
+      far_read_next = near_order.size();
+      far_read_tag = -1;
+      far_read_free = 0;
+      far_read_any = 1'b0;
     endfunction
 
     // The far end's time base, FAR_PHASE ahead of ours as in loopback
@@ -2290,6 +2299,13 @@ module tpg_tb;
       far_freed_last[link] = cycle;
       far_scs_owed[link] = 1'b0;
       far_sent_owed[link] = 1'b0;
+      far_rx_frames_up[link] = 0;
+      far_rx_held[link] = 0;
+      far_rx_freed[link] = 0;
+      far_rx_freed_sent[link] = 0;
+      far_rrdy_owed[link] = 0;
+      far_rrdy_sent[link] = 0;
+      far_scr_owed[link] = 1'b0;
     endfunction
 
     function void far_receive_push(int link, logic [31:0] data, logic [3:0] ctrl);
@@ -2320,9 +2336,171 @@ module tpg_tb;
           end
         W_FREED1:
           if (set_word_good(first, CODE_FREED1) && set_word_good(second, CODE_FREED2)) far_freed[link] = pair_value(first, second);
+        W_TIME1: begin
+          far_rx_time_ok[link] = time_good(first, second);
+          far_rx_time[link] = pair_value(first, second);
+        end
         default: ;
       endcase
       far_set_kind[link] = -1;
+    endfunction
+
+    // Frames of the design at the far end's receiver: the TIME pair right before the SOF, the
+    // link's own order, every content word, the CRC residue and the EOF. A beat is readable a
+    // few cycles after its last word, and the last one only once the frame has closed.
+    function void far_receive_word(int link, word_kind_e kind, logic [31:0] data, longint take);
+      int tag;
+      int index;
+      case (kind)
+        W_SOF: begin
+          if (far_rx_open[link]) fail($sformatf("far end: link %0d opens a frame inside another", link));
+          if (!far_rx_time_ok[link]) fail($sformatf("far end: link %0d sends a SOF without a good TIME pair right before it", link));
+          far_rx_open[link] = 1'b1;
+          far_rx_tag[link] = -1;
+          far_rx_words[link] = 0;
+          far_rx_crc[link] = CRC_PRESET;
+          far_rx_failed[link] = 1'b0;
+          far_rx_frames_up[link]++;
+          far_rx_held[link]++;
+          far_rx_time_ok[link] = 1'b0;
+          far_rx_sof[link] = take;
+        end
+
+        W_DATA: begin
+          if (!far_rx_open[link]) begin
+            fail($sformatf("far end: data word %08h on link %0d outside a frame", data, link));
+            return;
+          end
+          index = far_rx_words[link];
+          far_rx_words[link]++;
+          far_rx_crc[link] = crc_update(far_rx_crc[link], data);
+          if (index == 0) begin
+            tag = int'(data[23:0]);
+            if (data[31:24] != TAG_MARK || tag <= 0 || tag >= next_tag || frames[tag].order < 0 ||
+                frames[tag].order >= near_order.size() || near_order[frames[tag].order] != tag) begin
+              fail($sformatf("far end: link %0d delivers a frame that never came in on sw_in (first word %08h)", link, data));
+              far_rx_failed[link] = 1'b1;
+              return;
+            end
+            if (far_frame_sof.exists(tag) || frames[tag].link != link) begin
+              fail($sformatf("far end: frame %0d arrives on link %0d, sent on link %0d%s", tag, link, frames[tag].link,
+                             far_frame_sof.exists(tag) ? ", a second time" : ""));
+              far_rx_failed[link] = 1'b1;
+              return;
+            end
+            for (int i = far_read_next; i < frames[tag].order; i++)
+              if (frames[near_order[i]].link == link && !far_frame_sof.exists(near_order[i]))
+                fail($sformatf("far end: frame %0d arrives on link %0d before frame %0d, dispatched to it earlier", tag, link,
+                               near_order[i]));
+            far_rx_tag[link] = tag;
+            far_frame_sof[tag] = far_rx_sof[link];
+            far_frame_time[tag] = far_rx_time[link];
+            far_frame_ready[tag] = -1;
+          end
+          tag = far_rx_tag[link];
+          if (far_rx_failed[link] || tag <= 0) return;
+          if (index < frames[tag].words) begin
+            if (data != content_word(tag, index, frames[tag].pattern, frames[tag].seed)) begin
+              fail($sformatf("far end: frame %0d word %0d on link %0d is %08h, expected %08h", tag, index, link, data,
+                             content_word(tag, index, frames[tag].pattern, frames[tag].seed)));
+              far_rx_failed[link] = 1'b1;
+            end
+            if ((index % 2 == 1 || index == frames[tag].words - 1) && index / 2 < frame_beats(frames[tag].words) - 1) begin
+              far_beat_ready[link].push_back(take + FAR_WRITE_CYCLES);
+              if (index / 2 + 1 == READY_BEATS) far_frame_ready[tag] = take + FAR_WRITE_CYCLES + FAR_START_CYCLES;
+            end
+          end else if (index > frames[tag].words) begin
+            fail($sformatf("far end: frame %0d on link %0d runs past its %0d words and CRC", tag, link, frames[tag].words));
+            far_rx_failed[link] = 1'b1;
+          end
+        end
+
+        W_EOF: begin
+          if (!far_rx_open[link]) begin
+            fail($sformatf("far end: EOF on link %0d outside a frame", link));
+            return;
+          end
+          far_rx_open[link] = 1'b0;
+          tag = far_rx_tag[link];
+          if (far_rx_failed[link] || tag <= 0) return;
+          if (far_rx_words[link] != frames[tag].words + 1)
+            fail($sformatf("far end: frame %0d on link %0d carries %0d words with its CRC, sent with %0d", tag, link,
+                           far_rx_words[link], frames[tag].words + 1));
+          else if (far_rx_crc[link] != CRC_RESIDUE)
+            fail($sformatf("far end: frame %0d on link %0d ends with CRC residue %08h", tag, link, far_rx_crc[link]));
+          if (eof_code(data, 1'b0) != frames[tag].eof)
+            fail($sformatf("far end: frame %0d on link %0d ends in EOF code %0d, sent with %0d", tag, link, eof_code(data, 1'b0),
+                           frames[tag].eof));
+          far_beat_ready[link].push_back(take + FAR_WRITE_CYCLES);
+          if (far_frame_ready[tag] < 0) far_frame_ready[tag] = take + FAR_WRITE_CYCLES + FAR_START_CYCLES;
+        end
+
+        default:
+          if (far_rx_open[link]) begin
+            fail($sformatf("far end: link %0d sends %s inside frame %0d", link, kind_name(kind), far_rx_tag[link]));
+            far_rx_open[link] = 1'b0;
+          end
+      endcase
+    endfunction
+
+    // The far end's largest latency less the link's own, as its merge takes the offset
+    function int far_offset(int link);
+      int largest;
+      largest = 0;
+      for (int other = 0; other < LINKS; other++)
+        if (far_latency_valid[other] && int'($signed(far_latency[other] - far_latency[link])) > largest)
+          largest = int'($signed(far_latency[other] - far_latency[link]));
+      return largest;
+    endfunction
+
+    // The far end's merge reads the design's frames in dispatch order, one beat a cycle and one
+    // frame at a time with an idle cycle between frames, with its output always ready. A frame
+    // starts once it is ready and its release time (SOF plus offset plus guard) has passed.
+    // Frames in dispatch order must carry increasing transmit times.
+    function void far_merge_step();
+      int tag;
+      int link;
+      for (int other = 0; other < LINKS; other++) begin
+        while (far_free_at[other].size() > 0 && far_free_at[other][0] <= cycle) begin
+          void'(far_free_at[other].pop_front());
+          far_rx_freed[other]++;
+        end
+        while (far_rrdy_at[other].size() > 0 && far_rrdy_at[other][0] <= cycle) begin
+          void'(far_rrdy_at[other].pop_front());
+          far_rrdy_owed[other]++;
+          far_rx_held[other]--;
+        end
+      end
+
+      if (far_read_tag < 0) begin
+        if (far_read_next >= near_order.size() || cycle < far_read_free) return;
+        tag = near_order[far_read_next];
+        if (!far_frame_ready.exists(tag) || far_frame_ready[tag] < 0 || cycle < far_frame_ready[tag]) return;
+        link = frames[tag].link;
+        if (cycle < far_frame_sof[tag] + far_offset(link) + guard_cycles) return;
+        if (far_read_any && $signed(far_frame_time[tag] - far_read_time) <= 0)
+          fail($sformatf("far end: frame %0d on link %0d carries transmit time %04h, not after %04h of the frame dispatched before it",
+                         tag, link, far_frame_time[tag], far_read_time));
+        far_read_time = far_frame_time[tag];
+        far_read_any = 1'b1;
+        far_read_tag = tag;
+        far_read_beat = 0;
+      end
+
+      tag = far_read_tag;
+      link = frames[tag].link;
+      if (far_beat_ready[link].size() == 0 || far_beat_ready[link][0] > cycle) return;
+      void'(far_beat_ready[link].pop_front());
+      far_free_at[link].push_back(cycle + FAR_FREED_CYCLES);
+      far_read_beat++;
+      progress_cycle = cycle;
+      if (far_read_beat == frame_beats(frames[tag].words)) begin
+        far_rrdy_at[link].push_back(cycle + FAR_FREED_CYCLES);
+        resolve(tag, FS_OUTPUT);
+        far_read_tag = -1;
+        far_read_next++;
+        far_read_free = cycle + 2;
+      end
     endfunction
 
     // The far end's receiver takes one word from the design
@@ -2376,8 +2554,14 @@ module tpg_tb;
                            data[15:8], link, far_rrdy_up[link] & 255));
             far_rrdy_up[link] = int'(data[15:8]);
           end
+        W_BB_SCS:
+          if (bb_sc_n > 0 && bb_sc_good(data) && count_ahead(data[15:8], far_rx_frames_up[link]) != 0)
+            fail($sformatf("far end: BB_SCs %0d on link %0d after %0d frames received on a channel that loses none",
+                           data[15:8], link, far_rx_frames_up[link] & 255));
         default: ;
       endcase
+      if (kind == W_SOF || kind == W_DATA || kind == W_EOF || far_rx_open[link]) far_receive_word(link, kind, data, take);
+      if (kind != W_TIME1 && kind != W_TIME2) far_rx_time_ok[link] = 1'b0;
 
       // sets of our own, consecutive words only
       if (far_set_kind[link] >= 0) begin
@@ -2496,6 +2680,11 @@ module tpg_tb;
 
       // the gap
       far_gap[link]++;
+      if (far_scr_owed[link]) begin
+        far_scr_owed[link] = 1'b0;
+        data = bb_scr_word(far_rrdy_sent[link]);
+        return;
+      end
       if (far_scs_owed[link]) begin
         far_scs_owed[link] = 1'b0;
         data = bb_scs_word(far_frames_up[link]);
@@ -2510,11 +2699,21 @@ module tpg_tb;
         return;
       end
 
-      // The far end receives no frame, so its FREED repeats a count of zero
-      if (cycle - far_freed_last[link] >= COUNT_REPEAT) begin
+      // BB_SCr after every 2^BB_SC_N R_RDYs and after one that empties the receive buffer
+      if (far_rrdy_owed[link] > 0) begin
+        far_rrdy_owed[link]--;
+        far_rrdy_sent[link]++;
+        far_scr_owed[link] = bb_sc_n > 0 && (far_rrdy_sent[link] % (1 << bb_sc_n) == 0 ||
+                                            far_rx_held[link] == 0 && far_rrdy_owed[link] == 0);
+        data = OS_R_RDY;
+        return;
+      end
+      if (far_rx_freed[link] - far_rx_freed_sent[link] >= FREED_STEP ||
+          far_rx_freed[link] != far_rx_freed_sent[link] && far_rx_held[link] == 0 || cycle - far_freed_last[link] >= COUNT_REPEAT) begin
         far_freed_last[link] = cycle;
-        data = freed_first(16'h0);
-        far_set_words[link].push_back(freed_second(16'h0));
+        far_rx_freed_sent[link] = far_rx_freed[link];
+        data = freed_first(16'(far_rx_freed[link]));
+        far_set_words[link].push_back(freed_second(16'(far_rx_freed[link])));
         far_gap[link]++;
         return;
       end
@@ -2570,6 +2769,7 @@ module tpg_tb;
           void'(far_inbound_ctrl[link].pop_front());
           void'(far_inbound_time[link].pop_front());
         end
+      far_merge_step();
       far_dispatch();
       for (int link = 0; link < LINKS; link++) begin
         far_phase[link] += 1000;
@@ -2604,7 +2804,7 @@ module tpg_tb;
       if (!core_live || forming || formed_cycle < 0 || !link_enabled[link] || !peer_member[link] || leaving[link]) return 1'b0;
       if (peer_on[link] < 0 || cycle - peer_on[link] < 300 || cycle - link_down_cycle < 3000 || cycle - enable_changed < 3000) return 1'b0;
       if (cut_active[link] || cycle - cut_end[link] < 3000) return 1'b0;
-      if (dispatch_order.size() - sent_total - skipped_total != 0) return 1'b0;
+      if (outbound_count() - sent_total - skipped_total != 0) return 1'b0;
       if (cycle - stall_end[link] < 3000) return 1'b0;
       return credit_count[link] < BB_CREDIT && outstanding_beats(link) <= BEAT_LIMIT;
     endfunction
@@ -2642,8 +2842,9 @@ module tpg_tb;
             fail($sformatf("frame %0d taken on sw_in while no link can be a member at both ends", source_tag));
           frames[source_tag].state = FS_DISPATCHED;
           frames[source_tag].dispatched = cycle;
-          frames[source_tag].order = dispatch_order.size();
-          dispatch_order.push_back(source_tag);
+          frames[source_tag].order = outbound_count();
+          if (far_end) near_order.push_back(source_tag);
+          else dispatch_order.push_back(source_tag);
           pending_frames++;
           tally_in++;
         end
@@ -2903,9 +3104,12 @@ module tpg_tb;
 
     function void core_reset_model();
       for (int i = order_position; i < dispatch_order.size(); i++) resolve(dispatch_order[i], FS_LOST);
+      for (int i = far_read_next; i < near_order.size(); i++) resolve(near_order[i], FS_LOST);
       order_position = dispatch_order.size();
-      sof_next = dispatch_order.size();
-      sent_total = dispatch_order.size();
+      far_read_next = near_order.size();
+      far_read_tag = -1;
+      sof_next = outbound_count();
+      sent_total = outbound_count();
       skipped_total = 0;
       ready_low_cycles = 0;
       if (source_valid && source_beat > 0) source_valid = 1'b0;
@@ -3022,10 +3226,6 @@ module tpg_tb;
         fault_flip[link] = 0;
         fault_flip_crc[link] = 0;
         fault_drop_rrdy[link] = 0;
-        reverse_held[link] = 0;
-        reverse_freed_held[link] = 1'b0;
-        reverse_capture[link] = 1'b0;
-        reverse_second[link] = 1'b0;
         phased_drop[link] = 1'b0;
         hit_kind[link] = -1;
         hit_word[link] = 0;
@@ -5013,12 +5213,12 @@ module tpg_tb;
     // Content rate of each link from the SOFs it sent in the window, counted from its first SOF
     // to its last, so that a frame cut by either end of the window does not count
     function real link_mbytes(int link);
-      int count;
-      longint span;
-      count = sof_history[link].size();
-      if (count < 2) return 0.0;
-      span = sof_history[link][count - 1] - sof_history[link][0];
-      return 1000.0 * (count - 1) * MAX_BYTES / (span * core_period_ns);
+      return sof_mbytes(sof_history[link]);
+    endfunction
+
+    function real sof_mbytes(longint history [$]);
+      if (history.size() < 2) return 0.0;
+      return 1000.0 * (history.size() - 1) * MAX_BYTES / ((history[history.size() - 1] - history[0]) * core_period_ns);
     endfunction
 
     // The two-state simulator lost some of these writes when the task that waits on the window
@@ -5026,6 +5226,7 @@ module tpg_tb;
     function void rate_window(bit open);
       if (open) begin
         for (int link = 0; link < LINKS; link++) sof_history[link].delete();
+        for (int link = 0; link < LINKS; link++) near_sof_history[link].delete();
         late_times = 0;
       end
       sof_record = open;
@@ -5144,7 +5345,7 @@ module tpg_tb;
 
     // Maximum frames at line rate on four links without skew, one way. The far end is a model
     // of the interface's transmitter in the channel, so the design's own transmitter and
-    // distributor carry line rate only in the loopback runs (rates, both_ways, workload).
+    // distributor carry line rate only in the loopback runs (rates, workload) and in both_ways.
     task run_line_rate();
       quiet_links();
       set_links(1'b1, 50, 50, 50, 50);
@@ -5189,35 +5390,91 @@ module tpg_tb;
       check_counters("line rate with skew");
     endtask
 
-    function real both_ways_share(int latency, int wait_cycles);
-      real period;
-      period = MAX_FRAME_SLOTS * LINE_WORD_CYCLES;
-      return 100.0 * period / (990.0 + 2.0 * latency + wait_cycles > period ? 990.0 + 2.0 * latency + wait_cycles : period);
+    // Mean cycles between a link's SOFs in the window, over an even number of intervals.
+    // Directions that start out of phase keep alternating between a longer and a shorter
+    // period, so an odd count would lean toward one of them.
+    function real sof_period(longint history [$]);
+      int intervals;
+      intervals = history.size() - 1;
+      intervals -= intervals % 2;
+      if (intervals < 2) return 0.0;
+      return real'(history[intervals] - history[0]) / intervals;
     endfunction
 
-    // Maximum frames in both directions. The far end's frames follow ours by 600 cycles, about
-    // half a frame, so each R_RDY and FREED waits for the rest of the far end's frame. Recovery
-    // is off, because a BB_SCr would overtake the R_RDYs held at the far end.
+    // Maximum frames in both directions at 50 cycles of latency. The design sends from sw_in
+    // on all four links while the modelled far end sends its own frames back, each side with
+    // its own frame and beat credit and with its R_RDY, FREED and BB_SCr in its own gaps. The
+    // far end starts half a frame after us, out of phase. The interface gives a frame about
+    // every 1,263 cycles on each link in each direction, whatever the phase at the start. The
+    // window runs while both sides still have frames waiting, from the 9th dispatch of each to
+    // the 41st of either.
     task run_both_ways();
+      int near_first;
+      int far_first;
+      int far_frames [$];
+      real total [2];
+      real period;
+      real mbytes;
+      longint window_start;
+      longint start;
       quiet_links();
       set_links(1'b1, 50, 50, 50, 50);
-      power_on();
-      configure(2000, 0);
-      form_trunk(4'hF, 1'b0);
-      reverse_lag = 600;
-      maximum_frames("maximum frames both ways", "both_ways", 1'b1);
-
-      // The limit of the buffer: a frame every max(1,206, 990 + 2L + w) cycles, w up to 1,193
-      for (int link = 0; link < LINKS; link++)
-        if (link_share(link) < both_ways_share(50, 1193))
-          fail($sformatf("link %0d carries maximum frames both ways at %0.1f%% of line rate, below the interface's %0.1f%% with 50 cycles of latency",
-                         link, link_share(link), both_ways_share(50, 1193)));
-      drain(100000);
-      reverse_lag = -1;
-      for (int link = 0; link < LINKS; link++) begin
-        if (reverse_held[link] > 0) fail($sformatf("link %0d: %0d R_RDYs still held at the far end", link, reverse_held[link]));
-        if (reverse_freed_held[link] || reverse_capture[link]) fail($sformatf("link %0d: a FREED still held at the far end", link));
+      far_end_start();
+      source_gap_min = 0;
+      source_gap_max = 0;
+      near_first = near_order.size();
+      far_first = dispatch_order.size();
+      for (int i = 0; i < 48; i++) begin
+        source_queue.push_back(random_frame(MAX_WORDS, 0, 1'b0));
+        far_frames.push_back(random_frame(MAX_WORDS, 0, 1'b0));
       end
+      wait_cycles(BOTH_WAYS_LAG);
+      foreach (far_frames[i]) far_queue.push_back(far_frames[i]);
+      while (!(near_order.size() > near_first + 8 && dispatch_order.size() > far_first + 8)) next_core_edge();
+      window_start = cycle;
+      rate_window(1'b1);
+      while (!(near_order.size() > near_first + 40 || dispatch_order.size() > far_first + 40)) next_core_edge();
+      rate_window(1'b0);
+      $display("FIGURE both_ways_late_times %0d", late_times);
+
+      // each direction per link, then the totals
+      total[0] = 0.0;
+      total[1] = 0.0;
+      for (int link = 0; link < LINKS; link++)
+        for (int direction = 0; direction < 2; direction++) begin
+          longint history [$];
+          history = direction == 0 ? near_sof_history[link] : sof_history[link];
+          period = sof_period(history);
+          mbytes = period > 0.0 ? 1000.0 * MAX_BYTES / (period * core_period_ns) : 0.0;
+          total[direction] += mbytes;
+          $display("RATE maximum frames both ways, %s, link %0d: %0d SOFs in %0d cycles, a frame every %0.1f cycles, %0.1f MB/s, %0.1f%% of line rate",
+                   direction == 0 ? "design to far end" : "far end to design", link, history.size(), cycle - window_start, period,
+                   mbytes, 100.0 * mbytes * LINKS / full_links_mbytes(core_period_ns));
+          if (period == 0.0)
+            fail($sformatf("maximum frames both ways: link %0d sends fewer than three frames %s in the window", link,
+                           direction == 0 ? "toward the far end" : "from the far end"));
+          else if (period < BOTH_WAYS_PERIOD - BOTH_WAYS_TOLERANCE || period > BOTH_WAYS_PERIOD + BOTH_WAYS_TOLERANCE)
+            fail($sformatf("maximum frames both ways: link %0d carries a frame %s every %0.1f cycles, where the interface gives about %0d (within %0d)",
+                           link, direction == 0 ? "toward the far end" : "from the far end", period, BOTH_WAYS_PERIOD,
+                           BOTH_WAYS_TOLERANCE));
+        end
+      $display("RATE maximum frames both ways: %0.1f MB/s toward the far end and %0.1f MB/s from it, %0.1f MB/s in all, against %0.1f MB/s for four full links each way",
+               total[0], total[1], total[0] + total[1], full_links_mbytes(core_period_ns));
+      $display("FIGURE both_ways_outbound_mbytes_per_s %0.1f", total[0]);
+      $display("FIGURE both_ways_inbound_mbytes_per_s %0.1f", total[1]);
+      $display("FIGURE both_ways_links_mbytes_per_s %0.1f", total[0] + total[1]);
+
+      // every frame of either side read out at the other, and its credit back
+      drain(100000);
+      start = cycle;
+      while (far_read_next < near_order.size() && cycle - start < 20000) wait_cycles(20);
+      for (int i = far_read_next; i < near_order.size(); i++) begin
+        fail($sformatf("maximum frames both ways: frame %0d (link %0d, %s) never reached the far end's output", near_order[i],
+                       frames[near_order[i]].link, frames[near_order[i]].transmitted ? "sent" : "not sent"));
+        resolve(near_order[i], FS_LOST);
+      end
+      far_read_next = near_order.size();
+      far_end_settled("both ways");
       check_counters("both ways");
     endtask
 
