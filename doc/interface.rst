@@ -810,10 +810,16 @@ alone would give. A longer link needs a larger buffer, and this is a limit
 of the 4 KB buffer, not a target that the design meets.
 
 Maximum frames in both directions are also limited by the 4 KB buffer. A
-FREED can only go out in a gap between the frames of the other direction,
-but a FREED that falls due in a gap goes before that gap's TIME and keeps
-the gap open. The two directions settle into a phase in which each one's
-FREED leaves at the end of the other's gap. At L = 50 each direction then
-carries a maximum frame about every 1,263 cycles, about 95% of line rate,
-whatever the phase at the start. This is a limit of the 4 KB buffer, not a
-target that the design meets.
+FREED can only go out in a gap between the frames of the other direction.
+The first FREED of a maximum frame falls due about 976 + L cycles after its
+TIME, while the frame going the other way still runs, so it waits for that
+frame's EOF and goes out behind its BB_SCs, SENT and R_RDY, about 10 cycles
+later. The next TIME follows L + 14 to L + 20 cycles after that. Each link
+then carries a maximum frame about every 1,215 + L cycles in each direction,
+1,263 cycles (95% of line rate) at L = 50, with a gap of about 70 cycles.
+The phase between the two directions does not settle: if they start out of
+phase, successive periods alternate above and below that figure with the
+same mean. This holds while the FREED falls due before the reverse frame's
+EOF, up to a one-way latency of about 200 cycles. It is a limit of the 4 KB
+buffer, not a target that the design meets. The testbench's ``both_ways``
+run measures it against a far end modelled after these rules.
