@@ -15,7 +15,7 @@ set top_inputs [get_ports {top_* dist_* merge_* scan_in*}]
 set_input_delay {*}$core -max $top_delay $top_inputs
 set_input_delay {*}$core -min 0.0 $top_inputs
 
-# Top, north edge: status, drained status, transmit reports, markers, heads, read beats, events and scan out
-set top_outputs [get_ports {link_up link_peer_member link_drained link_tx_entry_free link_tx_frame_sent link_tx_time_sent link_credit_return link_marker_* head* rd_* event_* scan_out*}]
+# Top, north edge: status, drained status, freed beats, transmit reports, markers, heads, read beats, events and scan out
+set top_outputs [get_ports {link_up link_peer_member link_drained link_freed* link_tx_entry_free link_tx_frame_sent link_tx_time_sent link_credit_return link_marker_* head* rd_* event_* scan_out*}]
 set_output_delay {*}$core -max $top_delay $top_outputs
 set_output_delay {*}$core -min 0.0 $top_outputs
