@@ -44,3 +44,9 @@ closure: halfway split and gates balanced,tpg,routed,0.000,0.000,0.110,-,-,70308
 closure: partition taps six delay buffers deeper,tpg_link,routed,0.000,0.000,0.095,-,0,509797
 closure: band repeaters every 600 um and scan margin,tpg,routed,0.000,0.000,0.107,-,0,713809
 closure,tpg,eco,0.000,0.000,0.107,-,0,715741
+trunk_route: trunk drawn before global route,tpg_link,groute,0.000,0.000,0.024,-,-,512601
+trunk_route: trunk drawn before detailed route,tpg_link,routed,0.000,0.000,0.104,-,0,509344
+trunk_route: gate's registers behind one buffer,tpg,groute,0.000,0.000,0.047,-,-,718098
+trunk_route: jog one pitch beside its tooth,tpg,routed,0.000,0.000,0.096,-,0,719099
+trunk_route,tpg_link,routed,0.000,0.000,0.102,2,0,508907
+trunk_route,tpg,routed,0.000,0.000,0.098,1039,0,719059
