@@ -101,7 +101,7 @@ cycle. The merge and not the links then sets the rate.
 Units
 -----
 
-Top ``tpg``, about 12,000 cells (estimate):
+Top ``tpg``, 20,244 cells at synthesis (the first estimate was about 12,000):
 
 ================= ===========================================================
 Unit              Function
@@ -121,7 +121,7 @@ Unit              Function
                   membership
 ================= ===========================================================
 
-Partition ``tpg_link``, about 14,000 cells (estimate):
+Partition ``tpg_link``, 15,746 cells at synthesis (planned at about 14,000):
 
 ==================== =========================================================
 Unit                 Function
@@ -550,12 +550,15 @@ the design keeps: the receiver counts the beats freed since the last FREED
 in a count that stops at 32, instead of keeping the 16-bit count last
 reported, and it no longer passes over beats held from before the link came
 up, since the link now comes up only with an empty buffer. The marker's
-arrival register (24 bits) is new. The partition then synthesizes at 15,863
-cells and 4,987 registers and the top at 18,430 cells and 4,769 registers,
-without the distributor's FIFOs of frame lengths. Placed with scan, the
-partition holds 22,790 cells at 57.2% of its frozen outline (910.39 by
-1,897.56 um), against about 55% before, and its worst setup slack at the
-slow corner with ideal clocks is 0.501 ns, on the deskew read.
+arrival register (24 bits) is new. Without the distributor's FIFOs of frame
+lengths, and with the root gates and the skew unit's rounds matched by
+transmit time, the final RTL synthesizes at 15,746 cells and 4,987
+registers in the partition and 20,244 cells and 4,895 registers at the top,
+83,228 cells in all against the requirements' about 68,000. The top's count
+above is that measured figure. After scan, the clock trees and repair, the
+routed partition holds 26,972 cells (61.7% of its frozen outline, 910.39 by
+1,897.56 um) and the top 31,985, fill and decap cells left out. Nothing was
+cut or added to move either count toward the plan.
 
 Clocks
 ------
