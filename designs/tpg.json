@@ -71,7 +71,7 @@
       "+test=holdoff,drift,cut_from_source",
       "+test=resets,stopped",
       "+test=workload",
-      "+test=line_rate",
+      "+test=long_window,recovery_order,line_rate",
       "+test=line_rate_skew"
     ]
   },

@@ -59,7 +59,7 @@
       "+test=holdoff,drift,cut_from_source",
       "+test=resets,stopped",
       "+test=workload",
-      "+test=line_rate",
+      "+test=long_window,recovery_order,line_rate",
       "+test=both_ways"
     ],
     "instance": "dut.u_link0"

@@ -313,6 +313,10 @@ module tpg_tb;
     int forge_ahead [LINKS];
     int fault_stretch = 0;
     int fault_violation [LINKS];
+    logic [3:0] violation_ctrl [LINKS];
+    int forge_check_bits [LINKS][$];
+    bit lone_time [LINKS];
+    bit lone_turn [LINKS];
     int fault_drop_eof [LINKS];
     int fault_bad_sof [LINKS];
     bit bad_sof_now [LINKS];
@@ -426,6 +430,7 @@ module tpg_tb;
     int scs_idles [LINKS];
     bit scr_owed [LINKS];
     bit scr_allowed [LINKS];
+    int scr_allowed_at [LINKS];
     int scr_idles [LINKS];
 
     // receive side
@@ -474,6 +479,12 @@ module tpg_tb;
     int discardable [LINKS];
     int discarded_on [LINKS];
     bit link_reset_seen [LINKS];
+
+    // R_RDYs that a link owed when it went down are never sent, so the count is checked from
+    // the last time the link was down with nothing of its own held or owed
+    bit tx_down [LINKS];
+    int rrdy_offset [LINKS];
+    bit rrdy_unknown [LINKS];
     longint rrdy_delivered_cycle = 0;
 
     // SOF cycles on each link while a rate is measured
@@ -852,6 +863,18 @@ module tpg_tb;
       link_reset_seen[link] = 1'b1;
     endfunction
 
+    // A link that is down owes no R_RDY. Once its receiver holds nothing either, every frame
+    // that reaches it later comes in after the link is up again.
+    function void rrdy_rebase(int link);
+      if (!tx_down[link]) return;
+      if (buffer_may_hold(link)) begin
+        rrdy_unknown[link] = 1'b1;
+        return;
+      end
+      rrdy_offset[link] = freed[link] + lost_found[link] + discarded_on[link] - tx_rrdy[link];
+      rrdy_unknown[link] = 1'b0;
+    endfunction
+
     // Lost frames found by a BB_SCs are returned after the R_RDYs of the frames held then.
     // A batch is ready once that many of the link's frames can have been freed.
     function int lost_waiting(int link);
@@ -1123,7 +1146,10 @@ module tpg_tb;
               note($sformatf("BB_SCs %0d on link %0d shows %0d frames lost", data[15:8], link, lost));
             end
           end
-          W_NOS, W_OLS, W_LR, W_LRR: link_reset_model(link);
+          W_NOS, W_OLS, W_LR, W_LRR: begin
+            link_reset_model(link);
+            rrdy_rebase(link);
+          end
           default: ;
         endcase
 
@@ -1788,7 +1814,9 @@ module tpg_tb;
         underrun_beats[link] = 0;
         freed_last_sent[link] = '0;
         freed_allowance[link] = 0;
-      end
+        tx_down[link] = 1'b1;
+        rrdy_rebase(link);
+      end else tx_down[link] = 1'b0;
 
       // held words go out again in place of idles, one after another
       if (held_words[link].size() > 0 && held_capture[link] == 0 && cycle >= held_release[link] && tx_state[link] == S_BETWEEN) begin
@@ -1821,6 +1849,25 @@ module tpg_tb;
                 out_data = (fault_forge[link] == 2 ? bb_scs_word(count) : bb_scr_word(count)) ^ (bb_sc_n > 0 ? 32'h1 : 32'h0);
                 note($sformatf("channel puts %08h on link %0d", out_data, link));
                 fault_forge[link]--;
+              end
+
+              // A BB_SCr whose check is wrong in one bit that the XOR with A5 inverts, with that bit
+              // of its count set and the count ahead of the R_RDYs received
+              if (forge_check_bits[link].size() > 0 && fault_forge[link] == 0 && tx_gap[link] > 2) begin
+                int bit_index;
+                int ahead;
+                bit_index = forge_check_bits[link].pop_front();
+                ahead = 1;
+                while (((rx_rrdy_up[link] + ahead) & (1 << bit_index)) == 0) ahead++;
+                out_data = bb_scr_word(8'(rx_rrdy_up[link] + ahead)) ^ (32'h1 << bit_index);
+                note($sformatf("channel puts %08h on link %0d, %0d R_RDYs ahead with bit %0d of the check wrong", out_data, link, ahead,
+                               bit_index));
+              end
+
+              // every second IDLE becomes the first word of a TIME pair with no second word
+              if (lone_time[link]) begin
+                lone_turn[link] = !lone_turn[link];
+                if (lone_turn[link]) out_data = time_first(16'(random_word()));
               end
 
               // a BB_SCs with a good check, far ahead of the receiver's count
@@ -1865,8 +1912,10 @@ module tpg_tb;
                   if (!scr_owed[link]) scr_idles[link] = 0;
                   scr_owed[link] = 1'b1;
                 end
-                if (accounted + lost_ready[link] - tx_rrdy[link] >= rx_owed[link] - (cycle - rx_last_sof[link] > 12 ? 0 : 1))
+                if (accounted + lost_ready[link] - tx_rrdy[link] >= rx_owed[link] - (cycle - rx_last_sof[link] > 12 ? 0 : 1)) begin
                   scr_allowed[link] = 1'b1;
+                  scr_allowed_at[link] = tx_rrdy_up[link];
+                end
               end
               if (fault_drop_rrdy[link] > 0) begin
                 fault_drop_rrdy[link]--;
@@ -1890,7 +1939,8 @@ module tpg_tb;
               tx_gap[link]++;
               if (bb_sc_n == 0)
                 fail($sformatf("link %0d sends BB_SCr with BB_SC_N at 0", link));
-              else if (!scr_owed[link] && !scr_allowed[link])
+              // A BB_SCr goes ahead of any later R_RDY, but one more may already be on its way
+              else if (!scr_owed[link] && !(scr_allowed[link] && tx_rrdy_up[link] - scr_allowed_at[link] <= 1))
                 fail($sformatf("link %0d sends BB_SCr %0d after R_RDY %0d, which neither emptied its receive buffer nor ended a group of %0d",
                                link, data[15:8], tx_rrdy_up[link], 1 << bb_sc_n));
               if (!bb_scr_good(data))
@@ -2090,7 +2140,7 @@ module tpg_tb;
               note($sformatf("channel holds the CRC word of frame %0d on link %0d for %0d cycles", tag, link, crc_held));
             end
             if (violation_at[link] == tx_index[link]) begin
-              out_ctrl = 4'b0100;
+              out_ctrl = violation_ctrl[link];
               violation_at[link] = -1;
               note($sformatf("channel puts a code violation into frame %0d on link %0d", tag, link));
             end
@@ -3187,6 +3237,9 @@ module tpg_tb;
         held_replaying[link] = 1'b0;
         link_reset_model(link);
         link_reset_seen[link] = 1'b0;
+        tx_down[link] = 1'b0;
+        rrdy_offset[link] = 0;
+        rrdy_unknown[link] = 1'b0;
         disable_written[link] = -1;
         tb_latency_valid[link] = 1'b0;
         for (int i = 0; i < MARKER_RECORDS; i++) record_cycle[link][i] = -1;
@@ -3252,6 +3305,10 @@ module tpg_tb;
         fault_forge[link] = 0;
         forge_ahead[link] = 0;
         fault_violation[link] = 0;
+        violation_ctrl[link] = 4'b0100;
+        forge_check_bits[link].delete();
+        lone_time[link] = 1'b0;
+        lone_turn[link] = 1'b0;
         fault_drop_eof[link] = 0;
         fault_bad_sof[link] = 0;
         bad_sof_now[link] = 1'b0;
@@ -3739,9 +3796,9 @@ module tpg_tb;
 
       // R_RDY for every frame freed or found lost
       for (int link = 0; link < LINKS; link++)
-        if (!link_reset_seen[link] && tx_rrdy[link] != freed[link] + lost_found[link] + discarded_on[link])
-          fail($sformatf("%s: link %0d sent %0d R_RDYs for %0d frames output, %0d discarded and %0d found lost", when, link,
-                         tx_rrdy[link], freed[link], discarded_on[link], lost_found[link]));
+        if (!rrdy_unknown[link] && tx_rrdy[link] + rrdy_offset[link] != freed[link] + lost_found[link] + discarded_on[link])
+          fail($sformatf("%s: link %0d sent %0d R_RDYs since it was last down with nothing held, for %0d frames output, %0d discarded and %0d found lost",
+                         when, link, tx_rrdy[link] + rrdy_offset[link], freed[link], discarded_on[link], lost_found[link]));
 
       // clear by writing
       reg_write(REG_FRAMES_IN, 32'hFFFF_FFFF);
@@ -4075,6 +4132,10 @@ module tpg_tb;
       fault_extend[0] = 1;
       fault_violation[3] = 1;
       fault_violation[1] = 1;
+
+      // a K flag on the last byte of a content word alone
+      fault_violation[2] = 1;
+      violation_ctrl[2] = 4'b0001;
       fault_drop_eof[0] = 1;
       slow_armed[3] = 1'b1;
       for (int link = 0; link < LINKS; link++) fault_bad_time[link] += 2;
@@ -4472,10 +4533,18 @@ module tpg_tb;
       drain(100000);
       if (fault_forge[1] > 0) fail("the BB_SCs and BB_SCr with a bad check were not sent");
 
-      // all credit is back
+      // All credit is back. BB_SCr words with a bad check reach link 1 while it has frames
+      // outstanding, so one taken as good would show as frames beyond its credit.
       sink_hold = 1'b1;
       for (int i = 0; i < 200; i++) source_queue.push_back(random_frame(MIN_WORDS, 0, 1'b1));
+      begin
+        longint start;
+        start = cycle;
+        while (credit_count[1] < 8 && cycle - start < 4000) next_core_edge();
+        forge_check_bits[1] = '{0, 2, 5, 7};
+      end
       check_credit_stall("frame credit after recovery", BB_CREDIT);
+      if (forge_check_bits[1].size() > 0) fail("the BB_SCr words with a bad check bit were not all sent");
       sink_hold = 1'b0;
       drain(100000);
       check_counters("credit recovery");
@@ -5126,39 +5195,54 @@ module tpg_tb;
       int spacer;
       int group [4];
       int spoiled;
-      quiet_links();
-      set_links(1'b1, 40, 40, 40, 40);
-      power_on();
-      configure(2000, 4);
-      form_trunk(4'b0011, 1'b0);
-      source_gap_min = 0;
-      source_gap_max = 0;
-      for (int trial = 0; trial < 4; trial++) begin
-        for (int i = 0; i < 3; i++) begin
-          spacer = new_frame(MIN_WORDS, 0, 0, P_RANDOM);
-          source_queue.push_back(spacer);
+      int low;
+      int first;
+      int other;
+
+      // The second pair of links starts each group with bit 10 of the local time set, so that
+      // the estimate of a frame without its time set carries it, and its first two groups start
+      // on link 3, so that link 2 also sends the spoiled frame behind another
+      for (int pair = 0; pair < 2; pair++) begin
+        low = 2 * pair;
+        quiet_links();
+        set_links(1'b1, 40, 40, 40, 40);
+        power_on();
+        configure(2000, 4);
+        form_trunk(4'b0011 << low, 1'b0);
+        source_gap_min = 0;
+        source_gap_max = 0;
+        for (int trial = 0; trial < 4; trial++) begin
+          first = (pair == 1 && trial < 2) ? low + 1 : low;
+          other = first == low ? low + 1 : low;
+          for (int i = 0; i < 3; i++) begin
+            spacer = new_frame(MIN_WORDS, 0, 0, P_RANDOM);
+            source_queue.push_back(spacer);
+            drain(20000);
+            if (frames[spacer].link == other) break;
+          end
+          if (pair == 1)
+            while (((cycle + marker_constant) & 24'h7FF) < 24'h410 || ((cycle + marker_constant) & 24'h7FF) > 24'h500) next_core_edge();
+          spoiled = trial % 2 == 0 ? 1 : 0;
+          fault_bad_time[spoiled == 0 ? first : other] = 1;
+          for (int i = 0; i < 4; i++) begin
+            group[i] = random_frame(MIN_WORDS + 2 * trial, 0, 1'b0);
+            source_queue.push_back(group[i]);
+          end
           drain(20000);
-          if (frames[spacer].link == 1) break;
+          for (int i = 0; i < 4; i++)
+            if (frames[group[i]].link != (i % 2 == 0 ? first : other))
+              fail($sformatf("spoiled time set, trial %0d: frame %0d went to link %0d, not %0d", trial, i, frames[group[i]].link,
+                             i % 2 == 0 ? first : other));
+          if (!frames[group[spoiled]].time_bad)
+            fail($sformatf("spoiled time set, trial %0d: the time set of frame %0d was not spoiled", trial, spoiled));
+          for (int i = 1; i < 4; i++)
+            if (frames[group[i]].state != FS_OUTPUT || frames[group[i - 1]].state != FS_OUTPUT ||
+                frames[group[i]].first_out < frames[group[i - 1]].last_out)
+              fail($sformatf("spoiled time set in frame %0d, trial %0d: frame %0d (sent in %0d) does not come out after frame %0d (sent in %0d)",
+                             spoiled, trial, i, frames[group[i]].time_cycle, i - 1, frames[group[i - 1]].time_cycle));
         end
-        spoiled = trial % 2 == 0 ? 1 : 0;
-        fault_bad_time[spoiled] = 1;
-        for (int i = 0; i < 4; i++) begin
-          group[i] = random_frame(MIN_WORDS + 2 * trial, 0, 1'b0);
-          source_queue.push_back(group[i]);
-        end
-        drain(20000);
-        for (int i = 0; i < 4; i++)
-          if (frames[group[i]].link != i % 2)
-            fail($sformatf("spoiled time set, trial %0d: frame %0d went to link %0d, not %0d", trial, i, frames[group[i]].link, i % 2));
-        if (!frames[group[spoiled]].time_bad)
-          fail($sformatf("spoiled time set, trial %0d: the time set of frame %0d was not spoiled", trial, spoiled));
-        for (int i = 1; i < 4; i++)
-          if (frames[group[i]].state != FS_OUTPUT || frames[group[i - 1]].state != FS_OUTPUT ||
-              frames[group[i]].first_out < frames[group[i - 1]].last_out)
-            fail($sformatf("spoiled time set in frame %0d, trial %0d: frame %0d (sent in %0d) does not come out after frame %0d (sent in %0d)",
-                           spoiled, trial, i, frames[group[i]].time_cycle, i - 1, frames[group[i - 1]].time_cycle));
+        check_counters("spoiled time sets");
       end
-      check_counters("spoiled time sets");
     endtask
 
     // All four links are enabled with the trunk, and link 3's fibre is broken. Links 0 to 2
@@ -6362,6 +6446,100 @@ module tpg_tb;
       end
     endtask
 
+    // Link 1 alone. Four frames are held at sw_out when the next one is lost, and three longer
+    // ones follow the BB_SCs that shows the loss. The R_RDY of the lost frame is owed once the
+    // four have left, while the three are still held. Every frame held is longer than the
+    // output FIFO, so none leaves the buffer while sw_out is held.
+    task recovery_order();
+      int link;
+      int held [4];
+      int later [3];
+      int ready_before;
+      longint start;
+      link = 1;
+      quiet_links();
+      set_links(1'b0, 10, 10, 10, 10);
+      power_on();
+      configure(2500, 4);
+      form_trunk(4'b0010, 1'b0);
+      source_gap_min = 30;
+      source_gap_max = 30;
+      sink_hold = 1'b1;
+      ready_before = tx_rrdy[link];
+
+      foreach (held[i]) begin
+        held[i] = random_frame(60, 0, 1'b0);
+        source_queue.push_back(held[i]);
+      end
+      start = cycle;
+      while (!frames[held[3]].eof_delivered && cycle - start < 3000) next_core_edge();
+      fault_drop_frame[link] = 1;
+      source_queue.push_back(random_frame(MIN_WORDS, 0, 1'b0));
+      foreach (later[i]) begin
+        later[i] = random_frame(120, 0, 1'b0);
+        source_queue.push_back(later[i]);
+      end
+      while (!frames[later[2]].eof_delivered && cycle - start < 6000) next_core_edge();
+      if (tally_lost[link] != 1) fail($sformatf("recovery order: the lost frame on link %0d was found %0d times", link, tally_lost[link]));
+      wait_cycles(200);
+      if (tx_rrdy[link] != ready_before)
+        fail($sformatf("recovery order: link %0d sends %0d R_RDYs with every frame held", link, tx_rrdy[link] - ready_before));
+
+      // the four frames out, and the output held again behind them
+      sink_hold = 1'b0;
+      while (frames[held[3]].state == FS_DISPATCHED && cycle - start < 9000) next_core_edge();
+      sink_hold = 1'b1;
+      wait_cycles(1000);
+      if (frames[later[0]].state != FS_DISPATCHED)
+        fail($sformatf("recovery order: frame %0d left with the output held", later[0]));
+      if (tx_rrdy[link] - ready_before != 5)
+        fail($sformatf("recovery order: link %0d sends %0d R_RDYs for four frames out and one lost ahead of three held", link,
+                       tx_rrdy[link] - ready_before));
+      sink_hold = 1'b0;
+      drain(20000);
+      check_counters("recovery order");
+    endtask
+
+    // Link 0 alone, with BB_SC_N at 10, while every second IDLE that it receives is a TIME word
+    // with no second word. Such words still count toward the link coming up. R_RDY 512 goes out
+    // with frames still held, where only an R_RDY that ends a group of 1,024 may bring a BB_SCr.
+    task long_window();
+      int link;
+      int last;
+      longint start;
+      link = 0;
+      quiet_links();
+
+      // A short loop, so that fewer than eight LRRs reach the receiver once it is up
+      set_links(1'b0, 2, 8, 8, 8);
+      power_on();
+      configure(2000, 10);
+      lone_time[link] = 1'b1;
+      form_trunk(4'b0001, 1'b0);
+      lone_time[link] = 1'b0;
+
+      source_gap_min = 0;
+      source_gap_max = 4;
+      queue_frames(505, MIN_WORDS, MIN_WORDS, 0);
+      drain(40000);
+      if (tx_rrdy_up[link] != 505)
+        fail($sformatf("long window: link %0d has sent %0d R_RDYs since it came up, expected 505", link, tx_rrdy_up[link]));
+
+      sink_hold = 1'b1;
+      for (int i = 0; i < 30; i++) begin
+        last = random_frame(12, 0, 1'b0);
+        source_queue.push_back(last);
+      end
+      start = cycle;
+      while (!frames[last].eof_delivered && cycle - start < 4000) next_core_edge();
+      wait_cycles(100);
+      sink_hold = 1'b0;
+      drain(20000);
+      if (tx_rrdy_up[link] != 535)
+        fail($sformatf("long window: link %0d has sent %0d R_RDYs since it came up, expected 535", link, tx_rrdy_up[link]));
+      check_counters("BB_SCr group of 1,024");
+    endtask
+
     // CTRL.link_enable of link 1 written again while its partition drains a held frame, with
     // sw_out started 0 to 31 cycles ahead of a write at a fixed APB time, so that the enable
     // falls before, in and after the cycle in which the root gate's close is decided. The link comes up, sends a marker
@@ -6636,6 +6814,8 @@ module tpg_tb;
         "cut_from_source": bench.cut_from_source();
         "empty_frames": bench.empty_frames();
         "enable_race": bench.enable_race();
+        "recovery_order": bench.recovery_order();
+        "long_window": bench.long_window();
         default: bench.fail($sformatf("unknown test %s", tests[index]));
         endcase
     end
