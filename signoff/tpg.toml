@@ -66,6 +66,11 @@ scheme = "qualified"
 from = ["u_regs.answer_data", "u_regs.acknowledge_error"]
 reason = "held while acknowledge is high, and taken only on the synchronized acknowledge"
 
+[[crossing]]
+scheme = "synchroniser"
+from = ["apb_running"]
+reason = "the APB domain's state for the root gates' enables, cleared by the APB reset, through a tpg_sync into the core domain"
+
 # Resets
 [[crossing]]
 scheme = "other"

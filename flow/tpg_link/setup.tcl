@@ -173,6 +173,8 @@ set clock_split_capacitance     0.225
 set antenna_diode               sg13g2_antennanp
 set eco_setup_margin            0.05
 set eco_hold_margin             0.05
+# Ports that case analysis holds in every mode, let free for the change's limit repair
+set eco_free_ports              {scan_en scan_mode}
 set route_bottom_layer          Metal1
 set route_top_layer             Metal5
 set antenna_margin              30
