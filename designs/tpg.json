@@ -72,7 +72,7 @@
       "+test=resets,stopped",
       "+test=workload",
       "+test=long_window,recovery_order,line_rate",
-      "+test=line_rate_skew"
+      "+test=one_beat_frames,line_rate_skew"
     ]
   },
   "spec": "doc/interface.rst",

@@ -60,7 +60,7 @@
       "+test=resets,stopped",
       "+test=workload",
       "+test=long_window,recovery_order,line_rate",
-      "+test=both_ways"
+      "+test=one_beat_frames,both_ways"
     ],
     "instance": "dut.u_link0"
   },

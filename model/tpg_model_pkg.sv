@@ -37,6 +37,11 @@ package tpg_model_pkg;
   // the 24-bit wrap, with high bits set. Its low 16 bits are zero, so that only the first word
   // of a marker changes and no carry has to reach a word already on the line.
   localparam logic [23:0] FAR_PHASE = 24'h010000;
+
+  // Phase of the modelled far end's time base, which writes its own words and so can take
+  // any phase. At 50 to 516 cycles on the line its latencies lie on both sides of the 24-bit
+  // wrap, from 0xFFFEB2 to 0x000084, and all but the largest have bit 14 set.
+  localparam logic [23:0] FAR_END_PHASE = 24'h000180;
   localparam logic [7:0] TAG_MARK = 8'h46;
 
 

@@ -332,6 +332,7 @@ module tpg_tb;
     int sink_hold_left = 0;
     bit leaving [LINKS];
     int violation_at [LINKS];
+    int violation_word [LINKS];
     bit slow_armed [LINKS];
     bit slow_active [LINKS];
     longint slow_next [LINKS];
@@ -496,6 +497,7 @@ module tpg_tb;
     // frames then keep a dispatch order of their own (near_order), since they leave on the links
     // and never reach sw_out.
     bit far_end = 1'b0;
+    logic [23:0] time_phase = FAR_PHASE;
     int far_queue [$];
     int far_sequence [int];
     int far_dispatched = 0;
@@ -967,6 +969,14 @@ module tpg_tb;
       return largest - (tb_latency[link] < tb_latency_previous[link] ? tb_latency[link] : tb_latency_previous[link]);
     endfunction
 
+    // Beats of a frame on sw_out as far as known. A truncated frame keeps the words received
+    // before its last one, so one cut after two words takes a single beat.
+    function int output_beats(int tag);
+      if (frames[tag].truncated && frames[tag].rx_words > 0 && frames[tag].rx_words - 1 < frames[tag].words)
+        return frame_beats(frames[tag].rx_words - 1);
+      return frame_beats(frames[tag].words);
+    endfunction
+
     // Frames of a link whose beats may already have left its receive buffer: those within
     // READ_AHEAD_BEATS of sw_out in output order, counting the beats not yet taken.
     function int read_ahead(int link);
@@ -982,7 +992,7 @@ module tpg_tb;
         // A frame past HOLD_TIME may have been discarded, which takes no beats on sw_out. It is
         // counted among the discardable frames already.
         if (frames[tag].discard_allowed && frames[tag].sof_received >= 0 && cycle - frames[tag].sof_received > hold_time) continue;
-        beats += frame_beats(frames[tag].words) - (out_in_frame && tag == out_tag ? out_beat : 0);
+        beats += output_beats(tag) - (out_in_frame && tag == out_tag ? out_beat : 0);
         if (beats <= READ_AHEAD_BEATS && frames[tag].link == link) count++;
       end
       return count;
@@ -1015,7 +1025,7 @@ module tpg_tb;
       int found;
       bit member;
       if (!marker_good(first, second, third)) return;
-      value = marker_value(first, second, third) - FAR_PHASE;
+      value = marker_value(first, second, third) - time_phase;
       found = -1;
       for (int i = 0; i < MARKER_RECORDS; i++)
         if (record_value[link][i] == value && record_cycle[link][i] >= 0) found = i;
@@ -1486,7 +1496,7 @@ module tpg_tb;
       end
       if (!dropping[link] && fault_violation[link] > 0 && frames[tag].words >= 60) begin
         fault_violation[link]--;
-        violation_at[link] = 20;
+        violation_at[link] = violation_word[link];
       end
 
       // The PCS takes the frame from its word 40 at one word in 12 cycles, so the far end
@@ -1552,7 +1562,7 @@ module tpg_tb;
       for (int i = order_position; i < dispatch_order.size(); i++) begin
         tag = dispatch_order[i];
         if (frames[tag].state != FS_DISPATCHED || frames[tag].dropped) continue;
-        beats += frame_beats(frames[tag].words) - (out_in_frame && tag == out_tag ? out_beat : 0);
+        beats += output_beats(tag) - (out_in_frame && tag == out_tag ? out_beat : 0);
         if (frames[tag].link != link || beats <= READ_AHEAD_BEATS || may_vanish(tag) || frames[tag].first_out >= 0) continue;
         if (frames[tag].sof_delivered && frames[tag].sof_received >= 0 && frames[tag].sof_received < cycle - 30 &&
             frames[tag].rx_words > 1)
@@ -2273,14 +2283,14 @@ module tpg_tb;
       if (crc_held > 0) ring_time[link][(ring_head[link] + ring_count[link] - 1) % RING] += crc_held;
     endfunction
 
-    // The far end's time base runs FAR_PHASE ahead of ours. Only the first word of a marker
-    // carries bits that the phase changes, and it gets them added with its check recomputed,
-    // so a spoiled check stays spoiled.
+    // In loopback the far end's time base runs FAR_PHASE ahead of ours. Only the first word of
+    // a marker carries bits that the phase changes, and it gets them added with its check
+    // recomputed, so a spoiled check stays spoiled.
     function logic [31:0] far_end_time(int link, logic [31:0] data, logic [3:0] ctrl);
       logic [23:0] value;
       if (classify(data, ctrl, 1'b0) != W_MARKER1) return data;
       value = {data[15:8], 16'h0};
-      return marker_first(value + FAR_PHASE, data[16]) ^ data ^ marker_first(value, data[16]);
+      return marker_first(value + time_phase, data[16]) ^ data ^ marker_first(value, data[16]);
     endfunction
 
     // far end
@@ -2332,9 +2342,9 @@ module tpg_tb;
       far_read_any = 1'b0;
     endfunction
 
-    // The far end's time base, FAR_PHASE ahead of ours as in loopback
+    // The far end's time base, time_phase ahead of ours
     function logic [23:0] far_time(longint at);
-      return 24'(at) + marker_constant + FAR_PHASE;
+      return 24'(at) + marker_constant + time_phase;
     endfunction
 
     // Both counts restart when the link comes up
@@ -2775,7 +2785,7 @@ module tpg_tb;
         far_set_words[link].push_back(marker_second(value));
         far_set_words[link].push_back(marker_third(value));
         far_gap[link] += 2;
-        record_value[link][record_next[link]] = value - FAR_PHASE;
+        record_value[link][record_next[link]] = value - time_phase;
         record_cycle[link][record_next[link]] = cycle;
         record_round[link][record_next[link]] = far_round;
         record_next[link] = (record_next[link] + 1) % MARKER_RECORDS;
@@ -3306,6 +3316,7 @@ module tpg_tb;
         forge_ahead[link] = 0;
         fault_violation[link] = 0;
         violation_ctrl[link] = 4'b0100;
+        violation_word[link] = 20;
         forge_check_bits[link].delete();
         lone_time[link] = 1'b0;
         lone_turn[link] = 1'b0;
@@ -3702,7 +3713,7 @@ module tpg_tb;
       // back to our own time base, where loopback latencies are small and positive
       for (int link = 0; link < LINKS; link++) begin
         if (latency[link][31:24] != 8'h0) fail($sformatf("LATENCY[%0d] has bits above 23 set: %08h", link, latency[link]));
-        if (link_enabled[link]) latency[link] = {8'h0, latency[link][23:0] + FAR_PHASE};
+        if (link_enabled[link]) latency[link] = {8'h0, latency[link][23:0] + time_phase};
       end
       largest = 0;
       for (int link = 0; link < LINKS; link++)
@@ -5422,6 +5433,7 @@ module tpg_tb;
     task far_end_start();
       far_end_reset();
       far_end = 1'b1;
+      time_phase = FAR_END_PHASE;
       power_on();
       configure(2000, 4);
       form_trunk(4'hF, 1'b0);
@@ -5817,9 +5829,9 @@ module tpg_tb;
         wait_cycles(200);
         for (int link = 0; link < LINKS; link++) begin
           reg_read(REG_LATENCY + 12'(4 * link), latency);
-          if (latency[23:0] + FAR_PHASE != 24'(tb_latency[link]))
+          if (latency[23:0] + time_phase != 24'(tb_latency[link]))
             fail($sformatf("set errors: LATENCY[%0d] reads %0d after a hit marker, the last good marker took %0d", link,
-                           24'(latency[23:0] + FAR_PHASE), tb_latency[link]));
+                           24'(latency[23:0] + time_phase), tb_latency[link]));
         end
         wait_round();
         wait_status(status_formed(4'hF), 32'h0001_0FFF, 10, "after one hit marker on each link");
@@ -6446,6 +6458,49 @@ module tpg_tb;
       end
     endtask
 
+    // Link 2 alone, with sw_out held. Behind a frame of 100 beats come three frames cut to one
+    // beat by a code violation at their third word, and a frame of 20 beats. Once sw_out runs,
+    // the short frames are read on consecutive cycles, so each one starts while the two before
+    // it have been read and the older one is still in the read pipeline. A freed count that
+    // runs ahead of the beats sent fails the FREED check of the transmit monitor.
+    task one_beat_frames();
+      int link;
+      int group [5];
+      longint start;
+      link = 2;
+      quiet_links();
+      set_links(1'b0, 10, 10, 10, 10);
+      power_on();
+      configure(2500, 4);
+      form_trunk(4'b0100, 1'b0);
+      source_gap_min = 30;
+      source_gap_max = 30;
+      sink_hold = 1'b1;
+      group[0] = random_frame(200, 0, 1'b0);
+      source_queue.push_back(group[0]);
+      start = cycle;
+      while (frames[group[0]].sof_received < 0 && cycle - start < 2000) next_core_edge();
+
+      // the violation goes into the next three frames of 60 words or more
+      fault_violation[link] = 3;
+      violation_word[link] = 2;
+      for (int i = 1; i < 4; i++) group[i] = random_frame(60, 0, 1'b0);
+      group[4] = random_frame(40, 0, 1'b0);
+      for (int i = 1; i < 5; i++) source_queue.push_back(group[i]);
+      start = cycle;
+      while (!(frames[group[4]].eof_delivered) && cycle - start < 4000) next_core_edge();
+      wait_cycles(300);
+      sink_hold = 1'b0;
+      drain(20000);
+      violation_word[link] = 20;
+      if (fault_violation[link] > 0) fail("one-beat frames: not every violation was applied");
+      for (int i = 1; i < 4; i++)
+        if (frames[group[i]].state != FS_OUTPUT || frames[group[i]].out_beats != 1 || !frames[group[i]].out_half)
+          fail($sformatf("one-beat frames: frame %0d, cut after two words, leaves in %0d beats with half %b, expected one half beat",
+                         group[i], frames[group[i]].out_beats, frames[group[i]].out_half));
+      check_counters("one-beat frames");
+    endtask
+
     // Link 1 alone. Four frames are held at sw_out when the next one is lost, and three longer
     // ones follow the BB_SCs that shows the loss. The R_RDY of the lost frame is owed once the
     // four have left, while the three are still held. Every frame held is longer than the
@@ -6813,6 +6868,7 @@ module tpg_tb;
         "code_errors": bench.code_errors();
         "cut_from_source": bench.cut_from_source();
         "empty_frames": bench.empty_frames();
+        "one_beat_frames": bench.one_beat_frames();
         "enable_race": bench.enable_race();
         "recovery_order": bench.recovery_order();
         "long_window": bench.long_window();
