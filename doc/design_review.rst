@@ -271,8 +271,12 @@ early release, beat credit and the root gates.
        512x32 macros that the requirements fix. Open with the customer.
      - Bench run ``+test=line_rate`` (four links at 50 cycles of latency),
        ``FIGURE line_rate_mbytes_per_s`` as a sign-off goal of at least
-       826 MB/s (99% of four full links' content). It measures 672.1 MB/s.
-     - open
+       826 MB/s (99% of four full links' content). It measured 672.1 MB/s.
+       With early release and beat credit (plan, section Early release
+       and beat credit) and a far end modelled after the interface's
+       transmitter, it measures 847.0 MB/s (run record *Early release and
+       beat credit*).
+     - passed
    * - 20
      - SOFs of frames on different partitions must follow one another every
        8.3 cycles for four links of minimum frames, and a time set could
@@ -350,13 +354,13 @@ early release, beat credit and the root gates.
        again. The top units keep their gates below the band's tap. The
        specification states the ports and registers of a stopped link, the
        re-enable and each reset while stopped.
-     - Bench runs to be added: a link disabled in mid-traffic whose
-       partition stops with OLS at its transmit port while the other links
-       carry on; re-enable that comes up and carries frames; a core reset,
-       a one-cycle core reset and an APB reset while a partition is stopped,
-       each with an access in the first cycle after. The existing runs
-       (``resets`` among them) pass with the gates.
-     - open
+     - Bench run ``+test=resets,stopped``: a link disabled in mid-traffic
+       stops with OLS at its transmit port while the other links carry on,
+       comes up again when enabled and carries frames, and each reset while
+       it is stopped is followed by an access in the first cycle after.
+       ``make check-gates`` runs the same test on the RTL with assertions
+       that a stopped partition gets no clock edge and no pulse.
+     - passed
    * - 26
      - A link enable is toggled while the far end holds a maximum frame. The
        far end answered OLS with LR at once, we answered LRR with an empty
@@ -399,8 +403,9 @@ early release, beat credit and the root gates.
        checks. The guard needs 13.8 cycles (plan, section Ordering, credit and
        skew), and the bound of the estimate without TIME is now -4 to 12
        cycles.
-     - Bench runs drift and errors with the new bound.
-     - open
+     - Bench runs ``+test=holdoff,drift,cut_from_source`` and
+       ``+test=errors,set_errors`` with the new bound.
+     - passed
    * - 29
      - A frame cut by link loss or disable while its beats still come from
        sw_in either fills the transmit buffer or, skipped while the link comes
@@ -425,7 +430,7 @@ early release, beat credit and the root gates.
      - Reset value 482, derived from 4 us, two links' latency movement,
        rounding and drift (plan, section Descriptors per link).
      - Register reset check of every run.
-     - open
+     - passed
    * - 31
      - A truncated frame that keeps no content word cannot appear on sw_out as
        a frame of 0 beats.
@@ -468,7 +473,8 @@ early release, beat credit and the root gates.
        enable, release within one cycle, and a latency limit of about 104
        cycles.
      - Bench runs line_rate and both_ways measure the rates.
-     - open
+     - passed in part: ``line_rate`` and ``both_ways`` measure 99.8% and
+       95.4% of line rate a link. The figure at 4 us rests on estimates.
    * - 34
      - In loopback a link also carries its own receiver's R_RDY, BB_SCr and
        FREED in its gaps, ahead of TIME, so TIME came 7 or 8 words after an EOF
@@ -476,8 +482,9 @@ early release, beat credit and the root gates.
      - low
      - The interface now states the rule as the design behaves: TIME goes at
        the first gap word in which nothing else is due, after at least six.
-     - Bench update for the gap check.
-     - open
+     - Bench run ``+test=resets,stopped`` checks the gap as the interface
+       now states it.
+     - passed
 
 The reviewers also recomputed the following and found them sound: the area
 and outline (51.6% flat at 3,350 by 2,010 um), the partition fit and pin
