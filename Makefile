@@ -35,20 +35,25 @@ early-tpg_link: $(FLOW_BUILD)/tpg_link/5_global.def
 early-tpg: $(FLOW_BUILD)/tpg/1_synth.v
 	$(SIGNOFF) run signoff/tpg.toml --early $< --out $(FLOW_BUILD)/signoff/tpg.early
 
-# Both levels to GDS and the sign-off command on each. The top's ECO then repairs what its first
-# run found, on that run's parasitics, and the top is signed off again. The hand-off views follow
-# the ECO, and the project's own checks come last. Every step runs, and the target fails if one
-# of them fails.
-signoff: flow-views-tpg_link flow-final-tpg
+# Both levels to GDS, each with its ECO on sign-off's own parasitics of its routed layout: the
+# partition first, since its views then change the top, which is built after it. The sign-off
+# command then runs whole on each level and records its figures, the hand-off views follow, and
+# the project's own checks come last. Every step after the layouts runs, and the target fails if
+# one of them fails.
+MAKE_STEP = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
+
+signoff:
+	$(MAKE_STEP) flow-views-tpg_link
+	$(SIGNOFF) run signoff/tpg_link.toml --only parasitics --out $(FLOW_BUILD)/signoff/tpg_link
+	$(MAKE_STEP) flow-eco-tpg_link
+	$(MAKE_STEP) FLOW_ABSTRACT_FROM=final flow-abstract
+	$(MAKE_STEP) flow-final-tpg
+	$(SIGNOFF) run signoff/tpg.toml --only parasitics --out $(FLOW_BUILD)/signoff/tpg
+	$(MAKE_STEP) flow-eco-tpg
 	@status=0; \
-	for level in $(LEVELS); do $(SIGNOFF) run signoff/$$level.toml --out $(FLOW_BUILD)/signoff/$$level || status=1; done; \
-	if $(MAKE) --no-print-directory flow-eco-tpg; then \
-	  $(SIGNOFF) run signoff/tpg.toml --out $(FLOW_BUILD)/signoff/tpg --record || status=1; \
-	  $(MAKE) --no-print-directory views || status=1; \
-	else \
-	  status=1; \
-	fi; \
-	$(MAKE) --no-print-directory check-all || status=1; \
+	for level in $(LEVELS); do $(SIGNOFF) run signoff/$$level.toml --out $(FLOW_BUILD)/signoff/$$level --record || status=1; done; \
+	$(MAKE_STEP) views || status=1; \
+	$(MAKE_STEP) check-all || status=1; \
 	exit $$status
 
 # Grade set-up. Both files are generated. A change to grade.sdc reruns every stage of both levels.
