@@ -162,7 +162,7 @@ FLOW_CLOCK_INPUTS_tpg := $(FLOW_BUILD)/tpg_link/reports/13_clock.rpt
 define flow_routed
 $(eval $(call flow_stamp,$(FLOW_BUILD)/$(1)/10_clock.inputs,$(FLOW_BUILD)/$(1)/7_place.def $(call flow_constraints,$(1)) $(FLOW_LIB_SCRIPTS) flow/stages/clock.tcl flow/stages/clock_repair.tcl flow/$(1)/setup.tcl flow/$(1)/clock.tcl $(FLOW_CLOCK_INPUTS_$(1))))
 $(eval $(call flow_stamp,$(FLOW_BUILD)/$(1)/11_groute.inputs,$(FLOW_BUILD)/$(1)/10_clock.def $(call flow_constraints,$(1)) $(FLOW_LIB_SCRIPTS) flow/stages/groute.tcl flow/stages/groute_repair.tcl flow/stages/groute_report.tcl flow/$(1)/setup.tcl))
-$(eval $(call flow_stamp,$(FLOW_BUILD)/$(1)/12_route.inputs,$(FLOW_BUILD)/$(1)/11_groute.def $(call flow_constraints,$(1)) $(FLOW_LIB_SCRIPTS) flow/lib/trunk.tcl flow/stages/route.tcl flow/stages/route_repair.tcl flow/$(1)/setup.tcl))
+$(eval $(call flow_stamp,$(FLOW_BUILD)/$(1)/12_route.inputs,$(FLOW_BUILD)/$(1)/11_groute.def $(call flow_constraints,$(1)) $(FLOW_LIB_SCRIPTS) flow/lib/trunk.tcl flow/stages/route.tcl flow/stages/route_repair.tcl flow/stages/spef_scale.py flow/$(1)/setup.tcl))
 $(eval $(call flow_stamp,$(FLOW_BUILD)/$(1)/13_final.inputs,$(FLOW_BUILD)/$(1)/12_route.def $(call flow_constraints,$(1)) $(FLOW_LIB_SCRIPTS) flow/stages/final.tcl flow/$(1)/setup.tcl))
 
 $(FLOW_BUILD)/$(1)/10_clock.def: $(FLOW_BUILD)/$(1)/10_clock.inputs

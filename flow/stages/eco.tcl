@@ -81,7 +81,7 @@ foreach net [$block getNets] {
     $net setDoNotTouch 0
   }
 }
-repair_design -case_ports -slew_margin $eco_limit_margin -cap_margin $eco_limit_margin
+repair_design -case_ports -slew_margin $route_limit_margin -cap_margin $route_limit_margin
 foreach name $held {
   set net [$block findNet $name]
   if {$net ne "NULL"} {

@@ -16,7 +16,17 @@ proc net_pins {net} {
 foreach round {1 2 3} {
   extract_parasitics -ext_model_file $flow_platform/rcx_patterns.rules
   write_spef $flow_dir/12_droute.spef
-  read_spef $flow_dir/12_droute.spef
+
+  # Sign-off times the slow corner with every capacitance of the extraction 12% up and the fast
+  # one 12% down. Read alike here, since on the nominal wires the repair left the partition's
+  # long paths 0.5 ns short of sign-off's slack.
+  foreach corner $flow_scene_corners {
+    set scaled $flow_dir/12_droute_$corner.spef
+    exec python3 flow/stages/spef_scale.py $flow_dir/12_droute.spef $scaled [dict get {slow 1.12 fast 0.88} $corner]
+    foreach entry $env(FLOW_MODE_SDC) {
+      read_spef -corner [lindex [split $entry =] 0]_$corner $scaled
+    }
+  }
   flow_timing_summary 12_round$round.rpt
   set before [dict create]
   foreach net [$block getNets] {

@@ -153,7 +153,6 @@ set clock_split_halfway         1
 set antenna_diode               sg13g2_antennanp
 set eco_setup_margin            0.05
 set eco_hold_margin             0.05
-set eco_limit_margin            $route_limit_margin
 # Ports that case analysis holds in every mode, let free for the change's limit repair
 set eco_free_ports              {scan_en scan_mode}
 set route_bottom_layer          Metal1

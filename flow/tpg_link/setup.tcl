@@ -171,12 +171,10 @@ set route_limit_margin          20
 # came to 0.245 and 0.254 pF
 set clock_split_capacitance     0.225
 set antenna_diode               sg13g2_antennanp
-# The change's own buffers are routed after its repair, so it keeps wider margins than route
-# repair: with 20% and 0.05 ns, its new nets came out of extraction up to 16% over the slew
-# limit and one path 0.053 ns short
-set eco_setup_margin            0.15
+# Routing the repaired nets again took up to 0.1 ns from a path that the repair had left at
+# 0.05 ns, so setup is repaired to 0.1 ns here
+set eco_setup_margin            0.10
 set eco_hold_margin             0.05
-set eco_limit_margin            40
 # Ports that case analysis holds in every mode, let free for the change's limit repair
 set eco_free_ports              {scan_en scan_mode}
 set route_bottom_layer          Metal1
