@@ -6,7 +6,7 @@ The outline of the record *Outline at 5:3* was derived from partitions with
 heads the partition places 443,352 um2 of cells in place of 380,800, and on the old
 outline it read 59.4% of its own core, outside the floorplan check's 55.4 +/- 2 points.
 We derived the outline again in the same way and placed both levels on it, with
-``make FLOW_BUILD=build/lead/final2 FLOW_THREADS=4 flow-place-tpg_link flow-check-tpg_link
+``make FLOW_BUILD=build/outline FLOW_THREADS=4 flow-place-tpg_link flow-check-tpg_link
 flow-abstract flow-place-tpg flow-check-tpg`` on the RTL of commit 4697251, the last RTL
 change. It took 2 minutes.
 
