@@ -50,3 +50,8 @@ trunk_route: gate's registers behind one buffer,tpg,groute,0.000,0.000,0.047,-,-
 trunk_route: jog one pitch beside its tooth,tpg,routed,0.000,0.000,0.096,-,0,719099
 trunk_route,tpg_link,routed,0.000,0.000,0.102,2,0,508907
 trunk_route,tpg,routed,0.000,0.000,0.098,1039,0,719059
+closure_gates: first build of the gated RTL,tpg,clock,-8.863,-8.863,0.090,-,-,516248
+closure_gates: link_freed constrained nominal route repair,tpg_link,signoff,-0.490,-4.791,0.086,-,-,551850
+closure_gates: first ECO at 0.05 ns and 20%,tpg_link,signoff,-0.053,-0.053,-,-,-,-
+closure_gates: ECO with a 40% limit margin,tpg_link,eco,-0.449,-11.902,0.105,-,-,-
+closure_gates: route repair on scaled wires and ECO at 0.1 ns,tpg_link,signoff,-0.121,-0.121,0.086,1619,0,562152
