@@ -21,25 +21,30 @@ tpg,setup_slack_ns,0.4473
 tpg,synth_cells,22305
 tpg,timed_endpoints,30398
 tpg,wire_length_um,3.13646e+06
-tpg_link,bench_full_load_end_ns,209038
-tpg_link,bench_full_load_start_ns,152289
-tpg_link,bench_idle_end_ns,267691
-tpg_link,bench_idle_start_ns,242182
-tpg_link,bench_line_rate_late_times,27
-tpg_link,bench_line_rate_limit_mbytes_per_s,825.9
-tpg_link,bench_line_rate_mbytes_per_s,672.2
+tpg_link,bench_both_ways_inbound_mbytes_per_s,795.3
+tpg_link,bench_both_ways_late_times,0
+tpg_link,bench_both_ways_links_mbytes_per_s,1590.3
+tpg_link,bench_both_ways_outbound_mbytes_per_s,795
+tpg_link,bench_full_load_end_ns,202967
+tpg_link,bench_full_load_start_ns,146218
+tpg_link,bench_idle_end_ns,267717
+tpg_link,bench_idle_start_ns,242208
+tpg_link,bench_line_rate_late_times,0
+tpg_link,bench_line_rate_limit_mbytes_per_s,826
+tpg_link,bench_line_rate_links_mbytes_per_s,830.9
+tpg_link,bench_line_rate_mbytes_per_s,847
 tpg_link,bench_merge_latency_cycles,8
 tpg_link,bench_merge_mbytes_per_s,940.8
-tpg_link,cell_area_um2,509797
+tpg_link,cell_area_um2,562152
 tpg_link,core_area_um2,1.70554e+06
 tpg_link,die_area_um2,1.72752e+06
 tpg_link,excepted_endpoints,8
 tpg_link,exceptions,6
-tpg_link,hold_slack_ns,0.093113
+tpg_link,hold_slack_ns,0.086263
 tpg_link,max_delays_ns,8
 tpg_link,period_ns,8.503
-tpg_link,power_mw,14.2725
-tpg_link,setup_slack_ns,0.274727
-tpg_link,synth_cells,14281
-tpg_link,timed_endpoints,29842
-tpg_link,wire_length_um,2.54576e+06
+tpg_link,power_mw,16.4009
+tpg_link,setup_slack_ns,-0.121477
+tpg_link,synth_cells,15742
+tpg_link,timed_endpoints,31282
+tpg_link,wire_length_um,3.12241e+06
