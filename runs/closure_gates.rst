@@ -53,3 +53,37 @@ ECO with a 40% limit margin        -0.449 ns    not run      14         3
 Route repair was also seen to give a different ``12_route.def`` from the same ``12_droute.def``
 in two runs at 8 threads, whose only differing input was a setting that route repair does not
 read. The cause was not found.
+
+Sign-off runs and checks
+------------------------
+
+The layouts of commit 676d732, each after its ECO, had one whole sign-off run each
+(``signoff run signoff/LEVEL.toml --record``, 7 and 8 cores). The partition's run passed 28
+groups and failed ``slack`` alone::
+
+    fail setup/func/slow_1p08V_125C: -0.12148 ns (at least 0), u_beat_credit.link_freed[6]$_DFFE_PN0P_/Q
+         to u_beat_credit.link_freed[6]$_DFFE_PN0P_/D; 1 of 10303 endpoints miss, by 0.1215 ns in all
+    SIGNOFF FAIL tpg_link (not signed off): 28 passed; failed: slack
+
+The register of ``link_freed`` feeds its own adder in the link band and also drives the output
+to the top at the partition's north edge, so its net runs the height of the partition and back
+through some twenty buffers. A separate port register for ``link_freed`` removes the loop from
+the long wire; that RTL change was not made in this pass.
+
+``make views`` and ``make check-all`` then ran on both runs' netlists and parasitics:
+
+=================  ======================================  ==========
+Check              Figure                                  Result
+=================  ======================================  ==========
+check-fourstate    0 control outputs unknown               pass
+check-scan         every chain of both levels              pass
+check-flat         setup -0.121 ns, hold +0.086 ns          fail
+check-clock        4.302 / 0.409 / 0.340 ns, 0 segments    pass
+check-power        idle 12.65% of full load                pass
+check-gates        0 assertion failures                    pass
+check-views        register paths 0.000 ns from flat       pass
+=================  ======================================  ==========
+
+``make check-cases`` refused all 9 bad inputs for their planted reasons. The idle ratio rose
+from 8.59% to 12.65%: the delay buffers of the split gate trees (run record *Drawn clock
+trunk*) run in the idle case too.
