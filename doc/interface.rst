@@ -770,23 +770,23 @@ A link keeps maximum frames going in one direction when the credit of its
 first beats comes back before the gap after its current frame ends. The
 first FREED of a maximum frame is taken by the far end's PCS about 978 + L
 cycles after the frame's first TIME word left here, for a one-way link
-latency of L cycles. Its count reaches our distributor about 985 + 2L
-cycles after that TIME word, the next frame is dispatched about 988 + 2L,
+latency of L cycles. Its count reaches our distributor about 986 + 2L
+cycles after that TIME word, the next frame is dispatched about 989 + 2L,
 and its TIME pair is taken at least 4 cycles after the dispatch, about
-992 + 2L to 998 + 2L with the PCS's word slots. A maximum frame takes 1,206
-cycles on the link, so links of up to about 104 cycles (0.88 us) of one-way
+993 + 2L to 999 + 2L with the PCS's word slots. A maximum frame takes 1,206
+cycles on the link, so links of up to about 103 cycles (0.88 us) of one-way
 latency run at line rate.
 
 These figures are for one-way traffic with the output free. They assume that
 the far end reads the frame out as soon as it is ready (the frame is granted
 and ``sw_out`` is idle), and that its FREED goes out at once on a reverse
 link that carries only idles. A link of longer latency then
-carries a maximum frame about every 998 + 2L cycles, 59.4% of line rate at
+carries a maximum frame about every 999 + 2L cycles, 59.4% of line rate at
 L = 516 cycles (a link about 4 us slower than one of 50 cycles).
 
 The loop runs from the first beat read out of the far end's buffer, so the
 rule that holds in every setting is this. A link's next TIME pair is taken
-L + 51 to L + 57 cycles after the first beat of its previous maximum frame
+L + 52 to L + 58 cycles after the first beat of its previous maximum frame
 is read toward the far end's merge, or as soon as the gap rules allow if
 that is later. Every cycle by which the read starts late is added to the
 period. In loopback with maximum frames on all four links, the frame of the

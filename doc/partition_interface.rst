@@ -89,8 +89,9 @@ Signal                     Kind  Meaning
 ``link_credit_return``     pulse One frame credit is back (an R_RDY received,
                                  or one recovered by BB_SCr)
 ``link_freed``             data  F, the count of the last good FREED pair
-                                 received (16 bits), zero while the link is
-                                 down
+                                 received (16 bits), from a port register a
+                                 cycle after the pair, zero from the second
+                                 cycle that the link is down
 ``link_marker_valid``      pulse A good marker was received
 ``link_marker_latency``    data  Its latency, local time of its first word
                                  less its transmit time, modulo 2^24

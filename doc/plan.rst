@@ -400,26 +400,27 @@ First beat read (grant held, output free)      941 + L
 Beat 31 read, F has moved 32 beats             972 + L
 FREED owed (position, count and flag)          975 + L
 First FREED word taken by the near PCS         about 978 + L
-``link_freed`` at the top (second word, port   about 985 + 2L
-register, decode, count, top input register)
-Eligible, first beat taken, dispatched         about 988 + 2L
-TIME pair of the next frame taken (start       about 992 + 2L to 998 + 2L
+``link_freed`` at the top (second word, port   about 986 + 2L
+register, decode, count, port copy, top input
+register)
+Eligible, first beat taken, dispatched         about 989 + 2L
+TIME pair of the next frame taken (start       about 993 + 2L to 999 + 2L
 chain of 4 cycles, then the PCS's word slots)
 Earliest next TIME pair on the link            545 words x 2.214 = 1,206
 ============================================== =================================
 
-The next frame keeps the line full while 998 + 2L <= 1,206, a one-way
-latency of up to about 104 cycles (0.88 us). The bench's line-rate run
-uses 50 cycles on every link, so the credit is back at about 1,098 cycles,
-108 cycles early, and four links carry 832.8 MB/s. Twice the latency,
+The next frame keeps the line full while 999 + 2L <= 1,206, a one-way
+latency of up to about 103 cycles (0.88 us). The bench's line-rate run
+uses 50 cycles on every link, so the credit is back at about 1,099 cycles,
+107 cycles early, and four links carry 832.8 MB/s. Twice the latency,
 about 100 cycles, is the only part of the loop that depends on the link.
 
 With 4 us of skew the slowest link is 470 cycles behind the fastest. Take
 50 and 520 cycles. On the fast link (offset 470) the frame is due
 stamp + 470 + 16, about 490 cycles after its SOF, long before it is ready
 at about 935, so the offset alone delays nothing. On the slow link (offset
-0) the credit returns at about 998 + 1,040 = 2,038 cycles, so that link
-carries a maximum frame every 2,038 cycles, 59% of line rate, when the far
+0) the credit returns at about 999 + 1,040 = 2,039 cycles, so that link
+carries a maximum frame every 2,039 cycles, 59% of line rate, when the far
 end reads each frame out as soon as it is ready. Counting that
 alone, three links at 50 cycles and one at 520 would carry
 (3 + 0.59) / 4 x 832.8 = 748 MB/s. The merge costs more, because it outputs

@@ -6,6 +6,10 @@
 // beats, when it has moved and the buffer is empty, and after 1,024 cycles without one. Beats
 // that a SENT shows sent but never written here are freed once the beats held at its arrival
 // have gone. Every count stays at zero while the link is down.
+//
+// The last FREED count received goes to the top through a register of its own, a cycle
+// after it is taken, so that the register that holds it between pairs (and loops through
+// its own hold) stays beside the receiver, and only the copy drives the wire to the port.
 module link_beat_credit (
   input  logic        clk,
   input  logic        rst_n,
@@ -88,6 +92,7 @@ module link_beat_credit (
   logic [5:0]  freed_moved;
   logic [6:0]  moved_sum;
   logic [9:0]  freed_age;
+  logic [15:0] freed_received;
 
   assign position_step = freed_position - position_last;
   assign freed_value = freed_count;
@@ -139,14 +144,14 @@ module link_beat_credit (
       accounted <= '0;
       missing <= '0;
       missing_wait <= '0;
-      link_freed <= '0;
+      freed_received <= '0;
     end else if (!line_active) begin
       position_last <= freed_position;
       freed_count <= '0;
       accounted <= '0;
       missing <= '0;
       missing_wait <= '0;
-      link_freed <= '0;
+      freed_received <= '0;
     end else begin
       position_last <= freed_position;
       freed_count <= freed_count + freed_step;
@@ -161,8 +166,18 @@ module link_beat_credit (
         missing_wait <= (missing_wait > position_step) ? missing_wait - position_step : 10'd0;
       end
       if (rx_freed) begin
-        link_freed <= rx_beat_count;
+        freed_received <= rx_beat_count;
       end
+    end
+  end
+
+  // Port copy of the count received, on the free clock, since the receiver's clock may stop
+  // in the cycle after the count is taken
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      link_freed <= '0;
+    end else begin
+      link_freed <= freed_received;
     end
   end
 
