@@ -115,6 +115,15 @@ global_route -end_incremental
 detailed_route -output_drc [flow_report 12_eco_drc.rpt] -bottom_routing_layer $route_bottom_layer \
   -top_routing_layer $route_top_layer -verbose 1
 
+# Rerouted long nets can break the antenna ratios that the diodes of the global route covered
+# (eight nets of the partition at up to 311 against 200), so diodes go on them and the router
+# runs again, for up to three rounds
+for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
+  repair_antennas $antenna_diode -ratio_margin $antenna_margin
+  detailed_route -output_drc [flow_report 12_eco_drc.rpt] -bottom_routing_layer $route_bottom_layer \
+    -top_routing_layer $route_top_layer -verbose 1
+}
+
 filler_placement $fill_cells
 global_connect
 check_placement -verbose

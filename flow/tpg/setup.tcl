@@ -151,7 +151,10 @@ set route_limit_margin          20
 set clock_split_capacitance     0.225
 set clock_split_halfway         1
 set antenna_diode               sg13g2_antennanp
-set eco_setup_margin            0.05
+# The change's new repair buffers are timed on estimated wires until they are routed, and one
+# path repaired to 0.05 ns on sign-off's parasitics ended 0.001 ns short, so setup is repaired
+# to 0.1 ns here as in the partition
+set eco_setup_margin            0.10
 set eco_hold_margin             0.05
 # Ports that case analysis holds in every mode, let free for the change's limit repair
 set eco_free_ports              {scan_en scan_mode}
