@@ -46,6 +46,7 @@ module tpg_tb;
   logic [31:0] rx_data [LINKS];
   logic [3:0]  rx_ctrl [LINKS];
   logic        rx_valid [LINKS];
+  logic [31:0] blank_state = 32'h6A09_E667;
   logic [31:0] tx_data [LINKS];
   logic [3:0]  tx_ctrl [LINKS];
   logic        tx_valid [LINKS];
@@ -657,8 +658,13 @@ module tpg_tb;
     bit code_variant [LINKS];
     int code_hits_done [LINKS];
     int empty_target [LINKS];
+    bit empty_tags [int];
     bit empty_silent [LINKS];
     bit empty_active [LINKS];
+
+    // A cycle without rx_valid carries no word, and the receive ports then get changing data and K
+    // flags. The workload run keeps them still, so that its activity for power stays that of idle links.
+    bit blank_noise = 1'b1;
 
     // reporting and random numbers
     // A failure of one kind is printed three times at most, so that other kinds still show.
@@ -2261,9 +2267,11 @@ module tpg_tb;
         phased = damage_code(link, phased);
 
       // A frame emptied on the line: an IDLE in place of every word after its SOF, or nothing
-      if (kind == W_DATA && tx_index[link] == 1 && tx_tag[link] > 0 && tx_tag[link] == empty_target[link]) begin
+      if (kind == W_DATA && tx_index[link] == 1 && tx_tag[link] > 0
+          && (tx_tag[link] == empty_target[link] || empty_tags.exists(tx_tag[link]))) begin
         empty_active[link] = 1'b1;
-        empty_target[link] = -1;
+        if (tx_tag[link] == empty_target[link]) empty_target[link] = -1;
+        else empty_tags.delete(tx_tag[link]);
         resolve_discarded(tx_tag[link]);
         tally_truncated[link]++;
         if (empty_silent[link]) note($sformatf("channel empties frame %0d on link %0d after its SOF, silence", tx_tag[link], link));
@@ -5006,6 +5014,7 @@ module tpg_tb;
       int steady_first;
       int steady_last;
       real mbytes;
+      blank_noise = 1'b0;
       set_links(1'b0, 5, 18, 31, 44);
       power_on();
       configure(4000, 4);
@@ -6456,6 +6465,61 @@ module tpg_tb;
           fail($sformatf("%s: link %0d sends %0d R_RDYs for 6 frames received", name, link, tx_rrdy[link] - ready_before));
         check_counters(name);
       end
+
+      empty_behind_grants(link);
+      for (int other = 0; other < LINKS; other++)
+        if (other != link) begin
+          quiet_links();
+          power_on();
+          configure(2000, 4);
+          form_trunk(4'b0001 << other, 1'b0);
+          empty_behind_grants(other);
+        end
+    endtask
+
+    // One link alone, with sw_out held. Two frames longer than the output FIFO are granted and
+    // stay in the receive buffer, then 33 frames emptied on the line and one short frame follow.
+    // Each empty frame is discarded as the third head, and its R_RDY waits for the two held
+    // frames. More than 32 R_RDYs then wait at once, and all 36 must go out once sw_out runs.
+    task empty_behind_grants(int link);
+      int held [2];
+      int last;
+      int ready_before;
+      longint start;
+      string name;
+      name = $sformatf("33 empty frames behind two granted frames on link %0d", link);
+      source_gap_min = 30;
+      source_gap_max = 30;
+      sink_hold = 1'b1;
+      ready_before = tx_rrdy[link];
+      foreach (held[i]) begin
+        held[i] = random_frame(60, 0, 1'b0);
+        source_queue.push_back(held[i]);
+      end
+      for (int i = 0; i < 33; i++) begin
+        int tag;
+        tag = random_frame(MIN_WORDS, 0, 1'b0);
+        empty_tags[tag] = 1'b1;
+        source_queue.push_back(tag);
+      end
+      last = random_frame(MIN_WORDS, 0, 1'b0);
+      source_queue.push_back(last);
+
+      start = cycle;
+      while (!frames[last].eof_delivered && cycle - start < 6000) next_core_edge();
+      wait_cycles(300);
+      if (empty_tags.size() > 0) fail($sformatf("%s: %0d frames were not emptied", name, empty_tags.size()));
+      if (frames[held[0]].state != FS_DISPATCHED || frames[held[1]].state != FS_DISPATCHED)
+        fail($sformatf("%s: a held frame left with the output held", name));
+      if (tx_rrdy[link] != ready_before)
+        fail($sformatf("%s: %0d R_RDYs go out while the two oldest frames are held", name, tx_rrdy[link] - ready_before));
+
+      sink_hold = 1'b0;
+      drain(20000);
+      wait_cycles(300);
+      if (tx_rrdy[link] - ready_before != 36)
+        fail($sformatf("%s: link %0d sends %0d R_RDYs for 36 frames received", name, link, tx_rrdy[link] - ready_before));
+      check_counters(name);
     endtask
 
     // Link 2 alone, with sw_out held. Behind a frame of 100 beats come three frames cut to one
@@ -6699,6 +6763,13 @@ module tpg_tb;
         rx_valid[link] <= bench.present_valid[link];
         rx_data[link] <= bench.present_data[link];
         rx_ctrl[link] <= bench.present_ctrl[link];
+        if (!bench.present_valid[link] && bench.blank_noise) begin
+          blank_state = blank_state ^ (blank_state << 13);
+          blank_state = blank_state ^ (blank_state >> 17);
+          blank_state = blank_state ^ (blank_state << 5);
+          rx_data[link] <= blank_state;
+          rx_ctrl[link] <= blank_state[7:4];
+        end
       end
       sw_in_valid <= bench.source_valid;
       sw_in_data <= bench.drive_sw_in_data;
