@@ -1,26 +1,30 @@
 name,figure,value
-tpg,bench_full_load_end_ns,209038
-tpg,bench_full_load_start_ns,152289
-tpg,bench_idle_end_ns,267691
-tpg,bench_idle_start_ns,242182
-tpg,bench_line_rate_late_times,27
-tpg,bench_line_rate_limit_mbytes_per_s,825.9
-tpg,bench_line_rate_mbytes_per_s,672.2
+tpg,bench_full_load_end_ns,202967
+tpg,bench_full_load_start_ns,146218
+tpg,bench_idle_end_ns,267717
+tpg,bench_idle_start_ns,242208
+tpg,bench_line_rate_late_times,0
+tpg,bench_line_rate_limit_mbytes_per_s,826
+tpg,bench_line_rate_links_mbytes_per_s,830.9
+tpg,bench_line_rate_mbytes_per_s,847
+tpg,bench_line_rate_skew_late_times,0
+tpg,bench_line_rate_skew_links_mbytes_per_s,568.3
+tpg,bench_line_rate_skew_mbytes_per_s,591
 tpg,bench_merge_latency_cycles,8
 tpg,bench_merge_mbytes_per_s,940.8
-tpg,cell_area_um2,715741
+tpg,cell_area_um2,594454
 tpg,core_area_um2,8.4248e+06
 tpg,die_area_um2,8.47654e+06
-tpg,excepted_endpoints,320
+tpg,excepted_endpoints,324
 tpg,exceptions,10
-tpg,hold_slack_ns,0.10608
+tpg,hold_slack_ns,0.104014
 tpg,max_delays_ns,8
 tpg,period_ns,8.503
-tpg,power_mw,96.5313
-tpg,setup_slack_ns,0.4473
-tpg,synth_cells,22305
-tpg,timed_endpoints,30398
-tpg,wire_length_um,3.13646e+06
+tpg,power_mw,99.4444
+tpg,setup_slack_ns,0.030169
+tpg,synth_cells,20240
+tpg,timed_endpoints,24486
+tpg,wire_length_um,2.89008e+06
 tpg_link,bench_both_ways_inbound_mbytes_per_s,795.3
 tpg_link,bench_both_ways_late_times,0
 tpg_link,bench_both_ways_links_mbytes_per_s,1590.3
@@ -35,16 +39,16 @@ tpg_link,bench_line_rate_links_mbytes_per_s,830.9
 tpg_link,bench_line_rate_mbytes_per_s,847
 tpg_link,bench_merge_latency_cycles,8
 tpg_link,bench_merge_mbytes_per_s,940.8
-tpg_link,cell_area_um2,562152
+tpg_link,cell_area_um2,554170
 tpg_link,core_area_um2,1.70554e+06
 tpg_link,die_area_um2,1.72752e+06
 tpg_link,excepted_endpoints,8
 tpg_link,exceptions,6
-tpg_link,hold_slack_ns,0.086263
+tpg_link,hold_slack_ns,0.101546
 tpg_link,max_delays_ns,8
 tpg_link,period_ns,8.503
-tpg_link,power_mw,16.4009
-tpg_link,setup_slack_ns,-0.121477
-tpg_link,synth_cells,15742
-tpg_link,timed_endpoints,31282
-tpg_link,wire_length_um,3.12241e+06
+tpg_link,power_mw,15.9896
+tpg_link,setup_slack_ns,0.112826
+tpg_link,synth_cells,15841
+tpg_link,timed_endpoints,31376
+tpg_link,wire_length_um,3.06597e+06
