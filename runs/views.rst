@@ -146,6 +146,35 @@ and the table differs only in its first line, which now names the target). The f
 times with the platform's copy of the cell Liberty, an older revision whose limits are
 the same as the kit's.
 
+Release build
+-------------
+
+On the release build (``make signoff`` in a clean clone at commit 64cc7a9, with the
+abstract written from each corner's scaled SPEF) ``make check-views`` passed all three
+parts::
+
+  views: tpg_link: 508 signal and 2 supply pins, 543 LEF rectangles (507 on Metal2, 1 on Metal4, 35 on TopMetal1), 510 GDS pin labels, 508 and 510 netlist ports: 0 faults
+  views: tpg: 585 signal and 2 supply pins, 675 LEF rectangles (451 on Metal2, 133 on Metal3, 1 on Metal4, 90 on TopMetal2), 587 GDS pin labels, 585 and 587 netlist ports: 0 faults
+  views: every view read back without a warning
+  CHECK views PASS 0.000 0.05
+
+======  ======  =========  ======  ======  ======  ======  ======  ======
+Mode    Corner  Paths      Setup   View    Gap     Hold    View    Gap
+======  ======  =========  ======  ======  ======  ======  ======  ======
+func    slow    registers  0.030   0.030   0.000   0.180   0.180   0.000
+func    slow    ports      0.162   0.374   0.212   0.240   0.188   -0.052
+func    fast    registers  4.964   4.964   0.000   0.105   0.105   0.000
+func    fast    ports      2.554   2.636   0.082   0.103   0.110   0.007
+shift   slow    registers  6.803   6.803   0.000   0.180   0.180   0.000
+shift   slow    ports      11.333  18.245  6.912   0.240   0.188   -0.052
+shift   fast    registers  7.550   7.550   0.000   0.105   0.105   0.000
+shift   fast    ports      19.204  21.757  2.553   0.103   0.104   0.001
+======  ======  =========  ======  ======  ======  ======  ======  ======
+
+Register paths read the same with the partitions' Liberty views as flat at both corners
+and in both modes. Port paths are still listed and not judged, for the reasons above, and
+the shift-mode gap is the missing scan and reset arcs of the functional view.
+
 Not checked
 -----------
 
