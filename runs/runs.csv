@@ -55,3 +55,7 @@ closure_gates: link_freed constrained nominal route repair,tpg_link,signoff,-0.4
 closure_gates: first ECO at 0.05 ns and 20%,tpg_link,signoff,-0.053,-0.053,-,-,-,-
 closure_gates: ECO with a 40% limit margin,tpg_link,eco,-0.449,-11.902,0.105,-,-,-
 closure_gates: route repair on scaled wires and ECO at 0.1 ns,tpg_link,signoff,-0.121,-0.121,0.086,1619,0,562152
+release: first try at commit 6e60628 (link_freed port register),tpg_link,signoff,0.114,0.000,0.102,-,0,554170
+release: first try at commit 6e60628,tpg,signoff,-0.001,-0.001,0.103,-,0,592788
+release: release build at commit 64cc7a9 (ECO antenna rounds and 0.1 ns at the top),tpg_link,signoff,0.113,0.000,0.102,-,0,554170
+release: release build at commit 64cc7a9,tpg,signoff,0.030,0.000,0.104,-,0,594454
