@@ -108,3 +108,23 @@ reason, in 4 min 36 s::
 
 CI (``.ci/run`` in a clean clone with an empty HOME, commit 64cc7a9) passed all six steps in
 11 min 42 s.
+
+Release bars
+------------
+
+``signoff run --release`` then ran on each level of the same build, at commit f3ca395, whose
+only changes from commit 64cc7a9 are records and documents. Both passed::
+
+  PASS  record       29 of 29 items passed, 0 s
+  SIGNOFF PASS tpg_link: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+  PASS  levels       1 of 1 items passed, 0 s
+  PASS  record       28 of 28 items passed, 0 s
+  SIGNOFF PASS tpg: 31 passed; not applicable: frozen, rebuilt, faults
+
+The partition's run took 6 minutes and the top's 10. At a release of over 10,000 cells the
+command leaves out the kit's extra DRC rules, which the release build's own runs had passed at
+both levels. Every figure was within the record's 2% of the release build's runs.
+
+Release 1.0 is the commit after these runs, tagged ``v1.0``. It adds these records and the
+README to commit f3ca395 and changes nothing that a build reads.

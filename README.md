@@ -12,104 +12,153 @@ with 16 two-port SRAM macros in all.
 
 ![Routed top level with its H tree](runs/tpg_routed.png)
 
-**Status: not signed off.** Both levels were rebuilt from RTL to GDS on the
-closure RTL (root-level gates, early release and beat credit, checked ordered
-sets) with the drawn clock trunk, each with its ECO on sign-off's own
-parasitics, and each has had one whole run of the sign-off command. The
-partition's run passes 28 groups and fails one: a single setup endpoint at
--0.121 ns at the slow corner, which the flat timing check finds too.
-The top's whole run on its ECO layout passed each of the 26 groups that it
-had finished when this was written (timing, electrical, IR, bench, mutants
-and the rest), while its DRC and LVS were still running. Every other target is met, the line-rate goal (847.0 MB/s
-against 826) and the trunk rule (0 of 56 segments off) among
-them. What is open stands in `signoff/pending` and in the last column below.
-The layouts and the runs below come from the RTL and flow of commit 676d732
-(`runs/closure_gates.rst`, `runs/early_release.rst`) unless a row names
-another run.
+**Release 1.0: signed off.** Release 1.0 is the commit "Release 1.0",
+tagged `v1.0`. Its layouts and figures come from the release build:
+`make signoff` run once in a clean clone at commit 64cc7a9, which took both
+levels from RTL to GDS with their ECOs, ran the sign-off command whole on
+each level, wrote the hand-off views and ran the project's checks in 87
+minutes (`runs/release.rst`). The release commit adds only run records and
+documents to commit 64cc7a9. Both whole runs ended SIGNOFF PASS (the
+partition with 29 groups passed, the top with 30), every project check
+passed, and `signoff/pending` is empty. The sign-off command's release bars
+(`signoff run --release`) then passed at both levels on the same build.
 
 ## Targets and results
 
+Every figure comes from the release build at commit 64cc7a9 and its runs.
+
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Outbound throughput, one word a cycle | at least 935 MB/s | 940.8 MB/s | bench `+test=workload` | met |
+| Outbound throughput, one word a cycle | at least 935 MB/s | 940.8 MB/s | bench `+test=workload`, sign-off goal | met |
 | Maximum frames one way at the 2GFC word rate | 826 MB/s (99% of four full links) | 847.0 MB/s on `sw_out`, 830.9 MB/s on the links (99.8%) | bench `line_rate`, against a far end modelled after the interface's transmitter, sign-off goal | met |
+| Release latency less the link's offset | at most 9 cycles | 8 cycles | bench `+test=workload`, sign-off goal | met |
 | Maximum frames both ways, a limit of the 4 KB buffer | stated in the interface: a frame every 1,215 + L cycles | 795.0 and 795.3 MB/s each way (95.4%) | bench `both_ways` | as stated |
-| Release latency less the link's offset | at most 9 cycles | 8 cycles | bench `+test=workload` | met |
+| Maximum frames with 4 us of skew, a limit of the 4 KB buffer | stated in the interface (about 620 to 665 MB/s for three links at 50 cycles and one at 520, estimated) | 591.0 MB/s on `sw_out`, 568.3 MB/s on the links, at 50, 205, 360 and 516 cycles | bench `line_rate_skew` | as stated, no target |
 | Testbench | every run passes | every run at both levels (15 and 16 items) | sign-off `bench` | met |
-| Coverage, lines and branches | sign-off's bars | passes at both levels | sign-off `coverage` | met |
-| Mutants caught, all and control | 85% and 70% | partition 93.3% and 100%; top 90.0% (27 of 30) and 85.0% (17 of 20) | sign-off `mutants` | met |
-| Setup and hold, slow and fast corners, both modes | no negative slack | partition -0.121 ns setup (1 of 10,303 endpoints), +0.086 ns hold; top +0.058 ns setup, +0.107 ns hold (the partitions timed by their Liberty views) | sign-off `slack` | open (partition setup) |
-| Flat timing across the hierarchy | no negative slack | setup -0.121 ns (the partition's endpoint), hold +0.086 ns | `make check-flat` | open |
-| Insertion delay through the hierarchy | at most 5.1 ns | 4.302 ns | `make check-clock` | met |
-| Clock skew through the hierarchy, SRAM pins included | at most 0.7 ns | 0.409 ns | `make check-clock` | met |
-| Clock slew | at most 0.4 ns | 0.340 ns | `make check-clock` | met |
-| Trunk on Metal4 and Metal5 at double width | every segment | 0 segments off the rule (`runs/trunk_segments.rpt`) | `make check-clock` | met |
+| Coverage, lines and branches | sign-off's bars | partition 99.1% and 96.8%, top 99.5% and 97.8% | sign-off `coverage` | met |
+| Mutants caught, all and control | 85% and 70% | partition 96.7% (29 of 30) and 100% (20 of 20); top 90.0% (27 of 30) and 90.0% (18 of 20) | sign-off `mutants` | met |
+| Setup and hold, slow, typical and fast corners, both modes | no negative slack | partition +0.113 ns and +0.102 ns; top +0.030 ns and +0.104 ns (the partitions timed by their Liberty views) | sign-off `slack` | met |
+| Flat timing across the hierarchy | no negative slack | setup +0.030 ns, hold +0.102 ns | `make check-flat` | met |
+| Insertion delay through the hierarchy | at most 5.1 ns | 4.298 ns | `make check-clock` | met |
+| Clock skew through the hierarchy, SRAM pins included | at most 0.7 ns | 0.502 ns | `make check-clock` | met |
+| Clock slew | at most 0.4 ns | 0.312 ns | `make check-clock` | met |
+| Trunk on Metal4 and Metal5 at double width | every segment | 0 of 55 segments off the rule (`runs/trunk_segments.rpt`) | `make check-clock` | met |
 | Root-level clock gates | one per partition and top unit | one per partition at the root of its arm; the top units' gates below the band's tap | `make check-gates`, bench `resets,stopped` | met |
-| Idle power against full-load cell power | at most 15% | 12.65% (11.98 mW against 94.65 mW, routed, extracted); the split clock trees' delay buffers run in the idle case too (8.59% before them) | `make check-power` | met |
-| Static IR drop per level | 1.5% | partition 0.073%, top 0.10% | sign-off `ir` | met |
-| Slew, capacitance, fanout | the grade's limits | pass at both levels | sign-off `electrical` | met |
-| DRC and LVS | clean | partition 0 DRC violations (main and extra rules), LVS 11 of 11; top DRC and LVS still running at this commit (`runs/closure_gates.rst`) | sign-off `drc`, `lvs` | partition met; top not judged |
-| Four-state simulation, control outputs after reset | none unknown | 0 unknown | `make check-fourstate` | met |
-| Scan shift through every chain | every chain | every chain of both levels | `make check-scan` | met |
+| Idle power against full-load cell power | at most 15% | 13.26% (12.36 mW against 93.22 mW, routed, extracted) | `make check-power` | met |
+| Static IR drop per level | 1.5% | partition 0.061%, top 0.107% | sign-off `ir` | met |
+| Slew, capacitance, fanout | the grade's limits | 0 pins over at both levels | sign-off `electrical` | met |
+| DRC, antennas and LVS | clean | 0 violations of the 862 main and extra rules at both levels, 0 antenna nets, LVS 11 of 11 and 10 of 10 items | sign-off `drc`, `antenna`, `lvs` | met |
+| Four-state simulation, control outputs after reset | none unknown | 0 of 26 control bits unknown | `make check-fourstate` | met |
+| Scan shift through every chain | every chain | 4 chains of the partition, 20 of the top | `make check-scan` | met |
 | Hand-off views hold together | the project's check | pins agree across LEF, GDS, netlists and Liberty; every view read back without a warning; the top's register paths read the same with the partitions' Liberty views as flat (0.000 ns) | `make check-views`, `runs/views.rst` | met |
 | Outline of each level | the specification's goals | partition 1,727,520 um2 (limit 1,728,000), top 8,476,544 um2 (limit 8,525,000) | sign-off `goals` | met |
 | Channels between partitions | at most 30 um | 30 um | floorplan check | met |
-| Partition cells at `DESC_DEPTH` 44 | about 14,000 | 15,746 (synthesis) | `make flow-synth-tpg_link` | over plan |
-| Top cells | 20,244 (plan, corrected to the measured count) | 20,244 (synthesis) | `make flow-synth-tpg` | met |
+| Partition cells at `DESC_DEPTH` 44 | about 14,000 | 15,841 (synthesis, sign-off's count) | sign-off `size` | over plan |
+| Top cells | 20,244 (plan, corrected to the measured count) | 20,240 (synthesis, sign-off's count; the flow's own count is 20,244) | sign-off `size` | met |
 
-The design is larger than the requirements' about 68,000 cells: 83,228 cells
-at synthesis (four partitions and the top), because every partition signal
-is registered on both sides, the merge has an output FIFO of 12 beats, and
-early release and beat credit added about 1,500 cells to each partition.
-Nothing was padded or cut to move the count. The grade set-up's table of
-tightened limits against the kit's values is in `doc/grade_limits.rst`
-(`make grade`; the kit's Liberty alone sets it, so the layouts do not move
-it), and the specification's limits are in `signoff/*.limits.toml`.
+The design is larger than the requirements' about 68,000 cells: 83,604 cells
+at synthesis (four partitions and the top, by sign-off's count), because
+every partition signal is registered on both sides, the merge has an output
+FIFO of 12 beats, and early release and beat credit added about 1,500 cells
+to each partition. Nothing was padded or cut to move the count. The grade
+set-up's table of tightened limits against the kit's values is in
+`doc/grade_limits.rst` (`make grade`; the kit's Liberty alone sets it, so the
+layouts do not move it), and the specification's limits are in
+`signoff/*.limits.toml`.
 
-The partition's one setup miss is the freed-beat count `link_freed`, whose
-register both loops through its adder in the link band and drives the
-output to the top at the partition's north edge, so its net runs the height
-of the partition and back. Route repair on nominal wires left 21 endpoints
-at up to -0.490 ns, an ECO on sign-off's parasitics left -0.053 ns and five
-slew pins, and route repair on wires scaled as sign-off reads them with an
-ECO to 0.1 ns left this one endpoint. The fix at the cause is a separate port
-register for `link_freed`, an RTL change not made yet.
+## What is closed and what is open
 
-CI (`make ci`) passed all six steps in 11.5 minutes in a clean clone with an
-empty HOME at commit 676d732. Each of the project's checks was seen to fail
-on a bad input, and for that input's reason (`make check-cases` on the
-layouts of commit 676d732, 9 of 9 refused), the power check's guard against a
-negative power group, the root-gate assertions and the views check among
-them.
+Closed: every target above, both levels signed off by the sign-off command,
+and every project check. The partition's last setup miss (-0.121 ns on
+`link_freed` at commit 676d732) was fixed at its cause with a port register
+of its own (commit 6e60628). The first release try then failed on antennas
+that the partition's ECO had made and on one top path 0.001 ns short, and
+both were fixed in the ECO stage (commit 2932fcc). The pending rows that
+stood for the old endpoint were removed (commit 64cc7a9, `runs/release.rst`).
+
+Open: nothing stands in `signoff/pending`. The known weaknesses below stay
+listed, and the release leaves them as they are.
+
+CI (`make ci`, the README's test command) passed all six steps in 11.7
+minutes in a clean clone with an empty HOME at commit 64cc7a9. Each of the
+project's checks was seen to fail on a bad input, and for that input's
+reason (`make check-cases` on the release build, 9 of 9 refused).
+
+## Hand-off views
+
+`make views` writes the hand-off set of both levels under `build/views/LEVEL`
+from their final layouts (the partition after its ECO, the top after its
+ECO), and `make signoff` builds it as one of its steps. The views are never
+committed. Build them from a checkout with `make signoff`, or with
+`make views` once both levels are built.
+
+| View | Corners or modes |
+|---|---|
+| GDS, the top's with the partitions, cells and macros merged in | |
+| LEF: the partition's abstract, and the top's as the chip places it | |
+| Liberty, one corner a layout session, on that corner's parasitics | slow, typical, fast |
+| Netlist with power pins (for LVS) and without (for timing) | |
+| SPEF, the extraction with its capacitance 12% up at slow and down at fast, as sign-off times them | slow, typical, fast |
+| SDC, the constraints as the timer holds them | `func`, `shift` |
+
+`make check-views` checks that they hold together (`runs/views.rst`), and
+`doc/integration.rst` gives the chip team the outline, pins, placement,
+power hook-up, clocks, port budgets, resets, registers, scan and the limits
+of the design.
+
+## Release notes
+
+Release 1.0 is the first release of the port group: four 2GFC links trunked
+onto the switch core's 64-bit streams, with frame order restored across up
+to 4 us of skew, on IHP SG13G2 at 117.6 MHz and the long-life grade. Since
+the RTL freeze at commit 6cb68d1 it has gained the root-level clock gates,
+early release with beat credit (SENT and FREED) for maximum frames at line
+rate, ordered sets of our own in which every word carries a check byte, and
+the fixes from the review of the changed plan (table below). The clock trunk
+is drawn on Metal4 and Metal5 at double width. Each level is closed by an
+ECO on sign-off's own parasitics, with antenna diodes on its rerouted nets.
+
+Not run, and left to the chip: density rules and metal fill, dynamic IR drop
+and electromigration, and DRC and LVS inside the kit's SRAM macros. The
+partitions' Liberty views have no scan or reset arcs in shift mode, so a chip
+that times shift should take the partitions flat (`runs/views.rst`).
 
 ## Known weaknesses
 
 - The line-rate runs face a far end modelled after the interface's
   transmitter, since the bench may hold the design only once. The design's
   own transmitter and distributor reach line rate only in the loopback runs
-  (`rates`, `workload`, `both_ways`), and the rate with 4 us of skew (about
-  620 to 665 MB/s on the trunk) rests on estimates of the loop.
-- At the partition, two mutants of all logic survive, judged equivalent by
-  reasoning (a freed count never reset, which the link's reset clears before
-  it is read, and the third head's open-frame drop, which the merge never
-  asks for). At the top, three survive: an inverted clock pin on one
-  descriptor entry's gate (the entry is then written half a cycle early with
-  the same data, and never read in that cycle), an APB-side synchronizer
-  stage never reset (only the first access after an APB reset can end one
-  APB cycle sooner, which the interface leaves free), and the frame-sent
-  report stuck high (the top leaves it unconnected). These are judged by
-  reasoning, not by proof. Three control mutants also survive at the top
-  (a buffer-empty condition, a port register's gate enable stuck at 1 and one
-  bit of a deferral count), above the control bar and not worked on.
+  (`rates`, `workload`, `both_ways`).
+- The top's setup margin is thin: +0.030 ns at the slow corner, on
+  `u_skew.latency_in[2][3]` to `u_skew.got[1]`, a long path from the link
+  partitions' latency registers through the skew unit's arithmetic.
+- The plan asks that the partition's receive-buffer read clock reach its
+  macros no later than their capture registers. In the partition's flow
+  clock report it reaches two of them 0.012 and 0.056 ns later. Sign-off
+  setup and hold pass on those paths.
+- Surviving mutants. At the partition one of 30 survives (the third head's
+  open-frame drop stuck at 0), which by reasoning the top never asks for,
+  not proved. At the top five survive, and a test can't see them at the
+  ports: a descriptor entry's gate with an inverted clock (the entry is
+  written half a cycle early with the same data, and never read in that
+  cycle); an APB-side synchronizer stage never reset (a refused access can
+  end one `apb_clk` cycle sooner, which the interface leaves free); the
+  frame-sent report stuck high (unconnected at the top, and its only other
+  reader, the drained check, can only close a root gate a cycle later); a
+  receive port register's gate enable stuck at 1 (the register then loads in
+  idle cycles, and every reader is qualified by the registered valid, so
+  only power changes; shown by simulation with changing data between words,
+  not proved); and a buffer-empty condition in the credit logic, which moves
+  by one cycle the point at which a BB_SCr follows an R_RDY, a latency that
+  the interface leaves free. A third control survivor, a bit of the count of
+  deferred R_RDYs, is now caught by the bench.
 - Route repair gave two different layouts from the same detailed route in
   two runs at 8 threads whose only differing input was a setting that it
   does not read. The cause was not found.
 - Global routing leaves overflow that detailed routing then clears (about
   570 tracks at the top, along the partitions' north edges, and about 1,600
-  in the partition at 61.9% of its frozen outline). The cause was not run
-  down.
-- The bench takes about 40 to 55 s a level under load, over the 40 s that
-  sign-off expects a run to take.
+  in the partition at 61.9% of its frozen outline, in the run record *Drawn
+  clock trunk*). The cause was not run down.
 - Density rules were not run: the chip's fill decides them.
 
 ## RTL freeze
@@ -124,6 +173,7 @@ reason in its commit message:
 | 9dae963 | A link comes up only with an empty receive buffer, BB_SCr's check folded with its kind, marker latency from its first word, SKEW_MAX 482 | the review of the changed plan (design review rows 26 to 34) |
 | 01ac9f3 | Markers matched to their round by transmit time | bench runs `errors,set_errors` and `linkdrop`, members dropped with good markers |
 | 315fbdc | The APB reset reaches the root gates from a register of its own domain | a shift-mode violation of 8.86 ns at the top's clock stage |
+| 6e60628 | `link_freed` leaves the partition through a port register of its own, one cycle later | the partition's one setup miss at sign-off (-0.121 ns), whose register looped through its hold over the wire to the port |
 
 CI runs coverage with the bench and the mutants.
 
