@@ -229,6 +229,8 @@ A receive frame is closed as truncated, and leaves the merge in order with
 EOF: an ordered set other than EOF or a code violation; 16 consecutive
 cycles without ``rx_valid``; more than 2,136 content bytes (the 536th word
 after SOF, counting the CRC word, is not an EOF); 1,200 cycles after its SOF.
+The ordered set that truncates a frame then acts as it does between frames
+(an R_RDY returns a credit, a TIME word starts the next pair).
 A truncated frame keeps every content word received before the truncation
 except the last one, which may be its CRC, so its last beat has ``half`` set
 when an even number of words was received. A frame whose CRC
@@ -390,9 +392,11 @@ is eligible when it is enabled, up, a member at both ends (its own merge
 has it, and the far end's last marker had m = 1), has a frame credit and
 beat credit for a maximum frame (section Credit), and its transmit buffer
 holds at most 48 of its 256 beats. Among eligible links the frame goes to the first one after
-the link that took the previous frame, in the order 0, 1, 2, 3. With no
-eligible link, ``sw_in_ready`` stays low before a first beat. Within a frame
-it is low only while the chosen link's transmit buffer is full.
+the link that took the previous frame, in the order 0, 1, 2, 3. The TPG can
+take the first beat or two of a frame for which no link is eligible yet,
+and ``sw_in_ready`` then stays low until one is. Otherwise it is low inside
+a frame only while the transmit buffer of the frame's link, or of the
+previous frame's link while that frame's last beats wait for it, is full.
 
 A frame's transmit time is the local time at which the first word of its
 TIME pair is taken by the PCS. The second word and the SOF follow as the
@@ -450,7 +454,12 @@ latency among the enabled links. A link's offset is the largest latency
 among the members less its own, so the slowest member has offset 0.
 Latencies are compared only as signed differences between links of one
 round. A member that misses two consecutive rounds (no good marker) leaves
-the merge.
+the merge. A member whose latency is more than ``SKEW_MAX`` above the
+smallest at a round leaves the merge at that round, and rejoins by the usual
+rule. A member whose latency moves by more than ``SKEW_TOLERANCE`` between
+rounds stays, and its offset follows the new latency. When a link leaves the
+merge while it is up, its held frames not yet granted are discarded and
+counted in ``DISCARDED``, and the granted ones (up to three) are output.
 
 The receiver tells the rounds apart by the transmit times that the markers
 carry, never by when they arrive. A marker never leaves before its round
@@ -483,7 +492,8 @@ then on the rule above puts every marker in its own round when
 ``MARKER_PERIOD`` is at least 1,800 cycles (15.3 us), so that 1,310 cycles
 stay below three quarters of it. It must also be at least ``SKEW_MAX`` plus
 1,400 cycles, so that the marker of a link within ``SKEW_MAX`` arrives before
-its round closes. A receiver that joins a running trunk may take its first
+its round closes. Both ends of a trunk must hold the same ``MARKER_PERIOD``.
+A receiver that joins a running trunk may take its first
 start from a marker that waited, up to 1,310 cycles late, and the rule then
 holds from a period of 5,300 cycles (45 us) until a marker arrives that did
 not wait. For example, with a period of 2,000 cycles, markers sent 0, 900
@@ -497,7 +507,10 @@ every enabled link is a member, or when the fifth round is sent (4 x
 ``MARKER_PERIOD`` cycles after ``CTRL.trunk_enable`` rises) if at least one
 link is a member by then, or else when the first link becomes one after
 that. Bit 16 of ``STATUS`` (trunk formed) is set when formation ends and
-stays set until ``CTRL.trunk_enable`` falls. An enabled link that has not
+stays set until ``CTRL.trunk_enable`` falls. When ``CTRL.trunk_enable``
+falls, every link leaves the merge, held frames not yet granted are
+discarded and counted in ``DISCARDED``, and the rounds stop. When it rises,
+the trunk forms afresh, and no marker received while it was low counts. An enabled link that has not
 joined by then (a broken fibre, say) joins later in the same way as a link
 that joins a running trunk, so one dead link cannot hold the others. The
 five rounds leave room for one lost marker on each link: a link whose marker
@@ -553,8 +566,10 @@ Registers
 
 The registers are reached over APB4 at ``apb_clk``. They live in the core
 domain, so an access is passed into it with a handshake and ``apb_pready``
-is low for a few cycles of both clocks (5 APB cycles for an access with
-no wait on the bus). ``apb_pprot``
+is low for a few cycles of both clocks. An access with no wait on the bus
+takes 7 ``apb_clk`` cycles (the setup cycle, 5 with ``apb_pready`` low and
+the last), or 8 as the phase of the two clocks falls, and up to 9 just after
+a reset. ``apb_pprot``
 is ignored. Writes take ``apb_pstrb`` per byte. Reads return zero in unused
 bits. An access to an address not in the table completes with
 ``apb_pslverr`` set and has no effect (a read returns zero).
@@ -573,7 +588,8 @@ Offset    Name             Type Reset      Fields
 0x014     HOLD_TIME        RW   5880000    bits 22:0, cycles (50 ms)
 0x018     MARKER_PERIOD    RW   11760      bits 23:0, cycles (100 us), at
                                            least 1,800 and ``SKEW_MAX``
-                                           + 1,400 (section Merge)
+                                           + 1,400, the same at both ends
+                                           of a trunk (section Merge)
 0x01C     SKEW_TOLERANCE   RW   16         bits 7:0, cycles
 0x020     SKEW_MAX         RW   482        bits 11:0, cycles (4 us and
                                            the latencies' movement)
@@ -581,10 +597,17 @@ Offset    Name             Type Reset      Fields
                                            last marker counted in a round
 0x050+4L  OFFSET[L]        RO   0          bits 11:0 offset, bit 31 valid
 0x100+4L  FRAMES_RX[L]     RC   0          bits 15:0
-0x110+4L  CRC_ERRORS[L]    RC   0          bits 15:0
+0x110+4L  CRC_ERRORS[L]    RC   0          bits 15:0, frames closed by an
+                                           EOF whose CRC check fails, a
+                                           frame without a content word
+                                           included (not truncated frames)
 0x120+4L  TRUNCATED[L]     RC   0          bits 15:0
 0x130+4L  UNDERRUNS[L]     RC   0          bits 15:0
-0x140+4L  RECOVERED[L]     RC   0          bits 15:0, credits recovered
+0x140+4L  RECOVERED[L]     RC   0          bits 15:0, R_RDYs returned for
+                                           frames lost on the way here
+                                           (BB_SCs). Frame credits taken
+                                           back for lost R_RDYs are not
+                                           counted.
 0x150     FRAMES_IN        RC   0          bits 15:0, frames taken on sw_in
 0x154     FRAMES_OUT       RC   0          bits 15:0, frames given on sw_out
 0x158     DISCARDED        RC   0          bits 15:0, frames discarded
@@ -617,10 +640,12 @@ stays. In every case ``apb_pslverr`` means that the access had no effect. The co
 of ``core_clk`` after ``core_rst_n`` rises. From the next cycle the
 registers hold their reset values, the transmitters send OLS (every link is
 disabled), and ``sw_in_ready`` stays low until a link is eligible. The APB
-domain learns that the core domain has left reset through a two-flop
-synchronizer, so an access that starts within three ``apb_clk`` cycles of
-that either completes with ``apb_pslverr`` and no effect or completes
-normally (the outcome is free); a later access completes normally.
+domain learns that the core domain is running through a synchronizer, and
+the core domain takes no access before one that the reset cut has been
+refused. An access that
+starts within 8 ``apb_clk`` cycles of the core domain leaving reset therefore
+either completes with ``apb_pslverr`` and no effect or completes normally
+(the outcome is free), and a later access completes normally.
 
 ``apb_rst_n`` alone resets the APB slave only. An access in flight is
 aborted, and a write that had already been passed into the core domain may
@@ -728,6 +753,10 @@ the 935 MB/s that four 2GFC links (850 MB/s) with 10% headroom need.
 At line rate the links themselves must be kept full. With frames in one
 direction, and while more frames wait on ``sw_in``, every link sends its
 next TIME pair six words after its last EOF, for frames of any length. The
+exception is a gap in which the link's own receiver sends its FREED again
+after 1,024 cycles without one (section Credit). That gap grows by the
+FREED's two words, and with minimum frames the next links' TIME pairs follow
+their turns that much later. The
 BB_SCs and the SENT pair of the frame just sent fit in those six words, and
 so does a marker with them if it is due at the EOF. A marker that falls due
 later in the gap can make it up to nine words. The R_RDY, FREED and BB_SCr
