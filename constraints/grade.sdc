@@ -28,5 +28,12 @@ set_max_transition -clock_path 0.4 [all_clocks]
 
 # Capacitance
 # OpenSTA ignores set_max_capacitance on pins and refuses it on cells. The limit is therefore one value for
-# the design, 80% of the smallest output limit in the library and no more than 80% of any pin's own.
+# the design, 80% of the smallest standard-cell output limit and no more than 80% of any cell's own.
 set_max_capacitance 0.24 [current_design]
+# Memory outputs whose own limit is below the design's get 80% of it. Since the timer ignores
+# a limit on a pin, the layout flow sets these on the pins for its repairs, and the project's
+# capacitance check holds the routed loads to them.
+set grade_pin_capacitance {
+  RM_IHPSG13_2P_512x32_c2_bm_bist {A_DOUT 0.0512 B_DOUT 0.0512}
+  RM_IHPSG13_2P_256x32_c2_bm_bist {A_DOUT 0.0512 B_DOUT 0.0512}
+}

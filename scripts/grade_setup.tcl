@@ -149,6 +149,19 @@ proc limit_classes {library} {
   return $classes
 }
 
+# Each output pin's own capacitance limit
+proc output_limits {library} {
+  set limits {}
+  dict for {cell pins} [dict get $library pins] {
+    dict for {pin attributes} $pins {
+      if {[dict exists $attributes direction] && [dict get $attributes direction] eq "output"} {
+        dict set limits $pin [pin_limit $library $cell $pin max_capacitance]
+      }
+    }
+  }
+  return $limits
+}
+
 proc counts {values} {
   set found {}
   foreach value $values {
@@ -168,7 +181,14 @@ foreach role $roles {
   set cell_classes($role) [limit_classes $cells($role)]
   foreach memory $memories {
     set path $kit/sg13g2_sram/lib/${memory}_[dict get $memory_corner $role].lib
-    set memory_classes($role,$memory) [limit_classes [read_liberty $path]]
+    set library [read_liberty $path]
+    set memory_libraries($role,$memory) $library
+    set memory_classes($role,$memory) [limit_classes $library]
+    dict for {pin limit} [output_limits $library] {
+      if {![info exists memory_outputs($memory,$pin)] || $limit < $memory_outputs($memory,$pin)} {
+        set memory_outputs($memory,$pin) $limit
+      }
+    }
   }
 }
 
@@ -191,6 +211,20 @@ foreach role $roles {
     }
   }
 }
+
+# Memory outputs whose own limit, at the grade's share, lies below the design's limit. The timer
+# takes no limit on a single pin, so these are listed for the layout flow and the project's check.
+set pin_limits {}
+foreach memory $memories {
+  foreach name [lsort [array names memory_outputs $memory,*]] {
+    set pin [lindex [split $name ,] 1]
+    set limit [expr {round($cap_share * $memory_outputs($name) * 1e4) / 1e4}]
+    if {$limit < $max_cap} {
+      dict set pin_limits $memory $pin $limit
+    }
+  }
+}
+
 set slow_late [format %.2f [expr {1 + $ocv + $aging}]]
 set plain_late [format %.2f [expr {1 + $ocv}]]
 set early [format %.2f [expr {1 - $ocv}]]
@@ -228,8 +262,18 @@ puts $sdc "set_max_transition -clock_path $clock_slew \[all_clocks\]"
 puts $sdc ""
 puts $sdc "# Capacitance"
 puts $sdc "# OpenSTA ignores set_max_capacitance on pins and refuses it on cells. The limit is therefore one value for"
-puts $sdc "# the design, [expr {round($cap_share * 100)}]% of the smallest output limit in the library and no more than [expr {round($cap_share * 100)}]% of any pin's own."
+puts $sdc "# the design, [expr {round($cap_share * 100)}]% of the smallest standard-cell output limit and no more than [expr {round($cap_share * 100)}]% of any cell's own."
 puts $sdc "set_max_capacitance $max_cap \[current_design\]"
+if {[dict size $pin_limits]} {
+  puts $sdc "# Memory outputs whose own limit is below the design's get [expr {round($cap_share * 100)}]% of it. Since the timer ignores"
+  puts $sdc "# a limit on a pin, the layout flow sets these on the pins for its repairs, and the project's"
+  puts $sdc "# capacitance check holds the routed loads to them."
+  puts $sdc "set grade_pin_capacitance {"
+  dict for {memory pins} $pin_limits {
+    puts $sdc "  $memory {[join [dict map {pin limit} $pins {format %g $limit}] " "]}"
+  }
+  puts $sdc "}"
+}
 close $sdc
 
 # Table of each tightened limit against the kit's value
@@ -295,6 +339,17 @@ foreach limit [lsort -real [dict keys $cap_rows]] {
 }
 foreach memory $memories {
   foreach {class label grade} [list clock_slew "clock input transition (ns)" $clock_slew data_slew "input transition (ns)" $data_slew capacitance "output capacitance (pF)" $max_cap] {
+    if {$class eq "capacitance" && [dict exists $pin_limits $memory]} {
+      set groups {}
+      dict for {pin limit} [dict get $pin_limits $memory] {
+        dict lappend groups $limit $pin
+      }
+      dict for {limit pins} $groups {
+        set values [lmap role $roles {join_values [lmap pin $pins {dict get [output_limits $memory_libraries($role,$memory)] $pin}]}]
+        lappend rows [list "$memory [join $pins {, }] capacitance (pF)" {*}$values "$limit ([expr {round($cap_share * 100)}]%)"]
+      }
+      continue
+    }
     set values [lmap role $roles {join_values [dict get $memory_classes($role,$memory) $class]}]
     set below 0
     set above 0
@@ -325,14 +380,22 @@ puts $doc "as the kit's Liberty states it at the slow ([dict get $cell_corner sl
 puts $doc "([dict get $cell_corner typical]) and fast ([dict get $cell_corner fast]) corners,"
 puts $doc "and the value that constraints/grade.sdc sets in its place. Derates are factors"
 puts $doc "on delay, and the kit has none. Hold is checked with the slow corner's aged"
-puts $doc "derates and with the fast corner's unaged ones. Where the kit's own limit is"
-puts $doc "already below the grade, as at the memories' pins, the timer keeps the kit's."
+puts $doc "derates and with the fast corner's unaged ones. Where the kit's own transition"
+puts $doc "limit is already below the grade, as at the memories' pins, the timer keeps the kit's."
 puts $doc ""
 puts $doc [table $rows]
 puts $doc ""
-puts $doc "The capacitance limit is one value for the whole design, because the timer"
-puts $doc "applies no limit set on a single pin. It is [expr {round($cap_share * 100)}]% of the smallest output limit,"
-puts $doc "and so a larger share of no pin's own limit."
+puts $doc "The design's capacitance limit is one value, because the timer applies no"
+puts $doc "limit set on a single pin. It is [expr {round($cap_share * 100)}]% of the smallest standard-cell output limit,"
+puts $doc "and so a larger share of no cell's own limit."
+if {[dict size $pin_limits]} {
+  puts $doc ""
+  puts $doc "The memories' read-data outputs have a limit of their own below the design's, and"
+  puts $doc "constraints/grade.sdc lists each with [expr {round($cap_share * 100)}]% of that limit (grade_pin_capacitance)."
+  puts $doc "The layout flow sets it on each such pin, so that its repairs buffer a net that"
+  puts $doc "exceeds it, and the project's capacitance check (make check-capacitance) holds"
+  puts $doc "the routed partition's loads on those pins to it at the slow corner."
+}
 puts $doc ""
 puts $doc "The timer holds the clock pins of the propagated tree to the clock limit of"
 puts $doc "$clock_slew ns (the routed top's first tree showed a 0.413 ns edge at a clock gate's"

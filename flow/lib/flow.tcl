@@ -35,11 +35,37 @@ proc flow_read_liberty {} {
   }
 }
 
+# Memory outputs with a capacitance limit of the grade's own, which the constraints list because
+# the timer reads no limit on a pin from them. Repair honours a limit set on the pin in the session,
+# so each is written out as a constraint of its own for the modes to read after their SDC.
+proc flow_pin_capacitance {} {
+  set lines {}
+  if {[info exists ::grade_pin_capacitance]} {
+    dict for {master buses} $::grade_pin_capacitance {
+      foreach cell [get_cells -quiet -hierarchical -filter "ref_name == $master" *] {
+        foreach pin [get_pins -quiet -of_objects $cell -filter "direction == output"] {
+          set bus [regsub {\[[0-9]+\]$} [get_property $pin lib_pin_name] ""]
+          if {[dict exists $buses $bus] && [get_nets -quiet -of_objects $pin] ne ""} {
+            lappend lines "set_max_capacitance [dict get $buses $bus] \[get_pins {[get_full_name $pin]}\]"
+          }
+        }
+      }
+    }
+  }
+  set file $::flow_dir/pin_capacitance.sdc
+  set channel [open $file w]
+  puts $channel [join $lines \n]
+  close $channel
+  puts "flow: grade's capacitance limit on [llength $lines] memory outputs"
+  return $file
+}
+
 # Constraints, wire values and cell choice, after every read of the design
 proc flow_read_constraints {} {
   foreach sdc $::env(FLOW_SDC) {
     read_sdc $sdc
   }
+  read_sdc [flow_pin_capacitance]
   source $::flow_platform/setRC.tcl
   set_dont_use $::flow_dont_use
 }
@@ -75,6 +101,12 @@ proc flow_read_modes {} {
     foreach corner $::flow_scene_corners {
       set ::env(SIGNOFF_ROLE) $corner
       read_sdc -mode ${mode}_$corner $sdc
+    }
+  }
+  set limits [flow_pin_capacitance]
+  foreach entry $::env(FLOW_MODE_SDC) {
+    foreach corner $::flow_scene_corners {
+      read_sdc -mode "[lindex [split $entry =] 0]_$corner" $limits
     }
   }
   set ::env(SIGNOFF_ROLE) $::flow_corner

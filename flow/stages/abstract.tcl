@@ -20,14 +20,14 @@ if {$source eq "final"} {
   set note "Estimate from the placed $env(FLOW_LEVEL) ($source) at the $flow_corner corner, with estimated wires and ideal clocks, written by flow/stages/abstract.tcl. It stands until the partition is routed."
 }
 
-# The top's constraints derate the partition's arcs as they do every cell, so the view is
-# written without the grade's derates, which would otherwise count twice
-unset_timing_derate
-
+# The grade's derates stay set while the view is written. Its setup and hold arcs then carry them,
+# because the parent's derates reach no check arc. Its delay arcs come out without derates, and
+# the parent derates them as it does every cell.
 set lef $flow_dir/abstract/$env(FLOW_LEVEL).lef
 set lib $flow_dir/abstract/$env(FLOW_LEVEL)_$flow_corner.lib
 write_timing_model -library_name $env(FLOW_LEVEL)_$flow_corner $lib
-set written [list $lib "/* $note */"]
+set lib_note "$note Setup and hold arcs carry the grade's derates of this corner, and delay arcs none."
+set written [list $lib "/* $lib_note */"]
 if {$flow_corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $lef
   lappend written $lef "# $note"
@@ -40,7 +40,7 @@ foreach {file comment} $written {
   set text [read $channel]
   close $channel
   if {[file extension $file] eq ".lib"} {
-    set text [regsub {comment : "";} $text "comment : \"$note\";"]
+    set text [regsub {comment : "";} $text "comment : \"$lib_note\";"]
   }
   set channel [open $file w]
   puts $channel $comment

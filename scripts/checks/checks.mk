@@ -6,7 +6,7 @@ CHECK_BUILD ?= build/checks
 CHECK_ENV    = CHECK_BUILD=$(CHECK_BUILD) CHECK_THREADS=$(CHECK_THREADS) \
                CHECK_SIMULATE="$(CHECK_SIMULATE)" CHECK_SIMULATE_CELLS="$(CHECK_SIMULATE_CELLS)" \
                CHECK_LAYOUT="$(CHECK_LAYOUT)"
-CHECKS       = fourstate scan flat clock power gates views
+CHECKS       = fourstate scan flat clock power gates views capacitance
 
 .PHONY: check-all check-cases check-help $(addprefix check-,$(CHECKS))
 
@@ -18,7 +18,10 @@ check-help:
 	@echo "check-power      idle against full-load standard-cell power from the workload run"
 	@echo "check-gates      root-gate assertions over the stopped-link run, on the RTL"
 	@echo "check-views      the hand-off views: pins across them, each read back, the top timed with"
-	@echo "                 the partitions' Liberty views against flat"
+	@echo "                 the partitions' Liberty views against flat, and each port of a level"
+	@echo "                 through its Liberty view against flat"
+	@echo "check-capacitance routed load on each memory read-data output against the grade's"
+	@echo "                 share of its own limit"
 	@echo "check-all        every check above; fails if one fails"
 	@echo "check-cases      every check on a bad input, which each must refuse"
 

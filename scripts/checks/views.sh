@@ -1,12 +1,13 @@
 #!/usr/bin/env bash
-# Hand-off views of both levels: pins across the views, each view read back, and the top timed with the partitions' Liberty views against flat
+# Hand-off views of both levels: pins across the views, each view read back, the top timed with the partitions' Liberty views against flat,
+# and each level's ports through its own Liberty view against flat
 source "$(dirname "$0")/common.sh"
 tolerance=${VIEWS_TOLERANCE:-0.05}
 check_begin views "$tolerance"
 check_need_command CHECK_LAYOUT
 
 views=${VIEWS_INPUTS:-$check_inputs/views}
-parts=${VIEWS_PARTS:-pins read timing}
+parts=${VIEWS_PARTS:-pins read timing ports}
 levels="tpg_link tpg"
 modes="func shift"
 corners="slow typical fast"
@@ -127,6 +128,59 @@ print(f"{worst:.3f}")' "$mode" "$corner" "$flat" "$view" "$worst_gap" 2>> "$tabl
     echo "views: register paths read up to $worst_gap ns better with the partitions' Liberty views than flat"
     faults=$((faults + 1))
   }
+fi
+
+# Each port of a level through its Liberty view against the level flat, on the netlists and
+# parasitics of the same hand-off set, in func at the slow and fast corners. Each port's worst setup
+# and hold path is compared, input to register and register to output alike, and a port whose view
+# reads more than the tolerance away from flat, either way, fails. The resets are listed but not
+# judged, because their bound ignores the clock latency inside the level, which a view cannot leave
+# out of its arc. The flat check times them across the hierarchy.
+if [[ " $parts " == *" ports "* ]]; then
+  port_levels=${VIEWS_PORT_LEVELS:-$levels}
+  port_corners=${VIEWS_PORT_CORNERS:-slow fast}
+  table=$check_dir/ports.txt
+  printf '%-8s %-5s %6s %5s %8s %-40s %8s %-40s\n' level corner ports paths setup "worst setup port" hold "worst hold port" > "$table"
+  port_faults=0
+  for level in $port_levels; do
+    wrapper=$check_dir/${level}_view.v
+    python3 scripts/checks/views_wrapper.py "$views/$level/$level.v" "$level" "$wrapper" ||
+      check_error "no wrapper for the Liberty view of $level"
+    resets=$(python3 -c 'import json, sys
+design = json.load(open(sys.argv[1]))
+print(" ".join([design["reset"]["port"]] + [reset["port"] for reset in design.get("more_resets", [])]))' "designs/$level.json") ||
+      check_error "no reset ports in designs/$level.json"
+    netlists=$views/$level/$level.v
+    partitions=""
+    [ "$level" = tpg ] && netlists="$views/tpg_link/tpg_link.v $views/tpg/tpg.v" && partitions=$check_partitions
+    for corner in $port_corners; do
+      flat_log=$check_dir/ports_flat_${level}_$corner.log
+      view_log=$check_dir/ports_view_${level}_$corner.log
+      export CHECK_LEVEL=$level CHECK_CORNER=$corner CHECK_SDC=constraints/$level/func.sdc CHECK_SRAMS="$check_srams"
+      CHECK_VIEW="" CHECK_NETLISTS="$netlists" CHECK_SPEF=$views/$level/${level}_$corner.spef CHECK_PARTITIONS="$partitions" \
+      CHECK_PARTITION_SPEF=$views/tpg_link/tpg_link_$corner.spef \
+        sta -threads "$check_threads" -no_init -no_splash -exit scripts/checks/views_ports.tcl > "$flat_log" 2>&1 &
+      CHECK_VIEW=$views/$level/${level}_$corner.lib CHECK_WRAPPER=$wrapper \
+        sta -threads "$check_threads" -no_init -no_splash -exit scripts/checks/views_ports.tcl > "$view_log" 2>&1
+      wait
+      if ! grep -q "^PORTS $level $corner " "$flat_log" || ! grep -q "^PORTS $level $corner " "$view_log"; then
+        grep -hE 'Error|ERROR' "$flat_log" "$view_log" | head -n 5
+        check_error "the port sessions of $level at $corner failed (logs $flat_log, $view_log)"
+      fi
+      result=$(python3 scripts/checks/views_ports.py "$level" "$corner" "$flat_log" "$view_log" "$tolerance" \
+        "$check_dir/ports_${level}_$corner.txt" "$resets") ||
+        check_error "the ports of $level at $corner could not be compared"
+      printf '%s\n' "${result% *}" >> "$table"
+      port_faults=$((port_faults + ${result##* }))
+      worst_gap=$(python3 -c 'import sys; print(f"{max(float(sys.argv[1]), abs(float(sys.argv[2])), abs(float(sys.argv[3]))):.3f}")' \
+        "$worst_gap" "$(awk '{print $5}' <<< "$result")" "$(awk '{print $7}' <<< "$result")")
+    done
+  done
+  sed 's/^/views: /' "$table"
+  if [ "$port_faults" -gt 0 ]; then
+    echo "views: $port_faults port paths read more than $tolerance ns away from flat through the views, or exist on one side only"
+    faults=$((faults + 1))
+  fi
 fi
 
 echo "views: $faults failed parts"

@@ -120,5 +120,29 @@ sed -e 's/^  PIN dist_ahead$/  PIN dist_ahead_renamed/' -e 's/^  END dist_ahead$
 expect_failure views_renamed_pin "dist_ahead is a port without a LEF pin" env VIEWS_INPUTS="$cases/views_inputs" \
   VIEWS_PARTS=pins bash scripts/checks/views.sh
 
+# Views: the partition's slow Liberty view written without the grade's derates, timed port by port
+# against the partition flat
+mkdir -p "$cases/views_grade/tpg_link" "$cases/views_grade/tpg" "$cases/views_grade_layout"
+for file in build/views/tpg_link/* build/views/tpg/*; do
+  ln -s "$PWD/$file" "$cases/views_grade/$(basename "$(dirname "$file")")/"
+done
+rm -f "$cases/views_grade/tpg_link/tpg_link_slow.lib"
+ln -s "$PWD/build/tpg_link/final.odb" "$cases/views_grade_layout/final.odb"
+FLOW_LEVEL=tpg_link FLOW_CORNER=slow FLOW_DIR=$cases/views_grade_layout FLOW_SDC=constraints/tpg_link/func.sdc \
+FLOW_MACROS="RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist" FLOW_BLOCKS="" \
+CASE_SPEF=build/views/tpg_link/tpg_link_slow.spef CASE_LIB=$cases/views_grade/tpg_link/tpg_link_slow.lib \
+  ${CHECK_LAYOUT:-false} tests/cases/views_without_grade.tcl > "$cases/views_grade_layout/write.log" 2>&1 ||
+  echo "views_without_grade: the view could not be written (log $cases/views_grade_layout/write.log)"
+expect_failure views_without_grade "hold reads \+0\.[0-9]+ ns through the view" env VIEWS_INPUTS="$cases/views_grade" \
+  VIEWS_PARTS=ports VIEWS_PORT_LEVELS=tpg_link VIEWS_PORT_CORNERS=slow bash scripts/checks/views.sh
+
+# Capacitance: the partition's slow parasitics with every capacitance three times its extracted value
+mkdir -p "$cases/capacitance_inputs/tpg_link"
+netlist=$(ls build/signoff/tpg_link/layout/final.v build/tpg_link/final.v 2>/dev/null | head -n 1)
+spef=$(ls build/signoff/tpg_link/parasitics/slow_1p08V_125C.spef build/tpg_link/final_slow.spef 2>/dev/null | head -n 1)
+[ -n "$netlist" ] && ln -s "$PWD/$netlist" "$cases/capacitance_inputs/tpg_link/final.v"
+[ -n "$spef" ] && python3 flow/stages/spef_scale.py "$spef" "$cases/capacitance_inputs/tpg_link/final_slow.spef" 3
+expect_failure capacitance_scaled "over its limit" env CHECK_INPUTS="$cases/capacitance_inputs" bash scripts/checks/capacitance.sh
+
 echo "$refused refused, $accepted accepted"
 [ "$accepted" -eq 0 ]

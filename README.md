@@ -204,7 +204,7 @@ layout, simulation and equivalence tools are named in `tools/README.rst`.
 | `make flow-views-tpg_link flow-final-tpg` | The partition to GDS with its LEF and timing views, then the top to GDS |
 | `make flow-eco-tpg_link`, `make flow-eco-tpg` | A level's ECO on sign-off's parasitics of its routed layout, and its GDS again |
 | `make views` | The hand-off views of both levels in `build/views`: GDS, LEF, Liberty at each corner, netlists with and without supplies, SPEF at each corner, SDC of each mode |
-| `make check-all` | The project's own checks (four-state reset, scan shift, flat timing, clock targets and trunk, idle power, root-gate assertions, hand-off views) |
+| `make check-all` | The project's own checks (four-state reset, scan shift, flat timing, clock targets and trunk, idle power, root-gate assertions, hand-off views, load on the memories' read-data outputs) |
 | `make check-cases` | Each of those checks on a bad input, which it must refuse for that input's reason |
 | `make model` | The Murphi models of the protocol (outside CI) |
 | `make signoff` | Both levels to GDS, each with its ECO on sign-off's parasitics (the partition's first, the top built on its new views), one whole sign-off run of each level with its figures recorded, the hand-off views, then the project's own checks |
