@@ -780,9 +780,12 @@ proc flow_add_ahead {tap master {input A}} {
   set held [list [$tap isDoNotTouch] [$feed isDoNotTouch]]
   $tap setDoNotTouch 0
   $feed setDoNotTouch 0
+  # A tap inside a generate block has an escaped bracket in its name, which the inserted cell and
+  # net would carry as an escaped underscore that the parasitics reader refuses
+  set name "[string map {\\ "" \[ _ \] _} [$tap getName]]_delay"
   set buffer [insert_buffer -load_pins [get_pins [flow_pin_name $tap_input]] -buffer_cell $master \
     -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
-    -buffer_name "[$tap getName]_delay" -net_name "[$tap getName]_delay"]
+    -buffer_name $name -net_name $name]
   $tap setDoNotTouch [lindex $held 0]
   $feed setDoNotTouch [lindex $held 1]
   return $buffer
