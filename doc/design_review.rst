@@ -142,8 +142,18 @@ early release, beat credit and the root gates.
        deadlock the trunk.
      - high
      - BB_Credit recovery with BB_SC_N, BB_SCs and BB_SCr at both ends.
+       The BB_SCs is repeated after 1,024 cycles without one while R_RDYs
+       are outstanding, and a receiver that holds and owes nothing answers
+       it with a BB_SCr, so that a loss with no traffic behind it (the
+       last R_RDYs and BB_SCr, or every word spoiled for a while) is made
+       up too. A frame freed in the cycle of a down owes no R_RDY, so a
+       down costs no credit.
      - Bench run ``+test=credit`` (drops R_RDYs and frames on every link,
-       checks that the credit comes back).
+       checks that the credit comes back) with test lost_credit_counts (the
+       last R_RDYs and BB_SCr of link 0 lost), run markers with test
+       noisy_lines (every word of four lines spoiled for 6,000 cycles) and
+       run linkdrop with test down_at_free. The three tests failed on
+       release 1.0.
      - passed
    * - 9
      - ``sw_out_ready`` is held low for 80 ms. Every head then looks 62 ms
@@ -305,9 +315,15 @@ early release, beat credit and the root gates.
      - high
      - Formation ends when every enabled link is a member, or when the
        fifth marker round is sent with the links that have joined. A link
-       that joins later does so as in a running trunk.
+       that joins later does so as in a running trunk. A marker request
+       that a link has not acted on within 1,306 cycles is dropped, so a
+       link that comes up late sends no marker in that round, and its
+       late marker cannot move the receiver's estimate of the rounds'
+       starts. It joins over the next two rounds.
      - End of bench run ``+test=markers`` (link 3 broken at formation, then
-       mended). It failed on the design before the fix.
+       mended). It failed on the design before the fix. Test
+       slow_link_rounds in run resets (one link 479 cycles slower, coming
+       up after the first round's request) failed on release 1.0.
      - passed
    * - 23
      - A good frame whose time set was damaged has no stated transmit time,

@@ -200,10 +200,13 @@ and EOF, in consecutive words, with at least six words between an EOF and
 the next TIME (IDLE, R_RDY, BB_SCs, BB_SCr, or a word of a MARKER, SENT or
 FREED). The CRC is the Fibre Channel
 CRC-32 (polynomial 0x04C11DB7, preset to all ones, complemented) over the
-content, transmitted as a 32-bit word most significant byte first. On
-receive the residue over content and CRC must equal 0xC704DD7B in the
-unreflected form, which is the same as recomputing the CRC over the content
-and comparing it.
+content in the bit order of the line: bits 31:24 of each word first, and each
+byte least significant bit first. The CRC word is sent in the same order, so
+it is the standard CRC-32 of the content bytes with its bytes swapped. For
+example, content bytes 0x00 to 0x17 give the CRC word 96A69582. On receive
+the register taken over content and CRC in the same order must hold
+0xC704DD7B in the unreflected form, which is the same as recomputing the CRC
+over the content and comparing it.
 
 The transmitter regenerates the CRC. Between frames it sends IDLE, and it
 inserts an R_RDY, BB_SCs, BB_SCr, MARKER, SENT or FREED in place of IDLEs
@@ -297,7 +300,10 @@ otherwise                        IDLE and frames
 The receive buffer is empty when it holds no frame, open or closed, that has
 not been read out toward the merge or discarded. A link that is down has its
 open receive frame truncated, and its held frames leave through the merge
-as usual. Neither end sends LR or LRR while its own receive buffer holds a
+as usual. A disabled link stops being a member at once (``STATUS`` bit 4+L
+clears, ``OFFSET[L]`` reads zero, and the distributor gives it no frame),
+and its held frames, the truncated one included, leave in transmit order as
+section Merge gives. Neither end sends LR or LRR while its own receive buffer holds a
 frame, so a link comes up only with both buffers empty. For example, if the
 far end still holds a maximum frame when we re-enable a link, it answers our
 OLS with OLS until that frame has been read out, then sends LR, and we
@@ -359,7 +365,9 @@ A receive frame is stored only if a descriptor is free and at most 245 of
 the 512 beats are held, counted from the oldest beat not yet freed. With
 the counts above this never refuses a frame. The counts restart at zero at
 both ends when the link comes up, and while the link is down the receiver
-sends neither R_RDY nor FREED. ``BB_SC_N`` has no effect on SENT and FREED.
+sends neither R_RDY nor FREED. A frame freed in the cycle in which the link
+goes down is owed no R_RDY either, so every frame received after the link
+comes up again returns exactly one. ``BB_SC_N`` has no effect on SENT and FREED.
 
 BB_Credit recovery follows Fibre Channel's BB_SCs and BB_SCr, with a count,
 because the standard windows cannot recover a frame lost in a window that
@@ -367,11 +375,18 @@ never fills (a lost frame then holds a frame credit for good). The count nn
 is the number of frames (BB_SCs) or R_RDYs (BB_SCr) sent since the link came
 up, modulo 256. NN is the check, the complement of nn in BB_SCs and nn XOR
 0xA5 in BB_SCr (section Ordered sets). A word whose NN does not match is
-ignored. With ``BB_SC_N`` not zero,
-the transmitter sends a BB_SCs in the gap after every EOF, and a BB_SCr
-after every R_RDY that empties its receive buffer and after every 2^BB_SC_N
-R_RDYs. ``BB_SC_N`` = 0 turns recovery off, and received BB_SCs and BB_SCr
-are then ignored. A frame is counted at its SOF at both ends.
+ignored. With ``BB_SC_N`` not zero, the transmitter sends a BB_SCs in the gap
+after every EOF, and again whenever 1,024 cycles pass without one while
+R_RDYs are outstanding (frames sent less R_RDYs received is 1 to 127). The
+receiver sends a BB_SCr after every R_RDY that empties its receive buffer,
+after every 2^BB_SC_N R_RDYs, and for every BB_SCs that shows no lost frame
+and arrives while its buffer is empty and it owes no R_RDY. A lost last
+R_RDY, frame, BB_SCs or BB_SCr is therefore made up within about 1,100
+cycles and the round trip once the line is clean, and the repeats stop once
+every credit is back. A link that waits adds at most two words in 1,024
+cycles, and a link that sends frames back to back adds none. ``BB_SC_N`` = 0
+turns recovery off, and received BB_SCs and BB_SCr are then ignored. A frame
+is counted at its SOF at both ends.
 
 The counts are compared as signed 8-bit differences. A receiver whose own
 count of frames received is below a BB_SCs count by d (1 to 127) has lost d
@@ -430,9 +445,13 @@ that is idle, so a frame dispatched earlier could reach the far end later
 than its transmit time and the guard allow, and the merge would release the
 next frame ahead of it.
 
-A frame whose transmit buffer runs empty before its last beat ends on the
-link with EOFa and is counted as an underrun. This cannot happen while the
-switch core keeps its no-gap rule.
+From SOF to EOF the transmitter sends a word in every cycle in which the
+PCS takes one. A frame whose transmit buffer runs empty before its last beat
+ends on the link at once with its CRC and EOFa and is counted as an
+underrun, and its remaining beats are taken and dropped. A beat that is
+still on its way into the framer when its word is due counts as missing
+(*Partition interface*, port ``dist_valid``). This cannot happen
+while the switch core keeps its no-gap rule.
 
 Merge
 -----
@@ -445,47 +464,64 @@ increasing transmit time, compared as signed 24-bit differences.
 A link's latency is the local time at which the first word of a marker
 is taken at its receive port, less the marker's transmit time, modulo
 2^24. It is recorded when the first word arrives and used once the third
-word has arrived and the whole set checks. Markers go out on every enabled link in the same round, when the
-trunk is formed (``CTRL.trunk_enable`` rises) and then every
-``MARKER_PERIOD`` cycles. A link becomes a member of the merge after two
+word has arrived and the whole set checks. Markers go out on every enabled
+link in the same round, when the trunk is formed (``CTRL.trunk_enable``
+rises), and then each round ``MARKER_PERIOD`` cycles after the last, as the
+register reads when the round falls due. A write of ``MARKER_PERIOD`` while
+the trunk runs therefore takes effect from the next round sent, which goes
+out the new period after the last one, or at once if that time has already
+passed. A link becomes a member of the merge after two
 consecutive rounds whose latencies agree within ``SKEW_TOLERANCE`` cycles,
 and when its latency is at most ``SKEW_MAX`` cycles above the smallest
 latency among the enabled links. A link's offset is the largest latency
 among the members less its own, so the slowest member has offset 0.
 Latencies are compared only as signed differences between links of one
-round. A member that misses two consecutive rounds (no good marker) leaves
-the merge. A member whose latency is more than ``SKEW_MAX`` above the
+round. A member that has no good marker in two consecutive rounds in which
+other links have markers leaves the merge. A member whose latency is more than ``SKEW_MAX`` above the
 smallest at a round leaves the merge at that round, and rejoins by the usual
 rule. A member whose latency moves by more than ``SKEW_TOLERANCE`` between
-rounds stays, and its offset follows the new latency. When a link leaves the
-merge while it is up, its held frames not yet granted are discarded and
-counted in ``DISCARDED``, and the granted ones (up to three) are output.
+rounds stays, and its offset follows the new latency. A round evaluated
+while a link is disabled counts as missed by it, also when its marker of
+that round arrived before the disable. A link that is disabled and enabled
+again between two evaluations can join at the next one if its marker there
+agrees with the one before the disable.
 
 The receiver tells the rounds apart by the transmit times that the markers
 carry, never by when they arrive. A marker never leaves before its round
 starts, but it may wait for a gap, so the receiver keeps an estimate of each
-round's start: the earliest transmit time among the round's markers, or one
-``MARKER_PERIOD`` after the last round's start if that is earlier. The first
-marker that belongs to no round yet opens one. A later marker counts in the
+round's start. It predicts each start one ``MARKER_PERIOD`` after the last.
+If the round's earliest marker was sent before the prediction, or more than
+1,310 cycles after it, the start is that marker's transmit time. Otherwise
+the start moves a quarter of the way from the prediction toward it when the
+round is evaluated. The first marker that belongs to no round yet opens one. A later marker counts in the
 open round when its transmit time lies from a quarter period before to
 three quarters of a period after the round's start (signed 24-bit
 differences). A marker sent three quarters of a period or more after the
 start belongs to a later round. It closes the open round and opens the next
-one once that has been evaluated. A marker of a round already evaluated is
-ignored, and so is its latency. A round is evaluated once every enabled link
+one once that has been evaluated. A marker of a round already evaluated, or
+of an earlier one, is dropped, and so is its latency. If the next round then
+passes with no marker, the receiver drops its estimate, and the next marker
+opens a round at its own transmit time. A receiver therefore locks onto the
+far end's rounds again within about three rounds after any change of their
+schedule, such as a new period or a time base restarted by a core reset. A
+round is evaluated once every enabled link
 has a marker in it, once a marker of a later round arrives, or
 ``MARKER_PERIOD`` cycles after it opened. The evaluation takes about 35
 cycles, and a marker that arrives meanwhile waits and is counted after it.
-A marker sent one and three quarter periods or more after the last round's
-start counts every round between the two as missed by every link. With no
-marker at all, a round is taken as missed by every link about two periods
-after the last round opened, and then once every period.
+With no marker for two periods after the last round opened, and then for
+each further period, a round is skipped. The estimate moves on by a period,
+and no link counts the round as missed. A marker sent one and three quarter
+periods or more after the last round's start skips the rounds in between in
+the same way.
 
 A marker waits for a gap only behind the rest of a maximum frame (539 words
 with its TIME pair) and the sets that go ahead of it (BB_SCr, BB_SCs, SENT,
 FREED and up to 44 owed R_RDYs). Every marker of a round is therefore sent
 within 1,310 cycles of the round's start while the PCS takes a word every
-word time. The estimated start is exact to a few cycles once one marker has
+word time. A marker request that a link has not acted on within 1,306
+cycles, because the link was down or still coming up, is dropped, and a
+disabled link drops its request at once. Every marker therefore leaves
+within 1,310 cycles of its round's start, or not at all. The estimated start is exact to a few cycles once one marker has
 gone out without waiting, as every marker of the first round does when both
 ends form the trunk together, since no frame is dispatched before that. From
 then on the rule above puts every marker in its own round when
@@ -493,6 +529,7 @@ then on the rule above puts every marker in its own round when
 stay below three quarters of it. It must also be at least ``SKEW_MAX`` plus
 1,400 cycles, so that the marker of a link within ``SKEW_MAX`` arrives before
 its round closes. Both ends of a trunk must hold the same ``MARKER_PERIOD``.
+While only one end has been written, no member leaves for it.
 A receiver that joins a running trunk may take its first
 start from a marker that waited, up to 1,310 cycles late, and the rule then
 holds from a period of 5,300 cycles (45 us) until a marker arrives that did
@@ -516,7 +553,7 @@ that joins a running trunk, so one dead link cannot hold the others. The
 five rounds leave room for one lost marker on each link: a link whose marker
 of round 2 is lost joins in round 4.
 
-The oldest frame held among the member links is released when the local
+The oldest held frame that counts in the merge is released when the local
 time has passed its stamp plus its link's offset plus ``GUARD`` cycles. A
 released frame is output as soon as it is ready. A frame is ready when it is
 complete, or earlier, once 210 of its beats have been written to the
@@ -550,9 +587,21 @@ truncated frame. The wait ends with the truncation plus the read path: 16
 cycles after the line falls silent, at once on an ordered set or a code
 violation, and 1,200 cycles after the SOF at the latest.
 
-Frames received on a link that is not a member are discarded at once and
-counted in ``DISCARDED``. The far end dispatches only on links that are
-members at both ends, so this happens only while a link joins or leaves.
+Membership counts for each frame as of its SOF. A frame whose SOF arrives
+while its link is not a member is discarded and counted in ``DISCARDED``,
+even if the link joins before the frame closes. It is discarded once it has
+closed and is the oldest frame of its link not yet granted. The far end
+dispatches only on links that are members at both ends, so this happens only
+while a link joins or leaves. For a frame whose SOF arrives within two
+cycles of a join or a leave, either outcome is allowed.
+
+A frame whose SOF arrived while its link was a member keeps its place in the
+order when the link leaves, whether the link is disabled, goes down or
+misses two rounds. It is released in transmit order at its stamp plus the
+offset that the link had when it left, plus ``GUARD``, and ``HOLD_TIME``
+applies to it as to any held frame. A frame that a link received in an
+earlier membership and that is not yet granted when the link joins again is
+discarded and counted in ``DISCARDED``.
 
 Every held frame becomes due when its release time has passed. A frame not
 yet granted that is held for longer than ``HOLD_TIME`` cycles after its stamp
@@ -589,13 +638,17 @@ Offset    Name             Type Reset      Fields
 0x018     MARKER_PERIOD    RW   11760      bits 23:0, cycles (100 us), at
                                            least 1,800 and ``SKEW_MAX``
                                            + 1,400, the same at both ends
-                                           of a trunk (section Merge)
+                                           of a trunk (section Merge). A
+                                           write applies from the next
+                                           round sent.
 0x01C     SKEW_TOLERANCE   RW   16         bits 7:0, cycles
 0x020     SKEW_MAX         RW   482        bits 11:0, cycles (4 us and
                                            the latencies' movement)
 0x040+4L  LATENCY[L]       RO   0          bits 23:0, latency of link L's
                                            last marker counted in a round
-0x050+4L  OFFSET[L]        RO   0          bits 11:0 offset, bit 31 valid
+0x050+4L  OFFSET[L]        RO   0          bits 11:0 offset, bit 31 valid.
+                                           Bits 11:0 read zero while bit
+                                           31 is clear.
 0x100+4L  FRAMES_RX[L]     RC   0          bits 15:0
 0x110+4L  CRC_ERRORS[L]    RC   0          bits 15:0, frames closed by an
                                            EOF whose CRC check fails, a
@@ -612,9 +665,10 @@ Offset    Name             Type Reset      Fields
 0x154     FRAMES_OUT       RC   0          bits 15:0, frames given on sw_out
 0x158     DISCARDED        RC   0          bits 15:0, frames discarded
                                            without output (held past
-                                           HOLD_TIME, received on a link
-                                           that is not a member, or with
-                                           no content word)
+                                           HOLD_TIME, whose SOF arrived
+                                           while its link was not a
+                                           member, or with no content
+                                           word)
 ========= ================ ==== ========== ====================================
 
 RC counters count events of the core domain, saturate at 0xFFFF, and are

@@ -40,7 +40,9 @@ Signal               Kind  Meaning
 ``top_member``       level The top's merge has this link as a member; sent
                            as m in this link's markers
 ``top_bb_sc_n``      level ``BB_SC_N``
-``top_marker_req``   pulse Send a marker at the next gap between frames
+``top_marker_req``   pulse Send a marker at the next gap between frames.
+                           The request is dropped if no gap comes within
+                           1,306 cycles or the link is disabled.
 ``dist_ahead``       level High in the cycle before every cycle in which
                            ``dist_valid`` is high, and may be high in other
                            cycles too. The partition clocks the fields of a
@@ -48,7 +50,10 @@ Signal               Kind  Meaning
                            is written with the fields of an earlier one.
 ``dist_valid``       pulse One beat for the transmit buffer. The partition
                            takes every beat; the distributor keeps count of
-                           the buffer's 256 entries.
+                           the buffer's 256 entries. A beat reaches the
+                           framer 4 cycles later, and a frame whose next
+                           beat has not reached it when its word is due
+                           ends at once with CRC and EOFa (underrun).
 ``dist_data``        data  64-bit beat, first byte in bits 63:56
 ``dist_first``       data  First beat of a frame
 ``dist_last``        data  Last beat of a frame

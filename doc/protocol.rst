@@ -138,8 +138,9 @@ and more than one fault per run. Each marker carries its round's number, and
 the next round is sent only once every marker of the last one has been
 received, so the model never has to tell rounds apart. The design finds a
 marker's round from its transmit time instead, and from the round's
-start, which it estimates as the earliest transmit time seen (interface
-specification, section Merge). The fault runs other than the two marker runs
+start, which it estimates from the period and the earliest transmit time
+seen, and it drops markers that belong to no round it can still evaluate
+(interface specification, section Merge). The fault runs other than the two marker runs
 start from the formed trunk that the clean run reaches, and the marker runs
 send two frames. The repeat of FREED is modelled only in the run that loses
 a FREED, where it may come at any time after the loss. The pipeline model
@@ -333,7 +334,16 @@ interface specification rules where the two differ:
   distributor. The model's transmitter loses such a frame whole, and its
   beat counts restart when the link comes up, which the design matches by
   holding the link down until the last beat is taken.
+- The BB_SCs is repeated after 1,024 cycles without one while R_RDYs are
+  outstanding, and a receiver that holds and owes nothing answers a BB_SCs
+  with a BB_SCr, so that a lost last R_RDY, frame, BB_SCs or BB_SCr is made
+  up with no traffic behind it. The models send neither repeat.
+- The merge judges a frame's membership as of its SOF, and keeps the frames
+  that a link received as a member in order after the link leaves. In the
+  models no link leaves the merge, because the rounds stop once every link
+  has joined.
 
 The testbench covers the first three points (runs drift, linkdrop, credit,
 backpressure and markers, whose last part forms the trunk with one link's
-fibre broken). *Protocol cases* lists the cases for the new ones.
+fibre broken) and the last two (tests lost_credit_counts, noisy_lines,
+held_through_disable and frame_across_join). *Protocol cases* lists the cases for the new ones.

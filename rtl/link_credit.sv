@@ -6,7 +6,9 @@
 // frames (at their SOFs) and R_RDYs sent and received since the link came up, modulo 256. A
 // BB_SCs or BB_SCr carries the sender's count, and the receiver makes up what it missed: an
 // R_RDY for each lost frame, queued behind the frames it holds, and a credit to the top for
-// each lost R_RDY. Either is capped by what could really be outstanding.
+// each lost R_RDY. Either is capped by what could really be outstanding. A loss that leaves
+// no traffic behind it is found because the transmitter repeats its BB_SCs while it waits
+// for R_RDYs, and a receiver that holds and owes nothing answers a BB_SCs with a BB_SCr.
 module link_credit #(
   parameter int DESC_DEPTH = 32,
   localparam int COUNT_WIDTH = $clog2(DESC_DEPTH + 1)
@@ -228,8 +230,9 @@ module link_credit #(
       active_seen <= line_active;
       stored_seen <= frame_stored;
       ready_seen <= r_rdy_sent;
+      // A frame freed in the cycle of the down is still in held_count, and is not stale
       if (active_seen && !line_active) begin
-        stale <= held_count;
+        stale <= held_count - COUNT_WIDTH'(free_oldest || free_second || free_third);
       end else if (stale_free) begin
         stale <= stale - 1'b1;
       end
@@ -238,33 +241,52 @@ module link_credit #(
 
   assign r_rdy_due = owed != '0;
 
-  // BB_SCs after every EOF, BB_SCr after the R_RDY that empties the buffer and after every
-  // 2^BB_SC_N R_RDYs
+  // BB_SCs after every EOF, and after 1,024 cycles without one while R_RDYs are outstanding.
+  // BB_SCr after the R_RDY that empties the buffer, after every 2^BB_SC_N R_RDYs, and for a
+  // BB_SCs that arrives while the buffer is empty and no R_RDY is owed.
+  localparam logic [9:0] REPEAT_LAST = 10'd1023;
+
   logic [14:0] window_mask;
   logic        window_full;
   logic        buffer_empties;
+  logic        waiting;
+  logic [9:0]  scs_age;
+  logic        scs_repeat;
+  logic        settled;
+  logic        scs_answer;
 
   assign window_mask = 15'((16'd1 << bb_sc_n) - 16'd1);
   assign window_full = (ready_out & window_mask) == window_mask;
   assign buffer_empties = (owed == OWED_WIDTH'(1)) && (live_held == '0) && (recover_count == '0) && (frames_missed == '0);
+  assign waiting = outstanding != 8'd0;
+  assign scs_repeat = (scs_age == REPEAT_LAST) && !bb_scs_sent;
+  assign settled = (owed == '0) && (live_held == '0) && (recover_count == '0) && (frames_missed == '0);
+  assign scs_answer = rx_bb_scs && !frames_short && settled;
 
   always_ff @(posedge credit_clk or negedge rst_n) begin
     if (!rst_n) begin
       bb_scs_due <= 1'b0;
       bb_scr_due <= 1'b0;
+      scs_age <= '0;
     end else if (!line_active || !recovery_on) begin
       bb_scs_due <= 1'b0;
       bb_scr_due <= 1'b0;
+      scs_age <= '0;
     end else begin
-      if (eof_sent) begin
+      if (eof_sent || scs_repeat) begin
         bb_scs_due <= 1'b1;
       end else if (bb_scs_sent) begin
         bb_scs_due <= 1'b0;
       end
-      if (r_rdy_sent && (window_full || buffer_empties)) begin
+      if ((r_rdy_sent && (window_full || buffer_empties)) || scs_answer) begin
         bb_scr_due <= 1'b1;
       end else if (bb_scr_sent) begin
         bb_scr_due <= 1'b0;
+      end
+      if (bb_scs_sent || !waiting) begin
+        scs_age <= '0;
+      end else if (scs_age != REPEAT_LAST) begin
+        scs_age <= scs_age + 10'd1;
       end
     end
   end
@@ -282,10 +304,11 @@ module link_credit #(
   assign return_sum = SUM_WIDTH'(return_pending) + SUM_WIDTH'(ready_missed) + SUM_WIDTH'(rx_r_rdy);
 
   // Clock gate of the unit, open on every event and while a count or pulse is still moving.
-  // It is also open while the link is down or recovery is off, the states that clear the counts.
+  // It is also open while the link is down or recovery is off, the states that clear the counts,
+  // and while R_RDYs are outstanding, for the repeat of the BB_SCs.
   logic credit_enable;
 
-  assign credit_enable = !rst_n || !line_active || !active_seen || !recovery_on
+  assign credit_enable = !rst_n || !line_active || !active_seen || !recovery_on || waiting
                        || rx_r_rdy || rx_bb_scs || rx_bb_scr || frame_received || frame_stored
                        || free_oldest || free_second || free_third
                        || r_rdy_sent || bb_scs_sent || bb_scr_sent || sof_sent || eof_sent

@@ -25,9 +25,10 @@ module link_rx_crc (
   );
 
   link_crc32 u_crc32 (
-    .crc_in  (crc_state),
-    .data    (check_word),
-    .crc_out (crc_next)
+    .crc_in   (crc_state),
+    .data     (check_word),
+    .crc_out  (crc_next),
+    .crc_word ()
   );
 
   always_ff @(posedge crc_clk or negedge rst_n) begin

@@ -25,6 +25,7 @@ module link_tx_frame #(
   input  logic [23:0]          time_local,
   input  logic                 member,
   input  logic                 marker_request,
+  input  logic                 link_enable,
   input  logic                 line_active,
   input  logic [1:0]           line_primitive,
 
@@ -94,6 +95,11 @@ module link_tx_frame #(
   // A TIME word not taken this many cycles after its frame's turn takes the link down
   localparam logic [10:0] TURN_LIMIT = 11'd1300;
 
+  // A marker request still waiting this many cycles after it came is dropped. A marker sent
+  // later would lie more than 1,310 cycles after its round's start, counting the few cycles
+  // that the output stage adds, and the far end would take it for a round of its own.
+  localparam logic [10:0] MARKER_AGE_LIMIT = 11'd1306;
+
   localparam logic [31:0] WORD_IDLE   = 32'hBC95_B5B5;
   localparam logic [31:0] WORD_R_RDY  = 32'hBC95_4A4A;
   localparam logic [31:0] WORD_NOS    = 32'hBC55_BF45;
@@ -117,6 +123,7 @@ module link_tx_frame #(
   // frame state
   logic [2:0]  step;
   logic [31:0] crc_state;
+  logic [31:0] crc_word;
   logic        word_low;
   logic        underrun;
   logic        drain;
@@ -142,6 +149,9 @@ module link_tx_frame #(
   logic        skid_valid;
   logic [3:0]  gap_count;
   logic        marker_pending;
+  logic        marker_live;
+  logic        marker_expired;
+  logic [10:0] marker_age;
   logic        turn;
   logic        time_wait;
   logic [10:0] turn_age;
@@ -192,7 +202,6 @@ module link_tx_frame #(
   logic        start_frame;
   logic        send_marker;
   logic        send_eof;
-  logic        underrun_now;
   logic        drain_done;
   logic [23:0] next_time;
   logic [31:0] time_word;
@@ -213,7 +222,6 @@ module link_tx_frame #(
   assign abort = cut_short || drop;
   assign can_emit = !skid_valid && (follow_left == 2'd0);
   assign content_word = word_low ? head_data[31:0] : head_data[63:32];
-  assign underrun_now = !head_valid && !inflight && !read_done && !unread;
   assign time_word = own_word(8'hE0, next_time[15:8]);
   assign marker_word = {8'hBC, 7'b1101_000, member, next_time[23:16], next_time[23:16] ^ 8'h5A ^ {member, 7'd0}};
   assign eof_code = underrun ? EOF_ABORT : frame_eof;
@@ -284,15 +292,15 @@ module link_tx_frame #(
             word_ctrl = CTRL_DATA;
             content = can_emit;
             beat_done = can_emit && (word_low || (head_last && frame_half));
-          end else if (underrun_now) begin
-            word = ~crc_state;
-            word_ctrl = CTRL_DATA;
           end else begin
-            emit = 1'b0;
+            // A beat still on its way from the RAM is a cycle late for its word, so the
+            // frame ends here too rather than leave a gap on the line
+            word = crc_word;
+            word_ctrl = CTRL_DATA;
           end
         end
         STEP_CRC: begin
-          word = ~crc_state;
+          word = crc_word;
           word_ctrl = CTRL_DATA;
         end
         default: begin
@@ -318,7 +326,7 @@ module link_tx_frame #(
       send_freed = can_emit;
       set_follow = 2'd1;
       set_count_word = own_word(8'hC8, freed_value[7:0]);
-    end else if (marker_pending) begin
+    end else if (marker_live) begin
       word = marker_word;
       send_marker = can_emit;
       set_follow = 2'd2;
@@ -351,9 +359,10 @@ module link_tx_frame #(
   assign frame_finished = pop_frame;
 
   link_crc32 u_crc32 (
-    .crc_in  (crc_state),
-    .data    (content_word),
-    .crc_out (crc_next)
+    .crc_in   (crc_state),
+    .data     (content_word),
+    .crc_out  (crc_next),
+    .crc_word (crc_word)
   );
 
   tpg_clock_gate u_gate (
@@ -396,7 +405,7 @@ module link_tx_frame #(
               if (beat_done && head_last) begin
                 step <= STEP_CRC;
               end
-            end else if (underrun_now) begin
+            end else begin
               step <= STEP_EOF;
               underrun <= 1'b1;
             end
@@ -580,18 +589,47 @@ module link_tx_frame #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       gap_count <= '0;
-      marker_pending <= 1'b0;
     end else begin
       if (send_eof) begin
         gap_count <= '0;
       end else if (emit && can_emit && !in_frame && (gap_count != GAP_WORDS)) begin
         gap_count <= (gap_sum > GAP_WORDS) ? GAP_WORDS : gap_sum;
       end
-      if (marker_request) begin
-        marker_pending <= 1'b1;
-      end else if (send_marker) begin
-        marker_pending <= 1'b0;
-      end
+    end
+  end
+
+  // A request waits through a link that is coming up, but is dropped once it is too old or
+  // the link is disabled. A disabled link may stop with its clock, and a request kept through
+  // the stop would leave rounds later when the link comes up again.
+  logic marker_clk;
+
+  assign marker_expired = (marker_age == MARKER_AGE_LIMIT) || !link_enable;
+  assign marker_live = marker_pending && !marker_expired;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      marker_pending <= 1'b0;
+    end else if (marker_request && link_enable) begin
+      marker_pending <= 1'b1;
+    end else if (send_marker || marker_expired) begin
+      marker_pending <= 1'b0;
+    end
+  end
+
+  tpg_clock_gate u_marker_gate (
+    .clk         (clk),
+    .enable      (marker_request || marker_pending || (marker_age != '0) || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (marker_clk)
+  );
+
+  always_ff @(posedge marker_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      marker_age <= '0;
+    end else if (marker_request || !marker_pending) begin
+      marker_age <= '0;
+    end else begin
+      marker_age <= marker_age + 11'd1;
     end
   end
 
@@ -738,7 +776,7 @@ module link_tx_frame #(
     end else begin
       link_tx_entry_free <= issue || skip;
       link_tx_frame_sent <= send_eof || (drain_done && !eof_done);
-      event_underrun <= can_emit && line_active && (step == STEP_DATA) && !head_valid && underrun_now;
+      event_underrun <= can_emit && line_active && (step == STEP_DATA) && !head_valid;
     end
   end
 

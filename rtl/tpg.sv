@@ -131,6 +131,7 @@ module tpg (
   logic [3:0]  member;
   logic        trunk_formed;
   logic [11:0] offset [LINKS];
+  logic [11:0] status_offset [LINKS];
   logic [23:0] latency [LINKS];
 
   // Partition outputs as they arrive
@@ -272,7 +273,7 @@ module tpg (
     .status_peer_member     (status_peer_member),
     .status_trunk_formed    (trunk_formed),
     .status_latency         (latency),
-    .status_offset          (offset),
+    .status_offset          (status_offset),
     .status_offset_valid    (member),
     .event_frame_received   (frame_received),
     .event_crc_error        (crc_error),
@@ -311,6 +312,12 @@ module tpg (
     .offset              (offset),
     .latency             (latency)
   );
+
+  // OFFSET reads zero while the link is not a member, although the merge may still use the
+  // value for frames received before the link left
+  for (genvar link = 0; link < LINKS; link++) begin : g_status_offset
+    assign status_offset[link] = member[link] ? offset[link] : 12'd0;
+  end
 
   tpg_dist #(
     .DESC_DEPTH (DESC_DEPTH)
@@ -351,6 +358,7 @@ module tpg (
     .core_rst_n      (core_reset_n),
     .scan_en         (scan_en),
     .time_now        (time_now),
+    .trunk_enable    (cfg_trunk_enable),
     .cfg_guard       (cfg_guard),
     .cfg_hold_time   (cfg_hold_time),
     .member          (member),

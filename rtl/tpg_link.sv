@@ -602,6 +602,7 @@ module tpg_link #(
     .time_local         (time_local),
     .member             (member_reg),
     .marker_request     (marker_request),
+    .link_enable        (enable_reg),
     .line_active        (line_active),
     .line_primitive     (line_primitive),
     .start              (start_reg),

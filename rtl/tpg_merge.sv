@@ -2,6 +2,8 @@
 //
 // Each link offers its oldest descriptor not yet granted or discarded, found by comparing
 // its three heads with the transmit times of the frames already granted or discarded there.
+// A frame takes part in the order only if its link was a member when the frame's SOF was
+// stamped, which we judge from the times at which each link last joined and left.
 // The four candidates are ordered in a pipeline (pairwise signed comparisons and release
 // checks in one stage, selection in the next), and the earliest is granted once due.
 // Credits go out one frame at a time in grant order: a few ahead of a frame that is still
@@ -14,6 +16,7 @@ module tpg_merge (
   input  logic [23:0] time_now,
 
   // configuration and membership
+  input  logic        trunk_enable,
   input  logic [7:0]  cfg_guard,
   input  logic [22:0] cfg_hold_time,
   input  logic [3:0]  member,
@@ -141,10 +144,25 @@ module tpg_merge (
   logic [3:0]  candidate_done;
   logic [3:0]  candidate_empty;
 
+  // membership at the SOF
+  logic        member_clk;
+  logic [3:0]  member_seen;
+  logic [3:0]  joining;
+  logic [3:0]  leaving;
+  logic [23:0] joined_at [4];
+  logic [23:0] left_at [4];
+  logic [3:0]  join_recent;
+  logic [3:0]  leave_recent;
+  logic [3:0]  join_expiring;
+  logic [3:0]  leave_expiring;
+  logic [3:0]  ordered;
+
   // order and release stage
   logic [12:0] offset_guard [4];
   logic [3:0]  due_now;
   logic [3:0]  expired_now;
+  logic [3:0]  admitted_now;
+  logic [3:0]  admitted;
   logic [23:0] order_difference [6];
   logic [5:0]  goes_first;
   logic [3:0]  ranked;
@@ -377,6 +395,98 @@ module tpg_merge (
     return base_carry ? (carry_word[23] && low_carry) : (carry_word[23] != low_carry);
   endfunction
 
+  // Whether a lies before b, from the sign of a - b as a signed 24-bit difference
+  function automatic logic earlier(input logic [23:0] a, input logic [23:0] b);
+    logic carry;
+    carry = carry_out({1'b1, a[22:0]}, {1'b0, ~b[22:0]}, 1'b1);
+    return a[23] ^ ~b[23] ^ carry;
+  endfunction
+
+  // Membership at the SOF
+  //
+  // A join or a leave is recorded as time_now in the cycle that it shows here. A frame was
+  // received by a member when its SOF stamp is at or after the last join and, once the link
+  // has left, before the leave. The stamps run two cycles behind time_now, so a frame stamped
+  // in the two cycles after a change still counts under the membership before it. A recorded
+  // time is dropped 2^23 cycles after it, because by then every frame from before it that is
+  // not yet granted has been held longer than the largest HOLD_TIME and is discarded anyway.
+  // This keeps every compare within half the time range.
+  for (genvar link = 0; link < 4; link++) begin : g_member
+    logic join_clk;
+    logic leave_clk;
+
+    assign joining[link] = member[link] && !member_seen[link];
+    assign leaving[link] = !member[link] && member_seen[link];
+    assign join_expiring[link] = join_recent[link] && (time_now == {~joined_at[link][23], joined_at[link][22:0]});
+    assign leave_expiring[link] = leave_recent[link] && (time_now == {~left_at[link][23], left_at[link][22:0]});
+
+    tpg_clock_gate u_join_gate (
+      .clk         (core_clk),
+      .enable      (joining[link] || !core_rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (join_clk)
+    );
+
+    always_ff @(posedge join_clk or negedge core_rst_n) begin
+      if (!core_rst_n) begin
+        joined_at[link] <= '0;
+      end else begin
+        joined_at[link] <= time_now;
+      end
+    end
+
+    tpg_clock_gate u_leave_gate (
+      .clk         (core_clk),
+      .enable      (leaving[link] || !core_rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (leave_clk)
+    );
+
+    always_ff @(posedge leave_clk or negedge core_rst_n) begin
+      if (!core_rst_n) begin
+        left_at[link] <= '0;
+      end else begin
+        left_at[link] <= time_now;
+      end
+    end
+  end
+
+  tpg_clock_gate u_member_gate (
+    .clk         (core_clk),
+    .enable      ((member != member_seen) || (|join_expiring) || (|leave_expiring) || ((|leave_recent) && !trunk_enable) || !core_rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (member_clk)
+  );
+
+  // A frame of a link that left waits for its turn like any other. When the trunk is disabled
+  // there is no order to keep, so such frames are discarded.
+  always_ff @(posedge member_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      member_seen <= '0;
+      join_recent <= '0;
+      leave_recent <= '0;
+    end else begin
+      member_seen <= member;
+      for (int link = 0; link < 4; link++) begin
+        if (joining[link]) begin
+          join_recent[link] <= 1'b1;
+        end else if (join_expiring[link]) begin
+          join_recent[link] <= 1'b0;
+        end
+
+        if (joining[link] || !trunk_enable) begin
+          leave_recent[link] <= 1'b0;
+        end else if (leaving[link]) begin
+          leave_recent[link] <= 1'b1;
+        end else if (leave_expiring[link]) begin
+          leave_recent[link] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  assign ordered = member_seen | leave_recent;
+
   // Release and expiry of each candidate. Its age in the partitions' local time, which runs
   // two cycles behind time_now, is time_now - 1 - stamp modulo 2^24, taken a cycle ahead of
   // its use. It is due when the age is at least offset plus GUARD and expired when it is above
@@ -399,6 +509,13 @@ module tpg_merge (
     assign above_stamp = carry_out(time_now, stamp_inverse, 1'b0);
     assign due_now[link] = carries_past(time_now, stamp_inverse, ~{11'd0, offset_guard[link]}, 1'b1, above_stamp);
     assign expired_now[link] = carries_past(time_now, stamp_inverse, ~{1'b0, cfg_hold_time}, 1'b0, above_stamp);
+
+    logic after_join;
+    logic before_leave;
+
+    assign after_join = !join_recent[link] || !earlier(candidate_stamp[link], joined_at[link]);
+    assign before_leave = leave_recent[link] && earlier(candidate_stamp[link], left_at[link]);
+    assign admitted_now[link] = after_join && (member_seen[link] || before_leave);
   end
 
   // Pairs in the order (0,1) (0,2) (0,3) (1,2) (1,3) (2,3). A bit is set when the lower link
@@ -417,12 +534,14 @@ module tpg_merge (
       hidden <= '0;
       due <= '0;
       expired <= '0;
+      admitted <= '0;
     end else begin
       for (int pair = 0; pair < 6; pair++) begin
         goes_first[pair] <= order_difference[pair][23];
       end
       due <= due_now;
       expired <= expired_now;
+      admitted <= admitted_now;
       ranked <= candidate_valid & ~acted;
       hidden <= candidate_hidden;
     end
@@ -465,8 +584,8 @@ module tpg_merge (
     end
   end
 
-  // Selection of the earliest member candidate
-  assign in_order = ranked & member;
+  // Selection of the earliest candidate received by a member
+  assign in_order = ranked & admitted;
 
   assign first_of[0] = {!goes_first[2], !goes_first[1], !goes_first[0], 1'b0};
   assign first_of[1] = {!goes_first[4], !goes_first[3], 1'b0, goes_first[0]};
@@ -477,7 +596,7 @@ module tpg_merge (
     assign winner[link] = in_order[link] && !(|(in_order & first_of[link]));
   end
 
-  // A member link whose three shown heads are all taken may hold a fourth frame that we
+  // An ordered link whose three shown heads are all taken may hold a fourth frame that we
   // cannot see yet and that could go before the winner, so nothing is granted until the
   // link's heads move up. With three granted heads F1, F2, F3 and frames of at least 3 beats,
   // the wait costs no more than the one idle cycle allowed between frames on sw_out:
@@ -494,7 +613,7 @@ module tpg_merge (
   // granted ones. Then only F2 follows F1, and the next frame can start up to 4 idle cycles
   // after F2. A truncated F2 or F3 of one or two beats adds an idle cycle for each beat below
   // three.
-  assign clear = !(|(hidden & member));
+  assign clear = !(|(hidden & ordered));
 
   always_comb begin
     winner_link = 2'd0;
@@ -505,10 +624,11 @@ module tpg_merge (
     end
   end
 
-  // Discards: frames of non-members, frames held past the hold time, and empty frames
+  // Discards: frames received while their link was not a member, frames held past the hold
+  // time, and empty frames
   for (genvar link = 0; link < 4; link++) begin : g_discard
     assign discard_need[link] = ranked[link] && (stale[link] == 2'd0) && candidate_done[link] && entry_free[link]
-                              && (!member[link] || expired_held[link] || expired[link] || candidate_empty[link]);
+                              && (!admitted[link] || expired_held[link] || expired[link] || candidate_empty[link]);
   end
 
   assign discard_pick = discard_need & ~(discard_need - 4'd1);

@@ -1,14 +1,15 @@
 // Skew measurement and trunk membership
 //
-// Markers are requested on every enabled link when the trunk is enabled and then every
-// MARKER_PERIOD cycles. Each received marker waits in a slot of its link until the round logic
-// takes it, and it counts in the open round when the transmit time that it carries lies from a
-// quarter period before to three quarters after the round's start, the earliest transmit time
-// seen. A round is evaluated once every enabled link has a marker in it, once a marker of a
-// later round comes, or a period after it opened, one link at a time against the smallest
-// latency of the round, giving membership and offsets as signed differences. The trunk is
-// formed once every enabled link is a member, or when the fifth round is sent with the members
-// it has then, so that a dead link cannot hold the merge.
+// Markers are requested on every enabled link when the trunk is enabled and then
+// MARKER_PERIOD cycles after the last round, so a new period applies from the next round. Each
+// received marker waits in a slot of its link until the round logic takes it, and it counts in
+// the open round when its transmit time lies from a quarter period before to three quarters
+// after our estimate of the round's start. The estimate follows the far end's schedule: it is
+// carried on by a period from round to round, moves to an earlier marker at once and a quarter
+// of the way to a later one, and is given up when markers come that fit no round. A round with
+// markers is evaluated one link at a time against its smallest latency, giving membership and
+// offsets as signed differences, and a round without any is passed over. The trunk is formed
+// once every enabled link is a member, or when the fifth round is sent with the members it has.
 module tpg_skew (
   input  logic        core_clk,
   input  logic        core_rst_n,
@@ -40,6 +41,10 @@ module tpg_skew (
   // round 4
   localparam logic [2:0] FORMATION_ROUNDS = 3'd5;
 
+  // Every marker leaves within this many cycles of its round's start, so an earliest marker
+  // further than this after the predicted start means that the far end's schedule has moved
+  localparam logic signed [23:0] MARKER_LATE_MAX = 24'sd1310;
+
   typedef enum logic [1:0] {
     ROUND_IDLE,
     ROUND_OPEN,
@@ -50,7 +55,7 @@ module tpg_skew (
   logic              unit_enable;
 
   logic              trunk_enable_q;
-  logic [23:0]       send_count;
+  logic [23:0]       send_age;
   logic              send_marker;
 
   logic [3:0]        marker_in;
@@ -77,11 +82,18 @@ module tpg_skew (
   logic              skip_round;
   logic [23:0]       reference;
   logic              reference_valid;
+  logic [23:0]       predicted_lag;
+  logic              use_prediction;
+  logic [10:0]       lag;
+  logic              unplaced;
 
   round_state_t      round_state;
-  logic [23:0]       round_count;
+  logic [24:0]       round_age;
+  logic              round_seen;
   logic              round_close;
   logic              round_timeout;
+  logic              pass_round;
+  logic              give_up;
   logic [5:0]        step;
   logic              step_select;
   logic              step_consume;
@@ -120,7 +132,7 @@ module tpg_skew (
 
   // Clock gate for the stored latencies and the evaluation datapath, open in reset so that
   // they are reset at the first edge
-  assign unit_enable = (|link_marker_valid) || (|marker_in) || (|waiting) || (round_state == ROUND_EVALUATE) || !core_rst_n;
+  assign unit_enable = (|link_marker_valid) || (|marker_in) || (|waiting) || (round_state == ROUND_EVALUATE) || round_timeout || !core_rst_n;
 
   tpg_clock_gate u_gate (
     .clk         (core_clk),
@@ -138,17 +150,18 @@ module tpg_skew (
     end
   end
 
-  assign send_marker = cfg_trunk_enable && (send_count == 24'd0);
+  // The period is compared with the time since the last round, not loaded into a count, so a
+  // MARKER_PERIOD write applies to the round that follows it. The age is one in the cycle after
+  // a round is sent.
+  assign send_marker = cfg_trunk_enable && (!trunk_enable_q || (send_age >= cfg_marker_period));
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      send_count <= '0;
-    end else if (!cfg_trunk_enable) begin
-      send_count <= '0;
-    end else if (send_marker) begin
-      send_count <= cfg_marker_period - 24'd1;
-    end else begin
-      send_count <= send_count - 24'd1;
+      send_age <= '0;
+    end else if (!cfg_trunk_enable || send_marker) begin
+      send_age <= 24'd1;
+    end else if (send_age != 24'hFF_FFFF) begin
+      send_age <= send_age + 24'd1;
     end
   end
 
@@ -231,7 +244,7 @@ module tpg_skew (
 
   // Round decisions on the picked marker. With no round open, a marker of the round last
   // evaluated, or of an earlier one, is dropped, and one that comes two rounds or more after it
-  // stands for an empty round first.
+  // passes over the round between first.
   always_comb begin
     take = 1'b0;
     drop = 1'b0;
@@ -269,22 +282,48 @@ module tpg_skew (
     end
   end
 
-  // Round start: the earliest transmit time seen, carried on a period at each new round. A
-  // marker never leaves before its round starts, but one that waited for a gap may open the
-  // round, so a later marker that was sent earlier moves the start back.
+  // Round start. A new round's start is predicted a period after the last one. A marker never
+  // leaves before its round starts, so one sent before the prediction moves the start back to
+  // it. The earliest marker of a round may have waited for a gap, so one sent after the
+  // prediction moves the start only a quarter of the way when the round is evaluated, which
+  // follows a far end that has moved its schedule within a few rounds and keeps waiting
+  // markers from pulling the start late.
   logic [23:0] predicted_start;
 
   assign predicted_start = reference + cfg_marker_period;
+  assign predicted_lag = pick_sent - predicted_start;
+  assign use_prediction = reference_valid && ($signed(predicted_lag) >= 24'sd0) && ($signed(predicted_lag) <= MARKER_LATE_MAX);
 
   always_ff @(posedge gated_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       reference <= '0;
+      lag <= '0;
     end else if (open_round) begin
-      reference <= (reference_valid && (pick_distance > $signed({2'b00, cfg_marker_period}))) ? predicted_start : pick_sent;
+      reference <= use_prediction ? predicted_start : pick_sent;
+      lag <= use_prediction ? predicted_lag[10:0] : 11'd0;
     end else if (take && pick_distance[25]) begin
       reference <= pick_sent;
-    end else if ((round_state == ROUND_EVALUATE) && step_last && (got == 4'b0000)) begin
+      lag <= '0;
+    end else if (take && (pick_distance < $signed({15'd0, lag}))) begin
+      lag <= pick_distance[10:0];
+    end else if (pass_round) begin
       reference <= predicted_start;
+    end else if ((round_state == ROUND_EVALUATE) && step_last) begin
+      reference <= reference + 24'(lag[10:2]);
+    end
+  end
+
+  // A marker dropped as of a round already evaluated means that the far end's schedule is not
+  // the one we follow. The next round passed over then gives up the estimate, and the next
+  // marker opens a round at its own transmit time. A marker far ahead needs no such rule, since
+  // the rounds before it are passed over one a cycle.
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      unplaced <= 1'b0;
+    end else if (!trunk_enable_q || open_round || pass_round) begin
+      unplaced <= 1'b0;
+    end else if (drop) begin
+      unplaced <= 1'b1;
     end
   end
 
@@ -295,57 +334,62 @@ module tpg_skew (
       reference_valid <= 1'b0;
     end else if (open_round) begin
       reference_valid <= 1'b1;
+    end else if (give_up) begin
+      reference_valid <= 1'b0;
     end
   end
 
-  // Receive rounds
-  assign round_close = (round_state == ROUND_OPEN) && ((round_count == 24'd0) || (&(got | ~member_allowed)) || (pick_valid && pick_later));
-  assign round_timeout = (round_state == ROUND_IDLE) && (round_count == 24'd1) && !pick_valid;
+  // Receive rounds. The age counts from the last round's opening, through its evaluation, and
+  // is compared with the period as it stands, so a new period applies at once. With no marker
+  // for two periods, and then for each period more, a round is passed over: the estimate moves
+  // on a period and no link counts the round as missed, because a far end with a longer period
+  // or a restarted time base sends none in it either.
+  assign round_close = (round_state == ROUND_OPEN) && ((round_age >= {1'b0, cfg_marker_period}) || (&(got | ~member_allowed)) || (pick_valid && pick_later));
+  assign round_timeout = (round_state == ROUND_IDLE) && round_seen && (round_age >= {cfg_marker_period, 1'b0}) && !pick_valid;
+  assign pass_round = skip_round || round_timeout;
+  assign give_up = pass_round && unplaced;
   assign step_last = step[5];
 
-  // A round that closed early keeps the rest of its window in the count, so that an empty
-  // round is declared two periods after the last one opened. The count holds still while a
-  // round is evaluated, so the sum is registered then.
-  logic [24:0] next_timeout;
-
-  always_ff @(posedge gated_clk) begin
-    next_timeout <= {1'b0, cfg_marker_period} + {1'b0, round_count};
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      round_age <= '0;
+      round_seen <= 1'b0;
+    end else if (!trunk_enable_q) begin
+      round_age <= '0;
+      round_seen <= 1'b0;
+    end else if (open_round) begin
+      round_age <= 25'd1;
+      round_seen <= 1'b1;
+    end else if (pass_round) begin
+      round_age <= {1'b0, cfg_marker_period};
+    end else if (round_age != 25'h1FF_FFFF) begin
+      round_age <= round_age + 25'd1;
+    end
   end
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       round_state <= ROUND_IDLE;
-      round_count <= '0;
       step <= '0;
     end else if (!trunk_enable_q) begin
       round_state <= ROUND_IDLE;
-      round_count <= '0;
       step <= '0;
     end else begin
       case (round_state)
         ROUND_IDLE: begin
           if (open_round) begin
             round_state <= ROUND_OPEN;
-            round_count <= cfg_marker_period - 24'd1;
-          end else if (skip_round || round_timeout) begin
-            round_state <= ROUND_EVALUATE;
-            round_count <= '0;
-          end else if (round_count != 24'd0) begin
-            round_count <= round_count - 24'd1;
           end
         end
         ROUND_OPEN: begin
           if (round_close) begin
             round_state <= ROUND_EVALUATE;
-          end else begin
-            round_count <= round_count - 24'd1;
           end
         end
         default: begin
           step <= step + 6'd1;
           if (step_last) begin
             round_state <= ROUND_IDLE;
-            round_count <= next_timeout[24] ? 24'hFF_FFFF : next_timeout[23:0];
             step <= '0;
           end
         end
@@ -423,7 +467,8 @@ module tpg_skew (
     end
   end
 
-  // Membership and distance above the smallest
+  // Membership and distance above the smallest. A round evaluated while a link is disabled
+  // counts as missed for it, even when its marker was taken before the disable.
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       candidate <= '0;
@@ -435,8 +480,8 @@ module tpg_skew (
       previous_valid <= '0;
     end else if (pass_members && step_consume) begin
       candidate[difference_link] <= joins;
-      missed[difference_link] <= !got[difference_link];
-      previous_valid[difference_link] <= got[difference_link];
+      missed[difference_link] <= !(got[difference_link] && member_allowed[difference_link]);
+      previous_valid[difference_link] <= got[difference_link] && member_allowed[difference_link];
     end
   end
 
@@ -460,7 +505,9 @@ module tpg_skew (
     end
   end
 
-  // Offsets and membership take effect together at the end of a round
+  // Offsets and membership take effect together at the end of a round. A link that leaves
+  // keeps its last offset, because the merge still orders the frames that it received as a
+  // member.
   always_ff @(posedge gated_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       for (int link = 0; link < 4; link++) begin
@@ -468,12 +515,15 @@ module tpg_skew (
       end
     end else if ((round_state == ROUND_EVALUATE) && step_last) begin
       for (int link = 0; link < 4; link++) begin
-        offset[link] <= candidate[link] ? (maximum_above - above[link]) : 12'd0;
+        if (candidate[link]) begin
+          offset[link] <= maximum_above - above[link];
+        end
       end
     end
   end
 
-  // A disabled link leaves at once, the others only at the end of a round
+  // A disabled link leaves at once, the others only at the end of a round. The merge keeps
+  // the frames that a link received as a member in order after it leaves.
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       member <= '0;
