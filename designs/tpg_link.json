@@ -52,15 +52,15 @@
       "+test=mixed,threshold,latency_move",
       "+test=rates,lost_counts,enable_race",
       "+test=backpressure,early_errors,empty_frames",
-      "+test=errors,set_errors",
-      "+test=linkdrop",
-      "+test=markers,held_enable",
-      "+test=credit,code_errors",
+      "+test=errors,set_errors,standard_crc,empty_buffer",
+      "+test=linkdrop,down_at_free",
+      "+test=markers,held_enable,noisy_lines,held_through_disable",
+      "+test=credit,code_errors,lost_credit_counts",
       "+test=holdoff,drift,cut_from_source",
-      "+test=resets,stopped",
+      "+test=resets,stopped,slow_link_rounds",
       "+test=workload",
-      "+test=long_window,recovery_order,line_rate",
-      "+test=one_beat_frames,both_ways"
+      "+test=long_window,recovery_order,line_rate,far_restart,period_one_end",
+      "+test=one_beat_frames,period_rise,both_ways,frame_across_join"
     ],
     "instance": "dut.u_link0"
   },

@@ -29,6 +29,9 @@ package tpg_model_pkg;
   localparam int READY_BEATS = 210;
   localparam int COUNT_REPEAT = 1024;
 
+  // A BB_SCs goes again once this many cycles pass without one while R_RDYs are outstanding
+  localparam int BB_SC_REPEAT = 1024;
+
   // The 536th word after a SOF, counting the CRC word, must be the EOF.
   localparam int TRUNCATE_WORD = 536;
   localparam int EOFA = 3;
@@ -125,17 +128,32 @@ package tpg_model_pkg;
            (address >= REG_LATENCY && address < REG_OFFSET + 12'h010);
   endfunction
 
-  // CRC-32, most significant bit first
+  // Fibre Channel CRC-32 in line order: bits 31:24 of a word first, each byte least
+  // significant bit first. The register itself is kept unreflected.
   function automatic logic [31:0] crc_update(logic [31:0] crc, logic [31:0] word);
     logic [31:0] next;
     logic feedback;
     next = crc;
-    for (int i = 31; i >= 0; i--) begin
-      feedback = next[31] ^ word[i];
-      next = {next[30:0], 1'b0};
-      if (feedback) next = next ^ 32'h04C1_1DB7;
+    for (int b = 3; b >= 0; b--) begin
+      for (int i = 0; i < 8; i++) begin
+        feedback = next[31] ^ word[8 * b + i];
+        next = {next[30:0], 1'b0};
+        if (feedback) next = next ^ 32'h04C1_1DB7;
+      end
     end
     return next;
+  endfunction
+
+  // CRC word sent after the content. Register bit 31 goes on the line first, so it lands in
+  // bit 24 of the word, and every byte is the reverse of its register byte.
+  function automatic logic [31:0] crc_word(logic [31:0] crc);
+    logic [31:0] word;
+    for (int b = 0; b < 4; b++) begin
+      for (int i = 0; i < 8; i++) begin
+        word[8 * b + i] = ~crc[8 * b + 7 - i];
+      end
+    end
+    return word;
   endfunction
 
   localparam logic [31:0] CRC_PRESET  = 32'hFFFF_FFFF;
@@ -493,7 +511,7 @@ package tpg_model_pkg;
     crc = CRC_PRESET;
     for (int i = 0; i < frame.words; i++)
       crc = crc_update(crc, content_word(frame.tag, i, frame.pattern, frame.seed));
-    crc = ~crc;
+    crc = crc_word(crc);
     if (frame.damaged && frame.flip_index == frame.words) crc = crc ^ frame.flip_mask;
     return crc;
   endfunction
@@ -503,7 +521,7 @@ package tpg_model_pkg;
     crc = CRC_PRESET;
     for (int i = 0; i < frame.words; i++)
       crc = crc_update(crc, content_word(frame.tag, i, frame.pattern, frame.seed));
-    return ~crc;
+    return crc_word(crc);
   endfunction
 
   // Beat on sw_in

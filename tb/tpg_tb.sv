@@ -164,6 +164,119 @@ module tpg_tb;
     .scan_out       (scan_out)
   );
 
+  // A partition on its own, for the cases that only its ports show. It is clocked only while
+  // such a case runs.
+  logic        lone_on = 1'b0;
+  logic        lone_clk;
+  logic        lone_rst_n;
+  logic        lone_release = 1'b1;
+  logic [23:0] lone_time = '0;
+  logic        lone_enable = 1'b0;
+  logic [31:0] lone_rx_data = OS_IDLE;
+  logic [3:0]  lone_rx_ctrl = CTRL_SET;
+  logic        lone_rx_valid = 1'b0;
+  logic [31:0] lone_tx_data;
+  logic [3:0]  lone_tx_ctrl;
+  logic        lone_tx_valid;
+  logic        lone_beat = 1'b0;
+  logic [63:0] lone_data = '0;
+  logic        lone_first = 1'b0;
+  logic        lone_last = 1'b0;
+  logic        lone_half = 1'b0;
+  logic [2:0]  lone_sof = '0;
+  logic [2:0]  lone_eof = '0;
+  logic        lone_start = 1'b0;
+  logic        lone_discard = 1'b0;
+  logic        lone_up;
+  logic        lone_entry_free;
+  logic        lone_time_sent;
+  logic        lone_head_valid;
+  logic        lone_head_done;
+  logic        lone_head_error;
+  logic        lone_received;
+  logic        lone_crc_error;
+  logic        lone_underrun;
+
+  assign lone_clk = core_clk && lone_on;
+  assign lone_rst_n = core_rst_n && lone_release;
+
+  tpg_link lone (
+    .core_clk               (lone_clk),
+    .core_rst_n             (lone_rst_n),
+    .scan_en                (1'b0),
+    .scan_mode              (1'b0),
+    .scan_in                (4'b0),
+    .scan_out               (),
+    .link_rx_data           (lone_rx_data),
+    .link_rx_ctrl           (lone_rx_ctrl),
+    .link_rx_valid          (lone_rx_valid),
+    .link_tx_data           (lone_tx_data),
+    .link_tx_ctrl           (lone_tx_ctrl),
+    .link_tx_valid          (lone_tx_valid),
+    .link_tx_ready          (1'b1),
+    .top_time               (lone_time),
+    .top_enable             (lone_enable),
+    .top_member             (1'b1),
+    .top_bb_sc_n            (4'd4),
+    .top_marker_req         (1'b0),
+    .dist_ahead             (1'b1),
+    .dist_valid             (lone_beat),
+    .dist_data              (lone_data),
+    .dist_first             (lone_first),
+    .dist_last              (lone_last),
+    .dist_half              (lone_half),
+    .dist_sof               (lone_sof),
+    .dist_eof               (lone_eof),
+    .dist_start             (lone_start),
+    .link_up                (lone_up),
+    .link_peer_member       (),
+    .link_tx_entry_free     (lone_entry_free),
+    .link_tx_frame_sent     (),
+    .link_tx_time_sent      (lone_time_sent),
+    .link_credit_return     (),
+    .link_freed             (),
+    .link_drained           (),
+    .link_marker_valid      (),
+    .link_marker_latency    (),
+    .head0_valid            (lone_head_valid),
+    .head0_done             (lone_head_done),
+    .head0_ready            (),
+    .head0_error            (lone_head_error),
+    .head0_tx_time          (),
+    .head0_stamp            (),
+    .head0_beats            (),
+    .head1_valid            (),
+    .head1_done             (),
+    .head1_ready            (),
+    .head1_error            (),
+    .head1_tx_time          (),
+    .head1_stamp            (),
+    .head1_beats            (),
+    .head2_valid            (),
+    .head2_done             (),
+    .head2_ready            (),
+    .head2_error            (),
+    .head2_tx_time          (),
+    .head2_stamp            (),
+    .head2_beats            (),
+    .merge_grant            (1'b0),
+    .merge_discard          (lone_discard),
+    .merge_credit           (1'b0),
+    .rd_valid               (),
+    .rd_data                (),
+    .rd_first               (),
+    .rd_last                (),
+    .rd_half                (),
+    .rd_sof                 (),
+    .rd_eof                 (),
+    .rd_error               (),
+    .event_frame_received   (lone_received),
+    .event_crc_error        (lone_crc_error),
+    .event_truncated        (),
+    .event_underrun         (lone_underrun),
+    .event_credit_recovered ()
+  );
+
   // The channel, monitors, source, sink, scoreboard and runs live in one class. Verilator
   // copies a module task into every call site, which made the build take minutes, and it
   // keeps class methods whole.
@@ -305,6 +418,8 @@ module tpg_tb;
     int fault_flip [LINKS];
     int fault_flip_crc [LINKS];
     int fault_drop_rrdy [LINKS];
+    int fault_drop_scr [LINKS];
+    longint noise_until [LINKS];
     int fault_drop_frame [LINKS];
     int fault_bad_marker [LINKS];
     int fault_delay_marker [LINKS];
@@ -435,6 +550,14 @@ module tpg_tb;
     int scr_allowed_at [LINKS];
     int scr_idles [LINKS];
 
+    // A BB_SCs goes again after 1,024 cycles without one while R_RDYs are outstanding, and a
+    // receiver that holds and owes nothing answers a BB_SCs with a BB_SCr
+    longint scs_quiet_from [LINKS];
+    longint scs_heard [LINKS];
+    bit scs_waiting [LINKS];
+    longint scs_wait_end [LINKS];
+    longint scs_wait_length [LINKS];
+
     // receive side
     int rx_state [LINKS];
     int rx_gap [LINKS];
@@ -507,6 +630,7 @@ module tpg_tb;
     int far_last_link = LINKS - 1;
     longint far_last_time = -100;
     longint far_round_next = -1;
+    int far_period = 0;
     int far_round = 0;
     int far_phase [LINKS];
     logic [31:0] far_inbound_data [LINKS][$];
@@ -617,6 +741,15 @@ module tpg_tb;
     logic [15:0] time_constant = '0;
     bit time_constant_valid = 1'b0;
 
+    // A MARKER_PERIOD write in a running trunk moves the rounds, so they are counted again from
+    // the first marker sent after it
+    longint period_written = -1;
+    int period_before = 0;
+    bit round_origin_due = 1'b0;
+    longint round_origin = -1;
+    int round_origin_number = 0;
+    int round_last = 0;
+
     // register mirror
     logic [3:0] link_enabled = 4'b0;
     longint disable_written [LINKS];
@@ -638,6 +771,8 @@ module tpg_tb;
     int tally_rx [LINKS];
     int tally_crc [LINKS];
     int tally_truncated [LINKS];
+    int truncated_unsure [LINKS];
+    bit truncation_open [int];
     int tally_underrun [LINKS];
     int tally_recovered [LINKS];
     int tally_lost [LINKS];
@@ -1022,7 +1157,13 @@ module tpg_tb;
     function void mark_truncated(int tag, int link);
       if (tag <= 0 || frames[tag].truncated) return;
       frames[tag].truncated = 1'b1;
-      tally_truncated[link]++;
+
+      // The receiver of a link being disabled may already ignore a frame cut on its line, so
+      // such a truncation stays open until the frame comes out or the counters are read
+      if (cut_unknown.exists(tag) && disabled_from[link] >= 0) begin
+        truncation_open[tag] = 1'b1;
+        truncated_unsure[link]++;
+      end else tally_truncated[link]++;
     endfunction
 
     // The latency is taken at the marker's first word, once the whole set checks
@@ -1152,6 +1293,7 @@ module tpg_tb;
           W_BB_SCS: begin
             int lost;
             lost = count_ahead(data[15:8], rx_count[link]);
+            if (bb_sc_n > 0 && bb_sc_good(data) && lost <= 0) scs_heard[link] = take;
             if (bb_sc_n > 0 && bb_sc_good(data) && lost > 0) begin
               if (lost > DESC_DEPTH - rx_owed[link]) lost = DESC_DEPTH - rx_owed[link];
               rx_count[link] = int'(data[15:8]);
@@ -1392,6 +1534,9 @@ module tpg_tb;
       end
 
       channel_pop(link, data, ctrl);
+
+      // a line error in the last byte of every word, which forms no other word
+      if (take < noise_until[link]) data = data ^ 32'h0000_0001;
       present_valid[link] = 1'b1;
       present_data[link] = data;
       present_ctrl[link] = ctrl;
@@ -1691,20 +1836,26 @@ module tpg_tb;
             late = tx_last_marker[link] > enable_changed &&
                    tx_last_marker[link] < max2(max2(tx_down_cycle[link], stall_end[link]), slow_end[link]);
             if (tx_last_marker[link] >= 0 && tx_last_marker[link] > enable_changed && !late && !tx_marker_late[link] &&
-                (tx_marker_cycle[link] - tx_last_marker[link] > marker_period + 1300 ||
-                 tx_marker_cycle[link] - tx_last_marker[link] < marker_period - 1300))
+                spacing_wrong(tx_marker_cycle[link] - tx_last_marker[link], tx_last_marker[link] < period_written))
               fail($sformatf("link %0d sends markers %0d cycles apart, MARKER_PERIOD is %0d", link,
                              tx_marker_cycle[link] - tx_last_marker[link], marker_period));
             tx_marker_late[link] = late && tx_marker_cycle[link] - tx_last_marker[link] > marker_period + 1300 ||
                                    tx_marker_cycle[link] - tx_down_cycle[link] < 40;
             tx_last_marker[link] = tx_marker_cycle[link];
             tx_markers[link]++;
+            if (marker_watch) marker_seen(link, tx_marker_cycle[link]);
 
             // With the far end modelled, the design's receivers see the far end's markers instead
             if (!far_end) begin
+              if (round_origin_due && tx_marker_cycle[link] > period_written) begin
+                round_origin_due = 1'b0;
+                round_origin = tx_marker_cycle[link] - 50;
+                round_origin_number = round_last + 1;
+              end
               record_value[link][record_next[link]] = marker;
               record_cycle[link][record_next[link]] = tx_marker_cycle[link];
               record_round[link][record_next[link]] = round_of(tx_marker_cycle[link]);
+              if (record_round[link][record_next[link]] > round_last) round_last = record_round[link][record_next[link]];
               record_next[link] = (record_next[link] + 1) % MARKER_RECORDS;
             end
           end
@@ -1787,6 +1938,16 @@ module tpg_tb;
       kind = classify(data, ctrl, 1'b0);
       out_data = data;
       out_ctrl = ctrl;
+
+      // start of the wait for a repeated BB_SCs, and the length of the last wait
+      if (8'(tx_frames_up[link] - rx_rrdy_up[link]) == 8'd0 || 8'(tx_frames_up[link] - rx_rrdy_up[link]) >= 8'd128) begin
+        if (scs_waiting[link]) begin
+          scs_wait_end[link] = cycle;
+          scs_wait_length[link] = cycle - scs_quiet_from[link];
+        end
+        scs_waiting[link] = 1'b0;
+        scs_quiet_from[link] = cycle;
+      end else scs_waiting[link] = 1'b1;
 
       // place of this word in a set of our own
       set_kind = -1;
@@ -1943,28 +2104,43 @@ module tpg_tb;
               tx_gap[link]++;
               if (bb_sc_n == 0)
                 fail($sformatf("link %0d sends BB_SCs with BB_SC_N at 0", link));
-              else if (!scs_owed[link])
-                fail($sformatf("link %0d sends BB_SCs %0d with none owed", link, data[15:8]));
+              // An R_RDY takes a few cycles from the port to the count, so a repeat decided
+              // just before the last one arrived can leave just after it
+              else if (!scs_owed[link] && cycle - scs_quiet_from[link] < BB_SC_REPEAT - 16 &&
+                       !(cycle - scs_wait_end[link] <= 16 && scs_wait_length[link] >= BB_SC_REPEAT - 16))
+                fail($sformatf("link %0d sends BB_SCs %0d with none owed, %0d cycles after the last one or the last R_RDY outstanding",
+                               link, data[15:8], cycle - scs_quiet_from[link]));
               if (!bb_sc_good(data))
                 fail($sformatf("link %0d sends BB_SCs %08h, whose last byte is not the complement of its count", link, data));
               if (int'(data[15:8]) != (tx_frames_up[link] & 255))
                 fail($sformatf("link %0d sends BB_SCs %0d after %0d frames since the link came up", link, data[15:8], tx_frames_up[link]));
               scs_owed[link] = 1'b0;
+              scs_quiet_from[link] = cycle;
+              scs_wait_length[link] = 0;
             end
             W_BB_SCR: begin
               tx_gap[link]++;
               if (bb_sc_n == 0)
                 fail($sformatf("link %0d sends BB_SCr with BB_SC_N at 0", link));
-              // A BB_SCr goes ahead of any later R_RDY, but one more may already be on its way
-              else if (!scr_owed[link] && !(scr_allowed[link] && tx_rrdy_up[link] - scr_allowed_at[link] <= 1))
-                fail($sformatf("link %0d sends BB_SCr %0d after R_RDY %0d, which neither emptied its receive buffer nor ended a group of %0d",
-                               link, data[15:8], tx_rrdy_up[link], 1 << bb_sc_n));
+              // A BB_SCr goes ahead of any later R_RDY, but one more may already be on its way. One
+              // that answers a BB_SCs waits at most for the frame going out.
+              else if (!scr_owed[link] && !(scr_allowed[link] && tx_rrdy_up[link] - scr_allowed_at[link] <= 1)) begin
+                if (cycle - scs_heard[link] > MAX_FRAME_SLOTS * 3)
+                  fail($sformatf("link %0d sends BB_SCr %0d after R_RDY %0d, which neither emptied its receive buffer nor ended a group of %0d, nor answers a BB_SCs",
+                                 link, data[15:8], tx_rrdy_up[link], 1 << bb_sc_n));
+                scs_heard[link] = -100000;
+              end
               if (!bb_scr_good(data))
                 fail($sformatf("link %0d sends BB_SCr %08h, whose last byte is not its count XOR A5", link, data));
               if (int'(data[15:8]) != (tx_rrdy_up[link] & 255))
                 fail($sformatf("link %0d sends BB_SCr %0d after %0d R_RDYs since the link came up", link, data[15:8], tx_rrdy_up[link]));
               scr_owed[link] = 1'b0;
               scr_allowed[link] = 1'b0;
+              if (fault_drop_scr[link] > 0) begin
+                fault_drop_scr[link]--;
+                out_data = OS_IDLE;
+                note($sformatf("channel drops BB_SCr %0d on link %0d", data[15:8], link));
+              end
             end
             W_MARKER1: begin
               tx_gap[link]++;
@@ -2097,7 +2273,13 @@ module tpg_tb;
 
         S_AFTER_TIME: begin
           if (kind != W_SOF) begin
-            fail($sformatf("link %0d sends %s after TIME instead of SOF", link, kind_name(kind)));
+
+            // A link that goes down or is disabled just after a TIME pair cuts the frame before
+            // its SOF, and the frame is then dropped in its turn
+            if ((kind == W_NOS || kind == W_OLS || kind == W_LR || kind == W_LRR) &&
+                (cut_active[link] || cycle < cut_end[link] + 2000 || !link_enabled[link] || cycle < enable_changed + 2000))
+              note($sformatf("link %0d goes down after a TIME pair and sends %s", link, kind_name(kind)));
+            else fail($sformatf("link %0d sends %s after TIME instead of SOF", link, kind_name(kind)));
             tx_state[link] = S_BETWEEN;
           end else begin
             tx_state[link] = S_IN_FRAME;
@@ -2131,7 +2313,7 @@ module tpg_tb;
               else expected = ~data;
 
               // A frame whose transmit buffer ran empty ends with the CRC of what was sent
-              if (data != expected && underrun_after.exists(tag) && tx_index[link] == underrun_after[tag] && data == ~tx_crc[link]) begin
+              if (data != expected && underrun_after.exists(tag) && tx_index[link] == underrun_after[tag] && data == crc_word(tx_crc[link])) begin
                 tx_underrun[link] = 1'b1;
                 frames[tag].truncated = 1'b1;
                 tally_underrun[link]++;
@@ -2312,6 +2494,7 @@ module tpg_tb;
       far_last_link = LINKS - 1;
       far_last_time = -100;
       far_round_next = -1;
+      far_period = 0;
       far_round = 0;
       for (int link = 0; link < LINKS; link++) begin
         far_phase[link] = 700 * link + 350;
@@ -2827,7 +3010,7 @@ module tpg_tb;
       if (far_round_next < 0 && marker_constant_valid) far_round_next = cycle;
       if (far_round_next >= 0 && cycle >= far_round_next) begin
         far_round++;
-        far_round_next += marker_period;
+        far_round_next += far_period > 0 ? far_period : marker_period;
         for (int link = 0; link < LINKS; link++) far_marker_owed[link] = far_up[link];
       end
       for (int link = 0; link < LINKS; link++)
@@ -3069,9 +3252,14 @@ module tpg_tb;
       // A frame cut by its link's disable ends early, in EOFa with sw_out_error
       if (cut_unknown.exists(tag) && !frames[tag].truncated) begin
         if (in_sw_out_error === 1'b1 && int'(in_sw_out_eof) == EOFA) mark_truncated(tag, frames[tag].link);
-        else if (out_beat + 1 != frame_beats(frames[tag].words + frames[tag].extra_words))
+        else if (out_beat != frame_beats(frames[tag].words + frames[tag].extra_words))
           fail($sformatf("frame %0d, received as its link was disabled, ends after %0d of its %0d beats without EOFa and sw_out_error",
-                         tag, out_beat + 1, frame_beats(frames[tag].words + frames[tag].extra_words)));
+                         tag, out_beat, frame_beats(frames[tag].words + frames[tag].extra_words)));
+      end
+      if (truncation_open.exists(tag)) begin
+        truncation_open.delete(tag);
+        truncated_unsure[frames[tag].link]--;
+        tally_truncated[frames[tag].link]++;
       end
       if (in_sw_out_error != output_error(frames[tag]))
         fail($sformatf("frame %0d ends with sw_out_error %b, expected %b (damaged %b, truncated %b, time %s, EOF %0d)", tag,
@@ -3094,7 +3282,7 @@ module tpg_tb;
       out_last_end = cycle;
       out_link_before = out_link_last;
       out_link_last = link;
-      out_last_beats = out_beat + 1;
+      out_last_beats = out_beat;
     endfunction
 
     function void sink_step();
@@ -3203,6 +3391,7 @@ module tpg_tb;
       forming = 1'b0;
       formed_cycle = -1;
       trunk_enable_cycle = -1;
+      round_restart();
       gap_check = 1'b0;
       guard_cycles = 16;
       hold_time = 5880000;
@@ -3274,6 +3463,7 @@ module tpg_tb;
         tally_rx[link] = 0;
         tally_crc[link] = 0;
         tally_truncated[link] = 0;
+        truncated_unsure[link] = 0;
         tally_underrun[link] = 0;
         tally_recovered[link] = 0;
         tally_lost[link] = 0;
@@ -3297,6 +3487,13 @@ module tpg_tb;
         fault_flip[link] = 0;
         fault_flip_crc[link] = 0;
         fault_drop_rrdy[link] = 0;
+        fault_drop_scr[link] = 0;
+        noise_until[link] = -1;
+        scs_quiet_from[link] = 0;
+        scs_heard[link] = -100000;
+        scs_waiting[link] = 1'b0;
+        scs_wait_end[link] = -100000;
+        scs_wait_length[link] = 0;
         phased_drop[link] = 1'b0;
         hit_kind[link] = -1;
         hit_word[link] = 0;
@@ -3535,6 +3732,7 @@ module tpg_tb;
             forming = 1'b1;
             formed_cycle = -1;
             trunk_enable_cycle = cycle;
+            round_restart();
             for (int link = 0; link < LINKS; link++) begin
               good_markers[link] = 0;
               tx_round[link] = 0;
@@ -3548,7 +3746,14 @@ module tpg_tb;
         REG_BB_SC_N: bb_sc_n = int'(value[3:0]);
         REG_GUARD: guard_cycles = int'(value[7:0]);
         REG_HOLD_TIME: hold_time = int'(value[22:0]);
-        REG_MARKER_PERIOD: marker_period = int'(value[23:0]);
+        REG_MARKER_PERIOD: begin
+          if (trunk_enabled && int'(value[23:0]) != marker_period) begin
+            period_written = cycle;
+            period_before = marker_period;
+            round_origin_due = 1'b1;
+          end
+          marker_period = int'(value[23:0]);
+        end
         REG_SKEW_TOLERANCE: skew_tolerance = int'(value[7:0]);
         default: ;
       endcase
@@ -3559,7 +3764,24 @@ module tpg_tb;
     // within a maximum frame or a stall of its round's start.
     function int round_of(longint sent);
       if (trunk_enable_cycle < 0 || marker_period <= 0) return 0;
+      if (round_origin >= 0) return round_origin_number + int'((sent - round_origin) / marker_period);
       return int'((sent - trunk_enable_cycle) / marker_period) + 1;
+    endfunction
+
+    function void round_restart();
+      period_written = -1;
+      round_origin_due = 1'b0;
+      round_origin = -1;
+      round_last = 0;
+    endfunction
+
+    // Markers keep to MARKER_PERIOD within a maximum frame's wait. Across a write of the
+    // register the spacing may follow either period.
+    function bit spacing_wrong(longint spacing, bit across_write);
+      bit wrong;
+      wrong = spacing > marker_period + 1300 || spacing < marker_period - 1300;
+      if (across_write) wrong = wrong && (spacing > period_before + 1300 || spacing < period_before - 1300);
+      return wrong;
     endfunction
 
     // A link disabled and enabled again between two marker rounds may join on the rounds on
@@ -3832,6 +4054,7 @@ module tpg_tb;
         tally_rx[link] = 0;
         tally_crc[link] = 0;
         tally_truncated[link] = 0;
+        truncated_unsure[link] = 0;
         tally_underrun[link] = 0;
         tally_recovered[link] = 0;
         tally_lost[link] = 0;
@@ -4426,6 +4649,313 @@ module tpg_tb;
       dead_link();
     endtask
 
+    // marker rounds after a change of schedule
+
+    // Every marker sent while the watch is on is judged as it leaves. Its round starts a whole
+    // number of periods after round_zero, and those sent before that is known wait for it.
+    bit marker_watch = 1'b0;
+    string watch_name;
+    bit watch_members;
+    longint round_zero = -1;
+    int unjudged_link [$];
+    longint unjudged_cycle [$];
+    string unjudged_name [$];
+    longint marker_wait_worst = 0;
+
+    function void marker_watch_start(string name, bit members);
+      marker_watch = 1'b1;
+      watch_name = name;
+      watch_members = members;
+    endfunction
+
+    function void marker_watch_reset();
+      marker_watch = 1'b0;
+      round_zero = -1;
+      marker_wait_worst = 0;
+      unjudged_link.delete();
+      unjudged_cycle.delete();
+      unjudged_name.delete();
+    endfunction
+
+    // A marker leaves within 1,310 cycles of its round's start. A few cycles of word phase are
+    // allowed before the start.
+    function void marker_judge(string name, int link, longint sent);
+      longint lateness;
+      lateness = ((sent - round_zero + 8) % marker_period + marker_period) % marker_period - 8;
+      if (lateness > marker_wait_worst) marker_wait_worst = lateness;
+      if (lateness > 1310)
+        fail($sformatf("%s: link %0d sends a marker at cycle %0d, %0d cycles after its round's start", name, link, sent, lateness));
+    endfunction
+
+    function void round_zero_set(longint start);
+      round_zero = start;
+      foreach (unjudged_link[i]) marker_judge(unjudged_name[i], unjudged_link[i], unjudged_cycle[i]);
+      unjudged_link.delete();
+      unjudged_cycle.delete();
+      unjudged_name.delete();
+    endfunction
+
+    // While every link is a member, each marker says so
+    function void marker_seen(int link, longint sent);
+      if (watch_members && !member_sent[link])
+        fail($sformatf("%s: link %0d sends a marker with m = 0 at cycle %0d", watch_name, link, sent));
+      if (round_zero >= 0) marker_judge(watch_name, link, sent);
+      else begin
+        unjudged_link.push_back(link);
+        unjudged_cycle.push_back(sent);
+        unjudged_name.push_back(watch_name);
+      end
+    endfunction
+
+    // Every link stays a member for the given cycles, by STATUS and by the markers sent
+    task members_kept(string name, longint cycles, output bit kept);
+      logic [31:0] status;
+      longint start;
+      start = cycle;
+      kept = 1'b1;
+      marker_watch_start(name, 1'b1);
+      while (cycle - start < cycles) begin
+        read_status(status);
+        if ((status & 32'h0001_0FFF) != status_formed(4'hF)) begin
+          fail($sformatf("%s: STATUS reads %08h %0d cycles on, with every link a member before", name, status, cycle - start));
+          kept = 1'b0;
+          break;
+        end
+        wait_cycles(50);
+      end
+      watch_members = 1'b0;
+    endtask
+
+    // Frames on every link, all out in order
+    task frames_flow(string name, int count);
+      int first;
+      int carried [LINKS];
+      first = dispatch_order.size();
+      source_gap_min = 0;
+      source_gap_max = 20;
+      queue_frames(count, MIN_WORDS, 300, 0);
+      drain(100000);
+      for (int link = 0; link < LINKS; link++) carried[link] = 0;
+      for (int i = first; i < dispatch_order.size(); i++) carried[frames[dispatch_order[i]].link]++;
+      for (int link = 0; link < LINKS; link++)
+        if (carried[link] == 0) fail($sformatf("%s: link %0d carries none of %0d frames", name, link, count));
+      check_counters(name);
+    endtask
+
+    // MARKER_PERIOD raised from `from` to `to` cycles in a trunk of four links without traffic,
+    // with the write landing `after` cycles after a round. A write takes about 17 cycles and
+    // lands in the core domain a few cycles before it completes, so it starts 12 cycles early.
+    task period_case(int from, int to, int after, string name);
+      longint round;
+      bit kept;
+      power_on();
+      configure(from, 4);
+      form_trunk(4'hF, 1'b0);
+      round = tx_last_marker[0];
+      while (tx_last_marker[0] == round) next_core_edge();
+      round = tx_last_marker[0];
+      wait_cycles(after - 12 - int'(cycle - round));
+      marker_watch_reset();
+      reg_write(REG_MARKER_PERIOD, to);
+      note($sformatf("%s: the write of MARKER_PERIOD completes %0d cycles after the round", name, cycle - round));
+      members_kept(name, 5 * to, kept);
+      marker_watch_reset();
+      if (!kept) return;
+      check_latencies(name);
+      frames_flow(name, 40);
+    endtask
+
+    task period_rise();
+      quiet_links();
+      set_links(1'b1, 20, 24, 28, 32);
+      period_case(2500, 4000, 834, "period 2,500 to 4,000");
+      period_case(2000, 3000, 1600, "period 2,000 to 3,000");
+    endtask
+
+    // The far end's core domain is reset and configured again: its time base goes back by the
+    // time it has been up, its merge forgets our markers, and its first round follows the
+    // configuration. Nothing is in flight, and the links stay up, since only the schedule is
+    // under test. Every link must be a member again within eight rounds and stay one.
+    task far_restart();
+      longint start;
+      longint restart;
+      int round;
+      bit kept;
+      quiet_links();
+      set_links(1'b1, 50, 80, 110, 140);
+      start = cycle;
+      far_end_start();
+      far_frames_both_ways("far end restart, before", 16);
+
+      // just after a far round has arrived everywhere
+      round = far_round;
+      while (far_round == round) next_core_edge();
+      while (!(last_good_marker[0] > far_last_marker[0] && last_good_marker[1] > far_last_marker[1] &&
+               last_good_marker[2] > far_last_marker[2] && last_good_marker[3] > far_last_marker[3]))
+        next_core_edge();
+      restart = cycle;
+      time_phase -= 24'(restart - start);
+      far_round = 0;
+      far_round_next = restart + 600;
+      for (int link = 0; link < LINKS; link++) begin
+        far_marker_owed[link] = 1'b0;
+        far_member[link] = 1'b0;
+        far_peer[link] = 1'b0;
+        far_latency_valid[link] = 1'b0;
+      end
+      note($sformatf("far end restarts its time base %0d cycles back", restart - start));
+
+      far_rejoin("far end restart", far_round + 8, restart, kept);
+      if (kept) far_frames_both_ways("far end restart, after", 16);
+    endtask
+
+    // Every link is a member once the far end has sent rounds up to `last`, and stays one
+    task far_rejoin(string name, int last, longint change, output bit kept);
+      logic [31:0] status;
+      longint rejoined;
+      rejoined = -1;
+      kept = 1'b0;
+      while (far_round <= last) begin
+        read_status(status);
+        if ((status & 32'h0001_0FFF) != status_formed(4'hF)) rejoined = -1;
+        else if (rejoined < 0) rejoined = cycle;
+        wait_cycles(100);
+      end
+      if (rejoined < 0) begin
+        fail($sformatf("%s: STATUS reads %08h %0d cycles after the change, eight rounds of the far end on", name, status, cycle - change));
+        return;
+      end
+      note($sformatf("%s: every link a member again %0d cycles after the change", name, rejoined - change));
+      check_latencies(name);
+      marker_watch_reset();
+      members_kept({name, ", after"}, 2 * marker_period, kept);
+      marker_watch_reset();
+    endtask
+
+    // MARKER_PERIOD raised from 2,000 to 3,000 here, 1,600 cycles after a round, and at the
+    // far end two of its rounds later, from its next round on. Until then our receiver has
+    // the new period and the far end sends at the old one. No member leaves.
+    task period_one_end();
+      longint round;
+      longint written;
+      int far_written;
+      bit kept;
+      quiet_links();
+      set_links(1'b1, 50, 80, 110, 140);
+      far_end_start();
+      round = tx_last_marker[0];
+      while (tx_last_marker[0] == round) next_core_edge();
+      round = tx_last_marker[0];
+      wait_cycles(1600 - 12 - int'(cycle - round));
+      marker_watch_reset();
+      reg_write(REG_MARKER_PERIOD, 3000);
+      written = cycle;
+      far_written = far_round + 2;
+      members_kept("one end, before the far end", far_round_next + 2000 - cycle, kept);
+      if (!kept) return;
+      while (far_round < far_written) next_core_edge();
+      far_period = 3000;
+      far_round_next += 1000;
+      note($sformatf("one end: MARKER_PERIOD 3,000 here %0d cycles after a round, and at the far end %0d cycles later",
+                     written - round, cycle - written));
+      members_kept("one end, after the far end", 6 * 3000, kept);
+      marker_watch_reset();
+      if (!kept) return;
+      check_latencies("one end");
+      far_frames_both_ways("one end", 16);
+    endtask
+
+    task far_frames_both_ways(string name, int count);
+      source_gap_min = 0;
+      source_gap_max = 20;
+      queue_frames(count, MIN_WORDS, 300, 0);
+      for (int i = 0; i < count; i++) far_queue.push_back(random_frame(random_words(MIN_WORDS, 300), 0, 1'b0));
+      drain(100000);
+      far_end_settled(name);
+      check_counters(name);
+    endtask
+
+    // Loopback with one link 479 cycles slower than the others, inside SKEW_MAX, and CTRL
+    // written 0xF1 at once. Every link comes up after the first round starts, the slow one
+    // about 1,500 cycles after. Markers keep to their rounds, also under maximum frames on
+    // every link, and no member leaves. A link enabled again while the others idle rejoins.
+    // The rounds' phase is taken from the fast links' markers in a round without traffic,
+    // which leave as the round starts.
+    task slow_link_rounds();
+      logic [31:0] status;
+      longint start;
+      longint first;
+      int count;
+      bit kept;
+      quiet_links();
+      set_links(1'b1, 20, 20, 20, 499);
+      power_on();
+      configure(1882, 4);
+      marker_watch_reset();
+      marker_watch_start("slow link, formation", 1'b0);
+      reg_write(REG_CTRL, 32'h0000_00F1);
+      start = cycle;
+      forever begin
+        read_status(status);
+        if ((status & 32'h0001_0FFF) == status_formed(4'hF)) break;
+        if (cycle - start > 4 * marker_period + 6000) begin
+          fail($sformatf("slow link: STATUS reads %08h %0d cycles after CTRL was written 0xF1", status, cycle - start));
+          marker_watch_reset();
+          return;
+        end
+        wait_cycles(20);
+      end
+      note($sformatf("slow link: trunk formed %0d cycles after CTRL was written", cycle - start));
+
+      // the next round without traffic
+      count = tx_markers[0];
+      while (tx_markers[0] == count) next_core_edge();
+      wait_cycles(20);
+      first = tx_last_marker[0];
+      for (int link = 1; link < 3; link++) if (tx_last_marker[link] < first) first = tx_last_marker[link];
+      round_zero_set(first);
+      marker_watch_start("slow link, formed", 1'b0);
+      check_latencies("slow link");
+
+      source_gap_min = 0;
+      source_gap_max = 0;
+      for (int i = 0; i < 48; i++) source_queue.push_back(random_frame(MAX_WORDS, 0, 1'b0));
+      members_kept("slow link, maximum frames", 8 * marker_period, kept);
+      if (kept) begin
+        marker_watch_start("slow link, maximum frames", 1'b0);
+        drain(100000);
+        check_counters("slow link, maximum frames");
+        note($sformatf("slow link: markers leave at most %0d cycles after their round's start", marker_wait_worst));
+        enable_again(3, kept);
+      end
+      if (kept) enable_again(0, kept);
+      marker_watch_reset();
+      if (kept) frames_flow("slow link, after the enables", 40);
+    endtask
+
+    task enable_again(int link, output bit rejoined);
+      logic [31:0] status;
+      longint start;
+      string name;
+      name = $sformatf("slow link, link %0d enabled again", link);
+      marker_watch_start(name, 1'b0);
+      reg_write(REG_CTRL, 32'h0000_00F1 & ~(32'h10 << link));
+      wait_cycles(500);
+      reg_write(REG_CTRL, 32'h0000_00F1);
+      start = cycle;
+      rejoined = 1'b0;
+      while (cycle - start <= 8 * marker_period) begin
+        read_status(status);
+        if ((status & 32'h0001_0FFF) == status_formed(4'hF)) begin
+          rejoined = 1'b1;
+          note($sformatf("%s: a member again %0d cycles after the enable", name, cycle - start));
+          return;
+        end
+        wait_cycles(20);
+      end
+      fail($sformatf("%s: STATUS reads %08h %0d cycles after the enable", name, status, cycle - start));
+    endtask
+
     // With sw_out held, each link must fill the far end's buffer up to its credit. Frames held
     // there are those sent, less those freed by an R_RDY, less those lost on the way.
     task check_credit_stall(string what, int per_link_frames);
@@ -4617,6 +5147,527 @@ module tpg_tb;
 
       for (int link = 0; link < LINKS; link++) fault_drop_rrdy[link] = 0;
       check_counters("recovered past 0x0FFF");
+    endtask
+
+    // Link partition on its own
+
+    bit lone_running = 1'b0;
+    logic lone_reset_drive = 1'b1;
+    bit lone_enable_drive = 1'b0;
+    bit lone_rx_valid_drive = 1'b0;
+    logic [31:0] lone_rx_data_drive = OS_IDLE;
+    logic [3:0] lone_rx_ctrl_drive = CTRL_SET;
+    bit lone_beat_drive = 1'b0;
+    logic [63:0] lone_data_drive = '0;
+    bit lone_first_drive = 1'b0;
+    bit lone_last_drive = 1'b0;
+    bit lone_half_drive = 1'b0;
+    logic [2:0] lone_sof_drive = '0;
+    logic [2:0] lone_eof_drive = '0;
+    bit lone_start_drive = 1'b0;
+    bit lone_discard_drive = 1'b0;
+
+    logic in_lone_tx_valid;
+    logic [31:0] in_lone_tx_data;
+    logic [3:0] in_lone_tx_ctrl;
+    logic in_lone_up;
+    logic in_lone_entry_free;
+    logic in_lone_time_sent;
+    logic in_lone_head_valid;
+    logic in_lone_head_done;
+    logic in_lone_head_error;
+    logic in_lone_received;
+    logic in_lone_crc_error;
+    logic in_lone_underrun;
+
+    longint lone_cycle = 0;
+
+    // Frames for the transmitter. Word i of frame f is at f * 1024 + i, and the cycle in which
+    // beat b went to dist_valid at f * 512 + b.
+    logic [31:0] lone_words [int];
+    longint lone_beat_at [int];
+    int lone_frame_words [$];
+    int lone_frame_sof [$];
+    int lone_frame_eof [$];
+    int lone_frame_empty [$];
+    int lone_source_frame = 0;
+    int lone_source_beat = 0;
+    int lone_queued = 0;
+    int lone_started = 0;
+    bit lone_turn_open = 1'b0;
+
+    // transmit monitor
+    localparam int LONE_BETWEEN = 0;
+    localparam int LONE_CONTENT = 1;
+    localparam int LONE_AFTER_CRC = 2;
+    localparam int LONE_SKIPPING = 3;
+    int lone_tx_state = LONE_BETWEEN;
+    int lone_tx_frame = 0;
+    int lone_tx_index = 0;
+    logic [31:0] lone_tx_crc;
+    int lone_underrun_at = -1;
+    logic [31:0] lone_crc_seen [int];
+    int lone_underruns = 0;
+    int lone_underrun_events = 0;
+    int lone_complete = 0;
+
+    // receive side
+    logic [35:0] lone_rx_queue [$];
+    bit lone_rx_turn = 1'b0;
+    bit lone_loopback = 1'b0;
+    int lone_received_events = 0;
+    int lone_crc_events = 0;
+    bit lone_head_errors [$];
+    int lone_discard_wait = 0;
+
+    // An underrun must come where the buffer ran empty. A beat reaches the link about six
+    // cycles after dist_valid, so one given longer ago than this was there in time.
+    localparam int LONE_BEAT_CYCLES = 8;
+
+    // trials of the disable against a frame's free
+    localparam int DOWN_SWEEP = 14;
+    localparam int DOWN_SWEEP_FROM = 22;
+
+    function void lone_add_frame(logic [31:0] words [$], int sof, int eof, int empty_percent);
+      int frame;
+      frame = lone_frame_words.size();
+      foreach (words[i]) lone_words[frame * 1024 + i] = words[i];
+      lone_frame_words.push_back(words.size());
+      lone_frame_sof.push_back(sof);
+      lone_frame_eof.push_back(eof);
+      lone_frame_empty.push_back(empty_percent);
+    endfunction
+
+    function void lone_close_frame();
+      lone_tx_state = LONE_BETWEEN;
+      lone_tx_frame++;
+      progress_cycle = cycle;
+    endfunction
+
+    function void lone_check_word();
+      word_kind_e kind;
+      logic [31:0] data;
+      int frame;
+      int words;
+      data = in_lone_tx_data;
+      frame = lone_tx_frame;
+      if (in_lone_tx_valid !== 1'b1) begin
+        if (lone_tx_state != LONE_BETWEEN)
+          fail($sformatf("lone partition: link_tx_valid low inside frame %0d after %0d words", frame, lone_tx_index));
+        else
+          fail("lone partition: link_tx_valid low while the PCS is ready");
+        return;
+      end
+      kind = classify(data, in_lone_tx_ctrl, 1'b0);
+      words = frame < lone_frame_words.size() ? lone_frame_words[frame] : 0;
+      case (lone_tx_state)
+        LONE_BETWEEN: begin
+          if (kind == W_SOF) begin
+            if (frame >= lone_started) fail("lone partition: a SOF with no frame that had its turn");
+            else if (sof_code(data) != lone_frame_sof[frame])
+              fail($sformatf("lone partition: frame %0d starts with SOF code %0d, sent with %0d", frame, sof_code(data),
+                             lone_frame_sof[frame]));
+            lone_tx_state = LONE_CONTENT;
+            lone_tx_index = 0;
+            lone_tx_crc = CRC_PRESET;
+            lone_underrun_at = -1;
+          end else if (kind == W_DATA || kind == W_EOF)
+            fail($sformatf("lone partition: %s (%08h) between frames", kind_name(kind), data));
+        end
+        LONE_CONTENT: begin
+          if (kind == W_DATA && lone_tx_index < words && data == lone_words[frame * 1024 + lone_tx_index]) begin
+            lone_tx_crc = crc_update(lone_tx_crc, data);
+            lone_tx_index++;
+          end else if (kind == W_DATA && data == crc_word(lone_tx_crc)) begin
+            lone_crc_seen[frame] = data;
+            lone_tx_state = LONE_AFTER_CRC;
+            if (lone_tx_index < words) begin
+              int beat;
+              lone_underrun_at = lone_tx_index;
+              beat = lone_tx_index / 2;
+              if (lone_tx_index % 2 != 0)
+                fail($sformatf("lone partition: frame %0d runs out of beats after %0d words, inside a beat", frame, lone_tx_index));
+              else if (lone_beat_at.exists(frame * 512 + beat) && lone_beat_at[frame * 512 + beat] + LONE_BEAT_CYCLES < lone_cycle)
+                fail($sformatf("lone partition: frame %0d ends early after %0d words, but beat %0d came %0d cycles before its CRC",
+                               frame, lone_tx_index, beat, lone_cycle - lone_beat_at[frame * 512 + beat]));
+            end
+          end else if (kind == W_DATA) begin
+            fail($sformatf("lone partition: frame %0d word %0d is %08h, expected %08h or its CRC %08h", frame, lone_tx_index, data,
+                           lone_tx_index < words ? lone_words[frame * 1024 + lone_tx_index] : 32'h0, crc_word(lone_tx_crc)));
+            lone_tx_state = LONE_SKIPPING;
+          end else begin
+            fail($sformatf("lone partition: %s (%08h) inside frame %0d after %0d words", kind_name(kind), data, frame, lone_tx_index));
+            if (kind == W_EOF) lone_close_frame();
+            else lone_tx_state = LONE_SKIPPING;
+          end
+        end
+        LONE_AFTER_CRC: begin
+          if (kind != W_EOF) begin
+            fail($sformatf("lone partition: %s (%08h) after the CRC of frame %0d", kind_name(kind), data, frame));
+            lone_tx_state = LONE_SKIPPING;
+          end else begin
+            if (lone_underrun_at >= 0) begin
+              lone_underruns++;
+              if (eof_code(data, 1'b0) != EOFA)
+                fail($sformatf("lone partition: frame %0d runs out of beats and ends in EOF code %0d, not EOFa", frame,
+                               eof_code(data, 1'b0)));
+            end else begin
+              lone_complete++;
+              if (eof_code(data, 1'b0) != lone_frame_eof[frame])
+                fail($sformatf("lone partition: frame %0d ends in EOF code %0d, sent with %0d", frame, eof_code(data, 1'b0),
+                               lone_frame_eof[frame]));
+            end
+            lone_close_frame();
+          end
+        end
+        default: if (kind == W_EOF) lone_close_frame();
+      endcase
+    endfunction
+
+    function void lone_drive();
+      int frame;
+      int words;
+      lone_beat_drive = 1'b0;
+      lone_start_drive = 1'b0;
+      lone_discard_drive = 1'b0;
+
+      // beats, with the frame's share of empty cycles and never more than the buffer holds
+      frame = lone_source_frame;
+      if (frame < lone_frame_words.size() && lone_queued < 250 && !chance(lone_frame_empty[frame])) begin
+        int beat;
+        words = lone_frame_words[frame];
+        beat = lone_source_beat;
+        lone_beat_drive = 1'b1;
+        lone_data_drive[63:32] = lone_words[frame * 1024 + 2 * beat];
+        lone_data_drive[31:0] = 2 * beat + 1 < words ? lone_words[frame * 1024 + 2 * beat + 1] : 32'h0;
+        lone_first_drive = beat == 0;
+        lone_last_drive = beat == frame_beats(words) - 1;
+        lone_half_drive = lone_last_drive && words % 2 == 1;
+        lone_sof_drive = 3'(lone_frame_sof[frame]);
+        lone_eof_drive = 3'(lone_frame_eof[frame]);
+        lone_beat_at[frame * 512 + beat] = lone_cycle;
+        lone_queued++;
+        lone_source_beat++;
+        if (lone_source_beat == frame_beats(words)) begin
+          lone_source_frame++;
+          lone_source_beat = 0;
+        end
+      end
+
+      // a frame has its turn in the cycle after its first beat
+      if (lone_started < lone_frame_words.size() && !lone_turn_open && lone_beat_at.exists(lone_started * 512) &&
+          lone_beat_at[lone_started * 512] < lone_cycle) begin
+        lone_start_drive = 1'b1;
+        lone_started++;
+        lone_turn_open = 1'b1;
+      end
+
+      // received frames are discarded once closed, a few cycles apart for the heads to move up
+      if (lone_discard_wait > 0) lone_discard_wait--;
+      else if (in_lone_head_valid === 1'b1 && in_lone_head_done === 1'b1) begin
+        lone_discard_drive = 1'b1;
+        lone_head_errors.push_back(in_lone_head_error === 1'b1);
+        lone_discard_wait = 8;
+      end
+
+      // The link comes up in loopback, and then receives idles and the frames queued here at
+      // about line rate
+      if (lone_loopback) begin
+        lone_rx_valid_drive = in_lone_tx_valid === 1'b1;
+        lone_rx_data_drive = in_lone_tx_data;
+        lone_rx_ctrl_drive = in_lone_tx_ctrl;
+        return;
+      end
+      lone_rx_turn = !lone_rx_turn;
+      lone_rx_valid_drive = lone_rx_turn;
+      lone_rx_data_drive = OS_IDLE;
+      lone_rx_ctrl_drive = CTRL_SET;
+      if (lone_rx_turn && lone_rx_queue.size() > 0) {lone_rx_ctrl_drive, lone_rx_data_drive} = lone_rx_queue.pop_front();
+    endfunction
+
+    function void lone_step();
+      lone_cycle++;
+      if (in_lone_underrun === 1'b1) lone_underrun_events++;
+      if (in_lone_received === 1'b1) lone_received_events++;
+      if (in_lone_crc_error === 1'b1) lone_crc_events++;
+      if (in_lone_entry_free === 1'b1) lone_queued--;
+      if (in_lone_time_sent === 1'b1) lone_turn_open = 1'b0;
+      if (in_lone_up === 1'b1) lone_check_word();
+      lone_drive();
+    endfunction
+
+    task lone_power_on();
+      longint start;
+      power_on();
+      lone_running = 1'b1;
+      lone_reset_drive = 1'b0;
+      lone_queued = 0;
+      lone_turn_open = 1'b0;
+      lone_tx_state = LONE_BETWEEN;
+      lone_enable_drive = 1'b0;
+      wait_cycles(6);
+      lone_reset_drive = 1'b1;
+      wait_cycles(6);
+      lone_enable_drive = 1'b1;
+      lone_loopback = 1'b1;
+      start = cycle;
+      while (in_lone_up !== 1'b1 && cycle - start < 2000) next_core_edge();
+      if (in_lone_up !== 1'b1) fail("lone partition: the link does not come up");
+      lone_loopback = 1'b0;
+      wait_cycles(20);
+    endtask
+
+    task lone_wait_frames(int count, int limit);
+      longint start;
+      start = cycle;
+      while (lone_tx_frame < count && cycle - start < limit) next_core_edge();
+      if (lone_tx_frame < count) fail($sformatf("lone partition: %0d of %0d frames sent after %0d cycles", lone_tx_frame, count, limit));
+    endtask
+
+    function void lone_receive(logic [31:0] content [$], logic [31:0] crc);
+      lone_rx_queue.push_back({CTRL_SET, time_first(16'h3A5C)});
+      lone_rx_queue.push_back({CTRL_SET, time_second(16'h3A5C)});
+      lone_rx_queue.push_back({CTRL_SET, sof_word(2)});
+      foreach (content[i]) lone_rx_queue.push_back({CTRL_DATA, content[i]});
+      lone_rx_queue.push_back({CTRL_DATA, crc});
+      lone_rx_queue.push_back({CTRL_SET, eof_word(1)});
+    endfunction
+
+    task lone_wait_heads(int count);
+      longint start;
+      start = cycle;
+      while (lone_head_errors.size() < count && cycle - start < 1000) next_core_edge();
+      if (lone_head_errors.size() < count) fail($sformatf("lone partition: %0d of %0d received frames closed", lone_head_errors.size(), count));
+    endtask
+
+    // The Fibre Channel CRC-32 of the content bytes 0x00 to 0x17, sent low byte first, is
+    // 8295A696, so the CRC word on the link is 96A69582. The same frame must be received good,
+    // and with the CRC word of the other bit order as a CRC error.
+    task standard_crc();
+      logic [31:0] content [$];
+      lone_power_on();
+      for (int i = 0; i < 6; i++) content.push_back({8'(4 * i), 8'(4 * i + 1), 8'(4 * i + 2), 8'(4 * i + 3)});
+      lone_add_frame(content, 0, 1, 0);
+      lone_wait_frames(1, 2000);
+      if (!lone_crc_seen.exists(0)) fail("standard CRC: the frame carries no CRC word");
+      else if (lone_crc_seen[0] != 32'h96A6_9582)
+        fail($sformatf("standard CRC: the frame of bytes 00 to 17 carries CRC word %08h, expected 96A69582", lone_crc_seen[0]));
+
+      lone_receive(content, 32'h96A6_9582);
+      lone_wait_heads(1);
+      lone_receive(content, 32'hF7CD_3B61);
+      lone_wait_heads(2);
+      wait_cycles(20);
+      if (lone_received_events != 2) fail($sformatf("standard CRC: %0d of 2 frames counted as received", lone_received_events));
+      if (lone_head_errors.size() == 2) begin
+        if (lone_head_errors[0]) fail("standard CRC: the frame with CRC word 96A69582 is received with an error");
+        if (!lone_head_errors[1]) fail("standard CRC: the frame with CRC word F7CD3B61 is received without an error");
+      end
+      if (lone_crc_events != 1) fail($sformatf("standard CRC: %0d CRC errors counted, expected 1", lone_crc_events));
+      lone_running = 1'b0;
+    endtask
+
+    // Frames of 100 to 534 words start as soon as their first beat is in, and their beats come
+    // with 40 to 80% of the cycles empty. Every frame goes out without a gap, each one whole or
+    // ending in its CRC and EOFa where the buffer ran empty.
+    task empty_buffer();
+      int first;
+      int frames_planned;
+      longint start;
+      lone_power_on();
+      first = lone_frame_words.size();
+      frames_planned = 12;
+      for (int i = 0; i < frames_planned; i++) begin
+        logic [31:0] words [$];
+        int length;
+        length = random_range(100, MAX_WORDS);
+        for (int w = 0; w < length; w++) words.push_back(random_word());
+        lone_add_frame(words, random_range(0, 7), random_eof(0), random_range(40, 80));
+      end
+      lone_wait_frames(first + frames_planned, 40000);
+
+      // The source stays ahead of the framer's reports, so the last pulses get a few cycles more
+      start = cycle;
+      while (lone_source_frame < lone_frame_words.size() && cycle - start < 20000) next_core_edge();
+      wait_cycles(20);
+      note($sformatf("empty buffer: %0d frames whole, %0d ended by an underrun, %0d underrun events", lone_complete,
+                     lone_underruns, lone_underrun_events));
+      if (lone_underruns == 0) fail("empty buffer: no frame ran out of beats, the case is not reached");
+      if (lone_underrun_events != lone_underruns)
+        fail($sformatf("empty buffer: %0d underrun events for %0d frames that ended in EOFa", lone_underrun_events, lone_underruns));
+      lone_running = 1'b0;
+    endtask
+
+    // Every R_RDY and BB_SCr on link 0 is lost while 120 minimum frames go out, so link 0
+    // spends its whole frame credit and its receiver frees every frame. Once the line is clean
+    // nothing else is due at either end, and only the counts can bring the credit back.
+    task lost_credit_counts();
+      int sent_before;
+      quiet_links();
+      set_links(1'b1, 40, 40, 40, 40);
+      power_on();
+      configure(2000, 4);
+      form_trunk(4'b0011, 1'b0);
+      source_gap_min = 0;
+      source_gap_max = 0;
+
+      fault_drop_rrdy[0] = 100000;
+      fault_drop_scr[0] = 100000;
+      for (int i = 0; i < 120; i++) source_queue.push_back(random_frame(MIN_WORDS, 0, 1'b0));
+      drain(40000);
+      wait_cycles(300);
+      if (credit_count[0] < BB_CREDIT)
+        fail($sformatf("lost credit counts: link 0 has %0d frames outstanding after the losses, the case is not reached",
+                       credit_count[0]));
+      fault_drop_rrdy[0] = 0;
+      fault_drop_scr[0] = 0;
+      note($sformatf("lost credit counts: line clean, link 0 has %0d frames outstanding", credit_count[0]));
+
+      sent_before = tx_frames[0];
+      for (int i = 0; i < 120; i++) source_queue.push_back(random_frame(MIN_WORDS, 0, 1'b0));
+      drain(60000);
+      if (tx_frames[0] == sent_before) fail("lost credit counts: link 0 carries none of the 120 frames offered after the line is clean");
+      else note($sformatf("lost credit counts: link 0 carries %0d of the 120 frames", tx_frames[0] - sent_before));
+
+      sink_hold = 1'b1;
+      for (int i = 0; i < 120; i++) source_queue.push_back(random_frame(MIN_WORDS, 0, 1'b0));
+      wait_credit_spent("lost credit counts", 4'b0011);
+      sink_hold = 1'b0;
+      drain(60000);
+      check_counters("lost credit counts");
+    endtask
+
+    // With the output held, every link of the mask fills its far end with exactly its frame
+    // credit and then takes no frame
+    task wait_credit_spent(string what, logic [3:0] mask);
+      longint start;
+      bit spent;
+      start = cycle;
+      do begin
+        wait_cycles(20);
+        spent = cycle - progress_cycle > 300 && dispatch_order.size() == sent_total + skipped_total;
+        for (int link = 0; link < LINKS; link++) if (mask[link] && credit_count[link] < BB_CREDIT) spent = 1'b0;
+      end while (!spent && cycle - start < 6000);
+      wait_cycles(200);
+      for (int link = 0; link < LINKS; link++)
+        if (mask[link] && tx_frames_session[link] - tx_rrdy[link] - dropped_on[link] + lost_found[link] != BB_CREDIT)
+          fail($sformatf("%s: link %0d fills the far end with %0d frames, expected %0d (%0d outstanding)", what, link,
+                         tx_frames_session[link] - tx_rrdy[link] - dropped_on[link] + lost_found[link], BB_CREDIT, credit_count[link]));
+    endtask
+
+    // One byte in error in every word of all four lines for 6,000 cycles, while the receivers
+    // free a full window of minimum frames each, then clean lines. Every R_RDY, BB_SCr and
+    // FREED of that time is lost, and since no primitive sequence forms the links stay up.
+    task noisy_lines();
+      longint noise_end;
+      longint down_before;
+      int sent_before [LINKS];
+      quiet_links();
+      set_links(1'b1, 40, 40, 40, 40);
+      power_on();
+      configure(2000, 4);
+      form_trunk(4'hF, 1'b0);
+      source_gap_min = 0;
+      source_gap_max = 0;
+
+      // every link spends its frame credit, and no frame is left on a line
+      sink_hold = 1'b1;
+      for (int i = 0; i < 200; i++) source_queue.push_back(random_frame(MIN_WORDS, 0, 1'b0));
+      wait_credit_spent("noisy lines: before the noise", 4'hF);
+      for (int link = 0; link < LINKS; link++) sent_before[link] = tx_frames[link];
+
+      noise_end = cycle + 6000;
+      down_before = link_down_cycle;
+      for (int link = 0; link < LINKS; link++) noise_until[link] = noise_end;
+      sink_hold = 1'b0;
+      while (cycle < noise_end) next_core_edge();
+      if (link_down_cycle != down_before) fail($sformatf("noisy lines: a link goes down at cycle %0d in the noise", link_down_cycle));
+      for (int link = 0; link < LINKS; link++)
+        if (tx_frames[link] != sent_before[link]) fail($sformatf("noisy lines: link %0d sends a frame into the noise", link));
+      note($sformatf("noisy lines: clean again, %0d %0d %0d %0d frames outstanding", credit_count[0], credit_count[1],
+                     credit_count[2], credit_count[3]));
+
+      // The noise spans three marker rounds, so the members leave and join again
+      wait_status(status_formed(4'hF), 32'h0001_0FFF, 4 * marker_period + 6000, "noisy lines: trunk after the noise");
+      for (int i = 0; i < 120; i++) source_queue.push_back(random_frame(MIN_WORDS, 0, 1'b0));
+      drain(40000);
+      for (int link = 0; link < LINKS; link++)
+        if (tx_frames[link] == sent_before[link]) fail($sformatf("noisy lines: link %0d carries no frame after the noise", link));
+
+      sink_hold = 1'b1;
+      for (int i = 0; i < 200; i++) source_queue.push_back(random_frame(MIN_WORDS, 0, 1'b0));
+      wait_credit_spent("noisy lines: frame credit after the noise", 4'hF);
+      sink_hold = 1'b0;
+      drain(100000);
+      check_counters("noisy lines");
+    endtask
+
+    // A disable that lands in the cycle in which a frame is freed. The frame belongs to the
+    // session that ends, so the next session returns one R_RDY for each frame it receives.
+    // Each trial sweeps the free against the disable by one cycle.
+    task down_at_free();
+      int link;
+      int tag;
+      int spacer;
+      longint start;
+      longint down_seen;
+      link = 1;
+      quiet_links();
+      set_links(1'b0, 6, 6, 6, 6);
+      power_on();
+      configure(500, 0);
+      form_trunk(4'b0011, 1'b0);
+      source_gap_min = 0;
+      source_gap_max = 0;
+      held_rule[link] = 1'b1;
+      for (int trial = 0; trial < DOWN_SWEEP; trial++) begin
+        int delay;
+        delay = trial / 2;
+        for (int i = 0; i < 3; i++) begin
+          spacer = new_frame(MIN_WORDS, 0, 0, P_RANDOM);
+          source_queue.push_back(spacer);
+          drain(20000);
+          if (frames[spacer].link == 0) break;
+        end
+
+        // A frame of 30 or 31 beats granted and held, then freed as the disable lands. The
+        // longer frame is freed a cycle later, which covers the cycles between two delays.
+        sink_hold = 1'b1;
+        tag = random_frame(60 + 2 * (trial % 2), 0, 1'b0);
+        source_queue.push_back(tag);
+        start = cycle;
+        while (!(in_sw_out_valid === 1'b1 && in_sw_out_data[55:32] == 24'(tag)) && cycle - start < 3000) next_core_edge();
+        if (frames[tag].link != link) fail($sformatf("down at free, trial %0d: frame %0d went to link %0d", trial, tag, frames[tag].link));
+        next_apb_edge();
+        fork
+          begin
+            wait_cycles(DOWN_SWEEP_FROM + delay);
+            sink_hold = 1'b0;
+          end
+          begin
+            repeat (16) next_apb_edge();
+            reg_write(REG_CTRL, 32'h0000_0011);
+          end
+          begin
+            start = cycle;
+            while (!tx_down[link] && cycle - start < 1000) next_core_edge();
+            down_seen = cycle;
+          end
+        join
+        wait_cycles(100);
+        note($sformatf("down at free, trial %0d: last beat out %0d cycles after link %0d went down", trial, frames[tag].last_out - down_seen,
+                       link));
+        reg_write(REG_CTRL, 32'h0000_0031);
+        wait_status(status_formed(4'b0011), 32'h0001_0FFF, 4 * marker_period + 3000,
+                    $sformatf("down at free, trial %0d: link %0d joining", trial, link));
+
+        // three frames on the link in its new session
+        for (int i = 0; i < 6; i++) source_queue.push_back(random_frame(MIN_WORDS, 0, 1'b0));
+        drain(20000);
+        check_ready_returned($sformatf("down at free, trial %0d", trial));
+      end
+      held_rule[link] = 1'b0;
+      check_counters("down at free");
     endtask
 
     task run_drift();
@@ -5898,8 +6949,9 @@ module tpg_tb;
       for (int i = 0; i < 5; i++) reg_read(REG_FRAMES_RX + 12'(16 * i + 4 * link), values[i]);
     endtask
 
-    // Waits until the disabled link holds no frame that must still come out, and the turns of
-    // the frames queued for it have passed, then expects its partition stopped
+    // Waits until every frame that the disabled link received has been output or is known to be
+    // gone, and the turns of the frames queued for it have passed, then expects its partition
+    // stopped
     task wait_stopped(int link, int settle);
       longint start;
       bit holding;
@@ -5909,7 +6961,17 @@ module tpg_tb;
         for (int i = order_position; i < dispatch_order.size(); i++) begin
           int tag;
           tag = dispatch_order[i];
-          if (frames[tag].state == FS_DISPATCHED && frames[tag].link == link && !may_vanish(tag)) holding = 1'b1;
+          if (frames[tag].state != FS_DISPATCHED || frames[tag].link != link) continue;
+          if (!may_vanish(tag)) holding = 1'b1;
+
+          // A received frame that may be discarded, such as the one cut by the disable, holds the
+          // link for as long as the merge can still output it. Once sw_out has offered nothing
+          // for 3,000 cycles it is taken as gone, so a later output of it fails.
+          else if (!frames[tag].dropped && frames[tag].sof_received >= 0) begin
+            if (out_in_frame || in_sw_out_valid === 1'b1 || cycle - out_last_beat <= 3000) holding = 1'b1;
+            else if (frames[tag].loss_allowed) resolve(tag, FS_LOST);
+            else resolve_discarded(tag);
+          end
         end
         if (!holding || cycle - start > 20000) break;
         wait_cycles(50);
@@ -5977,10 +7039,13 @@ module tpg_tb;
       read_link_counters(link, counts_before);
       if (counts_before[0] < tally_rx[link] || counts_before[0] > tally_rx[link] + 2)
         fail($sformatf("FRAMES_RX[%0d] reads %0d after the disable, the bench counted %0d", link, counts_before[0], tally_rx[link]));
-      if (counts_before[2] < tally_truncated[link] || counts_before[2] > tally_truncated[link] + 1)
-        fail($sformatf("TRUNCATED[%0d] reads %0d after the disable, the bench counted %0d", link, counts_before[2], tally_truncated[link]));
+      if (counts_before[2] < tally_truncated[link] || counts_before[2] > tally_truncated[link] + truncated_unsure[link] + 1)
+        fail($sformatf("TRUNCATED[%0d] reads %0d after the disable, the bench counted %0d and %0d more that the receiver may have ignored",
+                       link, counts_before[2], tally_truncated[link], truncated_unsure[link]));
       tally_rx[link] = int'(counts_before[0]);
       tally_truncated[link] = int'(counts_before[2]);
+      truncated_unsure[link] = 0;
+      truncation_open.delete();
       begin
         logic [31:0] discarded;
         reg_read(REG_DISCARDED, discarded);
@@ -6729,6 +7794,182 @@ module tpg_tb;
       check_counters("enable race");
     endtask
 
+    // Links 0 and 1 receive 12 frames whole while sw_out_ready is low, then link 1 is disabled
+    // and the output released. A disabled link's held frames leave through the merge as usual,
+    // so all 12 come out in transmit order and none is discarded.
+    task held_through_disable();
+      int tags [$];
+      int held [LINKS];
+      int previous;
+      logic [31:0] discarded;
+      longint start;
+      quiet_links();
+      set_links(1'b1, 24, 40, 24, 24);
+      power_on();
+      configure(2000, 4);
+      form_trunk(4'b0011, 1'b0);
+      source_gap_min = 0;
+      source_gap_max = 4;
+
+      // twelve frames received whole behind the held output
+      sink_hold = 1'b1;
+      for (int i = 0; i < 12; i++) begin
+        tags.push_back(random_frame(random_range(MIN_WORDS, 60), 0, 1'b1));
+        source_queue.push_back(tags[i]);
+      end
+      start = cycle;
+      forever begin
+        bit whole;
+        whole = 1'b1;
+        foreach (tags[i]) if (!frames[tags[i]].eof_delivered) whole = 1'b0;
+        if (whole || cycle - start > 8000) break;
+        wait_cycles(10);
+      end
+      for (int link = 0; link < LINKS; link++) held[link] = 0;
+      foreach (tags[i]) begin
+        if (!frames[tags[i]].eof_delivered)
+          fail($sformatf("held through disable: frame %0d (link %0d) is not received whole after %0d cycles", tags[i],
+                         frames[tags[i]].link, cycle - start));
+        else held[frames[tags[i]].link]++;
+      end
+      if (held[1] < 4)
+        fail($sformatf("held through disable: link 1 holds %0d of the 12 frames, and more than the 3 that may be granted are needed",
+                       held[1]));
+
+      // link 1 disabled, then the output released
+      reg_write(REG_CTRL, 32'h0000_0011);
+      wait_cycles(300);
+      sink_hold = 1'b0;
+      drain(20000);
+
+      foreach (tags[i])
+        if (frames[tags[i]].state == FS_DISCARDED)
+          fail($sformatf("held through disable: frame %0d of link %0d, received whole before the disable, was discarded", tags[i],
+                         frames[tags[i]].link));
+        else if (frames[tags[i]].state != FS_OUTPUT)
+          fail($sformatf("held through disable: frame %0d of link %0d, received whole before the disable, did not come out", tags[i],
+                         frames[tags[i]].link));
+      previous = -1;
+      tags.sort() with (frames[item].first_out);
+      foreach (tags[i]) begin
+        if (frames[tags[i]].first_out < 0) continue;
+        if (previous >= 0 && frames[tags[i]].time_cycle < frames[previous].time_cycle)
+          fail($sformatf("held through disable: frame %0d (link %0d, sent at %0d) comes out after frame %0d (link %0d, sent at %0d)",
+                         tags[i], frames[tags[i]].link, frames[tags[i]].time_cycle, previous, frames[previous].link,
+                         frames[previous].time_cycle));
+        previous = tags[i];
+      end
+      reg_read(REG_DISCARDED, discarded);
+      if (discarded != 0)
+        fail($sformatf("held through disable: DISCARDED reads %0d after link 1 was disabled with its frames held", discarded));
+      begin
+        int output_count;
+        output_count = 0;
+        foreach (tags[i]) if (frames[tags[i]].state == FS_OUTPUT) output_count++;
+        note($sformatf("held through disable: link 0 held %0d frames and link 1 held %0d, %0d of the 12 came out", held[0],
+                       held[1], output_count));
+      end
+      check_counters("held through disable");
+    endtask
+
+    // Link 0 is disabled just after a marker round and enabled again before the next. The far
+    // end, whose last marker from us had m = 1, sends a maximum frame on link 0 right after the
+    // next round's marker, while a maximum frame on link 1 holds that link's marker back. The
+    // round is then evaluated, and link 0 joins, while the frame is open. Membership counts as
+    // of the SOF, so the frame is discarded at receipt and counted in DISCARDED.
+    task frame_across_join();
+      int blocker;
+      int target;
+      longint round_start;
+      longint outside_read;
+      longint member_read;
+      longint output_seen;
+      longint start;
+      logic [31:0] status;
+      logic [31:0] discarded;
+      quiet_links();
+      set_links(1'b1, 50, 50, 50, 50);
+      far_end_start();
+      sink_hold = 1'b0;
+      sink_ready_percent = 100;
+
+      // off and on again between two rounds
+      round_start = far_round_next;
+      while (cycle < round_start + 200) next_core_edge();
+      reg_write(REG_CTRL, 32'h0000_00E1);
+      wait_cycles(300);
+      reg_write(REG_CTRL, 32'h0000_00F1);
+      round_start += marker_period;
+      do begin
+        wait_cycles(20);
+        read_status(status);
+      end while (!(status[0] && far_up[0]) && cycle < round_start - 650);
+      if (!status[0] || !far_up[0] || status[4])
+        fail($sformatf("frame across join: STATUS reads %08h %0d cycles before the round, with link 0 %s at the far end", status,
+                       round_start - cycle, far_up[0] ? "up" : "down"));
+
+      // link 1's marker held back behind a maximum frame
+      while (cycle < round_start - 600) next_core_edge();
+      far_last_link = 0;
+      blocker = random_frame(MAX_WORDS, 0, 1'b0);
+      far_queue.push_back(blocker);
+
+      // a maximum frame on link 0 right after the round's marker, then two short ones
+      while (cycle < round_start + 1) next_core_edge();
+      far_last_link = LINKS - 1;
+      target = random_frame(MAX_WORDS, 0, 1'b0);
+      far_queue.push_back(target);
+      for (int i = 0; i < 2; i++) far_queue.push_back(random_frame(60, 0, 1'b1));
+      while (frames[target].link < 0 && cycle - round_start < 100) next_core_edge();
+      if (frames[blocker].link != 1 || frames[target].link != 0)
+        fail($sformatf("frame across join: frames %0d and %0d went to links %0d and %0d, not 1 and 0", blocker, target,
+                       frames[blocker].link, frames[target].link));
+      if (!frames[target].discard_allowed && frames[target].link >= 0) begin
+        frames[target].discard_allowed = 1'b1;
+        discardable[frames[target].link]++;
+      end
+
+      // STATUS until the frame closes, and sw_out for any beat of it
+      outside_read = -1;
+      member_read = -1;
+      output_seen = -1;
+      start = cycle;
+      fork
+        while (!frames[target].eof_delivered && cycle - start < 3000) begin
+          longint read_start;
+          read_start = cycle;
+          read_status(status);
+          if (frames[target].sof_received >= 0 && read_start > frames[target].sof_received && status[0] && !status[4] &&
+              member_read < 0)
+            outside_read = read_start;
+          if (status[4] && member_read < 0) member_read = cycle;
+        end
+        while (cycle - start < 4000) begin
+          next_core_edge();
+          if (output_seen < 0 && in_sw_out_valid === 1'b1 && in_sw_out_first === 1'b1 && in_sw_out_data[55:32] == 24'(target))
+            output_seen = cycle;
+        end
+      join
+      if (frames[target].sof_received < 0 || !frames[target].eof_delivered)
+        fail($sformatf("frame across join: frame %0d was not received whole on link 0", target));
+      else if (outside_read < 0 || member_read < 0 || member_read >= frames[target].eof_received)
+        fail($sformatf("frame across join: link 0 did not join while frame %0d was open (SOF in %0d, EOF in %0d, last read as up and not a member at %0d, first as a member by %0d)",
+                       target, frames[target].sof_received, frames[target].eof_received, outside_read, member_read));
+      else
+        note($sformatf("frame across join: frame %0d on link 0 has its SOF in %0d, link 0 reads as not a member at %0d and as a member by %0d, EOF in %0d",
+                       target, frames[target].sof_received, outside_read, member_read, frames[target].eof_received));
+      if (output_seen >= 0)
+        fail($sformatf("frame across join: frame %0d, whose SOF came in before link 0 joined, starts on sw_out at cycle %0d", target,
+                       output_seen));
+
+      drain(20000);
+      reg_read(REG_DISCARDED, discarded);
+      if (discarded != 1)
+        fail($sformatf("frame across join: DISCARDED reads %0d, where the frame received before link 0 joined makes 1", discarded));
+      far_end_settled("frame across join");
+      check_counters("frame across join");
+    endtask
+
   endclass
 
   tpg_bench bench;
@@ -6786,6 +8027,42 @@ module tpg_tb;
 
   // core resets that fall between two edges
   always @(negedge core_rst_n) if (bench != null) bench.core_reset_pulse = 1'b1;
+
+  // Clock and ports of the lone partition. Its clock is switched between edges of core_clk.
+  always @(negedge core_clk) if (bench != null) lone_on <= bench.lone_running;
+
+  always @(posedge lone_clk) begin
+    if (bench != null) begin
+      bench.in_lone_tx_valid = lone_tx_valid;
+      bench.in_lone_tx_data = lone_tx_data;
+      bench.in_lone_tx_ctrl = lone_tx_ctrl;
+      bench.in_lone_up = lone_up;
+      bench.in_lone_entry_free = lone_entry_free;
+      bench.in_lone_time_sent = lone_time_sent;
+      bench.in_lone_head_valid = lone_head_valid;
+      bench.in_lone_head_done = lone_head_done;
+      bench.in_lone_head_error = lone_head_error;
+      bench.in_lone_received = lone_received;
+      bench.in_lone_crc_error = lone_crc_error;
+      bench.in_lone_underrun = lone_underrun;
+      bench.lone_step();
+      lone_release <= bench.lone_reset_drive;
+      lone_time <= lone_time + 24'd1;
+      lone_enable <= bench.lone_enable_drive;
+      lone_rx_valid <= bench.lone_rx_valid_drive;
+      lone_rx_data <= bench.lone_rx_data_drive;
+      lone_rx_ctrl <= bench.lone_rx_ctrl_drive;
+      lone_beat <= bench.lone_beat_drive;
+      lone_data <= bench.lone_data_drive;
+      lone_first <= bench.lone_first_drive;
+      lone_last <= bench.lone_last_drive;
+      lone_half <= bench.lone_half_drive;
+      lone_sof <= bench.lone_sof_drive;
+      lone_eof <= bench.lone_eof_drive;
+      lone_start <= bench.lone_start_drive;
+      lone_discard <= bench.lone_discard_drive;
+    end
+  end
 
   // APB master and APB-domain checks
 
@@ -6917,7 +8194,16 @@ module tpg_tb;
         "errors": bench.run_errors();
         "linkdrop": bench.run_linkdrop();
         "markers": bench.run_markers();
+        "period_rise": bench.period_rise();
+        "far_restart": bench.far_restart();
+        "period_one_end": bench.period_one_end();
+        "slow_link_rounds": bench.slow_link_rounds();
         "credit": bench.run_credit();
+        "standard_crc": bench.standard_crc();
+        "empty_buffer": bench.empty_buffer();
+        "lost_credit_counts": bench.lost_credit_counts();
+        "noisy_lines": bench.noisy_lines();
+        "down_at_free": bench.down_at_free();
         "drift": bench.run_drift();
         "holdoff": bench.run_holdoff();
         "resets": bench.run_resets();
@@ -6943,6 +8229,8 @@ module tpg_tb;
         "enable_race": bench.enable_race();
         "recovery_order": bench.recovery_order();
         "long_window": bench.long_window();
+        "held_through_disable": bench.held_through_disable();
+        "frame_across_join": bench.frame_across_join();
         default: bench.fail($sformatf("unknown test %s", tests[index]));
         endcase
     end
