@@ -188,6 +188,7 @@ module tpg_tb;
   logic        lone_start = 1'b0;
   logic        lone_discard = 1'b0;
   logic        lone_up;
+  logic        lone_drained;
   logic        lone_entry_free;
   logic        lone_time_sent;
   logic        lone_head_valid;
@@ -235,7 +236,7 @@ module tpg_tb;
     .link_tx_time_sent      (lone_time_sent),
     .link_credit_return     (),
     .link_freed             (),
-    .link_drained           (),
+    .link_drained           (lone_drained),
     .link_marker_valid      (),
     .link_marker_latency    (),
     .head0_valid            (lone_head_valid),
@@ -549,6 +550,10 @@ module tpg_tb;
     bit scr_allowed [LINKS];
     int scr_allowed_at [LINKS];
     int scr_idles [LINKS];
+
+    // every BB_SCr sent, with the R_RDYs sent and the frames not yet answered at that word
+    int scr_sent_ready [LINKS][$];
+    int scr_sent_owed [LINKS][$];
 
     // A BB_SCs goes again after 1,024 cycles without one while R_RDYs are outstanding, and a
     // receiver that holds and owes nothing answers a BB_SCs with a BB_SCr
@@ -2130,6 +2135,8 @@ module tpg_tb;
                                  link, data[15:8], tx_rrdy_up[link], 1 << bb_sc_n));
                 scs_heard[link] = -100000;
               end
+              scr_sent_ready[link].push_back(tx_rrdy_up[link]);
+              scr_sent_owed[link].push_back(rx_owed[link]);
               if (!bb_scr_good(data))
                 fail($sformatf("link %0d sends BB_SCr %08h, whose last byte is not its count XOR A5", link, data));
               if (int'(data[15:8]) != (tx_rrdy_up[link] & 255))
@@ -5171,6 +5178,7 @@ module tpg_tb;
     logic [31:0] in_lone_tx_data;
     logic [3:0] in_lone_tx_ctrl;
     logic in_lone_up;
+    logic in_lone_drained;
     logic in_lone_entry_free;
     logic in_lone_time_sent;
     logic in_lone_head_valid;
@@ -5195,6 +5203,7 @@ module tpg_tb;
     int lone_queued = 0;
     int lone_started = 0;
     bit lone_turn_open = 1'b0;
+    bit lone_turns_held = 1'b0;
 
     // transmit monitor
     localparam int LONE_BETWEEN = 0;
@@ -5355,7 +5364,7 @@ module tpg_tb;
       end
 
       // a frame has its turn in the cycle after its first beat
-      if (lone_started < lone_frame_words.size() && !lone_turn_open && lone_beat_at.exists(lone_started * 512) &&
+      if (lone_started < lone_frame_words.size() && !lone_turn_open && !lone_turns_held && lone_beat_at.exists(lone_started * 512) &&
           lone_beat_at[lone_started * 512] < lone_cycle) begin
         lone_start_drive = 1'b1;
         lone_started++;
@@ -5495,6 +5504,59 @@ module tpg_tb;
       if (lone_underruns == 0) fail("empty buffer: no frame ran out of beats, the case is not reached");
       if (lone_underrun_events != lone_underruns)
         fail($sformatf("empty buffer: %0d underrun events for %0d frames that ended in EOFa", lone_underrun_events, lone_underruns));
+      lone_running = 1'b0;
+    endtask
+
+    // The partition on its own raises link_drained soon after an idle link is disabled. It
+    // keeps it low while the disabled link still has a frame in its transmit table, and
+    // raises it once that frame has had its turn and been dropped.
+    task drained_status();
+      logic [31:0] words [$];
+      longint start;
+      int high_cycles;
+      lone_power_on();
+      if (in_lone_drained !== 1'b0) fail("drained status: link_drained is high while the link is up");
+
+      // idle link disabled
+      lone_enable_drive = 1'b0;
+      start = cycle;
+      while (in_lone_drained !== 1'b1 && cycle - start < 40) next_core_edge();
+      if (in_lone_drained !== 1'b1)
+        fail($sformatf("drained status: link_drained is still low %0d cycles after an idle link was disabled", cycle - start));
+
+      // enabled again, and a frame queued without its turn
+      lone_enable_drive = 1'b1;
+      lone_loopback = 1'b1;
+      start = cycle;
+      while (in_lone_up !== 1'b1 && cycle - start < 2000) next_core_edge();
+      if (in_lone_up !== 1'b1) fail("drained status: the link does not come up after the enable");
+      lone_loopback = 1'b0;
+      wait_cycles(20);
+      if (in_lone_drained !== 1'b0) fail("drained status: link_drained is high while the link is up again");
+      lone_turns_held = 1'b1;
+      for (int i = 0; i < 20; i++) words.push_back(random_word());
+      lone_add_frame(words, 1, 1, 0);
+      start = cycle;
+      while (lone_source_frame < lone_frame_words.size() && cycle - start < 200) next_core_edge();
+      wait_cycles(10);
+
+      // disabled with the frame still in the table
+      lone_enable_drive = 1'b0;
+      high_cycles = 0;
+      repeat (60) begin
+        next_core_edge();
+        if (in_lone_drained !== 1'b0) high_cycles++;
+      end
+      if (high_cycles > 0)
+        fail($sformatf("drained status: link_drained is high in %0d of 60 cycles while a frame waits in the transmit table", high_cycles));
+
+      // the frame has its turn and is dropped, which empties the table
+      lone_turns_held = 1'b0;
+      start = cycle;
+      while (in_lone_drained !== 1'b1 && cycle - start < 60) next_core_edge();
+      if (in_lone_drained !== 1'b1)
+        fail($sformatf("drained status: link_drained is still low %0d cycles after the queued frame had its turn", cycle - start));
+      if (lone_queued != 0) fail($sformatf("drained status: %0d transmit buffer entries are not freed after the drop", lone_queued));
       lone_running = 1'b0;
     endtask
 
@@ -7724,6 +7786,43 @@ module tpg_tb;
       check_counters("BB_SCr group of 1,024");
     endtask
 
+    // BB_SC_N 10 on link 0, with sw_out slowed so that the receive buffer holds frames at
+    // nearly every R_RDY. Of the 600 R_RDYs none ends a group of 1,024, so a BB_SCr may only
+    // follow one that can have emptied the buffer.
+    task ready_groups();
+      int link;
+      int held_sent;
+      link = 0;
+      quiet_links();
+      set_links(1'b0, 24, 24, 24, 24);
+      power_on();
+      configure(2000, 10);
+      form_trunk(4'b0001, 1'b0);
+      source_gap_min = 0;
+      source_gap_max = 0;
+      sink_ready_percent = 8;
+      scr_sent_ready[link].delete();
+      scr_sent_owed[link].delete();
+      queue_frames(600, MIN_WORDS, MIN_WORDS, 0);
+      drain(60000);
+      sink_ready_percent = 100;
+      if (tx_rrdy_up[link] != 600)
+        fail($sformatf("ready groups: link %0d has sent %0d R_RDYs since it came up, expected 600", link, tx_rrdy_up[link]));
+
+      // With two or more frames unanswered the buffer cannot have emptied at that R_RDY, and
+      // no BB_SCs is answered while it holds a frame
+      held_sent = 0;
+      for (int i = 0; i < scr_sent_ready[link].size(); i++) begin
+        if (scr_sent_ready[link][i] % 1024 == 0 || scr_sent_owed[link][i] < 2) continue;
+        held_sent++;
+        fail($sformatf("ready groups: link %0d sends a BB_SCr after R_RDY %0d with %0d received frames still unanswered", link,
+                       scr_sent_ready[link][i], scr_sent_owed[link][i]));
+      end
+      note($sformatf("ready groups: link %0d sent %0d BB_SCrs for %0d R_RDYs, %0d of them with frames held", link,
+                     scr_sent_ready[link].size(), tx_rrdy_up[link], held_sent));
+      check_counters("ready groups");
+    endtask
+
     // CTRL.link_enable of link 1 written again while its partition drains a held frame, with
     // sw_out started 0 to 31 cycles ahead of a write at a fixed APB time, so that the enable
     // falls before, in and after the cycle in which the root gate's close is decided. The link comes up, sends a marker
@@ -7870,6 +7969,94 @@ module tpg_tb;
                        held[1], output_count));
       end
       check_counters("held through disable");
+    endtask
+
+    // Link 3 is 300 cycles slower than the others and so has offset 0 while they have 300.
+    // Twelve frames are received whole behind the held output, link 3 is disabled, and
+    // sw_out is released once a round without it has moved the other offsets to 0. Link 3
+    // keeps offset 0 for its held frames, whose stamps are then long past, so all twelve
+    // leave at once in transmit order.
+    task offset_after_leave();
+      int tags [$];
+      int held [LINKS];
+      int previous;
+      logic [31:0] offset;
+      logic [31:0] discarded;
+      longint start;
+      longint release_cycle;
+      longint last_out;
+      quiet_links();
+      set_links(1'b0, 24, 24, 24, 324);
+      power_on();
+      configure(2000, 4);
+      form_trunk(4'b1111, 1'b0);
+      reg_read(REG_OFFSET, offset);
+      if (offset != 32'h8000_012C)
+        fail($sformatf("offset after leave: OFFSET[0] reads %08h with link 3 300 cycles slower, expected 8000012C", offset));
+      source_gap_min = 0;
+      source_gap_max = 0;
+
+      // twelve frames received whole, three on each link
+      sink_hold = 1'b1;
+      for (int i = 0; i < 12; i++) begin
+        tags.push_back(random_frame(12, 0, 1'b1));
+        source_queue.push_back(tags[i]);
+      end
+      start = cycle;
+      forever begin
+        bit whole;
+        whole = 1'b1;
+        foreach (tags[i]) if (!frames[tags[i]].eof_delivered) whole = 1'b0;
+        if (whole || cycle - start > 4000) break;
+        wait_cycles(10);
+      end
+      for (int link = 0; link < LINKS; link++) held[link] = 0;
+      foreach (tags[i]) if (frames[tags[i]].eof_delivered) held[frames[tags[i]].link]++;
+      if (held[3] == 0)
+        fail($sformatf("offset after leave: link 3 holds none of the 12 frames (%0d %0d %0d %0d)", held[0], held[1], held[2], held[3]));
+
+      // link 3 disabled, and a round evaluated without it
+      reg_write(REG_CTRL, 32'h0000_0071);
+      start = cycle;
+      do begin
+        wait_cycles(20);
+        reg_read(REG_OFFSET, offset);
+      end while (offset == 32'h8000_012C && cycle - start < 3 * marker_period);
+      if (offset != 32'h8000_0000)
+        fail($sformatf("offset after leave: OFFSET[0] reads %08h %0d cycles after link 3 was disabled, expected 80000000", offset,
+                       cycle - start));
+      sink_hold = 1'b0;
+      release_cycle = cycle;
+      drain(20000);
+
+      // Every stamp is more than the offsets and GUARD in the past, so the frames follow one
+      // another as soon as the output is free. The bound allows 9 cycles for the first and
+      // two idle cycles between frames of up to 6 beats.
+      last_out = release_cycle;
+      foreach (tags[i])
+        if (frames[tags[i]].state != FS_OUTPUT)
+          fail($sformatf("offset after leave: frame %0d of link %0d, received whole before the disable, did not come out", tags[i],
+                         frames[tags[i]].link));
+        else if (frames[tags[i]].first_out > last_out) last_out = frames[tags[i]].first_out;
+      if (last_out - release_cycle > 9 + 12 * 8)
+        fail($sformatf("offset after leave: the last of the held frames starts on sw_out %0d cycles after sw_out_ready rose",
+                       last_out - release_cycle));
+      previous = -1;
+      tags.sort() with (frames[item].first_out);
+      foreach (tags[i]) begin
+        if (frames[tags[i]].first_out < 0) continue;
+        if (previous >= 0 && frames[tags[i]].time_cycle < frames[previous].time_cycle)
+          fail($sformatf("offset after leave: frame %0d (link %0d, sent at %0d) comes out after frame %0d (link %0d, sent at %0d)",
+                         tags[i], frames[tags[i]].link, frames[tags[i]].time_cycle, previous, frames[previous].link,
+                         frames[previous].time_cycle));
+        previous = tags[i];
+      end
+      reg_read(REG_DISCARDED, discarded);
+      if (discarded != 0)
+        fail($sformatf("offset after leave: DISCARDED reads %0d after link 3 was disabled with its frames held", discarded));
+      note($sformatf("offset after leave: frames held %0d %0d %0d %0d, the last out %0d cycles after the release", held[0], held[1],
+                     held[2], held[3], last_out - release_cycle));
+      check_counters("offset after leave");
     endtask
 
     // Link 0 is disabled just after a marker round and enabled again before the next. The far
@@ -8037,6 +8224,7 @@ module tpg_tb;
       bench.in_lone_tx_data = lone_tx_data;
       bench.in_lone_tx_ctrl = lone_tx_ctrl;
       bench.in_lone_up = lone_up;
+      bench.in_lone_drained = lone_drained;
       bench.in_lone_entry_free = lone_entry_free;
       bench.in_lone_time_sent = lone_time_sent;
       bench.in_lone_head_valid = lone_head_valid;
@@ -8201,6 +8389,7 @@ module tpg_tb;
         "credit": bench.run_credit();
         "standard_crc": bench.standard_crc();
         "empty_buffer": bench.empty_buffer();
+        "drained_status": bench.drained_status();
         "lost_credit_counts": bench.lost_credit_counts();
         "noisy_lines": bench.noisy_lines();
         "down_at_free": bench.down_at_free();
@@ -8229,7 +8418,9 @@ module tpg_tb;
         "enable_race": bench.enable_race();
         "recovery_order": bench.recovery_order();
         "long_window": bench.long_window();
+        "ready_groups": bench.ready_groups();
         "held_through_disable": bench.held_through_disable();
+        "offset_after_leave": bench.offset_after_leave();
         "frame_across_join": bench.frame_across_join();
         default: bench.fail($sformatf("unknown test %s", tests[index]));
         endcase
