@@ -182,8 +182,12 @@ $(FLOW_BUILD)/$(1)/final.def: $(FLOW_BUILD)/$(1)/13_final.inputs
 	@cat $(FLOW_BUILD)/$(1)/reports/13_summary.rpt
 
 # Change on the routed level after a sign-off run, timed on that run's parasitics, and the final
-# layout written again from it: make flow-eco-LEVEL after signoff run
-$(FLOW_BUILD)/$(1)/12_eco.def: $(FLOW_BUILD)/$(1)/12_route.def flow/stages/eco.tcl $(FLOW_BUILD)/signoff/$(1)/parasitics/slow_1p08V_125C.spef
+# layout written again from it: make flow-eco-LEVEL after signoff run. The parasitics are only
+# an order prerequisite. Once the ECO has run, the final layout and a later extraction are the
+# ECO's own, and an ECO run again from the routed level with them would be timed on nets that it
+# does not have, so it reruns only when the routed level or its scripts change.
+$(eval $(call flow_stamp,$(FLOW_BUILD)/$(1)/12_eco.inputs,$(FLOW_BUILD)/$(1)/12_route.def $(call flow_constraints,$(1)) $(FLOW_LIB_SCRIPTS) flow/stages/eco.tcl flow/stages/final.tcl flow/$(1)/setup.tcl))
+$(FLOW_BUILD)/$(1)/12_eco.def: $(FLOW_BUILD)/$(1)/12_eco.inputs | $(FLOW_BUILD)/signoff/$(1)/parasitics/slow_1p08V_125C.spef
 	$(call flow_layout_from,$(1),flow/stages/eco.tcl,12_eco,12_route)
 	$(call flow_layout_from,$(1),flow/stages/final.tcl,13_final_eco,12_eco)
 	@cat $(FLOW_BUILD)/$(1)/reports/13_summary.rpt
