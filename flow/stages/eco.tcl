@@ -88,6 +88,48 @@ foreach name $held {
     $net setDoNotTouch 1
   }
 }
+# Buffers and inverters below a tie cell carry a constant, so the timer gives their nets no
+# slew and repair passes them by, while sign-off times them as any net (a route repair's inv_1
+# drove 514 um of such a net at 0.97 ns against 0.9). Each one is sized for its load without
+# timing, at 0.05 pF for every unit of drive, so such a net stays near half the limit.
+set constant_queue {}
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_tie* [[$inst getMaster] getName]]} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend constant_queue [$iterm getNet]
+      }
+    }
+  }
+}
+set constant_resized 0
+while {[llength $constant_queue] > 0} {
+  set net [lindex $constant_queue 0]
+  set constant_queue [lrange $constant_queue 1 end]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![regexp {^sg13g2_(buf|inv)_([0-9]+)$} [[$inst getMaster] getName] match kind drive]} {
+      continue
+    }
+    set output [[$inst findITerm [expr {$kind eq "buf" ? "X" : "Y"}]] getNet]
+    if {$output eq "NULL"} {
+      continue
+    }
+    lappend constant_queue $output
+    set load [get_property [get_nets [$output getName]] capacitance]
+    foreach size {1 2 4 8 16} {
+      if {$size >= $drive && ($load <= 0.05 * $size || $size == 16)} {
+        break
+      }
+    }
+    if {$size > $drive} {
+      $inst swapMaster [[ord::get_db] findMaster sg13g2_${kind}_$size]
+      incr constant_resized
+    }
+  }
+}
+puts "eco: $constant_resized buffers and inverters below tie cells sized for their load"
+
 flow_read_modes
 
 repair_timing -setup -setup_margin $eco_setup_margin
