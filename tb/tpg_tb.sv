@@ -5225,6 +5225,7 @@ module tpg_tb;
     bit lone_rx_turn = 1'b0;
     bit lone_loopback = 1'b0;
     int lone_received_events = 0;
+    bit lone_resetting = 1'b0;
     int lone_crc_events = 0;
     bit lone_head_errors [$];
     int lone_discard_wait = 0;
@@ -5396,6 +5397,14 @@ module tpg_tb;
 
     function void lone_step();
       lone_cycle++;
+
+      // The partition's registers start from any state, and its outputs are sampled from its
+      // first clock edge, before the reset has reached them, so they are not read until the
+      // reset ends
+      if (lone_resetting) begin
+        lone_drive();
+        return;
+      end
       if (in_lone_underrun === 1'b1) lone_underrun_events++;
       if (in_lone_received === 1'b1) lone_received_events++;
       if (in_lone_crc_error === 1'b1) lone_crc_events++;
@@ -5408,6 +5417,7 @@ module tpg_tb;
     task lone_power_on();
       longint start;
       power_on();
+      lone_resetting = 1'b1;
       lone_running = 1'b1;
       lone_reset_drive = 1'b0;
       lone_queued = 0;
@@ -5417,6 +5427,7 @@ module tpg_tb;
       wait_cycles(6);
       lone_reset_drive = 1'b1;
       wait_cycles(6);
+      lone_resetting = 1'b0;
       lone_enable_drive = 1'b1;
       lone_loopback = 1'b1;
       start = cycle;
