@@ -101,7 +101,7 @@ cycle. The merge and not the links then sets the rate.
 Units
 -----
 
-Top ``tpg``, 20,244 cells at synthesis (the first estimate was about 12,000):
+Top ``tpg``, 21,613 cells at synthesis (the first estimate was about 12,000):
 
 ================= ===========================================================
 Unit              Function
@@ -116,12 +116,14 @@ Unit              Function
                   own frame and beat credit per link, one beat register per
                   link
 ``tpg_merge``     Head order by transmit time, release by stamp plus offset
-                  plus guard, grants, beat credits, 4:1 select, output FIFO
+                  plus guard, membership of each frame as of its SOF (times
+                  of each link's last join and leave), grants, beat credits,
+                  4:1 select, output FIFO
 ``tpg_skew``      Marker rounds at formation and every 100 us, offsets and
                   membership
 ================= ===========================================================
 
-Partition ``tpg_link``, 15,746 cells at synthesis (planned at about 14,000):
+Partition ``tpg_link``, 15,909 cells at synthesis (planned at about 14,000):
 
 ==================== =========================================================
 Unit                 Function
@@ -560,6 +562,13 @@ above is that measured figure. After scan, the clock trees and repair, the
 routed partition holds 26,972 cells (61.7% of its frozen outline, 910.39 by
 1,897.56 um) and the top 31,985, fill and decap cells left out. Nothing was
 cut or added to move either count toward the plan.
+
+The repairs after release 1.0 (the CRC's bit order, the repeated BB_SCs,
+membership per frame, marker rounds that lock again) take the partition to
+15,909 cells and 5,024 registers and the top to 21,613 cells and 5,092
+registers at synthesis (the flow's count), 85,249 in all. Most of the top's
+growth is the merge's time of each link's last join and leave, with the
+compares against every head's stamp.
 
 Clocks
 ------

@@ -59,3 +59,9 @@ release: first try at commit 6e60628 (link_freed port register),tpg_link,signoff
 release: first try at commit 6e60628,tpg,signoff,-0.001,-0.001,0.103,-,0,592788
 release: release build at commit 64cc7a9 (ECO antenna rounds and 0.1 ns at the top),tpg_link,signoff,0.113,0.000,0.102,-,0,554170
 release: release build at commit 64cc7a9,tpg,signoff,0.030,0.000,0.104,-,0,594454
+repairs: trial build on the repaired RTL (flow's own parasitics),tpg_link,routed,0.556,0.000,0.098,-,-,566318
+repairs: trial build on the repaired RTL (top's extraction refused: escaped names),tpg,routed,0.313,0.000,0.100,-,-,609395
+repairs: make signoff at 3f2b6ac again on its own folder (ECO on a stale extraction; electrical 2 pins),tpg_link,signoff,-,-,-,-,-,-
+repairs: clean clone at a6f7e2f (electrical 2 pins below a tie cell),tpg_link,signoff,-,-,-,-,-,-
+repairs: release build at e1e2abe (tie trees sized in the ECO),tpg_link,signoff,0.126,0.000,0.102,-,0,566329
+repairs: top's whole run at 7f79fa2 on the layouts of the release build (DRC running when recorded),tpg,signoff,0.028,0.000,0.109,-,-,-

@@ -25,10 +25,10 @@ tpg,setup_slack_ns,0.030169
 tpg,synth_cells,20240
 tpg,timed_endpoints,24486
 tpg,wire_length_um,2.89008e+06
-tpg_link,bench_both_ways_inbound_mbytes_per_s,795.3
+tpg_link,bench_both_ways_inbound_mbytes_per_s,794.5
 tpg_link,bench_both_ways_late_times,0
-tpg_link,bench_both_ways_links_mbytes_per_s,1590.3
-tpg_link,bench_both_ways_outbound_mbytes_per_s,795
+tpg_link,bench_both_ways_links_mbytes_per_s,1587.7
+tpg_link,bench_both_ways_outbound_mbytes_per_s,793.1
 tpg_link,bench_full_load_end_ns,202967
 tpg_link,bench_full_load_start_ns,146218
 tpg_link,bench_idle_end_ns,267717
@@ -39,16 +39,16 @@ tpg_link,bench_line_rate_links_mbytes_per_s,830.9
 tpg_link,bench_line_rate_mbytes_per_s,847
 tpg_link,bench_merge_latency_cycles,8
 tpg_link,bench_merge_mbytes_per_s,940.8
-tpg_link,cell_area_um2,554170
+tpg_link,cell_area_um2,566329
 tpg_link,core_area_um2,1.70554e+06
 tpg_link,die_area_um2,1.72752e+06
 tpg_link,excepted_endpoints,8
 tpg_link,exceptions,6
-tpg_link,hold_slack_ns,0.101546
+tpg_link,hold_slack_ns,0.102124
 tpg_link,max_delays_ns,8
 tpg_link,period_ns,8.503
-tpg_link,power_mw,15.9896
-tpg_link,setup_slack_ns,0.112826
-tpg_link,synth_cells,15841
-tpg_link,timed_endpoints,31376
-tpg_link,wire_length_um,3.06597e+06
+tpg_link,power_mw,17.0723
+tpg_link,setup_slack_ns,0.125708
+tpg_link,synth_cells,15905
+tpg_link,timed_endpoints,31502
+tpg_link,wire_length_um,3.1001e+06

@@ -175,6 +175,29 @@ Register paths read the same with the partitions' Liberty views as flat at both 
 and in both modes. Port paths are still listed and not judged, for the reasons above, and
 the shift-mode gap is the missing scan and reset arcs of the functional view.
 
+Build after the repairs
+-----------------------
+
+On the release build after the repairs (``make signoff`` in a clean clone at commit
+e1e2abe, with the views written with the grade's derates set) ``make views`` took 152 s,
+and ``make check-views`` passed all four parts::
+
+  views: tpg_link: 508 signal and 2 supply pins, 543 LEF rectangles (507 on Metal2, 1 on Metal4, 35 on TopMetal1), 510 GDS pin labels, 508 and 510 netlist ports: 0 faults
+  views: tpg: 585 signal and 2 supply pins, 675 LEF rectangles (451 on Metal2, 133 on Metal3, 1 on Metal4, 90 on TopMetal2), 587 GDS pin labels, 585 and 587 netlist ports: 0 faults
+  views: every view read back without a warning
+  views: func   slow  registers    0.028    0.028    0.000    0.179    0.179    0.000
+  views: tpg_link slow     507  1008   -0.012 scan_out[1]         0.002 scan_out[2]
+  views: tpg_link fast     507  1008   -0.002 head1_done         -0.001 scan_in[3]
+  views: tpg      slow     583  1134   -0.031 link2_tx_data[26]  -0.036 sw_out_ready
+  views: tpg      fast     583  1134   -0.006 link2_tx_data[26]  -0.015 sw_out_ready
+  CHECK views PASS 0.036 0.05
+
+The top's register paths read the same through the partitions' views as flat in both
+modes and at both corners. In the ports part the worst gap is 0.036 ns, in hold at
+``sw_out_ready`` through the top's slow view, on the safe side. The reset inputs read
+2.556 ns (partition) and 3.296 ns (top) better through the views at the slow corner, the
+clock latency inside the level, and are listed without being judged.
+
 Not checked
 -----------
 

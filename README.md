@@ -12,55 +12,64 @@ with 16 two-port SRAM macros in all.
 
 ![Routed top level with its H tree](runs/tpg_routed.png)
 
-**Release 1.0: signed off.** Release 1.0 is the commit "Release 1.0",
-tagged `v1.0`. Its layouts and figures come from the release build:
-`make signoff` run once in a clean clone at commit 64cc7a9, which took both
-levels from RTL to GDS with their ECOs, ran the sign-off command whole on
-each level, wrote the hand-off views and ran the project's checks in 87
-minutes (`runs/release.rst`). The release commit adds only run records and
-documents to commit 64cc7a9. Both whole runs ended SIGNOFF PASS (the
-partition with 29 groups passed, the top with 30), every project check
-passed, and `signoff/pending` is empty. The sign-off command's release bars
-(`signoff run --release`) then passed at both levels on the same build.
+**Release 1.1: the partition signed off, the top's DRC still running at this commit.** Release 1.1 repairs release 1.0 where it failed its
+specification: the CRC now takes the Fibre Channel bit order, credit lost with
+no traffic behind it comes back, frames around a change of membership keep
+their order, marker rounds lock again after a change of the far end's
+schedule, a frame has no gap on the line, the timing views carry the grade,
+and the memories' read-data outputs are held to 80% of their capacitance
+limit (`runs/repairs.rst`). Its layouts and figures come from the release
+build: `make signoff` run once in a clean clone at commit e1e2abe, which took
+both levels from RTL to GDS with their ECOs, ran the sign-off command whole on
+each level, wrote the hand-off views and ran the project's checks in 118
+minutes, alongside other runs. The partition's whole run ended SIGNOFF PASS
+with 29 groups passed. The top's whole run in that build failed its gate
+simulation on a fault of the bench and was stopped. With the bench mended
+(commit 7f79fa2) the top's whole run on the same layouts passed every group that it had finished when this commit was made, its DRC with the kit's extra rules still running, so the top is not yet signed off here, and
+the partition's bench, coverage, mutants and gate simulation passed again.
+Every project check passed, and `signoff/pending` is empty.
 
 ## Targets and results
 
-Every figure comes from the release build at commit 64cc7a9 and its runs.
+Every figure comes from the release build at commit e1e2abe and its runs, and the top's
+whole run and the partition's bench on the same layouts at commit 7f79fa2 (`runs/repairs.rst`).
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
 | Outbound throughput, one word a cycle | at least 935 MB/s | 940.8 MB/s | bench `+test=workload`, sign-off goal | met |
 | Maximum frames one way at the 2GFC word rate | 826 MB/s (99% of four full links) | 847.0 MB/s on `sw_out`, 830.9 MB/s on the links (99.8%) | bench `line_rate`, against a far end modelled after the interface's transmitter, sign-off goal | met |
 | Release latency less the link's offset | at most 9 cycles | 8 cycles | bench `+test=workload`, sign-off goal | met |
-| Maximum frames both ways, a limit of the 4 KB buffer | stated in the interface: a frame every 1,215 + L cycles | 795.0 and 795.3 MB/s each way (95.4%) | bench `both_ways` | as stated |
-| Maximum frames with 4 us of skew, a limit of the 4 KB buffer | stated in the interface (about 620 to 665 MB/s for three links at 50 cycles and one at 520, estimated) | 591.0 MB/s on `sw_out`, 568.3 MB/s on the links, at 50, 205, 360 and 516 cycles | bench `line_rate_skew` | as stated, no target |
+| Maximum frames both ways, a limit of the 4 KB buffer | stated in the interface: a frame every 1,215 + L cycles | 793.1 and 794.5 MB/s each way (95.2%) | bench `both_ways` | as stated |
+| Maximum frames with 4 us of skew, a limit of the 4 KB buffer | stated in the interface (about 620 to 665 MB/s for three links at 50 cycles and one at 520, estimated) | 591.0 MB/s on `sw_out`, 568.4 MB/s on the links, at 50, 205, 360 and 516 cycles | bench `line_rate_skew` | as stated, no target |
 | Testbench | every run passes | every run at both levels (15 and 16 items) | sign-off `bench` | met |
-| Coverage, lines and branches | sign-off's bars | partition 99.1% and 96.8%, top 99.5% and 97.8% | sign-off `coverage` | met |
-| Mutants caught, all and control | 85% and 70% | partition 96.7% (29 of 30) and 100% (20 of 20); top 90.0% (27 of 30) and 90.0% (18 of 20) | sign-off `mutants` | met |
-| Setup and hold, slow, typical and fast corners, both modes | no negative slack | partition +0.113 ns and +0.102 ns; top +0.030 ns and +0.104 ns (the partitions timed by their Liberty views) | sign-off `slack` | met |
-| Flat timing across the hierarchy | no negative slack | setup +0.030 ns, hold +0.102 ns | `make check-flat` | met |
-| Insertion delay through the hierarchy | at most 5.1 ns | 4.298 ns | `make check-clock` | met |
-| Clock skew through the hierarchy, SRAM pins included | at most 0.7 ns | 0.502 ns | `make check-clock` | met |
-| Clock slew | at most 0.4 ns | 0.312 ns | `make check-clock` | met |
-| Trunk on Metal4 and Metal5 at double width | every segment | 0 of 55 segments off the rule (`runs/trunk_segments.rpt`) | `make check-clock` | met |
+| Coverage, lines and branches | sign-off's bars | partition 99.3% and 97.2%; top passed, its figures in the run's report | sign-off `coverage` | met |
+| Mutants caught, all and control | 85% and 70% | partition 96.7% (29 of 30) and 100% (20 of 20); top passed with the same five survivors as before (90.0% and 90.0% in a run of the same RTL at commit 3f2b6ac) | sign-off `mutants` | met |
+| Setup and hold, slow, typical and fast corners, both modes | no negative slack | partition +0.126 ns and +0.102 ns; top +0.028 ns and +0.109 ns (the partitions timed by their Liberty views, which carry the grade) | sign-off `slack` | met |
+| Flat timing across the hierarchy | no negative slack | setup +0.028 ns, hold +0.102 ns | `make check-flat` | met |
+| Insertion delay through the hierarchy | at most 5.1 ns | 4.103 ns | `make check-clock` | met |
+| Clock skew through the hierarchy, SRAM pins included | at most 0.7 ns | 0.466 ns | `make check-clock` | met |
+| Clock slew | at most 0.4 ns | 0.318 ns | `make check-clock` | met |
+| Trunk on Metal4 and Metal5 at double width | every segment | 0 of 47 segments off the rule (`runs/trunk_segments.rpt`) | `make check-clock` | met |
 | Root-level clock gates | one per partition and top unit | one per partition at the root of its arm; the top units' gates below the band's tap | `make check-gates`, bench `resets,stopped` | met |
-| Idle power against full-load cell power | at most 15% | 13.26% (12.36 mW against 93.22 mW, routed, extracted) | `make check-power` | met |
-| Static IR drop per level | 1.5% | partition 0.061%, top 0.107% | sign-off `ir` | met |
+| Idle power against full-load cell power | at most 15% | 12.85% (12.64 mW against 98.35 mW, routed, extracted) | `make check-power` | met |
+| Static IR drop per level | 1.5% | partition 0.067%, top 0.114% | sign-off `ir` | met |
 | Slew, capacitance, fanout | the grade's limits | 0 pins over at both levels | sign-off `electrical` | met |
-| DRC, antennas and LVS | clean | 0 violations of the 862 main and extra rules at both levels, 0 antenna nets, LVS 11 of 11 and 10 of 10 items | sign-off `drc`, `antenna`, `lvs` | met |
+| DRC, antennas and LVS | clean | partition 0 violations of 862 main and extra rules; the top's DRC running at this commit; 0 antenna nets, LVS 11 of 11 and 10 of 10 items | sign-off `drc`, `antenna`, `lvs` | partition met, top running |
 | Four-state simulation, control outputs after reset | none unknown | 0 of 26 control bits unknown | `make check-fourstate` | met |
 | Scan shift through every chain | every chain | 4 chains of the partition, 20 of the top | `make check-scan` | met |
-| Hand-off views hold together | the project's check | pins agree across LEF, GDS, netlists and Liberty; every view read back without a warning; the top's register paths read the same with the partitions' Liberty views as flat (0.000 ns) | `make check-views`, `runs/views.rst` | met |
+| Hand-off views hold together | the project's check | pins agree across LEF, GDS, netlists and Liberty; every view read back without a warning; every port path of each level within 0.036 ns of flat in setup and hold at the slow and fast corners, the resets listed and not judged; the top's register paths 0.000 ns from flat | `make check-views`, `runs/views.rst` | met |
 | Outline of each level | the specification's goals | partition 1,727,520 um2 (limit 1,728,000), top 8,476,544 um2 (limit 8,525,000) | sign-off `goals` | met |
 | Channels between partitions | at most 30 um | 30 um | floorplan check | met |
-| Partition cells at `DESC_DEPTH` 44 | about 14,000 | 15,841 (synthesis, sign-off's count) | sign-off `size` | over plan |
-| Top cells | 20,244 (plan, corrected to the measured count) | 20,240 (synthesis, sign-off's count; the flow's own count is 20,244) | sign-off `size` | met |
+| Memories' read-data outputs | 80% of the library's 0.064 pF, 0.0512 pF | at most 0.0266 pF on the 128 loaded `B_DOUT` pins (`A_DOUT` drives nothing) | `make check-capacitance` | met |
+| Partition cells at `DESC_DEPTH` 44 | about 14,000 | 15,905 (synthesis, sign-off's count) | sign-off `size` | over plan |
+| Top cells | about 12,000 (requirements); the plan carries the measured count | 21,613 (synthesis, the flow's count) | sign-off `size` | over plan |
 
-The design is larger than the requirements' about 68,000 cells: 83,604 cells
-at synthesis (four partitions and the top, by sign-off's count), because
+The design is larger than the requirements' about 68,000 cells: 85,249 cells
+at synthesis (four partitions and the top, by the flow's count), because
 every partition signal is registered on both sides, the merge has an output
-FIFO of 12 beats, and early release and beat credit added about 1,500 cells
-to each partition. Nothing was padded or cut to move the count. The grade
+FIFO of 12 beats, early release and beat credit added about 1,500 cells
+to each partition, and the merge's membership per frame (the times of each
+link's last join and leave) added about 1,100 to the top. Nothing was padded or cut to move the count. The grade
 set-up's table of tightened limits against the kit's values is in
 `doc/grade_limits.rst` (`make grade`; the kit's Liberty alone sets it, so the
 layouts do not move it), and the specification's limits are in
@@ -68,21 +77,38 @@ layouts do not move it), and the specification's limits are in
 
 ## What is closed and what is open
 
-Closed: every target above, both levels signed off by the sign-off command,
-and every project check. The partition's last setup miss (-0.121 ns on
-`link_freed` at commit 676d732) was fixed at its cause with a port register
-of its own (commit 6e60628). The first release try then failed on antennas
-that the partition's ECO had made and on one top path 0.001 ns short, and
-both were fixed in the ECO stage (commit 2932fcc). The pending rows that
-stood for the old endpoint were removed (commit 64cc7a9, `runs/release.rst`).
+Closed: every target above but the top's DRC, which was still running when
+this commit was made; the partition signed off by the sign-off command; and
+every project check. The cases in which release 1.0 failed its
+specification are mended, each with a test that fails on release 1.0
+(`runs/repairs.rst`, design review rows 8 and 22): the CRC's bit order, credit
+lost with no traffic behind it, a credit lost at a down that meets a free,
+held frames of a disabled link, a frame whose SOF came before its link
+joined, marker rounds after a `MARKER_PERIOD` write or a far-end reset, a late
+first marker, and a gap inside a frame. The timing views now carry the grade,
+and the memories' read-data outputs are held to 80% of their own limit
+(`runs/views_grade.rst`). Two builds failed on the way, and their causes are
+mended in the flow: names with escaped underscores that sign-off's parasitics
+reader refused, and buffers below tie cells that the layout tool's timer
+does not time (`runs/repairs.rst`). In this build the partition's memory read
+clocks reach every macro before the registers that capture its data (0.036
+to 0.137 ns ahead in the flow's clock report), which release 1.0 missed at two
+macros by 0.012 and 0.056 ns.
 
-Open: nothing stands in `signoff/pending`. The known weaknesses below stay
-listed, and the release leaves them as they are.
+Open: the top's whole run at commit 7f79fa2 until its DRC ends (it passed
+every other group). Nothing stands in `signoff/pending`. The sign-off command's release
+bars (`signoff run --release`) were not run on this build. The known
+weaknesses below stay listed.
 
-CI (`make ci`, the README's test command) passed all six steps in 11.7
-minutes in a clean clone with an empty HOME at commit 64cc7a9. Each of the
-project's checks was seen to fail on a bad input, and for that input's
-reason (`make check-cases` on the release build, 9 of 9 refused).
+CI (`make ci`, the README's test command) passed all six steps in a clean
+clone with an empty HOME at commit 7f79fa2, the last commit that changes more
+than records and documents, in 33.9 minutes on a machine busy with the
+release build's runs (17.2 minutes at commit a6f7e2f, with the bench as it
+then was, on a quieter machine). Each
+of the project's checks was seen to fail on a bad input, and for that
+input's reason (`make check-cases` on the release build, 11 of 11 refused,
+the two new ones among them: a partition view written without the grade, and
+tripled parasitics at the memories' outputs).
 
 ## Hand-off views
 
@@ -108,6 +134,29 @@ of the design.
 
 ## Release notes
 
+Release 1.1 mends release 1.0 where it failed its specification, and adds
+nothing else. A chip that holds release 1.0 sees these changes at the ports
+and registers:
+
+- The CRC word is the Fibre Channel CRC-32 in the line's bit order (each byte
+  least significant bit first), so a standard device or analyser on a link
+  reads it. Release 1.0 does not interwork with release 1.1 on a link.
+- A BB_SCs is repeated after 1,024 quiet cycles while R_RDYs are
+  outstanding, and a receiver that holds and owes nothing answers it with a
+  BB_SCr (interface, section Credit).
+- Membership counts for each frame as of its SOF. A disabled or leaving link's
+  held frames are output in order, and `OFFSET[L]` reads zero while the link
+  is not a member (interface, sections Link states and Merge).
+- A `MARKER_PERIOD` write applies from the next round sent, a receiver locks
+  onto the far end's rounds again after any change of their schedule, a
+  round without any marker is skipped, and a marker request not acted on
+  within 1,306 cycles is dropped (interface, section Merge).
+- A frame goes out without a gap, and one whose next beat is not at the
+  framer ends at once with EOFa as an underrun.
+- The Liberty views carry the grade in their setup and hold arcs, and an
+  instance is timed with no further derate on checks (integration notes,
+  section Hand-off views).
+
 Release 1.0 is the first release of the port group: four 2GFC links trunked
 onto the switch core's 64-bit streams, with frame order restored across up
 to 4 us of skew, on IHP SG13G2 at 117.6 MHz and the long-life grade. Since
@@ -129,13 +178,11 @@ that times shift should take the partitions flat (`runs/views.rst`).
   transmitter, since the bench may hold the design only once. The design's
   own transmitter and distributor reach line rate only in the loopback runs
   (`rates`, `workload`, `both_ways`).
-- The top's setup margin is thin: +0.030 ns at the slow corner, on
-  `u_skew.latency_in[2][3]` to `u_skew.got[1]`, a long path from the link
-  partitions' latency registers through the skew unit's arithmetic.
-- The plan asks that the partition's receive-buffer read clock reach its
-  macros no later than their capture registers. In the partition's flow
-  clock report it reaches two of them 0.012 and 0.056 ns later. Sign-off
-  setup and hold pass on those paths.
+- The top's setup margin is thin: +0.028 ns at the slow corner, on
+  `u_skew.trunk_enable_q` to `u_skew.latency[66]`, the skew unit's enable of
+  its latency registers, and the flat check reads the same figure. The
+  views that now carry the grade tightened the top's paths into the
+  partitions, and the top's ECO repaired -0.061 ns to this figure.
 - Surviving mutants. At the partition one of 30 survives (the third head's
   open-frame drop stuck at 0), which by reasoning the top never asks for,
   not proved. At the top five survive, and a test can't see them at the
@@ -150,8 +197,37 @@ that times shift should take the partitions flat (`runs/views.rst`).
   only power changes; shown by simulation with changing data between words,
   not proved); and a buffer-empty condition in the credit logic, which moves
   by one cycle the point at which a BB_SCr follows an R_RDY, a latency that
-  the interface leaves free. A third control survivor, a bit of the count of
-  deferred R_RDYs, is now caught by the bench.
+  the interface leaves free. Three survivors of the repaired RTL (a bit of
+  the count of R_RDYs sent, the transmit-empty condition of the partition's
+  drained output, and the offset a link keeps when it leaves) are caught by
+  tests added for them.
+- The framer ends a frame with EOFa when its next beat is still on its way
+  from the transmit RAM (up to 4 cycles after `dist_valid`), although that
+  beat is in the buffer. Only a switch core that breaks its no-gap rule
+  reaches this, and the interface states it.
+- A link that leaves the merge and joins again while frames from its earlier
+  membership still wait ungranted has those frames discarded. It takes a
+  link that stays up through two missed rounds and two good ones during a
+  long `sw_out` stall; a disabled or downed link comes back only with an
+  empty buffer. The merge's times of join and leave are dropped 2^23 cycles
+  after they were taken, which no bench run reaches.
+- After the far end's rounds move by up to 1,310 cycles, the receiver's
+  estimate of a round's start closes on them by a quarter of the gap a
+  round. With `MARKER_PERIOD` near its 1,800-cycle floor, a marker that
+  waits long behind a maximum frame can fall out of its round meanwhile.
+  A round with no marker on any link is skipped, so members stay while
+  every link is silent, until markers return.
+- The bench's `down_at_free` test hits the race of a down against a free in
+  2 of its 14 trials, and cannot tell from the ports that it did. It fails
+  with the repair reverted on the present RTL, but a later change of the
+  merge's timing could move the race out of its sweep.
+- The views check judges every port path except the resets, whose 8.0 ns
+  bound leaves out the clock latency inside the level, which a view's arc
+  already has taken off. The flat check times the resets across the
+  hierarchy.
+- The ECO sizes the buffers and inverters below tie cells by their load
+  alone (0.05 pF per unit of drive), because the layout tool's timer does not
+  time a net that carries a constant. Sign-off times them, and it passed.
 - Route repair gave two different layouts from the same detailed route in
   two runs at 8 threads whose only differing input was a setting that it
   does not read. The cause was not found.
@@ -174,6 +250,7 @@ reason in its commit message:
 | 01ac9f3 | Markers matched to their round by transmit time | bench runs `errors,set_errors` and `linkdrop`, members dropped with good markers |
 | 315fbdc | The APB reset reaches the root gates from a register of its own domain | a shift-mode violation of 8.86 ns at the top's clock stage |
 | 6e60628 | `link_freed` leaves the partition through a port register of its own, one cycle later | the partition's one setup miss at sign-off (-0.121 ns), whose register looped through its hold over the wire to the port |
+| 477127d | CRC in the line's bit order, BB_SCs repeated and answered, no stale count at a down, membership per frame as of its SOF, marker rounds that lock again, late marker requests dropped, no gap inside a frame | release 1.0 failed its specification in these cases (`runs/repairs.rst`) |
 
 CI runs coverage with the bench and the mutants.
 
