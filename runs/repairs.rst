@@ -124,7 +124,12 @@ The bench sampled the lone partition's event outputs from its first clock edge, 
 reset had reached them, and counted a register that started high as an event. The bench now
 reads them only once the reset has ended (commit 7f79fa2), and the top's gate simulation passed
 24 of 24 on the same netlists. The top's whole run was then made again on the same layouts at
-that commit, and the partition's bench, coverage, mutants and gate simulation too.
+that commit, and the partition's bench, coverage, mutants and gate simulation too. The
+top's run ended SIGNOFF PASS::
+
+  PASS  drc          3 of 3 items passed, 4952 s
+  PASS  levels       1 of 1 items passed, 0 s
+  SIGNOFF PASS tpg: 30 passed; not applicable: frozen, rebuilt, faults, record
 
 Figures of the release build, with release 1.0's for comparison:
 
@@ -132,7 +137,7 @@ Figures of the release build, with release 1.0's for comparison:
 Figure                                   Release 1.0          Release 1.1
 =======================================  ===================  ===================
 Partition setup and hold (sign-off)      +0.113, +0.102 ns    +0.126, +0.102 ns
-Top setup and hold (sign-off)            +0.030, +0.104 ns    +0.028, +0.109 ns
+Top setup and hold (sign-off)            +0.030, +0.104 ns    +0.028, +0.103 ns
 Flat setup and hold                      +0.030, +0.102 ns    +0.028, +0.102 ns
 Insertion, skew, slew (clock check)      4.298, 0.502,        4.103, 0.466,
                                          0.312 ns             0.318 ns

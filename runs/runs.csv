@@ -64,4 +64,4 @@ repairs: trial build on the repaired RTL (top's extraction refused: escaped name
 repairs: make signoff at 3f2b6ac again on its own folder (ECO on a stale extraction; electrical 2 pins),tpg_link,signoff,-,-,-,-,-,-
 repairs: clean clone at a6f7e2f (electrical 2 pins below a tie cell),tpg_link,signoff,-,-,-,-,-,-
 repairs: release build at e1e2abe (tie trees sized in the ECO),tpg_link,signoff,0.126,0.000,0.102,-,0,566329
-repairs: top's whole run at 7f79fa2 on the layouts of the release build (DRC running when recorded),tpg,signoff,0.028,0.000,0.109,-,-,-
+repairs: top's whole run at 7f79fa2 on the layouts of the release build,tpg,signoff,0.028,0.000,0.103,-,0,-

@@ -8,23 +8,23 @@ tpg,bench_line_rate_limit_mbytes_per_s,826
 tpg,bench_line_rate_links_mbytes_per_s,830.9
 tpg,bench_line_rate_mbytes_per_s,847
 tpg,bench_line_rate_skew_late_times,0
-tpg,bench_line_rate_skew_links_mbytes_per_s,568.3
+tpg,bench_line_rate_skew_links_mbytes_per_s,568.4
 tpg,bench_line_rate_skew_mbytes_per_s,591
 tpg,bench_merge_latency_cycles,8
 tpg,bench_merge_mbytes_per_s,940.8
-tpg,cell_area_um2,594454
+tpg,cell_area_um2,614704
 tpg,core_area_um2,8.4248e+06
 tpg,die_area_um2,8.47654e+06
 tpg,excepted_endpoints,324
 tpg,exceptions,10
-tpg,hold_slack_ns,0.104014
+tpg,hold_slack_ns,0.103229
 tpg,max_delays_ns,8
 tpg,period_ns,8.503
-tpg,power_mw,99.4444
-tpg,setup_slack_ns,0.030169
-tpg,synth_cells,20240
-tpg,timed_endpoints,24486
-tpg,wire_length_um,2.89008e+06
+tpg,power_mw,104.594
+tpg,setup_slack_ns,0.027774
+tpg,synth_cells,21609
+tpg,timed_endpoints,25736
+tpg,wire_length_um,3.06429e+06
 tpg_link,bench_both_ways_inbound_mbytes_per_s,794.5
 tpg_link,bench_both_ways_late_times,0
 tpg_link,bench_both_ways_links_mbytes_per_s,1587.7
