@@ -316,7 +316,8 @@ A disabled link ignores every word that it receives. Its count of cycles
 without ``rx_valid`` stays at zero, so the 256 cycles are counted from the
 cycle in which the link is enabled again, and bit 8+L of ``STATUS`` (member
 at the far end) keeps the value of the last good marker received while the
-link was enabled.
+link was enabled, or 0 if the far end's rounds were found stopped after it
+(section Merge).
 
 Credit
 ------
@@ -476,8 +477,8 @@ and when its latency is at most ``SKEW_MAX`` cycles above the smallest
 latency among the enabled links. A link's offset is the largest latency
 among the members less its own, so the slowest member has offset 0.
 Latencies are compared only as signed differences between links of one
-round. A member that has no good marker in two consecutive rounds in which
-other links have markers leaves the merge. A member whose latency is more than ``SKEW_MAX`` above the
+round. A member that has no good marker in two consecutive rounds leaves
+the merge, and rounds without any marker count as given below. A member whose latency is more than ``SKEW_MAX`` above the
 smallest at a round leaves the merge at that round, and rejoins by the usual
 rule. A member whose latency moves by more than ``SKEW_TOLERANCE`` between
 rounds stays, and its offset follows the new latency. A round evaluated
@@ -489,30 +490,51 @@ agrees with the one before the disable.
 The receiver tells the rounds apart by the transmit times that the markers
 carry, never by when they arrive. A marker never leaves before its round
 starts, but it may wait for a gap, so the receiver keeps an estimate of each
-round's start. It predicts each start one ``MARKER_PERIOD`` after the last.
-If the round's earliest marker was sent before the prediction, or more than
-1,310 cycles after it, the start is that marker's transmit time. Otherwise
-the start moves a quarter of the way from the prediction toward it when the
-round is evaluated. The first marker that belongs to no round yet opens one. A later marker counts in the
-open round when its transmit time lies from a quarter period before to
-three quarters of a period after the round's start (signed 24-bit
-differences). A marker sent three quarters of a period or more after the
-start belongs to a later round. It closes the open round and opens the next
-one once that has been evaluated. A marker of a round already evaluated, or
-of an earlier one, is dropped, and so is its latency. If the next round then
-passes with no marker, the receiver drops its estimate, and the next marker
-opens a round at its own transmit time. A receiver therefore locks onto the
-far end's rounds again within about three rounds after any change of their
-schedule, such as a new period or a time base restarted by a core reset. A
-round is evaluated once every enabled link
-has a marker in it, once a marker of a later round arrives, or
-``MARKER_PERIOD`` cycles after it opened. The evaluation takes about 35
-cycles, and a marker that arrives meanwhile waits and is counted after it.
+round's start. After a round with markers it predicts the next start one
+``MARKER_PERIOD`` after the last. If the round's earliest marker was sent
+before the prediction, or more than 1,310 cycles after it, the start is that
+marker's transmit time. Otherwise the start stays at the prediction while
+the round is open, and moves a quarter of the way toward that marker when
+the round is evaluated. After a round skipped without markers (below), or a
+write of ``MARKER_PERIOD`` at this end, the far end's schedule may have
+moved, so there is no prediction, and the start is the transmit time of the
+round's earliest marker.
+
+The first marker that belongs to no round yet opens one. A later marker
+counts in the open round when its transmit time lies from a quarter period
+before to three quarters of a period after the round's start (signed 24-bit
+differences). A marker sent later than that still counts in the round when
+it lies less than ``MARKER_PERIOD`` - 1,310 cycles after every marker
+already counted and at most 1,310 cycles after the earliest, because it
+cannot then belong to the next round. A marker that counts more than 1,310
+cycles after the start shows that the start was estimated early, and the
+start becomes the transmit time of the round's earliest marker. Any other
+marker sent three quarters of a period or more after the start belongs to a
+later round. It closes the open round and opens the next one once that has
+been evaluated. A marker of a round already evaluated, or of an earlier one,
+is dropped, and so is its latency. If the next round then passes with no
+marker, the receiver drops its estimate, and the next marker opens a round
+at its own transmit time. A round is evaluated once every enabled link has a
+marker in it, once a marker of a later round arrives, or ``MARKER_PERIOD``
+cycles after it opened. The evaluation takes about 35 cycles, and a marker
+that arrives meanwhile waits and is counted after it.
+
 With no marker for two periods after the last round opened, and then for
-each further period, a round is skipped. The estimate moves on by a period,
-and no link counts the round as missed. A marker sent one and three quarter
-periods or more after the last round's start skips the rounds in between in
-the same way.
+each further period, a round is skipped, and the estimate moves on by a
+period. The first round skipped in a row is missed by no link, because a far
+end whose period is up to three times ours sends no marker in it either.
+Every further one is missed by every enabled link. When the far end's rounds
+stop, because its ``CTRL.trunk_enable`` falls or its core domain is reset,
+every member therefore leaves four periods after the last round opened (and
+about 35 cycles later, after the evaluation), and the estimate is dropped.
+From then on bit 8+L of ``STATUS`` (member at the far end) reads 0 for every
+enabled link L until a good marker arrives on it, and the distributor gives
+no link a frame, so ``sw_in`` waits. Frames dispatched before then reach a
+far end that discards them. A marker sent one and three quarter periods or
+more after the last round's start skips the rounds in between, and none of
+them counts as missed. A receiver locks onto the far end's rounds again
+within about three rounds after any change of their schedule, such as a new
+period or a time base restarted by a core reset.
 
 A marker waits for a gap only behind the rest of a maximum frame (539 words
 with its TIME pair) and the sets that go ahead of it (BB_SCr, BB_SCs, SENT,
@@ -522,22 +544,25 @@ word time. A marker request that a link has not acted on within 1,306
 cycles, because the link was down or still coming up, is dropped, and a
 disabled link drops its request at once. Every marker therefore leaves
 within 1,310 cycles of its round's start, or not at all. The estimated start is exact to a few cycles once one marker has
-gone out without waiting, as every marker of the first round does when both
-ends form the trunk together, since no frame is dispatched before that. From
-then on the rule above puts every marker in its own round when
-``MARKER_PERIOD`` is at least 1,800 cycles (15.3 us), so that 1,310 cycles
-stay below three quarters of it. It must also be at least ``SKEW_MAX`` plus
+gone out without waiting since the last change of the far end's schedule, as
+every marker of the first round does when both ends form the trunk together,
+since no frame is dispatched before that. From then on the rule above puts
+every marker in its own round when ``MARKER_PERIOD`` is at least 1,800
+cycles (15.3 us), so that 1,310 cycles stay below three quarters of it. It must also be at least ``SKEW_MAX`` plus
 1,400 cycles, so that the marker of a link within ``SKEW_MAX`` arrives before
 its round closes. Both ends of a trunk must hold the same ``MARKER_PERIOD``.
-While only one end has been written, no member leaves for it.
+While only one end has been written, no member leaves for it as long as
+neither end's period is more than three times the other's.
 A receiver that joins a running trunk may take its first
 start from a marker that waited, up to 1,310 cycles late, and the rule then
 holds from a period of 5,300 cycles (45 us) until a marker arrives that did
 not wait. For example, with a period of 2,000 cycles, markers sent 0, 900
 and 1,200 cycles after a round's start all count in it, and the next round's
 markers, 2,000 cycles after it, are outside its window. A marker delayed
-beyond the window, by a PCS that stops taking words, opens a round of its
-own, which costs each other link one missed round and no membership.
+further, by a PCS that stops taking words, still counts in its round where
+the rule above allows, and the start then becomes the round's earliest
+marker. Otherwise it opens a round of its own, which costs each other link
+one missed round and no membership.
 
 While the trunk is forming, the merge releases nothing. Formation ends when
 every enabled link is a member, or when the fifth round is sent (4 x
@@ -592,7 +617,8 @@ while its link is not a member is discarded and counted in ``DISCARDED``,
 even if the link joins before the frame closes. It is discarded once it has
 closed and is the oldest frame of its link not yet granted. The far end
 dispatches only on links that are members at both ends, so this happens only
-while a link joins or leaves. For a frame whose SOF arrives within two
+while a link joins or leaves, or until the far end's members leave after our
+rounds stop (up to four periods). For a frame whose SOF arrives within two
 cycles of a join or a leave, either outcome is allowed.
 
 A frame whose SOF arrived while its link was a member keeps its place in the
@@ -752,7 +778,8 @@ Port or register           Stopped link L
 ``linkL_rx_*``
 ``STATUS`` bits L, 4+L     Clear (down, not a member here)
 ``STATUS`` bit 8+L         Value of the last good marker received while the
-                           link was enabled
+                           link was enabled, or 0 after the far end's rounds
+                           stopped (section Merge)
 ``LATENCY[L]``,            As for any disabled link, since the skew unit
 ``OFFSET[L]``              keeps running
 ``FRAMES_RX[L]`` to        Keep their values and count nothing. They can be

@@ -192,6 +192,7 @@ module tpg (
   // Partition status and events, registered on arrival
   logic [3:0]  status_link_up;
   logic [3:0]  status_peer_member;
+  logic [3:0]  peer_silent;
   logic [3:0]  frame_received;
   logic [3:0]  crc_error;
   logic [3:0]  truncated;
@@ -212,7 +213,7 @@ module tpg (
       credit_recovered <= '0;
     end else begin
       status_link_up <= link_up;
-      status_peer_member <= link_peer_member;
+      status_peer_member <= link_peer_member & ~peer_silent;
       frame_received <= event_frame_received;
       crc_error <= event_crc_error;
       truncated <= event_truncated;
@@ -308,6 +309,7 @@ module tpg (
     .link_marker_latency (link_marker_latency),
     .top_marker_req      (top_marker_req),
     .member              (member),
+    .peer_silent         (peer_silent),
     .trunk_formed        (trunk_formed),
     .offset              (offset),
     .latency             (latency)

@@ -3,13 +3,13 @@
 // Markers are requested on every enabled link when the trunk is enabled and then
 // MARKER_PERIOD cycles after the last round, so a new period applies from the next round. Each
 // received marker waits in a slot of its link until the round logic takes it, and it counts in
-// the open round when its transmit time lies from a quarter period before to three quarters
-// after our estimate of the round's start. The estimate follows the far end's schedule: it is
-// carried on by a period from round to round, moves to an earlier marker at once and a quarter
-// of the way to a later one, and is given up when markers come that fit no round. A round with
-// markers is evaluated one link at a time against its smallest latency, giving membership and
-// offsets as signed differences, and a round without any is passed over. The trunk is formed
-// once every enabled link is a member, or when the fifth round is sent with the members it has.
+// the open round when its transmit time fits our estimate of the round's start. The estimate is
+// carried on by a period from a round with markers, and otherwise taken from the round's own
+// earliest marker, which also corrects it whenever the markers prove it wrong. A round is
+// evaluated one link at a time against its smallest latency, giving membership and offsets as
+// signed differences. Rounds that pass without markers are missed by every link from the second
+// in a row, so members leave when the far end's rounds stop. The trunk is formed once every
+// enabled link is a member, or when the fifth round is sent with the members it has.
 module tpg_skew (
   input  logic        core_clk,
   input  logic        core_rst_n,
@@ -30,6 +30,7 @@ module tpg_skew (
   input  logic [23:0] link_marker_latency [4],
   output logic [3:0]  top_marker_req,
   output logic [3:0]  member,
+  output logic [3:0]  peer_silent,
 
   // merge and status
   output logic        trunk_formed,
@@ -62,7 +63,7 @@ module tpg_skew (
   logic [23:0]       latency_in [4];
   logic [3:0]        allowed;
   logic [3:0]        waiting;
-  logic [23:0]       arrival [4];
+  logic [23:0]       sent [4];
   logic              pick_valid;
   logic [1:0]        pick_link;
   logic [23:0]       pick_sent;
@@ -86,6 +87,16 @@ module tpg_skew (
   logic              use_prediction;
   logic [10:0]       lag;
   logic              unplaced;
+  logic              trusted;
+  logic [23:0]       period_q;
+  logic [23:0]       latest_sent;
+  logic [23:0]       beyond_latest;
+  logic              pick_fits;
+  logic              pick_proves;
+  logic              pick_next;
+  logic [1:0]        empty_rounds;
+  logic              empty_evaluate;
+  logic              rounds_stopped;
 
   round_state_t      round_state;
   logic [24:0]       round_age;
@@ -195,7 +206,7 @@ module tpg_skew (
   always_ff @(posedge gated_clk) begin
     for (int link = 0; link < 4; link++) begin
       if (marker_in[link]) begin
-        arrival[link] <= time_now;
+        sent[link] <= time_now - latency_in[link];
       end
     end
   end
@@ -229,8 +240,9 @@ module tpg_skew (
   end
 
   // Transmit time against the round's own, as a signed difference. The arrival time is taken
-  // a few cycles after the marker's first word, which shifts every link alike.
-  assign pick_sent = arrival[pick_link] - latency_in[pick_link];
+  // a few cycles after the marker's first word, which shifts every link alike, and the transmit
+  // time is kept in the slot, so that the pick needs no subtraction.
+  assign pick_sent = sent[pick_link];
   assign pick_difference = pick_sent - reference;
   assign pick_distance = {{2{pick_difference[23]}}, pick_difference};
   assign quarter_period = {4'b0000, cfg_marker_period[23:2]};
@@ -241,6 +253,15 @@ module tpg_skew (
   assign pick_stale = pick_distance < early_limit;
   assign pick_same = !pick_later && !pick_stale;
   assign pick_skips = pick_distance >= skip_limit;
+
+  // A marker past the window still belongs to the open round when it lies too close after the
+  // round's latest marker to be of the next round, and within 1,310 cycles of its earliest.
+  // Taking it proves the estimate early, since no marker of a round leaves later than that.
+  assign beyond_latest = pick_sent - latest_sent;
+  assign pick_fits = ($signed({{2{beyond_latest[23]}}, beyond_latest}) < $signed({2'b00, cfg_marker_period}) - 26'sd1310)
+                     && (pick_distance <= $signed({15'd0, lag}) + 26'sd1310);
+  assign pick_proves = pick_distance > 26'sd1310;
+  assign pick_next = pick_later && !pick_fits;
 
   // Round decisions on the picked marker. With no round open, a marker of the round last
   // evaluated, or of an earlier one, is dropped, and one that comes two rounds or more after it
@@ -263,7 +284,7 @@ module tpg_skew (
           end
         end
         ROUND_OPEN: begin
-          take = pick_same;
+          take = pick_same || (pick_later && pick_fits);
           drop = pick_stale;
         end
         default: begin
@@ -286,13 +307,40 @@ module tpg_skew (
   // leaves before its round starts, so one sent before the prediction moves the start back to
   // it. The earliest marker of a round may have waited for a gap, so one sent after the
   // prediction moves the start only a quarter of the way when the round is evaluated, which
-  // follows a far end that has moved its schedule within a few rounds and keeps waiting
-  // markers from pulling the start late.
+  // keeps waiting markers from pulling the start late. The prediction is not used after a round
+  // passed without markers or a MARKER_PERIOD write, when the far end's schedule may have
+  // moved, and a marker more than 1,310 cycles after the start moves it to the round's earliest.
   logic [23:0] predicted_start;
 
   assign predicted_start = reference + cfg_marker_period;
   assign predicted_lag = pick_sent - predicted_start;
-  assign use_prediction = reference_valid && ($signed(predicted_lag) >= 24'sd0) && ($signed(predicted_lag) <= MARKER_LATE_MAX);
+  assign use_prediction = reference_valid && trusted && ($signed(predicted_lag) >= 24'sd0) && ($signed(predicted_lag) <= MARKER_LATE_MAX);
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      period_q <= '0;
+    end else begin
+      period_q <= cfg_marker_period;
+    end
+  end
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      trusted <= 1'b0;
+    end else if (pass_round || (period_q != cfg_marker_period)) begin
+      trusted <= 1'b0;
+    end else if (open_round) begin
+      trusted <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge gated_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      latest_sent <= '0;
+    end else if (open_round || (take && !beyond_latest[23])) begin
+      latest_sent <= pick_sent;
+    end
+  end
 
   always_ff @(posedge gated_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -303,6 +351,9 @@ module tpg_skew (
       lag <= use_prediction ? predicted_lag[10:0] : 11'd0;
     end else if (take && pick_distance[25]) begin
       reference <= pick_sent;
+      lag <= '0;
+    end else if (take && pick_proves) begin
+      reference <= reference + 24'(lag);
       lag <= '0;
     end else if (take && (pick_distance < $signed({15'd0, lag}))) begin
       lag <= pick_distance[10:0];
@@ -334,21 +385,51 @@ module tpg_skew (
       reference_valid <= 1'b0;
     end else if (open_round) begin
       reference_valid <= 1'b1;
-    end else if (give_up) begin
+    end else if (give_up || rounds_stopped) begin
       reference_valid <= 1'b0;
     end
   end
 
   // Receive rounds. The age counts from the last round's opening, through its evaluation, and
   // is compared with the period as it stands, so a new period applies at once. With no marker
-  // for two periods, and then for each period more, a round is passed over: the estimate moves
-  // on a period and no link counts the round as missed, because a far end with a longer period
-  // or a restarted time base sends none in it either.
-  assign round_close = (round_state == ROUND_OPEN) && ((round_age >= {1'b0, cfg_marker_period}) || (&(got | ~member_allowed)) || (pick_valid && pick_later));
+  // for two periods, and then for each period more, a round is passed over and the estimate
+  // moves on a period. The first such round in a row is missed by no link, since a far end
+  // whose period is up to three times ours sends none in it either. Every further one is
+  // evaluated as missed by every link, so the members leave at the third, when the far end's
+  // rounds have stopped, and the estimate is given up.
+  assign round_close = (round_state == ROUND_OPEN) && ((round_age >= {1'b0, cfg_marker_period}) || (&(got | ~member_allowed)) || (pick_valid && pick_next));
   assign round_timeout = (round_state == ROUND_IDLE) && round_seen && (round_age >= {cfg_marker_period, 1'b0}) && !pick_valid;
   assign pass_round = skip_round || round_timeout;
   assign give_up = pass_round && unplaced;
+  assign empty_evaluate = round_timeout && (empty_rounds != 2'd0);
+  assign rounds_stopped = round_timeout && (empty_rounds == 2'd2);
   assign step_last = step[5];
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      empty_rounds <= '0;
+    end else if (!trunk_enable_q || open_round) begin
+      empty_rounds <= '0;
+    end else if (round_timeout && (empty_rounds != 2'd3)) begin
+      empty_rounds <= empty_rounds + 2'd1;
+    end
+  end
+
+  // Member at the far end is not shown for a link once the rounds have stopped, until its next
+  // good marker
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      peer_silent <= '0;
+    end else begin
+      for (int link = 0; link < 4; link++) begin
+        if (link_marker_valid[link]) begin
+          peer_silent[link] <= 1'b0;
+        end else if (rounds_stopped && cfg_link_enable[link]) begin
+          peer_silent[link] <= 1'b1;
+        end
+      end
+    end
+  end
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -379,6 +460,8 @@ module tpg_skew (
         ROUND_IDLE: begin
           if (open_round) begin
             round_state <= ROUND_OPEN;
+          end else if (empty_evaluate) begin
+            round_state <= ROUND_EVALUATE;
           end
         end
         ROUND_OPEN: begin
