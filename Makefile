@@ -11,7 +11,7 @@ include flow/views.mk
 -include model/model.mk
 include scripts/checks/checks.mk
 
-.PHONY: help ci ci-lock ci-bench ci-flow ci-early signoff signoff-% bench-% early-% grade
+.PHONY: help ci ci-lock ci-bench ci-flow ci-early signoff signoff-% bench-% early-% grade rounds
 
 help:
 	@echo "ci               what CI runs: lock, design and bench of both levels, the partition"
@@ -21,6 +21,8 @@ help:
 	@echo "signoff          both levels to GDS, the sign-off command on each, the hand-off views, then the"
 	@echo "                 project's own checks"
 	@echo "model            the protocol models (outside CI)"
+	@echo "rounds           MARKER_PERIOD changed at both ends of a loaded trunk, the testbench's"
+	@echo "                 period_both_loaded over 49 trials where sign-off runs 3 (outside CI)"
 	@echo "grade            regenerate the grade set-up from the kit's Liberty: constraints/grade.sdc and"
 	@echo "                 its table of tightened limits, doc/grade_limits.rst (both generated, never edited)"
 	@$(MAKE) --no-print-directory flow-help views-help
@@ -34,6 +36,11 @@ early-tpg_link: $(FLOW_BUILD)/tpg_link/5_global.def
 
 early-tpg: $(FLOW_BUILD)/tpg/1_synth.v
 	$(SIGNOFF) run signoff/tpg.toml --early $< --out $(FLOW_BUILD)/signoff/tpg.early
+
+# The sign-off bench holds three trials of period_both_loaded, and this run 24 of each order
+# and the one at a random moment. It takes a few minutes.
+rounds:
+	SIMULATE="$(CHECK_SIMULATE)" ROUND_BUILD=$(FLOW_BUILD)/rounds bash scripts/rounds.sh
 
 # Both levels to GDS, each with its ECO on sign-off's own parasitics of its routed layout: the
 # partition first, since its views then change the top, which is built after it. The sign-off

@@ -5,7 +5,7 @@ module tpg_tb;
   import tpg_model_pkg::*;
 
   localparam int LINKS = 4;
-  localparam int MAX_FRAMES = 8192;
+  localparam int MAX_FRAMES = 16384;
   localparam int RING = 2048;
   localparam int MAX_ERRORS = 30;
   localparam int MARKER_RECORDS = 16;
@@ -355,6 +355,8 @@ module tpg_tb;
     bit finished = 1'b0;
     longint progress_cycle = 0;
     longint activity_cycle = 0;
+    longint run_limit = RUN_LIMIT;
+    int trials = 1;
     int apb_done = 0;
     logic [31:0] random_state = 32'h2545_F491;
 
@@ -662,6 +664,34 @@ module tpg_tb;
     longint far_last_marker [LINKS];
     int near_order [$];
     longint near_sof_history [LINKS][$];
+
+    // The far end's CTRL.trunk_enable. While it is low the far end sends no round and discards
+    // every frame of ours that reaches it, and counts it.
+    bit far_trunk = 1'b1;
+    longint far_round_start = -1;
+    bit far_drop [int];
+    bit far_frame_closed [int];
+    int far_given = 0;
+    int far_discarded = 0;
+    bit far_rounds_stopped = 1'b0;
+
+    // The first marker word of each round as the PCS takes it, at the far end and here. Our own
+    // rounds are told apart by the markers alone: a round's markers leave within 1,310 cycles of
+    // its start and the next round starts at least 1,800 cycles later, so a marker more than
+    // ROUND_SPREAD after the last round's first one opens the next round.
+    localparam int ROUND_SPREAD = 1400;
+    int far_marker_round = -1;
+    longint far_round_marker = -1;
+    int far_round_markers = 0;
+    int far_marker_count = 0;
+    int far_marker_waits = 0;
+    int far_gap_max = 0;
+    longint near_round_marker = -100000;
+    int near_round_markers = 0;
+
+    // frames kept waiting on either side's sw_in, so that the offered load never runs out
+    bit near_loaded = 1'b0;
+    bit far_loaded = 1'b0;
 
     // The far end's receiver and merge, for frames in both directions. Beats become readable
     // FAR_WRITE_CYCLES after the word that completes them is taken, a frame is read from
@@ -2153,6 +2183,10 @@ module tpg_tb;
               tx_gap[link]++;
               tx_set_begin(link, kind, data);
               tx_marker_cycle[link] = cycle;
+              if (cycle - near_round_marker > ROUND_SPREAD) begin
+                near_round_marker = cycle;
+                near_round_markers++;
+              end
               if (data[16] && !member_sent[link] && !joinable(link))
                 fail($sformatf("link %0d reports itself a member without two consecutive marker rounds that agree (latencies %0d and %0d, rounds %0d and %0d)",
                                link, tb_latency_previous[link], tb_latency[link], latency_round_previous[link], latency_round[link]));
@@ -2503,6 +2537,18 @@ module tpg_tb;
       far_round_next = -1;
       far_period = 0;
       far_round = 0;
+      far_trunk = 1'b1;
+      far_round_start = -1;
+      far_drop.delete();
+      far_frame_closed.delete();
+      far_given = 0;
+      far_discarded = 0;
+      far_rounds_stopped = 1'b0;
+      far_marker_round = -1;
+      far_round_marker = -1;
+      far_gap_max = 0;
+      near_loaded = 1'b0;
+      far_loaded = 1'b0;
       for (int link = 0; link < LINKS; link++) begin
         far_phase[link] = 700 * link + 350;
         far_inbound_data[link].delete();
@@ -2583,7 +2629,7 @@ module tpg_tb;
       third = far_set_in[link][2];
       case (far_set_kind[link])
         W_MARKER1:
-          if (marker_good(first, second, third)) begin
+          if (marker_good(first, second, third) && far_trunk) begin
             latency = far_time(far_set_take[link]) - marker_value(first, second, third);
             if (far_latency_valid[link] && int'($signed(latency - far_latency[link])) <= skew_tolerance &&
                 int'($signed(far_latency[link] - latency)) <= skew_tolerance)
@@ -2651,6 +2697,7 @@ module tpg_tb;
                 fail($sformatf("far end: frame %0d arrives on link %0d before frame %0d, dispatched to it earlier", tag, link,
                                near_order[i]));
             far_rx_tag[link] = tag;
+            if (!far_trunk || !far_member[link]) far_drop[tag] = 1'b1;
             far_frame_sof[tag] = far_rx_sof[link];
             far_frame_time[tag] = far_rx_time[link];
             far_frame_ready[tag] = -1;
@@ -2681,6 +2728,7 @@ module tpg_tb;
           far_rx_open[link] = 1'b0;
           tag = far_rx_tag[link];
           if (far_rx_failed[link] || tag <= 0) return;
+          far_frame_closed[tag] = 1'b1;
           if (far_rx_words[link] != frames[tag].words + 1)
             fail($sformatf("far end: frame %0d on link %0d carries %0d words with its CRC, sent with %0d", tag, link,
                            far_rx_words[link], frames[tag].words + 1));
@@ -2733,6 +2781,22 @@ module tpg_tb;
       if (far_read_tag < 0) begin
         if (far_read_next >= near_order.size() || cycle < far_read_free) return;
         tag = near_order[far_read_next];
+
+        // A frame discarded there frees its beats and returns its R_RDY once it has closed
+        if (far_drop.exists(tag)) begin
+          if (!far_frame_closed.exists(tag)) return;
+          link = frames[tag].link;
+          for (int beat = 0; beat < frame_beats(frames[tag].words); beat++) begin
+            void'(far_beat_ready[link].pop_front());
+            far_free_at[link].push_back(cycle + FAR_FREED_CYCLES);
+          end
+          far_rrdy_at[link].push_back(cycle + FAR_FREED_CYCLES);
+          resolve(tag, FS_LOST);
+          far_discarded++;
+          far_read_next++;
+          progress_cycle = cycle;
+          return;
+        end
         if (!far_frame_ready.exists(tag) || far_frame_ready[tag] < 0 || cycle < far_frame_ready[tag]) return;
         link = frames[tag].link;
         if (cycle < far_frame_sof[tag] + far_offset(link) + guard_cycles) return;
@@ -2755,6 +2819,7 @@ module tpg_tb;
       if (far_read_beat == frame_beats(frames[tag].words)) begin
         far_rrdy_at[link].push_back(cycle + FAR_FREED_CYCLES);
         resolve(tag, FS_OUTPUT);
+        far_given++;
         far_read_tag = -1;
         far_read_next++;
         far_read_free = cycle + 2;
@@ -2869,7 +2934,7 @@ module tpg_tb;
         far_pending[link] = tag;
         far_sent_beats[link] += frame_beats(frames[tag].words);
         far_outstanding[link]++;
-        far_input_free = cycle + frame_beats(frames[tag].words) + 1;
+        far_input_free = cycle + frame_beats(frames[tag].words) + 1 + random_range(0, far_gap_max);
         far_last_link = link;
         progress_cycle = cycle;
         return;
@@ -2983,6 +3048,13 @@ module tpg_tb;
         far_set_words[link].push_back(marker_second(value));
         far_set_words[link].push_back(marker_third(value));
         far_gap[link] += 2;
+        if (far_marker_round != far_round) begin
+          far_marker_round = far_round;
+          far_round_marker = cycle;
+          far_round_markers++;
+        end
+        far_marker_count++;
+        if (cycle - far_round_start > 20) far_marker_waits++;
         record_value[link][record_next[link]] = value - time_phase;
         record_cycle[link][record_next[link]] = cycle;
         record_round[link][record_next[link]] = far_round;
@@ -3015,11 +3087,14 @@ module tpg_tb;
       logic [3:0] ctrl;
       if (!far_end) return;
       if (far_round_next < 0 && marker_constant_valid) far_round_next = cycle;
-      if (far_round_next >= 0 && cycle >= far_round_next) begin
+      if (far_trunk && far_round_next >= 0 && cycle >= far_round_next) begin
         far_round++;
+        far_round_start = far_round_next;
         far_round_next += far_period > 0 ? far_period : marker_period;
         for (int link = 0; link < LINKS; link++) far_marker_owed[link] = far_up[link];
       end
+      if (near_loaded && source_queue.size() < 2) source_queue.push_back(random_frame(random_range(MIN_WORDS, MAX_WORDS), 0, 1'b1));
+      if (far_loaded && far_queue.size() < 2) far_queue.push_back(random_frame(random_range(MIN_WORDS, MAX_WORDS), 0, 1'b1));
       for (int link = 0; link < LINKS; link++)
         while (far_inbound_time[link].size() > 0 && far_inbound_time[link][0] + channel_latency[link] <= cycle) begin
           far_take(link, far_inbound_data[link][0], far_inbound_ctrl[link][0], cycle);
@@ -3037,6 +3112,39 @@ module tpg_tb;
           channel_push(link, data, ctrl);
         end
       end
+    endfunction
+
+    // A MARKER_PERIOD write at the far end applies from its next round, which goes out the new
+    // period after its last one, or at once if that time has passed
+    function void far_write_period(int period);
+      far_period = period;
+      if (far_trunk && far_round_start >= 0) begin
+        far_round_next = far_round_start + period;
+        if (far_round_next < cycle) far_round_next = cycle;
+      end
+    endfunction
+
+    // CTRL.trunk_enable written at the far end, every link still enabled. When it falls every
+    // link leaves its merge, the frames held there and not yet granted are discarded, and the
+    // rounds stop. When it rises the trunk forms afresh from a round at once, and no marker
+    // received while it was low counts.
+    function void far_trunk_write(bit enable);
+      if (!enable && far_trunk) begin
+        for (int i = far_read_next; i < near_order.size(); i++)
+          if (near_order[i] != far_read_tag && far_frame_sof.exists(near_order[i])) far_drop[near_order[i]] = 1'b1;
+        for (int link = 0; link < LINKS; link++) begin
+          far_member[link] = 1'b0;
+          far_marker_owed[link] = 1'b0;
+        end
+      end
+      if (enable && !far_trunk) begin
+        for (int link = 0; link < LINKS; link++) begin
+          far_member[link] = 1'b0;
+          far_latency_valid[link] = 1'b0;
+        end
+        far_round_next = cycle;
+      end
+      far_trunk = enable;
     endfunction
 
     // source and sink
@@ -3059,7 +3167,8 @@ module tpg_tb;
     // A link that is certainly eligible: up and a member at both ends for a while, credit for a
     // maximum frame, and every dispatched frame sent, so its transmit buffer is empty
     function bit clearly_eligible(int link);
-      if (!core_live || forming || formed_cycle < 0 || !link_enabled[link] || !peer_member[link] || leaving[link]) return 1'b0;
+      if (!core_live || forming || formed_cycle < 0 || !link_enabled[link] || !peer_member[link] || leaving[link] || far_rounds_stopped)
+        return 1'b0;
       if (peer_on[link] < 0 || cycle - peer_on[link] < 300 || cycle - link_down_cycle < 3000 || cycle - enable_changed < 3000) return 1'b0;
       if (cut_active[link] || cycle - cut_end[link] < 3000) return 1'b0;
       if (outbound_count() - sent_total - skipped_total != 0) return 1'b0;
@@ -3662,8 +3771,8 @@ module tpg_tb;
         fail($sformatf("watchdog: nothing has moved for %0d cycles", STALL_LIMIT));
         stop = 1'b1;
       end
-      if (cycle > RUN_LIMIT && !finished) begin
-        fail($sformatf("watchdog: run longer than %0d cycles", RUN_LIMIT));
+      if (cycle > run_limit && !finished) begin
+        fail($sformatf("watchdog: run longer than %0d cycles", run_limit));
         stop = 1'b1;
       end
 
@@ -3783,11 +3892,15 @@ module tpg_tb;
     endfunction
 
     // Markers keep to MARKER_PERIOD within a maximum frame's wait. Across a write of the
-    // register the spacing may follow either period.
+    // register the spacing may follow either period. A write that lowers the period after the
+    // new period has passed sends the next round at once, so any spacing between the two is
+    // allowed then.
     function bit spacing_wrong(longint spacing, bit across_write);
       bit wrong;
       wrong = spacing > marker_period + 1300 || spacing < marker_period - 1300;
-      if (across_write) wrong = wrong && (spacing > period_before + 1300 || spacing < period_before - 1300);
+      if (across_write)
+        wrong = wrong && (spacing > period_before + 1300 || spacing < period_before - 1300) &&
+                !(marker_period < period_before && spacing >= marker_period - 1300 && spacing <= period_before + 1300);
       return wrong;
     endfunction
 
@@ -4880,6 +4993,377 @@ module tpg_tb;
       drain(100000);
       far_end_settled(name);
       check_counters(name);
+    endtask
+
+    // Every link a member at the far end, and a member here by our last marker there
+    task far_formed(string what, int limit);
+      longint start;
+      bit formed;
+      start = cycle;
+      forever begin
+        formed = far_trunk;
+        for (int link = 0; link < LINKS; link++) if (!far_member[link] || !far_peer[link]) formed = 1'b0;
+        if (formed) break;
+        if (cycle - start > limit) begin
+          fail($sformatf("%s: the far end has members %b and takes ours as %b after %0d cycles", what,
+                         {far_member[3], far_member[2], far_member[1], far_member[0]}, {far_peer[3], far_peer[2], far_peer[1], far_peer[0]},
+                         cycle - start));
+          break;
+        end
+        wait_cycles(20);
+      end
+    endtask
+
+    // Until every frame offered on either side is out at the other or discarded at the far end,
+    // and the far end's credit is back
+    task far_drain(string name);
+      longint start;
+      near_loaded = 1'b0;
+      far_loaded = 1'b0;
+      start = cycle;
+      while (cycle - start < 100000 &&
+             (far_queue.size() > 0 || source_queue.size() > 0 || source_valid || far_read_next < near_order.size()))
+        wait_cycles(100);
+      drain(100000);
+      for (int i = far_read_next; i < near_order.size(); i++) begin
+        fail($sformatf("%s: frame %0d (link %0d, %s) never came out at the far end", name, near_order[i], frames[near_order[i]].link,
+                       frames[near_order[i]].transmitted ? "sent" : "not sent"));
+        resolve(near_order[i], FS_LOST);
+      end
+      far_read_next = near_order.size();
+      far_end_settled(name);
+    endtask
+
+    // Back to loopback, as the other tests expect the bench. The far end's words still in the
+    // channel are dropped, and the design is reset with its links off, so that nothing of the
+    // far end's session reaches the next test.
+    task far_end_stop();
+      quiet_links();
+      far_end_reset();
+      far_end = 1'b0;
+      time_phase = FAR_PHASE;
+      for (int link = 0; link < LINKS; link++) begin
+        ring_head[link] = 0;
+        ring_count[link] = 0;
+        rx_gap[link] = 0;
+      end
+      power_on();
+    endtask
+
+    // The far end switches its trunk off (CTRL 0xF0, every link still enabled) while we go on
+    // being offered frames of every size for ten periods. Its rounds stop and it discards what
+    // reaches it. Every member must leave here within a bound after the far end's last round,
+    // the distributor then gives no link a frame and sw_in waits. The far end's trunk then forms
+    // again and frames flow both ways.
+    task far_trunk_off();
+      int period;
+      int latency [LINKS];
+      int largest;
+      int near_first;
+      int sent;
+      int sent_after_off;
+      int taken_late;
+      int sent_late;
+      longint off_written;
+      longint last_round;
+      longint bound;
+      longint cleared;
+      longint read_start;
+      longint enabled_again;
+      logic [31:0] status;
+      logic [31:0] near_in;
+      bit reported;
+      period = 2000;
+      quiet_links();
+      largest = 0;
+      for (int link = 0; link < LINKS; link++) begin
+        latency[link] = random_range(40, 160);
+        if (latency[link] > largest) largest = latency[link];
+      end
+      set_links(1'b1, latency[0], latency[1], latency[2], latency[3]);
+      far_end_start();
+      far_period = period;
+      note($sformatf("far trunk off: latencies %0d %0d %0d %0d", latency[0], latency[1], latency[2], latency[3]));
+      far_frames_both_ways("far trunk off, before", 16);
+
+      // frames of every size offered here, and the far end's trunk off after a while
+      near_first = near_order.size();
+      far_given = 0;
+      far_discarded = 0;
+      source_gap_min = 0;
+      source_gap_max = 20;
+      near_loaded = 1'b1;
+      wait_cycles(random_range(period, 2 * period));
+      off_written = cycle;
+      far_trunk_write(1'b0);
+      far_rounds_stopped = 1'b1;
+      last_round = far_round_marker;
+
+      // The far end's last round started when its first marker word was taken there, with no
+      // frame ahead of it, since the far end sends none. Its markers reach us within the largest
+      // one-way latency, so the round has opened here by then. With no marker since, rounds are
+      // passed over two, three and four periods after it opened, the last two counted as missed
+      // by every link, and the second miss takes every member out. The evaluation takes about
+      // 35 cycles, and 100 are allowed for it and the STATUS read.
+      bound = last_round + largest + 4 * period + 100;
+      cleared = -1;
+      reported = 1'b0;
+      while (cycle - off_written < 10 * period) begin
+        read_start = cycle;
+        read_status(status);
+        if ((status & 32'h0000_0FF0) == 0 && cleared < 0) cleared = read_start;
+        if ((status & 32'h0000_0FF0) != 0 && !reported && (read_start >= bound || cleared >= 0)) begin
+          fail($sformatf("far trunk off: STATUS reads %08h %0d cycles after the far end's last round started, every member gone after %0d",
+                         status, read_start - last_round, bound - last_round));
+          reported = 1'b1;
+        end
+        wait_cycles(30);
+      end
+      if (cleared >= 0)
+        note($sformatf("far trunk off: every member gone %0d cycles after the far end's last round started (bound %0d)",
+                       cleared - last_round, bound - last_round));
+
+      // what we sent after the far end's trunk went off, and after the bound
+      sent_after_off = 0;
+      taken_late = 0;
+      sent_late = 0;
+      for (int i = near_first; i < near_order.size(); i++) begin
+        int tag;
+        tag = near_order[i];
+        if (frames[tag].transmitted && frames[tag].time_cycle > off_written) sent_after_off++;
+        if (frames[tag].dispatched > bound) begin
+          taken_late++;
+          if (frames[tag].transmitted) sent_late++;
+        end
+      end
+      note($sformatf("far trunk off: %0d frames sent after the far end's trunk went off, %0d taken on sw_in after the bound and %0d of those sent",
+                     sent_after_off, taken_late, sent_late));
+      if (taken_late > 1)
+        fail($sformatf("far trunk off: %0d frames taken on sw_in after every member must have left, where only the first beats of one may be",
+                       taken_late));
+      if (!(source_valid && source_beat <= 2))
+        fail("far trunk off: sw_in is not waiting ten periods after the far end's trunk went off");
+
+      // each of our frames that reached the far end came out there or was discarded and counted
+      near_loaded = 1'b0;
+      wait_cycles(3000);
+      sent = 0;
+      for (int i = near_first; i < near_order.size(); i++) if (frames[near_order[i]].transmitted) sent++;
+      if (sent != far_given + far_discarded || far_read_next != near_first + sent)
+        fail($sformatf("far trunk off: of %0d frames sent, the far end gave %0d and discarded %0d", sent, far_given, far_discarded));
+
+      // the far end's trunk on again, and every frame still waiting here out there
+      far_trunk_write(1'b1);
+      enabled_again = cycle;
+      wait_status(status_formed(4'hF), 32'h0001_0FFF, 8 * period + 6000, "far trunk off, enabled again");
+      far_formed("far trunk off, enabled again", 4 * period);
+      far_rounds_stopped = 1'b0;
+      note($sformatf("far trunk off: every link a member at both ends %0d cycles after the far end's trunk came back", cycle - enabled_again));
+      far_drain("far trunk off, after");
+      sent_late = 0;
+      for (int i = near_first; i < near_order.size(); i++)
+        if (frames[near_order[i]].dispatched > bound && frames[near_order[i]].time_cycle >= 0 &&
+            frames[near_order[i]].time_cycle < enabled_again)
+          sent_late++;
+      if (sent_late > 0)
+        fail($sformatf("far trunk off: %0d frames taken on sw_in after every member must have left were sent before the far end's trunk came back",
+                       sent_late));
+      reg_read(REG_FRAMES_IN, near_in);
+      if (near_in != 32'(far_given + far_discarded))
+        fail($sformatf("far trunk off: FRAMES_IN reads %0d here, and the far end gave %0d and discarded %0d", near_in, far_given,
+                       far_discarded));
+      note($sformatf("far trunk off: %0d frames taken here, %0d given at the far end and %0d discarded there", near_in, far_given,
+                     far_discarded));
+      check_counters("far trunk off, after");
+      far_frames_both_ways("far trunk off, again", 16);
+      far_end_stop();
+    endtask
+
+    // MARKER_PERIOD 5,300 to 2,000 at both ends of a loaded trunk. In `trials` trials the write
+    // here starts as the far end's PCS takes the first marker word of one of its rounds, and the
+    // far end is written 40 to 240 cycles later. In as many more the two ends swap roles, so that
+    // our receiver also sees the other end's schedule move before its own write, as the far
+    // end's does. One more trial writes the two ends 65 cycles apart at a random moment. Frames
+    // of 6 to 534 words are offered at both ends, so that some markers wait behind frames and
+    // others do not. No member may leave, no frame may be discarded, and frames stay in order.
+    task period_both_loaded();
+      int total;
+      int lost;
+      bit clean;
+      longint started;
+      longint limit_before;
+      quiet_links();
+      set_links(1'b1, 40, 60, 90, 130);
+      total = 2 * trials + 1;
+      started = cycle;
+      limit_before = run_limit;
+      run_limit = max2(run_limit, cycle + 40000 * total + 60000);
+      far_end_reset();
+      far_end = 1'b1;
+      time_phase = FAR_END_PHASE;
+      power_on();
+      configure(5300, 4);
+      far_period = 5300;
+      form_trunk(4'hF, 1'b0);
+      far_formed("period both loaded, formation", 4 * 5300);
+      lost = 0;
+      for (int trial = 0; trial < total && !stop; trial++) begin
+        if (trial == 0) period_trial(trial, 0, 65, clean);
+        else period_trial(trial, 2 - trial % 2, random_range(40, 240), clean);
+        if (!clean) lost++;
+      end
+
+      note($sformatf("period both loaded: %0d of %0d trials lost a member or a frame", lost, total));
+
+      // the tests after this one keep the run's budget they had
+      far_end_stop();
+      run_limit = limit_before + (cycle - started);
+    endtask
+
+    // One trial. In order 0 we are written at a random moment and the far end `apart` cycles
+    // later, in order 1 we are written as the far end's round begins and the far end later, and
+    // in order 2 the far end is written as our round begins and we are later.
+    task period_trial(int number, int order, int apart, output bit clean);
+      string name;
+      string how;
+      string verdict;
+      longint written;
+      longint near_written;
+      longint later;
+      longint left;
+      longint start;
+      logic [31:0] status;
+      logic [31:0] left_status;
+      logic [31:0] discarded;
+      int errors;
+      int waits;
+      int markers;
+      int round;
+      int first;
+      name = $sformatf("period trial %0d", number);
+
+      // the trunk whole at 5,300, also after the last trial's return
+      read_status(status);
+      if ((status & 32'h0001_0FFF) != status_formed(4'hF)) begin
+        fail($sformatf("%s: STATUS reads %08h with MARKER_PERIOD back at 5,300 at both ends", name, status));
+        wait_status(status_formed(4'hF), 32'h0001_0FFF, 8 * 5300, {name, ", back at 5,300"});
+      end
+      far_formed({name, ", back at 5,300"}, 8 * 5300);
+      errors = error_count;
+      first = dispatch_order.size();
+
+      // loaded at both ends for a while before the writes
+      source_gap_min = 0;
+      source_gap_max = 200;
+      far_gap_max = 200;
+      near_loaded = 1'b1;
+      far_loaded = 1'b1;
+      wait_cycles(1500);
+      if (order == 0) wait_cycles(random_range(0, 5300));
+      else if (order == 1) begin
+        round = far_round_markers;
+        while (far_round_markers == round) next_core_edge();
+      end else begin
+        round = near_round_markers;
+        while (near_round_markers == round) next_core_edge();
+      end
+      waits = far_marker_waits;
+      markers = far_marker_count;
+
+      written = cycle;
+      if (order < 2) begin
+        near_written = cycle;
+        reg_write(REG_MARKER_PERIOD, 2000);
+        wait_cycles(int'(written + apart - cycle));
+        far_write_period(2000);
+      end else begin
+        far_write_period(2000);
+        wait_cycles(apart);
+        near_written = cycle;
+        reg_write(REG_MARKER_PERIOD, 2000);
+      end
+      later = written + apart;
+
+      // Every link a member at both ends for eight rounds of 2,000 after the later write. The
+      // far end's receiver is modelled as one that puts each of our markers in its own round, so
+      // there it takes a marker of ours on every link in every round: once our first round of
+      // 2,000 has gone, markers of a link are at most a period and a wait apart.
+      left = -1;
+      left_status = '0;
+      while (cycle - later < 8 * 2000 + 500) begin
+        read_status(status);
+        if (left < 0 && (status & 32'h0001_0FFF) != status_formed(4'hF)) begin
+          left = cycle;
+          left_status = status;
+          fail($sformatf("%s: %0d cycles after the write here, STATUS reads %08h", name, cycle - near_written, status));
+        end
+        for (int link = 0; link < LINKS; link++) begin
+          if (left < 0 && !far_member[link]) begin
+            left = cycle;
+            fail($sformatf("%s: %0d cycles after the write here, link %0d is no member at the far end", name, cycle - near_written, link));
+          end
+          if (left < 0 && !far_peer[link]) begin
+            left = cycle;
+            fail($sformatf("%s: %0d cycles after the write here, our marker on link %0d shows it no member here", name,
+                           cycle - near_written, link));
+          end
+          if (left < 0 && cycle > near_written + 5300 + 2000 && cycle - tx_last_marker[link] > 2000 + 1310 + 100) begin
+            left = cycle;
+            fail($sformatf("%s: link %0d sends no marker for %0d cycles, %0d cycles after the write here", name, link,
+                           cycle - tx_last_marker[link], cycle - near_written));
+          end
+        end
+        wait_cycles(40);
+      end
+      waits = far_marker_waits - waits;
+      markers = far_marker_count - markers;
+      far_drain(name);
+
+      // Frames discarded here have been reported already, as frames out of order. They are
+      // taken as discarded from here on, so that the next trial is judged on its own.
+      reg_read(REG_DISCARDED, discarded);
+      if (discarded != 0) begin
+        fail($sformatf("%s: DISCARDED reads %0d", name, discarded));
+        for (int i = first; i < dispatch_order.size(); i++) begin
+          int tag;
+          tag = dispatch_order[i];
+          if (frames[tag].state != FS_LOST || frames[tag].link < 0) continue;
+          frames[tag].state = FS_DISCARDED;
+          tally_discarded++;
+          discarded_on[frames[tag].link]++;
+          if (!frames[tag].discard_allowed) discardable[frames[tag].link]++;
+          frames[tag].discard_allowed = 1'b1;
+        end
+      end
+      if (far_discarded != 0) fail($sformatf("%s: the far end discarded %0d of our frames", name, far_discarded));
+      far_discarded = 0;
+      check_counters(name);
+      clean = left < 0 && error_count == errors;
+      if (order == 0) how = "here at a random moment and at the far end";
+      else if (order == 1) how = "here as a round of the far end began and at the far end";
+      else how = "at the far end as a round of ours began and here";
+      if (clean) verdict = "every link a member throughout";
+      else if (left >= 0) verdict = $sformatf("FAILED, STATUS %08h %0d cycles after the write here", left_status, left - near_written);
+      else verdict = "FAILED";
+      note($sformatf("%s: MARKER_PERIOD 2,000 %s, %0d cycles apart; %0d of the far end's %0d markers since waited; %s", name, how,
+                     apart, waits, markers, verdict));
+
+      // back to 5,300 at both ends with the links idle, just after a round of the far end
+      round = far_round_markers;
+      while (far_round_markers == round) next_core_edge();
+      wait_cycles(100);
+      reg_write(REG_MARKER_PERIOD, 5300);
+      far_write_period(5300);
+      start = cycle;
+      while (cycle - start < 2 * 5300 + 500) begin
+        read_status(status);
+        if ((status & 32'h0001_0FFF) != status_formed(4'hF)) begin
+          fail($sformatf("%s: %0d cycles after MARKER_PERIOD went back to 5,300 at both ends, STATUS reads %08h", name, cycle - start,
+                         status));
+          break;
+        end
+        wait_cycles(100);
+      end
     endtask
 
     // Loopback with one link 479 cycles slower than the others, inside SKEW_MAX, and CTRL
@@ -8359,6 +8843,7 @@ module tpg_tb;
     bench.test_name = test_name;
     if ($value$plusargs("trace_from=%d", bench.trace_from)) ;
     if ($value$plusargs("trace_to=%d", bench.trace_to)) ;
+    if ($value$plusargs("trials=%d", bench.trials)) ;
     bench.core_period_ns = core_period_ns;
     bench.apb_period_ns = apb_period_ns;
     bench.random_state = 32'h2545_F491 ^ (seed * 32'h9E37_79B9);
@@ -8433,6 +8918,8 @@ module tpg_tb;
         "held_through_disable": bench.held_through_disable();
         "offset_after_leave": bench.offset_after_leave();
         "frame_across_join": bench.frame_across_join();
+        "far_trunk_off": bench.far_trunk_off();
+        "period_both_loaded": bench.period_both_loaded();
         default: bench.fail($sformatf("unknown test %s", tests[index]));
         endcase
     end
