@@ -71,7 +71,7 @@
       "+test=period_both_loaded,holdoff,drift,cut_from_source",
       "+test=resets,stopped,slow_link_rounds",
       "+test=workload",
-      "+test=far_trunk_off,long_window,recovery_order,line_rate,far_restart,period_one_end",
+      "+test=long_window,recovery_order,line_rate,far_restart,period_one_end,far_trunk_off",
       "+test=one_beat_frames,period_rise,line_rate_skew,frame_across_join"
     ]
   },

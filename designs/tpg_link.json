@@ -59,7 +59,7 @@
       "+test=period_both_loaded,holdoff,drift,cut_from_source",
       "+test=resets,stopped,slow_link_rounds",
       "+test=workload",
-      "+test=far_trunk_off,long_window,recovery_order,line_rate,far_restart,period_one_end",
+      "+test=long_window,recovery_order,line_rate,far_restart,period_one_end,far_trunk_off",
       "+test=one_beat_frames,period_rise,both_ways,frame_across_join"
     ],
     "instance": "dut.u_link0"
