@@ -4985,6 +4985,118 @@ module tpg_tb;
       far_frames_both_ways("one end", 16);
     endtask
 
+    // MARKER_PERIOD raised from 2,000 to 3,000 at the far end first and here four or five of its
+    // rounds later. Until our write its rounds come 1,000 cycles after our estimate, and in each
+    // of them link 1's marker waits 550 to 650 cycles behind a frame there while the other links'
+    // markers leave at once. The late marker lies more than three quarters of our period after
+    // our estimate but within MARKER_PERIOD - 1,310 of the round's other markers, so it counts
+    // in their round. No member may leave at either end and no frame may be discarded.
+    // A marker of link 1 that is not counted costs only a missed round when the next one counts,
+    // so link 1's latency is moved by one word before each of those rounds, and LATENCY[1] must
+    // follow it every round.
+    task period_far_raise();
+      string name;
+      logic [31:0] discarded;
+      longint far_written;
+      longint near_written;
+      longint start;
+      longint dispatch_at;
+      int rounds;
+      int round;
+      int target;
+      int words;
+      int tag;
+      int waited [LINKS];
+      bit kept;
+      name = "far raise";
+      quiet_links();
+      set_links(1'b1, 40, 60, 90, 130);
+      far_end_start();
+      far_frames_both_ways({name, ", before"}, 16);
+      marker_watch_reset();
+      kept = 1'b1;
+
+      // the far end at 3,000 at a random moment of one of its rounds
+      round = far_round_markers;
+      while (far_round_markers == round) next_core_edge();
+      wait_cycles(random_range(200, 1500));
+      far_write_period(3000);
+      far_written = cycle;
+      rounds = random_range(4, 5);
+      note($sformatf("%s: MARKER_PERIOD 3,000 at the far end, %0d of its rounds before ours", name, rounds));
+
+      // One frame on link 1 of the far end, dispatched so that it ends just after the round's
+      // start. The marker follows the EOF and the SCs and SENT sets, eight words in all at
+      // 2.214 cycles a word, and the frame's TIME word goes out about six cycles after dispatch.
+      for (int number = 0; number < rounds; number++) begin
+        if (number % 2 == 0) insert_idle[1]++;
+        else delete_idle[1]++;
+        start = far_round_next;
+        target = random_range(560, 640);
+        words = random_range(300, 480);
+        dispatch_at = start + target - (words + 8) * 2214 / 1000 - 6;
+        far_raise_watch(name, dispatch_at, kept);
+        if (insert_idle[1] > 0 || delete_idle[1] > 0) fail($sformatf("%s: the channel could not move link 1's latency", name));
+        if (far_eligible(1) && far_queue.size() == 0 && cycle >= far_input_free) begin
+          far_last_link = 0;
+          tag = random_frame(words, 0, 1'b0);
+          far_queue.push_back(tag);
+          next_core_edge();
+          if (frames[tag].link != 1) fail($sformatf("%s: the frame meant for link 1 of the far end went to link %0d", name, frames[tag].link));
+        end else
+          fail($sformatf("%s: link 1 of the far end cannot take a frame ahead of round %0d", name, far_round + 1));
+        check_latencies($sformatf("%s, far round %0d", name, far_round + 1));
+        far_raise_watch(name, start + 800, kept);
+        for (int link = 0; link < LINKS; link++)
+          waited[link] = far_last_marker[link] >= start ? int'(far_last_marker[link] - start) : -1;
+        note($sformatf("%s: far round %0d, markers leave %0d %0d %0d %0d cycles after its start, %0d after our estimate on link 1",
+                       name, far_round, waited[0], waited[1], waited[2], waited[3], waited[1] + 1000));
+        if (waited[1] < 550 || waited[1] > 650) fail($sformatf("%s: link 1's marker waited %0d cycles, not 550 to 650", name, waited[1]));
+        for (int link = 0; link < LINKS; link++)
+          if (link != 1 && (waited[link] < 0 || waited[link] > 40))
+            fail($sformatf("%s: link %0d's marker waited %0d cycles where it should leave at once", name, link, waited[link]));
+      end
+
+      // ours at 3,000 once the last of those rounds has arrived
+      far_raise_watch(name, start + 800 + random_range(0, 1500), kept);
+      reg_write(REG_MARKER_PERIOD, 3000);
+      near_written = cycle;
+      note($sformatf("%s: MARKER_PERIOD 3,000 here %0d cycles after the far end", name, near_written - far_written));
+      far_raise_watch(name, near_written + 6 * 3000 + 500, kept);
+      if (kept) note($sformatf("%s: every link a member at both ends for %0d cycles from the far end's write", name, cycle - far_written));
+
+      reg_read(REG_DISCARDED, discarded);
+      if (discarded != 0) fail($sformatf("%s: DISCARDED reads %0d", name, discarded));
+      if (far_discarded != 0) fail($sformatf("%s: the far end discarded %0d of our frames", name, far_discarded));
+
+      // The far end's model compares 16-bit transmit times with the last frame it gave, which
+      // is more than half that range back by now, so its order starts afresh.
+      far_read_any = 1'b0;
+      if (kept) far_frames_both_ways({name, ", after"}, 16);
+      far_end_stop();
+    endtask
+
+    // Every link a member at both ends up to the given cycle, by STATUS here and by the far
+    // end's own state, then edge by edge to that cycle
+    task far_raise_watch(string name, longint last_cycle, inout bit kept);
+      logic [31:0] status;
+      while (cycle < last_cycle - 60) begin
+        read_status(status);
+        if (kept && (status & 32'h0001_0FFF) != status_formed(4'hF)) begin
+          fail($sformatf("%s: STATUS reads %08h at far round %0d", name, status, far_round));
+          kept = 1'b0;
+        end
+        for (int link = 0; link < LINKS; link++)
+          if (kept && (!far_member[link] || !far_peer[link])) begin
+            fail($sformatf("%s: link %0d is %s at the far end at far round %0d", name, link,
+                           far_member[link] ? "taken there as no member here" : "no member", far_round));
+            kept = 1'b0;
+          end
+        wait_cycles(40);
+      end
+      while (cycle < last_cycle) next_core_edge();
+    endtask
+
     task far_frames_both_ways(string name, int count);
       source_gap_min = 0;
       source_gap_max = 20;
@@ -8920,6 +9032,7 @@ module tpg_tb;
         "frame_across_join": bench.frame_across_join();
         "far_trunk_off": bench.far_trunk_off();
         "period_both_loaded": bench.period_both_loaded();
+        "period_far_raise": bench.period_far_raise();
         default: bench.fail($sformatf("unknown test %s", tests[index]));
         endcase
     end
