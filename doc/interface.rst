@@ -552,7 +552,14 @@ cycles (15.3 us), so that 1,310 cycles stay below three quarters of it. It must 
 1,400 cycles, so that the marker of a link within ``SKEW_MAX`` arrives before
 its round closes. Both ends of a trunk must hold the same ``MARKER_PERIOD``.
 While only one end has been written, no member leaves for it as long as
-neither end's period is more than three times the other's.
+neither end's period is more than three times the other's, save in one case.
+A marker that could belong to the open round or to the next is taken to be
+of the next. While the far end's period is longer than ours by up to 1,310
+cycles and its rounds come that much after our prediction, a marker that
+waited long behind a frame can arrive as such a marker before any marker
+that shows the estimate early. It is then left out of its round and its
+link misses the round, and a second such round in a row takes the link out
+of the merge.
 A receiver that joins a running trunk may take its first
 start from a marker that waited, up to 1,310 cycles late, and the rule then
 holds from a period of 5,300 cycles (45 us) until a marker arrives that did
