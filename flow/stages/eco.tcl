@@ -68,6 +68,72 @@ foreach net [lindex [flow_clock_network $clock_pin] 0] {
 }
 puts "eco: $split clock nets over [format %.3f $clock_split_limit] pF split"
 
+# A level that sets eco_clock_spread holds its registers' clock arrivals within that spread on
+# sign-off's parasitics. The top's band tree for its free registers came out 0.3 ns later than
+# the placement estimate that balanced it, behind buffers of drive 4 on 0.1 pF nets, so the
+# weakest driver with the largest load on the way to the latest register is upsized, one at a
+# time, while the spread falls.
+if {[info exists eco_clock_spread]} {
+  lassign [flow_clock_network $clock_pin] clock_nets clock_sinks
+  proc register_arrivals {sinks} {
+    set rows {}
+    foreach iterm $sinks {
+      if {![[[$iterm getInst] getMaster] isBlock]} {
+        lappend rows [list [get_property [get_pins [flow_pin_name $iterm]] arrival_max_rise] $iterm]
+      }
+    }
+    return [lsort -real -index 0 $rows]
+  }
+  proc arrival_spread {rows} {
+    return [expr {[lindex $rows end 0] - [lindex $rows 0 0]}]
+  }
+  set tried {}
+  set upsized 0
+  set rows [register_arrivals $clock_sinks]
+  while {[arrival_spread $rows] > $eco_clock_spread} {
+    set best ""
+    set best_load 0
+    set net [[lindex $rows end 1] getNet]
+    while {$net ne "NULL" && [$net getFirstOutput] ne "NULL"} {
+      set inst [[$net getFirstOutput] getInst]
+      if {[regexp {^sg13g2_buf_([0-9]+)$} [[$inst getMaster] getName] match drive] && $drive < 8 && [$inst getName] ni $tried} {
+        set load [get_property [get_nets [$net getName]] capacitance]
+        if {$load > $best_load} {
+          set best $inst
+          set best_load $load
+        }
+      }
+      set input [$inst findITerm A]
+      if {$input eq "NULL"} {
+        set input [$inst findITerm CLK]
+      }
+      if {$input eq "NULL"} {
+        break
+      }
+      set net [$input getNet]
+    }
+    if {$best eq ""} {
+      break
+    }
+    lappend tried [$best getName]
+    set old [[$best getMaster] getName]
+    set held [$best isDoNotTouch]
+    $best setDoNotTouch 0
+    $best swapMaster [[ord::get_db] findMaster sg13g2_buf_8]
+    set next [register_arrivals $clock_sinks]
+    if {[arrival_spread $next] < [arrival_spread $rows]} {
+      puts [format "eco: %s %s to sg13g2_buf_8 (%.3f pF), spread %.3f to %.3f ns" [$best getName] $old $best_load \
+        [arrival_spread $rows] [arrival_spread $next]]
+      set rows $next
+      incr upsized
+    } else {
+      $best swapMaster [[ord::get_db] findMaster $old]
+    }
+    $best setDoNotTouch $held
+  }
+  puts [format "eco: %d clock buffers upsized, register clock arrivals %.3f to %.3f ns" $upsized [lindex $rows 0 0] [lindex $rows end 0]]
+}
+
 # Limits on the nets that case analysis holds still in every mode (scan_en and scan_mode),
 # which sign-off reads too
 foreach port $eco_free_ports {

@@ -156,6 +156,9 @@ set antenna_diode               sg13g2_antennanp
 # to 0.1 ns here as in the partition
 set eco_setup_margin            0.10
 set eco_hold_margin             0.05
+# The clock check allows 0.7 ns of skew through both levels, and the partitions' registers
+# arrive inside the band's spread, so the band's registers are held to 0.6 ns
+set eco_clock_spread            0.6
 # Ports that case analysis holds in every mode, let free for the change's limit repair
 set eco_free_ports              {scan_en scan_mode}
 set route_bottom_layer          Metal1
