@@ -101,7 +101,7 @@ cycle. The merge and not the links then sets the rate.
 Units
 -----
 
-Top ``tpg``, 21,613 cells at synthesis (the first estimate was about 12,000):
+Top ``tpg``, 22,181 cells at synthesis (the first estimate was about 12,000):
 
 ================= ===========================================================
 Unit              Function
@@ -569,6 +569,14 @@ membership per frame, marker rounds that lock again) take the partition to
 registers at synthesis (the flow's count), 85,249 in all. Most of the top's
 growth is the merge's time of each link's last join and leave, with the
 compares against every head's stamp.
+
+The round rules of release 1.2 (empty rounds missed from the second in a
+row, a round's start from its earliest marker after a skipped round or a
+``MARKER_PERIOD`` write, and markers past the window that prove the start
+early) take the top to 22,181 cells and 5,147 registers at synthesis (the
+flow's count), 85,817 in all with the partition unchanged. The skew unit's
+slots now keep each marker's transmit time, so the pick needs no
+subtraction.
 
 Clocks
 ------

@@ -12,28 +12,33 @@ with 16 two-port SRAM macros in all.
 
 ![Routed top level with its H tree](runs/tpg_routed.png)
 
-**Release 1.1: signed off.** Release 1.1 repairs release 1.0 where it failed its
-specification: the CRC now takes the Fibre Channel bit order, credit lost with
-no traffic behind it comes back, frames around a change of membership keep
-their order, marker rounds lock again after a change of the far end's
-schedule, a frame has no gap on the line, the timing views carry the grade,
-and the memories' read-data outputs are held to 80% of their capacitance
-limit (`runs/repairs.rst`). Its layouts and figures come from the release
-build: `make signoff` run once in a clean clone at commit e1e2abe, which took
-both levels from RTL to GDS with their ECOs, ran the sign-off command whole on
-each level, wrote the hand-off views and ran the project's checks in 118
-minutes, alongside other runs. The partition's whole run ended SIGNOFF PASS
-with 29 groups passed. The top's whole run in that build failed its gate
-simulation on a fault of the bench and was stopped. With the bench mended
-(commit 7f79fa2) the top's whole run on the same layouts ended SIGNOFF PASS
-with 30 groups passed, and the partition's bench, coverage, mutants and gate
-simulation passed again.
-Every project check passed, and `signoff/pending` is empty.
+**Release 1.2: the checks pass, the top's sign-off run is open.** Release 1.2
+mends two cases in which release 1.1 lost frames under legal input: a far end
+whose trunk goes off, and `MARKER_PERIOD` changed at both ends of a loaded
+trunk (`runs/rounds.rst`). `make signoff` in a clean clone at commit 1cc5b23
+(the first build) took both levels from RTL to GDS, and both whole runs ended
+SIGNOFF PASS (partition 29 groups, top 30), but the project's clock check
+failed at the top: 0.773 ns of skew against 0.7. The top's ECO now holds its
+registers' clock arrivals within 0.6 ns (commit 8f44504). The release build is
+the first build with the top laid out again from commit 8f44504 in a copy of
+its folder, the partition's layout kept. On the new top the ECO's step found
+the arrivals within 0.387 ns and changed nothing, and every project check
+passed. The partition's whole run at commit 8f44504 on its kept layout ended
+SIGNOFF PASS with 29 groups, so the partition is signed off. The top's whole run at commit 8f44504 on the new top
+passed 26 groups, but its LVS ended in an error ("nothing shows that this
+macro is clean" for the partition) and it was stopped in its DRC, because
+the partition's GDS had been written again (other date stamps) and no longer
+matched the partition's run. It was started again after the partition's
+run, and the top is not signed off on this build until it ends SIGNOFF PASS.
 
 ## Targets and results
 
-Every figure comes from the release build at commit e1e2abe and its runs, and the top's
-whole run and the partition's bench on the same layouts at commit 7f79fa2 (`runs/repairs.rst`).
+Every figure comes from the release build (`runs/rounds.rst`): the partition's
+layout from `make signoff` in a clean clone at commit 1cc5b23, the top laid out
+again at commit 8f44504, the project's checks on those layouts, the top's
+timing and IR drop from sign-off's groups on the new top, and coverage and
+mutants at commit 111a1c5, whose RTL and bench are the release's, and the
+partition's whole run at commit 8f44504 on its kept layout.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
@@ -43,34 +48,35 @@ whole run and the partition's bench on the same layouts at commit 7f79fa2 (`runs
 | Maximum frames both ways, a limit of the 4 KB buffer | stated in the interface: a frame every 1,215 + L cycles | 793.1 and 794.5 MB/s each way (95.2%) | bench `both_ways` | as stated |
 | Maximum frames with 4 us of skew, a limit of the 4 KB buffer | stated in the interface (about 620 to 665 MB/s for three links at 50 cycles and one at 520, estimated) | 591.0 MB/s on `sw_out`, 568.4 MB/s on the links, at 50, 205, 360 and 516 cycles | bench `line_rate_skew` | as stated, no target |
 | Testbench | every run passes | every run at both levels (15 and 16 items) | sign-off `bench` | met |
-| Coverage, lines and branches | sign-off's bars | partition 99.3% and 97.2%, top 99.4% and 97.8% | sign-off `coverage` | met |
-| Mutants caught, all and control | 85% and 70% | partition 96.7% (29 of 30) and 100% (20 of 20); top 90.0% (27 of 30) and 90.0% (18 of 20) | sign-off `mutants` | met |
-| Setup and hold, slow, typical and fast corners, both modes | no negative slack | partition +0.126 ns and +0.102 ns; top +0.028 ns and +0.103 ns (the partitions timed by their Liberty views, which carry the grade) | sign-off `slack` | met |
-| Flat timing across the hierarchy | no negative slack | setup +0.028 ns, hold +0.102 ns | `make check-flat` | met |
-| Insertion delay through the hierarchy | at most 5.1 ns | 4.103 ns | `make check-clock` | met |
-| Clock skew through the hierarchy, SRAM pins included | at most 0.7 ns | 0.466 ns | `make check-clock` | met |
+| Coverage, lines and branches | sign-off's bars | partition 99.3% and 97.2%, top 99.4% and 97.8% (both at commit 111a1c5, whose RTL and bench the release has) | sign-off `coverage` | met |
+| Mutants caught, all and control | 85% and 70% | partition 96.7% (29 of 30) and 100% (20 of 20); top 90.0% (27 of 30) and 90.0% (18 of 20), both at commit 111a1c5 | sign-off `mutants` | met |
+| Setup and hold, slow, typical and fast corners, both modes | no negative slack | partition +0.126 ns and +0.102 ns; top +0.143 ns and +0.099 ns (the partitions timed by their Liberty views, which carry the grade) | sign-off `slack` | met |
+| Flat timing across the hierarchy | no negative slack | setup +0.126 ns, hold +0.099 ns | `make check-flat` | met |
+| Insertion delay through the hierarchy | at most 5.1 ns | 4.117 ns | `make check-clock` | met |
+| Clock skew through the hierarchy, SRAM pins included | at most 0.7 ns | 0.387 ns (0.773 ns in the first build's top, `runs/rounds.rst`) | `make check-clock` | met |
 | Clock slew | at most 0.4 ns | 0.318 ns | `make check-clock` | met |
 | Trunk on Metal4 and Metal5 at double width | every segment | 0 of 47 segments off the rule (`runs/trunk_segments.rpt`) | `make check-clock` | met |
 | Root-level clock gates | one per partition and top unit | one per partition at the root of its arm; the top units' gates below the band's tap | `make check-gates`, bench `resets,stopped` | met |
-| Idle power against full-load cell power | at most 15% | 12.85% (12.64 mW against 98.35 mW, routed, extracted) | `make check-power` | met |
-| Static IR drop per level | 1.5% | partition 0.067%, top 0.114% | sign-off `ir` | met |
+| Idle power against full-load cell power | at most 15% | 12.94% (12.94 mW against 100.02 mW, routed, extracted) | `make check-power` | met |
+| Static IR drop per level | 1.5% | partition 0.067%, top 0.10% | sign-off `ir` | met |
 | Slew, capacitance, fanout | the grade's limits | 0 pins over at both levels | sign-off `electrical` | met |
-| DRC, antennas and LVS | clean | 0 violations of the 862 main and extra rules at both levels, 0 antenna nets, LVS 11 of 11 and 10 of 10 items | sign-off `drc`, `antenna`, `lvs` | met |
+| DRC, antennas and LVS | clean | partition: 0 violations of the 862 main and extra rules, 0 antenna nets, LVS 11 of 11; top: 0 antenna nets; on the release build's top DRC not finished and LVS 10 of 11, an error on the partition's GDS (the first build's top: 0 violations, LVS 10 of 10) | sign-off `drc`, `antenna`, `lvs` | partition met, top open |
 | Four-state simulation, control outputs after reset | none unknown | 0 of 26 control bits unknown | `make check-fourstate` | met |
 | Scan shift through every chain | every chain | 4 chains of the partition, 20 of the top | `make check-scan` | met |
-| Hand-off views hold together | the project's check | pins agree across LEF, GDS, netlists and Liberty; every view read back without a warning; every port path of each level within 0.036 ns of flat in setup and hold at the slow and fast corners, the resets listed and not judged; the top's register paths 0.000 ns from flat | `make check-views`, `runs/views.rst` | met |
+| Hand-off views hold together | the project's check | pins agree across LEF, GDS, netlists and Liberty; every view read back without a warning; every port path of each level within 0.032 ns of flat in setup and hold at the slow and fast corners, the resets listed and not judged; the top's register paths 0.000 ns from flat | `make check-views`, `runs/views.rst` | met |
 | Outline of each level | the specification's goals | partition 1,727,520 um2 (limit 1,728,000), top 8,476,544 um2 (limit 8,525,000) | sign-off `goals` | met |
 | Channels between partitions | at most 30 um | 30 um | floorplan check | met |
 | Memories' read-data outputs | 80% of the library's 0.064 pF, 0.0512 pF | at most 0.0266 pF on the 128 loaded `B_DOUT` pins (`A_DOUT` drives nothing) | `make check-capacitance` | met |
 | Partition cells at `DESC_DEPTH` 44 | about 14,000 | 15,905 (synthesis, sign-off's count) | sign-off `size` | over plan |
-| Top cells | about 12,000 (requirements); the plan carries the measured count | 21,609 (synthesis, sign-off's count; the flow's own count is 21,613) | sign-off `size` | over plan |
+| Top cells | about 12,000 (requirements); the plan carries the measured count | 22,177 (synthesis, sign-off's count; the flow's own count is 22,181) | sign-off `size` | over plan |
 
-The design is larger than the requirements' about 68,000 cells: 85,229 cells
+The design is larger than the requirements' about 68,000 cells: 85,797 cells
 at synthesis (four partitions and the top, by sign-off's count), because
 every partition signal is registered on both sides, the merge has an output
 FIFO of 12 beats, early release and beat credit added about 1,500 cells
 to each partition, and the merge's membership per frame (the times of each
-link's last join and leave) added about 1,100 to the top. Nothing was padded or cut to move the count. The grade
+link's last join and leave) added about 1,100 to the top, and the round rules
+of release 1.2 about 570 more. Nothing was padded or cut to move the count. The grade
 set-up's table of tightened limits against the kit's values is in
 `doc/grade_limits.rst` (`make grade`; the kit's Liberty alone sets it, so the
 layouts do not move it), and the specification's limits are in
@@ -78,36 +84,35 @@ layouts do not move it), and the specification's limits are in
 
 ## What is closed and what is open
 
-Closed: every target above, both levels signed off by the sign-off command,
-and every project check. The cases in which release 1.0 failed its
-specification are mended, each with a test that fails on release 1.0
-(`runs/repairs.rst`, design review rows 8 and 22): the CRC's bit order, credit
-lost with no traffic behind it, a credit lost at a down that meets a free,
-held frames of a disabled link, a frame whose SOF came before its link
-joined, marker rounds after a `MARKER_PERIOD` write or a far-end reset, a late
-first marker, and a gap inside a frame. The timing views now carry the grade,
-and the memories' read-data outputs are held to 80% of their own limit
-(`runs/views_grade.rst`). Two builds failed on the way, and their causes are
-mended in the flow: names with escaped underscores that sign-off's parasitics
-reader refused, and buffers below tie cells that the layout tool's timer
-does not time (`runs/repairs.rst`). In this build the partition's memory read
-clocks reach every macro before the registers that capture its data (0.036
-to 0.137 ns ahead in the flow's clock report), which release 1.0 missed at two
-macros by 0.012 and 0.056 ns.
+Closed: every target above but the top's DRC and LVS, and every project
+check, on the release build. Release 1.2 mends the two cases in which release
+1.1 lost frames, each with a test that fails on release 1.1
+(`runs/rounds.rst`): a far end whose trunk goes off (`far_trunk_off`), and
+`MARKER_PERIOD` changed at both ends of a loaded trunk (`period_both_loaded`,
+and `make rounds` over 49 trials outside CI), with `period_far_raise` for the
+rule that corrects an estimate proved early. The cases in which release 1.0
+failed its specification stay mended (`runs/repairs.rst`, design review rows
+8 and 22), the timing views carry the grade, and the memories' read-data
+outputs are held to 80% of their own limit (`runs/views_grade.rst`). The
+first build of release 1.2 failed the clock check at the top (0.773 ns of
+skew), and the top's ECO now holds its registers' clock arrivals
+(`runs/rounds.rst`).
 
-Open: nothing stands in `signoff/pending`. The sign-off command's release
-bars (`signoff run --release`) were not run on this build. The known
+Open: the top's whole sign-off run on the release build, started again after
+the partition's; until it ends SIGNOFF PASS the top is not signed off on this
+build, and its DRC and LVS are not judged. Nothing stands in
+`signoff/pending`. The sign-off command's release bars (`signoff run
+--release`) were not run, and the release build's partition layout comes from
+the first build at commit 1cc5b23 rather than from a rebuild at commit 8f44504
+(its inputs differ only by the top's ECO step, which it skips). The known
 weaknesses below stay listed.
 
 CI (`make ci`, the README's test command) passed all six steps in a clean
-clone with an empty HOME at commit 7f79fa2, the last commit that changes more
-than records and documents, in 33.9 minutes on a machine busy with the
-release build's runs (17.2 minutes at commit a6f7e2f, with the bench as it
-then was, on a quieter machine). Each
+clone with an empty HOME at commit 8f44504, the last commit that changes more
+than records and documents, in 27.5 minutes on a machine busy with the
+release build's runs (25.9 minutes at commit 111a1c5, 18.7 at 1cc5b23). Each
 of the project's checks was seen to fail on a bad input, and for that
-input's reason (`make check-cases` on the release build, 11 of 11 refused,
-the two new ones among them: a partition view written without the grade, and
-tripled parasitics at the memories' outputs).
+input's reason (`make check-cases` on the release build, 11 of 11 refused).
 
 ## Hand-off views
 
@@ -132,6 +137,19 @@ power hook-up, clocks, port budgets, resets, registers, scan and the limits
 of the design.
 
 ## Release notes
+
+Release 1.2 mends two cases in which release 1.1 lost frames under legal
+input, and adds nothing else. A chip that holds release 1.1 sees these
+changes at the ports and registers (interface, section Merge):
+
+- When the far end's rounds stop (its trunk disabled or its core domain
+  reset), the members leave four periods after the last round opened,
+  `STATUS` bits 11:8 read 0 until markers return, and `sw_in` waits. Release
+  1.1 kept its members and dispatched to a far end that discarded every
+  frame.
+- A change of `MARKER_PERIOD` at both ends of a loaded trunk costs no
+  member. While only one end has been written, no member leaves as long as
+  neither end's period is more than three times the other's.
 
 Release 1.1 mends release 1.0 where it failed its specification, and adds
 nothing else. A chip that holds release 1.0 sees these changes at the ports
@@ -177,11 +195,6 @@ that times shift should take the partitions flat (`runs/views.rst`).
   transmitter, since the bench may hold the design only once. The design's
   own transmitter and distributor reach line rate only in the loopback runs
   (`rates`, `workload`, `both_ways`).
-- The top's setup margin is thin: +0.028 ns at the slow corner, on
-  `u_skew.trunk_enable_q` to `u_skew.latency[66]`, the skew unit's enable of
-  its latency registers, and the flat check reads the same figure. The
-  views that now carry the grade tightened the top's paths into the
-  partitions, and the top's ECO repaired -0.061 ns to this figure.
 - Surviving mutants. At the partition one of 30 survives (the third head's
   open-frame drop stuck at 0), which by reasoning the top never asks for,
   not proved. At the top five survive, and a test can't see them at the
@@ -210,12 +223,32 @@ that times shift should take the partitions flat (`runs/views.rst`).
   long `sw_out` stall; a disabled or downed link comes back only with an
   empty buffer. The merge's times of join and leave are dropped 2^23 cycles
   after they were taken, which no bench run reaches.
-- After the far end's rounds move by up to 1,310 cycles, the receiver's
-  estimate of a round's start closes on them by a quarter of the gap a
-  round. With `MARKER_PERIOD` near its 1,800-cycle floor, a marker that
-  waits long behind a maximum frame can fall out of its round meanwhile.
-  A round with no marker on any link is skipped, so members stay while
-  every link is silent, until markers return.
+- While only one end's `MARKER_PERIOD` has been written and the two
+  differ by up to 1,310 cycles, the end with the shorter period predicts
+  each round that much early. A marker past the window that could belong
+  to the open round or to the next is taken to be of the next, so a marker
+  that waited long behind a frame, arriving before any that proves the
+  estimate early, is left out of its round and its link misses the round.
+  A second such round in a row takes the link out of the merge. The
+  interface states this exception. The bench's period changes at both ends
+  (`make rounds`, and the same run at seeds 2 and 3, 147 trials, and
+  `period_far_raise`) did not reach it.
+- A `MARKER_PERIOD` change by more than a factor of three can cost members
+  while only one end has been written, because the far end's rounds then
+  look stopped to the end with the shorter period. A chip that changes the
+  period by more must do it in steps (interface, section Merge).
+- The bench's far end is a model. Its receiver never drops a member, so
+  the far end's side of a period change is tested by mirror trials in which
+  our receiver sees the other end's schedule move first. Sign-off's bench
+  holds three of the 49 trials of `make rounds`, which runs outside CI.
+- The top's layout steps write the partition's GDS again, with new date
+  stamps, so a partition run made before them no longer covers that file,
+  and the top's run then checks the partitions inside it. `make signoff`
+  runs both whole runs after every layout step and is not affected; the
+  release build's top, laid out on a kept partition, was (`runs/rounds.rst`).
+- The partition's ECO gave a different layout from the same inputs on a
+  second run (122 nets routed again against 160), as route repair has done
+  before. The cause was not found.
 - The bench's `down_at_free` test hits the race of a down against a free in
   2 of its 14 trials, and cannot tell from the ports that it did. It fails
   with the repair reverted on the present RTL, but a later change of the
@@ -250,6 +283,7 @@ reason in its commit message:
 | 315fbdc | The APB reset reaches the root gates from a register of its own domain | a shift-mode violation of 8.86 ns at the top's clock stage |
 | 6e60628 | `link_freed` leaves the partition through a port register of its own, one cycle later | the partition's one setup miss at sign-off (-0.121 ns), whose register looped through its hold over the wire to the port |
 | 477127d | CRC in the line's bit order, BB_SCs repeated and answered, no stale count at a down, membership per frame as of its SOF, marker rounds that lock again, late marker requests dropped, no gap inside a frame | release 1.0 failed its specification in these cases (`runs/repairs.rst`) |
+| f235daf | Empty rounds missed by every link from the second in a row, the far end's membership hidden once its rounds stop, a round's start taken from its earliest marker after a skipped round or a `MARKER_PERIOD` write and whenever a marker proves it early | release 1.1 lost frames to a far end whose trunk was off and lost members when `MARKER_PERIOD` changed at both ends of a loaded trunk (`runs/rounds.rst`) |
 
 CI runs coverage with the bench and the mutants.
 
@@ -263,7 +297,7 @@ CI runs coverage with the bench and the mutants.
 | `constraints/` | SDC by mode and interface for both levels, and the generated grade set-up |
 | `flow/` | Floorplan, grid, scan, placement, clock and ECO scripts of both levels, driven by make |
 | `tools/` | The tool layer: synthesis script, equivalence job, make include, tool versions (see `tools/README.rst`) |
-| `scripts/` | Floorplan and scan checks, the project's own checks, CI steps |
+| `scripts/` | Floorplan and scan checks, the project's own checks, CI steps, the longer run of period changes |
 | `signoff/` | Sign-off configurations and the specification's limits |
 | `runs/` | Run records, the table of runs and the layout pictures |
 
@@ -283,5 +317,6 @@ layout, simulation and equivalence tools are named in `tools/README.rst`.
 | `make check-all` | The project's own checks (four-state reset, scan shift, flat timing, clock targets and trunk, idle power, root-gate assertions, hand-off views, load on the memories' read-data outputs) |
 | `make check-cases` | Each of those checks on a bad input, which it must refuse for that input's reason |
 | `make model` | The Murphi models of the protocol (outside CI) |
+| `make rounds` | The bench's `period_both_loaded` over 49 trials, where sign-off's bench holds three (outside CI, a few minutes) |
 | `make signoff` | Both levels to GDS, each with its ECO on sign-off's parasitics (the partition's first, the top built on its new views), one whole sign-off run of each level with its figures recorded, the hand-off views, then the project's own checks |
 | `make grade` | The grade set-up and its table of limits, generated from the kit's Liberty |
