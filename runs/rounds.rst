@@ -125,11 +125,17 @@ the first build's, with the partitions checked inside the top instead of as blac
   ERROR lvs          10 of 11 items passed, 1211 s
         error inside/tpg_link: nothing shows that this macro is clean: give its SPICE as netlist, or give its gds and sign that off first
 
-The run was stopped after 77 minutes with its DRC unfinished. The partition's whole run is being made again at commit 8f44504 on
-its kept layout, and the top's after it. The partition's ended SIGNOFF PASS with 29 groups
-(setup +0.126 ns, hold +0.102 ns, DRC 0 on 862 rules, mutants 96.7% and 100%), 27 minutes.
+The run was stopped after 77 minutes with its DRC unfinished. The partition's whole run was then
+made again at commit 8f44504 on its kept layout, and ended SIGNOFF PASS with 29 groups (setup
++0.126 ns, hold +0.102 ns, DRC 0 on 862 rules, mutants 96.7% and 100%) in 27 minutes. The top's
+whole run after it, with the partitions as black boxes again, ended SIGNOFF PASS in 69 minutes::
 
-The partition's bench, coverage, mutants and gate simulation were run again at commit 111a1c5 on
+  PASS  lvs          10 of 10 items passed, 900 s
+  PASS  drc          3 of 3 items passed, 3948 s
+  PASS  levels       1 of 1 items passed, 0 s
+  SIGNOFF PASS tpg: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+Before that, the partition's bench, coverage, mutants and gate simulation were run again at commit 111a1c5 on
 the first build's layouts, with the bench as it landed, and passed (mutants 96.7% of all and 100%
 of control, survivor 27 only). The top's function groups at that commit on the first build's top
 passed too, with survivors 8, 17, 24, 92 and 106 as in release 1.1.
@@ -152,5 +158,5 @@ Top cells at synthesis (sign-off)        21,609               22,177
 Not run: ``signoff run --release``, and a whole rebuild of both levels from a clean clone at
 commit 8f44504.
 
-``runs/signoff.csv`` holds the figures that the first build's whole runs recorded (the partition's
-are the same in its run at commit 8f44504).
+``runs/signoff.csv`` holds the figures that the release build's whole runs at commit 8f44504
+recorded.

@@ -69,3 +69,4 @@ rounds: make signoff in a clean clone at 1cc5b23,tpg_link,signoff,0.126,0.000,0.
 rounds: make signoff in a clean clone at 1cc5b23 (clock check 0.773 ns over 0.7),tpg,signoff,0.186,0.000,0.108,-,0,622673
 rounds: top laid out again at 8f44504 (whole run stopped: partition GDS written again),tpg,signoff,0.143,0.000,0.099,-,-,626832
 rounds: partition's whole run at 8f44504 on its kept layout,tpg_link,signoff,0.126,0.000,0.102,-,0,566329
+rounds: top's whole run at 8f44504 on the release build,tpg,signoff,0.143,0.000,0.099,-,0,626832

@@ -12,33 +12,28 @@ with 16 two-port SRAM macros in all.
 
 ![Routed top level with its H tree](runs/tpg_routed.png)
 
-**Release 1.2: the checks pass, the top's sign-off run is open.** Release 1.2
-mends two cases in which release 1.1 lost frames under legal input: a far end
-whose trunk goes off, and `MARKER_PERIOD` changed at both ends of a loaded
-trunk (`runs/rounds.rst`). `make signoff` in a clean clone at commit 1cc5b23
-(the first build) took both levels from RTL to GDS, and both whole runs ended
-SIGNOFF PASS (partition 29 groups, top 30), but the project's clock check
-failed at the top: 0.773 ns of skew against 0.7. The top's ECO now holds its
-registers' clock arrivals within 0.6 ns (commit 8f44504). The release build is
-the first build with the top laid out again from commit 8f44504 in a copy of
-its folder, the partition's layout kept. On the new top the ECO's step found
-the arrivals within 0.387 ns and changed nothing, and every project check
-passed. The partition's whole run at commit 8f44504 on its kept layout ended
-SIGNOFF PASS with 29 groups, so the partition is signed off. The top's whole run at commit 8f44504 on the new top
-passed 26 groups, but its LVS ended in an error ("nothing shows that this
-macro is clean" for the partition) and it was stopped in its DRC, because
-the partition's GDS had been written again (other date stamps) and no longer
-matched the partition's run. It was started again after the partition's
-run, and the top is not signed off on this build until it ends SIGNOFF PASS.
+**Release 1.2: signed off.** Release 1.2 mends two cases in which release 1.1
+lost frames under legal input: a far end whose trunk goes off, and
+`MARKER_PERIOD` changed at both ends of a loaded trunk (`runs/rounds.rst`).
+`make signoff` in a clean clone at commit 1cc5b23 (the first build) took both
+levels from RTL to GDS, and both whole runs ended SIGNOFF PASS (partition 29
+groups, top 30), but the project's clock check failed at the top: 0.773 ns of
+skew against 0.7. The top's ECO now holds its registers' clock arrivals within
+0.6 ns (commit 8f44504). The release build is the first build with the top
+laid out again from commit 8f44504 in a copy of its folder, the partition's
+layout kept. On the new top the ECO's step found the arrivals within 0.387 ns
+and changed nothing, and every project check passed. At commit 8f44504 on
+those layouts the partition's whole run ended SIGNOFF PASS with 29 groups and
+the top's with 30 groups, so both levels are signed off. A first whole run of
+the top there was stopped, because the top's layout steps had written the
+partition's GDS again and it no longer matched the partition's earlier run.
 
 ## Targets and results
 
 Every figure comes from the release build (`runs/rounds.rst`): the partition's
 layout from `make signoff` in a clean clone at commit 1cc5b23, the top laid out
-again at commit 8f44504, the project's checks on those layouts, the top's
-timing and IR drop from sign-off's groups on the new top, and coverage and
-mutants at commit 111a1c5, whose RTL and bench are the release's, and the
-partition's whole run at commit 8f44504 on its kept layout.
+again at commit 8f44504, the project's checks on those layouts, and the whole
+sign-off runs of both levels at commit 8f44504 on them.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
@@ -48,8 +43,8 @@ partition's whole run at commit 8f44504 on its kept layout.
 | Maximum frames both ways, a limit of the 4 KB buffer | stated in the interface: a frame every 1,215 + L cycles | 793.1 and 794.5 MB/s each way (95.2%) | bench `both_ways` | as stated |
 | Maximum frames with 4 us of skew, a limit of the 4 KB buffer | stated in the interface (about 620 to 665 MB/s for three links at 50 cycles and one at 520, estimated) | 591.0 MB/s on `sw_out`, 568.4 MB/s on the links, at 50, 205, 360 and 516 cycles | bench `line_rate_skew` | as stated, no target |
 | Testbench | every run passes | every run at both levels (15 and 16 items) | sign-off `bench` | met |
-| Coverage, lines and branches | sign-off's bars | partition 99.3% and 97.2%, top 99.4% and 97.8% (both at commit 111a1c5, whose RTL and bench the release has) | sign-off `coverage` | met |
-| Mutants caught, all and control | 85% and 70% | partition 96.7% (29 of 30) and 100% (20 of 20); top 90.0% (27 of 30) and 90.0% (18 of 20), both at commit 111a1c5 | sign-off `mutants` | met |
+| Coverage, lines and branches | sign-off's bars | partition 99.3% and 97.2%, top 99.4% and 97.8% | sign-off `coverage` | met |
+| Mutants caught, all and control | 85% and 70% | partition 96.7% (29 of 30) and 100% (20 of 20); top 90.0% (27 of 30) and 90.0% (18 of 20) | sign-off `mutants` | met |
 | Setup and hold, slow, typical and fast corners, both modes | no negative slack | partition +0.126 ns and +0.102 ns; top +0.143 ns and +0.099 ns (the partitions timed by their Liberty views, which carry the grade) | sign-off `slack` | met |
 | Flat timing across the hierarchy | no negative slack | setup +0.126 ns, hold +0.099 ns | `make check-flat` | met |
 | Insertion delay through the hierarchy | at most 5.1 ns | 4.117 ns | `make check-clock` | met |
@@ -58,9 +53,9 @@ partition's whole run at commit 8f44504 on its kept layout.
 | Trunk on Metal4 and Metal5 at double width | every segment | 0 of 47 segments off the rule (`runs/trunk_segments.rpt`) | `make check-clock` | met |
 | Root-level clock gates | one per partition and top unit | one per partition at the root of its arm; the top units' gates below the band's tap | `make check-gates`, bench `resets,stopped` | met |
 | Idle power against full-load cell power | at most 15% | 12.94% (12.94 mW against 100.02 mW, routed, extracted) | `make check-power` | met |
-| Static IR drop per level | 1.5% | partition 0.067%, top 0.10% | sign-off `ir` | met |
+| Static IR drop per level | 1.5% | partition 0.067%, top 0.102% | sign-off `ir` | met |
 | Slew, capacitance, fanout | the grade's limits | 0 pins over at both levels | sign-off `electrical` | met |
-| DRC, antennas and LVS | clean | partition: 0 violations of the 862 main and extra rules, 0 antenna nets, LVS 11 of 11; top: 0 antenna nets; on the release build's top DRC not finished and LVS 10 of 11, an error on the partition's GDS (the first build's top: 0 violations, LVS 10 of 10) | sign-off `drc`, `antenna`, `lvs` | partition met, top open |
+| DRC, antennas and LVS | clean | 0 violations of the 862 main and extra rules at both levels, 0 antenna nets, LVS 11 of 11 and 10 of 10 items | sign-off `drc`, `antenna`, `lvs` | met |
 | Four-state simulation, control outputs after reset | none unknown | 0 of 26 control bits unknown | `make check-fourstate` | met |
 | Scan shift through every chain | every chain | 4 chains of the partition, 20 of the top | `make check-scan` | met |
 | Hand-off views hold together | the project's check | pins agree across LEF, GDS, netlists and Liberty; every view read back without a warning; every port path of each level within 0.032 ns of flat in setup and hold at the slow and fast corners, the resets listed and not judged; the top's register paths 0.000 ns from flat | `make check-views`, `runs/views.rst` | met |
@@ -84,8 +79,8 @@ layouts do not move it), and the specification's limits are in
 
 ## What is closed and what is open
 
-Closed: every target above but the top's DRC and LVS, and every project
-check, on the release build. Release 1.2 mends the two cases in which release
+Closed: every target above, both levels signed off by the sign-off command,
+and every project check, on the release build. Release 1.2 mends the two cases in which release
 1.1 lost frames, each with a test that fails on release 1.1
 (`runs/rounds.rst`): a far end whose trunk goes off (`far_trunk_off`), and
 `MARKER_PERIOD` changed at both ends of a loaded trunk (`period_both_loaded`,
@@ -98,10 +93,7 @@ first build of release 1.2 failed the clock check at the top (0.773 ns of
 skew), and the top's ECO now holds its registers' clock arrivals
 (`runs/rounds.rst`).
 
-Open: the top's whole sign-off run on the release build, started again after
-the partition's; until it ends SIGNOFF PASS the top is not signed off on this
-build, and its DRC and LVS are not judged. Nothing stands in
-`signoff/pending`. The sign-off command's release bars (`signoff run
+Open: nothing stands in `signoff/pending`. The sign-off command's release bars (`signoff run
 --release`) were not run, and the release build's partition layout comes from
 the first build at commit 1cc5b23 rather than from a rebuild at commit 8f44504
 (its inputs differ only by the top's ECO step, which it skips). The known
@@ -237,6 +229,8 @@ that times shift should take the partitions flat (`runs/views.rst`).
   while only one end has been written, because the far end's rounds then
   look stopped to the end with the shorter period. A chip that changes the
   period by more must do it in steps (interface, section Merge).
+- The changed round rules had no design review of their own beyond the
+  bench tests and the reasoning that the interface records.
 - The bench's far end is a model. Its receiver never drops a member, so
   the far end's side of a period change is tested by mirror trials in which
   our receiver sees the other end's schedule move first. Sign-off's bench
