@@ -316,8 +316,8 @@ A disabled link ignores every word that it receives. Its count of cycles
 without ``rx_valid`` stays at zero, so the 256 cycles are counted from the
 cycle in which the link is enabled again, and bit 8+L of ``STATUS`` (member
 at the far end) keeps the value of the last good marker received while the
-link was enabled, or 0 if the far end's rounds were found stopped after it
-(section Merge).
+link was enabled, or 0 if the far end's rounds were found stopped while it
+was enabled (section Merge).
 
 Credit
 ------
@@ -785,8 +785,9 @@ Port or register           Stopped link L
 ``linkL_rx_*``
 ``STATUS`` bits L, 4+L     Clear (down, not a member here)
 ``STATUS`` bit 8+L         Value of the last good marker received while the
-                           link was enabled, or 0 after the far end's rounds
-                           stopped (section Merge)
+                           link was enabled, or 0 if the far end's rounds
+                           were found stopped while it was enabled (section
+                           Merge)
 ``LATENCY[L]``,            As for any disabled link, since the skew unit
 ``OFFSET[L]``              keeps running
 ``FRAMES_RX[L]`` to        Keep their values and count nothing. They can be
