@@ -504,15 +504,20 @@ The first marker that belongs to no round yet opens one. A later marker
 counts in the open round when its transmit time lies from a quarter period
 before to three quarters of a period after the round's start (signed 24-bit
 differences). A marker sent later than that still counts in the round when
-it lies less than ``MARKER_PERIOD`` - 1,310 cycles after every marker
-already counted and at most 1,310 cycles after the earliest, because it
-cannot then belong to the next round. A marker that counts more than 1,310
-cycles after the start shows that the start was estimated early, and the
-start becomes the transmit time of the round's earliest marker. Any other
-marker sent three quarters of a period or more after the start belongs to a
-later round. It closes the open round and opens the next one once that has
-been evaluated. A marker of a round already evaluated, or of an earlier one,
-is dropped, and so is its latency. If the next round then passes with no
+its link has no marker in the round yet and it lies at most 1,310 cycles
+after the round's earliest marker, because a link sends one marker a round
+and none later than that. A marker that counts more than 1,310 cycles after
+the start shows that the start was estimated early, and the start becomes
+the transmit time of the round's earliest marker. Any other marker sent
+three quarters of a period or more after the start, and any second marker
+of a link, belongs to a later round. It closes the open round and opens the
+next one once that has been evaluated, wherever the evaluation moved the
+start. If a link's marker of a round is lost, its marker of the next round
+can count in this round by that rule while ``MARKER_PERIOD`` is below 2,620
+cycles; the link then misses the next round in place of this one, and
+markers lost on a link in two rounds with one between can then take it out
+of the merge. Otherwise a marker of a round already evaluated, or of an
+earlier one, is dropped, and so is its latency. If the next round then passes with no
 marker, the receiver drops its estimate, and the next marker opens a round
 at its own transmit time. A round is evaluated once every enabled link has a
 marker in it, once a marker of a later round arrives, or ``MARKER_PERIOD``
@@ -552,14 +557,7 @@ cycles (15.3 us), so that 1,310 cycles stay below three quarters of it. It must 
 1,400 cycles, so that the marker of a link within ``SKEW_MAX`` arrives before
 its round closes. Both ends of a trunk must hold the same ``MARKER_PERIOD``.
 While only one end has been written, no member leaves for it as long as
-neither end's period is more than three times the other's, save in one case.
-A marker that could belong to the open round or to the next is taken to be
-of the next. While the far end's period is longer than ours by up to 1,310
-cycles and its rounds come that much after our prediction, a marker that
-waited long behind a frame can arrive as such a marker before any marker
-that shows the estimate early. It is then left out of its round and its
-link misses the round, and a second such round in a row takes the link out
-of the merge.
+neither end's period is more than three times the other's.
 A receiver that joins a running trunk may take its first
 start from a marker that waited, up to 1,310 cycles late, and the rule then
 holds from a period of 5,300 cycles (45 us) until a marker arrives that did

@@ -89,11 +89,10 @@ module tpg_skew (
   logic              unplaced;
   logic              trusted;
   logic [23:0]       period_q;
-  logic [23:0]       latest_sent;
-  logic [23:0]       beyond_latest;
   logic              pick_fits;
   logic              pick_proves;
   logic              pick_next;
+  logic              later_waits;
   logic [1:0]        empty_rounds;
   logic              empty_evaluate;
   logic              rounds_stopped;
@@ -254,18 +253,18 @@ module tpg_skew (
   assign pick_same = !pick_later && !pick_stale;
   assign pick_skips = pick_distance >= skip_limit;
 
-  // A marker past the window still belongs to the open round when it lies too close after the
-  // round's latest marker to be of the next round, and within 1,310 cycles of its earliest.
-  // Taking it proves the estimate early, since no marker of a round leaves later than that.
-  assign beyond_latest = pick_sent - latest_sent;
-  assign pick_fits = ($signed({{2{beyond_latest[23]}}, beyond_latest}) < $signed({2'b00, cfg_marker_period}) - 26'sd1310)
-                     && (pick_distance <= $signed({15'd0, lag}) + 26'sd1310);
+  // A marker past the window still belongs to the open round when its link has no marker in
+  // the round yet and it lies within 1,310 cycles of the round's earliest, since a link sends
+  // one marker a round and no marker of a round leaves later than that. Taking it proves the
+  // estimate early. A second marker of a link is of a later round wherever it lies.
+  assign pick_fits = !got[pick_link] && (pick_distance <= $signed({15'd0, lag}) + 26'sd1310);
   assign pick_proves = pick_distance > 26'sd1310;
   assign pick_next = pick_later && !pick_fits;
 
   // Round decisions on the picked marker. With no round open, a marker of the round last
   // evaluated, or of an earlier one, is dropped, and one that comes two rounds or more after it
-  // passes over the round between first.
+  // passes over the round between first. After a round closed by a marker of a later round,
+  // the next marker opens that round, however far the evaluation moved the start.
   always_comb begin
     take = 1'b0;
     drop = 1'b0;
@@ -274,7 +273,7 @@ module tpg_skew (
     if (pick_valid && trunk_enable_q) begin
       case (round_state)
         ROUND_IDLE: begin
-          if (reference_valid && !pick_later) begin
+          if (reference_valid && !pick_later && !later_waits) begin
             drop = 1'b1;
           end else if (reference_valid && pick_skips) begin
             skip_round = 1'b1;
@@ -334,11 +333,13 @@ module tpg_skew (
     end
   end
 
-  always_ff @(posedge gated_clk or negedge core_rst_n) begin
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      latest_sent <= '0;
-    end else if (open_round || (take && !beyond_latest[23])) begin
-      latest_sent <= pick_sent;
+      later_waits <= 1'b0;
+    end else if (!trunk_enable_q || open_round || pass_round) begin
+      later_waits <= 1'b0;
+    end else if (pick_valid && pick_next && (round_state == ROUND_OPEN)) begin
+      later_waits <= 1'b1;
     end
   end
 
