@@ -68,7 +68,7 @@
       "+test=linkdrop,down_at_free",
       "+test=markers,held_enable,noisy_lines,held_through_disable",
       "+test=credit,code_errors,lost_credit_counts",
-      "+test=period_both_loaded,holdoff,drift,cut_from_source,period_far_raise",
+      "+test=period_both_loaded,holdoff,drift,cut_from_source,period_far_raise,period_near_first",
       "+test=resets,stopped,slow_link_rounds",
       "+test=workload",
       "+test=long_window,recovery_order,line_rate,far_restart,period_one_end,far_trunk_off",

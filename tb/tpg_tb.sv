@@ -689,9 +689,15 @@ module tpg_tb;
     longint near_round_marker = -100000;
     int near_round_markers = 0;
 
-    // frames kept waiting on either side's sw_in, so that the offered load never runs out
+    // frames kept waiting on either side's sw_in, so that the offered load never runs out, with
+    // this share of them of maximum size
     bit near_loaded = 1'b0;
     bit far_loaded = 1'b0;
+    int maximum_percent = 0;
+
+    // frames that the far end's switch core holds back before a round
+    bit far_holding = 1'b0;
+    int far_held [$];
 
     // The far end's receiver and merge, for frames in both directions. Beats become readable
     // FAR_WRITE_CYCLES after the word that completes them is taken, a frame is read from
@@ -2549,6 +2555,9 @@ module tpg_tb;
       far_gap_max = 0;
       near_loaded = 1'b0;
       far_loaded = 1'b0;
+      maximum_percent = 0;
+      far_holding = 1'b0;
+      far_held.delete();
       for (int link = 0; link < LINKS; link++) begin
         far_phase[link] = 700 * link + 350;
         far_inbound_data[link].delete();
@@ -3080,6 +3089,12 @@ module tpg_tb;
       end
     endfunction
 
+    // The share draw is skipped at a share of zero, so that other runs keep their frames
+    function int load_words();
+      if (maximum_percent > 0 && chance(maximum_percent)) return MAX_WORDS;
+      return random_range(MIN_WORDS, MAX_WORDS);
+    endfunction
+
     // One edge of the far end: marker rounds from the design's first marker on, the words that
     // have crossed the channel, dispatch, and a word on every link at the 2GFC word rate
     function void far_end_step();
@@ -3093,8 +3108,8 @@ module tpg_tb;
         far_round_next += far_period > 0 ? far_period : marker_period;
         for (int link = 0; link < LINKS; link++) far_marker_owed[link] = far_up[link];
       end
-      if (near_loaded && source_queue.size() < 2) source_queue.push_back(random_frame(random_range(MIN_WORDS, MAX_WORDS), 0, 1'b1));
-      if (far_loaded && far_queue.size() < 2) far_queue.push_back(random_frame(random_range(MIN_WORDS, MAX_WORDS), 0, 1'b1));
+      if (near_loaded && source_queue.size() < 2) source_queue.push_back(random_frame(load_words(), 0, 1'b1));
+      if (far_loaded && far_queue.size() < 2) far_queue.push_back(random_frame(load_words(), 0, 1'b1));
       for (int link = 0; link < LINKS; link++)
         while (far_inbound_time[link].size() > 0 && far_inbound_time[link][0] + channel_latency[link] <= cycle) begin
           far_take(link, far_inbound_data[link][0], far_inbound_ctrl[link][0], cycle);
@@ -5477,6 +5492,234 @@ module tpg_tb;
         wait_cycles(100);
       end
     endtask
+
+    // MARKER_PERIOD 2,250 at both ends of a trunk loaded both ways, three in four frames of
+    // maximum size, then 2,000 here and at the far end ten of its rounds later. Until the far
+    // end's write its rounds come 250 cycles a round later than our prediction. In the first two
+    // of them every marker of the far end leaves at once. In the other eight, link 2's marker
+    // follows a maximum frame whose TIME went out 60 to 100 cycles before the round's start, so
+    // it leaves 1,100 to 1,250 cycles after the start, and the other links' markers leave at
+    // once. For that the far end's switch core holds its frames back before each round and
+    // offers the maximum frame when link 2 is idle. Every marker still leaves within 1,310
+    // cycles of its round's start. No member may leave at either end, and no frame may be
+    // discarded, lost or reordered.
+    task period_near_first();
+      string name;
+      string seen;
+      longint started;
+      longint limit_before;
+      longint first_round;
+      longint write_at;
+      longint near_written;
+      longint far_written;
+      longint start;
+      longint left;
+      longint formed_again;
+      logic [31:0] status;
+      logic [31:0] seen_last;
+      logic [31:0] discarded;
+      int errors;
+      int first;
+      int round;
+      int tag;
+      int planned;
+      int markers;
+      int waits;
+      int longest;
+      int waited [LINKS];
+      bit late;
+      bit as_planned;
+      bit watching;
+      name = "near first";
+      quiet_links();
+      set_links(1'b1, 40, 60, 90, 130);
+      started = cycle;
+      limit_before = run_limit;
+      run_limit = max2(run_limit, cycle + 150000);
+      far_end_reset();
+      far_end = 1'b1;
+      time_phase = FAR_END_PHASE;
+      power_on();
+      configure(2250, 4);
+      far_period = 2250;
+      form_trunk(4'hF, 1'b0);
+      far_formed({name, ", formation"}, 4 * 2250);
+      errors = error_count;
+      first = dispatch_order.size();
+
+      // both ends loaded without a pause
+      maximum_percent = 75;
+      source_gap_min = 0;
+      source_gap_max = 0;
+      far_gap_max = 0;
+      near_loaded = 1'b1;
+      far_loaded = 1'b1;
+      wait_cycles(2 * 2250 + random_range(0, 2250));
+
+      // Ours is written after every marker of a far round has arrived and before the next
+      // round, so that the next one is the first that our receiver starts afresh.
+      round = far_round;
+      while (far_round == round) next_core_edge();
+      first_round = far_round_start + 2250;
+      write_at = far_round_start + random_range(1450, 1850);
+      far_written = -1;
+      left = -1;
+      formed_again = -1;
+      seen = "";
+      seen_last = '0;
+      planned = 0;
+      markers = 0;
+      waits = 0;
+      longest = 0;
+      watching = 1'b1;
+      fork
+        begin
+          while (cycle < write_at) next_core_edge();
+          reg_write(REG_MARKER_PERIOD, 2000);
+          near_written = cycle;
+          while (watching) begin
+            read_status(status);
+            if ((status & 32'h0001_0FFF) != status_formed(4'hF)) begin
+              if (left < 0) begin
+                left = cycle;
+                fail($sformatf("%s: STATUS reads %08h %0d cycles after the write here", name, status, cycle - near_written));
+              end
+              if ((status & 32'h0001_0FFF) != seen_last && seen.len() < 60) seen = {seen, $sformatf(" %05h", status & 32'h0001_0FFF)};
+              seen_last = status & 32'h0001_0FFF;
+              formed_again = -1;
+            end else if (left >= 0 && formed_again < 0) formed_again = cycle;
+            for (int link = 0; link < LINKS; link++)
+              if (left < 0 && (!far_member[link] || !far_peer[link])) begin
+                left = cycle;
+                fail($sformatf("%s: link %0d is %s at the far end %0d cycles after the write here", name, link,
+                               far_member[link] ? "taken there as no member here" : "no member", cycle - near_written));
+              end
+            wait_cycles(40);
+          end
+        end
+        begin
+          start = first_round;
+          for (int number = 1; number <= 10; number++) begin
+            late = number > 2;
+            if (late) begin
+              while (cycle < start - random_range(60, 100)) begin
+                far_hold_for(start);
+                next_core_edge();
+              end
+              if (far_holding && far_eligible(2) && !far_in_frame[2] && far_pending[2] < 0 && cycle >= far_input_free) begin
+                tag = random_frame(MAX_WORDS, 0, 1'b1);
+                far_queue.push_back(tag);
+                next_core_edge();
+              end
+            end else
+              while (cycle <= start) begin
+                far_hold_for(start);
+                next_core_edge();
+              end
+            if (!far_loaded) begin
+              foreach (far_held[i]) far_queue.push_back(far_held[i]);
+              far_held.delete();
+              far_holding = 1'b0;
+              far_loaded = 1'b1;
+            end
+
+            // the round's markers, while the hold for the next round may begin
+            while (cycle < start + 1320) begin
+              if (number < 10) far_hold_for(start + 2250);
+              next_core_edge();
+            end
+            as_planned = 1'b1;
+            for (int link = 0; link < LINKS; link++) begin
+              waited[link] = far_last_marker[link] >= start ? int'(far_last_marker[link] - start) : -1;
+              markers++;
+              if (waited[link] > 20) waits++;
+              if (waited[link] > longest) longest = waited[link];
+              if (waited[link] < 0 || waited[link] > 1310)
+                fail($sformatf("%s: link %0d of the far end sends no marker within 1,310 cycles of its round %0d", name, link, far_round));
+              if (late && link == 2 ? waited[link] < 1100 || waited[link] > 1250 : waited[link] > 20) as_planned = 1'b0;
+            end
+            if (as_planned) planned++;
+            else if (left < 0)
+              fail($sformatf("%s: far round %0d has markers %0d %0d %0d %0d cycles after its start, not as planned", name, far_round,
+                             waited[0], waited[1], waited[2], waited[3]));
+            note($sformatf("%s: far round %0d, markers leave %0d %0d %0d %0d cycles after its start", name, far_round, waited[0],
+                           waited[1], waited[2], waited[3]));
+            start += 2250;
+          end
+
+          wait_cycles(random_range(0, 600));
+          far_write_period(2000);
+          far_written = cycle;
+          while (cycle - far_written < 8 * 2000 + 500) next_core_edge();
+          watching = 1'b0;
+        end
+      join
+      far_drain(name);
+
+      // Frames discarded here have been reported already, as frames out of order, and are
+      // taken as discarded from here on, so that the counters are judged on the rest.
+      reg_read(REG_DISCARDED, discarded);
+      if (discarded != 0) begin
+        fail($sformatf("%s: DISCARDED reads %0d", name, discarded));
+        for (int i = first; i < dispatch_order.size(); i++) begin
+          tag = dispatch_order[i];
+          if (frames[tag].state != FS_LOST || frames[tag].link < 0) continue;
+          frames[tag].state = FS_DISCARDED;
+          tally_discarded++;
+          discarded_on[frames[tag].link]++;
+          if (!frames[tag].discard_allowed) discardable[frames[tag].link]++;
+          frames[tag].discard_allowed = 1'b1;
+        end
+      end
+      if (far_discarded != 0) fail($sformatf("%s: the far end discarded %0d of our frames", name, far_discarded));
+      check_counters(name);
+      note($sformatf("%s: MARKER_PERIOD 2,000 here and at the far end %0d cycles later; %0d of 10 far rounds as planned, %0d of %0d far markers waited, the longest %0d cycles; %s",
+                     name, far_written - near_written, planned, waits, markers, longest,
+                     left < 0 && error_count == errors ? "every link a member throughout" :
+                     left < 0 ? "FAILED" :
+                     $sformatf("FAILED, STATUS%s from %0d cycles after the write here, %s, DISCARDED %0d", seen, left - near_written,
+                               formed_again >= 0 ? $sformatf("formed again at %0d", formed_again - near_written) : "not formed again",
+                               discarded)));
+
+      // back to 2,250 at both ends with the links idle, just after a round of the far end
+      round = far_round_markers;
+      while (far_round_markers == round) next_core_edge();
+      wait_cycles(100);
+      reg_write(REG_MARKER_PERIOD, 2250);
+      far_write_period(2250);
+      start = cycle;
+      while (cycle - start < 2 * 2250 + 500) begin
+        read_status(status);
+        if ((status & 32'h0001_0FFF) != status_formed(4'hF)) begin
+          fail($sformatf("%s: %0d cycles after MARKER_PERIOD went back to 2,250 at both ends, STATUS reads %08h", name, cycle - start,
+                         status));
+          break;
+        end
+        wait_cycles(100);
+      end
+
+      // the tests after this one keep the run's budget they had
+      far_end_stop();
+      run_limit = limit_before + (cycle - started);
+    endtask
+
+    // The far end's switch core before a round that starts at `round_start`. From 1,750 cycles
+    // before the start it offers nothing more once link 2 is next in turn, so that link 2 is idle
+    // at the start. From 1,500 cycles before, while another link is next, it offers minimum
+    // frames until link 2 is, so that every other link is idle at the start as well.
+    function void far_hold_for(longint round_start);
+      if (far_holding || cycle < round_start - 1750 || far_last_link != 1 && cycle < round_start - 1500) return;
+      if (far_loaded) begin
+        far_loaded = 1'b0;
+        far_held = far_queue;
+        far_queue.delete();
+      end
+      if (far_last_link == 1) begin
+        foreach (far_queue[i]) far_held.push_back(far_queue[i]);
+        far_queue.delete();
+        far_holding = 1'b1;
+      end else if (far_queue.size() == 0) far_queue.push_back(random_frame(MIN_WORDS, 0, 1'b1));
+    endfunction
 
     // Loopback with one link 479 cycles slower than the others, inside SKEW_MAX, and CTRL
     // written 0xF1 at once. Every link comes up after the first round starts, the slow one
@@ -9033,6 +9276,7 @@ module tpg_tb;
         "far_trunk_off": bench.far_trunk_off();
         "period_both_loaded": bench.period_both_loaded();
         "period_far_raise": bench.period_far_raise();
+        "period_near_first": bench.period_near_first();
         default: bench.fail($sformatf("unknown test %s", tests[index]));
         endcase
     end
