@@ -101,7 +101,7 @@ cycle. The merge and not the links then sets the rate.
 Units
 -----
 
-Top ``tpg``, 22,181 cells at synthesis (the first estimate was about 12,000):
+Top ``tpg``, 21,810 cells at synthesis (the first estimate was about 12,000):
 
 ================= ===========================================================
 Unit              Function
@@ -577,6 +577,11 @@ early) take the top to 22,181 cells and 5,147 registers at synthesis (the
 flow's count), 85,817 in all with the partition unchanged. The skew unit's
 slots now keep each marker's transmit time, so the pick needs no
 subtraction.
+
+Release 1.3 tells a marker past the window by its link instead of by its
+distance from the round's latest marker, which takes that register and its
+subtraction out of the skew unit: the top has 21,810 cells and 5,124
+registers at synthesis (the flow's count), 85,446 in all.
 
 Clocks
 ------

@@ -51,7 +51,8 @@ lets a marker that waited and opens a round drop that round's markers that did n
 prediction is left out only where the far end's schedule may have moved. One case stays open by
 reasoning and is stated in the interface: while one end's period has been written and the two
 differ by up to 1,310 cycles, a marker that could belong to the open round or to the next is taken
-to be of the next, and a link can miss a round. No bench run reached it.
+to be of the next, and a link can miss a round. No bench run reached it here; release 1.3 met
+and mended it (run record *A period written at one end first*).
 
 The bench's far end is a model that now takes MARKER_PERIOD writes and trunk_enable as the
 interface gives them, discards what reaches it while its trunk is off, and keeps a load offered

@@ -70,3 +70,5 @@ rounds: make signoff in a clean clone at 1cc5b23 (clock check 0.773 ns over 0.7)
 rounds: top laid out again at 8f44504 (whole run stopped: partition GDS written again),tpg,signoff,0.143,0.000,0.099,-,-,626832
 rounds: partition's whole run at 8f44504 on its kept layout,tpg_link,signoff,0.126,0.000,0.102,-,0,566329
 rounds: top's whole run at 8f44504 on the release build,tpg,signoff,0.143,0.000,0.099,-,0,626832
+one_end: make signoff in a clean clone (layouts at 9af49b8; whole run at 3883ea4),tpg_link,signoff,0.126,0.000,0.102,-,0,566329
+one_end: make signoff in a clean clone (layouts at 9af49b8; whole run at 3883ea4),tpg,signoff,0.391,0.000,0.105,-,0,609479

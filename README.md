@@ -12,28 +12,21 @@ with 16 two-port SRAM macros in all.
 
 ![Routed top level with its H tree](runs/tpg_routed.png)
 
-**Release 1.2: signed off.** Release 1.2 mends two cases in which release 1.1
-lost frames under legal input: a far end whose trunk goes off, and
-`MARKER_PERIOD` changed at both ends of a loaded trunk (`runs/rounds.rst`).
-`make signoff` in a clean clone at commit 1cc5b23 (the first build) took both
-levels from RTL to GDS, and both whole runs ended SIGNOFF PASS (partition 29
-groups, top 30), but the project's clock check failed at the top: 0.773 ns of
-skew against 0.7. The top's ECO now holds its registers' clock arrivals within
-0.6 ns (commit 8f44504). The release build is the first build with the top
-laid out again from commit 8f44504 in a copy of its folder, the partition's
-layout kept. On the new top the ECO's step found the arrivals within 0.387 ns
-and changed nothing, and every project check passed. At commit 8f44504 on
-those layouts the partition's whole run ended SIGNOFF PASS with 29 groups and
-the top's with 30 groups, so both levels are signed off. A first whole run of
-the top there was stopped, because the top's layout steps had written the
-partition's GDS again and it no longer matched the partition's earlier run.
+**Release 1.3: signed off.** Release 1.3 mends one case in which release 1.2
+lost a member under legal input: `MARKER_PERIOD` written at one end of a
+loaded trunk some periods before the other (`runs/one_end.rst`). `make
+signoff` in a clean clone took both levels from RTL to GDS: the layouts at
+commit 9af49b8, whose RTL, constraints and flow are those of commit 3883ea4,
+and the rest at commit 3883ea4. Both whole runs ended SIGNOFF PASS (partition
+29 groups, top 30) and every project check passed. The partition's layout
+came out identical to release 1.2's.
 
 ## Targets and results
 
-Every figure comes from the release build (`runs/rounds.rst`): the partition's
-layout from `make signoff` in a clean clone at commit 1cc5b23, the top laid out
-again at commit 8f44504, the project's checks on those layouts, and the whole
-sign-off runs of both levels at commit 8f44504 on them.
+Every figure comes from the release build of release 1.3 (`runs/one_end.rst`):
+`make signoff` in a clean clone, with both levels laid out at commit 9af49b8
+and the whole sign-off runs, the hand-off views and the project's checks at
+commit 3883ea4 on those layouts.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
@@ -45,33 +38,33 @@ sign-off runs of both levels at commit 8f44504 on them.
 | Testbench | every run passes | every run at both levels (15 and 16 items) | sign-off `bench` | met |
 | Coverage, lines and branches | sign-off's bars | partition 99.3% and 97.2%, top 99.4% and 97.8% | sign-off `coverage` | met |
 | Mutants caught, all and control | 85% and 70% | partition 96.7% (29 of 30) and 100% (20 of 20); top 90.0% (27 of 30) and 90.0% (18 of 20) | sign-off `mutants` | met |
-| Setup and hold, slow, typical and fast corners, both modes | no negative slack | partition +0.126 ns and +0.102 ns; top +0.143 ns and +0.099 ns (the partitions timed by their Liberty views, which carry the grade) | sign-off `slack` | met |
-| Flat timing across the hierarchy | no negative slack | setup +0.126 ns, hold +0.099 ns | `make check-flat` | met |
-| Insertion delay through the hierarchy | at most 5.1 ns | 4.117 ns | `make check-clock` | met |
-| Clock skew through the hierarchy, SRAM pins included | at most 0.7 ns | 0.387 ns (0.773 ns in the first build's top, `runs/rounds.rst`) | `make check-clock` | met |
+| Setup and hold, slow, typical and fast corners, both modes | no negative slack | partition +0.126 ns and +0.102 ns; top +0.391 ns and +0.105 ns (the partitions timed by their Liberty views, which carry the grade) | sign-off `slack` | met |
+| Flat timing across the hierarchy | no negative slack | setup +0.126 ns, hold +0.067 ns | `make check-flat` | met |
+| Insertion delay through the hierarchy | at most 5.1 ns | 4.102 ns | `make check-clock` | met |
+| Clock skew through the hierarchy, SRAM pins included | at most 0.7 ns | 0.507 ns | `make check-clock` | met |
 | Clock slew | at most 0.4 ns | 0.318 ns | `make check-clock` | met |
 | Trunk on Metal4 and Metal5 at double width | every segment | 0 of 47 segments off the rule (`runs/trunk_segments.rpt`) | `make check-clock` | met |
 | Root-level clock gates | one per partition and top unit | one per partition at the root of its arm; the top units' gates below the band's tap | `make check-gates`, bench `resets,stopped` | met |
-| Idle power against full-load cell power | at most 15% | 12.94% (12.94 mW against 100.02 mW, routed, extracted) | `make check-power` | met |
-| Static IR drop per level | 1.5% | partition 0.067%, top 0.102% | sign-off `ir` | met |
+| Idle power against full-load cell power | at most 15% | 13.16% (12.87 mW against 97.82 mW, routed, extracted) | `make check-power` | met |
+| Static IR drop per level | 1.5% | partition 0.067%, top 0.109% | sign-off `ir` | met |
 | Slew, capacitance, fanout | the grade's limits | 0 pins over at both levels | sign-off `electrical` | met |
 | DRC, antennas and LVS | clean | 0 violations of the 862 main and extra rules at both levels, 0 antenna nets, LVS 11 of 11 and 10 of 10 items | sign-off `drc`, `antenna`, `lvs` | met |
 | Four-state simulation, control outputs after reset | none unknown | 0 of 26 control bits unknown | `make check-fourstate` | met |
 | Scan shift through every chain | every chain | 4 chains of the partition, 20 of the top | `make check-scan` | met |
-| Hand-off views hold together | the project's check | pins agree across LEF, GDS, netlists and Liberty; every view read back without a warning; every port path of each level within 0.032 ns of flat in setup and hold at the slow and fast corners, the resets listed and not judged; the top's register paths 0.000 ns from flat | `make check-views`, `runs/views.rst` | met |
+| Hand-off views hold together | the project's check | pins agree across LEF, GDS, netlists and Liberty; every view read back without a warning; every port path of each level within 0.041 ns of flat in setup and hold at the slow and fast corners, the resets listed and not judged; the top's register paths 0.000 ns from flat | `make check-views`, `runs/views.rst` | met |
 | Outline of each level | the specification's goals | partition 1,727,520 um2 (limit 1,728,000), top 8,476,544 um2 (limit 8,525,000) | sign-off `goals` | met |
 | Channels between partitions | at most 30 um | 30 um | floorplan check | met |
 | Memories' read-data outputs | 80% of the library's 0.064 pF, 0.0512 pF | at most 0.0266 pF on the 128 loaded `B_DOUT` pins (`A_DOUT` drives nothing) | `make check-capacitance` | met |
 | Partition cells at `DESC_DEPTH` 44 | about 14,000 | 15,905 (synthesis, sign-off's count) | sign-off `size` | over plan |
-| Top cells | about 12,000 (requirements); the plan carries the measured count | 22,177 (synthesis, sign-off's count; the flow's own count is 22,181) | sign-off `size` | over plan |
+| Top cells | about 12,000 (requirements); the plan carries the measured count | 21,806 (synthesis, sign-off's count; the flow's own count is 21,810) | sign-off `size` | over plan |
 
-The design is larger than the requirements' about 68,000 cells: 85,797 cells
+The design is larger than the requirements' about 68,000 cells: 85,426 cells
 at synthesis (four partitions and the top, by sign-off's count), because
 every partition signal is registered on both sides, the merge has an output
 FIFO of 12 beats, early release and beat credit added about 1,500 cells
 to each partition, and the merge's membership per frame (the times of each
 link's last join and leave) added about 1,100 to the top, and the round rules
-of release 1.2 about 570 more. Nothing was padded or cut to move the count. The grade
+of release 1.2 about 570 more, of which release 1.3 took about 370 out again. Nothing was padded or cut to move the count. The grade
 set-up's table of tightened limits against the kit's values is in
 `doc/grade_limits.rst` (`make grade`; the kit's Liberty alone sets it, so the
 layouts do not move it), and the specification's limits are in
@@ -80,7 +73,10 @@ layouts do not move it), and the specification's limits are in
 ## What is closed and what is open
 
 Closed: every target above, both levels signed off by the sign-off command,
-and every project check, on the release build. Release 1.2 mends the two cases in which release
+and every project check, on the release build. Release 1.3 mends the case in
+which release 1.2 lost a member when one end's `MARKER_PERIOD` was written
+some periods before the other's, with a test that fails on release 1.2
+(`period_near_first`, `runs/one_end.rst`). Release 1.2 mends the two cases in which release
 1.1 lost frames, each with a test that fails on release 1.1
 (`runs/rounds.rst`): a far end whose trunk goes off (`far_trunk_off`), and
 `MARKER_PERIOD` changed at both ends of a loaded trunk (`period_both_loaded`,
@@ -94,15 +90,12 @@ skew), and the top's ECO now holds its registers' clock arrivals
 (`runs/rounds.rst`).
 
 Open: nothing stands in `signoff/pending`. The sign-off command's release bars (`signoff run
---release`) were not run, and the release build's partition layout comes from
-the first build at commit 1cc5b23 rather than from a rebuild at commit 8f44504
-(its inputs differ only by the top's ECO step, which it skips). The known
-weaknesses below stay listed.
+--release`) were not run. The known weaknesses below stay listed.
 
 CI (`make ci`, the README's test command) passed all six steps in a clean
-clone with an empty HOME at commit 8f44504, the last commit that changes more
-than records and documents, in 27.5 minutes on a machine busy with the
-release build's runs (25.9 minutes at commit 111a1c5, 18.7 at 1cc5b23). Each
+clone with an empty HOME at commit 3883ea4, the last commit that changes more
+than records and documents, in 31 minutes on a machine busy with the
+release build's layouts. Each
 of the project's checks was seen to fail on a bad input, and for that
 input's reason (`make check-cases` on the release build, 11 of 11 refused).
 
@@ -129,6 +122,17 @@ power hook-up, clocks, port budgets, resets, registers, scan and the limits
 of the design.
 
 ## Release notes
+
+Release 1.3 mends one case in which release 1.2 lost a member under legal
+input, and adds nothing else. A chip that holds release 1.2 sees this change
+at the ports and registers (interface, section Merge):
+
+- A `MARKER_PERIOD` write at one end some periods before the other costs no
+  member, also when the far end's markers wait behind maximum frames. A
+  marker past the window counts in the open round while its link has no
+  marker there yet and it lies within 1,310 cycles of the round's earliest
+  marker. Release 1.2 could take a link out of the merge at the end with the
+  shorter period (`STATUS` 0x10FBF, frames discarded).
 
 Release 1.2 mends two cases in which release 1.1 lost frames under legal
 input, and adds nothing else. A chip that holds release 1.1 sees these
@@ -215,16 +219,19 @@ that times shift should take the partitions flat (`runs/views.rst`).
   long `sw_out` stall; a disabled or downed link comes back only with an
   empty buffer. The merge's times of join and leave are dropped 2^23 cycles
   after they were taken, which no bench run reaches.
-- While only one end's `MARKER_PERIOD` has been written and the two
-  differ by up to 1,310 cycles, the end with the shorter period predicts
-  each round that much early. A marker past the window that could belong
-  to the open round or to the next is taken to be of the next, so a marker
-  that waited long behind a frame, arriving before any that proves the
-  estimate early, is left out of its round and its link misses the round.
-  A second such round in a row takes the link out of the merge. The
-  interface states this exception. The bench's period changes at both ends
-  (`make rounds`, and the same run at seeds 2 and 3, 147 trials, and
-  `period_far_raise`) did not reach it.
+- With `MARKER_PERIOD` below 2,620 cycles, a link whose marker of a round
+  is lost can have its next marker counted in that round, and then misses
+  the next round instead. Markers lost on one link in two rounds with one
+  between can then take it out of the merge, where the rule of two
+  consecutive missed rounds would keep it. The interface states this; no
+  bench run loses markers in that pattern.
+- The bench's check of BB_SCr answers fails the `errors` test at seed 3
+  (sign-off runs seed 1), on release 1.2 and 1.3 alike: a BB_SCr that
+  answers a BB_SCs goes out in the first gap after a maximum frame that the
+  bench's own slow-PCS fault had stretched to 2,154 cycles, and the check
+  allows 1,635. By the interface's rules (section Credit) the answer is
+  legal; the check was not mended in this release. The interface does not
+  bound how long an answer waits behind a frame.
 - A `MARKER_PERIOD` change by more than a factor of three can cost members
   while only one end has been written, because the far end's rounds then
   look stopped to the end with the shorter period. A chip that changes the
@@ -241,8 +248,9 @@ that times shift should take the partitions flat (`runs/views.rst`).
   runs both whole runs after every layout step and is not affected; the
   release build's top, laid out on a kept partition, was (`runs/rounds.rst`).
 - The partition's ECO gave a different layout from the same inputs on a
-  second run (122 nets routed again against 160), as route repair has done
-  before. The cause was not found.
+  second run in release 1.2 (122 nets routed again against 160), as route
+  repair has done before. The clean rebuild of release 1.3 gave the first
+  layout again (160). The cause was not found.
 - The bench's `down_at_free` test hits the race of a down against a free in
   2 of its 14 trials, and cannot tell from the ports that it did. It fails
   with the repair reverted on the present RTL, but a later change of the
@@ -278,6 +286,7 @@ reason in its commit message:
 | 6e60628 | `link_freed` leaves the partition through a port register of its own, one cycle later | the partition's one setup miss at sign-off (-0.121 ns), whose register looped through its hold over the wire to the port |
 | 477127d | CRC in the line's bit order, BB_SCs repeated and answered, no stale count at a down, membership per frame as of its SOF, marker rounds that lock again, late marker requests dropped, no gap inside a frame | release 1.0 failed its specification in these cases (`runs/repairs.rst`) |
 | f235daf | Empty rounds missed by every link from the second in a row, the far end's membership hidden once its rounds stop, a round's start taken from its earliest marker after a skipped round or a `MARKER_PERIOD` write and whenever a marker proves it early | release 1.1 lost frames to a far end whose trunk was off and lost members when `MARKER_PERIOD` changed at both ends of a loaded trunk (`runs/rounds.rst`) |
+| 9af49b8 | A marker past the window counts in its round while its link has none there yet; a marker that closes a round as of a later one opens that round | release 1.2 lost a member when `MARKER_PERIOD` was written at one end ten periods before the other (`runs/one_end.rst`) |
 
 CI runs coverage with the bench and the mutants.
 
