@@ -474,8 +474,15 @@ out the new period after the last one, or at once if that time has already
 passed. A link becomes a member of the merge after two
 consecutive rounds whose latencies agree within ``SKEW_TOLERANCE`` cycles,
 and when its latency is at most ``SKEW_MAX`` cycles above the smallest
-latency among the enabled links. A link's offset is the largest latency
-among the members less its own, so the slowest member has offset 0.
+latency among the enabled links. At each round, a link's offset is set to
+the largest latency among the links that are members after the round or were
+members at some time since the round before, less its own; a link that
+leaves counts there with its latency at most ``SKEW_MAX`` above the
+smallest. The slowest member therefore has offset 0, except just after the
+slowest member leaves: the round at which it leaves by missed rounds or
+``SKEW_MAX``, or the first round after it is disabled, still counts it,
+since frames that it received as a member may still be on their way to the
+merge, and the others' offsets fall at the round after that.
 Latencies are compared only as signed differences between links of one
 round. A member that has no good marker in two consecutive rounds leaves
 the merge, and rounds without any marker count as given below. A member whose latency is more than ``SKEW_MAX`` above the
@@ -677,9 +684,10 @@ Offset    Name             Type Reset      Fields
                                            the latencies' movement)
 0x040+4L  LATENCY[L]       RO   0          bits 23:0, latency of link L's
                                            last marker counted in a round
-0x050+4L  OFFSET[L]        RO   0          bits 11:0 offset, bit 31 valid.
-                                           Bits 11:0 read zero while bit
-                                           31 is clear.
+0x050+4L  OFFSET[L]        RO   0          bits 11:0 offset as set at the
+                                           last round (section Merge),
+                                           bit 31 valid. Bits 11:0 read
+                                           zero while bit 31 is clear.
 0x100+4L  FRAMES_RX[L]     RC   0          bits 15:0
 0x110+4L  CRC_ERRORS[L]    RC   0          bits 15:0, frames closed by an
                                            EOF whose CRC check fails, a

@@ -123,6 +123,10 @@ module tpg_skew (
   logic [23:0]       minimum;
   logic              minimum_valid;
   logic [11:0]       maximum_above;
+  logic [11:0]       counted_above;
+  logic [3:0]        recent_members;
+  logic              selected_recent;
+  logic              difference_recent;
   logic [23:0]       selected_latency;
   logic [23:0]       selected_previous;
   logic              selected_valid;
@@ -512,19 +516,23 @@ module tpg_skew (
       selected_previous <= '0;
       selected_valid <= 1'b0;
       selected_link <= '0;
+      selected_recent <= 1'b0;
       difference <= '0;
       drift <= '0;
       difference_valid <= 1'b0;
       difference_link <= '0;
+      difference_recent <= 1'b0;
     end else begin
       selected_latency <= latency[step_link];
       selected_previous <= previous[step_link];
       selected_valid <= step_select && participating[step_link];
       selected_link <= step_link;
+      selected_recent <= step_select && pass_members && recent_members[step_link];
       difference <= selected_latency - minimum;
       drift <= selected_latency - selected_previous;
       difference_valid <= selected_valid;
       difference_link <= selected_link;
+      difference_recent <= selected_recent;
     end
   end
 
@@ -569,6 +577,24 @@ module tpg_skew (
     end
   end
 
+  // The largest latency counts every link that joins or stays at the round and every link that
+  // was a member at some time since the round before: one that leaves at this round, by missed
+  // rounds or SKEW_MAX, or that was disabled since. Frames that a leaving link received as a
+  // member may still be on their way to the merge, so the others' offsets fall only at the next
+  // round. A leaving link counts at most SKEW_MAX above the smallest, and one below the smallest
+  // adds nothing.
+  assign counted_above = difference[23] ? 12'd0 : (within_range ? difference[11:0] : cfg_skew_max);
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      recent_members <= '0;
+    end else if (!trunk_enable_q) begin
+      recent_members <= '0;
+    end else if ((round_state == ROUND_EVALUATE) && step_last) begin
+      recent_members <= candidate & member_allowed;
+    end
+  end
+
   always_ff @(posedge gated_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       for (int link = 0; link < 4; link++) begin
@@ -582,8 +608,8 @@ module tpg_skew (
       end else if (step_consume) begin
         previous[difference_link] <= latency[difference_link];
         above[difference_link] <= difference[11:0];
-        if (joins && (difference[11:0] > maximum_above)) begin
-          maximum_above <= difference[11:0];
+        if ((joins || difference_recent) && (counted_above > maximum_above)) begin
+          maximum_above <= counted_above;
         end
       end
     end
@@ -591,7 +617,7 @@ module tpg_skew (
 
   // Offsets and membership take effect together at the end of a round. A link that leaves
   // keeps its last offset, because the merge still orders the frames that it received as a
-  // member.
+  // member, and the others' offsets still count it in this round.
   always_ff @(posedge gated_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       for (int link = 0; link < 4; link++) begin
