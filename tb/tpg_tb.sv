@@ -368,6 +368,9 @@ module tpg_tb;
     int order_position = 0;
     int pending_frames = 0;
 
+    // frames taken as discarded because a later frame came out first, and that later frame
+    int passed_over [int];
+
     // source on sw_in
     bit source_enable = 1'b1;
     bit source_valid = 1'b0;
@@ -694,10 +697,16 @@ module tpg_tb;
     bit near_loaded = 1'b0;
     bit far_loaded = 1'b0;
     int maximum_percent = 0;
+    bit minimum_frames = 1'b0;
 
     // frames that the far end's switch core holds back before a round
     bit far_holding = 1'b0;
     int far_held [$];
+
+    // The far end's distributor gives a link no frame before its rest ends, and markers of a
+    // link still to be lost reach us as IDLEs
+    longint far_rest_until [LINKS];
+    int far_markers_lost [LINKS];
 
     // The far end's receiver and merge, for frames in both directions. Beats become readable
     // FAR_WRITE_CYCLES after the word that completes them is taken, a frame is read from
@@ -2556,6 +2565,7 @@ module tpg_tb;
       near_loaded = 1'b0;
       far_loaded = 1'b0;
       maximum_percent = 0;
+      minimum_frames = 1'b0;
       far_holding = 1'b0;
       far_held.delete();
       for (int link = 0; link < LINKS; link++) begin
@@ -2571,6 +2581,8 @@ module tpg_tb;
         far_pending[link] = -1;
         far_marker_owed[link] = 1'b0;
         far_last_marker[link] = -1;
+        far_rest_until[link] = -1;
+        far_markers_lost[link] = 0;
         far_run_word[link] = '0;
         far_run_count[link] = 0;
         far_recognized[link] = W_IDLE;
@@ -2917,7 +2929,7 @@ module tpg_tb;
     // both ends, a frame credit, beat credit for a maximum frame, and its transmit buffer within
     // 48 beats of empty
     function bit far_eligible(int link);
-      if (!far_up[link] || !far_member[link] || !far_peer[link] || far_pending[link] >= 0) return 1'b0;
+      if (!far_up[link] || !far_member[link] || !far_peer[link] || far_pending[link] >= 0 || cycle < far_rest_until[link]) return 1'b0;
       if (far_outstanding[link] >= BB_CREDIT || int'($signed(16'(far_sent_beats[link]) - far_freed[link])) > BEAT_LIMIT) return 1'b0;
       return !far_in_frame[link] || frames[far_tag[link]].words + 4 - far_index[link] <= 96;
     endfunction
@@ -2941,6 +2953,10 @@ module tpg_tb;
         far_sequence[tag] = far_dispatched;
         far_dispatched++;
         far_pending[link] = tag;
+        if (leaving[link]) begin
+          frames[tag].discard_allowed = 1'b1;
+          discardable[link]++;
+        end
         far_sent_beats[link] += frame_beats(frames[tag].words);
         far_outstanding[link]++;
         far_input_free = cycle + frame_beats(frames[tag].words) + 1 + random_range(0, far_gap_max);
@@ -3069,6 +3085,13 @@ module tpg_tb;
         record_round[link][record_next[link]] = far_round;
         record_next[link] = (record_next[link] + 1) % MARKER_RECORDS;
         far_last_marker[link] = cycle;
+        if (far_markers_lost[link] > 0) begin
+          far_markers_lost[link]--;
+          data = OS_IDLE;
+          far_set_words[link].delete();
+          far_set_words[link].push_back(OS_IDLE);
+          far_set_words[link].push_back(OS_IDLE);
+        end
         return;
       end
 
@@ -3091,6 +3114,7 @@ module tpg_tb;
 
     // The share draw is skipped at a share of zero, so that other runs keep their frames
     function int load_words();
+      if (minimum_frames) return MIN_WORDS;
       if (maximum_percent > 0 && chance(maximum_percent)) return MAX_WORDS;
       return random_range(MIN_WORDS, MAX_WORDS);
     endfunction
@@ -3265,8 +3289,10 @@ module tpg_tb;
           earlier = dispatch_order[i];
           if (frames[earlier].state != FS_DISPATCHED || frames[earlier].time_bad || frames[earlier].reorder_allowed) continue;
           if (frames[earlier].dropped || frames[earlier].loss_allowed) resolve(earlier, FS_LOST);
-          else if (frames[earlier].discard_allowed || held_past(earlier)) resolve_discarded(earlier);
-          else begin
+          else if (frames[earlier].discard_allowed || held_past(earlier)) begin
+            resolve_discarded(earlier);
+            passed_over[earlier] = tag;
+          end else begin
             fail($sformatf("frame %0d (link %0d, dispatched %0d, SOF in %0d, EOF in %0d) comes out before frame %0d (link %0d, dispatched %0d, SOF in %0d, EOF in %0d)",
                            tag, frames[tag].link, frames[tag].dispatched, frames[tag].sof_received, frames[tag].eof_received,
                            earlier, frames[earlier].link, frames[earlier].dispatched, frames[earlier].sof_received, frames[earlier].eof_received));
@@ -3419,6 +3445,7 @@ module tpg_tb;
     function void sink_step();
       logic [10:0] flags;
       int tag;
+      int earlier;
       flags = {in_sw_out_first, in_sw_out_last, in_sw_out_half, in_sw_out_sof, in_sw_out_eof, in_sw_out_error, in_sw_out_valid};
       if (core_live && previous_stalled) begin
         if (in_sw_out_valid !== 1'b1) fail("sw_out_valid falls before the beat is taken");
@@ -3449,6 +3476,21 @@ module tpg_tb;
           out_beat = 0;
           out_frame_failed = 1'b0;
           tag = int'(in_sw_out_data[55:32]);
+
+          // A frame that may have been discarded comes out after a later one went ahead of it.
+          // It is taken back as output, so that the counters still match the rest of the run.
+          if (in_sw_out_data[63:56] == TAG_MARK && tag > 0 && tag < next_tag && frames[tag].state == FS_DISCARDED &&
+              passed_over.exists(tag)) begin
+            earlier = passed_over[tag];
+            fail($sformatf("frame %0d (link %0d, sent at %0d, SOF in %0d) comes out after frame %0d (link %0d, sent at %0d)", tag,
+                           frames[tag].link, frames[tag].time_cycle, frames[tag].sof_received, earlier, frames[earlier].link,
+                           frames[earlier].time_cycle));
+            passed_over.delete(tag);
+            frames[tag].state = FS_DISPATCHED;
+            pending_frames++;
+            tally_discarded--;
+            if (frames[tag].link >= 0) discarded_on[frames[tag].link]--;
+          end
           if (in_sw_out_data[63:56] != TAG_MARK || tag <= 0 || tag >= next_tag) begin
             fail($sformatf("frame on sw_out that never came in (first beat %016h)", in_sw_out_data));
             out_tag = -1;
@@ -8909,6 +8951,169 @@ module tpg_tb;
       check_counters("offset after leave");
     endtask
 
+    // Link 3, the slowest member, misses two marker rounds and leaves while minimum frames flow
+    // on every link, and rejoins before the next event. Before each leave the far end pauses and
+    // starts again with link 3 first and links 1 and 2 a few cycles behind, and the restart moves
+    // by about two cycles against the round from one event to the next. Over the events link 3's
+    // frames reach us at about every second cycle of the 40 before the leave, each just ahead of
+    // frames of links 1 and 2. Link 0 rests until the round starts, so that its marker goes out
+    // at once and the round here closes a fixed time after the far end's starts.
+    localparam int LEAVE_EVENTS = 30;
+    localparam int LEAVE_SWEEP_FROM = -112;
+    localparam int LEAVE_SWEEP = 54;
+
+    task slowest_leave();
+      string name;
+      longint started;
+      longint limit_before;
+      longint previous_start;
+      longint round_start;
+      longint restart;
+      longint read_start;
+      longint last_member;
+      longint opened;
+      longint bound;
+      longint sof;
+      longint low [$];
+      longint high [$];
+      int first_index [$];
+      int last_index [$];
+      int before_count;
+      int inside_count;
+      int inside_discarded;
+      int paired;
+      int widest;
+      int narrowest;
+      int tag;
+      logic [31:0] status;
+      logic [31:0] offset;
+      name = "slowest leave";
+      quiet_links();
+      set_links(1'b1, 30, 50, 70, 90);
+      started = cycle;
+      limit_before = run_limit;
+      run_limit = max2(run_limit, cycle + (LEAVE_EVENTS + 6) * 4 * 2000);
+
+      // The channel still holds the OLS that the disabled links sent in loopback, 324 cycles of
+      // it on link 3 after offset_after_leave, and the far end's words must not queue behind it
+      for (int link = 0; link < LINKS; link++) begin
+        ring_head[link] = 0;
+        ring_count[link] = 0;
+        rx_gap[link] = 0;
+      end
+      far_end_start();
+      far_formed({name, ", formation"}, 4 * marker_period);
+      check_latencies(name);
+      minimum_frames = 1'b1;
+      previous_start = -2 * marker_period;
+
+      for (int event_index = 0; event_index < LEAVE_EVENTS; event_index++) begin
+        // link 3's markers of the next two rounds lost
+        while (far_round_start < previous_start + marker_period || far_last_marker[3] < far_round_start) next_core_edge();
+        far_markers_lost[3] = 2;
+        round_start = far_round_start + 3 * marker_period;
+        restart = round_start + LEAVE_SWEEP_FROM + LEAVE_SWEEP * event_index / LEAVE_EVENTS;
+        wait_status(status_formed(4'hF), 32'h0001_0FFF, 2 * marker_period, {name, ", link 3 back"});
+        far_formed({name, ", link 3 back"}, 3 * marker_period);
+
+        // minimum frames without a pause on every link, then the pause before the restart
+        while (cycle < restart - 400) next_core_edge();
+        far_loaded = 1'b1;
+        while (cycle < restart - 110) next_core_edge();
+        for (int link = 1; link < LINKS; link++) far_rest_until[link] = restart;
+        far_rest_until[0] = round_start + 1;
+        far_last_link = 2;
+        leaving[3] = 1'b1;
+        first_index.push_back(dispatch_order.size());
+
+        // The round before opened at its first marker here or later, and is evaluated once a
+        // marker of the next round arrives or a period after it opened, whichever comes first
+        opened = -1;
+        for (int link = 0; link < 3; link++)
+          if (last_marker_sent[link] >= round_start - marker_period && (opened < 0 || last_good_marker[link] < opened))
+            opened = last_good_marker[link];
+
+        // STATUS read after read until link 3 is out
+        while (cycle < round_start) next_core_edge();
+        last_member = -1;
+        do begin
+          read_start = cycle;
+          read_status(status);
+          if (status[7]) last_member = read_start;
+        end while (status[7] && cycle - round_start < 1000);
+        high.push_back(cycle);
+        if (status[7]) fail($sformatf("%s: link 3 is still a member %0d cycles after the far end's round, its markers of the two rounds before lost",
+                                      name, cycle - round_start));
+        else begin
+          if ((status & 32'h0001_00FF) != 32'h0001_007F)
+            fail($sformatf("%s: STATUS reads %08h as link 3 leaves, expected every link up and links 0 to 2 members of the formed trunk",
+                           name, status));
+          reg_read(REG_OFFSET + 12'hC, offset);
+          if (offset != 32'h0)
+            fail($sformatf("%s: OFFSET[3] reads %08h after link 3 left, expected 0", name, offset));
+        end
+        bound = opened >= 0 ? opened + marker_period : -1;
+        for (int link = 0; link < 3; link++)
+          if (last_marker_sent[link] >= round_start && (bound < 0 || last_good_marker[link] < bound)) bound = last_good_marker[link];
+        low.push_back(max2(last_member, bound));
+
+        // the far end gives link 3 frames until our marker tells it that link 3 left
+        wait_cycles(150);
+        far_loaded = 1'b0;
+        while (far_peer[3] && cycle - round_start < 2 * marker_period + 500) next_core_edge();
+        if (far_peer[3]) fail($sformatf("%s: the far end still takes link 3 as a member here %0d cycles after it left", name,
+                                        cycle - high[event_index]));
+        leaving[3] = 1'b0;
+        last_index.push_back(dispatch_order.size());
+        previous_start = round_start;
+      end
+      wait_status(status_formed(4'hF), 32'h0001_0FFF, 3 * marker_period, {name, ", link 3 back"});
+      far_formed({name, ", link 3 back"}, 3 * marker_period);
+      far_drain(name);
+
+      // Link 3's frames around each leave. The leave lies after the last read that showed link 3
+      // a member and after the round's evaluation began, and no later than the end of the first
+      // read that showed it out.
+      before_count = 0;
+      inside_count = 0;
+      inside_discarded = 0;
+      paired = 0;
+      widest = 0;
+      narrowest = 1000;
+      for (int event_index = 0; event_index < LEAVE_EVENTS; event_index++) begin
+        if (high[event_index] - low[event_index] > widest) widest = int'(high[event_index] - low[event_index]);
+        if (high[event_index] - low[event_index] < narrowest) narrowest = int'(high[event_index] - low[event_index]);
+        for (int i = first_index[event_index]; i < last_index[event_index]; i++) begin
+          tag = dispatch_order[i];
+          sof = frames[tag].sof_received;
+          if (frames[tag].link != 3 || sof < 0) continue;
+          if (frames[tag].state == FS_DISCARDED && sof < low[event_index] - 2)
+            fail($sformatf("%s: frame %0d of link 3 is discarded, its SOF in %0d at least %0d cycles before the leave", name, tag, sof,
+                           low[event_index] - sof));
+          if (frames[tag].state == FS_OUTPUT && sof > high[event_index] + 2)
+            fail($sformatf("%s: frame %0d of link 3 comes out, its SOF in %0d at least %0d cycles after the leave", name, tag, sof,
+                           sof - high[event_index]));
+          if (sof < low[event_index] - 40 || sof > high[event_index]) continue;
+          if (sof < low[event_index]) before_count++;
+          else begin
+            inside_count++;
+            if (frames[tag].state == FS_DISCARDED) inside_discarded++;
+          end
+          for (int j = i + 1; j < last_index[event_index]; j++)
+            if (frames[dispatch_order[j]].link != 3 && frames[dispatch_order[j]].time_cycle > frames[tag].time_cycle &&
+                frames[dispatch_order[j]].time_cycle <= frames[tag].time_cycle + 20) begin
+              paired++;
+              break;
+            end
+        end
+      end
+      check_counters(name);
+      note($sformatf("%s: %0d leave events, each bounded to a span of %0d to %0d cycles; link 3 frames with their SOF in the 40 cycles before that span: %0d, inside it: %0d (%0d discarded); %0d of them had a frame of another link sent 1 to 20 cycles later",
+                     name, LEAVE_EVENTS, narrowest, widest, before_count, inside_count, inside_discarded, paired));
+      far_end_stop();
+      run_limit = limit_before + (cycle - started);
+    endtask
+
     // Link 0 is disabled just after a marker round and enabled again before the next. The far
     // end, whose last marker from us had m = 1, sends a maximum frame on link 0 right after the
     // next round's marker, while a maximum frame on link 1 holds that link's marker back. The
@@ -9272,6 +9477,7 @@ module tpg_tb;
         "ready_groups": bench.ready_groups();
         "held_through_disable": bench.held_through_disable();
         "offset_after_leave": bench.offset_after_leave();
+        "slowest_leave": bench.slowest_leave();
         "frame_across_join": bench.frame_across_join();
         "far_trunk_off": bench.far_trunk_off();
         "period_both_loaded": bench.period_both_loaded();
