@@ -101,7 +101,7 @@ cycle. The merge and not the links then sets the rate.
 Units
 -----
 
-Top ``tpg``, 21,810 cells at synthesis (the first estimate was about 12,000):
+Top ``tpg``, 21,796 cells at synthesis (the first estimate was about 12,000):
 
 ================= ===========================================================
 Unit              Function
@@ -585,6 +585,12 @@ Release 1.3 tells a marker past the window by its link instead of by its
 distance from the round's latest marker, which takes that register and its
 subtraction out of the skew unit: the top has 21,810 cells and 5,124
 registers at synthesis (the flow's count), 85,446 in all.
+
+Release 1.4 keeps the members set at the last evaluation, so that a member
+that leaves still counts in the largest latency, in four registers, and
+carries their bit down the evaluation's pipeline in two more: the top has
+21,796 cells and 5,130 registers at synthesis (the flow's count), 85,432 in
+all.
 
 Clocks
 ------

@@ -72,3 +72,5 @@ rounds: partition's whole run at 8f44504 on its kept layout,tpg_link,signoff,0.1
 rounds: top's whole run at 8f44504 on the release build,tpg,signoff,0.143,0.000,0.099,-,0,626832
 one_end: make signoff in a clean clone (layouts at 9af49b8; whole run at 3883ea4),tpg_link,signoff,0.126,0.000,0.102,-,0,566329
 one_end: make signoff in a clean clone (layouts at 9af49b8; whole run at 3883ea4),tpg,signoff,0.391,0.000,0.105,-,0,609479
+slowest_leave: make signoff in a clean clone (layouts at 361723f; whole run at 8ff27c0),tpg_link,signoff,0.126,0.000,0.102,-,0,566329
+slowest_leave: make signoff in a clean clone (layouts at 361723f; whole run at 8ff27c0),tpg,signoff,0.247,0.000,0.115,-,0,603812

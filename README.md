@@ -12,21 +12,22 @@ with 16 two-port SRAM macros in all.
 
 ![Routed top level with its H tree](runs/tpg_routed.png)
 
-**Release 1.3: signed off.** Release 1.3 mends one case in which release 1.2
-lost a member under legal input: `MARKER_PERIOD` written at one end of a
-loaded trunk some periods before the other (`runs/one_end.rst`). `make
-signoff` in a clean clone took both levels from RTL to GDS: the layouts at
-commit 9af49b8, whose RTL, constraints and flow are those of commit 3883ea4,
-and the rest at commit 3883ea4. Both whole runs ended SIGNOFF PASS (partition
-29 groups, top 30) and every project check passed. The partition's layout
-came out identical to release 1.2's.
+**Release 1.4: signed off.** Release 1.4 mends one case in which release 1.3
+let frames out of transmit order under legal input: the slowest member
+leaving the merge while a frame that it had received as a member was still on
+its way to the merge (`runs/slowest_leave.rst`). `make signoff` in a clean
+clone took both levels from RTL to GDS: the layouts at commit 361723f, whose
+RTL, constraints and flow are those of commit 8ff27c0, and the rest at commit
+8ff27c0. Both whole runs ended SIGNOFF PASS (partition 29 groups, top 30) and
+every project check passed. The partition's sign-off figures are those of
+release 1.3.
 
 ## Targets and results
 
-Every figure comes from the release build of release 1.3 (`runs/one_end.rst`):
-`make signoff` in a clean clone, with both levels laid out at commit 9af49b8
-and the whole sign-off runs, the hand-off views and the project's checks at
-commit 3883ea4 on those layouts.
+Every figure comes from the release build of release 1.4
+(`runs/slowest_leave.rst`): `make signoff` in a clean clone, with both levels
+laid out at commit 361723f and the whole sign-off runs, the hand-off views and
+the project's checks at commit 8ff27c0 on those layouts.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
@@ -36,35 +37,36 @@ commit 3883ea4 on those layouts.
 | Maximum frames both ways, a limit of the 4 KB buffer | stated in the interface: a frame every 1,215 + L cycles | 793.1 and 794.5 MB/s each way (95.2%) | bench `both_ways` | as stated |
 | Maximum frames with 4 us of skew, a limit of the 4 KB buffer | stated in the interface (about 620 to 665 MB/s for three links at 50 cycles and one at 520, estimated) | 591.0 MB/s on `sw_out`, 568.4 MB/s on the links, at 50, 205, 360 and 516 cycles | bench `line_rate_skew` | as stated, no target |
 | Testbench | every run passes | every run at both levels (15 and 16 items) | sign-off `bench` | met |
-| Coverage, lines and branches | sign-off's bars | partition 99.3% and 97.2%, top 99.4% and 97.8% | sign-off `coverage` | met |
+| Coverage, lines and branches | sign-off's bars | partition 99.3% and 97.2%, top 99.4% and 97.9% | sign-off `coverage` | met |
 | Mutants caught, all and control | 85% and 70% | partition 96.7% (29 of 30) and 100% (20 of 20); top 90.0% (27 of 30) and 90.0% (18 of 20) | sign-off `mutants` | met |
-| Setup and hold, slow, typical and fast corners, both modes | no negative slack | partition +0.126 ns and +0.102 ns; top +0.391 ns and +0.105 ns (the partitions timed by their Liberty views, which carry the grade) | sign-off `slack` | met |
-| Flat timing across the hierarchy | no negative slack | setup +0.126 ns, hold +0.067 ns | `make check-flat` | met |
-| Insertion delay through the hierarchy | at most 5.1 ns | 4.102 ns | `make check-clock` | met |
-| Clock skew through the hierarchy, SRAM pins included | at most 0.7 ns | 0.507 ns | `make check-clock` | met |
+| Setup and hold, slow, typical and fast corners, both modes | no negative slack | partition +0.126 ns and +0.102 ns; top +0.247 ns and +0.115 ns (the partitions timed by their Liberty views, which carry the grade) | sign-off `slack` | met |
+| Flat timing across the hierarchy | no negative slack | setup +0.126 ns, hold +0.102 ns | `make check-flat` | met |
+| Insertion delay through the hierarchy | at most 5.1 ns | 4.146 ns | `make check-clock` | met |
+| Clock skew through the hierarchy, SRAM pins included | at most 0.7 ns | 0.452 ns | `make check-clock` | met |
 | Clock slew | at most 0.4 ns | 0.318 ns | `make check-clock` | met |
 | Trunk on Metal4 and Metal5 at double width | every segment | 0 of 47 segments off the rule (`runs/trunk_segments.rpt`) | `make check-clock` | met |
 | Root-level clock gates | one per partition and top unit | one per partition at the root of its arm; the top units' gates below the band's tap | `make check-gates`, bench `resets,stopped` | met |
-| Idle power against full-load cell power | at most 15% | 13.16% (12.87 mW against 97.82 mW, routed, extracted) | `make check-power` | met |
-| Static IR drop per level | 1.5% | partition 0.067%, top 0.109% | sign-off `ir` | met |
+| Idle power against full-load cell power | at most 15% | 13.39% (13.03 mW against 97.30 mW, routed, extracted) | `make check-power` | met |
+| Static IR drop per level | 1.5% | partition 0.067%, top 0.096% | sign-off `ir` | met |
 | Slew, capacitance, fanout | the grade's limits | 0 pins over at both levels | sign-off `electrical` | met |
 | DRC, antennas and LVS | clean | 0 violations of the 862 main and extra rules at both levels, 0 antenna nets, LVS 11 of 11 and 10 of 10 items | sign-off `drc`, `antenna`, `lvs` | met |
 | Four-state simulation, control outputs after reset | none unknown | 0 of 26 control bits unknown | `make check-fourstate` | met |
 | Scan shift through every chain | every chain | 4 chains of the partition, 20 of the top | `make check-scan` | met |
-| Hand-off views hold together | the project's check | pins agree across LEF, GDS, netlists and Liberty; every view read back without a warning; every port path of each level within 0.041 ns of flat in setup and hold at the slow and fast corners, the resets listed and not judged; the top's register paths 0.000 ns from flat | `make check-views`, `runs/views.rst` | met |
+| Hand-off views hold together | the project's check | pins agree across LEF, GDS, netlists and Liberty; every view read back without a warning; every port path of each level within 0.031 ns of flat in setup and hold at the slow and fast corners, the resets listed and not judged; the top's register paths 0.000 ns from flat | `make check-views`, `runs/views.rst` | met |
 | Outline of each level | the specification's goals | partition 1,727,520 um2 (limit 1,728,000), top 8,476,544 um2 (limit 8,525,000) | sign-off `goals` | met |
 | Channels between partitions | at most 30 um | 30 um | floorplan check | met |
 | Memories' read-data outputs | 80% of the library's 0.064 pF, 0.0512 pF | at most 0.0266 pF on the 128 loaded `B_DOUT` pins (`A_DOUT` drives nothing) | `make check-capacitance` | met |
 | Partition cells at `DESC_DEPTH` 44 | about 14,000 | 15,905 (synthesis, sign-off's count) | sign-off `size` | over plan |
-| Top cells | about 12,000 (requirements); the plan carries the measured count | 21,806 (synthesis, sign-off's count; the flow's own count is 21,810) | sign-off `size` | over plan |
+| Top cells | about 12,000 (requirements); the plan carries the measured count | 21,792 (synthesis, sign-off's count; the flow's own count is 21,796) | sign-off `size` | over plan |
 
-The design is larger than the requirements' about 68,000 cells: 85,426 cells
+The design is larger than the requirements' about 68,000 cells: 85,412 cells
 at synthesis (four partitions and the top, by sign-off's count), because
 every partition signal is registered on both sides, the merge has an output
 FIFO of 12 beats, early release and beat credit added about 1,500 cells
 to each partition, and the merge's membership per frame (the times of each
 link's last join and leave) added about 1,100 to the top, and the round rules
-of release 1.2 about 570 more, of which release 1.3 took about 370 out again. Nothing was padded or cut to move the count. The grade
+of release 1.2 about 570 more, of which release 1.3 took about 370 out
+again. Nothing was padded or cut to move the count. The grade
 set-up's table of tightened limits against the kit's values is in
 `doc/grade_limits.rst` (`make grade`; the kit's Liberty alone sets it, so the
 layouts do not move it), and the specification's limits are in
@@ -73,7 +75,10 @@ layouts do not move it), and the specification's limits are in
 ## What is closed and what is open
 
 Closed: every target above, both levels signed off by the sign-off command,
-and every project check, on the release build. Release 1.3 mends the case in
+and every project check, on the release build. Release 1.4 mends the case in
+which release 1.3 let later frames of other links overtake a frame that the
+slowest member received just before it left, with a test that fails on
+release 1.3 (`slowest_leave`, `runs/slowest_leave.rst`). Release 1.3 mends the case in
 which release 1.2 lost a member when one end's `MARKER_PERIOD` was written
 some periods before the other's, with a test that fails on release 1.2
 (`period_near_first`, `runs/one_end.rst`). Release 1.2 mends the two cases in which release
@@ -93,9 +98,9 @@ Open: nothing stands in `signoff/pending`. The sign-off command's release bars (
 --release`) were not run. The known weaknesses below stay listed.
 
 CI (`make ci`, the README's test command) passed all six steps in a clean
-clone with an empty HOME at commit 3883ea4, the last commit that changes more
-than records and documents, in 31 minutes on a machine busy with the
-release build's layouts. Each
+clone with an empty HOME at commit 8ff27c0, the last commit that changes more
+than records and documents, in 16 minutes on a machine busy with the
+release build. Each
 of the project's checks was seen to fail on a bad input, and for that
 input's reason (`make check-cases` on the release build, 11 of 11 refused).
 
@@ -122,6 +127,21 @@ power hook-up, clocks, port budgets, resets, registers, scan and the limits
 of the design.
 
 ## Release notes
+
+Release 1.4 mends one case in which release 1.3 let frames out of transmit
+order under legal input, and adds nothing else. A chip that holds release
+1.3 sees this change at the ports and registers (interface, section Merge,
+and the `OFFSET[L]` register):
+
+- When the slowest member leaves the merge (two missed rounds, `SKEW_MAX`, or
+  a disable), the other members' offsets still count it at that round, or at
+  the first round after a disable, and fall at the round after that. A frame
+  that it received as a member keeps its place. Release 1.3 lowered the
+  others' offsets at the leave itself, and a frame that the leaving link
+  received just before it could come out after frames sent a few cycles
+  later on other links (6 cycles in the bench's runs). For that one round
+  the other links' frames wait longer by up to the leaving link's latency
+  less the new largest, at most `SKEW_MAX`.
 
 Release 1.3 mends one case in which release 1.2 lost a member under legal
 input, and adds nothing else. A chip that holds release 1.2 sees this change
@@ -226,18 +246,30 @@ that times shift should take the partitions flat (`runs/views.rst`).
   consecutive missed rounds would keep it. The interface states this; no
   bench run loses markers in that pattern.
 - The bench's check of BB_SCr answers fails the `errors` test at seed 3
-  (sign-off runs seed 1), on release 1.2 and 1.3 alike: a BB_SCr that
+  (sign-off runs seed 1), on releases 1.2, 1.3 and 1.4 alike: a BB_SCr that
   answers a BB_SCs goes out in the first gap after a maximum frame that the
   bench's own slow-PCS fault had stretched to 2,154 cycles, and the check
   allows 1,635. By the interface's rules (section Credit) the answer is
-  legal; the check was not mended in this release. The interface does not
+  legal; the check was not mended. The interface does not
   bound how long an answer waits behind a frame.
 - A `MARKER_PERIOD` change by more than a factor of three can cost members
   while only one end has been written, because the far end's rounds then
   look stopped to the end with the shorter period. A chip that changes the
   period by more must do it in steps (interface, section Merge).
 - The changed round rules had no design review of their own beyond the
-  bench tests and the reasoning that the interface records.
+  bench tests and the reasoning that the interface records. The same holds
+  for release 1.4's offset rule.
+- `slowest_leave` tests the slowest member leaving by missed rounds only.
+  No test drives a leave by `SKEW_MAX` or a disable of the slowest member
+  with frames on their way to the merge, none reaches the rule that a
+  leaving link counts at most `SKEW_MAX` above the smallest, and none reads
+  the other links' offsets in the round between the leave and their fall.
+  The test brackets each leave from the ports to 37 or 38 cycles, so a
+  frame discarded inside that bracket but more than two cycles before the
+  leave would pass unseen. That the fall a round later leaves every such
+  frame time to reach the merge rests on reasoning (evaluations end at least
+  34 cycles apart) and on one measurement in that test (8 or 9 cycles from a
+  frame's stamp to the merge's view), not on a proof.
 - The bench's far end is a model. Its receiver never drops a member, so
   the far end's side of a period change is tested by mirror trials in which
   our receiver sees the other end's schedule move first. Sign-off's bench
@@ -250,7 +282,7 @@ that times shift should take the partitions flat (`runs/views.rst`).
 - The partition's ECO gave a different layout from the same inputs on a
   second run in release 1.2 (122 nets routed again against 160), as route
   repair has done before. The clean rebuild of release 1.3 gave the first
-  layout again (160). The cause was not found.
+  layout again (160), and so did release 1.4's. The cause was not found.
 - The bench's `down_at_free` test hits the race of a down against a free in
   2 of its 14 trials, and cannot tell from the ports that it did. It fails
   with the repair reverted on the present RTL, but a later change of the
@@ -287,6 +319,7 @@ reason in its commit message:
 | 477127d | CRC in the line's bit order, BB_SCs repeated and answered, no stale count at a down, membership per frame as of its SOF, marker rounds that lock again, late marker requests dropped, no gap inside a frame | release 1.0 failed its specification in these cases (`runs/repairs.rst`) |
 | f235daf | Empty rounds missed by every link from the second in a row, the far end's membership hidden once its rounds stop, a round's start taken from its earliest marker after a skipped round or a `MARKER_PERIOD` write and whenever a marker proves it early | release 1.1 lost frames to a far end whose trunk was off and lost members when `MARKER_PERIOD` changed at both ends of a loaded trunk (`runs/rounds.rst`) |
 | 9af49b8 | A marker past the window counts in its round while its link has none there yet; a marker that closes a round as of a later one opens that round | release 1.2 lost a member when `MARKER_PERIOD` was written at one end ten periods before the other (`runs/one_end.rst`) |
+| 361723f | The largest latency counts a member that leaves at the round, or was disabled since the last, at most `SKEW_MAX` above the smallest | release 1.3 let frames of other links overtake one that the slowest member received just before it left (`runs/slowest_leave.rst`) |
 
 CI runs coverage with the bench and the mutants.
 
