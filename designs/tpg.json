@@ -66,7 +66,7 @@
       "+test=backpressure,early_errors,empty_frames",
       "+test=errors,set_errors,standard_crc,empty_buffer,drained_status,offset_after_leave,slowest_leave",
       "+test=linkdrop,down_at_free",
-      "+test=markers,held_enable,noisy_lines,held_through_disable",
+      "+test=markers,held_enable,noisy_lines,held_through_disable,fastest_lost_twice",
       "+test=credit,code_errors,lost_credit_counts",
       "+test=period_both_loaded,holdoff,drift,cut_from_source,period_far_raise,period_near_first",
       "+test=resets,stopped,slow_link_rounds",

@@ -9212,6 +9212,206 @@ module tpg_tb;
       check_counters("frame across join");
     endtask
 
+    // The fastest link loses its markers of two rounds in a row while short frames flow. With
+    // MARKER_PERIOD at 2,620 cycles or more its marker of the next round never counts in the
+    // round before, so it must leave at the evaluation of the second missed round and join again
+    // at that of the second good round after, while every other link stays a member. A round
+    // that lacks a marker is evaluated once a marker of a later round arrives, or a period after
+    // it opened, and a join happens at the evaluation that follows the round's last marker. The
+    // evaluation takes about 35 cycles and the marker's other two words up to 6 at line rate, so
+    // STATUS must show the change within LOST_SETTLE cycles of the deciding marker's first word.
+    // The other 19 cycles cover the way from the port to the register.
+    localparam int LOST_SETTLE = 60;
+    localparam int LOST_EVENTS = 2;
+    localparam int LOST_EVENTS_DISABLED = 7;
+
+    longint lost_leave_worst = 0;
+    longint lost_join_worst = 0;
+
+    function void lost_twice_frames();
+      if (source_queue.size() < 2) source_queue.push_back(random_frame(random_words(MIN_WORDS, 24), 0, 1'b1));
+    endfunction
+
+    // One event on link `lossy` of the enabled links `mask`, armed once `rest` + 1 of its
+    // markers have gone out. Rounds are counted from the last of these (round 0), so rounds 1
+    // and 2 are lost and rounds 3 and 4 are good.
+    task lost_twice(string name, int lossy, logic [3:0] mask, int rest);
+      logic [31:0] status;
+      logic [31:0] offset;
+      logic [31:0] keep_mask;
+      logic [31:0] keep_value;
+      logic [3:0] others;
+      longint zero;
+      longint read_start;
+      longint seen [LINKS];
+      longint first_arrival [5];
+      longint last_arrival [5];
+      int arrivals [5];
+      int round;
+      longint read_from [$];
+      longint read_to [$];
+      bit read_member [$];
+      bit offset_read;
+      bit early_failed;
+      bit late_failed;
+      bit join_failed;
+      bit others_failed;
+      longint leave_earliest;
+      longint last_in;
+      longint first_out;
+      longint last_out;
+      longint first_back;
+
+      for (int i = 0; i <= rest; i++) begin
+        int count;
+        count = tx_markers[lossy];
+        while (tx_markers[lossy] == count) begin
+          lost_twice_frames();
+          next_core_edge();
+        end
+      end
+      fault_bad_marker[lossy] = 2;
+      zero = tx_last_marker[lossy];
+      // A disabled link keeps the member-at-far-end bit of its last marker, here 1
+      others = 4'hF & ~(4'b0001 << lossy);
+      keep_mask = {15'b0, 1'b1, 4'b0, others, others, 4'hF};
+      keep_value = {15'b0, 1'b1, 4'b0, others, others & mask, mask};
+
+      // STATUS read after read until every link has had its marker of round 4
+      for (int r = 0; r < 5; r++) begin
+        first_arrival[r] = -1;
+        last_arrival[r] = -1;
+        arrivals[r] = 0;
+      end
+      for (int link = 0; link < LINKS; link++) seen[link] = last_good_marker[link];
+      offset_read = 1'b0;
+      others_failed = 1'b0;
+      forever begin
+        lost_twice_frames();
+        if (cycle > zero + 3 * marker_period - 400) leaving[lossy] = 1'b1;
+        read_start = cycle;
+        read_status(status);
+        read_from.push_back(read_start);
+        read_to.push_back(cycle);
+        read_member.push_back(status[4 + lossy]);
+        if (!others_failed && (status & keep_mask) != keep_value) begin
+          others_failed = 1'b1;
+          fail($sformatf("%s: STATUS reads %08h with link %0d's markers lost, expected %08h under mask %08h", name, status, lossy,
+                         keep_value, keep_mask));
+        end
+
+        // markers received since the last read, placed in rounds by their transmit time
+        for (int link = 0; link < LINKS; link++)
+          if (mask[link] && last_good_marker[link] != seen[link]) begin
+            seen[link] = last_good_marker[link];
+            round = int'((last_marker_sent[link] - zero + marker_period / 2) / marker_period);
+            if (round >= 1 && round <= 4) begin
+              if (first_arrival[round] < 0 || seen[link] < first_arrival[round]) first_arrival[round] = seen[link];
+              if (seen[link] > last_arrival[round]) last_arrival[round] = seen[link];
+              arrivals[round]++;
+            end
+          end
+
+        if (!status[4 + lossy] && !offset_read && first_arrival[3] >= 0) begin
+          offset_read = 1'b1;
+          reg_read(REG_OFFSET + 12'(4 * lossy), offset);
+          if (offset != 32'h0) fail($sformatf("%s: OFFSET[%0d] reads %08h after link %0d left, expected 0", name, lossy, offset, lossy));
+        end
+        if (arrivals[4] == $countones(mask) && cycle > last_arrival[4] + LOST_SETTLE + 200) break;
+        if (cycle > zero + 5 * marker_period + 3000) begin
+          fail($sformatf("%s: markers of rounds 3 and 4 after the loss arrived on %0d and %0d links", name, arrivals[3], arrivals[4]));
+          break;
+        end
+      end
+      leaving[lossy] = 1'b0;
+      if (arrivals[3] < $countones(mask) || arrivals[4] < $countones(mask)) return;
+
+      // The second missed round cannot be evaluated before a marker of round 3 arrives or a
+      // period after its own first marker
+      leave_earliest = first_arrival[2] + marker_period;
+      if (first_arrival[3] < leave_earliest) leave_earliest = first_arrival[3];
+      early_failed = 1'b0;
+      late_failed = 1'b0;
+      join_failed = 1'b0;
+      last_in = -1;
+      first_out = -1;
+      last_out = -1;
+      first_back = -1;
+      foreach (read_from[i]) begin
+        if (read_to[i] <= leave_earliest && !read_member[i] && !early_failed) begin
+          early_failed = 1'b1;
+          fail($sformatf("%s: link %0d is out of the merge %0d cycles before the first marker of round 3 arrives, after one missed round",
+                         name, lossy, first_arrival[3] - read_to[i]));
+        end
+        if (read_from[i] >= first_arrival[3] + LOST_SETTLE && read_to[i] <= first_arrival[4] && read_member[i] && !late_failed) begin
+          late_failed = 1'b1;
+          fail($sformatf("%s: link %0d is still a member %0d cycles after the first marker of round 3 arrived, its markers of rounds 1 and 2 lost",
+                         name, lossy, read_from[i] - first_arrival[3]));
+        end
+        if (read_from[i] >= last_arrival[4] + LOST_SETTLE && !read_member[i] && !join_failed) begin
+          join_failed = 1'b1;
+          fail($sformatf("%s: link %0d is not a member %0d cycles after its marker of round 4 completed the round",
+                         name, lossy, read_from[i] - last_arrival[4]));
+        end
+        if (read_member[i] && first_out < 0) last_in = read_from[i];
+        if (!read_member[i] && first_out < 0 && read_from[i] >= first_arrival[3]) first_out = read_to[i];
+        if (!read_member[i] && first_out >= 0) last_out = read_from[i];
+        if (read_member[i] && first_out >= 0 && first_back < 0) first_back = read_to[i];
+      end
+      if (first_out >= 0) lost_leave_worst = max2(lost_leave_worst, first_out - first_arrival[3]);
+      if (first_back >= 0) lost_join_worst = max2(lost_join_worst, first_back - last_arrival[4]);
+      if (first_out >= 0 && first_back >= 0)
+        note($sformatf("%s: link %0d out between %0d and %0d cycles after the first marker of round 3, back between %0d and %0d after the last of round 4",
+                       name, lossy, last_in - first_arrival[3], first_out - first_arrival[3], last_out - last_arrival[4],
+                       first_back - last_arrival[4]));
+    endtask
+
+    // The periods lie 120 to 520 cycles above 2,620, the smallest period at which the next
+    // round's marker never counts in the round before. With link 0 disabled the events are 5 to
+    // 7 rounds apart, so that its last marker lies a different number of periods back at each.
+    task fastest_lost_twice();
+      string name;
+      longint started;
+      longint limit_before;
+      int periods [2];
+      quiet_links();
+      started = cycle;
+      limit_before = run_limit;
+      run_limit = max2(run_limit, cycle + 300000);
+      source_gap_min = 20;
+      source_gap_max = 150;
+      periods[0] = 3110;
+      periods[1] = 3140;
+
+      // every link enabled, link 0 the fastest
+      set_links(1'b1, 20, 140, 200, 260);
+      foreach (periods[index]) begin
+        name = $sformatf("fastest lost twice, period %0d", periods[index]);
+        power_on();
+        configure(periods[index], 4);
+        form_trunk(4'hF, 1'b0);
+        for (int event_index = 0; event_index < LOST_EVENTS; event_index++) lost_twice(name, 0, 4'hF, event_index % 2);
+        drain(100000);
+        check_latencies(name);
+        check_counters(name);
+      end
+
+      // link 0 disabled once the trunk has formed, link 1 the fastest of the others
+      name = "fastest lost twice, link 0 disabled";
+      set_links(1'b1, 20, 30, 150, 270);
+      power_on();
+      configure(2740, 4);
+      form_trunk(4'hF, 1'b0);
+      reg_write(REG_CTRL, 32'h0000_00E1);
+      for (int event_index = 0; event_index < LOST_EVENTS_DISABLED; event_index++) lost_twice(name, 1, 4'hE, event_index % 3);
+      drain(100000);
+      check_latencies(name);
+      check_counters(name);
+      note($sformatf("fastest lost twice: out at most %0d cycles after the first marker of round 3, back at most %0d after the last of round 4",
+                     lost_leave_worst, lost_join_worst));
+      run_limit = limit_before + (cycle - started);
+    endtask
+
   endclass
 
   tpg_bench bench;
@@ -9479,6 +9679,7 @@ module tpg_tb;
         "offset_after_leave": bench.offset_after_leave();
         "slowest_leave": bench.slowest_leave();
         "frame_across_join": bench.frame_across_join();
+        "fastest_lost_twice": bench.fastest_lost_twice();
         "far_trunk_off": bench.far_trunk_off();
         "period_both_loaded": bench.period_both_loaded();
         "period_far_raise": bench.period_far_raise();
