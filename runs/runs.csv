@@ -74,3 +74,5 @@ one_end: make signoff in a clean clone (layouts at 9af49b8; whole run at 3883ea4
 one_end: make signoff in a clean clone (layouts at 9af49b8; whole run at 3883ea4),tpg,signoff,0.391,0.000,0.105,-,0,609479
 slowest_leave: make signoff in a clean clone (layouts at 361723f; whole run at 8ff27c0),tpg_link,signoff,0.126,0.000,0.102,-,0,566329
 slowest_leave: make signoff in a clean clone (layouts at 361723f; whole run at 8ff27c0),tpg,signoff,0.247,0.000,0.115,-,0,603812
+fastest_lost_twice: make signoff in a clean clone (layouts at d0f3559; whole run at c7244bc),tpg_link,signoff,0.126,0.000,0.102,-,0,566329
+fastest_lost_twice: make signoff in a clean clone (layouts at d0f3559; whole run at c7244bc),tpg,signoff,0.247,0.000,0.115,-,0,603812

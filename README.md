@@ -12,22 +12,23 @@ with 16 two-port SRAM macros in all.
 
 ![Routed top level with its H tree](runs/tpg_routed.png)
 
-**Release 1.4: signed off.** Release 1.4 mends one case in which release 1.3
-let frames out of transmit order under legal input: the slowest member
-leaving the merge while a frame that it had received as a member was still on
-its way to the merge (`runs/slowest_leave.rst`). `make signoff` in a clean
-clone took both levels from RTL to GDS: the layouts at commit 361723f, whose
-RTL, constraints and flow are those of commit 8ff27c0, and the rest at commit
-8ff27c0. Both whole runs ended SIGNOFF PASS (partition 29 groups, top 30) and
-every project check passed. The partition's sign-off figures are those of
-release 1.3.
+**Release 1.5: signed off.** Release 1.5 adds one bench test and changes no
+RTL: `fastest_lost_twice`, the link with the smallest latency losing its
+markers of two rounds in a row, which catches a fault of the round-start
+estimate that every earlier test let pass (`runs/fastest_lost_twice.rst`).
+`make signoff` in a clean clone took both levels from RTL to GDS: the
+layouts at commit d0f3559, whose RTL, constraints and flow are those of
+commit 361723f, and the rest at commit c7244bc, which changes only the
+testbench. Both whole runs ended SIGNOFF PASS (partition 29 groups, top 30)
+and every project check passed. The layouts and every sign-off figure but
+the bench's run time are those of release 1.4.
 
 ## Targets and results
 
-Every figure comes from the release build of release 1.4
-(`runs/slowest_leave.rst`): `make signoff` in a clean clone, with both levels
-laid out at commit 361723f and the whole sign-off runs, the hand-off views and
-the project's checks at commit 8ff27c0 on those layouts.
+Every figure comes from the release build of release 1.5
+(`runs/fastest_lost_twice.rst`): `make signoff` in a clean clone, with both
+levels laid out at commit d0f3559 and the whole sign-off runs, the hand-off
+views and the project's checks at commit c7244bc on those layouts.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
@@ -75,7 +76,11 @@ layouts do not move it), and the specification's limits are in
 ## What is closed and what is open
 
 Closed: every target above, both levels signed off by the sign-off command,
-and every project check, on the release build. Release 1.4 mends the case in
+and every project check, on the release build. Release 1.5 adds a test of
+the rule that a late marker counts in the open round only within 1,310
+cycles of the round's earliest marker (`fastest_lost_twice`,
+`runs/fastest_lost_twice.rst`), which fails on a fault of the round-start
+estimate that passed every earlier test. Release 1.4 mends the case in
 which release 1.3 let later frames of other links overtake a frame that the
 slowest member received just before it left, with a test that fails on
 release 1.3 (`slowest_leave`, `runs/slowest_leave.rst`). Release 1.3 mends the case in
@@ -98,9 +103,9 @@ Open: nothing stands in `signoff/pending`. The sign-off command's release bars (
 --release`) were not run. The known weaknesses below stay listed.
 
 CI (`make ci`, the README's test command) passed all six steps in a clean
-clone with an empty HOME at commit 8ff27c0, the last commit that changes more
-than records and documents, in 16 minutes on a machine busy with the
-release build. Each
+clone with an empty HOME at commit c7244bc, the last commit that changes more
+than records and documents, in 20 minutes (1,216 s) on a machine busy with
+the release build. Each
 of the project's checks was seen to fail on a bad input, and for that
 input's reason (`make check-cases` on the release build, 11 of 11 refused).
 
@@ -127,6 +132,10 @@ power hook-up, clocks, port budgets, resets, registers, scan and the limits
 of the design.
 
 ## Release notes
+
+Release 1.5 changes no RTL, so a chip that holds release 1.4 sees nothing
+new at the ports and registers. It adds the bench test `fastest_lost_twice`
+to the sign-off bench.
 
 Release 1.4 mends one case in which release 1.3 let frames out of transmit
 order under legal input, and adds nothing else. A chip that holds release
@@ -246,7 +255,7 @@ that times shift should take the partitions flat (`runs/views.rst`).
   consecutive missed rounds would keep it. The interface states this; no
   bench run loses markers in that pattern.
 - The bench's check of BB_SCr answers fails the `errors` test at seed 3
-  (sign-off runs seed 1), on releases 1.2, 1.3 and 1.4 alike: a BB_SCr that
+  (sign-off runs seed 1), on releases 1.2 to 1.5 alike: a BB_SCr that
   answers a BB_SCs goes out in the first gap after a maximum frame that the
   bench's own slow-PCS fault had stretched to 2,154 cycles, and the check
   allows 1,635. By the interface's rules (section Credit) the answer is
@@ -270,6 +279,17 @@ that times shift should take the partitions flat (`runs/views.rst`).
   frame time to reach the merge rests on reasoning (evaluations end at least
   34 cycles apart) and on one measurement in that test (8 or 9 cycles from a
   frame's stamp to the merge's view), not on a proof.
+- `fastest_lost_twice` loses markers in loopback only, on the link with the
+  smallest latency, at periods of 2,740, 3,110 and 3,140 cycles. It does not
+  check the far-end member bit of the link that leaves, which frames are
+  discarded at the leave, or the other links' offsets during an event. In
+  its set-up with link 0 disabled, which events reach the fault of the
+  round-start estimate follows from the period and the spacing of events
+  alone, and on that faulty RTL a caught event hides the next one or two.
+  The interface gives no delay from a marker at the port to `STATUS`, and
+  does not say in so many words that `OFFSET[L]` bit 31 clears for an
+  enabled link that leaves by missed rounds; the test takes its 60-cycle
+  bound from the evaluation's 35 cycles and the design's 41 or 42.
 - The bench's far end is a model. Its receiver never drops a member, so
   the far end's side of a period change is tested by mirror trials in which
   our receiver sees the other end's schedule move first. Sign-off's bench
