@@ -476,13 +476,14 @@ consecutive rounds whose latencies agree within ``SKEW_TOLERANCE`` cycles,
 and when its latency is at most ``SKEW_MAX`` cycles above the smallest
 latency among the enabled links. At each round, a link's offset is set to
 the largest latency among the links that are members after the round or were
-members at some time since the round before, less its own; a link that
-leaves counts there with its latency at most ``SKEW_MAX`` above the
-smallest. The slowest member therefore has offset 0, except just after the
-slowest member leaves: the round at which it leaves by missed rounds or
-``SKEW_MAX``, or the first round after it is disabled, still counts it,
-since frames that it received as a member may still be on their way to the
-merge, and the others' offsets fall at the round after that.
+members at some time since the round before, less its own, and at most
+4,095. A link that leaves counts there with the latency of its last marker
+counted in a round, however far that lies above the smallest. The slowest
+member therefore has offset 0, except just after the slowest member leaves:
+the round at which it leaves by missed rounds or ``SKEW_MAX``, or the first
+round after it is disabled, still counts it, since frames that it received
+as a member may still be on their way to the merge, and the others' offsets
+fall at the round after that.
 Latencies are compared only as signed differences between links of one
 round. A member that has no good marker in two consecutive rounds leaves
 the merge, and rounds without any marker count as given below. A member whose latency is more than ``SKEW_MAX`` above the

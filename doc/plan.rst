@@ -261,9 +261,11 @@ frame (eight word times), and it does not delay a finished frame.
 
 A link's offset is the largest latency of the trunk less the link's latency,
 which gives the slowest link offset 0. The largest also counts a member that
-leaves at the round, or was disabled since the last one, so the others'
-offsets fall only a round after the slowest member leaves, which leaves the
-frames that it received as a member time to reach the merge's heads.
+leaves at the round, or was disabled since the last one, at its whole
+latency, so the others' offsets fall only a round after the slowest member
+leaves, which leaves the frames that it received as a member time to reach
+the merge's heads. An offset saturates at 4,095, the largest that its 12
+bits hold.
 Latencies are compared only as signed differences within one round, because
 each carries the arbitrary phase between the two ends' time bases. A link joins the merge after two rounds agree, and
 the far end dispatches on it only from then. The merge starts to release

@@ -122,8 +122,8 @@ module tpg_skew (
 
   logic [23:0]       minimum;
   logic              minimum_valid;
-  logic [11:0]       maximum_above;
-  logic [11:0]       counted_above;
+  logic [12:0]       maximum_above;
+  logic [12:0]       counted_above;
   logic [3:0]        recent_members;
   logic              selected_recent;
   logic              difference_recent;
@@ -580,10 +580,10 @@ module tpg_skew (
   // The largest latency counts every link that joins or stays at the round and every link that
   // was a member at some time since the round before: one that leaves at this round, by missed
   // rounds or SKEW_MAX, or that was disabled since. Frames that a leaving link received as a
-  // member may still be on their way to the merge, so the others' offsets fall only at the next
-  // round. A leaving link counts at most SKEW_MAX above the smallest, and one below the smallest
-  // adds nothing.
-  assign counted_above = difference[23] ? 12'd0 : (within_range ? difference[11:0] : cfg_skew_max);
+  // member may still be on their way to the merge, so it counts at its whole distance and the
+  // others' offsets fall only at the next round. One below the smallest adds nothing. The
+  // distance saturates at 13 bits, where every offset that it gives saturates at 4,095 anyway.
+  assign counted_above = difference[23] ? 13'd0 : ((difference[22:13] == 10'd0) ? difference[12:0] : 13'h1FFF);
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -615,6 +615,12 @@ module tpg_skew (
     end
   end
 
+  function automatic logic [11:0] offset_from_top(input logic [12:0] top, input logic [11:0] own);
+    logic [12:0] distance;
+    distance = top - {1'b0, own};
+    return distance[12] ? 12'hFFF : distance[11:0];
+  endfunction
+
   // Offsets and membership take effect together at the end of a round. A link that leaves
   // keeps its last offset, because the merge still orders the frames that it received as a
   // member, and the others' offsets still count it in this round.
@@ -626,7 +632,7 @@ module tpg_skew (
     end else if ((round_state == ROUND_EVALUATE) && step_last) begin
       for (int link = 0; link < 4; link++) begin
         if (candidate[link]) begin
-          offset[link] <= maximum_above - above[link];
+          offset[link] <= offset_from_top(maximum_above, above[link]);
         end
       end
     end
