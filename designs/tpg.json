@@ -64,7 +64,7 @@
       "+test=mixed,threshold,latency_move,ready_groups",
       "+test=rates,lost_counts,enable_race",
       "+test=backpressure,early_errors,empty_frames",
-      "+test=errors,set_errors,standard_crc,empty_buffer,drained_status,offset_after_leave,slowest_leave",
+      "+test=errors,set_errors,standard_crc,empty_buffer,drained_status,offset_after_leave,slowest_leave,skew_max_leave",
       "+test=linkdrop,down_at_free",
       "+test=markers,held_enable,noisy_lines,held_through_disable,fastest_lost_twice",
       "+test=credit,code_errors,lost_credit_counts",

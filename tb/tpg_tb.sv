@@ -3821,6 +3821,8 @@ module tpg_tb;
             formed_cycle = cycle;
           end
 
+      // in loopback the offered load comes from this side alone
+      if (near_loaded && !far_end && source_queue.size() < 2) source_queue.push_back(random_frame(load_words(), 0, 1'b1));
       source_step();
       sink_step();
 
@@ -9412,6 +9414,302 @@ module tpg_tb;
       run_limit = limit_before + (cycle - started);
     endtask
 
+    // Link 1, the slowest member by about 240 cycles, leaves by SKEW_MAX while minimum frames
+    // flow on links 1 to 3, and rejoins two rounds later. Link 0 is enabled but its fibre is
+    // broken, so each round is evaluated when the next round's first marker arrives on link 2
+    // or 3, at any point of link 1's frame stream. Between leaves link 1's line is made 0 to 20
+    // words longer, a few words at a time, and the frames start again at a point of the round
+    // that the seed picks, so that link 1's frames meet the evaluation at many phases.
+    localparam int SKEW_LEAVES = 40;
+    localparam int SKEW_LOW = 100;
+    localparam int SKEW_DELAY = 289;
+    localparam int SKEW_WORDS = 20;
+
+    longint skew_latency [LINKS];
+
+    // Lengthening of link 1's line in words, folded so that it climbs and falls 3 words a step
+    function int skew_lengthening(int position);
+      int folded;
+      folded = position % (2 * SKEW_WORDS);
+      return folded <= SKEW_WORDS ? folded : 2 * SKEW_WORDS - folded;
+    endfunction
+
+    // The PCS adds or drops IDLEs between frames, a word time each
+    function void skew_line(int words);
+      int change;
+      change = SKEW_DELAY + 2 * words - channel_latency[1];
+      if (change > 0) insert_idle[1] = change / 2;
+      else delete_idle[1] = -change / 2;
+    endfunction
+
+    // First marker of the round started at the given cycle to arrive on link 2 or 3, or -1
+    function longint skew_arrival(longint start);
+      longint first;
+      first = -1;
+      for (int link = 2; link < LINKS; link++)
+        if (last_marker_sent[link] >= start && (first < 0 || last_good_marker[link] < first)) first = last_good_marker[link];
+      return first;
+    endfunction
+
+    // Our next marker round after the given cycle: its first marker word sent, and the round
+    // opened here by its first marker on link 2 or 3
+    task skew_round(longint later_than, output longint start, output longint opened);
+      while (near_round_marker <= later_than) next_core_edge();
+      start = near_round_marker;
+      while ((skew_arrival(start) < 0 || cycle < start + 150 && !(last_marker_sent[2] >= start && last_marker_sent[3] >= start)) &&
+             cycle < start + marker_period)
+        next_core_edge();
+      opened = skew_arrival(start);
+      if (opened < 0) fail($sformatf("no marker of the round sent at cycle %0d arrives on link 2 or 3", start));
+    endtask
+
+    function void skew_status(string what, logic [31:0] status);
+      if ((status & 32'h0001_0DDF) != 32'h0001_0CCE)
+        fail($sformatf("%s: STATUS reads %08h, expected links 1 to 3 up, links 2 and 3 members at both ends, link 0 down and the trunk formed",
+                       what, status));
+    endfunction
+
+    // STATUS read after read until link 1's membership is as given. Returns the start of the
+    // last read before the change and the end of the first read after it.
+    task skew_watch(string what, bit member, longint limit, output longint unchanged, output longint changed);
+      logic [31:0] status;
+      longint read_start;
+      unchanged = -1;
+      do begin
+        read_start = cycle;
+        read_status(status);
+        skew_status(what, status);
+        if (status[5] != member) unchanged = read_start;
+      end while (status[5] != member && cycle < limit);
+      changed = cycle;
+      if (status[5] != member) fail($sformatf("%s: link 1 is %s a member at cycle %0d", what, member ? "still not" : "still", cycle));
+    endtask
+
+    // The round's evaluation begins no earlier than the first marker of the next round here,
+    // or a period after the round opened
+    function longint skew_trigger(longint start, longint opened);
+      longint trigger;
+      longint next;
+      trigger = opened + marker_period;
+      if (near_round_marker > start + marker_period / 2) begin
+        next = skew_arrival(near_round_marker);
+        if (next >= 0 && next < trigger) trigger = next;
+      end
+      return trigger;
+    endfunction
+
+    task skew_read_latencies(string what);
+      logic [31:0] value;
+      for (int link = 1; link < LINKS; link++) begin
+        reg_read(REG_LATENCY + 12'(4 * link), value);
+        skew_latency[link] = longint'(24'(value[23:0] + time_phase));
+      end
+    endtask
+
+    // OFFSET of links 1 to 3 against the latencies last read. Link 1 counts in the largest
+    // latency, or does not, as given, and is a member or not.
+    task skew_offsets(string what, bit counted, bit member);
+      logic [31:0] offset;
+      longint largest;
+      largest = max2(skew_latency[2], skew_latency[3]);
+      if (counted) largest = max2(largest, skew_latency[1]);
+      reg_read(REG_OFFSET + 12'h4, offset);
+      if (offset[30:0] != '0) fail($sformatf("%s: OFFSET[1] reads %08h, expected 0 in bits 30:0", what, offset));
+      if (member && offset[31] !== 1'b1) fail($sformatf("%s: OFFSET[1] reads %08h with link 1 a member, expected 80000000", what, offset));
+      for (int link = 2; link < LINKS; link++) begin
+        reg_read(REG_OFFSET + 12'(4 * link), offset);
+        if (offset != {1'b1, 19'b0, 12'(largest - skew_latency[link])})
+          fail($sformatf("%s: OFFSET[%0d] reads %08h, expected %0d (latencies %0d %0d %0d, link 1 %s)", what, link, offset,
+                         largest - skew_latency[link], skew_latency[1], skew_latency[2], skew_latency[3],
+                         counted ? "counted" : "not counted"));
+      end
+    endtask
+
+    task skew_max_leave();
+      string name;
+      string phases;
+      longint started;
+      longint limit_before;
+      longint start;
+      longint opened;
+      longint written;
+      longint trigger;
+      longint unchanged;
+      longint changed;
+      longint sof;
+      longint nearest;
+      longint low [$];
+      longint high [$];
+      longint triggers [$];
+      int first_index [$];
+      int last_index [$];
+      int position;
+      int restart;
+      int near_count;
+      int near_discarded;
+      int widest;
+      int narrowest;
+      int tag;
+      logic [31:0] status;
+      name = "skew max leave";
+      quiet_links();
+      started = cycle;
+      limit_before = run_limit;
+      run_limit = max2(run_limit, cycle + (4 * SKEW_LEAVES + 24) * 2000);
+      set_links(1'b1, 20, SKEW_DELAY, 50, 55);
+      power_on();
+      configure(2000, 4);
+      sink_hold = 1'b0;
+      sink_ready_percent = 100;
+      source_gap_min = 0;
+      source_gap_max = 0;
+      minimum_frames = 1'b1;
+
+      // link 0's fibre broken
+      cut_active[0] = 1'b1;
+      cut_replace[0] = 1'b0;
+      cut_start[0] = cycle;
+      cut_end[0] = cycle + 100000000;
+
+      // trunk of links 1 to 3
+      reg_write(REG_CTRL, 32'h0000_00F1);
+      wait_status(status_formed(4'b1110), 32'h0001_0FFF, (FORMATION_PERIODS + 1) * marker_period + 6000, {name, ", formation"});
+      skew_read_latencies({name, ", formation"});
+      for (int link = 1; link < LINKS; link++)
+        if (skew_latency[link] != tb_latency[link])
+          fail($sformatf("%s, formation: LATENCY[%0d] reads %0d, the last marker took %0d cycles", name, link, skew_latency[link],
+                         tb_latency[link]));
+      if (skew_latency[1] - skew_latency[2] != 239 || skew_latency[1] - skew_latency[3] != 234)
+        fail($sformatf("%s, formation: latencies %0d %0d %0d, expected link 1 239 and 234 cycles above links 2 and 3", name,
+                       skew_latency[1], skew_latency[2], skew_latency[3]));
+      skew_offsets({name, ", formation"}, 1'b1, 1'b1);
+
+      // link 1's line for the first leave, then frames once a round has measured it
+      position = random_range(0, 2 * SKEW_WORDS - 1);
+      restart = random_range(0, 39);
+      skew_line(skew_lengthening(position));
+      skew_round(near_round_marker, start, opened);
+      skew_round(start + marker_period / 2, start, opened);
+      near_loaded = 1'b1;
+
+      for (int leave = 0; leave < SKEW_LEAVES; leave++) begin
+        string what;
+        what = $sformatf("%s %0d", name, leave);
+        if (insert_idle[1] != 0 || delete_idle[1] != 0)
+          fail($sformatf("%s: link 1's line is still %0d words from its length for this leave", what, insert_idle[1] + delete_idle[1]));
+        first_index.push_back(dispatch_order.size());
+
+        // SKEW_MAX lowered in the middle of the round
+        written = opened + random_range(600, 1400);
+        while (cycle < written) next_core_edge();
+        leaving[1] = 1'b1;
+        reg_write(REG_SKEW_MAX, SKEW_LOW);
+
+        // link 1 out at the round's evaluation, with OFFSET as that round set it
+        while (cycle < start + marker_period - 150) next_core_edge();
+        skew_watch({what, ", leave"}, 1'b0, start + marker_period + 1000, unchanged, changed);
+        trigger = skew_trigger(start, opened);
+        if (changed < trigger)
+          fail($sformatf("%s: link 1 is out in a read that ended %0d cycles before the round's evaluation could begin", what,
+                         trigger - changed));
+        low.push_back(max2(unchanged, trigger));
+        high.push_back(changed);
+        triggers.push_back(trigger);
+        skew_read_latencies({what, ", leaving round"});
+        skew_offsets({what, ", leaving round"}, 1'b1, 1'b0);
+
+        // no more frames offered once those around the leave are through
+        while (cycle < changed + 700) next_core_edge();
+        near_loaded = 1'b0;
+
+        // the round after counts links 2 and 3 alone
+        skew_round(start + 3 * marker_period / 2, start, opened);
+        wait_cycles(60);
+        read_status(status);
+        skew_status({what, ", round after"}, status);
+        if (status[5]) fail($sformatf("%s: link 1 is a member again at the round after it left, SKEW_MAX still %0d", what, SKEW_LOW));
+        skew_read_latencies({what, ", round after"});
+        skew_offsets({what, ", round after"}, 1'b0, 1'b0);
+
+        // SKEW_MAX back, and link 1's line set for the next leave while it carries no frame
+        written = opened + random_range(600, 1400);
+        while (cycle < written) next_core_edge();
+        reg_write(REG_SKEW_MAX, 482);
+        leaving[1] = 1'b0;
+        last_index.push_back(dispatch_order.size());
+        position += 3;
+        skew_line(skew_lengthening(position));
+
+        // link 1 back at that round's evaluation
+        while (cycle < start + marker_period - 150) next_core_edge();
+        skew_watch({what, ", rejoin"}, 1'b1, start + marker_period + 1000, unchanged, changed);
+        trigger = skew_trigger(start, opened);
+        if (changed < trigger)
+          fail($sformatf("%s: link 1 is a member in a read that ended %0d cycles before the round's evaluation could begin", what,
+                         trigger - changed));
+        skew_offsets({what, ", rejoin"}, 1'b1, 1'b1);
+
+        // Frames again once link 1's marker with m = 1 is back, a round later, and link 1 leaves
+        // next at the round after that. The frames start with every transmit buffer empty, 400
+        // cycles into the round, after that marker. A link that becomes eligible while the others
+        // hold 48 beats each takes a run of about 16 frames, and the TIME order then keeps the
+        // links sending in runs, with link 1 idle at the leave.
+        if (leave < SKEW_LEAVES - 1) begin
+          skew_round(start + 3 * marker_period / 2, start, opened);
+          while (cycle < start + 400 + restart || !(peer_member[1] && peer_on[1] > written) && cycle < opened + marker_period)
+            next_core_edge();
+          if (!(peer_member[1] && peer_on[1] > written))
+            fail($sformatf("%s: link 1's markers still carry m = 0 a round after it rejoined", what));
+          read_status(status);
+          skew_status({what, ", round before the next leave"}, status);
+          if (!status[5]) fail($sformatf("%s: link 1 is not a member in the round before the next leave", what));
+          near_loaded = 1'b1;
+        end
+      end
+      drain(60000);
+
+      // Link 1's frames around each leave. The leave lies after the last read that showed link 1
+      // a member and after the round's evaluation could begin, and no later than the end of the
+      // first read that showed it out.
+      near_count = 0;
+      near_discarded = 0;
+      widest = 0;
+      narrowest = 1000;
+      phases = "";
+      for (int leave = 0; leave < SKEW_LEAVES; leave++) begin
+        if (high[leave] - low[leave] > widest) widest = int'(high[leave] - low[leave]);
+        if (high[leave] - low[leave] < narrowest) narrowest = int'(high[leave] - low[leave]);
+        nearest = -1000;
+        for (int i = first_index[leave]; i < last_index[leave]; i++) begin
+          tag = dispatch_order[i];
+          sof = frames[tag].sof_received;
+          if (frames[tag].link != 1 || sof < 0) continue;
+          if (frames[tag].state == FS_DISCARDED && sof < low[leave] - 2)
+            fail($sformatf("%s: frame %0d of link 1 is discarded, its SOF in %0d at least %0d cycles before the leave", name, tag, sof,
+                           low[leave] - sof));
+          if (frames[tag].state == FS_OUTPUT && sof > high[leave] + 2)
+            fail($sformatf("%s: frame %0d of link 1 comes out, its SOF in %0d at least %0d cycles after the leave", name, tag, sof,
+                           sof - high[leave]));
+          if (sof <= high[leave] && sof - triggers[leave] > nearest) nearest = sof - triggers[leave];
+          if (sof >= low[leave] - 12 && sof <= high[leave]) begin
+            near_count++;
+            if (frames[tag].state == FS_DISCARDED) near_discarded++;
+          end
+        end
+        phases = {phases, $sformatf(" %0d", nearest)};
+      end
+      check_counters(name);
+      note($sformatf("%s: %0d leaves, each bounded to a span of %0d to %0d cycles; link 1 frames with their SOF from 12 cycles before that span to its end: %0d (%0d discarded)",
+                     name, SKEW_LEAVES, narrowest, widest, near_count, near_discarded));
+      note($sformatf("%s: last SOF on link 1 before each leave, from the earliest start of the evaluation:%s", name, phases));
+
+      // link 0's fibre mended once the links are off
+      minimum_frames = 1'b0;
+      quiet_links();
+      cut_end[0] = cycle + 1;
+      run_limit = limit_before + (cycle - started);
+    endtask
+
   endclass
 
   tpg_bench bench;
@@ -9678,6 +9976,7 @@ module tpg_tb;
         "held_through_disable": bench.held_through_disable();
         "offset_after_leave": bench.offset_after_leave();
         "slowest_leave": bench.slowest_leave();
+        "skew_max_leave": bench.skew_max_leave();
         "frame_across_join": bench.frame_across_join();
         "fastest_lost_twice": bench.fastest_lost_twice();
         "far_trunk_off": bench.far_trunk_off();
