@@ -101,7 +101,7 @@ cycle. The merge and not the links then sets the rate.
 Units
 -----
 
-Top ``tpg``, 21,796 cells at synthesis (the first estimate was about 12,000):
+Top ``tpg``, 21,889 cells at synthesis (the first estimate was about 12,000):
 
 ================= ===========================================================
 Unit              Function
@@ -593,6 +593,11 @@ that leaves still counts in the largest latency, in four registers, and
 carries their bit down the evaluation's pipeline in two more: the top has
 21,796 cells and 5,130 registers at synthesis (the flow's count), 85,432 in
 all.
+
+Release 1.6 counts a leaving member at its whole distance above the
+smallest latency, so the largest latency is kept in 13 bits and each
+offset saturates at 4,095: the top has 21,889 cells and 5,131 registers at
+synthesis (the flow's count), 85,525 in all.
 
 Clocks
 ------

@@ -76,3 +76,5 @@ slowest_leave: make signoff in a clean clone (layouts at 361723f; whole run at 8
 slowest_leave: make signoff in a clean clone (layouts at 361723f; whole run at 8ff27c0),tpg,signoff,0.247,0.000,0.115,-,0,603812
 fastest_lost_twice: make signoff in a clean clone (layouts at d0f3559; whole run at c7244bc),tpg_link,signoff,0.126,0.000,0.102,-,0,566329
 fastest_lost_twice: make signoff in a clean clone (layouts at d0f3559; whole run at c7244bc),tpg,signoff,0.247,0.000,0.115,-,0,603812
+skew_max_leave: make signoff in a clean clone (layouts at 9efde74; whole run at 59dbdfb),tpg_link,signoff,0.126,0.000,0.102,-,0,566329
+skew_max_leave: make signoff in a clean clone (layouts at 9efde74; whole run at 59dbdfb),tpg,signoff,0.372,0.000,0.106,-,0,616994

@@ -12,19 +12,19 @@ tpg,bench_line_rate_skew_links_mbytes_per_s,568.4
 tpg,bench_line_rate_skew_mbytes_per_s,591
 tpg,bench_merge_latency_cycles,8
 tpg,bench_merge_mbytes_per_s,940.8
-tpg,cell_area_um2,603812
+tpg,cell_area_um2,616994
 tpg,core_area_um2,8.4248e+06
 tpg,die_area_um2,8.47654e+06
 tpg,excepted_endpoints,324
 tpg,exceptions,10
-tpg,hold_slack_ns,0.114689
+tpg,hold_slack_ns,0.105576
 tpg,max_delays_ns,8
 tpg,period_ns,8.503
-tpg,power_mw,103.555
-tpg,setup_slack_ns,0.246554
-tpg,synth_cells,21792
-tpg,timed_endpoints,25948
-tpg,wire_length_um,2.83698e+06
+tpg,power_mw,104.465
+tpg,setup_slack_ns,0.371565
+tpg,synth_cells,21885
+tpg,timed_endpoints,25954
+tpg,wire_length_um,2.88872e+06
 tpg_link,bench_both_ways_inbound_mbytes_per_s,794.5
 tpg_link,bench_both_ways_late_times,0
 tpg_link,bench_both_ways_links_mbytes_per_s,1587.7

@@ -12,23 +12,21 @@ with 16 two-port SRAM macros in all.
 
 ![Routed top level with its H tree](runs/tpg_routed.png)
 
-**Release 1.5: signed off.** Release 1.5 adds one bench test and changes no
-RTL: `fastest_lost_twice`, the link with the smallest latency losing its
-markers of two rounds in a row, which catches a fault of the round-start
-estimate that every earlier test let pass (`runs/fastest_lost_twice.rst`).
-`make signoff` in a clean clone took both levels from RTL to GDS: the
-layouts at commit d0f3559, whose RTL, constraints and flow are those of
-commit 361723f, and the rest at commit c7244bc, which changes only the
-testbench. Both whole runs ended SIGNOFF PASS (partition 29 groups, top 30)
-and every project check passed. The layouts and every sign-off figure but
-the bench's run time are those of release 1.4.
+**Release 1.6: signed off.** Release 1.6 mends the case in which release
+1.5 let frames of other links overtake a frame that the slowest member
+received just before it left the merge by `SKEW_MAX`, with the bench test
+`skew_max_leave`, which fails on release 1.5 (`runs/skew_max_leave.rst`).
+Only the top's skew unit changed. `make signoff` in a clean clone took both
+levels from RTL to GDS: the layouts at commit 9efde74, and the rest at
+commit 59dbdfb, which changes only the testbench. Both whole runs ended
+SIGNOFF PASS (partition 29 groups, top 30) and every project check passed.
 
 ## Targets and results
 
-Every figure comes from the release build of release 1.5
-(`runs/fastest_lost_twice.rst`): `make signoff` in a clean clone, with both
-levels laid out at commit d0f3559 and the whole sign-off runs, the hand-off
-views and the project's checks at commit c7244bc on those layouts.
+Every figure comes from the release build of release 1.6
+(`runs/skew_max_leave.rst`): `make signoff` in a clean clone, with both
+levels laid out at commit 9efde74 and the whole sign-off runs, the hand-off
+views and the project's checks at commit 59dbdfb on those layouts.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
@@ -38,17 +36,17 @@ views and the project's checks at commit c7244bc on those layouts.
 | Maximum frames both ways, a limit of the 4 KB buffer | stated in the interface: a frame every 1,215 + L cycles | 793.1 and 794.5 MB/s each way (95.2%) | bench `both_ways` | as stated |
 | Maximum frames with 4 us of skew, a limit of the 4 KB buffer | stated in the interface (about 620 to 665 MB/s for three links at 50 cycles and one at 520, estimated) | 591.0 MB/s on `sw_out`, 568.4 MB/s on the links, at 50, 205, 360 and 516 cycles | bench `line_rate_skew` | as stated, no target |
 | Testbench | every run passes | every run at both levels (15 and 16 items) | sign-off `bench` | met |
-| Coverage, lines and branches | sign-off's bars | partition 99.3% and 97.2%, top 99.4% and 97.9% | sign-off `coverage` | met |
+| Coverage, lines and branches | sign-off's bars | partition 99.3% and 97.2%, top 99.4% and 97.8% | sign-off `coverage` | met |
 | Mutants caught, all and control | 85% and 70% | partition 96.7% (29 of 30) and 100% (20 of 20); top 90.0% (27 of 30) and 90.0% (18 of 20) | sign-off `mutants` | met |
-| Setup and hold, slow, typical and fast corners, both modes | no negative slack | partition +0.126 ns and +0.102 ns; top +0.247 ns and +0.115 ns (the partitions timed by their Liberty views, which carry the grade) | sign-off `slack` | met |
-| Flat timing across the hierarchy | no negative slack | setup +0.126 ns, hold +0.102 ns | `make check-flat` | met |
-| Insertion delay through the hierarchy | at most 5.1 ns | 4.146 ns | `make check-clock` | met |
-| Clock skew through the hierarchy, SRAM pins included | at most 0.7 ns | 0.452 ns | `make check-clock` | met |
+| Setup and hold, slow, typical and fast corners, both modes | no negative slack | partition +0.126 ns and +0.102 ns; top +0.372 ns and +0.106 ns (the partitions timed by their Liberty views, which carry the grade) | sign-off `slack` | met |
+| Flat timing across the hierarchy | no negative slack | setup +0.126 ns, hold +0.097 ns | `make check-flat` | met |
+| Insertion delay through the hierarchy | at most 5.1 ns | 4.103 ns | `make check-clock` | met |
+| Clock skew through the hierarchy, SRAM pins included | at most 0.7 ns | 0.411 ns | `make check-clock` | met |
 | Clock slew | at most 0.4 ns | 0.318 ns | `make check-clock` | met |
 | Trunk on Metal4 and Metal5 at double width | every segment | 0 of 47 segments off the rule (`runs/trunk_segments.rpt`) | `make check-clock` | met |
 | Root-level clock gates | one per partition and top unit | one per partition at the root of its arm; the top units' gates below the band's tap | `make check-gates`, bench `resets,stopped` | met |
-| Idle power against full-load cell power | at most 15% | 13.39% (13.03 mW against 97.30 mW, routed, extracted) | `make check-power` | met |
-| Static IR drop per level | 1.5% | partition 0.067%, top 0.096% | sign-off `ir` | met |
+| Idle power against full-load cell power | at most 15% | 13.43% (13.19 mW against 98.22 mW, routed, extracted) | `make check-power` | met |
+| Static IR drop per level | 1.5% | partition 0.067%, top 0.117% | sign-off `ir` | met |
 | Slew, capacitance, fanout | the grade's limits | 0 pins over at both levels | sign-off `electrical` | met |
 | DRC, antennas and LVS | clean | 0 violations of the 862 main and extra rules at both levels, 0 antenna nets, LVS 11 of 11 and 10 of 10 items | sign-off `drc`, `antenna`, `lvs` | met |
 | Four-state simulation, control outputs after reset | none unknown | 0 of 26 control bits unknown | `make check-fourstate` | met |
@@ -58,16 +56,16 @@ views and the project's checks at commit c7244bc on those layouts.
 | Channels between partitions | at most 30 um | 30 um | floorplan check | met |
 | Memories' read-data outputs | 80% of the library's 0.064 pF, 0.0512 pF | at most 0.0266 pF on the 128 loaded `B_DOUT` pins (`A_DOUT` drives nothing) | `make check-capacitance` | met |
 | Partition cells at `DESC_DEPTH` 44 | about 14,000 | 15,905 (synthesis, sign-off's count) | sign-off `size` | over plan |
-| Top cells | about 12,000 (requirements); the plan carries the measured count | 21,792 (synthesis, sign-off's count; the flow's own count is 21,796) | sign-off `size` | over plan |
+| Top cells | about 12,000 (requirements); the plan carries the measured count | 21,885 (synthesis, sign-off's count; the flow's own count is 21,889) | sign-off `size` | over plan |
 
-The design is larger than the requirements' about 68,000 cells: 85,412 cells
+The design is larger than the requirements' about 68,000 cells: 85,505 cells
 at synthesis (four partitions and the top, by sign-off's count), because
 every partition signal is registered on both sides, the merge has an output
 FIFO of 12 beats, early release and beat credit added about 1,500 cells
 to each partition, and the merge's membership per frame (the times of each
 link's last join and leave) added about 1,100 to the top, and the round rules
 of release 1.2 about 570 more, of which release 1.3 took about 370 out
-again. Nothing was padded or cut to move the count. The grade
+again, and release 1.6's offset rule about 90 more. Nothing was padded or cut to move the count. The grade
 set-up's table of tightened limits against the kit's values is in
 `doc/grade_limits.rst` (`make grade`; the kit's Liberty alone sets it, so the
 layouts do not move it), and the specification's limits are in
@@ -76,7 +74,11 @@ layouts do not move it), and the specification's limits are in
 ## What is closed and what is open
 
 Closed: every target above, both levels signed off by the sign-off command,
-and every project check, on the release build. Release 1.5 adds a test of
+and every project check, on the release build. Release 1.6 mends the case
+in which release 1.5 let later frames of other links overtake a frame that
+the slowest member received just before it left by `SKEW_MAX`, with a test
+that fails on release 1.5 (`skew_max_leave`, `runs/skew_max_leave.rst`).
+Release 1.5 adds a test of
 the rule that a late marker counts in the open round only within 1,310
 cycles of the round's earliest marker (`fastest_lost_twice`,
 `runs/fastest_lost_twice.rst`), which fails on a fault of the round-start
@@ -103,8 +105,8 @@ Open: nothing stands in `signoff/pending`. The sign-off command's release bars (
 --release`) were not run. The known weaknesses below stay listed.
 
 CI (`make ci`, the README's test command) passed all six steps in a clean
-clone with an empty HOME at commit c7244bc, the last commit that changes more
-than records and documents, in 20 minutes (1,216 s) on a machine busy with
+clone with an empty HOME at commit 59dbdfb, the last commit that changes more
+than records and documents, in 22 minutes (1,336 s) on a machine busy with
 the release build. Each
 of the project's checks was seen to fail on a bad input, and for that
 input's reason (`make check-cases` on the release build, 11 of 11 refused).
@@ -133,6 +135,23 @@ of the design.
 
 ## Release notes
 
+Release 1.6 mends one case in which release 1.5 let frames out of transmit
+order under legal input, and adds nothing else. A chip that holds release
+1.5 sees this change at the ports and registers (interface, section Merge,
+and the `OFFSET[L]` register):
+
+- A member that leaves the merge counts in the other members' offsets at
+  that round with the latency of its last marker counted in a round,
+  however far above the smallest it lies, and each offset is at most
+  4,095. Release 1.5 counted it at most `SKEW_MAX` above the smallest, so
+  when the slowest member left by `SKEW_MAX` (a `SKEW_MAX` write, or its
+  latency growing past it) the others' offsets fell at the leave itself,
+  and a frame that it received just before the leave could come out after
+  frames sent later on other links (8 cycles later in the bench's first
+  such failure). For that one round the
+  other links' frames wait longer by the leaving link's latency less the
+  new largest.
+
 Release 1.5 changes no RTL, so a chip that holds release 1.4 sees nothing
 new at the ports and registers. It adds the bench test `fastest_lost_twice`
 to the sign-off bench.
@@ -148,9 +167,9 @@ and the `OFFSET[L]` register):
   that it received as a member keeps its place. Release 1.3 lowered the
   others' offsets at the leave itself, and a frame that the leaving link
   received just before it could come out after frames sent a few cycles
-  later on other links (6 cycles in the bench's runs). For that one round
-  the other links' frames wait longer by up to the leaving link's latency
-  less the new largest, at most `SKEW_MAX`.
+  later on other links (6 cycles in the bench's runs). Release 1.4 counted
+  the leaving link at most `SKEW_MAX` above the smallest, which release 1.6
+  mends for a leave by `SKEW_MAX`.
 
 Release 1.3 mends one case in which release 1.2 lost a member under legal
 input, and adds nothing else. A chip that holds release 1.2 sees this change
@@ -255,7 +274,7 @@ that times shift should take the partitions flat (`runs/views.rst`).
   consecutive missed rounds would keep it. The interface states this; no
   bench run loses markers in that pattern.
 - The bench's check of BB_SCr answers fails the `errors` test at seed 3
-  (sign-off runs seed 1), on releases 1.2 to 1.5 alike: a BB_SCr that
+  (sign-off runs seed 1), on releases 1.2 to 1.6 alike: a BB_SCr that
   answers a BB_SCs goes out in the first gap after a maximum frame that the
   bench's own slow-PCS fault had stretched to 2,154 cycles, and the check
   allows 1,635. By the interface's rules (section Credit) the answer is
@@ -267,18 +286,29 @@ that times shift should take the partitions flat (`runs/views.rst`).
   period by more must do it in steps (interface, section Merge).
 - The changed round rules had no design review of their own beyond the
   bench tests and the reasoning that the interface records. The same holds
-  for release 1.4's offset rule.
-- `slowest_leave` tests the slowest member leaving by missed rounds only.
-  No test drives a leave by `SKEW_MAX` or a disable of the slowest member
-  with frames on their way to the merge, none reaches the rule that a
-  leaving link counts at most `SKEW_MAX` above the smallest, and none reads
-  the other links' offsets in the round between the leave and their fall.
-  The test brackets each leave from the ports to 37 or 38 cycles, so a
+  for the offset rule of releases 1.4 and 1.6.
+- `slowest_leave` tests the slowest member leaving by missed rounds, and
+  `skew_max_leave` by a `SKEW_MAX` write. No test drives a disable of the
+  slowest member with frames on their way to the merge, a latency that
+  grows past `SKEW_MAX`, a leave by `SKEW_MAX` of a member other than the
+  slowest, a leaving distance beyond 4,095 cycles or an offset that
+  saturates; the saturation rests on reasoning (`runs/skew_max_leave.rst`).
+  Both tests bracket each leave from the ports to 37 or 38 cycles, so a
   frame discarded inside that bracket but more than two cycles before the
   leave would pass unseen. That the fall a round later leaves every such
   frame time to reach the merge rests on reasoning (evaluations end at least
   34 cycles apart) and on one measurement in that test (8 or 9 cycles from a
   frame's stamp to the merge's view), not on a proof.
+- `skew_max_leave` meets a frame in the cycles that matter at only a few of
+  its 40 leaves (2 to 9 a seed on release 1.5, where it fails mainly through
+  its `OFFSET` check). It checks offsets against the design's own `LATENCY`
+  registers, its release bound counts the leaving link, so it would not see
+  a merge that kept holding the other links back after their offsets fell,
+  and the load pauses while the link is out, so the fall comes with no
+  frames flowing. The interface does not state `OFFSET[L]` bit 31 for a
+  link that left by `SKEW_MAX`, and the test does not check it. The top's
+  bench runs take 126 s in all by sign-off's count (99 s in release 1.5),
+  over the 40 s that its help advises.
 - `fastest_lost_twice` loses markers in loopback only, on the link with the
   smallest latency, at periods of 2,740, 3,110 and 3,140 cycles. It does not
   check the far-end member bit of the link that leaves, which frames are
@@ -302,7 +332,7 @@ that times shift should take the partitions flat (`runs/views.rst`).
 - The partition's ECO gave a different layout from the same inputs on a
   second run in release 1.2 (122 nets routed again against 160), as route
   repair has done before. The clean rebuild of release 1.3 gave the first
-  layout again (160), and so did release 1.4's. The cause was not found.
+  layout again (160), and so did those of releases 1.4 to 1.6. The cause was not found.
 - The bench's `down_at_free` test hits the race of a down against a free in
   2 of its 14 trials, and cannot tell from the ports that it did. It fails
   with the repair reverted on the present RTL, but a later change of the
@@ -340,6 +370,7 @@ reason in its commit message:
 | f235daf | Empty rounds missed by every link from the second in a row, the far end's membership hidden once its rounds stop, a round's start taken from its earliest marker after a skipped round or a `MARKER_PERIOD` write and whenever a marker proves it early | release 1.1 lost frames to a far end whose trunk was off and lost members when `MARKER_PERIOD` changed at both ends of a loaded trunk (`runs/rounds.rst`) |
 | 9af49b8 | A marker past the window counts in its round while its link has none there yet; a marker that closes a round as of a later one opens that round | release 1.2 lost a member when `MARKER_PERIOD` was written at one end ten periods before the other (`runs/one_end.rst`) |
 | 361723f | The largest latency counts a member that leaves at the round, or was disabled since the last, at most `SKEW_MAX` above the smallest | release 1.3 let frames of other links overtake one that the slowest member received just before it left (`runs/slowest_leave.rst`) |
+| 9efde74 | A leaving member counts at its whole distance above the smallest, offsets saturate at 4,095 | release 1.5 let frames of other links overtake one that the slowest member received just before it left by `SKEW_MAX` (`runs/skew_max_leave.rst`) |
 
 CI runs coverage with the bench and the mutants.
 
